@@ -182,9 +182,9 @@ TOP_GATE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O1 -j 2 -
 .PHONY: top-gate
 FULL_TARGETS += top-gate
 
-top-gate: $(FLOW_DIR)/$(TOP).json $(TOP_REPLAY) $(MODEL_BIN)
+top-gate: synth $(TOP_REPLAY) $(MODEL_BIN)
 	@mkdir -p $(TOP_GATE)
-	yosys -q -p "read_json $<; write_verilog -noattr $(TOP_GATE)/gy_top_gate.v"
+	yosys -q -p "read_json $(FLOW_DIR)/synth/$(TOP).json; write_verilog -noattr $(TOP_GATE)/gy_top_gate.v"
 	@cells=$$(grep -oE '^  [^ ]+ ' $(TOP_GATE)/gy_top_gate.v | tr -d ' \\' | sort -u \
 	    | grep -E '^[A-Za-z$$]' | grep -v -x -e assign -e wire -e reg -e input -e output -e inout); \
 	missing=""; for cell in $$cells; do \

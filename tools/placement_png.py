@@ -5,8 +5,9 @@
 import argparse
 import json
 import re
-import subprocess
+import struct
 import sys
+import zlib
 
 import numpy as np
 
@@ -65,12 +66,16 @@ def main():
         rgb = tuple(int(255 - (255 - c) * shade) for c in colour_of(bel_type))
         image[y * args.scale:(y + 1) * args.scale - 1, x * args.scale:(x + 1) * args.scale - 1] = rgb
 
-    ppm = args.png + ".ppm"
-    with open(ppm, "wb") as handle:
-        handle.write(b"P6 %d %d 255\n" % (image.shape[1], image.shape[0]))
-        handle.write(image.tobytes())
-    subprocess.run(["convert", ppm, args.png], check=True)
-    subprocess.run(["rm", "-f", ppm], check=True)
+    rows = b"".join(b"\x00" + row.tobytes() for row in image)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)
+    with open(args.png, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                     + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
     print("placement_png: {} cells drawn".format(len(points)))
     return 0
 

@@ -27,7 +27,22 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--clocks", default="", help="net=MHz,... targets that must be met")
     parser.add_argument("--paths", type=int, default=3)
+    parser.add_argument("--log", help="nextpnr log; errors and unconstrained clocks count as misses")
     args = parser.parse_args()
+
+    problems = 0
+    if args.log:
+        try:
+            log = open(args.log).read()
+        except OSError as error:
+            fail("cannot read {}: {}".format(args.log, error))
+        for line in log.splitlines():
+            if line.startswith("ERROR") or "unconstrained" in line.lower():
+                print("log: " + line.strip())
+                problems += 1
+        if "Program finished normally" not in log:
+            print("log: nextpnr did not finish normally")
+            problems += 1
 
     try:
         with open(args.report) as handle:
@@ -81,8 +96,8 @@ def main():
         print("- {} -> {}: {:.2f} ns, {} steps, {} to {}".format(
             path.get("from", "?"), path.get("to", "?"), delay, len(steps), start, end))
     print()
-    print("clocks missed: {}".format(missed))
-    return 1 if missed else 0
+    print("clocks missed: {}, log problems: {}".format(missed, problems))
+    return 1 if missed or problems else 0
 
 
 if __name__ == "__main__":
