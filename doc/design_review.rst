@@ -168,3 +168,82 @@ entry now also needs the residual power below half the input power. In normal
 operation the residual is about 10 dB below the input, and still 6 dB below
 with the far carrier 3 dB up or the echo 5 dB down, so the guard does not act
 there.
+
+3 Proposed change: one replica IFFT per pair of carriers
+========================================================
+
+Sharing one replica IFFT between carriers 0 and 1 and between carriers 2 and 3
+was proposed to fit the device (specification section 15). Each carrier keeps
+its tracker, its ping-pong buffer and its residual FFT, and a pair arbiter
+grants the engine's aligned 1,024-step frames. The plan was reviewed alone,
+against the requirements, before any design work. The findings are listed
+below. The change is not built, so no finding has a test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+   * - SI-1
+     - High
+     - A carrier restarts while streaming its granted frame. Nothing pushes
+       the rest of the frame, the engine stops mid-frame and the other
+       carrier's outputs and later grants stop with it.
+     - On a restart the arbiter completes the owner's frame with zeros, one
+       per cycle, marked stale. A carrier reset never stops a granted frame.
+     - Not built
+   * - SI-2
+     - High
+     - The hold rule stalls the engine on a stale frame after a restart
+       while the carrier's fetch sits in the target half, without limit.
+     - A stale frame never holds. In steady state the hold cannot act (at
+       least 1,192 cycles of margin), so a late hold drops the frame and
+       flags it instead of stalling the engine.
+     - Not built
+   * - SI-3
+     - Medium
+     - Outputs in frame n belong to frame n-2 (positions 0 to 55) and frame
+       n-1 (56 to 1,023). One tag per frame steers 56 outputs per frame to
+       the wrong buffer.
+     - A two-deep tag queue, selected by engine steps minus 1,080, divided
+       by 1,024.
+     - Not built
+   * - SI-4
+     - Medium
+     - A reset of one carrier resets the shared engine and destroys the
+       other carrier's frame.
+     - The engine, arbiter and tags take a pair-level reset, and a carrier
+       reset acts as a restart. Each reset is tested alone in mid-traffic.
+     - Not built
+   * - SI-5
+     - Medium
+     - With the tracker update at its 1,000-cycle limit and w = 128, the
+       waiting carrier's build completes 139 cycles after its first fetch.
+     - The update limit becomes 853 cycles after the last pilot (705 as
+       built).
+     - Not built
+   * - SI-6
+     - Medium
+     - A restarted carrier's first rebuild can wait for its own stale frame
+       and then the other carrier's frame, about 2,080 cycles against 1,184
+       of slack.
+     - A stale frame that has not started streaming is withdrawn, or the
+       first symbol after a restart is defined as not played in the model.
+     - Not built
+   * - SI-7
+     - Low
+     - The plan counted four engines saved. Each pair saves one, so two are
+       saved, less the arbiter, tags and multiplexers.
+     - Gain restated in specification section 15.
+     - Done
+   * - SI-8
+     - Low
+     - The grant at a frame boundary followed by the ten-cycle request adds
+       eleven idle cycles, so the worst wait is 1,036 cycles, not 1,025,
+       and the slack at w = 128 is 148 cycles.
+     - Figures corrected. The deadline is still met.
+     - Done

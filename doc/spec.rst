@@ -909,12 +909,13 @@ Replica IFFT without saturation, gain clamped to 1.75       674          changed
 Residual FFT at 16 bits                                     1,024        changed
 ==========================================================  ===========  ==========
 
-A shared IFFT waits at most 1,025 cycles for the other carrier of its pair,
-whatever their relative timing, which leaves 159 cycles of the slack of section
-7.8 at w = 128. Sharing the residual FFT as well, or a tracker between two
-carriers, does not fit that budget. The bit-exact changes together come to about
-61,100 LUT positions, which places and routes, and all of them to about 57,400,
-still about 9% above the estimate.
+A shared IFFT saves two engines in all. The waiting carrier is granted at most
+1,036 cycles after it is ready, which leaves 148 cycles of the slack of section
+7.8 at w = 128 and lowers the update limit to 853 cycles after the last pilot.
+The review of this change found two faults of high severity in restarts of one
+carrier, listed with their fixes in the design review, and it is not built.
+Sharing the residual FFT as well, or a tracker between two carriers, does not
+fit the budget of section 7.8.
 
 16 Assumed figures
 ==================
