@@ -19,6 +19,9 @@ PNR_FLAGS  ?=
 SYNTH_CMD   = read_slang -DSYNTHESIS -v $(ECP5_CELLS) $(RTL_FILES) --top $(TOP); \
               synth_ecp5 -nowidelut -top $(TOP) -json $$dir/$(TOP).json; tee -q -o $$dir/synth_stat.txt stat
 PNR_CMD     = nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --placer static $(PNR_FLAGS)
+# The allow-fail option changes only the exit status, so it is left out of the
+# key and a diagnostic result is read by the same targets.
+PNR_KEY_CMD = $(filter-out --timing-allow-fail,$(PNR_CMD))
 
 SYNTH_TARGETS += synth pack
 FULL_TARGETS  += pnr-seeds
@@ -57,7 +60,7 @@ pack: synth
 # version, its command and the constraints. The report and the routed design
 # are kept even when a clock misses, so that the miss can be read.
 define pnr_seed
-	@key=$$( (nextpnr-ecp5 --version 2>&1; echo "$(PNR_CMD)"; cat $(LPF)) | sha1sum | cut -c1-12); \
+	@key=$$( (nextpnr-ecp5 --version 2>&1; echo "$(PNR_KEY_CMD)"; cat $(LPF)) | sha1sum | cut -c1-12); \
 	dir=$$(readlink -f $(FLOW_DIR)/synth)/pnr-$$key-seed$(1); \
 	if [ -s $$dir/report.json ] && [ -f $$dir/done ]; then \
 	    echo "pnr: seed $(1) already in $$dir"; \
