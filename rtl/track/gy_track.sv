@@ -459,16 +459,14 @@ module gy_track #(
     logic [8:0]         sign_word;   // 6p + 3
     logic [11:0]        nco_index;
     logic signed [17:0] nco_cos, nco_sin;
-    logic signed [17:0] pa_r_re, pa_r_im;
     logic [1:0]         pa_sign, pa_sign_cur, pa_sign_prev;
-    logic signed [17:0] pa_gb_re, pa_gb_im, pa_gb2_re, pa_gb2_im;
-    logic signed [23:0] pa_st_re, pa_st_im;
+    logic signed [17:0] pa_g_re, pa_g_im;
+    logic signed [23:0] pa_st;
     logic signed [17:0] pa_e_re, pa_e_im, pa_ep_re, pa_ep_im;
     logic signed [18:0] pa_s_re, pa_s_im;
     logic signed [17:0] pa_v_re, pa_v_im;
-    logic signed [23:0] pa_ns_re, pa_ns_im;
-    logic signed [23:0] pa_st2_re, pa_st2_im;
-    logic signed [27:0] pa_delta_re, pa_delta_im;
+    logic signed [23:0] pa_ns;
+    logic signed [27:0] pa_delta;
     logic signed [17:0] pa_gn_re, pa_gn_im;
     logic signed [38:0] pa_a_term;
     logic signed [17:0] pa_u_re, pa_u_im;
@@ -483,16 +481,14 @@ module gy_track #(
     logic [39:0]        b_m;
 
     // ---- pass op validity: op group g handles pilot pass_frame - g ----
-    logic [6:0] pilot0, pilot1, pilot2, pilot3;
-    logic       op0, op1, op2, op3;
+    logic [6:0] pilot0, pilot1, pilot2;
+    logic       op0, op1, op2;
     assign pilot0 = pass_frame;
     assign pilot1 = pass_frame - 7'd1;
     assign pilot2 = pass_frame - 7'd2;
-    assign pilot3 = pass_frame - 7'd3;
     assign op0 = seq == SQ_PASS && pass_frame < 7'd70;
     assign op1 = seq == SQ_PASS && pass_frame >= 7'd1 && pass_frame < 7'd71;
     assign op2 = seq == SQ_PASS && pass_frame >= 7'd2 && pass_frame < 7'd72;
-    assign op3 = seq == SQ_PASS && pass_frame >= 7'd3 && pass_frame < 7'd73;
 
     // ---- NCO ----
     gy_track_nco #(.TABLE_DIR(TABLE_DIR)) nco (
@@ -588,11 +584,11 @@ module gy_track #(
     always_comb begin
         capture_raddr = {w_half, pilot0};
         record_raddr  = {w_symbol[1:0], sign_word - ((pilot0 >= 7'd35) ? 9'd1 : 9'd0)};
-        state_raddr   = {1'b0, pilot0};
-        table_raddr   = {w_symbol[0], 1'b0, pilot0};
+        state_raddr   = {1'b0, pilot1};
+        table_raddr   = {w_symbol[0], 1'b0, pilot1};
         state_we      = 1'b0;
         state_waddr   = {1'b0, pilot1};
-        state_wdata   = pa_ns_re;
+        state_wdata   = pa_ns;
         table_we      = 1'b0;
         table_waddr   = {w_symbol[0], 1'b0, pilot2};
         table_wdata   = {pa_gn_im, pa_gn_re};
@@ -617,29 +613,24 @@ module gy_track #(
         end
 
         if (seq == SQ_PASS) begin
-            case (pass_phase)
-                3'd1: state_raddr = {1'b0, pilot0};
-                3'd2: state_raddr = {1'b1, pilot0};
-                default: ;
-            endcase
+            // state of pilot p + 1 read in turn, real then imaginary
+            if (pass_phase == 3'd2) state_raddr = {1'b1, pilot1};
             if (pass_phase == 3'd4 && op1) begin
                 state_we    = 1'b1;
                 state_waddr = {1'b0, pilot1};
-                state_wdata = pa_ns_re;
             end
             if (pass_phase == 3'd0 && op2) begin
                 state_we    = 1'b1;
                 state_waddr = {1'b1, pilot2};
-                state_wdata = pa_ns_im;
             end
-            if (pass_phase == 3'd0 && op2) begin
+            if (pass_phase == 3'd1 && op2) begin
                 table_we    = 1'b1;
                 table_waddr = {w_symbol[0], 1'b0, pilot2};
                 table_wdata = {pa_gn_im, pa_gn_re};
             end
-            if (pass_phase == 3'd1 && op3 && pilot3 != 7'd0) begin
+            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) begin
                 table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b1, pilot3 - 7'd1};
+                table_waddr = {w_symbol[0], 1'b1, pilot2 - 7'd1};
                 table_wdata = {pa_step_im, pa_step_re};
             end
         end
@@ -655,10 +646,10 @@ module gy_track #(
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd3: begin   // E = R (cos, sin)
-                    mul_a0_d = pa_r_re; mul_b0_d = nco_cos;
-                    mul_a1_d = pa_r_im; mul_b1_d = nco_sin;
-                    mul_a2_d = pa_r_re; mul_b2_d = nco_sin;
-                    mul_a3_d = pa_r_im; mul_b3_d = nco_cos;
+                    mul_a0_d = capture_q[17:0];  mul_b0_d = nco_cos;
+                    mul_a1_d = capture_q[35:18]; mul_b1_d = nco_sin;
+                    mul_a2_d = capture_q[17:0];  mul_b2_d = nco_sin;
+                    mul_a3_d = capture_q[35:18]; mul_b3_d = nco_cos;
                 end
                 3'd2: begin   // E_p conj(E_p-1)
                     mul_a0_d = pa_e_re; mul_b0_d = pa_ep_re;
@@ -667,10 +658,10 @@ module gy_track #(
                     mul_a3_d = pa_e_re; mul_b3_d = pa_ep_im;
                 end
                 3'd4: begin   // U = V conj(G)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_gb2_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_gb2_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_gb2_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_gb2_im;
+                    mul_a0_d = pa_v_re; mul_b0_d = pa_g_re;
+                    mul_a1_d = pa_v_im; mul_b1_d = pa_g_im;
+                    mul_a2_d = pa_v_im; mul_b2_d = pa_g_re;
+                    mul_a3_d = pa_v_re; mul_b3_d = pa_g_im;
                 end
                 3'd0: begin   // V_p conj(V_p-4)
                     mul_a0_d = pa_v_re; mul_b0_d = pa_v4_re;
@@ -681,8 +672,8 @@ module gy_track #(
                 default: begin   // 5461 G_new and |G|^2
                     mul_a0_d = pa_gn_re;  mul_b0_d = STEP_GAIN;
                     mul_a1_d = pa_gn_im;  mul_b1_d = STEP_GAIN;
-                    mul_a2_d = pa_gb2_re; mul_b2_d = pa_gb2_re;
-                    mul_a3_d = pa_gb2_im; mul_b3_d = pa_gb2_im;
+                    mul_a2_d = pa_g_re;  mul_b2_d = pa_g_re;
+                    mul_a3_d = pa_g_im;  mul_b3_d = pa_g_im;
                 end
             endcase
         end
@@ -694,7 +685,7 @@ module gy_track #(
     // Each pilot takes five cycles. Op group g works on pilot pass_frame - g,
     // and every register below is written once per frame at a fixed phase and
     // read before the same phase comes round again.
-    logic signed [27:0] delta_re, delta_im;
+    logic signed [27:0] delta;
     logic signed [17:0] e_re_next, e_im_next;
 
     // phi_p = -((k_p A) >> 2) - theta_c, table index rnd(phi_p, 12)
@@ -724,8 +715,8 @@ module gy_track #(
         return scaled[27:0];
     endfunction
 
-    assign delta_re = gain_delta(pa_s_re, w_mg);
-    assign delta_im = gain_delta(pa_s_im, w_mg);
+    // one lane for both components, real in phase 2 and imaginary in phase 3
+    assign delta = gain_delta((pass_phase == 3'd2) ? pa_s_re : pa_s_im, w_mg);
 
     // Re(S_p conj(S_p-1)) from E_p conj(E_p-1): the pilot signs turn it into
     // +-2 times the real or the imaginary part.
@@ -764,22 +755,18 @@ module gy_track #(
                     end
                     if (op2 && pilot2 != 7'd0 && w_gain_en)
                         a_m <= a_m + 46'(pa_a_term);
+                    if (op2) pa_gn_im <= gain_of(pa_ns);
                 end
                 3'd1: begin
-                    if (op0) begin
-                        pa_r_re  <= capture_q[17:0];
-                        pa_r_im  <= capture_q[35:18];
-                        pa_sign  <= (pilot0 >= 7'd35) ? {record_q[15], record_q[11]} : {record_q[7], record_q[3]};
-                        pa_gb_re <= table_q[17:0];
-                        pa_gb_im <= table_q[35:18];
-                    end
+                    if (op0)
+                        pa_sign <= (pilot0 >= 7'd35) ? {record_q[15], record_q[11]} : {record_q[7], record_q[3]};
                     if (op1) begin
                         pa_s_re      <= signed_add(pa_e_re, pa_sign[1], pa_e_im, pa_sign[0]);
                         pa_s_im      <= signed_add(pa_e_im, pa_sign[1], pa_e_re, !pa_sign[0]);
                         pa_sign_prev <= pa_sign_cur;
                         pa_sign_cur  <= pa_sign;
-                        pa_gb2_re    <= pa_gb_re;
-                        pa_gb2_im    <= pa_gb_im;
+                        pa_g_re      <= table_q[17:0];
+                        pa_g_im      <= table_q[35:18];
                     end
                     if (op2) begin
                         pa_u_re  <= rnd14_sat18(sum_conj_re);
@@ -787,14 +774,11 @@ module gy_track #(
                     end
                 end
                 3'd2: begin
-                    if (op0) pa_st_re <= state_q;
                     if (op1) begin
-                        pa_v_re  <= sat18(25'(pa_gb2_re) + 25'($signed({pa_s_re, 3'b0})));
-                        pa_v_im  <= sat18(25'(pa_gb2_im) + 25'($signed({pa_s_im, 3'b0})));
-                        pa_delta_re <= w_gain_en ? delta_re : 28'sd0;
-                        pa_delta_im <= w_gain_en ? delta_im : 28'sd0;
-                        pa_st2_re   <= pa_st_re;
-                        pa_st2_im   <= pa_st_im;
+                        pa_v_re  <= sat18(25'(pa_g_re) + 25'($signed({pa_s_re, 3'b0})));
+                        pa_v_im  <= sat18(25'(pa_g_im) + 25'($signed({pa_s_im, 3'b0})));
+                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_st    <= state_q;
                     end
                     if (op2 && w_usable) begin
                         q_phi_re <= q_phi_re + 26'(pa_u_re);
@@ -806,10 +790,10 @@ module gy_track #(
                     end
                 end
                 3'd3: begin
-                    if (op0) pa_st_im <= state_q;
                     if (op1) begin
-                        pa_ns_re <= sat24(29'(pa_st2_re) + 29'(pa_delta_re));
-                        pa_ns_im <= sat24(29'(pa_st2_im) + 29'(pa_delta_im));
+                        pa_ns    <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_st    <= state_q;
                     end
                     if (op2) begin
                         pa_step_re <= rnd16_sat18(38'($signed(mul_p0[31:0]) - pa_pp_re));
@@ -822,8 +806,8 @@ module gy_track #(
                 default: begin
                     if (op1) begin
                         pa_a_term <= a_term_next;
-                        pa_gn_re  <= gain_of(pa_ns_re);
-                        pa_gn_im  <= gain_of(pa_ns_im);
+                        pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_gn_re  <= gain_of(pa_ns);
                     end
                     if (op2 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
                 end
@@ -1185,7 +1169,7 @@ module gy_track #(
                 SQ_PASS: begin
                     pass_phase <= (pass_phase == 3'd4) ? 3'd0 : pass_phase + 3'd1;
                     if (pass_phase == 3'd4) pass_frame <= pass_frame + 7'd1;
-                    if (pass_phase == 3'd4 && pass_frame == 7'd72) begin
+                    if (pass_phase == 3'd4 && pass_frame == 7'd71) begin
                         if (w_usable) seq <= SQ_ALU;
                         else          seq <= SQ_UPDATE;
                         alu_start  <= w_usable;
