@@ -152,11 +152,12 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Window descriptors, one per capture half (window symbol parity)
     // ------------------------------------------------------------------------
-    logic [1:0][31:0] desc_symbol;
-    logic [1:0][23:0] desc_offset;
-    logic [1:0][23:0] desc_phase;
+    // Symbol, offset, phase and guard sit in LUT memory. The low symbol
+    // bits and the usable flag are also kept in flip-flops for the pick.
+    logic [80:0]      desc_mem [0:1];
+    logic [80:0]      desc_word;
+    logic [1:0][7:0]  desc_low;
     logic [1:0]       desc_usable;
-    logic [1:0]       desc_meters_ok;
     logic [1:0]       desc_pending;
     logic [1:0][6:0]  desc_pilots;
     logic             capture_half;
@@ -220,16 +221,17 @@ module gy_track #(
                 desc_pilots[capture_half] <= desc_pilots[capture_half] + 7'd1;
             if (win_valid) begin
                 capture_half                     <= win_symbol[0];
-                desc_symbol[win_symbol[0]]       <= win_symbol;
-                desc_offset[win_symbol[0]]       <= win_offset;
-                desc_phase[win_symbol[0]]        <= win_phase;
+                desc_low[win_symbol[0]]          <= win_symbol[7:0];
                 desc_usable[win_symbol[0]]       <= win_usable;
-                desc_meters_ok[win_symbol[0]]    <= win_meters_ok || !METER_GUARD;
                 desc_pending[win_symbol[0]]      <= 1'b1;
                 desc_pilots[win_symbol[0]]       <= '0;
             end
         end
     end
+
+    always_ff @(posedge clk_proc)
+        if (win_valid)
+            desc_mem[win_symbol[0]] <= {win_meters_ok || !METER_GUARD, win_phase, win_offset, win_symbol};
 
     // Readiness is registered, and a descriptor written or released in that
     // cycle reads as not ready, so the pick never sees a stale half.
@@ -251,7 +253,7 @@ module gy_track #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] desc_age;   // sign only
     /* verilator lint_on UNUSEDSIGNAL */
-    assign desc_age    = desc_symbol[1][7:0] - desc_symbol[0][7:0];
+    assign desc_age    = desc_low[1] - desc_low[0];
     assign window_any  = desc_ready[0] || desc_ready[1];
     assign window_pick = (desc_ready[0] && desc_ready[1]) ? desc_age[7] : desc_ready[1];
 
@@ -987,8 +989,9 @@ module gy_track #(
     logic [1:0]  pick_mode;
     logic        pick_usable;
     logic        pick_fll;
-    logic [31:0] pick_symbol;
-    assign pick_symbol = desc_symbol[window_pick];
+    logic [7:0]  pick_symbol;
+    assign desc_word   = desc_mem[window_pick];
+    assign pick_symbol = desc_low[window_pick];
     assign pick_mode   = mode_sym[pick_symbol[1:0]];
     assign pick_usable = desc_usable[window_pick]
                          && slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]
@@ -1114,12 +1117,12 @@ module gy_track #(
                             end
                         end
                     end else if (window_any) begin
-                        w_symbol    <= pick_symbol;
+                        w_symbol    <= desc_word[31:0];
                         w_half      <= window_pick;
-                        w_phase     <= desc_phase[window_pick];
-                        w_offset    <= desc_offset[window_pick];
+                        w_phase     <= desc_word[79:56];
+                        w_offset    <= desc_word[55:32];
                         w_usable    <= pick_usable;
-                        w_meters_ok <= desc_meters_ok[window_pick];
+                        w_meters_ok <= desc_word[80];
                         w_mode      <= pick_mode;
                         w_fll       <= pick_fll;
                         w_gain_en   <= pick_usable && !pick_fll;
@@ -1288,8 +1291,8 @@ module gy_track #(
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
         if (!rst && seq == SQ_IDLE && !sequence_break && window_any && slot_done[pick_symbol[1:0]]
-            && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == pick_symbol))
-            $error("gy_track: short tag compare differs for window %0d", pick_symbol);
+            && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == desc_word[31:0]))
+            $error("gy_track: short tag compare differs for window %0d", desc_word[31:0]);
     end
 `endif
 
