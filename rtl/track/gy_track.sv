@@ -989,9 +989,9 @@ module gy_track #(
     logic [1:0]  pick_mode;
     logic        pick_usable;
     logic        pick_fll;
-    logic [7:0]  pick_symbol;
+    logic [5:0]  pick_symbol;
     assign desc_word   = desc_mem[window_pick];
-    assign pick_symbol = desc_low[window_pick];
+    assign pick_symbol = window_pick ? desc_low[1][5:0] : desc_low[0][5:0];
     assign pick_mode   = mode_sym[pick_symbol[1:0]];
     assign pick_usable = desc_usable[window_pick]
                          && slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]
