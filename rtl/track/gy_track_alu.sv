@@ -65,7 +65,7 @@ module gy_track_alu #(
         ST_E_CLEAR, ST_E_LOAD, ST_E_SUB, ST_E_ADD,
         ST_T_LOAD, ST_T_DEC, ST_T_CMP
     } state_t;
-    state_t state;
+    state_t state, state_next;
 
     typedef enum logic [2:0] {B_ZERO, B_Q, B_S, B_Z, B_M, B_AVG_A, B_AVG_B} bsel_t;
 
@@ -146,51 +146,109 @@ module gy_track_alu #(
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
+    // Registered, because it is first read two cycles after the job changes.
     logic [5:0] shift_amount;
-    always_comb begin
+    always_ff @(posedge clk_proc) begin
         case (job)
-            JOB_DPOS:   shift_amount = {2'b0, kp_tau} + 6'd2;
-            JOB_DRHO:   shift_amount = {2'b0, ki_tau} + 6'd2;
-            JOB_DTHETA: shift_amount = {2'b0, kp_phi};
-            JOB_DF:     shift_amount = 6'd16 + {2'b0, fll ? k_fll : ki_phi};
-            JOB_THR:    shift_amount = cancel ? t_exit : t_enter;
-            default:    shift_amount = {2'b0, k_est};
+            JOB_DPOS:   shift_amount <= {2'b0, kp_tau} + 6'd2;
+            JOB_DRHO:   shift_amount <= {2'b0, ki_tau} + 6'd2;
+            JOB_DTHETA: shift_amount <= {2'b0, kp_phi};
+            JOB_DF:     shift_amount <= 6'd16 + {2'b0, fll ? k_fll : ki_phi};
+            JOB_THR:    shift_amount <= cancel ? t_exit : t_enter;
+            default:    shift_amount <= {2'b0, k_est};
         endcase
     end
 
+    // The select, inversion and carry of the adder are registered from the
+    // next state, so the state decode stays off the carry chain. The carry
+    // of the last rounding shift is found one count early.
+    logic shift_carry_next;
     always_comb begin
-        b_sel    = B_ZERO;
-        b_invert = 1'b0;
-        b_carry  = 1'b0;
         case (state)
-            ST_A_LOAD:  b_sel = B_Q;
+            ST_SHIFT:  shift_carry_next = count == 6'd1 && rounding;
+            ST_M_STEP: shift_carry_next = shift_amount == 6'd1;
+            ST_E_SUB:  shift_carry_next = k_est == 4'd1;
+            default:   shift_carry_next = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk_proc) begin
+        b_sel    <= B_ZERO;
+        b_invert <= 1'b0;
+        b_carry  <= 1'b0;
+        case (state_next)
+            ST_A_LOAD:  b_sel <= B_Q;
             ST_A_NEG1: begin
-                b_sel    = B_S;
-                b_invert = 1'b1;
-                b_carry  = 1'b1;
+                b_sel    <= B_S;
+                b_invert <= 1'b1;
+                b_carry  <= 1'b1;
             end
             ST_A_ITER2: begin
-                b_sel    = B_S;
-                b_invert = !direction;
-                b_carry  = !direction;
+                b_sel    <= B_S;
+                b_invert <= !direction;
+                b_carry  <= !direction;
             end
-            ST_M_STEP:  b_sel = B_Z;
-            ST_SHIFT:   b_carry = count == '0 && rounding;
-            ST_E_LOAD:  b_sel = B_M;
+            ST_M_STEP:  b_sel <= B_Z;
+            ST_SHIFT:   b_carry <= shift_carry_next;
+            ST_E_LOAD:  b_sel <= B_M;
             ST_E_SUB, ST_E_ADD: begin
-                b_sel    = bsel_t'(job_est_b ? B_AVG_B : B_AVG_A);
-                b_invert = state == ST_E_SUB;
-                b_carry  = state == ST_E_SUB;
+                b_sel    <= bsel_t'(job_est_b ? B_AVG_B : B_AVG_A);
+                b_invert <= state_next == ST_E_SUB;
+                b_carry  <= state_next == ST_E_SUB;
             end
-            ST_T_LOAD:  b_sel = B_AVG_B;
+            ST_T_LOAD:  b_sel <= B_AVG_B;
             ST_T_CMP: begin
-                b_sel    = B_AVG_A;
-                b_invert = 1'b1;
-                b_carry  = 1'b1;
+                b_sel    <= B_AVG_A;
+                b_invert <= 1'b1;
+                b_carry  <= 1'b1;
             end
             // a - 1 as a + ~0
-            ST_T_DEC:   b_invert = 1'b1;
+            ST_T_DEC:   b_invert <= 1'b1;
             default: ;
+        endcase
+    end
+
+    // ---- next state ----
+    always_comb begin
+        state_next = state;
+        case (state)
+            ST_IDLE: if (start) state_next = ST_A_CLEAR;
+            ST_NEXT:
+                case (job + 4'd1)
+                    JOB_PHI:    state_next = ST_A_CLEAR;
+                    // dtheta is held in the frequency-locked part
+                    JOB_DTHETA: if (!fll) state_next = ST_M_CLEAR;
+                    JOB_EST_A, JOB_EST_B: state_next = state_t'(fll ? ST_IDLE : ST_E_CLEAR);
+                    JOB_THR:    state_next = ST_E_CLEAR;
+                    JOB_END:    state_next = ST_IDLE;
+                    default:    state_next = ST_M_CLEAR;
+                endcase
+            ST_A_CLEAR: state_next = ST_A_LOAD;
+            ST_A_LOAD:  state_next = ST_A_TEST;
+            ST_A_TEST:  state_next = ST_A_NORM;
+            ST_A_NORM:
+                if (need_shift)       state_next = ST_A_TEST;
+                else if (zero_vector) state_next = ST_NEXT;
+                else if (acc[51])     state_next = ST_A_NEG0;
+                else                  state_next = ST_A_ITER0;
+            ST_A_NEG0:  state_next = ST_A_NEG1;
+            ST_A_NEG1:  state_next = ST_A_NEG2;
+            ST_A_NEG2:  state_next = ST_A_ITER0;
+            ST_A_ITER0: state_next = ST_A_ITER1;
+            ST_A_ITER1: state_next = ST_A_ITER2;
+            ST_A_ITER2: state_next = state_t'((step == 4'd15) ? ST_NEXT : ST_A_ITER0);
+            ST_M_CLEAR: state_next = ST_M_STEP;
+            ST_M_STEP:
+                if (bit_index == 5'd23) state_next = state_t'((shift_amount != '0) ? ST_SHIFT : ST_NEXT);
+            ST_SHIFT:   if (count == '0) state_next = after_shift(job);
+            ST_E_CLEAR: state_next = state_t'((job == JOB_THR) ? ST_T_LOAD : ST_E_LOAD);
+            ST_E_LOAD:  state_next = ST_E_SUB;
+            ST_E_SUB:   state_next = state_t'((k_est != '0) ? ST_SHIFT : ST_E_ADD);
+            ST_E_ADD:   state_next = ST_NEXT;
+            ST_T_LOAD:  state_next = ST_T_DEC;
+            ST_T_DEC:   state_next = ST_SHIFT;
+            ST_T_CMP:   state_next = ST_IDLE;
+            default:    state_next = ST_IDLE;
         endcase
     end
 
@@ -220,8 +278,7 @@ module gy_track_alu #(
                     job       <= JOB_TAU;
                     job_phi   <= 1'b0;
                     job_est_b <= 1'b0;
-                    thr_pass <= 1'b0;
-                    state    <= ST_A_CLEAR;
+                    thr_pass  <= 1'b0;
                 end
 
                 // store the finished job, then start the next one
@@ -235,56 +292,25 @@ module gy_track_alu #(
                     job       <= job + 4'd1;
                     job_phi   <= job + 4'd1 == JOB_PHI;
                     job_est_b <= job + 4'd1 == JOB_EST_B;
-                    case (job + 4'd1)
-                        JOB_PHI:    state <= ST_A_CLEAR;
-                        // dtheta is held in the frequency-locked part
-                        JOB_DTHETA: if (!fll) state <= ST_M_CLEAR;
-                        JOB_EPS_F: begin
-                            last_angle <= z;
-                            job   <= JOB_DF;
-                            state <= ST_M_CLEAR;
-                        end
-                        JOB_EST_A, JOB_EST_B: state <= state_t'(fll ? ST_IDLE : ST_E_CLEAR);
-                        JOB_THR:    state <= ST_E_CLEAR;
-                        JOB_END: begin
-                            done  <= 1'b1;
-                            state <= ST_IDLE;
-                        end
-                        default:    state <= ST_M_CLEAR;
-                    endcase
-                    if (job + 4'd1 == JOB_EST_A && fll) done <= 1'b1;
+                    if (job + 4'd1 == JOB_EPS_F) begin
+                        last_angle <= z;
+                        job        <= JOB_DF;
+                    end
+                    if (job + 4'd1 == JOB_END || (job + 4'd1 == JOB_EST_A && fll)) done <= 1'b1;
                 end
 
                 // ---- angle of (acc, ys) into z ----
-                ST_A_CLEAR: state <= ST_A_LOAD;
-                ST_A_LOAD:  state <= ST_A_TEST;
                 ST_A_TEST: begin
                     need_shift  <= need_x || need_y;
                     zero_vector <= is_zero;
-                    state       <= ST_A_NORM;
                 end
-                ST_A_NORM: begin
-                    step <= '0;
-                    if (need_shift)       state <= ST_A_TEST;
-                    else if (zero_vector) state <= ST_NEXT;
-                    else if (acc[51])     state <= ST_A_NEG0;
-                    else                  state <= ST_A_ITER0;
-                end
-                ST_A_NEG0:  state <= ST_A_NEG1;
-                ST_A_NEG1:  state <= ST_A_NEG2;
-                ST_A_NEG2:  state <= ST_A_ITER0;
-                ST_A_ITER0: state <= ST_A_ITER1;
-                ST_A_ITER1: state <= ST_A_ITER2;
-                ST_A_ITER2: begin
-                    step  <= step + 4'd1;
-                    state <= state_t'((step == 4'd15) ? ST_NEXT : ST_A_ITER0);
-                end
+                ST_A_NORM:  step <= '0;
+                ST_A_ITER2: step <= step + 4'd1;
 
                 // ---- constant product, 23 steps, then the rounding shift ----
                 ST_M_CLEAR: begin
                     bit_index    <= 5'd1;
                     constant_bit <= constant[0];
-                    state        <= ST_M_STEP;
                 end
                 ST_M_STEP: begin
                     bit_index    <= bit_index + 5'd1;
@@ -292,41 +318,31 @@ module gy_track_alu #(
                     if (bit_index == 5'd23) begin
                         rounding <= shift_amount != '0;
                         count    <= (shift_amount != '0) ? shift_amount - 6'd1 : 6'd0;
-                        state    <= state_t'((shift_amount != '0) ? ST_SHIFT : ST_NEXT);
                     end
                 end
 
                 // rnd(x, s) taken as ((x >> (s - 1)) + 1) >> 1
-                ST_SHIFT: begin
-                    count <= count - 6'd1;
-                    if (count == '0) state <= after_shift(job);
-                end
+                ST_SHIFT: count <= count - 6'd1;
 
                 // ---- average update, avg + rnd(m - avg, k_est) ----
-                ST_E_CLEAR: state <= state_t'((job == JOB_THR) ? ST_T_LOAD : ST_E_LOAD);
-                ST_E_LOAD:  state <= ST_E_SUB;
                 ST_E_SUB: begin
                     rounding <= k_est != '0;
                     count    <= (k_est != '0) ? {2'b0, k_est} - 6'd1 : 6'd0;
-                    state    <= state_t'((k_est != '0) ? ST_SHIFT : ST_E_ADD);
                 end
-                ST_E_ADD:   state <= ST_NEXT;
 
                 // ---- threshold, a_avg <= (b_avg - 1) >> t ----
-                ST_T_LOAD:  state <= ST_T_DEC;
                 ST_T_DEC: begin
                     rounding <= 1'b0;
                     count    <= shift_amount;
-                    state    <= ST_SHIFT;
                 end
                 ST_T_CMP: begin
                     thr_pass <= !sum[51];
                     done     <= 1'b1;
-                    state    <= ST_IDLE;
                 end
 
-                default: state <= ST_IDLE;
+                default: ;
             endcase
+            state <= state_next;
 
             if (avg_clear) begin
                 a_avg <= '0;
