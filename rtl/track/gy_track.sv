@@ -471,6 +471,7 @@ module gy_track #(
     logic signed [27:0] pa_delta;
     logic signed [17:0] pa_gn_re, pa_gn_im;
     logic signed [38:0] pa_a_term;
+    logic               pa_a_negate;
     logic signed [17:0] pa_u_re, pa_u_im;
     logic signed [17:0] pa_v4_re, pa_v4_im;
     logic signed [17:0] pa_step_re, pa_step_im;
@@ -724,7 +725,8 @@ module gy_track #(
     // +-2 times the real or the imaginary part.
     logic        sgn_i, sgn_q, sgn_ip, sgn_qp;
     logic        same_i, same_q;
-    logic signed [38:0] a_term_next;
+    logic signed [37:0] a_pick;
+    logic               a_negate;
     assign sgn_i  = pa_sign_cur[1];
     assign sgn_q  = pa_sign_cur[0];
     assign sgn_ip = pa_sign_prev[1];
@@ -732,12 +734,13 @@ module gy_track #(
     assign same_i = sgn_i == sgn_ip;
     assign same_q = sgn_q == sgn_qp;
     always_comb begin
-        if (same_i == same_q)
-            a_term_next = same_i ? {sum_conj_re, 1'b0} : -{sum_conj_re, 1'b0};
-        else if ((sgn_qp == sgn_i) && !(sgn_ip == sgn_q))
-            a_term_next = -{sum_conj_im, 1'b0};
-        else
-            a_term_next = {sum_conj_im, 1'b0};
+        if (same_i == same_q) begin
+            a_pick   = sum_conj_re;
+            a_negate = !same_i;
+        end else begin
+            a_pick   = sum_conj_im;
+            a_negate = (sgn_qp == sgn_i) && !(sgn_ip == sgn_q);
+        end
     end
 
     always_ff @(posedge clk_proc) begin
@@ -756,7 +759,7 @@ module gy_track #(
                         pa_e_im  <= e_im_next;
                     end
                     if (op2 && pilot2 != 7'd0 && w_gain_en)
-                        a_m <= a_m + 46'(pa_a_term);
+                        a_m <= a_m + 46'(pa_a_term) + 46'(pa_a_negate);
                     if (op2) pa_gn_im <= gain_of(pa_ns);
                 end
                 3'd1: begin
@@ -807,7 +810,9 @@ module gy_track #(
                 end
                 default: begin
                     if (op1) begin
-                        pa_a_term <= a_term_next;
+                        // negated as the complement here and a carry in the sum
+                        pa_a_term   <= {a_pick, 1'b0} ^ {39{a_negate}};
+                        pa_a_negate <= a_negate;
                         pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
                         pa_gn_re  <= gain_of(pa_ns);
                     end
@@ -1028,14 +1033,12 @@ module gy_track #(
     // decision, and the idle state waits out that cycle, so no stale tag is
     // ever looked up.
     logic        build_seen;
-    logic [31:0] build_follow;
 
     always_ff @(posedge clk_proc) begin
         if (rst) begin
             sequence_break <= 1'b0;
         end else begin
-            sequence_break <= build_req && (!build_seen || build_symbol != build_follow);
-            if (build_req) build_follow <= build_symbol + 32'd1;
+            sequence_break <= build_req && (!build_seen || build_symbol != build_pending_symbol + 32'd1);
         end
     end
 
