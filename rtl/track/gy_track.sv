@@ -210,15 +210,22 @@ module gy_track #(
     logic       window_release;
     logic       window_half;
 
+    // Pilots are counted a cycle after capture to keep the pilot test off
+    // the counters.
+    logic counted_pilot, counted_half;
+
     always_ff @(posedge clk_proc) begin
+        counted_pilot <= 1'b0;
         if (rst) begin
             desc_pending <= '0;
             desc_pilots  <= '0;
             capture_half <= 1'b0;
         end else begin
+            counted_pilot <= res_is_pilot;
+            counted_half  <= capture_half;
             if (window_release) desc_pending[window_half] <= 1'b0;
-            if (res_is_pilot && desc_pilots[capture_half] != 7'd70)
-                desc_pilots[capture_half] <= desc_pilots[capture_half] + 7'd1;
+            if (counted_pilot && desc_pilots[counted_half] != 7'd70)
+                desc_pilots[counted_half] <= desc_pilots[counted_half] + 7'd1;
             if (win_valid) begin
                 capture_half                     <= win_symbol[0];
                 desc_low[win_symbol[0]]          <= win_symbol[7:0];
