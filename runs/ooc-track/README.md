@@ -209,3 +209,90 @@ of the pass were not attempted in this pass. The RTL saturates the rate step
 to 32 bits and the model does not. The unit testbench never reaches that case,
 and the behaviour of the previous RTL was kept. Hold was not examined separately, and the top-level
 testbench was not run after these changes.
+
+## 6 Third area pass and timing closure
+
+The starting netlist (d995018) was measured again with the installed yosys and
+gave 3,638 LUT4, 906 CCU2C and 9 DPR16X4, so 5,459 LUT positions and 3,039
+flip-flops, where section 4 gives 5,432 and 3,036. Synthesis with the serial
+unit cut out gave 4,229 positions, so the unit holds about 1,200 of them, and
+fixing the gain shift at one value removed 295, the two barrel shifters of the
+gain steps.
+
+The gain update now runs as one lane for both components. The real part takes
+its step in phase 2 and the imaginary part in phase 3, so one shifter, one
+24-bit saturating adder and one gain rounder serve both. The state of pilot
+p + 1 is read from block RAM in the two cycles before its add, and the gain of
+p + 1 once, into one register that holds it for V, U and |G|^2. The pilot bin
+goes to the multipliers straight from the capture RAM. The new gain is written
+in phase 1 and the step in phase 4, so the pass ends one frame earlier.
+
+The window descriptors moved into LUT memory, with the low eight symbol bits
+and the usable flag kept in flip-flops for the pick. The estimate term is
+negated as a complement with the carry entering the a_m sum, and the sequence
+break compares the request with the pending symbol plus one instead of a stored
+copy.
+
+Both seeds then failed in the serial unit, from the state register through the
+select decode into the 52-bit adder.
+
+```
+ERROR: Max frequency for clock 'clk_proc': 98.18 MHz (FAIL at 107.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source alu.state_TRELLIS_FF_Q_15.Q
+```
+
+The unit now has a combinational next state, and the adder select, inversion
+and carry are registered from it. The carry of the last rounding shift is found
+one count early. The shift amount is registered from the job, because it is
+first read two cycles after the job changes. The next path ran from the pilot
+test of the capture (the division by three of the bin quarter) into the pilot
+counters, and the count now follows the capture by one cycle.
+
+```
+build/track/ooc/seed1/report.json  clk_proc  110.7 MHz against 107 MHz  met
+build/track/ooc/seed1/report.json  TRELLIS_COMB   5562 against  2400  OVER
+build/track/ooc/seed1/report.json  DP16KD            7 against     8  fits
+build/track/ooc/seed1/report.json  MULT18X18D        4 against     4  fits
+build/track/ooc/seed2/report.json  clk_proc  115.6 MHz against 107 MHz  met
+4 passed, 1 failed
+```
+
+Each step is compared in the table below. LUT positions are LUT4 + 2 x CCU2C +
+DPR16X4 from `synth_ecp5 -nowidelut`, the frequencies come from nextpnr on seeds
+1 and 2 (`make track-ooc`, except 843caaf, run with the same command by hand),
+and the cycles are the unit testbench's worst case from the last pilot to the
+update. Every commit kept 7 DP16KD and 4 MULT18X18D and passed the unit
+testbench 14 of 14. `make track-lint` passed 3 of 3 on every commit but
+256aae0, where Icarus rejected a part-select of an indexed packed array. The
+next commit (d3f5ded) selects the bits explicitly and changes no figure.
+
+| Commit  | Step                                           |  LUT4 | CCU2C | DPR16X4 | LUT pos. |    FF | Seed 1 MHz | Seed 2 MHz | Cycles |
+|---------|------------------------------------------------|------:|------:|--------:|---------:|------:|-----------:|-----------:|-------:|
+| d995018 | Start, measured again                          | 3,638 |   906 |       9 |    5,459 | 3,039 |      102.1 |      106.7 |    705 |
+| 4f2ba72 | One gain-update lane, state and gain read late | 3,459 |   861 |       9 |    5,190 | 2,843 |       98.2 |      103.8 |    700 |
+| 256aae0 | Descriptors in LUT memory                      | 3,358 |   864 |      29 |    5,115 | 2,696 |            |            |    700 |
+| 843caaf | Serial unit selects registered                 | 3,461 |   861 |      29 |    5,212 | 2,715 |      108.0 |      111.2 |    700 |
+| cf1e7b7 | Estimate term and sequence break               | 3,361 |   825 |      29 |    5,040 | 2,682 |      101.6 |      105.8 |    700 |
+| 4a2055d | Pilot count a cycle after capture              | 3,384 |   822 |      29 |    5,057 | 2,684 |      110.7 |      115.6 |    701 |
+| Target  |                                                |       |       |         |    3,200 | 2,200 |        107 |        107 |  1,000 |
+
+The frequencies of d995018 are those of section 4. Registering the selects of
+the serial unit met the timing but cost 97 positions, because the decode of the
+next state is now built beside the state register.
+
+The top-level testbench (`make top-tb`) passed 92 of 92 at 843caaf and again at
+4a2055d, and the planted fault P3 in the pass is still caught by the unit
+testbench. The multipliers' own input
+and output registers would take 288 flip-flops out of the fabric, but the
+gate-level model of MULT18X18D accepts only the combinational mode, so they
+were not used. A shared form of the multiplier operands (a0 and a3 the real
+part of one operand, a1 and a2 its imaginary part) was worked out on paper. It
+is broken by the phase that forms 5461 G and |G|^2 together, and was estimated
+at about 100 positions, so it was not built.
+
+The unit remains at 5,057 LUT positions against 3,200 and 2,684 flip-flops
+against 2,200. The largest blocks left are the serial unit (about 1,200
+positions, most of them in the 52-bit operand select and the CORDIC step), the
+multiplier operand selects of the pass, the four 38-bit product sums, the
+rounders and saturators of E, U, Z and the steps, and the 32-bit symbol
+registers of the sequencer. Hold was not examined.
