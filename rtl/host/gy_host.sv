@@ -493,16 +493,34 @@ module gy_host
     // proc to mem
     // ========================================================================
 
+    // ---- status strobes ----------------------------------------------------
+    // A carrier holds its status outputs from one strobe to the next, a whole
+    // symbol, so the mem domain copies them straight from the bus once the
+    // strobe has crossed. A strobe during its own copy owes another copy.
+    logic [3:0] status_strobe;
+
+    for (genvar c = 0; c < 4; c++) begin : g_status
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic busy;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        gy_cdc_pulse strobe_sync (
+            .src_clk (clk_proc), .src_rst (rst_proc), .src_pulse (status_valid[c]),
+            .src_busy (busy),
+            .dst_clk (clk_mem),  .dst_rst (rst_mem),  .dst_pulse (status_strobe[c])
+        );
+    end
+
     // ---- status copies -----------------------------------------------------
-    // A carrier holds its status outputs from one strobe to the next, so the
-    // eight words are sent one at a time through a FIFO into the readback
-    // memory. A strobe that finds its carrier's copy still owed is dropped,
-    // and the next symbol's copy replaces it.
+    // The word select is one-hot and the multiplexer an AND-OR tree, about a
+    // fifth smaller than a binary tree over the 27 words. The chosen word is
+    // registered, so each word takes two cycles.
     logic [3:0]  status_owed;
-    logic        status_sending, status_room, status_push;
+    logic        status_copying, status_loaded;
     logic [1:0]  status_carrier, status_first;
     logic [2:0]  status_index;
-    logic [31:0] status_data;
+    logic [31:0] status_select, status_chosen, status_data;
+    logic [31:0] status_word [32];
 
     always_comb begin
         status_first = 2'd0;
@@ -511,69 +529,58 @@ module gy_host
                 status_first = 2'(c);
     end
 
-    assign status_push = status_sending && status_room;
-
-    always_ff @(posedge clk_proc) begin
-        if (rst_proc) begin
+    always_ff @(posedge clk_mem) begin
+        if (rst_mem) begin
             status_owed    <= '0;
-            status_sending <= 1'b0;
+            status_copying <= 1'b0;
+            status_loaded  <= 1'b0;
             status_carrier <= '0;
             status_index   <= '0;
+            status_select  <= '0;
         end else begin
-            status_owed <= status_owed | status_valid;
-            if (!status_sending && |status_owed) begin
-                status_sending <= 1'b1;
-                status_carrier <= status_first;
-                status_index   <= '0;
-            end else if (status_push) begin
-                status_index <= status_index + 3'd1;
-                if (status_index == 3'd7) begin
-                    status_sending              <= 1'b0;
-                    status_owed[status_carrier] <= 1'b0;
-                end
+            status_owed <= status_owed | status_strobe;
+            if (!status_copying && |status_owed) begin
+                status_copying            <= 1'b1;
+                status_loaded             <= 1'b0;
+                status_carrier            <= status_first;
+                status_index              <= '0;
+                status_select             <= 32'(1) << {status_first, 3'd0};
+                status_owed[status_first] <= status_strobe[status_first];
+            end else if (status_mem_valid && status_mem_ready) begin
+                status_loaded <= 1'b0;
+                status_index  <= status_index + 3'd1;
+                status_select <= status_select << 1;
+                if (status_index == 3'd7)
+                    status_copying <= 1'b0;
+            end else begin
+                status_loaded <= status_copying;
             end
         end
     end
 
+    assign status_mem_valid = status_copying && status_loaded;
+    assign status_mem_word  = {status_carrier, status_index, status_data};
+
     always_comb
-        case (status_index)
-            3'd0:    status_data = status_b_avg[status_carrier*32 +: 32];
-            3'd1:    status_data = status_a_avg[status_carrier*32 +: 32];
-            3'd2:    status_data = {8'h00, status_position[status_carrier*24 +: 24]};
-            3'd3:    status_data = status_freq[status_carrier*32 +: 32];
-            3'd4:    status_data = status_rho[status_carrier*32 +: 32];
-            3'd5:    status_data = status_pin[status_carrier*32 +: 32];
-            3'd6:    status_data = status_pres[status_carrier*32 +: 32];
-            default: status_data = {29'h0, status_record_invalid[status_carrier],
-                                    status_mode[status_carrier*2 +: 2]};
-        endcase
+        for (int c = 0; c < 4; c++) begin
+            status_word[c*8]     = status_b_avg[c*32 +: 32];
+            status_word[c*8 + 1] = status_a_avg[c*32 +: 32];
+            status_word[c*8 + 2] = {8'h00, status_position[c*24 +: 24]};
+            status_word[c*8 + 3] = status_freq[c*32 +: 32];
+            status_word[c*8 + 4] = status_rho[c*32 +: 32];
+            status_word[c*8 + 5] = status_pin[c*32 +: 32];
+            status_word[c*8 + 6] = status_pres[c*32 +: 32];
+            status_word[c*8 + 7] = {29'h0, status_record_invalid[c], status_mode[c*2 +: 2]};
+        end
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0] status_write_level, status_read_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    always_comb begin
+        status_chosen = '0;
+        for (int k = 0; k < 32; k++)
+            status_chosen |= status_word[k] & {32{status_select[k]}};
+    end
 
-    gy_cdc_fifo #(.WIDTH(37), .DEPTH(16)) status_fifo (
-        .wr_clk   (clk_proc),
-        .wr_rst   (rst_proc),
-        .wr_valid (status_sending),
-        .wr_ready (status_room),
-        .wr_data  ({status_carrier, status_index, status_data}),
-        .wr_level (status_write_level),
-        .rd_clk   (clk_mem),
-        .rd_rst   (rst_mem),
-        .rd_valid (status_mem_valid),
-        .rd_ready (status_mem_ready),
-        .rd_data  (status_mem_word),
-        .rd_level (status_read_level)
-    );
-
-`ifndef SYNTHESIS
-    // The copy is taken word by word, so a carrier must not strobe again
-    // while its words are being sent.
-    always @(posedge clk_proc)
-        if (!rst_proc && status_sending && status_valid[status_carrier])
-            $fatal(1, "gy_host: status strobe of carrier %0d during its copy", status_carrier);
-`endif
+    always_ff @(posedge clk_mem)
+        status_data <= status_chosen;
 
     // ========================================================================
     // mem to idx

@@ -132,40 +132,21 @@ module gy_host_regs
     end
 
     // ---- status copies -----------------------------------------------------
-    // A copy arrives as words 0 to 7 of one carrier, CAR_STATUS last. A word
-    // waits while the host reads or writes the memory, and a copy cut short
-    // by a reset on either side is dropped from the cut on.
-    logic       status_take, status_in_copy, status_follows;
-    logic [1:0] copy_carrier;
-    logic [2:0] copy_next;
+    // A copy arrives as words 0 to 7 of one carrier, CAR_STATUS last, and a
+    // word waits while the host reads or writes the memory.
+    logic [1:0] arrived_mode;
 
-    assign status_offset  = (status_index == 3'd7) ? CAR_STATUS : CAR_SUPP_B + 5'(status_index);
-    assign status_ready   = ready && !write_valid && !read_pending;
-    assign status_take    = status_valid && status_ready;
-    assign status_follows = status_index == 3'd0
-                            || (status_in_copy && status_carrier == copy_carrier && status_index == copy_next);
-    assign status_write   = status_take && status_follows;
+    assign status_offset = (status_index == 3'd7) ? CAR_STATUS : CAR_SUPP_B + 5'(status_index);
+    assign status_ready  = ready && !write_valid && !read_pending;
+    assign status_write  = status_valid && status_ready;
 
     always_ff @(posedge clk) begin
         status_arrived <= '0;
-        if (rst) begin
-            status_in_copy <= 1'b0;
-            copy_carrier   <= '0;
-            copy_next      <= '0;
-        end else if (status_take) begin
-            status_in_copy <= status_follows && status_index != 3'd7;
-            copy_carrier   <= status_carrier;
-            copy_next      <= status_index + 3'd1;
-            if (status_follows && status_index == 3'd7)
-                status_arrived[status_carrier] <= 1'b1;
-        end
-    end
-
-    logic [1:0] arrived_mode;
-
-    always_ff @(posedge clk)
-        if (status_take)
+        if (!rst && status_write && status_index == 3'd7)
+            status_arrived[status_carrier] <= 1'b1;
+        if (status_write)
             arrived_mode <= status_data[1:0];
+    end
 
     // ---- writable registers ------------------------------------------------
     logic [FAULT_BITS-1:0] irq_mask;
