@@ -7,12 +7,13 @@ module gy_clock_monitor #(
     parameter int IDX_SILENT  = 16,
     parameter int FE_SILENT   = 32
 ) (
-    input  logic clk,
-    input  logic rst,
-    input  logic clk_idx,
-    input  logic clk_rx,
-    output logic idx_clock_good,
-    output logic fe_clock_good
+    input  logic                   clk,
+    input  logic                   rst,
+    input  logic                   clk_idx,
+    input  logic                   clk_rx,
+    output logic                   idx_clock_good,
+    output logic                   fe_clock_good,
+    output logic [WINDOW_BITS-1:0] window
 );
 
     // One divided edge per four clk_rx cycles gives 0.3 edges per mem cycle
@@ -65,12 +66,15 @@ module gy_clock_monitor #(
     end
 
     // ---- front-end clock ---------------------------------------------------
-    logic [WINDOW_BITS-1:0]     window;
+    // The count only ever steps by one from zero or one, and both bounds are
+    // above one, so the bounds are kept as flags set when the count passes
+    // them. This avoids two wide comparators.
     logic [COUNT_BITS-1:0]      edges;
     logic [$clog2(FE_SILENT):0] rx_silent;
     logic                       last_in_range, in_range, stalled;
+    logic                       above_low, above_high;
 
-    assign in_range = 64'(edges) >= FE_LOW && 64'(edges) <= FE_HIGH;
+    assign in_range = above_low && !above_high;
     assign stalled  = rx_silent == ($clog2(FE_SILENT)+1)'(FE_SILENT);
 
     always_ff @(posedge clk) begin
@@ -78,6 +82,8 @@ module gy_clock_monitor #(
         if (rst) begin
             window        <= '0;
             edges         <= '0;
+            above_low     <= 1'b0;
+            above_high    <= 1'b0;
             rx_silent     <= '0;
             last_in_range <= 1'b0;
             fe_clock_good <= 1'b0;
@@ -91,10 +97,16 @@ module gy_clock_monitor #(
 
             if (&window) begin
                 edges         <= COUNT_BITS'(rx_toggle != rx_last);
+                above_low     <= 1'b0;
+                above_high    <= 1'b0;
                 last_in_range <= in_range && !stalled;
                 fe_clock_good <= in_range && last_in_range && !stalled;
             end else if (rx_toggle != rx_last && !(&edges)) begin
                 edges <= edges + 1'b1;
+                if (64'(edges) == FE_LOW - 1)
+                    above_low <= 1'b1;
+                if (64'(edges) == FE_HIGH)
+                    above_high <= 1'b1;
             end
 
             if (stalled) begin

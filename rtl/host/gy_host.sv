@@ -152,13 +152,18 @@ module gy_host
     );
 
     // ---- monitors ----------------------------------------------------------
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [WINDOW_BITS-1:0] monitor_window;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     gy_clock_monitor #(.WINDOW_BITS(WINDOW_BITS)) monitor (
         .clk            (clk_mem),
         .rst            (rst_mem),
         .clk_idx        (clk_idx),
         .clk_rx         (clk_rx),
         .idx_clock_good (idx_clock_good),
-        .fe_clock_good  (fe_clock_good)
+        .fe_clock_good  (fe_clock_good),
+        .window         (monitor_window)
     );
 
     // ---- registers ---------------------------------------------------------
@@ -223,9 +228,17 @@ module gy_host
     assign hold_idx_reset  = control[1];
 
     // ---- watchdog ----------------------------------------------------------
+    // The watchdog takes its time from the free-running monitor window.
+`ifndef SYNTHESIS
+    initial
+        if (WATCHDOG_BITS > WINDOW_BITS)
+            $fatal(1, "gy_host: WATCHDOG_BITS above WINDOW_BITS");
+`endif
+
     gy_host_watchdog #(.LIMIT_BITS(WATCHDOG_BITS)) watchdog (
         .clk       (clk_mem),
         .rst       (rst_mem),
+        .now       (monitor_window[WATCHDOG_BITS-1:0]),
         .run       (fe_clock_good && !holdover_mem && !control[0]),
         .enable    (carrier_enabled),
         .heartbeat (status_arrived),
