@@ -34,7 +34,9 @@ module gy_host_watchdog #(
     // time one cycle before zero.
     always_ff @(posedge clk)
         for (int c = 0; c < 4; c++)
-            if (clear[c])
-                mark[c] <= rst ? '1 : now;
+            if (rst)
+                mark[c] <= '1;
+            else if (clear[c])
+                mark[c] <= now;
 
 endmodule
