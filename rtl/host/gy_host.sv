@@ -398,6 +398,18 @@ module gy_host
             if (config_proc_valid && word_offset == 4'(o))
                 staged[o] <= word_data & config_mask(5'(o));
 
+    // Only one carrier takes a set at a time, so the carriers share one stamp
+    // register, which is valid with each cfg_update.
+    logic [31:0] set_stamp;
+
+    always_ff @(posedge clk_proc)
+        if (rst_proc)
+            set_stamp <= '0;
+        else if (set_apply)
+            set_stamp <= sample_next;
+
+    assign cfg_stamp = {4{set_stamp}};
+
     for (genvar c = 0; c < 4; c++) begin : g_config
         logic [31:0] value [CONFIG_WORDS];
         logic        restart;
@@ -407,15 +419,13 @@ module gy_host
             if (rst_proc) begin
                 for (int o = 0; o < CONFIG_WORDS; o++)
                     value[o] <= config_reset(5'(o));
-                restart            <= 1'b0;
-                cfg_stamp[c*32 +: 32] <= '0;
+                restart <= 1'b0;
             end else if (set_apply && set_carrier == 2'(c)) begin
                 for (int o = 0; o < CONFIG_WORDS - 1; o++)
                     value[o] <= staged[o];
                 value[CONFIG_WORDS-1] <= word_data & config_mask(5'(CONFIG_WORDS - 1));
                 restart               <= set_restart;
                 cfg_update[c]         <= 1'b1;
-                cfg_stamp[c*32 +: 32] <= sample_next;
             end
         end
 

@@ -49,13 +49,19 @@ module gy_spi_slave (
     assign sample_edge = !sck_last && sck_sync && !cs_sync;
 
     // ---- transfer ----------------------------------------------------------
+    // One shift register takes the command, address and write data in and
+    // sends the read data out, and it holds the write data while write_valid
+    // is high.
     state_t      state;
     logic [6:0]  bit_count;
-    logic [30:0] shift_in;
-    logic [31:0] shift_out, shifted;
+    logic [31:0] shift, shifted;
+    logic [15:0] address;
     logic        reading, drive;
 
-    assign shifted = {shift_in[30:0], mosi_sync};
+    assign shifted       = {shift[30:0], mosi_sync};
+    assign write_data    = shift;
+    assign write_address = address;
+    assign read_address  = address;
 
     // MISO moves just after the detected rising edge rather than on the
     // falling edge. The synchronizers cost 30 ns, which would leave almost
@@ -87,13 +93,11 @@ module gy_spi_slave (
 
                 ACTIVE:
                     if (sample_edge) begin
-                        shift_in  <= shifted[30:0];
+                        shift     <= shifted;
                         bit_count <= bit_count + 7'd1;
 
-                        if (reading && bit_count >= 7'd32) begin
-                            spi_miso  <= shift_out[31];
-                            shift_out <= {shift_out[30:0], 1'b0};
-                        end
+                        if (reading && bit_count >= 7'd32)
+                            spi_miso <= shift[31];
 
                         case (bit_count)
                             7'd7:
@@ -102,18 +106,16 @@ module gy_spi_slave (
                                 else if (shifted[7:0] != COMMAND_WRITE)
                                     state <= DONE;
                             7'd23: begin
-                                write_address <= shifted[15:0];
-                                read_address  <= shifted[15:0];
-                                read_valid    <= reading;
+                                address    <= shifted[15:0];
+                                read_valid <= reading;
                             end
                             7'd31:
                                 if (reading) begin
-                                    spi_miso  <= read_data[31];
-                                    shift_out <= {read_data[30:0], 1'b0};
+                                    spi_miso <= read_data[31];
+                                    shift    <= {read_data[30:0], mosi_sync};
                                 end
                             7'd55:
                                 if (!reading) begin
-                                    write_data  <= shifted;
                                     write_valid <= 1'b1;
                                     state       <= DONE;
                                 end
