@@ -257,11 +257,41 @@ module gy_mem #(
             end
         end
 
-        gy_cdc_handshake #(.WIDTH(32)) request_crossing (
-            .src_clk(clk_proc), .src_rst(rst_proc), .src_valid(send), .src_ready(request_ready[c]),
-            .src_data(held_symbol),
-            .dst_clk(clk_mem), .dst_rst(rst_mem), .dst_valid(request_valid[c]),
-            .dst_data(request_symbol[32*c +: 32]));
+        // Request crossing
+        // The symbol is held in proc for as long as the request is raised, so
+        // the controller takes it from there in the cycle of request_valid
+        // rather than from a copy in the mem domain. The request is never
+        // cleared by a reset, and in reset the acknowledge follows it, so a
+        // request in flight is dropped and never delivered twice.
+        logic [31:0] sent_symbol;
+
+        /* verilator lint_off PROCASSINIT */
+        logic request     = 1'b0;
+        logic acknowledge = 1'b0;
+
+        (* async_reg = "true" *) logic [1:0] request_sync = 2'b00;
+        (* async_reg = "true" *) logic [1:0] answer_sync  = 2'b00;
+        /* verilator lint_on PROCASSINIT */
+
+        always_ff @(posedge clk_proc) begin
+            answer_sync <= {answer_sync[0], acknowledge};
+            if (send)
+                request <= 1'b1;
+            else if (request && answer_sync[1])
+                request <= 1'b0;
+            if (send)
+                sent_symbol <= held_symbol;
+        end
+
+        assign request_ready[c] = !rst_proc && !request && !answer_sync[1];
+
+        always_ff @(posedge clk_mem) begin
+            request_sync     <= {request_sync[0], request};
+            request_valid[c] <= !rst_mem && request_sync[1] && !acknowledge;
+            acknowledge      <= request_sync[1];
+        end
+
+        assign request_symbol[32*c +: 32] = sent_symbol;
 
         gy_cdc_fifo #(.WIDTH(18), .DEPTH(PREFETCH_DEPTH)) rows (
             .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_valid(prefetch_push[c]), .wr_ready(wr_ready),
