@@ -797,7 +797,9 @@ idx, mem            record descriptors (4 x 49)      gray FIFO
 idx, proc           record stamps (8 x 34)           gray FIFO
 idx, proc           bus up                           2-flop level
 mem, proc           configuration per carrier        request and acknowledge
-proc, mem           status per carrier               request and acknowledge
+proc, mem           status strobe per carrier        toggle pulse, 2-flop
+proc, mem           status words per carrier         quasi-static, copied after    stable one symbol
+                                                     the strobe
 mem, idx            IDX_LATE                         request and acknowledge
 proc, mem           prefetch requests                request and acknowledge
 mem, proc           prefetch data (512 x 18) per     gray FIFO
@@ -877,7 +879,7 @@ Tracker                      4      5,432          3,036  7    4    2,400
 Replica path and subtractor  4      6,249          4,481  7    11   2,100
 Index capture, SDRAM         1      2,488          1,867  5    0    3,500
 LVDS gearing and clocks      1      about 1,400    1,144  0    0    1,800
-Host registers               1      1,936          2,536  1    0    1,200
+Host registers               1      1,734          2,376  1    0    1,200
 Correlator                   1      not built                       2,500
 ===========================  =====  =============  =====  ===  ===  ========
 

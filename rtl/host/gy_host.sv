@@ -228,17 +228,21 @@ module gy_host
     assign hold_idx_reset  = control[1];
 
     // ---- watchdog ----------------------------------------------------------
-    // The watchdog takes its time from the free-running monitor window.
-`ifndef SYNTHESIS
-    initial
-        if (WATCHDOG_BITS > WINDOW_BITS)
-            $fatal(1, "gy_host: WATCHDOG_BITS above WINDOW_BITS");
-`endif
+    // The watchdog takes its time from the free-running monitor window when
+    // the window is long enough, and counts its own otherwise.
+    logic [WATCHDOG_BITS-1:0] watchdog_time;
+
+    if (WATCHDOG_BITS <= WINDOW_BITS) begin : g_window_time
+        assign watchdog_time = monitor_window[WATCHDOG_BITS-1:0];
+    end else begin : g_own_time
+        always_ff @(posedge clk_mem)
+            watchdog_time <= rst_mem ? '0 : watchdog_time + 1'b1;
+    end
 
     gy_host_watchdog #(.LIMIT_BITS(WATCHDOG_BITS)) watchdog (
         .clk       (clk_mem),
         .rst       (rst_mem),
-        .now       (monitor_window[WATCHDOG_BITS-1:0]),
+        .now       (watchdog_time),
         .run       (fe_clock_good && !holdover_mem && !control[0]),
         .enable    (carrier_enabled),
         .heartbeat (status_arrived),
