@@ -73,7 +73,7 @@ module gy_host_regs
 
     // ---- readback memory ---------------------------------------------------
     // Writable registers and the carrier status copies are read back from
-    // one block RAM, which saves the wide read multiplexer. It is refilled
+    // one block RAM, and so are the three event counters. It is refilled
     // with reset values for 160 cycles after reset, well before a read
     // address can complete, so a carrier's status reads zero until its first
     // copy after a mem reset.
@@ -86,7 +86,10 @@ module gy_host_regs
     logic [7:0]  mirror_write_index;
     logic [31:0] mirror_write_data;
     logic [31:0] mirror_read;
-    logic        read_pending, select_pending;
+    logic        read_pending, read_wait, select_pending;
+    logic        count_write, count_adding, count_writing;
+    logic [1:0]  count_target;
+    logic [31:0] count_sum;
 
     assign host_write = write_valid && mirrored(write_region, write_offset);
 
@@ -95,10 +98,13 @@ module gy_host_regs
         mirror_write_index = fill_index;
         mirror_write_data  = mirror_reset(fill_index[7:5], fill_index[4:0]);
         if (ready) begin
-            mirror_write       = host_write || status_write;
+            mirror_write       = host_write || count_write || status_write;
             mirror_write_index = {write_region, write_offset};
             mirror_write_data  = write_data & mirror_mask(write_region, write_offset);
-            if (!host_write) begin
+            if (count_write) begin
+                mirror_write_index = {3'd0, REG_IDX_RECORDS + 5'(count_target)};
+                mirror_write_data  = count_sum;
+            end else if (!host_write) begin
                 mirror_write_index = {3'(status_carrier) + 3'd1, status_offset};
                 mirror_write_data  = status_data;
             end
@@ -119,9 +125,12 @@ module gy_host_regs
     // The configuration stream reads the memory in every cycle that the host
     // neither reads it nor writes, so it never meets a write to its address.
     logic [7:0] mirror_read_index;
+    logic       count_read;
+    logic [1:0] count_pick;
 
-    assign config_granted    = config_read && ready && !read_pending && !write_valid;
-    assign mirror_read_index = config_granted ? {3'(config_carrier) + 3'd1, 1'b0, config_offset}
+    assign config_granted    = config_read && ready && !read_pending && !write_valid && !count_read;
+    assign mirror_read_index = count_read     ? {3'd0, REG_IDX_RECORDS + 5'(count_pick)}
+                             : config_granted ? {3'(config_carrier) + 3'd1, 1'b0, config_offset}
                                               : {region_of(read_address[15:5]), read_address[4:0]};
     assign config_data       = mirror_read;
 
@@ -137,7 +146,7 @@ module gy_host_regs
     logic [1:0] arrived_mode;
 
     assign status_offset = (status_index == 3'd7) ? CAR_STATUS : CAR_SUPP_B + 5'(status_index);
-    assign status_ready  = ready && !write_valid && !read_pending;
+    assign status_ready  = ready && !write_valid && !read_pending && !count_writing;
     assign status_write  = status_valid && status_ready;
 
     always_ff @(posedge clk) begin
@@ -251,19 +260,53 @@ module gy_host_regs
         end
     end
 
-    // ---- counters ----------------------------------------------------------
-    logic [31:0] idx_records, idx_errors, prefetch_misses;
+    // ---- event counters ----------------------------------------------------
+    // IDX_RECORDS, IDX_ERRORS and PREFETCH_MISS are kept in the readback
+    // memory. Events are owed in small counts and added one at a time by a
+    // read-modify-write, which takes the read port in a cycle that the host
+    // read leaves free and the write port ahead of the status copies. A host
+    // read of a counter waits until every event owed to it has been added.
+    logic [2:0] events;
+    logic [2:0] owed [3];
+    logic       count_any;
+
+    assign events = {prefetch_miss, record_invalid, record_stored};
+
+    always_comb begin
+        count_any  = 1'b0;
+        count_pick = 2'd0;
+        for (int k = 2; k >= 0; k--)
+            if (owed[k] != 3'd0) begin
+                count_any  = 1'b1;
+                count_pick = 2'(k);
+            end
+    end
+
+    assign count_read  = ready && count_any && !count_adding && !count_writing
+                         && !(read_pending && !read_wait);
+    assign count_write = count_writing && !host_write;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            idx_records     <= '0;
-            idx_errors      <= '0;
-            prefetch_misses <= '0;
+            for (int k = 0; k < 3; k++)
+                owed[k] <= '0;
+            count_adding  <= 1'b0;
+            count_writing <= 1'b0;
+            count_target  <= '0;
         end else begin
-            idx_records     <= idx_records + 32'(record_stored);
-            idx_errors      <= idx_errors + 32'(record_invalid);
-            prefetch_misses <= prefetch_misses + 32'(prefetch_miss);
+            for (int k = 0; k < 3; k++)
+                owed[k] <= owed[k] + 3'(events[k]) - 3'(count_read && count_pick == 2'(k));
+            count_adding <= count_read;
+            if (count_read)
+                count_target <= count_pick;
+            if (count_adding)
+                count_writing <= 1'b1;
+            else if (count_write)
+                count_writing <= 1'b0;
         end
+
+        if (count_adding)
+            count_sum <= mirror_read + 32'd1;
     end
 
     // ---- outage timer ------------------------------------------------------
@@ -306,9 +349,19 @@ module gy_host_regs
 
     assign status_bits = {sdram_ready, idx_bus_up, holdover_active, pll_h_lock, pll_f_lock, fe_clock_good};
 
+    logic       read_counter;
+    logic [1:0] read_count;
+
+    assign read_counter = read_region == 3'd0 && read_offset >= REG_IDX_RECORDS
+                          && read_offset <= REG_PREFETCH_MISS;
+    assign read_count   = read_offset[1:0] - 2'd1;
+    assign read_wait    = read_pending && read_counter
+                          && (owed[read_count] != 3'd0
+                              || ((count_adding || count_writing) && count_target == read_count));
+
     always_ff @(posedge clk) begin
-        read_pending   <= read_valid && !rst;
-        select_pending <= read_pending && !rst;
+        read_pending   <= (read_valid || read_wait) && !rst;
+        select_pending <= read_pending && !read_wait && !rst;
 
         if (read_valid) begin
             read_region <= region_of(read_address[15:5]);
@@ -316,7 +369,7 @@ module gy_host_regs
         end
 
         if (read_pending) begin
-            from_mirror <= mirrored(read_region, read_offset)
+            from_mirror <= mirrored(read_region, read_offset) || read_counter
                            || (read_region != 3'd0 && read_region <= 3'd4
                                && read_offset >= CAR_STATUS && read_offset <= CAR_PRES);
 
@@ -325,9 +378,6 @@ module gy_host_regs
                 REG_VERSION:       global_value <= VERSION;
                 REG_STATUS:        global_value <= 32'(status_bits);
                 REG_FAULT:         global_value <= 32'(fault);
-                REG_IDX_RECORDS:   global_value <= idx_records;
-                REG_IDX_ERRORS:    global_value <= idx_errors;
-                REG_PREFETCH_MISS: global_value <= prefetch_misses;
                 REG_OUTAGE:        global_value <= outage;
                 default:           global_value <= '0;
             endcase
@@ -343,6 +393,11 @@ module gy_host_regs
     always @(posedge clk)
         if (!rst && !ready && (read_valid || write_valid))
             $error("gy_host_regs: register access before the readback memory is filled");
+
+    always @(posedge clk)
+        for (int k = 0; k < 3; k++)
+            if (!rst && events[k] && owed[k] == 3'd7)
+                $fatal(1, "gy_host_regs: more than seven events owed to counter %0d", k);
 `endif
 
 endmodule
