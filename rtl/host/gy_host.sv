@@ -281,17 +281,19 @@ module gy_host
     // mem to proc
     // ========================================================================
 
-    // ---- configuration stream ----------------------------------------------
-    // An owed carrier's nine words are read from the readback memory and sent
-    // through a FIFO with the restart flag. A write that lands while its
-    // carrier is being read owes another transfer, which carries the new set.
-    localparam int STREAM_DEPTH = 16;
+    // ---- configuration transfer --------------------------------------------
+    // An owed carrier's nine words are copied from the readback memory into
+    // its slot of a dual-clock block RAM. A request then crosses, with the
+    // carrier and restart flag held, and the proc side reads the slot, takes
+    // the set at a sample tick and acknowledges. No slot is written until the
+    // acknowledge has fallen, so the two sides never meet on one address. A
+    // write that lands while its carrier is being copied owes another
+    // transfer, which carries the new set.
+    (* ram_style = "block" *) logic [31:0] transfer_slot [64];
 
-    logic       stream_active, stream_restart, stream_room, stream_push;
-    logic       pushed_restart;
+    logic       stream_active, stream_restart, stream_push, stream_free;
     logic [1:0] stream_first, pushed_carrier;
     logic [3:0] pushed_offset;
-    logic [4:0] stream_level;
 
     always_comb begin
         stream_first = 2'd0;
@@ -300,24 +302,17 @@ module gy_host
                 stream_first = 2'(c);
     end
 
-    // The room test is registered, so it lags by a cycle. Four places are
-    // kept for that cycle, the word being pushed and the word being read, so
-    // a granted read always finds space when it is pushed a cycle later.
-    logic stream_space;
+    assign config_read = stream_active;
+    assign config_take = (stream_free && !stream_active && !stream_push && |config_pending)
+                         ? 4'(1) << stream_first : 4'h0;
 
-    always_ff @(posedge clk_mem)
-        stream_space <= 32'(stream_level) <= STREAM_DEPTH - 4;
-
-    assign config_read = stream_active && stream_space;
-    assign config_take = (!stream_active && |config_pending) ? 4'(1) << stream_first : 4'h0;
-
+    // The carrier and restart flag are not reset, because the proc side may
+    // still be reading them across a mem reset.
     always_ff @(posedge clk_mem) begin
         stream_push <= 1'b0;
         if (rst_mem) begin
-            stream_active  <= 1'b0;
-            stream_restart <= 1'b0;
-            config_carrier <= '0;
-            config_offset  <= '0;
+            stream_active <= 1'b0;
+            config_offset <= '0;
         end else begin
             if (|config_take) begin
                 stream_active  <= 1'b1;
@@ -333,73 +328,79 @@ module gy_host
         end
         pushed_carrier <= config_carrier;
         pushed_offset  <= config_offset;
-        pushed_restart <= stream_restart;
     end
 
-    logic        config_proc_valid, config_proc_ready;
-    logic [38:0] config_proc_word;
+    always_ff @(posedge clk_mem)
+        if (stream_push)
+            transfer_slot[{pushed_carrier, pushed_offset}] <= config_data;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0] stream_read_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // ---- transfer handshake --------------------------------------------------
+    // The request and acknowledge are never reset, only initialized at
+    // configuration. In a proc reset the acknowledge follows the request, so
+    // a transfer in flight is dropped and the reload after the reset sends
+    // every carrier again.
+    /* verilator lint_off PROCASSINIT */
+    logic transfer_request     = 1'b0;
+    logic transfer_acknowledge = 1'b0;
 
-    gy_cdc_fifo #(.WIDTH(39), .DEPTH(STREAM_DEPTH)) config_fifo (
-        .wr_clk   (clk_mem),
-        .wr_rst   (rst_mem),
-        .wr_valid (stream_push),
-        .wr_ready (stream_room),
-        .wr_data  ({pushed_restart, pushed_carrier, pushed_offset, config_data}),
-        .wr_level (stream_level),
-        .rd_clk   (clk_proc),
-        .rd_rst   (rst_proc),
-        .rd_valid (config_proc_valid),
-        .rd_ready (config_proc_ready),
-        .rd_data  (config_proc_word),
-        .rd_level (stream_read_level)
-    );
+    (* async_reg = "true" *) logic [1:0] request_sync     = 2'b00;
+    (* async_reg = "true" *) logic [1:0] acknowledge_sync = 2'b00;
+    /* verilator lint_on PROCASSINIT */
 
-`ifndef SYNTHESIS
-    // A word pushed without room is lost. Only a flush for a proc reset may
-    // do that, and the reload after that reset sends every carrier again.
-    always @(posedge clk_mem)
-        if (!rst_mem && stream_push && !stream_room && !config_fifo.wr_hold)
-            $fatal(1, "gy_host: configuration word pushed into a full FIFO");
-`endif
+    always_ff @(posedge clk_mem) begin
+        acknowledge_sync <= {acknowledge_sync[0], transfer_acknowledge};
+        if (stream_push && pushed_offset == 4'(CONFIG_WORDS - 1))
+            transfer_request <= 1'b1;
+        else if (acknowledge_sync[1])
+            transfer_request <= 1'b0;
+    end
 
-    // ---- set assembly in proc ----------------------------------------------
-    // Words 0 to 7 are staged, and word 8 waits at the FIFO head for a sample
-    // tick, where the whole set is taken at once. A set whose words do not run
-    // 0 to 8 on one carrier, as after a flush, is dropped.
-    logic        set_restart, set_whole, set_last, set_apply;
-    logic [1:0]  set_carrier, word_carrier;
-    logic [3:0]  set_next, word_offset;
+    assign stream_free = !transfer_request && !acknowledge_sync[1];
+
+    // ---- set assembly in proc ------------------------------------------------
+    // The slot is read word by word, words 0 to 7 are staged, and word 8 is
+    // read again until a sample tick, where the whole set is taken at once.
+    logic        set_taking, set_restart, set_apply;
+    logic [1:0]  set_carrier;
+    logic [3:0]  read_offset, word_offset;
     logic [31:0] word_data;
-    logic        set_open;
     logic [31:0] staged [CONFIG_WORDS-1];
     logic [31:0] sample_next;
 
-    assign {set_restart, word_carrier, word_offset, word_data} = config_proc_word;
-    assign set_whole = set_open && word_carrier == set_carrier && word_offset == set_next;
-    assign set_last  = config_proc_valid && word_offset == 4'(CONFIG_WORDS - 1);
-    assign set_apply = set_last && set_whole && sample_tick;
-    assign config_proc_ready = !(set_last && set_whole) || sample_tick;
+    assign set_apply   = set_taking && word_offset == 4'(CONFIG_WORDS - 1) && sample_tick;
     assign sample_next = sample_index + 32'd1;
 
     always_ff @(posedge clk_proc) begin
+        request_sync <= {request_sync[0], transfer_request};
         if (rst_proc) begin
-            set_open    <= 1'b0;
-            set_carrier <= '0;
-            set_next    <= '0;
-        end else if (config_proc_valid && config_proc_ready) begin
-            set_open    <= (word_offset == 4'd0 || set_whole) && !set_last;
-            set_carrier <= word_carrier;
-            set_next    <= word_offset + 4'd1;
+            set_taking           <= 1'b0;
+            transfer_acknowledge <= request_sync[1];
+        end else if (!set_taking && !transfer_acknowledge && request_sync[1]) begin
+            set_taking  <= 1'b1;
+            set_carrier <= config_carrier;
+            set_restart <= stream_restart;
+            read_offset <= '0;
+        end else if (set_apply) begin
+            set_taking           <= 1'b0;
+            transfer_acknowledge <= 1'b1;
+        end else if (set_taking) begin
+            if (read_offset != 4'(CONFIG_WORDS - 1))
+                read_offset <= read_offset + 4'd1;
+        end else if (!request_sync[1]) begin
+            transfer_acknowledge <= 1'b0;
         end
+    end
+
+    // The word offset marks the word at the memory output, and no word in the
+    // cycle after a take.
+    always_ff @(posedge clk_proc) begin
+        word_data   <= transfer_slot[{set_carrier, read_offset}];
+        word_offset <= (set_taking && !set_apply) ? read_offset : 4'hF;
     end
 
     always_ff @(posedge clk_proc)
         for (int o = 0; o < CONFIG_WORDS - 1; o++)
-            if (config_proc_valid && word_offset == 4'(o))
+            if (set_taking && word_offset == 4'(o))
                 staged[o] <= word_data & config_mask(5'(o));
 
     // Only one carrier takes a set at a time, so the carriers share one stamp
