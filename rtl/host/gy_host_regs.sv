@@ -89,7 +89,7 @@ module gy_host_regs
     logic        read_pending, read_wait, select_pending;
     logic        count_write, count_adding, count_writing;
     logic [1:0]  count_target;
-    logic [31:0] count_sum;
+    logic [31:0] count_base, count_sum;
 
     assign host_write = write_valid && mirrored(write_region, write_offset);
 
@@ -306,8 +306,13 @@ module gy_host_regs
         end
 
         if (count_adding)
-            count_sum <= mirror_read + 32'd1;
+            count_base <= mirror_read;
     end
+
+    // The memory output is registered before the increment, because the
+    // block RAM's clock-to-output time and the 32-bit carry chain together
+    // left clk_mem at 136.7 MHz.
+    assign count_sum = count_base + 32'd1;
 
     // ---- outage timer ------------------------------------------------------
     // Only an outage that began with a loss event is timed, so the start-up
