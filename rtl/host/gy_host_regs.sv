@@ -64,7 +64,11 @@ module gy_host_regs
     logic       write_global, write_carrier;
     logic [1:0] write_carrier_index;
 
-    assign write_region  = region_of(write_address[15:5]);
+    // The address is complete 32 SPI bits before the data, so its decode is
+    // registered to keep it out of the write path.
+    always_ff @(posedge clk)
+        write_region <= region_of(write_address[15:5]);
+
     assign write_offset  = write_address[4:0];
     assign write_carrier_index = write_region[1:0] - 2'd1;
     assign write_global  = write_valid && write_region == 3'd0;
@@ -104,7 +108,7 @@ module gy_host_regs
             if (count_write) begin
                 mirror_write_index = {3'd0, REG_IDX_RECORDS + 5'(count_target)};
                 mirror_write_data  = count_sum;
-            end else if (!host_write) begin
+            end else if (!write_valid) begin
                 mirror_write_index = {3'(status_carrier) + 3'd1, status_offset};
                 mirror_write_data  = status_data;
             end
@@ -284,7 +288,7 @@ module gy_host_regs
 
     assign count_read  = ready && count_any && !count_adding && !count_writing
                          && !(read_pending && !read_wait);
-    assign count_write = count_writing && !host_write;
+    assign count_write = count_writing && !write_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
