@@ -796,7 +796,8 @@ idx, mem            records (1,024 x 16)             gray FIFO
 idx, mem            record descriptors (4 x 49)      gray FIFO
 idx, proc           record stamps (8 x 34)           gray FIFO
 idx, proc           bus up                           2-flop level
-mem, proc           configuration per carrier        request and acknowledge
+mem, proc           configuration words per carrier  dual-clock block RAM slot,    slot held until the
+                                                     request and acknowledge       acknowledge falls
 proc, mem           status strobe per carrier        toggle pulse, 2-flop
 proc, mem           status words per carrier         quasi-static, copied after    stable one symbol
                                                      the strobe
@@ -877,9 +878,9 @@ Unit                         Count  LUT positions  FF     EBR  DSP  Estimate
 FFT and replica IFFT         8      5,286          6,123  6    8    3,200
 Tracker                      4      5,432          3,036  7    4    2,400
 Replica path and subtractor  4      6,249          4,481  7    11   2,100
-Index capture, SDRAM         1      2,488          1,867  5    0    3,500
+Index capture, SDRAM         1      2,270          1,867  5    0    3,500
 LVDS gearing and clocks      1      about 1,400    1,144  0    0    1,800
-Host registers               1      1,734          2,376  1    0    1,200
+Host registers               1      1,585          2,245  2    0    1,200
 Correlator                   1      not built                       2,500
 ===========================  =====  =============  =====  ===  ===  ========
 

@@ -6,6 +6,10 @@ nextpnr-ecp5 `--85k --package CABGA381 --speed 8 --placer static --freq 133`.
 LUT positions count LUT4 + 2 x CCU2C + DPR16X4. The budget of the requirements
 is 1,200 LUTs and 2 block RAMs.
 
+Sections 1 and 2 record the first pass, which cut the flip-flops. Sections 3
+to 8 record the second pass, which replaced both of its FIFOs and cut the
+logic.
+
 ## 1 Status copies
 
 Each carrier's status crossed into the mem domain through its own 256-bit
@@ -53,43 +57,81 @@ own copy owes another copy, which replaces the first.
 
 The multiplexer was measured by tying its output to the select. It takes 617
 LUT4 as an AND-OR tree against 750 as a binary tree. It takes in 876 status
-bits, and each LUT4 can take at most two of them with their selects, so no
-LUT multiplexer of this width comes much below 600.
+bits, and a LUT4 can take at most two of them with their selects, so no LUT
+multiplexer of this width comes much below 600.
 
 ## 4 Watchdog and clock monitor
 
 Each carrier's 15-bit watchdog counter became a mark, the time of the last
-restart of the count. The carrier expires when the free-running monitor
-window comes round to the mark again, which is exactly 2^15 cycles later. The
-front-end range test keeps two flags that are set as the edge count passes
-FE_LOW and FE_HIGH, because the count only steps by one from zero or one. This
-replaces two 18-bit comparators. Both modules were compared with the previous
-ones over random stimulus (400,000 cycles of watchdog with 18,834 expiries and
-1.5 million cycles of monitor with drifting and stopped clocks) without a
-difference.
+restart of the count. The carrier expires when a free-running time comes
+round to the mark again, exactly 2^15 cycles later. The time is the monitor
+window when the window is at least as long as the watchdog limit, as in the
+design, and a counter of its own otherwise, as in the top-level testbench
+(2^10 window). The front-end range test keeps two flags that are set as the
+edge count passes FE_LOW and FE_HIGH, because the count only steps by one
+from zero or one, and this replaces two 18-bit comparators. Both modules
+were compared with the previous ones over random stimulus (400,000 cycles of
+watchdog with 18,834 expiries, 1.5 million cycles of monitor with drifting and
+stopped clocks) without a difference.
 
-## 5 Stamps and SPI slave
+## 5 Stamps, SPI slave and write decode
 
 Only one carrier takes a configuration set in any cycle, so the four cfg_stamp
-words now come from one register, which is valid with each cfg_update. The
-top-level testbench and the unit testbench read a stamp only with its update.
-The SPI slave shifts command, address and write data through one register,
-loads the read data into it, and keeps one address for both directions. This
-removed 159 flip-flops and 31 LUT positions.
+words come from one register, valid with each cfg_update. The top-level and
+unit testbenches read a stamp only with its update. The SPI slave shifts
+command, address and write data through one register, loads the read data
+into it, and keeps one address for both directions. The address is complete
+32 SPI bits before the data, so the register file decodes it a cycle early,
+and the write data is chosen on write_valid rather than on the decoded
+address.
 
-## 6 Memory unit
+## 6 Event counters in the readback RAM
+
+IDX_RECORDS, IDX_ERRORS and PREFETCH_MISS are kept in the readback RAM. Each
+event is owed in a 3-bit count and added by a read-modify-write that takes
+the read port in a cycle the host read leaves free and the write port ahead
+of the status copies. A host read of a counter waits until every event owed
+to it has been added, so the read includes every event up to the cycle its
+address completes. The three 32-bit adders and their read multiplexer inputs
+became one incrementer. The first netlist closed clk_mem at 136.7 MHz,
+through the RAM output and the carry chain, and the word is now registered
+before the increment.
+
+A separate testbench drove the register file with events every few cycles,
+status writes and stream reads, and read the counters 482 times. Every read
+lay between the count at its address and the count at its data, and 14 reads
+under that load held events of the following cycles. More than seven owed
+events stop the simulation, which was seen with events in half the cycles.
+
+## 7 Configuration through a block RAM
+
+The configuration FIFO was replaced by a second block RAM with its write port
+in mem and its read port in proc. An owed carrier's nine words are copied
+from the readback RAM into the carrier's slot, and a four-phase request then
+crosses with the carrier and restart flag held. The proc side reads the slot,
+stages words 0 to 7, reads word 8 again until a sample tick, takes the set
+and acknowledges. No slot is written until the acknowledge has fallen, and
+the request and acknowledge are not reset, so a mem reset cannot write a slot
+that proc is reading. In a proc reset the acknowledge follows the request,
+and the reload after the reset sends every carrier again.
+
+A carrier write now reaches cfg_update 23 to 25 proc cycles after
+write_valid over the testbench run (15 to 51 with the FIFO).
+
+## 8 Memory unit
 
 Each prefetch request crossed with two copies of its 32-bit symbol, a hold
 register in proc and the destination register of the handshake. The symbol
 stays in the hold register for as long as the request is raised, so the
 controller now takes it from there in the cycle of request_valid. The pulse
-timing of the crossing is unchanged. This removed 128 flip-flops.
+timing of the crossing is unchanged.
 
-## 7 Results
+## 9 Results
 
 The figures of every step are listed below. The second pass was measured with
-the same flow at the commits given, and the first row was synthesized again
-from commit d995018, which gives 3 LUT4 fewer than the first pass recorded.
+the same flow at the commits given. The configuration stream row was
+synthesized again at d995018, which gives 3 LUT4 fewer than the first pass
+recorded.
 
 | Step                     | Commit  | LUT4  | CCU2C | DPR16X4 | LUT positions | FF    | DP16KD | clk_mem MHz | clk_proc MHz |
 |--------------------------|---------|------:|------:|--------:|--------------:|------:|-------:|------------:|-------------:|
@@ -99,47 +141,70 @@ from commit d995018, which gives 3 LUT4 fewer than the first pass recorded.
 | Status from held buses   | 1bb9cca | 1,456 | 177   | 10      | 1,820         | 2,533 | 1      | 159.9       | 155.9        |
 | Watchdog marks, flags    | 5597caf | 1,499 | 128   | 10      | 1,765         | 2,535 | 1      | 159.3       | 188.4        |
 | One stamp, one SPI shift | 4d81e81 | 1,468 | 128   | 10      | 1,734         | 2,376 | 1      | 159.0       | 184.8        |
+| Counters in the RAM      | 0b363da | 1,466 | 98    | 10      | 1,672         | 2,325 | 1      |             |              |
+| Configuration slots      | da19adf | 1,427 | 89    | 0       | 1,605         | 2,242 | 2      | 136.7       | 178.7        |
+| Counter word registered  | 931371f | 1,412 | 89    | 0       | 1,590         | 2,242 | 2      | 137.0       | 178.2        |
+| Write decode registered  | 8dcb1e3 | 1,407 | 89    | 0       | 1,585         | 2,245 | 2      | 154.1       | 180.3        |
 | Target                   |         |       |       |         | 1,200         |       | 2      | 133         | 107          |
 
-The timing of the watchdog row was placed at 39c2532, which differs from
-5597caf only in the reset of the marks. The last netlist closes clk_idx at
-507.6 MHz and clk_rx at 768.6 MHz.
+The watchdog row was placed at 39c2532, which differs only in the reset of
+the marks, and the counters row was not placed. The last netlist closes
+clk_idx at 512.0 MHz and clk_rx at 736.4 MHz.
 
 ```
-Info: Max frequency for clock  'clk_mem': 158.98 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock 'clk_proc': 184.84 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_proc': 180.25 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock  'clk_mem': 154.08 MHz (PASS at 133.00 MHz)
 ```
 
 The memory unit was synthesized alone with the same flow before and after
-e20862b.
+e20862b. The 2,488 LUT positions of the resource table of the specification
+were not reproduced at d995018.
 
 | Memory unit | LUT positions | FF    | DP16KD |
 |-------------|--------------:|------:|-------:|
 | d995018     | 2,281         | 1,995 | 5      |
 | e20862b     | 2,270         | 1,867 | 5      |
 
-The host misses its budget by 534 LUT positions. The status multiplexer
-alone takes 617, so the rest of the host would have to fit in about 580
-positions. That rest is the register file (about 580 on its own, of which the
-three 32-bit event counters and the outage timer are about 150), the
-configuration stream with its FIFO (about 150), the SPI slave (110), the
-clock monitor (100), the watchdog (80) and the crossings.
+The host misses its budget by 385 LUT positions. The status multiplexer alone
+takes 617, so everything else would have to fit in about 580. Synthesized
+with its hierarchy kept, the rest is the register file with the readback RAM
+and counter engine (532), the clock monitor (100), the watchdog (80), the SPI
+slave (79), the two apply blocks (72) and the transfer, set assembly and
+crossings (about 160). The flat netlist is about 100 positions smaller than
+that sum. Note that gy_top
+leaves cfg_stamp, global_stamp, global_update, reacq_rate, outage,
+idx_clock_update and idx_clock_stamp unconnected, so the global crossing and
+the stamps are removed in the whole-design synthesis and count only out of
+context.
 
-## 8 What did not help
+## 10 What did not help
 
 Filling the readback RAM after a reset from a reset image held in its upper
 half, with ID and VERSION read from it, cost 24 LUT positions more than the
 reset-value function, because the RAM output then feeds the write data and
-the read address needs a third source. It was not kept.
+the read address needs a third source.
 
-## 9 Transfer timing
+Sending REACQ_RATE and OUTAGE through the configuration slots, with OUTAGE
+written into the readback RAM, removed 198 flip-flops but added 32 LUT
+positions and left clk_mem at 140.9 MHz. The global crossing it replaces is
+dead logic in the whole design, so the change would only have added logic
+there.
 
-A carrier write reaches cfg_update 16 proc cycles after write_valid on a
-single write, and 15 to 51 over the testbench run, as in the first pass.
-A status copy now starts 3 mem cycles after its strobe and takes 16 cycles.
+Reading the prefetch symbols in the SDRAM controller from the proc hold
+registers removed 128 flip-flops of the memory unit but added 51 LUT
+positions, because the two copies it removed had been placed in LUT RAM.
 
-## 10 Checks
+None of the three was kept.
+
+## 11 Checks
 
 `make host-lint` passes and `make host-test` passes 355 checks after every
-step. `make mem-test` passes (74,966 crossing, 565 index capture and 22 SDRAM
-model checks) and `make unit-tb-sdram` passes 26 of 26 after e20862b.
+step. At 8dcb1e3, `make host-mutants` catches all 9 mutants, `make mem-lint`
+and `make mem-test` pass (74,966 crossing, 565 index capture and 22 SDRAM
+model checks), `make unit-tb-sdram` passes 26 of 26 and `make top-tb` passes
+92 of 92 on its four cases. The first top-level run of the shared watchdog
+time stopped on its own width check, because the testbench runs a 2^10
+monitor window, which led to the watchdog's own counter for that case.
+
+The four-state run (top-xcheck), the longer top-level runs, the gate-level
+smoke test and a place and route of the whole design were not run.
