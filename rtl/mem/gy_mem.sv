@@ -258,12 +258,14 @@ module gy_mem #(
         end
 
         // Request crossing
-        // The symbol is held in proc for as long as the request is raised, so
-        // the controller takes it from there in the cycle of request_valid
-        // rather than from a copy in the mem domain. The request is never
-        // cleared by a reset, and in reset the acknowledge follows it, so a
-        // request in flight is dropped and never delivered twice.
-        logic [31:0] sent_symbol;
+        // The symbol stays in its hold register from pf_req until the request
+        // is answered, so the controller takes it from there in the cycle of
+        // request_valid rather than from copies in the crossing. A symbol
+        // replaced after a lost request can only reach a controller that has
+        // been reset, and its row is dropped because no request is out. The
+        // request is never cleared by a reset, and in reset the acknowledge
+        // follows it, so a request in flight is dropped and never delivered
+        // twice.
 
         /* verilator lint_off PROCASSINIT */
         logic request     = 1'b0;
@@ -279,8 +281,6 @@ module gy_mem #(
                 request <= 1'b1;
             else if (request && answer_sync[1])
                 request <= 1'b0;
-            if (send)
-                sent_symbol <= held_symbol;
         end
 
         assign request_ready[c] = !rst_proc && !request && !answer_sync[1];
@@ -291,7 +291,7 @@ module gy_mem #(
             acknowledge      <= request_sync[1];
         end
 
-        assign request_symbol[32*c +: 32] = sent_symbol;
+        assign request_symbol[32*c +: 32] = held_symbol;
 
         gy_cdc_fifo #(.WIDTH(18), .DEPTH(PREFETCH_DEPTH)) rows (
             .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_valid(prefetch_push[c]), .wr_ready(wr_ready),
