@@ -21,7 +21,7 @@ module gy_clock_monitor #(
     localparam longint WINDOW    = longint'(1) << WINDOW_BITS;
     localparam longint FE_LOW    = (WINDOW * 2997) / 10000;
     localparam longint FE_HIGH   = (WINDOW * 3003 + 9999) / 10000;
-    localparam int     COUNT_BITS = WINDOW_BITS + 1;
+    localparam int     COUNT_BITS = WINDOW_BITS - 1;
 
     // ---- divided clocks ----------------------------------------------------
     // The dividers are initialized at configuration and never reset, so the
@@ -68,7 +68,8 @@ module gy_clock_monitor #(
     // ---- front-end clock ---------------------------------------------------
     // The count only ever steps by one from zero or one, and both bounds are
     // above one, so the bounds are kept as flags set when the count passes
-    // them. This avoids two wide comparators.
+    // them. This avoids two wide comparators. The flags hold, so the count may
+    // wrap once it is past FE_HIGH, and half a window of bits is enough.
     logic [COUNT_BITS-1:0]      edges;
     logic [$clog2(FE_SILENT):0] rx_silent;
     logic                       last_in_range, in_range, stalled;
@@ -101,7 +102,7 @@ module gy_clock_monitor #(
                 above_high    <= 1'b0;
                 last_in_range <= in_range && !stalled;
                 fe_clock_good <= in_range && last_in_range && !stalled;
-            end else if (rx_toggle != rx_last && !(&edges)) begin
+            end else if (rx_toggle != rx_last) begin
                 edges <= edges + 1'b1;
                 if (64'(edges) == FE_LOW - 1)
                     above_low <= 1'b1;
