@@ -878,9 +878,9 @@ Unit                         Count  LUT positions  FF     EBR  DSP  Estimate
 FFT and replica IFFT         8      5,286          6,123  6    8    3,200
 Tracker                      4      5,432          3,036  7    4    2,400
 Replica path and subtractor  4      6,249          4,481  7    11   2,100
-Index capture, SDRAM         1      2,270          1,867  5    0    3,500
+Index capture, SDRAM         1      2,283          1,739  5    0    3,500
 LVDS gearing and clocks      1      about 1,400    1,144  0    0    1,800
-Host registers               1      1,585          2,245  2    0    1,200
+Host registers               1      1,573          2,243  2    0    1,200
 Correlator                   1      not built                       2,500
 ===========================  =====  =============  =====  ===  ===  ========
 

@@ -69,10 +69,12 @@ window when the window is at least as long as the watchdog limit, as in the
 design, and a counter of its own otherwise, as in the top-level testbench
 (2^10 window). The front-end range test keeps two flags that are set as the
 edge count passes FE_LOW and FE_HIGH, because the count only steps by one
-from zero or one, and this replaces two 18-bit comparators. Both modules
-were compared with the previous ones over random stimulus (400,000 cycles of
-watchdog with 18,834 expiries, 1.5 million cycles of monitor with drifting and
-stopped clocks) without a difference.
+from zero or one, and this replaces two 18-bit comparators. Because the flags
+hold, the count may wrap once it is past FE_HIGH, so it now has
+WINDOW_BITS - 1 bits and no saturation. Both modules were compared with the
+previous ones over random stimulus (400,000 cycles of watchdog with 18,834
+expiries, 1.5 million cycles of monitor with drifting, stopped and doubled
+clocks, the last wrapping the count) without a difference.
 
 ## 5 Stamps, SPI slave and write decode
 
@@ -120,11 +122,14 @@ write_valid over the testbench run (15 to 51 with the FIFO).
 
 ## 8 Memory unit
 
-Each prefetch request crossed with two copies of its 32-bit symbol, a hold
-register in proc and the destination register of the handshake. The symbol
-stays in the hold register for as long as the request is raised, so the
-controller now takes it from there in the cycle of request_valid. The pulse
-timing of the crossing is unchanged.
+Each prefetch request held its 32-bit symbol three times before the
+controller took it: the pf_req hold register, the source register of the
+handshake and its destination register. The symbol stays in the hold
+register from pf_req until the request is answered, so the controller now
+takes it from there in the cycle of request_valid, and the pulse timing of
+the crossing is unchanged. A symbol replaced after a lost request can only
+reach a controller that has been reset, and the row it fetches is dropped
+because no request is out.
 
 ## 9 Results
 
@@ -145,30 +150,32 @@ recorded.
 | Configuration slots      | da19adf | 1,427 | 89    | 0       | 1,605         | 2,242 | 2      | 136.7       | 178.7        |
 | Counter word registered  | 931371f | 1,412 | 89    | 0       | 1,590         | 2,242 | 2      | 137.0       | 178.2        |
 | Write decode registered  | 8dcb1e3 | 1,407 | 89    | 0       | 1,585         | 2,245 | 2      | 154.1       | 180.3        |
+| Edge count narrowed      | a1c5a23 | 1,397 | 88    | 0       | 1,573         | 2,243 | 2      | 157.1       | 164.0        |
 | Target                   |         |       |       |         | 1,200         |       | 2      | 133         | 107          |
 
 The watchdog row was placed at 39c2532, which differs only in the reset of
 the marks, and the counters row was not placed. The last netlist closes
-clk_idx at 512.0 MHz and clk_rx at 736.4 MHz.
+clk_idx at 496.0 MHz and clk_rx at 768.6 MHz.
 
 ```
-Info: Max frequency for clock 'clk_proc': 180.25 MHz (PASS at 133.00 MHz)
-Info: Max frequency for clock  'clk_mem': 154.08 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk_proc': 164.04 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock  'clk_mem': 157.11 MHz (PASS at 133.00 MHz)
 ```
 
-The memory unit was synthesized alone with the same flow before and after
-e20862b. The 2,488 LUT positions of the resource table of the specification
-were not reproduced at d995018.
+The memory unit was synthesized alone with the same flow at each step. The
+2,488 LUT positions of the resource table of the specification were not
+reproduced at d995018.
 
-| Memory unit | LUT positions | FF    | DP16KD |
-|-------------|--------------:|------:|-------:|
-| d995018     | 2,281         | 1,995 | 5      |
-| e20862b     | 2,270         | 1,867 | 5      |
+| Memory unit             | Commit  | LUT positions | FF    | DP16KD |
+|-------------------------|---------|--------------:|------:|-------:|
+| Before                  | d995018 | 2,281         | 1,995 | 5      |
+| No destination copy     | e20862b | 2,270         | 1,867 | 5      |
+| Hold register only      | bac08e8 | 2,283         | 1,739 | 5      |
 
-The host misses its budget by 385 LUT positions. The status multiplexer alone
+The host misses its budget by 373 LUT positions. The status multiplexer alone
 takes 617, so everything else would have to fit in about 580. Synthesized
 with its hierarchy kept, the rest is the register file with the readback RAM
-and counter engine (532), the clock monitor (100), the watchdog (80), the SPI
+and counter engine (532), the clock monitor (88), the watchdog (80), the SPI
 slave (79), the two apply blocks (72) and the transfer, set assembly and
 crossings (about 160). The flat netlist is about 100 positions smaller than
 that sum. Note that gy_top
@@ -199,10 +206,10 @@ None of the three was kept.
 ## 11 Checks
 
 `make host-lint` passes and `make host-test` passes 355 checks after every
-step. At 8dcb1e3, `make host-mutants` catches all 9 mutants, `make mem-lint`
+step. `make host-mutants` catches all 9 mutants at 8dcb1e3 and a1c5a23. `make mem-lint`
 and `make mem-test` pass (74,966 crossing, 565 index capture and 22 SDRAM
-model checks), `make unit-tb-sdram` passes 26 of 26 and `make top-tb` passes
-92 of 92 on its four cases. The first top-level run of the shared watchdog
+model checks) and `make unit-tb-sdram` passes 26 of 26 at bac08e8. `make
+top-tb` passes 92 of 92 on its four cases at 8dcb1e3, bac08e8 and a1c5a23. The first top-level run of the shared watchdog
 time stopped on its own width check, because the testbench runs a 2^10
 monitor window, which led to the watchdog's own counter for that case.
 
