@@ -403,6 +403,12 @@ module gy_host
             if (set_taking && word_offset == 4'(o))
                 staged[o] <= word_data & config_mask(5'(o));
 
+`ifndef SYNTHESIS
+    always @(posedge clk_mem)
+        if (stream_push && set_taking && pushed_carrier == set_carrier)
+            $fatal(1, "gy_host: slot of carrier %0d written while proc reads it", set_carrier);
+`endif
+
     // Only one carrier takes a set at a time, so the carriers share one stamp
     // register, which is valid with each cfg_update.
     logic [31:0] set_stamp;
