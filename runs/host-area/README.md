@@ -118,7 +118,9 @@ that proc is reading. In a proc reset the acknowledge follows the request,
 and the reload after the reset sends every carrier again.
 
 A carrier write now reaches cfg_update 23 to 25 proc cycles after
-write_valid over the testbench run (15 to 51 with the FIFO).
+write_valid over the testbench run (15 to 51 with the FIFO). A simulation
+check stops the run if the mem side writes the slot that proc is reading. It
+stopped host-test on a copy whose stream ignored the handshake.
 
 ## 8 Memory unit
 
@@ -209,9 +211,10 @@ None of the three was kept.
 step. `make host-mutants` catches all 9 mutants at 8dcb1e3 and a1c5a23. `make mem-lint`
 and `make mem-test` pass (74,966 crossing, 565 index capture and 22 SDRAM
 model checks) and `make unit-tb-sdram` passes 26 of 26 at bac08e8. `make
-top-tb` passes 92 of 92 on its four cases at 8dcb1e3, bac08e8 and a1c5a23. The first top-level run of the shared watchdog
+top-tb` passes 92 of 92 on its four cases at 8dcb1e3, bac08e8, a1c5a23 and
+c948d57, the last with the slot check. The first top-level run of the shared watchdog
 time stopped on its own width check, because the testbench runs a 2^10
 monitor window, which led to the watchdog's own counter for that case.
 
-The four-state run (top-xcheck), the longer top-level runs, the gate-level
-smoke test and a place and route of the whole design were not run.
+`make top-xcheck` passes 37 of 37 at a1c5a23. The longer top-level runs, the
+gate-level smoke test and a place and route of the whole design were not run.
