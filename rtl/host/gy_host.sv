@@ -152,13 +152,18 @@ module gy_host
     );
 
     // ---- monitors ----------------------------------------------------------
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [WINDOW_BITS-1:0] monitor_window;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     gy_clock_monitor #(.WINDOW_BITS(WINDOW_BITS)) monitor (
         .clk            (clk_mem),
         .rst            (rst_mem),
         .clk_idx        (clk_idx),
         .clk_rx         (clk_rx),
         .idx_clock_good (idx_clock_good),
-        .fe_clock_good  (fe_clock_good)
+        .fe_clock_good  (fe_clock_good),
+        .window         (monitor_window)
     );
 
     // ---- registers ---------------------------------------------------------
@@ -223,9 +228,21 @@ module gy_host
     assign hold_idx_reset  = control[1];
 
     // ---- watchdog ----------------------------------------------------------
+    // The watchdog takes its time from the free-running monitor window when
+    // the window is long enough, and counts its own otherwise.
+    logic [WATCHDOG_BITS-1:0] watchdog_time;
+
+    if (WATCHDOG_BITS <= WINDOW_BITS) begin : g_window_time
+        assign watchdog_time = monitor_window[WATCHDOG_BITS-1:0];
+    end else begin : g_own_time
+        always_ff @(posedge clk_mem)
+            watchdog_time <= rst_mem ? '0 : watchdog_time + 1'b1;
+    end
+
     gy_host_watchdog #(.LIMIT_BITS(WATCHDOG_BITS)) watchdog (
         .clk       (clk_mem),
         .rst       (rst_mem),
+        .now       (watchdog_time),
         .run       (fe_clock_good && !holdover_mem && !control[0]),
         .enable    (carrier_enabled),
         .heartbeat (status_arrived),
@@ -264,17 +281,19 @@ module gy_host
     // mem to proc
     // ========================================================================
 
-    // ---- configuration stream ----------------------------------------------
-    // An owed carrier's nine words are read from the readback memory and sent
-    // through a FIFO with the restart flag. A write that lands while its
-    // carrier is being read owes another transfer, which carries the new set.
-    localparam int STREAM_DEPTH = 16;
+    // ---- configuration transfer --------------------------------------------
+    // An owed carrier's nine words are copied from the readback memory into
+    // its slot of a dual-clock block RAM. A request then crosses, with the
+    // carrier and restart flag held, and the proc side reads the slot, takes
+    // the set at a sample tick and acknowledges. No slot is written until the
+    // acknowledge has fallen, so the two sides never meet on one address. A
+    // write that lands while its carrier is being copied owes another
+    // transfer, which carries the new set.
+    (* ram_style = "block" *) logic [31:0] transfer_slot [64];
 
-    logic       stream_active, stream_restart, stream_room, stream_push;
-    logic       pushed_restart;
+    logic       stream_active, stream_restart, stream_push, stream_free;
     logic [1:0] stream_first, pushed_carrier;
     logic [3:0] pushed_offset;
-    logic [4:0] stream_level;
 
     always_comb begin
         stream_first = 2'd0;
@@ -283,24 +302,17 @@ module gy_host
                 stream_first = 2'(c);
     end
 
-    // The room test is registered, so it lags by a cycle. Four places are
-    // kept for that cycle, the word being pushed and the word being read, so
-    // a granted read always finds space when it is pushed a cycle later.
-    logic stream_space;
+    assign config_read = stream_active;
+    assign config_take = (stream_free && !stream_active && !stream_push && |config_pending)
+                         ? 4'(1) << stream_first : 4'h0;
 
-    always_ff @(posedge clk_mem)
-        stream_space <= 32'(stream_level) <= STREAM_DEPTH - 4;
-
-    assign config_read = stream_active && stream_space;
-    assign config_take = (!stream_active && |config_pending) ? 4'(1) << stream_first : 4'h0;
-
+    // The carrier and restart flag are not reset, because the proc side may
+    // still be reading them across a mem reset.
     always_ff @(posedge clk_mem) begin
         stream_push <= 1'b0;
         if (rst_mem) begin
-            stream_active  <= 1'b0;
-            stream_restart <= 1'b0;
-            config_carrier <= '0;
-            config_offset  <= '0;
+            stream_active <= 1'b0;
+            config_offset <= '0;
         end else begin
             if (|config_take) begin
                 stream_active  <= 1'b1;
@@ -316,74 +328,98 @@ module gy_host
         end
         pushed_carrier <= config_carrier;
         pushed_offset  <= config_offset;
-        pushed_restart <= stream_restart;
     end
 
-    logic        config_proc_valid, config_proc_ready;
-    logic [38:0] config_proc_word;
+    always_ff @(posedge clk_mem)
+        if (stream_push)
+            transfer_slot[{pushed_carrier, pushed_offset}] <= config_data;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0] stream_read_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // ---- transfer handshake --------------------------------------------------
+    // The request and acknowledge are never reset, only initialized at
+    // configuration. In a proc reset the acknowledge follows the request, so
+    // a transfer in flight is dropped and the reload after the reset sends
+    // every carrier again.
+    /* verilator lint_off PROCASSINIT */
+    logic transfer_request     = 1'b0;
+    logic transfer_acknowledge = 1'b0;
 
-    gy_cdc_fifo #(.WIDTH(39), .DEPTH(STREAM_DEPTH)) config_fifo (
-        .wr_clk   (clk_mem),
-        .wr_rst   (rst_mem),
-        .wr_valid (stream_push),
-        .wr_ready (stream_room),
-        .wr_data  ({pushed_restart, pushed_carrier, pushed_offset, config_data}),
-        .wr_level (stream_level),
-        .rd_clk   (clk_proc),
-        .rd_rst   (rst_proc),
-        .rd_valid (config_proc_valid),
-        .rd_ready (config_proc_ready),
-        .rd_data  (config_proc_word),
-        .rd_level (stream_read_level)
-    );
+    (* async_reg = "true" *) logic [1:0] request_sync     = 2'b00;
+    (* async_reg = "true" *) logic [1:0] acknowledge_sync = 2'b00;
+    /* verilator lint_on PROCASSINIT */
 
-`ifndef SYNTHESIS
-    // A word pushed without room is lost. Only a flush for a proc reset may
-    // do that, and the reload after that reset sends every carrier again.
-    always @(posedge clk_mem)
-        if (!rst_mem && stream_push && !stream_room && !config_fifo.wr_hold)
-            $fatal(1, "gy_host: configuration word pushed into a full FIFO");
-`endif
+    always_ff @(posedge clk_mem) begin
+        acknowledge_sync <= {acknowledge_sync[0], transfer_acknowledge};
+        if (stream_push && pushed_offset == 4'(CONFIG_WORDS - 1))
+            transfer_request <= 1'b1;
+        else if (acknowledge_sync[1])
+            transfer_request <= 1'b0;
+    end
 
-    // ---- set assembly in proc ----------------------------------------------
-    // Words 0 to 7 are staged, and word 8 waits at the FIFO head for a sample
-    // tick, where the whole set is taken at once. A set whose words do not run
-    // 0 to 8 on one carrier, as after a flush, is dropped.
-    logic        set_restart, set_whole, set_last, set_apply;
-    logic [1:0]  set_carrier, word_carrier;
-    logic [3:0]  set_next, word_offset;
+    assign stream_free = !transfer_request && !acknowledge_sync[1];
+
+    // ---- set assembly in proc ------------------------------------------------
+    // The slot is read word by word, words 0 to 7 are staged, and word 8 is
+    // read again until a sample tick, where the whole set is taken at once.
+    logic        set_taking, set_restart, set_apply;
+    logic [1:0]  set_carrier;
+    logic [3:0]  read_offset, word_offset;
     logic [31:0] word_data;
-    logic        set_open;
     logic [31:0] staged [CONFIG_WORDS-1];
     logic [31:0] sample_next;
 
-    assign {set_restart, word_carrier, word_offset, word_data} = config_proc_word;
-    assign set_whole = set_open && word_carrier == set_carrier && word_offset == set_next;
-    assign set_last  = config_proc_valid && word_offset == 4'(CONFIG_WORDS - 1);
-    assign set_apply = set_last && set_whole && sample_tick;
-    assign config_proc_ready = !(set_last && set_whole) || sample_tick;
+    assign set_apply   = set_taking && word_offset == 4'(CONFIG_WORDS - 1) && sample_tick;
     assign sample_next = sample_index + 32'd1;
 
     always_ff @(posedge clk_proc) begin
+        request_sync <= {request_sync[0], transfer_request};
         if (rst_proc) begin
-            set_open    <= 1'b0;
-            set_carrier <= '0;
-            set_next    <= '0;
-        end else if (config_proc_valid && config_proc_ready) begin
-            set_open    <= (word_offset == 4'd0 || set_whole) && !set_last;
-            set_carrier <= word_carrier;
-            set_next    <= word_offset + 4'd1;
+            set_taking           <= 1'b0;
+            transfer_acknowledge <= request_sync[1];
+        end else if (!set_taking && !transfer_acknowledge && request_sync[1]) begin
+            set_taking  <= 1'b1;
+            set_carrier <= config_carrier;
+            set_restart <= stream_restart;
+            read_offset <= '0;
+        end else if (set_apply) begin
+            set_taking           <= 1'b0;
+            transfer_acknowledge <= 1'b1;
+        end else if (set_taking) begin
+            if (read_offset != 4'(CONFIG_WORDS - 1))
+                read_offset <= read_offset + 4'd1;
+        end else if (!request_sync[1]) begin
+            transfer_acknowledge <= 1'b0;
         end
+    end
+
+    // The word offset marks the word at the memory output, and no word in the
+    // cycle after a take.
+    always_ff @(posedge clk_proc) begin
+        word_data   <= transfer_slot[{set_carrier, read_offset}];
+        word_offset <= (set_taking && !set_apply) ? read_offset : 4'hF;
     end
 
     always_ff @(posedge clk_proc)
         for (int o = 0; o < CONFIG_WORDS - 1; o++)
-            if (config_proc_valid && word_offset == 4'(o))
+            if (set_taking && word_offset == 4'(o))
                 staged[o] <= word_data & config_mask(5'(o));
+
+`ifndef SYNTHESIS
+    always @(posedge clk_mem)
+        if (stream_push && set_taking && pushed_carrier == set_carrier)
+            $fatal(1, "gy_host: slot of carrier %0d written while proc reads it", set_carrier);
+`endif
+
+    // Only one carrier takes a set at a time, so the carriers share one stamp
+    // register, which is valid with each cfg_update.
+    logic [31:0] set_stamp;
+
+    always_ff @(posedge clk_proc)
+        if (rst_proc)
+            set_stamp <= '0;
+        else if (set_apply)
+            set_stamp <= sample_next;
+
+    assign cfg_stamp = {4{set_stamp}};
 
     for (genvar c = 0; c < 4; c++) begin : g_config
         logic [31:0] value [CONFIG_WORDS];
@@ -394,15 +430,13 @@ module gy_host
             if (rst_proc) begin
                 for (int o = 0; o < CONFIG_WORDS; o++)
                     value[o] <= config_reset(5'(o));
-                restart            <= 1'b0;
-                cfg_stamp[c*32 +: 32] <= '0;
+                restart <= 1'b0;
             end else if (set_apply && set_carrier == 2'(c)) begin
                 for (int o = 0; o < CONFIG_WORDS - 1; o++)
                     value[o] <= staged[o];
                 value[CONFIG_WORDS-1] <= word_data & config_mask(5'(CONFIG_WORDS - 1));
                 restart               <= set_restart;
                 cfg_update[c]         <= 1'b1;
-                cfg_stamp[c*32 +: 32] <= sample_next;
             end
         end
 
@@ -493,16 +527,34 @@ module gy_host
     // proc to mem
     // ========================================================================
 
+    // ---- status strobes ----------------------------------------------------
+    // A carrier holds its status outputs from one strobe to the next, a whole
+    // symbol, so the mem domain copies them straight from the bus once the
+    // strobe has crossed. A strobe during its own copy owes another copy.
+    logic [3:0] status_strobe;
+
+    for (genvar c = 0; c < 4; c++) begin : g_status
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic busy;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        gy_cdc_pulse strobe_sync (
+            .src_clk (clk_proc), .src_rst (rst_proc), .src_pulse (status_valid[c]),
+            .src_busy (busy),
+            .dst_clk (clk_mem),  .dst_rst (rst_mem),  .dst_pulse (status_strobe[c])
+        );
+    end
+
     // ---- status copies -----------------------------------------------------
-    // A carrier holds its status outputs from one strobe to the next, so the
-    // eight words are sent one at a time through a FIFO into the readback
-    // memory. A strobe that finds its carrier's copy still owed is dropped,
-    // and the next symbol's copy replaces it.
+    // The word select is one-hot and the multiplexer an AND-OR tree, about a
+    // fifth smaller than a binary tree over the 27 words. The chosen word is
+    // registered, so each word takes two cycles.
     logic [3:0]  status_owed;
-    logic        status_sending, status_room, status_push;
+    logic        status_copying, status_loaded;
     logic [1:0]  status_carrier, status_first;
     logic [2:0]  status_index;
-    logic [31:0] status_data;
+    logic [31:0] status_select, status_chosen, status_data;
+    logic [31:0] status_word [32];
 
     always_comb begin
         status_first = 2'd0;
@@ -511,69 +563,58 @@ module gy_host
                 status_first = 2'(c);
     end
 
-    assign status_push = status_sending && status_room;
-
-    always_ff @(posedge clk_proc) begin
-        if (rst_proc) begin
+    always_ff @(posedge clk_mem) begin
+        if (rst_mem) begin
             status_owed    <= '0;
-            status_sending <= 1'b0;
+            status_copying <= 1'b0;
+            status_loaded  <= 1'b0;
             status_carrier <= '0;
             status_index   <= '0;
+            status_select  <= '0;
         end else begin
-            status_owed <= status_owed | status_valid;
-            if (!status_sending && |status_owed) begin
-                status_sending <= 1'b1;
-                status_carrier <= status_first;
-                status_index   <= '0;
-            end else if (status_push) begin
-                status_index <= status_index + 3'd1;
-                if (status_index == 3'd7) begin
-                    status_sending              <= 1'b0;
-                    status_owed[status_carrier] <= 1'b0;
-                end
+            status_owed <= status_owed | status_strobe;
+            if (!status_copying && |status_owed) begin
+                status_copying            <= 1'b1;
+                status_loaded             <= 1'b0;
+                status_carrier            <= status_first;
+                status_index              <= '0;
+                status_select             <= 32'(1) << {status_first, 3'd0};
+                status_owed[status_first] <= status_strobe[status_first];
+            end else if (status_mem_valid && status_mem_ready) begin
+                status_loaded <= 1'b0;
+                status_index  <= status_index + 3'd1;
+                status_select <= status_select << 1;
+                if (status_index == 3'd7)
+                    status_copying <= 1'b0;
+            end else begin
+                status_loaded <= status_copying;
             end
         end
     end
 
+    assign status_mem_valid = status_copying && status_loaded;
+    assign status_mem_word  = {status_carrier, status_index, status_data};
+
     always_comb
-        case (status_index)
-            3'd0:    status_data = status_b_avg[status_carrier*32 +: 32];
-            3'd1:    status_data = status_a_avg[status_carrier*32 +: 32];
-            3'd2:    status_data = {8'h00, status_position[status_carrier*24 +: 24]};
-            3'd3:    status_data = status_freq[status_carrier*32 +: 32];
-            3'd4:    status_data = status_rho[status_carrier*32 +: 32];
-            3'd5:    status_data = status_pin[status_carrier*32 +: 32];
-            3'd6:    status_data = status_pres[status_carrier*32 +: 32];
-            default: status_data = {29'h0, status_record_invalid[status_carrier],
-                                    status_mode[status_carrier*2 +: 2]};
-        endcase
+        for (int c = 0; c < 4; c++) begin
+            status_word[c*8]     = status_b_avg[c*32 +: 32];
+            status_word[c*8 + 1] = status_a_avg[c*32 +: 32];
+            status_word[c*8 + 2] = {8'h00, status_position[c*24 +: 24]};
+            status_word[c*8 + 3] = status_freq[c*32 +: 32];
+            status_word[c*8 + 4] = status_rho[c*32 +: 32];
+            status_word[c*8 + 5] = status_pin[c*32 +: 32];
+            status_word[c*8 + 6] = status_pres[c*32 +: 32];
+            status_word[c*8 + 7] = {29'h0, status_record_invalid[c], status_mode[c*2 +: 2]};
+        end
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0] status_write_level, status_read_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    always_comb begin
+        status_chosen = '0;
+        for (int k = 0; k < 32; k++)
+            status_chosen |= status_word[k] & {32{status_select[k]}};
+    end
 
-    gy_cdc_fifo #(.WIDTH(37), .DEPTH(16)) status_fifo (
-        .wr_clk   (clk_proc),
-        .wr_rst   (rst_proc),
-        .wr_valid (status_sending),
-        .wr_ready (status_room),
-        .wr_data  ({status_carrier, status_index, status_data}),
-        .wr_level (status_write_level),
-        .rd_clk   (clk_mem),
-        .rd_rst   (rst_mem),
-        .rd_valid (status_mem_valid),
-        .rd_ready (status_mem_ready),
-        .rd_data  (status_mem_word),
-        .rd_level (status_read_level)
-    );
-
-`ifndef SYNTHESIS
-    // The copy is taken word by word, so a carrier must not strobe again
-    // while its words are being sent.
-    always @(posedge clk_proc)
-        if (!rst_proc && status_sending && status_valid[status_carrier])
-            $fatal(1, "gy_host: status strobe of carrier %0d during its copy", status_carrier);
-`endif
+    always_ff @(posedge clk_mem)
+        status_data <= status_chosen;
 
     // ========================================================================
     // mem to idx
