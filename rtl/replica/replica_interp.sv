@@ -86,48 +86,57 @@ module replica_interp #(
   assign fetch_offset  = last_offset;
   assign fetch_step    = !refill && ((phase[1] && advance != 0) || (phase[2] && advance == 2'd2));
 
-  // ---- d7: tap window ---------------------------------------------------------------
-  logic [12:0] first_re;
-  logic [12:0] first_im;
-  logic [12:0] tap_re [12];
-  logic [12:0] tap_im [12];
+  // ---- d6, d7: tap window ------------------------------------------------------------
+  // The window is a ring of 16 samples, copied in three block RAMs so that
+  // each product lane has its own read port. Tap i is slot write_slot - 12 + i.
+  // The fetched samples go into the slots past the window, so the reads of
+  // the current window are never disturbed. Taps not filled since a refill
+  // read as zero through the synchronous clear of the operands.
+  logic [3:0] write_slot;
+  logic [3:0] write_slot_next;
+  logic [3:0] filled;
+  logic [3:0] read_slot;
+  logic [1:0] read_group;
+  logic [2:0][25:0] ring_read;
+  logic       ring_write;
+  logic [3:0] ring_address;
 
-  always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      first_re <= fetch_re;
-      first_im <= fetch_im;
-    end
-  end
+  assign ring_write      = !refill && ((phase[2] && advance != 0) || (phase[3] && advance == 2'd2));
+  assign ring_address    = phase[3] ? write_slot + 1'b1 : write_slot;
+  assign write_slot_next = refill ? write_slot : write_slot + {2'd0, advance};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 12; i++) begin
-        tap_re[i] <= '0;
-        tap_im[i] <= '0;
-      end
+      write_slot <= '0;
+      filled     <= '0;
     end else if (phase[3]) begin
-      if (refill) begin
-        for (int i = 0; i < 12; i++) begin
-          tap_re[i] <= '0;
-          tap_im[i] <= '0;
-        end
-      end else if (advance == 2'd1) begin
-        for (int i = 0; i < 11; i++) begin
-          tap_re[i] <= tap_re[i + 1];
-          tap_im[i] <= tap_im[i + 1];
-        end
-        tap_re[11] <= first_re;
-        tap_im[11] <= first_im;
-      end else if (advance == 2'd2) begin
-        for (int i = 0; i < 10; i++) begin
-          tap_re[i] <= tap_re[i + 2];
-          tap_im[i] <= tap_im[i + 2];
-        end
-        tap_re[10] <= first_re;
-        tap_im[10] <= first_im;
-        tap_re[11] <= fetch_re;
-        tap_im[11] <= fetch_im;
-      end
+      write_slot <= write_slot_next;
+      if (refill)
+        filled <= '0;
+      else if (filled + {2'd0, advance} >= 4'd12)
+        filled <= 4'd12;
+      else
+        filled <= filled + {2'd0, advance};
+    end
+  end
+
+  // group 0 of the next window is read at d7, groups 1 to 3 at d8 to d10
+  always_comb begin
+    unique case (1'b1)
+      phase[3]: begin read_slot = write_slot_next + 4'd4; read_group = 2'd0; end
+      phase[0]: begin read_slot = write_slot + 4'd7;      read_group = 2'd1; end
+      phase[1]: begin read_slot = write_slot + 4'd10;     read_group = 2'd2; end
+      default:  begin read_slot = write_slot + 4'd13;     read_group = 2'd3; end
+    endcase
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_lane
+    (* ram_style = "block" *) logic [25:0] ring [0:15];
+
+    always_ff @(posedge clk) begin
+      if (ring_write)
+        ring[ring_address] <= {fetch_re, fetch_im};
+      ring_read[g] <= ring[read_slot + 4'(g)];
     end
   end
 
@@ -159,8 +168,6 @@ module replica_interp #(
   end
 
   // ---- d8 to d12: operands and products -------------------------------------------
-  // The operands are selected into registers a cycle ahead of the products,
-  // which keeps the tap multiplexer out of the multiplier's cycle.
   logic signed [12:0] operand_re [3];
   logic signed [12:0] operand_im [3];
   logic signed [30:0] product_re [3];
@@ -170,14 +177,18 @@ module replica_interp #(
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
 
+  logic [3:0] operand_tap;
+
   always_ff @(posedge clk) begin
+    operand_tap <= {read_group, 1'b0} + {2'd0, read_group};
     for (int g = 0; g < 3; g++) begin
-      unique case (1'b1)
-        phase[0]: begin operand_re[g] <= tap_re[g];     operand_im[g] <= tap_im[g];     end
-        phase[1]: begin operand_re[g] <= tap_re[3 + g]; operand_im[g] <= tap_im[3 + g]; end
-        phase[2]: begin operand_re[g] <= tap_re[6 + g]; operand_im[g] <= tap_im[6 + g]; end
-        default:  begin operand_re[g] <= tap_re[9 + g]; operand_im[g] <= tap_im[9 + g]; end
-      endcase
+      if (5'(operand_tap) + 5'(g) + 5'(filled) < 5'd12) begin
+        operand_re[g] <= '0;
+        operand_im[g] <= '0;
+      end else begin
+        operand_re[g] <= ring_read[g][25:13];
+        operand_im[g] <= ring_read[g][12:0];
+      end
     end
   end
 
