@@ -31,10 +31,10 @@ module replica_interp #(
   // window settles at d7, the products run d9 to d12 and y is ready at d16.
 
   // ---- d4: advance of t0 ------------------------------------------------------
-  // The next symbol number is kept ready, so the symbol test is two
-  // equalities rather than a subtraction.
-  logic [31:0] last_symbol;
-  logic [31:0] last_symbol_next;
+  // Without a restart the symbol moves by at most one, so the symbol test
+  // needs only the low bits. The fetch restart at d5 takes the position
+  // inputs, which are still those of the lead sample then.
+  logic [15:0] last_symbol;
   logic [10:0] last_offset;
   logic [1:0]  advance;
   logic        refill;
@@ -42,26 +42,26 @@ module replica_interp #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_symbol      <= '0;
-      last_symbol_next <= 32'd1;
-      last_offset      <= '0;
-      advance          <= '0;
-      refill           <= 1'b1;
-      fraction_hold    <= '0;
-      advance_error    <= 1'b0;
+      last_symbol   <= '0;
+      last_offset   <= '0;
+      advance       <= '0;
+      refill        <= 1'b1;
+      fraction_hold <= '0;
+      advance_error <= 1'b0;
     end else if (phase[0]) begin
       logic [11:0] step;
+      logic [15:0] symbol_step;
       logic        same;
       logic        next;
-      same = (symbol == last_symbol);
-      next = (symbol == last_symbol_next);
+      symbol_step = symbol[15:0] - last_symbol;
+      same = (symbol_step == 16'd0);
+      next = (symbol_step == 16'd1);
       step = {1'b0, offset} - {1'b0, last_offset};
       if (next)
         step = step + 12'(SYMBOL);
-      last_symbol      <= symbol;
-      last_symbol_next <= symbol + 1'b1;
-      last_offset      <= offset;
-      fraction_hold    <= fraction;
+      last_symbol   <= symbol[15:0];
+      last_offset   <= offset;
+      fraction_hold <= fraction;
       if (restart) begin
         refill        <= 1'b1;
         advance       <= '0;
@@ -82,8 +82,8 @@ module replica_interp #(
 
   // ---- d5, d6: fetches ------------------------------------------------------------
   assign fetch_restart = phase[1] && refill;
-  assign fetch_symbol  = last_symbol;
-  assign fetch_offset  = last_offset;
+  assign fetch_symbol  = symbol;
+  assign fetch_offset  = offset;
   assign fetch_step    = !refill && ((phase[1] && advance != 0) || (phase[2] && advance == 2'd2));
 
   // ---- d6, d7: tap window ------------------------------------------------------------
@@ -97,7 +97,7 @@ module replica_interp #(
   logic [3:0] filled;
   logic [3:0] read_slot;
   logic [1:0] read_group;
-  logic [2:0][25:0] ring_read;
+  logic [77:0] ring_read;
   logic       ring_write;
   logic [3:0] ring_address;
 
@@ -136,7 +136,7 @@ module replica_interp #(
     always_ff @(posedge clk) begin
       if (ring_write)
         ring[ring_address] <= {fetch_re, fetch_im};
-      ring_read[g] <= ring[read_slot + 4'(g)];
+      ring_read[26 * g +: 26] <= ring[read_slot + 4'(g)];
     end
   end
 
@@ -186,8 +186,8 @@ module replica_interp #(
         operand_re[g] <= '0;
         operand_im[g] <= '0;
       end else begin
-        operand_re[g] <= ring_read[g][25:13];
-        operand_im[g] <= ring_read[g][12:0];
+        operand_re[g] <= ring_read[26 * g + 13 +: 13];
+        operand_im[g] <= ring_read[26 * g +: 13];
       end
     end
   end

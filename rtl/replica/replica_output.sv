@@ -79,10 +79,11 @@ module replica_output (
   end
 
   // ---- d21 to d24: power meters ------------------------------------------------------
+  // Each square is added on its own, the real part at d22 and the imaginary
+  // part at d23, so one adder serves each meter. A sum starts a block at 32
+  // rather than zero, which is the rounding term of the average.
   logic signed [23:0] square_in;
   logic signed [23:0] square_residual;
-  logic [23:0]        first_in;
-  logic [23:0]        first_residual;
   logic [33:0]        sum_in;
   logic [33:0]        sum_residual;
   logic [10:0]        meter_count;
@@ -96,30 +97,28 @@ module replica_output (
       square_in       <= rx_hold_im * rx_hold_im;
       square_residual <= $signed(residual_im) * $signed(residual_im);
     end
-    if (phase[2]) begin
-      first_in       <= square_in;
-      first_residual <= square_residual;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_in         <= '0;
-      sum_residual   <= '0;
+      sum_in         <= 34'd32;
+      sum_residual   <= 34'd32;
       power_in       <= '0;
       power_residual <= '0;
       meter_count    <= '0;
       block_end      <= 1'b0;
-    end else if (phase[3]) begin
-      sum_in       <= sum_in + 34'(first_in) + 34'(square_in);
-      sum_residual <= sum_residual + 34'(first_residual) + 34'(square_residual);
-      block_end    <= (meter_count == 11'(SYMBOL - 1));
-      meter_count  <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
+    end else if (phase[2] || phase[3]) begin
+      sum_in       <= sum_in + 34'(unsigned'(square_in));
+      sum_residual <= sum_residual + 34'(unsigned'(square_residual));
+      if (phase[3]) begin
+        block_end   <= (meter_count == 11'(SYMBOL - 1));
+        meter_count <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
+      end
     end else if (phase[0] && block_end) begin
       power_in       <= average(power_in, sum_in);
       power_residual <= average(power_residual, sum_residual);
-      sum_in         <= '0;
-      sum_residual   <= '0;
+      sum_in         <= 34'd32;
+      sum_residual   <= 34'd32;
       block_end      <= 1'b0;
     end
   end
@@ -127,7 +126,7 @@ module replica_output (
   function automatic logic [33:0] average(input logic [33:0] mean, input logic [33:0] sum);
     logic signed [34:0] difference;
     difference = $signed({1'b0, sum}) - $signed({1'b0, mean});
-    return 34'($signed({1'b0, mean}) + ((difference + 35'sd32) >>> 6));
+    return 34'($signed({1'b0, mean}) + (difference >>> 6));
   endfunction
 
   function automatic logic [11:0] saturate12(input logic [14:0] value);

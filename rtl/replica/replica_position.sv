@@ -27,12 +27,17 @@ module replica_position (
   input  logic [13:0] acq_quot,
   input  logic [10:0] acq_rem,
 
+  // Window and update symbols are compared on their low 16 bits.
   input  logic        desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] desc_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        desc_usable,
 
   input  logic        upd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
   input  logic [31:0] upd_df,
   input  logic [40:0] upd_dpos,
@@ -77,7 +82,7 @@ module replica_position (
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
   logic        pend_valid;
-  logic [31:0] pend_symbol;
+  logic [15:0] pend_symbol;
   logic [31:0] pend_dtheta;
   logic [31:0] pend_df;
   logic [40:0] pend_dpos;
@@ -112,7 +117,7 @@ module replica_position (
   // ---- d1: whole samples, start candidate ------------------------------------------
   logic [31:0] adv_symbol;
   logic [10:0] adv_offset;
-  logic [39:0] adv_frac;
+  logic        adv_wrap;
   logic [11:0] start_rem_raw;
   logic [15:0] start_quot_raw;
   logic [31:0] start_base;
@@ -121,6 +126,7 @@ module replica_position (
     if (slot[1]) begin
       logic [11:0] sum;
       sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
+      adv_wrap <= (sum >= 12'(SYMBOL));
       if (sum >= 12'(SYMBOL)) begin
         adv_offset <= 11'(sum - SYMBOL);
         adv_symbol <= symbol + 1'b1;
@@ -128,7 +134,6 @@ module replica_position (
         adv_offset <= sum[10:0];
         adv_symbol <= symbol;
       end
-      adv_frac <= frac_sum[39:0];
 
       if (stamp_valid) begin
         start_rem_raw  <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
@@ -143,12 +148,13 @@ module replica_position (
   end
 
   // ---- d3 state ------------------------------------------------------------------
+  logic [2:0]  ahead;
   logic        fault_active;
   logic        needs_records;
   logic        return_seen;
   logic [31:0] return_sample;
   logic        return_symbol_known;
-  logic [31:0] return_symbol;
+  logic [15:0] return_symbol;
   logic        index_lost_prev;
   logic        fe_lost_prev;
   logic [17:0] converge_count;
@@ -161,7 +167,6 @@ module replica_position (
   // d3 only selects among these, so that the whole boundary fits one cycle.
   logic [31:0] start_symbol;
   logic [10:0] start_offset;
-  logic [31:0] start_next;
   logic [31:0] step_symbol;
   logic [10:0] step_offset;
   logic [39:0] step_frac;
@@ -173,29 +178,32 @@ module replica_position (
   logic        step_late;
   logic [31:0] lag_symbol;
   logic [10:0] lag_offset;
-  logic [31:0] lag_next;
-  logic [31:0] next_plus;
+  logic [2:0]  ahead_adv;
+  logic [2:0]  ahead_boundary;
+  logic [2:0]  ahead_step;
   logic        records_back;
   logic [17:0] count_plus;
   logic        fault_edge;
 
-  // The boundary test is made at d1 from the symbol distance taken at d0,
-  // so that the carrier can latch a register write a cycle before d3.
-  logic [31:0] ahead0;
-
-  always_ff @(posedge clk) begin
-    if (slot[0])
-      ahead0 <= symbol - next_symbol;
-  end
-
+  // The boundary test is made at d1, so that the carrier can latch a
+  // register write a cycle before d3. The next symbol is kept as its
+  // distance from the playing symbol, next_symbol = symbol + 1 + ahead, and
+  // the full number is formed at d0.
   always_ff @(posedge clk) begin
     if (rst) begin
       bnd_hit <= 1'b0;
     end else if (slot[1]) begin
       logic [11:0] sum;
       sum     = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      bnd_hit <= running && ($signed(ahead0) >= 0 || (ahead0 == 32'hFFFF_FFFF && sum >= 12'(SYMBOL)));
+      bnd_hit <= running && ($signed(ahead) < 0 || (ahead == 3'd0 && sum >= 12'(SYMBOL)));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      next_symbol <= '0;
+    else if (slot[0])
+      next_symbol <= symbol + 32'($signed(ahead)) + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -203,39 +211,42 @@ module replica_position (
       logic [31:0] quotient;
       logic [41:0] stepped;
       logic [11:0] sum;
-      logic [31:0] late;
-      logic [31:0] back;
+      logic [15:0] late;
+      logic [15:0] back;
 
       // start from the records
       quotient = {{16{start_quot_raw[15]}}, start_quot_raw};
       if (start_rem_raw[11]) begin
         start_offset <= 11'(start_rem_raw + 12'(SYMBOL));
         start_symbol <= start_base + quotient - 1'b1;
-        start_next   <= start_base + quotient;
       end else begin
         start_offset <= start_rem_raw[10:0];
         start_symbol <= start_base + quotient;
-        start_next   <= start_base + quotient + 1'b1;
       end
 
       // pending loop step
-      stepped = {2'b00, adv_frac} + {pend_dpos[40], pend_dpos};
+      stepped = {2'b00, frac_sum[39:0]} + {pend_dpos[40], pend_dpos};
       step_frac <= stepped[39:0];
+      ahead_adv      <= ahead - 3'(adv_wrap);
+      ahead_boundary <= ahead + 3'd1 - 3'(adv_wrap);
       if (stepped[41]) begin
         step_offset <= (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
         step_symbol <= (adv_offset == 0) ? adv_symbol - 1'b1 : adv_symbol;
+        ahead_step  <= (adv_offset == 0) ? ahead + 3'd2 - 3'(adv_wrap) : ahead + 3'd1 - 3'(adv_wrap);
       end else if (stepped[40]) begin
         step_offset <= (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
         step_symbol <= (adv_offset == 11'(SYMBOL - 1)) ? adv_symbol + 1'b1 : adv_symbol;
+        ahead_step  <= (adv_offset == 11'(SYMBOL - 1)) ? ahead - 3'(adv_wrap) : ahead + 3'd1 - 3'(adv_wrap);
       end else begin
         step_offset <= adv_offset;
         step_symbol <= adv_symbol;
+        ahead_step  <= ahead + 3'd1 - 3'(adv_wrap);
       end
       step_theta <= theta_sum + pend_dtheta;
       step_rho   <= add_sat32(rho, pend_drho);
       step_freq  <= add_sat32(freq, pend_df);
       step_mode  <= pend_mode;
-      late       = pend_symbol - next_symbol;
+      late       = pend_symbol - next_symbol[15:0];
       step_due   <= pend_valid && late == 0;
       step_late  <= pend_valid && $signed(late) < 0;
 
@@ -244,15 +255,12 @@ module replica_position (
       if (sum >= 12'(SYMBOL)) begin
         lag_offset <= 11'(sum - 12'(SYMBOL));
         lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8191;
-        lag_next   <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8190;
       end else begin
         lag_offset <= sum[10:0];
         lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8192;
-        lag_next   <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8191;
       end
 
-      next_plus    <= next_symbol + 1'b1;
-      back         = next_symbol - return_symbol;
+      back         = next_symbol[15:0] - return_symbol;
       records_back <= !needs_records || (return_symbol_known && $signed(back) >= 0);
       count_plus   <= converge_count + 1'b1;
       fault_edge   <= (index_lost && !index_lost_prev) || (fe_lost && !fe_lost_prev);
@@ -269,7 +277,7 @@ module replica_position (
     logic [31:0] theta;
     logic [31:0] rho;
     logic [31:0] freq;
-    logic [31:0] next_symbol;
+    logic [2:0]  ahead;
     logic        restart;
     logic        flush;
     logic        boundary;
@@ -302,7 +310,7 @@ module replica_position (
     nx.theta          = theta;
     nx.rho            = rho;
     nx.freq           = freq;
-    nx.next_symbol    = next_symbol;
+    nx.ahead          = ahead;
     nx.fault_active   = fault_active;
     nx.converge_count = converge_count;
     apply             = 1'b0;
@@ -328,7 +336,7 @@ module replica_position (
       nx.theta          = '0;
       nx.rho            = cfg_rho_init;
       nx.freq           = cfg_freq_init;
-      nx.next_symbol    = start_next;
+      nx.ahead          = 3'd0;
       nx.fault_active   = 1'b0;
       nx.restart        = 1'b1;
       nx.flush          = 1'b1;
@@ -344,15 +352,16 @@ module replica_position (
     end else if (running) begin
       nx.symbol = adv_symbol;
       nx.offset = adv_offset;
-      nx.frac   = adv_frac;
+      nx.frac   = frac_sum[39:0];
       nx.theta  = theta_sum;
+      nx.ahead  = ahead_adv;
     end
 
     // boundary
     if (bnd_hit && !nx.started) begin
       nx.boundary    = 1'b1;
       nx.trace       = 1'b1;
-      nx.next_symbol = next_plus;
+      nx.ahead       = ahead_boundary;
 
       // loop steps
       if (!fault_edge) begin
@@ -365,6 +374,7 @@ module replica_position (
         nx.offset = step_offset;
         nx.frac   = step_frac;
         nx.theta  = step_theta;
+        nx.ahead  = ahead_step;
         nx.rho    = step_rho;
         nx.freq   = step_freq;
       end
@@ -391,7 +401,7 @@ module replica_position (
             if (acq_ready && acq_found) begin
               nx.symbol         = lag_symbol;
               nx.offset         = lag_offset;
-              nx.next_symbol    = lag_next;
+              nx.ahead          = 3'd0;
               nx.restart        = 1'b1;
               nx.flush          = 1'b1;
               nx.clear_pending  = 1'b1;
@@ -448,7 +458,7 @@ module replica_position (
       theta          <= '0;
       rho            <= '0;
       freq           <= '0;
-      next_symbol    <= '0;
+      ahead          <= 3'b111;
       fault_active   <= 1'b0;
       converge_count <= '0;
       restart        <= 1'b0;
@@ -463,7 +473,7 @@ module replica_position (
       theta          <= nx.theta;
       rho            <= nx.rho;
       freq           <= nx.freq;
-      next_symbol    <= nx.next_symbol;
+      ahead          <= nx.ahead;
       fault_active   <= nx.fault_active;
       converge_count <= nx.converge_count;
       restart        <= nx.restart;
@@ -546,7 +556,7 @@ module replica_position (
         after = stamp_sample - return_sample;
         if ($signed(after) >= 0) begin
           return_symbol_known <= 1'b1;
-          return_symbol       <= stamp_symbol;
+          return_symbol       <= stamp_symbol[15:0];
         end
       end
     end
@@ -586,7 +596,7 @@ module replica_position (
   // An update is taken only for a window whose descriptor was usable,
   // whatever the tracker sends for the others. A flush forgets the windows
   // before it, so their late updates are dropped as their steps were.
-  logic [31:0] usable_symbol [4];
+  logic [15:0] usable_symbol [4];
   logic        usable_flag [4];
 
   always_ff @(posedge clk) begin
@@ -600,7 +610,7 @@ module replica_position (
         usable_flag[i] <= 1'b0;
     end else if (desc_valid) begin
       usable_flag[desc_symbol[1:0]]   <= desc_usable;
-      usable_symbol[desc_symbol[1:0]] <= desc_symbol;
+      usable_symbol[desc_symbol[1:0]] <= desc_symbol[15:0];
     end
   end
 
@@ -610,7 +620,7 @@ module replica_position (
   // tracker's outputs and the d3 decision off the wide enables. It waits in
   // the candidate register while the entry is still occupied.
   logic        hold_valid;
-  logic [31:0] hold_symbol;
+  logic [15:0] hold_symbol;
   logic [31:0] hold_dtheta;
   logic [31:0] hold_df;
   logic [40:0] hold_dpos;
@@ -620,21 +630,21 @@ module replica_position (
   logic        check_wanted;
   logic        check_late;
   logic        cand_valid;
-  logic [31:0] cand_symbol;
+  logic [15:0] cand_symbol;
   logic [31:0] cand_dtheta;
   logic [31:0] cand_df;
   logic [40:0] cand_dpos;
   logic [31:0] cand_drho;
   logic [1:0]  cand_mode;
-  logic [31:0] hold_window;
-  logic [31:0] hold_age;
+  logic [15:0] hold_window;
+  logic [15:0] hold_age;
   logic        entry_clear;
   logic        entry_done;
   logic        cand_load;
   logic        entry_load;
 
-  assign hold_window = hold_symbol - 32'd2;
-  assign hold_age    = hold_symbol - next_symbol;
+  assign hold_window = hold_symbol - 16'd2;
+  assign hold_age    = hold_symbol - (symbol[15:0] + 16'($signed(ahead)) + 1'b1);
   assign entry_clear = slot[3] && nx.clear_pending;
   assign entry_done  = slot[3] && (nx.consume || nx.drop_late);
   assign cand_load   = check_valid && check_wanted && !check_late && !cand_valid;
@@ -642,7 +652,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      hold_symbol <= upd_symbol;
+      hold_symbol <= upd_symbol[15:0];
       hold_dtheta <= upd_dtheta;
       hold_df     <= upd_df;
       hold_dpos   <= upd_dpos;

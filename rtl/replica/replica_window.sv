@@ -42,17 +42,25 @@ module replica_window (
   logic [23:0] centre_phase;
 
   // ---- start test ------------------------------------------------------------------
-  logic [31:0] symbols_ahead;
+  // The playing symbol never runs more than a few symbols from the next
+  // window, so the symbol tests compare 16-bit differences.
+  logic [15:0] symbols_ahead;
   logic        start_due;
+  logic [31:0] window_base;
+  logic [31:0] window_base_next;
+  logic        follow_symbol;
 
-  assign symbols_ahead = symbol - next_window;
-  assign start_due     = (!symbols_ahead[31] && symbols_ahead != 0)
-                         || (symbols_ahead == 0 && offset >= {3'd0, w});
+  assign symbols_ahead    = symbol[15:0] - next_window[15:0];
+  assign start_due        = (!symbols_ahead[15] && symbols_ahead != 0)
+                            || (symbols_ahead == 0 && offset >= {3'd0, w});
+  assign follow_symbol    = restart || flush || (running && mode == PASS);
+  assign window_base      = follow_symbol ? symbol : window_symbol;
+  assign window_base_next = window_base + 1'b1;
 
   // ---- centre offset ---------------------------------------------------------------
   // The centre sample is held and its offset worked out over the following
   // cycles, since it is read only when the window ends.
-  logic [31:0] centre_symbols;
+  logic [15:0] centre_symbols;
   logic [10:0] centre_whole_offset;
   logic [15:0] centre_fraction;
   logic [2:0]  centre_due;
@@ -66,13 +74,13 @@ module replica_window (
     end else begin
       centre_due <= {centre_due[1:0], slot && active && count == 10'd512 && !(restart || flush)};
       if (slot && count == 10'd512) begin
-        centre_symbols      <= symbol - window_symbol;
+        centre_symbols      <= symbol[15:0] - window_symbol[15:0];
         centre_whole_offset <= offset;
         centre_fraction     <= fraction;
       end
       if (centre_due[0])
-        centre_case <= {centre_symbols == 0, centre_symbols == 32'd1,
-                        centre_symbols == 32'hFFFF_FFFF, centre_symbols[31]};
+        centre_case <= {centre_symbols == 0, centre_symbols == 16'd1,
+                        centre_symbols == 16'hFFFF, centre_symbols[15]};
       if (centre_due[1]) begin
         unique casez (centre_case)
           4'b1???: centre_whole <= $signed({2'b00, centre_whole_offset}) - 13'sd640;
@@ -131,8 +139,8 @@ module replica_window (
         tag_abort     <= inside_window;
         inside_window = 1'b0;
       end
-      if (restart || flush || (running && mode == PASS))
-        next_window <= symbol + 1'b1;
+      if (follow_symbol)
+        next_window <= window_base_next;
 
       if (running && mode != PASS && !(restart || flush)) begin
         if (!inside_window && start_due) begin
@@ -150,7 +158,7 @@ module replica_window (
             centre_phase <= theta;
           if (count == 10'd1023) begin
             inside_window        = 1'b0;
-            next_window <= window_symbol + 1'b1;
+            next_window <= window_base_next;
             tag_last    <= 1'b1;
             desc_symbol <= window_symbol;
             desc_offset <= centre_offset;
