@@ -201,15 +201,11 @@ module replica_interp #(
     group_im <= 33'(product_im[0]) + 33'(product_im[1]) + 33'(product_im[2]);
   end
 
-  // the group of taps 0 to 2 reaches the sum at d11
+  // The group of taps 0 to 2 reaches the sum at d11. The sum starts from
+  // the rounding term, so the output stage only shifts and saturates.
   always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      sum_re <= 35'(group_re);
-      sum_im <= 35'(group_im);
-    end else begin
-      sum_re <= sum_re + 35'(group_re);
-      sum_im <= sum_im + 35'(group_im);
-    end
+    sum_re <= (phase[3] ? 35'sd8192 : sum_re) + 35'(group_re);
+    sum_im <= (phase[3] ? 35'sd8192 : sum_im) + 35'(group_im);
   end
 
   // ---- d15: round and saturate -----------------------------------------------------
@@ -225,7 +221,7 @@ module replica_interp #(
 
   function automatic logic [15:0] round_saturate(input logic signed [34:0] value);
     logic signed [34:0] rounded;
-    rounded = (value + 35'sd8192) >>> 14;
+    rounded = value >>> 14;
     if (rounded > 35'sd32767)
       return 16'h7FFF;
     if (rounded < -35'sd32768)

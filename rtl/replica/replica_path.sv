@@ -126,10 +126,10 @@ module replica_path #(
   logic        event_fe_lost;
   logic        stamp_held;
   logic [31:0] stamp_held_symbol;
-  logic [31:0] stamp_held_sample;
+  logic [15:0] stamp_held_sample;
   logic        event_stamp;
   logic [31:0] event_stamp_symbol;
-  logic [31:0] event_stamp_sample;
+  logic [15:0] event_stamp_sample;
   logic [1:0]  acq_delay;
   logic        acq_detected_delay [2];
   logic        acq_held;
@@ -138,8 +138,6 @@ module replica_path #(
   logic [10:0] acq_held_rem;
   logic        event_acq;
   logic        event_acq_detected;
-  logic [13:0] event_acq_quot;
-  logic [10:0] event_acq_rem;
   logic [13:0] lag_quot;
   logic [10:0] lag_rem;
 
@@ -169,8 +167,6 @@ module replica_path #(
       acq_held_rem          <= '0;
       event_acq             <= 1'b0;
       event_acq_detected    <= 1'b0;
-      event_acq_quot        <= '0;
-      event_acq_rem         <= '0;
     end else begin
       acq_delay             <= {acq_delay[0], acq_result_valid};
       acq_detected_delay[0] <= acq_detected;
@@ -179,7 +175,7 @@ module replica_path #(
       if (rec_stamp_valid) begin
         stamp_held        <= 1'b1;
         stamp_held_symbol <= rec_stamp_symbol;
-        stamp_held_sample <= rec_stamp_sample;
+        stamp_held_sample <= rec_stamp_sample[15:0];
       end
       if (acq_delay[1]) begin
         acq_held          <= 1'b1;
@@ -196,8 +192,6 @@ module replica_path #(
         event_stamp_sample <= stamp_held_sample;
         event_acq          <= acq_held;
         event_acq_detected <= acq_held_detected;
-        event_acq_quot     <= acq_held_quot;
-        event_acq_rem      <= acq_held_rem;
         if (!rec_stamp_valid)
           stamp_held <= 1'b0;
         if (!acq_delay[1])
@@ -217,7 +211,6 @@ module replica_path #(
   logic [39:0] pos_frac;
   logic [31:0] pos_theta;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] pos_sample;
   logic        pos_restart;
   logic        pos_flush;
   logic [31:0] next_symbol;
@@ -233,7 +226,7 @@ module replica_path #(
     .clk             (clk),
     .rst             (rst),
     .slot            (phase),
-    .lead_sample     (lead_sample),
+    .lead_sample     (lead_sample[15:0]),
     .cfg_enable      (cfg_enable),
     .cfg_skip_acq    (cfg_skip_acq),
     .cfg_delay_frac  (cfg_delay_frac),
@@ -250,8 +243,8 @@ module replica_path #(
     .stamp_sample    (event_stamp_sample),
     .acq_valid       (event_acq),
     .acq_detected    (event_acq_detected),
-    .acq_quot        (event_acq_quot),
-    .acq_rem         (event_acq_rem),
+    .acq_quot        (acq_held_quot),
+    .acq_rem         (acq_held_rem),
     .desc_valid      (win_valid),
     .desc_symbol     (win_symbol),
     .desc_usable     (win_usable),
@@ -272,7 +265,6 @@ module replica_path #(
     .theta           (pos_theta),
     .rho             (status_rho),
     .freq            (status_freq),
-    .sample          (pos_sample),
     .restart         (pos_restart),
     .flush           (pos_flush),
     .bnd_valid       (bnd_valid),
@@ -290,24 +282,22 @@ module replica_path #(
   assign running     = pos_running;
   assign bnd_mode    = pos_mode;
 
-  // stamps of the records as the lead stage takes them, and the build state
-  // and mode of the symbol that starts at each boundary
+  // Stamps of the records as the lead stage takes them, and the build state
+  // and mode of the symbol that starts at each boundary. The lead sample
+  // holds from d4 to the next strobe, so it is the stamp of both strobes.
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_taken  <= 1'b0;
-      record_sample <= '0;
-      bnd_built     <= 1'b0;
+      record_taken <= 1'b0;
+      bnd_built    <= 1'b0;
     end else begin
       record_taken <= phase[1] && event_stamp;
-      if (phase[1])
-        record_sample <= lead_sample;
       if (phase[3])
         bnd_built <= next_built_ok;
-
     end
   end
-  assign status_mode = pos_mode;
-  assign bnd_sample  = pos_sample;
+  assign status_mode   = pos_mode;
+  assign record_sample = lead_sample;
+  assign bnd_sample    = lead_sample;
 
   always_ff @(posedge clk) begin
     if (phase[0])
@@ -503,26 +493,24 @@ module replica_path #(
 
   // Read the meters beside the last window residual. They then hold every
   // block that ended before that sample but not one that ends on it, whose
-  // average is written a sample later, as the guard requires.
+  // average is written a sample later, as the guard requires. The window's
+  // descriptor is read in place, because the next window's centre comes at
+  // least 512 samples after this window ends.
   always_ff @(posedge clk) begin
     if (rst) begin
       win_valid     <= 1'b0;
-      win_symbol    <= '0;
-      win_offset    <= '0;
-      win_phase     <= '0;
-      win_usable    <= 1'b0;
       win_meters_ok <= 1'b0;
     end else begin
       win_valid <= phase[1] && window_tag[LEAD - 2][1];
-      if (phase[1] && window_tag[LEAD - 2][1]) begin
-        win_symbol    <= desc_symbol;
-        win_offset    <= desc_offset;
-        win_phase     <= desc_phase;
-        win_usable    <= desc_usable;
+      if (phase[1] && window_tag[LEAD - 2][1])
         win_meters_ok <= {status_power_residual, 1'b0} < {1'b0, status_power_in};
-      end
     end
   end
+
+  assign win_symbol = desc_symbol;
+  assign win_offset = desc_offset;
+  assign win_phase  = desc_phase;
+  assign win_usable = desc_usable;
 
   // ---- error flags ---------------------------------------------------------------------------
   assign errors = {strobe_error, fifo_overflow, advance_error && pos_running, build_error,

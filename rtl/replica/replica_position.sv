@@ -5,7 +5,7 @@ module replica_position (
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  slot,
-  input  logic [31:0] lead_sample,
+  input  logic [15:0] lead_sample,
 
   input  logic        cfg_enable,
   input  logic        cfg_skip_acq,
@@ -21,7 +21,7 @@ module replica_position (
   input  logic        fe_lost,
   input  logic        stamp_valid,
   input  logic [31:0] stamp_symbol,
-  input  logic [31:0] stamp_sample,
+  input  logic [15:0] stamp_sample,
   input  logic        acq_valid,
   input  logic        acq_detected,
   input  logic [13:0] acq_quot,
@@ -55,7 +55,6 @@ module replica_position (
   output logic [31:0] theta,
   output logic [31:0] rho,
   output logic [31:0] freq,
-  output logic [31:0] sample,
   output logic        restart,
   output logic        flush,
 
@@ -81,24 +80,30 @@ module replica_position (
   // ---- pending loop update ---------------------------------------------------
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
+  typedef struct packed {
+    logic [15:0] symbol;
+    logic [1:0]  mode;
+    logic [31:0] dtheta;
+    logic [31:0] df;
+    logic [40:0] dpos;
+    logic [31:0] drho;
+  } update_t;
+
   logic        pend_valid;
-  logic [15:0] pend_symbol;
-  logic [31:0] pend_dtheta;
-  logic [31:0] pend_df;
-  logic [40:0] pend_dpos;
-  logic [31:0] pend_drho;
-  logic [1:0]  pend_mode;
+  update_t     pend;
 
   // ---- stamp of the latest record ----------------------------------------------
   logic        has_record;
   logic [31:0] last_symbol;
   logic [15:0] elapsed_quot;
   logic [10:0] elapsed_rem;
-  logic [31:0] stamp_age;
+  // A stamp reaches the lead stage a few samples after it is taken, so its
+  // age and its distance from the index-bus return fit 16 bits.
+  logic [15:0] stamp_age;
   logic        stamp_fits;
 
   assign stamp_age  = lead_sample - stamp_sample;
-  assign stamp_fits = (stamp_age < SYMBOL);
+  assign stamp_fits = (stamp_age < 16'(SYMBOL));
 
   // ---- d0: fraction advance -----------------------------------------------------
   logic [41:0] increment;
@@ -119,7 +124,7 @@ module replica_position (
   logic [10:0] adv_offset;
   logic        adv_wrap;
   logic [11:0] start_rem_raw;
-  logic [15:0] start_quot_raw;
+  logic [15:0] start_quot_less;
   logic [31:0] start_base;
 
   always_ff @(posedge clk) begin
@@ -135,14 +140,15 @@ module replica_position (
         adv_symbol <= symbol;
       end
 
+      // the quotient less one, which the carry of the remainder restores
       if (stamp_valid) begin
-        start_rem_raw  <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
-        start_quot_raw <= -{2'b00, cfg_delay_quot};
-        start_base     <= stamp_symbol;
+        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
+        start_quot_less <= ~{2'b00, cfg_delay_quot};
+        start_base      <= stamp_symbol;
       end else begin
-        start_rem_raw  <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
-        start_quot_raw <= elapsed_quot - {2'b00, cfg_delay_quot};
-        start_base     <= last_symbol;
+        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
+        start_quot_less <= elapsed_quot + ~{2'b00, cfg_delay_quot};
+        start_base      <= last_symbol;
       end
     end
   end
@@ -152,7 +158,7 @@ module replica_position (
   logic        fault_active;
   logic        needs_records;
   logic        return_seen;
-  logic [31:0] return_sample;
+  logic [15:0] return_sample;
   logic        return_symbol_known;
   logic [15:0] return_symbol;
   logic        index_lost_prev;
@@ -165,8 +171,8 @@ module replica_position (
 
   // ---- d2: boundary test and every candidate of the step ------------------------------
   // d3 only selects among these, so that the whole boundary fits one cycle.
-  logic [31:0] start_symbol;
-  logic [10:0] start_offset;
+  logic [31:0] jump_symbol;
+  logic [10:0] jump_offset;
   logic [31:0] step_symbol;
   logic [10:0] step_offset;
   logic [39:0] step_frac;
@@ -176,8 +182,6 @@ module replica_position (
   logic [1:0]  step_mode;
   logic        step_due;
   logic        step_late;
-  logic [31:0] lag_symbol;
-  logic [10:0] lag_offset;
   logic [2:0]  ahead_adv;
   logic [2:0]  ahead_boundary;
   logic [2:0]  ahead_step;
@@ -208,57 +212,59 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (slot[2]) begin
-      logic [31:0] quotient;
+      logic [31:0] jump_base;
+      logic [31:0] jump_addend;
+      logic        jump_carry;
       logic [41:0] stepped;
       logic [11:0] sum;
+      logic [2:0]  step_advance;
       logic [15:0] late;
       logic [15:0] back;
 
-      // start from the records
-      quotient = {{16{start_quot_raw[15]}}, start_quot_raw};
-      if (start_rem_raw[11]) begin
-        start_offset <= 11'(start_rem_raw + 12'(SYMBOL));
-        start_symbol <= start_base + quotient - 1'b1;
+      // Start from the records, or the correlator move, which adds the lag
+      // less 8,192 symbols. Only a carrier that is not running starts and
+      // only a running one moves, so both share one adder.
+      sum = {1'b0, adv_offset} + {1'b0, acq_lag_rem};
+      if (running) begin
+        jump_base   = adv_symbol;
+        jump_addend = {{19{~acq_lag_quot[13]}}, acq_lag_quot[12:0]};
+        jump_carry  = (sum >= 12'(SYMBOL));
+        jump_offset <= (sum >= 12'(SYMBOL)) ? 11'(sum - 12'(SYMBOL)) : sum[10:0];
       end else begin
-        start_offset <= start_rem_raw[10:0];
-        start_symbol <= start_base + quotient;
+        jump_base   = start_base;
+        jump_addend = {{16{start_quot_less[15]}}, start_quot_less};
+        jump_carry  = !start_rem_raw[11];
+        jump_offset <= start_rem_raw[11] ? 11'(start_rem_raw + 12'(SYMBOL)) : start_rem_raw[10:0];
       end
+      jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
       // pending loop step
-      stepped = {2'b00, frac_sum[39:0]} + {pend_dpos[40], pend_dpos};
+      stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
       step_frac <= stepped[39:0];
       ahead_adv      <= ahead - 3'(adv_wrap);
       ahead_boundary <= ahead + 3'd1 - 3'(adv_wrap);
+      // the stepped symbol is the playing one plus -1 to 2
+      step_advance = 3'(adv_wrap);
       if (stepped[41]) begin
         step_offset <= (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
-        step_symbol <= (adv_offset == 0) ? adv_symbol - 1'b1 : adv_symbol;
-        ahead_step  <= (adv_offset == 0) ? ahead + 3'd2 - 3'(adv_wrap) : ahead + 3'd1 - 3'(adv_wrap);
+        if (adv_offset == 0)
+          step_advance = step_advance - 3'd1;
       end else if (stepped[40]) begin
         step_offset <= (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
-        step_symbol <= (adv_offset == 11'(SYMBOL - 1)) ? adv_symbol + 1'b1 : adv_symbol;
-        ahead_step  <= (adv_offset == 11'(SYMBOL - 1)) ? ahead - 3'(adv_wrap) : ahead + 3'd1 - 3'(adv_wrap);
+        if (adv_offset == 11'(SYMBOL - 1))
+          step_advance = step_advance + 3'd1;
       end else begin
         step_offset <= adv_offset;
-        step_symbol <= adv_symbol;
-        ahead_step  <= ahead + 3'd1 - 3'(adv_wrap);
       end
-      step_theta <= theta_sum + pend_dtheta;
-      step_rho   <= add_sat32(rho, pend_drho);
-      step_freq  <= add_sat32(freq, pend_df);
-      step_mode  <= pend_mode;
-      late       = pend_symbol - next_symbol[15:0];
+      step_symbol <= symbol + 32'($signed(step_advance));
+      ahead_step  <= ahead + 3'd1 - step_advance;
+      step_theta <= theta_sum + pend.dtheta;
+      step_rho   <= add_sat32(rho, pend.drho);
+      step_freq  <= add_sat32(freq, pend.df);
+      step_mode  <= pend.mode;
+      late       = pend.symbol - next_symbol[15:0];
       step_due   <= pend_valid && late == 0;
       step_late  <= pend_valid && $signed(late) < 0;
-
-      // correlator move, which never meets a loop step at the same boundary
-      sum = {1'b0, adv_offset} + {1'b0, acq_lag_rem};
-      if (sum >= 12'(SYMBOL)) begin
-        lag_offset <= 11'(sum - 12'(SYMBOL));
-        lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8191;
-      end else begin
-        lag_offset <= sum[10:0];
-        lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8192;
-      end
 
       back         = next_symbol[15:0] - return_symbol;
       records_back <= !needs_records || (return_symbol_known && $signed(back) >= 0);
@@ -268,176 +274,69 @@ module replica_position (
   end
 
   // ---- d3: events, boundary and mode ------------------------------------------------
-  typedef struct packed {
-    logic        running;
-    logic [1:0]  mode;
-    logic [31:0] symbol;
-    logic [10:0] offset;
-    logic [39:0] frac;
-    logic [31:0] theta;
-    logic [31:0] rho;
-    logic [31:0] freq;
-    logic [2:0]  ahead;
-    logic        restart;
-    logic        flush;
-    logic        boundary;
-    logic        trace;
-    logic        build;
-    logic        converge_entry;
-    logic        acquire_entry;
-    logic        fault_active;
-    logic        clear_pending;
-    logic        consume;
-    logic        drop_late;
-    logic [17:0] converge_count;
-    logic        started;
-  } step_t;
-
-  step_t nx;
-
   // Per sample: events, start, advance, then at a boundary the loop step,
   // the register writes, the mode change and the next build, in that order.
+  // Every decision is a flag, and each register takes the first of its
+  // sources that applies. A boundary implies a running carrier, so it never
+  // meets a start.
+  logic       fault_stop;
+  logic       start;
+  logic       apply;
+  logic       drop_late;
+  logic       disabled;
+  logic [1:0] current;
+  logic       enabled;
+  logic       reenter;
+  logic       lag_move;
+  logic       to_cancel;
+  logic       count_on;
+  logic       timeout;
+  logic       to_converge;
+  logic       jump;
+  logic       trace;
+  logic       build;
+  logic       clear_pending;
+  logic [1:0] mode_next;
+
+  assign fault_stop    = fault_edge && (mode != PASS || running);
+  assign start         = !running && cfg_enable && !index_lost && !fe_lost && (has_record || stamp_valid);
+  assign apply         = bnd_hit && !fault_edge && step_due;
+  assign drop_late     = bnd_hit && !fault_edge && step_late;
+  assign disabled      = bnd_hit && !cfg_enable;
+  assign enabled       = bnd_hit && cfg_enable;
+  assign current       = fault_stop ? PASS : mode;
+
+  // mode change at a boundary
+  assign reenter       = enabled && current == PASS && (fault_edge || fault_active)
+                         && !index_lost && !fe_lost && records_back;
+  assign lag_move      = enabled && current == ACQUIRE && acq_ready && acq_found;
+  assign to_cancel     = enabled && current == CONVERGE && apply && step_mode == CANCEL;
+  assign count_on      = enabled && current == CONVERGE && !(apply && step_mode == CANCEL)
+                         && cfg_n_timeout != 0;
+  assign timeout       = count_on && {2'b00, count_plus} >= {2'b00, cfg_n_timeout, 2'b00};
+  assign to_converge   = enabled && current == CANCEL
+                         && ((apply && step_mode == CONVERGE) || !next_built_ok);
+
+  assign jump          = start || lag_move;
+  assign trace         = enabled && !lag_move;
+  assign clear_pending = fault_stop || disabled || jump;
+
   always_comb begin
-    logic       apply;
-    logic [1:0] current;
-
-    nx = '0;
-    nx.running        = running;
-    nx.mode           = mode;
-    nx.symbol         = symbol;
-    nx.offset         = offset;
-    nx.frac           = frac;
-    nx.theta          = theta;
-    nx.rho            = rho;
-    nx.freq           = freq;
-    nx.ahead          = ahead;
-    nx.fault_active   = fault_active;
-    nx.converge_count = converge_count;
-    apply             = 1'b0;
-    current           = PASS;
-
-    // faults
-    if (fault_edge) begin
-      if (mode != PASS || running) begin
-        nx.mode          = PASS;
-        nx.flush         = 1'b1;
-        nx.clear_pending = 1'b1;
-      end
-      nx.fault_active = 1'b1;
-    end
-
-    // start from the records
-    if (!running && cfg_enable && !index_lost && !fe_lost && (has_record || stamp_valid)) begin
-      nx.running        = 1'b1;
-      nx.started        = 1'b1;
-      nx.symbol         = start_symbol;
-      nx.offset         = start_offset;
-      nx.frac           = {cfg_delay_frac, 24'd0};
-      nx.theta          = '0;
-      nx.rho            = cfg_rho_init;
-      nx.freq           = cfg_freq_init;
-      nx.ahead          = 3'd0;
-      nx.fault_active   = 1'b0;
-      nx.restart        = 1'b1;
-      nx.flush          = 1'b1;
-      nx.clear_pending  = 1'b1;
-      nx.converge_count = '0;
-      if (cfg_skip_acq) begin
-        nx.mode           = CONVERGE;
-        nx.converge_entry = 1'b1;
-      end else begin
-        nx.mode          = ACQUIRE;
-        nx.acquire_entry = 1'b1;
-      end
-    end else if (running) begin
-      nx.symbol = adv_symbol;
-      nx.offset = adv_offset;
-      nx.frac   = frac_sum[39:0];
-      nx.theta  = theta_sum;
-      nx.ahead  = ahead_adv;
-    end
-
-    // boundary
-    if (bnd_hit && !nx.started) begin
-      nx.boundary    = 1'b1;
-      nx.trace       = 1'b1;
-      nx.ahead       = ahead_boundary;
-
-      // loop steps
-      if (!fault_edge) begin
-        nx.drop_late = step_late;
-        apply        = step_due;
-        nx.consume   = step_due;
-      end
-      if (apply) begin
-        nx.symbol = step_symbol;
-        nx.offset = step_offset;
-        nx.frac   = step_frac;
-        nx.theta  = step_theta;
-        nx.ahead  = ahead_step;
-        nx.rho    = step_rho;
-        nx.freq   = step_freq;
-      end
-
-      // register writes
-      if (!cfg_enable) begin
-        nx.running       = 1'b0;
-        nx.mode          = PASS;
-        nx.flush         = 1'b1;
-        nx.clear_pending = 1'b1;
-        nx.fault_active  = 1'b0;
-        nx.trace         = 1'b0;
-      end else begin
-        current = nx.mode;
-        unique case (current)
-          PASS: begin
-            if (nx.fault_active && !index_lost && !fe_lost && records_back) begin
-              nx.fault_active  = 1'b0;
-              nx.mode          = ACQUIRE;
-              nx.acquire_entry = 1'b1;
-            end
-          end
-          ACQUIRE: begin
-            if (acq_ready && acq_found) begin
-              nx.symbol         = lag_symbol;
-              nx.offset         = lag_offset;
-              nx.ahead          = 3'd0;
-              nx.restart        = 1'b1;
-              nx.flush          = 1'b1;
-              nx.clear_pending  = 1'b1;
-              nx.mode           = CONVERGE;
-              nx.theta          = '0;
-              nx.converge_count = '0;
-              nx.converge_entry = 1'b1;
-              nx.trace          = 1'b0;
-            end
-          end
-          CONVERGE: begin
-            if (apply && step_mode == CANCEL) begin
-              nx.mode = CANCEL;
-            end else if (cfg_n_timeout != 0) begin
-              nx.converge_count = count_plus;
-              if ({2'b00, count_plus} >= {2'b00, cfg_n_timeout, 2'b00}) begin
-                nx.rho           = cfg_rho_init;
-                nx.freq          = cfg_freq_init;
-                nx.mode          = ACQUIRE;
-                nx.acquire_entry = 1'b1;
-              end
-            end
-          end
-          CANCEL: begin
-            if ((apply && step_mode == CONVERGE) || !next_built_ok) begin
-              nx.mode           = CONVERGE;
-              nx.converge_count = '0;
-            end
-          end
-        endcase
-      end
-
-      // next build
-      nx.build = nx.trace && (nx.mode != PASS);
-    end
+    if (start)
+      mode_next = cfg_skip_acq ? CONVERGE : ACQUIRE;
+    else if (disabled)
+      mode_next = PASS;
+    else if (reenter || timeout)
+      mode_next = ACQUIRE;
+    else if (lag_move || to_converge)
+      mode_next = CONVERGE;
+    else if (to_cancel)
+      mode_next = CANCEL;
+    else
+      mode_next = current;
   end
+
+  assign build = trace && mode_next != PASS;
 
   function automatic logic [31:0] add_sat32(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] total;
@@ -452,33 +351,79 @@ module replica_position (
     if (rst) begin
       running        <= 1'b0;
       mode           <= PASS;
-      symbol         <= '0;
-      offset         <= '0;
-      frac           <= '0;
-      theta          <= '0;
-      rho            <= '0;
-      freq           <= '0;
-      ahead          <= 3'b111;
       fault_active   <= 1'b0;
       converge_count <= '0;
       restart        <= 1'b0;
       flush          <= 1'b0;
-      sample         <= '0;
     end else if (slot[3]) begin
-      running        <= nx.running;
-      mode           <= nx.mode;
-      symbol         <= nx.symbol;
-      offset         <= nx.offset;
-      frac           <= nx.frac;
-      theta          <= nx.theta;
-      rho            <= nx.rho;
-      freq           <= nx.freq;
-      ahead          <= nx.ahead;
-      fault_active   <= nx.fault_active;
-      converge_count <= nx.converge_count;
-      restart        <= nx.restart;
-      flush          <= nx.flush;
-      sample         <= lead_sample;
+      running <= start || (running && !disabled);
+      mode    <= mode_next;
+      restart <= jump;
+      flush   <= clear_pending;
+
+      if (start || disabled || reenter)
+        fault_active <= 1'b0;
+      else if (fault_edge)
+        fault_active <= 1'b1;
+
+      if (jump || to_converge)
+        converge_count <= '0;
+      else if (count_on)
+        converge_count <= count_plus;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol <= '0;
+      offset <= '0;
+      ahead  <= 3'b111;
+    end else if (slot[3]) begin
+      if (jump) begin
+        symbol <= jump_symbol;
+        offset <= jump_offset;
+        ahead  <= 3'd0;
+      end else if (apply) begin
+        symbol <= step_symbol;
+        offset <= step_offset;
+        ahead  <= ahead_step;
+      end else if (running) begin
+        symbol <= adv_symbol;
+        offset <= adv_offset;
+        ahead  <= bnd_hit ? ahead_boundary : ahead_adv;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (slot[3] && jump))
+      theta <= '0;
+    else if (slot[3] && apply)
+      theta <= step_theta;
+    else if (slot[3] && running)
+      theta <= theta_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frac <= '0;
+      rho  <= '0;
+      freq <= '0;
+    end else if (slot[3]) begin
+      if (start)
+        frac <= {cfg_delay_frac, 24'd0};
+      else if (apply)
+        frac <= step_frac;
+      else if (running)
+        frac <= frac_sum[39:0];
+
+      if (start || timeout) begin
+        rho  <= cfg_rho_init;
+        freq <= cfg_freq_init;
+      end else if (apply) begin
+        rho  <= step_rho;
+        freq <= step_freq;
+      end
     end
   end
 
@@ -493,15 +438,15 @@ module replica_position (
       converge_entry  <= 1'b0;
       acquire_entry   <= 1'b0;
     end else begin
-      bnd_valid      <= slot[3] && nx.trace;
-      build_req      <= slot[3] && nx.build;
-      converge_entry <= slot[3] && nx.converge_entry;
-      acquire_entry  <= slot[3] && nx.acquire_entry;
-      if (slot[3] && nx.boundary)
+      bnd_valid      <= slot[3] && trace;
+      build_req      <= slot[3] && build;
+      converge_entry <= slot[3] && ((start && cfg_skip_acq) || lag_move);
+      acquire_entry  <= slot[3] && ((start && !cfg_skip_acq) || reenter || timeout);
+      if (slot[3] && bnd_hit)
         bnd_symbol <= next_symbol;
-      if (slot[3] && nx.build) begin
+      if (slot[3] && build) begin
         build_symbol    <= next_symbol + 1'b1;
-        build_unit_gain <= (nx.mode == ACQUIRE);
+        build_unit_gain <= (mode_next == ACQUIRE);
       end
     end
   end
@@ -552,7 +497,7 @@ module replica_position (
         return_sample <= lead_sample;
       end
       if (stamp_valid && return_seen && !return_symbol_known) begin
-        logic [31:0] after;
+        logic [15:0] after;
         after = stamp_sample - return_sample;
         if ($signed(after) >= 0) begin
           return_symbol_known <= 1'b1;
@@ -605,7 +550,7 @@ module replica_position (
         usable_flag[i]   <= 1'b0;
         usable_symbol[i] <= '0;
       end
-    end else if (slot[3] && nx.clear_pending) begin
+    end else if (slot[3] && clear_pending) begin
       for (int i = 0; i < 4; i++)
         usable_flag[i] <= 1'b0;
     end else if (desc_valid) begin
@@ -617,25 +562,23 @@ module replica_position (
   // ---- update intake ---------------------------------------------------------------------
   // An update is registered, checked and then moved into the candidate and
   // the entry, each step from registered flags only, which keeps the
-  // tracker's outputs and the d3 decision off the wide enables. It waits in
-  // the candidate register while the entry is still occupied.
+  // tracker's outputs and the d3 decision off the wide enables. It waits as
+  // the candidate while the entry is still occupied. The three stages keep
+  // their fields in a four-slot LUT RAM and a move passes only the slot. An
+  // update is written to the hold slot, which never equals the slot of a
+  // waiting candidate or of the entry.
+  (* ram_style = "distributed" *) update_t update_store [0:3];
+  logic [1:0]  hold_slot;
+  logic [1:0]  hold_slot_free;
+  logic [1:0]  cand_slot;
+  logic [1:0]  pend_slot;
+  logic [1:0]  store_slot;
   logic        hold_valid;
   logic [15:0] hold_symbol;
-  logic [31:0] hold_dtheta;
-  logic [31:0] hold_df;
-  logic [40:0] hold_dpos;
-  logic [31:0] hold_drho;
-  logic [1:0]  hold_mode;
   logic        check_valid;
   logic        check_wanted;
   logic        check_late;
   logic        cand_valid;
-  logic [15:0] cand_symbol;
-  logic [31:0] cand_dtheta;
-  logic [31:0] cand_df;
-  logic [40:0] cand_dpos;
-  logic [31:0] cand_drho;
-  logic [1:0]  cand_mode;
   logic [15:0] hold_window;
   logic [15:0] hold_age;
   logic        entry_clear;
@@ -645,39 +588,45 @@ module replica_position (
 
   assign hold_window = hold_symbol - 16'd2;
   assign hold_age    = hold_symbol - (symbol[15:0] + 16'($signed(ahead)) + 1'b1);
-  assign entry_clear = slot[3] && nx.clear_pending;
-  assign entry_done  = slot[3] && (nx.consume || nx.drop_late);
+  assign entry_clear = slot[3] && clear_pending;
+  assign entry_done  = slot[3] && (apply || drop_late);
   assign cand_load   = check_valid && check_wanted && !check_late && !cand_valid;
   assign entry_load  = cand_valid && !pend_valid && !slot[3];
 
+  // the first slot that is neither the hold nor the entry slot
+  always_comb begin
+    hold_slot_free = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (2'(i) != hold_slot && 2'(i) != pend_slot)
+        hold_slot_free = 2'(i);
+  end
+
+  assign store_slot = cand_load ? hold_slot_free : hold_slot;
+  assign pend       = update_store[pend_slot];
+
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      hold_symbol <= upd_symbol[15:0];
-      hold_dtheta <= upd_dtheta;
-      hold_df     <= upd_df;
-      hold_dpos   <= upd_dpos;
-      hold_drho   <= upd_drho;
-      hold_mode   <= upd_mode;
+      update_store[store_slot] <= {upd_symbol[15:0], upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho};
+      hold_symbol              <= upd_symbol[15:0];
     end
     if (hold_valid) begin
       check_wanted <= usable_flag[hold_window[1:0]] && usable_symbol[hold_window[1:0]] == hold_window;
       check_late   <= $signed(hold_age) < 0;
     end
-    if (cand_load) begin
-      cand_symbol <= hold_symbol;
-      cand_dtheta <= hold_dtheta;
-      cand_df     <= hold_df;
-      cand_dpos   <= hold_dpos;
-      cand_drho   <= hold_drho;
-      cand_mode   <= hold_mode;
-    end
-    if (entry_load) begin
-      pend_symbol <= cand_symbol;
-      pend_dtheta <= cand_dtheta;
-      pend_df     <= cand_df;
-      pend_dpos   <= cand_dpos;
-      pend_drho   <= cand_drho;
-      pend_mode   <= cand_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_slot <= 2'd0;
+      cand_slot <= 2'd1;
+      pend_slot <= 2'd2;
+    end else begin
+      if (cand_load) begin
+        cand_slot <= hold_slot;
+        hold_slot <= hold_slot_free;
+      end
+      if (entry_load)
+        pend_slot <= cand_slot;
     end
   end
 
@@ -690,7 +639,7 @@ module replica_position (
       upd_late    <= 1'b0;
       upd_overrun <= 1'b0;
     end else begin
-      upd_late    <= (check_valid && check_wanted && check_late) || (entry_done && nx.drop_late);
+      upd_late    <= (check_valid && check_wanted && check_late) || (entry_done && drop_late);
       upd_overrun <= check_valid && check_wanted && !check_late && cand_valid;
       hold_valid  <= upd_valid && !entry_clear;
       check_valid <= hold_valid && !entry_clear;

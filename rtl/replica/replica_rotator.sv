@@ -112,12 +112,14 @@ module replica_rotator #(
     end
   end
 
+  // rnd(x, 18) is taken as (floor(x / 2^17) + 1) / 2, which keeps the
+  // rounding adder to the 18 bits above the cut
   function automatic logic [13:0] round_saturate(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = (value + 35'sd131072) >>> 18;
-    if (rounded > 35'sd8191)
+    logic signed [17:0] rounded;
+    rounded = 18'((value >>> 17) + 35'sd1) >>> 1;
+    if (rounded > 18'sd8191)
       return 14'h1FFF;
-    if (rounded < -35'sd8192)
+    if (rounded < -18'sd8192)
       return 14'h2000;
     return rounded[13:0];
   endfunction

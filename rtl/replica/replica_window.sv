@@ -41,6 +41,11 @@ module replica_window (
   logic [23:0] centre_offset;
   logic [23:0] centre_phase;
 
+  // The centre of the next window is at least 512 samples after the end of
+  // this one, so its offset and phase are read in place with the descriptor.
+  assign desc_offset = centre_offset;
+  assign desc_phase  = centre_phase;
+
   // ---- start test ------------------------------------------------------------------
   // The playing symbol never runs more than a few symbols from the next
   // window, so the symbol tests compare 16-bit differences.
@@ -70,7 +75,8 @@ module replica_window (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      centre_due <= '0;
+      centre_due    <= '0;
+      centre_offset <= '0;
     end else begin
       centre_due <= {centre_due[1:0], slot && active && count == 10'd512 && !(restart || flush)};
       if (slot && count == 10'd512) begin
@@ -119,8 +125,6 @@ module replica_window (
       tag_last      <= 1'b0;
       tag_abort     <= 1'b0;
       desc_symbol   <= '0;
-      desc_offset   <= '0;
-      desc_phase    <= '0;
       desc_usable   <= 1'b0;
     end else if (slot) begin
       logic inside_window;
@@ -161,8 +165,6 @@ module replica_window (
             next_window <= window_base_next;
             tag_last    <= 1'b1;
             desc_symbol <= window_symbol;
-            desc_offset <= centre_offset;
-            desc_phase  <= centre_phase;
             desc_usable <= (mode == CONVERGE || mode == CANCEL) && clean && !fe_lost
                            && window_ok && mode_start == mode;
           end
