@@ -214,19 +214,17 @@ module replica_interp #(
       y_re <= '0;
       y_im <= '0;
     end else if (phase[3]) begin
-      y_re <= round_saturate(sum_re);
-      y_im <= round_saturate(sum_im);
+      y_re <= round_saturate(sum_re[34:14]);
+      y_im <= round_saturate(sum_im[34:14]);
     end
   end
 
-  function automatic logic [15:0] round_saturate(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = value >>> 14;
-    if (rounded > 35'sd32767)
-      return 16'h7FFF;
-    if (rounded < -35'sd32768)
-      return 16'h8000;
-    return rounded[15:0];
+  // The sum already holds the rounding term, so this takes its upper bits
+  // and saturates them.
+  function automatic logic [15:0] round_saturate(input logic [20:0] value);
+    if (value[20:15] != {6{value[20]}})
+      return {value[20], {15{~value[20]}}};
+    return value[15:0];
   endfunction
 
 endmodule

@@ -299,10 +299,11 @@ module replica_path #(
   assign record_sample = lead_sample;
   assign bnd_sample    = lead_sample;
 
+  // symbol times 1,152 plus offset, with the low seven bits taken as they are
   always_ff @(posedge clk) begin
     if (phase[0])
-      status_position <= {pos_symbol[12:0], 10'd0} + {3'd0, pos_symbol[12:0], 7'd0}
-                         + {13'd0, pos_offset};
+      status_position <= {17'({pos_symbol[12:0], 3'd0}) + 17'(pos_symbol[12:0]) + 17'(pos_offset[10:7]),
+                          pos_offset[6:0]};
   end
 
   // ---- replica buffer and stream -------------------------------------------------------

@@ -105,54 +105,6 @@ module replica_position (
   assign stamp_age  = lead_sample - stamp_sample;
   assign stamp_fits = (stamp_age < 16'(SYMBOL));
 
-  // ---- d0: fraction advance -----------------------------------------------------
-  logic [41:0] increment;
-  logic [41:0] frac_sum;
-  logic [31:0] theta_sum;
-
-  assign increment = {1'b0, ~rho[31], {8{rho[31]}}, rho};
-
-  always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      frac_sum  <= {2'b00, frac} + increment;
-      theta_sum <= theta + freq;
-    end
-  end
-
-  // ---- d1: whole samples, start candidate ------------------------------------------
-  logic [31:0] adv_symbol;
-  logic [10:0] adv_offset;
-  logic        adv_wrap;
-  logic [11:0] start_rem_raw;
-  logic [15:0] start_quot_less;
-  logic [31:0] start_base;
-
-  always_ff @(posedge clk) begin
-    if (slot[1]) begin
-      logic [11:0] sum;
-      sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      adv_wrap <= (sum >= 12'(SYMBOL));
-      if (sum >= 12'(SYMBOL)) begin
-        adv_offset <= 11'(sum - SYMBOL);
-        adv_symbol <= symbol + 1'b1;
-      end else begin
-        adv_offset <= sum[10:0];
-        adv_symbol <= symbol;
-      end
-
-      // the quotient less one, which the carry of the remainder restores
-      if (stamp_valid) begin
-        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
-        start_quot_less <= ~{2'b00, cfg_delay_quot};
-        start_base      <= stamp_symbol;
-      end else begin
-        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
-        start_quot_less <= elapsed_quot + ~{2'b00, cfg_delay_quot};
-        start_base      <= last_symbol;
-      end
-    end
-  end
-
   // ---- d3 state ------------------------------------------------------------------
   logic [2:0]  ahead;
   logic        fault_active;
@@ -169,16 +121,59 @@ module replica_position (
   logic [13:0] acq_lag_quot;
   logic [10:0] acq_lag_rem;
 
+  // ---- d0: fraction advance -----------------------------------------------------
+  logic [41:0] increment;
+  logic [41:0] frac_sum;
+  logic [31:0] theta_sum;
+
+  assign increment = {1'b0, ~rho[31], {8{rho[31]}}, rho};
+
+  always_ff @(posedge clk) begin
+    if (slot[0]) begin
+      frac_sum  <= {2'b00, frac} + increment;
+      theta_sum <= theta + freq;
+    end
+  end
+
+  // ---- d1: whole samples, start candidate ------------------------------------------
+  logic [10:0] adv_offset;
+  logic        adv_wrap;
+  logic [14:0] lag_addend;
+  logic [11:0] start_rem_raw;
+  logic [15:0] start_quot_less;
+  logic [31:0] start_base;
+
+  always_ff @(posedge clk) begin
+    if (slot[1]) begin
+      logic [11:0] sum;
+      sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
+      adv_wrap   <= (sum >= 12'(SYMBOL));
+      adv_offset <= (sum >= 12'(SYMBOL)) ? 11'(sum - SYMBOL) : sum[10:0];
+
+      // the correlator lag less 8,192 symbols, from the advanced symbol
+      lag_addend <= {~acq_lag_quot[13], ~acq_lag_quot[13], acq_lag_quot[12:0]}
+                    + 15'(sum >= 12'(SYMBOL));
+
+      // the quotient less one, which the carry of the remainder restores
+      if (stamp_valid) begin
+        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
+        start_quot_less <= ~{2'b00, cfg_delay_quot};
+        start_base      <= stamp_symbol;
+      end else begin
+        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
+        start_quot_less <= elapsed_quot + ~{2'b00, cfg_delay_quot};
+        start_base      <= last_symbol;
+      end
+    end
+  end
+
   // ---- d2: boundary test and every candidate of the step ------------------------------
   // d3 only selects among these, so that the whole boundary fits one cycle.
   logic [31:0] jump_symbol;
   logic [10:0] jump_offset;
-  logic [31:0] step_symbol;
+  logic [2:0]  step_shift;
   logic [10:0] step_offset;
   logic [39:0] step_frac;
-  logic [31:0] step_theta;
-  logic [31:0] step_rho;
-  logic [31:0] step_freq;
   logic [1:0]  step_mode;
   logic        step_due;
   logic        step_late;
@@ -226,8 +221,8 @@ module replica_position (
       // only a running one moves, so both share one adder.
       sum = {1'b0, adv_offset} + {1'b0, acq_lag_rem};
       if (running) begin
-        jump_base   = adv_symbol;
-        jump_addend = {{19{~acq_lag_quot[13]}}, acq_lag_quot[12:0]};
+        jump_base   = symbol;
+        jump_addend = {{17{lag_addend[14]}}, lag_addend};
         jump_carry  = (sum >= 12'(SYMBOL));
         jump_offset <= (sum >= 12'(SYMBOL)) ? 11'(sum - 12'(SYMBOL)) : sum[10:0];
       end else begin
@@ -256,11 +251,8 @@ module replica_position (
       end else begin
         step_offset <= adv_offset;
       end
-      step_symbol <= symbol + 32'($signed(step_advance));
+      step_shift  <= step_advance;
       ahead_step  <= ahead + 3'd1 - step_advance;
-      step_theta <= theta_sum + pend.dtheta;
-      step_rho   <= add_sat32(rho, pend.drho);
-      step_freq  <= add_sat32(freq, pend.df);
       step_mode  <= pend.mode;
       late       = pend.symbol - next_symbol[15:0];
       step_due   <= pend_valid && late == 0;
@@ -373,6 +365,9 @@ module replica_position (
     end
   end
 
+  // The symbol moves by -1 to 2 and the loop step of theta is added here.
+  // With a step due the entry is the one read at d2, since it is never
+  // loaded while occupied.
   always_ff @(posedge clk) begin
     if (rst) begin
       symbol <= '0;
@@ -383,14 +378,10 @@ module replica_position (
         symbol <= jump_symbol;
         offset <= jump_offset;
         ahead  <= 3'd0;
-      end else if (apply) begin
-        symbol <= step_symbol;
-        offset <= step_offset;
-        ahead  <= ahead_step;
-      end else if (running) begin
-        symbol <= adv_symbol;
-        offset <= adv_offset;
-        ahead  <= bnd_hit ? ahead_boundary : ahead_adv;
+      end else if (apply || running) begin
+        symbol <= symbol + 32'($signed(apply ? step_shift : 3'(adv_wrap)));
+        offset <= apply ? step_offset : adv_offset;
+        ahead  <= apply ? ahead_step : bnd_hit ? ahead_boundary : ahead_adv;
       end
     end
   end
@@ -398,10 +389,8 @@ module replica_position (
   always_ff @(posedge clk) begin
     if (rst || (slot[3] && jump))
       theta <= '0;
-    else if (slot[3] && apply)
-      theta <= step_theta;
     else if (slot[3] && running)
-      theta <= theta_sum;
+      theta <= theta_sum + (apply ? pend.dtheta : 32'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -421,19 +410,22 @@ module replica_position (
         rho  <= cfg_rho_init;
         freq <= cfg_freq_init;
       end else if (apply) begin
-        rho  <= step_rho;
-        freq <= step_freq;
+        rho  <= add_sat32(rho, pend.drho);
+        freq <= add_sat32(freq, pend.df);
       end
     end
   end
 
   // ---- interface pulses ----------------------------------------------------------------
+  // A build is only requested at a boundary, so its symbol follows the
+  // boundary's own.
+  assign build_symbol = bnd_symbol + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bnd_valid       <= 1'b0;
       bnd_symbol      <= '0;
       build_req       <= 1'b0;
-      build_symbol    <= '0;
       build_unit_gain <= 1'b0;
       converge_entry  <= 1'b0;
       acquire_entry   <= 1'b0;
@@ -444,10 +436,8 @@ module replica_position (
       acquire_entry  <= slot[3] && ((start && !cfg_skip_acq) || reenter || timeout);
       if (slot[3] && bnd_hit)
         bnd_symbol <= next_symbol;
-      if (slot[3] && build) begin
-        build_symbol    <= next_symbol + 1'b1;
+      if (slot[3] && build)
         build_unit_gain <= (mode_next == ACQUIRE);
-      end
     end
   end
 
@@ -541,22 +531,25 @@ module replica_position (
   // An update is taken only for a window whose descriptor was usable,
   // whatever the tracker sends for the others. A flush forgets the windows
   // before it, so their late updates are dropped as their steps were.
-  logic [15:0] usable_symbol [4];
+  // The symbols sit in a LUT RAM, and only the flags are cleared.
+  (* ram_style = "distributed" *) logic [15:0] usable_symbol [0:3];
   logic        usable_flag [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
-        usable_flag[i]   <= 1'b0;
-        usable_symbol[i] <= '0;
-      end
+      for (int i = 0; i < 4; i++)
+        usable_flag[i] <= 1'b0;
     end else if (slot[3] && clear_pending) begin
       for (int i = 0; i < 4; i++)
         usable_flag[i] <= 1'b0;
     end else if (desc_valid) begin
-      usable_flag[desc_symbol[1:0]]   <= desc_usable;
-      usable_symbol[desc_symbol[1:0]] <= desc_symbol[15:0];
+      usable_flag[desc_symbol[1:0]] <= desc_usable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && !rst && !(slot[3] && clear_pending))
+      usable_symbol[desc_symbol[1:0]] <= desc_symbol[15:0];
   end
 
   // ---- update intake ---------------------------------------------------------------------

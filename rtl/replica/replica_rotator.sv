@@ -115,12 +115,10 @@ module replica_rotator #(
   // rnd(x, 18) is taken as (floor(x / 2^17) + 1) / 2, which keeps the
   // rounding adder to the 18 bits above the cut
   function automatic logic [13:0] round_saturate(input logic signed [34:0] value);
-    logic signed [17:0] rounded;
-    rounded = 18'((value >>> 17) + 35'sd1) >>> 1;
-    if (rounded > 18'sd8191)
-      return 14'h1FFF;
-    if (rounded < -18'sd8192)
-      return 14'h2000;
+    logic [16:0] rounded;
+    rounded = 17'(((value >>> 17) + 35'sd1) >>> 1);
+    if (rounded[16:13] != {4{rounded[16]}})
+      return {rounded[16], {13{~rounded[16]}}};
     return rounded[13:0];
   endfunction
 

@@ -97,10 +97,8 @@ module replica_window (
         endcase
       end
       if (centre_due[2]) begin
-        if (centre_raw > 29'sd8388607)
-          centre_offset <= 24'h7FFFFF;
-        else if (centre_raw < -29'sd8388608)
-          centre_offset <= 24'h800000;
+        if (centre_raw[28:23] != {6{centre_raw[28]}})
+          centre_offset <= {centre_raw[28], {23{~centre_raw[28]}}};
         else
           centre_offset <= centre_raw[23:0];
       end
