@@ -121,14 +121,18 @@ module replica_interp #(
   end
 
   // group 0 of the next window is read at d7, groups 1 to 3 at d8 to d10
+  logic [3:0] read_first;
+
   always_comb begin
     unique case (1'b1)
-      phase[3]: begin read_slot = write_slot_next + 4'd4; read_group = 2'd0; end
-      phase[0]: begin read_slot = write_slot + 4'd7;      read_group = 2'd1; end
-      phase[1]: begin read_slot = write_slot + 4'd10;     read_group = 2'd2; end
-      default:  begin read_slot = write_slot + 4'd13;     read_group = 2'd3; end
+      phase[3]: begin read_first = 4'd4;  read_group = 2'd0; end
+      phase[0]: begin read_first = 4'd7;  read_group = 2'd1; end
+      phase[1]: begin read_first = 4'd10; read_group = 2'd2; end
+      default:  begin read_first = 4'd13; read_group = 2'd3; end
     endcase
   end
+
+  assign read_slot = (phase[3] ? write_slot_next : write_slot) + read_first;
 
   for (genvar g = 0; g < 3; g++) begin : g_lane
     (* ram_style = "block" *) logic [25:0] ring [0:15];

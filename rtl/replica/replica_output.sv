@@ -80,12 +80,13 @@ module replica_output (
 
   // ---- d21 to d24: power meters ------------------------------------------------------
   // Each square is added on its own, the real part at d22 and the imaginary
-  // part at d23, so one adder serves each meter. A sum starts a block at 32
-  // rather than zero, which is the rounding term of the average.
+  // part at d23, so one adder serves each meter. A block's sum starts from
+  // 63 times the average plus 32, so that the next average
+  // a + rnd(sum - a, 6) is the sum shifted down by six bits.
   logic signed [23:0] square_in;
   logic signed [23:0] square_residual;
-  logic [33:0]        sum_in;
-  logic [33:0]        sum_residual;
+  logic [39:0]        sum_in;
+  logic [39:0]        sum_residual;
   logic [10:0]        meter_count;
   logic               block_end;
 
@@ -101,33 +102,27 @@ module replica_output (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_in         <= 34'd32;
-      sum_residual   <= 34'd32;
+      sum_in         <= 40'd32;
+      sum_residual   <= 40'd32;
       power_in       <= '0;
       power_residual <= '0;
       meter_count    <= '0;
       block_end      <= 1'b0;
     end else if (phase[2] || phase[3]) begin
-      sum_in       <= sum_in + 34'(unsigned'(square_in));
-      sum_residual <= sum_residual + 34'(unsigned'(square_residual));
+      sum_in       <= sum_in + 40'(unsigned'(square_in));
+      sum_residual <= sum_residual + 40'(unsigned'(square_residual));
       if (phase[3]) begin
         block_end   <= (meter_count == 11'(SYMBOL - 1));
         meter_count <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
       end
     end else if (phase[0] && block_end) begin
-      power_in       <= average(power_in, sum_in);
-      power_residual <= average(power_residual, sum_residual);
-      sum_in         <= 34'd32;
-      sum_residual   <= 34'd32;
+      power_in       <= sum_in[39:6];
+      power_residual <= sum_residual[39:6];
+      sum_in         <= {sum_in[39:6], 6'd32} - {6'd0, sum_in[39:6]};
+      sum_residual   <= {sum_residual[39:6], 6'd32} - {6'd0, sum_residual[39:6]};
       block_end      <= 1'b0;
     end
   end
-
-  function automatic logic [33:0] average(input logic [33:0] mean, input logic [33:0] sum);
-    logic signed [34:0] difference;
-    difference = $signed({1'b0, sum}) - $signed({1'b0, mean});
-    return 34'($signed({1'b0, mean}) + (difference >>> 6));
-  endfunction
 
   function automatic logic [11:0] saturate12(input logic [14:0] value);
     if (value[14:11] != {4{value[14]}})

@@ -103,7 +103,7 @@ module replica_position (
   logic        stamp_fits;
 
   assign stamp_age  = lead_sample - stamp_sample;
-  assign stamp_fits = (stamp_age < 16'(SYMBOL));
+  assign stamp_fits = stamp_age[15:11] == 0 && !past_symbol(stamp_age[11:7]);
 
   // ---- d3 state ------------------------------------------------------------------
   logic [2:0]  ahead;
@@ -142,17 +142,18 @@ module replica_position (
   logic [11:0] start_rem_raw;
   logic [15:0] start_quot_less;
   logic [31:0] start_base;
+  logic [11:0] advance_sum;
+
+  assign advance_sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
 
   always_ff @(posedge clk) begin
     if (slot[1]) begin
-      logic [11:0] sum;
-      sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      adv_wrap   <= (sum >= 12'(SYMBOL));
-      adv_offset <= (sum >= 12'(SYMBOL)) ? 11'(sum - SYMBOL) : sum[10:0];
+      adv_wrap   <= past_symbol(advance_sum[11:7]);
+      adv_offset <= past_symbol(advance_sum[11:7]) ? 11'(advance_sum - SYMBOL) : advance_sum[10:0];
 
       // the correlator lag less 8,192 symbols, from the advanced symbol
       lag_addend <= {~acq_lag_quot[13], ~acq_lag_quot[13], acq_lag_quot[12:0]}
-                    + 15'(sum >= 12'(SYMBOL));
+                    + 15'(past_symbol(advance_sum[11:7]));
 
       // the quotient less one, which the carry of the remainder restores
       if (stamp_valid) begin
@@ -192,9 +193,7 @@ module replica_position (
     if (rst) begin
       bnd_hit <= 1'b0;
     end else if (slot[1]) begin
-      logic [11:0] sum;
-      sum     = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      bnd_hit <= running && ($signed(ahead) < 0 || (ahead == 3'd0 && sum >= 12'(SYMBOL)));
+      bnd_hit <= running && ($signed(ahead) < 0 || (ahead == 3'd0 && past_symbol(advance_sum[11:7])));
     end
   end
 
@@ -223,8 +222,8 @@ module replica_position (
       if (running) begin
         jump_base   = symbol;
         jump_addend = {{17{lag_addend[14]}}, lag_addend};
-        jump_carry  = (sum >= 12'(SYMBOL));
-        jump_offset <= (sum >= 12'(SYMBOL)) ? 11'(sum - 12'(SYMBOL)) : sum[10:0];
+        jump_carry  = past_symbol(sum[11:7]);
+        jump_offset <= past_symbol(sum[11:7]) ? 11'(sum - 12'(SYMBOL)) : sum[10:0];
       end else begin
         jump_base   = start_base;
         jump_addend = {{16{start_quot_less[15]}}, start_quot_less};
@@ -329,6 +328,11 @@ module replica_position (
   end
 
   assign build = trace && mode_next != PASS;
+
+  // x >= 1,152 for a 12-bit x, from its bits 11:7 alone
+  function automatic logic past_symbol(input logic [4:0] high);
+    return high[4] || (high[3] && high[2:0] != 0);
+  endfunction
 
   function automatic logic [31:0] add_sat32(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] total;

@@ -100,15 +100,23 @@ module replica_rotator #(
     right_product <= right_operand * right_factor;
   end
 
+  // one adder and rounding serve both parts, subtracting for the real one
+  logic signed [34:0] combined;
+  logic [13:0]        rotated;
+
+  assign combined = phase[1] ? 35'(left_product) - 35'(right_product)
+                             : 35'(left_product) + 35'(right_product);
+  assign rotated  = round_saturate(combined);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       replica_re <= '0;
       replica_im <= '0;
     end else begin
       if (phase[1])
-        replica_re <= round_saturate(35'(left_product) - 35'(right_product));
+        replica_re <= rotated;
       if (phase[2])
-        replica_im <= round_saturate(35'(left_product) + 35'(right_product));
+        replica_im <= rotated;
     end
   end
 

@@ -34,7 +34,7 @@ module replica_window (
   localparam logic [1:0] CANCEL   = 2'd3;
 
   logic        active;
-  logic [31:0] next_window;
+  logic [15:0] next_window;
   logic [9:0]  count;
   logic        clean;
   logic [1:0]  mode_start;
@@ -48,18 +48,20 @@ module replica_window (
 
   // ---- start test ------------------------------------------------------------------
   // The playing symbol never runs more than a few symbols from the next
-  // window, so the symbol tests compare 16-bit differences.
+  // window, so the symbol tests compare 16-bit differences, and the next
+  // window keeps only its low half. A window that opens takes its full
+  // number back from the playing symbol.
   logic [15:0] symbols_ahead;
   logic        start_due;
-  logic [31:0] window_base;
-  logic [31:0] window_base_next;
+  logic [15:0] window_base;
+  logic [15:0] window_base_next;
   logic        follow_symbol;
 
-  assign symbols_ahead    = symbol[15:0] - next_window[15:0];
+  assign symbols_ahead    = symbol[15:0] - next_window;
   assign start_due        = (!symbols_ahead[15] && symbols_ahead != 0)
                             || (symbols_ahead == 0 && offset >= {3'd0, w});
   assign follow_symbol    = restart || flush || (running && mode == PASS);
-  assign window_base      = follow_symbol ? symbol : window_symbol;
+  assign window_base      = follow_symbol ? symbol[15:0] : window_symbol[15:0];
   assign window_base_next = window_base + 1'b1;
 
   // ---- centre offset ---------------------------------------------------------------
@@ -72,6 +74,16 @@ module replica_window (
   logic [3:0]  centre_case;
   logic signed [12:0] centre_whole;
   logic signed [28:0] centre_raw;
+  logic signed [12:0] centre_shift;
+
+  // the centre sample's distance from the window symbol's start
+  always_comb begin
+    unique casez (centre_case)
+      4'b1???: centre_shift = -13'sd640;
+      4'b01??: centre_shift = 13'sd512;
+      default: centre_shift = -13'sd1792;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,13 +100,12 @@ module replica_window (
         centre_case <= {centre_symbols == 0, centre_symbols == 16'd1,
                         centre_symbols == 16'hFFFF, centre_symbols[15]};
       if (centre_due[1]) begin
-        unique casez (centre_case)
-          4'b1???: centre_whole <= $signed({2'b00, centre_whole_offset}) - 13'sd640;
-          4'b01??: centre_whole <= $signed({2'b00, centre_whole_offset}) + 13'sd512;
-          4'b001?: centre_whole <= $signed({2'b00, centre_whole_offset}) - 13'sd1792;
-          4'b0001: centre_whole <= -13'sd4096;
-          default: centre_whole <= 13'sd4095;
-        endcase
+        if (centre_case == 4'b0001)
+          centre_whole <= -13'sd4096;
+        else if (centre_case == 4'b0000)
+          centre_whole <= 13'sd4095;
+        else
+          centre_whole <= $signed({2'b00, centre_whole_offset}) + centre_shift;
       end
       if (centre_due[2]) begin
         if (centre_raw[28:23] != {6{centre_raw[28]}})
@@ -147,7 +158,7 @@ module replica_window (
       if (running && mode != PASS && !(restart || flush)) begin
         if (!inside_window && start_due) begin
           inside_window          = 1'b1;
-          window_symbol <= next_window;
+          window_symbol <= symbol - 32'($signed(symbols_ahead));
           mode_start    <= mode;
           clean         <= !fe_lost;
           count         <= 10'd1;
