@@ -20,28 +20,30 @@ module residual_feed (
 );
 
   // ---- FIFO ---------------------------------------------------------------------
+  // The pointers carry one bit above the address, so their difference is
+  // the fill.
   logic [23:0] fifo [0:255];
-  logic [7:0]  write_pointer;
-  logic [7:0]  read_pointer;
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
   logic [8:0]  fill;
   logic        read;
   logic [23:0] read_data;
   logic        full;
   logic        abort_taken;
 
+  assign fill = write_pointer - read_pointer;
   assign full = fill[8];
 
   always_ff @(posedge clk) begin
     if (sample_valid && !full)
-      fifo[write_pointer] <= {sample_re, sample_im};
-    read_data <= fifo[read_pointer];
+      fifo[write_pointer[7:0]] <= {sample_re, sample_im};
+    read_data <= fifo[read_pointer[7:0]];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      fill          <= '0;
       overflow      <= 1'b0;
       fill_peak     <= '0;
     end else begin
@@ -52,7 +54,6 @@ module residual_feed (
         write_pointer <= write_pointer + 1'b1;
       if (read)
         read_pointer <= read_pointer + 1'b1;
-      fill <= fill + 9'(written) - 9'(read);
       if (fill > fill_peak)
         fill_peak <= fill;
     end
