@@ -181,12 +181,26 @@ module replica_interp #(
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
 
-  logic [3:0] operand_tap;
+  // Lane g of group k reads tap 3 k + g, which is unfilled while
+  // 3 k + g + filled < 12. The test is a table on the group and the fill.
+  function automatic logic [191:0] unfilled_table();
+    for (int k = 0; k < 4; k++)
+      for (int f = 0; f < 16; f++)
+        for (int g = 0; g < 3; g++)
+          unfilled_table[3 * (16 * k + f) + g] = (3 * k + g + f < 12);
+  endfunction
+
+  localparam logic [191:0] UNFILLED = unfilled_table();
+
+  logic [1:0] operand_group;
+  logic [2:0] unfilled;
+
+  assign unfilled = UNFILLED[3 * {operand_group, filled} +: 3];
 
   always_ff @(posedge clk) begin
-    operand_tap <= {read_group, 1'b0} + {2'd0, read_group};
+    operand_group <= read_group;
     for (int g = 0; g < 3; g++) begin
-      if (5'(operand_tap) + 5'(g) + 5'(filled) < 5'd12) begin
+      if (unfilled[g]) begin
         operand_re[g] <= '0;
         operand_im[g] <= '0;
       end else begin

@@ -327,7 +327,8 @@ module replica_position (
       mode_next = current;
   end
 
-  assign build = trace && mode_next != PASS;
+  // A build follows every traced boundary that does not end in pass-through.
+  assign build = trace && (current != PASS || reenter);
 
   // x >= 1,152 for a 12-bit x, from its bits 11:7 alone
   function automatic logic past_symbol(input logic [4:0] high);
@@ -343,29 +344,37 @@ module replica_position (
   endfunction
 
   // ---- state registers ---------------------------------------------------------------
+  // The count is cleared at d0 of the sample after an entry into converge
+  // mode, before d2 forms count_plus again, so the delay is never seen. This
+  // keeps the buffer's built-symbol test off the enables of the count.
+  logic count_clear;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running        <= 1'b0;
       mode           <= PASS;
       fault_active   <= 1'b0;
       converge_count <= '0;
+      count_clear    <= 1'b0;
       restart        <= 1'b0;
       flush          <= 1'b0;
     end else if (slot[3]) begin
-      running <= start || (running && !disabled);
-      mode    <= mode_next;
-      restart <= jump;
-      flush   <= clear_pending;
+      running     <= start || (running && !disabled);
+      mode        <= mode_next;
+      restart     <= jump;
+      flush       <= clear_pending;
+      count_clear <= jump || to_converge;
 
       if (start || disabled || reenter)
         fault_active <= 1'b0;
       else if (fault_edge)
         fault_active <= 1'b1;
 
-      if (jump || to_converge)
-        converge_count <= '0;
-      else if (count_on)
+      if (count_on)
         converge_count <= count_plus;
+    end else if (slot[0] && count_clear) begin
+      converge_count <= '0;
+      count_clear    <= 1'b0;
     end
   end
 
@@ -441,7 +450,7 @@ module replica_position (
       if (slot[3] && bnd_hit)
         bnd_symbol <= next_symbol;
       if (slot[3] && build)
-        build_unit_gain <= (mode_next == ACQUIRE);
+        build_unit_gain <= reenter || timeout || current == ACQUIRE;
     end
   end
 

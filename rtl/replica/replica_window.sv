@@ -49,15 +49,16 @@ module replica_window (
   // ---- start test ------------------------------------------------------------------
   // The playing symbol never runs more than a few symbols from the next
   // window, so the symbol tests compare 16-bit differences, and the next
-  // window keeps only its low half. A window that opens takes its full
-  // number back from the playing symbol.
+  // window keeps only its low half. A window that opens takes its high half
+  // from the playing symbol, less the borrow of the low halves.
   logic [15:0] symbols_ahead;
+  logic        ahead_borrow;
   logic        start_due;
   logic [15:0] window_base;
   logic [15:0] window_base_next;
   logic        follow_symbol;
 
-  assign symbols_ahead    = symbol[15:0] - next_window;
+  assign {ahead_borrow, symbols_ahead} = {1'b0, symbol[15:0]} - {1'b0, next_window};
   assign start_due        = (!symbols_ahead[15] && symbols_ahead != 0)
                             || (symbols_ahead == 0 && offset >= {3'd0, w});
   assign follow_symbol    = restart || flush || (running && mode == PASS);
@@ -158,7 +159,7 @@ module replica_window (
       if (running && mode != PASS && !(restart || flush)) begin
         if (!inside_window && start_due) begin
           inside_window          = 1'b1;
-          window_symbol <= symbol - 32'($signed(symbols_ahead));
+          window_symbol <= {symbol[31:16] - 16'(ahead_borrow), next_window};
           mode_start    <= mode;
           clean         <= !fe_lost;
           count         <= 10'd1;
