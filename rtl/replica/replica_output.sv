@@ -100,6 +100,16 @@ module replica_output (
     end
   end
 
+  // The start of a block and the squares share each meter's adder, since
+  // the start only replaces the low six bits of the first operand.
+  logic        block_start;
+  logic [39:0] next_in;
+  logic [39:0] next_residual;
+
+  assign block_start   = phase[0] && block_end;
+  assign next_in       = meter_step(sum_in, square_in, block_start);
+  assign next_residual = meter_step(sum_residual, square_residual, block_start);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_in         <= 40'd32;
@@ -108,21 +118,31 @@ module replica_output (
       power_residual <= '0;
       meter_count    <= '0;
       block_end      <= 1'b0;
-    end else if (phase[2] || phase[3]) begin
-      sum_in       <= sum_in + 40'(unsigned'(square_in));
-      sum_residual <= sum_residual + 40'(unsigned'(square_residual));
+    end else begin
+      if (phase[2] || phase[3] || block_start) begin
+        sum_in       <= next_in;
+        sum_residual <= next_residual;
+      end
       if (phase[3]) begin
         block_end   <= (meter_count == 11'(SYMBOL - 1));
         meter_count <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
       end
-    end else if (phase[0] && block_end) begin
-      power_in       <= sum_in[39:6];
-      power_residual <= sum_residual[39:6];
-      sum_in         <= {sum_in[39:6], 6'd32} - {6'd0, sum_in[39:6]};
-      sum_residual   <= {sum_residual[39:6], 6'd32} - {6'd0, sum_residual[39:6]};
-      block_end      <= 1'b0;
+      if (block_start) begin
+        power_in       <= sum_in[39:6];
+        power_residual <= sum_residual[39:6];
+        block_end      <= 1'b0;
+      end
     end
   end
+
+  function automatic logic [39:0] meter_step(input logic [39:0] sum, input logic [23:0] square,
+                                             input logic start);
+    logic [39:0] first;
+    logic [39:0] second;
+    first  = {sum[39:6], start ? 6'd32 : sum[5:0]};
+    second = start ? ~{6'd0, sum[39:6]} : {16'd0, square};
+    return first + second + 40'(start);
+  endfunction
 
   function automatic logic [11:0] saturate12(input logic [14:0] value);
     if (value[14:11] != {4{value[14]}})

@@ -104,8 +104,8 @@ module replica_rotator #(
   logic signed [34:0] combined;
   logic [13:0]        rotated;
 
-  assign combined = phase[1] ? 35'(left_product) - 35'(right_product)
-                             : 35'(left_product) + 35'(right_product);
+  assign combined = 35'(left_product) + (phase[1] ? ~35'(right_product) : 35'(right_product))
+                    + 35'(phase[1]);
   assign rotated  = round_saturate(combined);
 
   always_ff @(posedge clk) begin
