@@ -168,19 +168,19 @@ module replica_position (
     end
   end
 
-  // ---- d2: boundary test and every candidate of the step ------------------------------
-  // d3 only selects among these, so that the whole boundary fits one cycle.
+  // ---- d2: boundary test and the candidates of the step ------------------------------
+  // d3 selects among these and adds only short terms, so that the whole
+  // boundary fits one cycle.
   logic [31:0] jump_symbol;
   logic [10:0] jump_offset;
-  logic [2:0]  step_shift;
-  logic [10:0] step_offset;
+  logic        step_back;
+  logic        step_forward;
   logic [39:0] step_frac;
   logic [1:0]  step_mode;
   logic        step_due;
   logic        step_late;
   logic [2:0]  ahead_adv;
   logic [2:0]  ahead_boundary;
-  logic [2:0]  ahead_step;
   logic        records_back;
   logic [17:0] count_plus;
   logic        fault_edge;
@@ -211,7 +211,6 @@ module replica_position (
       logic        jump_carry;
       logic [41:0] stepped;
       logic [11:0] sum;
-      logic [2:0]  step_advance;
       logic [15:0] late;
       logic [15:0] back;
 
@@ -232,26 +231,13 @@ module replica_position (
       end
       jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
-      // pending loop step
+      // pending loop step, whose whole-sample move is applied in d3
       stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
-      step_frac <= stepped[39:0];
+      step_frac      <= stepped[39:0];
+      step_back      <= stepped[41];
+      step_forward   <= !stepped[41] && stepped[40];
       ahead_adv      <= ahead - 3'(adv_wrap);
       ahead_boundary <= ahead + 3'd1 - 3'(adv_wrap);
-      // the stepped symbol is the playing one plus -1 to 2
-      step_advance = 3'(adv_wrap);
-      if (stepped[41]) begin
-        step_offset <= (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
-        if (adv_offset == 0)
-          step_advance = step_advance - 3'd1;
-      end else if (stepped[40]) begin
-        step_offset <= (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
-        if (adv_offset == 11'(SYMBOL - 1))
-          step_advance = step_advance + 3'd1;
-      end else begin
-        step_offset <= adv_offset;
-      end
-      step_shift  <= step_advance;
-      ahead_step  <= ahead + 3'd1 - step_advance;
       step_mode  <= pend.mode;
       late       = pend.symbol - next_symbol[15:0];
       step_due   <= pend_valid && late == 0;
@@ -381,6 +367,25 @@ module replica_position (
   // The symbol moves by -1 to 2 and the loop step of theta is added here.
   // With a step due the entry is the one read at d2, since it is never
   // loaded while occupied.
+  logic [2:0]  step_shift;
+  logic [10:0] step_offset;
+  logic [2:0]  ahead_step;
+
+  always_comb begin
+    step_shift  = 3'(adv_wrap);
+    step_offset = adv_offset;
+    if (step_back) begin
+      step_offset = (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
+      if (adv_offset == 0)
+        step_shift = step_shift - 3'd1;
+    end else if (step_forward) begin
+      step_offset = (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
+      if (adv_offset == 11'(SYMBOL - 1))
+        step_shift = step_shift + 3'd1;
+    end
+    ahead_step = ahead + 3'd1 - step_shift;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       symbol <= '0;
