@@ -48,9 +48,22 @@ with the two ends of the worst path.
 | 7   | 2    | 85.19      | `tracker.res_bin_q` to `tracker.desc_pilots`           |
 | 8   | 1    | 95.92      | `tracker.res_bin_q` to `tracker.desc_pilots`           |
 | 8   | 2    | 93.52      | `tracker.res_bin_q` to `tracker.desc_pilots`           |
+| 9   | 1    | 95.92      | `tracker.res_bin_q` to `tracker.desc_pilots`           |
+| 9   | 2    | 93.52      | `tracker.res_bin_q` to `tracker.desc_pilots`           |
+| 10  | 1    | 93.69      | `tracker.alu.state` to `tracker.alu.acc`               |
+| 10  | 2    | 99.30      | `tracker.alu.state` to `tracker.alu.thr_pass`          |
+| 11  | 1    | 103.40     | `tracker.alu.state` to `tracker.alu.acc`               |
+| 11  | 2    | 91.69      | `replica.buffer.half_symbol` to `replica.position.converge_count` (CE) |
+| 12  | 1    | 94.38      | `tracker.build_sym` to `tracker.fetch_count` (CE)      |
+| 12  | 2    | 92.82      | `replica.position.pend_slot` to `replica.position.ahead_step` |
+| 13  | 1    | 99.52      | `tracker.alu.state` to `tracker.alu.thr_pass`          |
+| 13  | 2    | 94.48      | `tracker.alu.state` to `tracker.alu.thr_pass`          |
 
 Run 8 was made on commit 7ac0ce9, which adds the cancel-entry meter guard; it
-used 25,229 logic cells and 20,692 flip-flops.
+used 25,229 logic cells and 20,692 flip-flops. Run 9 repeats it on commit
+d995018, where the area pass of the replica path starts, and gives the same
+figures. Runs 10 to 13 were made during that pass, on commits b426179,
+43bcc3b, c70a84e and d4cbd8e, with the tracker and the transforms of d995018.
 
 Runs 1 and 7 report, for seed 1:
 
@@ -71,20 +84,24 @@ listed below.
 | Run 4 sources      | 2    | 111.42     | `position.running` to `position.pend_symbol` |
 | Run 6 sources      | 1    | 118.04     | `latch_slot` to `interp.product_re`          |
 | Run 6 sources      | 2    | 118.11     | `latch_slot` to `interp.product_re`          |
+| Commit 43bcc3b     | 1    | 117.14     | `position.symbol` to `window.count` (CE)     |
+| Commit 43bcc3b     | 2    | 126.50     | `buffer.half_ok` to `position.converge_count` (CE) |
+| Commit d4cbd8e     | 1    | 127.88     | `strobe_delay` to `rotator.replica_im`       |
+| Commit d4cbd8e     | 2    | 123.21     | `position.symbol` to `window.active`         |
 
 ## 3 Utilization
 
-The utilization of one carrier in runs 1 and 7 is given below against the
-requirements' estimate for the same units (two transforms, one tracker, the
-rotator and interpolator, and the subtractor and meters).
+The utilization of one carrier in runs 1, 7, 9 and 13 is given below against
+the requirements' estimate for the same units (two transforms, one tracker,
+the rotator and interpolator, and the subtractor and meters).
 
-| Resource      | Run 1  | Run 7  | Device | Estimate per carrier |
-|---------------|-------:|-------:|-------:|---------------------:|
-| TRELLIS_COMB  | 26,262 | 25,204 | 83,640 | 10,900 LUTs          |
-| TRELLIS_FF    | 24,681 | 20,688 | 83,640 | -                    |
-| DP16KD        | 28     | 26     | 208    | 24                   |
-| MULT18X18D    | 32     | 33     | 156    | 28                   |
-| TRELLIS_RAMW  | 55     | 82     | 10,455 | -                    |
+| Resource      | Run 1  | Run 7  | Run 9  | Run 13 | Device | Estimate per carrier |
+|---------------|-------:|-------:|-------:|-------:|-------:|---------------------:|
+| TRELLIS_COMB  | 26,262 | 25,204 | 25,229 | 22,907 | 83,640 | 10,900 LUTs          |
+| TRELLIS_FF    | 24,681 | 20,688 | 20,692 | 18,876 | 83,640 | -                    |
+| DP16KD        | 28     | 26     | 26     | 29     | 208    | 24                   |
+| MULT18X18D    | 32     | 33     | 33     | 33     | 156    | 28                   |
+| TRELLIS_RAMW  | 55     | 82     | 82     | 125    | 10,455 | -                    |
 
 The replica path alone, synthesized with the register stand-in for the
 engines, takes the amounts below, each unit synthesized on its own and the
@@ -102,6 +119,50 @@ whole path is 6,657 TRELLIS_COMB after packing.
 | Output and meters  | 526  | 126   | 368   | 0      | 2          |
 | Flush FIFO feed    | 148  | 50    | 222   | 1      | 0          |
 | Whole replica path | 4073 | 1088  | 4481  | 7      | 11         |
+
+The area pass brought the replica path without the buffer and the IFFT from
+5,814 to 3,145 LUT positions and from 4,195 to 2,459 flip-flops, against a
+goal of 3,300 and 2,500. The figures below come from one flow for every
+commit: `synth_ecp5 -nowidelut -noflatten` of `replica_path` with the
+register stand-in for the engines, each unit counted in its place in the
+path. LUT positions are LUT4 plus two for each CCU2C plus one for each
+TRELLIS_DPR16X4. The buffer (740 to 753 positions, 293 FF, 3 DP16KD) is left
+out of the totals, because its IFFT is being moved out of it. Synthesized
+flat, the path less the buffer alone and the stand-ins comes to 3,120
+positions and 2,390 FF at d4cbd8e.
+
+| Unit               | Positions d995018 | FF d995018 | Positions d4cbd8e | FF d4cbd8e | DP16KD     | MULT18X18D |
+|--------------------|------------------:|-----------:|------------------:|-----------:|-----------:|-----------:|
+| Position and mode  | 2,502             | 1,781      | 1,344             | 714        | 0          | 0          |
+| Interpolator       | 1,189             | 917        | 485               | 541        | 2 to 5     | 6          |
+| Output and meters  | 778               | 368        | 392               | 332        | 0          | 2          |
+| Rotator            | 567               | 194        | 328               | 194        | 1          | 2          |
+| Window             | 382               | 289        | 225               | 209        | 0          | 0          |
+| Flush FIFO feed    | 242               | 199        | 223               | 192        | 1          | 0          |
+| Correlator lag     | 19                | 50         | 19                | 50         | 0          | 1          |
+| Path glue          | 135               | 397        | 129               | 227        | 0          | 0          |
+| Total              | 5,814             | 4,195      | 3,145             | 2,459      | 4 to 7     | 11         |
+
+The position stage now holds 43 TRELLIS_DPR16X4 (the loop-update fields and
+the usable-window symbols), counted in its positions above. The totals after
+each commit of the pass are listed below.
+
+| Commit  | Positions | FF    | DP16KD | TRELLIS_DPR16X4 |
+|---------|----------:|------:|-------:|----------------:|
+| d995018 | 5,814     | 4,195 | 4      | 0               |
+| 75b01c3 | 5,326     | 3,869 | 7      | 0               |
+| 7a6ede3 | 4,592     | 3,474 | 7      | 0               |
+| ac571dd | 3,702     | 2,724 | 7      | 39              |
+| b426179 | 3,388     | 2,486 | 7      | 43              |
+| 43bcc3b | 3,302     | 2,482 | 7      | 43              |
+| 5084836 | 3,285     | 2,475 | 7      | 43              |
+| c70a84e | 3,252     | 2,474 | 7      | 43              |
+| 423758c | 3,150     | 2,474 | 7      | 43              |
+| d4cbd8e | 3,145     | 2,459 | 7      | 43              |
+
+Some commit messages give a figure a few positions off, taken before a last
+edit of the same commit. The table above was measured on the commits
+themselves.
 
 ## 4 Causes and fixes
 
@@ -153,20 +214,69 @@ a cycle ahead of the products, the coefficient reads and the sum move with
 them, and the rotator runs a cycle later, which the 20-cycle budget before
 rx(k) arrives still holds.
 
+The area pass of the replica path kept every replica and output sample of
+the top-level testbench bit-exact at each commit. Most of the cells went to
+the position stage, whose d3 step was one structure carried through every
+branch, so that synthesis built about 1,800 two-way multiplexers for it. The
+step is now a set of decision flags with one short chain per register,
+which alone took 520 LUT4 out. The three stages of the loop-update intake
+keep their fields in a four-slot LUT RAM and pass only the slot, the start
+from the records and the correlator move share one adder, the next symbol
+is kept as its distance from the playing symbol, and symbol numbers are
+compared on 16-bit differences wherever the two values stay within a few
+symbols of each other. The interpolator's 12-tap window moved from
+registers into a ring copied in three block RAMs, one per product lane. The
+meters hold 63 times the average plus 32 in the block sum, so that the new
+average is the sum shifted down by six bits.
+
+Runs 11 and 12 each ended on seed 2 in the position stage. In run 11 the
+buffer's built-symbol test drove the enables of the converge count, and in
+run 12 the LUT-RAM read of the entry went through the 42-bit step adder and
+the whole-sample move before a register. The count is now cleared at the d0
+after an entry into converge mode, the build flag no longer waits for that
+test, and d2 registers only the two step bits, from which d3 forms the move.
+
+Besides the top-level testbench, the whole replica path of the last five
+commits was run beside that of d995018 on random stimulus (records, register
+writes, faults, correlator results, builds and loop updates), with every
+output compared in every cycle. On d4cbd8e nine seeds of 6 or 8 million
+cycles gave no difference, as did 15 seeds on the four commits before it,
+and a fault planted in the correlator move was found at once. This
+comparison is not part of the repository, because it builds the old units
+from the history.
+
 ## 5 Open items
 
-The carrier misses 107 MHz on both seeds of run 7 (94.71 and 85.19 MHz). Both
-worst paths lie inside the tracker, from `tracker.res_bin_q` through the
-pilot-bin test (`tracker.res_times171`, `tracker.res_is_pilot`) to
-`tracker.desc_pilots`, with 7.6 and 8.7 ns of routing. The report names only
-the worst path, so the endpoints with negative slack were not attributed to
-units. The replica path alone meets 107 MHz on both seeds (118.04 and 118.11
-MHz), but inside the carrier its paths carry more routing, and run 6 seed 2
-still ended in it before the last fix.
+The carrier misses 107 MHz on both seeds of run 13 (99.52 and 94.48 MHz).
+Both worst paths lie inside the tracker's serial unit, from
+`tracker.alu.state` to `tracker.alu.thr_pass`, with 6.9 and 6.8 ns of
+routing. The report names only the worst path, so the endpoints with
+negative slack were not attributed to units. The replica path alone meets
+107 MHz on both seeds at d4cbd8e (127.88 and 123.21 MHz), but inside the
+carrier its paths carry more routing, and seed 2 of runs 11 and 12 ended in
+it before the last two fixes.
 
-One carrier takes 30% of the device's LUTs, so four carriers do not fit. The
-replica path is about three times its estimate, and the transforms and the
-tracker take most of the rest.
+The correlator move is not exercised by the top-level testbench, because the
+RTL carriers start with the skip-acquisition bit while the correlator is not
+built. It was checked only by the random-stimulus comparison of section 4.
+
+Symbol numbers are compared on 16-bit differences, which holds while the
+two values lie within 32,767 symbols (1.9 s) of each other. The stamp age and
+the distance of a stamp from the index-bus return are taken on 16 bits, so
+the stamp-range error no longer sees a stamp 65,536 or more samples old on
+arrival.
+
+The replica path's `bnd_sample` and `record_sample` now follow the lead
+sample and carry the stamp only while `bnd_valid` and `record_taken` are
+asserted (both are left open at the top level). `win_symbol`, `win_offset`,
+`win_phase` and `win_usable` read the window's own registers, which change up
+to four samples before `win_valid`, and the tracker samples them only at
+`win_valid`.
+
+The interpolator adds three DP16KD per carrier, twelve in all, and the
+position stage adds 43 TRELLIS_DPR16X4 per carrier. One carrier still takes
+27% of the device's logic cells, so four carriers do not fit before the
+transforms and the tracker shrink too.
 
 Hold was not checked out of context. The transform and tracker sources were
 taken from the working tree as they stood at each run.
