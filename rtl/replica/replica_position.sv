@@ -151,7 +151,7 @@ module replica_position (
       adv_wrap   <= past_symbol(advance_sum[11:7]);
       adv_offset <= past_symbol(advance_sum[11:7]) ? 11'(advance_sum - SYMBOL) : advance_sum[10:0];
 
-      // the correlator lag less 8,192 symbols, from the advanced symbol
+      // the correlator's lag less 8,192 symbols, plus the wrap of the advance
       lag_addend <= {~acq_lag_quot[13], ~acq_lag_quot[13], acq_lag_quot[12:0]}
                     + 15'(past_symbol(advance_sum[11:7]));
 
@@ -238,10 +238,10 @@ module replica_position (
       step_forward   <= !stepped[41] && stepped[40];
       ahead_adv      <= ahead - 3'(adv_wrap);
       ahead_boundary <= ahead + 3'd1 - 3'(adv_wrap);
-      step_mode  <= pend.mode;
-      late       = pend.symbol - next_symbol[15:0];
-      step_due   <= pend_valid && late == 0;
-      step_late  <= pend_valid && $signed(late) < 0;
+      step_mode      <= pend.mode;
+      late           = pend.symbol - next_symbol[15:0];
+      step_due       <= pend_valid && late == 0;
+      step_late      <= pend_valid && $signed(late) < 0;
 
       back         = next_symbol[15:0] - return_symbol;
       records_back <= !needs_records || (return_symbol_known && $signed(back) >= 0);
