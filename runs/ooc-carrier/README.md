@@ -243,7 +243,8 @@ output compared in every cycle. On d4cbd8e nine seeds of 6 or 8 million
 cycles gave no difference, as did 15 seeds on the four commits before it,
 and a fault planted in the correlator move was found at once. This
 comparison is not part of the repository, because it builds the old units
-from the history.
+from the history. The four-state run of the whole design (top-xcheck) passes
+37 of 37 at d4cbd8e.
 
 ## 5 Open items
 
