@@ -283,8 +283,8 @@ module replica_path #(
   assign bnd_mode    = pos_mode;
 
   // Stamps of the records as the lead stage takes them, and the build state
-  // and mode of the symbol that starts at each boundary. The lead sample
-  // holds from d4 to the next strobe, so it is the stamp of both strobes.
+  // and mode of the symbol that starts at each boundary. The lead sample is
+  // held from one strobe to the next, so it is the stamp at both pulses.
   always_ff @(posedge clk) begin
     if (rst) begin
       record_taken <= 1'b0;
