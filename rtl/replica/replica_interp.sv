@@ -31,10 +31,10 @@ module replica_interp #(
   // window settles at d7, the products run d9 to d12 and y is ready at d16.
 
   // ---- d4: advance of t0 ------------------------------------------------------
-  // The next symbol number is kept ready, so the symbol test is two
-  // equalities rather than a subtraction.
-  logic [31:0] last_symbol;
-  logic [31:0] last_symbol_next;
+  // Without a restart the symbol moves by at most one, so the symbol test
+  // needs only the low bits. The fetch restart at d5 takes the position
+  // inputs, which are still those of the lead sample then.
+  logic [15:0] last_symbol;
   logic [10:0] last_offset;
   logic [1:0]  advance;
   logic        refill;
@@ -42,26 +42,26 @@ module replica_interp #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_symbol      <= '0;
-      last_symbol_next <= 32'd1;
-      last_offset      <= '0;
-      advance          <= '0;
-      refill           <= 1'b1;
-      fraction_hold    <= '0;
-      advance_error    <= 1'b0;
+      last_symbol   <= '0;
+      last_offset   <= '0;
+      advance       <= '0;
+      refill        <= 1'b1;
+      fraction_hold <= '0;
+      advance_error <= 1'b0;
     end else if (phase[0]) begin
       logic [11:0] step;
+      logic [15:0] symbol_step;
       logic        same;
       logic        next;
-      same = (symbol == last_symbol);
-      next = (symbol == last_symbol_next);
+      symbol_step = symbol[15:0] - last_symbol;
+      same = (symbol_step == 16'd0);
+      next = (symbol_step == 16'd1);
       step = {1'b0, offset} - {1'b0, last_offset};
       if (next)
         step = step + 12'(SYMBOL);
-      last_symbol      <= symbol;
-      last_symbol_next <= symbol + 1'b1;
-      last_offset      <= offset;
-      fraction_hold    <= fraction;
+      last_symbol   <= symbol[15:0];
+      last_offset   <= offset;
+      fraction_hold <= fraction;
       if (restart) begin
         refill        <= 1'b1;
         advance       <= '0;
@@ -82,52 +82,65 @@ module replica_interp #(
 
   // ---- d5, d6: fetches ------------------------------------------------------------
   assign fetch_restart = phase[1] && refill;
-  assign fetch_symbol  = last_symbol;
-  assign fetch_offset  = last_offset;
+  assign fetch_symbol  = symbol;
+  assign fetch_offset  = offset;
   assign fetch_step    = !refill && ((phase[1] && advance != 0) || (phase[2] && advance == 2'd2));
 
-  // ---- d7: tap window ---------------------------------------------------------------
-  logic [12:0] first_re;
-  logic [12:0] first_im;
-  logic [12:0] tap_re [12];
-  logic [12:0] tap_im [12];
+  // ---- d6, d7: tap window ------------------------------------------------------------
+  // The window is a ring of 16 samples, copied in three block RAMs so that
+  // each product lane has its own read port. Tap i is slot write_slot - 12 + i.
+  // The fetched samples go into the slots past the window, so the reads of
+  // the current window are never disturbed. Taps not filled since a refill
+  // read as zero through the synchronous clear of the operands.
+  logic [3:0] write_slot;
+  logic [3:0] write_slot_next;
+  logic [3:0] filled;
+  logic [3:0] read_slot;
+  logic [1:0] read_group;
+  logic [77:0] ring_read;
+  logic       ring_write;
+  logic [3:0] ring_address;
 
-  always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      first_re <= fetch_re;
-      first_im <= fetch_im;
-    end
-  end
+  assign ring_write      = !refill && ((phase[2] && advance != 0) || (phase[3] && advance == 2'd2));
+  assign ring_address    = phase[3] ? write_slot + 1'b1 : write_slot;
+  assign write_slot_next = refill ? write_slot : write_slot + {2'd0, advance};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 12; i++) begin
-        tap_re[i] <= '0;
-        tap_im[i] <= '0;
-      end
+      write_slot <= '0;
+      filled     <= '0;
     end else if (phase[3]) begin
-      if (refill) begin
-        for (int i = 0; i < 12; i++) begin
-          tap_re[i] <= '0;
-          tap_im[i] <= '0;
-        end
-      end else if (advance == 2'd1) begin
-        for (int i = 0; i < 11; i++) begin
-          tap_re[i] <= tap_re[i + 1];
-          tap_im[i] <= tap_im[i + 1];
-        end
-        tap_re[11] <= first_re;
-        tap_im[11] <= first_im;
-      end else if (advance == 2'd2) begin
-        for (int i = 0; i < 10; i++) begin
-          tap_re[i] <= tap_re[i + 2];
-          tap_im[i] <= tap_im[i + 2];
-        end
-        tap_re[10] <= first_re;
-        tap_im[10] <= first_im;
-        tap_re[11] <= fetch_re;
-        tap_im[11] <= fetch_im;
-      end
+      write_slot <= write_slot_next;
+      if (refill)
+        filled <= '0;
+      else if (filled + {2'd0, advance} >= 4'd12)
+        filled <= 4'd12;
+      else
+        filled <= filled + {2'd0, advance};
+    end
+  end
+
+  // group 0 of the next window is read at d7, groups 1 to 3 at d8 to d10
+  logic [3:0] read_first;
+
+  always_comb begin
+    unique case (1'b1)
+      phase[3]: begin read_first = 4'd4;  read_group = 2'd0; end
+      phase[0]: begin read_first = 4'd7;  read_group = 2'd1; end
+      phase[1]: begin read_first = 4'd10; read_group = 2'd2; end
+      default:  begin read_first = 4'd13; read_group = 2'd3; end
+    endcase
+  end
+
+  assign read_slot = (phase[3] ? write_slot_next : write_slot) + read_first;
+
+  for (genvar g = 0; g < 3; g++) begin : g_lane
+    (* ram_style = "block" *) logic [25:0] ring [0:15];
+
+    always_ff @(posedge clk) begin
+      if (ring_write)
+        ring[ring_address] <= {fetch_re, fetch_im};
+      ring_read[26 * g +: 26] <= ring[read_slot + 4'(g)];
     end
   end
 
@@ -159,8 +172,6 @@ module replica_interp #(
   end
 
   // ---- d8 to d12: operands and products -------------------------------------------
-  // The operands are selected into registers a cycle ahead of the products,
-  // which keeps the tap multiplexer out of the multiplier's cycle.
   logic signed [12:0] operand_re [3];
   logic signed [12:0] operand_im [3];
   logic signed [30:0] product_re [3];
@@ -170,14 +181,32 @@ module replica_interp #(
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
 
+  // Lane g of group k reads tap 3 k + g, which is unfilled while
+  // 3 k + g + filled < 12. The test is a table on the group and the fill.
+  function automatic logic [191:0] unfilled_table();
+    for (int k = 0; k < 4; k++)
+      for (int f = 0; f < 16; f++)
+        for (int g = 0; g < 3; g++)
+          unfilled_table[3 * (16 * k + f) + g] = (3 * k + g + f < 12);
+  endfunction
+
+  localparam logic [191:0] UNFILLED = unfilled_table();
+
+  logic [1:0] operand_group;
+  logic [2:0] unfilled;
+
+  assign unfilled = UNFILLED[3 * {operand_group, filled} +: 3];
+
   always_ff @(posedge clk) begin
+    operand_group <= read_group;
     for (int g = 0; g < 3; g++) begin
-      unique case (1'b1)
-        phase[0]: begin operand_re[g] <= tap_re[g];     operand_im[g] <= tap_im[g];     end
-        phase[1]: begin operand_re[g] <= tap_re[3 + g]; operand_im[g] <= tap_im[3 + g]; end
-        phase[2]: begin operand_re[g] <= tap_re[6 + g]; operand_im[g] <= tap_im[6 + g]; end
-        default:  begin operand_re[g] <= tap_re[9 + g]; operand_im[g] <= tap_im[9 + g]; end
-      endcase
+      if (unfilled[g]) begin
+        operand_re[g] <= '0;
+        operand_im[g] <= '0;
+      end else begin
+        operand_re[g] <= ring_read[26 * g + 13 +: 13];
+        operand_im[g] <= ring_read[26 * g +: 13];
+      end
     end
   end
 
@@ -190,15 +219,11 @@ module replica_interp #(
     group_im <= 33'(product_im[0]) + 33'(product_im[1]) + 33'(product_im[2]);
   end
 
-  // the group of taps 0 to 2 reaches the sum at d11
+  // The group of taps 0 to 2 reaches the sum at d11. The sum starts from
+  // the rounding term, so the output stage only shifts and saturates.
   always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      sum_re <= 35'(group_re);
-      sum_im <= 35'(group_im);
-    end else begin
-      sum_re <= sum_re + 35'(group_re);
-      sum_im <= sum_im + 35'(group_im);
-    end
+    sum_re <= (phase[3] ? 35'sd8192 : sum_re) + 35'(group_re);
+    sum_im <= (phase[3] ? 35'sd8192 : sum_im) + 35'(group_im);
   end
 
   // ---- d15: round and saturate -----------------------------------------------------
@@ -207,19 +232,17 @@ module replica_interp #(
       y_re <= '0;
       y_im <= '0;
     end else if (phase[3]) begin
-      y_re <= round_saturate(sum_re);
-      y_im <= round_saturate(sum_im);
+      y_re <= round_saturate(sum_re[34:14]);
+      y_im <= round_saturate(sum_im[34:14]);
     end
   end
 
-  function automatic logic [15:0] round_saturate(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = (value + 35'sd8192) >>> 14;
-    if (rounded > 35'sd32767)
-      return 16'h7FFF;
-    if (rounded < -35'sd32768)
-      return 16'h8000;
-    return rounded[15:0];
+  // The sum already holds the rounding term, so this takes its upper bits
+  // and saturates them.
+  function automatic logic [15:0] round_saturate(input logic [20:0] value);
+    if (value[20:15] != {6{value[20]}})
+      return {value[20], {15{~value[20]}}};
+    return value[15:0];
   endfunction
 
 endmodule

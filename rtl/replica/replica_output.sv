@@ -79,12 +79,14 @@ module replica_output (
   end
 
   // ---- d21 to d24: power meters ------------------------------------------------------
+  // Each square is added on its own, the real part at d22 and the imaginary
+  // part at d23, so one adder serves each meter. A block's sum starts from
+  // 63 times the average plus 32, so that the next average
+  // a + rnd(sum - a, 6) is the sum shifted down by six bits.
   logic signed [23:0] square_in;
   logic signed [23:0] square_residual;
-  logic [23:0]        first_in;
-  logic [23:0]        first_residual;
-  logic [33:0]        sum_in;
-  logic [33:0]        sum_residual;
+  logic [39:0]        sum_in;
+  logic [39:0]        sum_residual;
   logic [10:0]        meter_count;
   logic               block_end;
 
@@ -96,38 +98,50 @@ module replica_output (
       square_in       <= rx_hold_im * rx_hold_im;
       square_residual <= $signed(residual_im) * $signed(residual_im);
     end
-    if (phase[2]) begin
-      first_in       <= square_in;
-      first_residual <= square_residual;
-    end
   end
+
+  // The start of a block and the squares share each meter's adder, since
+  // the start only replaces the low six bits of the first operand.
+  logic        block_start;
+  logic [39:0] next_in;
+  logic [39:0] next_residual;
+
+  assign block_start   = phase[0] && block_end;
+  assign next_in       = meter_step(sum_in, square_in, block_start);
+  assign next_residual = meter_step(sum_residual, square_residual, block_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_in         <= '0;
-      sum_residual   <= '0;
+      sum_in         <= 40'd32;
+      sum_residual   <= 40'd32;
       power_in       <= '0;
       power_residual <= '0;
       meter_count    <= '0;
       block_end      <= 1'b0;
-    end else if (phase[3]) begin
-      sum_in       <= sum_in + 34'(first_in) + 34'(square_in);
-      sum_residual <= sum_residual + 34'(first_residual) + 34'(square_residual);
-      block_end    <= (meter_count == 11'(SYMBOL - 1));
-      meter_count  <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
-    end else if (phase[0] && block_end) begin
-      power_in       <= average(power_in, sum_in);
-      power_residual <= average(power_residual, sum_residual);
-      sum_in         <= '0;
-      sum_residual   <= '0;
-      block_end      <= 1'b0;
+    end else begin
+      if (phase[2] || phase[3] || block_start) begin
+        sum_in       <= next_in;
+        sum_residual <= next_residual;
+      end
+      if (phase[3]) begin
+        block_end   <= (meter_count == 11'(SYMBOL - 1));
+        meter_count <= (meter_count == 11'(SYMBOL - 1)) ? 11'd0 : meter_count + 1'b1;
+      end
+      if (block_start) begin
+        power_in       <= sum_in[39:6];
+        power_residual <= sum_residual[39:6];
+        block_end      <= 1'b0;
+      end
     end
   end
 
-  function automatic logic [33:0] average(input logic [33:0] mean, input logic [33:0] sum);
-    logic signed [34:0] difference;
-    difference = $signed({1'b0, sum}) - $signed({1'b0, mean});
-    return 34'($signed({1'b0, mean}) + ((difference + 35'sd32) >>> 6));
+  function automatic logic [39:0] meter_step(input logic [39:0] sum, input logic [23:0] square,
+                                             input logic start);
+    logic [39:0] first;
+    logic [39:0] second;
+    first  = {sum[39:6], start ? 6'd32 : sum[5:0]};
+    second = start ? ~{6'd0, sum[39:6]} : {16'd0, square};
+    return first + second + 40'(start);
   endfunction
 
   function automatic logic [11:0] saturate12(input logic [14:0] value);

@@ -5,7 +5,7 @@ module replica_position (
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  slot,
-  input  logic [31:0] lead_sample,
+  input  logic [15:0] lead_sample,
 
   input  logic        cfg_enable,
   input  logic        cfg_skip_acq,
@@ -21,18 +21,23 @@ module replica_position (
   input  logic        fe_lost,
   input  logic        stamp_valid,
   input  logic [31:0] stamp_symbol,
-  input  logic [31:0] stamp_sample,
+  input  logic [15:0] stamp_sample,
   input  logic        acq_valid,
   input  logic        acq_detected,
   input  logic [13:0] acq_quot,
   input  logic [10:0] acq_rem,
 
+  // Window and update symbols are compared on their low 16 bits.
   input  logic        desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] desc_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        desc_usable,
 
   input  logic        upd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
   input  logic [31:0] upd_df,
   input  logic [40:0] upd_dpos,
@@ -50,7 +55,6 @@ module replica_position (
   output logic [31:0] theta,
   output logic [31:0] rho,
   output logic [31:0] freq,
-  output logic [31:0] sample,
   output logic        restart,
   output logic        flush,
 
@@ -76,24 +80,46 @@ module replica_position (
   // ---- pending loop update ---------------------------------------------------
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
+  typedef struct packed {
+    logic [15:0] symbol;
+    logic [1:0]  mode;
+    logic [31:0] dtheta;
+    logic [31:0] df;
+    logic [40:0] dpos;
+    logic [31:0] drho;
+  } update_t;
+
   logic        pend_valid;
-  logic [31:0] pend_symbol;
-  logic [31:0] pend_dtheta;
-  logic [31:0] pend_df;
-  logic [40:0] pend_dpos;
-  logic [31:0] pend_drho;
-  logic [1:0]  pend_mode;
+  update_t     pend;
 
   // ---- stamp of the latest record ----------------------------------------------
   logic        has_record;
   logic [31:0] last_symbol;
   logic [15:0] elapsed_quot;
   logic [10:0] elapsed_rem;
-  logic [31:0] stamp_age;
+  // A stamp reaches the lead stage a few samples after it is taken, so its
+  // age and its distance from the index-bus return fit 16 bits.
+  logic [15:0] stamp_age;
   logic        stamp_fits;
 
   assign stamp_age  = lead_sample - stamp_sample;
-  assign stamp_fits = (stamp_age < SYMBOL);
+  assign stamp_fits = stamp_age[15:11] == 0 && !past_symbol(stamp_age[11:7]);
+
+  // ---- d3 state ------------------------------------------------------------------
+  logic [2:0]  ahead;
+  logic        fault_active;
+  logic        needs_records;
+  logic        return_seen;
+  logic [15:0] return_sample;
+  logic        return_symbol_known;
+  logic [15:0] return_symbol;
+  logic        index_lost_prev;
+  logic        fe_lost_prev;
+  logic [17:0] converge_count;
+  logic        acq_ready;
+  logic        acq_found;
+  logic [13:0] acq_lag_quot;
+  logic [10:0] acq_lag_rem;
 
   // ---- d0: fraction advance -----------------------------------------------------
   logic [41:0] increment;
@@ -110,149 +136,114 @@ module replica_position (
   end
 
   // ---- d1: whole samples, start candidate ------------------------------------------
-  logic [31:0] adv_symbol;
   logic [10:0] adv_offset;
-  logic [39:0] adv_frac;
+  logic        adv_wrap;
+  logic [14:0] lag_addend;
   logic [11:0] start_rem_raw;
-  logic [15:0] start_quot_raw;
+  logic [15:0] start_quot_less;
   logic [31:0] start_base;
+  logic [11:0] advance_sum;
+
+  assign advance_sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
 
   always_ff @(posedge clk) begin
     if (slot[1]) begin
-      logic [11:0] sum;
-      sum = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      if (sum >= 12'(SYMBOL)) begin
-        adv_offset <= 11'(sum - SYMBOL);
-        adv_symbol <= symbol + 1'b1;
-      end else begin
-        adv_offset <= sum[10:0];
-        adv_symbol <= symbol;
-      end
-      adv_frac <= frac_sum[39:0];
+      adv_wrap   <= past_symbol(advance_sum[11:7]);
+      adv_offset <= past_symbol(advance_sum[11:7]) ? 11'(advance_sum - SYMBOL) : advance_sum[10:0];
 
+      // the correlator's lag less 8,192 symbols, plus the wrap of the advance
+      lag_addend <= {~acq_lag_quot[13], ~acq_lag_quot[13], acq_lag_quot[12:0]}
+                    + 15'(past_symbol(advance_sum[11:7]));
+
+      // the quotient less one, which the carry of the remainder restores
       if (stamp_valid) begin
-        start_rem_raw  <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
-        start_quot_raw <= -{2'b00, cfg_delay_quot};
-        start_base     <= stamp_symbol;
+        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
+        start_quot_less <= ~{2'b00, cfg_delay_quot};
+        start_base      <= stamp_symbol;
       end else begin
-        start_rem_raw  <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
-        start_quot_raw <= elapsed_quot - {2'b00, cfg_delay_quot};
-        start_base     <= last_symbol;
+        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
+        start_quot_less <= elapsed_quot + ~{2'b00, cfg_delay_quot};
+        start_base      <= last_symbol;
       end
     end
   end
 
-  // ---- d3 state ------------------------------------------------------------------
-  logic        fault_active;
-  logic        needs_records;
-  logic        return_seen;
-  logic [31:0] return_sample;
-  logic        return_symbol_known;
-  logic [31:0] return_symbol;
-  logic        index_lost_prev;
-  logic        fe_lost_prev;
-  logic [17:0] converge_count;
-  logic        acq_ready;
-  logic        acq_found;
-  logic [13:0] acq_lag_quot;
-  logic [10:0] acq_lag_rem;
-
-  // ---- d2: boundary test and every candidate of the step ------------------------------
-  // d3 only selects among these, so that the whole boundary fits one cycle.
-  logic [31:0] start_symbol;
-  logic [10:0] start_offset;
-  logic [31:0] start_next;
-  logic [31:0] step_symbol;
-  logic [10:0] step_offset;
+  // ---- d2: boundary test and the candidates of the step ------------------------------
+  // d3 selects among these and adds only short terms, so that the whole
+  // boundary fits one cycle.
+  logic [31:0] jump_symbol;
+  logic [10:0] jump_offset;
+  logic        step_back;
+  logic        step_forward;
   logic [39:0] step_frac;
-  logic [31:0] step_theta;
-  logic [31:0] step_rho;
-  logic [31:0] step_freq;
   logic [1:0]  step_mode;
   logic        step_due;
   logic        step_late;
-  logic [31:0] lag_symbol;
-  logic [10:0] lag_offset;
-  logic [31:0] lag_next;
-  logic [31:0] next_plus;
+  logic [2:0]  ahead_adv;
+  logic [2:0]  ahead_boundary;
   logic        records_back;
   logic [17:0] count_plus;
   logic        fault_edge;
 
-  // The boundary test is made at d1 from the symbol distance taken at d0,
-  // so that the carrier can latch a register write a cycle before d3.
-  logic [31:0] ahead0;
-
-  always_ff @(posedge clk) begin
-    if (slot[0])
-      ahead0 <= symbol - next_symbol;
-  end
-
+  // The boundary test is made at d1, so that the carrier can latch a
+  // register write a cycle before d3. The next symbol is kept as its
+  // distance from the playing symbol, next_symbol = symbol + 1 + ahead, and
+  // the full number is formed at d0.
   always_ff @(posedge clk) begin
     if (rst) begin
       bnd_hit <= 1'b0;
     end else if (slot[1]) begin
-      logic [11:0] sum;
-      sum     = {1'b0, offset} + {10'd0, frac_sum[41:40]};
-      bnd_hit <= running && ($signed(ahead0) >= 0 || (ahead0 == 32'hFFFF_FFFF && sum >= 12'(SYMBOL)));
+      bnd_hit <= running && ($signed(ahead) < 0 || (ahead == 3'd0 && past_symbol(advance_sum[11:7])));
     end
   end
 
   always_ff @(posedge clk) begin
+    if (rst)
+      next_symbol <= '0;
+    else if (slot[0])
+      next_symbol <= symbol + 32'($signed(ahead)) + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
     if (slot[2]) begin
-      logic [31:0] quotient;
+      logic [31:0] jump_base;
+      logic [31:0] jump_addend;
+      logic        jump_carry;
       logic [41:0] stepped;
       logic [11:0] sum;
-      logic [31:0] late;
-      logic [31:0] back;
+      logic [15:0] late;
+      logic [15:0] back;
 
-      // start from the records
-      quotient = {{16{start_quot_raw[15]}}, start_quot_raw};
-      if (start_rem_raw[11]) begin
-        start_offset <= 11'(start_rem_raw + 12'(SYMBOL));
-        start_symbol <= start_base + quotient - 1'b1;
-        start_next   <= start_base + quotient;
-      end else begin
-        start_offset <= start_rem_raw[10:0];
-        start_symbol <= start_base + quotient;
-        start_next   <= start_base + quotient + 1'b1;
-      end
-
-      // pending loop step
-      stepped = {2'b00, adv_frac} + {pend_dpos[40], pend_dpos};
-      step_frac <= stepped[39:0];
-      if (stepped[41]) begin
-        step_offset <= (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
-        step_symbol <= (adv_offset == 0) ? adv_symbol - 1'b1 : adv_symbol;
-      end else if (stepped[40]) begin
-        step_offset <= (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
-        step_symbol <= (adv_offset == 11'(SYMBOL - 1)) ? adv_symbol + 1'b1 : adv_symbol;
-      end else begin
-        step_offset <= adv_offset;
-        step_symbol <= adv_symbol;
-      end
-      step_theta <= theta_sum + pend_dtheta;
-      step_rho   <= add_sat32(rho, pend_drho);
-      step_freq  <= add_sat32(freq, pend_df);
-      step_mode  <= pend_mode;
-      late       = pend_symbol - next_symbol;
-      step_due   <= pend_valid && late == 0;
-      step_late  <= pend_valid && $signed(late) < 0;
-
-      // correlator move, which never meets a loop step at the same boundary
+      // Start from the records, or the correlator move, which adds the lag
+      // less 8,192 symbols. Only a carrier that is not running starts and
+      // only a running one moves, so both share one adder.
       sum = {1'b0, adv_offset} + {1'b0, acq_lag_rem};
-      if (sum >= 12'(SYMBOL)) begin
-        lag_offset <= 11'(sum - 12'(SYMBOL));
-        lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8191;
-        lag_next   <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8190;
+      if (running) begin
+        jump_base   = symbol;
+        jump_addend = {{17{lag_addend[14]}}, lag_addend};
+        jump_carry  = past_symbol(sum[11:7]);
+        jump_offset <= past_symbol(sum[11:7]) ? 11'(sum - 12'(SYMBOL)) : sum[10:0];
       end else begin
-        lag_offset <= sum[10:0];
-        lag_symbol <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8192;
-        lag_next   <= adv_symbol + {18'd0, acq_lag_quot} - 32'd8191;
+        jump_base   = start_base;
+        jump_addend = {{16{start_quot_less[15]}}, start_quot_less};
+        jump_carry  = !start_rem_raw[11];
+        jump_offset <= start_rem_raw[11] ? 11'(start_rem_raw + 12'(SYMBOL)) : start_rem_raw[10:0];
       end
+      jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
-      next_plus    <= next_symbol + 1'b1;
-      back         = next_symbol - return_symbol;
+      // pending loop step, whose whole-sample move is applied in d3
+      stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
+      step_frac      <= stepped[39:0];
+      step_back      <= stepped[41];
+      step_forward   <= !stepped[41] && stepped[40];
+      ahead_adv      <= ahead - 3'(adv_wrap);
+      ahead_boundary <= ahead + 3'd1 - 3'(adv_wrap);
+      step_mode      <= pend.mode;
+      late           = pend.symbol - next_symbol[15:0];
+      step_due       <= pend_valid && late == 0;
+      step_late      <= pend_valid && $signed(late) < 0;
+
+      back         = next_symbol[15:0] - return_symbol;
       records_back <= !needs_records || (return_symbol_known && $signed(back) >= 0);
       count_plus   <= converge_count + 1'b1;
       fault_edge   <= (index_lost && !index_lost_prev) || (fe_lost && !fe_lost_prev);
@@ -260,174 +251,75 @@ module replica_position (
   end
 
   // ---- d3: events, boundary and mode ------------------------------------------------
-  typedef struct packed {
-    logic        running;
-    logic [1:0]  mode;
-    logic [31:0] symbol;
-    logic [10:0] offset;
-    logic [39:0] frac;
-    logic [31:0] theta;
-    logic [31:0] rho;
-    logic [31:0] freq;
-    logic [31:0] next_symbol;
-    logic        restart;
-    logic        flush;
-    logic        boundary;
-    logic        trace;
-    logic        build;
-    logic        converge_entry;
-    logic        acquire_entry;
-    logic        fault_active;
-    logic        clear_pending;
-    logic        consume;
-    logic        drop_late;
-    logic [17:0] converge_count;
-    logic        started;
-  } step_t;
-
-  step_t nx;
-
   // Per sample: events, start, advance, then at a boundary the loop step,
   // the register writes, the mode change and the next build, in that order.
+  // Every decision is a flag, and each register takes the first of its
+  // sources that applies. A boundary implies a running carrier, so it never
+  // meets a start.
+  logic       fault_stop;
+  logic       start;
+  logic       apply;
+  logic       drop_late;
+  logic       disabled;
+  logic [1:0] current;
+  logic       enabled;
+  logic       reenter;
+  logic       lag_move;
+  logic       to_cancel;
+  logic       count_on;
+  logic       timeout;
+  logic       to_converge;
+  logic       jump;
+  logic       trace;
+  logic       build;
+  logic       clear_pending;
+  logic [1:0] mode_next;
+
+  assign fault_stop    = fault_edge && (mode != PASS || running);
+  assign start         = !running && cfg_enable && !index_lost && !fe_lost && (has_record || stamp_valid);
+  assign apply         = bnd_hit && !fault_edge && step_due;
+  assign drop_late     = bnd_hit && !fault_edge && step_late;
+  assign disabled      = bnd_hit && !cfg_enable;
+  assign enabled       = bnd_hit && cfg_enable;
+  assign current       = fault_stop ? PASS : mode;
+
+  // mode change at a boundary
+  assign reenter       = enabled && current == PASS && (fault_edge || fault_active)
+                         && !index_lost && !fe_lost && records_back;
+  assign lag_move      = enabled && current == ACQUIRE && acq_ready && acq_found;
+  assign to_cancel     = enabled && current == CONVERGE && apply && step_mode == CANCEL;
+  assign count_on      = enabled && current == CONVERGE && !(apply && step_mode == CANCEL)
+                         && cfg_n_timeout != 0;
+  assign timeout       = count_on && {2'b00, count_plus} >= {2'b00, cfg_n_timeout, 2'b00};
+  assign to_converge   = enabled && current == CANCEL
+                         && ((apply && step_mode == CONVERGE) || !next_built_ok);
+
+  assign jump          = start || lag_move;
+  assign trace         = enabled && !lag_move;
+  assign clear_pending = fault_stop || disabled || jump;
+
   always_comb begin
-    logic       apply;
-    logic [1:0] current;
-
-    nx = '0;
-    nx.running        = running;
-    nx.mode           = mode;
-    nx.symbol         = symbol;
-    nx.offset         = offset;
-    nx.frac           = frac;
-    nx.theta          = theta;
-    nx.rho            = rho;
-    nx.freq           = freq;
-    nx.next_symbol    = next_symbol;
-    nx.fault_active   = fault_active;
-    nx.converge_count = converge_count;
-    apply             = 1'b0;
-    current           = PASS;
-
-    // faults
-    if (fault_edge) begin
-      if (mode != PASS || running) begin
-        nx.mode          = PASS;
-        nx.flush         = 1'b1;
-        nx.clear_pending = 1'b1;
-      end
-      nx.fault_active = 1'b1;
-    end
-
-    // start from the records
-    if (!running && cfg_enable && !index_lost && !fe_lost && (has_record || stamp_valid)) begin
-      nx.running        = 1'b1;
-      nx.started        = 1'b1;
-      nx.symbol         = start_symbol;
-      nx.offset         = start_offset;
-      nx.frac           = {cfg_delay_frac, 24'd0};
-      nx.theta          = '0;
-      nx.rho            = cfg_rho_init;
-      nx.freq           = cfg_freq_init;
-      nx.next_symbol    = start_next;
-      nx.fault_active   = 1'b0;
-      nx.restart        = 1'b1;
-      nx.flush          = 1'b1;
-      nx.clear_pending  = 1'b1;
-      nx.converge_count = '0;
-      if (cfg_skip_acq) begin
-        nx.mode           = CONVERGE;
-        nx.converge_entry = 1'b1;
-      end else begin
-        nx.mode          = ACQUIRE;
-        nx.acquire_entry = 1'b1;
-      end
-    end else if (running) begin
-      nx.symbol = adv_symbol;
-      nx.offset = adv_offset;
-      nx.frac   = adv_frac;
-      nx.theta  = theta_sum;
-    end
-
-    // boundary
-    if (bnd_hit && !nx.started) begin
-      nx.boundary    = 1'b1;
-      nx.trace       = 1'b1;
-      nx.next_symbol = next_plus;
-
-      // loop steps
-      if (!fault_edge) begin
-        nx.drop_late = step_late;
-        apply        = step_due;
-        nx.consume   = step_due;
-      end
-      if (apply) begin
-        nx.symbol = step_symbol;
-        nx.offset = step_offset;
-        nx.frac   = step_frac;
-        nx.theta  = step_theta;
-        nx.rho    = step_rho;
-        nx.freq   = step_freq;
-      end
-
-      // register writes
-      if (!cfg_enable) begin
-        nx.running       = 1'b0;
-        nx.mode          = PASS;
-        nx.flush         = 1'b1;
-        nx.clear_pending = 1'b1;
-        nx.fault_active  = 1'b0;
-        nx.trace         = 1'b0;
-      end else begin
-        current = nx.mode;
-        unique case (current)
-          PASS: begin
-            if (nx.fault_active && !index_lost && !fe_lost && records_back) begin
-              nx.fault_active  = 1'b0;
-              nx.mode          = ACQUIRE;
-              nx.acquire_entry = 1'b1;
-            end
-          end
-          ACQUIRE: begin
-            if (acq_ready && acq_found) begin
-              nx.symbol         = lag_symbol;
-              nx.offset         = lag_offset;
-              nx.next_symbol    = lag_next;
-              nx.restart        = 1'b1;
-              nx.flush          = 1'b1;
-              nx.clear_pending  = 1'b1;
-              nx.mode           = CONVERGE;
-              nx.theta          = '0;
-              nx.converge_count = '0;
-              nx.converge_entry = 1'b1;
-              nx.trace          = 1'b0;
-            end
-          end
-          CONVERGE: begin
-            if (apply && step_mode == CANCEL) begin
-              nx.mode = CANCEL;
-            end else if (cfg_n_timeout != 0) begin
-              nx.converge_count = count_plus;
-              if ({2'b00, count_plus} >= {2'b00, cfg_n_timeout, 2'b00}) begin
-                nx.rho           = cfg_rho_init;
-                nx.freq          = cfg_freq_init;
-                nx.mode          = ACQUIRE;
-                nx.acquire_entry = 1'b1;
-              end
-            end
-          end
-          CANCEL: begin
-            if ((apply && step_mode == CONVERGE) || !next_built_ok) begin
-              nx.mode           = CONVERGE;
-              nx.converge_count = '0;
-            end
-          end
-        endcase
-      end
-
-      // next build
-      nx.build = nx.trace && (nx.mode != PASS);
-    end
+    if (start)
+      mode_next = cfg_skip_acq ? CONVERGE : ACQUIRE;
+    else if (disabled)
+      mode_next = PASS;
+    else if (reenter || timeout)
+      mode_next = ACQUIRE;
+    else if (lag_move || to_converge)
+      mode_next = CONVERGE;
+    else if (to_cancel)
+      mode_next = CANCEL;
+    else
+      mode_next = current;
   end
+
+  // A build follows every traced boundary that does not end in pass-through.
+  assign build = trace && (current != PASS || reenter);
+
+  // x >= 1,152 for a 12-bit x, from its bits 11:7 alone
+  function automatic logic past_symbol(input logic [4:0] high);
+    return high[4] || (high[3] && high[2:0] != 0);
+  endfunction
 
   function automatic logic [31:0] add_sat32(input logic [31:0] a, input logic [31:0] b);
     logic [32:0] total;
@@ -438,61 +330,132 @@ module replica_position (
   endfunction
 
   // ---- state registers ---------------------------------------------------------------
+  // The count is cleared at d0 of the sample after an entry into converge
+  // mode, before d2 forms count_plus again, so the delay is never seen. This
+  // keeps the buffer's built-symbol test off the enables of the count.
+  logic count_clear;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running        <= 1'b0;
       mode           <= PASS;
-      symbol         <= '0;
-      offset         <= '0;
-      frac           <= '0;
-      theta          <= '0;
-      rho            <= '0;
-      freq           <= '0;
-      next_symbol    <= '0;
       fault_active   <= 1'b0;
       converge_count <= '0;
+      count_clear    <= 1'b0;
       restart        <= 1'b0;
       flush          <= 1'b0;
-      sample         <= '0;
     end else if (slot[3]) begin
-      running        <= nx.running;
-      mode           <= nx.mode;
-      symbol         <= nx.symbol;
-      offset         <= nx.offset;
-      frac           <= nx.frac;
-      theta          <= nx.theta;
-      rho            <= nx.rho;
-      freq           <= nx.freq;
-      next_symbol    <= nx.next_symbol;
-      fault_active   <= nx.fault_active;
-      converge_count <= nx.converge_count;
-      restart        <= nx.restart;
-      flush          <= nx.flush;
-      sample         <= lead_sample;
+      running     <= start || (running && !disabled);
+      mode        <= mode_next;
+      restart     <= jump;
+      flush       <= clear_pending;
+      count_clear <= jump || to_converge;
+
+      if (start || disabled || reenter)
+        fault_active <= 1'b0;
+      else if (fault_edge)
+        fault_active <= 1'b1;
+
+      if (count_on)
+        converge_count <= count_plus;
+    end else if (slot[0] && count_clear) begin
+      converge_count <= '0;
+      count_clear    <= 1'b0;
+    end
+  end
+
+  // The symbol moves by -1 to 2 and the loop step of theta is added here.
+  // With a step due the entry is the one read at d2, since it is never
+  // loaded while occupied.
+  logic [2:0]  step_shift;
+  logic [10:0] step_offset;
+  logic [2:0]  ahead_step;
+
+  always_comb begin
+    step_shift  = 3'(adv_wrap);
+    step_offset = adv_offset;
+    if (step_back) begin
+      step_offset = (adv_offset == 0) ? 11'(SYMBOL - 1) : adv_offset - 1'b1;
+      if (adv_offset == 0)
+        step_shift = step_shift - 3'd1;
+    end else if (step_forward) begin
+      step_offset = (adv_offset == 11'(SYMBOL - 1)) ? 11'd0 : adv_offset + 1'b1;
+      if (adv_offset == 11'(SYMBOL - 1))
+        step_shift = step_shift + 3'd1;
+    end
+    ahead_step = ahead + 3'd1 - step_shift;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol <= '0;
+      offset <= '0;
+      ahead  <= 3'b111;
+    end else if (slot[3]) begin
+      if (jump) begin
+        symbol <= jump_symbol;
+        offset <= jump_offset;
+        ahead  <= 3'd0;
+      end else if (apply || running) begin
+        symbol <= symbol + 32'($signed(apply ? step_shift : 3'(adv_wrap)));
+        offset <= apply ? step_offset : adv_offset;
+        ahead  <= apply ? ahead_step : bnd_hit ? ahead_boundary : ahead_adv;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (slot[3] && jump))
+      theta <= '0;
+    else if (slot[3] && running)
+      theta <= theta_sum + (apply ? pend.dtheta : 32'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frac <= '0;
+      rho  <= '0;
+      freq <= '0;
+    end else if (slot[3]) begin
+      if (start)
+        frac <= {cfg_delay_frac, 24'd0};
+      else if (apply)
+        frac <= step_frac;
+      else if (running)
+        frac <= frac_sum[39:0];
+
+      if (start || timeout) begin
+        rho  <= cfg_rho_init;
+        freq <= cfg_freq_init;
+      end else if (apply) begin
+        rho  <= add_sat32(rho, pend.drho);
+        freq <= add_sat32(freq, pend.df);
+      end
     end
   end
 
   // ---- interface pulses ----------------------------------------------------------------
+  // A build is only requested at a boundary, so its symbol follows the
+  // boundary's own.
+  assign build_symbol = bnd_symbol + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bnd_valid       <= 1'b0;
       bnd_symbol      <= '0;
       build_req       <= 1'b0;
-      build_symbol    <= '0;
       build_unit_gain <= 1'b0;
       converge_entry  <= 1'b0;
       acquire_entry   <= 1'b0;
     end else begin
-      bnd_valid      <= slot[3] && nx.trace;
-      build_req      <= slot[3] && nx.build;
-      converge_entry <= slot[3] && nx.converge_entry;
-      acquire_entry  <= slot[3] && nx.acquire_entry;
-      if (slot[3] && nx.boundary)
+      bnd_valid      <= slot[3] && trace;
+      build_req      <= slot[3] && build;
+      converge_entry <= slot[3] && ((start && cfg_skip_acq) || lag_move);
+      acquire_entry  <= slot[3] && ((start && !cfg_skip_acq) || reenter || timeout);
+      if (slot[3] && bnd_hit)
         bnd_symbol <= next_symbol;
-      if (slot[3] && nx.build) begin
-        build_symbol    <= next_symbol + 1'b1;
-        build_unit_gain <= (nx.mode == ACQUIRE);
-      end
+      if (slot[3] && build)
+        build_unit_gain <= reenter || timeout || current == ACQUIRE;
     end
   end
 
@@ -542,11 +505,11 @@ module replica_position (
         return_sample <= lead_sample;
       end
       if (stamp_valid && return_seen && !return_symbol_known) begin
-        logic [31:0] after;
+        logic [15:0] after;
         after = stamp_sample - return_sample;
         if ($signed(after) >= 0) begin
           return_symbol_known <= 1'b1;
-          return_symbol       <= stamp_symbol;
+          return_symbol       <= stamp_symbol[15:0];
         end
       end
     end
@@ -586,88 +549,95 @@ module replica_position (
   // An update is taken only for a window whose descriptor was usable,
   // whatever the tracker sends for the others. A flush forgets the windows
   // before it, so their late updates are dropped as their steps were.
-  logic [31:0] usable_symbol [4];
+  // The symbols sit in a LUT RAM, and only the flags are cleared.
+  (* ram_style = "distributed" *) logic [15:0] usable_symbol [0:3];
   logic        usable_flag [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
-        usable_flag[i]   <= 1'b0;
-        usable_symbol[i] <= '0;
-      end
-    end else if (slot[3] && nx.clear_pending) begin
+      for (int i = 0; i < 4; i++)
+        usable_flag[i] <= 1'b0;
+    end else if (slot[3] && clear_pending) begin
       for (int i = 0; i < 4; i++)
         usable_flag[i] <= 1'b0;
     end else if (desc_valid) begin
-      usable_flag[desc_symbol[1:0]]   <= desc_usable;
-      usable_symbol[desc_symbol[1:0]] <= desc_symbol;
+      usable_flag[desc_symbol[1:0]] <= desc_usable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && !rst && !(slot[3] && clear_pending))
+      usable_symbol[desc_symbol[1:0]] <= desc_symbol[15:0];
   end
 
   // ---- update intake ---------------------------------------------------------------------
   // An update is registered, checked and then moved into the candidate and
   // the entry, each step from registered flags only, which keeps the
-  // tracker's outputs and the d3 decision off the wide enables. It waits in
-  // the candidate register while the entry is still occupied.
+  // tracker's outputs and the d3 decision off the wide enables. It waits as
+  // the candidate while the entry is still occupied. The three stages keep
+  // their fields in a four-slot LUT RAM and a move passes only the slot. An
+  // update is written to the hold slot, which never equals the slot of a
+  // waiting candidate or of the entry.
+  (* ram_style = "distributed" *) update_t update_store [0:3];
+  logic [1:0]  hold_slot;
+  logic [1:0]  hold_slot_free;
+  logic [1:0]  cand_slot;
+  logic [1:0]  pend_slot;
+  logic [1:0]  store_slot;
   logic        hold_valid;
-  logic [31:0] hold_symbol;
-  logic [31:0] hold_dtheta;
-  logic [31:0] hold_df;
-  logic [40:0] hold_dpos;
-  logic [31:0] hold_drho;
-  logic [1:0]  hold_mode;
+  logic [15:0] hold_symbol;
   logic        check_valid;
   logic        check_wanted;
   logic        check_late;
   logic        cand_valid;
-  logic [31:0] cand_symbol;
-  logic [31:0] cand_dtheta;
-  logic [31:0] cand_df;
-  logic [40:0] cand_dpos;
-  logic [31:0] cand_drho;
-  logic [1:0]  cand_mode;
-  logic [31:0] hold_window;
-  logic [31:0] hold_age;
+  logic [15:0] hold_window;
+  logic [15:0] hold_age;
   logic        entry_clear;
   logic        entry_done;
   logic        cand_load;
   logic        entry_load;
 
-  assign hold_window = hold_symbol - 32'd2;
-  assign hold_age    = hold_symbol - next_symbol;
-  assign entry_clear = slot[3] && nx.clear_pending;
-  assign entry_done  = slot[3] && (nx.consume || nx.drop_late);
+  assign hold_window = hold_symbol - 16'd2;
+  assign hold_age    = hold_symbol - (symbol[15:0] + 16'($signed(ahead)) + 1'b1);
+  assign entry_clear = slot[3] && clear_pending;
+  assign entry_done  = slot[3] && (apply || drop_late);
   assign cand_load   = check_valid && check_wanted && !check_late && !cand_valid;
   assign entry_load  = cand_valid && !pend_valid && !slot[3];
 
+  // the first slot that is neither the hold nor the entry slot
+  always_comb begin
+    hold_slot_free = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (2'(i) != hold_slot && 2'(i) != pend_slot)
+        hold_slot_free = 2'(i);
+  end
+
+  assign store_slot = cand_load ? hold_slot_free : hold_slot;
+  assign pend       = update_store[pend_slot];
+
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      hold_symbol <= upd_symbol;
-      hold_dtheta <= upd_dtheta;
-      hold_df     <= upd_df;
-      hold_dpos   <= upd_dpos;
-      hold_drho   <= upd_drho;
-      hold_mode   <= upd_mode;
+      update_store[store_slot] <= {upd_symbol[15:0], upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho};
+      hold_symbol              <= upd_symbol[15:0];
     end
     if (hold_valid) begin
       check_wanted <= usable_flag[hold_window[1:0]] && usable_symbol[hold_window[1:0]] == hold_window;
       check_late   <= $signed(hold_age) < 0;
     end
-    if (cand_load) begin
-      cand_symbol <= hold_symbol;
-      cand_dtheta <= hold_dtheta;
-      cand_df     <= hold_df;
-      cand_dpos   <= hold_dpos;
-      cand_drho   <= hold_drho;
-      cand_mode   <= hold_mode;
-    end
-    if (entry_load) begin
-      pend_symbol <= cand_symbol;
-      pend_dtheta <= cand_dtheta;
-      pend_df     <= cand_df;
-      pend_dpos   <= cand_dpos;
-      pend_drho   <= cand_drho;
-      pend_mode   <= cand_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_slot <= 2'd0;
+      cand_slot <= 2'd1;
+      pend_slot <= 2'd2;
+    end else begin
+      if (cand_load) begin
+        cand_slot <= hold_slot;
+        hold_slot <= hold_slot_free;
+      end
+      if (entry_load)
+        pend_slot <= cand_slot;
     end
   end
 
@@ -680,7 +650,7 @@ module replica_position (
       upd_late    <= 1'b0;
       upd_overrun <= 1'b0;
     end else begin
-      upd_late    <= (check_valid && check_wanted && check_late) || (entry_done && nx.drop_late);
+      upd_late    <= (check_valid && check_wanted && check_late) || (entry_done && drop_late);
       upd_overrun <= check_valid && check_wanted && !check_late && cand_valid;
       hold_valid  <= upd_valid && !entry_clear;
       check_valid <= hold_valid && !entry_clear;
