@@ -65,6 +65,17 @@ module carrier #(
   input  logic        pf_done,
   input  logic        pf_ok,
 
+  // shared replica IFFT
+  output logic        frame_ready,
+  output logic        frame_cancel,
+  input  logic        frame_grant,
+  input  logic [9:0]  frame_address,
+  output logic [17:0] frame_re,
+  output logic [17:0] frame_im,
+  input  logic        ifft_write,
+  input  logic [9:0]  ifft_index,
+  input  logic [25:0] ifft_data,
+
   // symbol boundaries and errors
   output logic        bnd_valid,
   output logic [31:0] bnd_symbol,
@@ -284,6 +295,15 @@ module carrier #(
     .z_im                  (z_im),
     .build_done            (build_done),
     .build_ok              (build_ok),
+    .frame_ready           (frame_ready),
+    .frame_cancel          (frame_cancel),
+    .frame_grant           (frame_grant),
+    .frame_address         (frame_address),
+    .frame_re              (frame_re),
+    .frame_im              (frame_im),
+    .ifft_write            (ifft_write),
+    .ifft_index            (ifft_index),
+    .ifft_data             (ifft_data),
     .upd_valid             (upd_valid),
     .upd_symbol            (upd_symbol),
     .upd_dtheta            (upd_dtheta),

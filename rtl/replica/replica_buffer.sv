@@ -1,5 +1,5 @@
 // ============================================================================
-// replica_buffer.sv : replica IFFT, ping-pong symbol buffer, stream fetch
+// replica_buffer.sv : replica frame store, ping-pong symbol buffer, fetch
 // ============================================================================
 module replica_buffer (
   input  logic        clk,
@@ -18,6 +18,16 @@ module replica_buffer (
   input  logic [17:0] z_im,
   input  logic        build_done,
   input  logic        build_ok,
+
+  output logic        frame_ready,
+  output logic        frame_cancel,
+  input  logic        frame_grant,
+  input  logic [9:0]  frame_address,
+  output logic [17:0] frame_re,
+  output logic [17:0] frame_im,
+  input  logic        ifft_write,
+  input  logic [9:0]  ifft_index,
+  input  logic [25:0] ifft_data,
 
   input  logic        fetch_restart,
   input  logic [31:0] fetch_symbol_start,
@@ -48,8 +58,8 @@ module replica_buffer (
   assign window_ok = half_ok[window_symbol[0]] && !half_unit[window_symbol[0]]
                      && half_symbol[window_symbol[0]] == window_symbol;
 
-  // ---- request holding -----------------------------------------------------------------
-  typedef enum logic [2:0] {IDLE, STREAM, PAD, HOLD, FLUSH} build_state_t;
+  // ---- build state -----------------------------------------------------------------------
+  typedef enum logic {IDLE, BUILD} build_state_t;
 
   build_state_t state;
   logic         held;
@@ -59,91 +69,49 @@ module replica_buffer (
   logic         active_unit;
   logic         active_stale;
   logic [10:0]  z_count;
-  logic [9:0]   frame_position;
   logic         done_seen;
   logic         ok_seen;
+  logic         granted;
+  logic         dropped;
   logic         outputs_done;
   logic [31:0]  fetch_symbol;
   logic [10:0]  fetch_offset;
 
-  // ---- IFFT ------------------------------------------------------------------------------
-  logic        push;
-  logic [17:0] push_re;
-  logic [17:0] push_im;
-  logic        ifft_valid;
-  logic [17:0] ifft_re;
-  logic [17:0] ifft_im;
-  logic [9:0]  ifft_index;
-
-  always_comb begin
-    push    = 1'b0;
-    push_re = '0;
-    push_im = '0;
-    unique case (state)
-      STREAM: begin
-        push    = z_valid;
-        push_re = z_re;
-        push_im = z_im;
-      end
-      PAD, FLUSH: push = 1'b1;
-      default: push = 1'b0;
-    endcase
-  end
-
-  fft1024 #(
-    .INVERSE (1'b1)
-  ) ifft (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (push),
-    .in_re     (push_re),
-    .in_im     (push_im),
-    .out_valid (ifft_valid),
-    .out_re    (ifft_re),
-    .out_im    (ifft_im),
-    .out_index (ifft_index)
-  );
-
-  // ---- frame tags ------------------------------------------------------------------------
-  // Output frames leave in push order, so a tag written when a frame's last
-  // sample is pushed is read back when its last output leaves.
-  logic [1:0]  push_frame;
-  logic [1:0]  out_frame;
-  logic        tag_build [4];
-  logic        tag_stale [4];
-  logic [31:0] tag_symbol [4];
-  logic        out_build;
-  logic        out_write;
-
-  assign out_build = tag_build[out_frame];
-  assign out_write = ifft_valid && out_build && !tag_stale[out_frame];
+  // ---- frame store -------------------------------------------------------------------------
+  // The tracker streams without a pause, so the engine may start reading a
+  // frame one cycle after its first value is written and never overtakes it.
+  logic [35:0] frame_store [0:1023];
+  logic [35:0] frame_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      push_frame <= '0;
-      out_frame  <= '0;
-      for (int i = 0; i < 4; i++) begin
-        tag_build[i] <= 1'b0;
-        tag_stale[i] <= 1'b1;
-      end
-    end else begin
-      if (push && frame_position == 10'd1023) begin
-        push_frame            <= push_frame + 1'b1;
-        tag_build[push_frame] <= (state == STREAM || state == PAD);
-        tag_stale[push_frame] <= active_stale || flush;
-        tag_symbol[push_frame] <= active_symbol;
-      end
-      if (ifft_valid && ifft_index == 10'd1023)
-        out_frame <= out_frame + 1'b1;
-      if (flush)
-        for (int i = 0; i < 4; i++)
-          tag_stale[i] <= 1'b1;
-    end
+    if (z_valid && state == BUILD && !z_count[10])
+      frame_store[z_count[9:0]] <= {z_re, z_im};
+    frame_q <= frame_store[frame_address];
   end
 
-  // ---- build sequence -------------------------------------------------------------------
+  assign frame_re     = frame_q[35:18];
+  assign frame_im     = frame_q[17:0];
+  assign frame_ready  = state == BUILD && !granted && !active_stale && z_count != '0;
+  assign frame_cancel = flush;
+
+  // ---- engine outputs ----------------------------------------------------------------------
+  // A frame whose first output would overwrite the half still being fetched
+  // is dropped rather than held, because a hold would stall the other carrier.
   logic [31:0] hold_distance;
+  logic        output_taken;
+  logic        hold_needed;
+  logic        out_write;
+
   assign hold_distance = active_symbol - fetch_symbol;
+  assign output_taken  = ifft_write && state == BUILD && !active_stale && !dropped;
+  assign hold_needed   = output_taken && ifft_index == 10'd0 && $signed(hold_distance) > 32'sd1;
+  assign out_write     = output_taken && !hold_needed;
+
+  // ---- build sequence -------------------------------------------------------------------
+  logic build_end;
+
+  assign build_end = (done_seen || build_done)
+                     && (active_stale || flush || outputs_done || (z_count == '0 && !granted));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,9 +123,10 @@ module replica_buffer (
       active_unit     <= 1'b0;
       active_stale    <= 1'b0;
       z_count         <= '0;
-      frame_position  <= '0;
       done_seen       <= 1'b0;
       ok_seen         <= 1'b0;
+      granted         <= 1'b0;
+      dropped         <= 1'b0;
       outputs_done    <= 1'b0;
       build_req       <= 1'b0;
       build_symbol    <= '0;
@@ -169,10 +138,7 @@ module replica_buffer (
       build_lost  <= 1'b0;
       build_error <= 1'b0;
 
-      if (push)
-        frame_position <= frame_position + 1'b1;
-
-      // requests wait while the engine is busy
+      // requests wait while a build is in flight
       if (flush) begin
         held <= 1'b0;
       end else if (request) begin
@@ -186,7 +152,9 @@ module replica_buffer (
 
       if (build_done && state == IDLE)
         build_error <= 1'b1;
-      if (z_valid && state != STREAM)
+      if (z_valid && (state != BUILD || z_count == 11'd1024))
+        build_error <= 1'b1;
+      if (frame_grant && !frame_ready)
         build_error <= 1'b1;
 
       unique case (state)
@@ -202,12 +170,14 @@ module replica_buffer (
             z_count         <= '0;
             done_seen       <= 1'b0;
             ok_seen         <= 1'b0;
+            granted         <= 1'b0;
+            dropped         <= 1'b0;
             outputs_done    <= 1'b0;
-            state           <= STREAM;
+            state           <= BUILD;
           end
         end
-        STREAM: begin
-          if (z_valid)
+        BUILD: begin
+          if (z_valid && z_count != 11'd1024)
             z_count <= z_count + 1'b1;
           if (build_done) begin
             done_seen <= 1'b1;
@@ -215,45 +185,24 @@ module replica_buffer (
             if (z_count + 11'(z_valid) != 11'd1024)
               build_error <= build_ok;
           end
-          if (z_valid && z_count == 11'd1023)
-            state <= HOLD;
-          else if (build_done && z_count + 11'(z_valid) < 11'd1024)
-            state <= PAD;
-        end
-        PAD: begin
-          z_count <= z_count + 1'b1;
-          if (z_count == 11'd1023)
-            state <= HOLD;
-        end
-        HOLD: begin
-          if (build_done) begin
-            done_seen <= 1'b1;
-            ok_seen   <= build_ok;
-          end
-          // The frame's outputs overwrite the half of symbol j - 2, so they
-          // wait until the fetch has left that symbol.
-          if (active_stale || flush || $signed(hold_distance) <= 32'sd1)
-            state <= FLUSH;
-        end
-        FLUSH: begin
-          if (build_done) begin
-            done_seen <= 1'b1;
-            ok_seen   <= build_ok;
-          end
-          if (outputs_done && (done_seen || build_done) && frame_position == 10'd1023)
+          if (frame_grant)
+            granted <= 1'b1;
+          if (hold_needed)
+            dropped <= 1'b1;
+          if (output_taken && ifft_index == 10'd1023)
+            outputs_done <= 1'b1;
+          if (build_end)
             state <= IDLE;
         end
         default: state <= IDLE;
       endcase
-
-      if (ifft_valid && out_build && ifft_index == 10'd1023)
-        outputs_done <= 1'b1;
     end
   end
 
   // ---- half status updates -----------------------------------------------------------------
   logic final_pending;
-  assign final_pending = outputs_done && (done_seen || build_done) && state != IDLE && !active_stale;
+  assign final_pending = state == BUILD && outputs_done && (done_seen || build_done)
+                         && !active_stale && !dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,7 +217,7 @@ module replica_buffer (
       half_ok[1] <= 1'b0;
     end else begin
       if (out_write && ifft_index == 10'd0)
-        half_ok[tag_symbol[out_frame][0]] <= 1'b0;
+        half_ok[active_symbol[0]] <= 1'b0;
       if (final_pending && !half_ok[active_symbol[0]]) begin
         half_ok[active_symbol[0]]     <= done_seen ? ok_seen : build_ok;
         half_unit[active_symbol[0]]   <= active_unit;
@@ -280,16 +229,14 @@ module replica_buffer (
   // ---- buffer ------------------------------------------------------------------------------
   logic [25:0] store [0:2047];
   logic [10:0] write_address;
-  logic [25:0] write_data;
   logic [10:0] read_address;
   logic [25:0] read_data;
 
-  assign write_address = {tag_symbol[out_frame][0], bit_reverse(ifft_index)};
-  assign write_data    = {saturate13(ifft_re), saturate13(ifft_im)};
+  assign write_address = {active_symbol[0], bit_reverse(ifft_index)};
 
   always_ff @(posedge clk) begin
     if (out_write)
-      store[write_address] <= write_data;
+      store[write_address] <= ifft_data;
   end
 
   always_ff @(posedge clk) begin
@@ -297,14 +244,22 @@ module replica_buffer (
   end
 
   // ---- fetch -------------------------------------------------------------------------------
+  // A symbol is late when the fetch enters it while its build is still
+  // requested or in flight, or when its frame was dropped.
   logic fetch_symbol_ok;
   logic fetch_fresh;
   logic fetch_ok;
+  logic fetch_pending;
+  logic fetch_late;
 
-  assign fetch_fresh  = half_ok[fetch_symbol[0]] && half_symbol[fetch_symbol[0]] == fetch_symbol;
-  assign read_address = {fetch_symbol[0],
-                         (fetch_offset < 11'(PREFIX)) ? 10'(fetch_offset + 11'd896)
-                                                      : 10'(fetch_offset - 11'(PREFIX))};
+  assign fetch_fresh   = half_ok[fetch_symbol[0]] && half_symbol[fetch_symbol[0]] == fetch_symbol;
+  assign fetch_pending = (state != IDLE && active_symbol == fetch_symbol && !active_stale)
+                         || (held && held_symbol == fetch_symbol);
+  assign read_address  = {fetch_symbol[0],
+                          (fetch_offset < 11'(PREFIX)) ? 10'(fetch_offset + 11'd896)
+                                                       : 10'(fetch_offset - 11'(PREFIX))};
+  assign fetch_late    = fetch_step && !fetch_restart && fetch_offset == 0 && !fetch_fresh
+                         && fetch_pending && !flush;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,7 +269,7 @@ module replica_buffer (
       fetch_ok        <= 1'b0;
       build_late      <= 1'b0;
     end else begin
-      build_late <= 1'b0;
+      build_late <= fetch_late || hold_needed;
       if (fetch_restart) begin
         if (fetch_offset_start >= 11'(SYMBOL - 7)) begin
           fetch_symbol <= fetch_symbol_start + 1'b1;
@@ -331,11 +286,8 @@ module replica_buffer (
         end else begin
           fetch_offset <= fetch_offset + 1'b1;
         end
-        if (fetch_offset == 0) begin
+        if (fetch_offset == 0)
           fetch_symbol_ok <= fetch_fresh && !flush;
-          build_late      <= !fetch_fresh && state != IDLE && active_symbol == fetch_symbol
-                             && !active_stale;
-        end
       end
       if (flush)
         fetch_symbol_ok <= 1'b0;
@@ -352,17 +304,14 @@ module replica_buffer (
       bit_reverse[i] = value[9 - i];
   endfunction
 
-  function automatic logic [12:0] saturate13(input logic [17:0] value);
-    if (value[17:12] != {6{value[17]}})
-      return {value[17], {12{~value[17]}}};
-    return value[12:0];
-  endfunction
-
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst && build_lost)
       $error("replica_buffer: build request dropped while another waited");
-    if (!rst && build_late)
+    if (!rst && hold_needed)
+      $error("replica_buffer: frame of symbol %0d dropped, fetch still in symbol %0d",
+             active_symbol, fetch_symbol);
+    if (!rst && fetch_late)
       $error("replica_buffer: build of symbol %0d not complete when first read", fetch_symbol);
     if (!rst && build_error)
       $error("replica_buffer: replica build protocol error");

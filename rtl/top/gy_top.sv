@@ -345,6 +345,30 @@ module gy_top #(
     // ------------------------------------------------------------------------
     // Carriers
     // ------------------------------------------------------------------------
+    // Carriers 0 and 1 share one replica IFFT, and carriers 2 and 3 another.
+    localparam int PAIRS = CARRIERS / 2;
+
+    logic [CARRIERS-1:0]       frame_ready, frame_cancel, frame_grant, ifft_write;
+    logic [CARRIERS-1:0][17:0] frame_re, frame_im;
+    logic [PAIRS-1:0][9:0]     frame_address, ifft_index;
+    logic [PAIRS-1:0][25:0]    ifft_data;
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+        replica_ifft_share u_share (
+            .clk           (clk_proc),
+            .rst           (rst_proc),
+            .frame_ready   (frame_ready[2*p +: 2]),
+            .frame_cancel  (frame_cancel[2*p +: 2]),
+            .frame_grant   (frame_grant[2*p +: 2]),
+            .frame_address (frame_address[p]),
+            .frame_re      (frame_re[2*p +: 2]),
+            .frame_im      (frame_im[2*p +: 2]),
+            .ifft_write    (ifft_write[2*p +: 2]),
+            .ifft_index    (ifft_index[p]),
+            .ifft_data     (ifft_data[p])
+        );
+    end
+
     for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
         logic [11:0] out_re, out_im;
         logic        status_update;
@@ -404,6 +428,15 @@ module gy_top #(
             .pf_word            (pf_word[16*c +: 16]),
             .pf_done            (pf_done[c]),
             .pf_ok              (pf_ok[c]),
+            .frame_ready        (frame_ready[c]),
+            .frame_cancel       (frame_cancel[c]),
+            .frame_grant        (frame_grant[c]),
+            .frame_address      (frame_address[c/2]),
+            .frame_re           (frame_re[c]),
+            .frame_im           (frame_im[c]),
+            .ifft_write         (ifft_write[c]),
+            .ifft_index         (ifft_index[c/2]),
+            .ifft_data          (ifft_data[c/2]),
             .write_taken        (),
             .write_sample       (),
             .record_taken       (),
