@@ -305,6 +305,64 @@ module replica_buffer (
   endfunction
 
 `ifndef SYNTHESIS
+  // ---- build timing, reported at the end of a run ---------------------------------------
+  // In cycles: wait is the longest from a frame's first value to its grant,
+  // margin the least from a completed build to its first fetch, budget the
+  // least from the first value to the first fetch, and hold the least from
+  // the fetch leaving a half to the first output written into it.
+  logic [31:0] stat_cycle;
+  logic        stat_ready;
+  logic [31:0] stat_ready_at;
+  logic [31:0] stat_wait_max;
+  logic [31:0] stat_complete_at [2];
+  logic [31:0] stat_margin_min;
+  logic [31:0] stat_first_at [2];
+  logic [31:0] stat_budget_min;
+  logic [31:0] stat_entered_at;
+  logic [31:0] stat_hold_min;
+  logic [31:0] stat_builds;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stat_cycle      <= '0;
+      stat_ready      <= 1'b0;
+      stat_wait_max   <= '0;
+      stat_margin_min <= '1;
+      stat_budget_min <= '1;
+      stat_entered_at <= '0;
+      stat_hold_min   <= '1;
+      stat_builds     <= '0;
+    end else begin
+      stat_cycle <= stat_cycle + 1'b1;
+      stat_ready <= frame_ready;
+      if (frame_ready && !stat_ready)
+        stat_ready_at <= stat_cycle;
+      if (z_valid && state == BUILD && z_count == '0)
+        stat_first_at[active_symbol[0]] <= stat_cycle;
+      if (frame_grant && stat_ready && stat_cycle - stat_ready_at > stat_wait_max)
+        stat_wait_max <= stat_cycle - stat_ready_at;
+      if (final_pending && !half_ok[active_symbol[0]]) begin
+        stat_complete_at[active_symbol[0]] <= stat_cycle;
+        stat_builds                        <= stat_builds + 1'b1;
+      end
+      if (fetch_step && !fetch_restart && fetch_offset == 0 && fetch_fresh
+          && stat_cycle - stat_complete_at[fetch_symbol[0]] < stat_margin_min)
+        stat_margin_min <= stat_cycle - stat_complete_at[fetch_symbol[0]];
+      if (fetch_step && !fetch_restart && fetch_offset == 0 && fetch_fresh
+          && stat_cycle - stat_first_at[fetch_symbol[0]] < stat_budget_min)
+        stat_budget_min <= stat_cycle - stat_first_at[fetch_symbol[0]];
+      if (fetch_restart || (fetch_step && fetch_offset == 11'(SYMBOL - 1)))
+        stat_entered_at <= stat_cycle;
+      if (out_write && ifft_index == 10'd0 && hold_distance == 32'd1
+          && stat_cycle - stat_entered_at < stat_hold_min)
+        stat_hold_min <= stat_cycle - stat_entered_at;
+    end
+  end
+
+  final
+    $display("%m: %0d builds, wait %0d, margin %0d, budget %0d, hold %0d",
+             stat_builds, stat_wait_max, stat_margin_min, stat_budget_min, stat_hold_min);
+
   always @(posedge clk) begin
     if (!rst && build_lost)
       $error("replica_buffer: build request dropped while another waited");
