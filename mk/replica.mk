@@ -52,3 +52,23 @@ $(OOC_DIR)/seed%/report.json: $(OOC_DIR)/carrier.json
 carrier-ooc: $(OOC_DIR)/carrier.json
 	$(MAKE) --no-print-directory -j2 $(foreach s,$(OOC_SEEDS),$(OOC_DIR)/seed$(s)/report.json)
 	$(PYTHON) runs/ooc-carrier/summary.py $(OOC_MHZ) $(foreach s,$(OOC_SEEDS),$(OOC_DIR)/seed$(s)/report.json)
+
+# ---- shared replica IFFT, two carriers against an unshared engine ------------------
+SHARE_TB_BIN := $(REPLICA_BUILD)/share_tb/tb_share
+
+TEST_TARGETS += replica-share-tb
+
+.PHONY: replica-share-tb
+
+$(SHARE_TB_BIN): $(FFT_RTL) rtl/replica/replica_buffer.sv rtl/replica/replica_ifft_share.sv tb/unit/share/tb_share.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) -o tb_share \
+	    --top-module tb_share $^ > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; echo "0 passed, 1 failed"; exit 1; }
+
+replica-share-tb: $(SHARE_TB_BIN)
+	@timeout 300 $(SHARE_TB_BIN) > $(REPLICA_BUILD)/share_tb/run.log 2>&1; \
+	grep -E "^(PASS|FAIL)|Error" $(REPLICA_BUILD)/share_tb/run.log; \
+	line=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(REPLICA_BUILD)/share_tb/run.log | tail -1); \
+	[ -n "$$line" ] || line="0 passed, 1 failed"; echo "$$line"; \
+	echo "$$line" | grep -q " 0 failed$$"

@@ -18,30 +18,39 @@ module replica_ifft_share (
 );
 
   // ---- frame slots ---------------------------------------------------------------
-  // Frames start only at position 0 of the engine's step count. A frame in
-  // progress advances every cycle, with zeros once its owner cancels, so a
-  // restart of one carrier never holds the other one up.
+  // A live data frame starts only at step 0 of the engine's count and
+  // advances every cycle to its end. Zero frames, and a data frame whose owner
+  // has cancelled it, continue only while a live frame has outputs inside, so
+  // a restart of one carrier never holds the other up. An engine left idle
+  // inside a frame is reset for one cycle before the next grant, because
+  // waiting out the rest of that frame could make a carrier wait behind it
+  // and the other carrier's frame.
   logic [9:0]  position;
   logic        slot_owner;
   logic        slot_data;
   logic        slot_stale;
-  logic [1:0]  recent_data;
   logic        last_granted;
+  logic        engine_reset;
 
   logic [1:0]  candidates;
   logic        boundary;
+  logic        in_live;
+  logic        outputs_inside;
   logic        pick;
   logic        grant;
+  logic        restart;
   logic        issue;
   logic        issue_owner;
   logic        issue_data;
   logic        issue_stale;
 
   assign boundary   = position == '0;
+  assign in_live    = !boundary && slot_data && !slot_stale && !frame_cancel[slot_owner];
   assign candidates = frame_ready & ~frame_cancel;
   assign pick       = (candidates == 2'b11) ? !last_granted : candidates[1];
-  assign grant      = boundary && candidates != '0;
-  assign issue      = !boundary || grant || recent_data != '0;
+  assign grant      = boundary && !engine_reset && candidates != '0;
+  assign restart    = !boundary && !in_live && !outputs_inside && candidates != '0;
+  assign issue      = in_live || grant || (outputs_inside && !restart);
 
   assign frame_grant[0] = grant && !pick;
   assign frame_grant[1] = grant && pick;
@@ -57,10 +66,14 @@ module replica_ifft_share (
       slot_owner   <= 1'b0;
       slot_data    <= 1'b0;
       slot_stale   <= 1'b0;
-      recent_data  <= '0;
       last_granted <= 1'b1;
+      engine_reset <= 1'b0;
     end else begin
-      if (issue)
+      engine_reset <= restart;
+
+      if (restart)
+        position <= '0;
+      else if (issue)
         position <= position + 1'b1;
 
       if (boundary && issue) begin
@@ -73,10 +86,6 @@ module replica_ifft_share (
 
       if (grant)
         last_granted <= pick;
-
-      // outputs of a data frame leave during the two frames after it
-      if (issue && position == 10'd1023)
-        recent_data <= {recent_data[0], issue_data};
     end
   end
 
@@ -112,7 +121,7 @@ module replica_ifft_share (
     .INVERSE (1'b1)
   ) ifft (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst || engine_reset),
     .in_valid  (push),
     .in_re     (push_re),
     .in_im     (push_im),
@@ -126,7 +135,9 @@ module replica_ifft_share (
   // Output i of a frame leaves 1,080 steps after its input i, so outputs
   // 0 to 967 fall in the next frame and 968 to 1,023 in the one after. A tag
   // is written with its frame's last input, after the outputs of the frame
-  // two back have left, so two entries are enough.
+  // two back have left, so two entries are enough. They are selected by the
+  // parity of frames counted at the engine output.
+  logic       tag_busy [2];
   logic       tag_data [2];
   logic       tag_owner [2];
   logic       tag_stale [2];
@@ -134,11 +145,16 @@ module replica_ifft_share (
   logic       out_parity;
   logic       out_live;
 
+  assign outputs_inside = in_live
+                          || (tag_busy[0] && tag_data[0] && !tag_stale[0])
+                          || (tag_busy[1] && tag_data[1] && !tag_stale[1]);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart || engine_reset) begin
       push_parity <= 1'b0;
       out_parity  <= 1'b0;
       for (int i = 0; i < 2; i++) begin
+        tag_busy[i]  <= 1'b0;
         tag_data[i]  <= 1'b0;
         tag_owner[i] <= 1'b0;
         tag_stale[i] <= 1'b1;
@@ -148,15 +164,18 @@ module replica_ifft_share (
         if (frame_cancel[tag_owner[i]])
           tag_stale[i] <= 1'b1;
 
+      if (out_valid && out_index == 10'd1023) begin
+        out_parity           <= !out_parity;
+        tag_busy[out_parity] <= 1'b0;
+      end
+
       if (issue && position == 10'd1023) begin
         push_parity            <= !push_parity;
+        tag_busy[push_parity]  <= 1'b1;
         tag_data[push_parity]  <= issue_data;
         tag_owner[push_parity] <= issue_owner;
         tag_stale[push_parity] <= issue_stale || frame_cancel[issue_owner];
       end
-
-      if (out_valid && out_index == 10'd1023)
-        out_parity <= !out_parity;
     end
   end
 
@@ -184,39 +203,35 @@ module replica_ifft_share (
 
 `ifndef SYNTHESIS
   // ---- engine checks ---------------------------------------------------------------------
-  // Kept apart from the slot logic: steps and frames are counted at the
-  // engine's input and output.
-  logic [9:0]  check_step;
-  logic [15:0] check_pushed;
-  logic [15:0] check_out;
-  logic [15:0] check_data;
-  logic        check_owed;
+  // Steps are counted at the engine input, apart from the slot logic. A data
+  // frame is live until its owner cancels it.
+  logic [9:0] check_step;
+  logic [9:0] check_data_left;
+  logic       check_live;
+  logic       check_owner;
 
   always @(posedge clk) begin
-    if (rst) begin
-      check_step   <= '0;
-      check_pushed <= '0;
-      check_out    <= '0;
-      check_owed   <= 1'b0;
+    if (rst || engine_reset) begin
+      check_step      <= '0;
+      check_data_left <= '0;
+      check_live      <= 1'b0;
     end else begin
-      if (!push && check_step != '0)
-        $error("replica_ifft_share: engine stopped at step %0d of a frame", check_step);
-      if (!push && check_owed)
-        $error("replica_ifft_share: engine stopped with outputs of frame %0d inside", check_data);
+      if (!push && check_data_left != '0 && check_live)
+        $error("replica_ifft_share: engine stopped %0d steps before the end of a data frame", check_data_left);
+      if (push && !push_zero && check_data_left == '0 && check_step != '0)
+        $error("replica_ifft_share: data frame started at step %0d of a frame", check_step);
       if (push) begin
         check_step <= check_step + 1'b1;
-        if (check_step == 10'd1023)
-          check_pushed <= check_pushed + 1'b1;
-        if (check_step == '0 && !push_zero) begin
-          check_data <= check_pushed;
-          check_owed <= 1'b1;
+        if (check_data_left != '0) begin
+          check_data_left <= check_data_left - 1'b1;
+        end else if (!push_zero) begin
+          check_data_left <= 10'd1023;
+          check_live      <= 1'b1;
+          check_owner     <= push_owner;
         end
       end
-      if (out_valid && out_index == 10'd1023) begin
-        check_out <= check_out + 1'b1;
-        if (check_owed && check_data == check_out && !(push && check_step == '0 && !push_zero))
-          check_owed <= 1'b0;
-      end
+      if (frame_cancel[check_owner] || (push && check_data_left != '0 && push_zero))
+        check_live <= 1'b0;
     end
   end
 `endif
