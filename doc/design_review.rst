@@ -177,7 +177,16 @@ was proposed to fit the device (specification section 15). Each carrier keeps
 its tracker, its ping-pong buffer and its residual FFT, and a pair arbiter
 grants the engine's aligned 1,024-step frames. The plan was reviewed alone,
 against the requirements, before any design work. The findings are listed
-below. The change is not built, so no finding has a test yet.
+below with the status of the change as built (specification sections 6.2 and
+7.8).
+
+Two points of the plan were changed while building it, and they have not been
+reviewed. The tracker streams into a frame store of its carrier as soon as it
+can, because its start waits for its update and cannot be timed to a grant.
+An engine stopped inside a frame is reset for one cycle before the next grant,
+and zero steps are pushed only while a live frame has outputs inside, because
+the pair testbench found a frame that waited 1,277 cycles behind the rest of a
+zero frame and the other carrier's frame.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +204,10 @@ below. The change is not built, so no finding has a test yet.
        carrier's outputs and later grants stop with it.
      - On a restart the arbiter completes the owner's frame with zeros, one
        per cycle, marked stale. A carrier reset never stops a granted frame.
-     - Not built
+     - Met. A cancelled frame continues with zeros only while the other
+       carrier's outputs need the steps. replica-share-tb restarts one
+       carrier inside its granted frame seven times, and every build of
+       both carriers stays bit-exact and complete within 3,134 cycles.
    * - SI-2
      - High
      - The hold rule stalls the engine on a stale frame after a restart
@@ -203,7 +215,10 @@ below. The change is not built, so no finding has a test yet.
      - A stale frame never holds. In steady state the hold cannot act (at
        least 1,192 cycles of margin), so a late hold drops the frame and
        flags it instead of stalling the engine.
-     - Not built
+     - Met. A frame that would need the hold is dropped and stops the
+       simulation. The hold has at least 1,128 cycles of margin (1,133 in
+       top-tb). A copy with the rule inverted failed top-tb at the first
+       frame.
    * - SI-3
      - Medium
      - Outputs in frame n belong to frame n-2 (positions 0 to 55) and frame
@@ -211,21 +226,25 @@ below. The change is not built, so no finding has a test yet.
        the wrong buffer.
      - A two-deep tag queue, selected by engine steps minus 1,080, divided
        by 1,024.
-     - Not built
+     - Met. replica-share-tb compares 171,008 samples of 167 builds with
+       an unshared engine, and top-tb is bit-exact (92 checks).
    * - SI-4
      - Medium
      - A reset of one carrier resets the shared engine and destroys the
        other carrier's frame.
      - The engine, arbiter and tags take a pair-level reset, and a carrier
        reset acts as a restart. Each reset is tested alone in mid-traffic.
-     - Not built
+     - Met. No carrier has a reset of its own, so a disable, fault or
+       restart cancels its frames. replica-share-tb applies the processing
+       reset in mid-traffic with a request in the first cycle after it.
    * - SI-5
      - Medium
      - With the tracker update at its 1,000-cycle limit and w = 128, the
        waiting carrier's build completes 139 cycles after its first fetch.
      - The update limit becomes 853 cycles after the last pilot (705 as
        built).
-     - Not built
+     - Met. With the wait of 1,026 cycles the limit is 854 cycles (701
+       as built, 153 to spare at w = 128).
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame
@@ -233,17 +252,21 @@ below. The change is not built, so no finding has a test yet.
        of slack.
      - A stale frame that has not started streaming is withdrawn, or the
        first symbol after a restart is defined as not played in the model.
-     - Not built
+     - Met by withdrawal in the design. The first build after a restart
+       needs at most 4,464 of 4,572 cycles. No top-level case restarts one
+       carrier alone, because the RTL has no correlator.
    * - SI-7
      - Low
      - The plan counted four engines saved. Each pair saves one, so two are
        saved, less the arbiter, tags and multiplexers.
      - Gain restated in specification section 15.
-     - Done
+     - Done. One pair saves 5,046 LUT positions, 5,998 flip-flops, 2 EBR
+       and 8 multipliers by synthesis.
    * - SI-8
      - Low
      - The grant at a frame boundary followed by the ten-cycle request adds
        eleven idle cycles, so the worst wait is 1,036 cycles, not 1,025,
        and the slack at w = 128 is 148 cycles.
      - Figures corrected. The deadline is still met.
-     - Done
+     - Done. As built the wait is at most 1,026 cycles from the first Z
+       in the frame store.

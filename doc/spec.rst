@@ -239,6 +239,50 @@ that follows. Note that the interpolator reads up to five samples of symbol j-1
 after n_b(j), while the IFFT of symbol j+1 is already writing, so the tail of the
 older half must be held until then.
 
+Carriers 0 and 1 share one replica IFFT, and carriers 2 and 3 share another.
+Each carrier keeps its own tracker, its own ping-pong buffer and a frame store
+of 1,024 Z values. The build request goes to the tracker at once, and the
+tracker streams Z into the store whenever it is ready, because its start waits
+for its update and cannot be timed to the engine. The engine of the pair takes
+whole frames from the stores, and a data frame must occupy steps 0 to 1,023 of
+the engine's step count. A data frame is live until its owner cancels it. The
+rules of the pair are listed below.
+
+* A frame is granted only at step 0, to a carrier whose store holds at least
+  its first value. If both carriers are ready, the one granted less recently
+  wins. A live frame advances one step every cycle to its end, reading its
+  store one cycle after the address.
+* The outputs of a frame leave during the next 1,080 steps after its last
+  input. Zero steps are pushed only while a live frame has outputs inside, and
+  the engine then stops, inside a frame or at its end.
+* An engine stopped inside a frame is reset for one cycle before the next
+  grant, which sets its step count to 0. Waiting for the end of that frame
+  instead could make a carrier wait for it and then for the other carrier's
+  frame, up to 2,047 cycles.
+* Each frame has a tag (owner, data, cancelled), written with its last input.
+  Output i of frame n leaves 1,080 steps after its input i, in frame n+1 for i
+  up to 967 and in frame n+2 after that. The tag is therefore read by the
+  parity of the frames counted at the engine output, and two tags are enough.
+* Outputs of a live frame are saturated and written into the owner's buffer
+  only.
+* A restart of a carrier (the discard above, a disable or a fault) cancels its
+  frames. A frame not yet granted is withdrawn. A frame in progress continues
+  with zeros only while the other carrier's outputs need the steps, and
+  outputs of cancelled frames are not written. The other carrier is not
+  affected.
+* The engine, the grants and the tags are reset by the processing reset, which
+  resets both carriers with them.
+* A frame's first output overwrites the half of symbol j-2. If the carrier's
+  fetch is still in symbol j-2 at that step, the frame is dropped and flagged as
+  a late build, so the engine is never held. Section 7.8 shows that this
+  cannot happen in normal operation.
+
+Every build must be complete before its first fetch, because the model has no
+engine to wait for. The simulation stops with an error when a fetch enters a
+symbol whose build is still requested or in flight, when a frame is dropped,
+when a data frame starts away from step 0 of the engine's count, and when the
+engine stops inside a live data frame.
+
 6.3 Position and phase
 ----------------------
 
@@ -449,10 +493,15 @@ RMS frequency of the active band in cycles per sample.
 The budget below counts processing cycles from the first sample of symbol m's
 prefix, as built. Every pilot bin leaves the residual FFT at an output position
 between 258 and 509, so the tracker starts its pass about 570 cycles after the
-window's last sample, before the flush is complete. The replica IFFT needs 2,103
-steps from its first input to its last output (LATENCY of 1,080 plus 1,023),
-and the replica of m+2 is first fetched seven samples before it plays. The
-update time is the tracker's measured worst case of 701 cycles.
+window's last sample, before the flush is complete. The update time is the
+tracker's measured worst case of 701 cycles, and the tracker writes the first Z
+of m+2 into the frame store 17 cycles after it. The frame is ready a cycle
+later. It then waits at most 1,026 cycles for the shared engine, which is the
+other carrier's frame (1,024) when both became ready together, after the two
+cycles that restart an engine stopped inside a frame. The first input follows
+a cycle after the grant. The replica IFFT then needs 2,103 steps from its first
+input to its last output (LATENCY of 1,080 plus 1,023), and the replica of m+2
+is first fetched seven samples before it plays.
 
 ==========================================  ==========  ==========  ==========
 Step                                        w = 16      w = 64      w = 128
@@ -460,14 +509,57 @@ Step                                        w = 16      w = 64      w = 128
 Last residual sample of window m            4,160       4,352       4,608
 Last pilot out of the FFT                   4,730       4,922       5,178
 Updates of 7.5 complete                     5,431       5,623       5,879
+First Z of m+2 in the frame store           5,448       5,640       5,896
+Replica IFFT start after the longest wait   6,476       6,668       6,924
 Replica IFFT of m+2, latest start           7,077       7,077       7,077
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Slack between update and latest start       1,646       1,454       1,198
+Spare after the longest wait                601         409         153
 ==========================================  ==========  ==========  ==========
 
-The slack is 1,710 - 4w cycles, ten of which the build request takes, so the
-loop closes two symbols ahead for every w from 16 to 128, with at least 1,188
-cycles to spare. The update must stay within 1,000 cycles of the last pilot.
+The spare is 665 - 4w cycles, so the loop closes two symbols ahead for every w
+from 16 to 128 with at least 153 cycles to spare. The update must therefore
+stay within 854 cycles of the last pilot, and at 800 cycles it would leave 54.
+From its first Z a build needs at most 3,134 cycles to be complete in the
+buffer, which the pair testbench measures. The top-level testbench reports at
+least 3,306 cycles from the first Z to the first fetch at w = 128, which leaves
+172.
+
+The wait is bounded by one frame because a frame can only queue behind the
+other carrier. A carrier's next frame is ready no sooner than 3,338 cycles
+after its last one (a symbol less the 1,270 cycles by which its start after the
+boundary can move, from 18 cycles at unit gain to 1,288 after an update). Its
+last frame and the zero steps behind it ended at most 1,026 + 2,104 = 3,130
+cycles after that frame was ready, so the two frames of one carrier never meet
+in the engine. With the update at its limit of 854 cycles the spacing is still
+3,185. A cancelled frame holds the engine only while the other carrier's
+outputs need the steps.
+
+The first replica after a restart (section 6.2) is requested at the boundary
+n_b(s+1) and fetched 4,580 cycles later, and it has no update to wait for. Its
+worst case is a carrier that enters converge while its tracker has just begun
+to stream the discarded build, because the carrier's store is free only after
+that stream and the tracker loads the initial gains before it builds. A
+discarded build never waits for an update, because it was built with unit gain
+or the fault that discarded it releases it. The worst case is listed below, in
+cycles from the request.
+
+================================================  ======
+Step                                              Cycles
+================================================  ======
+Discarded stream and drain in the tracker         1,032
+Initial gains at the converge entry               280
+Request to the first Z                            18
+Frame store and the longest wait for the engine   1,028
+Replica IFFT, first input to last output          2,103
+Write and buffer status                           3
+Total, against 4,572 to complete in the buffer    4,464
+================================================  ======
+
+The hold of section 6.2 cannot act in normal operation. The fetch leaves symbol
+j-2 seven samples (28 cycles) before the request for j, and the first output
+leaves at least 18 + 2 + 1,080 cycles after the request, so the hold has at
+least 1,128 cycles of margin. The top-level testbench reports at least 1,133.
+Only a restart moves the fetch back, and a restart cancels the frame.
 
 8 Carrier modes
 ===============
@@ -892,7 +984,7 @@ between carriers or a narrower datapath, which changes the architecture and
 needs its own review.
 
 The changes below were worked out against the measured figures and the budget
-of section 7.8 and are ranked by gain against risk. None is built yet. Gains are
+of section 7.8 and are ranked by gain against risk. Only the first is built. Gains are
 in LUT positions for the whole design, and a gain marked as estimated has not
 been confirmed by synthesis.
 
@@ -909,13 +1001,16 @@ Replica IFFT without saturation, gain clamped to 1.75       674          changed
 Residual FFT at 16 bits                                     1,024        changed
 ==========================================================  ===========  ==========
 
-A shared IFFT saves two engines in all. The waiting carrier is granted at most
-1,036 cycles after it is ready, which leaves 148 cycles of the slack of section
-7.8 at w = 128 and lowers the update limit to 853 cycles after the last pilot.
-The review of this change found two faults of high severity in restarts of one
-carrier, listed with their fixes in the design review, and it is not built.
-Sharing the residual FFT as well, or a tracker between two carriers, does not
-fit the budget of section 7.8.
+One replica IFFT per pair of carriers is built (section 6.2) and saves two
+engines in all. One pair alone, two carriers with their shared engine,
+synthesizes to 39,870 LUT positions, 34,678 flip-flops, 50 EBR and 58
+multipliers, against 44,916, 40,676, 52 and 66 for two carriers with their own
+engines. The design therefore saves 10,092 LUT positions, 11,996 flip-flops, 4
+EBR and 16 multipliers. The frame stores take 8 of the 12 EBR that the engines
+free. A frame waits at most 1,026 cycles for the engine, which leaves
+153 cycles at w = 128 and sets the update limit at 854 cycles after the last
+pilot (section 7.8). Sharing the residual FFT as well, or a tracker between two
+carriers, does not fit the budget of section 7.8.
 
 16 Assumed figures
 ==================

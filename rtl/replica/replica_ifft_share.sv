@@ -203,25 +203,22 @@ module replica_ifft_share (
 
 `ifndef SYNTHESIS
   // ---- engine checks ---------------------------------------------------------------------
-  // Steps are counted at the engine input, apart from the slot logic. A data
+  // Read from the engine's own step count, apart from the slot logic. A data
   // frame is live until its owner cancels it.
-  logic [9:0] check_step;
   logic [9:0] check_data_left;
   logic       check_live;
   logic       check_owner;
 
   always @(posedge clk) begin
-    if (rst || engine_reset) begin
-      check_step      <= '0;
+    if (rst) begin
       check_data_left <= '0;
       check_live      <= 1'b0;
     end else begin
       if (!push && check_data_left != '0 && check_live)
         $error("replica_ifft_share: engine stopped %0d steps before the end of a data frame", check_data_left);
-      if (push && !push_zero && check_data_left == '0 && check_step != '0)
-        $error("replica_ifft_share: data frame started at step %0d of a frame", check_step);
+      if (push && !push_zero && check_data_left == '0 && ifft.position != '0)
+        $error("replica_ifft_share: data frame started at step %0d of a frame", ifft.position);
       if (push) begin
-        check_step <= check_step + 1'b1;
         if (check_data_left != '0) begin
           check_data_left <= check_data_left - 1'b1;
         end else if (!push_zero) begin
@@ -232,6 +229,8 @@ module replica_ifft_share (
       end
       if (frame_cancel[check_owner] || (push && check_data_left != '0 && push_zero))
         check_live <= 1'b0;
+      if (!push && !check_live)
+        check_data_left <= '0;
     end
   end
 `endif
