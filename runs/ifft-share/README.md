@@ -73,6 +73,17 @@ A build needs at most 3,134 cycles from its first Z (the pair testbench reaches 
 that), so the least budget of 3,306 leaves 172 cycles at w = 128. The specification's table
 gives 153 from the tracker's worst update of 701 cycles.
 
+Out of context at 107 MHz (nextpnr-ecp5 0.11.1, static placer), the shared engine with two
+frame stores and buffers meets timing, and one whole pair misses it in the tracker, as one
+carrier did before (section 4).
+
+```
+share_top seed 1  Info: Max frequency for clock 'clk': 131.58 MHz (PASS at 107.00 MHz)
+share_top seed 2  Info: Max frequency for clock 'clk': 128.01 MHz (PASS at 107.00 MHz)
+pair_top  seed 1  ERROR: Max frequency for clock 'clk_proc': 89.06 MHz (FAIL at 107.00 MHz)
+                  critical path tracker.desc_low to tracker.w_gain_en
+```
+
 ## 3 Runs
 
 The runs below were made on this branch. Each added check was seen to fail once on a bad
@@ -94,6 +105,7 @@ copy of the design.
 | make replica-share-tb                     | cf5c08f      | 8 passed, 0 failed                           |
 | make replica-lint, carrier-lint           | cf5c08f      | 4 passed, 0 failed each                      |
 | make top-lint, docs-check                 | cf5c08f      | 7 and 5 passed, 0 failed                     |
+| make top-xcheck                           | cf5c08f      | 37 passed, 0 failed                          |
 
 The pair testbench (tb/unit/share) drives two frame stores and the shared engine from a
 tracker model with random start delays, with carrier 1 running 53 cycles a symbol slow so
@@ -110,5 +122,6 @@ correlator and the index-bus cut restarts all four. The longest wait in top-tb i
 cycles, so the bound of 1,026 is shown only by the pair testbench. The first build after a
 restart is bounded by arithmetic (4,464 of 4,572 cycles), on the premise that a discarded
 build never waits for an update. top-tb-long, top-gate, the whole-design synthesis and
-place and route, and carrier-ooc were not run on this branch, and the two changes to the
-plan in section 1 have not been reviewed.
+place and route, and carrier-ooc were not run on this branch. The pair was placed on one
+seed only, and its 89.06 MHz path lies in the tracker of this branch, not in the shared
+engine. The two changes to the plan in section 1 have not been reviewed.
