@@ -55,28 +55,35 @@ module fft1024 #(
 
   end
 
-  // ---- input register ------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (step) begin
-      re[0] <= in_re;
-      im[0] <= in_im;
-    end
-  end
-
   // ---- ring addresses ------------------------------------------------------
-  // Every feedback ring writes at the step counter. The read counters lead
-  // it by the offsets that the two-register and three-register loops need.
-  logic [9:0] ring_read_plain, ring_read_halved;
+  // Every ring writes at the step counter and reads at one of these, which
+  // lead it by 0, 1 and 2 steps.
+  logic [9:0] ahead [3];
+
+  assign ahead[0] = position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_read_plain  <= 10'd4;
-      ring_read_halved <= 10'd5;
+      ahead[1] <= 10'd1;
+      ahead[2] <= 10'd2;
     end else if (step) begin
-      ring_read_plain  <= ring_read_plain + 1'b1;
-      ring_read_halved <= ring_read_halved + 1'b1;
+      ahead[1] <= ahead[1] + 1'b1;
+      ahead[2] <= ahead[2] + 1'b1;
     end
   end
+
+  // ---- input delay ---------------------------------------------------------
+  fft_delay #(
+    .WIDTH  (36),
+    .LENGTH (INPUT_STEPS)
+  ) input_delay (
+    .clk           (clk),
+    .step          (step),
+    .write_address (position),
+    .read_address  (ahead[ring_lead(INPUT_STEPS)]),
+    .data_in       ({in_re, in_im}),
+    .data_out      ({re[0], im[0]})
+  );
 
   // ---- stages --------------------------------------------------------------
   // Butterfly s reads the factor output of stage s - 1, or the input
@@ -92,10 +99,9 @@ module fft1024 #(
       .HALVE (HALVED)
     ) butterfly (
       .clk           (clk),
-      .rst           (rst),
       .step          (step),
       .write_address (position),
-      .read_address  (HALVED ? ring_read_halved : ring_read_plain),
+      .read_address  (ahead[ring_lead(SPAN)]),
       .second        (index[FROM][10 - s]),
       .in_re         (re[FROM]),
       .in_im         (im[FROM]),
@@ -109,7 +115,6 @@ module fft1024 #(
         .INVERSE (INVERSE)
       ) factor (
         .clk       (clk),
-        .rst       (rst),
         .step      (step),
         .rotate    (index[s][10 - s] && index[s][9 - s]),
         .in_re     (re[s]),

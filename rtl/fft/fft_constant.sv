@@ -216,7 +216,6 @@ module fft_constant #(
     .INVERSE (INVERSE)
   ) quarter (
     .clk       (clk),
-    .rst       (rst),
     .step      (step),
     .rotate    (turned_quarter),
     .in_re     (turned_re),

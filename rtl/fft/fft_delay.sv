@@ -5,7 +5,7 @@ module fft_delay #(
   parameter int WIDTH  = 36,
   parameter int LENGTH = 1
 ) (
-  // Only the ring form uses the clock and the shared addresses.
+  // The register form uses neither address.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             clk,
   input  logic             step,
@@ -16,51 +16,52 @@ module fft_delay #(
   output logic [WIDTH-1:0] data_out
 );
 
+  import fft_pkg::*;
+
+  localparam bit BLOCK = ring_block(LENGTH);
+  localparam int ABITS = ring_bits(LENGTH);
+  localparam int DEPTH = 2 ** ABITS;
+  localparam int LEAD  = ring_lead(LENGTH);
+
   generate
-    if (LENGTH == 0) begin : direct
-
-      assign data_out = data_in;
-
-    end else if (LENGTH <= 2) begin : shift
-
-      logic [WIDTH-1:0] taps [LENGTH];
+    if (LENGTH == 1) begin : single
 
       always_ff @(posedge clk) begin
-        if (step) begin
-          taps[0] <= data_in;
-          for (int k = 1; k < LENGTH; k++)
-            taps[k] <= taps[k - 1];
-        end
+        if (step)
+          data_out <= data_in;
       end
-
-      assign data_out = taps[LENGTH - 1];
 
     end else begin : ring
 
-      // The addresses come from counters shared by every ring. The read
-      // address must lead the write address by 2 - LENGTH modulo the depth,
-      // one step for the read register and one for the output register that
-      // hides the RAM clock-to-output time. The two addresses therefore never
-      // meet, and the memory is marked so that synthesis adds no collision
-      // bypass.
-      localparam int ABITS = $clog2(LENGTH - 1);
-      localparam int DEPTH = 2 ** ABITS;
-
       (* no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
-      logic [WIDTH-1:0] read_data;
 
-      always_ff @(posedge clk) begin
-        if (step) begin
-          cells[write_address[ABITS-1:0]] <= data_in;
-          read_data <= cells[read_address[ABITS-1:0]];
-          data_out  <= read_data;
+      if (BLOCK) begin : block
+
+        logic [WIDTH-1:0] read_data;
+
+        always_ff @(posedge clk) begin
+          if (step) begin
+            cells[write_address[ABITS-1:0]] <= data_in;
+            read_data <= cells[read_address[ABITS-1:0]];
+            data_out  <= read_data;
+          end
         end
+
+      end else begin : distributed
+
+        always_ff @(posedge clk) begin
+          if (step) begin
+            cells[write_address[ABITS-1:0]] <= data_in;
+            data_out <= cells[read_address[ABITS-1:0]];
+          end
+        end
+
       end
 
 `ifndef SYNTHESIS
       always @(posedge clk) begin
         if (step)
-          assert (ABITS'(read_address - write_address) == ABITS'(DEPTH + 2 - LENGTH))
+          assert (ABITS'(read_address - write_address) == ABITS'(LEAD))
             else $error("ring read address leads by %0d", ABITS'(read_address - write_address));
       end
 `endif

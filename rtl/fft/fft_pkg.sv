@@ -4,19 +4,20 @@
 package fft_pkg;
 
   // ---- unit latencies in steps ---------------------------------------------
-  localparam int QUARTER_STEPS   = 2;
+  localparam int QUARTER_STEPS   = 1;
   localparam int EIGHTH_STEPS    = 3 + QUARTER_STEPS;
   localparam int SIXTEENTH_STEPS = 4 + QUARTER_STEPS;
   localparam int TWIDDLE_STEPS   = 5;
 
-  localparam int STAGES = 10;
+  localparam int STAGES  = 10;
+  localparam int LATENCY = 1080;
 
   // ---- link delays ---------------------------------------------------------
   // Link s holds the butterfly output of stage s and link s + 10 the factor
-  // output after it, so link 0 is the input register. The frame position of
-  // the value on a link trails the step counter by the link's delay. Every
-  // butterfly adds its span and its registers, two except the last, which
-  // has no input register.
+  // output after it, so link 0 is the input delay. The frame position of the
+  // value on a link trails the step counter by the link's delay. Every
+  // butterfly adds its span and its output register. The input delay takes
+  // up the rest of LATENCY.
   function automatic int factor_steps(input int s);
     case (s)
       1, 5, 9: return QUARTER_STEPS;
@@ -27,12 +28,22 @@ package fft_pkg;
     endcase
   endfunction
 
+  function automatic int pipeline_steps();
+    int delay;
+    delay = 0;
+    for (int s = 1; s <= STAGES; s++)
+      delay += 1 + (1 << (STAGES - s)) + factor_steps(s);
+    return delay;
+  endfunction
+
+  localparam int INPUT_STEPS = LATENCY + 1 - pipeline_steps();
+
   function automatic int link_delay(input int link);
     int delay, result;
-    delay  = 1;
+    delay  = INPUT_STEPS;
     result = delay;
     for (int s = 1; s <= STAGES; s++) begin
-      delay += ((s == STAGES) ? 1 : 2) + (1 << (STAGES - s));
+      delay += 1 + (1 << (STAGES - s));
       if (link == s)
         result = delay;
       delay += factor_steps(s);
@@ -42,7 +53,21 @@ package fft_pkg;
     return result;
   endfunction
 
-  localparam int LATENCY = link_delay(STAGES) - 1;
+  // ---- delay rings ---------------------------------------------------------
+  // Rings up to 33 steps are LUT RAM with one register after the read, longer
+  // ones block RAM with two. The read address leads the write address by the
+  // value below, modulo the ring depth.
+  function automatic bit ring_block(input int length);
+    return length > 33;
+  endfunction
+
+  function automatic int ring_bits(input int length);
+    return (length > 2) ? $clog2(length - 1) : 1;
+  endfunction
+
+  function automatic int ring_lead(input int length);
+    return (2 ** ring_bits(length)) + (ring_block(length) ? 2 : 1) - length;
+  endfunction
 
   // ---- saturation to 18 bits -----------------------------------------------
   function automatic logic signed [17:0] saturate19(input logic signed [18:0] value);

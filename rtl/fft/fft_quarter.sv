@@ -2,10 +2,10 @@
 // fft_quarter.sv : exact quarter-turn rotation
 // ============================================================================
 module fft_quarter #(
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE  = 1'b0,
+  parameter bit SATURATE = 1'b1
 ) (
   input  logic               clk,
-  input  logic               rst,
   input  logic               step,
   input  logic               rotate,
   input  logic signed [17:0] in_re,
@@ -15,45 +15,27 @@ module fft_quarter #(
 );
 
   // The negation wraps only for -2^17, and inverting the wrapped result gives
-  // the saturated 2^17 - 1. The flag is registered with the negation, so the
-  // select after it takes four inputs per bit.
+  // the saturated 2^17 - 1.
   logic signed [17:0] source, negative, negated;
-  logic signed [17:0] kept_re, kept_im;
-  logic               overflow, turn;
 
   assign source   = INVERSE ? in_im : in_re;
   assign negative = -source;
-
-  always_ff @(posedge clk) begin
-    if (step) begin
-      negated  <= negative;
-      overflow <= negative[17] && source[17];
-      kept_re  <= in_re;
-      kept_im  <= in_im;
-    end
-  end
+  assign negated  = negative ^ {18{SATURATE && negative[17] && source[17]}};
 
   // forward -j, inverse +j
   always_ff @(posedge clk) begin
     if (step) begin
-      if (!turn) begin
-        out_re <= kept_re;
-        out_im <= kept_im;
+      if (!rotate) begin
+        out_re <= in_re;
+        out_im <= in_im;
       end else if (INVERSE) begin
-        out_re <= negated ^ {18{overflow}};
-        out_im <= kept_re;
+        out_re <= negated;
+        out_im <= in_re;
       end else begin
-        out_re <= kept_im;
-        out_im <= negated ^ {18{overflow}};
+        out_re <= in_im;
+        out_im <= negated;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      turn <= 1'b0;
-    else if (step)
-      turn <= rotate;
   end
 
 endmodule
