@@ -4,8 +4,8 @@
 
 FFT_BUILD := $(BUILD)/fft
 FFT_SOURCES := rtl/fft/fft_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv \
-             rtl/fft/fft_quarter.sv rtl/fft/fft_constant.sv rtl/fft/fft_twiddle.sv \
-             rtl/fft/fft1024.sv
+             rtl/fft/fft_quarter.sv rtl/fft/fft_constant.sv rtl/fft/fft_table.sv \
+             rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv
 FFT_OOC   := $(FFT_BUILD)/ooc
 FFT_SEEDS ?= 1 2
 FFT_MHZ   ?= 107

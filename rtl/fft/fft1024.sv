@@ -25,6 +25,9 @@ module fft1024 #(
 
   assign step = in_valid && !rst;
 
+  logic signed [17:0] cosine [2];
+  logic signed [17:0] sine [2];
+
   // ---- step counter and frame positions -----------------------------------
   // Each link index is reset to trail the counter by the link's delay, so it
   // holds the frame position of the link's value from the first step on.
@@ -162,12 +165,12 @@ module fft1024 #(
     end else if (s == 4 || s == 8) begin : general
 
       fft_twiddle #(
-        .STAGE   (s),
         .INVERSE (INVERSE)
       ) factor (
         .clk       (clk),
         .step      (step),
-        .index_in  (index[s]),
+        .cos_read  (cosine[s / 4 - 1]),
+        .sin_read  (sine[s / 4 - 1]),
         .in_re     (re[s]),
         .in_im     (im[s]),
         .out_re    (re[s + 10]),
@@ -176,6 +179,18 @@ module fft1024 #(
 
     end
   end
+
+  // ---- twiddle table -------------------------------------------------------
+  fft_table table_read (
+    .clk            (clk),
+    .step           (step),
+    .exponent_four  (twiddle_four(index[4])),
+    .exponent_eight (twiddle_eight(index[8])),
+    .cos_four       (cosine[0]),
+    .sin_four       (sine[0]),
+    .cos_eight      (cosine[1]),
+    .sin_eight      (sine[1])
+  );
 
   // ---- output --------------------------------------------------------------
   logic [10:0] warmup;

@@ -69,6 +69,27 @@ package fft_pkg;
     return (2 ** ring_bits(length)) + (ring_block(length) ? 2 : 1) - length;
   endfunction
 
+  // ---- twiddle exponents ---------------------------------------------------
+  // Stage 4 takes W1024^(m r) with m = i mod 64 and r the bit-reversed top
+  // four bits. Stage 8 takes W64^(m r) with m = i mod 4, which is entry 16 m r.
+  function automatic logic [9:0] twiddle_product(input logic [5:0] multiplicand, input logic [3:0] reversed);
+    return (reversed[0] ? 10'(multiplicand)      : 10'd0)
+         + (reversed[1] ? 10'(multiplicand) << 1 : 10'd0)
+         + (reversed[2] ? 10'(multiplicand) << 2 : 10'd0)
+         + (reversed[3] ? 10'(multiplicand) << 3 : 10'd0);
+  endfunction
+
+  function automatic logic [9:0] twiddle_four(input logic [9:0] index);
+    return twiddle_product(index[5:0], {index[6], index[7], index[8], index[9]});
+  endfunction
+
+  // Stage 8 reads the low six bits only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [9:0] twiddle_eight(input logic [9:0] index);
+    return {6'(twiddle_product({4'b0, index[1:0]}, {index[2], index[3], index[4], index[5]})), 4'b0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ---- saturation to 18 bits -----------------------------------------------
   function automatic logic signed [17:0] saturate19(input logic signed [18:0] value);
     if (value[18] != value[17])
