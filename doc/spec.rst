@@ -197,6 +197,21 @@ transform of a full-scale tone reaches 65,504, inside the 18-bit range, and at
 the nominal level the quantization noise of either transform stays more than 50
 dB below the signal, which the model tests measure.
 
+No saturation can act in the residual FFT. A 12-bit sample has a magnitude of
+at most 2,048 sqrt(2) = 2,896.3. A butterfly at most doubles the magnitude, and
+rnd(x, 1) in the five scaled stages adds at most sqrt(2)/2 = 0.71 to the
+halved value. The rotations multiply by at most 1.0000081, the largest
+sqrt(c^2 + s^2)/2^16 among (60547, 25080), (46341, 46341) and the twiddle
+table, and their rounding adds at most 0.71, while the W_4 factors are exact.
+The bound is therefore 92,734 after stage 9 and at the output, and 185,467 for
+the 19-bit sum of stage 10 before it is halved, so every 18-bit component stays
+below 131,071 and a quarter turn never negates -131,072. The engine's SATURATE
+parameter removes every saturation when it is 0, which is allowed for the
+residual FFT only. The unit testbench runs the engine that way on 12-bit
+frames, among them constant, tone and in-phase full-scale frames, and stops
+wherever a removed saturation would have acted. The largest output component
+of that run is 83,429.
+
 6 Replica path
 ==============
 

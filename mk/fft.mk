@@ -6,27 +6,32 @@ FFT_BUILD := $(BUILD)/fft
 FFT_SOURCES := rtl/fft/fft_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv \
              rtl/fft/fft_quarter.sv rtl/fft/fft_constant.sv rtl/fft/fft_table.sv \
              rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv
-FFT_OOC   := $(FFT_BUILD)/ooc
 FFT_SEEDS ?= 1 2
 FFT_MHZ   ?= 107
+
+# FFT_SATURATE=0 builds the residual engine without saturation in its own
+# folder.
+FFT_SATURATE ?= 1
+FFT_OOC      := $(FFT_BUILD)/ooc$(if $(filter 0,$(FFT_SATURATE)),-residual)
 
 # per-engine figures of the requirements' resource estimate
 FFT_LUTS  ?= 3200
 FFT_EBRS  ?= 6
 FFT_DSPS  ?= 8
 
-.PHONY: fft-lint fft-ooc
+.PHONY: fft-lint fft-ooc unit-tb-fft-residual unit-tb-fft-residual-break
 
 LINT_TARGETS += fft-lint
-FULL_TARGETS += fft-ooc
+TEST_TARGETS += unit-tb-fft-residual
+FULL_TARGETS += fft-ooc unit-tb-fft-residual-break
 
 # ---- lint ------------------------------------------------------------------
 fft-lint: $(FFT_SOURCES)
 	@mkdir -p $(FFT_BUILD); passed=0; failed=0; \
-	for inverse in 0 1; do \
-	    if verilator --lint-only -Wall --top-module fft1024 -GINVERSE=$$inverse $(FFT_SOURCES); \
+	for inverse in 0 1; do for saturate in 0 1; do \
+	    if verilator --lint-only -Wall --top-module fft1024 -GINVERSE=$$inverse -GSATURATE=$$saturate $(FFT_SOURCES); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
+	done; done; \
 	if iverilog -g2012 -o $(FFT_BUILD)/lint.vvp -s fft1024 $(FFT_SOURCES); \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if yosys -q -l $(FFT_BUILD)/lint.yosys.log \
@@ -34,11 +39,35 @@ fft-lint: $(FFT_SOURCES)
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "fft-lint: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# ---- residual engine without saturation -------------------------------------
+# The forward engine of the unit testbench is built with SATURATE=0 and given
+# 12-bit frames only. Its checks stop the run if a removed saturation would
+# have acted, which the overdriven run must show.
+FFT_RESIDUAL_BIN := $(BUILD)/unit_tb/fft_residual/Vfft_pair
+
+$(FFT_RESIDUAL_BIN): $(FFT_SOURCES) tb/unit/fft/fft_pair.sv tb/unit/fft/tb_fft.cpp model/src/units.cpp \
+                     $(wildcard model/include/gy/*.h)
+	@mkdir -p $(@D)
+	$(UNIT_TB_VERILATOR) --Mdir $(@D) --top-module fft_pair -GSATURATE=0 -CFLAGS "$(UNIT_TB_CFLAGS)" \
+	    $(FFT_SOURCES) tb/unit/fft/fft_pair.sv \
+	    $(CURDIR)/tb/unit/fft/tb_fft.cpp $(CURDIR)/model/src/units.cpp > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; echo "0 passed, 1 failed"; exit 1; }
+
+unit-tb-fft-residual: $(FFT_RESIDUAL_BIN)
+	timeout $(UNIT_TB_TIMEOUT) $(FFT_RESIDUAL_BIN) --residual +verilator+rand+reset+2 +verilator+seed+10
+
+unit-tb-fft-residual-break: $(FFT_RESIDUAL_BIN)
+	@timeout $(UNIT_TB_TIMEOUT) $(FFT_RESIDUAL_BIN) --residual --overdrive > $(BUILD)/unit_tb/fft_residual/overdrive.log 2>&1; \
+	if grep -q 'Assertion failed.*saturates' $(BUILD)/unit_tb/fft_residual/overdrive.log; \
+	then echo "ok    overdriven residual frame stops the run: $$(grep -m1 'Assertion failed' $(BUILD)/unit_tb/fft_residual/overdrive.log)"; \
+	     echo "1 passed, 0 failed"; \
+	else echo "FAIL  overdriven residual frame was not caught"; echo "0 passed, 1 failed"; exit 1; fi
+
 # ---- out-of-context implementation -----------------------------------------
 $(FFT_OOC)/fft1024.json: $(FFT_SOURCES) rtl/tables/twiddle1024.mem
 	@mkdir -p $(FFT_OOC)
 	yosys -q -l $(FFT_OOC)/synth.log \
-	    -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024; \
+	    -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024 -GSATURATE=$(FFT_SATURATE); \
 	        synth_ecp5 -nowidelut -top fft1024 -json $@; tee -q -o $(FFT_OOC)/synth_stat.txt stat"
 
 # Runs at another frequency go to their own folder, so a report is never

@@ -2,7 +2,8 @@
 // fft1024.sv : 1,024-point radix-2^4 SDF transform engine
 // ============================================================================
 module fft1024 #(
-  parameter bit INVERSE = 0
+  parameter bit INVERSE  = 0,
+  parameter bit SATURATE = 1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -58,6 +59,17 @@ module fft1024 #(
 
   end
 
+`ifndef SYNTHESIS
+  int filled;
+
+  always @(posedge clk) begin
+    if (rst)
+      filled <= 0;
+    else if (step && filled < LATENCY + 1)
+      filled <= filled + 1;
+  end
+`endif
+
   // ---- ring addresses ------------------------------------------------------
   // Every ring writes at the step counter and reads at one of these, which
   // lead it by 0, 1 and 2 steps.
@@ -97,9 +109,14 @@ module fft1024 #(
     localparam int SPAN   = 2 ** (10 - s);
     localparam bit HALVED = s % 2 == 0;
 
+`ifndef SYNTHESIS
+    logic factor_clipped;
+`endif
+
     fft_butterfly #(
-      .SPAN  (SPAN),
-      .HALVE (HALVED)
+      .SPAN     (SPAN),
+      .HALVE    (HALVED),
+      .SATURATE (SATURATE)
     ) butterfly (
       .clk           (clk),
       .step          (step),
@@ -115,7 +132,8 @@ module fft1024 #(
     if (s == 1 || s == 5 || s == 9) begin : quarter
 
       fft_quarter #(
-        .INVERSE (INVERSE)
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
         .clk       (clk),
         .step      (step),
@@ -126,13 +144,18 @@ module fft1024 #(
         .out_im    (im[s + 10])
       );
 
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
+
     end else if (s == 2 || s == 6) begin : eighth
 
       localparam int TOP = 9 - (s - 2);
 
       fft_constant #(
-        .RADIX   (8),
-        .INVERSE (INVERSE)
+        .RADIX    (8),
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
         .clk       (clk),
         .rst       (rst),
@@ -144,13 +167,18 @@ module fft1024 #(
         .out_im    (im[s + 10])
       );
 
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
+
     end else if (s == 3 || s == 7) begin : sixteenth
 
       localparam int TOP = 9 - (s - 3);
 
       fft_constant #(
-        .RADIX   (16),
-        .INVERSE (INVERSE)
+        .RADIX    (16),
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
         .clk       (clk),
         .rst       (rst),
@@ -162,10 +190,15 @@ module fft1024 #(
         .out_im    (im[s + 10])
       );
 
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
+
     end else if (s == 4 || s == 8) begin : general
 
       fft_twiddle #(
-        .INVERSE (INVERSE)
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
         .clk       (clk),
         .step      (step),
@@ -177,7 +210,29 @@ module fft1024 #(
         .out_im    (im[s + 10])
       );
 
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
+
+    end else begin : last
+
+`ifndef SYNTHESIS
+      assign factor_clipped = 1'b0;
+`endif
+
     end
+
+    // ---- saturation checks -----------------------------------------------
+    // An engine without saturation stops the simulation where one would
+    // have acted on frame data.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (step && !SATURATE && filled >= link_delay(FROM))
+        assert (!butterfly.clipped) else $error("stage %0d butterfly saturates", s);
+      if (step && !SATURATE && filled >= link_delay(s + 10))
+        assert (!factor_clipped) else $error("stage %0d factor saturates", s);
+    end
+`endif
   end
 
   // ---- twiddle table -------------------------------------------------------

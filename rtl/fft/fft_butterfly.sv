@@ -22,6 +22,12 @@ module fft_butterfly #(
   logic signed [17:0] held_re, held_im;
   logic signed [17:0] feed_re, feed_im;
 
+  // Asserted where a saturation would act, for the checks of an engine
+  // built without it.
+`ifndef SYNTHESIS
+  logic clipped;
+`endif
+
   // rnd(a + b, 1) in one carry chain as ((2a + 1) + (2b + 1)) >> 2. The two
   // low bits of the chain are dropped by design.
   function automatic logic signed [17:0] halve(input logic signed [17:0] a, b);
@@ -78,6 +84,12 @@ module fft_butterfly #(
         end
       end
 
+`ifndef SYNTHESIS
+      assign clipped = second && (saturate19(sum_re) != sum_re[17:0] || saturate19(sum_im) != sum_im[17:0]
+                                  || saturate19(difference_re) != difference_re[17:0]
+                                  || saturate19(difference_im) != difference_im[17:0]);
+`endif
+
     end else begin : halved
 
       // The rounded difference reaches 2^17 only, which saturates to
@@ -98,6 +110,10 @@ module fft_butterfly #(
           out_im <= second ? halve(held_im, in_im) : held_im;
         end
       end
+
+`ifndef SYNTHESIS
+      assign clipped = second && (wrapped_re != rounded_re[17:0] || wrapped_im != rounded_im[17:0]);
+`endif
 
     end
   endgenerate

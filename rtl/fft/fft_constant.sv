@@ -2,8 +2,9 @@
 // fft_constant.sv : W8 and W16 rotation by shift and add
 // ============================================================================
 module fft_constant #(
-  parameter int RADIX   = 16,
-  parameter bit INVERSE = 1'b0
+  parameter int RADIX    = 16,
+  parameter bit INVERSE  = 1'b0,
+  parameter bit SATURATE = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -199,10 +200,17 @@ module fft_constant #(
 
   always_ff @(posedge clk) begin
     if (step) begin
-      turned_re <= flip_re ? ~saturate24(scaled_re) : saturate24(scaled_re);
-      turned_im <= flip_im ? ~saturate24(scaled_im) : saturate24(scaled_im);
+      turned_re <= {18{flip_re}} ^ (SATURATE ? saturate24(scaled_re) : scaled_re[17:0]);
+      turned_im <= {18{flip_im}} ^ (SATURATE ? saturate24(scaled_im) : scaled_im[17:0]);
     end
   end
+
+`ifndef SYNTHESIS
+  logic clipped;
+
+  assign clipped = saturate24(scaled_re) != scaled_re[17:0] || saturate24(scaled_im) != scaled_im[17:0]
+                   || quarter.clipped;
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -213,7 +221,8 @@ module fft_constant #(
 
   // ---- quarter turn --------------------------------------------------------
   fft_quarter #(
-    .INVERSE (INVERSE)
+    .INVERSE  (INVERSE),
+    .SATURATE (SATURATE)
   ) quarter (
     .clk       (clk),
     .step      (step),

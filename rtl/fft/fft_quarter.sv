@@ -38,4 +38,10 @@ module fft_quarter #(
     end
   end
 
+`ifndef SYNTHESIS
+  logic clipped;
+
+  assign clipped = rotate && source == 18'sh20000;
+`endif
+
 endmodule

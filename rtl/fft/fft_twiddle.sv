@@ -55,4 +55,10 @@ module fft_twiddle #(
     end
   end
 
+`ifndef SYNTHESIS
+  logic clipped;
+
+  assign clipped = saturate24(scaled_re) != scaled_re[17:0] || saturate24(scaled_im) != scaled_im[17:0];
+`endif
+
 endmodule

@@ -1,7 +1,9 @@
 // ============================================================================
 // fft_pair.sv : forward and inverse engines side by side
 // ============================================================================
-module fft_pair (
+module fft_pair #(
+  parameter bit SATURATE = 1
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               forward_valid,
@@ -23,7 +25,7 @@ module fft_pair (
 
   assign latency = fft_pkg::LATENCY;
 
-  fft1024 #(.INVERSE(0)) forward (
+  fft1024 #(.INVERSE(0), .SATURATE(SATURATE)) forward (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (forward_valid),

@@ -1,6 +1,7 @@
 // ============================================================================
 // tb_fft.cpp : FFT engine against the model's transform engine
 // ============================================================================
+#include <algorithm>
 #include <cmath>
 #include <complex>
 #include <cstdarg>
@@ -28,6 +29,8 @@ constexpr double kPi = 3.14159265358979323846;
 
 bool broken = false;
 bool long_run = false;
+bool residual = false;
+bool overdrive = false;
 int passed = 0;
 int failed = 0;
 
@@ -104,6 +107,25 @@ Frame alternating(int32_t level) {
     return f;
 }
 
+// Residual frames at 12-bit full scale whose bin k sums every sample in
+// phase, the largest values a 12-bit frame can reach
+Frame aligned(int bin, double phase) {
+    Frame f;
+    for (int n = 0; n < gy::kFftSize; ++n) {
+        const double a = 2.0 * kPi * bin * n / gy::kFftSize + phase;
+        f[n] = C32{std::cos(a) >= 0.0 ? 2047 : -2048, std::sin(a) >= 0.0 ? 2047 : -2048};
+    }
+    return f;
+}
+
+Frame uniform12() {
+    std::uniform_int_distribution<int32_t> any(-2048, 2047);
+    Frame f;
+    for (auto& x : f)
+        x = C32{any(rng), any(rng)};
+    return f;
+}
+
 // ---- valid patterns ----------------------------------------------------------
 using Pattern = std::function<bool(int64_t cycle)>;
 
@@ -138,6 +160,7 @@ struct Lane {
     int64_t compared = 0, mismatches = 0;
     int64_t on_time = 0, late = 0, stray = 0, bad_index = 0;
     int64_t worst = 0;
+    int64_t peak = 0;  // largest output component since start
     std::string first_mismatch;
 
     void push_frame(const Frame& in, bool perturb) {
@@ -185,6 +208,7 @@ struct Lane {
             return;
         }
         const C32 want = expected[frame][o % gy::kFftSize];
+        peak = std::max({peak, int64_t(std::llabs(re)), int64_t(std::llabs(im))});
         ++compared;
         const int64_t error = std::max(std::llabs(int64_t(re) - want.re), std::llabs(int64_t(im) - want.im));
         worst = std::max(worst, error);
@@ -367,11 +391,48 @@ int main(int argc, char** argv) {
             broken = true;
         else if (!std::strcmp(argv[i], "--long"))
             long_run = true;
+        else if (!std::strcmp(argv[i], "--residual"))
+            residual = true;
+        else if (!std::strcmp(argv[i], "--overdrive"))
+            overdrive = true;
     }
 
     Bench bench;
     std::printf("LATENCY %d steps, %d steps beyond one frame\n", bench.latency(),
                 bench.latency() - gy::kFftSize);
+
+    // ---- residual input only ---------------------------------------------------------
+    // The forward engine may be built without saturation, which the residual
+    // FFT can afford because its input has 12 bits. Every frame stays within
+    // 12 bits unless --overdrive asks for one full-scale 18-bit frame.
+    if (residual) {
+        std::vector<Frame> frames;
+        for (int f = 0; f < 4; ++f)
+            frames.push_back(nominal_time());
+        for (int f = 0; f < 4; ++f)
+            frames.push_back(uniform12());
+        run_group(bench, "residual nominal, random", frames, frames, random_gaps(21));
+
+        frames = {constant(C32{-2048, -2048}), constant(C32{2047, 2047}), constant(C32{-2048, 2047}),
+                  constant(C32{2047, -2048}), alternating(2047), impulse(0, C32{-2048, -2048}),
+                  impulse(777, C32{2047, -2048})};
+        for (int bin : {0, 1, 37, 255, 511, 512, -1, -300})
+            frames.push_back(tone(bin, 2047.0, 12));
+        run_group(bench, "residual full scale", frames, frames, every_cycle);
+
+        frames.clear();
+        for (int bin : {0, 1, 2, 3, 5, 64, 85, 127, 128, 300, 511, 512, 513, 700, 1023})
+            for (double phase : {0.0, kPi / 4.0, kPi / 8.0})
+                frames.push_back(aligned(bin, phase));
+        if (overdrive)
+            frames.insert(frames.begin() + 3, constant(C32{-131072, -131072}));
+        run_group(bench, "residual worst case", frames, frames, one_in_four);
+
+        std::printf("largest forward output component %lld\n", (long long)bench.forward().peak);
+        std::printf("%lld cycles simulated\n", (long long)bench.cycles());
+        std::printf("%d passed, %d failed\n", passed, failed);
+        return failed == 0 ? 0 : 1;
+    }
 
     // ---- nominal level -------------------------------------------------------
     {
