@@ -77,10 +77,25 @@ module fft_butterfly #(
       assign feed_re = second ? clip(difference_re) : in_re;
       assign feed_im = second ? clip(difference_im) : in_im;
 
+      // A sum above the range loads a constant first, which synthesis places
+      // on the register's set, so the select takes four inputs per bit.
+      logic high_re, high_im, low_re, low_im;
+
+      assign high_re = SATURATE && second && !sum_re[18] && sum_re[17];
+      assign high_im = SATURATE && second && !sum_im[18] && sum_im[17];
+      assign low_re  = SATURATE && sum_re[18] && !sum_re[17];
+      assign low_im  = SATURATE && sum_im[18] && !sum_im[17];
+
       always_ff @(posedge clk) begin
         if (step) begin
-          out_re <= second ? clip(sum_re) : held_re;
-          out_im <= second ? clip(sum_im) : held_im;
+          if (high_re)
+            out_re <= 18'sh1FFFF;
+          else
+            out_re <= !second ? held_re : low_re ? 18'sh20000 : sum_re[17:0];
+          if (high_im)
+            out_im <= 18'sh1FFFF;
+          else
+            out_im <= !second ? held_im : low_im ? 18'sh20000 : sum_im[17:0];
         end
       end
 
