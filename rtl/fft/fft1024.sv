@@ -95,7 +95,7 @@ module fft1024 #(
     .clk           (clk),
     .step          (step),
     .write_address (position),
-    .read_address  (ahead[ring_lead(INPUT_STEPS)]),
+    .read_address  (ahead[ring_lead(INPUT_STEPS, 1'b0)]),
     .data_in       ({in_re, in_im}),
     .data_out      ({re[0], im[0]})
   );
@@ -121,7 +121,7 @@ module fft1024 #(
       .clk           (clk),
       .step          (step),
       .write_address (position),
-      .read_address  (ahead[ring_lead(SPAN)]),
+      .read_address  (ahead[ring_lead(SPAN, feedback_open(SPAN))]),
       .second        (index[FROM][10 - s]),
       .in_re         (re[FROM]),
       .in_im         (im[FROM]),
@@ -157,9 +157,11 @@ module fft1024 #(
         .INVERSE  (INVERSE),
         .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .rst       (rst),
-        .step      (step),
+        .clk           (clk),
+        .rst           (rst),
+        .step          (step),
+        .write_address (position),
+        .read_address  (ahead[ring_lead(2, 1'b0)]),
         .exponent  (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
         .in_re     (re[s]),
         .in_im     (im[s]),
@@ -180,9 +182,11 @@ module fft1024 #(
         .INVERSE  (INVERSE),
         .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .rst       (rst),
-        .step      (step),
+        .clk           (clk),
+        .rst           (rst),
+        .step          (step),
+        .write_address (position),
+        .read_address  (ahead[ring_lead(3, 1'b0)]),
         .exponent  (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
         .in_re     (re[s]),
         .in_im     (im[s]),
@@ -200,8 +204,10 @@ module fft1024 #(
         .INVERSE  (INVERSE),
         .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .step      (step),
+        .clk           (clk),
+        .step          (step),
+        .write_address (position),
+        .read_address  (ahead[ring_lead(2, 1'b1)]),
         .cos_read  (cosine[s / 4 - 1]),
         .sin_read  (sine[s / 4 - 1]),
         .in_re     (re[s]),

@@ -51,7 +51,8 @@ module fft_butterfly #(
   // the loop of SPAN steps.
   fft_delay #(
     .WIDTH  (36),
-    .LENGTH (SPAN)
+    .LENGTH (SPAN),
+    .OPEN   (feedback_open(SPAN))
   ) feedback (
     .clk           (clk),
     .step          (step),

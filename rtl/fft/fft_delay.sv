@@ -3,7 +3,8 @@
 // ============================================================================
 module fft_delay #(
   parameter int WIDTH  = 36,
-  parameter int LENGTH = 1
+  parameter int LENGTH = 1,
+  parameter bit OPEN   = 1'b0
 ) (
   // The register form uses neither address.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -18,13 +19,32 @@ module fft_delay #(
 
   import fft_pkg::*;
 
-  localparam bit BLOCK = ring_block(LENGTH);
-  localparam int ABITS = ring_bits(LENGTH);
+  localparam bit BLOCK = ring_block(LENGTH, OPEN);
+  localparam int ABITS = ring_bits(LENGTH, OPEN);
   localparam int DEPTH = 2 ** ABITS;
-  localparam int LEAD  = ring_lead(LENGTH);
+  localparam int LEAD  = ring_lead(LENGTH, OPEN);
 
   generate
-    if (LENGTH == 1) begin : single
+    if (OPEN) begin : open
+
+      (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
+
+      always_ff @(posedge clk) begin
+        if (step)
+          cells[write_address[ABITS-1:0]] <= data_in;
+      end
+
+      assign data_out = cells[read_address[ABITS-1:0]];
+
+`ifndef SYNTHESIS
+      always @(posedge clk) begin
+        if (step)
+          assert (ABITS'(read_address - write_address) == ABITS'(LEAD))
+            else $error("open ring read address leads by %0d", ABITS'(read_address - write_address));
+      end
+`endif
+
+    end else if (LENGTH == 1) begin : single
 
       always_ff @(posedge clk) begin
         if (step)

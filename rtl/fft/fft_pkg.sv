@@ -55,18 +55,28 @@ package fft_pkg;
 
   // ---- delay rings ---------------------------------------------------------
   // Rings up to 33 steps are LUT RAM with one register after the read, longer
-  // ones block RAM with two. The read address leads the write address by the
-  // value below, modulo the ring depth.
-  function automatic bit ring_block(input int length);
-    return length > 33;
+  // ones block RAM with two. An open ring is LUT RAM read without a register.
+  // The read address leads the write address by the value below, modulo the
+  // ring depth.
+  // The feedback rings of plain butterflies with a span from 2 to 32 are
+  // open. A halving butterfly keeps the read register, because its rounded
+  // difference takes two carry chains.
+  function automatic bit feedback_open(input int span);
+    return span >= 2 && span <= 32 && $clog2(span) % 2 == 1;
   endfunction
 
-  function automatic int ring_bits(input int length);
+  function automatic bit ring_block(input int length, input bit open);
+    return !open && length > 33;
+  endfunction
+
+  function automatic int ring_bits(input int length, input bit open);
+    if (open)
+      return (length > 1) ? $clog2(length) : 1;
     return (length > 2) ? $clog2(length - 1) : 1;
   endfunction
 
-  function automatic int ring_lead(input int length);
-    return (2 ** ring_bits(length)) + (ring_block(length) ? 2 : 1) - length;
+  function automatic int ring_lead(input int length, input bit open);
+    return (2 ** ring_bits(length, open)) + (open ? 0 : ring_block(length, open) ? 2 : 1) - length;
   endfunction
 
   // ---- twiddle exponents ---------------------------------------------------
