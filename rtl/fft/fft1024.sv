@@ -90,12 +90,13 @@ module fft1024 #(
   // ---- input delay ---------------------------------------------------------
   fft_delay #(
     .WIDTH  (36),
-    .LENGTH (INPUT_STEPS)
+    .LENGTH (INPUT_STEPS),
+    .FORM   (DISTRIBUTED)
   ) input_delay (
     .clk           (clk),
     .step          (step),
     .write_address (position),
-    .read_address  (ahead[ring_lead(INPUT_STEPS, 1'b0)]),
+    .read_address  (ahead[ring_lead(INPUT_STEPS, DISTRIBUTED)]),
     .data_in       ({in_re, in_im}),
     .data_out      ({re[0], im[0]})
   );
@@ -121,7 +122,7 @@ module fft1024 #(
       .clk           (clk),
       .step          (step),
       .write_address (position),
-      .read_address  (ahead[ring_lead(SPAN, feedback_open(SPAN))]),
+      .read_address  (ahead[ring_lead(SPAN, feedback_form(SPAN))]),
       .second        (index[FROM][10 - s]),
       .in_re         (re[FROM]),
       .in_im         (im[FROM]),
@@ -161,7 +162,7 @@ module fft1024 #(
         .rst           (rst),
         .step          (step),
         .write_address (position),
-        .read_address  (ahead[ring_lead(2, 1'b0)]),
+        .read_address  (ahead[ring_lead(2, DISTRIBUTED)]),
         .exponent  (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
         .in_re     (re[s]),
         .in_im     (im[s]),
@@ -186,7 +187,7 @@ module fft1024 #(
         .rst           (rst),
         .step          (step),
         .write_address (position),
-        .read_address  (ahead[ring_lead(3, 1'b0)]),
+        .read_address  (ahead[ring_lead(3, DISTRIBUTED)]),
         .exponent  (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
         .in_re     (re[s]),
         .in_im     (im[s]),
@@ -207,7 +208,7 @@ module fft1024 #(
         .clk           (clk),
         .step          (step),
         .write_address (position),
-        .read_address  (ahead[ring_lead(2, 1'b1)]),
+        .read_address  (ahead[ring_lead(2, OPEN)]),
         .cos_read  (cosine[s / 4 - 1]),
         .sin_read  (sine[s / 4 - 1]),
         .in_re     (re[s]),

@@ -52,7 +52,7 @@ module fft_butterfly #(
   fft_delay #(
     .WIDTH  (36),
     .LENGTH (SPAN),
-    .OPEN   (feedback_open(SPAN))
+    .FORM   (feedback_form(SPAN))
   ) feedback (
     .clk           (clk),
     .step          (step),

@@ -30,8 +30,8 @@ module fft_constant #(
   // The input waits in LUT RAM beside the products. Its read register is
   // cleared unless the factor is 1, so that it can enter the rounding adder
   // as the bypass value.
-  localparam int DEPTH = 2 ** ring_bits(SIDE, 1'b0);
-  localparam int LEAD  = ring_lead(SIDE, 1'b0);
+  localparam int DEPTH = 2 ** ring_bits(SIDE, DISTRIBUTED);
+  localparam int LEAD  = ring_lead(SIDE, DISTRIBUTED);
 
   logic [1:0]         mode_pipe    [SIDE];
   logic               quarter_pipe [SIDE];

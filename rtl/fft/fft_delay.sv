@@ -1,12 +1,14 @@
 // ============================================================================
 // fft_delay.sv : step-enabled delay line
 // ============================================================================
-module fft_delay #(
-  parameter int WIDTH  = 36,
-  parameter int LENGTH = 1,
-  parameter bit OPEN   = 1'b0
+module fft_delay
+  import fft_pkg::*;
+#(
+  parameter int    WIDTH  = 36,
+  parameter int    LENGTH = 1,
+  parameter int    FORM   = SHIFT
 ) (
-  // The register form uses neither address.
+  // The register chain uses neither address.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             clk,
   input  logic             step,
@@ -17,46 +19,33 @@ module fft_delay #(
   output logic [WIDTH-1:0] data_out
 );
 
-  import fft_pkg::*;
-
-  localparam bit BLOCK = ring_block(LENGTH, OPEN);
-  localparam int ABITS = ring_bits(LENGTH, OPEN);
+  localparam int ABITS = ring_bits(LENGTH, FORM);
   localparam int DEPTH = 2 ** ABITS;
-  localparam int LEAD  = ring_lead(LENGTH, OPEN);
+  localparam int LEAD  = ring_lead(LENGTH, FORM);
 
   generate
-    if (OPEN) begin : open
+    if (FORM == SHIFT) begin : chain
 
-      (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
-
-      always_ff @(posedge clk) begin
-        if (step)
-          cells[write_address[ABITS-1:0]] <= data_in;
-      end
-
-      assign data_out = cells[read_address[ABITS-1:0]];
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (step)
-          assert (ABITS'(read_address - write_address) == ABITS'(LEAD))
-            else $error("open ring read address leads by %0d", ABITS'(read_address - write_address));
-      end
-`endif
-
-    end else if (LENGTH == 1) begin : single
+      logic [WIDTH-1:0] taps [LENGTH];
 
       always_ff @(posedge clk) begin
-        if (step)
-          data_out <= data_in;
+        if (step) begin
+          taps[0] <= data_in;
+          for (int k = 1; k < LENGTH; k++)
+            taps[k] <= taps[k - 1];
+        end
       end
+
+      assign data_out = taps[LENGTH - 1];
 
     end else begin : ring
 
-      (* no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
+      // Block RAM never reads the word being written, so it is marked to keep
+      // synthesis from adding a collision bypass. LUT RAM may read that word
+      // and then returns the old value.
+      if (FORM == BLOCK) begin : block
 
-      if (BLOCK) begin : block
-
+        (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
         logic [WIDTH-1:0] read_data;
 
         always_ff @(posedge clk) begin
@@ -67,7 +56,9 @@ module fft_delay #(
           end
         end
 
-      end else begin : distributed
+      end else if (FORM == DISTRIBUTED) begin : distributed
+
+        (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
 
         always_ff @(posedge clk) begin
           if (step) begin
@@ -75,6 +66,17 @@ module fft_delay #(
             data_out <= cells[read_address[ABITS-1:0]];
           end
         end
+
+      end else begin : open
+
+        (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
+
+        always_ff @(posedge clk) begin
+          if (step)
+            cells[write_address[ABITS-1:0]] <= data_in;
+        end
+
+        assign data_out = cells[read_address[ABITS-1:0]];
 
       end
 

@@ -53,30 +53,36 @@ package fft_pkg;
     return result;
   endfunction
 
-  // ---- delay rings ---------------------------------------------------------
-  // Rings up to 33 steps are LUT RAM with one register after the read, longer
-  // ones block RAM with two. An open ring is LUT RAM read without a register.
-  // The read address leads the write address by the value below, modulo the
-  // ring depth.
-  // The feedback rings of plain butterflies with a span from 2 to 32 are
-  // open. A halving butterfly keeps the read register, because its rounded
-  // difference takes two carry chains.
-  function automatic bit feedback_open(input int span);
-    return span >= 2 && span <= 32 && $clog2(span) % 2 == 1;
+  // ---- delay lines ---------------------------------------------------------
+  // A delay line is a chain of registers, LUT RAM with one register after the
+  // read, open LUT RAM read without a register, or block RAM with a read
+  // register and an output register that hides its clock-to-output time. The
+  // read address of a RAM form leads the write address by ring_lead modulo
+  // its depth.
+  localparam int SHIFT       = 0;
+  localparam int DISTRIBUTED = 1;
+  localparam int OPEN        = 2;
+  localparam int BLOCK       = 3;
+
+  // Feedback rings of a span of 4 or more are block RAM, which the device has
+  // to spare, where LUT RAM would cost six logic cells per 16 x 4 bits.
+  function automatic int feedback_form(input int span);
+    return (span >= 4) ? BLOCK : SHIFT;
   endfunction
 
-  function automatic bit ring_block(input int length, input bit open);
-    return !open && length > 33;
-  endfunction
-
-  function automatic int ring_bits(input int length, input bit open);
-    if (open)
+  function automatic int ring_bits(input int length, input int form);
+    if (form == OPEN)
       return (length > 1) ? $clog2(length) : 1;
     return (length > 2) ? $clog2(length - 1) : 1;
   endfunction
 
-  function automatic int ring_lead(input int length, input bit open);
-    return (2 ** ring_bits(length, open)) + (open ? 0 : ring_block(length, open) ? 2 : 1) - length;
+  function automatic int ring_lead(input int length, input int form);
+    case (form)
+      OPEN:        return (2 ** ring_bits(length, form)) - length;
+      DISTRIBUTED: return (2 ** ring_bits(length, form)) + 1 - length;
+      BLOCK:       return (2 ** ring_bits(length, form)) + 2 - length;
+      default:     return 0;
+    endcase
   endfunction
 
   // ---- twiddle exponents ---------------------------------------------------

@@ -34,7 +34,7 @@ module fft_twiddle #(
   fft_delay #(
     .WIDTH  (36),
     .LENGTH (2),
-    .OPEN   (1'b1)
+    .FORM   (OPEN)
   ) data_delay (
     .clk           (clk),
     .step          (step),
