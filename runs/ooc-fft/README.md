@@ -13,11 +13,12 @@ kept with the build outputs and is not part of the repository.
 
 | Run                                    | Result                                              |
 |----------------------------------------|-----------------------------------------------------|
-| make fft-lint                          | 4 passed, 0 failed                                  |
-| make fft-ooc, seeds 1 and 2 at 107 MHz | 4 passed, 1 failed (LUT estimate, section 3)        |
+| make fft-lint                          | 6 passed, 0 failed (section 6)                      |
+| make fft-ooc, seeds 1 and 2 at 107 MHz | 3 passed, 2 failed (LUT and block RAM estimates, section 6) |
 | RTL against model, Verilator           | 123 passed, 0 failed (frames, both directions, three rates) |
 | RTL against model, Icarus              | 39 passed, 0 failed (shorter frame set, first version only) |
 | make unit-tb-fft                       | 44 passed, 0 failed (section 4)                     |
+| make unit-tb-fft-residual              | 12 passed, 0 failed (section 6)                     |
 
 Each comparison pushes random full-range, random 12-bit, small, full-scale tone, constant,
 alternating, impulse and selected frames, forward and inverse, with in_valid high on every
@@ -31,7 +32,7 @@ after its first input (1,090 steps in the first version, 1,080 since section 5).
 ## 2 Place and Route
 
 Both seeds were placed and routed out of context side by side from one netlist. The report
-lines of the current engine are shown below.
+lines below are those of the engine before the area pass of section 6 (commit d995018).
 
 ```
 seed 1  Info: Max frequency for clock 'clk': 147.78 MHz (PASS at 107.00 MHz)
@@ -45,7 +46,7 @@ seed 2  Info: Max frequency for clock 'clk': 150.72 MHz (PASS at 107.00 MHz)
 The utilization is the same on both seeds and is listed below with the figures of the first
 placed version.
 
-| Resource      | First placed | Current | Estimate per engine |
+| Resource      | First placed | d995018 | Estimate per engine |
 |---------------|-------------:|--------:|--------------------:|
 | TRELLIS_COMB  | 5,731        | 6,072   | 3,200               |
 | TRELLIS_FF    | 8,318        | 6,123   |                     |
@@ -178,10 +179,107 @@ positions. The steps below were planned and not made.
 The MULT18X18D registers are not packed by synth_ecp5 for this family, so that step needs
 the primitive instantiated with its register options and a simulation model.
 
-## 6 Not Run
+## 6 Area Pass
+
+Eight engines held about half of the device's logic and more than half of its flip-flops,
+so the pass below cut the flip-flops first and then the logic, with every output bit-exact
+and LATENCY, the ports and out_index unchanged. LUT positions count LUT4 plus two per CCU2C
+plus one per DPR16X4 from `synth_ecp5 -nowidelut`. The logic cells are TRELLIS_COMB of
+nextpnr, which places each DPR16X4 on six of them (four RAM and two write-port LUTs), so
+the two counts weigh LUT RAM differently. Each step was placed on seeds 1 and 2 with
+`make fft-ooc`, and unit-tb-fft passed 44 of 44 after every step.
+
+The figures of each commit are listed below.
+
+| Commit  | Change                                         | LUT4  | CCU2C | DPR16X4 | LUT positions | Logic cells | FF    | EBR | DSP | Seed 1 MHz | Seed 2 MHz |
+|---------|------------------------------------------------|------:|------:|--------:|--------------:|------------:|------:|----:|----:|-----------:|-----------:|
+| d995018 | Before                                         | 1,964 | 1,643 | 36      | 5,286         | 6,072       | 6,123 | 6   | 8   | 147.8      | 150.7      |
+| 72e73a7 | Unregistered feedback, one-step quarter turns  | 2,275 | 1,651 | 63      | 5,640         | 6,561       | 3,475 | 6   | 8   | 143.9      | 147.5      |
+| cc6005d | One twiddle table for stages 4 and 8           | 2,149 | 1,651 | 63      | 5,514         | 6,435       | 3,439 | 6   | 8   | 141.6      | 149.1      |
+| 5cd592c | Butterfly sum above range on the register set  | 2,009 | 1,651 | 63      | 5,374         | 6,295       | 3,439 | 6   | 8   | 146.2      | 146.8      |
+| 8102e81 | Short delays in LUT RAM, open rings            | 2,016 | 1,650 | 117     | 5,433         | 6,624       | 2,976 | 6   | 8   | 133.0      | 130.6      |
+| b894188 | Rings of span 4 to 32 in block RAM             | 1,974 | 1,648 | 63      | 5,333         | 6,250       | 3,113 | 10  | 8   | 130.5      | 140.2      |
+
+The butterflies write their feedback value into the ring without a register and no longer
+keep registered copies of their input, so each holds its output register only. A plain
+butterfly loads a sum above the range as a constant ahead of its select, which synthesis
+places on the register set. The quarter turns take one step. Stages 4 and 8 read one
+twiddle table through the two ports of its block RAMs, which removes the stage-8 table from
+the logic. The twiddle data and the bypass of the W8 and W16 rotations wait in LUT RAM, and
+the bypass read register is cleared unless the factor is 1. The feedback rings of a span
+of 4 or more are block RAM with a read and an output register, and the rings of span 2
+and 1 are registers. The 16 steps saved in the pipeline go into an input delay of 17
+steps in LUT RAM, so LATENCY stays 1,080.
+
+The engine now needs 10 DP16KD against the requirements' estimate of 6, and make fft-ooc
+reports the block RAM line over, beside the LUT line. The final report lines are shown
+below.
+
+```
+seed 1  Info: Max frequency for clock 'clk': 130.53 MHz (PASS at 107.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 140.19 MHz (PASS at 107.00 MHz)
+        Info:     Total LUT4s:      5648/83640     6%
+        Info:         logic LUTs:   1974/83640     2%
+        Info:         carry LUTs:   3296/83640     3%
+        Info:           RAM LUTs:    252/10455     2%
+        Info:          RAMW LUTs:    126/20910     0%
+        Info:      Total DFFs:      3113/83640     3%
+```
+
+The residual FFT may be built with SATURATE at 0, which removes every saturation. The
+bound of specification section 5.3 shows that none can act on a 12-bit input.
+unit-tb-fft-residual runs that engine on 12-bit frames, among them constant, tone and
+in-phase full-scale frames, and stops where a removed saturation would have acted. It
+passed 12 of 12, and its largest output component was 83,429 against the bound of 92,734.
+An overdriven 18-bit frame stopped the run at the stage-1 butterfly
+(unit-tb-fft-residual-break). The residual engine is listed below.
+
+| Commit  | LUT4  | CCU2C | DPR16X4 | LUT positions | Logic cells | FF    | EBR | Seed 1 MHz | Seed 2 MHz |
+|---------|------:|------:|--------:|--------------:|------------:|------:|----:|-----------:|-----------:|
+| 09670d5 | 2,089 | 1,449 | 63      | 5,050         | 5,939       | 3,391 | 6   | 166.2      | 168.0      |
+| 8102e81 | 2,096 | 1,448 | 117     | 5,109         | 6,268       | 2,928 | 6   | 131.1      | 140.8      |
+| b894188 | 2,054 | 1,446 | 63      | 5,009         | 5,894       | 3,065 | 10  | 148.5      | 136.6      |
+
+The trials below were measured and not kept.
+
+| Trial                                                        | Effect                                   |
+|--------------------------------------------------------------|------------------------------------------|
+| Factor 1 as 2^16 v through the W16^2 products, no bypass      | -320 FF, +138 LUT positions              |
+| Twiddle sums kept from bit 15 only                            | no change, synthesis trims them already  |
+| Quarter turn as an increment of the selected operand          | +39 LUT positions in the engine          |
+| Quarter turn with its saturated value on the register set     | no change                                |
+| Pair bits of the factor output links as delayed bits          | -24 LUT positions, +23 FF                |
+| Feedback register in plain butterflies, range on its set      | -162 LUT positions, +186 FF              |
+| LUT RAM read without a register in the halving butterflies    | 123.6 and 114.5 MHz                      |
+| Block RAM rings without the output register                   | 110.4 and 108.9 MHz (4.26 ns clock-to-output) |
+
+The checks below were run on the commits named.
+
+| Check                           | Result                                   | Commits                   |
+|---------------------------------|------------------------------------------|---------------------------|
+| make unit-tb-fft                | 44 passed, 0 failed                      | every commit of the table |
+| make unit-tb-fft-long           | 48 passed, 0 failed                      | 09670d5, b894188          |
+| make unit-tb-fft-break          | 44 of 44 checks fail                     | 09670d5, b894188          |
+| make unit-tb-fft-residual       | 12 passed, 0 failed                      | 09670d5 and later         |
+| make unit-tb-fft-residual-break | overdriven frame caught                  | 09670d5, b894188          |
+| make fft-lint                   | 6 passed, 0 failed                       | 09670d5 and later         |
+| make top-tb                     | 92 passed, 0 failed                      | 09670d5, 8102e81, b894188 |
+| Planted fault P5 (plant.py run) | caught by unit-tb-fft                    | 8102e81                   |
+
+The pass misses its targets of 3,600 LUT positions and 3,000 flip-flops per engine, and the
+estimate of 3,200 LUTs. The carry chains alone take 3,296 LUT positions, because every
+butterfly, rotation and rounding keeps its exact arithmetic in adders. The W16 rotations
+remain the largest units at about 840 positions each. Measured in logic cells, the LUT RAM
+of the twiddle data and of the W8 and W16 bypass costs about 54 cells for each 36 to 72
+flip-flops it saves, and the plain butterflies would give 36 cells each for 36 more
+flip-flops. Returning all of them to registers is estimated from these figures to save
+about 500 logic cells for about 540 flip-flops, which was not run.
+
+## 7 Not Run
 
 The engine was not simulated at gate level, and no four-state run of its outputs after
 reset was made apart from the Icarus comparison of the first version. The changes of
-section 5 were not run in Icarus beyond the lint compile. Hold timing is not reported by the
-out-of-context run. The engine was not placed inside the full design, where eight copies
-share the device.
+sections 5 and 6 were not run in Icarus beyond the lint compile. Hold timing is not
+reported by the out-of-context run. The engine was not placed inside the full design, where
+eight copies share the device, and the carrier still builds its residual FFT with
+saturation.
