@@ -59,6 +59,7 @@ module fft1024 #(
 
   end
 
+  // ---- steps since reset for the saturation checks ------------------------
 `ifndef SYNTHESIS
   int filled;
 
@@ -102,8 +103,8 @@ module fft1024 #(
   );
 
   // ---- stages --------------------------------------------------------------
-  // Butterfly s reads the factor output of stage s - 1, or the input
-  // register for stage 1. Stage 10 has no factor.
+  // Butterfly s reads the factor output of stage s - 1, or the input delay
+  // for stage 1. Stage 10 has no factor.
   for (genvar s = 1; s <= 10; s++) begin : stage
 
     localparam int FROM = (s == 1) ? 0 : s + 9;
@@ -136,13 +137,13 @@ module fft1024 #(
         .INVERSE  (INVERSE),
         .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .step      (step),
-        .rotate    (index[s][10 - s] && index[s][9 - s]),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .clk    (clk),
+        .step   (step),
+        .rotate (index[s][10 - s] && index[s][9 - s]),
+        .in_re  (re[s]),
+        .in_im  (im[s]),
+        .out_re (re[s + 10]),
+        .out_im (im[s + 10])
       );
 
 `ifndef SYNTHESIS
@@ -163,11 +164,11 @@ module fft1024 #(
         .step          (step),
         .write_address (position),
         .read_address  (ahead[ring_lead(2, DISTRIBUTED)]),
-        .exponent  (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .exponent      (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
 
 `ifndef SYNTHESIS
@@ -188,11 +189,11 @@ module fft1024 #(
         .step          (step),
         .write_address (position),
         .read_address  (ahead[ring_lead(3, DISTRIBUTED)]),
-        .exponent  (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .exponent      (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
 
 `ifndef SYNTHESIS
@@ -209,12 +210,12 @@ module fft1024 #(
         .step          (step),
         .write_address (position),
         .read_address  (ahead[ring_lead(2, OPEN)]),
-        .cos_read  (cosine[s / 4 - 1]),
-        .sin_read  (sine[s / 4 - 1]),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .cos_read      (cosine[s / 4 - 1]),
+        .sin_read      (sine[s / 4 - 1]),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
 
 `ifndef SYNTHESIS
