@@ -73,8 +73,8 @@ module fft1024 #(
 
   // ---- ring addresses ------------------------------------------------------
   // Every ring writes at the step counter and reads at one of these, which
-  // lead it by 0, 1 and 2 steps.
-  logic [9:0] ahead [3];
+  // lead it by 0 to 3 steps. Synthesis keeps the ones in use.
+  logic [9:0] ahead [4];
 
   assign ahead[0] = position;
 
@@ -82,9 +82,11 @@ module fft1024 #(
     if (rst) begin
       ahead[1] <= 10'd1;
       ahead[2] <= 10'd2;
+      ahead[3] <= 10'd3;
     end else if (step) begin
       ahead[1] <= ahead[1] + 1'b1;
       ahead[2] <= ahead[2] + 1'b1;
+      ahead[3] <= ahead[3] + 1'b1;
     end
   end
 
@@ -123,7 +125,7 @@ module fft1024 #(
       .clk           (clk),
       .step          (step),
       .write_address (position),
-      .read_address  (ahead[ring_lead(SPAN, feedback_form(SPAN))]),
+      .read_address  (ahead[ring_lead(feedback_length(SPAN, HALVED), feedback_form(feedback_length(SPAN, HALVED)))]),
       .second        (index[FROM][10 - s]),
       .in_re         (re[FROM]),
       .in_im         (im[FROM]),
@@ -162,8 +164,6 @@ module fft1024 #(
         .clk           (clk),
         .rst           (rst),
         .step          (step),
-        .write_address (position),
-        .read_address  (ahead[ring_lead(2, DISTRIBUTED)]),
         .exponent      (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
         .in_re         (re[s]),
         .in_im         (im[s]),
@@ -187,8 +187,6 @@ module fft1024 #(
         .clk           (clk),
         .rst           (rst),
         .step          (step),
-        .write_address (position),
-        .read_address  (ahead[ring_lead(3, DISTRIBUTED)]),
         .exponent      (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
         .in_re         (re[s]),
         .in_im         (im[s]),
@@ -208,8 +206,6 @@ module fft1024 #(
       ) factor (
         .clk           (clk),
         .step          (step),
-        .write_address (position),
-        .read_address  (ahead[ring_lead(2, OPEN)]),
         .cos_read      (cosine[s / 4 - 1]),
         .sin_read      (sine[s / 4 - 1]),
         .in_re         (re[s]),

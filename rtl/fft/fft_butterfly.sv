@@ -38,21 +38,15 @@ module fft_butterfly #(
     return twice[19:2];
   endfunction
 
-  function automatic logic signed [17:0] clip(input logic signed [18:0] value);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [18:0] kept;
-    /* verilator lint_on UNUSEDSIGNAL */
-    kept = value;
-    return SATURATE ? saturate19(value) : kept[17:0];
-  endfunction
-
   // ---- feedback memory -----------------------------------------------------
-  // The feedback value is written unregistered, so the memory alone closes
-  // the loop of SPAN steps.
+  // A halving butterfly writes its feedback value unregistered, so the memory
+  // alone closes the loop of SPAN steps. A plain one registers it first.
+  localparam int LENGTH = feedback_length(SPAN, HALVE);
+
   fft_delay #(
     .WIDTH  (36),
-    .LENGTH (SPAN),
-    .FORM   (feedback_form(SPAN))
+    .LENGTH (LENGTH),
+    .FORM   (feedback_form(LENGTH))
   ) feedback (
     .clk           (clk),
     .step          (step),
@@ -73,19 +67,23 @@ module fft_butterfly #(
 
       logic signed [18:0] sum_re, sum_im;
 
-      assign sum_re  = 19'(held_re) + 19'(in_re);
-      assign sum_im  = 19'(held_im) + 19'(in_im);
-      assign feed_re = second ? clip(difference_re) : in_re;
-      assign feed_im = second ? clip(difference_im) : in_im;
+      assign sum_re = 19'(held_re) + 19'(in_re);
+      assign sum_im = 19'(held_im) + 19'(in_im);
 
-      // A sum above the range loads a constant first, which synthesis places
-      // on the register's set, so the select takes four inputs per bit.
+      // A sum or difference above the range loads a constant first, which
+      // synthesis places on the register's set, so the select takes four
+      // inputs per bit.
       logic high_re, high_im, low_re, low_im;
+      logic up_re, up_im, down_re, down_im;
 
       assign high_re = SATURATE && second && !sum_re[18] && sum_re[17];
       assign high_im = SATURATE && second && !sum_im[18] && sum_im[17];
       assign low_re  = SATURATE && sum_re[18] && !sum_re[17];
       assign low_im  = SATURATE && sum_im[18] && !sum_im[17];
+      assign up_re   = SATURATE && second && !difference_re[18] && difference_re[17];
+      assign up_im   = SATURATE && second && !difference_im[18] && difference_im[17];
+      assign down_re = SATURATE && difference_re[18] && !difference_re[17];
+      assign down_im = SATURATE && difference_im[18] && !difference_im[17];
 
       always_ff @(posedge clk) begin
         if (step) begin
@@ -97,6 +95,15 @@ module fft_butterfly #(
             out_im <= 18'sh1FFFF;
           else
             out_im <= !second ? held_im : low_im ? 18'sh20000 : sum_im[17:0];
+
+          if (up_re)
+            feed_re <= 18'sh1FFFF;
+          else
+            feed_re <= !second ? in_re : down_re ? 18'sh20000 : difference_re[17:0];
+          if (up_im)
+            feed_im <= 18'sh1FFFF;
+          else
+            feed_im <= !second ? in_im : down_im ? 18'sh20000 : difference_im[17:0];
         end
       end
 

@@ -9,8 +9,6 @@ module fft_constant #(
   input  logic               clk,
   input  logic               rst,
   input  logic               step,
-  input  logic [9:0]         write_address,
-  input  logic [9:0]         read_address,
   input  logic [2:0]         exponent,
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
@@ -27,17 +25,12 @@ module fft_constant #(
   localparam int SIDE = (RADIX == 16) ? 3 : 2;
 
   // ---- side band -----------------------------------------------------------
-  // The input waits in LUT RAM beside the products. Its read register is
-  // cleared unless the factor is 1, so that it can enter the rounding adder
-  // as the bypass value.
-  localparam int DEPTH = 2 ** ring_bits(SIDE, DISTRIBUTED);
-  localparam int LEAD  = ring_lead(SIDE, DISTRIBUTED);
-
+  // The bypass value is cleared unless the factor is 1, so that it can enter
+  // the rounding adder beside the products.
   logic [1:0]         mode_pipe    [SIDE];
   logic               quarter_pipe [SIDE];
-  logic signed [17:0] bypass_re, bypass_im;
-
-  (* ram_style = "distributed" *) logic [35:0] waiting [DEPTH];
+  logic signed [17:0] bypass_re    [SIDE];
+  logic signed [17:0] bypass_im    [SIDE];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,21 +50,14 @@ module fft_constant #(
 
   always_ff @(posedge clk) begin
     if (step) begin
-      waiting[write_address[0]] <= {in_re, in_im};
-      if (mode_pipe[SIDE - 2] == 2'd0)
-        {bypass_re, bypass_im} <= waiting[read_address[0]];
-      else
-        {bypass_re, bypass_im} <= '0;
+      bypass_re[0] <= (exponent[1:0] == 2'd0) ? in_re : 18'sd0;
+      bypass_im[0] <= (exponent[1:0] == 2'd0) ? in_im : 18'sd0;
+      for (int k = 1; k < SIDE; k++) begin
+        bypass_re[k] <= bypass_re[k - 1];
+        bypass_im[k] <= bypass_im[k - 1];
+      end
     end
   end
-
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (step)
-      assert (1'(read_address - write_address) == 1'(LEAD))
-        else $error("bypass read address leads by %0d", 1'(read_address - write_address));
-  end
-`endif
 
   // ---- W16^2 products ------------------------------------------------------
   // 46341 = 5 (1 + 2^8 + 2^13) + 2^12. The inputs are cleared unless the
@@ -207,8 +193,8 @@ module fft_constant #(
   assign mode      = mode_pipe[SIDE - 1];
   assign flip_re   = RADIX == 16 && INVERSE && mode == 2'd3;
   assign flip_im   = RADIX == 16 && !INVERSE && mode == 2'd3;
-  assign addend_re = addend(bypass_re, flip_re, sum_re[14:0]);
-  assign addend_im = addend(bypass_im, flip_im, sum_im[14:0]);
+  assign addend_re = addend(bypass_re[SIDE - 1], flip_re, sum_re[14:0]);
+  assign addend_im = addend(bypass_im[SIDE - 1], flip_im, sum_im[14:0]);
   assign scaled_re = 24'((sum_re + addend_re) >>> 16);
   assign scaled_im = 24'((sum_im + addend_im) >>> 16);
 

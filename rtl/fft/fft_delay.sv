@@ -19,7 +19,7 @@ module fft_delay
   output logic [WIDTH-1:0] data_out
 );
 
-  localparam int ABITS = ring_bits(LENGTH, FORM);
+  localparam int ABITS = ring_bits(LENGTH);
   localparam int DEPTH = 2 ** ABITS;
   localparam int LEAD  = ring_lead(LENGTH, FORM);
 
@@ -56,7 +56,7 @@ module fft_delay
           end
         end
 
-      end else if (FORM == DISTRIBUTED) begin : distributed
+      end else begin : distributed
 
         (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
 
@@ -66,17 +66,6 @@ module fft_delay
             data_out <= cells[read_address[ABITS-1:0]];
           end
         end
-
-      end else begin : open
-
-        (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
-
-        always_ff @(posedge clk) begin
-          if (step)
-            cells[write_address[ABITS-1:0]] <= data_in;
-        end
-
-        assign data_out = cells[read_address[ABITS-1:0]];
 
       end
 

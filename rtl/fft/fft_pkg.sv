@@ -55,32 +55,33 @@ package fft_pkg;
 
   // ---- delay lines ---------------------------------------------------------
   // A delay line is a chain of registers, LUT RAM with one register after the
-  // read, open LUT RAM read without a register, or block RAM with a read
-  // register and an output register that hides its clock-to-output time. The
-  // read address of a RAM form leads the write address by ring_lead modulo
-  // its depth.
+  // read, or block RAM with a read register and an output register that hides
+  // its clock-to-output time. The read address of a RAM form leads the write
+  // address by ring_lead modulo its depth.
   localparam int SHIFT       = 0;
   localparam int DISTRIBUTED = 1;
-  localparam int OPEN        = 2;
-  localparam int BLOCK       = 3;
+  localparam int BLOCK       = 2;
 
-  // Feedback rings of a span of 4 or more are block RAM, which the device has
-  // to spare, where LUT RAM would cost six logic cells per 16 x 4 bits.
-  function automatic int feedback_form(input int span);
-    return (span >= 4) ? BLOCK : SHIFT;
+  // A plain butterfly registers its feedback value, which takes one step of
+  // the loop from its ring.
+  function automatic int feedback_length(input int span, input bit halve);
+    return halve ? span : span - 1;
   endfunction
 
-  function automatic int ring_bits(input int length, input int form);
-    if (form == OPEN)
-      return (length > 1) ? $clog2(length) : 1;
+  // Feedback rings of 3 steps or more are block RAM, which the device has to
+  // spare, where LUT RAM would cost six logic cells per 16 x 4 bits.
+  function automatic int feedback_form(input int length);
+    return (length >= 3) ? BLOCK : SHIFT;
+  endfunction
+
+  function automatic int ring_bits(input int length);
     return (length > 2) ? $clog2(length - 1) : 1;
   endfunction
 
   function automatic int ring_lead(input int length, input int form);
     case (form)
-      OPEN:        return (2 ** ring_bits(length, form)) - length;
-      DISTRIBUTED: return (2 ** ring_bits(length, form)) + 1 - length;
-      BLOCK:       return (2 ** ring_bits(length, form)) + 2 - length;
+      DISTRIBUTED: return (2 ** ring_bits(length)) + 1 - length;
+      BLOCK:       return (2 ** ring_bits(length)) + 2 - length;
       default:     return 0;
     endcase
   endfunction

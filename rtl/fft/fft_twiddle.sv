@@ -7,8 +7,6 @@ module fft_twiddle #(
 ) (
   input  logic               clk,
   input  logic               step,
-  input  logic [9:0]         write_address,
-  input  logic [9:0]         read_address,
   input  logic signed [17:0] cos_read,
   input  logic signed [17:0] sin_read,
   input  logic signed [17:0] in_re,
@@ -22,7 +20,7 @@ module fft_twiddle #(
   typedef logic signed [36:0] wide_t;
 
   logic signed [17:0] cos_held, sin_held;
-  logic signed [17:0] late_re, late_im;
+  logic signed [17:0] early_re, early_im, late_re, late_im;
   logic signed [35:0] re_cos, im_sin, im_cos, re_sin;
   wide_t              sum_re, sum_im;
   logic signed [23:0] scaled_re, scaled_im;
@@ -30,22 +28,12 @@ module fft_twiddle #(
   assign scaled_re = 24'((sum_re + wide_t'(32768)) >>> 16);
   assign scaled_im = 24'((sum_im + wide_t'(32768)) >>> 16);
 
-  // The data wait two steps for the table in LUT RAM.
-  fft_delay #(
-    .WIDTH  (36),
-    .LENGTH (2),
-    .FORM   (OPEN)
-  ) data_delay (
-    .clk           (clk),
-    .step          (step),
-    .write_address (write_address),
-    .read_address  (read_address),
-    .data_in       ({in_re, in_im}),
-    .data_out      ({late_re, late_im})
-  );
-
   always_ff @(posedge clk) begin
     if (step) begin
+      early_re <= in_re;
+      early_im <= in_im;
+      late_re  <= early_re;
+      late_im  <= early_im;
       cos_held <= cos_read;
       sin_held <= sin_read;
 
