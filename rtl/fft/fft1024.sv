@@ -2,7 +2,8 @@
 // fft1024.sv : 1,024-point radix-2^4 SDF transform engine
 // ============================================================================
 module fft1024 #(
-  parameter bit INVERSE = 0
+  parameter bit INVERSE  = 0,
+  parameter bit SATURATE = 1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -24,6 +25,9 @@ module fft1024 #(
   logic signed [17:0] im [20];
 
   assign step = in_valid && !rst;
+
+  logic signed [17:0] cosine [2];
+  logic signed [17:0] sine [2];
 
   // ---- step counter and frame positions -----------------------------------
   // Each link index is reset to trail the counter by the link's delay, so it
@@ -55,47 +59,73 @@ module fft1024 #(
 
   end
 
-  // ---- input register ------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (step) begin
-      re[0] <= in_re;
-      im[0] <= in_im;
-    end
+  // ---- steps since reset for the saturation checks ------------------------
+`ifndef SYNTHESIS
+  int filled;
+
+  always @(posedge clk) begin
+    if (rst)
+      filled <= 0;
+    else if (step && filled < LATENCY + 1)
+      filled <= filled + 1;
   end
+`endif
 
   // ---- ring addresses ------------------------------------------------------
-  // Every feedback ring writes at the step counter. The read counters lead
-  // it by the offsets that the two-register and three-register loops need.
-  logic [9:0] ring_read_plain, ring_read_halved;
+  // Every ring writes at the step counter and reads at one of these, which
+  // lead it by 0 to 3 steps. Synthesis keeps the ones in use.
+  logic [9:0] ahead [4];
+
+  assign ahead[0] = position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_read_plain  <= 10'd4;
-      ring_read_halved <= 10'd5;
+      ahead[1] <= 10'd1;
+      ahead[2] <= 10'd2;
+      ahead[3] <= 10'd3;
     end else if (step) begin
-      ring_read_plain  <= ring_read_plain + 1'b1;
-      ring_read_halved <= ring_read_halved + 1'b1;
+      ahead[1] <= ahead[1] + 1'b1;
+      ahead[2] <= ahead[2] + 1'b1;
+      ahead[3] <= ahead[3] + 1'b1;
     end
   end
 
+  // ---- input delay ---------------------------------------------------------
+  fft_delay #(
+    .WIDTH  (36),
+    .LENGTH (INPUT_STEPS),
+    .FORM   (DISTRIBUTED)
+  ) input_delay (
+    .clk           (clk),
+    .step          (step),
+    .write_address (position),
+    .read_address  (ahead[ring_lead(INPUT_STEPS, DISTRIBUTED)]),
+    .data_in       ({in_re, in_im}),
+    .data_out      ({re[0], im[0]})
+  );
+
   // ---- stages --------------------------------------------------------------
-  // Butterfly s reads the factor output of stage s - 1, or the input
-  // register for stage 1. Stage 10 has no factor.
+  // Butterfly s reads the factor output of stage s - 1, or the input delay
+  // for stage 1. Stage 10 has no factor.
   for (genvar s = 1; s <= 10; s++) begin : stage
 
     localparam int FROM = (s == 1) ? 0 : s + 9;
     localparam int SPAN   = 2 ** (10 - s);
     localparam bit HALVED = s % 2 == 0;
 
+`ifndef SYNTHESIS
+    logic factor_clipped;
+`endif
+
     fft_butterfly #(
-      .SPAN  (SPAN),
-      .HALVE (HALVED)
+      .SPAN     (SPAN),
+      .HALVE    (HALVED),
+      .SATURATE (SATURATE)
     ) butterfly (
       .clk           (clk),
-      .rst           (rst),
       .step          (step),
       .write_address (position),
-      .read_address  (HALVED ? ring_read_halved : ring_read_plain),
+      .read_address  (ahead[ring_lead(feedback_length(SPAN, HALVED), feedback_form(feedback_length(SPAN, HALVED)))]),
       .second        (index[FROM][10 - s]),
       .in_re         (re[FROM]),
       .in_im         (im[FROM]),
@@ -106,71 +136,120 @@ module fft1024 #(
     if (s == 1 || s == 5 || s == 9) begin : quarter
 
       fft_quarter #(
-        .INVERSE (INVERSE)
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .rst       (rst),
-        .step      (step),
-        .rotate    (index[s][10 - s] && index[s][9 - s]),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .clk    (clk),
+        .step   (step),
+        .rotate (index[s][10 - s] && index[s][9 - s]),
+        .in_re  (re[s]),
+        .in_im  (im[s]),
+        .out_re (re[s + 10]),
+        .out_im (im[s + 10])
       );
+
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
 
     end else if (s == 2 || s == 6) begin : eighth
 
       localparam int TOP = 9 - (s - 2);
 
       fft_constant #(
-        .RADIX   (8),
-        .INVERSE (INVERSE)
+        .RADIX    (8),
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .rst       (rst),
-        .step      (step),
-        .exponent  (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .clk           (clk),
+        .rst           (rst),
+        .step          (step),
+        .exponent      (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
+
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
 
     end else if (s == 3 || s == 7) begin : sixteenth
 
       localparam int TOP = 9 - (s - 3);
 
       fft_constant #(
-        .RADIX   (16),
-        .INVERSE (INVERSE)
+        .RADIX    (16),
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .rst       (rst),
-        .step      (step),
-        .exponent  (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .clk           (clk),
+        .rst           (rst),
+        .step          (step),
+        .exponent      (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
+
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
 
     end else if (s == 4 || s == 8) begin : general
 
       fft_twiddle #(
-        .STAGE   (s),
-        .INVERSE (INVERSE)
+        .INVERSE  (INVERSE),
+        .SATURATE (SATURATE)
       ) factor (
-        .clk       (clk),
-        .step      (step),
-        .index_in  (index[s]),
-        .in_re     (re[s]),
-        .in_im     (im[s]),
-        .out_re    (re[s + 10]),
-        .out_im    (im[s + 10])
+        .clk           (clk),
+        .step          (step),
+        .cos_read      (cosine[s / 4 - 1]),
+        .sin_read      (sine[s / 4 - 1]),
+        .in_re         (re[s]),
+        .in_im         (im[s]),
+        .out_re        (re[s + 10]),
+        .out_im        (im[s + 10])
       );
 
+`ifndef SYNTHESIS
+      assign factor_clipped = factor.clipped;
+`endif
+
+    end else begin : last
+
+`ifndef SYNTHESIS
+      assign factor_clipped = 1'b0;
+`endif
+
     end
+
+    // ---- saturation checks -----------------------------------------------
+    // An engine without saturation stops the simulation where one would
+    // have acted on frame data.
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (step && !SATURATE && filled >= link_delay(FROM))
+        assert (!butterfly.clipped) else $error("stage %0d butterfly saturates", s);
+      if (step && !SATURATE && filled >= link_delay(s + 10))
+        assert (!factor_clipped) else $error("stage %0d factor saturates", s);
+    end
+`endif
   end
+
+  // ---- twiddle table -------------------------------------------------------
+  fft_table table_read (
+    .clk            (clk),
+    .step           (step),
+    .exponent_four  (twiddle_four(index[4])),
+    .exponent_eight (twiddle_eight(index[8])),
+    .cos_four       (cosine[0]),
+    .sin_four       (sine[0]),
+    .cos_eight      (cosine[1]),
+    .sin_eight      (sine[1])
+  );
 
   // ---- output --------------------------------------------------------------
   logic [10:0] warmup;

@@ -1,11 +1,14 @@
 // ============================================================================
 // fft_delay.sv : step-enabled delay line
 // ============================================================================
-module fft_delay #(
-  parameter int WIDTH  = 36,
-  parameter int LENGTH = 1
+module fft_delay
+  import fft_pkg::*;
+#(
+  parameter int    WIDTH  = 36,
+  parameter int    LENGTH = 1,
+  parameter int    FORM   = SHIFT
 ) (
-  // Only the ring form uses the clock and the shared addresses.
+  // The register chain uses neither address.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic             clk,
   input  logic             step,
@@ -16,12 +19,12 @@ module fft_delay #(
   output logic [WIDTH-1:0] data_out
 );
 
+  localparam int ABITS = ring_bits(LENGTH);
+  localparam int DEPTH = 2 ** ABITS;
+  localparam int LEAD  = ring_lead(LENGTH, FORM);
+
   generate
-    if (LENGTH == 0) begin : direct
-
-      assign data_out = data_in;
-
-    end else if (LENGTH <= 2) begin : shift
+    if (FORM == SHIFT) begin : chain
 
       logic [WIDTH-1:0] taps [LENGTH];
 
@@ -37,30 +40,39 @@ module fft_delay #(
 
     end else begin : ring
 
-      // The addresses come from counters shared by every ring. The read
-      // address must lead the write address by 2 - LENGTH modulo the depth,
-      // one step for the read register and one for the output register that
-      // hides the RAM clock-to-output time. The two addresses therefore never
-      // meet, and the memory is marked so that synthesis adds no collision
-      // bypass.
-      localparam int ABITS = $clog2(LENGTH - 1);
-      localparam int DEPTH = 2 ** ABITS;
+      // Block RAM never reads the word being written, so it is marked to keep
+      // synthesis from adding a collision bypass. LUT RAM may read that word
+      // and then returns the old value.
+      if (FORM == BLOCK) begin : block
 
-      (* no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
-      logic [WIDTH-1:0] read_data;
+        (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
+        logic [WIDTH-1:0] read_data;
 
-      always_ff @(posedge clk) begin
-        if (step) begin
-          cells[write_address[ABITS-1:0]] <= data_in;
-          read_data <= cells[read_address[ABITS-1:0]];
-          data_out  <= read_data;
+        always_ff @(posedge clk) begin
+          if (step) begin
+            cells[write_address[ABITS-1:0]] <= data_in;
+            read_data <= cells[read_address[ABITS-1:0]];
+            data_out  <= read_data;
+          end
         end
+
+      end else begin : distributed
+
+        (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
+
+        always_ff @(posedge clk) begin
+          if (step) begin
+            cells[write_address[ABITS-1:0]] <= data_in;
+            data_out <= cells[read_address[ABITS-1:0]];
+          end
+        end
+
       end
 
 `ifndef SYNTHESIS
       always @(posedge clk) begin
         if (step)
-          assert (ABITS'(read_address - write_address) == ABITS'(DEPTH + 2 - LENGTH))
+          assert (ABITS'(read_address - write_address) == ABITS'(LEAD))
             else $error("ring read address leads by %0d", ABITS'(read_address - write_address));
       end
 `endif
