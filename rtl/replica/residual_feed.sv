@@ -165,8 +165,11 @@ module residual_feed (
   logic [1:0]  out_frame;
   logic        tag_pass [4];
 
+  // The input is the 12-bit residual, which cannot reach the saturation
+  // limits of any stage.
   fft1024 #(
-    .INVERSE (1'b0)
+    .INVERSE  (1'b0),
+    .SATURATE (1'b0)
   ) fft (
     .clk       (clk),
     .rst       (rst),
