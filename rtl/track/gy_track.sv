@@ -562,7 +562,8 @@ module gy_track #(
     logic               b1_valid, b1_zero, b1_high;
     logic signed [17:0] b1_g_re, b1_g_im;
     logic               b2_valid;
-    logic signed [17:0] b2_c_re, b2_c_im, b2_g_re, b2_g_im;
+    logic [7:0]         b2_index;
+    assign b2_index = b1_high ? record_q[15:8] : record_q[7:0];
     logic               b3_valid, b4_valid;
 
     function automatic logic [6:0] seg_pilot(input logic [6:0] e);
@@ -646,44 +647,41 @@ module gy_track #(
         end
     end
 
-    // Products are read only in the build and the pass, so every other state
-    // takes the build operands and the operand select needs no zero input.
+    // Every phase but 5461 G_new and |G|^2 is a complex product, with one
+    // operand on a0 = a3, a1 = a2 and the other on b0 = b2, b1 = b3. The build
+    // passes its index levels through pa_e and its gains through pa_g, and
+    // products are read only in the build and the pass, so every other state
+    // takes those two.
     always_comb begin
-        mul_a0_d = b2_c_re; mul_b0_d = b2_g_re;
-        mul_a1_d = b2_c_im; mul_b1_d = b2_g_im;
-        mul_a2_d = b2_c_re; mul_b2_d = b2_g_im;
-        mul_a3_d = b2_c_im; mul_b3_d = b2_g_re;
+        mul_a0_d = pa_e_re; mul_a1_d = pa_e_im; mul_a2_d = pa_e_im; mul_a3_d = pa_e_re;
+        mul_b0_d = pa_g_re; mul_b1_d = pa_g_im; mul_b2_d = pa_g_re; mul_b3_d = pa_g_im;
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd3: begin   // E = R (cos, sin)
                     mul_a0_d = capture_q[17:0];  mul_b0_d = nco_cos;
                     mul_a1_d = capture_q[35:18]; mul_b1_d = nco_sin;
-                    mul_a2_d = capture_q[17:0];  mul_b2_d = nco_sin;
-                    mul_a3_d = capture_q[35:18]; mul_b3_d = nco_cos;
+                    mul_a2_d = capture_q[35:18]; mul_b2_d = nco_cos;
+                    mul_a3_d = capture_q[17:0];  mul_b3_d = nco_sin;
                 end
                 3'd2: begin   // E_p conj(E_p-1)
-                    mul_a0_d = pa_e_re; mul_b0_d = pa_ep_re;
-                    mul_a1_d = pa_e_im; mul_b1_d = pa_ep_im;
-                    mul_a2_d = pa_e_im; mul_b2_d = pa_ep_re;
-                    mul_a3_d = pa_e_re; mul_b3_d = pa_ep_im;
+                    mul_b0_d = pa_ep_re; mul_b1_d = pa_ep_im;
+                    mul_b2_d = pa_ep_re; mul_b3_d = pa_ep_im;
                 end
                 3'd4: begin   // U = V conj(G)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_g_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_g_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_g_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_g_im;
+                    mul_a0_d = pa_v_re; mul_a1_d = pa_v_im;
+                    mul_a2_d = pa_v_im; mul_a3_d = pa_v_re;
                 end
                 3'd0: begin   // V_p conj(V_p-4)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_v4_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_v4_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_v4_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_v4_im;
+                    mul_a0_d = pa_v_re;  mul_b0_d = pa_v4_re;
+                    mul_a1_d = pa_v_im;  mul_b1_d = pa_v4_im;
+                    mul_a2_d = pa_v_im;  mul_b2_d = pa_v4_re;
+                    mul_a3_d = pa_v_re;  mul_b3_d = pa_v4_im;
                 end
                 default: begin   // 5461 G_new and |G|^2
                     mul_a0_d = pa_gn_re;  mul_b0_d = STEP_GAIN;
                     mul_a1_d = pa_gn_im;  mul_b1_d = STEP_GAIN;
-                    mul_a2_d = pa_g_re;  mul_b2_d = pa_g_re;
-                    mul_a3_d = pa_g_im;  mul_b3_d = pa_g_im;
+                    mul_a2_d = pa_g_im;   mul_b2_d = pa_g_im;
+                    mul_a3_d = pa_g_re;   mul_b3_d = pa_g_re;
                 end
             endcase
         end
@@ -840,6 +838,14 @@ module gy_track #(
             a_m      <= '0;
             b_m      <= '0;
         end
+
+        // build operands, index levels and gains
+        if (b1_valid) begin
+            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[7:4]]));
+            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[3:0]]));
+            pa_g_re <= b1_g_re;
+            pa_g_im <= b1_g_im;
+        end
     end
 
     // ---- V four pilots back ----
@@ -892,9 +898,6 @@ module gy_track #(
         end
     end
 
-    logic [7:0] b2_index;
-    assign b2_index = b1_high ? record_q[15:8] : record_q[7:0];
-
     always_ff @(posedge clk_proc) begin
         if (rst) begin
             b1_valid <= 1'b0;
@@ -910,10 +913,6 @@ module gy_track #(
             b1_g_im  <= build_unit ? 18'sd0 : sat18(25'(acc_im));
 
             b2_valid <= b1_valid;
-            b2_c_re  <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[7:4]]));
-            b2_c_im  <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[3:0]]));
-            b2_g_re  <= b1_g_re;
-            b2_g_im  <= b1_g_im;
 
             b3_valid <= b2_valid;
             b4_valid <= b3_valid;
