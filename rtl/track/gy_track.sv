@@ -367,21 +367,20 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Shared multipliers
     // ------------------------------------------------------------------------
-    logic signed [17:0] mul_a0, mul_a1, mul_a2, mul_a3;
-    logic signed [17:0] mul_b0, mul_b1, mul_b2, mul_b3;
-    logic signed [17:0] mul_a0_d, mul_a1_d, mul_a2_d, mul_a3_d;
-    logic signed [17:0] mul_b0_d, mul_b1_d, mul_b2_d, mul_b3_d;
+    // The four products of x u, with x and u complex.
+    logic signed [17:0] mul_x_re, mul_x_im, mul_u_re, mul_u_im;
+    logic signed [17:0] mul_x_re_d, mul_x_im_d, mul_u_re_d, mul_u_im_d;
     logic signed [35:0] mul_p0, mul_p1, mul_p2, mul_p3;
 
     always_ff @(posedge clk_proc) begin
-        mul_a0 <= mul_a0_d; mul_b0 <= mul_b0_d;
-        mul_a1 <= mul_a1_d; mul_b1 <= mul_b1_d;
-        mul_a2 <= mul_a2_d; mul_b2 <= mul_b2_d;
-        mul_a3 <= mul_a3_d; mul_b3 <= mul_b3_d;
-        mul_p0 <= mul_a0 * mul_b0;
-        mul_p1 <= mul_a1 * mul_b1;
-        mul_p2 <= mul_a2 * mul_b2;
-        mul_p3 <= mul_a3 * mul_b3;
+        mul_x_re <= mul_x_re_d;
+        mul_x_im <= mul_x_im_d;
+        mul_u_re <= mul_u_re_d;
+        mul_u_im <= mul_u_im_d;
+        mul_p0   <= mul_x_re * mul_u_re;
+        mul_p1   <= mul_x_im * mul_u_im;
+        mul_p2   <= mul_x_im * mul_u_re;
+        mul_p3   <= mul_x_re * mul_u_im;
     end
 
     logic signed [37:0] sum_direct_re, sum_direct_im;   // a b
@@ -647,41 +646,34 @@ module gy_track #(
         end
     end
 
-    // Every phase but 5461 G_new and |G|^2 is a complex product, with one
-    // operand on a0 = a3, a1 = a2 and the other on b0 = b2, b1 = b3. The build
-    // passes its index levels through pa_e and its gains through pa_g, and
-    // products are read only in the build and the pass, so every other state
-    // takes those two.
+    // Products are read only in the build and the pass. The build passes its
+    // index levels through pa_e and its gains through pa_g, so every other
+    // state takes those two.
     always_comb begin
-        mul_a0_d = pa_e_re; mul_a1_d = pa_e_im; mul_a2_d = pa_e_im; mul_a3_d = pa_e_re;
-        mul_b0_d = pa_g_re; mul_b1_d = pa_g_im; mul_b2_d = pa_g_re; mul_b3_d = pa_g_im;
+        mul_x_re_d = pa_e_re; mul_x_im_d = pa_e_im;
+        mul_u_re_d = pa_g_re; mul_u_im_d = pa_g_im;
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd3: begin   // E = R (cos, sin)
-                    mul_a0_d = capture_q[17:0];  mul_b0_d = nco_cos;
-                    mul_a1_d = capture_q[35:18]; mul_b1_d = nco_sin;
-                    mul_a2_d = capture_q[35:18]; mul_b2_d = nco_cos;
-                    mul_a3_d = capture_q[17:0];  mul_b3_d = nco_sin;
+                    mul_x_re_d = capture_q[17:0]; mul_x_im_d = capture_q[35:18];
+                    mul_u_re_d = nco_cos;         mul_u_im_d = nco_sin;
                 end
                 3'd2: begin   // E_p conj(E_p-1)
-                    mul_b0_d = pa_ep_re; mul_b1_d = pa_ep_im;
-                    mul_b2_d = pa_ep_re; mul_b3_d = pa_ep_im;
+                    mul_u_re_d = pa_ep_re; mul_u_im_d = pa_ep_im;
                 end
                 3'd4: begin   // U = V conj(G)
-                    mul_a0_d = pa_v_re; mul_a1_d = pa_v_im;
-                    mul_a2_d = pa_v_im; mul_a3_d = pa_v_re;
+                    mul_x_re_d = pa_v_re; mul_x_im_d = pa_v_im;
                 end
                 3'd0: begin   // V_p conj(V_p-4)
-                    mul_a0_d = pa_v_re;  mul_b0_d = pa_v4_re;
-                    mul_a1_d = pa_v_im;  mul_b1_d = pa_v4_im;
-                    mul_a2_d = pa_v_im;  mul_b2_d = pa_v4_re;
-                    mul_a3_d = pa_v_re;  mul_b3_d = pa_v4_im;
+                    mul_x_re_d = pa_v_re;  mul_x_im_d = pa_v_im;
+                    mul_u_re_d = pa_v4_re; mul_u_im_d = pa_v4_im;
                 end
-                default: begin   // 5461 G_new and |G|^2
-                    mul_a0_d = pa_gn_re;  mul_b0_d = STEP_GAIN;
-                    mul_a1_d = pa_gn_im;  mul_b1_d = STEP_GAIN;
-                    mul_a2_d = pa_g_im;   mul_b2_d = pa_g_im;
-                    mul_a3_d = pa_g_re;   mul_b3_d = pa_g_re;
+                3'd1: begin   // 5461 G_new
+                    mul_x_re_d = pa_gn_re;  mul_x_im_d = pa_gn_im;
+                    mul_u_re_d = STEP_GAIN; mul_u_im_d = STEP_GAIN;
+                end
+                default: begin   // |G|^2
+                    mul_x_re_d = pa_g_re; mul_x_im_d = pa_g_im;
                 end
             endcase
         end
@@ -690,9 +682,11 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Pilot pass datapath
     // ------------------------------------------------------------------------
-    // Each pilot takes five cycles. Op group g works on pilot pass_frame - g,
-    // and every register below is written once per frame at a fixed phase and
-    // read before the same phase comes round again.
+    // Each pilot takes six cycles, with the phases in the order 0, 1, 5, 2,
+    // 3, 4. Phase 5 forms |G|^2 on the multipliers, so that every phase is one
+    // complex product. Op group g works on pilot pass_frame - g, and every
+    // register below is written once per frame at a fixed phase and read
+    // before the same phase comes round again.
     logic signed [27:0] delta;
     logic signed [17:0] e_re_next, e_im_next;
 
@@ -794,9 +788,11 @@ module gy_track #(
                         q_phi_re <= q_phi_re + 26'(pa_u_re);
                         q_phi_im <= q_phi_im + 26'(pa_u_im);
                     end
-                    if (op2 && pilot2 >= 7'd4 && w_usable) begin
-                        q_tau_re <= q_tau_re + 44'(sum_conj_re);
-                        q_tau_im <= q_tau_im + 44'(sum_conj_im);
+                    if (op2) begin
+                        pa_step_re <= rnd16_sat18(38'($signed(mul_p0[31:0]) - pa_pp_re));
+                        pa_step_im <= rnd16_sat18(38'($signed(mul_p1[31:0]) - pa_pp_im));
+                        pa_pp_re   <= mul_p0[31:0];
+                        pa_pp_im   <= mul_p1[31:0];
                     end
                 end
                 3'd3: begin
@@ -805,15 +801,10 @@ module gy_track #(
                         pa_delta <= w_gain_en ? delta : 28'sd0;
                         pa_st    <= state_q;
                     end
-                    if (op2) begin
-                        pa_step_re <= rnd16_sat18(38'($signed(mul_p0[31:0]) - pa_pp_re));
-                        pa_step_im <= rnd16_sat18(38'($signed(mul_p1[31:0]) - pa_pp_im));
-                        pa_pp_re   <= mul_p0[31:0];
-                        pa_pp_im   <= mul_p1[31:0];
-                        pa_b_term  <= 36'(({1'b0, mul_p2[34:0]} + {1'b0, mul_p3[34:0]}) >> 6);
-                    end
+                    // squares, so the sum is never negative
+                    pa_b_term <= 36'(sum_conj_re[37:6]);
                 end
-                default: begin
+                3'd4: begin
                     if (op1) begin
                         // negated as the complement here and a carry in the sum
                         pa_a_term   <= {a_pick, 1'b0} ^ {39{a_negate}};
@@ -821,7 +812,13 @@ module gy_track #(
                         pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
                         pa_gn_re  <= gain_of(pa_ns);
                     end
-                    if (op2 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
+                    if (op1 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
+                end
+                default: begin
+                    if (op2 && pilot2 >= 7'd4 && w_usable) begin
+                        q_tau_re <= q_tau_re + 44'(sum_conj_re);
+                        q_tau_im <= q_tau_im + 44'(sum_conj_im);
+                    end
                 end
             endcase
         end else if (seq == SQ_SETUP) begin
@@ -1179,7 +1176,12 @@ module gy_track #(
                 end
 
                 SQ_PASS: begin
-                    pass_phase <= (pass_phase == 3'd4) ? 3'd0 : pass_phase + 3'd1;
+                    case (pass_phase)
+                        3'd1:    pass_phase <= 3'd5;
+                        3'd5:    pass_phase <= 3'd2;
+                        3'd4:    pass_phase <= 3'd0;
+                        default: pass_phase <= pass_phase + 3'd1;
+                    endcase
                     if (pass_phase == 3'd4) pass_frame <= pass_frame + 7'd1;
                     if (pass_phase == 3'd4 && pass_frame == 7'd71) begin
                         if (w_usable) seq <= SQ_ALU;
