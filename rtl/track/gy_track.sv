@@ -340,7 +340,7 @@ module gy_track #(
     // Gain states and build tables
     // ------------------------------------------------------------------------
     // state_mem: {imaginary, p}, 24-bit LMS states
-    // table_mem: {version, step, p}, version = symbol parity of the build
+    // gain_mem, step_mem: {version, p}, version = symbol parity of the build
     logic [23:0] state_mem [0:255];
     logic [7:0]  state_raddr, state_waddr;
     logic        state_we;
@@ -351,14 +351,24 @@ module gy_track #(
         state_q <= state_mem[state_raddr];
     end
 
-    logic [35:0] table_mem [0:511];
-    logic [8:0]  table_raddr, table_waddr;
-    logic        table_we;
-    logic [35:0] table_wdata, table_q;
+    // Gain and step sit side by side in two block RAMs, so a segment of the
+    // build reads both in one cycle. The pass writes pilot p - 2 while it
+    // reads p - 1, and the step words are read only in the build, so the
+    // memories are marked to keep synthesis from adding a collision bypass.
+    (* no_rw_check *) logic [35:0] gain_mem [0:255];
+    (* no_rw_check *) logic [35:0] step_mem [0:255];
+    logic [7:0]  table_raddr, gain_waddr, step_waddr;
+    logic        gain_we, step_we;
+    logic [35:0] gain_wdata, step_wdata, gain_q, step_q;
 
     always_ff @(posedge clk_proc) begin
-        if (table_we) table_mem[table_waddr] <= table_wdata;
-        table_q <= table_mem[table_raddr];
+        if (gain_we) gain_mem[gain_waddr] <= gain_wdata;
+        gain_q <= gain_mem[table_raddr];
+    end
+
+    always_ff @(posedge clk_proc) begin
+        if (step_we) step_mem[step_waddr] <= step_wdata;
+        step_q <= step_mem[table_raddr];
     end
 
     logic [11:0] level [0:15];
@@ -550,10 +560,8 @@ module gy_track #(
     logic [9:0]         bin;
     logic [6:0]         segment;
     logic [7:0]         seg_left;
-    logic [1:0]         seg_read;
     logic signed [22:0] acc_re, acc_im;
     logic signed [17:0] step_re, step_im;
-    logic signed [17:0] next_g_re, next_g_im, next_step_re, next_step_im;
     logic [3:0]         load_count;
     logic [2:0]         drain_count;
 
@@ -588,38 +596,40 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Memory addressing and multiplier operands
     // ------------------------------------------------------------------------
-    logic [8:0] lookahead_addr;
-    assign lookahead_addr = {build_sym[0], seg_read[0], seg_pilot(segment + 7'd1)};
-
     always_comb begin
         capture_raddr = {w_half, pilot0};
         record_raddr  = {w_symbol[1:0], sign_word - ((pilot0 >= 7'd35) ? 9'd1 : 9'd0)};
         state_raddr   = {1'b0, pilot1};
-        table_raddr   = {w_symbol[0], 1'b0, pilot1};
+        table_raddr   = {w_symbol[0], pilot1};
         state_we      = 1'b0;
         state_waddr   = {1'b0, pilot1};
         state_wdata   = pa_ns;
-        table_we      = 1'b0;
-        table_waddr   = {w_symbol[0], 1'b0, pilot2};
-        table_wdata   = {pa_gn_im, pa_gn_re};
+        gain_we       = 1'b0;
+        gain_waddr    = {w_symbol[0], pilot2};
+        gain_wdata    = {pa_gn_im, pa_gn_re};
+        step_we       = 1'b0;
+        step_waddr    = {w_symbol[0], pilot2 - 7'd1};
+        step_wdata    = {pa_step_im, pa_step_re};
 
         if (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) begin
             record_raddr = {build_sym[1:0], bin_active[9:1]};
-            table_raddr  = lookahead_addr;
+            table_raddr  = {build_sym[0], seg_pilot(segment + 7'd1)};
             if (seq == SQ_BUILD_LOAD)
-                table_raddr = {build_sym[0], load_count[0], 7'd34};
+                table_raddr = {build_sym[0], 7'd34};
         end
 
         if (seq == SQ_INIT) begin
-            // four cycles a pilot: both states, then both table versions
+            // four cycles a pilot: both states, and both table versions twice
             state_we    = init_count[1] == 1'b0;
             state_waddr = {init_count[0], init_count[8:2]};
             state_wdata = init_count[0] ? {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], 6'b0}
                                         : {{2{cfg_gain_init[15]}}, cfg_gain_init[15:0], 6'b0};
-            table_we    = 1'b1;
-            table_waddr = {init_count[1], init_count[0], init_count[8:2]};
-            table_wdata = init_count[0] ? 36'd0
-                        : {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], {2{cfg_gain_init[15]}}, cfg_gain_init[15:0]};
+            gain_we     = 1'b1;
+            gain_waddr  = {init_count[1], init_count[8:2]};
+            gain_wdata  = {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], {2{cfg_gain_init[15]}}, cfg_gain_init[15:0]};
+            step_we     = 1'b1;
+            step_waddr  = {init_count[1], init_count[8:2]};
+            step_wdata  = '0;
         end
 
         if (seq == SQ_PASS) begin
@@ -633,16 +643,8 @@ module gy_track #(
                 state_we    = 1'b1;
                 state_waddr = {1'b1, pilot2};
             end
-            if (pass_phase == 3'd1 && op2) begin
-                table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b0, pilot2};
-                table_wdata = {pa_gn_im, pa_gn_re};
-            end
-            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) begin
-                table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b1, pilot2 - 7'd1};
-                table_wdata = {pa_step_im, pa_step_re};
-            end
+            if (pass_phase == 3'd1 && op2) gain_we = 1'b1;
+            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) step_we = 1'b1;
         end
     end
 
@@ -769,8 +771,8 @@ module gy_track #(
                         pa_s_im      <= signed_add(pa_e_im, pa_sign[1], pa_e_re, !pa_sign[0]);
                         pa_sign_prev <= pa_sign_cur;
                         pa_sign_cur  <= pa_sign;
-                        pa_g_re      <= table_q[17:0];
-                        pa_g_im      <= table_q[35:18];
+                        pa_g_re      <= gain_q[17:0];
+                        pa_g_im      <= gain_q[35:18];
                     end
                     if (op2) begin
                         pa_u_re  <= rnd14_sat18(sum_conj_re);
@@ -865,29 +867,23 @@ module gy_track #(
     always_ff @(posedge clk_proc) begin
         if (seq == SQ_BUILD_LOAD) begin
             // pilot 34 first, then six steps bring t to 6 at DC
-            if (load_count == 4'd1) {next_g_im, next_g_re} <= table_q;
-            if (load_count == 4'd2) {next_step_im, next_step_re} <= table_q;
             if (load_count == 4'd3) begin
-                acc_re  <= 23'(next_g_re);
-                acc_im  <= 23'(next_g_im);
-                step_re <= next_step_re;
-                step_im <= next_step_im;
+                acc_re  <= 23'($signed(gain_q[17:0]));
+                acc_im  <= 23'($signed(gain_q[35:18]));
+                step_re <= step_q[17:0];
+                step_im <= step_q[35:18];
             end
             if (load_count > 4'd3) begin
                 acc_re <= acc_re + 23'(step_re);
                 acc_im <= acc_im + 23'(step_im);
             end
-            seg_read <= '0;
         end else if (seq == SQ_BUILD) begin
-            if (seg_read != 2'd3) seg_read <= seg_read + 2'd1;
-            if (seg_read == 2'd1) {next_g_im, next_g_re} <= table_q;
-            if (seg_read == 2'd2) {next_step_im, next_step_re} <= table_q;
+            // the next segment's words are read from its start
             if (seg_left == 8'd1) begin
-                acc_re   <= 23'(next_g_re);
-                acc_im   <= 23'(next_g_im);
-                step_re  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : next_step_re;
-                step_im  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : next_step_im;
-                seg_read <= '0;
+                acc_re   <= 23'($signed(gain_q[17:0]));
+                acc_im   <= 23'($signed(gain_q[35:18]));
+                step_re  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : step_q[17:0];
+                step_im  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : step_q[35:18];
             end else begin
                 acc_re <= acc_re + 23'(step_re);
                 acc_im <= acc_im + 23'(step_im);
@@ -1301,6 +1297,10 @@ module gy_track #(
                != (intent_full[w_next_full[1:0]] == w_next_full
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
+        if (!rst && seq == SQ_PASS && gain_we && gain_waddr == table_raddr)
+            $error("gy_track: gain write meets the gain read at pilot %0d", pilot1);
+        if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && (gain_we || step_we))
+            $error("gy_track: gain table written during a build");
         if (!rst && seq == SQ_IDLE && !sequence_break && window_any && slot_done[pick_symbol[1:0]]
             && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == desc_word[31:0]))
             $error("gy_track: short tag compare differs for window %0d", desc_word[31:0]);
