@@ -197,12 +197,17 @@ module gy_track #(
                           && (res_quad <= 8'd103 || res_quad >= 8'd152)
                           && ({res_pilot, 1'b0} + {2'b0, res_pilot} == res_offset);
 
-    logic [35:0] capture_mem [0:255];
-    logic [7:0]  capture_raddr;
+    // A window is picked only when all its pilots are in, and the next
+    // window of the same half comes two symbols later, so the pass never
+    // reads a pilot as it is written. No collision bypass is needed.
+    (* no_rw_check *) logic [35:0] capture_mem [0:255];
+    logic [7:0]  capture_raddr, capture_waddr;
     logic [35:0] capture_q;
 
+    assign capture_waddr = {capture_half, res_pilot};
+
     always_ff @(posedge clk_proc) begin
-        if (res_is_pilot) capture_mem[{capture_half, res_pilot}] <= res_data_q;
+        if (res_is_pilot) capture_mem[capture_waddr] <= res_data_q;
         capture_q <= capture_mem[capture_raddr];
     end
 
@@ -341,7 +346,9 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // state_mem: {imaginary, p}, 24-bit LMS states
     // gain_mem, step_mem: {version, p}, version = symbol parity of the build
-    logic [23:0] state_mem [0:255];
+    // The pass writes in phases 4 and 0 and uses the words read in phases
+    // 5 and 2, so no collision bypass is needed.
+    (* no_rw_check *) logic [23:0] state_mem [0:255];
     logic [7:0]  state_raddr, state_waddr;
     logic        state_we;
     logic [23:0] state_wdata, state_q;
@@ -1297,6 +1304,11 @@ module gy_track #(
                != (intent_full[w_next_full[1:0]] == w_next_full
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
+        if (!rst && seq == SQ_PASS && w_usable && res_is_pilot && capture_waddr[7] == w_half)
+            $error("gy_track: pilot %0d captured into the half that the pass reads", res_pilot);
+        if (!rst && seq == SQ_PASS && state_we && state_waddr == state_raddr
+            && (pass_phase == 3'd5 || pass_phase == 3'd2))
+            $error("gy_track: state write meets the state read at pilot %0d", pilot1);
         if (!rst && seq == SQ_PASS && gain_we && gain_waddr == table_raddr)
             $error("gy_track: gain write meets the gain read at pilot %0d", pilot1);
         if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && (gain_we || step_we))
