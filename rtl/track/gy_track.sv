@@ -572,12 +572,13 @@ module gy_track #(
     logic [3:0]         load_count;
     logic [2:0]         drain_count;
 
-    // stage 1: bin issued, stage 2: index read, stage 3: multiply issue
-    logic               b1_valid, b1_zero, b1_high;
+    // stage 1: bin issued and index picked, stage 2: levels, stage 3:
+    // multiply issue. The record word is read a bin ahead, so the block RAM
+    // output goes only through the byte pick before its register.
+    logic               b1_valid, b1_zero;
+    logic [7:0]         b1_index;
     logic signed [17:0] b1_g_re, b1_g_im;
     logic               b2_valid;
-    logic [7:0]         b2_index;
-    assign b2_index = b1_high ? record_q[15:8] : record_q[7:0];
     logic               b3_valid, b4_valid;
 
     function automatic logic [6:0] seg_pilot(input logic [6:0] e);
@@ -594,10 +595,15 @@ module gy_track #(
         return 8'd12;
     endfunction
 
-    // active subcarrier a of bin b, word a >> 1 of the record
-    logic [9:0] bin_active;
+    // active subcarrier a of bin b + 1, word a >> 1 of the record, and the
+    // byte of bin b (a odd in the high byte)
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] ahead_active;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic       bin_high;
     logic       bin_zero;
-    assign bin_active = (bin <= 10'd420) ? bin + 10'd419 : bin - 10'd604;
+    assign ahead_active = (bin <= 10'd419) ? bin + 10'd420 : bin - 10'd603;
+    assign bin_high     = (bin <= 10'd420) ? !bin[0] : bin[0];
     assign bin_zero   = bin == 10'd0 || (bin > 10'd420 && bin < 10'd604) || !build_record_ok;
 
     // ------------------------------------------------------------------------
@@ -619,7 +625,7 @@ module gy_track #(
         step_wdata    = {pa_step_im, pa_step_re};
 
         if (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) begin
-            record_raddr = {build_sym[1:0], bin_active[9:1]};
+            record_raddr = {build_sym[1:0], ahead_active[9:1]};
             table_raddr  = {build_sym[0], seg_pilot(segment + 7'd1)};
             if (seq == SQ_BUILD_LOAD)
                 table_raddr = {build_sym[0], 7'd34};
@@ -847,8 +853,8 @@ module gy_track #(
 
         // build operands, index levels and gains
         if (b1_valid) begin
-            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[7:4]]));
-            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[3:0]]));
+            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[7:4]]));
+            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[3:0]]));
             pa_g_re <= b1_g_re;
             pa_g_im <= b1_g_im;
         end
@@ -908,7 +914,7 @@ module gy_track #(
         end else begin
             b1_valid <= seq == SQ_BUILD;
             b1_zero  <= bin_zero;
-            b1_high  <= bin_active[0];
+            b1_index <= bin_high ? record_q[15:8] : record_q[7:0];
             b1_g_re  <= build_unit ? UNIT_GAIN : sat18(25'(acc_re));
             b1_g_im  <= build_unit ? 18'sd0 : sat18(25'(acc_im));
 
