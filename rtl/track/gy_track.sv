@@ -852,9 +852,12 @@ module gy_track #(
         end
 
         // build operands, index levels and gains
+        // The zero flag enters the table address so that synthesis cannot
+        // move the index register behind the table and put the record read
+        // back in front of it. The level of a zero bin is never used.
         if (b1_valid) begin
-            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[7:4]]));
-            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[3:0]]));
+            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[7:4] ^ {4{b1_zero}}]));
+            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[3:0] ^ {4{b1_zero}}]));
             pa_g_re <= b1_g_re;
             pa_g_im <= b1_g_im;
         end
