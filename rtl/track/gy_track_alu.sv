@@ -364,10 +364,23 @@ module gy_track_alu #(
         endcase
     end
 
+    // ---- angle and y adders ----
+    // One adder each, the subtraction taken as an inverted operand with the
+    // carry entering through a guard bit.
+    logic        z_subtract;
+    logic [23:0] z_operand;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] z_sum, y_sum;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign z_subtract = state == ST_NEXT || !direction;
+    assign z_operand  = (state == ST_NEXT) ? last_angle : atan_table[step];
+    assign z_sum      = {z, 1'b1} + {z_operand ^ {24{z_subtract}}, z_subtract};
+    assign y_sum      = {ys[23:0], 1'b1} + {shifted ^ {24{direction}}, direction};
+
     always_ff @(posedge clk_proc) begin
         case (state)
             // eps_f replaces eps_phi only in the frequency-locked part
-            ST_NEXT: if (job == JOB_DTHETA && fll) z <= last_valid ? z - last_angle : 24'd0;
+            ST_NEXT: if (job == JOB_DTHETA && fll) z <= last_valid ? z_sum[24:1] : 24'd0;
             ST_A_CLEAR: begin
                 ys       <= (job == JOB_PHI) ? 44'(q_phi_im) : q_tau_im;
                 sticky_x <= 1'b0;
@@ -383,19 +396,21 @@ module gy_track_alu #(
                 shifted <= acc[23:0];
                 z       <= 24'h800000;
             end
+            // direction set, so the y adder subtracts in the next state
             ST_A_NEG1: begin
-                shifted <= ys[23:0];
-                ys      <= '0;
+                shifted   <= ys[23:0];
+                ys        <= '0;
+                direction <= 1'b1;
             end
-            ST_A_NEG2: ys[23:0] <= ys[23:0] - shifted;
+            ST_A_NEG2: ys[23:0] <= y_sum[24:1];
             ST_A_ITER0: begin
                 shifted   <= shift_in >>> step;
                 direction <= !ys[23];
             end
             ST_A_ITER1: begin
                 shifted  <= shift_in >>> step;
-                ys[23:0] <= direction ? ys[23:0] - shifted : ys[23:0] + shifted;
-                z        <= direction ? z + atan_table[step] : z - atan_table[step];
+                ys[23:0] <= y_sum[24:1];
+                z        <= z_sum[24:1];
             end
             default: ;
         endcase
