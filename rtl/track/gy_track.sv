@@ -178,36 +178,37 @@ module gy_track #(
     end
 
     // Pilot k = 12p - 414 sits at bin b with b[1:0] = 2. With c = b >> 2,
-    // p = (c + 104) / 3 above DC and (c - 152) / 3 below it, exact only when
-    // the division leaves no remainder.
-    logic [7:0]  res_quad;
-    logic [8:0]  res_offset;
+    // the offset (c + 104) mod 256 is 3p, and 208 or more falls between the
+    // pilots on either side of DC.
+    logic [7:0]  res_offset;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] res_times171;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [6:0]  res_pilot;
     logic        res_is_pilot;
+    logic        res_capture;
 
-    assign res_quad     = res_bin_q[9:2];
-    assign res_offset   = (res_quad <= 8'd103) ? 9'(res_quad) + 9'd104 : 9'(res_quad) - 9'd152;
+    assign res_offset   = res_bin_q[9:2] + 8'd104;
     assign res_times171 = {res_offset, 7'b0} + {2'b0, res_offset, 5'b0} + {4'b0, res_offset, 3'b0}
-                        + {6'b0, res_offset, 1'b0} + {7'b0, res_offset};
+                        + {6'b0, res_offset, 1'b0} + {8'b0, res_offset};
     assign res_pilot    = res_times171[15:9];
-    assign res_is_pilot = res_valid_q && res_bin_q[1:0] == 2'b10
-                          && (res_quad <= 8'd103 || res_quad >= 8'd152)
-                          && ({res_pilot, 1'b0} + {2'b0, res_pilot} == res_offset);
+    assign res_capture  = res_valid_q && res_bin_q[1:0] == 2'b10;
+    assign res_is_pilot = res_capture && res_offset <= 8'd207
+                          && ({1'b0, res_pilot, 1'b0} + {2'b0, res_pilot} == {1'b0, res_offset});
 
+    // Every bin with b[1:0] = 2 is written at its offset, and the pass reads
+    // only the offsets 3p, so the pilot test stays off the write port.
     // A window is picked only when all its pilots are in, and the next
     // window of the same half comes two symbols later, so the pass never
     // reads a pilot as it is written. No collision bypass is needed.
-    (* no_rw_check *) logic [35:0] capture_mem [0:255];
-    logic [7:0]  capture_raddr, capture_waddr;
+    (* no_rw_check *) logic [35:0] capture_mem [0:511];
+    logic [8:0]  capture_raddr, capture_waddr;
     logic [35:0] capture_q;
 
-    assign capture_waddr = {capture_half, res_pilot};
+    assign capture_waddr = {capture_half, res_offset};
 
     always_ff @(posedge clk_proc) begin
-        if (res_is_pilot) capture_mem[capture_waddr] <= res_data_q;
+        if (res_capture) capture_mem[capture_waddr] <= res_data_q;
         capture_q <= capture_mem[capture_raddr];
     end
 
@@ -610,7 +611,7 @@ module gy_track #(
     // Memory addressing and multiplier operands
     // ------------------------------------------------------------------------
     always_comb begin
-        capture_raddr = {w_half, pilot0};
+        capture_raddr = {w_half, {pilot0, 1'b0} + {1'b0, pilot0}};
         record_raddr  = {w_symbol[1:0], sign_word - ((pilot0 >= 7'd35) ? 9'd1 : 9'd0)};
         state_raddr   = {1'b0, pilot1};
         table_raddr   = {w_symbol[0], pilot1};
@@ -1313,7 +1314,7 @@ module gy_track #(
                != (intent_full[w_next_full[1:0]] == w_next_full
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
-        if (!rst && seq == SQ_PASS && w_usable && res_is_pilot && capture_waddr[7] == w_half)
+        if (!rst && seq == SQ_PASS && w_usable && res_is_pilot && capture_waddr[8] == w_half)
             $error("gy_track: pilot %0d captured into the half that the pass reads", res_pilot);
         if (!rst && seq == SQ_PASS && state_we && state_waddr == state_raddr
             && (pass_phase == 3'd5 || pass_phase == 3'd2))
