@@ -274,7 +274,10 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Index records, four slots of 512 words (slot = symbol mod 4)
     // ------------------------------------------------------------------------
-    logic [15:0] record_mem [0:2047];
+    // A slot is fetched only while no build or pass reads it (a build waits
+    // for its record, and a window's slot is fetched again four symbols
+    // later), so the memory needs no collision bypass.
+    (* no_rw_check *) logic [15:0] record_mem [0:2047];
     logic [10:0] record_raddr;
     logic [15:0] record_q;
 
@@ -1319,6 +1322,10 @@ module gy_track #(
         if (!rst && seq == SQ_PASS && state_we && state_waddr == state_raddr
             && (pass_phase == 3'd5 || pass_phase == 3'd2))
             $error("gy_track: state write meets the state read at pilot %0d", pilot1);
+        if (!rst && seq == SQ_PASS && w_usable && fetch_busy && pf_symbol[1:0] == w_symbol[1:0])
+            $error("gy_track: record slot %0d fetched while the pass reads it", w_symbol[1:0]);
+        if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && fetch_busy && pf_symbol[1:0] == build_sym[1:0])
+            $error("gy_track: record slot %0d fetched while the build reads it", build_sym[1:0]);
         if (!rst && seq == SQ_PASS && gain_we && gain_waddr == table_raddr)
             $error("gy_track: gain write meets the gain read at pilot %0d", pilot1);
         if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && (gain_we || step_we))
