@@ -400,8 +400,6 @@ module gy_track #(
         mul_u_im <= mul_u_im_d;
         mul_p0   <= mul_x_re * mul_u_re;
         mul_p1   <= mul_x_im * mul_u_im;
-        mul_p2   <= mul_x_im * mul_u_re;
-        mul_p3   <= mul_x_re * mul_u_im;
     end
 
     logic signed [37:0] sum_direct_re, sum_direct_im;   // a b
@@ -505,10 +503,6 @@ module gy_track #(
     logic signed [31:0] pa_pp_re, pa_pp_im;
     logic [35:0]        pa_b_term;
 
-    logic signed [25:0] q_phi_re, q_phi_im;
-    logic signed [43:0] q_tau_re, q_tau_im;
-    logic signed [45:0] a_m;
-    logic [39:0]        b_m;
 
     // ---- pass op validity: op group g handles pilot pass_frame - g ----
     logic [6:0] pilot0, pilot1, pilot2;
@@ -530,6 +524,8 @@ module gy_track #(
 
     // ---- angles, loop gains and estimate ----
     logic               alu_start, alu_done, avg_clear;
+    logic [2:0]         alu_sum_addr;
+    logic signed [47:0] sum_word;
     logic signed [51:0] alu_result;
     logic               wr_dtheta, wr_df, wr_dpos, wr_drho;
     logic               thr_pass;
@@ -542,12 +538,8 @@ module gy_track #(
         .cancel     (w_mode == MODE_CANCEL),
         .last_valid (last_valid),
         .avg_clear  (avg_clear),
-        .q_phi_re   (q_phi_re),
-        .q_phi_im   (q_phi_im),
-        .q_tau_re   (q_tau_re),
-        .q_tau_im   (q_tau_im),
-        .a_m        (a_m),
-        .b_m        (b_m),
+        .sum_addr   (alu_sum_addr),
+        .sum_word   (sum_word),
         .kp_phi     (cfg_kp_phi),
         .ki_phi     (cfg_ki_phi),
         .kp_tau     (cfg_kp_tau),
@@ -776,8 +768,6 @@ module gy_track #(
                         pa_e_re  <= e_re_next;
                         pa_e_im  <= e_im_next;
                     end
-                    if (op2 && pilot2 != 7'd0 && w_gain_en)
-                        a_m <= a_m + 46'(pa_a_term) + 46'(pa_a_negate);
                     if (op2) pa_gn_im <= gain_of(pa_ns);
                 end
                 3'd1: begin
@@ -803,10 +793,6 @@ module gy_track #(
                         pa_delta <= w_gain_en ? delta : 28'sd0;
                         pa_st    <= state_q;
                     end
-                    if (op2 && w_usable) begin
-                        q_phi_re <= q_phi_re + 26'(pa_u_re);
-                        q_phi_im <= q_phi_im + 26'(pa_u_im);
-                    end
                     if (op2) begin
                         pa_step_re <= rnd16_sat18(38'($signed(mul_p0[31:0]) - pa_pp_re));
                         pa_step_im <= rnd16_sat18(38'($signed(mul_p1[31:0]) - pa_pp_im));
@@ -831,14 +817,8 @@ module gy_track #(
                         pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
                         pa_gn_re  <= gain_of(pa_ns);
                     end
-                    if (op1 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
                 end
-                default: begin
-                    if (op2 && pilot2 >= 7'd4 && w_usable) begin
-                        q_tau_re <= q_tau_re + 44'(sum_conj_re);
-                        q_tau_im <= q_tau_im + 44'(sum_conj_im);
-                    end
-                end
+                default: ;
             endcase
         end else if (seq == SQ_SETUP) begin
             // k_0 A = -414 A, 414 = 512 - 64 - 32 - 2
@@ -847,12 +827,6 @@ module gy_track #(
             kA_step <= {offset_ext[22:0], 3'b0} + {offset_ext[23:0], 2'b0};
         end else if (seq == SQ_IDLE) begin
             sign_word <= 9'd3;
-            q_phi_re <= '0;
-            q_phi_im <= '0;
-            q_tau_re <= '0;
-            q_tau_im <= '0;
-            a_m      <= '0;
-            b_m      <= '0;
         end
 
         // build operands, index levels and gains
@@ -864,6 +838,79 @@ module gy_track #(
             pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[3:0] ^ {4{b1_zero}}]));
             pa_g_re <= b1_g_re;
             pa_g_im <= b1_g_im;
+        end
+    end
+
+    // ---- pilot sums ----
+    // The six sums sit in LUT memory and share one adder, each in a phase
+    // of its own, and the first add of each, in frame 2, starts from zero.
+    // Q_tau's imaginary part is added in phase 2 from the products of
+    // phase 5, which multipliers 2 and 3 hold for it. The serial unit reads
+    // the sums through the same port after the pass.
+    localparam logic [2:0] SUM_TAU_RE = 3'd0;
+    localparam logic [2:0] SUM_TAU_IM = 3'd1;
+    localparam logic [2:0] SUM_PHI_RE = 3'd2;
+    localparam logic [2:0] SUM_PHI_IM = 3'd3;
+    localparam logic [2:0] SUM_A      = 3'd4;
+    localparam logic [2:0] SUM_B      = 3'd5;
+
+    logic signed [47:0] sum_mem [0:7];
+    logic [2:0]         sum_addr;
+    logic signed [47:0] sum_term;
+    logic               sum_enable, sum_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [48:0]        sum_next;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_comb begin
+        sum_addr   = alu_sum_addr;
+        sum_term   = 48'(sum_conj_re);
+        sum_enable = op2 && pilot2 >= 7'd4 && w_usable;
+        sum_carry  = 1'b0;
+        if (seq == SQ_PASS) begin
+            case (pass_phase)
+                3'd0: begin
+                    sum_addr   = SUM_A;
+                    sum_term   = 48'(pa_a_term);
+                    sum_enable = op2 && pilot2 != 7'd0 && w_gain_en;
+                    sum_carry  = pa_a_negate;
+                end
+                3'd1: begin
+                    sum_addr   = SUM_B;
+                    sum_term   = 48'($signed({1'b0, pa_b_term}));
+                    sum_enable = op2 && w_gain_en;
+                end
+                3'd2: begin
+                    sum_addr   = SUM_TAU_IM;
+                    sum_term   = 48'(sum_conj_im);
+                end
+                3'd3: begin
+                    sum_addr   = SUM_PHI_RE;
+                    sum_term   = 48'(pa_u_re);
+                    sum_enable = op2 && w_usable;
+                end
+                3'd4: begin
+                    sum_addr   = SUM_PHI_IM;
+                    sum_term   = 48'(pa_u_im);
+                    sum_enable = op2 && w_usable;
+                end
+                default: sum_addr = SUM_TAU_RE;
+            endcase
+        end
+    end
+
+    assign sum_word = sum_mem[sum_addr];
+    assign sum_next = {(pass_frame == 7'd2) ? 48'd0 : sum_word, 1'b1}
+                    + {sum_enable ? sum_term : 48'd0, sum_enable && sum_carry};
+
+    always_ff @(posedge clk_proc) begin
+        if (op2) sum_mem[sum_addr] <= sum_next[48:1];
+    end
+
+    always_ff @(posedge clk_proc) begin
+        if (!(seq == SQ_PASS && pass_phase == 3'd5)) begin
+            mul_p2 <= mul_x_im * mul_u_re;
+            mul_p3 <= mul_x_re * mul_u_im;
         end
     end
 

@@ -12,12 +12,9 @@ module gy_track_alu #(
     input  logic               last_valid,
     input  logic               avg_clear,
 
-    input  logic signed [25:0] q_phi_re,
-    input  logic signed [25:0] q_phi_im,
-    input  logic signed [43:0] q_tau_re,
-    input  logic signed [43:0] q_tau_im,
-    input  logic signed [45:0] a_m,
-    input  logic        [39:0] b_m,
+    // pilot sums, read from the pass memory
+    output logic [2:0]         sum_addr,
+    input  logic signed [47:0] sum_word,
 
     input  logic [3:0]         kp_phi,
     input  logic [3:0]         ki_phi,
@@ -67,7 +64,15 @@ module gy_track_alu #(
     } state_t;
     state_t state, state_next;
 
-    typedef enum logic [2:0] {B_ZERO, B_Q, B_S, B_Z, B_M, B_AVG_A, B_AVG_B} bsel_t;
+    typedef enum logic [2:0] {B_ZERO, B_SUM, B_S, B_Z, B_AVG_A, B_AVG_B} bsel_t;
+
+    // word order of the pass memory
+    localparam logic [2:0] SUM_TAU_RE = 3'd0;
+    localparam logic [2:0] SUM_TAU_IM = 3'd1;
+    localparam logic [2:0] SUM_PHI_RE = 3'd2;
+    localparam logic [2:0] SUM_PHI_IM = 3'd3;
+    localparam logic [2:0] SUM_A      = 3'd4;
+    localparam logic [2:0] SUM_B      = 3'd5;
 
     logic [3:0] job;
     logic [3:0] step;
@@ -121,10 +126,9 @@ module gy_track_alu #(
 
     always_comb begin
         case (b_sel)
-            B_Q:     b_operand = job_phi ? 52'(q_phi_re) : 52'(q_tau_re);
+            B_SUM:   b_operand = 52'(sum_word);
             B_S:     b_operand = 52'(shifted);
             B_Z:     b_operand = constant_bit ? {{5{z[23]}}, z, 23'd0} : 52'sd0;
-            B_M:     b_operand = job_est_b ? 52'($signed({1'b0, b_m})) : 52'(a_m);
             B_AVG_A: b_operand = 52'(a_avg);
             B_AVG_B: b_operand = 52'(b_avg);
             default: b_operand = '0;
@@ -172,12 +176,23 @@ module gy_track_alu #(
         endcase
     end
 
+    // The sum address is registered from the next state as well. The angle
+    // starts from idle only for eps_tau.
+    always_ff @(posedge clk_proc) begin
+        case (state_next)
+            ST_A_CLEAR: sum_addr <= (state == ST_IDLE) ? SUM_TAU_IM : SUM_PHI_IM;
+            ST_A_LOAD:  sum_addr <= job_phi ? SUM_PHI_RE : SUM_TAU_RE;
+            ST_E_LOAD:  sum_addr <= job_est_b ? SUM_B : SUM_A;
+            default: ;
+        endcase
+    end
+
     always_ff @(posedge clk_proc) begin
         b_sel    <= B_ZERO;
         b_invert <= 1'b0;
         b_carry  <= 1'b0;
         case (state_next)
-            ST_A_LOAD:  b_sel <= B_Q;
+            ST_A_LOAD:  b_sel <= B_SUM;
             ST_A_NEG1: begin
                 b_sel    <= B_S;
                 b_invert <= 1'b1;
@@ -190,7 +205,7 @@ module gy_track_alu #(
             end
             ST_M_STEP:  b_sel <= B_Z;
             ST_SHIFT:   b_carry <= shift_carry_next;
-            ST_E_LOAD:  b_sel <= B_M;
+            ST_E_LOAD:  b_sel <= B_SUM;
             ST_E_SUB, ST_E_ADD: begin
                 b_sel    <= bsel_t'(job_est_b ? B_AVG_B : B_AVG_A);
                 b_invert <= state_next == ST_E_SUB;
@@ -382,7 +397,7 @@ module gy_track_alu #(
             // eps_f replaces eps_phi only in the frequency-locked part
             ST_NEXT: if (job == JOB_DTHETA && fll) z <= last_valid ? z_sum[24:1] : 24'd0;
             ST_A_CLEAR: begin
-                ys       <= (job == JOB_PHI) ? 44'(q_phi_im) : q_tau_im;
+                ys       <= sum_word[43:0];
                 sticky_x <= 1'b0;
                 sticky_y <= 1'b0;
                 z        <= '0;
