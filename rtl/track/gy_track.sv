@@ -854,6 +854,22 @@ module gy_track #(
     localparam logic [2:0] SUM_A      = 3'd4;
     localparam logic [2:0] SUM_B      = 3'd5;
 
+    // The frame conditions are registered as the frame count steps, to keep
+    // the count compares off the adder.
+    logic sum_active, sum_first, sum_tau, sum_a;
+
+    always_ff @(posedge clk_proc) begin
+        if (seq != SQ_PASS) begin
+            sum_active <= 1'b0;
+            sum_first  <= 1'b0;
+        end else if (pass_phase == 3'd4) begin
+            sum_active <= pass_frame >= 7'd1 && pass_frame <= 7'd70;
+            sum_first  <= pass_frame == 7'd1;
+            sum_tau    <= pass_frame >= 7'd5;
+            sum_a      <= pass_frame != 7'd1;
+        end
+    end
+
     logic signed [47:0] sum_mem [0:7];
     logic [2:0]         sum_addr;
     logic signed [47:0] sum_term;
@@ -865,20 +881,20 @@ module gy_track #(
     always_comb begin
         sum_addr   = alu_sum_addr;
         sum_term   = 48'(sum_conj_re);
-        sum_enable = op2 && pilot2 >= 7'd4 && w_usable;
+        sum_enable = sum_active && sum_tau && w_usable;
         sum_carry  = 1'b0;
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd0: begin
                     sum_addr   = SUM_A;
                     sum_term   = 48'(pa_a_term);
-                    sum_enable = op2 && pilot2 != 7'd0 && w_gain_en;
+                    sum_enable = sum_active && sum_a && w_gain_en;
                     sum_carry  = pa_a_negate;
                 end
                 3'd1: begin
                     sum_addr   = SUM_B;
                     sum_term   = 48'($signed({1'b0, pa_b_term}));
-                    sum_enable = op2 && w_gain_en;
+                    sum_enable = sum_active && w_gain_en;
                 end
                 3'd2: begin
                     sum_addr   = SUM_TAU_IM;
@@ -887,12 +903,12 @@ module gy_track #(
                 3'd3: begin
                     sum_addr   = SUM_PHI_RE;
                     sum_term   = 48'(pa_u_re);
-                    sum_enable = op2 && w_usable;
+                    sum_enable = sum_active && w_usable;
                 end
                 3'd4: begin
                     sum_addr   = SUM_PHI_IM;
                     sum_term   = 48'(pa_u_im);
-                    sum_enable = op2 && w_usable;
+                    sum_enable = sum_active && w_usable;
                 end
                 default: sum_addr = SUM_TAU_RE;
             endcase
@@ -900,11 +916,11 @@ module gy_track #(
     end
 
     assign sum_word = sum_mem[sum_addr];
-    assign sum_next = {(pass_frame == 7'd2) ? 48'd0 : sum_word, 1'b1}
+    assign sum_next = {sum_first ? 48'd0 : sum_word, 1'b1}
                     + {sum_enable ? sum_term : 48'd0, sum_enable && sum_carry};
 
     always_ff @(posedge clk_proc) begin
-        if (op2) sum_mem[sum_addr] <= sum_next[48:1];
+        if (sum_active) sum_mem[sum_addr] <= sum_next[48:1];
     end
 
     always_ff @(posedge clk_proc) begin
