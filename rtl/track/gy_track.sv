@@ -712,6 +712,19 @@ module gy_track #(
     assign e_re_next = rnd16_sat18(sum_direct_re);
     assign e_im_next = rnd16_sat18(sum_direct_im);
 
+    // ---- shared rounding by 14 ----
+    // U in the pass and Z in the build take one rounder. The select is
+    // registered, and is still set in the cycle after the pass, when no Z
+    // is read.
+    logic               round_conj;
+    logic signed [17:0] r14_re, r14_im;
+
+    always_ff @(posedge clk_proc)
+        round_conj <= seq == SQ_SETUP || seq == SQ_PASS;
+
+    assign r14_re = rnd14_sat18(round_conj ? sum_conj_re : sum_direct_re);
+    assign r14_im = rnd14_sat18(round_conj ? sum_conj_im : sum_direct_im);
+
     function automatic logic signed [18:0] signed_add(input logic signed [17:0] a, input logic positive_a,
                                                      input logic signed [17:0] b, input logic positive_b);
         logic signed [18:0] ta, tb;
@@ -782,8 +795,8 @@ module gy_track #(
                         pa_g_im      <= gain_q[35:18];
                     end
                     if (op2) begin
-                        pa_u_re  <= rnd14_sat18(sum_conj_re);
-                        pa_u_im  <= rnd14_sat18(sum_conj_im);
+                        pa_u_re  <= r14_re;
+                        pa_u_im  <= r14_im;
                     end
                 end
                 3'd2: begin
@@ -993,8 +1006,8 @@ module gy_track #(
             b3_valid <= b2_valid;
             b4_valid <= b3_valid;
             z_valid  <= b4_valid;
-            z_re     <= rnd14_sat18(sum_direct_re);
-            z_im     <= rnd14_sat18(sum_direct_im);
+            z_re     <= r14_re;
+            z_im     <= r14_im;
         end
     end
 
