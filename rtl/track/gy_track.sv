@@ -524,7 +524,7 @@ module gy_track #(
 
     // ---- angles, loop gains and estimate ----
     logic               alu_start, alu_done, avg_clear;
-    logic [2:0]         alu_sum_addr;
+    logic [2:0]         sum_addr, sum_addr_next;
     logic signed [47:0] sum_word;
     logic signed [51:0] alu_result;
     logic               wr_dtheta, wr_df, wr_dpos, wr_drho;
@@ -538,7 +538,9 @@ module gy_track #(
         .cancel     (w_mode == MODE_CANCEL),
         .last_valid (last_valid),
         .avg_clear  (avg_clear),
-        .sum_addr   (alu_sum_addr),
+        .pass_next  (seq == SQ_SETUP || seq == SQ_PASS),
+        .pass_addr  (sum_addr_next),
+        .sum_addr   (sum_addr),
         .sum_word   (sum_word),
         .kp_phi     (cfg_kp_phi),
         .ki_phi     (cfg_ki_phi),
@@ -884,46 +886,55 @@ module gy_track #(
     end
 
     logic signed [47:0] sum_mem [0:7];
-    logic [2:0]         sum_addr;
     logic signed [47:0] sum_term;
     logic               sum_enable, sum_carry;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [48:0]        sum_next;   // bit 0 is the guard
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The address is registered in the serial unit, from the sum of the next
+    // phase during the pass.
     always_comb begin
-        sum_addr   = alu_sum_addr;
+        sum_addr_next = SUM_A;
+        if (seq == SQ_PASS) begin
+            case (pass_phase)
+                3'd0:    sum_addr_next = SUM_B;
+                3'd1:    sum_addr_next = SUM_TAU_RE;
+                3'd5:    sum_addr_next = SUM_TAU_IM;
+                3'd2:    sum_addr_next = SUM_PHI_RE;
+                3'd3:    sum_addr_next = SUM_PHI_IM;
+                default: sum_addr_next = SUM_A;
+            endcase
+        end
+    end
+
+    always_comb begin
         sum_term   = 48'(sum_conj_re);
         sum_enable = sum_active && sum_tau && w_usable;
         sum_carry  = 1'b0;
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd0: begin
-                    sum_addr   = SUM_A;
                     sum_term   = 48'(pa_a_term);
                     sum_enable = sum_active && sum_a && w_gain_en;
                     sum_carry  = pa_a_negate;
                 end
                 3'd1: begin
-                    sum_addr   = SUM_B;
                     sum_term   = 48'($signed({1'b0, pa_b_term}));
                     sum_enable = sum_active && w_gain_en;
                 end
                 3'd2: begin
-                    sum_addr   = SUM_TAU_IM;
                     sum_term   = 48'(sum_conj_im);
                 end
                 3'd3: begin
-                    sum_addr   = SUM_PHI_RE;
                     sum_term   = 48'(pa_u_re);
                     sum_enable = sum_active && w_usable;
                 end
                 3'd4: begin
-                    sum_addr   = SUM_PHI_IM;
                     sum_term   = 48'(pa_u_im);
                     sum_enable = sum_active && w_usable;
                 end
-                default: sum_addr = SUM_TAU_RE;
+                default: ;
             endcase
         end
     end

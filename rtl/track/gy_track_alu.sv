@@ -12,7 +12,10 @@ module gy_track_alu #(
     input  logic               last_valid,
     input  logic               avg_clear,
 
-    // pilot sums, read from the pass memory
+    // pilot sums, read from the pass memory, whose address is registered
+    // here for the pass as well
+    input  logic               pass_next,
+    input  logic [2:0]         pass_addr,
     output logic [2:0]         sum_addr,
     input  logic signed [47:0] sum_word,
 
@@ -179,12 +182,16 @@ module gy_track_alu #(
     // The sum address is registered from the next state as well. The angle
     // starts from idle only for eps_tau.
     always_ff @(posedge clk_proc) begin
-        case (state_next)
-            ST_A_CLEAR: sum_addr <= (state == ST_IDLE) ? SUM_TAU_IM : SUM_PHI_IM;
-            ST_A_LOAD:  sum_addr <= job_phi ? SUM_PHI_RE : SUM_TAU_RE;
-            ST_E_LOAD:  sum_addr <= job_est_b ? SUM_B : SUM_A;
-            default: ;
-        endcase
+        if (pass_next) begin
+            sum_addr <= pass_addr;
+        end else begin
+            case (state_next)
+                ST_A_CLEAR: sum_addr <= (state == ST_IDLE) ? SUM_TAU_IM : SUM_PHI_IM;
+                ST_A_LOAD:  sum_addr <= job_phi ? SUM_PHI_RE : SUM_TAU_RE;
+                ST_E_LOAD:  sum_addr <= job_est_b ? SUM_B : SUM_A;
+                default: ;
+            endcase
+        end
     end
 
     always_ff @(posedge clk_proc) begin
