@@ -640,7 +640,6 @@ module gy_track #(
             gain_wdata  = {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], {2{cfg_gain_init[15]}}, cfg_gain_init[15:0]};
             step_we     = 1'b1;
             step_waddr  = {init_count[1], init_count[8:2]};
-            step_wdata  = '0;
         end
 
         if (seq == SQ_PASS) begin
@@ -840,6 +839,10 @@ module gy_track #(
             kA      <= -(({offset_ext[16:0], 9'b0}) - ({offset_ext[19:0], 6'b0})
                          - ({offset_ext[20:0], 5'b0}) - ({offset_ext[24:0], 1'b0}));
             kA_step <= {offset_ext[22:0], 3'b0} + {offset_ext[23:0], 2'b0};
+        end else if (seq == SQ_INIT) begin
+            // zero steps, written on the second of each pair of init writes
+            pa_step_re <= '0;
+            pa_step_im <= '0;
         end else if (seq == SQ_IDLE) begin
             sign_word <= 9'd3;
         end
