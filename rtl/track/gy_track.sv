@@ -432,7 +432,10 @@ module gy_track #(
     logic        build_pending;
     logic [31:0] build_pending_symbol;
     logic        build_pending_unit;
-    logic [31:0] build_sym;
+    logic [1:0]  build_sym;       // low bits of the symbol being built
+    logic [31:0] build_after;     // the symbol after it
+    logic [31:0] pending_after;
+    assign pending_after = build_pending_symbol + 32'd1;
     logic        build_unit;
     logic        build_record_ok;
 
@@ -1090,7 +1093,7 @@ module gy_track #(
         if (seq == SQ_IDLE && build_pending && !build_blocked) want_valid = 1'b1;
         if (seq == SQ_BUILD_DRAIN) begin
             want_valid  = 1'b1;
-            want_symbol = build_sym + 32'd1;
+            want_symbol = build_after;
         end
         if (sequence_break) want_valid = 1'b0;
     end
@@ -1147,7 +1150,7 @@ module gy_track #(
         if (rst) begin
             sequence_break <= 1'b0;
         end else begin
-            sequence_break <= build_req && (!build_seen || build_symbol != build_pending_symbol + 32'd1);
+            sequence_break <= build_req && (!build_seen || build_symbol != pending_after);
         end
     end
 
@@ -1207,7 +1210,8 @@ module gy_track #(
                     end else if (build_hold) begin
                         if (build_go) begin
                             build_pending   <= build_req;
-                            build_sym       <= build_pending_symbol;
+                            build_sym       <= build_pending_symbol[1:0];
+                            build_after     <= pending_after;
                             build_unit      <= build_pending_unit;
                             build_record_ok <= slot_ok[build_pending_symbol[1:0]];
                             load_count      <= '0;
