@@ -497,6 +497,7 @@ module gy_track #(
     logic signed [17:0] pa_v_re, pa_v_im;
     logic signed [23:0] pa_ns;
     logic signed [27:0] pa_delta;
+    logic               pa_round;
     logic signed [17:0] pa_gn_re, pa_gn_im;
     logic signed [38:0] pa_a_term;
     logic               pa_a_negate;
@@ -737,16 +738,20 @@ module gy_track #(
         return ta + tb;
     endfunction
 
-    // sh(S, 9 - m_g) = rnd(S 2^9, m_g)
-    function automatic logic signed [27:0] gain_delta(input logic signed [18:0] s, input logic [3:0] mg);
-        logic signed [28:0] scaled;
-        scaled = {s, 9'b0, 1'b0};
-        scaled = (scaled + (29'sd1 <<< mg)) >>> ({1'b0, mg} + 5'd1);
-        return scaled[27:0];
-    endfunction
+    // sh(S, 9 - m_g) = rnd(S 2^9, m_g), taken as (S 2^9) >> m_g plus the
+    // last bit shifted out, which enters the state add as its carry. Only
+    // m_g of 10 or more shifts out a bit of S.
+    logic signed [18:0] delta_s;
+    logic               delta_round;
+    assign delta_s     = (pass_phase == 3'd2) ? pa_s_re : pa_s_im;
+    assign delta       = $signed({delta_s, 9'b0}) >>> w_mg;
+    assign delta_round = w_mg >= 4'd10 && delta_s[5'(w_mg - 4'd10)];
 
-    // one lane for both components, real in phase 2 and imaginary in phase 3
-    assign delta = gain_delta((pass_phase == 3'd2) ? pa_s_re : pa_s_im, w_mg);
+    // state plus step, the carry through a guard bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [29:0] state_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign state_sum = {29'(pa_st), 1'b1} + {29'(pa_delta), pa_round};
 
     // Re(S_p conj(S_p-1)) from E_p conj(E_p-1): the pilot signs turn it into
     // +-2 times the real or the imaginary part.
@@ -808,6 +813,7 @@ module gy_track #(
                         pa_v_re  <= sat18(25'(pa_g_re) + 25'($signed({pa_s_re, 3'b0})));
                         pa_v_im  <= sat18(25'(pa_g_im) + 25'($signed({pa_s_im, 3'b0})));
                         pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_round <= w_gain_en && delta_round;
                         pa_st    <= state_q;
                     end
                     if (op2) begin
@@ -819,8 +825,9 @@ module gy_track #(
                 end
                 3'd3: begin
                     if (op1) begin
-                        pa_ns    <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_ns    <= sat24(state_sum[29:1]);
                         pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_round <= w_gain_en && delta_round;
                         pa_st    <= state_q;
                     end
                     // squares, so the sum is never negative
@@ -831,7 +838,7 @@ module gy_track #(
                         // negated as the complement here and a carry in the sum
                         pa_a_term   <= {a_pick, 1'b0} ^ {39{a_negate}};
                         pa_a_negate <= a_negate;
-                        pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_ns     <= sat24(state_sum[29:1]);
                         pa_gn_re  <= gain_of(pa_ns);
                     end
                 end
