@@ -350,8 +350,8 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // state_mem: {imaginary, p}, 24-bit LMS states
     // gain_mem, step_mem: {version, p}, version = symbol parity of the build
-    // The pass writes in phases 4 and 0 and uses the words read in phases
-    // 5 and 2, so no collision bypass is needed.
+    // The pass writes the states in phases 4 and 0 and uses the words read
+    // in phases 5 and 2, so no collision bypass is needed.
     (* no_rw_check *) logic [23:0] state_mem [0:255];
     logic [7:0]  state_raddr, state_waddr;
     logic        state_we;
@@ -402,8 +402,8 @@ module gy_track #(
         mul_p1   <= mul_x_im * mul_u_im;
     end
 
-    logic signed [37:0] sum_direct_re, sum_direct_im;   // a b
-    logic signed [37:0] sum_conj_re, sum_conj_im;       // a conj(b)
+    logic signed [37:0] sum_direct_re, sum_direct_im;   // x u
+    logic signed [37:0] sum_conj_re, sum_conj_im;       // x conj(u)
     assign sum_direct_re = 38'(mul_p0) - 38'(mul_p1);
     assign sum_direct_im = 38'(mul_p2) + 38'(mul_p3);
     assign sum_conj_re   = 38'(mul_p0) + 38'(mul_p1);
@@ -506,7 +506,6 @@ module gy_track #(
     logic signed [17:0] pa_step_re, pa_step_im;
     logic signed [31:0] pa_pp_re, pa_pp_im;
     logic [35:0]        pa_b_term;
-
 
     // ---- pass op validity: op group g handles pilot pass_frame - g ----
     logic [6:0] pilot0, pilot1, pilot2;
