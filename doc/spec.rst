@@ -452,21 +452,21 @@ between 258 and 509, so the tracker starts its pass about 570 cycles after the
 window's last sample, before the flush is complete. The replica IFFT needs 2,103
 steps from its first input to its last output (LATENCY of 1,080 plus 1,023),
 and the replica of m+2 is first fetched seven samples before it plays. The
-update time is the tracker's measured worst case of 701 cycles.
+update time is the tracker's measured worst case of 773 cycles.
 
 ==========================================  ==========  ==========  ==========
 Step                                        w = 16      w = 64      w = 128
 ==========================================  ==========  ==========  ==========
 Last residual sample of window m            4,160       4,352       4,608
 Last pilot out of the FFT                   4,730       4,922       5,178
-Updates of 7.5 complete                     5,431       5,623       5,879
+Updates of 7.5 complete                     5,503       5,695       5,951
 Replica IFFT of m+2, latest start           7,077       7,077       7,077
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Slack between update and latest start       1,646       1,454       1,198
+Slack between update and latest start       1,574       1,382       1,126
 ==========================================  ==========  ==========  ==========
 
-The slack is 1,710 - 4w cycles, ten of which the build request takes, so the
-loop closes two symbols ahead for every w from 16 to 128, with at least 1,188
+The slack is 1,638 - 4w cycles, ten of which the build request takes, so the
+loop closes two symbols ahead for every w from 16 to 128, with at least 1,116
 cycles to spare. The update must stay within 1,000 cycles of the last pilot.
 
 8 Carrier modes

@@ -296,3 +296,127 @@ positions, most of them in the 52-bit operand select and the CORDIC step), the
 multiplier operand selects of the pass, the four 38-bit product sums, the
 rounders and saturators of E, U, Z and the steps, and the 32-bit symbol
 registers of the sequencer. Hold was not examined.
+
+## 7 Fourth area pass
+
+This pass starts from the merge 8935363, whose tracker RTL is that of 4a2055d
+(5,057 LUT positions, 2,684 flip-flops, 7 block RAMs, 4 multipliers). Each
+step below was measured with the `synth_ecp5 -nowidelut` flow of section 3.
+
+With the levels and gains of the build carried in pa_e and pa_g, every phase
+of the pass multiplies two complex operands except the one that forms 5461
+G_new and |G|^2. That product now has a phase of its own, so a pilot takes six
+cycles (the phases run 0, 1, 5, 2, 3, 4) and the multipliers take one operand
+pair instead of eight operands. The update moves from 701 to 773 cycles after
+the last pilot, and section 7.8 of the specification gives the new slack.
+
+Yosys gives every block RAM whose read and write may meet a bypass that
+returns the old data, with registers on the write address, the write data
+and the read data. The build tables, the capture, the state and the record
+memories carried about 250 such flip-flops. They are now marked
+`no_rw_check`, and simulation checks fail when a write meets a read that is
+used: a pilot captured into the half being passed, a state write in phase 5 or
+2, a gain write at the pilot being read, a table write during a build, and a
+record slot fetched while the pass or the build reads it. The capture, state,
+gain and build-side record checks were seen to fire on faulty copies (pick at
+60 pilots, state write moved to phase 5, gain write at the pilot being read,
+drain prefetch moved into the build). The table-write and pass-side record
+checks were not made to fire. The gain and step words now sit in two block RAMs read together, so the
+build takes a segment straight from them, which brings the count to 8.
+
+The six sums of the pass (Q_phi and Q_tau in both parts, a_m and b_m) sit in
+an eight-word LUT memory with one 48-bit adder, each sum in a phase of its
+own, and each is cleared by its first add in frame 2. Multipliers 2 and 3 hold
+their products over phase 5, so the imaginary part of Q_tau is added in phase
+2, and b_m is added a frame after its term. The serial unit reads the sums
+through the same port, with the address registered in the unit. This removed
+224 flip-flops.
+
+Three timing paths appeared on the way. The record read ran through the level
+table into pa_e (105.1 and 103.2 MHz at f7bad8f). The record word is now read
+a bin ahead and the index byte registered, and the zero flag enters the table
+address, because yosys otherwise moved the index register behind the table.
+The pilot test ran into the capture write port once the bypass registers had
+gone (106.9 MHz on seed 2 at 603cf1e), so every bin with b[1:0] = 2 is now
+written at its offset (c + 104) mod 256 and the pass reads offset 3p. The
+frame compares ran into the sum adder (104.8 MHz on seed 1 at bf918e1), and
+then the phase decode ran through the sum memory into the adder of the serial
+unit (106.99 MHz on both seeds at f1d2c15). Both are now registered.
+
+```
+ERROR: Max frequency for clock 'clk_proc': 106.99 MHz (FAIL at 107.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source pass_phase_TRELLIS_FF_Q.Q
+```
+
+The gain step sh(S, 9 - m_g) is now taken as (S 2^9) >> m_g, with the last
+bit shifted out entering the state add as its carry. The old form added 2^m_g
+to S 2^10 in 29 bits, which wrapped for S near 2^18 with m_g of 10 or more.
+Over every S and m_g, with random and saturating states, the old form
+differed from the model's sh in 63 of 8,388,608 cases and the new one in none.
+Both testbenches run m_g of 4 and 9 only, so neither saw the difference.
+
+The steps are compared in the table below. LUT positions are LUT4 + 2 x
+CCU2C + DPR16X4, the frequencies come from `make track-ooc` on seeds 1 and 2,
+and the cycles are the unit testbench's worst case from the last pilot to the
+update. Every commit kept 4 MULT18X18D and passed the unit testbench 14 of 14
+and `make track-lint` 3 of 3.
+
+| Commit  | Step                                          |  LUT4 | CCU2C | DPR16X4 | LUT pos. |    FF | DP16KD | Seed 1 MHz | Seed 2 MHz | Cycles |
+|---------|-----------------------------------------------|------:|------:|--------:|---------:|------:|-------:|-----------:|-----------:|-------:|
+| 8935363 | Start                                         | 3,384 |   822 |      29 |    5,057 | 2,684 |      7 |      110.7 |      115.6 |    701 |
+| 1da53c9 | Build operands in pa_e and pa_g               | 3,379 |   822 |      29 |    5,052 | 2,630 |      7 |            |            |    701 |
+| 917b8ce | Six-cycle frame, two complex operands         | 3,286 |   804 |      29 |    4,923 | 2,559 |      7 |            |            |    773 |
+| f7bad8f | Gain and step read together, no bypass        | 3,195 |   804 |      29 |    4,832 | 2,402 |      8 |      105.1 |      103.2 |    773 |
+| 6d85466 | Capture and state without bypass              | 3,166 |   804 |      29 |    4,803 | 2,262 |      8 |            |            |    773 |
+| bb6a7ac | Record word read a bin ahead                  | 3,201 |   806 |      29 |    4,842 | 2,287 |      8 |      111.7 |      105.7 |    773 |
+| 603cf1e | Zero flag in the level address                | 3,171 |   806 |      29 |    4,812 | 2,269 |      8 |      107.7 |      106.9 |    773 |
+| cb314ee | One adder each for angle and y                | 3,204 |   772 |      29 |    4,777 | 2,269 |      8 |            |            |    773 |
+| ec4e2fe | Capture at the offset                         | 3,210 |   774 |      29 |    4,787 | 2,269 |      8 |      112.0 |      112.4 |    773 |
+| bffcc79 | Records without bypass                        | 3,158 |   774 |      29 |    4,735 | 2,224 |      8 |      113.1 |      116.7 |    773 |
+| bf918e1 | Pilot sums in LUT memory, one adder           | 3,261 |   686 |      41 |    4,674 | 2,000 |      8 |      104.8 |      107.7 |    773 |
+| f1d2c15 | Frame conditions of the sums registered       | 3,279 |   686 |      41 |    4,692 | 2,004 |      8 |      107.0 |      107.0 |    773 |
+| 60a23c3 | One rounder by 14 for U and Z                 | 3,276 |   661 |      41 |    4,639 | 2,005 |      8 |            |            |    773 |
+| 55cf370 | Sum address registered in the serial unit     | 3,277 |   661 |      41 |    4,640 | 2,008 |      8 |      114.4 |      112.2 |    773 |
+| 5f9ec9e | Zero steps from the step registers            | 3,259 |   661 |      41 |    4,622 | 2,008 |      8 |            |            |    773 |
+| 4d234b4 | Symbol after the build kept                   | 3,254 |   645 |      41 |    4,585 | 2,010 |      8 |            |            |    773 |
+| 45aa56b | Gain step as a shift and a carry              | 3,235 |   632 |      41 |    4,540 | 2,011 |      8 |      114.2 |      111.9 |    773 |
+| Target  |                                               |       |       |         |    3,200 | 2,200 |      8 |        107 |        107 |  1,000 |
+
+The frequencies of f1d2c15 are 106.99 MHz on both seeds, which the check
+reports as missed. The final `make track-ooc`, at 5b6a089 (comments only after
+45aa56b, same netlist), gave the result below.
+TRELLIS_COMB fell from 5,562 to 5,057.
+
+```
+build/track/ooc/seed1/report.json  clk_proc  114.2 MHz against 107 MHz  met
+build/track/ooc/seed1/report.json  TRELLIS_COMB   5057 against  2400  OVER
+build/track/ooc/seed1/report.json  DP16KD            8 against     8  fits
+build/track/ooc/seed1/report.json  MULT18X18D        4 against     4  fits
+build/track/ooc/seed2/report.json  clk_proc  111.9 MHz against 107 MHz  met
+4 passed, 1 failed
+```
+
+The serial unit of cb314ee was run cycle for cycle against the previous unit
+in a Verilator harness in the build area (20,000 runs with random and corner
+inputs, no difference), and the harness failed with the carry of the y adder
+removed. The top-level testbench (`make top-tb`) passed 92 of 92 at 917b8ce,
+bffcc79, 5f9ec9e, 45aa56b and 5b6a089, `make unit-tb-tracker-break` passed (all 14
+checks fail on the perturbed bench), and the planted fault P3 is still caught.
+
+Three changes did not help and were not kept. One rounder by 16 for E and the
+gain step cost 31 positions more, because the select sits on the full step
+subtraction. The estimate averages in the sum memory saved 33 flip-flops and
+cost 13 positions, because the write from the serial unit adds a 48-bit leg to
+the adder input. An add-or-subtract adder for the direct and conjugate sums
+was estimated at no gain, since yosys keeps the inverting XOR outside the
+CCU2C (a 38-bit test gave 19 CCU2C and 36 LUT4 against 38 CCU2C and 36 LUT4
+for two adders and a select).
+
+The unit remains at 4,540 LUT positions against 3,200. The flip-flop target
+is met (2,011 against 2,200). The largest blocks left are the serial unit
+(1,026 positions alone, most of them in its operand select, normalization and
+shifter), the multiplier operand selects (five sources for each of two complex
+operands), the term select of the sum adder (six sources), the saturations to
+18 bits (E, U and Z, the step, V and the build gains), the NCO fold (174
+positions) and the 32-bit symbol adders of the sequencer.
+Hold was not examined.
