@@ -292,8 +292,6 @@ module gy_track_alu #(
             job        <= '0;
             last_angle <= '0;
             thr_pass   <= 1'b0;
-            a_avg      <= '0;
-            b_avg      <= '0;
         end else begin
             case (state)
                 ST_IDLE: if (start) begin
@@ -309,8 +307,6 @@ module gy_track_alu #(
                     wr_drho   <= job == JOB_DRHO;
                     wr_dtheta <= job == JOB_DTHETA && !fll;
                     wr_df     <= job == JOB_DF;
-                    if (job == JOB_EST_A) a_avg <= acc[47:0];
-                    if (job == JOB_EST_B) b_avg <= acc[47:0];
                     job       <= job + 4'd1;
                     job_phi   <= job + 4'd1 == JOB_PHI;
                     job_est_b <= job + 4'd1 == JOB_EST_B;
@@ -365,11 +361,17 @@ module gy_track_alu #(
                 default: ;
             endcase
             state <= state_next;
+        end
+    end
 
-            if (avg_clear) begin
-                a_avg <= '0;
-                b_avg <= '0;
-            end
+    // ---- estimate averages, stored as each job ends ----
+    always_ff @(posedge clk_proc) begin
+        if (rst || avg_clear) begin
+            a_avg <= '0;
+            b_avg <= '0;
+        end else if (state == ST_NEXT) begin
+            if (job == JOB_EST_A) a_avg <= acc[47:0];
+            if (job == JOB_EST_B) b_avg <= acc[47:0];
         end
     end
 
