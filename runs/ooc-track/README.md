@@ -321,8 +321,9 @@ record slot fetched while the pass or the build reads it. The capture, state,
 gain and build-side record checks were seen to fire on faulty copies (pick at
 60 pilots, state write moved to phase 5, gain write at the pilot being read,
 drain prefetch moved into the build). The table-write and pass-side record
-checks were not made to fire. The gain and step words now sit in two block RAMs read together, so the
-build takes a segment straight from them, which brings the count to 8.
+checks were not made to fire. The gain and step words now sit in two block
+RAMs read together, so the build takes a segment straight from them, which
+brings the count to 8.
 
 The six sums of the pass (Q_phi and Q_tau in both parts, a_m and b_m) sit in
 an eight-word LUT memory with one 48-bit adder, each sum in a phase of its
@@ -380,43 +381,47 @@ and `make track-lint` 3 of 3.
 | 5f9ec9e | Zero steps from the step registers            | 3,259 |   661 |      41 |    4,622 | 2,008 |      8 |            |            |    773 |
 | 4d234b4 | Symbol after the build kept                   | 3,254 |   645 |      41 |    4,585 | 2,010 |      8 |            |            |    773 |
 | 45aa56b | Gain step as a shift and a carry              | 3,235 |   632 |      41 |    4,540 | 2,011 |      8 |      114.2 |      111.9 |    773 |
+| 4a7cc3b | Estimate averages in a block of their own     | 3,203 |   632 |      41 |    4,508 | 2,011 |      8 |      114.0 |      113.5 |    773 |
 | Target  |                                               |       |       |         |    3,200 | 2,200 |      8 |        107 |        107 |  1,000 |
 
 The frequencies of f1d2c15 are 106.99 MHz on both seeds, which the check
-reports as missed. The final `make track-ooc`, at 5b6a089 (comments only after
-45aa56b, same netlist), gave the result below.
-TRELLIS_COMB fell from 5,562 to 5,057.
+reports as missed. The final `make track-ooc`, at 4a7cc3b, gave the result
+below. TRELLIS_COMB fell from 5,562 to 5,025.
 
 ```
-build/track/ooc/seed1/report.json  clk_proc  114.2 MHz against 107 MHz  met
-build/track/ooc/seed1/report.json  TRELLIS_COMB   5057 against  2400  OVER
+build/track/ooc/seed1/report.json  clk_proc  114.0 MHz against 107 MHz  met
+build/track/ooc/seed1/report.json  TRELLIS_COMB   5025 against  2400  OVER
 build/track/ooc/seed1/report.json  DP16KD            8 against     8  fits
 build/track/ooc/seed1/report.json  MULT18X18D        4 against     4  fits
-build/track/ooc/seed2/report.json  clk_proc  111.9 MHz against 107 MHz  met
+build/track/ooc/seed2/report.json  clk_proc  113.5 MHz against 107 MHz  met
 4 passed, 1 failed
 ```
 
-The serial unit of cb314ee was run cycle for cycle against the previous unit
-in a Verilator harness in the build area (20,000 runs with random and corner
-inputs, no difference), and the harness failed with the carry of the y adder
-removed. The top-level testbench (`make top-tb`) passed 92 of 92 at 917b8ce,
-bffcc79, 5f9ec9e, 45aa56b and 5b6a089, `make unit-tb-tracker-break` passed (all 14
-checks fail on the perturbed bench), and the planted fault P3 is still caught.
+The serial units of cb314ee and 4a7cc3b were each run cycle for cycle against
+the previous unit in a Verilator harness in the build area (20,000 runs with
+random and corner inputs, no difference), and the harness failed with the
+carry of the y adder removed and with the clear of b_avg removed. The
+top-level testbench (`make top-tb`) passed 92 of 92 at 917b8ce, bffcc79,
+5f9ec9e, 45aa56b, 5b6a089 and 4a7cc3b, `make unit-tb-tracker-break` passed
+(all 14 checks fail on the perturbed bench), and the planted fault P3 is still
+caught.
 
-Three changes did not help and were not kept. One rounder by 16 for E and the
+Five changes did not help and were not kept. One rounder by 16 for E and the
 gain step cost 31 positions more, because the select sits on the full step
 subtraction. The estimate averages in the sum memory saved 33 flip-flops and
 cost 13 positions, because the write from the serial unit adds a 48-bit leg to
 the adder input. An add-or-subtract adder for the direct and conjugate sums
 was estimated at no gain, since yosys keeps the inverting XOR outside the
 CCU2C (a 38-bit test gave 19 CCU2C and 36 LUT4 against 38 CCU2C and 36 LUT4
-for two adders and a select).
+for two adders and a select). Decoding the clear, load and shift of the
+serial unit's accumulator apart cost 37 positions, and writing the init
+values through pa_ns and pa_gn saved none.
 
-The unit remains at 4,540 LUT positions against 3,200. The flip-flop target
+The unit remains at 4,508 LUT positions against 3,200. The flip-flop target
 is met (2,011 against 2,200). The largest blocks left are the serial unit
-(1,026 positions alone, most of them in its operand select, normalization and
-shifter), the multiplier operand selects (five sources for each of two complex
-operands), the term select of the sum adder (six sources), the saturations to
-18 bits (E, U and Z, the step, V and the build gains), the NCO fold (174
-positions) and the 32-bit symbol adders of the sequencer.
-Hold was not examined.
+(1,010 positions synthesized alone, most of them in its operand select,
+normalization and shifter), the multiplier operand selects (five sources for
+each of two complex operands), the term select of the sum adder (six
+sources), the saturations to 18 bits (E, U and Z, the step, V and the build
+gains), the NCO fold (174 positions) and the 32-bit symbol adders of the
+sequencer. Hold was not examined.
