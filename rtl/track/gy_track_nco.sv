@@ -35,14 +35,18 @@ module gy_track_nco #(
     assign cosine = cos_one ? 18'sd65536 : $signed(cos_word);
     assign sine   = $signed(sin_word);
 
-    // quadrant fold
+    // quadrant fold, each output a swap and a negation as the complement
+    // plus one
+    logic signed [17:0] cos_pick, sin_pick;
+    logic               cos_negate, sin_negate;
+    assign cos_pick   = quadrant[0] ? sine : cosine;
+    assign sin_pick   = quadrant[0] ? cosine : sine;
+    assign cos_negate = quadrant[0] ^ quadrant[1];
+    assign sin_negate = quadrant[1];
+
     always_ff @(posedge clk_proc) begin
-        case (quadrant)
-            2'd0:    begin cos_out <= cosine;  sin_out <= sine;    end
-            2'd1:    begin cos_out <= -sine;   sin_out <= cosine;  end
-            2'd2:    begin cos_out <= -cosine; sin_out <= -sine;   end
-            default: begin cos_out <= sine;    sin_out <= -cosine; end
-        endcase
+        cos_out <= (cos_pick ^ {18{cos_negate}}) + 18'(cos_negate);
+        sin_out <= (sin_pick ^ {18{sin_negate}}) + 18'(sin_negate);
     end
 
 endmodule
