@@ -845,8 +845,8 @@ module gy_track #(
             endcase
         end else if (seq == SQ_SETUP) begin
             // k_0 A = -414 A, 414 = 512 - 64 - 32 - 2
-            kA      <= -(({offset_ext[16:0], 9'b0}) - ({offset_ext[19:0], 6'b0})
-                         - ({offset_ext[20:0], 5'b0}) - ({offset_ext[24:0], 1'b0}));
+            kA      <= {offset_ext[19:0], 6'b0} + {offset_ext[20:0], 5'b0} + {offset_ext[24:0], 1'b0}
+                       - {offset_ext[16:0], 9'b0};
             kA_step <= {offset_ext[22:0], 3'b0} + {offset_ext[23:0], 2'b0};
         end else if (seq == SQ_INIT) begin
             // zero steps, written on the second of each pair of init writes
