@@ -382,31 +382,35 @@ and `make track-lint` 3 of 3.
 | 4d234b4 | Symbol after the build kept                   | 3,254 |   645 |      41 |    4,585 | 2,010 |      8 |            |            |    773 |
 | 45aa56b | Gain step as a shift and a carry              | 3,235 |   632 |      41 |    4,540 | 2,011 |      8 |      114.2 |      111.9 |    773 |
 | 4a7cc3b | Estimate averages in a block of their own     | 3,203 |   632 |      41 |    4,508 | 2,011 |      8 |      114.0 |      113.5 |    773 |
+| 56cd7d7 | NCO fold as a swap and one negation           | 3,177 |   632 |      41 |    4,482 | 2,011 |      8 |            |            |    773 |
+| 79a4baa | k_0 A without the outer negation              | 3,164 |   632 |      41 |    4,469 | 2,011 |      8 |      116.8 |      114.6 |    773 |
 | Target  |                                               |       |       |         |    3,200 | 2,200 |      8 |        107 |        107 |  1,000 |
 
 The frequencies of f1d2c15 are 106.99 MHz on both seeds, which the check
-reports as missed. The final `make track-ooc`, at 4a7cc3b, gave the result
-below. TRELLIS_COMB fell from 5,562 to 5,025.
+reports as missed. The final `make track-ooc`, at 79a4baa, gave the result
+below. TRELLIS_COMB fell from 5,562 to 4,986.
 
 ```
-build/track/ooc/seed1/report.json  clk_proc  114.0 MHz against 107 MHz  met
-build/track/ooc/seed1/report.json  TRELLIS_COMB   5025 against  2400  OVER
+build/track/ooc/seed1/report.json  clk_proc  116.8 MHz against 107 MHz  met
+build/track/ooc/seed1/report.json  TRELLIS_COMB   4986 against  2400  OVER
 build/track/ooc/seed1/report.json  DP16KD            8 against     8  fits
 build/track/ooc/seed1/report.json  MULT18X18D        4 against     4  fits
-build/track/ooc/seed2/report.json  clk_proc  113.5 MHz against 107 MHz  met
+build/track/ooc/seed2/report.json  clk_proc  114.6 MHz against 107 MHz  met
 4 passed, 1 failed
 ```
 
 The serial units of cb314ee and 4a7cc3b were each run cycle for cycle against
 the previous unit in a Verilator harness in the build area (20,000 runs with
 random and corner inputs, no difference), and the harness failed with the
-carry of the y adder removed and with the clear of b_avg removed. The
-top-level testbench (`make top-tb`) passed 92 of 92 at 917b8ce, bffcc79,
-5f9ec9e, 45aa56b, 5b6a089 and 4a7cc3b, `make unit-tb-tracker-break` passed
+carry of the y adder removed and with the clear of b_avg removed. The NCO of
+56cd7d7 equals the previous one on all 4,096 indices, and the same harness
+found 2,047 differences with one negation control swapped. The top-level
+testbench (`make top-tb`) passed 92 of 92 at 917b8ce, bffcc79, 5f9ec9e,
+45aa56b, 5b6a089, 4a7cc3b and 79a4baa, `make unit-tb-tracker-break` passed
 (all 14 checks fail on the perturbed bench), and the planted fault P3 is still
 caught.
 
-Five changes did not help and were not kept. One rounder by 16 for E and the
+Six changes did not help and were not kept. One rounder by 16 for E and the
 gain step cost 31 positions more, because the select sits on the full step
 subtraction. The estimate averages in the sum memory saved 33 flip-flops and
 cost 13 positions, because the write from the serial unit adds a 48-bit leg to
@@ -414,14 +418,19 @@ the adder input. An add-or-subtract adder for the direct and conjugate sums
 was estimated at no gain, since yosys keeps the inverting XOR outside the
 CCU2C (a 38-bit test gave 19 CCU2C and 36 LUT4 against 38 CCU2C and 36 LUT4
 for two adders and a select). Decoding the clear, load and shift of the
-serial unit's accumulator apart cost 37 positions, and writing the init
-values through pa_ns and pa_gn saved none.
+serial unit's accumulator apart cost 37 positions, writing the init values
+through pa_ns and pa_gn saved none, and one sum for the NCO index with both
+negations and the rounding constant cost 21.
 
-The unit remains at 4,508 LUT positions against 3,200. The flip-flop target
+The unit remains at 4,469 LUT positions against 3,200. The flip-flop target
 is met (2,011 against 2,200). The largest blocks left are the serial unit
 (1,010 positions synthesized alone, most of them in its operand select,
 normalization and shifter), the multiplier operand selects (five sources for
 each of two complex operands), the term select of the sum adder (six
 sources), the saturations to 18 bits (E, U and Z, the step, V and the build
-gains), the NCO fold (174 positions) and the 32-bit symbol adders of the
-sequencer. Hold was not examined.
+gains) and the 32-bit symbol adders of the sequencer. Hold was not examined.
+
+While V was being narrowed, a copy with the gain zero-extended in V passed the
+unit testbench 14 of 14. The top-level testbench failed it at once (82,236 of
+92,605 replica samples of carrier 1 wrong), which suggests that the unit
+testbench never reaches a negative real part of the gain.
