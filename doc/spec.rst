@@ -509,7 +509,7 @@ The budget below counts processing cycles from the first sample of symbol m's
 prefix, as built. Every pilot bin leaves the residual FFT at an output position
 between 258 and 509, so the tracker starts its pass about 570 cycles after the
 window's last sample, before the flush is complete. The update time is the
-tracker's measured worst case of 701 cycles, and the tracker writes the first Z
+tracker's measured worst case of 773 cycles, and the tracker writes the first Z
 of m+2 into the frame store 17 cycles after it. The frame is ready a cycle
 later. It then waits at most 1,026 cycles for the shared engine, which is the
 other carrier's frame (1,024) when both became ready together, after the two
@@ -523,16 +523,16 @@ Step                                        w = 16      w = 64      w = 128
 ==========================================  ==========  ==========  ==========
 Last residual sample of window m            4,160       4,352       4,608
 Last pilot out of the FFT                   4,730       4,922       5,178
-Updates of 7.5 complete                     5,431       5,623       5,879
-First Z of m+2 in the frame store           5,448       5,640       5,896
-Replica IFFT start after the longest wait   6,476       6,668       6,924
+Updates of 7.5 complete                     5,503       5,695       5,951
+First Z of m+2 in the frame store           5,520       5,712       5,968
+Replica IFFT start after the longest wait   6,548       6,740       6,996
 Replica IFFT of m+2, latest start           7,077       7,077       7,077
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Spare after the longest wait                601         409         153
+Spare after the longest wait                529         337         81
 ==========================================  ==========  ==========  ==========
 
-The spare is 665 - 4w cycles, so the loop closes two symbols ahead for every w
-from 16 to 128 with at least 153 cycles to spare. The update must therefore
+The spare is 593 - 4w cycles, so the loop closes two symbols ahead for every w
+from 16 to 128 with at least 81 cycles to spare. The update must therefore
 stay within 854 cycles of the last pilot, and at 800 cycles it would leave 54.
 From its first Z a build needs at most 3,134 cycles to be complete in the
 buffer, which the pair testbench measures. The top-level testbench reports at
@@ -540,9 +540,9 @@ least 3,306 cycles from the first Z to the first fetch at w = 128, which leaves
 172.
 
 The wait is bounded by one frame because a frame can only queue behind the
-other carrier. A carrier's next frame is ready no sooner than 3,338 cycles
-after its last one (a symbol less the 1,270 cycles by which its start after the
-boundary can move, from 18 cycles at unit gain to 1,288 after an update). Its
+other carrier. A carrier's next frame is ready no sooner than 3,266 cycles
+after its last one (a symbol less the 1,342 cycles by which its start after the
+boundary can move, from 18 cycles at unit gain to 1,360 after an update). Its
 last frame and the zero steps behind it ended at most 1,026 + 2,104 = 3,130
 cycles after that frame was ready, so the two frames of one carrier never meet
 in the engine. With the update at its limit of 854 cycles the spacing is still

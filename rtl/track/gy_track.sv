@@ -178,31 +178,37 @@ module gy_track #(
     end
 
     // Pilot k = 12p - 414 sits at bin b with b[1:0] = 2. With c = b >> 2,
-    // p = (c + 104) / 3 above DC and (c - 152) / 3 below it, exact only when
-    // the division leaves no remainder.
-    logic [7:0]  res_quad;
-    logic [8:0]  res_offset;
+    // the offset (c + 104) mod 256 is 3p, and 208 or more falls between the
+    // pilots on either side of DC.
+    logic [7:0]  res_offset;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] res_times171;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [6:0]  res_pilot;
     logic        res_is_pilot;
+    logic        res_capture;
 
-    assign res_quad     = res_bin_q[9:2];
-    assign res_offset   = (res_quad <= 8'd103) ? 9'(res_quad) + 9'd104 : 9'(res_quad) - 9'd152;
+    assign res_offset   = res_bin_q[9:2] + 8'd104;
     assign res_times171 = {res_offset, 7'b0} + {2'b0, res_offset, 5'b0} + {4'b0, res_offset, 3'b0}
-                        + {6'b0, res_offset, 1'b0} + {7'b0, res_offset};
+                        + {6'b0, res_offset, 1'b0} + {8'b0, res_offset};
     assign res_pilot    = res_times171[15:9];
-    assign res_is_pilot = res_valid_q && res_bin_q[1:0] == 2'b10
-                          && (res_quad <= 8'd103 || res_quad >= 8'd152)
-                          && ({res_pilot, 1'b0} + {2'b0, res_pilot} == res_offset);
+    assign res_capture  = res_valid_q && res_bin_q[1:0] == 2'b10;
+    assign res_is_pilot = res_capture && res_offset <= 8'd207
+                          && ({1'b0, res_pilot, 1'b0} + {2'b0, res_pilot} == {1'b0, res_offset});
 
-    logic [35:0] capture_mem [0:255];
-    logic [7:0]  capture_raddr;
+    // Every bin with b[1:0] = 2 is written at its offset, and the pass reads
+    // only the offsets 3p, so the pilot test stays off the write port.
+    // A window is picked only when all its pilots are in, and the next
+    // window of the same half comes two symbols later, so the pass never
+    // reads a pilot as it is written. No collision bypass is needed.
+    (* no_rw_check *) logic [35:0] capture_mem [0:511];
+    logic [8:0]  capture_raddr, capture_waddr;
     logic [35:0] capture_q;
 
+    assign capture_waddr = {capture_half, res_offset};
+
     always_ff @(posedge clk_proc) begin
-        if (res_is_pilot) capture_mem[{capture_half, res_pilot}] <= res_data_q;
+        if (res_capture) capture_mem[capture_waddr] <= res_data_q;
         capture_q <= capture_mem[capture_raddr];
     end
 
@@ -268,7 +274,10 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Index records, four slots of 512 words (slot = symbol mod 4)
     // ------------------------------------------------------------------------
-    logic [15:0] record_mem [0:2047];
+    // A slot is fetched only while no build or pass reads it (a build waits
+    // for its record, and a window's slot is fetched again four symbols
+    // later), so the memory needs no collision bypass.
+    (* no_rw_check *) logic [15:0] record_mem [0:2047];
     logic [10:0] record_raddr;
     logic [15:0] record_q;
 
@@ -340,8 +349,10 @@ module gy_track #(
     // Gain states and build tables
     // ------------------------------------------------------------------------
     // state_mem: {imaginary, p}, 24-bit LMS states
-    // table_mem: {version, step, p}, version = symbol parity of the build
-    logic [23:0] state_mem [0:255];
+    // gain_mem, step_mem: {version, p}, version = symbol parity of the build
+    // The pass writes the states in phases 4 and 0 and uses the words read
+    // in phases 5 and 2, so no collision bypass is needed.
+    (* no_rw_check *) logic [23:0] state_mem [0:255];
     logic [7:0]  state_raddr, state_waddr;
     logic        state_we;
     logic [23:0] state_wdata, state_q;
@@ -351,14 +362,24 @@ module gy_track #(
         state_q <= state_mem[state_raddr];
     end
 
-    logic [35:0] table_mem [0:511];
-    logic [8:0]  table_raddr, table_waddr;
-    logic        table_we;
-    logic [35:0] table_wdata, table_q;
+    // Gain and step sit side by side in two block RAMs, so a segment of the
+    // build reads both in one cycle. The pass writes pilot p - 2 while it
+    // reads p - 1, and the step words are read only in the build, so the
+    // memories are marked to keep synthesis from adding a collision bypass.
+    (* no_rw_check *) logic [35:0] gain_mem [0:255];
+    (* no_rw_check *) logic [35:0] step_mem [0:255];
+    logic [7:0]  table_raddr, gain_waddr, step_waddr;
+    logic        gain_we, step_we;
+    logic [35:0] gain_wdata, step_wdata, gain_q, step_q;
 
     always_ff @(posedge clk_proc) begin
-        if (table_we) table_mem[table_waddr] <= table_wdata;
-        table_q <= table_mem[table_raddr];
+        if (gain_we) gain_mem[gain_waddr] <= gain_wdata;
+        gain_q <= gain_mem[table_raddr];
+    end
+
+    always_ff @(posedge clk_proc) begin
+        if (step_we) step_mem[step_waddr] <= step_wdata;
+        step_q <= step_mem[table_raddr];
     end
 
     logic [11:0] level [0:15];
@@ -367,25 +388,22 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Shared multipliers
     // ------------------------------------------------------------------------
-    logic signed [17:0] mul_a0, mul_a1, mul_a2, mul_a3;
-    logic signed [17:0] mul_b0, mul_b1, mul_b2, mul_b3;
-    logic signed [17:0] mul_a0_d, mul_a1_d, mul_a2_d, mul_a3_d;
-    logic signed [17:0] mul_b0_d, mul_b1_d, mul_b2_d, mul_b3_d;
+    // The four products of x u, with x and u complex.
+    logic signed [17:0] mul_x_re, mul_x_im, mul_u_re, mul_u_im;
+    logic signed [17:0] mul_x_re_d, mul_x_im_d, mul_u_re_d, mul_u_im_d;
     logic signed [35:0] mul_p0, mul_p1, mul_p2, mul_p3;
 
     always_ff @(posedge clk_proc) begin
-        mul_a0 <= mul_a0_d; mul_b0 <= mul_b0_d;
-        mul_a1 <= mul_a1_d; mul_b1 <= mul_b1_d;
-        mul_a2 <= mul_a2_d; mul_b2 <= mul_b2_d;
-        mul_a3 <= mul_a3_d; mul_b3 <= mul_b3_d;
-        mul_p0 <= mul_a0 * mul_b0;
-        mul_p1 <= mul_a1 * mul_b1;
-        mul_p2 <= mul_a2 * mul_b2;
-        mul_p3 <= mul_a3 * mul_b3;
+        mul_x_re <= mul_x_re_d;
+        mul_x_im <= mul_x_im_d;
+        mul_u_re <= mul_u_re_d;
+        mul_u_im <= mul_u_im_d;
+        mul_p0   <= mul_x_re * mul_u_re;
+        mul_p1   <= mul_x_im * mul_u_im;
     end
 
-    logic signed [37:0] sum_direct_re, sum_direct_im;   // a b
-    logic signed [37:0] sum_conj_re, sum_conj_im;       // a conj(b)
+    logic signed [37:0] sum_direct_re, sum_direct_im;   // x u
+    logic signed [37:0] sum_conj_re, sum_conj_im;       // x conj(u)
     assign sum_direct_re = 38'(mul_p0) - 38'(mul_p1);
     assign sum_direct_im = 38'(mul_p2) + 38'(mul_p3);
     assign sum_conj_re   = 38'(mul_p0) + 38'(mul_p1);
@@ -414,7 +432,10 @@ module gy_track #(
     logic        build_pending;
     logic [31:0] build_pending_symbol;
     logic        build_pending_unit;
-    logic [31:0] build_sym;
+    logic [1:0]  build_sym;       // low bits of the symbol being built
+    logic [31:0] build_after;     // the symbol after it
+    logic [31:0] pending_after;
+    assign pending_after = build_pending_symbol + 32'd1;
     logic        build_unit;
     logic        build_record_ok;
 
@@ -476,6 +497,7 @@ module gy_track #(
     logic signed [17:0] pa_v_re, pa_v_im;
     logic signed [23:0] pa_ns;
     logic signed [27:0] pa_delta;
+    logic               pa_round;
     logic signed [17:0] pa_gn_re, pa_gn_im;
     logic signed [38:0] pa_a_term;
     logic               pa_a_negate;
@@ -484,11 +506,6 @@ module gy_track #(
     logic signed [17:0] pa_step_re, pa_step_im;
     logic signed [31:0] pa_pp_re, pa_pp_im;
     logic [35:0]        pa_b_term;
-
-    logic signed [25:0] q_phi_re, q_phi_im;
-    logic signed [43:0] q_tau_re, q_tau_im;
-    logic signed [45:0] a_m;
-    logic [39:0]        b_m;
 
     // ---- pass op validity: op group g handles pilot pass_frame - g ----
     logic [6:0] pilot0, pilot1, pilot2;
@@ -510,6 +527,8 @@ module gy_track #(
 
     // ---- angles, loop gains and estimate ----
     logic               alu_start, alu_done, avg_clear;
+    logic [2:0]         sum_addr, sum_addr_next;
+    logic signed [47:0] sum_word;
     logic signed [51:0] alu_result;
     logic               wr_dtheta, wr_df, wr_dpos, wr_drho;
     logic               thr_pass;
@@ -522,12 +541,10 @@ module gy_track #(
         .cancel     (w_mode == MODE_CANCEL),
         .last_valid (last_valid),
         .avg_clear  (avg_clear),
-        .q_phi_re   (q_phi_re),
-        .q_phi_im   (q_phi_im),
-        .q_tau_re   (q_tau_re),
-        .q_tau_im   (q_tau_im),
-        .a_m        (a_m),
-        .b_m        (b_m),
+        .pass_next  (seq == SQ_SETUP || seq == SQ_PASS),
+        .pass_addr  (sum_addr_next),
+        .sum_addr   (sum_addr),
+        .sum_word   (sum_word),
         .kp_phi     (cfg_kp_phi),
         .ki_phi     (cfg_ki_phi),
         .kp_tau     (cfg_kp_tau),
@@ -551,18 +568,18 @@ module gy_track #(
     logic [9:0]         bin;
     logic [6:0]         segment;
     logic [7:0]         seg_left;
-    logic [1:0]         seg_read;
     logic signed [22:0] acc_re, acc_im;
     logic signed [17:0] step_re, step_im;
-    logic signed [17:0] next_g_re, next_g_im, next_step_re, next_step_im;
     logic [3:0]         load_count;
     logic [2:0]         drain_count;
 
-    // stage 1: bin issued, stage 2: index read, stage 3: multiply issue
-    logic               b1_valid, b1_zero, b1_high;
+    // stage 1: bin issued and index picked, stage 2: levels, stage 3:
+    // multiply issue. The record word is read a bin ahead, so the block RAM
+    // output goes only through the byte pick before its register.
+    logic               b1_valid, b1_zero;
+    logic [7:0]         b1_index;
     logic signed [17:0] b1_g_re, b1_g_im;
     logic               b2_valid;
-    logic signed [17:0] b2_c_re, b2_c_im, b2_g_re, b2_g_im;
     logic               b3_valid, b4_valid;
 
     function automatic logic [6:0] seg_pilot(input logic [6:0] e);
@@ -579,47 +596,53 @@ module gy_track #(
         return 8'd12;
     endfunction
 
-    // active subcarrier a of bin b, word a >> 1 of the record
-    logic [9:0] bin_active;
+    // active subcarrier a of bin b + 1, word a >> 1 of the record, and the
+    // byte of bin b (a odd in the high byte)
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0] ahead_active;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic       bin_high;
     logic       bin_zero;
-    assign bin_active = (bin <= 10'd420) ? bin + 10'd419 : bin - 10'd604;
+    assign ahead_active = (bin <= 10'd419) ? bin + 10'd420 : bin - 10'd603;
+    assign bin_high     = (bin <= 10'd420) ? !bin[0] : bin[0];
     assign bin_zero   = bin == 10'd0 || (bin > 10'd420 && bin < 10'd604) || !build_record_ok;
 
     // ------------------------------------------------------------------------
     // Memory addressing and multiplier operands
     // ------------------------------------------------------------------------
-    logic [8:0] lookahead_addr;
-    assign lookahead_addr = {build_sym[0], seg_read[0], seg_pilot(segment + 7'd1)};
-
     always_comb begin
-        capture_raddr = {w_half, pilot0};
+        capture_raddr = {w_half, {pilot0, 1'b0} + {1'b0, pilot0}};
         record_raddr  = {w_symbol[1:0], sign_word - ((pilot0 >= 7'd35) ? 9'd1 : 9'd0)};
         state_raddr   = {1'b0, pilot1};
-        table_raddr   = {w_symbol[0], 1'b0, pilot1};
+        table_raddr   = {w_symbol[0], pilot1};
         state_we      = 1'b0;
         state_waddr   = {1'b0, pilot1};
         state_wdata   = pa_ns;
-        table_we      = 1'b0;
-        table_waddr   = {w_symbol[0], 1'b0, pilot2};
-        table_wdata   = {pa_gn_im, pa_gn_re};
+        gain_we       = 1'b0;
+        gain_waddr    = {w_symbol[0], pilot2};
+        gain_wdata    = {pa_gn_im, pa_gn_re};
+        step_we       = 1'b0;
+        step_waddr    = {w_symbol[0], pilot2 - 7'd1};
+        step_wdata    = {pa_step_im, pa_step_re};
 
         if (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) begin
-            record_raddr = {build_sym[1:0], bin_active[9:1]};
-            table_raddr  = lookahead_addr;
+            record_raddr = {build_sym[1:0], ahead_active[9:1]};
+            table_raddr  = {build_sym[0], seg_pilot(segment + 7'd1)};
             if (seq == SQ_BUILD_LOAD)
-                table_raddr = {build_sym[0], load_count[0], 7'd34};
+                table_raddr = {build_sym[0], 7'd34};
         end
 
         if (seq == SQ_INIT) begin
-            // four cycles a pilot: both states, then both table versions
+            // four cycles a pilot: both states, and both table versions twice
             state_we    = init_count[1] == 1'b0;
             state_waddr = {init_count[0], init_count[8:2]};
             state_wdata = init_count[0] ? {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], 6'b0}
                                         : {{2{cfg_gain_init[15]}}, cfg_gain_init[15:0], 6'b0};
-            table_we    = 1'b1;
-            table_waddr = {init_count[1], init_count[0], init_count[8:2]};
-            table_wdata = init_count[0] ? 36'd0
-                        : {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], {2{cfg_gain_init[15]}}, cfg_gain_init[15:0]};
+            gain_we     = 1'b1;
+            gain_waddr  = {init_count[1], init_count[8:2]};
+            gain_wdata  = {{2{cfg_gain_init[31]}}, cfg_gain_init[31:16], {2{cfg_gain_init[15]}}, cfg_gain_init[15:0]};
+            step_we     = 1'b1;
+            step_waddr  = {init_count[1], init_count[8:2]};
         end
 
         if (seq == SQ_PASS) begin
@@ -633,57 +656,39 @@ module gy_track #(
                 state_we    = 1'b1;
                 state_waddr = {1'b1, pilot2};
             end
-            if (pass_phase == 3'd1 && op2) begin
-                table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b0, pilot2};
-                table_wdata = {pa_gn_im, pa_gn_re};
-            end
-            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) begin
-                table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b1, pilot2 - 7'd1};
-                table_wdata = {pa_step_im, pa_step_re};
-            end
+            if (pass_phase == 3'd1 && op2) gain_we = 1'b1;
+            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) step_we = 1'b1;
         end
     end
 
-    // Products are read only in the build and the pass, so every other state
-    // takes the build operands and the operand select needs no zero input.
+    // Products are read only in the build and the pass. The build passes its
+    // index levels through pa_e and its gains through pa_g, so every other
+    // state takes those two.
     always_comb begin
-        mul_a0_d = b2_c_re; mul_b0_d = b2_g_re;
-        mul_a1_d = b2_c_im; mul_b1_d = b2_g_im;
-        mul_a2_d = b2_c_re; mul_b2_d = b2_g_im;
-        mul_a3_d = b2_c_im; mul_b3_d = b2_g_re;
+        mul_x_re_d = pa_e_re; mul_x_im_d = pa_e_im;
+        mul_u_re_d = pa_g_re; mul_u_im_d = pa_g_im;
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd3: begin   // E = R (cos, sin)
-                    mul_a0_d = capture_q[17:0];  mul_b0_d = nco_cos;
-                    mul_a1_d = capture_q[35:18]; mul_b1_d = nco_sin;
-                    mul_a2_d = capture_q[17:0];  mul_b2_d = nco_sin;
-                    mul_a3_d = capture_q[35:18]; mul_b3_d = nco_cos;
+                    mul_x_re_d = capture_q[17:0]; mul_x_im_d = capture_q[35:18];
+                    mul_u_re_d = nco_cos;         mul_u_im_d = nco_sin;
                 end
                 3'd2: begin   // E_p conj(E_p-1)
-                    mul_a0_d = pa_e_re; mul_b0_d = pa_ep_re;
-                    mul_a1_d = pa_e_im; mul_b1_d = pa_ep_im;
-                    mul_a2_d = pa_e_im; mul_b2_d = pa_ep_re;
-                    mul_a3_d = pa_e_re; mul_b3_d = pa_ep_im;
+                    mul_u_re_d = pa_ep_re; mul_u_im_d = pa_ep_im;
                 end
                 3'd4: begin   // U = V conj(G)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_g_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_g_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_g_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_g_im;
+                    mul_x_re_d = pa_v_re; mul_x_im_d = pa_v_im;
                 end
                 3'd0: begin   // V_p conj(V_p-4)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_v4_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_v4_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_v4_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_v4_im;
+                    mul_x_re_d = pa_v_re;  mul_x_im_d = pa_v_im;
+                    mul_u_re_d = pa_v4_re; mul_u_im_d = pa_v4_im;
                 end
-                default: begin   // 5461 G_new and |G|^2
-                    mul_a0_d = pa_gn_re;  mul_b0_d = STEP_GAIN;
-                    mul_a1_d = pa_gn_im;  mul_b1_d = STEP_GAIN;
-                    mul_a2_d = pa_g_re;  mul_b2_d = pa_g_re;
-                    mul_a3_d = pa_g_im;  mul_b3_d = pa_g_im;
+                3'd1: begin   // 5461 G_new
+                    mul_x_re_d = pa_gn_re;  mul_x_im_d = pa_gn_im;
+                    mul_u_re_d = STEP_GAIN; mul_u_im_d = STEP_GAIN;
+                end
+                default: begin   // |G|^2
+                    mul_x_re_d = pa_g_re; mul_x_im_d = pa_g_im;
                 end
             endcase
         end
@@ -692,9 +697,11 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Pilot pass datapath
     // ------------------------------------------------------------------------
-    // Each pilot takes five cycles. Op group g works on pilot pass_frame - g,
-    // and every register below is written once per frame at a fixed phase and
-    // read before the same phase comes round again.
+    // Each pilot takes six cycles, with the phases in the order 0, 1, 5, 2,
+    // 3, 4. Phase 5 forms |G|^2 on the multipliers, so that every phase is one
+    // complex product. Op group g works on pilot pass_frame - g, and every
+    // register below is written once per frame at a fixed phase and read
+    // before the same phase comes round again.
     logic signed [27:0] delta;
     logic signed [17:0] e_re_next, e_im_next;
 
@@ -709,6 +716,19 @@ module gy_track #(
     assign e_re_next = rnd16_sat18(sum_direct_re);
     assign e_im_next = rnd16_sat18(sum_direct_im);
 
+    // ---- shared rounding by 14 ----
+    // U in the pass and Z in the build take one rounder. The select is
+    // registered, and is still set in the cycle after the pass, when no Z
+    // is read.
+    logic               round_conj;
+    logic signed [17:0] r14_re, r14_im;
+
+    always_ff @(posedge clk_proc)
+        round_conj <= seq == SQ_SETUP || seq == SQ_PASS;
+
+    assign r14_re = rnd14_sat18(round_conj ? sum_conj_re : sum_direct_re);
+    assign r14_im = rnd14_sat18(round_conj ? sum_conj_im : sum_direct_im);
+
     function automatic logic signed [18:0] signed_add(input logic signed [17:0] a, input logic positive_a,
                                                      input logic signed [17:0] b, input logic positive_b);
         logic signed [18:0] ta, tb;
@@ -717,16 +737,20 @@ module gy_track #(
         return ta + tb;
     endfunction
 
-    // sh(S, 9 - m_g) = rnd(S 2^9, m_g)
-    function automatic logic signed [27:0] gain_delta(input logic signed [18:0] s, input logic [3:0] mg);
-        logic signed [28:0] scaled;
-        scaled = {s, 9'b0, 1'b0};
-        scaled = (scaled + (29'sd1 <<< mg)) >>> ({1'b0, mg} + 5'd1);
-        return scaled[27:0];
-    endfunction
+    // sh(S, 9 - m_g) = rnd(S 2^9, m_g), taken as (S 2^9) >> m_g plus the
+    // last bit shifted out, which enters the state add as its carry. Only
+    // m_g of 10 or more shifts out a bit of S.
+    logic signed [18:0] delta_s;
+    logic               delta_round;
+    assign delta_s     = (pass_phase == 3'd2) ? pa_s_re : pa_s_im;
+    assign delta       = $signed({delta_s, 9'b0}) >>> w_mg;
+    assign delta_round = w_mg >= 4'd10 && delta_s[5'(w_mg - 4'd10)];
 
-    // one lane for both components, real in phase 2 and imaginary in phase 3
-    assign delta = gain_delta((pass_phase == 3'd2) ? pa_s_re : pa_s_im, w_mg);
+    // state plus step, the carry through a guard bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [29:0] state_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign state_sum = {29'(pa_st), 1'b1} + {29'(pa_delta), pa_round};
 
     // Re(S_p conj(S_p-1)) from E_p conj(E_p-1): the pilot signs turn it into
     // +-2 times the real or the imaginary part.
@@ -765,8 +789,6 @@ module gy_track #(
                         pa_e_re  <= e_re_next;
                         pa_e_im  <= e_im_next;
                     end
-                    if (op2 && pilot2 != 7'd0 && w_gain_en)
-                        a_m <= a_m + 46'(pa_a_term) + 46'(pa_a_negate);
                     if (op2) pa_gn_im <= gain_of(pa_ns);
                 end
                 3'd1: begin
@@ -777,12 +799,12 @@ module gy_track #(
                         pa_s_im      <= signed_add(pa_e_im, pa_sign[1], pa_e_re, !pa_sign[0]);
                         pa_sign_prev <= pa_sign_cur;
                         pa_sign_cur  <= pa_sign;
-                        pa_g_re      <= table_q[17:0];
-                        pa_g_im      <= table_q[35:18];
+                        pa_g_re      <= gain_q[17:0];
+                        pa_g_im      <= gain_q[35:18];
                     end
                     if (op2) begin
-                        pa_u_re  <= rnd14_sat18(sum_conj_re);
-                        pa_u_im  <= rnd14_sat18(sum_conj_im);
+                        pa_u_re  <= r14_re;
+                        pa_u_im  <= r14_im;
                     end
                 end
                 3'd2: begin
@@ -790,21 +812,7 @@ module gy_track #(
                         pa_v_re  <= sat18(25'(pa_g_re) + 25'($signed({pa_s_re, 3'b0})));
                         pa_v_im  <= sat18(25'(pa_g_im) + 25'($signed({pa_s_im, 3'b0})));
                         pa_delta <= w_gain_en ? delta : 28'sd0;
-                        pa_st    <= state_q;
-                    end
-                    if (op2 && w_usable) begin
-                        q_phi_re <= q_phi_re + 26'(pa_u_re);
-                        q_phi_im <= q_phi_im + 26'(pa_u_im);
-                    end
-                    if (op2 && pilot2 >= 7'd4 && w_usable) begin
-                        q_tau_re <= q_tau_re + 44'(sum_conj_re);
-                        q_tau_im <= q_tau_im + 44'(sum_conj_im);
-                    end
-                end
-                3'd3: begin
-                    if (op1) begin
-                        pa_ns    <= sat24(29'(pa_st) + 29'(pa_delta));
-                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_round <= w_gain_en && delta_round;
                         pa_st    <= state_q;
                     end
                     if (op2) begin
@@ -812,33 +820,149 @@ module gy_track #(
                         pa_step_im <= rnd16_sat18(38'($signed(mul_p1[31:0]) - pa_pp_im));
                         pa_pp_re   <= mul_p0[31:0];
                         pa_pp_im   <= mul_p1[31:0];
-                        pa_b_term  <= 36'(({1'b0, mul_p2[34:0]} + {1'b0, mul_p3[34:0]}) >> 6);
                     end
                 end
-                default: begin
+                3'd3: begin
+                    if (op1) begin
+                        pa_ns    <= sat24(state_sum[29:1]);
+                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_round <= w_gain_en && delta_round;
+                        pa_st    <= state_q;
+                    end
+                    // squares, so the sum is never negative
+                    pa_b_term <= 36'(sum_conj_re[37:6]);
+                end
+                3'd4: begin
                     if (op1) begin
                         // negated as the complement here and a carry in the sum
                         pa_a_term   <= {a_pick, 1'b0} ^ {39{a_negate}};
                         pa_a_negate <= a_negate;
-                        pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_ns     <= sat24(state_sum[29:1]);
                         pa_gn_re  <= gain_of(pa_ns);
                     end
-                    if (op2 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
                 end
+                default: ;
             endcase
         end else if (seq == SQ_SETUP) begin
             // k_0 A = -414 A, 414 = 512 - 64 - 32 - 2
-            kA      <= -(({offset_ext[16:0], 9'b0}) - ({offset_ext[19:0], 6'b0})
-                         - ({offset_ext[20:0], 5'b0}) - ({offset_ext[24:0], 1'b0}));
+            kA      <= {offset_ext[19:0], 6'b0} + {offset_ext[20:0], 5'b0} + {offset_ext[24:0], 1'b0}
+                       - {offset_ext[16:0], 9'b0};
             kA_step <= {offset_ext[22:0], 3'b0} + {offset_ext[23:0], 2'b0};
+        end else if (seq == SQ_INIT) begin
+            // zero steps, written on the second of each pair of init writes
+            pa_step_re <= '0;
+            pa_step_im <= '0;
         end else if (seq == SQ_IDLE) begin
             sign_word <= 9'd3;
-            q_phi_re <= '0;
-            q_phi_im <= '0;
-            q_tau_re <= '0;
-            q_tau_im <= '0;
-            a_m      <= '0;
-            b_m      <= '0;
+        end
+
+        // build operands, index levels and gains
+        // The zero flag enters the table address so that synthesis cannot
+        // move the index register behind the table and put the record read
+        // back in front of it. The level of a zero bin is never used.
+        if (b1_valid) begin
+            pa_e_re <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[7:4] ^ {4{b1_zero}}]));
+            pa_e_im <= b1_zero ? 18'sd0 : 18'($signed(level[b1_index[3:0] ^ {4{b1_zero}}]));
+            pa_g_re <= b1_g_re;
+            pa_g_im <= b1_g_im;
+        end
+    end
+
+    // ---- pilot sums ----
+    // The six sums sit in LUT memory and share one adder, each in a phase
+    // of its own, and the first add of each, in frame 2, starts from zero.
+    // Q_tau's imaginary part is added in phase 2 from the products of
+    // phase 5, which multipliers 2 and 3 hold for it. The serial unit reads
+    // the sums through the same port after the pass.
+    localparam logic [2:0] SUM_TAU_RE = 3'd0;
+    localparam logic [2:0] SUM_TAU_IM = 3'd1;
+    localparam logic [2:0] SUM_PHI_RE = 3'd2;
+    localparam logic [2:0] SUM_PHI_IM = 3'd3;
+    localparam logic [2:0] SUM_A      = 3'd4;
+    localparam logic [2:0] SUM_B      = 3'd5;
+
+    // The frame conditions are registered as the frame count steps, to keep
+    // the count compares off the adder.
+    logic sum_active, sum_first, sum_tau, sum_a;
+
+    always_ff @(posedge clk_proc) begin
+        if (seq != SQ_PASS) begin
+            sum_active <= 1'b0;
+            sum_first  <= 1'b0;
+        end else if (pass_phase == 3'd4) begin
+            sum_active <= pass_frame >= 7'd1 && pass_frame <= 7'd70;
+            sum_first  <= pass_frame == 7'd1;
+            sum_tau    <= pass_frame >= 7'd5;
+            sum_a      <= pass_frame != 7'd1;
+        end
+    end
+
+    logic signed [47:0] sum_mem [0:7];
+    logic signed [47:0] sum_term;
+    logic               sum_enable, sum_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [48:0]        sum_next;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The address is registered in the serial unit, from the sum of the next
+    // phase during the pass.
+    always_comb begin
+        sum_addr_next = SUM_A;
+        if (seq == SQ_PASS) begin
+            case (pass_phase)
+                3'd0:    sum_addr_next = SUM_B;
+                3'd1:    sum_addr_next = SUM_TAU_RE;
+                3'd5:    sum_addr_next = SUM_TAU_IM;
+                3'd2:    sum_addr_next = SUM_PHI_RE;
+                3'd3:    sum_addr_next = SUM_PHI_IM;
+                default: sum_addr_next = SUM_A;
+            endcase
+        end
+    end
+
+    always_comb begin
+        sum_term   = 48'(sum_conj_re);
+        sum_enable = sum_active && sum_tau && w_usable;
+        sum_carry  = 1'b0;
+        if (seq == SQ_PASS) begin
+            case (pass_phase)
+                3'd0: begin
+                    sum_term   = 48'(pa_a_term);
+                    sum_enable = sum_active && sum_a && w_gain_en;
+                    sum_carry  = pa_a_negate;
+                end
+                3'd1: begin
+                    sum_term   = 48'($signed({1'b0, pa_b_term}));
+                    sum_enable = sum_active && w_gain_en;
+                end
+                3'd2: begin
+                    sum_term   = 48'(sum_conj_im);
+                end
+                3'd3: begin
+                    sum_term   = 48'(pa_u_re);
+                    sum_enable = sum_active && w_usable;
+                end
+                3'd4: begin
+                    sum_term   = 48'(pa_u_im);
+                    sum_enable = sum_active && w_usable;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    assign sum_word = sum_mem[sum_addr];
+    assign sum_next = {sum_first ? 48'd0 : sum_word, 1'b1}
+                    + {sum_enable ? sum_term : 48'd0, sum_enable && sum_carry};
+
+    always_ff @(posedge clk_proc) begin
+        if (sum_active) sum_mem[sum_addr] <= sum_next[48:1];
+    end
+
+    always_ff @(posedge clk_proc) begin
+        if (!(seq == SQ_PASS && pass_phase == 3'd5)) begin
+            mul_p2 <= mul_x_im * mul_u_re;
+            mul_p3 <= mul_x_re * mul_u_im;
         end
     end
 
@@ -862,38 +986,29 @@ module gy_track #(
     always_ff @(posedge clk_proc) begin
         if (seq == SQ_BUILD_LOAD) begin
             // pilot 34 first, then six steps bring t to 6 at DC
-            if (load_count == 4'd1) {next_g_im, next_g_re} <= table_q;
-            if (load_count == 4'd2) {next_step_im, next_step_re} <= table_q;
             if (load_count == 4'd3) begin
-                acc_re  <= 23'(next_g_re);
-                acc_im  <= 23'(next_g_im);
-                step_re <= next_step_re;
-                step_im <= next_step_im;
+                acc_re  <= 23'($signed(gain_q[17:0]));
+                acc_im  <= 23'($signed(gain_q[35:18]));
+                step_re <= step_q[17:0];
+                step_im <= step_q[35:18];
             end
             if (load_count > 4'd3) begin
                 acc_re <= acc_re + 23'(step_re);
                 acc_im <= acc_im + 23'(step_im);
             end
-            seg_read <= '0;
         end else if (seq == SQ_BUILD) begin
-            if (seg_read != 2'd3) seg_read <= seg_read + 2'd1;
-            if (seg_read == 2'd1) {next_g_im, next_g_re} <= table_q;
-            if (seg_read == 2'd2) {next_step_im, next_step_re} <= table_q;
+            // the next segment's words are read from its start
             if (seg_left == 8'd1) begin
-                acc_re   <= 23'(next_g_re);
-                acc_im   <= 23'(next_g_im);
-                step_re  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : next_step_re;
-                step_im  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : next_step_im;
-                seg_read <= '0;
+                acc_re   <= 23'($signed(gain_q[17:0]));
+                acc_im   <= 23'($signed(gain_q[35:18]));
+                step_re  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : step_q[17:0];
+                step_im  <= (segment + 7'd1 == 7'd35 || segment + 7'd1 == 7'd37) ? 18'sd0 : step_q[35:18];
             end else begin
                 acc_re <= acc_re + 23'(step_re);
                 acc_im <= acc_im + 23'(step_im);
             end
         end
     end
-
-    logic [7:0] b2_index;
-    assign b2_index = b1_high ? record_q[15:8] : record_q[7:0];
 
     always_ff @(posedge clk_proc) begin
         if (rst) begin
@@ -905,21 +1020,17 @@ module gy_track #(
         end else begin
             b1_valid <= seq == SQ_BUILD;
             b1_zero  <= bin_zero;
-            b1_high  <= bin_active[0];
+            b1_index <= bin_high ? record_q[15:8] : record_q[7:0];
             b1_g_re  <= build_unit ? UNIT_GAIN : sat18(25'(acc_re));
             b1_g_im  <= build_unit ? 18'sd0 : sat18(25'(acc_im));
 
             b2_valid <= b1_valid;
-            b2_c_re  <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[7:4]]));
-            b2_c_im  <= b1_zero ? 18'sd0 : 18'($signed(level[b2_index[3:0]]));
-            b2_g_re  <= b1_g_re;
-            b2_g_im  <= b1_g_im;
 
             b3_valid <= b2_valid;
             b4_valid <= b3_valid;
             z_valid  <= b4_valid;
-            z_re     <= rnd14_sat18(sum_direct_re);
-            z_im     <= rnd14_sat18(sum_direct_im);
+            z_re     <= r14_re;
+            z_im     <= r14_im;
         end
     end
 
@@ -988,7 +1099,7 @@ module gy_track #(
         if (seq == SQ_IDLE && build_pending && !build_blocked) want_valid = 1'b1;
         if (seq == SQ_BUILD_DRAIN) begin
             want_valid  = 1'b1;
-            want_symbol = build_sym + 32'd1;
+            want_symbol = build_after;
         end
         if (sequence_break) want_valid = 1'b0;
     end
@@ -1045,7 +1156,7 @@ module gy_track #(
         if (rst) begin
             sequence_break <= 1'b0;
         end else begin
-            sequence_break <= build_req && (!build_seen || build_symbol != build_pending_symbol + 32'd1);
+            sequence_break <= build_req && (!build_seen || build_symbol != pending_after);
         end
     end
 
@@ -1105,7 +1216,8 @@ module gy_track #(
                     end else if (build_hold) begin
                         if (build_go) begin
                             build_pending   <= build_req;
-                            build_sym       <= build_pending_symbol;
+                            build_sym       <= build_pending_symbol[1:0];
+                            build_after     <= pending_after;
                             build_unit      <= build_pending_unit;
                             build_record_ok <= slot_ok[build_pending_symbol[1:0]];
                             load_count      <= '0;
@@ -1180,7 +1292,12 @@ module gy_track #(
                 end
 
                 SQ_PASS: begin
-                    pass_phase <= (pass_phase == 3'd4) ? 3'd0 : pass_phase + 3'd1;
+                    case (pass_phase)
+                        3'd1:    pass_phase <= 3'd5;
+                        3'd5:    pass_phase <= 3'd2;
+                        3'd4:    pass_phase <= 3'd0;
+                        default: pass_phase <= pass_phase + 3'd1;
+                    endcase
                     if (pass_phase == 3'd4) pass_frame <= pass_frame + 7'd1;
                     if (pass_phase == 3'd4 && pass_frame == 7'd71) begin
                         if (w_usable) seq <= SQ_ALU;
@@ -1300,6 +1417,19 @@ module gy_track #(
                != (intent_full[w_next_full[1:0]] == w_next_full
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
+        if (!rst && seq == SQ_PASS && w_usable && res_is_pilot && capture_waddr[8] == w_half)
+            $error("gy_track: pilot %0d captured into the half that the pass reads", res_pilot);
+        if (!rst && seq == SQ_PASS && state_we && state_waddr == state_raddr
+            && (pass_phase == 3'd5 || pass_phase == 3'd2))
+            $error("gy_track: state write meets the state read at pilot %0d", pilot1);
+        if (!rst && seq == SQ_PASS && w_usable && fetch_busy && pf_symbol[1:0] == w_symbol[1:0])
+            $error("gy_track: record slot %0d fetched while the pass reads it", w_symbol[1:0]);
+        if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && fetch_busy && pf_symbol[1:0] == build_sym[1:0])
+            $error("gy_track: record slot %0d fetched while the build reads it", build_sym[1:0]);
+        if (!rst && seq == SQ_PASS && gain_we && gain_waddr == table_raddr)
+            $error("gy_track: gain write meets the gain read at pilot %0d", pilot1);
+        if (!rst && (seq == SQ_BUILD_LOAD || seq == SQ_BUILD) && (gain_we || step_we))
+            $error("gy_track: gain table written during a build");
         if (!rst && seq == SQ_IDLE && !sequence_break && window_any && slot_done[pick_symbol[1:0]]
             && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == desc_word[31:0]))
             $error("gy_track: short tag compare differs for window %0d", desc_word[31:0]);
