@@ -374,6 +374,15 @@ module replica_buffer (
     if (!rst && build_error)
       $error("replica_buffer: replica build protocol error");
   end
+
+  // ---- frame store read ahead of the tracker ----------------------------------------------
+  // The engine reads one entry a cycle from the grant on, so a pause in the
+  // tracker's stream would hand it the previous symbol's value.
+  always @(posedge clk)
+    if (!rst && state == BUILD && !active_stale && (frame_grant || granted)
+        && z_count != 11'd1024 && {1'b0, frame_address} >= z_count)
+      $error("replica_buffer: frame store entry %0d read before it was written for symbol %0d",
+             frame_address, active_symbol);
 `endif
 
 endmodule

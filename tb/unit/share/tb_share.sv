@@ -7,6 +7,7 @@ module tb_share;
 
   localparam int PERIOD    = 4608;
   localparam int DEADLINE  = 3134;
+  localparam int RESTART_DEADLINE = 4572;
   localparam int BUILDS    = 90;
   localparam int KEY       = 1 << 16;
 
@@ -182,6 +183,7 @@ module tb_share;
   int  delay_high = 1300;
   bit  same_delay = 1'b1;
   int  fixed_delay = 40;
+  int  next_delay [2] = '{-1, -1};
   int  first_at [2][int];
   bit  stale [2][int];
   int  live_symbol [2];
@@ -209,6 +211,9 @@ module tb_share;
           symbol         = int'(build_symbol[c]);
           live_symbol[c] = symbol;
           wait_left      = same_delay ? fixed_delay : delay_low + int'($urandom_range(delay_high - delay_low));
+          if (next_delay[c] >= 0)
+            wait_left = next_delay[c];
+          next_delay[c] = -1;
         end
         if (wait_left == 0) begin
           logic [35:0] value;
@@ -254,6 +259,8 @@ module tb_share;
           late_builds++;
           $display("%0d: carrier %0d symbol %0d took %0d cycles", cycle, c, g_carrier[c].buffer.active_symbol, took);
         end
+        if (int'(g_carrier[c].buffer.active_symbol) == restart_symbol[c])
+          restart_build_took[c] = cycle - requested_at[c][restart_symbol[c]];
         for (int a = 0; a < 1024; a++)
           observed[key * 1024 + a] =
               g_carrier[c].buffer.store[{g_carrier[c].buffer.active_symbol[0], 10'(a)}];
@@ -269,8 +276,12 @@ module tb_share;
   int next_symbol [2] = '{10, 10};
   int after_reset [2];
   int requested [2][$];
+  int requested_at [2][int];
+  int restart_symbol [2] = '{-1, -1};
+  int restart_build_took [2] = '{-1, -1};
 
   task automatic ask(input int c);
+    requested_at[c][next_symbol[c]] = cycle;
     request_symbol[c] = 32'(next_symbol[c]);
     request[c]        = 1'b1;
     fetch_restart[c]  = 1'b1;
@@ -313,6 +324,75 @@ module tb_share;
   always @(posedge clk)
     if (!rst && flush != '0 && share.slot_data && !share.boundary && flush[share.slot_owner])
       restarts_in_frame++;
+
+  // ---- engine outputs by carrier ------------------------------------------------------------
+  // A write must continue the frame last granted to its carrier, in index
+  // order, until the carrier cancels it. One write in the cycle after the
+  // cancel is allowed, because the tags take the cancel a cycle later and the
+  // buffer already ignores it.
+  bit owed [2];
+  int next_index [2];
+  bit cancel_seen [2];
+
+  always @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      if (rst) begin
+        owed[c]        = 1'b0;
+        cancel_seen[c] = 1'b0;
+      end else begin
+        if (ifft_write[c]) begin
+          if (owed[c] && int'(ifft_index) == next_index[c]) begin
+            next_index[c]++;
+            if (next_index[c] == 1024)
+              owed[c] = 1'b0;
+          end else if (!cancel_seen[c]) begin
+            $display("FAIL  no write outside the carrier's own frame  carrier %0d, index %0d, cycle %0d",
+                     c, ifft_index, cycle);
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $finish;
+          end
+        end
+        cancel_seen[c] = flush[c];
+        if (flush[c])
+          owed[c] = 1'b0;
+        if (frame_grant[c]) begin
+          owed[c]       = 1'b1;
+          next_index[c] = 0;
+        end
+      end
+
+  // ---- grants of withdrawn builds ----------------------------------------------------------
+  // The tracker model streams a build to its end after a restart, so a
+  // thrown-away build still reaches the store.
+  bit stream_live [2];
+  int withdrawn_grants = 0;
+
+  always @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      if (rst) begin
+        stream_live[c] = 1'b0;
+      end else begin
+        if (frame_grant[c] && !stream_live[c]) begin
+          withdrawn_grants++;
+          $display("%0d: carrier %0d granted a withdrawn build", cycle, c);
+        end
+        if (build_req[c])
+          stream_live[c] = 1'b1;
+        if (flush[c])
+          stream_live[c] = 1'b0;
+      end
+
+  // ---- first grant after the processing reset ----------------------------------------------
+  int reset_grant = -1;
+  bit reset_tie;
+
+  always @(posedge clk)
+    if (rst) begin
+      reset_grant = -1;
+    end else if (reset_grant < 0 && frame_grant != '0) begin
+      reset_grant = frame_grant[1];
+      reset_tie   = frame_ready == 2'b11;
+    end
 
   // ---- sequence ----------------------------------------------------------------------------------
   initial begin
@@ -368,7 +448,58 @@ module tb_share;
       offset = (offset + 53) % PERIOD;
     end
 
-    // Processing reset in mid-traffic, then a request in the first cycle after it
+    // Lone frame of carrier 0, then carrier 1 ready about 100 cycles after
+    // the engine stopped inside a frame, so the engine restarts behind a
+    // finished build.
+    @(negedge clk);
+    request       = '0;
+    flush         = '0;
+    fetch_restart = '0;
+    repeat (2 * PERIOD) @(negedge clk);
+    lone_restarts = engine_restarts;
+    lone_symbol   = next_symbol[0];
+    next_delay[0] = 40;
+    next_delay[1] = 40;
+    for (int t = 0; t < 2 * PERIOD; t++) begin
+      @(negedge clk);
+      request       = '0;
+      fetch_restart = '0;
+      if (t == 0)
+        ask(0);
+      if (t == 2200)
+        ask(1);
+    end
+    lone_restarts = engine_restarts - lone_restarts;
+    lone_intact   = observed.exists(lone_symbol * 1024);
+    for (int a = 0; a < 1024 && lone_intact; a++)
+      if (g_carrier[0].buffer.store[{lone_symbol[0], 10'(a)}] !== observed[lone_symbol * 1024 + a])
+        lone_intact = 1'b0;
+
+    // Carrier 0 restarts while its build waits in the tracker, whose stream
+    // then reaches the store after the restart, beside a build of carrier 1.
+    // The next request follows a period later with no update to wait for.
+    next_delay[0] = delay_high;
+    next_delay[1] = 40;
+    for (int t = 0; t < 2 * PERIOD; t++) begin
+      @(negedge clk);
+      request       = '0;
+      flush         = '0;
+      fetch_restart = '0;
+      if (t == 0)
+        ask(0);
+      if (t == 1000)
+        restart(0);
+      if (t == 1250)
+        ask(1);
+      if (t == PERIOD) begin
+        next_delay[0]     = 298;
+        restart_symbol[0] = next_symbol[0];
+        ask(0);
+      end
+    end
+
+    // Processing reset in mid-traffic, then a request in the first cycle
+    // after it, with both frames ready together
     @(negedge clk);
     request = '0;
     flush   = '0;
@@ -389,6 +520,7 @@ module tb_share;
     rst = 1'b0;
     after_reset[0] = next_symbol[0];
     after_reset[1] = next_symbol[1];
+    same_delay     = 1'b1;
     ask(0);
     ask(1);
     @(negedge clk);
@@ -398,6 +530,10 @@ module tb_share;
 
     finish_run();
   end
+
+  int lone_restarts;
+  int lone_symbol;
+  bit lone_intact;
 
   task automatic finish_run();
     int live;
@@ -441,6 +577,16 @@ module tb_share;
            $sformatf("symbols %0d and %0d", after_reset[0], after_reset[1]));
     report("restarts of one carrier inside its own granted frame", restarts_in_frame > 0,
            $sformatf("%0d", restarts_in_frame));
+    report("no write outside the carrier's own frame", 1'b1, "checked at every write");
+    report("lone build intact after the engine restarted behind it", lone_intact && lone_restarts > 0,
+           $sformatf("symbol %0d, %0d engine restarts", lone_symbol, lone_restarts));
+    report("no grant to a withdrawn build", withdrawn_grants == 0,
+           $sformatf("%0d grants", withdrawn_grants));
+    report("first build after a restart complete within 4,572 cycles of its request",
+           restart_build_took[0] >= 0 && restart_build_took[0] <= RESTART_DEADLINE,
+           $sformatf("symbol %0d, %0d cycles", restart_symbol[0], restart_build_took[0]));
+    report("first tie after the reset granted to carrier 0", reset_tie && reset_grant == 0,
+           $sformatf("tie %0d, carrier %0d", reset_tie, reset_grant));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
