@@ -180,13 +180,16 @@ against the requirements, before any design work. The findings are listed
 below with the status of the change as built (specification sections 6.2 and
 7.8).
 
-Two points of the plan were changed while building it, and they have not been
-reviewed. The tracker streams into a frame store of its carrier as soon as it
-can, because its start waits for its update and cannot be timed to a grant.
-An engine stopped inside a frame is reset for one cycle before the next grant,
-and zero steps are pushed only while a live frame has outputs inside, because
-the pair testbench found a frame that waited 1,277 cycles behind the rest of a
-zero frame and the other carrier's frame.
+Two points of the plan were changed while building it. The tracker streams into
+a frame store of its carrier as soon as it can, because its start waits for its
+update and cannot be timed to a grant. An engine stopped inside a frame is reset
+for one cycle before the next grant, and zero steps are pushed only while a live
+frame has outputs inside, because the pair testbench found a frame that waited
+1,277 cycles behind the rest of a zero frame and the other carrier's frame.
+The revised design was reviewed again from the specification text alone, and
+those findings are SI-9 to SI-16. Where the text was silent the finding was
+checked against the RTL, and each answer has its own case in
+replica-share-tb.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +246,9 @@ zero frame and the other carrier's frame.
        waiting carrier's build completes 139 cycles after its first fetch.
      - The update limit becomes 853 cycles after the last pilot (705 as
        built).
-     - Met. With the wait of 1,026 cycles the limit is 854 cycles (701
-       as built, 153 to spare at w = 128).
+     - Met. With the wait of 1,026 cycles and the 3 cycles of the last
+       write and buffer status, the limit is 851 cycles (701 as built, 150
+       to spare at w = 128), corrected by SI-13.
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame
@@ -268,5 +272,93 @@ zero frame and the other carrier's frame.
        eleven idle cycles, so the worst wait is 1,036 cycles, not 1,025,
        and the slack at w = 128 is 148 cycles.
      - Figures corrected. The deadline is still met.
-     - Done. As built the wait is at most 1,026 cycles from the first Z
-       in the frame store.
+     - Done. As built the wait is at most 1,026 cycles from ready to the
+       grant, 1,027 from the first Z to the grant and 1,028 to the first
+       input (SI-15).
+   * - SI-9
+     - High
+     - After the one-cycle engine reset, the first 1,080 output steps still
+       read the two old tags, one of them the live tag of a lone frame that
+       just finished, so leftover outputs overwrite that carrier's newest
+       half.
+     - The reset clears the data bit of both tags, or a frame stops being
+       live once its last output has left.
+     - Not a fault as built. The engine restart clears both tags and both
+       parities, and the engine's own reset holds its outputs for the next
+       1,080 steps. Stated in specification 6.2. replica-share-tb checks
+       every engine write against its carrier's own frame and a lone build
+       after the engine restarted behind it. A copy that keeps the tags over
+       the restart failed at the first restart.
+   * - SI-10
+     - Medium
+     - A build thrown away by a restart reaches the store after the restart,
+       is granted as live on its first value and delays the first real
+       build to 5,183 cycles against 4,572.
+     - A thrown-away build never marks the store ready.
+     - Not a fault as built. The restart marks the build stale, which keeps
+       its store from being ready, and the next build waits for the stale
+       stream to end. replica-share-tb restarts a carrier while its build
+       waits in the tracker and checks that no withdrawn build is granted. A
+       copy without the stale term granted 9 of them.
+   * - SI-11
+     - Medium
+     - A discard by the correlator moving P or by a disable, in converge or
+       cancel mode, can find the discarded build waiting for its update, and
+       the first build after it completes at 5,462 cycles against 4,572.
+     - Every discard releases the tracker's wait for its update.
+     - Not a fault. P moves only out of acquire mode, after at least 16,384
+       samples in it, where no build waits. A disable takes effect at a
+       boundary, a symbol after the last request, whose stream began at most
+       1,438 cycles after it. Argument in specification 7.8.
+       replica-share-tb times the first build after a restart from its
+       request (2,411 of 4,572 cycles). A tracker model that holds the
+       discarded build 5,000 cycles failed it at 5,135. Open: the tracker
+       is not in that testbench and no top-level case restarts one carrier,
+       because the RTL has no correlator.
+   * - SI-12
+     - Medium
+     - Nothing says the tracker writes the 1,024 values on consecutive
+       cycles. After a one-cycle gap the engine reads the previous symbol's
+       Z, and no simulation stop catches it.
+     - State the rule and stop on a read of an entry not yet written.
+     - Not a fault as built. The tracker starts a build only with the
+       symbol's indices on chip and runs it 1,024 cycles without a stall.
+       Stated in specification 6.2, and the replica buffer now stops the
+       simulation on such a read. A tracker model with one gap stopped at
+       entry 500.
+   * - SI-13
+     - Low
+     - The 7.8 table leaves out the 3 cycles of the last write and buffer
+       status, so at the update limit of 854 the build completes at 9,183
+       against 9,180.
+     - Spare 662 - 4w, update limit 851, testbench margin 164.
+     - Fixed in specification 7.8: spare 150 at w = 128, update limit 851
+       cycles, spacing 3,188 at that limit, and 164 cycles measured in top-tb
+       against the completion deadline.
+   * - SI-14
+     - Low
+     - The hold margin of 1,128 cycles contradicts the note in 6.2 that the
+       interpolator reads symbol j-2 up to five samples after the request
+       for j, which gives 1,080.
+     - Make them agree.
+     - Not a fault as built. The interpolator reads the fetched samples from
+       its own taps, so the half is free once the fetch leaves it, and the
+       drop check compares with the fetch. The note in 6.2 is reworded.
+   * - SI-15
+     - Low
+     - Gain 10,370 in the table of 15 against 10,092 in its text. SI-8 says
+       1,026 from the first Z, against 1,027 to the grant in 7.8. Section 15
+       gives no total after the change.
+     - Correct the figures and add the total.
+     - Fixed. The table gives 10,092, SI-8 states each span, and section 15
+       gives 86,676 LUT positions with the correlator's estimate against
+       83,640.
+   * - SI-16
+     - Low
+     - After the processing reset neither carrier has been granted, so the
+       first tie is not decided by the stated rule.
+     - Carrier 0 (or 2) wins the first tie, stated in the interface.
+     - Not a fault as built. The grant history resets to the pair's second
+       carrier, so carrier 0 (or 2) wins. Stated in specification 6.2 and
+       the interface collision table. replica-share-tb checks the first
+       tie after the reset. A copy with the other reset value failed it.

@@ -326,8 +326,8 @@ Counter read in the cycle of an increment       The read includes every event
                                                 completes
 ==============================================  ============================
 
-The SDRAM and index-bus cases below complete the list of requests that can
-meet.
+The SDRAM, index-bus and shared replica IFFT cases below complete the list of
+requests that can meet.
 
 ==============================================  ============================
 Case                                            Outcome
@@ -343,4 +343,11 @@ Every request of a symbol period due together   The write first, then the
 Two carriers wanting the correlator             Served in carrier order from
                                                 the carrier after the last
                                                 owner (specification 9)
+Both carriers of a pair ready for the shared    The carrier granted less
+replica IFFT at one step 0                      recently; carrier 0 (or 2)
+                                                after the processing reset
+                                                (specification 6.2)
+Restart of a carrier in the cycle its frame     The frame is not granted and
+could be granted                                the other carrier can take
+                                                the step
 ==============================================  ============================

@@ -250,28 +250,35 @@ tracker of section 7.3 needs them when that symbol's window is processed.
 When the carrier starts from the records (section 10) or the correlator moves P
 (section 9), every built symbol is discarded. The symbol in which P then lies and
 the next one read as zeros, and the first replica is built at the first boundary
-that follows. Note that the interpolator reads up to five samples of symbol j-1
-after n_b(j), while the IFFT of symbol j+1 is already writing, so the tail of the
-older half must be held until then.
+that follows. Note that the interpolator uses up to five samples of symbol j-1
+after n_b(j), while the IFFT of symbol j+1 is already writing. The fetch takes
+them seven samples ahead into the interpolator's own taps, so the older half is
+free once the fetch has left it.
 
 Carriers 0 and 1 share one replica IFFT, and carriers 2 and 3 share another.
 Each carrier keeps its own tracker, its own ping-pong buffer and a frame store
 of 1,024 Z values. The build request goes to the tracker at once, and the
 tracker streams Z into the store whenever it is ready, because its start waits
-for its update and cannot be timed to the engine. The engine of the pair takes
+for its update and cannot be timed to the engine. The tracker starts a build
+only when the symbol's indices are held on chip and then writes its 1,024 values
+on consecutive cycles, so the engine can read a frame from the cycle after its
+first value without overtaking it. The engine of the pair takes
 whole frames from the stores, and a data frame must occupy steps 0 to 1,023 of
 the engine's step count. A data frame is live until its owner cancels it. The
 rules of the pair are listed below.
 
 * A frame is granted only at step 0, to a carrier whose store holds at least
   its first value. If both carriers are ready, the one granted less recently
-  wins. A live frame advances one step every cycle to its end, reading its
-  store one cycle after the address.
+  wins, and after the processing reset carrier 0 (or 2) wins. A live frame
+  advances one step every cycle to its end, reading its store one cycle after
+  the address.
 * The outputs of a frame leave during the next 1,080 steps after its last
   input. Zero steps are pushed only while a live frame has outputs inside, and
   the engine then stops, inside a frame or at its end.
 * An engine stopped inside a frame is reset for one cycle before the next
-  grant, which sets its step count to 0. Waiting for the end of that frame
+  grant, which sets its step count to 0 and clears both tags. The engine then
+  gives no output for 1,080 steps, so nothing left in it is written after the
+  reset. Waiting for the end of that frame
   instead could make a carrier wait for it and then for the other carrier's
   frame, up to 2,047 cycles.
 * Each frame has a tag (owner, data, cancelled), written with its last input.
@@ -281,7 +288,9 @@ rules of the pair are listed below.
 * Outputs of a live frame are saturated and written into the owner's buffer
   only.
 * A restart of a carrier (the discard above, a disable or a fault) cancels its
-  frames. A frame not yet granted is withdrawn. A frame in progress continues
+  frames. A frame not yet granted is withdrawn. A build thrown away by the
+  restart still streams to its end, and its store is never marked ready. The
+  carrier's next build starts after that stream. A frame in progress continues
   with zeros only while the other carrier's outputs need the steps, and
   outputs of cancelled frames are not written. The other carrier is not
   affected.
@@ -295,8 +304,9 @@ rules of the pair are listed below.
 Every build must be complete before its first fetch, because the model has no
 engine to wait for. The simulation stops with an error when a fetch enters a
 symbol whose build is still requested or in flight, when a frame is dropped,
-when a data frame starts away from step 0 of the engine's count, and when the
-engine stops inside a live data frame.
+when a data frame starts away from step 0 of the engine's count, when the
+engine stops inside a live data frame, and when the engine reads a frame-store
+entry not yet written for the current build.
 
 6.3 Position and phase
 ----------------------
@@ -515,8 +525,10 @@ later. It then waits at most 1,026 cycles for the shared engine, which is the
 other carrier's frame (1,024) when both became ready together, after the two
 cycles that restart an engine stopped inside a frame. The first input follows
 a cycle after the grant. The replica IFFT then needs 2,103 steps from its first
-input to its last output (LATENCY of 1,080 plus 1,023), and the replica of m+2
-is first fetched seven samples before it plays.
+input to its last output (LATENCY of 1,080 plus 1,023), and the last write and
+the buffer status take 3 cycles more. The replica of m+2 is first fetched seven
+samples before it plays, and the table has it complete in the buffer 8 cycles
+before that.
 
 ==========================================  ==========  ==========  ==========
 Step                                        w = 16      w = 64      w = 128
@@ -526,18 +538,19 @@ Last pilot out of the FFT                   4,730       4,922       5,178
 Updates of 7.5 complete                     5,431       5,623       5,879
 First Z of m+2 in the frame store           5,448       5,640       5,896
 Replica IFFT start after the longest wait   6,476       6,668       6,924
-Replica IFFT of m+2, latest start           7,077       7,077       7,077
+Replica IFFT of m+2, latest start           7,074       7,074       7,074
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Spare after the longest wait                601         409         153
+Spare after the longest wait                598         406         150
 ==========================================  ==========  ==========  ==========
 
-The spare is 665 - 4w cycles, so the loop closes two symbols ahead for every w
-from 16 to 128 with at least 153 cycles to spare. The update must therefore
-stay within 854 cycles of the last pilot, and at 800 cycles it would leave 54.
+The spare is 662 - 4w cycles, so the loop closes two symbols ahead for every w
+from 16 to 128 with at least 150 cycles to spare. The update must therefore
+stay within 851 cycles of the last pilot, and at 800 cycles it would leave 51.
 From its first Z a build needs at most 3,134 cycles to be complete in the
-buffer, which the pair testbench measures. The top-level testbench reports at
-least 3,306 cycles from the first Z to the first fetch at w = 128, which leaves
-172.
+buffer (1 + 1,026 + 1 + 2,103 + 3), which the pair testbench measures. The
+top-level testbench reports at least 3,306 cycles from the first Z to the first
+fetch at w = 128, which leaves 164 against the completion 8 cycles before the
+fetch.
 
 The wait is bounded by one frame because a frame can only queue behind the
 other carrier. A carrier's next frame is ready no sooner than 3,338 cycles
@@ -545,8 +558,8 @@ after its last one (a symbol less the 1,270 cycles by which its start after the
 boundary can move, from 18 cycles at unit gain to 1,288 after an update). Its
 last frame and the zero steps behind it ended at most 1,026 + 2,104 = 3,130
 cycles after that frame was ready, so the two frames of one carrier never meet
-in the engine. With the update at its limit of 854 cycles the spacing is still
-3,185. A cancelled frame holds the engine only while the other carrier's
+in the engine. With the update at its limit of 851 cycles the spacing is still
+3,188. A cancelled frame holds the engine only while the other carrier's
 outputs need the steps.
 
 The first replica after a restart (section 6.2) is requested at the boundary
@@ -554,9 +567,13 @@ n_b(s+1) and fetched 4,580 cycles later, and it has no update to wait for. Its
 worst case is a carrier that enters converge while its tracker has just begun
 to stream the discarded build, because the carrier's store is free only after
 that stream and the tracker loads the initial gains before it builds. A
-discarded build never waits for an update, because it was built with unit gain
-or the fault that discarded it releases it. The worst case is listed below, in
-cycles from the request.
+discarded build is never still waiting for an update at the restart. The
+correlator moves P only out of acquire mode, at least 16,384 samples after its
+capture, so every symbol built in the two before it has unit gain and the build
+has nothing to wait for. A fault releases the wait. A disable takes effect at a
+boundary and nothing is built in pass-through, while the last build was
+requested a symbol earlier and its stream began at most 1,438 cycles after that
+request. The worst case is listed below, in cycles from the request.
 
 ================================================  ======
 Step                                              Cycles
@@ -574,6 +591,8 @@ The hold of section 6.2 cannot act in normal operation. The fetch leaves symbol
 j-2 seven samples (28 cycles) before the request for j, and the first output
 leaves at least 18 + 2 + 1,080 cycles after the request, so the hold has at
 least 1,128 cycles of margin. The top-level testbench reports at least 1,133.
+The drop check compares the frame with the fetch, because the samples of j-2
+that the interpolator uses after the request are already in its taps.
 Only a restart moves the fetch back, and a restart cancels the frame.
 
 8 Carrier modes
@@ -1009,7 +1028,7 @@ been confirmed by synthesis.
 ==========================================================  ===========  ==========
 Change                                                      Gain         Arithmetic
 ==========================================================  ===========  ==========
-One replica IFFT per pair of carriers                       10,370       unchanged
+One replica IFFT per pair of carriers                       10,092       unchanged
 No saturation in the residual FFT, whose bound is 92,682    1,348        unchanged
 W16 rotations on four multipliers per stage                 7,620        unchanged
 One interleaved sample engine for the four carriers         10,400 est.  unchanged
@@ -1025,9 +1044,11 @@ synthesizes to 39,870 LUT positions, 34,678 flip-flops, 50 EBR and 58
 multipliers, against 44,916, 40,676, 52 and 66 for two carriers with their own
 engines. The design therefore saves 10,092 LUT positions, 11,996 flip-flops, 4
 EBR and 16 multipliers. The frame stores take 8 of the 12 EBR that the engines
-free. A frame waits at most 1,026 cycles for the engine, which leaves
-153 cycles at w = 128 and sets the update limit at 854 cycles after the last
-pilot (section 7.8). Sharing the residual FFT as well, or a tracker between two
+free. With the sharing the units of the table above come to 86,676 LUT
+positions with the correlator's estimate, and 84,176 without it, against 83,640
+in the device. A frame waits at most 1,026 cycles from ready to its grant, which
+leaves 150 cycles at w = 128 and sets the update limit at 851 cycles after the
+last pilot (section 7.8). Sharing the residual FFT as well, or a tracker between two
 carriers, does not fit the budget of section 7.8.
 
 16 Assumed figures
