@@ -115,13 +115,51 @@ value, forces both carriers ready at one grant, restarts one carrier inside its 
 frame seven times, and applies the processing reset in mid-traffic with a request in the
 first cycle after it.
 
-## 4 Not Run
+## 4 Second Review
+
+A second review, made from the specification text alone, reported eight findings
+(design review SI-9 to SI-16). Five were answered by the RTL as built and are
+now stated in the specification: the engine restart clears both tags and the
+engine gives no output for 1,080 steps after it, a thrown-away build never marks
+its store ready, a discard never finds a build waiting for its update, the
+tracker streams a build on consecutive cycles, and carrier 0 (or 2) wins the
+first tie after the reset. The figures of 7.8 and 15 were wrong: the table left
+out the 3 cycles of the last write and buffer status, so the spare at w = 128 is
+150 cycles and the update limit 851, not 153 and 854.
+
+The replica buffer now stops the simulation when the engine reads a frame-store
+entry not yet written for the current build. The pair testbench has five new
+cases, each seen failing once on a bad copy.
+
+| Case                                              | Bad copy                                | Result on the bad copy                   |
+|---------------------------------------------------|-----------------------------------------|------------------------------------------|
+| Every engine write in its carrier's own frame     | tags kept over the engine restart       | failed at cycle 6,722, carrier 1 index 966 |
+| Lone build intact after a restart behind it       | (same copy stops earlier)               | not reached                              |
+| No grant to a withdrawn build                     | store ready without the stale term      | 9 grants, 810 samples differ             |
+| First build after a restart within 4,572 cycles   | tracker model holds the discarded build | 5,135 cycles                             |
+| First tie after the reset to carrier 0            | grant history reset the other way       | carrier 1 granted                        |
+| Frame store read before it was written (stop)     | tracker model with one gap              | stopped at entry 500                     |
+
+| Run                              | Commit  | Result                    |
+|----------------------------------|---------|---------------------------|
+| make top-tb after merging main   | 5544b00 | 92 passed, 0 failed       |
+| make replica-share-tb            | 5544b00 | 8 passed, 0 failed        |
+| make replica-share-tb            | 46b8316 | 13 passed, 0 failed       |
+| make replica-lint, carrier-lint  | 46b8316 | 4 passed, 0 failed each   |
+| make top-lint                    | 46b8316 | 7 passed, 0 failed        |
+| make top-tb, new stop in place   | 46b8316 | 92 passed, 0 failed       |
+| make docs-check                  | 9c2315d | 5 passed, 0 failed        |
+
+## 5 Not Run
 
 No top-level case restarts one carrier while the other runs, because the RTL has no
 correlator and the index-bus cut restarts all four. The longest wait in top-tb is 760
-cycles, so the bound of 1,026 is shown only by the pair testbench. The first build after a
+cycles, so the bound of 1,026 is shown only by the pair testbench. The tracker's release of a
+discarded build's wait is argued in specification 7.8 and not simulated, because
+the pair testbench models the tracker and the RTL has no correlator. The first build after a
 restart is bounded by arithmetic (4,464 of 4,572 cycles), on the premise that a discarded
 build never waits for an update. top-tb-long, top-gate, the whole-design synthesis and
 place and route, and carrier-ooc were not run on this branch. The pair was placed on one
 seed only, and its 89.06 MHz path lies in the tracker of this branch, not in the shared
-engine. The two changes to the plan in section 1 have not been reviewed.
+engine. The section 15 total of 86,676 LUT positions is taken from the
+table of section 15 and not from a whole-design synthesis.
