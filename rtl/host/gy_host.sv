@@ -168,6 +168,7 @@ module gy_host
 
     // ---- registers ---------------------------------------------------------
     logic                                status_mem_valid, status_mem_ready;
+    logic                                status_begin, status_commit;
     logic [36:0]                         status_mem_word;
     logic [3:0]                          status_arrived;
     logic [3:0]                          watchdog_expired;
@@ -196,6 +197,8 @@ module gy_host
         .status_carrier    (status_mem_word[36:35]),
         .status_index      (status_mem_word[34:32]),
         .status_data       (status_mem_word[31:0]),
+        .status_begin      (status_begin),
+        .status_commit     (status_commit),
         .status_arrived    (status_arrived),
         .idx_bus_up        (idx_bus_up_mem && idx_clock_good),
         .fe_clock_good     (fe_clock_good),
@@ -549,12 +552,34 @@ module gy_host
     // The word select is one-hot and the multiplexer an AND-OR tree, about a
     // fifth smaller than a binary tree over the 27 words. The chosen word is
     // registered, so each word takes two cycles.
+    //
+    // A copy goes into the hidden bank of the readback memory and is shown
+    // only once it is complete and has settled for STATUS_SETTLE cycles. A
+    // strobe of the same carrier or the start of a proc reset within that
+    // time means the bus may have changed under the copy, so it is dropped
+    // and made again. The start of a proc reset owes a copy of every carrier,
+    // taken from the bus while it holds its reset values.
+    localparam int STATUS_SETTLE = 8;
+
     logic [3:0]  status_owed;
-    logic        status_copying, status_loaded;
+    logic        status_copying, status_loaded, status_settling;
+    logic        status_cut;
+    logic [2:0]  status_settle;
     logic [1:0]  status_carrier, status_first;
     logic [2:0]  status_index;
     logic [31:0] status_select, status_chosen, status_data;
     logic [31:0] status_word [32];
+    logic        proc_reset_mem, proc_reset_last, proc_reset_rise;
+
+    gy_cdc_level #(.WIDTH(1)) proc_reset_sync (
+        .clk       (clk_mem),
+        .rst       (rst_mem),
+        .level_in  (rst_proc),
+        .level_out (proc_reset_mem)
+    );
+
+    assign proc_reset_rise = proc_reset_mem && !proc_reset_last;
+    assign status_cut      = proc_reset_rise || status_strobe[status_carrier];
 
     always_comb begin
         status_first = 2'd0;
@@ -564,28 +589,47 @@ module gy_host
     end
 
     always_ff @(posedge clk_mem) begin
+        status_begin  <= 1'b0;
+        status_commit <= 1'b0;
         if (rst_mem) begin
-            status_owed    <= '0;
-            status_copying <= 1'b0;
-            status_loaded  <= 1'b0;
-            status_carrier <= '0;
-            status_index   <= '0;
-            status_select  <= '0;
+            status_owed     <= '0;
+            status_copying  <= 1'b0;
+            status_loaded   <= 1'b0;
+            status_settling <= 1'b0;
+            status_settle   <= '0;
+            status_carrier  <= '0;
+            status_index    <= '0;
+            status_select   <= '0;
+            proc_reset_last <= 1'b0;
         end else begin
-            status_owed <= status_owed | status_strobe;
-            if (!status_copying && |status_owed) begin
+            proc_reset_last <= proc_reset_mem;
+            status_owed     <= status_owed | status_strobe | {4{proc_reset_rise}};
+            if (status_copying && status_cut) begin
+                status_copying  <= 1'b0;
+                status_settling <= 1'b0;
+            end else if (!status_copying && |status_owed) begin
                 status_copying            <= 1'b1;
+                status_begin              <= 1'b1;
                 status_loaded             <= 1'b0;
                 status_carrier            <= status_first;
                 status_index              <= '0;
                 status_select             <= 32'(1) << {status_first, 3'd0};
-                status_owed[status_first] <= status_strobe[status_first];
+                status_owed[status_first] <= status_strobe[status_first] || proc_reset_rise;
+            end else if (status_settling) begin
+                status_settle <= status_settle - 3'd1;
+                if (status_settle == 3'd0) begin
+                    status_copying  <= 1'b0;
+                    status_settling <= 1'b0;
+                    status_commit   <= 1'b1;
+                end
             end else if (status_mem_valid && status_mem_ready) begin
                 status_loaded <= 1'b0;
                 status_index  <= status_index + 3'd1;
                 status_select <= status_select << 1;
-                if (status_index == 3'd7)
-                    status_copying <= 1'b0;
+                if (status_index == 3'd7) begin
+                    status_settling <= 1'b1;
+                    status_settle   <= 3'(STATUS_SETTLE - 1);
+                end
             end else begin
                 status_loaded <= status_copying;
             end

@@ -22,6 +22,8 @@ module gy_host_regs
     input  logic [1:0]                    status_carrier,
     input  logic [2:0]                    status_index,
     input  logic [31:0]                   status_data,
+    input  logic                          status_begin,
+    input  logic                          status_commit,
     output logic [3:0]                    status_arrived,
 
     input  logic                          idx_bus_up,
@@ -80,8 +82,14 @@ module gy_host_regs
     // one block RAM, and so are the three event counters. It is refilled
     // with reset values for 160 cycles after reset, well before a read
     // address can complete, so a carrier's status reads zero until its first
-    // copy after a mem reset.
+    // copy after a mem reset. Each carrier's status has a second bank at
+    // STATUS_BANK, shown while its status_upper bit is set, and copies go
+    // into whichever bank is not shown.
     (* ram_style = "block" *) logic [31:0] mirror [256];
+
+    localparam logic [2:0] STATUS_BANK = 3'd5;
+
+    logic [3:0] status_upper;
 
     logic        ready;
     logic [7:0]  fill_index;
@@ -109,7 +117,8 @@ module gy_host_regs
                 mirror_write_index = {3'd0, REG_IDX_RECORDS + 5'(count_target)};
                 mirror_write_data  = count_sum;
             end else if (!write_valid) begin
-                mirror_write_index = {3'(status_carrier) + 3'd1, status_offset};
+                mirror_write_index = status_upper[status_carrier] ? {3'(status_carrier) + 3'd1, status_offset}
+                                                                  : {STATUS_BANK, status_carrier, status_index};
                 mirror_write_data  = status_data;
             end
         end
@@ -133,9 +142,22 @@ module gy_host_regs
     logic [1:0] count_pick;
 
     assign config_granted    = config_read && ready && !read_pending && !write_valid && !count_read;
+    logic [2:0] host_region;
+    logic [1:0] host_carrier;
+    logic       host_status;
+
+    assign host_region  = region_of(read_address[15:5]);
+    assign host_carrier = host_region[1:0] - 2'd1;
+    assign host_status  = host_region != 3'd0 && host_region <= 3'd4
+                          && read_address[4:0] >= CAR_STATUS && read_address[4:0] <= CAR_PRES;
+
+    // CAR_STATUS is word 7 of the second bank and CAR_SUPP_B to CAR_PRES are
+    // words 0 to 6, which is the offset plus 6 in three bits.
     assign mirror_read_index = count_read     ? {3'd0, REG_IDX_RECORDS + 5'(count_pick)}
                              : config_granted ? {3'(config_carrier) + 3'd1, 1'b0, config_offset}
-                                              : {region_of(read_address[15:5]), read_address[4:0]};
+                             : (host_status && status_upper[host_carrier])
+                                              ? {STATUS_BANK, host_carrier, 3'(read_address[4:0] + 5'd6)}
+                                              : {host_region, read_address[4:0]};
     assign config_data       = mirror_read;
 
     always_ff @(posedge clk) begin
@@ -155,10 +177,46 @@ module gy_host_regs
 
     always_ff @(posedge clk) begin
         status_arrived <= '0;
-        if (!rst && status_write && status_index == 3'd7)
+        if (!rst && status_commit)
             status_arrived[status_carrier] <= 1'b1;
-        if (status_write)
+        if (status_write && status_index == 3'd7)
             arrived_mode <= status_data[1:0];
+    end
+
+    // ---- status banks ------------------------------------------------------
+    // A complete copy waits as fresh in the hidden bank and is shown as soon
+    // as no block read holds the carrier. A read of CAR_STATUS shows the
+    // latest complete copy and holds it until CAR_PRES of the same carrier
+    // is read, so the words of one block read come from one copy. The bank
+    // never changes under a read in progress.
+    logic [3:0] status_fresh, status_hold;
+    logic       block_open, block_close;
+
+    assign block_open  = read_valid && host_status && read_address[4:0] == CAR_STATUS;
+    assign block_close = read_valid && host_status && read_address[4:0] == CAR_PRES;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            status_upper <= '0;
+            status_fresh <= '0;
+            status_hold  <= '0;
+        end else begin
+            for (int c = 0; c < 4; c++) begin
+                if (status_fresh[c] && !read_pending
+                    && (!status_hold[c] || (block_open && host_carrier == 2'(c)))) begin
+                    status_upper[c] <= !status_upper[c];
+                    status_fresh[c] <= 1'b0;
+                end
+                if (status_begin && status_carrier == 2'(c))
+                    status_fresh[c] <= 1'b0;
+                if (status_commit && status_carrier == 2'(c))
+                    status_fresh[c] <= 1'b1;
+                if (block_open && host_carrier == 2'(c))
+                    status_hold[c] <= 1'b1;
+                if (block_close && host_carrier == 2'(c))
+                    status_hold[c] <= 1'b0;
+            end
+        end
     end
 
     // ---- writable registers ------------------------------------------------

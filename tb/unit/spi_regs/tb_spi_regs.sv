@@ -332,12 +332,97 @@ module tb_spi_regs;
 
     // ---- stimulus processes ------------------------------------------------
     int tick_phase = 0;
+    bit ticks_on = 1'b1;
 
+    // Stopping the slots stands for a processing domain that has not yet
+    // seen its first sample
     always @(posedge clk_proc) begin
         tick_phase  <= (tick_phase + 1) % 4;
-        sample_tick <= tick_phase == 3;
-        if (tick_phase == 3) sample_index <= sample_index + 1;
+        sample_tick <= tick_phase == 3 && ticks_on;
+        if (tick_phase == 3 && ticks_on) sample_index <= sample_index + 1;
     end
+
+    // Status bus cleared by a proc reset, as the carriers clear theirs
+    bit bus_resets = 1'b0;
+
+    always @(posedge clk_proc)
+        if (rst_proc && bus_resets)
+            for (int c = 0; c < 4; c++)
+                for (int w = 0; w < 8; w++)
+                    status_word[c][w] <= '0;
+
+    // New words and their strobe in one proc cycle, as a carrier sends them
+    task automatic publish(input logic [3:0] carriers);
+        @(posedge clk_proc);
+        for (int c = 0; c < 4; c++)
+            if (carriers[c]) begin
+                for (int w = 0; w < 8; w++) status_word[c][w] <= $urandom;
+                manual_valid[c] <= 1'b1;
+            end
+        @(posedge clk_proc);
+        manual_valid <= '0;
+    endtask
+
+    logic [31:0] block [8], block_before [8];
+
+    task automatic read_block(input int c);
+        logic [31:0] value;
+        for (int w = 0; w < 8; w++) begin
+            host.read(car_address(c, 9 + w), value);
+            block[w] = value;
+        end
+    endtask
+
+    function automatic bit block_current(input int c);
+        for (int w = 0; w < 8; w++)
+            if (block[w] !== status_expected(c, w))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic bit block_zero();
+        for (int w = 0; w < 8; w++)
+            if (block[w] !== 32'h0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic bit block_unchanged();
+        for (int w = 0; w < 8; w++)
+            if (block[w] !== block_before[w])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // ---- earliest copy of a status word after the bus changed --------------
+    realtime changed_at [4];
+    realtime capture_gap = 1.0e9;
+
+    always @(posedge clk_proc)
+        for (int c = 0; c < 4; c++)
+            if ((manual_valid[c] | beat_valid[c]) === 1'b1 && !rst_proc)
+                changed_at[c] = $realtime;
+
+    // The first word is registered on the edge after the copy starts
+    logic copying_last = 1'b0;
+
+    always @(posedge clk_mem) begin
+        if (dut.status_copying === 1'b1 && !copying_last && changed_at[dut.status_carrier] > 0.0)
+            capture_gap = $min(capture_gap, $realtime - changed_at[dut.status_carrier]);
+        copying_last <= dut.status_copying === 1'b1;
+    end
+
+    // ---- configuration sets as taken in proc -------------------------------
+    // Words 3 to 6 of carrier 1 folded into one signature per set
+    function automatic logic [31:0] fold(input logic [31:0] w3, w4, w5, w6);
+        return w3 ^ {w4[15:0], w4[31:16]} ^ {w5[7:0], w5[31:8]} ^ {w6[23:0], w6[31:24]};
+    endfunction
+
+    logic [31:0] taken [$];
+
+    always @(posedge clk_proc)
+        if (cfg_update[1] === 1'b1)
+            taken.push_back(fold(proc_word(1, 3), proc_word(1, 4), proc_word(1, 5), proc_word(1, 6)));
 
     initial forever begin
         repeat (300) @(posedge clk_proc);
@@ -741,7 +826,177 @@ module tb_spi_regs;
         #1us;
         check(idx_late === 16'h99, "IDX_LATE delivered after idx reset in mid-transfer");
 
+        // ---- configuration while a transfer is held open -----------------------
+        // With the slots stopped the set waits at the proc side, so the
+        // handshake stays open while further writes to the carrier arrive.
+        ticks_on = 1'b0;
+        for (int c = 0; c < 4; c++) earlier[c] = updates[c];
+        taken.delete();
+        reg_write(car_address(1, 3), 32'h1111_0001);
+        begin
+            logic [31:0] first_set, last_set;
+            first_set = fold(model[car_address(1, 3)], model[car_address(1, 4)], model[car_address(1, 5)],
+                             model[car_address(1, 6)]);
+            #20us;
+            check(dut.transfer_request === 1'b1 && updates[1] == earlier[1],
+                  "no set taken without a sample slot, handshake held open");
+            reg_write(car_address(1, 3), 32'h2222_0002);
+            reg_write(car_address(1, 4), 32'h3333_0003);
+            reg_write(car_address(1, 3), 32'h4444_0004);
+            read_check(car_address(1, 3), 32'h4444_0004, "writes during an open handshake read back");
+            check(updates[1] == earlier[1], "no set taken while the slots are stopped");
+            last_set = fold(model[car_address(1, 3)], model[car_address(1, 4)], model[car_address(1, 5)],
+                            model[car_address(1, 6)]);
+            written_at = $realtime;
+            ticks_on = 1'b1;
+            wait_proc("writes during an open handshake");
+            #200ns;
+            check(updates[1] == earlier[1] + 2 && taken.size() == 2,
+                  $sformatf("open handshake: %0d sets taken, expected the held one and one more",
+                            updates[1] - earlier[1]));
+            check(taken.size() == 2 && taken[0] === first_set && taken[1] === last_set,
+                  "open handshake: the held set is the first write, the next carries the last value");
+            check(updates[0] == earlier[0] && updates[2] == earlier[2] && updates[3] == earlier[3],
+                  "open handshake: other carriers untouched");
+        end
+
+        // ---- mem reset with a transfer open, write in the first access after ----
+        ticks_on = 1'b0;
+        for (int c = 0; c < 4; c++) earlier[c] = updates[c];
+        reg_write(car_address(2, 5), 32'h5555_0005);
+        #5us;
+        check(dut.transfer_request === 1'b1, "mem reset case: transfer held open");
+        reset_mem(3);
+        reset_model();
+        reg_write(car_address(2, 5), 32'h6666_0006);
+        read_check(car_address(2, 5), 32'h6666_0006, "write in the first access after a mem reset");
+        #5us;
+        ticks_on = 1'b1;
+        wait_proc("mem reset with a transfer open");
+        #200ns;
+        check(updates[2] == earlier[2] + 2 && updates[0] == earlier[0] + 1 && updates[1] == earlier[1] + 1
+              && updates[3] == earlier[3] + 1,
+              $sformatf("mem reset with a transfer open: updates %0d %0d %0d %0d, expected 1 1 2 1",
+                        updates[0] - earlier[0], updates[1] - earlier[1], updates[2] - earlier[2],
+                        updates[3] - earlier[3]));
+        wait_fe_good("after mem reset with a transfer open");
+        for (int c = 0; c < 4; c++) reg_write(car_address(c, 0), 32'h0000_4001);
+        reg_write(16'h0004, 32'h0000_003F);
+
+        // ---- writes during a long proc reset and in its first cycle ------------
+        for (int c = 0; c < 4; c++) earlier[c] = updates[c];
+        @(posedge clk_proc) rst_proc <= 1'b1;
+        reg_write(car_address(0, 6), 32'h7777_0007);
+        reg_write(car_address(3, 1), 32'h0088_0008);
+        check(updates[0] == earlier[0] && updates[3] == earlier[3] && cfg_enable === 4'h0,
+              "no set taken while proc is in reset");
+        begin
+            realtime released_at;
+            fork
+                reg_write(car_address(3, 6), 32'h9999_0009);
+                begin
+                    wait (dut.write_valid === 1'b1);
+                    @(posedge clk_proc) rst_proc <= 1'b0;
+                    released_at = $realtime;
+                end
+            join
+            wait_proc("writes during a proc reset and in its first cycle");
+            wait (updates[0] > earlier[0] && updates[1] > earlier[1] && updates[2] > earlier[2]
+                  && updates[3] > earlier[3]);
+            $display("reload after a proc reset: every carrier within %0d proc cycles",
+                     $rtoi(($realtime - released_at) / 12.5));
+            check($realtime - released_at <= 300 * 12.5, "reload after a proc reset within 300 proc cycles");
+        end
+
+        // ---- status strobes of every carrier in one cycle ----------------------
+        heartbeat_on = 4'h0;
+        #10us;
+        publish(4'hF);
+        #2us;
+        for (int c = 0; c < 4; c++) begin
+            read_block(c);
+            check(block_current(c), $sformatf("carrier %0d status after four strobes in one cycle", c));
+        end
+
+        // ---- block read of one carrier across a copy ---------------------------
+        for (int w = 0; w < 8; w++) block_before[w] = status_expected(1, w);
+        for (int w = 0; w < 4; w++) begin
+            host.read(car_address(1, 9 + w), value);
+            block[w] = value;
+        end
+        publish(4'h2);
+        #2us;
+        for (int w = 4; w < 8; w++) begin
+            host.read(car_address(1, 9 + w), value);
+            block[w] = value;
+        end
+        check(block_unchanged(), "block read across a copy: every word from the copy CAR_STATUS returned");
+        read_check(car_address(1, 12), status_expected(1, 3), "single read after a block read: latest copy");
+        read_block(1);
+        check(block_current(1), "next block read: latest copy");
+        host.read(car_address(1, 9), value);
+        publish(4'h2);
+        #2us;
+        read_block(1);
+        check(block_current(1), "block reopened by CAR_STATUS: latest copy");
+
+        // ---- proc reset in the middle of a status copy -------------------------
+        bus_resets = 1'b1;
+        publish(4'hF);
+        wait (dut.status_copying === 1'b1 && dut.status_carrier === 2'd2 && dut.status_index === 3'd4);
+        @(posedge clk_proc) rst_proc <= 1'b1;
+        #3us;
+        for (int c = 0; c < 4; c++) begin
+            read_block(c);
+            check(block_zero(), $sformatf("carrier %0d status reads the reset state during proc reset", c));
+        end
+        @(posedge clk_proc) rst_proc <= 1'b0;
+        bus_resets = 1'b0;
+        #1us;
+        publish(4'hF);
+        #2us;
+        for (int c = 0; c < 4; c++) begin
+            read_block(c);
+            check(block_current(c), $sformatf("carrier %0d status after the proc reset", c));
+        end
+
+        // ---- mem reset in the middle of a status copy --------------------------
+        publish(4'hF);
+        wait (dut.status_copying === 1'b1 && dut.status_carrier === 2'd1 && dut.status_index === 3'd3);
+        reset_mem(3);
+        reset_model();
+        #2us;
+        for (int c = 0; c < 4; c++) begin
+            read_block(c);
+            check(block_zero(), $sformatf("carrier %0d status reads zero after a mem reset cut its copy", c));
+        end
+        publish(4'hF);
+        #2us;
+        for (int c = 0; c < 4; c++) begin
+            read_block(c);
+            check(block_current(c), $sformatf("carrier %0d status copied after the mem reset", c));
+        end
+        heartbeat_on = 4'hF;
+        wait_fe_good("after the status resets");
+        wait_proc("after the status resets");
+
+        // ---- IDX_LATE while the index clock is stopped ------------------------
+        scratch     = 32'(idx_late);
+        idx_running = 1'b0;
+        #1us;
+        reg_write(16'h0008, 32'h0000_0055);
+        reg_write(16'h0008, 32'h0000_0066);
+        check(idx_late === scratch[15:0], "IDX_LATE held while the index clock is stopped");
+        check(idx_clock_lost === 1'b1, "stopped index clock reaches proc as a loss");
+        idx_running = 1'b1;
+        #2us;
+        check(idx_late === 16'h66, "IDX_LATE takes the last write once the index clock returns");
+        reg_write(16'h0004, 32'h0000_003F);
+
         // ---- summary -----------------------------------------------------------
+        $display("status bus to first copied word: at least %0.1f ns", capture_gap);
+        check(capture_gap >= 40.0, $sformatf("status words copied %0.1f ns after the bus changed, limit 40 ns",
+                                             capture_gap));
         check(stamp_errors == 0, $sformatf("%0d updates off a sample boundary", stamp_errors));
         check(miso_errors == 0, $sformatf("MISO driven %0d times with the select high", miso_errors));
         $display("%0d SPI transfers, %0d carrier updates, %0d global updates",
