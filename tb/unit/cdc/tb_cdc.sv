@@ -74,6 +74,25 @@ module tb_cdc;
             f_wr_valid[n] <= writing && ($urandom % 4 != 0);
         end
 
+        // A reset on either side empties the FIFO, so once the flush has had
+        // time to reach both sides no word written before the reset is read.
+        int      flush_mark = 0, stale = 0;
+        realtime flush_at = 0;
+
+        always @(posedge fast_rst or posedge slow_rst) begin
+            flush_mark = int'(f_wr_data[n]);
+            flush_at   = $realtime;
+        end
+
+        always @(posedge f_rd_clk[n]) begin
+            if (f_rd_valid[n] && f_rd_ready[n] && !f_rd_rst[n]
+                && $realtime > flush_at + 200.0 && int'(f_rd_data[n]) < flush_mark) begin
+                if (stale < 4)
+                    $display("fifo %0d word %0d written before the reset at %0t", n, f_rd_data[n], flush_at);
+                stale++;
+            end
+        end
+
         always @(posedge f_rd_clk[n]) begin
             if (f_rd_valid[n] && f_rd_ready[n] && !f_rd_rst[n]) begin
                 received++;
@@ -212,6 +231,9 @@ module tb_cdc;
         check(fifo[1].last == int'(fifo[1].dut.wr_data) - 1, "fifo 1 drained");
         check(fifo[2].last == int'(fifo[2].dut.wr_data) - 1, "fifo 2 drained");
         check(fifo[3].last == int'(fifo[3].dut.wr_data) - 1, "fifo 3 drained");
+        check(fifo[0].stale + fifo[1].stale + fifo[2].stale + fifo[3].stale == 0,
+              $sformatf("fifo words read after a flush: %0d %0d %0d %0d written before it",
+                        fifo[0].stale, fifo[1].stale, fifo[2].stale, fifo[3].stale));
 
         l_in = 4'hA;
         repeat (3) @(posedge slow_clk);
