@@ -247,3 +247,168 @@ below. The change is not built, so no finding has a test yet.
        and the slack at w = 128 is 148 cycles.
      - Figures corrected. The deadline is still met.
      - Done
+
+4 Change review: host crossings of configuration and status
+===========================================================
+
+Two host crossings were replaced to save area (specification section 12.4).
+Configuration sets now cross from mem to proc through a dual-clock block RAM
+slot with a four-phase request and acknowledge (C1 below), and status words
+are copied from proc to mem straight from the carriers' held outputs after a
+toggle strobe (C2). The change was reviewed against the requirements and a
+one-page description of the two crossings, and findings 12 and 13 concern
+crossings that did not change. Each finding was then judged against the
+specification, the interface specification, the RTL and the testbenches. The
+results are listed below. A test named as caught was also run on a copy of
+the design with the fault put back, and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 32 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Disposition
+     - Test and status
+   * - HC-1
+     - High
+     - C1: a second host write to the same carrier while its handshake is
+       open is dropped or torn, because the slot is locked until a symbol
+       boundary.
+     - Not a fault. The processing side takes the set at the next sample
+       slot, not at a boundary, and the carrier applies it later from its
+       own copy. A write during an open handshake keeps the carrier owed, and
+       the next transfer carries the latest value of every word (interface
+       specification 6.5). Writes to several words take effect in write
+       order, as stated there.
+     - host-test, writes during an open handshake: with the slots stopped,
+       three writes land while the request is up, and exactly two sets
+       follow, the held one and the last values. Caught on a copy that
+       drops a write made while the request is up. Met.
+   * - HC-2
+     - High
+     - C1: a mem reset alone with a request open, then a write in the first
+       access after it. The late acknowledge of the old set is taken for the
+       new one, or a short request is half seen.
+     - Not a fault. The request and acknowledge are never reset, and no
+       slot is copied or request raised until both are low, so the old set
+       is taken first and every carrier is resent after it (specification
+       12.5).
+     - host-test, mem reset with a transfer open: carrier updates 1, 1, 2
+       and 1, with the first write after the reset delivered. Caught on a
+       copy whose request is cleared by the mem reset, and by the slot
+       check on a copy that ignores the request. Met.
+   * - HC-3
+     - High
+     - C1: a proc reset alone returns the carriers to defaults while the
+       readback shows the written values, and nothing reloads them.
+     - Not a fault. The proc domain sends a reload request as its reset
+       ends, and the mem domain resends every carrier, including writes made
+       during the reset. No set is taken while proc is in reset
+       (specification 12.5).
+     - host-test, writes during a long proc reset and one whose write is in
+       the first cycle after it: every carrier reloaded within 109 proc
+       cycles, limit 300. Caught on a copy without the reload. Met.
+   * - HC-4
+     - Medium
+     - C1: a carrier without symbol timing never acknowledges, so the
+       handshake deadlocks.
+     - Not a fault. The set is taken at a sample slot, which runs whether or
+       not the carrier is running. Before the first sample after a proc
+       reset the set waits for the first slot, and no carrier can act
+       before it. Bounds are in specification 12.4.
+     - host-test: sets reach proc 23 to 25 cycles after the write with no
+       carrier running, and a set held 20 us without slots is taken at the
+       first slot. Met.
+   * - HC-5
+     - Low
+     - C1: "23 to 25 proc cycles" and "applied at the next symbol boundary"
+       read as contradicting each other.
+     - Fault in the documents. Both bounds are now stated: the set arrives
+       within 25 processing cycles, or 300 when other sets are owed, and
+       the carrier applies it at its next boundary (interface specification
+       6.2).
+     - docs-check. Done.
+   * - HC-6
+     - Medium
+     - C2: strobes of several carriers in one mem cycle lose copies.
+     - Not a fault. Each carrier has an owed bit and the carriers are copied
+       in turn, lowest first, each within 2 us (interface specification 6.4).
+     - host-test, four status strobes in one cycle: all 32 words read back.
+       Caught on a copy without the owed bits. Met.
+   * - HC-7
+     - High
+     - C2: a host read of one carrier's status words over several transfers
+       straddles a copy and mixes two symbols.
+     - Fault, fixed. A copy goes into a second bank and is shown when
+       complete. A read of CAR_STATUS holds the shown copy until CAR_PRES of
+       the carrier is read (interface specification 6.4).
+     - host-test, block read across a copy. Fails on the previous RTL and
+       passes. Met.
+   * - HC-8
+     - High
+     - C2: a proc reset during a copy gives a torn record, and the last
+       record before the reset stays shown.
+     - Fault, fixed. The proc reset level crosses into mem. Its start drops
+       the copy in progress and owes a copy of every carrier, taken from
+       the bus while it holds its reset values, and a copy is shown only
+       after eight quiet cycles (specification 12.4). The reset makes no
+       strobe, because the toggles are not reset.
+     - host-test, proc reset in the middle of a copy: every carrier reads
+       the reset state during the reset. Fails on the previous RTL (three
+       carriers) and passes. Met.
+   * - HC-9
+     - High
+     - C2: a mem reset during a copy serves a torn record, and the release
+       starts a copy at an arbitrary point.
+     - Not a fault. The shown bank is refilled with zeros after a mem reset,
+       and the strobe crossing follows the toggle during the reset, so no
+       copy starts without a new strobe.
+     - host-test, mem reset in the middle of a copy: zero until the next
+       copy, then complete. Caught on a copy whose status copy survives the
+       mem reset. Met.
+   * - HC-10
+     - Low
+     - C2: the first word may be copied before the 876-bit bus has settled
+       through its routed delay.
+     - Not a fault in the logic. The first word is copied at least four mem
+       cycles after the strobe toggles, one proc cycle after the bus
+       changed, so a routed delay below 40 ns is enough (specification
+       12.4).
+     - host-test measures 51.2 ns at least from the toggle, limit 40 ns,
+       caught on a copy started from the first synchronizer flop. The routed
+       delay is open until the whole design is placed and routed.
+   * - HC-11
+     - Medium
+     - The glitch-free select cannot leave PLL_F if its output stops with
+       the front-end clock.
+     - Outside the host. The architecture assumes that PLL_F's VCO keeps
+       running without a reference, as its simulation model does (DR-3).
+       That assumption is not yet confirmed against a device data sheet.
+     - io-test switches five times with the VCO running. Open until the
+       PLL behaviour is confirmed.
+   * - HC-12
+     - High
+     - The idx to proc bus-up level holds its last value when the index
+       clock stops, so pass-through never comes, and the IDX_LATE handshake
+       hangs.
+     - Not a fault. The idx clock monitor in the mem domain declares the loss
+       after 16 mem cycles without an edge, and the loss reaches proc as a
+       stamped level that sends every carrier to pass-through. IDX_LATE stays
+       owed and is delivered, with its latest value, once the clock returns.
+     - host-test: the loss reaches proc within 600 ns, and two writes made
+       while the clock is stopped deliver the second on its return. Caught
+       on a copy that does not keep IDX_LATE owed. Met.
+   * - HC-13
+     - High
+     - The gray FIFOs keep stale entries or show a wrong full or empty when
+       one side is reset alone.
+     - Not a fault. A reset of either side flushes both through a handshake
+       that holds both pointers until each side has cleared its own. A
+       prefetch request dropped by a proc reset is answered or cut as the
+       interface specification 4.2 states.
+     - mem-test: 60 single-side resets in mid-traffic with pointer-step and
+       level assertions, and a new check that no word written before a
+       reset is read after the flush, caught on a copy that does not flush
+       on a read-side reset. unit-tb-sdram covers the prefetch resets. Met.

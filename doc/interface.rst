@@ -235,10 +235,15 @@ holdover ends and the clock is confirmed, and saturates.
 6.2 Carrier registers
 ---------------------
 
-Carrier c (0 to 3) has the block below at base 0x0100 (c + 1). Writes to
-control fields cross into the processing domain and take effect at the next
-symbol boundary of that carrier (n_b of the specification). Status fields are
-copied out once per symbol.
+Carrier c (0 to 3) has the block below at base 0x0100 (c + 1). A write to a
+control field sends the carrier's nine control words to the processing domain
+as one set. Once the sample slots run, the set arrives there within 25
+processing cycles of the write when no other set is owed, and within 300
+cycles in any case. The carrier applies it at its next symbol boundary (n_b of
+the specification), or at the set's stamp while it is not running. Before the
+first sample after a processing reset the set waits in the processing domain
+for the first slot. Status fields are copied out once per symbol, as
+described in section 6.4.
 
 ======  ==============  ======  ===========  ====================================
 Offset  Name            Access  Reset        Content
@@ -297,7 +302,30 @@ The watchdog is active while the front-end clock is confirmed, no holdover is
 in force and CONTROL bit 0 is clear. On expiry it sets FAULT bit 5 and restarts
 the carrier. It never writes a register.
 
-6.4 Collisions
+6.4 Status copies
+-----------------
+
+Each carrier's eight status words are copied into the mem domain together,
+within 2 us of the carrier's symbol, and a copy is shown only when all eight
+words are in, so no read ever mixes two copies. A read of CAR_STATUS returns
+the latest complete copy and opens a block read of that carrier. Until CAR_PRES
+of the same carrier is read, every status word of the carrier reads from the
+copy that CAR_STATUS returned, and a new read of CAR_STATUS opens a new block.
+Outside a block read, every status word reads from the latest complete copy.
+
+A copy whose words may have changed while they were taken is dropped and made
+again. The resets have the outcomes below.
+
+=============================  ==============================================
+Reset                          Status words
+=============================  ==============================================
+mem                            Read zero until the carrier's next copy
+proc                           Read the reset state (zero) from 2 us after
+                               the reset begins, until the carrier's next
+                               copy after it ends
+=============================  ==============================================
+
+6.5 Collisions
 --------------
 
 Requests that can meet on one register or resource have the outcomes below.
@@ -307,10 +335,12 @@ Case                                            Outcome
 ==============================================  ============================
 Host write of 1 to a FAULT bit in the cycle     The bit stays set
 the hardware sets it
-Host write while a configuration transfer to    The transfer carries the old
-the processing domain is in flight              or the new value, and a
-                                                second follows with the new
-                                                one; every transfer is a
+Host write while a configuration transfer to    The transfer carries the
+the processing domain is in flight              set as it was copied, and
+                                                one more follows with the
+                                                latest value of every word,
+                                                so no write is lost and
+                                                every transfer is a
                                                 consistent set
 Host write arriving in the symbol where the     Taken at the next boundary
 previous write takes effect                     after it becomes visible, in
@@ -324,6 +354,12 @@ Carrier heartbeat in the expiry cycle           No expiry
 Counter read in the cycle of an increment       The read includes every event
                                                 up to the cycle the address
                                                 completes
+Status copy of a carrier during a block read    Shown once CAR_PRES is read
+of its status words                             or CAR_STATUS is read again
+Status strobes of several carriers together     Copied in turn, lowest
+                                                carrier first
+Status strobe of a carrier during its own copy  The copy is made again from
+                                                the new words
 ==============================================  ============================
 
 The SDRAM and index-bus cases below complete the list of requests that can

@@ -796,17 +796,40 @@ idx, mem            records (1,024 x 16)             gray FIFO
 idx, mem            record descriptors (4 x 49)      gray FIFO
 idx, proc           record stamps (8 x 34)           gray FIFO
 idx, proc           bus up                           2-flop level
+mem, proc           index clock lost                 2-flop level, stamped         16 mem cycles
+                                                                                   without an edge
 mem, proc           configuration words per carrier  dual-clock block RAM slot,    slot held until the
                                                      request and acknowledge       acknowledge falls
 proc, mem           status strobe per carrier        toggle pulse, 2-flop
-proc, mem           status words per carrier         quasi-static, copied after    stable one symbol
-                                                     the strobe
+proc, mem           status words per carrier         quasi-static, copied after    stable one symbol,
+                                                     the strobe into a hidden      routed delay below
+                                                     bank                          40 ns
+proc, mem           proc reset                       2-flop level                  drops a status copy
 mem, idx            IDX_LATE                         request and acknowledge
 proc, mem           prefetch requests                request and acknowledge
 mem, proc           prefetch data (512 x 18) per     gray FIFO
                     carrier
 mem, each domain    reset requests                   2-flop, reset generator
 ==================  ===============================  ============================  ====================
+
+The status words are copied from the carriers' held outputs without a
+synchronizer. The first word is copied at least four mem cycles after the
+strobe toggles, and the toggle follows the bus change by one proc cycle, so
+the routed delay from a carrier's status register to the copy register must
+stay below 40 ns. The copy
+is taken into the bank that is not shown and is shown only after eight
+further mem cycles without a strobe of that carrier or the start of a proc
+reset. Either one means the bus may have changed under the copy, which is
+then made again. The index bus is judged lost in the mem domain when its clock
+stops, because the bus-up level in the processing domain holds its last value
+without a clock.
+
+A configuration set is copied into the carrier's slot only while no request
+is open, and its request stays up until the acknowledge comes back, across a
+reset of either side. The processing domain takes the set at a sample slot,
+so the handshake does not wait for a symbol boundary. Once the slots run, a
+set is taken within 25 processing cycles of its write when no other set is
+owed, and within 300 cycles in any case.
 
 12.5 Resets
 -----------
@@ -822,13 +845,16 @@ Domain  Effect of its reset alone
 ======  ====================================================================
 mem     An SPI transfer in progress is abandoned and spi_miso released. Every
         register returns to its reset value and is resent to the processing
-        and index domains, so the carriers end disabled. The SDRAM power-up
-        sequence is repeated, rows already written survive, and records that
-        arrive meanwhile are dropped.
+        and index domains, so the carriers end disabled. A configuration set
+        already offered to the processing domain is taken there first. The
+        SDRAM power-up sequence is repeated, rows already written survive,
+        and records that arrive meanwhile are dropped.
 proc    Every carrier returns to pass-through with its state cleared. Transfers
         in flight are dropped, and on release the mem domain resends every
-        carrier's configuration, stamped. A prefetch stream in flight is cut
-        to its end, and a request dropped by the reset gets no answer.
+        carrier's configuration, stamped, with any register written during
+        the reset. The status words read the reset state. A prefetch stream
+        in flight is cut to its end, and a request dropped by the reset gets
+        no answer.
 idx     The capture loses lock and the record in progress, and relocks after
         eight records. IDX_LATE is reloaded from its register.
 rx, tx  The receive side realigns on the frame lane and the transmit side

@@ -394,7 +394,9 @@ module tb_spi_regs;
         return 1'b1;
     endfunction
 
-    // ---- earliest copy of a status word after the bus changed --------------
+    // ---- earliest copy of a status word after its strobe -------------------
+    // Timed from the proc edge that takes the strobe into the toggle, one
+    // cycle after the bus changed
     realtime changed_at [4];
     realtime capture_gap = 1.0e9;
 
@@ -994,8 +996,8 @@ module tb_spi_regs;
         reg_write(16'h0004, 32'h0000_003F);
 
         // ---- summary -----------------------------------------------------------
-        $display("status bus to first copied word: at least %0.1f ns", capture_gap);
-        check(capture_gap >= 40.0, $sformatf("status words copied %0.1f ns after the bus changed, limit 40 ns",
+        $display("status toggle to first copied word: at least %0.1f ns", capture_gap);
+        check(capture_gap >= 40.0, $sformatf("status words copied %0.1f ns after the strobe toggled, limit 40 ns",
                                              capture_gap));
         check(stamp_errors == 0, $sformatf("%0d updates off a sample boundary", stamp_errors));
         check(miso_errors == 0, $sformatf("MISO driven %0d times with the select high", miso_errors));
