@@ -906,7 +906,7 @@ Tracker                      4      5,432          3,036  7    4    2,400
 Replica path and subtractor  4      6,249          4,481  7    11   2,100
 Index capture, SDRAM         1      2,283          1,739  5    0    3,500
 LVDS gearing and clocks      1      about 1,400    1,144  0    0    1,800
-Host registers               1      1,573          2,243  2    0    1,200
+Host registers               1      1,648          2,264  2    0    1,200
 Correlator                   1      not built                       2,500
 ===========================  =====  =============  =====  ===  ===  ========
 

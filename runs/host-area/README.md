@@ -218,3 +218,68 @@ monitor window, which led to the watchdog's own counter for that case.
 
 `make top-xcheck` passes 37 of 37 at a1c5a23. The longer top-level runs, the
 gate-level smoke test and a place and route of the whole design were not run.
+
+## 12 Crossing review
+
+A review of the two replaced crossings reported thirteen cases, which are
+answered one by one in section 4 of the design review. Two were faults of the
+status copy. A host reads a carrier's eight status words in eight SPI
+transfers, about 51 us at 10 MHz, so a block read nearly always straddled a
+copy and could mix two symbols. A proc reset during a copy left a record torn
+between the old values and the reset values, and the last record from before
+the reset stayed shown while the carriers were in pass-through.
+
+Each carrier's status now has a second bank in the upper part of the readback
+RAM (STATUS_BANK, region 5), and a copy goes into the bank that is not shown.
+It is shown only after eight further mem cycles without a strobe of that
+carrier or the start of a proc reset, which now crosses into mem as a level.
+Either event drops the copy and owes it again, and the start of a proc reset
+owes a copy of every carrier, so the reset values are shown within about 1 us.
+A read of CAR_STATUS shows the latest complete copy and holds it until CAR_PRES
+of that carrier is read. The configuration crossing did not change. Its
+findings were already covered, and the tests that show it were added.
+
+The fix was synthesized with the flow of section 9, the previous netlist
+again at the same time.
+
+| Step                     | Commit  | LUT4  | CCU2C | DPR16X4 | LUT positions | FF    | DP16KD |
+|--------------------------|---------|------:|------:|--------:|--------------:|------:|-------:|
+| Before the review        | fbe0727 | 1,397 | 88    | 0       | 1,573         | 2,243 | 2      |
+| Status banks and hold    | bffe61d | 1,468 | 90    | 0       | 1,648         | 2,264 | 2      |
+
+The fix costs 75 LUT positions and 21 flip-flops, mostly in the bank select
+of the memory's read and write addresses and in the per-carrier shown, fresh
+and hold bits. The host is 1,648 LUT positions against 1,933 before the area
+pass, so 285 of the 360 gained remain. `make host-pnr` still meets every
+clock, but clk_mem falls from 157.1 to 137.5 MHz against 133. Its worst path
+now runs from the read offset through the counter wait and the bank select
+into the memory's read address.
+
+```
+Info: Max frequency for clock 'clk_proc': 179.66 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock  'clk_mem': 137.53 MHz (PASS at 133.00 MHz)
+```
+
+`make host-test` passes 400 of 400 (355 before), and the previous RTL fails 4
+of the new checks: the block read across a copy and three carriers read
+during a proc reset. The new checks of the configuration crossing, the owed
+status bits, the mem reset in mid-copy, IDX_LATE with a stopped index clock
+and the copy timing pass on the previous RTL, and each was seen to fail on a
+copy with the fault put back. The least time from a status strobe's toggle to
+the first copied word was 51.2 ns against a limit of 40 ns. `make
+host-mutants` lists three new mutants (block hold, request cleared by a mem
+reset, no copies owed at a proc reset), and all three are caught. Dropping the
+proc reset from the copy's abort condition is not caught, because the copy
+owed at the start of the reset replaces the torn record within about 1 us,
+well inside one SPI read, so that mutant was not kept. A copy that ignores the
+request when it writes a slot stops the run on the slot check, which the
+mutant runner does not count as a catch, so it is not listed either.
+
+`make mem-test` passes 74,967 crossing checks (one new, that no FIFO word
+written before a reset is read once the flush has reached both sides), 565
+index capture and 22 SDRAM model checks, `make unit-tb-sdram` 26 of 26, `make
+host-lint` and `make docs-check` pass, and `make top-tb` passes 92 of 92 at
+7632b16. The routed delay of the status bus (below 40 ns) waits for a place and
+route of the whole design, and the behaviour of PLL_F's VCO without a
+reference is still unconfirmed (design review HC-10 and HC-11).
+
