@@ -191,39 +191,44 @@ the two counts weigh LUT RAM differently. Each step was placed on seeds 1 and 2 
 
 The figures of each commit are listed below.
 
-| Commit  | Change                                         | LUT4  | CCU2C | DPR16X4 | LUT positions | Logic cells | FF    | EBR | DSP | Seed 1 MHz | Seed 2 MHz |
-|---------|------------------------------------------------|------:|------:|--------:|--------------:|------------:|------:|----:|----:|-----------:|-----------:|
-| d995018 | Before                                         | 1,964 | 1,643 | 36      | 5,286         | 6,072       | 6,123 | 6   | 8   | 147.8      | 150.7      |
-| 72e73a7 | Unregistered feedback, one-step quarter turns  | 2,275 | 1,651 | 63      | 5,640         | 6,561       | 3,475 | 6   | 8   | 143.9      | 147.5      |
-| cc6005d | One twiddle table for stages 4 and 8           | 2,149 | 1,651 | 63      | 5,514         | 6,435       | 3,439 | 6   | 8   | 141.6      | 149.1      |
-| 5cd592c | Butterfly sum above range on the register set  | 2,009 | 1,651 | 63      | 5,374         | 6,295       | 3,439 | 6   | 8   | 146.2      | 146.8      |
-| 8102e81 | Short delays in LUT RAM, open rings            | 2,016 | 1,650 | 117     | 5,433         | 6,624       | 2,976 | 6   | 8   | 133.0      | 130.6      |
-| b894188 | Rings of span 4 to 32 in block RAM             | 1,974 | 1,648 | 63      | 5,333         | 6,250       | 3,113 | 10  | 8   | 130.5      | 140.2      |
+| Commit  | Change                                               | LUT4  | CCU2C | DPR16X4 | LUT positions | Logic cells | FF    | EBR | DSP | Seed 1 MHz | Seed 2 MHz |
+|---------|------------------------------------------------------|------:|------:|--------:|--------------:|------------:|------:|----:|----:|-----------:|-----------:|
+| d995018 | Before                                               | 1,964 | 1,643 |      36 |         5,286 |       6,072 | 6,123 |   6 |   8 |      147.8 |      150.7 |
+| 72e73a7 | Unregistered feedback, one-step quarter turns        | 2,275 | 1,651 |      63 |         5,640 |       6,561 | 3,475 |   6 |   8 |      143.9 |      147.5 |
+| cc6005d | One twiddle table for stages 4 and 8                 | 2,149 | 1,651 |      63 |         5,514 |       6,435 | 3,439 |   6 |   8 |      141.6 |      149.1 |
+| 5cd592c | Butterfly sum above range on the register set        | 2,009 | 1,651 |      63 |         5,374 |       6,295 | 3,439 |   6 |   8 |      146.2 |      146.8 |
+| 8102e81 | Short delays in LUT RAM, open rings                  | 2,016 | 1,650 |     117 |         5,433 |       6,624 | 2,976 |   6 |   8 |      133.0 |      130.6 |
+| b894188 | Rings of span 4 to 32 in block RAM                   | 1,974 | 1,648 |      63 |         5,333 |       6,250 | 3,113 |  10 |   8 |      130.5 |      140.2 |
+| a9d471a | Registered plain feedback, short delays in registers | 1,811 | 1,652 |       9 |         5,124 |       5,775 | 3,621 |  10 |   8 |      143.3 |      143.4 |
 
-The butterflies write their feedback value into the ring without a register and no longer
-keep registered copies of their input, so each holds its output register only. A plain
-butterfly loads a sum above the range as a constant ahead of its select, which synthesis
-places on the register set. The quarter turns take one step. Stages 4 and 8 read one
-twiddle table through the two ports of its block RAMs, which removes the stage-8 table from
-the logic. The twiddle data and the bypass of the W8 and W16 rotations wait in LUT RAM, and
-the bypass read register is cleared unless the factor is 1. The feedback rings of a span
-of 4 or more are block RAM with a read and an output register, and the rings of span 2
-and 1 are registers. The 16 steps saved in the pipeline go into an input delay of 17
-steps in LUT RAM, so LATENCY stays 1,080.
+The butterflies no longer keep registered copies of their input. A halving butterfly writes
+its feedback value into the ring without a register, and a plain one registers it. A plain
+butterfly loads a sum or difference above the range as a constant ahead of its select,
+which synthesis places on the register set, so the select takes one LUT per bit. The
+quarter turns take one step. Stages 4 and 8 read one twiddle table through the two ports of
+its block RAMs, which removes the stage-8 table from the logic. The feedback rings of 3
+steps or more are block RAM with a read and an output register, and the shorter ones are
+registers. The 16 steps saved in the pipeline go into an input delay of 17 steps in LUT
+RAM, so LATENCY stays 1,080.
+
+Commit 8102e81 moved the twiddle data, the W8 and W16 bypass and the short rings into LUT
+RAM, which met 3,000 flip-flops and cost 59 LUT positions by the count above. nextpnr
+placed 329 more logic cells, because each DPR16X4 takes six, so the last two commits moved
+the rings into block RAM and the short delays back into registers.
 
 The engine now needs 10 DP16KD against the requirements' estimate of 6, and make fft-ooc
 reports the block RAM line over, beside the LUT line. The final report lines are shown
 below.
 
 ```
-seed 1  Info: Max frequency for clock 'clk': 130.53 MHz (PASS at 107.00 MHz)
-seed 2  Info: Max frequency for clock 'clk': 140.19 MHz (PASS at 107.00 MHz)
-        Info:     Total LUT4s:      5648/83640     6%
-        Info:         logic LUTs:   1974/83640     2%
-        Info:         carry LUTs:   3296/83640     3%
-        Info:           RAM LUTs:    252/10455     2%
-        Info:          RAMW LUTs:    126/20910     0%
-        Info:      Total DFFs:      3113/83640     3%
+seed 1  Info: Max frequency for clock 'clk': 143.27 MHz (PASS at 107.00 MHz)
+seed 2  Info: Max frequency for clock 'clk': 143.35 MHz (PASS at 107.00 MHz)
+        Info:     Total LUT4s:      5169/83640     6%
+        Info:         logic LUTs:   1811/83640     2%
+        Info:         carry LUTs:   3304/83640     3%
+        Info:           RAM LUTs:     36/10455     0%
+        Info:          RAMW LUTs:     18/20910     0%
+        Info:      Total DFFs:      3621/83640     4%
 ```
 
 The residual FFT may be built with SATURATE at 0, which removes every saturation. The
@@ -236,9 +241,10 @@ An overdriven 18-bit frame stopped the run at the stage-1 butterfly
 
 | Commit  | LUT4  | CCU2C | DPR16X4 | LUT positions | Logic cells | FF    | EBR | Seed 1 MHz | Seed 2 MHz |
 |---------|------:|------:|--------:|--------------:|------------:|------:|----:|-----------:|-----------:|
-| 09670d5 | 2,089 | 1,449 | 63      | 5,050         | 5,939       | 3,391 | 6   | 166.2      | 168.0      |
-| 8102e81 | 2,096 | 1,448 | 117     | 5,109         | 6,268       | 2,928 | 6   | 131.1      | 140.8      |
-| b894188 | 2,054 | 1,446 | 63      | 5,009         | 5,894       | 3,065 | 10  | 148.5      | 136.6      |
+| 09670d5 | 2,089 | 1,449 |      63 |         5,050 |       5,939 | 3,391 |   6 |      166.2 |      168.0 |
+| 8102e81 | 2,096 | 1,448 |     117 |         5,109 |       6,268 | 2,928 |   6 |      131.1 |      140.8 |
+| b894188 | 2,054 | 1,446 |      63 |         5,009 |       5,894 | 3,065 |  10 |      148.5 |      136.6 |
+| a9d471a | 2,051 | 1,450 |       9 |         4,960 |       5,579 | 3,573 |  10 |      169.0 |      156.9 |
 
 The trials below were measured and not kept.
 
@@ -249,31 +255,28 @@ The trials below were measured and not kept.
 | Quarter turn as an increment of the selected operand          | +39 LUT positions in the engine          |
 | Quarter turn with its saturated value on the register set     | no change                                |
 | Pair bits of the factor output links as delayed bits          | -24 LUT positions, +23 FF                |
-| Feedback register in plain butterflies, range on its set      | -162 LUT positions, +186 FF              |
 | LUT RAM read without a register in the halving butterflies    | 123.6 and 114.5 MHz                      |
 | Block RAM rings without the output register                   | 110.4 and 108.9 MHz (4.26 ns clock-to-output) |
 
 The checks below were run on the commits named.
 
-| Check                           | Result                                   | Commits                   |
-|---------------------------------|------------------------------------------|---------------------------|
-| make unit-tb-fft                | 44 passed, 0 failed                      | every commit of the table |
-| make unit-tb-fft-long           | 48 passed, 0 failed                      | 09670d5, b894188          |
-| make unit-tb-fft-break          | 44 of 44 checks fail                     | 09670d5, b894188          |
-| make unit-tb-fft-residual       | 12 passed, 0 failed                      | 09670d5 and later         |
-| make unit-tb-fft-residual-break | overdriven frame caught                  | 09670d5, b894188          |
-| make fft-lint                   | 6 passed, 0 failed                       | 09670d5 and later         |
-| make top-tb                     | 92 passed, 0 failed                      | 09670d5, 8102e81, b894188 |
-| Planted fault P5 (plant.py run) | caught by unit-tb-fft                    | 8102e81                   |
+| Check                           | Result                                   | Commits                            |
+|---------------------------------|------------------------------------------|------------------------------------|
+| make unit-tb-fft                | 44 passed, 0 failed                      | every commit of the table          |
+| make unit-tb-fft-long           | 48 passed, 0 failed                      | 09670d5, b894188, a9d471a          |
+| make unit-tb-fft-break          | 44 of 44 checks fail                     | 09670d5, b894188, a9d471a          |
+| make unit-tb-fft-residual       | 12 passed, 0 failed                      | 09670d5 and later                  |
+| make unit-tb-fft-residual-break | overdriven frame caught                  | 09670d5, b894188, a9d471a          |
+| make fft-lint                   | 6 passed, 0 failed                       | 09670d5 and later                  |
+| make top-tb                     | 92 passed, 0 failed                      | 09670d5, 8102e81, b894188, a9d471a |
+| Planted fault P5 (plant.py run) | caught by unit-tb-fft                    | 8102e81, a9d471a                   |
 
 The pass misses its targets of 3,600 LUT positions and 3,000 flip-flops per engine, and the
-estimate of 3,200 LUTs. The carry chains alone take 3,296 LUT positions, because every
-butterfly, rotation and rounding keeps its exact arithmetic in adders. The W16 rotations
-remain the largest units at about 840 positions each. Measured in logic cells, the LUT RAM
-of the twiddle data and of the W8 and W16 bypass costs about 54 cells for each 36 to 72
-flip-flops it saves, and the plain butterflies would give 36 cells each for 36 more
-flip-flops. Returning all of them to registers is estimated from these figures to save
-about 500 logic cells for about 540 flip-flops, which was not run.
+estimate of 3,200 LUTs. The carry chains alone take 3,304 LUT positions, because every
+butterfly, rotation and rounding keeps its exact arithmetic in adders, and the W16
+rotations remain the largest units at about 840 positions each. Against the engine before
+the pass, the logic cells fell by 297 and the flip-flops by 2,502. The 3,000 flip-flops can
+be met with LUT RAM as in 8102e81, at the cost of about 850 logic cells.
 
 ## 7 Not Run
 
