@@ -275,7 +275,16 @@ The pass misses its targets of 3,600 LUT positions and 3,000 flip-flops per engi
 estimate of 3,200 LUTs. The carry chains alone take 3,304 LUT positions, because every
 butterfly, rotation and rounding keeps its exact arithmetic in adders, and the W16
 rotations remain the largest units at about 840 positions each. Against the engine before
-the pass, the logic cells fell by 297 and the flip-flops by 2,502. The 3,000 flip-flops can
+the pass, the logic cells fell by 297 and the flip-flops by 2,502. `make synth pack` of the
+whole design at 0315d11, with every engine still saturating, packed to the figures below.
+
+```
+Info:               DP16KD:     142/    208    68%
+Info:           MULT18X18D:     128/    156    82%
+Info:           TRELLIS_FF:   66095/  83640    79%
+Info:         TRELLIS_COMB:  102350/  83640   122%
+```
+ The 3,000 flip-flops can
 be met with LUT RAM as in 8102e81, at the cost of about 850 logic cells.
 
 ## 7 Not Run
