@@ -100,25 +100,33 @@ module replica_rotator #(
     right_product <= right_operand * right_factor;
   end
 
+  // one adder and rounding serve both parts, subtracting for the real one
+  logic signed [34:0] combined;
+  logic [13:0]        rotated;
+
+  assign combined = 35'(left_product) + (phase[1] ? ~35'(right_product) : 35'(right_product))
+                    + 35'(phase[1]);
+  assign rotated  = round_saturate(combined);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       replica_re <= '0;
       replica_im <= '0;
     end else begin
       if (phase[1])
-        replica_re <= round_saturate(35'(left_product) - 35'(right_product));
+        replica_re <= rotated;
       if (phase[2])
-        replica_im <= round_saturate(35'(left_product) + 35'(right_product));
+        replica_im <= rotated;
     end
   end
 
+  // rnd(x, 18) is taken as (floor(x / 2^17) + 1) / 2, which keeps the
+  // rounding adder to the 18 bits above the cut
   function automatic logic [13:0] round_saturate(input logic signed [34:0] value);
-    logic signed [34:0] rounded;
-    rounded = (value + 35'sd131072) >>> 18;
-    if (rounded > 35'sd8191)
-      return 14'h1FFF;
-    if (rounded < -35'sd8192)
-      return 14'h2000;
+    logic [16:0] rounded;
+    rounded = 17'(((value >>> 17) + 35'sd1) >>> 1);
+    if (rounded[16:13] != {4{rounded[16]}})
+      return {rounded[16], {13{~rounded[16]}}};
     return rounded[13:0];
   endfunction
 

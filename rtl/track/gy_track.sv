@@ -152,11 +152,12 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Window descriptors, one per capture half (window symbol parity)
     // ------------------------------------------------------------------------
-    logic [1:0][31:0] desc_symbol;
-    logic [1:0][23:0] desc_offset;
-    logic [1:0][23:0] desc_phase;
+    // Symbol, offset, phase and guard sit in LUT memory. The low symbol
+    // bits and the usable flag are also kept in flip-flops for the pick.
+    logic [80:0]      desc_mem [0:1];
+    logic [80:0]      desc_word;
+    logic [1:0][7:0]  desc_low;
     logic [1:0]       desc_usable;
-    logic [1:0]       desc_meters_ok;
     logic [1:0]       desc_pending;
     logic [1:0][6:0]  desc_pilots;
     logic             capture_half;
@@ -209,27 +210,35 @@ module gy_track #(
     logic       window_release;
     logic       window_half;
 
+    // Pilots are counted a cycle after capture to keep the pilot test off
+    // the counters.
+    logic counted_pilot, counted_half;
+
     always_ff @(posedge clk_proc) begin
+        counted_pilot <= 1'b0;
         if (rst) begin
             desc_pending <= '0;
             desc_pilots  <= '0;
             capture_half <= 1'b0;
         end else begin
+            counted_pilot <= res_is_pilot;
+            counted_half  <= capture_half;
             if (window_release) desc_pending[window_half] <= 1'b0;
-            if (res_is_pilot && desc_pilots[capture_half] != 7'd70)
-                desc_pilots[capture_half] <= desc_pilots[capture_half] + 7'd1;
+            if (counted_pilot && desc_pilots[counted_half] != 7'd70)
+                desc_pilots[counted_half] <= desc_pilots[counted_half] + 7'd1;
             if (win_valid) begin
                 capture_half                     <= win_symbol[0];
-                desc_symbol[win_symbol[0]]       <= win_symbol;
-                desc_offset[win_symbol[0]]       <= win_offset;
-                desc_phase[win_symbol[0]]        <= win_phase;
+                desc_low[win_symbol[0]]          <= win_symbol[7:0];
                 desc_usable[win_symbol[0]]       <= win_usable;
-                desc_meters_ok[win_symbol[0]]    <= win_meters_ok || !METER_GUARD;
                 desc_pending[win_symbol[0]]      <= 1'b1;
                 desc_pilots[win_symbol[0]]       <= '0;
             end
         end
     end
+
+    always_ff @(posedge clk_proc)
+        if (win_valid)
+            desc_mem[win_symbol[0]] <= {win_meters_ok || !METER_GUARD, win_phase, win_offset, win_symbol};
 
     // Readiness is registered, and a descriptor written or released in that
     // cycle reads as not ready, so the pick never sees a stale half.
@@ -251,7 +260,7 @@ module gy_track #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] desc_age;   // sign only
     /* verilator lint_on UNUSEDSIGNAL */
-    assign desc_age    = desc_symbol[1][7:0] - desc_symbol[0][7:0];
+    assign desc_age    = desc_low[1] - desc_low[0];
     assign window_any  = desc_ready[0] || desc_ready[1];
     assign window_pick = (desc_ready[0] && desc_ready[1]) ? desc_age[7] : desc_ready[1];
 
@@ -459,18 +468,17 @@ module gy_track #(
     logic [8:0]         sign_word;   // 6p + 3
     logic [11:0]        nco_index;
     logic signed [17:0] nco_cos, nco_sin;
-    logic signed [17:0] pa_r_re, pa_r_im;
     logic [1:0]         pa_sign, pa_sign_cur, pa_sign_prev;
-    logic signed [17:0] pa_gb_re, pa_gb_im, pa_gb2_re, pa_gb2_im;
-    logic signed [23:0] pa_st_re, pa_st_im;
+    logic signed [17:0] pa_g_re, pa_g_im;
+    logic signed [23:0] pa_st;
     logic signed [17:0] pa_e_re, pa_e_im, pa_ep_re, pa_ep_im;
     logic signed [18:0] pa_s_re, pa_s_im;
     logic signed [17:0] pa_v_re, pa_v_im;
-    logic signed [23:0] pa_ns_re, pa_ns_im;
-    logic signed [23:0] pa_st2_re, pa_st2_im;
-    logic signed [27:0] pa_delta_re, pa_delta_im;
+    logic signed [23:0] pa_ns;
+    logic signed [27:0] pa_delta;
     logic signed [17:0] pa_gn_re, pa_gn_im;
     logic signed [38:0] pa_a_term;
+    logic               pa_a_negate;
     logic signed [17:0] pa_u_re, pa_u_im;
     logic signed [17:0] pa_v4_re, pa_v4_im;
     logic signed [17:0] pa_step_re, pa_step_im;
@@ -483,16 +491,14 @@ module gy_track #(
     logic [39:0]        b_m;
 
     // ---- pass op validity: op group g handles pilot pass_frame - g ----
-    logic [6:0] pilot0, pilot1, pilot2, pilot3;
-    logic       op0, op1, op2, op3;
+    logic [6:0] pilot0, pilot1, pilot2;
+    logic       op0, op1, op2;
     assign pilot0 = pass_frame;
     assign pilot1 = pass_frame - 7'd1;
     assign pilot2 = pass_frame - 7'd2;
-    assign pilot3 = pass_frame - 7'd3;
     assign op0 = seq == SQ_PASS && pass_frame < 7'd70;
     assign op1 = seq == SQ_PASS && pass_frame >= 7'd1 && pass_frame < 7'd71;
     assign op2 = seq == SQ_PASS && pass_frame >= 7'd2 && pass_frame < 7'd72;
-    assign op3 = seq == SQ_PASS && pass_frame >= 7'd3 && pass_frame < 7'd73;
 
     // ---- NCO ----
     gy_track_nco #(.TABLE_DIR(TABLE_DIR)) nco (
@@ -588,11 +594,11 @@ module gy_track #(
     always_comb begin
         capture_raddr = {w_half, pilot0};
         record_raddr  = {w_symbol[1:0], sign_word - ((pilot0 >= 7'd35) ? 9'd1 : 9'd0)};
-        state_raddr   = {1'b0, pilot0};
-        table_raddr   = {w_symbol[0], 1'b0, pilot0};
+        state_raddr   = {1'b0, pilot1};
+        table_raddr   = {w_symbol[0], 1'b0, pilot1};
         state_we      = 1'b0;
         state_waddr   = {1'b0, pilot1};
-        state_wdata   = pa_ns_re;
+        state_wdata   = pa_ns;
         table_we      = 1'b0;
         table_waddr   = {w_symbol[0], 1'b0, pilot2};
         table_wdata   = {pa_gn_im, pa_gn_re};
@@ -617,29 +623,24 @@ module gy_track #(
         end
 
         if (seq == SQ_PASS) begin
-            case (pass_phase)
-                3'd1: state_raddr = {1'b0, pilot0};
-                3'd2: state_raddr = {1'b1, pilot0};
-                default: ;
-            endcase
+            // state of pilot p + 1 read in turn, real then imaginary
+            if (pass_phase == 3'd2) state_raddr = {1'b1, pilot1};
             if (pass_phase == 3'd4 && op1) begin
                 state_we    = 1'b1;
                 state_waddr = {1'b0, pilot1};
-                state_wdata = pa_ns_re;
             end
             if (pass_phase == 3'd0 && op2) begin
                 state_we    = 1'b1;
                 state_waddr = {1'b1, pilot2};
-                state_wdata = pa_ns_im;
             end
-            if (pass_phase == 3'd0 && op2) begin
+            if (pass_phase == 3'd1 && op2) begin
                 table_we    = 1'b1;
                 table_waddr = {w_symbol[0], 1'b0, pilot2};
                 table_wdata = {pa_gn_im, pa_gn_re};
             end
-            if (pass_phase == 3'd1 && op3 && pilot3 != 7'd0) begin
+            if (pass_phase == 3'd4 && op2 && pilot2 != 7'd0) begin
                 table_we    = 1'b1;
-                table_waddr = {w_symbol[0], 1'b1, pilot3 - 7'd1};
+                table_waddr = {w_symbol[0], 1'b1, pilot2 - 7'd1};
                 table_wdata = {pa_step_im, pa_step_re};
             end
         end
@@ -655,10 +656,10 @@ module gy_track #(
         if (seq == SQ_PASS) begin
             case (pass_phase)
                 3'd3: begin   // E = R (cos, sin)
-                    mul_a0_d = pa_r_re; mul_b0_d = nco_cos;
-                    mul_a1_d = pa_r_im; mul_b1_d = nco_sin;
-                    mul_a2_d = pa_r_re; mul_b2_d = nco_sin;
-                    mul_a3_d = pa_r_im; mul_b3_d = nco_cos;
+                    mul_a0_d = capture_q[17:0];  mul_b0_d = nco_cos;
+                    mul_a1_d = capture_q[35:18]; mul_b1_d = nco_sin;
+                    mul_a2_d = capture_q[17:0];  mul_b2_d = nco_sin;
+                    mul_a3_d = capture_q[35:18]; mul_b3_d = nco_cos;
                 end
                 3'd2: begin   // E_p conj(E_p-1)
                     mul_a0_d = pa_e_re; mul_b0_d = pa_ep_re;
@@ -667,10 +668,10 @@ module gy_track #(
                     mul_a3_d = pa_e_re; mul_b3_d = pa_ep_im;
                 end
                 3'd4: begin   // U = V conj(G)
-                    mul_a0_d = pa_v_re; mul_b0_d = pa_gb2_re;
-                    mul_a1_d = pa_v_im; mul_b1_d = pa_gb2_im;
-                    mul_a2_d = pa_v_im; mul_b2_d = pa_gb2_re;
-                    mul_a3_d = pa_v_re; mul_b3_d = pa_gb2_im;
+                    mul_a0_d = pa_v_re; mul_b0_d = pa_g_re;
+                    mul_a1_d = pa_v_im; mul_b1_d = pa_g_im;
+                    mul_a2_d = pa_v_im; mul_b2_d = pa_g_re;
+                    mul_a3_d = pa_v_re; mul_b3_d = pa_g_im;
                 end
                 3'd0: begin   // V_p conj(V_p-4)
                     mul_a0_d = pa_v_re; mul_b0_d = pa_v4_re;
@@ -681,8 +682,8 @@ module gy_track #(
                 default: begin   // 5461 G_new and |G|^2
                     mul_a0_d = pa_gn_re;  mul_b0_d = STEP_GAIN;
                     mul_a1_d = pa_gn_im;  mul_b1_d = STEP_GAIN;
-                    mul_a2_d = pa_gb2_re; mul_b2_d = pa_gb2_re;
-                    mul_a3_d = pa_gb2_im; mul_b3_d = pa_gb2_im;
+                    mul_a2_d = pa_g_re;  mul_b2_d = pa_g_re;
+                    mul_a3_d = pa_g_im;  mul_b3_d = pa_g_im;
                 end
             endcase
         end
@@ -694,7 +695,7 @@ module gy_track #(
     // Each pilot takes five cycles. Op group g works on pilot pass_frame - g,
     // and every register below is written once per frame at a fixed phase and
     // read before the same phase comes round again.
-    logic signed [27:0] delta_re, delta_im;
+    logic signed [27:0] delta;
     logic signed [17:0] e_re_next, e_im_next;
 
     // phi_p = -((k_p A) >> 2) - theta_c, table index rnd(phi_p, 12)
@@ -724,14 +725,15 @@ module gy_track #(
         return scaled[27:0];
     endfunction
 
-    assign delta_re = gain_delta(pa_s_re, w_mg);
-    assign delta_im = gain_delta(pa_s_im, w_mg);
+    // one lane for both components, real in phase 2 and imaginary in phase 3
+    assign delta = gain_delta((pass_phase == 3'd2) ? pa_s_re : pa_s_im, w_mg);
 
     // Re(S_p conj(S_p-1)) from E_p conj(E_p-1): the pilot signs turn it into
     // +-2 times the real or the imaginary part.
     logic        sgn_i, sgn_q, sgn_ip, sgn_qp;
     logic        same_i, same_q;
-    logic signed [38:0] a_term_next;
+    logic signed [37:0] a_pick;
+    logic               a_negate;
     assign sgn_i  = pa_sign_cur[1];
     assign sgn_q  = pa_sign_cur[0];
     assign sgn_ip = pa_sign_prev[1];
@@ -739,12 +741,13 @@ module gy_track #(
     assign same_i = sgn_i == sgn_ip;
     assign same_q = sgn_q == sgn_qp;
     always_comb begin
-        if (same_i == same_q)
-            a_term_next = same_i ? {sum_conj_re, 1'b0} : -{sum_conj_re, 1'b0};
-        else if ((sgn_qp == sgn_i) && !(sgn_ip == sgn_q))
-            a_term_next = -{sum_conj_im, 1'b0};
-        else
-            a_term_next = {sum_conj_im, 1'b0};
+        if (same_i == same_q) begin
+            a_pick   = sum_conj_re;
+            a_negate = !same_i;
+        end else begin
+            a_pick   = sum_conj_im;
+            a_negate = (sgn_qp == sgn_i) && !(sgn_ip == sgn_q);
+        end
     end
 
     always_ff @(posedge clk_proc) begin
@@ -763,23 +766,19 @@ module gy_track #(
                         pa_e_im  <= e_im_next;
                     end
                     if (op2 && pilot2 != 7'd0 && w_gain_en)
-                        a_m <= a_m + 46'(pa_a_term);
+                        a_m <= a_m + 46'(pa_a_term) + 46'(pa_a_negate);
+                    if (op2) pa_gn_im <= gain_of(pa_ns);
                 end
                 3'd1: begin
-                    if (op0) begin
-                        pa_r_re  <= capture_q[17:0];
-                        pa_r_im  <= capture_q[35:18];
-                        pa_sign  <= (pilot0 >= 7'd35) ? {record_q[15], record_q[11]} : {record_q[7], record_q[3]};
-                        pa_gb_re <= table_q[17:0];
-                        pa_gb_im <= table_q[35:18];
-                    end
+                    if (op0)
+                        pa_sign <= (pilot0 >= 7'd35) ? {record_q[15], record_q[11]} : {record_q[7], record_q[3]};
                     if (op1) begin
                         pa_s_re      <= signed_add(pa_e_re, pa_sign[1], pa_e_im, pa_sign[0]);
                         pa_s_im      <= signed_add(pa_e_im, pa_sign[1], pa_e_re, !pa_sign[0]);
                         pa_sign_prev <= pa_sign_cur;
                         pa_sign_cur  <= pa_sign;
-                        pa_gb2_re    <= pa_gb_re;
-                        pa_gb2_im    <= pa_gb_im;
+                        pa_g_re      <= table_q[17:0];
+                        pa_g_im      <= table_q[35:18];
                     end
                     if (op2) begin
                         pa_u_re  <= rnd14_sat18(sum_conj_re);
@@ -787,14 +786,11 @@ module gy_track #(
                     end
                 end
                 3'd2: begin
-                    if (op0) pa_st_re <= state_q;
                     if (op1) begin
-                        pa_v_re  <= sat18(25'(pa_gb2_re) + 25'($signed({pa_s_re, 3'b0})));
-                        pa_v_im  <= sat18(25'(pa_gb2_im) + 25'($signed({pa_s_im, 3'b0})));
-                        pa_delta_re <= w_gain_en ? delta_re : 28'sd0;
-                        pa_delta_im <= w_gain_en ? delta_im : 28'sd0;
-                        pa_st2_re   <= pa_st_re;
-                        pa_st2_im   <= pa_st_im;
+                        pa_v_re  <= sat18(25'(pa_g_re) + 25'($signed({pa_s_re, 3'b0})));
+                        pa_v_im  <= sat18(25'(pa_g_im) + 25'($signed({pa_s_im, 3'b0})));
+                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_st    <= state_q;
                     end
                     if (op2 && w_usable) begin
                         q_phi_re <= q_phi_re + 26'(pa_u_re);
@@ -806,10 +802,10 @@ module gy_track #(
                     end
                 end
                 3'd3: begin
-                    if (op0) pa_st_im <= state_q;
                     if (op1) begin
-                        pa_ns_re <= sat24(29'(pa_st2_re) + 29'(pa_delta_re));
-                        pa_ns_im <= sat24(29'(pa_st2_im) + 29'(pa_delta_im));
+                        pa_ns    <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_delta <= w_gain_en ? delta : 28'sd0;
+                        pa_st    <= state_q;
                     end
                     if (op2) begin
                         pa_step_re <= rnd16_sat18(38'($signed(mul_p0[31:0]) - pa_pp_re));
@@ -821,9 +817,11 @@ module gy_track #(
                 end
                 default: begin
                     if (op1) begin
-                        pa_a_term <= a_term_next;
-                        pa_gn_re  <= gain_of(pa_ns_re);
-                        pa_gn_im  <= gain_of(pa_ns_im);
+                        // negated as the complement here and a carry in the sum
+                        pa_a_term   <= {a_pick, 1'b0} ^ {39{a_negate}};
+                        pa_a_negate <= a_negate;
+                        pa_ns     <= sat24(29'(pa_st) + 29'(pa_delta));
+                        pa_gn_re  <= gain_of(pa_ns);
                     end
                     if (op2 && w_gain_en) b_m <= b_m + 40'(pa_b_term);
                 end
@@ -1003,8 +1001,9 @@ module gy_track #(
     logic [1:0]  pick_mode;
     logic        pick_usable;
     logic        pick_fll;
-    logic [31:0] pick_symbol;
-    assign pick_symbol = desc_symbol[window_pick];
+    logic [5:0]  pick_symbol;
+    assign desc_word   = desc_mem[window_pick];
+    assign pick_symbol = window_pick ? desc_low[1][5:0] : desc_low[0][5:0];
     assign pick_mode   = mode_sym[pick_symbol[1:0]];
     assign pick_usable = desc_usable[window_pick]
                          && slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]
@@ -1041,14 +1040,12 @@ module gy_track #(
     // decision, and the idle state waits out that cycle, so no stale tag is
     // ever looked up.
     logic        build_seen;
-    logic [31:0] build_follow;
 
     always_ff @(posedge clk_proc) begin
         if (rst) begin
             sequence_break <= 1'b0;
         end else begin
-            sequence_break <= build_req && (!build_seen || build_symbol != build_follow);
-            if (build_req) build_follow <= build_symbol + 32'd1;
+            sequence_break <= build_req && (!build_seen || build_symbol != build_pending_symbol + 32'd1);
         end
     end
 
@@ -1130,12 +1127,12 @@ module gy_track #(
                             end
                         end
                     end else if (window_any) begin
-                        w_symbol    <= pick_symbol;
+                        w_symbol    <= desc_word[31:0];
                         w_half      <= window_pick;
-                        w_phase     <= desc_phase[window_pick];
-                        w_offset    <= desc_offset[window_pick];
+                        w_phase     <= desc_word[79:56];
+                        w_offset    <= desc_word[55:32];
                         w_usable    <= pick_usable;
-                        w_meters_ok <= desc_meters_ok[window_pick];
+                        w_meters_ok <= desc_word[80];
                         w_mode      <= pick_mode;
                         w_fll       <= pick_fll;
                         w_gain_en   <= pick_usable && !pick_fll;
@@ -1185,7 +1182,7 @@ module gy_track #(
                 SQ_PASS: begin
                     pass_phase <= (pass_phase == 3'd4) ? 3'd0 : pass_phase + 3'd1;
                     if (pass_phase == 3'd4) pass_frame <= pass_frame + 7'd1;
-                    if (pass_phase == 3'd4 && pass_frame == 7'd72) begin
+                    if (pass_phase == 3'd4 && pass_frame == 7'd71) begin
                         if (w_usable) seq <= SQ_ALU;
                         else          seq <= SQ_UPDATE;
                         alu_start  <= w_usable;
@@ -1304,8 +1301,8 @@ module gy_track #(
                    && (intent_enter[w_next_full[1:0]] || intent_leave[w_next_full[1:0]])))
             $error("gy_track: short tag compare differs for decision %0d", w_next_full);
         if (!rst && seq == SQ_IDLE && !sequence_break && window_any && slot_done[pick_symbol[1:0]]
-            && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == pick_symbol))
-            $error("gy_track: short tag compare differs for window %0d", pick_symbol);
+            && (slot_tag[pick_symbol[1:0]] == pick_symbol[5:2]) != (slot_full[pick_symbol[1:0]] == desc_word[31:0]))
+            $error("gy_track: short tag compare differs for window %0d", desc_word[31:0]);
     end
 `endif
 
