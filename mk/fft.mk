@@ -4,39 +4,45 @@
 
 FFT_BUILD := $(BUILD)/fft
 FFT_SOURCES := rtl/fft/fft_pkg.sv rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv \
-             rtl/fft/fft_quarter.sv rtl/fft/fft_constant.sv rtl/fft/fft_table.sv \
-             rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv
+             rtl/fft/fft_quarter.sv rtl/fft/fft_constant.sv rtl/fft/fft_multiply.sv \
+             rtl/fft/fft_table.sv rtl/fft/fft_twiddle.sv rtl/fft/fft1024.sv
 FFT_SEEDS ?= 1 2
 FFT_MHZ   ?= 107
 
-# FFT_SATURATE=0 builds the residual engine without saturation in its own
-# folder.
-FFT_SATURATE ?= 1
-FFT_OOC      := $(FFT_BUILD)/ooc$(if $(filter 0,$(FFT_SATURATE)),-residual)
+# FFT_SATURATE=0 builds the residual engine without saturation, and
+# FFT_CONSTANT_DSP (hex, bit s for stage s) puts the W8 and W16 rotations of
+# those stages on multipliers, each in its own folder (44 for W16 only).
+FFT_SATURATE     ?= 1
+FFT_CONSTANT_DSP ?= 000
+FFT_OOC          := $(FFT_BUILD)/ooc$(if $(filter 0,$(FFT_SATURATE)),-residual)$(if $(filter-out 0 00 000,$(FFT_CONSTANT_DSP)),-dsp$(FFT_CONSTANT_DSP))
 
 # per-engine figures of the requirements' resource estimate
 FFT_LUTS  ?= 3200
 FFT_EBRS  ?= 6
 FFT_DSPS  ?= 8
 
-.PHONY: fft-lint fft-ooc unit-tb-fft-residual unit-tb-fft-residual-break
+.PHONY: fft-lint fft-ooc unit-tb-fft-residual unit-tb-fft-residual-break unit-tb-fft-dsp \
+        unit-tb-fft-dsp-long unit-tb-fft-dsp-residual
 
 LINT_TARGETS += fft-lint
-TEST_TARGETS += unit-tb-fft-residual
-FULL_TARGETS += fft-ooc unit-tb-fft-residual-break
+TEST_TARGETS += unit-tb-fft-residual unit-tb-fft-dsp unit-tb-fft-dsp-residual
+FULL_TARGETS += fft-ooc unit-tb-fft-residual-break unit-tb-fft-dsp-long
 
 # ---- lint ------------------------------------------------------------------
 fft-lint: $(FFT_SOURCES)
 	@mkdir -p $(FFT_BUILD); passed=0; failed=0; \
-	for inverse in 0 1; do for saturate in 0 1; do \
-	    if verilator --lint-only -Wall --top-module fft1024 -GINVERSE=$$inverse -GSATURATE=$$saturate $(FFT_SOURCES); \
+	for inverse in 0 1; do for saturate in 0 1; do for stages in 000 066; do \
+	    if verilator --lint-only -Wall --top-module fft1024 -GINVERSE=$$inverse -GSATURATE=$$saturate \
+	        -GCONSTANT_DSP=10\'h$$stages $(FFT_SOURCES); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; done; \
+	done; done; done; \
 	if iverilog -g2012 -o $(FFT_BUILD)/lint.vvp -s fft1024 $(FFT_SOURCES); \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if yosys -q -l $(FFT_BUILD)/lint.yosys.log \
-	    -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024; hierarchy -check -top fft1024"; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for stages in 000 066; do \
+	    if yosys -q -l $(FFT_BUILD)/lint.yosys.log \
+	        -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024 -G CONSTANT_DSP=10'h$$stages; hierarchy -check -top fft1024"; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
 	echo "fft-lint: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ---- residual engine without saturation -------------------------------------
@@ -63,11 +69,38 @@ unit-tb-fft-residual-break: $(FFT_RESIDUAL_BIN)
 	     echo "1 passed, 0 failed"; \
 	else echo "FAIL  overdriven residual frame was not caught"; echo "0 passed, 1 failed"; exit 1; fi
 
+# ---- rotations on multipliers ---------------------------------------------
+# Both engines of the unit testbench are built with the W8 and W16 rotations
+# of every constant stage on multipliers and take the same frames as
+# unit-tb-fft. The residual run repeats that without saturation.
+FFT_DSP_STAGES      := 066
+FFT_DSP_BIN         := $(BUILD)/unit_tb/fft_dsp/Vfft_pair
+FFT_DSP_RESIDUAL_BIN := $(BUILD)/unit_tb/fft_dsp_residual/Vfft_pair
+
+$(FFT_DSP_BIN) $(FFT_DSP_RESIDUAL_BIN): $(FFT_SOURCES) tb/unit/fft/fft_pair.sv tb/unit/fft/tb_fft.cpp \
+                                       model/src/units.cpp $(wildcard model/include/gy/*.h)
+	@mkdir -p $(@D)
+	$(UNIT_TB_VERILATOR) --Mdir $(@D) --top-module fft_pair -GCONSTANT_DSP=10\'h$(FFT_DSP_STAGES) \
+	    $(if $(findstring residual,$@),-GSATURATE=0) -CFLAGS "$(UNIT_TB_CFLAGS)" \
+	    $(FFT_SOURCES) tb/unit/fft/fft_pair.sv \
+	    $(CURDIR)/tb/unit/fft/tb_fft.cpp $(CURDIR)/model/src/units.cpp > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; echo "0 passed, 1 failed"; exit 1; }
+
+unit-tb-fft-dsp: $(FFT_DSP_BIN)
+	timeout $(UNIT_TB_TIMEOUT) $(FFT_DSP_BIN) +verilator+rand+reset+2 +verilator+seed+7
+
+unit-tb-fft-dsp-long: $(FFT_DSP_BIN)
+	timeout 1800 $(FFT_DSP_BIN) --long +verilator+rand+reset+2 +verilator+seed+8
+
+unit-tb-fft-dsp-residual: $(FFT_DSP_RESIDUAL_BIN)
+	timeout $(UNIT_TB_TIMEOUT) $(FFT_DSP_RESIDUAL_BIN) --residual +verilator+rand+reset+2 +verilator+seed+10
+
 # ---- out-of-context implementation -----------------------------------------
 $(FFT_OOC)/fft1024.json: $(FFT_SOURCES) rtl/tables/twiddle1024.mem
 	@mkdir -p $(FFT_OOC)
 	yosys -q -l $(FFT_OOC)/synth.log \
-	    -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024 -GSATURATE=$(FFT_SATURATE); \
+	    -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024 -GSATURATE=$(FFT_SATURATE) \
+	        -G CONSTANT_DSP=10'h$(FFT_CONSTANT_DSP); \
 	        synth_ecp5 -nowidelut -top fft1024 -json $@; tee -q -o $(FFT_OOC)/synth_stat.txt stat"
 
 # Runs at another frequency go to their own folder, so a report is never

@@ -2,8 +2,9 @@
 // fft1024.sv : 1,024-point radix-2^4 SDF transform engine
 // ============================================================================
 module fft1024 #(
-  parameter bit INVERSE  = 0,
-  parameter bit SATURATE = 1
+  parameter bit        INVERSE      = 0,
+  parameter bit        SATURATE     = 1,
+  parameter bit [10:1] CONSTANT_DSP = '0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -104,6 +105,15 @@ module fft1024 #(
     .data_out      ({re[0], im[0]})
   );
 
+  // ---- multiplier stages --------------------------------------------------
+  // Bit s of CONSTANT_DSP builds the rotation of stage s on multipliers,
+  // which only the W8 and W16 stages have.
+  localparam bit [10:1] CONSTANT_STAGES = 10'b0001100110;
+
+  if ((CONSTANT_DSP & ~CONSTANT_STAGES) != '0) begin : misplaced
+    $error("CONSTANT_DSP selects a stage without a constant rotation");
+  end
+
   // ---- stages --------------------------------------------------------------
   // Butterfly s reads the factor output of stage s - 1, or the input delay
   // for stage 1. Stage 10 has no factor.
@@ -156,47 +166,105 @@ module fft1024 #(
 
       localparam int TOP = 9 - (s - 2);
 
-      fft_constant #(
-        .RADIX    (8),
-        .INVERSE  (INVERSE),
-        .SATURATE (SATURATE)
-      ) factor (
-        .clk           (clk),
-        .rst           (rst),
-        .step          (step),
-        .exponent      (index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0),
-        .in_re         (re[s]),
-        .in_im         (im[s]),
-        .out_re        (re[s + 10]),
-        .out_im        (im[s + 10])
-      );
+      logic [2:0] exponent;
+
+      assign exponent = index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0;
+
+      if (CONSTANT_DSP[s]) begin : multiplied
+
+        fft_multiply #(
+          .RADIX    (8),
+          .INVERSE  (INVERSE),
+          .SATURATE (SATURATE)
+        ) factor (
+          .clk      (clk),
+          .rst      (rst),
+          .step     (step),
+          .exponent (exponent),
+          .in_re    (re[s]),
+          .in_im    (im[s]),
+          .out_re   (re[s + 10]),
+          .out_im   (im[s + 10])
+        );
 
 `ifndef SYNTHESIS
-      assign factor_clipped = factor.clipped;
+        assign factor_clipped = factor.clipped;
 `endif
+
+      end else begin : added
+
+        fft_constant #(
+          .RADIX    (8),
+          .INVERSE  (INVERSE),
+          .SATURATE (SATURATE)
+        ) factor (
+          .clk      (clk),
+          .rst      (rst),
+          .step     (step),
+          .exponent (exponent),
+          .in_re    (re[s]),
+          .in_im    (im[s]),
+          .out_re   (re[s + 10]),
+          .out_im   (im[s + 10])
+        );
+
+`ifndef SYNTHESIS
+        assign factor_clipped = factor.clipped;
+`endif
+
+      end
 
     end else if (s == 3 || s == 7) begin : sixteenth
 
       localparam int TOP = 9 - (s - 3);
 
-      fft_constant #(
-        .RADIX    (16),
-        .INVERSE  (INVERSE),
-        .SATURATE (SATURATE)
-      ) factor (
-        .clk           (clk),
-        .rst           (rst),
-        .step          (step),
-        .exponent      (index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0),
-        .in_re         (re[s]),
-        .in_im         (im[s]),
-        .out_re        (re[s + 10]),
-        .out_im        (im[s + 10])
-      );
+      logic [2:0] exponent;
+
+      assign exponent = index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0;
+
+      if (CONSTANT_DSP[s]) begin : multiplied
+
+        fft_multiply #(
+          .RADIX    (16),
+          .INVERSE  (INVERSE),
+          .SATURATE (SATURATE)
+        ) factor (
+          .clk      (clk),
+          .rst      (rst),
+          .step     (step),
+          .exponent (exponent),
+          .in_re    (re[s]),
+          .in_im    (im[s]),
+          .out_re   (re[s + 10]),
+          .out_im   (im[s + 10])
+        );
 
 `ifndef SYNTHESIS
-      assign factor_clipped = factor.clipped;
+        assign factor_clipped = factor.clipped;
 `endif
+
+      end else begin : added
+
+        fft_constant #(
+          .RADIX    (16),
+          .INVERSE  (INVERSE),
+          .SATURATE (SATURATE)
+        ) factor (
+          .clk      (clk),
+          .rst      (rst),
+          .step     (step),
+          .exponent (exponent),
+          .in_re    (re[s]),
+          .in_im    (im[s]),
+          .out_re   (re[s + 10]),
+          .out_im   (im[s + 10])
+        );
+
+`ifndef SYNTHESIS
+        assign factor_clipped = factor.clipped;
+`endif
+
+      end
 
     end else if (s == 4 || s == 8) begin : general
 

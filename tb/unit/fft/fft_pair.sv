@@ -2,7 +2,8 @@
 // fft_pair.sv : forward and inverse engines side by side
 // ============================================================================
 module fft_pair #(
-  parameter bit SATURATE = 1
+  parameter bit        SATURATE     = 1,
+  parameter bit [10:1] CONSTANT_DSP = '0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -25,7 +26,7 @@ module fft_pair #(
 
   assign latency = fft_pkg::LATENCY;
 
-  fft1024 #(.INVERSE(0), .SATURATE(SATURATE)) forward (
+  fft1024 #(.INVERSE(0), .SATURATE(SATURATE), .CONSTANT_DSP(CONSTANT_DSP)) forward (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (forward_valid),
@@ -37,7 +38,7 @@ module fft_pair #(
     .out_index (forward_out_index)
   );
 
-  fft1024 #(.INVERSE(1)) inverse (
+  fft1024 #(.INVERSE(1), .CONSTANT_DSP(CONSTANT_DSP)) inverse (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (inverse_valid),
