@@ -22,10 +22,10 @@ FFT_EBRS  ?= 6
 FFT_DSPS  ?= 8
 
 .PHONY: fft-lint fft-ooc unit-tb-fft-residual unit-tb-fft-residual-break unit-tb-fft-dsp \
-        unit-tb-fft-dsp-long unit-tb-fft-dsp-residual
+        unit-tb-fft-dsp-long unit-tb-fft-dsp-residual unit-tb-fft-ties
 
 LINT_TARGETS += fft-lint
-TEST_TARGETS += unit-tb-fft-residual unit-tb-fft-dsp unit-tb-fft-dsp-residual
+TEST_TARGETS += unit-tb-fft-residual unit-tb-fft-dsp unit-tb-fft-dsp-residual unit-tb-fft-ties
 FULL_TARGETS += fft-ooc unit-tb-fft-residual-break unit-tb-fft-dsp-long
 
 # ---- lint ------------------------------------------------------------------
@@ -72,7 +72,9 @@ unit-tb-fft-residual-break: $(FFT_RESIDUAL_BIN)
 # ---- rotations on multipliers ---------------------------------------------
 # Both engines of the unit testbench are built with the W8 and W16 rotations
 # of every constant stage on multipliers and take the same frames as
-# unit-tb-fft. The residual run repeats that without saturation.
+# unit-tb-fft, then frames that put every rotation on an exact rounding tie.
+# The residual run repeats the 12-bit frames without saturation.
+# unit-tb-fft-ties gives the tie frames to the default engine.
 FFT_DSP_STAGES      := 066
 FFT_DSP_BIN         := $(BUILD)/unit_tb/fft_dsp/Vfft_pair
 FFT_DSP_RESIDUAL_BIN := $(BUILD)/unit_tb/fft_dsp_residual/Vfft_pair
@@ -87,10 +89,13 @@ $(FFT_DSP_BIN) $(FFT_DSP_RESIDUAL_BIN): $(FFT_SOURCES) tb/unit/fft/fft_pair.sv t
 	    || { tail -20 $(@D)/build.log; echo "0 passed, 1 failed"; exit 1; }
 
 unit-tb-fft-dsp: $(FFT_DSP_BIN)
-	timeout $(UNIT_TB_TIMEOUT) $(FFT_DSP_BIN) +verilator+rand+reset+2 +verilator+seed+7
+	timeout $(UNIT_TB_TIMEOUT) $(FFT_DSP_BIN) --ties +verilator+rand+reset+2 +verilator+seed+7
 
 unit-tb-fft-dsp-long: $(FFT_DSP_BIN)
-	timeout 1800 $(FFT_DSP_BIN) --long +verilator+rand+reset+2 +verilator+seed+8
+	timeout 1800 $(FFT_DSP_BIN) --long --ties +verilator+rand+reset+2 +verilator+seed+8
+
+unit-tb-fft-ties: $(BUILD)/unit_tb/fft/Vfft_pair
+	timeout $(UNIT_TB_TIMEOUT) $< --ties +verilator+rand+reset+2 +verilator+seed+7
 
 unit-tb-fft-dsp-residual: $(FFT_DSP_RESIDUAL_BIN)
 	timeout $(UNIT_TB_TIMEOUT) $(FFT_DSP_RESIDUAL_BIN) --residual +verilator+rand+reset+2 +verilator+seed+10

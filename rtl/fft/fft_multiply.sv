@@ -9,7 +9,10 @@ module fft_multiply #(
   input  logic               clk,
   input  logic               rst,
   input  logic               step,
+  // W8 exponents are even, so bit 0 is unused there.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]         exponent,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic signed [17:0] out_re,
@@ -19,21 +22,19 @@ module fft_multiply #(
   import fft_pkg::*;
 
   // Factor 1 goes through the products as 2^16, which the rounding returns
-  // to the input exactly, so there is no bypass. The multipliers take
-  // operands from registers and leave their own registers unused.
+  // to the input exactly, so there is no bypass. The multipliers take data
+  // and constants from fabric registers and leave their own registers
+  // unused. A constant selected ahead of a multiplier cost 1.9 ns of routing.
   localparam int SIDE = (RADIX == 16) ? 3 : 2;
 
-  // ---- exponent ------------------------------------------------------------
-  logic [1:0] mode;
-  logic       quarter_pipe [SIDE];
+  // ---- quarter turn flag ---------------------------------------------------
+  logic quarter_pipe [SIDE];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mode <= '0;
       for (int k = 0; k < SIDE; k++)
         quarter_pipe[k] <= 1'b0;
     end else if (step) begin
-      mode            <= exponent[1:0];
       quarter_pipe[0] <= exponent[2];
       for (int k = 1; k < SIDE; k++)
         quarter_pipe[k] <= quarter_pipe[k - 1];
@@ -49,21 +50,10 @@ module fft_multiply #(
   generate
     if (RADIX == 16) begin : sixteen
 
-      // ---- constants ---------------------------------------------------------
-      logic signed [17:0] cosine, sine;
-
-      always_comb begin
-        case (mode)
-          2'd0:    begin cosine = 18'sd65536; sine = 18'sd0;     end
-          2'd1:    begin cosine = 18'sd60547; sine = 18'sd25080; end
-          2'd2:    begin cosine = 18'sd46341; sine = 18'sd46341; end
-          default: begin cosine = 18'sd25080; sine = 18'sd60547; end
-        endcase
-      end
-
       // ---- products and sums -------------------------------------------------
       // Every product and sum stays within 35 bits, |x| (c + s) < 2^34.
       logic signed [17:0] operand_re, operand_im;
+      logic signed [17:0] cosine, sine;
       logic signed [34:0] re_cos, im_sin, im_cos, re_sin;
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [34:0] sum_re, sum_im;
@@ -73,6 +63,13 @@ module fft_multiply #(
         if (step) begin
           operand_re <= in_re;
           operand_im <= in_im;
+
+          case (exponent[1:0])
+            2'd0:    begin cosine <= 18'sd65536; sine <= 18'sd0;     end
+            2'd1:    begin cosine <= 18'sd60547; sine <= 18'sd25080; end
+            2'd2:    begin cosine <= 18'sd46341; sine <= 18'sd46341; end
+            default: begin cosine <= 18'sd25080; sine <= 18'sd60547; end
+          endcase
 
           re_cos <= operand_re * cosine;
           im_sin <= operand_im * sine;
@@ -118,8 +115,12 @@ module fft_multiply #(
       assign diagonal_re = INVERSE ? 19'(in_re) - 19'(in_im) : 19'(in_re) + 19'(in_im);
       assign diagonal_im = INVERSE ? 19'(in_im) + 19'(in_re) : 19'(in_im) - 19'(in_re);
 
+      logic signed [17:0] constant;
+
       always_ff @(posedge clk) begin
         if (step) begin
+          constant <= exponent[1] ? 18'sd46341 : 18'sd32768;
+
           if (exponent[1]) begin
             operand_re <= diagonal_re[18:1];
             operand_im <= diagonal_im[18:1];
@@ -135,11 +136,8 @@ module fft_multiply #(
       end
 
       // ---- products ----------------------------------------------------------
-      logic signed [17:0] constant;
       logic signed [33:0] product_re, product_im;
       logic               carry_re, carry_im;
-
-      assign constant = (mode == 2'd2) ? 18'sd46341 : 18'sd32768;
 
       always_ff @(posedge clk) begin
         if (step) begin

@@ -19,6 +19,7 @@
 #include "verilated.h"
 
 #include "gy/model.h"
+#include "gy/tables.h"
 
 using gy::C32;
 using Frame = std::array<C32, gy::kFftSize>;
@@ -31,6 +32,7 @@ bool broken = false;
 bool long_run = false;
 bool residual = false;
 bool overdrive = false;
+bool ties = false;
 int passed = 0;
 int failed = 0;
 
@@ -124,6 +126,101 @@ Frame uniform12() {
     for (auto& x : f)
         x = C32{any(rng), any(rng)};
     return f;
+}
+
+// ---- rounding ties -------------------------------------------------------------
+// Frames in which a product sum of a W8 or W16 rotation lies exactly halfway
+// between two outputs. The rotation inputs are found by running the
+// definition of the specification up to stage 7 beside the model, and sparse
+// frames of round values are drawn until every stage, constant pair and
+// component has met a tie in both directions.
+int bit_of(int i, int b) { return (i >> b) & 1; }
+
+// W16 exponent of the constant stages 2, 3, 6 and 7
+int sixteenth_exponent(int s, int i) {
+    switch (s) {
+    case 2: return 2 * (bit_of(i, 7) * (bit_of(i, 9) + 2 * bit_of(i, 8)));
+    case 3: return bit_of(i, 6) * (bit_of(i, 9) + 2 * bit_of(i, 8) + 4 * bit_of(i, 7));
+    case 6: return 2 * (bit_of(i, 3) * (bit_of(i, 5) + 2 * bit_of(i, 4)));
+    default: return bit_of(i, 2) * (bit_of(i, 5) + 2 * bit_of(i, 4) + 4 * bit_of(i, 3));
+    }
+}
+
+C32 quarter_turns(C32 x, int turns, bool inverse) {
+    for (int k = 0; k < (turns & 3); ++k)
+        x = gy::csat(inverse ? gy::C64{-int64_t(x.im), x.re} : gy::C64{x.im, -int64_t(x.re)}, 18);
+    return x;
+}
+
+C32 rotation(C32 x, int32_t cosine, int32_t sine, bool inverse) {
+    return gy::cmul(x, C32{cosine, inverse ? sine : -sine}, 16, 18);
+}
+
+// Bit (stage slot 0 to 3, constant pair 1 to 3, component) of every tie met
+uint32_t rotation_ties(const Frame& in, bool inverse) {
+    static const int32_t kCos[4] = {0, 60547, 46341, 25080};
+    static const int32_t kSin[4] = {0, 25080, 46341, 60547};
+    static const int kSlot[8] = {-1, -1, 0, 1, -1, -1, 2, 3};
+    Frame x = in;
+    uint32_t met = 0;
+    for (int s = 1; s <= 7; ++s) {
+        const int h = 1 << (10 - s);
+        for (int i = 0; i < gy::kFftSize; ++i) {
+            if (i & h)
+                continue;
+            gy::C64 u{int64_t(x[i].re) + x[i + h].re, int64_t(x[i].im) + x[i + h].im};
+            gy::C64 v{int64_t(x[i].re) - x[i + h].re, int64_t(x[i].im) - x[i + h].im};
+            if (s % 2 == 0) {
+                u = gy::C64{gy::rnd(u.re, 1), gy::rnd(u.im, 1)};
+                v = gy::C64{gy::rnd(v.re, 1), gy::rnd(v.im, 1)};
+            }
+            x[i] = gy::csat(u, 18);
+            x[i + h] = gy::csat(v, 18);
+        }
+        for (int i = 0; i < gy::kFftSize; ++i) {
+            if (s == 1 || s == 5) {
+                x[i] = quarter_turns(x[i], s == 1 ? bit_of(i, 8) * bit_of(i, 9) : bit_of(i, 4) * bit_of(i, 5),
+                                     inverse);
+            } else if (s == 4) {
+                const int e = ((i % 64) * (bit_of(i, 9) + 2 * bit_of(i, 8) + 4 * bit_of(i, 7) + 8 * bit_of(i, 6))) & 1023;
+                x[i] = rotation(x[i], gy::kTwiddleCos[e], gy::kTwiddleSin[e], inverse);
+            } else {
+                const int e = sixteenth_exponent(s, i);
+                const int pair = e & 3;
+                if (pair != 0) {
+                    const gy::C64 sum = gy::cmul_full(x[i], C32{kCos[pair], inverse ? kSin[pair] : -kSin[pair]});
+                    const int base = kSlot[s] * 8 + pair * 2;
+                    met |= uint32_t((sum.re & 0xFFFF) == 0x8000) << base;
+                    met |= uint32_t((sum.im & 0xFFFF) == 0x8000) << (base + 1);
+                    x[i] = rotation(x[i], kCos[pair], kSin[pair], inverse);
+                }
+                x[i] = quarter_turns(x[i], e >> 2, inverse);
+            }
+        }
+    }
+    return met;
+}
+
+// Stages 2 and 6 have the pair (46341, 46341) only
+constexpr uint32_t kAllTies = 0x0030u | 0xFC00u | 0x300000u | 0xFC000000u;
+
+std::vector<Frame> tie_frames(bool inverse, uint32_t& met) {
+    static const int32_t kValues[] = {65536, -65536, 32768, -32768, 98304, -98304, 16384, -16384, -131072, 0};
+    std::mt19937_64 draw(inverse ? 4242 : 2424);
+    std::uniform_int_distribution<int> count(1, 4), position(0, gy::kFftSize - 1), value(0, 9);
+    std::vector<Frame> frames;
+    met = 0;
+    for (int trial = 0; trial < 200000 && met != kAllTies; ++trial) {
+        Frame f{};
+        for (int k = count(draw); k > 0; --k)
+            f[position(draw) % (trial % 2 ? 64 : gy::kFftSize)] = C32{kValues[value(draw)], kValues[value(draw)]};
+        const uint32_t found = rotation_ties(f, inverse);
+        if (found & ~met) {
+            met |= found;
+            frames.push_back(f);
+        }
+    }
+    return frames;
 }
 
 // ---- valid patterns ----------------------------------------------------------
@@ -395,6 +492,8 @@ int main(int argc, char** argv) {
             residual = true;
         else if (!std::strcmp(argv[i], "--overdrive"))
             overdrive = true;
+        else if (!std::strcmp(argv[i], "--ties"))
+            ties = true;
     }
 
     Bench bench;
@@ -513,6 +612,18 @@ int main(int argc, char** argv) {
             // would shift every frame after it
             run_group(bench, names[r], fwd, inv, patterns[r], lengths[r]);
         }
+    }
+
+    // ---- rounding ties of the W8 and W16 rotations ------------------------------------
+    if (ties) {
+        uint32_t forward_met = 0, inverse_met = 0;
+        const std::vector<Frame> fwd = tie_frames(false, forward_met);
+        const std::vector<Frame> inv = tie_frames(true, inverse_met);
+        check(forward_met == kAllTies && inverse_met == kAllTies,
+              "rounding ties at every W8 and W16 pair and component: %d and %d of %d, %zu and %zu frames",
+              __builtin_popcount(forward_met), __builtin_popcount(inverse_met), __builtin_popcount(kAllTies),
+              fwd.size(), inv.size());
+        run_group(bench, "rounding ties", fwd, inv, random_gaps(16));
     }
 
     // ---- long random run ----------------------------------------------------------
