@@ -11,7 +11,7 @@ FFT_MHZ   ?= 107
 
 # FFT_SATURATE=0 builds the residual engine without saturation, and
 # FFT_CONSTANT_DSP (hex, bit s for stage s) puts the W8 and W16 rotations of
-# those stages on multipliers, each in its own folder (44 for W16 only).
+# those stages on multipliers, each in its own folder (088 for W16 only).
 FFT_SATURATE     ?= 1
 FFT_CONSTANT_DSP ?= 000
 FFT_OOC          := $(FFT_BUILD)/ooc$(if $(filter 0,$(FFT_SATURATE)),-residual)$(if $(filter-out 0 00 000,$(FFT_CONSTANT_DSP)),-dsp$(FFT_CONSTANT_DSP))
@@ -31,14 +31,14 @@ FULL_TARGETS += fft-ooc unit-tb-fft-residual-break unit-tb-fft-dsp-long
 # ---- lint ------------------------------------------------------------------
 fft-lint: $(FFT_SOURCES)
 	@mkdir -p $(FFT_BUILD); passed=0; failed=0; \
-	for inverse in 0 1; do for saturate in 0 1; do for stages in 000 066; do \
+	for inverse in 0 1; do for saturate in 0 1; do for stages in 000 0cc; do \
 	    if verilator --lint-only -Wall --top-module fft1024 -GINVERSE=$$inverse -GSATURATE=$$saturate \
 	        -GCONSTANT_DSP=10\'h$$stages $(FFT_SOURCES); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; done; done; \
 	if iverilog -g2012 -o $(FFT_BUILD)/lint.vvp -s fft1024 $(FFT_SOURCES); \
 	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	for stages in 000 066; do \
+	for stages in 000 0cc; do \
 	    if yosys -q -l $(FFT_BUILD)/lint.yosys.log \
 	        -p "read_slang -DSYNTHESIS $(FFT_SOURCES) --top fft1024 -G CONSTANT_DSP=10'h$$stages; hierarchy -check -top fft1024"; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -75,8 +75,8 @@ unit-tb-fft-residual-break: $(FFT_RESIDUAL_BIN)
 # unit-tb-fft, then frames that put every rotation on an exact rounding tie.
 # The residual run repeats the 12-bit frames without saturation.
 # unit-tb-fft-ties gives the tie frames to the default engine.
-FFT_DSP_STAGES      := 066
-FFT_DSP_BIN         := $(BUILD)/unit_tb/fft_dsp/Vfft_pair
+FFT_DSP_STAGES       := 0cc
+FFT_DSP_BIN          := $(BUILD)/unit_tb/fft_dsp/Vfft_pair
 FFT_DSP_RESIDUAL_BIN := $(BUILD)/unit_tb/fft_dsp_residual/Vfft_pair
 
 $(FFT_DSP_BIN) $(FFT_DSP_RESIDUAL_BIN): $(FFT_SOURCES) tb/unit/fft/fft_pair.sv tb/unit/fft/tb_fft.cpp \

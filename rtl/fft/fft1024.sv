@@ -4,7 +4,7 @@
 module fft1024 #(
   parameter bit        INVERSE      = 0,
   parameter bit        SATURATE     = 1,
-  parameter bit [10:1] CONSTANT_DSP = '0
+  parameter bit [9:0]  CONSTANT_DSP = '0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -108,7 +108,7 @@ module fft1024 #(
   // ---- multiplier stages --------------------------------------------------
   // Bit s of CONSTANT_DSP builds the rotation of stage s on multipliers,
   // which only the W8 and W16 stages have.
-  localparam bit [10:1] CONSTANT_STAGES = 10'b0001100110;
+  localparam bit [9:0] CONSTANT_STAGES = 10'b0011001100;
 
   if ((CONSTANT_DSP & ~CONSTANT_STAGES) != '0) begin : misplaced
     $error("CONSTANT_DSP selects a stage without a constant rotation");

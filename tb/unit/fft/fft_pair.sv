@@ -3,7 +3,7 @@
 // ============================================================================
 module fft_pair #(
   parameter bit        SATURATE     = 1,
-  parameter bit [10:1] CONSTANT_DSP = '0
+  parameter bit [9:0]  CONSTANT_DSP = '0
 ) (
   input  logic               clk,
   input  logic               rst,
