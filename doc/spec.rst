@@ -212,6 +212,11 @@ frames, among them constant, tone and in-phase full-scale frames, and stops
 wherever a removed saturation would have acted. The largest output component
 of that run is 83,429.
 
+The W8 and W16 factors of a stage can be formed on multipliers instead of
+shifts and adds, with the same results. Bit s of the engine's CONSTANT_DSP
+parameter selects this for stage s (2, 3, 6 or 7). A W16 stage then takes four
+MULT18X18D and a W8 stage two, on top of the eight of the general factors.
+
 6 Replica path
 ==============
 

@@ -284,10 +284,126 @@ Info:           MULT18X18D:     128/    156    82%
 Info:           TRELLIS_FF:   66095/  83640    79%
 Info:         TRELLIS_COMB:  102350/  83640   122%
 ```
- The 3,000 flip-flops can
-be met with LUT RAM as in 8102e81, at the cost of about 850 logic cells.
 
-## 7 Not Run
+The 3,000 flip-flops can be met with LUT RAM as in 8102e81, at the cost of about 850 logic
+cells.
+
+## 7 Constant Rotations on Multipliers
+
+The W16 rotations of stages 3 and 7 cost about 830 LUT positions each and the W8 rotations
+of stages 2 and 6 about 350, all in shift-and-add carry chains. Sharing the replica IFFT
+between two carriers freed multipliers, so the engine can now build these rotations on
+MULT18X18D instead (fft_multiply). Bit s of the CONSTANT_DSP parameter selects stage s,
+and the default of 0 keeps the shift-and-add form. The results are the same, since an
+18 x 18 multiplier forms the full product of specification section 5.2 exactly.
+
+A W16 stage registers its input and the constant pair chosen by the exponent, forms the
+four products x_re c, x_im s, x_re s and x_im c, adds them in the next step and rounds in
+the one after, ahead of the quarter turn as before. Factor 1 is the pair (65536, 0), which
+the rounding returns to the input exactly, so the bypass of the shift-and-add form is gone.
+A W8 stage takes two multipliers, both by 46341. Its diagonal sum x_re + x_im has 19 bits,
+so the multiplier takes it halved and the dropped bit adds 46341 back in the rounding
+adder, together with the rounding constant (79,109 or 32,768). Factor 1 passes as x times
+32,768, doubled. Both forms keep the step counts of the shift-and-add stages (5 and 4), so
+LATENCY stays 1,080 and the input delay is unchanged. The multipliers take their operands
+from fabric registers and use none of their own.
+
+The first version (dc4f880) selected the constants from the exponent register ahead of the
+multiplier. Seed 1 met only 115.5 MHz, with the path from the exponent register through
+two LUTs and 1.9 ns of routing into the multiplier input. The constants are now registered
+beside the data (e3f2239), which costs 12 flip-flops per engine, and the worst path left
+the multipliers.
+
+```
+0cc seed 1  Info: Max frequency for clock 'clk': 152.84 MHz (PASS at 107.00 MHz)
+088 seed 1  Info: Max frequency for clock 'clk': 150.33 MHz (PASS at 107.00 MHz)
+088 seed 1  Info:   clk-to-q  0.40  0.40 Source stage[1].quarter.factor.out_re_TRELLIS_FF_Q_4.Q
+088         Info:          MULT18X18D:      16/    156    10%
+088         Info:          TRELLIS_FF:    2931/  83640     3%
+088         Info:        TRELLIS_COMB:    4559/  83640     5%
+```
+
+Each setting was synthesized and placed on seeds 1 and 2 with `make fft-ooc
+FFT_CONSTANT_DSP=...`, and the figures per engine are listed below. LUT positions and logic
+cells are counted as in section 6. The settings 008 and 080 were synthesized only.
+
+| Setting (stages)       | Commit  | LUT4  | CCU2C | LUT positions | Logic cells | FF    | EBR | DSP | Seed 1 MHz | Seed 2 MHz |
+|------------------------|---------|------:|------:|--------------:|------------:|------:|----:|----:|-----------:|-----------:|
+| 000 (none)             | 440bcdb | 1,811 | 1,652 |         5,124 |       5,775 | 3,621 |  10 |   8 |      145.6 |      140.9 |
+| 008 (3)                | 440bcdb | 1,658 | 1,382 |         4,431 |             | 3,276 |  10 |  12 |            |            |
+| 080 (7)                | 440bcdb | 1,658 | 1,382 |         4,431 |             | 3,276 |  10 |  12 |            |            |
+| 088 (3, 7)             | dc4f880 | 1,839 | 1,112 |         4,072 |       4,563 | 2,919 |  10 |  16 |      115.5 |      146.3 |
+| 088 (3, 7)             | 440bcdb | 1,835 | 1,112 |         4,068 |       4,559 | 2,931 |  10 |  16 |      150.3 |      147.8 |
+| 0cc (2, 3, 6, 7)       | 440bcdb | 1,735 |   980 |         3,704 |       4,147 | 2,765 |  10 |  20 |      152.8 |      154.2 |
+
+Every setting keeps the 9 DPR16X4 of the input delay. At dc4f880 the parameter was
+indexed from 1, so the setting 088 was then written 044. The default netlists at 440bcdb
+have the counts of a9d471a, and their clock differs only by placement. The residual engine
+(SATURATE at 0) was placed the same way and is listed below.
+
+| Setting (stages)       | Commit  | LUT4  | CCU2C | LUT positions | Logic cells | FF    | EBR | DSP | Seed 1 MHz | Seed 2 MHz |
+|------------------------|---------|------:|------:|--------------:|------------:|------:|----:|----:|-----------:|-----------:|
+| 000 (none)             | 440bcdb | 2,051 | 1,450 |         4,960 |       5,579 | 3,573 |  10 |   8 |      147.6 |      149.9 |
+| 088 (3, 7)             | 440bcdb | 1,233 | 1,058 |         3,358 |       3,849 | 2,887 |  10 |  16 |      161.2 |      162.3 |
+| 0cc (2, 3, 6, 7)       | 440bcdb | 1,137 |   930 |         3,006 |       3,449 | 2,721 |  10 |  20 |      159.6 |      156.8 |
+
+In the saturating engine the two W16 stages save 1,056 LUT positions, 1,216 logic cells
+and 690 flip-flops for 8 multipliers, about 150 logic cells per multiplier. The two W8
+stages save 364 positions, 412 logic cells and 166 flip-flops for 4 more, about 100 per
+multiplier, so the W16 stages should be moved first. The residual engine gains more
+(1,602 positions and 1,730 logic cells for the W16 stages), and most of the difference is
+in LUT4s, of which its default form has 240 more than the saturating one. Single stages
+do not add up exactly. With the hierarchy kept, every W16 stage falls from 844 to 153 LUT positions
+(fft_constant against fft_multiply, 609 against 264 flip-flops), and the engine from 6,346
+to 5,655 and 4,964, so each stage saves 691. Flattened, the first stage saves 693 and the
+second only 363, because the flat default engine gains about 1,220 positions across unit
+boundaries and the engine with both stages on multipliers only 896. With the residual FFTs
+built without saturation, the W16 setting brings the residual engine to 3,849 logic cells
+and the shared IFFT to 4,559.
+
+The unit testbench now builds both engines with CONSTANT_DSP at 0cc (unit-tb-fft-dsp,
+unit-tb-fft-dsp-long and, with the forward engine unsaturated, unit-tb-fft-dsp-residual)
+and gives them the frames of unit-tb-fft. The bench had no frame that put a rotation on an
+exact rounding tie, so a copy that rounded half down in the W16 sum passed all 44 checks.
+With --ties, it draws sparse frames of round values and runs the definition of section
+5.2 up to stage 7 beside the model until every W8 and W16 constant pair and component has
+met a tie in both directions (11 forward and 10 inverse frames), then checks those frames
+against the model. unit-tb-fft-dsp runs with it, and unit-tb-fft-ties gives the same
+frames to the default engine. The broken copies below were run once.
+
+| Copy of the multiplier form                        | unit-tb-fft-dsp           | unit-tb-fft-dsp-residual |
+|----------------------------------------------------|---------------------------|--------------------------|
+| W16^1 sine 25,081 instead of 25,080                | 24 of 49 checks fail      | 6 of 12 checks fail      |
+| W8 constant 46,340 instead of 46,341               | 24 of 49 checks fail      | not run                  |
+| W16 sum rounded half down                          | 2 of 49 fail (ties only)  | not run                  |
+| W8 rounding constant 32,767 (79,108 when odd)       | 4 of 49 fail (2 on ties)  | not run                  |
+| W8 odd addend 79,108 instead of 79,109             | 0 fail, equivalent        | not run                  |
+
+The last copy cannot fail, because the doubled product is even and 79,108 and 79,109 then
+give the same quotient. The checks below were run at 440bcdb.
+
+| Check                            | Result                                          |
+|----------------------------------|-------------------------------------------------|
+| make fft-lint                    | 11 passed, 0 failed (0 and 0cc, both directions and saturations) |
+| make unit-tb-fft                 | 44 passed, 0 failed                             |
+| make unit-tb-fft-long            | 48 passed, 0 failed                             |
+| make unit-tb-fft-break           | 44 of 44 checks fail                            |
+| make unit-tb-fft-ties            | 49 passed, 0 failed                             |
+| make unit-tb-fft-residual        | 12 passed, 0 failed                             |
+| make unit-tb-fft-residual-break  | overdriven frame caught                         |
+| make unit-tb-fft-dsp             | 49 passed, 0 failed                             |
+| make unit-tb-fft-dsp-long        | 53 passed, 0 failed                             |
+| make unit-tb-fft-dsp-residual    | 12 passed, 0 failed, largest output 83,429      |
+| make fft-ooc, 000                | clock met on both seeds, LUT and block RAM estimates over |
+| make fft-ooc, 088 and 0cc        | clock met on both seeds, LUT, block RAM and multiplier estimates over |
+| make fft-ooc, residual 000       | clock met on both seeds, LUT and block RAM estimates over |
+| make fft-ooc, residual 088, 0cc  | clock met on both seeds, LUT, block RAM and multiplier estimates over |
+
+The requirements' estimate of 8 multipliers per engine stays the fft-ooc limit, so every
+multiplier setting reports the MULT18X18D line over. make top-tb was not run, because the
+default is unchanged and no instance sets the parameter yet.
+
+## 8 Not Run
 
 The engine was not simulated at gate level, and no four-state run of its outputs after
 reset was made apart from the Icarus comparison of the first version. The changes of
