@@ -117,8 +117,11 @@ module replica_ifft_share (
   logic [17:0] out_im;
   logic [9:0]  out_index;
 
+  // Only the stage-3 rotation goes on multipliers, which keeps the design
+  // within the device's 156.
   fft1024 #(
-    .INVERSE (1'b1)
+    .INVERSE      (1'b1),
+    .CONSTANT_DSP (10'h008)
   ) ifft (
     .clk       (clk),
     .rst       (rst || engine_reset),

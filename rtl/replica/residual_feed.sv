@@ -166,10 +166,11 @@ module residual_feed (
   logic        tag_pass [4];
 
   // The input is the 12-bit residual, which cannot reach the saturation
-  // limits of any stage.
+  // limits of any stage. Both W16 rotations run on multipliers.
   fft1024 #(
-    .INVERSE  (1'b0),
-    .SATURATE (1'b0)
+    .INVERSE      (1'b0),
+    .SATURATE     (1'b0),
+    .CONSTANT_DSP (10'h088)
   ) fft (
     .clk       (clk),
     .rst       (rst),
