@@ -58,7 +58,8 @@ pack: synth
 # ---- place and route ------------------------------------------------------
 # One folder per seed under the netlist's folder, named by a hash of nextpnr's
 # version, its command and the constraints. The report and the routed design
-# are kept even when a clock misses, so that the miss can be read.
+# are kept even when a clock misses, so that the miss can be read. A run that
+# was stopped or crashed is not marked done and runs again.
 define pnr_seed
 	@key=$$( (nextpnr-ecp5 --version 2>&1; echo "$(PNR_KEY_CMD)"; cat $(LPF)) | sha1sum | cut -c1-12); \
 	dir=$$(readlink -f $(FLOW_DIR)/synth)/pnr-$$key-seed$(1); \
@@ -68,7 +69,8 @@ define pnr_seed
 	    mkdir -p $$dir; rm -f $$dir/report.json $$dir/routed.json $$dir/done; start=$$(date +%s); \
 	    $(PNR_CMD) --seed $(1) --json $(FLOW_DIR)/synth/$(TOP).json --report $$dir/report.json \
 	        --write $$dir/routed.json --textcfg $$dir/$(TOP).config --log $$dir/pnr.log > /dev/null 2>&1; \
-	    echo $$? > $$dir/exit; echo $$(( $$(date +%s) - start )) > $$dir/seconds; touch $$dir/done; \
+	    echo $$? > $$dir/exit; echo $$(( $$(date +%s) - start )) > $$dir/seconds; \
+	    if grep -q "Program finished normally" $$dir/pnr.log; then touch $$dir/done; fi; \
 	fi; \
 	ln -sfn $$dir $(FLOW_DIR)/seed$(1)
 endef

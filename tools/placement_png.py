@@ -12,28 +12,36 @@ import zlib
 import numpy as np
 
 BEL = re.compile(r"X(\d+)/Y(\d+)/(\w+)")
-COLOURS = {
-    "SLICE": (70, 130, 220),
-    "DP16KD": (230, 160, 30),
-    "MULT18": (220, 50, 50),
-    "ALU54": (220, 50, 50),
-    "IO": (40, 170, 80),
-    "PLL": (160, 60, 200),
-}
+
+# Unit colours, by the start of the cell name
+UNITS = [
+    ("g_carrier[0]", (60, 110, 220)),
+    ("g_carrier[1]", (40, 170, 200)),
+    ("g_carrier[2]", (60, 170, 70)),
+    ("g_carrier[3]", (170, 190, 40)),
+    ("g_pair[0]", (150, 70, 200)),
+    ("g_pair[1]", (220, 90, 170)),
+    ("u_mem", (230, 140, 30)),
+    ("u_host", (200, 60, 50)),
+    ("u_io", (90, 90, 90)),
+    ("u_clocks", (90, 90, 90)),
+]
+OTHER = (150, 150, 150)
+HARD = ("DP16KD", "MULT18", "ALU54", "PLL", "IO")
 
 
-def colour_of(bel_type):
-    for key, rgb in COLOURS.items():
-        if key in bel_type:
-            return rgb
-    return (120, 120, 120)
+def unit_of(name):
+    for index, (prefix, _) in enumerate(UNITS):
+        if name.startswith(prefix):
+            return index
+    return len(UNITS)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="JSON written by nextpnr --write")
     parser.add_argument("png")
-    parser.add_argument("--scale", type=int, default=4)
+    parser.add_argument("--scale", type=int, default=3)
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -44,26 +52,31 @@ def main():
         return 2
     cells = next(iter(modules.values())).get("cells", {})
 
-    points = []
-    for cell in cells.values():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = BEL.match(bel)
-        if match:
-            points.append((int(match.group(1)), int(match.group(2)), match.group(3)))
-    if not points:
+    tiles = {}
+    placed = 0
+    for name, cell in cells.items():
+        match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if not match:
+            continue
+        placed += 1
+        key = (int(match.group(1)), int(match.group(2)))
+        entry = tiles.setdefault(key, [[0] * (len(UNITS) + 1), False])
+        entry[0][unit_of(name)] += 1
+        entry[1] = entry[1] or any(hard in match.group(3) for hard in HARD)
+    if not placed:
         print("placement_png: no placed cells (NEXTPNR_BEL) found", file=sys.stderr)
         return 2
 
-    width = max(p[0] for p in points) + 2
-    height = max(p[1] for p in points) + 2
-    counts = {}
-    for x, y, bel_type in points:
-        counts.setdefault((x, y), []).append(bel_type)
+    # A tile takes the colour of the unit with most cells in it. Hard blocks
+    # are drawn darker.
+    width = max(x for x, _ in tiles) + 2
+    height = max(y for _, y in tiles) + 2
     image = np.full((height * args.scale, width * args.scale, 3), 250, dtype=np.uint8)
-    for (x, y), types in counts.items():
-        bel_type = max(types, key=lambda t: 0 if "SLICE" in t else 1)
-        shade = min(1.0, 0.35 + 0.1 * len(types))
-        rgb = tuple(int(255 - (255 - c) * shade) for c in colour_of(bel_type))
+    for (x, y), (counts, hard) in tiles.items():
+        unit = max(range(len(counts)), key=lambda i: counts[i])
+        rgb = UNITS[unit][1] if unit < len(UNITS) else OTHER
+        if hard:
+            rgb = tuple(c // 2 for c in rgb)
         image[y * args.scale:(y + 1) * args.scale - 1, x * args.scale:(x + 1) * args.scale - 1] = rgb
 
     rows = b"".join(b"\x00" + row.tobytes() for row in image)
@@ -76,7 +89,7 @@ def main():
     with open(args.png, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
                      + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
-    print("placement_png: {} cells drawn".format(len(points)))
+    print("placement_png: {} cells in {} tiles drawn".format(placed, len(tiles)))
     return 0
 
 

@@ -1,0 +1,124 @@
+<!-- ======================================================================
+     README.md : run record of the first whole-design place and route
+     ====================================================================== -->
+
+# First Whole-Design Place and Route: Run Record
+
+## 1 Runs
+
+The whole design was synthesized with `make synth` (yosys 0.69, `synth_ecp5 -nowidelut`)
+and placed and routed by the flow of `make pnr` (nextpnr-ecp5 0.11.1, `--placer static`,
+router1, the committed LPF) with `--timing-allow-fail`, so that a miss would still leave
+its report. The runs below were made. The first is the one that completed.
+
+| Netlist | Seed | Router | Result |
+|---|---|---|---|
+| 93ce912 | 1 | router1 | Routed in 96 min (placement 15 min, routing 71 min), every clock met, bitstream packed |
+| 93ce912 | 2 | router1 | Stopped after 42 min of routing with 309,000 of 321,000 arcs left |
+| 6bc94c9 | 1, 4 | router1 | Stopped after about 25 min of routing, far behind seeds 2 and 3 |
+| 6bc94c9 | 2, 3 | router1 | See section 6 |
+
+Commit 93ce912 is the design with every unit's area pass, one replica IFFT per carrier
+pair and the residual FFTs without saturation. Commit 6bc94c9 adds the W16 rotations on
+multipliers and the host crossing fixes. The two differ in the transforms' constant stages
+and the host port only.
+
+## 2 Utilization
+
+nextpnr reported the following for 93ce912.
+
+```
+Info:     Total LUT4s:     71968/83640    86%
+Info:         logic LUTs:  39250/83640    46%
+Info:         carry LUTs:  29886/83640    35%
+Info:           RAM LUTs:   1888/10455    18%
+Info: 	          TRELLIS_FF:   47943/  83640    57%
+Info: 	        TRELLIS_COMB:   78183/  83640    93%
+Info: 	              DP16KD:     147/    208    70%
+Info: 	          MULT18X18D:     112/    156    71%
+Info: 	             EHXPLLL:       3/      4    75%
+Info: 	                DCSC:       1/      2    50%
+Info: 	        ECLKBRIDGECS:       1/      2    50%
+Info: 	           ECLKSYNCB:       2/     10    20%
+Info: 	             CLKDIVF:       2/      4    50%
+Info: 	             IOLOGIC:      11/    224     4%
+```
+
+The three PLLs, the DCSC and ECLKBRIDGECS of the clock selects, both ECLKSYNCB and CLKDIVF,
+and the IDDRX2F and ODDRX2F cells on the LVDS pairs passed through placement as built. The
+report gives totals only, so the estimate is compared per unit from the units synthesized
+alone (specification section 15) and per instance group from the netlist's cell names.
+
+| Unit | Count | LUT positions each | Estimate each | EBR each | DSP each |
+|---|---:|---:|---:|---:|---:|
+| Residual FFT | 4 | 4,960 | 3,200 | 10 | 8 |
+| Replica IFFT, one per pair | 2 | 5,124 | 3,200 | 10 | 8 |
+| Tracker | 4 | 4,469 | 2,400 | 8 | 4 |
+| Replica path, subtractor, buffer | 4 | 3,832 | 2,100 | 12 | 12 |
+| Index capture, SDRAM | 1 | 2,283 | 3,500 | 5 | 0 |
+| Host registers | 1 | 1,573 | 1,200 | 2 | 0 |
+| LVDS gearing and clocks | 1 | about 1,400 | 1,800 | 0 | 0 |
+
+## 3 Clocks
+
+Every clock was met on seed 1. The targets are derived by nextpnr from the three FREQUENCY
+lines of the LPF through the PLLs and the clock select.
+
+| Clock | Target MHz | Achieved MHz |
+|---|---:|---:|
+| clk_proc | 80.0 | 82.05 |
+| clk_mem | 100.0 | 125.16 |
+| clk_rx | 120.0 | 129.32 |
+| clk_tx | 120.0 | 144.13 |
+| idx_clk | 80.0 | 110.84 |
+| clk_hold | 80.0 | 235.13 |
+
+The 240 MHz edge clocks drive only the IDDRX2F, ODDRX2F and CLKDIVF cells and have no
+fabric path to report. nextpnr gives no hold analysis for this device, so hold is not
+checked. The estimate after placement was 60.5 MHz for clk_proc and 92.2 MHz for clk_rx,
+so the placer's estimate says little about the routed result at this fill.
+
+## 4 Worst paths
+
+The worst clk_proc path leaves the prefetch row memory of carrier 0 without an output
+register and crosses the device to the tracker's slot flags, 0.31 ns inside the period.
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_mem.carrier[0].rows.store.0.0.DOB17
+Info:    routing  3.83  8.09 Net u_mem.carrier[0].rd_data[17] (62,22) -> (107,56)
+...
+Info:      setup  0.00  12.19 Source g_carrier[0].u_carrier.tracker.slot_done_TRELLIS_FF_Q_3.CE
+Info: 5.16 ns logic, 7.03 ns routing
+```
+
+The other clocks are limited by short control paths with long routes: clk_mem from the
+SDRAM controller's carrier tracking to its row check (2.02 ns logic, 5.97 ns routing),
+idx_clk in the capture's symbol counter, clk_rx and clk_tx in the word-phase logic of the
+LVDS gearing. The largest routed delays between domains were 4.49 ns from clk_proc to
+clk_mem, which bounds the status bus copy of specification 12.4 (40 ns allowed), and
+8.05 ns from the asynchronous inputs into clk_hold.
+
+## 5 Placement
+
+The picture shows one tile per point, coloured by the unit with most cells in it: carriers
+0 to 3 in blue, cyan, green and olive, the two shared IFFTs in purple and pink, the memory
+unit in orange, the host in red and the I/O and clocks in grey. Tiles with block RAM or
+multipliers are darker. The memory unit sits under the SDRAM pins at the top, and each
+carrier forms one or two regions.
+
+![placement, 93ce912 seed 1](placement-93ce912-seed1.png)
+
+## 6 Cause and fix, and what is open
+
+The design first needed 104,843 logic cells against 83,640 (section 2 of runs/synth-first).
+The area passes, the shared replica IFFT and the residual FFTs without saturation brought it
+to 78,183 (93%), which the static placer legalized after about 780 iterations with 12% of
+the logic cells still overlapping, and router1 completed on seed 1 only. Moving the W16
+rotations onto multipliers (6bc94c9) brought the logic to 69,616 cells (83%) but the
+multipliers to 152 of 156, and router1 was slower on that netlist than on 93ce912. The
+estimate after placement was 55 to 60 MHz for clk_proc on every seed of both netlists.
+
+Not run or not checked: hold timing, the routed clock skew between global networks, the
+release rule of a second passing seed, and place and route of the current commit to its
+end. The design is still 32% above the estimate of the requirements without the
+correlator.
