@@ -32,7 +32,8 @@ The main targets are listed below.
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make synth pack` | Whole-design synthesis and packing for the device |
-| `make pnr`, `make pnr-seeds` | Place and route on the committed seed, or on four seeds side by side |
+| `make pnr`, `make pnr-seeds` | Place and route on the committed seed, or on four seeds side by side; `PNR_FLAGS=--timing-allow-fail` keeps the result of a missed clock for reading |
+| `make bitstream`, `make placement` | The bitstream and the placement picture of the committed seed |
 | `make full` | Every full-size run (place and route, long runs, coverage, gate-level smoke) |
 
 `build/` may be a link to a folder outside the checkout. Every stage is rebuilt
@@ -41,9 +42,11 @@ from committed files.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and from CI on commit
-938a0b6 (make ci: 25 passed, 0 failed, one known miss, 11 min 17 s). The
-model's figures were made at commit 03a3c88, and the model has not
-changed since.
+6bc94c9 (make ci from a fresh clone: 31 passed, 0 failed, no known miss, 8 min
+30 s). The whole-design place and route was made on commit 93ce912, which
+differs from 6bc94c9 only in the transforms' constant stages and the host port.
+The model's figures were made at commit 03a3c88, and the model has not changed
+since.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -55,8 +58,9 @@ changed since.
 | Reacquisition without the host | Model only | Model tests dr6_reacquire; the correlator is not built in RTL |
 | Golden image | Open | Not built |
 | Every port with its pin and I/O standard | Met | 83 balls checked against the package database (pins-check) |
-| About 52,600 LUTs, every clock met | Not met | The design needs 104,271 logic cells and 85,485 flip-flops against 83,640 of each in the device (`runs/synth-first`); place and route not run |
-| Unit timing out of context, a third above the clock | Partly met | FFT 147.8 and 150.7 MHz, host, memory and I/O met; tracker 102.1 and 106.7 MHz and one carrier 95.9 and 93.5 MHz, against 107 MHz |
+| About 52,600 LUTs | Not met | 69,616 logic cells (83%), 44,530 flip-flops, 147 EBR and 152 multipliers at 6bc94c9, 32% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
+| Every clock met on a well-filled device | Met once, on the previous netlist | 93ce912, seed 1: clk_proc 82.05 MHz against 80, every other clock met, 93% of the logic cells; hold not checked; no second seed has completed, and 6bc94c9 has not been routed to its end (`runs/pnr-first`) |
+| Unit timing out of context, a third above the clock | Partly met | FFT 143 to 162 MHz by setting, tracker 116.8 and 114.6 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier 99.5 and 94.5 MHz before the tracker's second pass, not run since |
 | Doppler-rate release | Not started | |
 
 ## Known issues
@@ -64,42 +68,57 @@ changed since.
 Each item below is also a listed miss in `tests/known_misses.txt` where a CI
 check shows it.
 
-1. The design does not fit the device. After a first area pass that kept every
-   result bit-exact, synthesis gives 124% of the logic cells and 102% of the
-   flip-flops (`runs/synth-first`). The transforms are 5,286 LUT positions each
-   against 3,200, the tracker 5,432 against 2,400 and the replica path 6,657
-   against 2,100 (specification section 15). Closing the rest needs blocks
-   shared between carriers or a narrower datapath, which changes the
-   architecture. Place and route, the bitstream and the timing of the whole
-   design wait for it, and the `pack` check fails.
-2. The release checks of the testbench are partly done. Line coverage of the
-   RTL by the CI cases is 95.5% against 90% (top-coverage, at commit 1c63b0d).
-   The gate-level smoke test builds (78 minutes) but its comparison with the
-   RTL has not completed. The four-state Icarus run (top-xcheck) found five
-   unknown outputs or control states after reset, which were fixed, and now
-   passes 37 of 37.
-3. The acquisition correlator is not built in RTL, so acquisition and the
+1. The design is 32% above the estimate of 52,600 LUTs. Every unit had an area
+   pass that kept the arithmetic bit-exact, and two replica IFFTs are shared
+   between carrier pairs (specification section 15). The transforms are still
+   3,358 to 4,431 LUT positions against 3,200 and the tracker 4,469 against
+   2,400, most of it in carry chains of the exact arithmetic.
+2. Place and route completed once, on 93ce912 and seed 1, with every clock met
+   but only 0.31 ns of slack on clk_proc, in an unregistered read of the
+   prefetch row memory. The current netlist (6bc94c9, 83% of the logic cells
+   but 152 of 156 multipliers) has not been routed to its end, the release rule
+   of a second passing seed is not met, and nextpnr reports no hold analysis
+   for the device (`runs/pnr-first`).
+3. The release checks of the testbench are partly done. Line coverage of the
+   RTL by the CI cases is 95.5% against 90% (top-coverage, at commit 1c63b0d,
+   not rerun after the area passes). The gate-level smoke test builds (78
+   minutes) but its comparison with the RTL has not completed. The four-state
+   Icarus run (top-xcheck) passed 37 of 37 on the units' branches, not on the
+   merged design.
+4. The acquisition correlator is not built in RTL, so acquisition and the
    reacquisition of DR-6 are shown only in the model. The RTL carriers start
-   with the skip-acquisition bit.
-4. The golden image is not built.
-5. The tracker misses its out-of-context target (102.1 and 106.7 MHz against
-   107), and so does one whole carrier (95.9 and 93.5 MHz), with the worst paths
-   in the tracker's pilot capture and serial unit.
-6. A front-end outage is not yet run through the carriers at the top level. The
+   with the skip-acquisition bit. No top-level case therefore restarts one
+   carrier while the other of its pair runs, and the shared IFFT's wait bound
+   after a restart is shown only by the pair testbench (design review SI-11).
+5. The golden image is not built.
+6. The loop closes two symbols ahead with at least 78 cycles to spare at
+   w = 128 (specification 7.8): the tracker's update is 773 cycles against a
+   limit of 851.
+7. A front-end outage is not yet run through the carriers at the top level. The
    model continues the window sequence across a long fault where the RTL starts
    again from the playing symbol, and a carrier starting within six samples of a
    new record can take its position from a different record than the model.
-7. The tracker saturates the position-rate step to 32 bits, where the model
-   saturates only the rate itself. The two differ only for a slope error far
-   beyond tracking.
-8. The watchdog's restart request is not connected to the carriers.
-9. The SDRAM outputs use fabric flip-flops, which leave an assumed 0.5 ns of
-   setup at the part; I/O registers would give about 2.5 ns.
-10. The PLL limits used (PFD 3.125 to 400 MHz, VCO 400 to 800 MHz) were not
+8. The tracker unit testbench does not reach a gain with a negative real part
+   or m_g above 9. A copy with the gain zero-extended passed it (the top-level
+   testbench caught it), and the RTL before the tracker's area pass overflowed
+   its gain-step sum for m_g of 10 or more, which no test saw.
+9. Host crossing findings HC-10 and HC-11 are open: the routed delay of the
+   status bus is bounded only by the whole-design report (4.49 ns from clk_proc
+   to clk_mem at 93ce912, against 40 ns), and the holdover switch relies on
+   PLL_F's VCO running on without a reference, which is not confirmed against a
+   data sheet. clk_mem met 137.5 MHz out of context after the host fixes, 3%
+   above its 133 MHz target.
+10. The tracker saturates the position-rate step to 32 bits, where the model
+    saturates only the rate itself. The two differ only for a slope error far
+    beyond tracking.
+11. The watchdog's restart request is not connected to the carriers.
+12. The SDRAM outputs use fabric flip-flops, which leave an assumed 0.5 ns of
+    setup at the part; I/O registers would give about 2.5 ns.
+13. The PLL limits used (PFD 3.125 to 400 MHz, VCO 400 to 800 MHz) were not
     confirmed against a device data sheet, and nextpnr does not report the skew
     between global clock networks.
-11. Single-domain resets are tested in mid-traffic at unit level (host, memory,
-    I/O) but not yet at the top level.
+14. Single-domain resets are tested in mid-traffic at unit level (host, memory,
+    I/O, shared IFFT pair) but not yet at the top level.
 
 ## Layout
 
