@@ -1024,63 +1024,64 @@ Total, against 64 required              14
 ============
 
 The requirements estimate the design at 52,600 LUTs, 138 block RAMs and 112
-multipliers. The units as built are listed below, each per instance, in LUT positions (LUT4
-plus two for each carry cell plus the distributed RAMs), from the out-of-context runs
-recorded in runs/ (ooc-fft, ooc-track, ooc-carrier, host-area, io-clocks) and
-the memory unit's own run.
+multipliers. The units as built are listed below per instance, in LUT positions
+(LUT4 plus two for each carry cell plus the distributed RAMs), from synthesis of
+each unit alone as recorded in runs/ (ooc-fft, ooc-track, ooc-carrier,
+ifft-share, host-area, io-clocks). The multiplier and block RAM counts are
+those of the whole-design netlist at commit 6bc94c9.
 
-===========================  =====  =============  =====  ===  ===  ========
-Unit                         Count  LUT positions  FF     EBR  DSP  Estimate
-===========================  =====  =============  =====  ===  ===  ========
-FFT and replica IFFT         8      5,286          6,123  6    8    3,200
-Tracker                      4      5,432          3,036  7    4    2,400
-Replica path and subtractor  4      6,249          4,481  7    11   2,100
-Index capture, SDRAM         1      2,283          1,739  5    0    3,500
-LVDS gearing and clocks      1      about 1,400    1,144  0    0    1,800
-Host registers               1      1,648          2,264  2    0    1,200
-Correlator                   1      not built                       2,500
-===========================  =====  =============  =====  ===  ===  ========
+===============================  =====  =============  =====  ===  ===  ========
+Unit                             Count  LUT positions  FF     EBR  DSP  Estimate
+===============================  =====  =============  =====  ===  ===  ========
+Residual FFT                     4      3,358          2,887  10   16   3,200
+Replica IFFT, one per pair       2      4,431          3,276  10   12   3,200
+Tracker                          4      4,469          2,011  8    4    2,400
+Replica path and subtractor      4      3,145          2,459  7    12   2,100
+Replica buffer and frame store   4      687            353    5    0
+Index capture, SDRAM             1      2,283          1,739  5    0    3,500
+LVDS gearing and clocks          1      about 1,400    1,144  0    0    1,800
+Host registers                   1      1,648          2,264  2    0    1,200
+Correlator                       1      not built                       2,500
+===============================  =====  =============  =====  ===  ===  ========
 
-Four carriers therefore need about 96,000 LUT positions against 83,640 in the
-device and 52,600 in the estimate, and the whole-design synthesis confirms it
-(runs/synth-first). The transforms keep exact rounding and saturation at every
-stage and build the W16 and W8 rotations from adders. The tracker and the replica
-path carry wide symbol and position arithmetic and parallel datapaths for work
-that has several cycles per sample. The figures above come after a first area
-pass that kept every result bit-exact. Closing the rest needs blocks shared
-between carriers or a narrower datapath, which changes the architecture and
-needs its own review.
+The whole design synthesizes to 35,601 LUT4, 12,820 carry cells, 472
+distributed RAMs, 44,530 flip-flops, 147 EBR and 152 multipliers, which nextpnr
+packs into 69,616 logic cells, 83% of the device. This is 32% above the
+estimate without the correlator, which is not built. The transforms keep exact
+rounding at every stage and most of their cells are carry chains, so each
+engine stays above the estimate even with its W16 rotations on multipliers. The
+tracker and the replica path carry the wide symbol and position arithmetic of
+sections 6 and 7. The residual FFTs need no saturation, because the bound of
+section 5.3 keeps every stage inside 18 bits.
 
-The changes below were worked out against the measured figures and the budget
-of section 7.8 and are ranked by gain against risk. Only the first is built. Gains are
-in LUT positions for the whole design, and a gain marked as estimated has not
-been confirmed by synthesis.
+The design was brought into the device by the steps below, each keeping the
+arithmetic of sections 5 to 7, so the RTL still matches the model bit for bit.
+The figures are those of whole-design packing at each commit (runs/pnr-first).
 
-==========================================================  ===========  ==========
-Change                                                      Gain         Arithmetic
-==========================================================  ===========  ==========
-One replica IFFT per pair of carriers                       10,092       unchanged
-No saturation in the residual FFT, whose bound is 92,682    1,348        unchanged
-W16 rotations on four multipliers per stage                 7,620        unchanged
-One interleaved sample engine for the four carriers         10,400 est.  unchanged
-Tracker with its loop constants on the shared multipliers   6,000 est.   unchanged
-Host with one copy of each configuration                    700 est.     unchanged
-Replica IFFT without saturation, gain clamped to 1.75       674          changed
-Residual FFT at 16 bits                                     1,024        changed
-==========================================================  ===========  ==========
+=======  ==========================================  ===========  ======  ===  ===
+Commit   Step                                        Logic cells  FF      EBR  DSP
+=======  ==========================================  ===========  ======  ===  ===
+d995018  Before the steps                            104,843      85,871  110  128
+93ce912  Area passes on every unit, one replica      78,183       47,943  147  112
+         IFFT per pair, no saturation in the
+         residual FFTs
+6bc94c9  W16 rotations on multipliers, both stages   69,616       44,530  147  152
+         of the residual FFTs and stage 3 of the
+         replica IFFTs, and the host crossing fixes
+=======  ==========================================  ===========  ======  ===  ===
 
 One replica IFFT per pair of carriers is built (section 6.2) and saves two
 engines in all. One pair alone, two carriers with their shared engine,
-synthesizes to 39,870 LUT positions, 34,678 flip-flops, 50 EBR and 58
+synthesized to 39,870 LUT positions, 34,678 flip-flops, 50 EBR and 58
 multipliers, against 44,916, 40,676, 52 and 66 for two carriers with their own
-engines. The design therefore saves 10,092 LUT positions, 11,996 flip-flops, 4
-EBR and 16 multipliers. The frame stores take 8 of the 12 EBR that the engines
-free. With the sharing the units of the table above come to 86,676 LUT
-positions with the correlator's estimate, and 84,176 without it, against 83,640
-in the device. A frame waits at most 1,026 cycles from ready to its grant, which
-leaves 150 cycles at w = 128 and sets the update limit at 851 cycles after the
-last pilot (section 7.8). Sharing the residual FFT as well, or a tracker between two
-carriers, does not fit the budget of section 7.8.
+engines, before the later passes on the engines. The frame stores take 8 of the
+12 EBR that the engines free. A frame waits at most 1,026 cycles from ready to
+its grant, which leaves 78 cycles at w = 128 and sets the update limit at 851
+cycles after the last pilot (section 7.8). Sharing the residual FFT as well, or
+a tracker between two carriers, does not fit the budget of section 7.8.
+
+Four multipliers remain free. The W16 rotation of stage 7 in the replica IFFTs
+would need eight, and the W8 rotations two per stage.
 
 16 Assumed figures
 ==================
