@@ -162,70 +162,24 @@ module fft1024 #(
       assign factor_clipped = factor.clipped;
 `endif
 
-    end else if (s == 2 || s == 6) begin : eighth
+    end else if (s == 2 || s == 3 || s == 6 || s == 7) begin : constant
 
-      localparam int TOP = 9 - (s - 2);
+      // W8 at stages 2 and 6, W16 at stages 3 and 7
+      localparam int RADIX = (s % 4 == 2) ? 8 : 16;
+      localparam int TOP   = (s < 4) ? 9 : 5;
 
       logic [2:0] exponent;
 
-      assign exponent = index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0;
-
-      if (CONSTANT_DSP[s]) begin : multiplied
-
-        fft_multiply #(
-          .RADIX    (8),
-          .INVERSE  (INVERSE),
-          .SATURATE (SATURATE)
-        ) factor (
-          .clk      (clk),
-          .rst      (rst),
-          .step     (step),
-          .exponent (exponent),
-          .in_re    (re[s]),
-          .in_im    (im[s]),
-          .out_re   (re[s + 10]),
-          .out_im   (im[s + 10])
-        );
-
-`ifndef SYNTHESIS
-        assign factor_clipped = factor.clipped;
-`endif
-
-      end else begin : added
-
-        fft_constant #(
-          .RADIX    (8),
-          .INVERSE  (INVERSE),
-          .SATURATE (SATURATE)
-        ) factor (
-          .clk      (clk),
-          .rst      (rst),
-          .step     (step),
-          .exponent (exponent),
-          .in_re    (re[s]),
-          .in_im    (im[s]),
-          .out_re   (re[s + 10]),
-          .out_im   (im[s + 10])
-        );
-
-`ifndef SYNTHESIS
-        assign factor_clipped = factor.clipped;
-`endif
-
+      if (RADIX == 8) begin : eighth
+        assign exponent = index[s][TOP - 2] ? {index[s][TOP - 1], index[s][TOP], 1'b0} : 3'd0;
+      end else begin : sixteenth
+        assign exponent = index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0;
       end
 
-    end else if (s == 3 || s == 7) begin : sixteenth
-
-      localparam int TOP = 9 - (s - 3);
-
-      logic [2:0] exponent;
-
-      assign exponent = index[s][TOP - 3] ? {index[s][TOP - 2], index[s][TOP - 1], index[s][TOP]} : 3'd0;
-
       if (CONSTANT_DSP[s]) begin : multiplied
 
         fft_multiply #(
-          .RADIX    (16),
+          .RADIX    (RADIX),
           .INVERSE  (INVERSE),
           .SATURATE (SATURATE)
         ) factor (
@@ -246,7 +200,7 @@ module fft1024 #(
       end else begin : added
 
         fft_constant #(
-          .RADIX    (16),
+          .RADIX    (RADIX),
           .INVERSE  (INVERSE),
           .SATURATE (SATURATE)
         ) factor (
