@@ -310,11 +310,15 @@ module gy_mem #(
             prefetch_room[c] <= wr_level <= 10'(PREFETCH_DEPTH - 426);
         end
 
-        // Words reach the tracker only while its request is out
-        assign pf_word_valid[c]       = sent && rd_valid && !rd_data[17];
-        assign pf_word[16*c +: 16]    = rd_data[15:0];
-        assign pf_done[c]             = row_done || lost;
-        assign pf_ok[c]               = row_done && rd_data[16];
+        // Words reach the tracker only while its request is out. The outputs
+        // are registered, because the FIFO's block RAM has no output register
+        // and the tracker sits across the device.
+        always_ff @(posedge clk_proc) begin
+            pf_word_valid[c]    <= !rst_proc && sent && rd_valid && !rd_data[17];
+            pf_word[16*c +: 16] <= rd_data[15:0];
+            pf_done[c]          <= !rst_proc && (row_done || lost);
+            pf_ok[c]            <= !rst_proc && row_done && rd_data[16];
+        end
 
 `ifndef SYNTHESIS
         always @(posedge clk_proc)
