@@ -80,11 +80,10 @@ check shows it.
    of a second passing seed is not met, and nextpnr reports no hold analysis
    for the device (`runs/pnr-first`).
 3. The release checks of the testbench are partly done. Line coverage of the
-   RTL by the CI cases is 95.5% against 90% (top-coverage, at commit 1c63b0d,
-   not rerun after the area passes). The gate-level smoke test builds (78
-   minutes) but its comparison with the RTL has not completed. The four-state
-   Icarus run (top-xcheck) passed 37 of 37 on the units' branches, not on the
-   merged design.
+   RTL by the CI cases is 96.5% against 90%, and the four-state Icarus run
+   (top-xcheck) passes 37 of 37, both on the RTL of commit 6bc94c9. The
+   gate-level smoke test builds (78 minutes) but its comparison with the RTL
+   has not completed.
 4. The acquisition correlator is not built in RTL, so acquisition and the
    reacquisition of DR-6 are shown only in the model. The RTL carriers start
    with the skip-acquisition bit. No top-level case therefore restarts one
