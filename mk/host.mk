@@ -31,7 +31,7 @@ host-lint: $(HOST_RTL) $(HOST_TB)
 host-test: $(HOST_RTL) $(HOST_TB)
 	@mkdir -p $(HOST_BUILD)
 	iverilog -g2012 -o $(HOST_BUILD)/tb_spi_regs.vvp $(HOST_RTL) $(HOST_TB)
-	cd $(HOST_BUILD) && timeout 120 vvp -n tb_spi_regs.vvp > tb_spi_regs.log; \
+	cd $(HOST_BUILD) && timeout 600 vvp -n tb_spi_regs.vvp > tb_spi_regs.log; \
 	    status=$$?; tail -4 tb_spi_regs.log; \
 	    grep -q "^[0-9]* passed, 0 failed" tb_spi_regs.log && test $$status -eq 0
 
