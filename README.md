@@ -42,11 +42,11 @@ from committed files.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and from CI on commit
-6bc94c9 (make ci from a fresh clone: 31 passed, 0 failed, no known miss, 8 min
-30 s). The whole-design place and route was made on commit 93ce912, which
-differs from 6bc94c9 only in the transforms' constant stages and the host port.
-The model's figures were made at commit 03a3c88, and the model has not changed
-since.
+ec7e316 (make ci from a fresh clone with an empty HOME: 31 passed, 0 failed, no
+known miss, 10 min 19 s). The whole-design place and route that completed was
+made on commit 93ce912, which differs from ec7e316 in the transforms' constant
+stages, the host port and the prefetch output register. The model's figures
+were made at commit 03a3c88, and the model has not changed since.
 
 | Requirement | Status | Figure and run |
 |---|---|---|

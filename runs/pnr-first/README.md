@@ -16,12 +16,16 @@ its report. The runs below were made. The first is the one that completed.
 | 93ce912 | 1 | router1 | Routed in 96 min (placement 15 min, routing 71 min), every clock met, bitstream packed |
 | 93ce912 | 2 | router1 | Stopped after 42 min of routing with 309,000 of 321,000 arcs left |
 | 6bc94c9 | 1, 4 | router1 | Stopped after about 25 min of routing, far behind seeds 2 and 3 |
-| 6bc94c9 | 2, 3 | router1 | See section 6 |
+| 6bc94c9 | 3 | router1 | Stopped after 74 min of routing with 90,000 of 291,000 arcs left |
+| 6bc94c9 | 2 | router1 | Stopped after 101 min of routing with 81,000 arcs left, at 277 s per 1,000 iterations |
+| 6bc94c9 | 1, 2 | router2 | Stopped after 12 iterations with the overuse flat at 25,000 to 36,000 wires |
+| 6bc94c9 | 1 | router2, HeAP placer | Stopped after 4 iterations; clk_proc estimate after placement 48.8 MHz |
+| 67bbfe7 | 1, 2, 3 | router1 | Routing when this record was written (section 6) |
 
 Commit 93ce912 is the design with every unit's area pass, one replica IFFT per carrier
 pair and the residual FFTs without saturation. Commit 6bc94c9 adds the W16 rotations on
-multipliers and the host crossing fixes. The two differ in the transforms' constant stages
-and the host port only.
+multipliers and the host crossing fixes, and 67bbfe7 registers the prefetch outputs of
+the memory unit. The router2 and HeAP runs were diagnostics outside the make flow.
 
 ## 2 Utilization
 
@@ -110,15 +114,25 @@ carrier forms one or two regions.
 
 ## 6 Cause and fix, and what is open
 
-The design first needed 104,843 logic cells against 83,640 (section 2 of runs/synth-first).
-The area passes, the shared replica IFFT and the residual FFTs without saturation brought it
-to 78,183 (93%), which the static placer legalized after about 780 iterations with 12% of
-the logic cells still overlapping, and router1 completed on seed 1 only. Moving the W16
-rotations onto multipliers (6bc94c9) brought the logic to 69,616 cells (83%) but the
-multipliers to 152 of 156, and router1 was slower on that netlist than on 93ce912. The
-estimate after placement was 55 to 60 MHz for clk_proc on every seed of both netlists.
+The design first needed 104,843 logic cells against 83,640 (runs/synth-first). The area
+passes, the shared replica IFFT and the residual FFTs without saturation brought it to
+78,183 (93%). The static placer legalized it after about 780 iterations with 12% of the
+logic cells still overlapping, and router1 completed on seed 1 only.
+
+Moving the W16 rotations onto multipliers (6bc94c9) brought the logic to 69,616 cells (83%)
+but the multipliers to 152 of 156. On that netlist router1 slowed to minutes per thousand
+iterations on every seed, and none of the four seeds, nor router2, finished. The cause is
+not shown. The nearly full multiplier rows are one candidate, because every multiplier
+input and output must be routed into them. Routing the netlist of 93ce912 with the
+W16 rotations back in carry chains is the known working point. The estimate after
+placement was 55 to 60 MHz for clk_proc on every seed of both netlists, against 82 MHz
+routed.
+
+The worst clk_proc path of 93ce912 is taken off by 67bbfe7, which registers the prefetch
+outputs. The runs of that commit had placed and were routing when this record was
+written, with 235,000 to 255,000 of about 291,000 arcs left after 5 to 8 minutes.
 
 Not run or not checked: hold timing, the routed clock skew between global networks, the
-release rule of a second passing seed, and place and route of the current commit to its
-end. The design is still 32% above the estimate of the requirements without the
+release rule of a second passing seed, and a completed place and route of the current
+commit. The design is still 32% above the estimate of the requirements without the
 correlator.
