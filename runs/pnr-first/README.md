@@ -121,8 +121,8 @@ logic cells still overlapping, and router1 completed on seed 1 only.
 
 Moving the W16 rotations onto multipliers (6bc94c9) brought the logic to 69,616 cells (83%)
 but the multipliers to 152 of 156. On that netlist router1 slowed to minutes per thousand
-iterations on every seed, and none of the four seeds, nor router2, finished. The cause is
-not shown. The nearly full multiplier rows are one candidate, because every multiplier
+iterations on every seed, and no run on it, router1 or router2, finished before it was
+stopped. The cause is not shown. The nearly full multiplier rows are one candidate, because every multiplier
 input and output must be routed into them. Routing the netlist of 93ce912 with the
 W16 rotations back in carry chains is the known working point. The estimate after
 placement was 55 to 60 MHz for clk_proc on every seed of both netlists, against 82 MHz
