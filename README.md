@@ -60,7 +60,7 @@ were made at commit 03a3c88, and the model has not changed since.
 | Every port with its pin and I/O standard | Met | 83 balls checked against the package database (pins-check) |
 | About 52,600 LUTs | Not met | 69,616 logic cells (83%), 44,530 flip-flops, 147 EBR and 152 multipliers at 6bc94c9, 32% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
 | Every clock met on a well-filled device | Met once, on the previous netlist | 93ce912, seed 1: clk_proc 82.05 MHz against 80, every other clock met, 93% of the logic cells; hold not checked; no second seed has completed, and 6bc94c9 has not been routed to its end (`runs/pnr-first`) |
-| Unit timing out of context, a third above the clock | Partly met | FFT 143 to 162 MHz by setting, tracker 116.8 and 114.6 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier 99.5 and 94.5 MHz before the tracker's second pass, not run since |
+| Unit timing out of context, a third above the clock | Met | FFT 143 to 162 MHz by setting, tracker 116.8 and 114.6 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier without its shared IFFT 114.4 and 114.8 MHz (`runs/ooc-carrier`, at 17dc929) |
 | Doppler-rate release | Not started | |
 
 ## Known issues

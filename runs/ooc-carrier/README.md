@@ -281,3 +281,26 @@ transforms and the tracker shrink too.
 
 Hold was not checked out of context. The transform and tracker sources were
 taken from the working tree as they stood at each run.
+
+## 6 After the shared IFFT and the later passes
+
+`make carrier-ooc` was run again on commit 17dc929, where the carrier no longer holds its
+replica IFFT (one engine per pair sits outside it), the residual FFT runs without
+saturation with both W16 rotations on multipliers, and the tracker has had its second
+pass. Both seeds now meet 107 MHz.
+
+```
+build/replica/ooc/seed1/report.json: clk_proc 114.4 MHz against 107.0 MHz, meets
+build/replica/ooc/seed2/report.json: clk_proc 114.8 MHz against 107.0 MHz, meets
+    TRELLIS_COMB         13745 of   83640
+    TRELLIS_FF            8642 of   83640
+    worst path 8.71 ns (3.70 logic, 5.01 routing)
+      from replica.buffer.fetch_symbol_TRELLIS_FF_Q_1
+      to   replica.buffer.half_ok[1]_TRELLIS_FF_Q
+```
+
+| Commit | Seed 1 | Seed 2 | Logic cells | Worst path |
+|---|---:|---:|---:|---|
+| d995018 | 95.92 MHz | 93.52 MHz | 25,229 | tracker pilot capture |
+| d4cbd8e | 99.52 MHz | 94.48 MHz | 22,907 | tracker serial unit |
+| 17dc929 | 114.4 MHz | 114.8 MHz | 13,745 | replica buffer symbol test |
