@@ -1,16 +1,20 @@
 // ============================================================================
 // tb_tracker.cpp : tracker against the model's update and replica spectrum
 // ============================================================================
+#include <algorithm>
+#include <array>
 #include <cmath>
 #include <complex>
 #include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vgy_track.h"
@@ -24,6 +28,7 @@ namespace {
 
 constexpr double kPi = 3.14159265358979323846;
 constexpr int kBudget = 1000;  // cycles from the last pilot to the update
+constexpr int kUpdateLimit = 851;  // the loop still closes two symbols ahead at w = 128
 
 bool broken = false;
 int passed = 0;
@@ -51,6 +56,22 @@ constexpr uint32_t kThresh = 0x2000080A;
 // entry threshold within a short run.
 constexpr int32_t kChannelRe = 6518, kChannelIm = 8214;  // 0.64 at 0.9 rad, 1.0 = 2^14
 constexpr uint32_t kGainInit = (uint32_t(kChannelIm) << 16) | uint32_t(kChannelRe);
+constexpr int kStepLimit = 15;  // largest m_conv and m_track
+
+struct Setup {
+    uint32_t loop = kLoop;
+    uint32_t sequence = kSequence;
+    uint32_t thresh = kThresh;
+    uint32_t gain_init = kGainInit;
+};
+
+uint32_t loop_with_steps(int m_conv, int m_track) {
+    return (kLoop & ~0x0FF00000u) | (uint32_t(m_conv) << 20) | (uint32_t(m_track) << 24);
+}
+
+uint32_t sequence_of(int n_fll, int n_gear) { return (uint32_t(n_gear) << 16) | uint32_t(n_fll); }
+
+uint32_t gain_word(int32_t re, int32_t im) { return (uint32_t(uint16_t(im)) << 16) | uint16_t(re); }
 
 // ---- bench ---------------------------------------------------------------------
 struct Record {
@@ -60,25 +81,25 @@ struct Record {
 
 class Bench {
 public:
-    Bench() : top_(new Vgy_track) {
+    explicit Bench(const Setup& setup) : top_(new Vgy_track) {
         top_->clk_proc = 0;
         top_->rst = 1;
         top_->cfg_enable = 1;
         top_->cfg_skip_acq = 1;
-        top_->cfg_gain_init = kGainInit;
-        top_->cfg_kp_phi = kLoop & 15;
-        top_->cfg_ki_phi = (kLoop >> 4) & 15;
-        top_->cfg_kp_tau = (kLoop >> 8) & 15;
-        top_->cfg_ki_tau = (kLoop >> 12) & 15;
-        top_->cfg_k_fll = (kLoop >> 16) & 15;
-        top_->cfg_m_conv = (kLoop >> 20) & 15;
-        top_->cfg_m_track = (kLoop >> 24) & 15;
-        top_->cfg_k_est = (kLoop >> 28) & 15;
-        top_->cfg_n_fll = kSequence & 0xFFF;
-        top_->cfg_n_gear = (kSequence >> 16) & 0xFFF;
-        top_->cfg_t_enter = kThresh & 63;
-        top_->cfg_t_exit = (kThresh >> 8) & 63;
-        top_->cfg_n_timeout = kThresh >> 16;
+        top_->cfg_gain_init = setup.gain_init;
+        top_->cfg_kp_phi = setup.loop & 15;
+        top_->cfg_ki_phi = (setup.loop >> 4) & 15;
+        top_->cfg_kp_tau = (setup.loop >> 8) & 15;
+        top_->cfg_ki_tau = (setup.loop >> 12) & 15;
+        top_->cfg_k_fll = (setup.loop >> 16) & 15;
+        top_->cfg_m_conv = (setup.loop >> 20) & 15;
+        top_->cfg_m_track = (setup.loop >> 24) & 15;
+        top_->cfg_k_est = (setup.loop >> 28) & 15;
+        top_->cfg_n_fll = setup.sequence & 0xFFF;
+        top_->cfg_n_gear = (setup.sequence >> 16) & 0xFFF;
+        top_->cfg_t_enter = setup.thresh & 63;
+        top_->cfg_t_exit = (setup.thresh >> 8) & 63;
+        top_->cfg_n_timeout = setup.thresh >> 16;
         top_->eval();
         for (int k = 0; k < 4; ++k)
             tick();
@@ -195,9 +216,107 @@ gy::Spectrum residual_window(const Record& rec, std::complex<double> h, const gy
     return out;
 }
 
+struct Window {
+    gy::Spectrum bins{};
+    int32_t A = 0;
+    uint32_t theta_c = 0;
+};
+
+using Stimulus = std::function<Window(int64_t j, const Record& record, const gy::Spectrum& replica)>;
+
+// Echo through the channel of each window, at a random offset and phase
+Stimulus echo(std::function<std::complex<double>(int64_t)> channel) {
+    return [channel](int64_t j, const Record& record, const gy::Spectrum& replica) {
+        Window w;
+        w.A = int32_t(std::uniform_int_distribution<int>(-65536, 65536)(rng));
+        w.theta_c = uint32_t(rng()) & 0xFFFFFF;
+        w.bins = residual_window(record, channel(j), replica, w.A, w.theta_c, 40.0);
+        return w;
+    };
+}
+
+// ---- full-scale pilot errors ------------------------------------------------------
+// With A and theta_c at zero the rotation is by (65536, 0), so E is the
+// pilot bin itself and S = (E.re sI + E.im sQ, E.im sI - E.re sQ).
+struct PilotError {
+    int32_t re, im;
+    bool positive_i, positive_q;
+};
+
+constexpr PilotError kPush[4] = {
+    {131071, -131072, true, false},   // S ( 262143,      -1)
+    {-131072, 131071, true, true},    // S (     -1,  262143)
+    {-131072, -131072, true, true},   // S (-262144,       0)
+    {-131072, -131072, true, false},  // S (      0, -262144)
+};
+
+// The two signs that give S = +2^18, one past the 19 bits of S
+constexpr PilotError kOverflow[2] = {
+    {-131072, -131072, false, false},  // S (262144,      0)
+    {-131072, -131072, false, true},   // S (     0, 262144)
+};
+
+using PilotPlan = std::array<PilotError, gy::kPilots>;
+
+// Four blocks of neighbouring pilots, each pushing one component one way.
+// Neighbours agree, so the estimate stays far from its entry threshold and
+// the gear is never cut short by cancel.
+PilotPlan blocks(int turn) {
+    PilotPlan plan;
+    for (int p = 0; p < gy::kPilots; ++p)
+        plan[p] = kPush[(p * 4 / gy::kPilots + turn) % 4];
+    return plan;
+}
+
+PilotPlan overflow_blocks(int turn) {
+    PilotPlan plan;
+    for (int p = 0; p < gy::kPilots; ++p)
+        plan[p] = kOverflow[(p * 2 / gy::kPilots + turn) % 2];
+    return plan;
+}
+
+std::map<int64_t, Record> planned_records(const std::vector<PilotPlan>& plans) {
+    std::map<int64_t, Record> records;
+    for (size_t j = 0; j < plans.size(); ++j) {
+        Record r = random_record();
+        for (int p = 0; p < gy::kPilots; ++p) {
+            const PilotError& e = plans[j][p];
+            r.index[gy::active_index(gy::pilot_bin(p))] =
+                uint8_t((e.positive_i ? 0xF0 : 0x00) | (e.positive_q ? 0x0F : 0x00));
+        }
+        records[int64_t(j)] = r;
+    }
+    return records;
+}
+
+Stimulus planned_errors(const std::vector<PilotPlan>& plans) {
+    return [&plans](int64_t j, const Record&, const gy::Spectrum&) {
+        Window w;
+        for (int p = 0; p < gy::kPilots; ++p)
+            w.bins[gy::bin_slot(gy::pilot_bin(p))] = C32{plans[j][p].re, plans[j][p].im};
+        return w;
+    };
+}
+
+// Windows of the widest step that take a state from zero to saturation
+int windows_to_saturate(int m_g) {
+    int64_t state = 0;
+    int windows = 0;
+    while (state < (int64_t(1) << 23) - 1) {
+        state = gy::sat(state + gy::sh(262143, 9 - m_g), 24);
+        ++windows;
+    }
+    return windows;
+}
+
 // ---- expected state ---------------------------------------------------------------
 struct Expect {
-    gy::LoopParams loop = gy::LoopParams::from_registers(kLoop, kSequence, kThresh);
+    explicit Expect(const Setup& setup) : loop(gy::LoopParams::from_registers(setup.loop, setup.sequence, setup.thresh)) {
+        const int32_t re = int16_t(setup.gain_init & 0xFFFF), im = int16_t(setup.gain_init >> 16);
+        for (int p = 0; p < gy::kPilots; ++p)
+            state.gain_state[p] = C32{re * 64, im * 64};
+    }
+    gy::LoopParams loop;
     gy::TrackerState state;
     int valid_windows = 0;
     std::map<int64_t, std::array<C32, gy::kPilots>> built_gains;
@@ -215,37 +334,36 @@ struct Tally {
     std::string first_build, first_update, first_mode;
 };
 
-}  // namespace
+// Gain steps the model took, by gear (converge, track) and m_g
+struct Reach {
+    int windows[2][kStepLimit + 1] = {};
+    bool above[2][kStepLimit + 1] = {};  // state plus step over 2^23 - 1
+    bool below[2][kStepLimit + 1] = {};  // and under -2^23
+    int64_t s_low = 0, s_high = 0;
+};
 
-int main(int argc, char** argv) {
-    Verilated::commandArgs(argc, argv);
-    for (int i = 1; i < argc; ++i)
-        if (!std::strcmp(argv[i], "--break"))
-            broken = true;
+std::string step_list(const int (&windows)[kStepLimit + 1]) {
+    std::string text;
+    for (int m = 0; m <= kStepLimit; ++m)
+        if (windows[m] > 0)
+            text += (text.empty() ? "" : " ") + std::to_string(m);
+    return text.empty() ? "none" : text;
+}
+
+// ---- one run from reset -------------------------------------------------------------
+class Run {
+public:
+    Run(const Setup& setup, std::map<int64_t, Record> records, std::string context, Reach* reach = nullptr)
+        : bench(setup), expect(setup), context_(std::move(context)), reach_(reach) {
+        bench.records = std::move(records);
+    }
 
     Bench bench;
     Expect expect;
-    Tally fll, conv, track;
-
-    for (int p = 0; p < gy::kPilots; ++p) {
-        const int32_t re = int16_t(kGainInit & 0xFFFF), im = int16_t(kGainInit >> 16);
-        expect.state.gain_state[p] = C32{re * 64, im * 64};
-    }
-
-    const int symbols = 48;
-    for (int64_t j = 0; j < symbols + 2; ++j) {
-        bench.records[j] = random_record();
-        if (j == 30)
-            bench.records[j].ok = false;
-    }
-
-    const std::complex<double> channel(kChannelRe / 16384.0, kChannelIm / 16384.0);
-    int last_pilot_position = 0;
-    for (int p = 0; p < gy::kPilots; ++p)
-        last_pilot_position = std::max(last_pilot_position, gy::bitrev10(gy::bin_slot(gy::pilot_bin(p))));
+    int cancel_entries = 0, cancel_exits = 0;
 
     // Build j, then check its spectrum
-    auto build = [&](int64_t j, Tally& tally) {
+    void build(int64_t j, Tally& tally) {
         const auto gains = gy::used_gains(expect.state.gain_state);
         gy::Spectrum want{};
         if (bench.records[j].ok)
@@ -284,15 +402,17 @@ int main(int argc, char** argv) {
         tally.z_values += gy::kFftSize;
         tally.z_wrong += wrong;
         if (!ok && tally.first_build.empty())
-            tally.first_build = first.empty() ? "symbol " + std::to_string(j) + ": done, count or build_ok wrong" : first;
-    };
+            tally.first_build = context_ + (first.empty() ? "symbol " + std::to_string(j) + ": done, count or build_ok wrong"
+                                                          : first);
+    }
 
     // Window j, then check its update
-    auto window = [&](int64_t j, std::complex<double> h) {
-        const int32_t A = int32_t(std::uniform_int_distribution<int>(-65536, 65536)(rng));
-        const uint32_t theta_c = uint32_t(rng()) & 0xFFFFFF;
+    int window(int64_t j, const Stimulus& stimulus, Tally& fll, Tally& conv, Tally& track) {
         const bool valid = bench.records[j].ok;
-        const gy::Spectrum bins = residual_window(bench.records[j], h, expect.built_z[j], A, theta_c, 40.0);
+        const Window stimulus_window = stimulus(j, bench.records[j], expect.built_z[j]);
+        const int32_t A = stimulus_window.A;
+        const uint32_t theta_c = stimulus_window.theta_c;
+        const gy::Spectrum& bins = stimulus_window.bins;
 
         gy::TrackerInput in;
         for (int p = 0; p < gy::kPilots; ++p) {
@@ -318,6 +438,8 @@ int main(int argc, char** argv) {
             out.next = expect.state;
             out.next.last_valid = false;
         }
+        if (valid && reach_ && in.phase != gy::TrackPhase::kFll)
+            record_reach(in.phase, out);
 
         // mode decisions: enter or leave cancel from this window, applied two
         // symbols on
@@ -353,7 +475,7 @@ int main(int argc, char** argv) {
             bench.top()->res_re = uint32_t(x.re) & 0x3FFFF;
             bench.top()->res_im = uint32_t(x.im) & 0x3FFFF;
             bench.tick();
-            if (i == last_pilot_position)
+            if (i == last_pilot_position())
                 last_pilot_cycle = bench.cycle();
         }
         for (int k = 0; k < 20000 && !bench.update; ++k)
@@ -379,7 +501,7 @@ int main(int argc, char** argv) {
                           (long long)j, bench.upd_symbol, (long long)got[0], (long long)want[0], (long long)got[1],
                           (long long)want[1], (long long)got[2], (long long)want[2], (long long)got[3],
                           (long long)want[3]);
-            tally.first_update = text;
+            tally.first_update = context_ + text;
         }
         if (bench.upd_mode != (broken ? (decided ^ 1) : decided)) {
             ++tally.mode_wrong;
@@ -387,7 +509,7 @@ int main(int argc, char** argv) {
                 char text[160];
                 std::snprintf(text, sizeof text, "window %lld: upd_mode %d against %d", (long long)j, bench.upd_mode,
                               decided);
-                tally.first_mode = text;
+                tally.first_mode = context_ + text;
             }
         }
 
@@ -406,30 +528,108 @@ int main(int argc, char** argv) {
         if (bench.top()->stat_supp_a != want_a || bench.top()->stat_supp_b != want_b)
             ++tally.estimate_wrong;
         return mode_after;
-    };
-
-    // ---- sequence --------------------------------------------------------------
-    // Build j + 2 follows the update of window j, as at the carrier's
-    // boundaries. The first build enters converge with the initial gains.
-    expect.mode[0] = 2;
-    expect.mode[1] = 2;
-    build(0, fll);
-    build(1, fll);
-    int cancel_entries = 0, cancel_exits = 0;
-    for (int64_t j = 0; j < symbols; ++j) {
-        // The echo turns over for six windows, to push the estimate out.
-        const std::complex<double> h = (j >= 36 && j < 42) ? -channel : channel;
-        const int before = expect.mode[j + 1];
-        const int after = window(j, h);
-        cancel_entries += before == 2 && after == 3;
-        cancel_exits += before == 3 && after == 2;
-        Tally& t = expect.valid_windows <= expect.loop.n_fll ? fll
-                   : expect.valid_windows <= expect.loop.n_fll + expect.loop.n_gear ? conv
-                                                                                    : track;
-        build(j + 2, t);
     }
 
-    // ---- report -------------------------------------------------------------------
+    // Build j + 2 follows the update of window j, as at the carrier's
+    // boundaries. The first build enters converge with the initial gains.
+    void play(int symbols, const Stimulus& stimulus, Tally& fll, Tally& conv, Tally& track) {
+        expect.mode[0] = 2;
+        expect.mode[1] = 2;
+        build(0, fll);
+        build(1, fll);
+        for (int64_t j = 0; j < symbols; ++j) {
+            const int before = expect.mode[j + 1];
+            const int after = window(j, stimulus, fll, conv, track);
+            cancel_entries += before == 2 && after == 3;
+            cancel_exits += before == 3 && after == 2;
+            Tally& t = expect.valid_windows <= expect.loop.n_fll                         ? fll
+                       : expect.valid_windows <= expect.loop.n_fll + expect.loop.n_gear ? conv
+                                                                                        : track;
+            build(j + 2, t);
+        }
+    }
+
+    void play(int symbols, const Stimulus& stimulus, Tally& all) { play(symbols, stimulus, all, all, all); }
+
+private:
+    static int last_pilot_position() {
+        static const int position = [] {
+            int last = 0;
+            for (int p = 0; p < gy::kPilots; ++p)
+                last = std::max(last, gy::bitrev10(gy::bin_slot(gy::pilot_bin(p))));
+            return last;
+        }();
+        return position;
+    }
+
+    void record_reach(gy::TrackPhase phase, const gy::TrackerOutput& out) {
+        const int gear = phase == gy::TrackPhase::kConverge ? 0 : 1;
+        const int m_g = gear == 0 ? expect.loop.m_conv : expect.loop.m_track;
+        ++reach_->windows[gear][m_g];
+        for (int p = 0; p < gy::kPilots; ++p) {
+            const C32 s = out.pilot[p].S;
+            const C32 state = expect.state.gain_state[p];
+            for (const auto& [component, before] : {std::pair{s.re, state.re}, std::pair{s.im, state.im}}) {
+                const int64_t sum = before + gy::sh(component, 9 - m_g);
+                reach_->s_low = std::min<int64_t>(reach_->s_low, component);
+                reach_->s_high = std::max<int64_t>(reach_->s_high, component);
+                reach_->above[gear][m_g] |= sum > (int64_t(1) << 23) - 1;
+                reach_->below[gear][m_g] |= sum < -(int64_t(1) << 23);
+            }
+        }
+    }
+
+    std::string context_;
+    Reach* reach_;
+};
+
+int64_t simulated = 0;
+
+// ---- reports -------------------------------------------------------------------------
+void report(const char* name, const Tally& t) {
+    check(t.builds > 0 && t.builds_exact == t.builds, "%s builds: %d of %d exact, %d of %d Z values wrong%s%s", name,
+          t.builds_exact, t.builds, t.z_wrong, t.z_values, t.first_build.empty() ? "" : ", first ",
+          t.first_build.c_str());
+    check(t.updates > 0 && t.updates_exact == t.updates && t.worst_cycles <= (broken ? 10 : kUpdateLimit),
+          "%s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, symbol %d), worst %d cycles from the "
+          "last pilot against %d%s%s",
+          name, t.updates_exact, t.updates, t.fields_wrong[0], t.fields_wrong[1], t.fields_wrong[2], t.fields_wrong[3],
+          t.fields_wrong[4], t.worst_cycles, kUpdateLimit, t.first_update.empty() ? "" : ", first ",
+          t.first_update.c_str());
+    check(t.updates > 0 && t.estimate_wrong == (broken ? -1 : 0) && t.mode_wrong == 0,
+          "%s estimate and mode: %d estimate copies wrong, %d mode fields wrong%s%s", name, t.estimate_wrong,
+          t.mode_wrong, t.first_mode.empty() ? "" : ", first ", t.first_mode.c_str());
+}
+
+int misses(const Tally& t) {
+    return t.builds - t.builds_exact + t.updates - t.updates_exact + t.estimate_wrong + t.mode_wrong;
+}
+
+bool every_step(const int (&windows)[kStepLimit + 1]) {
+    for (int m = 0; m <= kStepLimit; ++m)
+        if (windows[m] == 0)
+            return false;
+    return true;
+}
+
+// ---- nominal channel ------------------------------------------------------------------
+void nominal() {
+    Tally fll, conv, track;
+    std::map<int64_t, Record> records;
+    const int symbols = 48;
+    for (int64_t j = 0; j < symbols + 2; ++j) {
+        records[j] = random_record();
+        if (j == 30)
+            records[j].ok = false;
+    }
+
+    // The echo turns over for six windows, to push the estimate out.
+    const std::complex<double> channel(kChannelRe / 16384.0, kChannelIm / 16384.0);
+    Run run(Setup{}, std::move(records), "");
+    run.play(symbols, echo([channel](int64_t j) { return (j >= 36 && j < 42) ? -channel : channel; }), fll, conv,
+             track);
+    simulated += run.bench.cycle();
+
     const char* names[3] = {"frequency-locked", "converge", "track and cancel"};
     Tally* tallies[3] = {&fll, &conv, &track};
     for (int g = 0; g < 3; ++g) {
@@ -447,13 +647,180 @@ int main(int argc, char** argv) {
         check(t.updates > 0 && t.over_budget == 0, "%-17s cycles from the last pilot to the update: worst %d against %d",
               names[g], t.worst_cycles, kBudget);
     }
-    check(cancel_entries >= 1 && cancel_exits >= 1 && !broken,
-          "mode decisions seen: %d entries to cancel, %d exits, model estimate a %lld b %lld at the end", cancel_entries,
-          cancel_exits, (long long)expect.state.a_avg, (long long)expect.state.b_avg);
-    check(bench.overlapping_requests + (broken ? 1 : 0) == 0, "prefetch: %d requests, %d while one was open",
-          bench.requests, bench.overlapping_requests);
+    check(run.cancel_entries >= 1 && run.cancel_exits >= 1 && !broken,
+          "mode decisions seen: %d entries to cancel, %d exits, model estimate a %lld b %lld at the end",
+          run.cancel_entries, run.cancel_exits, (long long)run.expect.state.a_avg, (long long)run.expect.state.b_avg);
+    check(run.bench.overlapping_requests + (broken ? 1 : 0) == 0, "prefetch: %d requests, %d while one was open",
+          run.bench.requests, run.bench.overlapping_requests);
+}
 
-    std::printf("%lld cycles simulated\n", (long long)bench.cycle());
+// ---- negative initial gains -------------------------------------------------------------
+// Each gain is loaded from CAR_GAIN_INIT and the echo comes through the same
+// channel, so the run reaches cancel and leaves it when the echo turns over.
+void negative_gains() {
+    const int32_t gains[3][2] = {{-kChannelRe, kChannelIm}, {-kChannelRe, -kChannelIm}, {kChannelRe, -kChannelIm}};
+    const int symbols = 36;
+    Tally tally;
+    int entries = 0, exits = 0;
+    for (const auto& gain : gains) {
+        std::map<int64_t, Record> records;
+        for (int64_t j = 0; j < symbols + 2; ++j)
+            records[j] = random_record();
+        Setup setup;
+        setup.gain_init = gain_word(gain[0], gain[1]);
+        const std::complex<double> channel(gain[0] / 16384.0, gain[1] / 16384.0);
+        char context[64];
+        std::snprintf(context, sizeof context, "gain (%d, %d), ", gain[0], gain[1]);
+        Run run(setup, std::move(records), context);
+        run.play(symbols, echo([channel](int64_t j) { return (j >= 26 && j < 32) ? -channel : channel; }), tally);
+        entries += run.cancel_entries;
+        exits += run.cancel_exits;
+        simulated += run.bench.cycle();
+    }
+    report("negative gain", tally);
+    check(entries >= 3 && exits >= 3 && !broken, "negative gain mode decisions: %d entries to cancel, %d exits", entries,
+          exits);
+}
+
+// ---- gain step exponents ------------------------------------------------------------------
+// The echo stays far from the initial gain, so every window takes a step. Run m
+// has m_conv = m and m_track = 15 - m.
+void step_sweep() {
+    const std::complex<double> channel(-0.8, -0.55);
+    const int symbols = 16;
+    Tally tally;
+    Reach reach;
+    std::string wrong;
+    for (int m = 0; m <= kStepLimit; ++m) {
+        std::map<int64_t, Record> records;
+        for (int64_t j = 0; j < symbols + 2; ++j)
+            records[j] = random_record();
+        Setup setup;
+        setup.loop = loop_with_steps(m, kStepLimit - m);
+        setup.sequence = sequence_of(2, 6);
+        Run run(setup, std::move(records), "m_conv " + std::to_string(m) + " m_track " +
+                                               std::to_string(kStepLimit - m) + ", ",
+                &reach);
+        const int before = misses(tally);
+        run.play(symbols, echo([channel](int64_t) { return channel; }), tally);
+        if (misses(tally) != before)
+            wrong += " " + std::to_string(m);
+        simulated += run.bench.cycle();
+    }
+    report("m_g sweep", tally);
+    if (!wrong.empty())
+        std::printf("     m_g sweep runs with a mismatch: m_conv%s\n", wrong.c_str());
+    check(every_step(reach.windows[0]) && every_step(reach.windows[1]) && !broken,
+          "m_g sweep gears: converge m_g %s, track m_g %s", step_list(reach.windows[0]).c_str(),
+          step_list(reach.windows[1]).c_str());
+}
+
+// ---- full-scale gain steps --------------------------------------------------------------
+// Pilot errors at the corners of the 18-bit E with the signs that make S
+// widest. Run A steps at m in converge from a zero gain until every state
+// has saturated and then two windows more, and turns back for two windows in
+// either gear. Run B saturates at m_conv = 0 and steps at m_track = m on
+// both sides of saturation.
+void full_scale() {
+    Tally tally;
+    Reach reach;
+    std::string wrong_a, wrong_b;
+    for (int m = 0; m <= kStepLimit; ++m) {
+        const int pushes = windows_to_saturate(m) + 2;
+        std::vector<PilotPlan> plans(1 + pushes, blocks(0));
+        for (int k = 0; k < 4; ++k)
+            plans.push_back(blocks(2));
+        const int symbols = int(plans.size());
+        plans.resize(symbols + 2, blocks(0));
+        Setup setup;
+        setup.gain_init = 0;
+        setup.loop = loop_with_steps(m, m);
+        setup.sequence = sequence_of(1, pushes + 2);
+        Run run(setup, planned_records(plans), "run A m_g " + std::to_string(m) + ", ", &reach);
+        const int before = misses(tally);
+        run.play(symbols, planned_errors(plans), tally);
+        if (misses(tally) != before)
+            wrong_a += " " + std::to_string(m);
+        simulated += run.bench.cycle();
+    }
+    for (int m = 0; m <= kStepLimit; ++m) {
+        const int turns[] = {0, 0, 2, 2, 2, 0, 0, 2, 0, 0};
+        std::vector<PilotPlan> plans;
+        for (int turn : turns)
+            plans.push_back(blocks(turn));
+        Setup setup;
+        setup.gain_init = 0;
+        setup.loop = loop_with_steps(0, m);
+        setup.sequence = sequence_of(1, 2);
+        Run run(setup, planned_records(plans), "run B m_track " + std::to_string(m) + ", ", &reach);
+        const int before = misses(tally);
+        run.play(int(plans.size()) - 2, planned_errors(plans), tally);
+        if (misses(tally) != before)
+            wrong_b += " " + std::to_string(m);
+        simulated += run.bench.cycle();
+    }
+    report("full-scale step", tally);
+    if (!wrong_a.empty() || !wrong_b.empty())
+        std::printf("     full-scale step runs with a mismatch: A at m_g%s, B at m_track%s\n",
+                    wrong_a.empty() ? " none" : wrong_a.c_str(), wrong_b.empty() ? " none" : wrong_b.c_str());
+
+    std::string missing;
+    for (int gear = 0; gear < 2; ++gear)
+        for (int m = 0; m <= kStepLimit; ++m)
+            if (!reach.above[gear][m] || !reach.below[gear][m])
+                missing += std::string(missing.empty() ? "" : ", ") + (gear == 0 ? "converge " : "track ") +
+                           std::to_string(m);
+    check(missing.empty() && reach.s_low == -262144 && reach.s_high == 262143 && !broken,
+          "full-scale step reach: S from %lld to %lld, state plus step past both ends of 24 bits in both gears at "
+          "m_g 0 to 15%s%s",
+          (long long)reach.s_low, (long long)reach.s_high, missing.empty() ? "" : ", missing ", missing.c_str());
+}
+
+// ---- S at +2^18 ---------------------------------------------------------------------------
+// E at (-2^17, -2^17) with both signs negative, or sI negative and sQ
+// positive, gives a component of S at +2^18, one past its 19 bits. The
+// residual FFT keeps every bin within 92,734, so only the unit's own 18-bit
+// port can deliver such a bin.
+void overflow_corner() {
+    Tally tally;
+    Reach reach;
+    const int turns[] = {0, 0, 1, 0, 1, 1, 0, 0};
+    std::vector<PilotPlan> plans;
+    for (int turn : turns)
+        plans.push_back(overflow_blocks(turn));
+    Setup setup;
+    setup.gain_init = 0;
+    setup.loop = loop_with_steps(9, 12);
+    setup.sequence = sequence_of(1, 3);
+    Run run(setup, planned_records(plans), "", &reach);
+    run.play(int(plans.size()) - 2, planned_errors(plans), tally);
+    simulated += run.bench.cycle();
+    report("S = 2^18", tally);
+    check(reach.s_high == 262144 && !broken, "S = 2^18 reach: S up to %lld", (long long)reach.s_high);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    bool corner = false;
+    for (int i = 1; i < argc; ++i) {
+        if (!std::strcmp(argv[i], "--break"))
+            broken = true;
+        if (!std::strcmp(argv[i], "--corner"))
+            corner = true;
+    }
+
+    if (corner) {
+        overflow_corner();
+    } else {
+        nominal();
+        negative_gains();
+        step_sweep();
+        full_scale();
+    }
+
+    std::printf("%lld cycles simulated\n", (long long)simulated);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }
