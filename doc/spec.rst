@@ -1141,7 +1141,11 @@ model-tests                Units against double precision, tracker convergence,
 unit-tb-fft                Both transforms against the model, every output, at
                            every input rate, with resets
 unit-tb-tracker            Every Z value, update, estimate and mode against the
-                           model, and the update cycle budget
+                           model, and the update cycle budget, also from negative
+                           initial gains, at every m_g in both gears and with
+                           full-scale pilot errors that saturate the gain state
+unit-tb-tracker-corner     The gain step at S = +2^18, the one value of S
+                           beyond 19 bits
 unit-tb-sdram              Rows, prefetch checks, refresh, bandwidth, collisions
                            and single-domain resets against the SDRAM model
 mem-test                   Crossing library, index capture, SDRAM model checks

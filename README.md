@@ -91,16 +91,21 @@ check shows it.
    after a restart is shown only by the pair testbench (design review SI-11).
 5. The golden image is not built.
 6. The loop closes two symbols ahead with at least 78 cycles to spare at
-   w = 128 (specification 7.8): the tracker's update is 773 cycles against a
-   limit of 851.
+   w = 128 (specification 7.8), counted with the tracker's update at 773
+   cycles. The update time depends on the data and the shift fields. Pilot
+   errors at full scale take it to 795 cycles in the unit testbench, and a
+   trial with kp_phi, ki_phi, kp_tau, ki_tau and k_est at 15 took it to 832,
+   against a limit of 851. The threshold shifts have not been tried at their
+   widest.
 7. A front-end outage is not yet run through the carriers at the top level. The
    model continues the window sequence across a long fault where the RTL starts
    again from the playing symbol, and a carrier starting within six samples of a
    new record can take its position from a different record than the model.
-8. The tracker unit testbench does not reach a gain with a negative real part
-   or m_g above 9. A copy with the gain zero-extended passed it (the top-level
-   testbench caught it), and the RTL before the tracker's area pass overflowed
-   its gain-step sum for m_g of 10 or more, which no test saw.
+8. The tracker takes S of specification 7.2 as a 19-bit value, but both
+   components of E at -2^17 with negative pilot signs give S = +2^18. The
+   tracker then steps the gain by -2^18 instead of +2^18
+   (unit-tb-tracker-corner). The residual FFT keeps every pilot bin within
+   92,734, so the assembled design cannot reach this corner.
 9. Host crossing findings HC-10 and HC-11 are open: the routed delay of the
    status bus is bounded only by the whole-design report (4.49 ns from clk_proc
    to clk_mem at 93ce912, against 40 ns), and the holdover switch relies on
