@@ -1,3 +1,7 @@
+<!-- ======================================================================
+     README.md : tracker unit testbench cases and their faulty copies
+     ====================================================================== -->
+
 # Tracker unit testbench: negative gains, every m_g and full-scale steps
 
 The tracker unit testbench (`make unit-tb-tracker`) drove positive gains only,
