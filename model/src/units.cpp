@@ -331,12 +331,15 @@ TrackerOutput tracker_update(const TrackerState& state, const TrackerInput& in, 
     return out;
 }
 
+// a_avg shifted by up to 63 takes 111 bits, so the comparison is made in 128
+// bits. A 64-bit product wraps for shifts above 15 and passes entry whenever
+// the wrapped value falls below b_avg.
 bool estimate_passes_entry(const TrackerState& s, int t_enter) {
-    return s.a_avg * (int64_t(1) << t_enter) < s.b_avg;
+    return __int128(s.a_avg) * (__int128(1) << t_enter) < __int128(s.b_avg);
 }
 
 bool estimate_fails_exit(const TrackerState& s, int t_exit) {
-    return s.a_avg * (int64_t(1) << t_exit) >= s.b_avg;
+    return __int128(s.a_avg) * (__int128(1) << t_exit) >= __int128(s.b_avg);
 }
 
 // ---- 9 acquisition correlator -------------------------------------------------
