@@ -1146,6 +1146,11 @@ unit-tb-tracker            Every Z value, update, estimate and mode against the
                            full-scale pilot errors that saturate the gain state
 unit-tb-tracker-corner     The gain step at S = +2^18, the one value of S
                            beyond 19 bits
+unit-tb-tracker-budget     The update time against 851 cycles from the last
+                           pilot at 36 settings of CAR_LOOP and CAR_THRESH, every
+                           shift at 0 and at its widest among them, with the
+                           widest, narrow and zero pilot sums in every mode,
+                           bit for bit against the model
 unit-tb-sdram              Rows, prefetch checks, refresh, bandwidth, collisions
                            and single-domain resets against the SDRAM model
 mem-test                   Crossing library, index capture, SDRAM model checks

@@ -362,6 +362,14 @@ public:
     Expect expect;
     int cancel_entries = 0, cancel_exits = 0;
 
+    // last window, for callers that look at each update
+    std::function<void(int64_t)> observer;
+    int last_cycles = 0;
+    bool last_valid = false;
+    gy::TrackPhase last_phase = gy::TrackPhase::kFll;
+    int last_mode = 0;
+    gy::C64 last_q_phi, last_q_tau;
+
     // Build j, then check its spectrum
     void build(int64_t j, Tally& tally) {
         const auto gains = gy::used_gains(expect.state.gain_state);
@@ -454,8 +462,11 @@ public:
         }
         // upd_mode carries the window's decision. A symbol without a replica
         // leaves cancel at its own boundary, which the window cannot know yet.
+        // A carrier that enters cancel at that boundary stays in it for the
+        // symbol, as in the carrier model, because it was not in cancel when
+        // the boundary came.
         const int decided = mode_after;
-        if (!bench.records[j + 2].ok && mode_after == 3)
+        if (!bench.records[j + 2].ok && mode_next == 3 && mode_after == 3)
             mode_after = 2;
         expect.mode[j + 2] = mode_after;
 
@@ -507,8 +518,9 @@ public:
             ++tally.mode_wrong;
             if (tally.first_mode.empty()) {
                 char text[160];
-                std::snprintf(text, sizeof text, "window %lld: upd_mode %d against %d", (long long)j, bench.upd_mode,
-                              decided);
+                std::snprintf(text, sizeof text, "window %lld: upd_mode %d against %d, a_avg %lld b_avg %lld",
+                              (long long)j, bench.upd_mode, decided, (long long)out.next.a_avg,
+                              (long long)out.next.b_avg);
                 tally.first_mode = context_ + text;
             }
         }
@@ -517,6 +529,12 @@ public:
         tally.worst_cycles = std::max(tally.worst_cycles, cycles);
         if (cycles > (broken ? 10 : kBudget))
             ++tally.over_budget;
+        last_cycles = cycles;
+        last_valid = valid;
+        last_phase = in.phase;
+        last_mode = mode_now;
+        last_q_phi = valid ? out.Q_phi : gy::C64{};
+        last_q_tau = valid ? out.Q_tau : gy::C64{};
 
         expect.state = out.next;
         if (valid)
@@ -540,6 +558,8 @@ public:
         for (int64_t j = 0; j < symbols; ++j) {
             const int before = expect.mode[j + 1];
             const int after = window(j, stimulus, fll, conv, track);
+            if (observer)
+                observer(j);
             cancel_entries += before == 2 && after == 3;
             cancel_exits += before == 3 && after == 2;
             Tally& t = expect.valid_windows <= expect.loop.n_fll                         ? fll
@@ -586,16 +606,19 @@ private:
 int64_t simulated = 0;
 
 // ---- reports -------------------------------------------------------------------------
-void report(const char* name, const Tally& t) {
+// An untimed report leaves the update time to a check of its own.
+void report(const char* name, const Tally& t, bool timed = true) {
     check(t.builds > 0 && t.builds_exact == t.builds, "%s builds: %d of %d exact, %d of %d Z values wrong%s%s", name,
           t.builds_exact, t.builds, t.z_wrong, t.z_values, t.first_build.empty() ? "" : ", first ",
           t.first_build.c_str());
-    check(t.updates > 0 && t.updates_exact == t.updates && t.worst_cycles <= (broken ? 10 : kUpdateLimit),
-          "%s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, symbol %d), worst %d cycles from the "
-          "last pilot against %d%s%s",
-          name, t.updates_exact, t.updates, t.fields_wrong[0], t.fields_wrong[1], t.fields_wrong[2], t.fields_wrong[3],
-          t.fields_wrong[4], t.worst_cycles, kUpdateLimit, t.first_update.empty() ? "" : ", first ",
-          t.first_update.c_str());
+    char time[80] = "";
+    if (timed)
+        std::snprintf(time, sizeof time, ", worst %d cycles from the last pilot against %d", t.worst_cycles,
+                      kUpdateLimit);
+    check(t.updates > 0 && t.updates_exact == t.updates && (!timed || t.worst_cycles <= (broken ? 10 : kUpdateLimit)),
+          "%s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, symbol %d)%s%s%s", name,
+          t.updates_exact, t.updates, t.fields_wrong[0], t.fields_wrong[1], t.fields_wrong[2], t.fields_wrong[3],
+          t.fields_wrong[4], time, t.first_update.empty() ? "" : ", first ", t.first_update.c_str());
     check(t.updates > 0 && t.estimate_wrong == (broken ? -1 : 0) && t.mode_wrong == 0,
           "%s estimate and mode: %d estimate copies wrong, %d mode fields wrong%s%s", name, t.estimate_wrong,
           t.mode_wrong, t.first_mode.empty() ? "" : ", first ", t.first_mode.c_str());
@@ -799,20 +822,304 @@ void overflow_corner() {
     check(reach.s_high == 262144 && !broken, "S = 2^18 reach: S up to %lld", (long long)reach.s_high);
 }
 
+// ---- update time at every shift setting -----------------------------------------------
+// S at the four full-scale diagonals. Each saturates both components of V
+// whatever the gain, so Q_tau reaches 42 bits when every pilot takes one
+// diagonal, or when neighbours take opposite ones.
+constexpr PilotError kDiagonal[4] = {
+    {131071, 0, true, false},   // S ( 131071,  131071)
+    {0, 131071, true, false},   // S (-131071,  131071)
+    {-131072, 0, true, false},  // S (-131072, -131072)
+    {0, -131072, true, false},  // S ( 131072, -131072)
+};
+constexpr PilotError kQuiet = {0, 0, true, false};
+
+// S of (64, 64) and (-64, -64). Every m_g shifts them exactly, so a nudge and
+// its opposite bring a zero gain state back to zero.
+constexpr PilotError kNudge[2] = {{64, 0, true, false}, {-64, 0, true, false}};
+
+constexpr int kWidestSum = 42;  // bits of Q_tau with every V at full scale
+constexpr int kNarrowSum = 20;  // no CORDIC prescale at or below this
+
+PilotPlan every_pilot(const PilotError& e) {
+    PilotPlan plan;
+    plan.fill(e);
+    return plan;
+}
+
+PilotPlan alternate(const PilotError& even, const PilotError& odd) {
+    PilotPlan plan;
+    for (int p = 0; p < gy::kPilots; ++p)
+        plan[p] = p % 2 ? odd : even;
+    return plan;
+}
+
+int sum_bits(const gy::C64& q) {
+    const uint64_t m = uint64_t(std::max(std::llabs(q.re), std::llabs(q.im)));
+    int b = 0;
+    while (b < 64 && (m >> b) != 0)
+        ++b;
+    return b;
+}
+
+struct Shifts {
+    std::string name;
+    uint32_t loop, thresh;
+};
+
+uint32_t with_field(uint32_t word, int lsb, int width, uint32_t value) {
+    const uint32_t mask = ((1u << width) - 1) << lsb;
+    return (word & ~mask) | (value << lsb);
+}
+
+std::vector<Shifts> shift_settings() {
+    struct Field {
+        const char* name;
+        bool thresh;
+        int lsb, width;
+    };
+    const Field fields[] = {{"kp_phi", false, 0, 4},   {"ki_phi", false, 4, 4},   {"kp_tau", false, 8, 4},
+                            {"ki_tau", false, 12, 4},  {"k_fll", false, 16, 4},   {"m_conv", false, 20, 4},
+                            {"m_track", false, 24, 4}, {"k_est", false, 28, 4},   {"t_enter", true, 0, 6},
+                            {"t_exit", true, 8, 6}};
+    std::vector<Shifts> list{{"reset", kLoop, kThresh}};
+
+    // one field at either end
+    for (const Field& f : fields)
+        for (uint32_t value : {(1u << f.width) - 1, 0u}) {
+            Shifts shifts{std::string(f.name) + " " + std::to_string(value), kLoop, kThresh};
+            uint32_t& word = f.thresh ? shifts.thresh : shifts.loop;
+            word = with_field(word, f.lsb, f.width, value);
+            list.push_back(shifts);
+        }
+
+    // every field at one end
+    list.push_back({"all widest", 0xFFFFFFFF, 0x20003F3F});
+    list.push_back({"all widest, m_conv 0", 0xFF0FFFFF, 0x20003F3F});
+    list.push_back({"all widest, m_track 0", 0xF0FFFFFF, 0x20003F3F});
+    list.push_back({"all 0", 0x00000000, 0x20000000});
+
+    // mixed
+    list.push_back({"mixed 1", 0x0F0F0F0F, 0x20003F00});
+    list.push_back({"mixed 2", 0xF0F0F0F0, 0x2000003F});
+    list.push_back({"mixed 3", 0xF09F00FF, 0x20003F3F});
+    std::mt19937 draw(851);
+    for (int k = 1; k <= 8; ++k) {
+        const uint32_t loop = uint32_t(draw());
+        const uint32_t thresh = 0x20000000u | ((uint32_t(draw()) & 63) << 8) | (uint32_t(draw()) & 63);
+        list.push_back({"random " + std::to_string(k), loop, thresh});
+    }
+    return list;
+}
+
+struct BudgetCase {
+    const char* name;
+    int32_t gain_re, gain_im;
+    uint32_t sequence;
+    std::vector<PilotPlan> plans;  // empty for the echo case
+};
+
+std::vector<BudgetCase> budget_cases() {
+    const auto D = [](int t) { return every_pilot(kDiagonal[t]); };
+    const auto X = [](int t) { return alternate(kDiagonal[t], kDiagonal[(t + 2) % 4]); };
+    const PilotPlan Q = every_pilot(kQuiet);
+    const PilotPlan up = alternate(kNudge[0], kNudge[1]);
+    const PilotPlan down = alternate(kNudge[1], kNudge[0]);
+    std::vector<BudgetCase> cases;
+
+    // Widest sums through the frequency-locked part, converge, the gear
+    // change and track. Neighbours agree, so cancel is never entered.
+    cases.push_back({"full-scale", 32767, 32767, sequence_of(2, 3),
+                     {D(0), D(2), D(2), D(0), D(1), D(3), D(2), D(0), D(3), D(1), D(2), D(0)}});
+
+    // Opposite neighbours drive a_avg negative, so the first converge window
+    // enters cancel at any t_enter and the widest sums reach cancel.
+    cases.push_back({"full-scale alternating", 32767, 32767, sequence_of(2, 3),
+                     {D(0), D(2), X(0), X(1), X(0), D(1), Q, X(2), X(3), D(3), X(0), X(1), D(0), D(2)}});
+
+    // zero gain and zero error
+    cases.push_back({"zero sums", 0, 0, sequence_of(2, 3), std::vector<PilotPlan>(9, Q)});
+
+    // The nudges enter cancel and return the gains to zero, so window 5 has
+    // zero sums in cancel.
+    cases.push_back({"nudge", 0, 0, sequence_of(2, 3), {Q, up, up, down, Q, Q, down, up, Q, Q}});
+
+    // A gain of (125, 0) keeps Q_tau just inside 20 bits and Q_phi at (70, 0),
+    // while b_m still moves b_avg at k_est 15.
+    cases.push_back({"narrow sums", 125, 0, sequence_of(2, 1), std::vector<PilotPlan>(8, Q)});
+
+    cases.push_back({"echo", kChannelRe, kChannelIm, sequence_of(2, 3), {}});
+
+    // S of (c, c) on every pilot, c doubling from 1 to 2,048, takes a_avg from
+    // 2^-24 to 2^-2 of b_avg, so the threshold decision turns at a window that
+    // depends on the shift.
+    std::vector<PilotPlan> ramp{Q, Q};
+    for (int32_t c = 1; c <= 2048; c *= 2)
+        ramp.push_back(every_pilot(PilotError{c, 0, true, false}));
+    cases.push_back({"threshold ramp", 32767, 32767, sequence_of(2, 3), ramp});
+    return cases;
+}
+
+// Window classes: frequency-locked, converge, track and cancel
+constexpr int kClasses = 4;
+const char* const kClassNames[kClasses] = {"frequency-locked", "converge", "track", "cancel"};
+
+struct SettingTime {
+    int worst[kClasses] = {};
+    int worst_all = 0;
+    std::vector<int> worst_case;
+    bool widest[kClasses] = {}, zero[kClasses] = {}, narrow[kClasses] = {};
+    int gear_changes = 0;
+};
+
+void budget() {
+    const std::vector<Shifts> settings = shift_settings();
+    const std::vector<BudgetCase> cases = budget_cases();
+    const std::complex<double> channel(kChannelRe / 16384.0, kChannelIm / 16384.0);
+    Tally tally;
+    std::vector<SettingTime> times(settings.size());
+    for (SettingTime& time : times)
+        time.worst_case.assign(cases.size(), 0);
+    int measured = 0, over = 0, entries = 0;
+    int worst = -1;
+    std::string worst_context, wrong;
+
+    for (size_t k = 0; k < settings.size(); ++k) {
+        const Shifts& shifts = settings[k];
+        SettingTime& time = times[k];
+        for (size_t n = 0; n < cases.size(); ++n) {
+            const BudgetCase& c = cases[n];
+            const bool echo_case = c.plans.empty();
+            const int symbols = echo_case ? 12 : int(c.plans.size());
+            std::vector<PilotPlan> plans = c.plans;
+            std::map<int64_t, Record> records;
+            if (echo_case) {
+                for (int64_t j = 0; j < symbols + 2; ++j)
+                    records[j] = random_record();
+                records[5].ok = false;
+            } else {
+                plans.resize(symbols + 2, every_pilot(kQuiet));
+                records = planned_records(plans);
+            }
+
+            Setup setup;
+            setup.loop = shifts.loop;
+            setup.thresh = shifts.thresh;
+            setup.sequence = c.sequence;
+            setup.gain_init = gain_word(c.gain_re, c.gain_im);
+            char text[160];
+            std::snprintf(text, sizeof text, "CAR_LOOP 0x%08X CAR_THRESH 0x%08X (%s), %s", shifts.loop, shifts.thresh,
+                          shifts.name.c_str(), c.name);
+            const std::string context = text;
+            Run run(setup, std::move(records), context + ", ");
+
+            gy::TrackPhase previous = gy::TrackPhase::kFll;
+            run.observer = [&](int64_t j) {
+                const int cls = run.last_mode == 3 ? 3 : int(run.last_phase);
+                const int cycles = run.last_cycles;
+                ++measured;
+                if (cycles > (broken ? 10 : kUpdateLimit))
+                    ++over;
+                time.worst[cls] = std::max(time.worst[cls], cycles);
+                time.worst_all = std::max(time.worst_all, cycles);
+                time.worst_case[n] = std::max(time.worst_case[n], cycles);
+                if (cycles > worst) {
+                    worst = cycles;
+                    worst_context = context + ", window " + std::to_string(j) + " in " + kClassNames[cls];
+                }
+                if (!run.last_valid)
+                    return;
+
+                const int phi_bits = sum_bits(run.last_q_phi), tau_bits = sum_bits(run.last_q_tau);
+                time.widest[cls] |= tau_bits == kWidestSum;
+                time.zero[cls] |= phi_bits == 0 && tau_bits == 0;
+                time.narrow[cls] |= phi_bits > 0 && tau_bits > 0 && phi_bits <= kNarrowSum && tau_bits <= kNarrowSum;
+                if (cls == 2 && previous == gy::TrackPhase::kConverge)
+                    ++time.gear_changes;
+                previous = run.last_phase;
+            };
+
+            const int before = misses(tally);
+            if (echo_case)
+                run.play(symbols, echo([channel](int64_t) { return channel; }), tally);
+            else
+                run.play(symbols, planned_errors(plans), tally);
+            if (misses(tally) != before)
+                wrong += std::string(wrong.empty() ? "" : "; ") + context;
+            entries += run.cancel_entries;
+            simulated += run.bench.cycle();
+        }
+    }
+
+    report("budget", tally, false);
+    if (!wrong.empty())
+        std::printf("     budget runs with a mismatch: %s\n", wrong.c_str());
+    check(measured > 0 && over == 0,
+          "budget update time: %d of %d updates within %d cycles of the last pilot, worst %d cycles at %s", measured - over,
+          measured, kUpdateLimit, worst, worst_context.c_str());
+
+    std::string missing;
+    for (size_t k = 0; k < settings.size(); ++k) {
+        const SettingTime& time = times[k];
+        std::string gaps;
+        for (int cls = 0; cls < kClasses; ++cls) {
+            if (!time.widest[cls])
+                gaps += std::string(" widest ") + kClassNames[cls];
+            if (!time.zero[cls])
+                gaps += std::string(" zero ") + kClassNames[cls];
+            if (!time.narrow[cls])
+                gaps += std::string(" narrow ") + kClassNames[cls];
+        }
+        if (time.gear_changes == 0)
+            gaps += " gear change";
+        if (!gaps.empty())
+            missing += (missing.empty() ? "" : ",") + (" " + settings[k].name + ":" + gaps);
+    }
+    check(missing.empty() && !broken,
+          "budget reach: %zu settings, each with frequency-locked, converge, track and cancel windows at %d-bit, zero "
+          "and at most %d-bit pilot sums, and the gear change; %d entries to cancel%s%s",
+          settings.size(), kWidestSum, kNarrowSum, entries, missing.empty() ? "" : ", missing", missing.c_str());
+
+    std::printf("     %-22s %-10s  %-10s  %6s %8s %6s %6s %6s %6s\n", "setting", "CAR_LOOP", "CAR_THRESH", "locked",
+                "converge", "track", "cancel", "worst", "added");
+    for (size_t k = 0; k < settings.size(); ++k) {
+        const SettingTime& time = times[k];
+        std::printf("     %-22s 0x%08X  0x%08X  %6d %8d %6d %6d %6d %+6d\n", settings[k].name.c_str(), settings[k].loop,
+                    settings[k].thresh, time.worst[0], time.worst[1], time.worst[2], time.worst[3], time.worst_all,
+                    time.worst_all - times[0].worst_all);
+    }
+
+    size_t widest = 0;
+    while (widest + 1 < settings.size() && settings[widest].name != "all widest")
+        ++widest;
+    std::printf("     %-22s %6s %6s %6s\n", "case", "reset", "widest", "worst");
+    for (size_t n = 0; n < cases.size(); ++n) {
+        int worst_case = 0;
+        for (const SettingTime& time : times)
+            worst_case = std::max(worst_case, time.worst_case[n]);
+        std::printf("     %-22s %6d %6d %6d\n", cases[n].name, times[0].worst_case[n], times[widest].worst_case[n],
+                    worst_case);
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    bool corner = false;
+    bool corner = false, budget_sweep = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--break"))
             broken = true;
         if (!std::strcmp(argv[i], "--corner"))
             corner = true;
+        if (!std::strcmp(argv[i], "--budget"))
+            budget_sweep = true;
     }
 
     if (corner) {
         overflow_corner();
+    } else if (budget_sweep) {
+        budget();
     } else {
         nominal();
         negative_gains();
