@@ -150,6 +150,13 @@ module gy_track_alu #(
     assign need_y  = !(&ys[43:20]  || !(|ys[43:20]))  || (&ys[43:20]  && ys[19:0] == '0  && !sticky_y);
     assign is_zero = acc[20:0] == '0 && ys[20:0] == '0;
 
+    // ---- shift by four ----
+    // Taken while four or more shifts remain ahead of the last one, so the
+    // rounding carry still enters a single-bit step. No carry enters a wide
+    // step, and the sum then equals the accumulator.
+    logic shift_wide;
+    assign shift_wide = count[5:2] != '0;
+
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
@@ -168,11 +175,12 @@ module gy_track_alu #(
 
     // The select, inversion and carry of the adder are registered from the
     // next state, so the state decode stays off the carry chain. The carry
-    // of the last rounding shift is found one count early.
+    // of the last rounding shift is found one step early, at a count of one
+    // or four.
     logic shift_carry_next;
     always_comb begin
         case (state)
-            ST_SHIFT:  shift_carry_next = count == 6'd1 && rounding;
+            ST_SHIFT:  shift_carry_next = (count == 6'd1 || count == 6'd4) && rounding;
             ST_M_STEP: shift_carry_next = shift_amount == 6'd1;
             ST_E_SUB:  shift_carry_next = k_est == 4'd1;
             default:   shift_carry_next = 1'b0;
@@ -268,7 +276,7 @@ module gy_track_alu #(
             ST_E_SUB:   state_next = state_t'((k_est != '0) ? ST_SHIFT : ST_E_ADD);
             ST_E_ADD:   state_next = ST_NEXT;
             ST_T_LOAD:  state_next = ST_T_DEC;
-            ST_T_DEC:   state_next = ST_SHIFT;
+            ST_T_DEC:   state_next = state_t'((shift_amount != '0) ? ST_SHIFT : ST_T_CMP);
             ST_T_CMP:   state_next = ST_IDLE;
             default:    state_next = ST_IDLE;
         endcase
@@ -339,8 +347,9 @@ module gy_track_alu #(
                     end
                 end
 
-                // rnd(x, s) taken as ((x >> (s - 1)) + 1) >> 1
-                ST_SHIFT: count <= count - 6'd1;
+                // rnd(x, s) taken as ((x >> (s - 1)) + 1) >> 1, the count
+                // holding the shifts ahead of the last one
+                ST_SHIFT: count <= count - (shift_wide ? 6'd4 : 6'd1);
 
                 // ---- average update, avg + rnd(m - avg, k_est) ----
                 ST_E_SUB: begin
@@ -351,7 +360,7 @@ module gy_track_alu #(
                 // ---- threshold, a_avg <= (b_avg - 1) >> t ----
                 ST_T_DEC: begin
                     rounding <= 1'b0;
-                    count    <= shift_amount;
+                    count    <= shift_amount - 6'd1;
                 end
                 ST_T_CMP: begin
                     thr_pass <= !sum[51];
@@ -383,7 +392,9 @@ module gy_track_alu #(
                 acc <= sum;
             ST_A_NORM: if (need_shift) acc <= {sum[51], sum[51:1]};
             ST_M_STEP: acc <= {sum[51], sum[51:1]};
-            ST_SHIFT: if (count != '0 || rounding) acc <= {sum[51], sum[51:1]};
+            ST_SHIFT:
+                if (shift_wide) acc <= {{4{sum[51]}}, sum[51:4]};
+                else            acc <= {sum[51], sum[51:1]};
             default: ;
         endcase
     end
