@@ -145,9 +145,13 @@ module gy_track_alu #(
     // ---- normalization test ----
     // The bit length is taken on the unshifted magnitudes, so a value that
     // has reached -2^20 still needs a shift when only zeros were shifted out.
-    logic need_x, need_y, is_zero;
+    // The test of the next shift is made at bit 21 on the value before it,
+    // which lets the loop shift every cycle with the test still registered.
+    logic need_x, need_y, next_x, next_y, is_zero;
     assign need_x  = !(&acc[51:20] || !(|acc[51:20])) || (&acc[51:20] && acc[19:0] == '0 && !sticky_x);
     assign need_y  = !(&ys[43:20]  || !(|ys[43:20]))  || (&ys[43:20]  && ys[19:0] == '0  && !sticky_y);
+    assign next_x  = !(&acc[51:21] || !(|acc[51:21])) || (&acc[51:21] && acc[20:0] == '0 && !sticky_x);
+    assign next_y  = !(&ys[43:21]  || !(|ys[43:21]))  || (&ys[43:21]  && ys[20:0] == '0  && !sticky_y);
     assign is_zero = acc[20:0] == '0 && ys[20:0] == '0;
 
     // ---- shift by four ----
@@ -257,7 +261,7 @@ module gy_track_alu #(
             ST_A_LOAD:  state_next = ST_A_TEST;
             ST_A_TEST:  state_next = ST_A_NORM;
             ST_A_NORM:
-                if (need_shift)       state_next = ST_A_TEST;
+                if (need_shift)       state_next = ST_A_NORM;
                 else if (zero_vector) state_next = ST_NEXT;
                 else if (acc[51])     state_next = ST_A_NEG0;
                 else                  state_next = ST_A_ITER0;
@@ -328,9 +332,12 @@ module gy_track_alu #(
                 // ---- angle of (acc, ys) into z ----
                 ST_A_TEST: begin
                     need_shift  <= need_x || need_y;
-                    zero_vector <= is_zero;
+                    zero_vector <= is_zero && !(need_x || need_y);
                 end
-                ST_A_NORM:  step <= '0;
+                ST_A_NORM: begin
+                    need_shift <= need_shift && (next_x || next_y);
+                    step       <= '0;
+                end
                 ST_A_ITER2: step <= step + 4'd1;
 
                 // ---- constant product, 23 steps, then the rounding shift ----
