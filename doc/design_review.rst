@@ -247,8 +247,9 @@ replica-share-tb.
      - The update limit becomes 853 cycles after the last pilot (705 as
        built).
      - Met. With the wait of 1,026 cycles and the 3 cycles of the last
-       write and buffer status, the limit is 851 cycles (773 as built, 78
-       to spare at w = 128), corrected by SI-13.
+       write and buffer status, the limit is 851 cycles, corrected by
+       SI-13. The update is bounded at 755 cycles as built (specification
+       7.8), 96 to spare at w = 128.
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame

@@ -281,6 +281,10 @@ Offset  Name            Access  Reset        Content
 CAR_PIN and CAR_PRES hold bits 33:2 of the power averages of the
 specification (section 6.5).
 
+Every value of the CAR_LOOP and CAR_THRESH fields is allowed. The shifts that
+they set change the tracker's update time, and at their worst values the
+update stays within the bound of specification section 7.8.
+
 6.3 Monitors and watchdog
 -------------------------
 

@@ -524,8 +524,8 @@ The budget below counts processing cycles from the first sample of symbol m's
 prefix, as built. Every pilot bin leaves the residual FFT at an output position
 between 258 and 509, so the tracker starts its pass about 570 cycles after the
 window's last sample, before the flush is complete. The update time is the
-tracker's measured worst case of 773 cycles, and the tracker writes the first Z
-of m+2 into the frame store 17 cycles after it. The frame is ready a cycle
+bound of 755 cycles derived below, and the tracker writes the first Z of m+2
+into the frame store 17 cycles after it. The frame is ready a cycle
 later. It then waits at most 1,026 cycles for the shared engine, which is the
 other carrier's frame (1,024) when both became ready together, after the two
 cycles that restart an engine stopped inside a frame. The first input follows
@@ -540,21 +540,58 @@ Step                                        w = 16      w = 64      w = 128
 ==========================================  ==========  ==========  ==========
 Last residual sample of window m            4,160       4,352       4,608
 Last pilot out of the FFT                   4,730       4,922       5,178
-Updates of 7.5 complete                     5,503       5,695       5,951
-First Z of m+2 in the frame store           5,520       5,712       5,968
-Replica IFFT start after the longest wait   6,548       6,740       6,996
+Updates of 7.5 complete                     5,485       5,677       5,933
+First Z of m+2 in the frame store           5,502       5,694       5,950
+Replica IFFT start after the longest wait   6,530       6,722       6,978
 Replica IFFT of m+2, latest start           7,074       7,074       7,074
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Spare after the longest wait                526         334         78
+Spare after the longest wait                544         352         96
 ==========================================  ==========  ==========  ==========
 
-The spare is 590 - 4w cycles, so the loop closes two symbols ahead for every w
-from 16 to 128 with at least 78 cycles to spare. The update must therefore
-stay within 851 cycles of the last pilot, and at 800 cycles it would leave 51.
+The spare is 608 - 4w cycles, so the loop closes two symbols ahead for every w
+from 16 to 128 with at least 96 cycles to spare. The update must therefore
+stay within 851 cycles of the last pilot.
+
+The update time depends on the loop registers and the pilot sums, and it is
+bounded state by state from the tracker's sequencer and serial unit. The pass
+and the steps around it take a fixed number of cycles. In the serial unit every
+rounding shift rnd(x, s) and the floor shift of the threshold move four bits a
+cycle while four or more remain ahead of the last bit, and one bit a cycle
+after that. A shift by s therefore takes f(s) = floor((s - 1) / 4) + ((s - 1)
+mod 4) + 1 cycles, and none for s = 0. Because f is not monotonic (f(16) = 7,
+f(17) = 5), the worst value of a field is not always its widest. The
+normalization of an angle shifts one bit a cycle, at most 23 bits for the
+43-bit Q_tau and 6 for the 26-bit Q_phi of 7.3, and a vector with a negative
+real part takes the three cycles of the negation. The bound is listed below,
+each step at its worst field and data.
+
+==========================================  ==================  ======
+Step                                        Worst case          Cycles
+==========================================  ==================  ======
+Pilot count, readiness and setup                                5
+Pass, 72 frames of 6 cycles                                     432
+Start of the serial unit                                        1
+Angle of Q_tau, 56 + s                      s = 23              79
+Position step, 25 + f(kp_tau + 2)           kp_tau = 14         32
+Rate step, 25 + f(ki_tau + 2)               ki_tau = 14         32
+Angle of Q_phi, 56 + s                      s = 6               62
+Phase step, 25 + f(kp_phi)                  kp_phi = 12 or 15   31
+Frequency step, 25 + f(16 + k)              k = 12 or 15        35
+Averages, 2 (5 + f(k_est))                  k_est = 12 or 15    22
+Threshold, 4 + f(t)                         t = 60 or 63        22
+Done and update                                                 2
+Total                                                           755
+==========================================  ==================  ======
+
+The frequency step takes k = ki_phi, or k_fll in the frequency-locked part.
+That part leaves out the phase step, the averages and the threshold, and is
+bounded at 681 cycles. At the reset values of CAR_LOOP and CAR_THRESH the bound
+is 728 cycles, and the tracker unit testbench measures at most 709.
+
 From its first Z a build needs at most 3,134 cycles to be complete in the
 buffer (1 + 1,026 + 1 + 2,103 + 3), which the pair testbench measures. The
-top-level testbench reports at least 3,234 cycles from the first Z to the first
-fetch, which leaves 92 against the completion 8 cycles before the
+top-level testbench reports at least 3,278 cycles from the first Z to the first
+fetch, which leaves 136 against the completion 8 cycles before the
 fetch.
 
 The wait is bounded by one frame because a frame can only queue behind the
@@ -1035,7 +1072,7 @@ Unit                             Count  LUT positions  FF     EBR  DSP  Estimate
 ===============================  =====  =============  =====  ===  ===  ========
 Residual FFT                     4      3,358          2,887  10   16   3,200
 Replica IFFT, one per pair       2      4,431          3,276  10   12   3,200
-Tracker                          4      4,469          2,011  8    4    2,400
+Tracker                          4      4,549          2,011  8    4    2,400
 Replica path and subtractor      4      3,145          2,459  7    12   2,100
 Replica buffer and frame store   4      687            353    5    0
 Index capture, SDRAM             1      2,283          1,739  5    0    3,500
@@ -1076,9 +1113,10 @@ synthesized to 39,870 LUT positions, 34,678 flip-flops, 50 EBR and 58
 multipliers, against 44,916, 40,676, 52 and 66 for two carriers with their own
 engines, before the later passes on the engines. The frame stores take 8 of the
 12 EBR that the engines free. A frame waits at most 1,026 cycles from ready to
-its grant, which leaves 78 cycles at w = 128 and sets the update limit at 851
-cycles after the last pilot (section 7.8). Sharing the residual FFT as well, or
-a tracker between two carriers, does not fit the budget of section 7.8.
+its grant, which sets the update limit at 851 cycles after the last pilot and
+leaves 96 cycles at w = 128 with the tracker's update at its bound of 755
+(section 7.8). Sharing the residual FFT as well, or a tracker between two
+carriers, does not fit the budget of section 7.8.
 
 Four multipliers remain free. The W16 rotation of stage 7 in the replica IFFTs
 would need eight, and the W8 rotations two per stage.

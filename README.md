@@ -60,7 +60,7 @@ were made at commit 03a3c88, and the model has not changed since.
 | Every port with its pin and I/O standard | Met | 83 balls checked against the package database (pins-check) |
 | About 52,600 LUTs | Not met | 69,616 logic cells (83%), 44,530 flip-flops, 147 EBR and 152 multipliers at 6bc94c9, 32% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
 | Every clock met on a well-filled device | Met once, on the previous netlist | 93ce912, seed 1: clk_proc 82.05 MHz against 80, every other clock met, 93% of the logic cells; hold not checked; no second seed has completed, and 6bc94c9 has not been routed to its end (`runs/pnr-first`) |
-| Unit timing out of context, a third above the clock | Met | FFT 143 to 162 MHz by setting, tracker 116.8 and 114.6 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier without its shared IFFT 114.4 and 114.8 MHz (`runs/ooc-carrier`, at 17dc929) |
+| Unit timing out of context, a third above the clock | Met | FFT 143 to 162 MHz by setting, tracker 116.8 and 116.2 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier without its shared IFFT 114.4 and 114.8 MHz (`runs/ooc-carrier`, at 17dc929) |
 | Doppler-rate release | Not started | |
 
 ## Known issues
@@ -71,7 +71,7 @@ check shows it.
 1. The design is 32% above the estimate of 52,600 LUTs. Every unit had an area
    pass that kept the arithmetic bit-exact, and two replica IFFTs are shared
    between carrier pairs (specification section 15). The transforms are still
-   3,358 to 4,431 LUT positions against 3,200 and the tracker 4,469 against
+   3,358 to 4,431 LUT positions against 3,200 and the tracker 4,549 against
    2,400, most of it in carry chains of the exact arithmetic.
 2. Place and route completed once, on 93ce912 and seed 1, with every clock met
    but only 0.31 ns of slack on clk_proc, in an unregistered read of the
@@ -90,38 +90,31 @@ check shows it.
    carrier while the other of its pair runs, and the shared IFFT's wait bound
    after a restart is shown only by the pair testbench (design review SI-11).
 5. The golden image is not built.
-6. The loop closes two symbols ahead with at least 78 cycles to spare at
-   w = 128 (specification 7.8), counted with the tracker's update at 773
-   cycles. The update time depends on the data and the shift fields. Pilot
-   errors at full scale take it to 795 cycles in the unit testbench, and a
-   trial with kp_phi, ki_phi, kp_tau, ki_tau and k_est at 15 took it to 832,
-   against a limit of 851. The threshold shifts have not been tried at their
-   widest.
-7. A front-end outage is not yet run through the carriers at the top level. The
+6. A front-end outage is not yet run through the carriers at the top level. The
    model continues the window sequence across a long fault where the RTL starts
    again from the playing symbol, and a carrier starting within six samples of a
    new record can take its position from a different record than the model.
-8. The tracker takes S of specification 7.2 as a 19-bit value, but both
+7. The tracker takes S of specification 7.2 as a 19-bit value, but both
    components of E at -2^17 with negative pilot signs give S = +2^18. The
    tracker then steps the gain by -2^18 instead of +2^18
    (unit-tb-tracker-corner). The residual FFT keeps every pilot bin within
    92,734, so the assembled design cannot reach this corner.
-9. Host crossing findings HC-10 and HC-11 are open: the routed delay of the
+8. Host crossing findings HC-10 and HC-11 are open: the routed delay of the
    status bus is bounded only by the whole-design report (4.49 ns from clk_proc
    to clk_mem at 93ce912, against 40 ns), and the holdover switch relies on
    PLL_F's VCO running on without a reference, which is not confirmed against a
    data sheet. clk_mem met 137.5 MHz out of context after the host fixes, 3%
    above its 133 MHz target.
-10. The tracker saturates the position-rate step to 32 bits, where the model
-    saturates only the rate itself. The two differ only for a slope error far
-    beyond tracking.
-11. The watchdog's restart request is not connected to the carriers.
-12. The SDRAM outputs use fabric flip-flops, which leave an assumed 0.5 ns of
+9. The tracker saturates the position-rate step to 32 bits, where the model
+   saturates only the rate itself. The two differ only for a slope error far
+   beyond tracking.
+10. The watchdog's restart request is not connected to the carriers.
+11. The SDRAM outputs use fabric flip-flops, which leave an assumed 0.5 ns of
     setup at the part; I/O registers would give about 2.5 ns.
-13. The PLL limits used (PFD 3.125 to 400 MHz, VCO 400 to 800 MHz) were not
+12. The PLL limits used (PFD 3.125 to 400 MHz, VCO 400 to 800 MHz) were not
     confirmed against a device data sheet, and nextpnr does not report the skew
     between global clock networks.
-14. Single-domain resets are tested in mid-traffic at unit level (host, memory,
+13. Single-domain resets are tested in mid-traffic at unit level (host, memory,
     I/O, shared IFFT pair) but not yet at the top level.
 
 ## Layout
