@@ -1,3 +1,7 @@
+<!-- ======================================================================
+     README.md : tracker out-of-context runs and their figures
+     ====================================================================== -->
+
 # Tracker out-of-context implementation
 
 The tracker of one carrier (gy_track) is placed and routed alone with `make
@@ -434,3 +438,87 @@ While V was being narrowed, a copy with the gain zero-extended in V passed the
 unit testbench 14 of 14. The top-level testbench failed it at once (82,236 of
 92,605 replica samples of carrier 1 wrong), which suggests that the unit
 testbench never reaches a negative real part of the gain.
+
+## 8 Update time of the serial unit
+
+The tracker's update must complete within 851 cycles of the last pilot
+(specification 7.8). The unit testbench measured 773 cycles at the reset
+values and 795 with full-scale pilot errors, but the serial unit shifted its
+accumulator one bit a cycle for every rounding and threshold shift, and its
+angle normalization took two cycles a bit. With every field at its worst and
+the longest normalization, the unit ran 458 cycles, which put the update at
+898 cycles after the last pilot.
+
+Two changes bring it under the limit. At 41619df the rounding and threshold
+shifts take four bits a cycle while four or more remain ahead of the last
+bit, then single bits, so the rounding carry still enters a one-bit step. At
+3071f6d the normalization shifts every cycle and registers the test of the
+next shift with each shift, made at bit 21 on the value before it, so the
+test still sits in a register ahead of the shift enables. Specification 7.8
+derives the bound of 755 cycles state by state.
+
+Each new unit was run cycle for cycle against the unit of 955d5dd in a
+Verilator harness in the build area. It ran 50,000 updates with random and
+corner pilot sums (zero vectors, negative powers of two that reach the sticky
+test, full-scale Q_tau and Q_phi) and fields at random, at 0, 14 and 15, and
+thresholds at 0 and 63. No result, strobe, average or threshold decision
+differed. The worst case came at the field values of the bound, 316 cycles
+from start to done, which is the 315 states of the bound and the registered
+done. The harness failed on four broken copies: the rounding carry found only
+at a count of one, the sticky bit left out of the next-shift test, the zero
+flag taken while a shift was still needed, and the threshold count one too
+high. It is not a make target.
+
+The steps are compared in the table below. LUT positions are LUT4 + 2 x CCU2C
++ DPR16X4 from `synth_ecp5 -nowidelut`, and the frequencies come from `make
+track-ooc` on seeds 1 and 2. The bound is that of specification 7.8 for each
+unit, and the last two columns are the unit testbench's worst update at the
+reset values and with full-scale pilot errors. Every commit kept 8 DP16KD and
+4 MULT18X18D.
+
+| Commit  | Step                                  |  LUT4 | CCU2C | DPR16X4 | LUT pos. |    FF | Seed 1 MHz | Seed 2 MHz | Bound | Reset values | Full scale |
+|---------|---------------------------------------|------:|------:|--------:|---------:|------:|-----------:|-----------:|------:|-------------:|-----------:|
+| 955d5dd | Start, measured again                 | 3,164 |   632 |      41 |    4,469 | 2,011 |      116.8 |      114.6 |   898 |          773 |        795 |
+| 41619df | Shifts of four bits                   | 3,241 |   632 |      41 |    4,546 | 2,011 |      111.7 |      117.1 |   784 |          722 |        743 |
+| 3071f6d | Normalization one bit a cycle         | 3,246 |   631 |      41 |    4,549 | 2,011 |      116.8 |      116.2 |   755 |          709 |        719 |
+| Target  |                                       |       |       |         |    3,200 | 2,200 |        107 |        107 |   851 |          851 |        851 |
+
+The final `make track-ooc`, at 3071f6d, gave the result below. The
+TRELLIS_COMB count is over its limit as before.
+
+```
+/var/cache/trkalu-build/track/ooc/seed1/report.json  clk_proc  116.8 MHz against 107 MHz  met
+/var/cache/trkalu-build/track/ooc/seed1/report.json  TRELLIS_COMB   5066 against  2400  OVER
+/var/cache/trkalu-build/track/ooc/seed1/report.json  DP16KD            8 against     8  fits
+/var/cache/trkalu-build/track/ooc/seed1/report.json  MULT18X18D        4 against     4  fits
+/var/cache/trkalu-build/track/ooc/seed2/report.json  clk_proc  116.2 MHz against 107 MHz  met
+4 passed, 1 failed
+```
+
+The critical path on both seeds runs from the product registers of the pass
+into the Z registers, as it did before, and not through the serial unit.
+
+```
+Info:   clk-to-q  0.40  0.40 Source mul_p1_TRELLIS_FF_Q_16.Q
+Info:                          Sink z_re_TRELLIS_FF_Q_3.M
+```
+
+The 80 positions are mostly the third leg of the accumulator's input select
+on 52 bits. The wide shift takes the sum rather than the accumulator, because
+that cost 37 positions less. A registered flag for the wide step saved
+nothing. A normalization of four bits a step, with a second wide leg on y,
+was 48 positions larger than the one-bit loop and 11 cycles faster, and was
+not kept. The unit synthesized alone grew from 1,010 to 1,109 positions.
+
+`make track-lint` passed 3 of 3 and `make unit-tb-tracker` 26 of 26 on both
+commits, `make unit-tb-tracker-corner` still fails only its build check (4,200
+of 8,192 Z values wrong, first symbol 3 bin 1: (-17, -3) against (17, 3)), and
+`make unit-tb-tracker-break` fails 30 of 30 checks. The top-level testbench
+(`make top-tb`) passed 92 of 92 at 3071f6d. Its least distance from the first
+Z to the first fetch grew from 3,234 to 3,278 cycles, and the least hold
+margin stayed at 1,133. The first top-tb attempt failed in all four cases
+before simulation, because the run script is handed `$(CURDIR)/$(BUILD)`
+paths and BUILD was given as an absolute path. It passed with the same build
+folder given relative to the checkout.
+
+Hold was not examined, and the whole design was not placed and routed again.
