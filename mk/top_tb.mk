@@ -54,19 +54,19 @@ top-tb-build:
 	@mkdir -p $(TOP_BUILD)
 	@hash=$$( (echo "$(TOP_VERILATOR)"; cat $(TOP_MODELS) $(TOP_RTL) $(TOP_TB) $(wildcard rtl/tables/*.mem rtl/replica/*.mem)) \
 	    | sha1sum | cut -c1-16); \
-	obj=$(TOP_BUILD)/obj-$$hash; \
+	obj=$(abspath $(TOP_BUILD))/obj-$$hash; \
 	if [ ! -x $$obj/Vtb_top ]; then \
 	    echo "top-tb: building the simulator in $$obj"; \
 	    $(TOP_VERILATOR) -Mdir $$obj $(TOP_MODELS) $(TOP_RTL) tb/top/tb_top.sv > $(TOP_BUILD)/verilate.log 2>&1 \
 	        || { tail -20 $(TOP_BUILD)/verilate.log; echo "FAIL  top-tb: simulator does not build"; echo "0 passed, 1 failed"; exit 1; }; \
 	else echo "top-tb: simulator cached in $$obj"; fi; \
-	mkdir -p $(TOP_BUILD)/sim && ln -sf $(CURDIR)/$$obj/Vtb_top $(TOP_SIM)
+	mkdir -p $(TOP_BUILD)/sim && ln -sf $$obj/Vtb_top $(TOP_SIM)
 
 # ---- runs ----------------------------------------------------------------------
 define top_run
 	@mkdir -p $(TOP_BUILD)/run
-	@printf '%s\n' $(1) | TOP_BUILD=$(TOP_BUILD) TOP_SIM=$(CURDIR)/$(TOP_SIM) TOP_REPLAY=$(CURDIR)/$(TOP_REPLAY) \
-	    MODEL_BIN=$(CURDIR)/$(MODEL_BIN) xargs -P $(TOP_JOBS) -I{} sh -c 'sh tb/top/run_case.sh {} > $(TOP_BUILD)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
+	@printf '%s\n' $(1) | TOP_BUILD=$(TOP_BUILD) TOP_SIM=$(abspath $(TOP_SIM)) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
+	    MODEL_BIN=$(abspath $(MODEL_BIN)) xargs -P $(TOP_JOBS) -I{} sh -c 'sh tb/top/run_case.sh {} > $(TOP_BUILD)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
 	passed=0; failed=0; \
 	for line in $(1); do \
 	    name=$$(echo $$line | cut -d' ' -f1); out=$(TOP_BUILD)/run/$$name.out; \
@@ -128,8 +128,8 @@ top-coverage: $(TOP_REPLAY) $(MODEL_BIN)
 	@$(MAKE) --no-print-directory top-tb-build TOP_BUILD=$(TOP_COVERAGE) \
 	    TOP_VERILATOR="$(TOP_VERILATOR) --coverage-line"
 	@rm -rf $(TOP_COVERAGE)/run; mkdir -p $(TOP_COVERAGE)/run
-	@printf '%s\n' $(TOP_CASES) | TOP_BUILD=$(TOP_COVERAGE) TOP_SIM=$(CURDIR)/$(TOP_COVERAGE)/sim/Vtb_top \
-	    TOP_REPLAY=$(CURDIR)/$(TOP_REPLAY) MODEL_BIN=$(CURDIR)/$(MODEL_BIN) xargs -P $(TOP_JOBS) -I{} \
+	@printf '%s\n' $(TOP_CASES) | TOP_BUILD=$(TOP_COVERAGE) TOP_SIM=$(abspath $(TOP_COVERAGE)/sim/Vtb_top) \
+	    TOP_REPLAY=$(abspath $(TOP_REPLAY)) MODEL_BIN=$(abspath $(MODEL_BIN)) xargs -P $(TOP_JOBS) -I{} \
 	    sh -c 'sh tb/top/run_case.sh {} +verilator+coverage+file+coverage.dat \
 	           > $(TOP_COVERAGE)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
 	missing=0; data=""; \
@@ -200,6 +200,6 @@ top-gate: synth $(TOP_REPLAY) $(MODEL_BIN)
 	        || { tail -20 $(TOP_GATE)/verilate.log; echo "FAIL  top-gate: netlist simulator does not build"; \
 	             echo "0 passed, 1 failed"; exit 1; }; \
 	    echo "top-gate: netlist simulator built in $$(( $$(date +%s) - start )) s"; fi
-	@TOP_GATE=$(TOP_GATE) RTL_SIM=$(CURDIR)/$(TOP_GATE)/rtl/sim/Vtb_top GATE_SIM=$(CURDIR)/$(TOP_GATE)/obj/Vtb_top \
-	    TOP_REPLAY=$(CURDIR)/$(TOP_REPLAY) MODEL_BIN=$(CURDIR)/$(MODEL_BIN) PYTHON=$(PYTHON) \
+	@TOP_GATE=$(TOP_GATE) RTL_SIM=$(abspath $(TOP_GATE)/rtl/sim/Vtb_top) GATE_SIM=$(abspath $(TOP_GATE)/obj/Vtb_top) \
+	    TOP_REPLAY=$(abspath $(TOP_REPLAY)) MODEL_BIN=$(abspath $(MODEL_BIN)) PYTHON=$(PYTHON) \
 	    sh tb/top/run_gate.sh $(TOP_GATE_CASE) $(TOP_GATE_SEED) $(TOP_GATE_STOP)

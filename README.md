@@ -46,7 +46,9 @@ ec7e316 (make ci from a fresh clone with an empty HOME: 31 passed, 0 failed, no
 known miss, 10 min 19 s). The whole-design place and route that completed was
 made on commit 93ce912, which differs from ec7e316 in the transforms' constant
 stages, the host port and the prefetch output register. The model's figures
-were made at commit 03a3c88, and the model has not changed since.
+were made at commit 03a3c88. The model has changed since only in the
+threshold comparison, which wrapped for t_enter or t_exit above 15 (6f9aec9).
+The long runs use 10 and 8, so their figures stand.
 
 | Requirement | Status | Figure and run |
 |---|---|---|

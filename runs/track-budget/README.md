@@ -90,7 +90,24 @@ which removed the remaining two mode mismatches (echo case, t_enter 17 and 49).
 ## 4 Not checked
 
 The update time was not measured with w or the window offset varied, nor with
-the register set changed while a window was in progress. The cycle budget of
-specification 7.8 still assumes 773 cycles. `make unit-tb-tracker-break` fails
+the register set changed while a window was in progress. `make unit-tb-tracker-break` fails
 35 of 35 checks, the five of this target among them. unit-tb-tracker (26
 checks) and model-tests pass after the model change, and top-tb was not rerun.
+
+## 5 After the serial-shift change
+
+The serial unit now shifts four bits a cycle in its rounding and threshold
+shifts and one bit a cycle in the angle normalization (runs/ooc-track section
+8), and specification 7.8 bounds the update at 755 cycles from its state
+machine. On commit 312ceb0 the same target passes, and it is no longer a known
+miss.
+
+```
+ok   budget update time: 2844 of 2844 updates within 851 cycles of the last pilot, worst 745 cycles at CAR_LOOP 0xFFFFFFFF CAR_THRESH 0x20003F3F (all widest), full-scale, window 2 in converge
+5 passed, 0 failed
+```
+
+| Setting and data | Before, cycles | After, cycles |
+|---|---:|---:|
+| Every field at its widest, full-scale | 889 | 745 |
+| Bound from the state machine | 898 | 755 |
