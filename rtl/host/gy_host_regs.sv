@@ -312,15 +312,23 @@ module gy_host_regs
 
     assign fault_clear = (write_global && write_offset == REG_FAULT) ? write_data[FAULT_BITS-1:0] : '0;
 
+    // The interrupt is deasserted from configuration, as the global set/reset
+    // leaves its register, and not only from the first reset edge.
+    /* verilator lint_off PROCASSINIT */
+    logic irq_q = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     always_ff @(posedge clk) begin
         if (rst) begin
             fault <= '0;
-            irq_n <= 1'b1;
+            irq_q <= 1'b1;
         end else begin
             fault <= (fault & ~fault_clear) | fault_set;
-            irq_n <= !(|(fault & irq_mask));
+            irq_q <= !(|(fault & irq_mask));
         end
     end
+
+    assign irq_n = irq_q;
 
     // ---- event counters ----------------------------------------------------
     // IDX_RECORDS, IDX_ERRORS and PREFETCH_MISS are kept in the readback
