@@ -166,11 +166,12 @@ module residual_feed (
   logic        tag_pass [4];
 
   // The input is the 12-bit residual, which cannot reach the saturation
-  // limits of any stage. Both W16 rotations run on multipliers.
+  // limits of any stage. Both W16 rotations stay in carry chains,
+  // because full multiplier rows congest the routing around them.
   fft1024 #(
     .INVERSE      (1'b0),
     .SATURATE     (1'b0),
-    .CONSTANT_DSP (10'h088)
+    .CONSTANT_DSP (10'h000)
   ) fft (
     .clk       (clk),
     .rst       (rst),
