@@ -1065,12 +1065,12 @@ multipliers. The units as built are listed below per instance, in LUT positions
 (LUT4 plus two for each carry cell plus the distributed RAMs), from synthesis of
 each unit alone as recorded in runs/ (ooc-fft, ooc-track, ooc-carrier,
 ifft-share, host-area, io-clocks). The multiplier and block RAM counts are
-those of the whole-design netlist at commit 6bc94c9.
+those of the whole-design netlist at commit 14c33ff.
 
 ===============================  =====  =============  =====  ===  ===  ========
 Unit                             Count  LUT positions  FF     EBR  DSP  Estimate
 ===============================  =====  =============  =====  ===  ===  ========
-Residual FFT                     4      3,358          2,887  10   16   3,200
+Residual FFT                     4      4,960          3,573  10   8    3,200
 Replica IFFT, one per pair       2      4,431          3,276  10   12   3,200
 Tracker                          4      4,549          2,011  8    4    2,400
 Replica path and subtractor      4      3,145          2,459  7    12   2,100
@@ -1081,12 +1081,12 @@ Host registers                   1      1,648          2,264  2    0    1,200
 Correlator                       1      not built                       2,500
 ===============================  =====  =============  =====  ===  ===  ========
 
-The whole design synthesizes to 35,601 LUT4, 12,820 carry cells, 472
-distributed RAMs, 44,530 flip-flops, 147 EBR and 152 multipliers, which nextpnr
-packs into 69,616 logic cells, 83% of the device. This is 32% above the
+The whole design synthesizes to 39,306 LUT4, 14,389 carry cells, 472
+distributed RAMs, 47,350 flip-flops, 147 EBR and 120 multipliers, which nextpnr
+packs into 76,971 logic cells, 92% of the device. This is 46% above the
 estimate without the correlator, which is not built. The transforms keep exact
 rounding at every stage and most of their cells are carry chains, so each
-engine stays above the estimate even with its W16 rotations on multipliers. The
+engine stays above the estimate. The
 tracker and the replica path carry the wide symbol and position arithmetic of
 sections 6 and 7. The residual FFTs need no saturation, because the bound of
 section 5.3 keeps every stage inside 18 bits.
@@ -1105,7 +1105,14 @@ d995018  Before the steps                            104,843      85,871  110  1
 6bc94c9  W16 rotations on multipliers, both stages   69,616       44,530  147  152
          of the residual FFTs and stage 3 of the
          replica IFFTs, and the host crossing fixes
+14c33ff  Residual FFT W16 rotations in carry chains  76,971       47,350  147  120
 =======  ==========================================  ===========  ======  ===  ===
+
+The netlists with 152 multipliers did not finish routing in any run,
+and their congestion was highest on the three rows of multipliers, which had to
+take the inputs and outputs of nearly every multiplier. With the residual FFTs'
+rotations back in carry chains the design routed with every clock met
+(runs/pnr-first). Routability is bought with 7,355 logic cells.
 
 One replica IFFT per pair of carriers is built (section 6.2) and saves two
 engines in all. One pair alone, two carriers with their shared engine,
@@ -1118,8 +1125,8 @@ leaves 96 cycles at w = 128 with the tracker's update at its bound of 755
 (section 7.8). Sharing the residual FFT as well, or a tracker between two
 carriers, does not fit the budget of section 7.8.
 
-Four multipliers remain free. The W16 rotation of stage 7 in the replica IFFTs
-would need eight, and the W8 rotations two per stage.
+36 multipliers remain free. Stage 3 of the replica IFFTs keeps its W16
+rotation on multipliers.
 
 16 Assumed figures
 ==================

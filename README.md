@@ -42,10 +42,12 @@ from committed files.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and from CI on commit
-ec7e316 (make ci from a fresh clone with an empty HOME: 31 passed, 0 failed, no
-known miss, 10 min 19 s). The whole-design place and route that completed was
-made on commit 93ce912, which differs from ec7e316 in the transforms' constant
-stages, the host port and the prefetch output register. The model's figures
+41f1bdd (make ci from a fresh clone with an empty HOME: 32 passed, 0 failed,
+one known miss, 12 min 29 s). The whole-design place and route that last
+completed was made on commit d5b7f0e, whose RTL differs from main only by the
+power-up value of the interrupt register (fe364a0). That change moves synthesis
+by 54 LUT4 and 16 carry cells, so the netlist of main itself has not been
+routed. The model's figures
 were made at commit 03a3c88. The model has changed since only in the
 threshold comparison, which wrapped for t_enter or t_exit above 15 (6f9aec9).
 The long runs use 10 and 8, so their figures stand.
@@ -53,15 +55,15 @@ The long runs use 10 and 8, so their figures stand.
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier (model) | Met | 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (`runs/model-30db`) |
-| RTL bit for bit against the model on short frames | Met on the CI cases | top-tb: every output and replica sample of four carriers on four clock seeds, with index-bus stalls and a cut, 92 passed, 0 failed |
+| RTL bit for bit against the model on short frames | Met on the CI cases | top-tb: every output and replica sample of four carriers on four clock seeds, with index-bus stalls and a cut, 92 passed, 0 failed; the netlist of fe364a0 equals the RTL on every trace of one case (`runs/gate-smoke`) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.98 samples on every carrier, unchanged through relocks, single-domain resets and every top-level run (`runs/io-clocks`, top-tb) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met at the I/O path | Holdover within 16 word clocks, output clock continuous through the outage and the return (`runs/io-clocks`); not yet run through the carriers |
 | Reacquisition without the host | Model only | Model tests dr6_reacquire; the correlator is not built in RTL |
 | Golden image | Open | Not built |
 | Every port with its pin and I/O standard | Met | 83 balls checked against the package database (pins-check) |
-| About 52,600 LUTs | Not met | 69,616 logic cells (83%), 44,530 flip-flops, 147 EBR and 152 multipliers at 6bc94c9, 32% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
-| Every clock met on a well-filled device | Met once, on the previous netlist | 93ce912, seed 1: clk_proc 82.05 MHz against 80, every other clock met, 93% of the logic cells; hold not checked; no second seed has completed, and 6bc94c9 has not been routed to its end (`runs/pnr-first`) |
+| About 52,600 LUTs | Not met | 76,971 logic cells (92%), 47,350 flip-flops, 147 EBR and 120 multipliers at 14c33ff, 46% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
+| Every clock met on a well-filled device | Met on one seed | d5b7f0e, seed 1: clk_proc 82.95 MHz against 80, clk_mem 110.64 against 100, every other clock met, 92% of the logic cells; hold not checked; no second seed has completed (`runs/pnr-first`) |
 | Unit timing out of context, a third above the clock | Met | FFT 143 to 162 MHz by setting, tracker 116.8 and 116.2 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier without its shared IFFT 114.4 and 114.8 MHz (`runs/ooc-carrier`, at 17dc929) |
 | Doppler-rate release | Not started | |
 
@@ -70,22 +72,25 @@ The long runs use 10 and 8, so their figures stand.
 Each item below is also a listed miss in `tests/known_misses.txt` where a CI
 check shows it.
 
-1. The design is 32% above the estimate of 52,600 LUTs. Every unit had an area
+1. The design is 46% above the estimate of 52,600 LUTs. Every unit had an area
    pass that kept the arithmetic bit-exact, and two replica IFFTs are shared
    between carrier pairs (specification section 15). The transforms are still
-   3,358 to 4,431 LUT positions against 3,200 and the tracker 4,549 against
-   2,400, most of it in carry chains of the exact arithmetic.
-2. Place and route completed once, on 93ce912 and seed 1, with every clock met
-   but only 0.31 ns of slack on clk_proc, in an unregistered read of the
-   prefetch row memory. The current netlist (6bc94c9, 83% of the logic cells
-   but 152 of 156 multipliers) has not been routed to its end, the release rule
-   of a second passing seed is not met, and nextpnr reports no hold analysis
-   for the device (`runs/pnr-first`).
+   4,431 to 4,960 LUT positions against 3,200 and the tracker 4,549 against
+   2,400, most of it in carry chains of the exact arithmetic. Moving the W16
+   rotations of the residual FFTs onto multipliers saved 7,355 logic cells,
+   but that netlist, with 152 of 156 multipliers, congested the multiplier
+   rows and did not finish routing, so they are back in carry chains.
+2. Place and route completed on seed 1 of 93ce912 and of d5b7f0e, with every
+   clock met, but with 0.44 ns of slack on clk_proc at d5b7f0e and 123 minutes
+   of routing at 92% of the logic cells. The netlists with 152 multipliers
+   (6bc94c9, 20cdb15) did not finish routing in any of their runs. The release rule of a
+   second passing seed is not met, and nextpnr reports no hold analysis for
+   the device (`runs/pnr-first`).
 3. The release checks of the testbench are partly done. Line coverage of the
-   RTL by the CI cases is 96.5% against 90%, and the four-state Icarus run
-   (top-xcheck) passes 37 of 37, both on the RTL of commit 6bc94c9. The
-   gate-level smoke test builds (78 minutes) but its comparison with the RTL
-   has not completed.
+   RTL by the CI cases is 96.5% against 90%, on the RTL of 6bc94c9. The
+   four-state Icarus run (top-xcheck) passes 37 of 37 on the RTL of fe364a0.
+   The netlist smoke run (top-gate) equals the RTL on every trace, but for one
+   case, one clock seed and 5 ms, on the netlist of fe364a0 (`runs/gate-smoke`).
 4. The acquisition correlator is not built in RTL, so acquisition and the
    reacquisition of DR-6 are shown only in the model. The RTL carriers start
    with the skip-acquisition bit. No top-level case therefore restarts one

@@ -9,7 +9,7 @@
 The whole design was synthesized with `make synth` (yosys 0.69, `synth_ecp5 -nowidelut`)
 and placed and routed by the flow of `make pnr` (nextpnr-ecp5 0.11.1, `--placer static`,
 router1, the committed LPF) with `--timing-allow-fail`, so that a miss would still leave
-its report. The runs below were made. The first is the one that completed.
+its report. The runs below were made. Two completed, both with every clock met.
 
 | Netlist | Seed | Router | Result |
 |---|---|---|---|
@@ -20,7 +20,15 @@ its report. The runs below were made. The first is the one that completed.
 | 6bc94c9 | 2 | router1 | Stopped after 101 min of routing with 81,000 arcs left, at 277 s per 1,000 iterations |
 | 6bc94c9 | 1, 2 | router2 | Stopped after 12 iterations with the overuse flat at 25,000 to 36,000 wires |
 | 6bc94c9 | 1 | router2, HeAP placer | Stopped after 4 iterations; clk_proc estimate after placement 48.8 MHz |
-| 67bbfe7 | 1, 2, 3 | router1 | Routing when this record was written (section 6) |
+| 67bbfe7 | 1, 2, 3 | router1 | Stopped by the end of a session while routing |
+| 20cdb15 | 2 | router1 | Stopped after 118 min of routing with 97,000 of 292,000 arcs left, at 147 s per 1,000 iterations |
+| 20cdb15 | 1, 3 | router1 | Routing when this record was written, 31,500 and 38,900 arcs left after 197 and 200 min |
+| 20cdb15 | 1 | router2 | Diagnostic with congestion maps, stopped after 2 iterations (section 7) |
+| d5b7f0e | 1 | router1 | Routed in 163 min (placement 40 min, routing 123 min), every clock met, bitstream packed |
+| d5b7f0e | 2 | router1 | Stopped after 70 min of routing with 239,000 of 316,000 arcs left |
+| d5b7f0e | 3, 4 | router1 | Routing when this record was written |
+| 136 multipliers | 1 | router1 | Routing when this record was written, 66,000 of 304,000 arcs left after 150 min |
+| 136 multipliers | 2 | router1 | Stopped after 73 min of routing with 198,000 of 304,000 arcs left |
 
 Commit 93ce912 is the design with every unit's area pass, one replica IFFT per carrier
 pair and the residual FFTs without saturation. Commit 6bc94c9 adds the W16 rotations on
@@ -29,7 +37,26 @@ the memory unit. The router2 and HeAP runs were diagnostics outside the make flo
 
 ## 2 Utilization
 
-nextpnr reported the following for 93ce912.
+nextpnr reported the following for d5b7f0e.
+
+```
+Info:     Total LUT4s:     71002/83640    84%
+Info:         logic LUTs:  39360/83640    47%
+Info:         carry LUTs:  28810/83640    34%
+Info:           RAM LUTs:   1888/10455    18%
+Info: 	          TRELLIS_FF:   47350/  83640    56%
+Info: 	        TRELLIS_COMB:   77061/  83640    92%
+Info: 	              DP16KD:     147/    208    70%
+Info: 	          MULT18X18D:     120/    156    76%
+Info: 	             EHXPLLL:       3/      4    75%
+Info: 	                DCSC:       1/      2    50%
+Info: 	        ECLKBRIDGECS:       1/      2    50%
+Info: 	           ECLKSYNCB:       2/     10    20%
+Info: 	             CLKDIVF:       2/      4    50%
+Info: 	             IOLOGIC:      11/    224     4%
+```
+
+The report for 93ce912 is given below for comparison.
 
 ```
 Info:     Total LUT4s:     71968/83640    86%
@@ -65,26 +92,46 @@ alone (specification section 15) and per instance group from the netlist's cell 
 
 ## 3 Clocks
 
-Every clock was met on seed 1. The targets are derived by nextpnr from the three FREQUENCY
-lines of the LPF through the PLLs and the clock select.
+Every clock was met on seed 1 of both netlists. The targets are derived by nextpnr from the
+three FREQUENCY lines of the LPF through the PLLs and the clock select.
 
-| Clock | Target MHz | Achieved MHz |
-|---|---:|---:|
-| clk_proc | 80.0 | 82.05 |
-| clk_mem | 100.0 | 125.16 |
-| clk_rx | 120.0 | 129.32 |
-| clk_tx | 120.0 | 144.13 |
-| idx_clk | 80.0 | 110.84 |
-| clk_hold | 80.0 | 235.13 |
+| Clock | Target MHz | 93ce912 MHz | d5b7f0e MHz |
+|---|---:|---:|---:|
+| clk_proc | 80.0 | 82.05 | 82.95 |
+| clk_mem | 100.0 | 125.16 | 110.64 |
+| clk_rx | 120.0 | 129.32 | 142.65 |
+| clk_tx | 120.0 | 144.13 | 125.83 |
+| idx_clk | 80.0 | 110.84 | 121.15 |
+| clk_hold | 80.0 | 235.13 | 289.27 |
 
 The 240 MHz edge clocks drive only the IDDRX2F, ODDRX2F and CLKDIVF cells and have no
 fabric path to report. nextpnr gives no hold analysis for this device, so hold is not
-checked. The estimate after placement was 60.5 MHz for clk_proc and 92.2 MHz for clk_rx,
-so the placer's estimate says little about the routed result at this fill.
+checked. The estimate after placement was 60.5 MHz for clk_proc and 92.2 MHz for clk_rx at
+93ce912, and 63.9 and 102.7 MHz at d5b7f0e, so the placer's estimate says little about the
+routed result at this fill.
 
 ## 4 Worst paths
 
-The worst clk_proc path leaves the prefetch row memory of carrier 0 without an output
+The worst clk_proc path of d5b7f0e runs through the mode selection of carrier 0's tracker, 0.44 ns
+inside the period. Routing takes 9.59 ns of it, 5 ns in two nets that leave the tracker's rows for
+row 61 and come back.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_carrier[0].u_carrier.tracker.desc_low_TRELLIS_FF_Q_8.Q
+...
+Info:    routing  3.04  9.66 Net g_carrier[0].u_carrier.tracker.pick_fll_LUT4_Z_D[3] (109,15) -> (104,61)
+Info:      logic  0.18  9.84 Source g_carrier[0].u_carrier.tracker.pick_fll_LUT4_Z.F
+Info:    routing  1.92  11.76 Net g_carrier[0].u_carrier.tracker.pick_fll (104,61) -> (104,25)
+...
+Info:      setup  0.00  12.06 Source g_carrier[0].u_carrier.tracker.w_gain_en_TRELLIS_FF_Q.DI
+Info: 2.47 ns logic, 9.59 ns routing
+```
+
+clk_mem is limited by the SDRAM controller's row check (1.65 ns logic, 7.38 ns routing, 9.04 ns
+against 10 ns). The largest routed delay between domains was 4.53 ns from clk_proc to clk_mem,
+against the 40 ns allowed for the status bus copy of specification 12.4.
+
+At 93ce912 the worst clk_proc path leaves the prefetch row memory of carrier 0 without an output
 register and crosses the device to the tracker's slot flags, 0.31 ns inside the period.
 
 ```
@@ -104,13 +151,13 @@ clk_mem, which bounds the status bus copy of specification 12.4 (40 ns allowed),
 
 ## 5 Placement
 
-The picture shows one tile per point, coloured by the unit with most cells in it: carriers
+The picture, of d5b7f0e seed 1, shows one tile per point, coloured by the unit with most cells in it: carriers
 0 to 3 in blue, cyan, green and olive, the two shared IFFTs in purple and pink, the memory
 unit in orange, the host in red and the I/O and clocks in grey. Tiles with block RAM or
 multipliers are darker. The memory unit sits under the SDRAM pins at the top, and each
 carrier forms one or two regions.
 
-![placement, 93ce912 seed 1](placement-93ce912-seed1.png)
+![placement, d5b7f0e seed 1](placement-d5b7f0e-seed1.png)
 
 ## 6 Cause and fix, and what is open
 
@@ -129,10 +176,46 @@ placement was 55 to 60 MHz for clk_proc on every seed of both netlists, against 
 routed.
 
 The worst clk_proc path of 93ce912 is taken off by 67bbfe7, which registers the prefetch
-outputs. The runs of that commit had placed and were routing when this record was
-written, with 235,000 to 255,000 of about 291,000 arcs left after 5 to 8 minutes.
+outputs. The runs of that commit were stopped by the end of a session. The same netlist
+(20cdb15) was routed again on three seeds for more than three hours without completing. The
+congestion maps of section 7 put the overuse on the multiplier rows, and the netlist of
+d5b7f0e, with 120 multipliers, routed on seed 1 in 123 minutes with every clock met.
+It has 92% of the logic cells, 47% above the estimate of the requirements without the
+correlator, against 83% and 32% for the netlist with 152 multipliers. The first seeds of
+d5b7f0e routed about twice as fast as those of 20cdb15 (107,000 arcs left after 32 minutes
+against 150,000 to 172,000), but its seed 2 stalled as seed 2 did on every netlist, so the
+difference is not shown on more than one seed.
 
-Not run or not checked: hold timing, the routed clock skew between global networks, the
-release rule of a second passing seed, and a completed place and route of the current
-commit. The design is still 32% above the estimate of the requirements without the
-correlator.
+## 7 Congestion
+
+A diagnostic run of router2 with `--router2-heatmap` on the netlist of 20cdb15
+(the RTL of 67bbfe7), seed 1, gave the overuse of its first iteration by tile
+and by net. Overuse is spread over the whole device, but it is highest on the
+three rows of multipliers and the rows next to them. The table gives the
+overuse summed over each row against the mean over all rows.
+
+| Row | Content | Overuse against the mean |
+|---:|---|---:|
+| 10 | Multipliers | 1.72 |
+| 34, 35 | Multipliers and the row below | 1.65, 1.71 |
+| 57, 58, 59 | Multipliers and the rows beside them | 1.76, 2.42, 1.72 |
+| 22, 46, 70, 82 | Block RAM | 1.04, 1.23, 0.55, 0.69 |
+
+The nets with most overuse were the proc-domain reset (3,714 overused wires,
+11,411 loads, 8,714 of them flip-flop resets), the step enables of the
+residual FFTs (792 to 1,098 each, about 2,900 loads) and of the shared IFFTs
+(568 and 650, about 3,300 loads), and the sample strobe (733, 1,747 loads).
+Together they are about a tenth of the 128,894 overused wires of the first
+iteration, so no single net explains the slow routing.
+
+The netlist uses 152 of the 156 multipliers, and the three multiplier rows
+must take every multiplier's inputs and outputs. Two netlists with fewer
+multipliers were therefore made on branches of 41f1bdd, with the W16 rotation
+of stage 7 (136 multipliers) or of both stages (120 multipliers) of the
+residual FFTs back in carry chains.
+
+## 8 Not run
+
+Hold timing and the routed clock skew between global networks were not checked, because
+nextpnr reports neither for this device. The release rule of a second passing seed is not
+met (seeds 3 and 4 of d5b7f0e were routing when this record was written). The design is above the estimate of the requirements without the correlator.
