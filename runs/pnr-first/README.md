@@ -33,7 +33,14 @@ its report. The runs below were made. Two completed, both with every clock met.
 Commit 93ce912 is the design with every unit's area pass, one replica IFFT per carrier
 pair and the residual FFTs without saturation. Commit 6bc94c9 adds the W16 rotations on
 multipliers and the host crossing fixes, and 67bbfe7 registers the prefetch outputs of
-the memory unit. The router2 and HeAP runs were diagnostics outside the make flow.
+the memory unit. 20cdb15 has the RTL of 67bbfe7. d5b7f0e is 41f1bdd (the faster serial
+unit of the tracker) with both W16 rotations of the residual FFTs back in carry chains,
+and the netlist named by its 136 multipliers has only the rotation of stage 7 back in
+carry chains, on a branch that was not kept (section 7). Main took d5b7f0e at 14c33ff,
+whose RTL differs from it only by the power-up value of the interrupt register (fe364a0).
+The router2 and HeAP runs were diagnostics outside the make flow. The runs of the last
+round ran six at a time beside simulation jobs, so their times are longer than those of a
+quiet machine.
 
 ## 2 Utilization
 
@@ -169,8 +176,8 @@ logic cells still overlapping, and router1 completed on seed 1 only.
 Moving the W16 rotations onto multipliers (6bc94c9) brought the logic to 69,616 cells (83%)
 but the multipliers to 152 of 156. On that netlist router1 slowed to minutes per thousand
 iterations on every seed, and no run on it, router1 or router2, finished before it was
-stopped. The cause is not shown. The nearly full multiplier rows are one candidate, because every multiplier
-input and output must be routed into them. Routing the netlist of 93ce912 with the
+stopped. The cause was not shown by those runs. The nearly full multiplier rows were one
+candidate, because every multiplier input and output must be routed into them. Routing the netlist of 93ce912 with the
 W16 rotations back in carry chains is the known working point. The estimate after
 placement was 55 to 60 MHz for clk_proc on every seed of both netlists, against 82 MHz
 routed.
@@ -180,7 +187,7 @@ outputs. The runs of that commit were stopped by the end of a session. The same 
 (20cdb15) was routed again on three seeds for more than three hours without completing. The
 congestion maps of section 7 put the overuse on the multiplier rows, and the netlist of
 d5b7f0e, with 120 multipliers, routed on seed 1 in 123 minutes with every clock met.
-It has 92% of the logic cells, 47% above the estimate of the requirements without the
+It has 92% of the logic cells, 46% above the estimate of the requirements without the
 correlator, against 83% and 32% for the netlist with 152 multipliers. The first seeds of
 d5b7f0e routed about twice as fast as those of 20cdb15 (107,000 arcs left after 32 minutes
 against 150,000 to 172,000), but its seed 2 stalled as seed 2 did on every netlist, so the
@@ -218,4 +225,5 @@ residual FFTs back in carry chains.
 
 Hold timing and the routed clock skew between global networks were not checked, because
 nextpnr reports neither for this device. The release rule of a second passing seed is not
-met (seeds 3 and 4 of d5b7f0e were routing when this record was written). The design is above the estimate of the requirements without the correlator.
+met (seeds 3 and 4 of d5b7f0e were routing when this record was written). The design is
+46% above the estimate of the requirements without the correlator.
