@@ -87,7 +87,7 @@ check shows it.
    second passing seed is not met, and nextpnr reports no hold analysis for
    the device (`runs/pnr-first`).
 3. The release checks of the testbench are partly done. Line coverage of the
-   RTL by the CI cases is 96.5% against 90%, on the RTL of 6bc94c9. The
+   RTL by the CI cases is 96.5% against 90% on the RTL of 14c33ff, and the
    four-state Icarus run (top-xcheck) passes 37 of 37 on the RTL of fe364a0.
    The netlist smoke run (top-gate) equals the RTL on every trace, but for one
    case, one clock seed and 5 ms, on the netlist of fe364a0 (`runs/gate-smoke`).
