@@ -42,8 +42,8 @@ from committed files.
 ## Status
 
 The figures below come from the runs recorded in `runs/` and from CI on commit
-41f1bdd (make ci from a fresh clone with an empty HOME: 32 passed, 0 failed,
-one known miss, 12 min 29 s). The whole-design place and route that last
+3279d1c (make ci from a fresh clone with an empty HOME: 32 passed, 0 failed,
+one known miss, 12 min 41 s beside five place-and-route runs). The whole-design place and route that last
 completed was made on commit d5b7f0e, whose RTL differs from main only by the
 power-up value of the interrupt register (fe364a0). That change moves synthesis
 by 54 LUT4 and 16 carry cells, so the netlist of main itself has not been
