@@ -63,7 +63,7 @@ The long runs use 10 and 8, so their figures stand.
 | Golden image | Open | Not built |
 | Every port with its pin and I/O standard | Met | 83 balls checked against the package database (pins-check) |
 | About 52,600 LUTs | Not met | 76,971 logic cells (92%), 47,350 flip-flops, 147 EBR and 120 multipliers at 14c33ff, 46% above the estimate without the correlator (`runs/pnr-first`, specification section 15) |
-| Every clock met on a well-filled device | Met on one seed | d5b7f0e, seed 1: clk_proc 82.95 MHz against 80, clk_mem 110.64 against 100, every other clock met, 92% of the logic cells; hold not checked; no second seed has completed (`runs/pnr-first`) |
+| Every clock met on a well-filled device | Met on one seed | d5b7f0e, seed 1: clk_proc 82.95 MHz against 80, clk_mem 110.64 against 100, every other clock met, 92% of the logic cells; hold not checked; seeds 2 to 4 were stopped before they finished (`runs/pnr-first`) |
 | Unit timing out of context, a third above the clock | Met | FFT 143 to 162 MHz by setting, tracker 116.8 and 116.2 MHz, replica path alone 127.9 and 123.2 MHz, shared IFFT with buffers 131.6 and 128.0 MHz, host, memory and I/O met; one whole carrier without its shared IFFT 114.4 and 114.8 MHz (`runs/ooc-carrier`, at 17dc929) |
 | Doppler-rate release | Not started | |
 

@@ -22,12 +22,14 @@ its report. The runs below were made. Two completed, both with every clock met.
 | 6bc94c9 | 1 | router2, HeAP placer | Stopped after 4 iterations; clk_proc estimate after placement 48.8 MHz |
 | 67bbfe7 | 1, 2, 3 | router1 | Stopped by the end of a session while routing |
 | 20cdb15 | 2 | router1 | Stopped after 118 min of routing with 97,000 of 292,000 arcs left, at 147 s per 1,000 iterations |
-| 20cdb15 | 1, 3 | router1 | Routing when this record was written, 31,500 and 38,900 arcs left after 197 and 200 min |
+| 20cdb15 | 1 | router1 | Stopped after 263 min of routing with 17,000 of 292,000 arcs left |
+| 20cdb15 | 3 | router1 | Stopped after 261 min of routing with 42,000 arcs left, at 392 s per 1,000 iterations |
 | 20cdb15 | 1 | router2 | Diagnostic with congestion maps, stopped after 2 iterations (section 7) |
 | d5b7f0e | 1 | router1 | Routed in 163 min (placement 40 min, routing 123 min), every clock met, bitstream packed |
 | d5b7f0e | 2 | router1 | Stopped after 70 min of routing with 239,000 of 316,000 arcs left |
-| d5b7f0e | 3, 4 | router1 | Routing when this record was written |
-| 136 multipliers | 1 | router1 | Routing when this record was written, 66,000 of 304,000 arcs left after 150 min |
+| d5b7f0e | 3 | router1 | Stopped after 104 min of routing with 141,000 of 316,000 arcs left |
+| d5b7f0e | 4 | router1 | Stopped after 106 min of routing with 34,000 arcs left, at 28 s per 1,000 iterations |
+| 136 multipliers | 1 | router1 | Stopped after 215 min of routing with 42,000 of 304,000 arcs left |
 | 136 multipliers | 2 | router1 | Stopped after 73 min of routing with 198,000 of 304,000 arcs left |
 
 Commit 93ce912 is the design with every unit's area pass, one replica IFFT per carrier
@@ -184,14 +186,15 @@ routed.
 
 The worst clk_proc path of 93ce912 is taken off by 67bbfe7, which registers the prefetch
 outputs. The runs of that commit were stopped by the end of a session. The same netlist
-(20cdb15) was routed again on three seeds for more than three hours without completing. The
+(20cdb15) was routed again on three seeds, for up to 263 minutes, without completing. The
 congestion maps of section 7 put the overuse on the multiplier rows, and the netlist of
 d5b7f0e, with 120 multipliers, routed on seed 1 in 123 minutes with every clock met.
 It has 92% of the logic cells, 46% above the estimate of the requirements without the
 correlator, against 83% and 32% for the netlist with 152 multipliers. The first seeds of
 d5b7f0e routed about twice as fast as those of 20cdb15 (107,000 arcs left after 32 minutes
-against 150,000 to 172,000), but its seed 2 stalled as seed 2 did on every netlist, so the
-difference is not shown on more than one seed.
+against 150,000 to 172,000), but its seed 2 stalled as seed 2 did on every netlist, and its seed 4, which
+followed seed 1 closely, still had 34,000 arcs left when it was stopped after 106
+minutes. The difference is therefore shown on one seed only.
 
 ## 7 Congestion
 
@@ -225,5 +228,6 @@ residual FFTs back in carry chains.
 
 Hold timing and the routed clock skew between global networks were not checked, because
 nextpnr reports neither for this device. The release rule of a second passing seed is not
-met (seeds 3 and 4 of d5b7f0e were routing when this record was written). The design is
+met. Seeds 3 and 4 of d5b7f0e were stopped before they finished, so that this record
+could be written. The design is
 46% above the estimate of the requirements without the correlator.
