@@ -192,18 +192,8 @@ top-gate: synth $(TOP_REPLAY) $(MODEL_BIN)
 	echo "top-gate: netlist cells $$(echo $$cells)"; \
 	[ -z "$$missing" ] || { echo "FAIL  top-gate: no model for$$missing"; echo "0 passed, 1 failed"; exit 1; }
 	@$(MAKE) --no-print-directory top-tb-build TOP_BUILD=$(TOP_GATE)/rtl TOP_WINDOW_BITS=17
-	@hash=$$( (echo "$(TOP_GATE_VERILATOR)"; cat $(TOP_MODELS) tb/top/gate_cells.sv $(TOP_GATE)/gy_top_gate.v tb/top/tb_top.sv) \
-	    | sha1sum | cut -c1-16); \
-	obj=$(abspath $(TOP_GATE))/obj-$$hash; \
-	if [ ! -x $$obj/Vtb_top ]; then \
-	    echo "top-gate: building the netlist simulator in $$obj"; start=$$(date +%s); \
-	    $(TOP_GATE_VERILATOR) -Mdir $$obj $(TOP_MODELS) tb/top/gate_cells.sv $(TOP_GATE)/gy_top_gate.v \
-	        tb/top/tb_top.sv > $(TOP_GATE)/verilate.log 2>&1 \
-	        || { tail -20 $(TOP_GATE)/verilate.log; echo "FAIL  top-gate: netlist simulator does not build"; \
-	             echo "0 passed, 1 failed"; exit 1; }; \
-	    echo "top-gate: netlist simulator built in $$(( $$(date +%s) - start )) s"; \
-	else echo "top-gate: netlist simulator cached in $$obj"; fi; \
-	mkdir -p $(TOP_GATE)/sim && ln -sf $$obj/Vtb_top $(TOP_GATE)/sim/Vtb_top
+	@$(MAKE) --no-print-directory top-tb-build TOP_BUILD=$(TOP_GATE) TOP_VERILATOR="$(TOP_GATE_VERILATOR)" \
+	    TOP_RTL="tb/top/gate_cells.sv $(TOP_GATE)/gy_top_gate.v"
 	@TOP_GATE=$(TOP_GATE) RTL_SIM=$(abspath $(TOP_GATE)/rtl/sim/Vtb_top) GATE_SIM=$(abspath $(TOP_GATE)/sim/Vtb_top) \
 	    TOP_REPLAY=$(abspath $(TOP_REPLAY)) MODEL_BIN=$(abspath $(MODEL_BIN)) PYTHON=$(PYTHON) \
 	    sh tb/top/run_gate.sh $(TOP_GATE_CASE) $(TOP_GATE_SEED) $(TOP_GATE_STOP)
