@@ -42,11 +42,11 @@ def run_target(target, log_dir, timeout):
     return target, code, output, time.time() - start, log_path
 
 
-def run_chain(chain, log_dir, timeout):
+def run_chain(chain, log_dir, timeout, keep_going=False):
     results = []
     for target in chain:
         results.append(run_target(target, log_dir, timeout))
-        if results[-1][1] != 0:
+        if results[-1][1] != 0 and not keep_going:
             break
     return results
 
@@ -56,6 +56,8 @@ def main():
     parser.add_argument("targets", nargs="*")
     parser.add_argument("--first", nargs="*", default=[], help="run alone before the rest")
     parser.add_argument("--chain", nargs="*", default=[], help="run in order, beside the rest")
+    parser.add_argument("--keep-going", action="store_true",
+                        help="run every step of --chain even after one fails")
     parser.add_argument("--exit-only", nargs="*", default=[], help="judged on their exit code alone")
     parser.add_argument("--build-steps", nargs="*", default=[],
                         help="steps of --first or --chain judged on their exit code alone")
@@ -75,7 +77,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = []
         if args.chain:
-            futures.append(pool.submit(run_chain, args.chain, log_dir, args.timeout))
+            futures.append(pool.submit(run_chain, args.chain, log_dir, args.timeout, args.keep_going))
         for target in args.exit_only + args.targets:
             futures.append(pool.submit(run_chain, [target], log_dir, args.timeout))
         for future in concurrent.futures.as_completed(futures):
