@@ -33,15 +33,18 @@ def read_tsv(path, width):
 
 
 def read_clocks(path):
-    networks, controls = [], []
+    """Clock networks, control pins, and the edge clocks with their budget rows."""
+    networks, controls, edges = [], [], {}
     for name, kind, pattern, pins in read_tsv(path, 4):
-        if kind == "network":
+        if kind in ("network", "edge"):
             networks.append((pattern, name))
+            if kind == "edge":
+                edges[name] = (pattern, pins)
         elif kind == "control":
             controls.append((pattern, pins, name))
         elif kind != "report":
             raise sdf_timing.TimingError("{}: clock kind '{}' unknown".format(path, kind))
-    return networks, controls
+    return networks, controls, edges
 
 
 def match_table(table_path, spec_rows, problems):
@@ -145,7 +148,8 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
                 result["note"] = "{} of {} paths pass through logic".format(logic, len(found))
         results.append(result)
     coverage = check_coverage(seed, report_path, paths, problems)
-    return results, unmatched, coverage, clocks.unmodelled
+    io_paths = sum(1 for path in paths if design.cell_type.get(path["launch"]) in sdf_timing.IO_CELLS)
+    return results, unmatched, coverage, clocks.unmodelled, io_paths
 
 
 def stem(cell):
@@ -198,7 +202,7 @@ def main():
     problems = []
     try:
         spec_rows, notes = spec_tables.crossing_rows(args.spec)
-        networks, controls = read_clocks(args.clocks)
+        networks, controls, _ = read_clocks(args.clocks)
         entries = match_table(args.table, spec_rows, problems)
     except (spec_tables.SpecError, sdf_timing.TimingError) as error:
         print("crossing-check: {}".format(error))
@@ -225,7 +229,7 @@ def main():
     for item in args.seeds:
         seed, _, folder = item.partition("=")
         try:
-            results, unmatched, coverage, unmodelled = analyse(
+            results, unmatched, coverage, unmodelled, io_paths = analyse(
                 seed, os.path.join(folder, args.sdf_name), os.path.join(folder, "report.json"),
                 networks, controls, [dict(entry, paths=[]) for entry in entries], problems)
         except sdf_timing.TimingError as error:
@@ -239,6 +243,7 @@ def main():
                 seed, coverage[0], coverage[1], coverage[2]))
         if unmodelled:
             print("seed {}: clock cells without a delay in the SDF: {}".format(seed, ", ".join(sorted(unmodelled))))
+        print("seed {}: {} cross-clock paths start at I/O registers".format(seed, io_paths))
 
     print()
     print("| Seed | Clocks | Signal | Kind | Paths | Path ns | Skew ns | Routed ns | Bound ns | Result |")

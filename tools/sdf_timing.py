@@ -27,6 +27,26 @@ CLOCK_CELLS = {
 }
 
 
+# Outputs of the I/O registers, clocked by the cell's CLK pin. nextpnr gives
+# them a clock-to-output of its own choosing, so the least figure is set to
+# zero, which can only shorten a path. INDD is the pad's data before the
+# register and is timed by the interface budgets, not as a launch.
+IO_CELLS = ("IOLOGIC", "SIOLOGIC")
+IO_REGISTER_OUTPUTS = {"RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3", "INFF"}
+IO_PAD_OUTPUTS = {"INDD"}
+IO_CLOCK_TO_OUT = 0.0
+
+# Pins that an edge clock may load besides the ECLK pins of the I/O gearing
+EDGE_LOADS = {
+    "IOLOGIC": {"ECLK"},
+    "SIOLOGIC": {"ECLK"},
+    "CLKDIVF": {"CLKI"},
+    "TRELLIS_ECLKBUF": {"ECLKI"},
+    "ECLKBRIDGECS": {"CLK0", "CLK1"},
+    "ECLKSYNCB": {"ECLKI"},
+}
+
+
 class TimingError(Exception):
     pass
 
@@ -51,6 +71,9 @@ class Design:
         self.checks = {}                    # (cell, data pin) -> (clock pin, edge, setup, hold)
         self.fanout = defaultdict(list)     # driver pin -> [(sink pin, min, max)]
         self.driver = {}                    # sink pin -> (driver pin, min, max)
+        self.io_outputs = set()             # I/O register output pins
+        self.pad_outputs = set()            # I/O cell outputs that bypass the register
+        self.io_without_arc = set()         # I/O register outputs with no IOPATH in the SDF
         self.parse()
 
     def parse(self):
@@ -116,6 +139,35 @@ class Design:
             cell, pin = key
             if key in clocks or pin in ("CLK", "CLKA", "CLKB", "WCK", "ECLK", "SCLK"):
                 self.launch[key] = self.comb.pop(key)
+        self.io_registers()
+
+    def io_registers(self):
+        """Launch arcs of the I/O registers, from their CLK pin at zero least delay."""
+        cells = {cell for cell, kind in self.cell_type.items() if kind in IO_CELLS}
+        latest = defaultdict(dict)
+        for (cell, pin) in [key for key in self.launch if key[0] in cells]:
+            for out, _, high in self.launch.pop((cell, pin)):
+                latest[cell][out] = high
+        driven = defaultdict(set)
+        for (cell, pin) in self.fanout:
+            if cell in cells:
+                driven[cell].add(pin)
+        for cell in sorted(cells):
+            outputs = set(latest[cell]) | driven[cell]
+            unknown = outputs - IO_REGISTER_OUTPUTS - IO_PAD_OUTPUTS - {"IOLDO", "IOLTO"}
+            if unknown:
+                raise TimingError("{} {} drives {}, neither a register output nor a pad path".format(
+                    self.cell_type[cell], cell, ", ".join(sorted(unknown))))
+            self.pad_outputs |= {(cell, out) for out in outputs & IO_PAD_OUTPUTS}
+            registers = sorted(outputs & IO_REGISTER_OUTPUTS)
+            if not registers:
+                continue
+            if (cell, "CLK") not in self.driver:
+                raise TimingError("{} {} has register outputs but no routed CLK".format(self.cell_type[cell], cell))
+            self.launch[(cell, "CLK")] = [(out, IO_CLOCK_TO_OUT, latest[cell].get(out, IO_CLOCK_TO_OUT))
+                                          for out in registers]
+            self.io_outputs |= {(cell, out) for out in registers}
+            self.io_without_arc |= {(cell, out) for out in registers if out not in latest[cell]}
 
     # ---- clock network ------------------------------------------------------
     def clock_path(self, pin):
@@ -286,6 +338,33 @@ class Clocks:
         return early, late
 
 
+def edge_network(design, pattern):
+    """Driver pins and load pins of an edge clock whose network driver matches pattern.
+
+    The network runs from the ECLKSYNCB output through the edge-clock buffers,
+    so a load of any of them is a load of the edge clock.
+    """
+    drivers = {pin for pin in design.fanout if re.search(pattern, "{}/{}".format(*pin))}
+    stack = list(drivers)
+    while stack:
+        cell, _ = stack.pop()
+        if design.cell_type.get(cell) == "TRELLIS_ECLKBUF" and (cell, "ECLKI") in design.driver:
+            source = design.driver[(cell, "ECLKI")][0]
+            if source not in drivers:
+                drivers.add(source)
+                stack.append(source)
+    loads = set()
+    stack = list(drivers)
+    while stack:
+        for (cell, pin), _, _ in design.fanout.get(stack.pop(), ()):
+            if design.cell_type.get(cell) != "TRELLIS_ECLKBUF":
+                loads.add((cell, pin))
+            elif (cell, "ECLKO") not in drivers:
+                drivers.add((cell, "ECLKO"))
+                stack.append((cell, "ECLKO"))
+    return drivers, loads
+
+
 def predecessors(design, reverse, pin):
     if pin in design.driver:
         source, low, high = design.driver[pin]
@@ -404,12 +483,13 @@ def cone_delays(design, reverse, end, cone, starts):
         sys.setrecursionlimit(limit)
 
 
-def same_clock_hold(design, clocks):
+def same_clock_hold(design, clocks, only=None):
     """Worst hold slack of every clock over its own paths: {clock: (slack, launch, end)}.
 
     Within one clock the shortest data arrival is taken per launching clock
     pin's driver, so clock skew enters only where a clock reaches its flops
-    over routes of different length.
+    over routes of different length. With only, paths start at those launch
+    pins alone.
     """
     starts = {}
     for (cell, clock_pin), arcs in design.launch.items():
@@ -417,7 +497,8 @@ def same_clock_hold(design, clocks):
         if label is None:
             continue
         for out, low, _ in arcs:
-            starts[(cell, out)] = (label, low, (cell, clock_pin))
+            if only is None or (cell, out) in only:
+                starts[(cell, out)] = (label, low, (cell, clock_pin))
     order = topological(design, starts)
     early = defaultdict(dict)
     for pin, (label, arrival, clock_pin) in starts.items():
