@@ -148,6 +148,54 @@ def main():
         open(os.path.join(folders["crossings"], "pnr.log")).read().replace("Program finished normally", ""))
     expect("hold check on an unfinished run", hold + options + ["1=" + log], 1, r"did not finish normally")
 
+    # ---- I/O registers and edge clocks --------------------------------------
+    # The gearing case is an SDF written by hand in nextpnr's form, because a
+    # routed case with LVDS gearing needs the pins and banks of the design.
+    gearing = ["--spec", spec, "--table", os.path.join(CASES, "hold_crossings.tsv"),
+               "--clocks", os.path.join(CASES, "gearing_clocks.tsv")]
+    sdf = os.path.join(CASES, "gearing.sdf")
+
+    def gearing_case(folder, old=None, new=None):
+        folder = os.path.join(work, folder)
+        os.makedirs(folder)
+        open(os.path.join(folder, "pnr.log"), "w").write("Info: Program finished normally.\n")
+        if old is None:
+            shutil.copy(sdf, os.path.join(folder, "gy_top.sdf"))
+        else:
+            edited(sdf, os.path.join(folder, "gy_top.sdf"), old, new)
+        return "1=" + folder
+
+    good = gearing_case("gearing")
+    expect("gearing case holds, edge clock loads only gearing", hold + gearing + [good], 0,
+           r"^\| 1 \| rx edge \| 1 \| 1 \| 0 \| 0 \| ok \|$")
+    expect("gearing case: I/O register launch at zero clock-to-output", hold + gearing + [good], 0,
+           r"^\| 1 \| rx \| 4 \| 2 \| 0\.268 \| fe_data\$tr_io\$IOL \| word_TRELLIS_FF_Q\.DI \| ok \|$")
+    expect("gearing case: INDD left to the interface budgets", hold + gearing + [good], 0,
+           r"1 I/O cell outputs that bypass the register")
+    bad = gearing_case("edge_fabric_load", r"\$gbuf\$clk_rx/CLKO held_TRELLIS_FF_Q/CLK",
+                       r"clk_rx_edge\$eclk7_0\$buffer/ECLKO held_TRELLIS_FF_Q/CLK")
+    expect("edge clock with a fabric register load", hold + gearing + [bad], 1,
+           r"edge clock rx edge loads TRELLIS_FF held_TRELLIS_FF_Q\.CLK")
+    bad = gearing_case("io_register_hold", "RXDATA0 word_TRELLIS_FF_Q/DI (600:620:640) (600:620:640)",
+                       "RXDATA0 word_TRELLIS_FF_Q/DI (50:70:90) (50:70:90)")
+    expect("I/O register output with a hold violation", hold + gearing + [bad], 1,
+           r"I/O register path of clock rx misses hold by 0\.282 ns at word_TRELLIS_FF_Q\.DI")
+    budget = os.path.join(work, "budget.txt")
+    run([python, "tools/io_budget.py"], budget)
+    missing = edited(budget, os.path.join(work, "budget_missing.txt"), "PASS  interface 2.1, input margin:",
+                     "PASS  interface 2.1, input slack:")
+    expect("edge clock budget row missing", hold + gearing + ["--budget-log", missing, good], 1,
+           r"budget row 'interface 2.1, input margin' not found")
+    negative = os.path.join(work, "budget_negative.txt")
+    open(negative, "w").write(re.sub(r"(?m)^PASS  interface 2\.1, input margin: [\d.]+$",
+                                     "PASS  interface 2.1, input margin: -0.100", open(budget).read()))
+    expect("edge clock budget row negative", hold + gearing + ["--budget-log", negative, good], 1,
+           r"budget row 'interface 2\.1, input margin' is negative")
+    bad = edited(os.path.join(CASES, "gearing_clocks.tsv"), os.path.join(work, "edge_unmarked.tsv"),
+                 "rx edge\tedge\t", "rx edge\tnetwork\t")
+    expect("edge clock not marked in the clock table", hold + gearing[:4] + ["--clocks", bad, good], 1,
+           r"no register input of clock rx edge was analysed")
+
     # ---- clock constraints and flow settings -------------------------------
     lpf = os.path.join(ROOT, "flow", "constraints", "gy_top.lpf")
     flow = os.path.join(ROOT, "mk", "flow.mk")
