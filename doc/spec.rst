@@ -1939,6 +1939,7 @@ to an I/O register
 Step of one DELAYG tap                      25 ps
 Skew between I/O registers on one global    0.3 ns
 network
+Clock-to-output of an I/O register, least   0 ns (section 17.2.1)
 PLL_L output duty cycle, jitter at each     45 to 55%, 0.2 ns
 edge
 Configuration clock with no frequency set   2.4 MHz
@@ -2057,7 +2058,8 @@ clock-check                The clock constraints against 12.1, the device and
                            options of the place-and-route command, and the
                            crossing table's lines against the rows of 12.4
 signoff-faults             The hold and crossing checks of 17.2.1 on three small
-                           routed cases and on bad inputs, 27 cases
+                           routed cases, a gearing case written as an SDF and
+                           bad inputs, 35 cases
 top-tb                     Every output sample, replica tap and window of four
                            carriers against the model replayed with the design's
                            stamps, every record taken at its stamp, latency,
@@ -2112,9 +2114,10 @@ run-30db                   (full) Suppression of four carriers over 2 s of stead
                            state
 model-tests-long           (full) Longer variants of the model tests
 pnr-seeds                  (full) Place and route on four seeds
-signoff-checks             (full) Hold of every clock and timed crossing and
-                           every cross-clock path against its row of 12.4, in
-                           the routed delays of each seed (17.2.1)
+signoff-checks             (full) Hold of every clock and timed crossing, the
+                           loads of each edge clock and every cross-clock path
+                           against its row of 12.4, in the routed delays of
+                           each seed (17.2.1)
 top-tb-long                (full) Longer top-level runs and more seeds, and an
                            index-bus loss of 302.5 ms (5,252 symbols)
 top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
@@ -2173,7 +2176,25 @@ reference input less its feedback route. Hops that the launch and capture
 clocks share are counted once. Every register input is checked against the
 shortest path from a register of its own clock, and every timed crossing of
 12.4 at the common edge of its clocks. A clock with no register input in the
-SDF fails the check.
+SDF fails the check, unless it is an edge clock.
+
+The outputs of the I/O registers launch paths on the clock of their CLK pin.
+These are RXDATA0 to RXDATA3 of the receive gearing and INFF of the SDRAM data
+and index-bus input registers. nextpnr gives each of them the same 0.5 ns,
+which is its own figure and not the device's, so the hold check takes 0 ns
+(section 16). The slack from an I/O register is therefore a lower bound, and
+the longest path keeps nextpnr's figure. INDD carries the pad's data past the
+register, so it launches no path, and the interface budgets time it.
+
+The edge clocks clock no fabric register, and the SDF has no timing check on
+the ECLK pins of the gearing. Each edge clock is instead traced from its
+ECLKSYNCB output through the edge-clock buffer, and every load must be an ECLK
+pin of an I/O cell or the CLKI pin of a CLKDIVF. The pin side of the gearing
+is timed by the input margin of interface specification section 2.1 and the
+output margin of section 2.2, which the budget check must give and which must
+not be negative. The transfer inside the gearing between the edge clock and
+its word clock is timed by the device and not by any routed path. It rests on
+the CLKDIVF and ECLKSYNCB behaviour of 12.2.4, which is assumed.
 
 Every path from a register of one clock to a register or a clock primitive's
 control pin of another is found in the SDF and must match exactly one line of
@@ -2189,8 +2210,7 @@ found.
 
 nextpnr gives the global clock networks, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF no
 delay, so the skew between clock networks contains only the routes into the
-global buffers and PLLs. The edge clocks reach only the gearing of the I/O
-cells, whose SDF has no hold check on them.
+global buffers and PLLs.
 
 17.3 Not yet covered
 --------------------
