@@ -155,6 +155,9 @@ def main():
             io_clocks.setdefault(label or "no clock", []).append(cell)
         for name in sorted(io_clocks):
             registers = len(io_clocks[name])
+            if name == "no clock":
+                problems.append("seed {}: {} I/O registers have a CLK on no clock of the table, first {}".format(
+                    seed, registers, io_clocks[name][0]))
             if name not in io_worst:
                 io_lines.append("| {} | {} | {} | 0 | - | - | - | no register input reached |".format(
                     seed, name, registers))

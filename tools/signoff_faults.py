@@ -195,6 +195,10 @@ def main():
                  "rx edge\tedge\t", "rx edge\tnetwork\t")
     expect("edge clock not marked in the clock table", hold + gearing[:4] + ["--clocks", bad, good], 1,
            r"no register input of clock rx edge was analysed")
+    bad = edited(os.path.join(CASES, "gearing_clocks.tsv"), os.path.join(work, "io_unclocked.tsv"),
+                 "idx\tnetwork\t^\\$gbuf\\$idx_clk/CLKO$\t-\n", "")
+    expect("I/O register on a clock outside the table", hold + gearing[:4] + ["--clocks", bad, good], 1,
+           r"1 I/O registers have a CLK on no clock of the table, first idx_data\$tr_io\$IOL")
 
     # ---- clock constraints and flow settings -------------------------------
     lpf = os.path.join(ROOT, "flow", "constraints", "gy_top.lpf")
