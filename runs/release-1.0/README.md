@@ -8,10 +8,15 @@
 clone with an empty build folder, started at 23:30 UTC. Synthesis gave
 68,386 logic cells (81.8%), 47,236 flip-flops, 149 EBR and 117 multipliers.
 The simulations, the model runs, the out-of-context runs and the netlist
-smoke run finished. Place and route did not meet the release bar:
-every clock was met on the committed seed 1 and on seed 2, seed 3 missed clk_proc at 73.41 MHz, and seed 4 had not finished routing when this record was written, more than two hours in. The chain stops at its first failure, so signoff-checks,
-bitstream, placement and flash were run by hand on the seeds that had
-finished, in the same build folder (section 2).
+smoke run finished. Place and route met the release bar: every clock was met
+on the committed seed 1 and on seeds 2 and 4, and seed 3 missed clk_proc at
+73.41 MHz. Seed 4 finished after 173 minutes, and the run ended at 02:30 UTC
+with 26 targets passed and 10 failed. The first version of this record was
+written before seed 4 finished, and section 2 now gives it. In the chain,
+signoff-checks failed as its listed miss of that commit, so the chain stopped
+and bitstream, placement and flash did not run inside `make release`. They
+were run by hand in the same build folder (section 2). The chain now runs
+every stage after a failed one (`--keep-going` of `tools/ci.py`).
 
 ## 1 Results
 
@@ -22,7 +27,9 @@ named.
 | Target | Result |
 |---|---|
 | synth | 1 passed (68,386 logic cells packed) |
-| pnr-seeds | 0 passed, 1 failed: the committed seed and one other met every clock, where two others are required (section 2) |
+| pnr-seeds | 1 passed: every clock met on the committed seed 1 and on seeds 2 and 4, seed 3 missed clk_proc (section 2) |
+| signoff-checks | Listed miss at 22cbafc: the edge clocks' hold not analysed; passes on the same four seeds with the checks of `runs/edge-hold` (section 2) |
+| bitstream, placement, flash | Not run in the chain after signoff-checks failed; run by hand (section 2) |
 | top-full | 59 passed, 1 failed: 0.9 s of the whole RTL bit for bit with the model, 36.53, 35.61, 35.67 and 36.00 dB from the design's output, 20.000420 MS/s in and out (+21 ppm, the seed's offset), wrapped rows read from 723 to 752 ms, latency 13.978 samples; the failure is the checker's parse of 12 correlator-register lines (listed) |
 | top-gate | 51 passed, 5 failed: every netlist trace equals the RTL through 268,739 output words and all four carriers in cancel mode, but the RTL run's replay found no host read of CAR_ACQ and CORR_OWNER at the stop line; with the testbench of f266d8d, which reads them there, 57 passed, 0 failed on the same netlist |
 | top-coverage | 1 passed, 97.6% of 4,213 lines |
@@ -55,16 +62,18 @@ simulations. The table gives every clock in MHz against its constraint
 | 1 (committed) | Every clock met | 139 | 85.30 | 120.92 | 112.74 | 127.10 | 125.30 | 199.92 |
 | 2 | Every clock met | 110 | 84.29 | 116.73 | 105.94 | 152.74 | 151.35 | 185.39 |
 | 3 | clk_proc missed | 44 | 73.41 | 113.90 | 111.52 | 139.63 | 130.50 | 209.29 |
-| 4 | Not finished | over 170 | | | | | | |
+| 4 | Every clock met | 173 | 87.48 | 113.97 | 96.80 | 146.18 | 139.10 | 191.06 |
 
 On seed 3 the worst clk_proc path starts at the write pointer of carrier 3's
 residual feed and runs through a LUT that the placer put 58 columns away, so
 two nets take 4.30 and 4.09 ns (13.62 ns in all, 11.20 ns routing). On seed 2
 it runs from a stage-7 constant of the replica IFFT of pair 0 to its
-multiplier, 64 columns away, and back (11.86 ns). Router1 took 44 minutes on
-seed 3 and 110 on seed 2, against 40 to 64 minutes for the netlist of
-f85ec40 without the I/O registers (runs/timing-closure), and 139 on seed 1,
-while seed 4 was still removing overused arcs when this record was written.
+multiplier, 64 columns away, and back (11.86 ns). On seed 4 it runs from
+a register of carrier 2's tracker to the multiplier that it feeds, 71 columns
+away, and back (11.43 ns, 7.97 ns routing). Router1 took 44 minutes on seed 3,
+110 on seed 2, 139 on seed 1 and 154 on seed 4 (9,239 s of its 173 minutes),
+against 40 to 64 minutes for the netlist of f85ec40 without the I/O registers
+(runs/timing-closure).
 
 The same netlist was routed by router2 on the same four seeds from a clean
 clone of 22cbafc (`make pnr-seeds PNR_FLAGS="--router router2"`). The
@@ -72,14 +81,17 @@ overuse fell from about 118,000 arcs to between 11,000 and 15,000 by the
 ninth to twelfth iteration and then rose on every seed, so the runs were
 stopped after 16 to 21 iterations. Router2 is not used.
 
-Hold and crossings were checked by `make signoff-checks` with
-`SIGNOFF_SEEDS` naming the seeds that had finished. On seeds 1, 2 and 3 every
-fabric clock holds (worst 0.317 ns on clk_proc, 112,160 inputs), every
+Hold and crossings were checked by `make signoff-checks`. On all four seeds
+every fabric clock holds (worst 0.317 ns on clk_proc, 112,160 inputs), every
 timed crossing holds, and each of 558 cross-clock register inputs maps to
 a row of specification 12.4 within its bound, with none that nextpnr times
-missed. The check fails only on the edge clocks, whose gearing cells carry
-no hold check in the SDF (listed miss). Some figures of seed 2 are given
-below.
+missed. At 22cbafc the check failed only on the edge clocks, whose gearing
+cells carry no hold check in the SDF. With the checks of `runs/edge-hold`
+(0a0dc05 and after) the I/O register outputs launch at 0 ns, the
+edge clocks are shown to load only the gearing and the dividers, and the
+check passes on the four seeds (hold 74 passed, crossings 296 passed, worst
+hold 0.309 ns from the receive gearing of seed 1). Some figures of seed 2 are
+given below.
 
 | Crossing | Routed ns | Bound ns |
 |---|---:|---:|
@@ -94,18 +106,17 @@ below.
 
 The bitstream of seed 1 packs (1,733,713 bytes), and `make flash` built the
 flash image of it and the golden bitstream and passed its check, 22 of 22.
-signoff-checks on seeds 1 to 3 found every fabric clock holding (worst
-0.317 ns) and every cross-clock path within its row, and failed only on the
-edge clocks' gearing.
+
 
 ## 3 Not run or not met
 
-- The release bar of two further seeds beside the committed one was not met
-  (section 2), so the Doppler-rate release has no timing margin on this
-  netlist.
-- The chain's signoff-checks, bitstream, placement and flash did not run
-  inside `make release`, because pnr-seeds failed first. They were run by
-  hand as section 2 says.
+- Seed 3 missed clk_proc at 73.41 MHz. The bar of the committed seed and
+  two of the other three is met by seeds 2 and 4, with 5.3% and 9.3% margin
+  on clk_proc, so the Doppler-rate release has little room on this netlist.
+- bitstream, placement and flash did not run inside `make release`, because
+  signoff-checks failed first in the chain. They were run by hand as section
+  2 says. The chain no longer stops at a failure, but no release run has
+  shown that yet.
 - The commits after 22cbafc change testbenches, make files, documents and
   run records only. top-gate was repeated on their testbench (57 passed),
   and make ci ran on main as the README states.
