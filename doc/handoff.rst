@@ -18,9 +18,9 @@ Three PLLs make the processing, transmit and memory clocks, and the receive
 clocks come from the front-end clock pair.
 
 The routed figures in this document are those of the release netlist of
-22cbafc on seed 3, the one seed of the release run that finished routing
-(runs/release-1.0), unless a section names 66b90fb, the last netlist routed
-on all four seeds (runs/pnr-main, section 3).
+22cbafc on its committed seed 1 (runs/release-1.0), unless a section names
+another seed or 66b90fb, the last netlist routed before the I/O registers
+(runs/pnr-main, section 3).
 
 2 Pins and banks
 ================
@@ -134,138 +134,142 @@ stop 8 cycles later and the transmit reset request 16 cycles after that.
 The flow places without region constraints, because no region set both
 legalised and routed better than the unconstrained static placer
 (runs/timing-closure, section 2). The placement picture of the release
-netlist (22cbafc), seed 3, is runs/release-1.0/placement-22cbafc-seed3.png,
-in which each tile takes the colour of the unit with most cells in it. Seed 3
-is the one seed of the release run that finished routing (runs/release-1.0).
+netlist (22cbafc) on the committed seed 1 is
+runs/release-1.0/placement-22cbafc-seed1.png, in which each tile takes the
+colour of the unit with most cells in it.
 
 The placed cells per unit and device quadrant are listed below. The
 quadrants split the logic tiles at their middle, between columns 62 and 63
 and between rows 47 and 48, and the capacity counts 8 logic cells for each
 logic tile. The table was made by make region-report
-(tools/region_util.py) from the routed design of 22cbafc, seed 3.
+(tools/region_util.py) from the routed design of 22cbafc, seed 1.
 
 ====================  ======  ======  ======  ======  ======
 Unit                  UL      UR      LL      LR      Device
 ====================  ======  ======  ======  ======  ======
-Carrier 0             2,445   2,880   4,473   3,046   12,844
-Carrier 1             204     2,273   3,704   6,638   12,819
-Carrier 2             6,674   4,716   1,214   315     12,919
-Carrier 3             2,401   3,009   2,223   5,240   12,873
-Replica IFFT, pair 0  2,171   35      2,065   49      4,320
-Replica IFFT, pair 1  1,026   35      3,228   36      4,325
-Correlator            2       489     6       1,805   2,302
-Memory                551     1,816   0       0       2,367
-Host                  68      1,361   0       375     1,804
-I/O and clocks        986     169     58      0       1,213
-Other                 91      273     118     90      572
-Logic cells           16,619  17,056  17,089  17,594  68,358
+Carrier 0             3,801   3,436   540     5,067   12,844
+Carrier 1             807     2,635   5,594   3,783   12,819
+Carrier 2             662     2,068   4,118   6,071   12,919
+Carrier 3             4,714   3,726   2,359   2,074   12,873
+Replica IFFT, pair 0  2,471   0       1,847   2       4,320
+Replica IFFT, pair 1  1,692   36      2,520   77      4,325
+Correlator            1,320   982     0       0       2,302
+Memory                0       2,367   0       0       2,367
+Host                  47      1,168   0       589     1,804
+I/O and clocks        838     375     0       0       1,213
+Other                 140     290     96      46      572
+Logic cells           16,492  17,083  17,074  17,709  68,358
 Capacity              20,496  20,832  20,984  21,328  83,640
-Use                   81.1%   81.9%   81.4%   82.5%   81.7%
-Block RAMs            54      36      35      24      149
-Multipliers           49      16      27      25      117
+Use                   80.5%   82.0%   81.4%   83.0%   81.7%
+Block RAMs            54      29      44      22      149
+Multipliers           42      23      27      25      117
 ====================  ======  ======  ======  ======  ======
 
-Every quadrant is filled to between 81.1% and 82.5%. No carrier keeps more
-than about half of its cells in one quadrant, and carrier 0 spreads over all
-four, so the worst clk_proc paths of the release run are long hops inside one
-carrier rather than the nets between units of 66b90fb. On seed 3 the worst
-runs from the residual feed's write pointer of carrier 3 through a LUT placed
-58 columns away and back (13.62 ns, 11.20 ns of it routing). The memory unit
-sits in the upper right, next to the SDRAM pins of the top banks.
+Every quadrant is filled to between 80.5% and 83.0%. No carrier keeps more
+than half of its cells in one quadrant, so the worst clk_proc paths of the
+release run are long hops inside one carrier rather than the nets between
+units of 66b90fb. On seeds 1 and 4 the worst runs from a register of carrier
+2's tracker to the multiplier that it feeds, placed 67 and 71 columns away,
+and back (11.72 ns on seed 1, 8.26 ns of it routing). On seed 3, which
+missed, it runs from the residual feed's write pointer of carrier 3 through a
+LUT placed 58 columns away and back (13.62 ns, 11.20 ns of it routing). The
+memory unit sits in the upper right, next to the SDRAM pins of the top
+banks.
 
 5 Clock-domain crossings
 ========================
 
-Every path between two clocks of the release netlist (22cbafc) on seed 3 is
-listed below against its row of specification 12.4, as ``make
-signoff-checks`` prints it (tools/crossing_check.py). The routed figure is
-the path delay plus the skew between the two clock nets, where the clocks are
-related, and "unrelated" skew leaves the path delay alone. A bound of
-"standard" or "-" asks only that the path end on a synchronizer's first flop.
-nextpnr timed 528 register inputs from another clock on this seed, and the
-check saw 558 with none missed. Every row met its bound. The clock cells
+Every path between two clocks of the release netlist (22cbafc) is listed
+below against its row of specification 12.4, with its routed figure in ns on
+each of the four seeds, as ``make signoff-checks`` printed it with the checks
+of 4e3c11b (tools/crossing_check.py). The routed figure is the longest path
+delay plus the skew between the two clock nets where the clocks are related.
+Where they are unrelated the path delay stands alone. A bound of "standard"
+or "-" asks only that the path end on a synchronizer's first flop. nextpnr
+timed 528 register inputs from another clock on each seed, and the check saw
+558 with none missed. Every row met its bound on every seed. The clock cells
 CLKDIVF, ECLKBRIDGECS, ECLKSYNCB and TRELLIS_ECLKBUF carry no delay in the
-SDF, so the skews leave them out. The three other seeds of the release run had
-not finished routing when it was recorded, so no figure is given for them.
+SDF, so the skews leave them out. Seed 3 missed clk_proc setup, and its
+crossings are given for completeness.
 
-==================  ==========================================  ========  =====  =========  =====================================
-Clocks              Signal                                      Kind      Paths  Routed ns  Bound
-==================  ==========================================  ========  =====  =========  =====================================
-rx -> tx            receive mark                                delay     1      1.109      4.17
-rx -> tx            mark index and shift                        delay     34     1.342      50.00
-rx -> proc          sample strobe alignment toggle              delay     1      1.321      4.17
-tx -> proc          transmit phase toggle                       delay     1      1.371      4.17
-rx -> proc          sample FIFO, 8 entries                      sync      4      1.487      standard
-proc -> rx          sample FIFO, 8 entries                      sync      4      0.693      standard
-rx -> proc          sample FIFO overflow                        sync      1      1.468      -
-proc -> rx          processing reset, receive side              sync      1      1.475      -
-proc -> tx          transmit enable                             sync      1      0.840      -
-tx -> proc          transmit reset, processing side             sync      1      1.367      -
-proc -> tx edge     edge-clock stop                             delay     1      4.233      12.50
-proc -> tx edge     divider reset, word alignment               delay     2      4.738      12.50
-hold -> proc        select handshake                            sync      1      1.142      -
-hold -> PLL_F       select copy for the release                 protocol  1      1.426      two more flops back to hold
-PLL_F -> hold       release copy, rising-edge toggle            sync      2      1.145      -
-hold -> proc clock  DCSC select                                 delay     2      3.147      12.50
-hold -> proc clock  DCSC MODESEL                                delay     1      1.954      4.00
-hold -> tx edge     bridge select, edge-clock stop, gear reset  delay     8      4.896      12.50
-hold -> rx edge     receive divider reset and stop              delay     3      5.217      12.50
-rx -> hold          beacon (clk_rx / 4)                         sync      1      1.136      -
-hold -> mem         holdover status                             sync      1      11.026     -
-mem -> hold         frequency confirmation, PLL_F lock          sync      1      -6.321     -
-idx -> mem          records (1,024 x 16)                        sync      14     1.457      -
-mem -> idx          records (1,024 x 16)                        sync      14     1.358      -
-idx -> mem          record descriptors (4 x 49)                 sync      6      1.444      -
-mem -> idx          record descriptors (4 x 49)                 sync      6      1.372      -
-idx -> mem          record stored, record invalid               sync      2      1.111      -
-mem -> idx          record stored, record invalid               sync      2      1.109      -
-idx -> mem          reload after an idx reset                   sync      1      0.771      -
-mem -> idx          reload after an idx reset                   sync      1      0.915      -
-mem -> idx          invalid record count                        sync      1      1.225      -
-idx -> mem          invalid record count                        sync      1      1.223      -
-idx -> mem          clock monitor dividers                      sync      1      0.764      -
-rx -> mem           clock monitor dividers                      sync      1      0.911      -
-idx -> proc         record stamps (8 x 34)                      sync      7      1.364      -
-proc -> idx         record stamps (8 x 34)                      sync      7      1.231      -
-idx -> proc         bus up                                      sync      1      1.422      -
-idx -> mem          bus up                                      sync      1      0.994      -
-mem -> proc         index clock lost                            sync      1      1.167      16 mem cycles without an edge
-mem -> proc         configuration words per carrier             protocol  3      1.150      slot held until the acknowledge falls
-mem -> proc         configuration words per carrier             sync      1      0.941      slot held until the acknowledge falls
-proc -> mem         configuration words per carrier             sync      1      0.970      slot held until the acknowledge falls
-mem -> proc         REACQ_RATE and OUTAGE, 64 bits              protocol  32     1.325      -
-mem -> proc         REACQ_RATE and OUTAGE, 64 bits              sync      1      0.930      -
-proc -> mem         REACQ_RATE and OUTAGE, 64 bits              sync      1      0.936      -
-proc -> mem         status strobe per carrier                   sync      4      1.321      -
-mem -> proc         status strobe per carrier                   sync      4      1.018      -
-proc -> mem         status words per carrier                    delay     876    4.557      40.00
-proc -> mem         proc reset                                  sync      1      1.552      drops a status copy
-proc -> mem         reload after a proc reset                   sync      1      1.183      -
-mem -> proc         reload after a proc reset                   sync      1      0.908      -
-proc -> mem         sample FIFO error                           sync      1      1.718      -
-mem -> proc         sample FIFO error                           sync      1      0.915      -
-proc -> mem         carrier restart pulses                      sync      4      1.214      -
-mem -> proc         carrier restart pulses                      sync      4      1.241      -
-proc -> mem         correlator step result, 72 bits             protocol  72     1.750      -
-proc -> mem         correlator step result, 72 bits             sync      1      1.119      -
-mem -> proc         correlator step result, 72 bits             sync      1      0.920      -
-proc -> mem         correlator owner, 3 bits                    skew      3      0.464      10.00
-mem -> idx          IDX_LATE                                    protocol  16     1.196      -
-mem -> idx          IDX_LATE                                    sync      1      0.984      -
-idx -> mem          IDX_LATE                                    sync      1      0.853      -
-proc -> mem         prefetch requests                           sync      4      1.318      -
-proc -> mem         prefetch requests                           protocol  128    1.895      -
-mem -> proc         prefetch requests                           sync      4      1.130      -
-proc -> mem         prefetch flush after a proc reset           sync      1      1.765      -
-mem -> proc         prefetch flush after a proc reset           sync      1      1.191      -
-mem -> proc         prefetch data (512 x 18) per carrier        sync      52     1.482      -
-proc -> mem         prefetch data (512 x 18) per carrier        sync      52     1.828      -
-mem -> proc         controller serving                          sync      1      0.908      -
-mem -> proc         reset requests                              sync      1      1.366      -
-mem -> idx          reset requests                              sync      1      1.247      -
-hold -> rx          reset request, front end absent             sync      1      1.078      -
-proc -> tx          reset request, transmit held                sync      1      0.843      -
-==================  ==========================================  ========  =====  =========  =====================================
+==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
+Clocks              Signal                                      Kind      Paths  Seed 1   Seed 2   Seed 3   Seed 4   Bound
+==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
+rx -> tx            receive mark                                delay     1      1.082    1.503    1.109    1.144    4.17
+rx -> tx            mark index and shift                        delay     34     1.327    1.319    1.342    1.328    50.00
+rx -> proc          sample strobe alignment toggle              delay     1      1.321    1.709    1.321    1.483    4.17
+tx -> proc          transmit phase toggle                       delay     1      1.341    1.308    1.371    1.322    4.17
+rx -> proc          sample FIFO, 8 entries                      sync      4      1.483    1.503    1.487    1.520    standard
+proc -> rx          sample FIFO, 8 entries                      sync      4      0.694    0.702    0.693    0.505    standard
+rx -> proc          sample FIFO overflow                        sync      1      1.460    1.502    1.468    1.483    -
+proc -> rx          processing reset, receive side              sync      1      1.451    1.485    1.475    1.232    -
+proc -> tx          transmit enable                             sync      1      0.557    0.570    0.840    0.957    -
+tx -> proc          transmit reset, processing side             sync      1      1.175    1.313    1.367    1.540    -
+proc -> tx edge     edge-clock stop                             delay     1      7.190    5.970    4.233    6.894    12.50
+proc -> tx edge     divider reset, word alignment               delay     2      5.819    5.516    4.738    5.966    12.50
+hold -> proc        select handshake                            sync      1      1.015    0.941    1.142    0.974    -
+hold -> PLL_F       select copy for the release                 protocol  1      0.967    1.255    1.426    0.918    two more flops back to hold
+PLL_F -> hold       release copy, rising-edge toggle            sync      2      0.970    1.388    1.145    0.941    -
+hold -> proc clock  DCSC select                                 delay     2      3.622    3.931    3.147    4.148    12.50
+hold -> proc clock  DCSC MODESEL                                delay     1      2.257    1.963    1.954    2.823    4.00
+hold -> tx edge     bridge select, edge-clock stop, gear reset  delay     8      5.945    5.302    4.896    6.140    12.50
+hold -> rx edge     receive divider reset and stop              delay     3      5.095    3.524    5.217    4.732    12.50
+rx -> hold          beacon (clk_rx / 4)                         sync      1      0.957    0.771    1.136    0.775    -
+hold -> mem         holdover status                             sync      1      11.138   10.952   11.026   10.273   -
+mem -> hold         frequency confirmation, PLL_F lock          sync      1      -7.897   -4.516   -6.321   -5.946   -
+idx -> mem          records (1,024 x 16)                        sync      14     1.417    1.560    1.457    1.568    -
+mem -> idx          records (1,024 x 16)                        sync      14     1.639    1.550    1.358    1.641    -
+idx -> mem          record descriptors (4 x 49)                 sync      6      1.373    1.436    1.444    1.444    -
+mem -> idx          record descriptors (4 x 49)                 sync      6      1.532    1.914    1.372    1.408    -
+idx -> mem          record stored, record invalid               sync      2      1.110    0.970    1.111    1.161    -
+mem -> idx          record stored, record invalid               sync      2      1.054    1.352    1.109    1.111    -
+idx -> mem          reload after an idx reset                   sync      1      1.116    1.127    0.771    1.599    -
+mem -> idx          reload after an idx reset                   sync      1      0.939    1.142    0.915    1.364    -
+mem -> idx          invalid record count                        sync      1      0.918    1.165    1.225    1.158    -
+idx -> mem          invalid record count                        sync      1      0.913    0.915    1.223    0.913    -
+idx -> mem          clock monitor dividers                      sync      1      0.941    1.116    0.764    0.977    -
+rx -> mem           clock monitor dividers                      sync      1      1.104    0.764    0.911    0.937    -
+idx -> proc         record stamps (8 x 34)                      sync      7      1.242    1.446    1.364    1.426    -
+proc -> idx         record stamps (8 x 34)                      sync      7      1.377    1.646    1.231    1.428    -
+idx -> proc         bus up                                      sync      1      0.764    0.990    1.422    1.402    -
+idx -> mem          bus up                                      sync      1      0.963    0.914    0.994    1.377    -
+mem -> proc         index clock lost                            sync      1      0.973    1.427    1.167    1.112    16 mem cycles without an edge
+mem -> proc         configuration words per carrier             protocol  3      1.379    1.603    1.150    1.573    slot held until the acknowledge falls
+mem -> proc         configuration words per carrier             sync      1      0.908    0.998    0.941    0.927    slot held until the acknowledge falls
+proc -> mem         configuration words per carrier             sync      1      1.117    1.164    0.970    0.937    slot held until the acknowledge falls
+mem -> proc         REACQ_RATE and OUTAGE, 64 bits              protocol  32     1.388    1.220    1.325    1.177    -
+mem -> proc         REACQ_RATE and OUTAGE, 64 bits              sync      1      0.974    1.186    0.930    0.963    -
+proc -> mem         REACQ_RATE and OUTAGE, 64 bits              sync      1      1.160    1.211    0.936    0.939    -
+proc -> mem         status strobe per carrier                   sync      4      1.169    0.936    1.321    1.196    -
+mem -> proc         status strobe per carrier                   sync      4      1.108    1.178    1.018    1.584    -
+proc -> mem         status words per carrier                    delay     876    4.881    4.818    4.557    4.769    40.00
+proc -> mem         proc reset                                  sync      1      2.108    1.863    1.552    1.366    drops a status copy
+proc -> mem         reload after a proc reset                   sync      1      1.122    1.110    1.183    0.927    -
+mem -> proc         reload after a proc reset                   sync      1      0.956    0.939    0.908    0.913    -
+proc -> mem         sample FIFO error                           sync      1      1.116    1.176    1.718    0.967    -
+mem -> proc         sample FIFO error                           sync      1      1.121    1.109    0.915    1.147    -
+proc -> mem         carrier restart pulses                      sync      4      1.261    1.371    1.214    1.649    -
+mem -> proc         carrier restart pulses                      sync      4      1.359    1.194    1.241    1.432    -
+proc -> mem         correlator step result, 72 bits             protocol  72     1.631    1.420    1.750    1.606    -
+proc -> mem         correlator step result, 72 bits             sync      1      0.771    1.122    1.119    1.108    -
+mem -> proc         correlator step result, 72 bits             sync      1      0.939    0.941    0.920    1.331    -
+proc -> mem         correlator owner, 3 bits                    skew      3      0.300    0.377    0.464    0.571    10.00
+mem -> idx          IDX_LATE                                    protocol  16     1.214    1.322    1.196    1.647    -
+mem -> idx          IDX_LATE                                    sync      1      1.018    1.202    0.984    1.228    -
+idx -> mem          IDX_LATE                                    sync      1      0.915    1.164    0.853    1.235    -
+proc -> mem         prefetch requests                           sync      4      0.931    1.351    1.318    1.142    -
+proc -> mem         prefetch requests                           protocol  128    1.824    1.968    1.895    2.036    -
+mem -> proc         prefetch requests                           sync      4      1.001    1.523    1.130    1.547    -
+proc -> mem         prefetch flush after a proc reset           sync      1      1.299    2.002    1.765    1.828    -
+mem -> proc         prefetch flush after a proc reset           sync      1      1.494    1.494    1.191    1.641    -
+mem -> proc         prefetch data (512 x 18) per carrier        sync      52     1.555    1.895    1.482    2.055    -
+proc -> mem         prefetch data (512 x 18) per carrier        sync      52     1.702    2.241    1.828    2.098    -
+mem -> proc         controller serving                          sync      1      1.221    1.353    0.908    1.176    -
+mem -> proc         reset requests                              sync      1      1.057    1.434    1.366    1.635    -
+mem -> idx          reset requests                              sync      1      1.425    1.237    1.247    1.504    -
+hold -> rx          reset request, front end absent             sync      1      1.243    1.078    1.078    1.057    -
+proc -> tx          reset request, transmit held                sync      1      1.003    0.678    0.843    0.849    -
+==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
 
 6 Interface timing
 ==================

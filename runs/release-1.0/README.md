@@ -104,7 +104,10 @@ given below.
 | Status words, proc to mem | 4.818 | 40.00 |
 | CORR_OWNER skew, proc to mem | 0.377 | 10.00 |
 
-The bitstream of seed 1 packs (1,733,713 bytes), and `make flash` built the
+The placement picture of the committed seed 1,
+`placement-22cbafc-seed1.png`, was drawn from its routed design by
+`tools/placement_png.py`, as `make placement` does. The bitstream of seed 1
+packs (1,733,713 bytes), and `make flash` built the
 flash image of it and the golden bitstream and passed its check, 22 of 22.
 
 
