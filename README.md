@@ -76,8 +76,8 @@ unless another commit or run is named.
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 22cbafc, seed 1, and the golden bitstream is checked by make flash (`runs/release-1.0`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
 | About 52,600 LUTs | Not met | 68,386 logic cells (81.8%), 47,236 flip-flops, 149 EBR and 117 multipliers at 22cbafc, 30% above the estimate |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met on the committed seed and one other; the bar of two others not met | 22cbafc, static placer and router1: seed 1 (committed) clk_proc 85.30 MHz, clk_mem 120.92, idx_clk 112.74, clk_rx 127.10, clk_tx 125.30; seed 2 clk_proc 84.29, clk_mem 116.73; seed 3 missed clk_proc at 73.41 MHz; seed 4 had not finished routing after more than two hours. Hold met on every fabric clock, I/O register path and timed crossing of the four routed seeds (worst 0.309 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers (`runs/edge-hold`, known issues 2 and 3) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the routed seeds | Every one of 558 cross-clock register inputs on seeds 2 and 3 maps to a row of specification 12.4 within its bound, none that nextpnr times missed (signoff-checks, `doc/handoff.rst` section 5) |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met | 22cbafc, static placer and router1: seed 1 (committed) clk_proc 85.30 MHz, clk_mem 120.92, idx_clk 112.74, clk_rx 127.10, clk_tx 125.30; seed 2 clk_proc 84.29, clk_mem 116.73; seed 4 clk_proc 87.48, clk_mem 113.97; seed 3 missed clk_proc at 73.41 MHz (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.309 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks with the checks of 4e3c11b, `runs/edge-hold`, known issues 2, 3 and 5) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds maps to a row of specification 12.4 within its bound, none that nextpnr times missed (signoff-checks, `doc/handoff.rst` section 5) |
 | A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,213 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 22cbafc runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed with the testbench of f266d8d (top-gate) |
@@ -103,16 +103,18 @@ check shows it.
    of the replica IFFTs on multipliers would save 575 logic cells per engine
    for 8 more multipliers, but such a netlist has not been placed and routed.
 2. At the release netlist (22cbafc, 68,386 logic cells) every clock was met
-   on the committed seed 1 (clk_proc 85.30 MHz) and on seed 2 (84.29 MHz).
-   Seed 3 missed clk_proc at 73.41 MHz on a path of carrier 3's residual feed
-   through a LUT placed 58 columns away, and seed 4 had not finished routing
-   after more than two hours, so the requirements' bar of one further seed is
-   met and the bar of two further seeds, which would give the Doppler-rate
-   release its room, is not. Router1 took 44 to 139 minutes on the seeds that
-   finished, against 40 to 64 for the same design without the I/O registers
-   (`runs/timing-closure`), and router2 stalled at 11,000 to 15,000 overused
-   arcs on every seed. No region constraint legalised and routed better than
-   the unconstrained static placer (`runs/timing-closure`, `runs/release-1.0`).
+   on the committed seed 1 (clk_proc 85.30 MHz), on seed 2 (84.29 MHz) and on
+   seed 4 (87.48 MHz), so the bar of two further seeds is met, with 5.3% to
+   9.3% margin on clk_proc. Seed 3 missed clk_proc at 73.41 MHz on a path of
+   carrier 3's residual feed through a LUT placed 58 columns away. On seeds 1
+   and 4 the worst path runs from carrier 2's tracker to its multiplier, 67
+   and 71 columns away. The Doppler-rate release adds about 3,300 cells to
+   this netlist and has little room. Router1 took 44 to 154 minutes (seed 4
+   173 minutes in all), against 40 to 64 for the same design without the I/O
+   registers (`runs/timing-closure`), and router2 stalled at 11,000 to 15,000
+   overused arcs on every seed. No region constraint legalised and routed
+   better than the unconstrained static placer (`runs/timing-closure`,
+   `runs/release-1.0`).
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their
@@ -193,10 +195,11 @@ check shows it.
     routing through the fabric was produced to fail it. The bound of four
     samples lost in the receive gearing at a front-end loss is met with no
     sample to spare in every outage case.
-14. top-tb-frontend holdover-s11 fails one of its checks with the testbench
-    clocks at their set offsets: one fetch, 332 ns before the front-end loss,
-    has no frame edge of its own, while every output and replica sample still
-    equals the model. The cause is not traced, and the case is a listed miss.
+14. top-tb-frontend holdover-s11 failed one of its checks at 8704887 with
+    the testbench clocks at their set offsets: one fetch, 332 ns before the
+    front-end loss, had no frame edge of its own, while every output and
+    replica sample equalled the model. It has passed since c324427 (make ci),
+    but neither the cause nor the change that cleared it was traced.
 15. The full-length run covers one clock seed and 0.9 s, with 0.15 s of
     steady state, and no fault, reset or outage during it. The golden image
     testbench's own oscillator still rounds each half period to 1 ps, and the
