@@ -85,9 +85,12 @@ and the runs that show them. The most important are listed below.
 
 * The design takes about 68,400 logic cells against the requirements' estimate
   of 52,600 LUTs.
-* Every clock was met on the committed seed and on one other of three, not on
-  two others, so the Doppler-rate release has no timing margin yet
-  (``runs/release-1.0``).
+* Every clock was met on the committed seed and on two of the other three,
+  with 5.3% to 9.3% margin on clk_proc, so the Doppler-rate release has little
+  timing room on this netlist (``runs/release-1.0``).
+* The transfer inside the LVDS gearing between each edge clock and its
+  divided clock is not a routed path and rests on assumed primitive behaviour
+  (``runs/edge-hold``).
 * The index-bus budget fails hold by 1.032 ns on its assumed figures
   (interface specification 3.5).
 * The primitive behaviour of specification 12.2.4 and several PLL limits are
