@@ -92,6 +92,52 @@ def first_flop(design, clocks, cell, label):
     return True
 
 
+# A row may state why a first flop that takes several registers through logic
+# cannot glitch, as for a gray code.
+SAFE_LOGIC = re.compile(r"one bit changes at a time")
+
+
+def direct(design, path):
+    """True when the path runs from its launch output to its capture pin without a cell between."""
+    source = design.driver.get((path["capture"], path["capture_pin"]))
+    return source is not None and source[0][0] == path["launch"]
+
+
+def sync_cone(design, clocks, inputs, cell, label):
+    """Registers of other clocks, cells and pads ahead of a first flop's inputs."""
+    launches, cells, pads = sdf_timing.fan_in(design, inputs.get(cell, ()))
+    foreign = sorted(out for out, clock_pin in launches.items() if clocks.domain(clock_pin) != label)
+    return foreign, cells, pads
+
+
+def logic_note(design, clocks, inputs, entry, found):
+    """(ok, note, summary) of the first flops of a sync line and the logic ahead of them.
+
+    Every first flop's inputs are traced back to registers, so a flop that
+    takes registers of another clock on two pins without a cell between counts
+    as well, since its own enable or reset then acts as the logic.
+    """
+    through = [path for path in found if not direct(design, path)]
+    cones = {flop: sync_cone(design, clocks, inputs, flop, entry["capture"])
+             for flop in sorted({path["capture"] for path in found})}
+    most = max(len(cone[0]) for cone in cones.values())
+    if not through and most < 2:
+        return True, "", None
+    flops = sorted({path["capture"] for path in through} | {flop for flop, cone in cones.items() if len(cone[0]) > 1})
+    summary = {"paths": len(through), "count": len(found), "flops": len(flops), "registers": most,
+               "cells": sorted({cell for flop in flops for cell in cones[flop][1]}),
+               "pads": sorted({pad for flop in flops for pad in cones[flop][2]})}
+    text = "{} of {} paths pass through logic".format(len(through), len(found))
+    if most < 2:
+        return True, "{}, one source register".format(text), summary
+    if SAFE_LOGIC.search(entry["row"]["type"]):
+        return True, "{}, {} source registers, one bit changes at a time".format(text, most), summary
+    many = [flop for flop in flops if len(cones[flop][0]) > 1]
+    return False, "{}, {} registers of another clock meet ahead of {} first flop{}, {} from {}".format(
+        text, most, len(many), "" if len(many) == 1 else "s", many[0],
+        " and ".join(cell for cell, _ in cones[many[0]][0])), summary
+
+
 def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
     design = sdf_timing.Design(sdf_path)
     clocks = sdf_timing.Clocks(design, networks, controls)
@@ -99,6 +145,9 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
     if clocks.unknown:
         for text in sorted(clocks.unknown):
             problems.append("seed {}: clock network driven by {} is not in the clock table".format(seed, text))
+    inputs = defaultdict(list)
+    for cell, pin in design.checks:
+        inputs[cell].append((cell, pin))
     unmatched = defaultdict(list)
     for path in paths:
         # Clocks of one source have a fixed phase, so the difference of their
@@ -143,9 +192,9 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
                 result["ok"] = False
                 result["note"] = "ends on {} flops that are not a synchronizer's first flop ({})".format(
                     len(bad), bad[0])
-            logic = sum(1 for p in found if p["capture_pin"] != "M")
-            if logic and result["ok"]:
-                result["note"] = "{} of {} paths pass through logic".format(logic, len(found))
+            ok, note, result["logic"] = logic_note(design, clocks, inputs, entry, found)
+            if result["ok"]:
+                result["ok"], result["note"] = ok, note
         results.append(result)
     coverage = check_coverage(seed, report_path, paths, problems)
     io_paths = sum(1 for path in paths if design.cell_type.get(path["launch"]) in sdf_timing.IO_CELLS)
@@ -263,6 +312,20 @@ def main():
         print("| {} | {} | {} | {} | {} | {} | {} | {} | {} | {} |".format(
             result["seed"], pair, row["signal"], entry["kind"], result["count"], data, skew, figure, bound, verdict))
     print()
+    logic = [result for result in all_results if result.get("logic")]
+    if logic:
+        print("| Seed | Clocks | Signal | Paths through logic | First flops | Registers per cone | Cells | Result |")
+        print("|---|---|---|---:|---:|---:|---|---|")
+    for result in logic:
+        entry, summary = result["entry"], result["logic"]
+        cells = summary["cells"][:3] + (["{} more".format(len(summary["cells"]) - 3)] if len(summary["cells"]) > 3 else [])
+        cells += ["pad {}".format(pad) for pad in summary["pads"]]
+        print("| {} | {} -> {} | {} | {} of {} | {} | {} | {} | {} |".format(
+            result["seed"], entry["launch"], entry["capture"], entry["row"]["signal"], summary["paths"],
+            summary["count"], summary["flops"], summary["registers"], ", ".join(cells) or "-",
+            "ok" if result["ok"] else "FAIL"))
+    if logic:
+        print()
     for (launch, capture, start, end), seen in sorted(all_unmatched.items()):
         seeds = ", ".join("{} ({} paths, {:.3f} ns)".format(*item) for item in seen)
         print("no row: {} -> {}: {} -> {} on seed {}".format(launch, capture, start, end, seeds))

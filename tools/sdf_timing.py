@@ -373,6 +373,44 @@ def predecessors(design, reverse, pin):
         yield item
 
 
+def fan_in(design, pins):
+    """Launch outputs, pads and combinational cells ahead of pins, back to the first register.
+
+    Returns ({launch output pin: launching clock pin}, {cell: kind}, {pad cell}).
+    A constant input ends the walk without a source.
+    """
+    if not hasattr(design, "_outputs"):
+        design._outputs = {(cell, out): (cell, clock_pin)
+                           for (cell, clock_pin), arcs in design.launch.items() for out, _, _ in arcs}
+        design._reverse = defaultdict(list)
+        for (cell, pin_in), arcs in design.comb.items():
+            for pin_out, _, _ in arcs:
+                design._reverse[(cell, pin_out)].append((cell, pin_in))
+    launches, cells, pads = {}, {}, set()
+    stack = list(pins)
+    seen = set()
+    while stack:
+        pin = stack.pop()
+        if pin in seen:
+            continue
+        seen.add(pin)
+        if pin in design._outputs:
+            launches[pin] = design._outputs[pin]
+        elif pin in design.driver:
+            if not design.constant(pin):
+                stack.append(design.driver[pin][0])
+        elif pin in design._reverse:
+            kind = design.cell_type.get(pin[0])
+            if kind == "TRELLIS_IO":
+                pads.add(pin[0])
+            else:
+                cells[pin[0]] = kind
+                stack.extend(design._reverse[pin])
+        elif pin not in pins:
+            pads.add(pin[0])
+    return launches, cells, pads
+
+
 def crossings(design, clocks):
     """Every path from a flop of one clock to a flop or clock control pin of another.
 

@@ -95,7 +95,7 @@ def main():
 
     # ---- crossing check ----------------------------------------------------
     options = ["--spec", spec, "--table", table, "--clocks", clocks]
-    expect("crossing case passes", crossing + options + [seed], 0, r"^4 passed, 0 failed")
+    expect("crossing case passes", crossing + options + [seed], 0, r"^6 passed, 0 failed")
     expect("crossing case: every endpoint nextpnr times is seen", crossing + options + [seed], 0,
            r"from another clock, (\d+) seen here, 0 missed")
     bad = edited(spec, os.path.join(work, "row_removed.rst"),
@@ -117,6 +117,17 @@ def main():
     bad = edited(clocks, os.path.join(work, "clock_removed.tsv"), "late\tnetwork\t^delay/F$\t-\n", "")
     expect("clock missing from the clock table", crossing + ["--spec", spec, "--table", table, "--clocks", bad, seed],
            1, r"clock network driven by delay/F is not in the clock table")
+    expect("one register of another clock through a LUT", crossing + options + [seed], 0,
+           r"\| gated toggle \| sync \|.*\| ok \(1 of 1 paths pass through logic, one source register\) \|$")
+    expect("two registers through a LUT, one bit changing at a time", crossing + options + [seed], 0,
+           r"\| gray parity \| sync \|.*\| ok \(2 of 2 paths pass through logic, 2 source registers, "
+           r"one bit changes at a time\) \|$")
+    bad = edited(spec, os.path.join(work, "gray_unstated.rst"),
+                 "                                                     one bit changes at a time\n", "")
+    expect("two registers through a LUT without a stated reason",
+           crossing + ["--spec", bad, "--table", table, "--clocks", clocks, seed], 1,
+           r"\| gray parity \| sync \|.*FAIL \(2 of 2 paths pass through logic, 2 registers of another clock "
+           r"meet ahead of 1 first flop, parity_meta_TRELLIS_FF_Q from gray_TRELLIS_FF_Q(_1)? and gray_")
     expect("crossing check without a seed", crossing + options, 1, r"no seed given")
     expect("design table against the specification", crossing + ["--table-only"], 0, r"^1 passed, 0 failed")
 

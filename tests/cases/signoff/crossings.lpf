@@ -16,6 +16,8 @@ LOCATE COMP "owner[0]" SITE "C9";
 LOCATE COMP "owner[1]" SITE "D10";
 LOCATE COMP "owner[2]" SITE "E10";
 LOCATE COMP "mark" SITE "B9";
+LOCATE COMP "parity" SITE "A9";
+LOCATE COMP "gated" SITE "B10";
 IOBUF PORT "clk_a" IO_TYPE=LVCMOS33;
 IOBUF PORT "clk_b" IO_TYPE=LVCMOS33;
 IOBUF PORT "d[0]" IO_TYPE=LVCMOS33;
@@ -30,5 +32,7 @@ IOBUF PORT "owner[0]" IO_TYPE=LVCMOS33;
 IOBUF PORT "owner[1]" IO_TYPE=LVCMOS33;
 IOBUF PORT "owner[2]" IO_TYPE=LVCMOS33;
 IOBUF PORT "mark" IO_TYPE=LVCMOS33;
+IOBUF PORT "parity" IO_TYPE=LVCMOS33;
+IOBUF PORT "gated" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "clk_a" 100 MHZ;
 FREQUENCY PORT "clk_b" 75 MHZ;

@@ -1,5 +1,5 @@
 // ============================================================================
-// crossings.sv : two clocks and a delayed copy with four crossings
+// crossings.sv : two clocks and a delayed copy with six crossings
 // ============================================================================
 
 module crossings (
@@ -8,7 +8,9 @@ module crossings (
     input  logic [3:0] d,
     output logic [3:0] q,
     output logic [2:0] owner,
-    output logic       mark
+    output logic       mark,
+    output logic       parity,
+    output logic       gated
 );
     // ---- launch side -------------------------------------------------------
     logic       toggle = 1'b0;
@@ -45,6 +47,29 @@ module crossings (
     end
 
     assign owner = owner_sync;
+
+    // ---- two launch registers through one LUT --------------------------------
+    // The parity of a gray count changes with exactly one of its bits, so the
+    // XOR ahead of the first flop cannot glitch. A second synchronizer takes
+    // one clk_a register through a LUT with an enable of its own clock.
+    logic [1:0] gray = '0;
+    logic       parity_meta = 1'b0, parity_sync = 1'b0;
+    logic       enable_b = 1'b0, gated_meta = 1'b0, gated_sync = 1'b0;
+
+    always_ff @(posedge clk_a)
+        if (toggle)
+            gray <= {gray[0], ~gray[1]};
+
+    always_ff @(posedge clk_b) begin
+        parity_meta <= gray[1] ^ gray[0];
+        parity_sync <= parity_meta;
+        enable_b    <= d[3];
+        gated_meta  <= toggle & enable_b;
+        gated_sync  <= gated_meta;
+    end
+
+    assign parity = parity_sync;
+    assign gated  = gated_sync;
 
     // ---- timed flop into a delayed copy of clk_a -----------------------------
     // The data runs through twelve LUT buffers, longer than the clock's own delay,
