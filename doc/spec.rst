@@ -2204,9 +2204,12 @@ the spread of arrivals over the row's paths where the row bounds a skew. For
 clocks of one source the difference of their arrivals is added to the path.
 Between sources it has no meaning and is left out. A row without a routed
 bound needs only that the path ends on the first flop of a synchronizer, a
-register whose output feeds registers of its own clock and nothing else. Every
-register input that nextpnr times from another clock must be among the paths
-found.
+register whose output feeds registers of its own clock and nothing else. The
+inputs of that flop are traced back through any logic, and at most one
+register of another clock may reach them, because two that change together
+can leave a pulse that the flop takes. More may reach them only where the row
+states that one bit changes at a time. Every register input that nextpnr
+times from another clock must be among the paths found.
 
 nextpnr gives the global clock networks, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF no
 delay, so the skew between clock networks contains only the routes into the

@@ -77,7 +77,7 @@ unless another commit or run is named.
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
 | About 52,600 LUTs | Not met | 68,386 logic cells (81.8%), 47,236 flip-flops, 149 EBR and 117 multipliers at 22cbafc, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on the committed seed and one other; the bar of two others not met | 22cbafc, static placer and router1: seed 1 (committed) clk_proc 85.30 MHz, clk_mem 120.92, idx_clk 112.74, clk_rx 127.10, clk_tx 125.30; seed 2 clk_proc 84.29, clk_mem 116.73; seed 3 missed clk_proc at 73.41 MHz; seed 4 had not finished routing after more than two hours. Hold met on every fabric clock, I/O register path and timed crossing of the four routed seeds (worst 0.309 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers (`runs/edge-hold`, known issues 2 and 3) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the routed seeds | Every one of 558 cross-clock register inputs on seeds 2 and 3 maps to a row of specification 12.4 within its bound, none that nextpnr times missed (signoff-checks, `doc/handoff.rst` section 5) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Listed and bounded on the routed seeds; 14 synchronizers take two registers through a LUT | Every one of 558 cross-clock register inputs on seeds 2 and 3 maps to a row of specification 12.4 within its bound, none that nextpnr times missed (signoff-checks, `doc/handoff.rst` section 5). The flush requests of the gray FIFOs fail the check on the logic ahead of a first flop, 8 rows on every seed (known issue 17, `runs/sync-logic`) |
 | A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,213 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 22cbafc runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed with the testbench of f266d8d (top-gate) |
@@ -207,6 +207,18 @@ check shows it.
     so top-full failed its "run log complete and understood" check on 12
     lines in the release run while its other 59 checks passed. It is a listed
     miss until the checker reads them.
+17. The gray FIFO sends its flush request to the other side as a decode of
+    its two-bit flush state (wr_request and rd_request in gy_cdc_fifo), so
+    the first flop of each request synchronizer takes both state registers of
+    the other clock through a LUT. This holds for 14 synchronizers, two in
+    each of the record, descriptor and record-stamp FIFOs and in the four
+    prefetch FIFOs, and signoff-checks fails their 8 rows on every seed (a
+    listed miss). In the release netlist each LUT gives flush[1] and not
+    flush[0] (INIT 0x00F0). The only step that changes both bits, DRAIN to
+    ASK, passes through codes that decode to 0, so the request rises once.
+    That argument rests on the state encoding that synthesis kept and is not
+    checked. A request register on each side of gy_cdc_fifo, loaded from the
+    next flush state, would leave one register ahead of each synchronizer.
 
 ## Layout
 
