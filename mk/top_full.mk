@@ -21,7 +21,7 @@ FULL_TARGETS += top-full
 
 # This file is read ahead of top_tb.mk, so the names defined there are used
 # in recipes only, which make expands after reading every file.
-$(FULL_CHECK): tb/top/full_check.cpp $(MODEL_SRC) $(MODEL_HDR)
+$(FULL_CHECK): tb/top/full_check.cpp tb/top/log_lines.h $(MODEL_SRC) $(MODEL_HDR)
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory $(TOP_MODEL_OBJ)
 	$(CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -Imodel/src $< $(TOP_MODEL_OBJ) -o $@

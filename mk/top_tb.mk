@@ -75,7 +75,7 @@ $(TOP_BUILD)/model/%.o: model/src/%.cpp $(TOP_MODEL_HDR)
 	@mkdir -p $(@D)
 	$(CXX) -O2 -std=c++17 -Imodel/include -c $< -o $@
 
-$(TOP_REPLAY): tb/top/replay.cpp $(TOP_MODEL_OBJ) $(TOP_MODEL_HDR)
+$(TOP_REPLAY): tb/top/replay.cpp tb/top/log_lines.h $(TOP_MODEL_OBJ) $(TOP_MODEL_HDR)
 	$(CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -Imodel/src $< $(TOP_MODEL_OBJ) -o $@
 
 # ---- simulator, cached by the content of its sources -------------------------

@@ -11,12 +11,12 @@
 #include <iostream>
 #include <map>
 #include <memory>
-#include <sstream>
 #include <string>
 #include <vector>
 
 #include "scenario.h"
 #include "gy/model.h"
+#include "log_lines.h"
 
 using namespace gy;
 
@@ -38,22 +38,6 @@ std::string format(const char* fmt, ...) {
     std::vsnprintf(buf, sizeof buf, fmt, ap);
     va_end(ap);
     return buf;
-}
-
-int32_t sign_extend(uint32_t v, int bits) {
-    const uint32_t m = 1u << (bits - 1);
-    v &= (1u << bits) - 1;
-    return int32_t(v ^ m) - int32_t(m);
-}
-
-bool parse_word(const std::string& hex, std::array<C32, kCarriers>* out) {
-    if (hex.size() != 24 || hex.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos)
-        return false;
-    for (int lane = 0; lane < kCarriers; ++lane) {
-        const uint32_t v = uint32_t(std::stoul(hex.substr(size_t(18 - 6 * lane), 6), nullptr, 16));
-        (*out)[size_t(lane)] = C32{sign_extend(v >> 12, 12), sign_extend(v, 12)};
-    }
-    return true;
 }
 
 // ---- specification values ------------------------------------------------------
@@ -91,19 +75,6 @@ struct Slot {
 struct Block {
     double echo = 0, error = 0;
     int64_t cancel = 0, samples = 0;
-};
-
-struct WindowSeen {
-    int carrier = 0;
-    int64_t symbol = 0;
-    int usable = 0;
-    int64_t sample = 0;
-};
-
-struct TakenResult {
-    int64_t boundary = 0, capture = -1, due = -1, offset = 0;
-    int peak = 0, magnitude = 0, detected = 0;
-    int64_t total = 0;
 };
 
 bool same(const TakenResult& a, const TakenResult& b) {
@@ -364,41 +335,36 @@ void Checker::compare_out(const Slot& s) {
 }
 
 void Checker::line(const std::string& text) {
-    std::istringstream ls(text);
-    std::string key;
-    ls >> key;
-    if (key == "rx") {
-        int64_t n, source;
-        std::string word;
-        std::array<C32, kCarriers> v;
-        if (!(ls >> n >> word >> source) || !parse_word(word, &v)) { ++bad_lines_; return; }
-        on_rx(n, v, source);
-    } else if (key == "out") {
-        int64_t n, time_ps;
-        std::string word;
-        std::array<C32, kCarriers> v;
-        if (!(ls >> n >> word >> time_ps) || !parse_word(word, &v)) { ++bad_lines_; return; }
-        on_out(n, v, time_ps);
-    } else if (key == "tap") {
-        int64_t n;
-        std::array<C32, kCarriers> v;
-        bool ok = bool(ls >> n);
-        for (C32& x : v)
-            ok = ok && (ls >> x.re >> x.im);
-        if (!ok) { ++bad_lines_; return; }
-        if (n < next_model_) { ++bad_lines_; return; }
-        Slot& s = fresh(n);
-        s.tap = v;
+    const LogLine entry = parse_log_line(text);
+    const int c = entry.carrier;
+    switch (entry.key) {
+    case LogKey::kUnknown:
+    case LogKey::kMalformed:
+        ++bad_lines_;
+        break;
+
+    // samples
+    case LogKey::kRx:
+        on_rx(entry.sample, entry.value, entry.source);
+        break;
+    case LogKey::kOut:
+        on_out(entry.sample, entry.value, entry.time_ps);
+        break;
+    case LogKey::kTap: {
+        if (entry.sample < next_model_) {
+            ++bad_lines_;
+            break;
+        }
+        Slot& s = fresh(entry.sample);
+        s.tap = entry.value;
         s.has_tap = true;
-    } else if (key == "rec" || key == "row") {
-        Record r;
-        r.stamped = key == "rec";
-        int carrier_ok, length;
-        std::string bytes;
-        if (!(ls >> r.carrier >> r.symbol >> r.stamp >> carrier_ok >> length >> bytes)) { ++bad_lines_; return; }
-        r.schedule_ok = carrier_ok != 0;
-        for (int b = 0; b < length && size_t(2 * b + 1) < bytes.size(); ++b)
-            r.bytes.push_back(uint8_t(std::stoul(bytes.substr(size_t(2 * b), 2), nullptr, 16)));
+        break;
+    }
+
+    // records
+    case LogKey::kRecord:
+    case LogKey::kRow: {
+        const Record& r = entry.record;
         if (r.stamp < next_model_ && late_entries_++ == 0)
             late_what_ = format("record of carrier %d stamped %lld read with the model at %lld", r.carrier,
                                 (long long)r.stamp, (long long)next_model_);
@@ -409,98 +375,112 @@ void Checker::line(const std::string& text) {
         } else {
             ++unstamped_;
         }
-    } else if (key == "applied") {
-        int c;
-        int64_t stamp;
-        if (!(ls >> c >> stamp) || c < 0 || c >= kCarriers) { ++bad_lines_; return; }
+        break;
+    }
+
+    // register writes and restarts
+    case LogKey::kApplied:
         for (uint32_t o = 0; o < 9; ++o) {
-            std::string w;
-            if (!(ls >> w)) { ++bad_lines_; return; }
             Event e;
-            e.stamp = stamp;
+            e.stamp = entry.stamp;
             e.type = EventType::kRegWrite;
             e.address = 0x100u * uint32_t(c + 1) + o;
-            e.value = uint32_t(std::stoul(w, nullptr, 16));
+            e.value = entry.words[o];
             add_event(c, e);
         }
         ++applied_;
-    } else if (key == "cfg") {
+        break;
+    case LogKey::kConfig:
         // the host port's copy of a bundle, stamped where "applied" is not
-    } else if (key == "global") {
+        break;
+    case LogKey::kGlobal: {
         Event e;
-        std::string w;
-        if (!(ls >> e.stamp >> w)) { ++bad_lines_; return; }
+        e.stamp = entry.stamp;
         e.type = EventType::kRegWrite;
         e.address = kRegReacqRate;
-        e.value = uint32_t(std::stoul(w, nullptr, 16));
+        e.value = entry.words[0];
         add_event(-1, e);
-    } else if (key == "event") {
-        std::string name;
+        break;
+    }
+    case LogKey::kEvent: {
         Event e;
-        int64_t time_ps;
-        if (!(ls >> name >> e.stamp >> time_ps) || !parse_event_name(name, &e.type)) { ++bad_lines_; return; }
+        e.stamp = entry.stamp;
+        e.type = entry.event;
         add_event(-1, e);
         ++events_;
         // the index bus comes up after the reset, before the stimulus
         if (stimulus_from_ >= 0 && unsupported_++ == 0)
-            unsupported_what_ = "event " + name;
-    } else if (key == "restart") {
-        int c;
+            unsupported_what_ = "event " + entry.text;
+        break;
+    }
+    case LogKey::kRestart: {
         Event e;
-        if (!(ls >> c >> e.stamp) || c < 0 || c >= kCarriers) { ++bad_lines_; return; }
+        e.stamp = entry.stamp;
         e.type = EventType::kRestart;
         add_event(c, e);
         if (unsupported_++ == 0)
             unsupported_what_ = "watchdog restart";
-    } else if (key == "win") {
-        WindowSeen w;
-        if (!(ls >> w.carrier >> w.symbol >> w.usable >> w.sample) || w.carrier < 0 || w.carrier >= kCarriers) {
-            ++bad_lines_;
-            return;
-        }
-        windows_seen_.push_back(w);
-    } else if (key == "take") {
-        int c;
-        int64_t sample;
-        if (!(ls >> c >> sample)) { ++bad_lines_; return; }
-        takes_.push_back({c, sample});
-    } else if (key == "acqstart" || key == "acqdue") {
-        int c;
-        int64_t n;
-        if (!(ls >> c >> n) || c < 0 || c >= kCarriers) { ++bad_lines_; return; }
-        (key == "acqstart" ? capture_at_ : due_at_)[size_t(c)] = n;
-    } else if (key == "acq") {
-        int c;
-        TakenResult r;
-        if (!(ls >> c >> r.boundary >> r.offset >> r.peak >> r.magnitude >> r.total >> r.detected) || c < 0 ||
-            c >= kCarriers) { ++bad_lines_; return; }
+        break;
+    }
+    case LogKey::kRegister:
+        registers_[entry.words[0]] = entry.words[1];
+        break;
+
+    // windows, record takes and correlator results
+    case LogKey::kWindow:
+        windows_seen_.push_back(entry.window);
+        break;
+    case LogKey::kTake:
+        takes_.push_back({c, entry.sample});
+        break;
+    case LogKey::kAcqStart:
+        capture_at_[size_t(c)] = entry.sample;
+        break;
+    case LogKey::kAcqDue:
+        due_at_[size_t(c)] = entry.sample;
+        break;
+    case LogKey::kAcq: {
+        TakenResult r = entry.result;
         r.capture = capture_at_[size_t(c)];
         r.due = due_at_[size_t(c)];
         taken_[size_t(c)].push_back(r);
-    } else if (key == "stat") {
-        Stat s;
-        std::string name;
-        double value;
-        while (ls >> name >> value)
-            s[name] = value;
-        if (!ls.eof() || s.empty()) { ++bad_lines_; return; }
-        stats_.push_back(s);
-    } else if (key == "reg") {
-        std::string a, v;
-        if (!(ls >> a >> v)) { ++bad_lines_; return; }
-        registers_[uint32_t(std::stoul(a, nullptr, 16))] = uint32_t(std::stoul(v, nullptr, 16));
-    } else if (key == "end") {
-        ls >> tb_passed_ >> tb_failed_;
-    } else if (key == "holdover" || key == "realign") {
+        break;
+    }
+    // The CAR_ACQ words are compared with the model in the short runs only.
+    case LogKey::kAcqDeliver:
+    case LogKey::kAcqRegister:
+    case LogKey::kAcqRead:
+        break;
+
+    // figures and the end line
+    case LogKey::kStat:
+        stats_.push_back(entry.stat);
+        break;
+    case LogKey::kEnd:
+        tb_passed_ = entry.passed;
+        tb_failed_ = entry.failed;
+        break;
+    case LogKey::kSeed:
+    case LogKey::kStimulus:
+    case LogKey::kPllFrequencyLoss:
+        break;
+
+    // testbench actions the streamed model does not follow
+    case LogKey::kHoldover:
+    case LogKey::kRealign:
         // the transmit side leaves holdover and aligns once before the stimulus
         if (stimulus_from_ >= 0 && unsupported_++ == 0)
-            unsupported_what_ = key + " during the stimulus";
-    } else if (key == "seed" || key == "stimulus" || key == "pll_f_loss") {
-    } else if (key == "gap" || key == "hold" || key == "cut" || key == "reset") {
+            unsupported_what_ = entry.name + " during the stimulus";
+        break;
+    case LogKey::kGap:
+    case LogKey::kHold:
+    case LogKey::kStuck:
+    case LogKey::kUnstuck:
+    case LogKey::kCut:
+    case LogKey::kReset:
         if (unsupported_++ == 0)
-            unsupported_what_ = key;
-    } else {
-        ++bad_lines_;
+            unsupported_what_ = entry.name;
+        break;
     }
 }
 

@@ -16,6 +16,7 @@
 
 #include "scenario.h"
 #include "gy/model.h"
+#include "log_lines.h"
 
 using namespace gy;
 
@@ -49,24 +50,6 @@ bool load_case(const std::string& path, Scenario* sc) {
     if (!cf.load(path, &err) || !build_scenario(cf, sc, &err)) {
         std::fprintf(stderr, "replay: %s\n", err.c_str());
         return false;
-    }
-    return true;
-}
-
-int32_t sign_extend(uint32_t v, int bits) {
-    const uint32_t m = 1u << (bits - 1);
-    v &= (1u << bits) - 1;
-    return int32_t(v ^ m) - int32_t(m);
-}
-
-// 96-bit word as 24 hex digits, lane 3 first, each lane I[11:0] then Q[11:0]
-bool parse_word(const std::string& hex, std::array<C32, kCarriers>* out) {
-    if (hex.size() != 24 || hex.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos)
-        return false;
-    for (int lane = 0; lane < kCarriers; ++lane) {
-        const std::string part = hex.substr(size_t(18 - 6 * lane), 6);
-        const uint32_t v = uint32_t(std::stoul(part, nullptr, 16));
-        (*out)[size_t(lane)] = C32{sign_extend(v >> 12, 12), sign_extend(v, 12)};
     }
     return true;
 }
@@ -216,24 +199,10 @@ int prepare(const std::string& case_path, const std::string& vectors, const std:
 }
 
 // ---- check: replay the stamped run and compare every output ------------------
-struct WindowSeen {
-    int carrier = 0;
-    int64_t symbol = 0;
-    int usable = 0;
-    int64_t sample = 0;
-};
-
 struct OutSample {
     int64_t n = 0;
     std::array<C32, kCarriers> value{};
     int64_t time_ps = 0;
-};
-
-// A correlator result as the design's carrier took it
-struct TakenResult {
-    int64_t boundary = 0, capture = -1, due = -1, offset = 0;
-    int peak = 0, magnitude = 0, detected = 0;
-    int64_t total = 0;
 };
 
 std::string describe(const TakenResult& r) {
@@ -301,186 +270,167 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     auto add = [&](int carrier, const Event& e) { pending.emplace(std::make_pair(e.stamp, int(e.type)), std::make_pair(carrier, e)); };
 
     while (std::getline(log, line)) {
-        std::istringstream ls(line);
-        std::string key;
-        ls >> key;
-        if (key == "rx") {
-            int64_t n, source;
-            std::string word;
-            std::array<C32, kCarriers> v;
-            if (!(ls >> n >> word >> source) || !parse_word(word, &v)) { ++bad_lines; continue; }
-            rx[n] = v;
-            if (source >= 0 && stimulus_from < 0)
+        const LogLine entry = parse_log_line(line);
+        const int c = entry.carrier;
+        switch (entry.key) {
+        case LogKey::kUnknown:
+        case LogKey::kMalformed:
+            ++bad_lines;
+            break;
+
+        // samples
+        case LogKey::kRx: {
+            const int64_t n = entry.sample;
+            rx[n] = entry.value;
+            if (entry.source >= 0 && stimulus_from < 0)
                 stimulus_from = n;
-            bool zero = source < 0;
-            for (const C32& x : v)
+            bool zero = entry.source < 0;
+            for (const C32& x : entry.value)
                 zero = zero && x.re == 0 && x.im == 0;
             if (zero)
                 absent.insert(n);
-        } else if (key == "out") {
-            OutSample o;
-            std::string word;
-            if (!(ls >> o.n >> word >> o.time_ps) || !parse_word(word, &o.value)) { ++bad_lines; continue; }
-            if (o.n >= 0)
-                outs.push_back(o);
-        } else if (key == "rec" || key == "row") {
-            Record r;
-            r.stamped = key == "rec";
-            int carrier_ok, length;
-            std::string bytes;
-            if (!(ls >> r.carrier >> r.symbol >> r.stamp >> carrier_ok >> length >> bytes)) { ++bad_lines; continue; }
-            r.schedule_ok = carrier_ok != 0;
-            for (int b = 0; b < length && size_t(2 * b + 1) < bytes.size(); ++b)
-                r.bytes.push_back(uint8_t(std::stoul(bytes.substr(size_t(2 * b), 2), nullptr, 16)));
-            model.add_record(r);
-            if (r.stamped) {
-                record_stamps.push_back({r.carrier, r.stamp});
+            break;
+        }
+        case LogKey::kOut:
+            if (entry.sample >= 0)
+                outs.push_back(OutSample{entry.sample, entry.value, entry.time_ps});
+            break;
+        case LogKey::kTap:
+            taps[entry.sample] = entry.value;
+            break;
+
+        // records
+        case LogKey::kRecord:
+        case LogKey::kRow:
+            model.add_record(entry.record);
+            if (entry.record.stamped) {
+                record_stamps.push_back({c, entry.record.stamp});
                 ++records;
             } else {
                 ++unstamped;
             }
-        } else if (key == "cfg" || key == "applied") {
-            if (key == "cfg" && has_applied)
-                continue;
-            int c;
-            int64_t stamp;
-            if (!(ls >> c >> stamp)) { ++bad_lines; continue; }
+            break;
+
+        // register writes and restarts
+        case LogKey::kConfig:
+        case LogKey::kApplied:
+            if (entry.key == LogKey::kConfig && has_applied)
+                break;
             for (uint32_t o = 0; o < 9; ++o) {
-                std::string w;
-                if (!(ls >> w)) { ++bad_lines; break; }
                 Event e;
-                e.stamp = stamp;
+                e.stamp = entry.stamp;
                 e.type = EventType::kRegWrite;
                 e.address = 0x100u * uint32_t(c + 1) + o;
-                e.value = uint32_t(std::stoul(w, nullptr, 16));
-                if (o == 0 && (e.value & 1) && c >= 0 && c < kCarriers)
+                e.value = entry.words[o];
+                if (o == 0 && (e.value & 1))
                     enabled[size_t(c)] = true;
                 add(c, e);
             }
             ++bundles;
-        } else if (key == "global") {
+            break;
+        case LogKey::kGlobal: {
             Event e;
-            std::string w;
-            if (!(ls >> e.stamp >> w)) { ++bad_lines; continue; }
+            e.stamp = entry.stamp;
             e.type = EventType::kRegWrite;
             e.address = kRegReacqRate;
-            e.value = uint32_t(std::stoul(w, nullptr, 16));
+            e.value = entry.words[0];
             add(-1, e);
-        } else if (key == "event") {
-            std::string name;
+            break;
+        }
+        case LogKey::kEvent: {
             Event e;
-            int64_t time_ps;
-            if (!(ls >> name >> e.stamp >> time_ps) || !parse_event_name(name, &e.type)) { ++bad_lines; continue; }
+            e.stamp = entry.stamp;
+            e.type = entry.event;
             add(-1, e);
-            fault_events.push_back({e.stamp, name});
+            fault_events.push_back({e.stamp, entry.text});
             ++events;
-        } else if (key == "restart") {
-            int c;
+            break;
+        }
+        case LogKey::kRestart: {
             Event e;
-            if (!(ls >> c >> e.stamp) || c < 0 || c >= kCarriers) { ++bad_lines; continue; }
+            e.stamp = entry.stamp;
             e.type = EventType::kRestart;
             add(c, e);
             ++watchdog_restarts[size_t(c)];
-        } else if (key == "hold") {
-            int c, on;
-            int64_t n;
-            if (!(ls >> c >> on >> n) || c < 0 || c >= kCarriers) { ++bad_lines; continue; }
-            heartbeat_held[size_t(c)] += on;
-        } else if (key == "stuck") {
-            int c;
-            int64_t n;
-            if (!(ls >> c >> n) || c < 0 || c >= kCarriers) { ++bad_lines; continue; }
-            stuck_at[size_t(c)] = n;
+            break;
+        }
+        case LogKey::kRegister:
+            registers[entry.words[0]] = entry.words[1];
+            break;
+
+        // testbench actions and clock events
+        case LogKey::kHold:
+            heartbeat_held[size_t(c)] += entry.level;
+            break;
+        case LogKey::kStuck:
+            stuck_at[size_t(c)] = entry.sample;
             ++heartbeat_held[size_t(c)];
-        } else if (key == "unstuck") {
-            int c;
-            int64_t stop, start;
-            if (!(ls >> c >> stop >> start) || c < 0 || c >= kCarriers) { ++bad_lines; continue; }
-        } else if (key == "reg") {
-            std::string a, v;
-            if (!(ls >> a >> v)) { ++bad_lines; continue; }
-            registers[uint32_t(std::stoul(a, nullptr, 16))] = uint32_t(std::stoul(v, nullptr, 16));
-        } else if (key == "cut") {
-            ls >> cut_ps;
-        } else if (key == "end") {
-            ls >> tb_passed >> tb_failed;
-        } else if (key == "tap") {
-            int64_t n;
-            std::array<C32, kCarriers> v;
-            bool ok = bool(ls >> n);
-            for (C32& x : v)
-                ok = ok && (ls >> x.re >> x.im);
-            if (!ok) { ++bad_lines; continue; }
-            taps[n] = v;
-        } else if (key == "win") {
-            WindowSeen w;
-            if (!(ls >> w.carrier >> w.symbol >> w.usable >> w.sample) || w.carrier < 0 || w.carrier >= kCarriers) {
-                ++bad_lines;
-                continue;
-            }
-            windows_seen.push_back(w);
-        } else if (key == "take") {
-            int c;
-            int64_t sample;
-            if (!(ls >> c >> sample)) { ++bad_lines; continue; }
-            takes.push_back({c, sample});
-        } else if (key == "holdover") {
-            int level;
-            int64_t t;
-            if (!(ls >> level >> t)) { ++bad_lines; continue; }
-            if (level)
-                holdover.push_back({t, INT64_MAX});
+            break;
+        case LogKey::kCut:
+            cut_ps = entry.time_ps;
+            break;
+        case LogKey::kHoldover:
+            if (entry.level)
+                holdover.push_back({entry.time_ps, INT64_MAX});
             else if (!holdover.empty() && holdover.back().second == INT64_MAX)
-                holdover.back().second = t;
-        } else if (key == "realign") {
-            int64_t t;
-            if (!(ls >> t)) { ++bad_lines; continue; }
-            realigns.push_back(t);
-        } else if (key == "reset") {
-            std::string domain;
-            int64_t from, to;
-            if (!(ls >> domain >> from >> to)) { ++bad_lines; continue; }
-            if (domain == "rx" || domain == "tx")
-                forced_resets.push_back({from, to});
-            if (domain == "mem")
-                mem_resets.push_back({from, to});
-        } else if (key == "acqstart" || key == "acqdue") {
-            int c;
-            int64_t n;
-            if (!(ls >> c >> n) || c < 0 || c >= kCarriers) { ++bad_lines; continue; }
-            (key == "acqstart" ? capture_at : due_at)[size_t(c)] = n;
-        } else if (key == "acq") {
-            int c;
-            TakenResult r;
-            if (!(ls >> c >> r.boundary >> r.offset >> r.peak >> r.magnitude >> r.total >> r.detected) || c < 0 ||
-                c >= kCarriers) { ++bad_lines; continue; }
+                holdover.back().second = entry.time_ps;
+            break;
+        case LogKey::kRealign:
+            realigns.push_back(entry.time_ps);
+            break;
+        case LogKey::kReset:
+            if (entry.text == "rx" || entry.text == "tx")
+                forced_resets.push_back({entry.from, entry.to});
+            if (entry.text == "mem")
+                mem_resets.push_back({entry.from, entry.to});
+            break;
+        case LogKey::kPllFrequencyLoss:
+            pll_f_loss = entry.level;
+            break;
+        case LogKey::kEnd:
+            tb_passed = entry.passed;
+            tb_failed = entry.failed;
+            break;
+
+        // windows, record takes and correlator results
+        case LogKey::kWindow:
+            windows_seen.push_back(entry.window);
+            break;
+        case LogKey::kTake:
+            takes.push_back({c, entry.sample});
+            break;
+        case LogKey::kAcqStart:
+            capture_at[size_t(c)] = entry.sample;
+            break;
+        case LogKey::kAcqDue:
+            due_at[size_t(c)] = entry.sample;
+            break;
+        case LogKey::kAcq: {
+            TakenResult r = entry.result;
             r.capture = capture_at[size_t(c)];
             r.due = due_at[size_t(c)];
             taken[size_t(c)].push_back(r);
-        } else if (key == "acqdeliver") {
-            int c;
-            TakenResult r;
-            if (!(ls >> c >> r.boundary >> r.offset >> r.peak >> r.magnitude >> r.total >> r.detected) || c < 0 ||
-                c >= kCarriers) { ++bad_lines; continue; }
-            delivered[size_t(c)].push_back(r);
-        } else if (key == "acqreg" || key == "acqread") {
-            int c;
+            break;
+        }
+        case LogKey::kAcqDeliver:
+            delivered[size_t(c)].push_back(entry.result);
+            break;
+        case LogKey::kAcqRegister:
+        case LogKey::kAcqRead: {
             ResultWords w;
-            const size_t count = key == "acqreg" ? 4 : 5;
-            bool ok = bool(ls >> c) && c >= 0 && c < kCarriers;
-            for (size_t i = 0; i < count && ok; ++i) {
-                std::string v;
-                ok = bool(ls >> v);
-                if (ok)
-                    w.word[i] = uint32_t(std::stoul(v, nullptr, 16));
-            }
-            if (!ok || !(ls >> w.time_ps)) { ++bad_lines; continue; }
-            (key == "acqreg" ? result_writes : result_reads)[size_t(c)].push_back(w);
-        } else if (key == "pll_f_loss") {
-            if (!(ls >> pll_f_loss)) { ++bad_lines; continue; }
-        } else if (key == "seed" || key == "stimulus" || key == "gap") {
-        } else {
-            ++bad_lines;
+            std::copy(entry.words.begin(), entry.words.end(), w.word.begin());
+            w.time_ps = entry.time_ps;
+            (entry.key == LogKey::kAcqRegister ? result_writes : result_reads)[size_t(c)].push_back(w);
+            break;
+        }
+
+        // logged, not compared here
+        case LogKey::kUnstuck:
+        case LogKey::kSeed:
+        case LogKey::kStimulus:
+        case LogKey::kGap:
+        case LogKey::kStat:
+            break;
         }
     }
     for (const auto& p : pending)

@@ -1,0 +1,273 @@
+// ============================================================================
+// log_lines.h : parser of the top testbench's log lines
+// ============================================================================
+#pragma once
+#include <array>
+#include <cstdint>
+#include <map>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "gy/model.h"
+
+namespace gy {
+
+// The parser, replay.cpp and full_check.cpp switch over LogKey without a
+// default, so a key added here fails their lint (-Wswitch) until each
+// handles it.
+enum class LogKey {
+    kUnknown,
+    kMalformed,
+    kSeed,
+    kStimulus,
+    kGap,
+    kPllFrequencyLoss,
+    kEnd,
+    kRx,
+    kOut,
+    kTap,
+    kRecord,
+    kRow,
+    kConfig,
+    kApplied,
+    kGlobal,
+    kEvent,
+    kRestart,
+    kHold,
+    kStuck,
+    kUnstuck,
+    kCut,
+    kReset,
+    kHoldover,
+    kRealign,
+    kRegister,
+    kWindow,
+    kTake,
+    kAcqStart,
+    kAcqDue,
+    kAcq,
+    kAcqDeliver,
+    kAcqRegister,
+    kAcqRead,
+    kStat,
+};
+
+struct WindowSeen {
+    int carrier = 0;
+    int64_t symbol = 0;
+    int usable = 0;
+    int64_t sample = 0;
+};
+
+// A correlator result as the design's carrier took it
+struct TakenResult {
+    int64_t boundary = 0, capture = -1, due = -1, offset = 0;
+    int peak = 0, magnitude = 0, detected = 0;
+    int64_t total = 0;
+};
+
+// Fields of one line, filled as its key uses them
+struct LogLine {
+    LogKey key = LogKey::kUnknown;
+    std::string name;
+    int carrier = 0;
+    int level = 0;
+    int64_t sample = 0, stamp = 0, time_ps = 0, source = 0, from = 0, to = 0;
+    int passed = 0, failed = 0;
+    std::string text;
+    EventType event{};
+    std::array<C32, kCarriers> value{};
+    std::vector<uint32_t> words;
+    Record record;
+    WindowSeen window;
+    TakenResult result;
+    std::map<std::string, double> stat;
+};
+
+inline int32_t sign_extend(uint32_t v, int bits) {
+    const uint32_t m = 1u << (bits - 1);
+    v &= (1u << bits) - 1;
+    return int32_t(v ^ m) - int32_t(m);
+}
+
+inline bool is_hex(const std::string& text) {
+    return !text.empty() && text.find_first_not_of("0123456789abcdefABCDEF") == std::string::npos;
+}
+
+// 96-bit word as 24 hex digits, lane 3 first, each lane I[11:0] then Q[11:0]
+inline bool parse_word(const std::string& hex, std::array<C32, kCarriers>* out) {
+    if (hex.size() != 24 || !is_hex(hex))
+        return false;
+    for (int lane = 0; lane < kCarriers; ++lane) {
+        const uint32_t v = uint32_t(std::stoul(hex.substr(size_t(18 - 6 * lane), 6), nullptr, 16));
+        (*out)[size_t(lane)] = C32{sign_extend(v >> 12, 12), sign_extend(v, 12)};
+    }
+    return true;
+}
+
+namespace log_detail {
+
+inline bool hex_words(std::istringstream& in, size_t count, std::vector<uint32_t>* words) {
+    for (size_t i = 0; i < count; ++i) {
+        std::string w;
+        if (!(in >> w) || !is_hex(w) || w.size() > 8)
+            return false;
+        words->push_back(uint32_t(std::stoul(w, nullptr, 16)));
+    }
+    return true;
+}
+
+inline bool carrier_ok(int c) { return c >= 0 && c < kCarriers; }
+
+inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
+    switch (key) {
+    case LogKey::kUnknown:
+    case LogKey::kMalformed:
+        return false;
+
+    // run header and end
+    case LogKey::kSeed: {
+        int seed;
+        double ppm[3];
+        return bool(in >> seed >> ppm[0] >> ppm[1] >> ppm[2]);
+    }
+    case LogKey::kStimulus:
+        return bool(in >> l->sample);
+    case LogKey::kGap:
+        return bool(in >> l->from >> l->to);
+    case LogKey::kPllFrequencyLoss:
+        return bool(in >> l->level);
+    case LogKey::kEnd:
+        return bool(in >> l->passed >> l->failed);
+
+    // samples
+    case LogKey::kRx:
+    case LogKey::kOut: {
+        std::string word;
+        int64_t& third = key == LogKey::kRx ? l->source : l->time_ps;
+        return (in >> l->sample >> word >> third) && parse_word(word, &l->value);
+    }
+    case LogKey::kTap: {
+        bool ok = bool(in >> l->sample);
+        for (C32& x : l->value)
+            ok = ok && (in >> x.re >> x.im);
+        return ok;
+    }
+
+    // records
+    case LogKey::kRecord:
+    case LogKey::kRow: {
+        Record& r = l->record;
+        int schedule_ok, length;
+        std::string bytes;
+        r.stamped = key == LogKey::kRecord;
+        if (!(in >> r.carrier >> r.symbol >> r.stamp >> schedule_ok >> length >> bytes) || !carrier_ok(r.carrier) ||
+            length < 0 || bytes.size() != size_t(2 * length) || !is_hex(bytes))
+            return false;
+        r.schedule_ok = schedule_ok != 0;
+        for (int b = 0; b < length; ++b)
+            r.bytes.push_back(uint8_t(std::stoul(bytes.substr(size_t(2 * b), 2), nullptr, 16)));
+        l->carrier = r.carrier;
+        return true;
+    }
+
+    // register writes and restarts
+    case LogKey::kConfig:
+    case LogKey::kApplied:
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 9, &l->words);
+    case LogKey::kGlobal:
+        return (in >> l->stamp) && hex_words(in, 1, &l->words);
+    case LogKey::kEvent:
+        return (in >> l->text >> l->stamp >> l->time_ps) && parse_event_name(l->text, &l->event);
+    case LogKey::kRestart:
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier);
+    case LogKey::kRegister:
+        return hex_words(in, 2, &l->words);
+
+    // testbench actions and clock events
+    case LogKey::kHold:
+        return (in >> l->carrier >> l->level >> l->sample) && carrier_ok(l->carrier);
+    case LogKey::kStuck:
+        return (in >> l->carrier >> l->sample) && carrier_ok(l->carrier);
+    case LogKey::kUnstuck:
+        return (in >> l->carrier >> l->from >> l->to) && carrier_ok(l->carrier);
+    case LogKey::kCut:
+    case LogKey::kRealign:
+        return bool(in >> l->time_ps);
+    case LogKey::kReset:
+        return bool(in >> l->text >> l->from >> l->to);
+    case LogKey::kHoldover:
+        return bool(in >> l->level >> l->time_ps);
+
+    // windows, record takes and correlator results
+    case LogKey::kWindow: {
+        WindowSeen& w = l->window;
+        if (!(in >> w.carrier >> w.symbol >> w.usable >> w.sample))
+            return false;
+        l->carrier = w.carrier;
+        return carrier_ok(w.carrier);
+    }
+    case LogKey::kTake:
+    case LogKey::kAcqStart:
+    case LogKey::kAcqDue:
+        return (in >> l->carrier >> l->sample) && carrier_ok(l->carrier);
+    case LogKey::kAcq:
+    case LogKey::kAcqDeliver: {
+        TakenResult& r = l->result;
+        return (in >> l->carrier >> r.boundary >> r.offset >> r.peak >> r.magnitude >> r.total >> r.detected) &&
+               carrier_ok(l->carrier);
+    }
+    case LogKey::kAcqRegister:
+    case LogKey::kAcqRead:
+        return (in >> l->carrier) && carrier_ok(l->carrier) &&
+               hex_words(in, key == LogKey::kAcqRegister ? 4 : 5, &l->words) && (in >> l->time_ps);
+
+    // figures of a full-length run, name and value pairs
+    case LogKey::kStat: {
+        std::string name;
+        double value;
+        while (in >> name >> value)
+            l->stat[name] = value;
+        return in.eof() && !l->stat.empty();
+    }
+    }
+    return false;
+}
+
+}  // namespace log_detail
+
+// ---- one log line ------------------------------------------------------------
+// An unknown key gives kUnknown and a known key with missing or bad fields
+// kMalformed, and both tools count either as a line not understood.
+inline LogLine parse_log_line(const std::string& text) {
+    static const std::map<std::string, LogKey> keys = {
+        {"seed", LogKey::kSeed},         {"stimulus", LogKey::kStimulus},
+        {"gap", LogKey::kGap},           {"pll_f_loss", LogKey::kPllFrequencyLoss},
+        {"end", LogKey::kEnd},           {"rx", LogKey::kRx},
+        {"out", LogKey::kOut},           {"tap", LogKey::kTap},
+        {"rec", LogKey::kRecord},        {"row", LogKey::kRow},
+        {"cfg", LogKey::kConfig},        {"applied", LogKey::kApplied},
+        {"global", LogKey::kGlobal},     {"event", LogKey::kEvent},
+        {"restart", LogKey::kRestart},   {"hold", LogKey::kHold},
+        {"stuck", LogKey::kStuck},       {"unstuck", LogKey::kUnstuck},
+        {"cut", LogKey::kCut},           {"reset", LogKey::kReset},
+        {"holdover", LogKey::kHoldover}, {"realign", LogKey::kRealign},
+        {"reg", LogKey::kRegister},      {"win", LogKey::kWindow},
+        {"take", LogKey::kTake},         {"acqstart", LogKey::kAcqStart},
+        {"acqdue", LogKey::kAcqDue},     {"acq", LogKey::kAcq},
+        {"acqdeliver", LogKey::kAcqDeliver}, {"acqreg", LogKey::kAcqRegister},
+        {"acqread", LogKey::kAcqRead},   {"stat", LogKey::kStat},
+    };
+
+    LogLine l;
+    std::istringstream in(text);
+    in >> l.name;
+    auto it = keys.find(l.name);
+    if (it == keys.end())
+        return l;
+    l.key = log_detail::fields(in, it->second, &l) ? it->second : LogKey::kMalformed;
+    return l;
+}
+
+}  // namespace gy
