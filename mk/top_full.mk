@@ -67,4 +67,5 @@ top-full-lint:
 	check full_check $(CXX) -std=c++17 -fsyntax-only -Wall -Wextra -Werror -Imodel/include -Imodel/src tb/top/full_check.cpp; \
 	check shell sh -n tb/top/run_full.sh; \
 	check shell-test sh -n tb/top/full_check_test.sh; \
+	check log-keys env CXX="$(CXX)" sh tb/top/log_keys_test.sh $(FULL_BUILD)/log-keys; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

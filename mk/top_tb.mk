@@ -130,6 +130,17 @@ top-tb-long: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 top-tb-frontend: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_FRONTEND_CASES),top-tb-frontend)
 
+# ---- replay against planted log lines -------------------------------------------
+# Lines planted in the log of a CI run, nominal-s1 unless told, must each
+# fail the replay's log check.
+TOP_LOG_TEST_LOG ?= $(TOP_BUILD)/run/nominal-s1/top.log
+
+.PHONY: top-replay-log-test
+FULL_TARGETS += top-replay-log-test
+
+top-replay-log-test: $(TOP_REPLAY)
+	@TOP_REPLAY=$(abspath $(TOP_REPLAY)) TOP_BUILD=$(TOP_BUILD) sh tb/top/replay_log_test.sh $(TOP_LOG_TEST_LOG)
+
 # ---- four-state run (Icarus) ---------------------------------------------------
 # Icarus 13 rejects the carrier loop of gy_top, where the loop variable is
 # compared in a port expression, so the run compiles a copy with every
@@ -210,6 +221,7 @@ top-lint:
 	check scripts $(PYTHON) -m py_compile tb/top/coverage_table.py tb/top/gate_compare.py; \
 	check shell sh -n tb/top/run_case.sh; \
 	check shell-gate sh -n tb/top/run_gate.sh; \
+	check shell-log-test sh -n tb/top/replay_log_test.sh; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---- netlist smoke test ------------------------------------------------------------

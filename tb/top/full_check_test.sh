@@ -68,6 +68,11 @@ plant unknown "run log complete and understood" \
 bogus 1 2 3'" \
     "an unknown line fails the log check"
 
+# a correlator word read as unknown bits
+plant acqread "run log complete and understood" \
+    "sed -E '0,/^acqread /s/^(acqread [0-9]+) [0-9a-f]{8}/\\1 xxxxxxxx/'" \
+    "an acqread word of unknown bits fails the log check"
+
 # the log cut short, before its end line
 plant short "run log complete and understood" \
     "head -n 100000" \
