@@ -2083,6 +2083,9 @@ top-tb                     Every output sample, replica tap and window of four
                            records, every correlator result that a carrier
                            takes, and the CAR_ACQ words and CORR_OWNER against
                            the model, on 18 clock seeds
+top-replay-log-test        An unknown key, an unknown correlator word and a
+                           non-hex record byte, each planted in a short run's
+                           log and each failing the replay's log check
 top-tb-frontend            Front-end outages through running carriers, which
                            restart through the correlator, one with the outward
                            search and one with PLL_F stopped

@@ -131,15 +131,20 @@ top-tb-frontend: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_FRONTEND_CASES),top-tb-frontend)
 
 # ---- replay against planted log lines -------------------------------------------
-# Lines planted in the log of a CI run, nominal-s1 unless told, must each
-# fail the replay's log check.
-TOP_LOG_TEST_LOG ?= $(TOP_BUILD)/run/nominal-s1/top.log
+# A short run stopped at sample line 20,000 still logs the correlator words
+# at its end, so its log carries every kind of line that the plants edit.
+TOP_LOG_TEST := $(TOP_BUILD)/log-test
 
 .PHONY: top-replay-log-test
-FULL_TARGETS += top-replay-log-test
+TEST_TARGETS += top-replay-log-test
 
-top-replay-log-test: $(TOP_REPLAY)
-	@TOP_REPLAY=$(abspath $(TOP_REPLAY)) TOP_BUILD=$(TOP_BUILD) sh tb/top/replay_log_test.sh $(TOP_LOG_TEST_LOG)
+top-replay-log-test: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
+	@mkdir -p $(TOP_LOG_TEST)/run
+	@TOP_BUILD=$(TOP_LOG_TEST) TOP_SIM=$(abspath $(TOP_SIM)) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
+	    MODEL_BIN=$(abspath $(MODEL_BIN)) sh tb/top/run_case.sh stop-s1 tests/cases/short-skip.cfg 1 0 \
+	    +stop_line=20000 > $(TOP_LOG_TEST)/run/stop-s1.out 2>&1; \
+	TOP_REPLAY=$(abspath $(TOP_REPLAY)) TOP_BUILD=$(TOP_LOG_TEST) \
+	    sh tb/top/replay_log_test.sh $(TOP_LOG_TEST)/run/stop-s1/top.log
 
 # ---- four-state run (Icarus) ---------------------------------------------------
 # Icarus 13 rejects the carrier loop of gy_top, where the loop variable is
