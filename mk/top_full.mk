@@ -21,7 +21,7 @@ FULL_TARGETS += top-full
 
 # This file is read ahead of top_tb.mk, so the names defined there are used
 # in recipes only, which make expands after reading every file.
-$(FULL_CHECK): tb/top/full_check.cpp $(MODEL_SRC) $(MODEL_HDR)
+$(FULL_CHECK): tb/top/full_check.cpp tb/top/log_lines.h $(MODEL_SRC) $(MODEL_HDR)
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory $(TOP_MODEL_OBJ)
 	$(CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -Imodel/src $< $(TOP_MODEL_OBJ) -o $@
@@ -67,4 +67,5 @@ top-full-lint:
 	check full_check $(CXX) -std=c++17 -fsyntax-only -Wall -Wextra -Werror -Imodel/include -Imodel/src tb/top/full_check.cpp; \
 	check shell sh -n tb/top/run_full.sh; \
 	check shell-test sh -n tb/top/full_check_test.sh; \
+	check log-keys env CXX="$(CXX)" sh tb/top/log_keys_test.sh $(FULL_BUILD)/log-keys; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

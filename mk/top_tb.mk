@@ -75,7 +75,7 @@ $(TOP_BUILD)/model/%.o: model/src/%.cpp $(TOP_MODEL_HDR)
 	@mkdir -p $(@D)
 	$(CXX) -O2 -std=c++17 -Imodel/include -c $< -o $@
 
-$(TOP_REPLAY): tb/top/replay.cpp $(TOP_MODEL_OBJ) $(TOP_MODEL_HDR)
+$(TOP_REPLAY): tb/top/replay.cpp tb/top/log_lines.h $(TOP_MODEL_OBJ) $(TOP_MODEL_HDR)
 	$(CXX) -O2 -std=c++17 -Wall -Wextra -Imodel/include -Imodel/src $< $(TOP_MODEL_OBJ) -o $@
 
 # ---- simulator, cached by the content of its sources -------------------------
@@ -129,6 +129,22 @@ top-tb-long: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 
 top-tb-frontend: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_FRONTEND_CASES),top-tb-frontend)
+
+# ---- replay against planted log lines -------------------------------------------
+# A short run stopped at sample line 20,000 still logs the correlator words
+# at its end, so its log carries every kind of line that the plants edit.
+TOP_LOG_TEST := $(TOP_BUILD)/log-test
+
+.PHONY: top-replay-log-test
+TEST_TARGETS += top-replay-log-test
+
+top-replay-log-test: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
+	@mkdir -p $(TOP_LOG_TEST)/run
+	@TOP_BUILD=$(TOP_LOG_TEST) TOP_SIM=$(abspath $(TOP_SIM)) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
+	    MODEL_BIN=$(abspath $(MODEL_BIN)) sh tb/top/run_case.sh stop-s1 tests/cases/short-skip.cfg 1 0 \
+	    +stop_line=20000 > $(TOP_LOG_TEST)/run/stop-s1.out 2>&1; \
+	TOP_REPLAY=$(abspath $(TOP_REPLAY)) TOP_BUILD=$(TOP_LOG_TEST) \
+	    sh tb/top/replay_log_test.sh $(TOP_LOG_TEST)/run/stop-s1/top.log
 
 # ---- four-state run (Icarus) ---------------------------------------------------
 # Icarus 13 rejects the carrier loop of gy_top, where the loop variable is
@@ -210,6 +226,7 @@ top-lint:
 	check scripts $(PYTHON) -m py_compile tb/top/coverage_table.py tb/top/gate_compare.py; \
 	check shell sh -n tb/top/run_case.sh; \
 	check shell-gate sh -n tb/top/run_gate.sh; \
+	check shell-log-test sh -n tb/top/replay_log_test.sh; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---- netlist smoke test ------------------------------------------------------------
