@@ -130,6 +130,21 @@ module sdram_model #(
     bit          pipe_valid [8];
     logic [15:0] pipe_data [8];
 
+    // ---- command trace ---------------------------------------------------
+    // Every command the part accepts while trace_on is set, with the row
+    // that a column command reaches
+    typedef struct {
+        longint  cycle;
+        realtime at;
+        string   command;
+        int      bank;
+        int      row;
+        int      column;
+    } trace_t;
+
+    bit     trace_on = 0;
+    trace_t trace [$];
+
     initial
         for (int b = 0; b < 4; b++) begin
             last_activate[b]  = -100;
@@ -298,6 +313,17 @@ module sdram_model #(
 
             TERMINATE, NOP, INHIBIT: ;
         endcase
+
+        if (trace_on && !rejected && command != NOP && command != INHIBIT) begin
+            trace_t entry;
+            entry.cycle   = cycle;
+            entry.at      = $realtime;
+            entry.command = command.name();
+            entry.bank    = int'(ba_d);
+            entry.row     = (command == READ || command == WRITE) ? open_row[ba_d] : int'(a_d);
+            entry.column  = int'(a_d[8:0]);
+            trace.push_back(entry);
+        end
 
         // Refresh rate, at most REFRESH_SLACK refreshes behind
         if (init_step >= 4 && real'(cycle - refresh_start) / REFRESH_CYCLES - real'(refreshes) > real'(REFRESH_SLACK))
