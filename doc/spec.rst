@@ -2059,30 +2059,33 @@ clock-check                The clock constraints against 12.1, the device and
 signoff-faults             The hold and crossing checks of 17.2.1 on three small
                            routed cases and on bad inputs, 27 cases
 top-tb                     Every output sample, replica tap and window of four
-                           carriers against the model replayed with the design's
-                           stamps, every record taken at its stamp, latency,
-                           every sent sample in the processing domain but the
-                           four of 12.2.2 at a loss, each clock's mean
-                           frequency against its set value to 1 ps over the run,
-                           index-bus stalls and cut, w stepped from 128 to 16
-                           through pass-through with the flush FIFO assertion on,
-                           a watchdog restart of one carrier in
-                           cancel mode with its count, the initial gains in
-                           the first build after every converge entry, a
-                           watchdog restart of a carrier whose position the
-                           testbench stops, taken 2,048 samples after its set,
-                           a carrier restarted beside
-                           its running pair and one
-                           enabled within five samples of a record stamp, a
-                           60,000-sample front-end outage, each domain
-                           reset alone in mid-traffic with every port watched
-                           during the reset and a host access in the first mem
-                           cycle after it, an index-bus loss of 302 symbols
-                           after which every carrier returns to cancel mode,
-                           carriers acquired through the correlator from the
-                           records, every correlator result that a carrier
-                           takes, and the CAR_ACQ words and CORR_OWNER against
-                           the model, on 18 clock seeds
+                           carriers against the model replayed with the
+                           design's stamps, every record taken at its stamp,
+                           latency, every sent sample in the processing domain
+                           but the four of 12.2.2 at a loss, each clock's mean
+                           frequency against its set value to 1 ps over the
+                           run, index-bus stalls and cut, w stepped from 128 to
+                           16 through pass-through with the flush FIFO
+                           assertion on, a watchdog restart of one carrier in
+                           cancel mode with its count, the initial gains in the
+                           first build after every converge entry, a watchdog
+                           restart of a carrier whose position the testbench
+                           stops, taken 2,048 samples after its set, a carrier
+                           restarted beside its running pair and one enabled
+                           within five samples of a record stamp, a
+                           60,000-sample front-end outage, each domain reset
+                           alone in mid-traffic with every port watched during
+                           the reset and a host access in the first mem cycle
+                           after it, a record in the first idx cycle after an
+                           idx reset, stored once and invalid, a record in the
+                           first idx cycle that the FIFO flushed by a mem or
+                           proc reset takes, a prefetch request in the first
+                           mem cycle after a mem reset, served once, an index-
+                           bus loss of 302 symbols after which every carrier
+                           returns to cancel mode, carriers acquired through
+                           the correlator from the records, every correlator
+                           result that a carrier takes, and the CAR_ACQ words
+                           and CORR_OWNER against the model, on 18 clock seeds
 top-tb-frontend            Front-end outages through running carriers, which
                            restart through the correlator, one with the outward
                            search and one with PLL_F stopped
@@ -2121,6 +2124,10 @@ top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
                            is given, failed by each of the three meters
 top-tb-entry-break         (full) A tracker copy that misses the watchdog
                            restart, failed by top-tb watchdog-s11
+top-tb-first-break         (full) The records and the request of the first
+                           cycle after a reset moved one cycle early, failed
+                           by the nine first-cycle checks of reset-idx-s14,
+                           reset-mem-s12 and reset-proc-first-s13
 corr-ooc                   (full) The correlator placed and routed alone at
                            107 MHz on two seeds, within its resource estimate
 mem-ooc                    (full) The memory unit placed and routed alone, its

@@ -30,7 +30,11 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # watchdog-stuck the boundaries of carrier 0 stop in cancel mode, and the
 # watchdog restart must reach it without a boundary. With +first_access the
 # reset cases also watch every port while its domain is in reset and make a
-# host access in the first cycle after each reset ends.
+# host access in the first cycle after each reset ends. With +first_transfer
+# a record starts in the first idx cycle after an idx reset and in the first
+# that the FIFO flushed by a mem or proc reset takes, and a prefetch request
+# reaches the mem side in the first mem cycle after a mem reset.
+# reset-proc-first-s13 is reset-proc-s13 with its first record so placed.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -44,9 +48,10 @@ TOP_CASES := \
     "restart-near-s5 tests/cases/short-restart-near.cfg 5 1 +near_start=1 +jitter=40" \
     "restart-long-s18 tests/cases/short-restart-long.cfg 18 1" \
     "outage-long-s11 tests/cases/short-outage-long.cfg 11 1" \
-    "reset-mem-s12 tests/cases/short-skip.cfg 12 1 +reset=mem +reset_line=75000 +first_access" \
+    "reset-mem-s12 tests/cases/short-skip.cfg 12 1 +reset=mem +reset_line=75000 +first_access +first_transfer" \
     "reset-proc-s13 tests/cases/short-reset-proc.cfg 13 1 +first_access" \
-    "reset-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access" \
+    "reset-proc-first-s13 tests/cases/short-reset-proc.cfg 13 1 +first_access +first_transfer" \
+    "reset-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access +first_transfer" \
     "reset-rx-s15 tests/cases/short-reset-rx.cfg 15 1 +reset=rx +reset_line=80000 +first_access" \
     "reset-tx-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
     "idxloss-s17 tests/cases/short-idxloss.cfg 17 4"
@@ -296,3 +301,37 @@ top-tb-entry-break: $(TOP_REPLAY) $(MODEL_BIN)
 	    echo "1 passed, 0 failed"; \
 	else echo "FAIL  top-tb-entry-break: entry check failed $$entry times, replica check $$replica times, once each needed"; \
 	    echo "0 passed, 1 failed"; exit 1; fi
+
+# ---- first-cycle records and request moved into the reset ---------------------
+# +first_plant places every record and request of +first_transfer one cycle
+# early, where the design drops it. The three record checks of the idx reset,
+# the two request and two flush checks of the mem reset and the two flush
+# checks of the proc reset must fail, and no other check.
+TOP_FIRST_BREAK := \
+    "first-break-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access +first_transfer +first_plant" \
+    "first-break-mem-s12 tests/cases/short-skip.cfg 12 1 +reset=mem +reset_line=75000 +first_access +first_transfer +first_plant" \
+    "first-break-proc-s13 tests/cases/short-reset-proc.cfg 13 1 +first_access +first_transfer +first_plant"
+
+.PHONY: top-tb-first-break
+FULL_TARGETS += top-tb-first-break
+
+top-tb-first-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
+	@mkdir -p $(TOP_BUILD)/run
+	@printf '%s\n' $(TOP_FIRST_BREAK) | TOP_BUILD=$(TOP_BUILD) TOP_SIM=$(abspath $(TOP_SIM)) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
+	    MODEL_BIN=$(abspath $(MODEL_BIN)) xargs -P $(TOP_JOBS) -I{} sh -c 'sh tb/top/run_case.sh {} > $(TOP_BUILD)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
+	run=$(TOP_BUILD)/run; passed=0; failed=0; \
+	check() { case_name=$$1; out=$$run/$$1.out; want=$$2; shift 2; \
+	    hit=0; for name in "$$@"; do hit=$$((hit + $$(grep -c "FAIL  $$name" $$out))); done; \
+	    all=$$(grep -c "FAIL" $$out); grep -h "FAIL" $$out; \
+	    if [ $$hit -eq $$want ] && [ $$all -eq $$want ]; then passed=$$((passed + 1)); \
+	        echo "PASS  top-tb-first-break: $$case_name fails the $$want checks of its accesses and no other"; \
+	    else failed=$$((failed + 1)); \
+	        echo "FAIL  top-tb-first-break: $$case_name fails $$hit of the $$want checks of its accesses and $$((all - hit)) others"; fi; }; \
+	check first-break-idx-s14 3 "index record start on the pins in the first idx cycle" \
+	    "first-cycle index record stamped" "capture relocked at the eighth record"; \
+	check first-break-mem-s12 4 "SDRAM request at the mem side in the first mem cycle" \
+	    "first-cycle SDRAM request taken" "record in the first idx cycle that the FIFO flushed" \
+	    "record after each flush delivered once"; \
+	check first-break-proc-s13 2 "record in the first idx cycle that the FIFO flushed" \
+	    "record after each flush delivered once"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -936,6 +936,8 @@ module tb_top #(
             end
         endcase
         #(reset_ns);
+        if (reset_domain == "mem" && first_transfer)
+            release_mem_on_record();
         case (reset_domain)
             "mem": release dut.u_clocks.reset_mem.request;
             "rx": begin
@@ -1134,21 +1136,682 @@ module tb_top #(
                         "configuration set");
         end
 
+    // ---- index record and SDRAM request at the end of a reset ----
+    // With +first_transfer as well, an idx reset is held past the host's
+    // release until the next record is due, so that the record's start byte
+    // is on the pins in the first idx cycle after the reset. Its request
+    // leaves the reset generator RELEASE_EDGES edges before the reset ends
+    // (two flops and 16 held cycles). Each held request is forced low at its
+    // release and let go later, because Verilator 5.046 returns a released
+    // port to its driver only after the next clock edge, which made one
+    // release a cycle late.
+    //
+    // A mem reset gets a prefetch request of an idle carrier, placed at the
+    // mem side of its crossing in the first mem cycle after the reset. A
+    // carrier sends a request only while the controller serves, so none of
+    // its own can arrive that early, and the testbench drives the crossing.
+    // +first_plant moves every access of this section one cycle earlier,
+    // where the design must drop it and every check below must fail.
+    localparam int RELEASE_EDGES = 18;
+    localparam int ROW_WORDS     = 424;
+
+    bit     first_transfer = 1'b0;
+    bit     first_plant = 1'b0;
+    longint idx_edges = 0, mem_edges = 0;
+
+    // index side
+    longint sor_edge = -10, sor_symbol = -1;
+    int     sor_carrier = -1;
+    int     record_ends = 0, record_done = 0, record_early = 0, record_bad = 0, relock_bad = 0;
+    int     record_carrier = -1;
+    longint record_symbol = -1;
+    bit     record_watch = 1'b0, record_first = 1'b0;
+    int     record_stamps = 0, record_deliveries = 0, stamps_since_end = 0, stamps_to_lock = -1;
+    bit     locked_last = 1'b0;
+
+    // mem side
+    int     request_ends = 0, request_done = 0, request_early = 0, request_bad = 0;
+    int     request_carrier = -1, request_row = -1;
+    longint request_symbol = -1, request_edge = -1, accept_edge = -1;
+    int     request_words = 0, request_word_errors = 0, request_markers = 0, request_guard = 0;
+    bit     request_row_ok = 1'b0;
+    longint stored_symbol [4] = '{-1, -1, -1, -1};
+
+    // Rows written whole and valid, the requests' targets
+    always @(posedge dut.clk_mem)
+        if (!dut.rst_mem && dut.g_memory.u_mem.control.at_last && dut.g_memory.u_mem.control.burst_write
+                && dut.g_memory.u_mem.control.burst_flags[0] && !dut.g_memory.u_mem.control.burst_short)
+            stored_symbol[dut.g_memory.u_mem.control.burst_bank] = longint'(dut.g_memory.u_mem.control.burst_symbol);
+
+    // Stamps, deliveries and the relock after an idx reset
+    always @(posedge idx_clk)
+        if (record_watch) begin
+            if (dut.rec_stamp) begin
+                stamps_since_end++;
+                if (int'(dut.rec_carrier) == record_carrier && longint'(dut.rec_symbol) == record_symbol) begin
+                    record_stamps++;
+                    if (stamps_since_end == 1)
+                        record_first = 1'b1;
+                end
+            end
+            if (dut.idx_locked && !locked_last && stamps_to_lock < 0)
+                stamps_to_lock = stamps_since_end;
+            locked_last = dut.idx_locked;
+        end
+
+    always @(posedge `PROC_CLK)
+        if (record_watch && dut.rec_proc_valid && int'(dut.rec_proc_data[33:32]) == record_carrier
+                && longint'(dut.rec_proc_data[31:0]) == record_symbol)
+            record_deliveries++;
+
+    // Requests of the carrier whose crossing the testbench drives, and the
+    // row that comes back for it
+    always @(posedge `PROC_CLK)
+        if (request_carrier >= 0 && (dut.pf_req[request_carrier] || dut.pf_done[request_carrier]))
+            request_guard++;
+
+    always @(posedge dut.clk_mem)
+        if (request_carrier >= 0 && dut.g_memory.u_mem.prefetch_push[request_carrier]) begin
+            if (dut.g_memory.u_mem.prefetch_word[17]) begin
+                request_markers++;
+                request_row_ok = dut.g_memory.u_mem.prefetch_word[16];
+            end else begin
+                if (dut.g_memory.u_mem.prefetch_word[15:0] !== memory.peek(request_carrier, request_row, request_words))
+                    request_word_errors++;
+                request_words++;
+            end
+        end
+
+    function automatic logic [5:0] crossing_state(input int c);
+        case (c)
+            0: return {dut.g_memory.u_mem.carrier[0].held, dut.g_memory.u_mem.carrier[0].sent,
+                       dut.g_memory.u_mem.carrier[0].request, dut.g_memory.u_mem.carrier[0].acknowledge,
+                       dut.g_memory.u_mem.carrier[0].answer_sync[1], dut.g_memory.u_mem.carrier[0].request_sync[1]};
+            1: return {dut.g_memory.u_mem.carrier[1].held, dut.g_memory.u_mem.carrier[1].sent,
+                       dut.g_memory.u_mem.carrier[1].request, dut.g_memory.u_mem.carrier[1].acknowledge,
+                       dut.g_memory.u_mem.carrier[1].answer_sync[1], dut.g_memory.u_mem.carrier[1].request_sync[1]};
+            2: return {dut.g_memory.u_mem.carrier[2].held, dut.g_memory.u_mem.carrier[2].sent,
+                       dut.g_memory.u_mem.carrier[2].request, dut.g_memory.u_mem.carrier[2].acknowledge,
+                       dut.g_memory.u_mem.carrier[2].answer_sync[1], dut.g_memory.u_mem.carrier[2].request_sync[1]};
+            default: return {dut.g_memory.u_mem.carrier[3].held, dut.g_memory.u_mem.carrier[3].sent,
+                             dut.g_memory.u_mem.carrier[3].request, dut.g_memory.u_mem.carrier[3].acknowledge,
+                             dut.g_memory.u_mem.carrier[3].answer_sync[1], dut.g_memory.u_mem.carrier[3].request_sync[1]};
+        endcase
+    endfunction
+
+    function automatic bit crossing_arrived(input int c);
+        return (crossing_state(c) & 6'b000001) != '0;
+    endfunction
+
+    function automatic bit fetch_busy(input int c);
+        case (c)
+            0: return dut.g_carrier[0].u_carrier.tracker.fetch_busy;
+            1: return dut.g_carrier[1].u_carrier.tracker.fetch_busy;
+            2: return dut.g_carrier[2].u_carrier.tracker.fetch_busy;
+            default: return dut.g_carrier[3].u_carrier.tracker.fetch_busy;
+        endcase
+    endfunction
+
+    task automatic drive_crossing(input int c, input bit on, input logic [31:0] symbol);
+        if (on)
+            case (c)
+                0: begin force dut.g_memory.u_mem.carrier[0].held_symbol = symbol;
+                         force dut.g_memory.u_mem.carrier[0].request = 1'b1; end
+                1: begin force dut.g_memory.u_mem.carrier[1].held_symbol = symbol;
+                         force dut.g_memory.u_mem.carrier[1].request = 1'b1; end
+                2: begin force dut.g_memory.u_mem.carrier[2].held_symbol = symbol;
+                         force dut.g_memory.u_mem.carrier[2].request = 1'b1; end
+                default: begin force dut.g_memory.u_mem.carrier[3].held_symbol = symbol;
+                               force dut.g_memory.u_mem.carrier[3].request = 1'b1; end
+            endcase
+        else
+            case (c)
+                0: begin release dut.g_memory.u_mem.carrier[0].held_symbol;
+                         release dut.g_memory.u_mem.carrier[0].request; end
+                1: begin release dut.g_memory.u_mem.carrier[1].held_symbol;
+                         release dut.g_memory.u_mem.carrier[1].request; end
+                2: begin release dut.g_memory.u_mem.carrier[2].held_symbol;
+                         release dut.g_memory.u_mem.carrier[2].request; end
+                default: begin release dut.g_memory.u_mem.carrier[3].held_symbol;
+                               release dut.g_memory.u_mem.carrier[3].request; end
+            endcase
+    endtask
+
+    // ---- idx reset held to the next record ----
+    always @(posedge dut.rst_idx)
+        if (first_transfer && front_end.stimulus_start >= 0)
+            fork hold_index_reset(); join_none
+
+    task automatic hold_index_reset();
+        int released, due, target;
+        force dut.u_clocks.reset_idx.request = 1'b1;
+        wait (!dut.hold_idx_reset);
+        @(negedge idx_clk);
+        released = asic.cycle;
+
+        // next record start at least RELEASE_EDGES edges away
+        due = -1;
+        for (int c = 0; c < 4; c++) begin
+            int at;
+            at = asic.due[c] + asic.stall[c];
+            while (at < released + RELEASE_EDGES)
+                at += asic.PERIOD;
+            if (due < 0 || at < due)
+                due = at;
+        end
+        target = due - (RELEASE_EDGES - 1) + (first_plant ? 1 : 0);
+        while (asic.cycle < target)
+            @(negedge idx_clk);
+        force dut.u_clocks.reset_idx.request = 1'b0;
+        #(100.0);
+        release dut.u_clocks.reset_idx.request;
+        access_log.push_back($sformatf("idx: reset held %0d idx cycles past the host's release, to the record due at ASIC cycle %0d",
+                                       target - released, due));
+    endtask
+
+    // ---- record in the first idx cycle ----
+    // The record must be stamped once, reach the processing domain once and
+    // be written once, stored invalid because the capture has not locked
+    // (interface 3.4), and it must count as the first of the eight records
+    // of the relock.
+    task automatic first_record(input longint end_edge);
+        int          position, row_writes, found;
+        realtime     ended;
+        logic [15:0] expected [ROW_WORDS];
+        logic [15:0] parity;
+        int          differ;
+        string       detail, order;
+
+        ended = $realtime;
+        record_ends++;
+        stamps_since_end = 0;
+        record_stamps = 0;
+        record_deliveries = 0;
+        record_first = 1'b0;
+        stamps_to_lock = -1;
+        locked_last = 1'b0;
+        record_carrier = -1;
+        record_symbol = -1;
+        record_watch = 1'b1;
+
+        // first start byte on the pins from the last reset cycle on
+        while (sor_edge < end_edge - 1 && idx_edges < end_edge + 2 * asic.SPACING)
+            @(negedge idx_clk);
+        if (sor_edge < end_edge - 1) begin
+            record_bad++;
+            relock_bad++;
+            record_done++;
+            access_log.push_back("idx: no record start within two record spacings of the end");
+            return;
+        end
+        position = int'(sor_edge - end_edge + 1);
+        record_carrier = sor_carrier;
+        record_symbol = sor_symbol;
+        if (position != 1)
+            record_early++;
+        access_log.push_back($sformatf("idx: start byte of carrier %0d symbol %0d on the pins in idx cycle %0d after the end (0 is the last reset cycle)",
+                                       record_carrier, record_symbol, position));
+
+        // relock, then the row
+        while (stamps_to_lock < 0 && idx_edges < end_edge + 4 * asic.PERIOD)
+            @(negedge idx_clk);
+        #(1000.0);
+        record_watch = 1'b0;
+
+        row_writes = 0;
+        foreach (memory.trace[i])
+            if (memory.trace[i].at > ended && memory.trace[i].command == "WRITE"
+                    && memory.trace[i].bank == record_carrier && memory.trace[i].row == int'(record_symbol % 8192))
+                row_writes++;
+
+        found = -1;
+        for (int i = asic.sent.size() - 1; i >= 0; i--)
+            if (asic.sent[i].carrier == record_carrier && asic.sent[i].serial == int'(record_symbol & 255)
+                    && asic.sent[i].start > ended - 100.0) begin
+                found = i;
+                break;
+            end
+        differ = 0;
+        if (found >= 0) begin
+            for (int w = 0; w < 420; w++)
+                expected[w] = {asic.sent[found].bytes[2 * w + 2], asic.sent[found].bytes[2 * w + 1]};
+            expected[420] = 16'(record_symbol);
+            expected[421] = 16'(record_symbol >> 16);
+            // length, carrier (failed before the lock), sequence, checksum, pilots, valid clear
+            expected[422] = {10'd0, asic.sent[found].pilots_good ? 1'b1 : 1'b0,
+                             asic.sent[found].checksum_good ? 1'b1 : 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+            parity = '0;
+            for (int w = 0; w < 423; w++)
+                parity ^= expected[w];
+            expected[423] = parity;
+            for (int w = 0; w < ROW_WORDS; w++)
+                if (memory.peek(record_carrier, int'(record_symbol % 8192), w) !== expected[w])
+                    differ++;
+        end
+
+        order = "not first";
+        if (record_first)
+            order = "first";
+        detail = $sformatf("idx: carrier %0d symbol %0d stamped %0d times, delivered %0d times, row %0d written %0d times, %0d of %0d words differ from the record stored invalid (flags %h), relock at stamp %0d after the end, the first-cycle record %s",
+                           record_carrier, record_symbol, record_stamps, record_deliveries, record_symbol % 8192,
+                           row_writes, found < 0 ? ROW_WORDS : differ, ROW_WORDS,
+                           memory.peek(record_carrier, int'(record_symbol % 8192), 422), stamps_to_lock,
+                           order);
+        access_log.push_back(detail);
+        if (record_stamps != 1 || record_deliveries != 1 || row_writes != 1 || found < 0 || differ != 0)
+            record_bad++;
+        if (!record_first || stamps_to_lock != 8)
+            relock_bad++;
+        record_done++;
+    endtask
+
+    // ---- SDRAM request in the first mem cycle ----
+    always @(posedge dut.rst_mem)
+        if (first_transfer && front_end.stimulus_start >= 0)
+            fork drive_first_request(); join_none
+
+    // The generator ends the reset at the edge after its count reaches 15,
+    // and the crossing's two flops take the request two edges after it is
+    // raised, so it is raised in the cycle of count 14.
+    task automatic drive_first_request();
+        int carrier;
+        do @(negedge dut.clk_mem);
+        while (!(dut.u_clocks.reset_mem.held && !dut.u_clocks.reset_mem.second
+                 && dut.u_clocks.reset_mem.count == 5'(first_plant ? 13 : 14)));
+        carrier = -1;
+        for (int c = 3; c >= 0; c--)
+            if (crossing_state(c) == '0 && !fetch_busy(c) && stored_symbol[c] >= 0)
+                carrier = c;
+        if (carrier < 0) begin
+            access_log.push_back("mem: no idle carrier with a stored row for the request");
+            return;
+        end
+        request_symbol = stored_symbol[carrier];
+        request_row = int'(request_symbol % 8192);
+        request_edge = -1;
+        accept_edge = -1;
+        request_words = 0;
+        request_word_errors = 0;
+        request_markers = 0;
+        request_guard = 0;
+        request_carrier = carrier;
+        drive_crossing(carrier, 1'b1, 32'(request_symbol));
+
+        // held until the answer is back in the processing domain
+        for (int cycle = 0; cycle < 200 && (crossing_state(carrier) & 6'b000010) == '0; cycle++)
+            @(negedge dut.clk_proc);
+        drive_crossing(carrier, 1'b0, '0);
+    endtask
+
+    task automatic first_request(input longint end_edge);
+        realtime ended;
+        int      position, activates, reads;
+        string   row;
+        ended = $realtime;
+        request_ends++;
+        @(negedge dut.clk_mem);
+        if (request_carrier < 0) begin
+            request_bad++;
+            request_early++;
+            request_done++;
+            return;
+        end
+        while (request_edge < 0 && mem_edges < end_edge + 8)
+            @(negedge dut.clk_mem);
+        position = request_edge < 0 ? -1 : int'(request_edge - end_edge + 1);
+        if (position != 1)
+            request_early++;
+
+        // row back whole, then the trace
+        while (request_markers == 0 && mem_edges < end_edge + 20000)
+            @(negedge dut.clk_mem);
+        #(1000.0);
+        activates = 0;
+        reads = 0;
+        foreach (memory.trace[i])
+            if (memory.trace[i].at > ended && memory.trace[i].bank == request_carrier
+                    && memory.trace[i].row == request_row) begin
+                if (memory.trace[i].command == "ACTIVE")
+                    activates++;
+                if (memory.trace[i].command == "READ")
+                    reads++;
+            end
+        row = "failed";
+        if (request_row_ok)
+            row = "good";
+        access_log.push_back($sformatf("mem: prefetch request of carrier %0d for symbol %0d at the mem side in mem cycle %0d after the end, pending in the controller from cycle %0d, row %0d activated %0d and read %0d times, %0d words returned (%0d differ from the part), %0d end marks, row %s, %0d requests or answers of the carrier meanwhile",
+                                       request_carrier, request_symbol, position,
+                                       accept_edge < 0 ? -1 : accept_edge - end_edge + 1, request_row, activates, reads,
+                                       request_words, request_word_errors, request_markers,
+                                       row, request_guard));
+        if (accept_edge < 0 || accept_edge - end_edge + 1 > 3 || activates != 1 || reads != 1 || request_words != 420
+                || request_word_errors != 0 || request_markers != 1 || !request_row_ok || request_guard != 0)
+            request_bad++;
+        request_carrier = -1;
+        request_done++;
+    endtask
+
+    // ---- records at the ends of the FIFO flushes ----
+    // A proc reset flushes the stamp FIFO and a mem reset the record and
+    // descriptor FIFOs. Their write sides in the idx domain take again at the
+    // second idx edge after the read side leaves its flush, one edge after
+    // the reset ends. The reset is held until a release that brings that
+    // edge onto the next record: its stamp then falls in the first cycle in
+    // which the stamp FIFO takes, or its start in the first cycle in which
+    // the record FIFO has room. The edges are predicted from each clock's
+    // mean period, and a release that brings an idx edge within 20 ps of the
+    // read side's edge is passed over, because the order of the two is not
+    // defined there.
+    localparam logic [1:0] IDX_CLOCK = 2'd0, MEM_CLOCK = 2'd1, PROC_CLOCK = 2'd2;
+
+    realtime edge_at [3], old_at [3], new_at [3];
+    longint  edge_number [3], old_edge [3], new_edge [3];
+
+    function automatic void edge_time(input logic [1:0] clock, input longint count);
+        edge_at[clock] = $realtime;
+        edge_number[clock] = count;
+        if (count - new_edge[clock] >= 4096) begin
+            old_edge[clock] = new_edge[clock];
+            old_at[clock]   = new_at[clock];
+            new_edge[clock] = count;
+            new_at[clock]   = $realtime;
+        end
+    endfunction
+
+    function automatic real mean_period(input logic [1:0] clock);
+        return (edge_at[clock] - old_at[clock]) / real'(edge_number[clock] - old_edge[clock]);
+    endfunction
+
+    // Number of the first idx edge after time t, or -1 when one is too near
+    function automatic longint idx_edge_after(input realtime t);
+        real     period;
+        longint  steps;
+        realtime at;
+        period = mean_period(IDX_CLOCK);
+        steps = longint'($floor((t - edge_at[IDX_CLOCK]) / period)) + 1;
+        if (steps < 1)
+            steps = 1;
+        at = edge_at[IDX_CLOCK] + real'(steps) * period;
+        if (at - t < 0.020 || t - (at - period) < 0.020)
+            return -1;
+        return edge_number[IDX_CLOCK] + steps;
+    endfunction
+
+    // idx edge at which the ASIC starts the next record at or after edge
+    // `from`, in the testbench's numbering
+    function automatic longint next_record_edge(input longint from);
+        longint best, offset;
+        offset = longint'(asic.cycle) - 1 - idx_edges;
+        best = -1;
+        for (int c = 0; c < 4; c++) begin
+            longint at;
+            at = longint'(asic.due[c]) + longint'(asic.stall[c]);
+            while (at - offset < from)
+                at += longint'(asic.PERIOD);
+            if (best < 0 || at - offset < best)
+                best = at - offset;
+        end
+        return best;
+    endfunction
+
+    // Release at a negedge of `clock`, from which the read side leaves its
+    // flush `edges` edges later: RELEASE_EDGES to the generator's output, one
+    // for the registered copy of the proc reset and one for the read side.
+    // `lead` is the number of idx cycles from the record's start edge to the
+    // first cycle of the write side, 2 for a stamp and 1 for a start.
+    task automatic release_on_record(input logic [1:0] clock, input int edges, input int lead, output longint ready,
+                                     output int waited);
+        longint first, launch;
+        waited = 0;
+        forever begin
+            case (clock)
+                MEM_CLOCK: @(negedge dut.clk_mem);
+                default:   @(negedge dut.clk_proc);
+            endcase
+            first = idx_edge_after(edge_at[clock] + real'(edges) * mean_period(clock));
+            if (first >= 0) begin
+                ready = first + 1;
+                launch = ready - longint'(lead) - (first_plant ? 1 : 0);
+                if (next_record_edge(idx_edges + 1) == launch)
+                    return;
+            end
+            waited++;
+        end
+    endtask
+
+    // ---- flush ends, as the idx domain sees them ----
+    typedef struct {
+        longint at_edge;
+        int     carrier;
+        longint symbol;
+    } stamp_t;
+
+    bit     flush_watch = 1'b0;
+    string  flush_domain = "";
+    longint flush_ready_edge = -1, flush_predicted = -1;
+    bit     flush_ready_last = 1'b1;
+    stamp_t flush_stamps [$];
+    int     flush_ends = 0, flush_done = 0, flush_early = 0, flush_bad = 0;
+    int     flush_deliveries = 0, flush_carrier = -1;
+    longint flush_symbol = -1;
+
+    function automatic bit write_side_ready();
+        if (flush_domain == "proc")
+            return dut.u_record_stamps.wr_ready;
+        return dut.g_memory.u_mem.fifo_ready;
+    endfunction
+
+    always @(posedge `PROC_CLK)
+        if (flush_watch && dut.rec_proc_valid && int'(dut.rec_proc_data[33:32]) == flush_carrier
+                && longint'(dut.rec_proc_data[31:0]) == flush_symbol)
+            flush_deliveries++;
+
+    always @(posedge dut.clk_proc)
+        edge_time(PROC_CLOCK, edge_number[PROC_CLOCK] + 1);
+
+    always @(posedge dut.rst_proc)
+        if (first_transfer && front_end.stimulus_start >= 0)
+            fork hold_proc_reset(); join_none
+
+    task automatic hold_proc_reset();
+        longint ready;
+        int     waited;
+        flush_watch = 1'b0;
+        flush_domain = "proc";
+        flush_ready_edge = -1;
+        flush_ready_last = 1'b1;
+        flush_stamps.delete();
+        flush_watch = 1'b1;
+        force dut.u_clocks.reset_proc.request = 1'b1;
+        wait (!dut.hold_proc_reset);
+        release_on_record(PROC_CLOCK, RELEASE_EDGES + 2, 2, ready, waited);
+        force dut.u_clocks.reset_proc.request = 1'b0;
+        flush_predicted = ready;
+        access_log.push_back($sformatf("proc: reset held %0d proc cycles past the host's release, to the record whose stamp is due at idx edge %0d",
+                                       waited, ready - (first_plant ? 1 : 0)));
+        #(100.0);
+        release dut.u_clocks.reset_proc.request;
+    endtask
+
+    // The mem reset is forced, so its release is moved here
+    task automatic release_mem_on_record();
+        longint ready;
+        int     waited;
+        flush_watch = 1'b0;
+        flush_domain = "mem";
+        flush_ready_edge = -1;
+        flush_ready_last = 1'b1;
+        flush_stamps.delete();
+        flush_watch = 1'b1;
+        release_on_record(MEM_CLOCK, RELEASE_EDGES + 1, 1, ready, waited);
+        force dut.u_clocks.reset_mem.request = 1'b0;
+        flush_predicted = ready;
+        access_log.push_back($sformatf("mem: reset held %0d mem cycles past its set length, to the record that starts at idx edge %0d",
+                                       waited, ready - (first_plant ? 1 : 0)));
+    endtask
+
+    // ---- record at the end of a flush ----
+    // After a proc reset the record's stamp must be taken into the FIFO and
+    // reach the processing domain once. After a mem reset the record must be
+    // kept, stamped once and be the first row written after the reset, once
+    // and valid, because the capture stays locked.
+    task automatic first_flush_record(input string domain);
+        int          position, row_writes, first_write, found, differ;
+        realtime     ended;
+        stamp_t      taken;
+        logic [15:0] expected [ROW_WORDS];
+        logic [15:0] parity;
+        string       detail, order;
+
+        ended = $realtime;
+        flush_ends++;
+        flush_deliveries = 0;
+        flush_carrier = -1;
+        flush_symbol = -1;
+        while (flush_ready_edge < 0 && $realtime < ended + 2000.0)
+            @(negedge idx_clk);
+        if (flush_ready_edge < 0) begin
+            flush_bad++;
+            flush_early++;
+            flush_done++;
+            access_log.push_back($sformatf("%s: the write side never took again", domain));
+            return;
+        end
+
+        // first record stamped from the cycle before the write side took
+        while (idx_edges < flush_ready_edge + 2 * asic.SPACING
+               && (flush_stamps.size() == 0 || flush_stamps[flush_stamps.size() - 1].at_edge < flush_ready_edge - 1 + (domain == "mem" ? 1 : 0)))
+            @(negedge idx_clk);
+        taken.at_edge = -1;
+        foreach (flush_stamps[i])
+            if (taken.at_edge < 0 && flush_stamps[i].at_edge >= flush_ready_edge - 1 + (domain == "mem" ? 1 : 0))
+                taken = flush_stamps[i];
+        if (taken.at_edge < 0) begin
+            flush_bad++;
+            flush_early++;
+            flush_done++;
+            access_log.push_back($sformatf("%s: no record within two record spacings of the flush end", domain));
+            return;
+        end
+        flush_carrier = taken.carrier;
+        flush_symbol = taken.symbol;
+
+        // a stamp seen at edge n lies in cycle n - 1, and a start one cycle before it
+        position = int'(taken.at_edge - flush_ready_edge) + (domain == "proc" ? 1 : 0);
+        if (position != 1)
+            flush_early++;
+        access_log.push_back($sformatf("%s: %s of carrier %0d symbol %0d in idx cycle %0d of the write side after the flush (predicted from idx edge %0d, taken at %0d)",
+                                       domain, domain == "proc" ? "stamp" : "start", flush_carrier, flush_symbol,
+                                       position, flush_predicted, flush_ready_edge));
+
+        #(30000.0);
+        flush_watch = 1'b0;
+
+        row_writes = 0;
+        first_write = 0;
+        foreach (memory.trace[i])
+            if (memory.trace[i].at > ended && memory.trace[i].command == "WRITE") begin
+                if (memory.trace[i].bank == flush_carrier && memory.trace[i].row == int'(flush_symbol % 8192)) begin
+                    row_writes++;
+                    if (first_write == 0)
+                        first_write = 1;
+                end else if (first_write == 0)
+                    first_write = -1;
+            end
+
+        if (domain == "proc") begin
+            detail = $sformatf("proc: carrier %0d symbol %0d delivered to the processing domain %0d times",
+                               flush_carrier, flush_symbol, flush_deliveries);
+            if (flush_deliveries != 1)
+                flush_bad++;
+        end else begin
+            found = -1;
+            for (int i = asic.sent.size() - 1; i >= 0; i--)
+                if (asic.sent[i].carrier == flush_carrier && asic.sent[i].serial == int'(flush_symbol & 255)
+                        && asic.sent[i].start > ended - 1000.0) begin
+                    found = i;
+                    break;
+                end
+            differ = ROW_WORDS;
+            if (found >= 0) begin
+                differ = 0;
+                for (int w = 0; w < 420; w++)
+                    expected[w] = {asic.sent[found].bytes[2 * w + 2], asic.sent[found].bytes[2 * w + 1]};
+                expected[420] = 16'(flush_symbol);
+                expected[421] = 16'(flush_symbol >> 16);
+                expected[422] = 16'h003F;
+                parity = '0;
+                for (int w = 0; w < 423; w++)
+                    parity ^= expected[w];
+                expected[423] = parity;
+                for (int w = 0; w < ROW_WORDS; w++)
+                    if (memory.peek(flush_carrier, int'(flush_symbol % 8192), w) !== expected[w])
+                        differ++;
+            end
+            order = "not as";
+            if (first_write == 1)
+                order = "as";
+            detail = $sformatf("mem: carrier %0d symbol %0d delivered %0d times, row %0d written %0d times, %s the first write after the reset, %0d of %0d words differ from the record stored valid (flags %h)",
+                               flush_carrier, flush_symbol, flush_deliveries, flush_symbol % 8192, row_writes,
+                               order,
+                               differ, ROW_WORDS, memory.peek(flush_carrier, int'(flush_symbol % 8192), 422));
+            if (flush_deliveries != 1 || row_writes != 1 || first_write != 1 || differ != 0)
+                flush_bad++;
+        end
+        access_log.push_back(detail);
+        flush_done++;
+    endtask
+
     // ---- ends of the resets ----
     bit mem_was = 1'b0, idx_was = 1'b0, rx_was = 1'b0, proc_was = 1'b0, tx_was = 1'b0;
 
+    // Each edge is numbered, and a level read at an edge is the one held in
+    // the cycle before it, so an end seen at edge k is the end of cycle k - 1.
     always @(posedge dut.clk_mem) begin
+        mem_edges++;
+        edge_time(MEM_CLOCK, mem_edges);
+        if (request_carrier >= 0 && request_edge < 0 && crossing_arrived(request_carrier))
+            request_edge = mem_edges;
+        if (request_carrier >= 0 && accept_edge < 0 && dut.g_memory.u_mem.control.pending[request_carrier])
+            accept_edge = mem_edges;
         if (first_access && mem_was && !dut.rst_mem && front_end.stimulus_start >= 0) begin
             fork reset_end_access("mem"); join_none
             fork first_sample("mem"); join_none
+            if (first_transfer) begin
+                fork first_request(mem_edges); join_none
+                fork first_flush_record("mem"); join_none
+            end
         end
         mem_was = dut.rst_mem;
     end
 
     always @(posedge idx_clk) begin
+        idx_edges++;
+        edge_time(IDX_CLOCK, idx_edges);
+        if (flush_watch) begin
+            bit ready;
+            ready = write_side_ready();
+            if (ready && !flush_ready_last && flush_ready_edge < 0)
+                flush_ready_edge = idx_edges;
+            flush_ready_last = ready;
+            if (dut.rec_stamp) begin
+                stamp_t stamp;
+                stamp.at_edge    = idx_edges;
+                stamp.carrier = int'(dut.rec_carrier);
+                stamp.symbol  = longint'(dut.rec_symbol);
+                flush_stamps.push_back(stamp);
+            end
+        end
+        if (idx_valid === 1'b1 && idx_sor === 1'b1) begin
+            sor_edge    = idx_edges;
+            sor_carrier = int'(idx_carrier);
+            sor_symbol  = longint'(asic.serial[int'(idx_carrier)]) - 1;
+        end
         if (first_access && idx_was && !dut.rst_idx && front_end.stimulus_start >= 0) begin
             fork reset_end_access("idx"); join_none
             fork first_sample("idx"); join_none
+            if (first_transfer)
+                fork first_record(idx_edges); join_none
         end
         idx_was = dut.rst_idx;
     end
@@ -1163,6 +1826,8 @@ module tb_top #(
 
     always @(posedge dut.clk_proc) begin
         if (first_access && proc_was && !dut.rst_proc && front_end.stimulus_start >= 0) begin
+            if (first_transfer)
+                fork first_flush_record("proc"); join_none
             fork reset_end_access("proc"); join_none
             fork first_sample("proc"); join_none
         end
@@ -1258,6 +1923,11 @@ module tb_top #(
         void'($value$plusargs("stuck=%d", stuck_carrier));
         first_access = $test$plusargs("first_access");
         reset_plant  = $test$plusargs("reset_plant");
+`ifndef GATE_LEVEL
+        first_plant  = $test$plusargs("first_plant");
+        first_transfer = first_access && $test$plusargs("first_transfer");
+        memory.trace_on = first_transfer;
+`endif
         void'($value$plusargs("stuck_line=%d", stuck_line));
         void'($value$plusargs("rx_loss_limit=%d", rx_loss_limit));
 `ifndef GATE_LEVEL
@@ -1596,6 +2266,33 @@ module tb_top #(
             report("first LVDS sample within one slot after each reset of another domain",
                    sample_late == 0 && sample_ends > 0,
                    $sformatf("%0d reset ends timed, %0d late", sample_ends, sample_late));
+            if (record_ends > 0) begin
+                report("index record start on the pins in the first idx cycle after each idx reset",
+                       record_early == 0 && record_done == record_ends,
+                       $sformatf("%0d reset ends, %0d checked, %0d elsewhere", record_ends, record_done, record_early));
+                report("first-cycle index record stamped, delivered and written once, stored invalid before the relock",
+                       record_bad == 0 && record_done == record_ends,
+                       $sformatf("%0d reset ends, %0d checked, %0d wrong", record_ends, record_done, record_bad));
+                report("capture relocked at the eighth record after each idx reset, the first-cycle record first",
+                       relock_bad == 0 && record_done == record_ends,
+                       $sformatf("%0d reset ends, %0d checked, %0d wrong", record_ends, record_done, relock_bad));
+            end
+            if (flush_ends > 0) begin
+                report("record in the first idx cycle that the FIFO flushed by each proc or mem reset takes",
+                       flush_early == 0 && flush_done == flush_ends,
+                       $sformatf("%0d flush ends, %0d checked, %0d elsewhere", flush_ends, flush_done, flush_early));
+                report("record after each flush delivered once, and after a mem reset written first, once and valid",
+                       flush_bad == 0 && flush_done == flush_ends,
+                       $sformatf("%0d flush ends, %0d checked, %0d wrong", flush_ends, flush_done, flush_bad));
+            end
+            if (request_ends > 0) begin
+                report("SDRAM request at the mem side in the first mem cycle after each mem reset",
+                       request_early == 0 && request_done == request_ends,
+                       $sformatf("%0d reset ends, %0d checked, %0d elsewhere", request_ends, request_done, request_early));
+                report("first-cycle SDRAM request taken, its row activated, read and returned once",
+                       request_bad == 0 && request_done == request_ends,
+                       $sformatf("%0d reset ends, %0d checked, %0d wrong", request_ends, request_done, request_bad));
+            end
         end
         if (near_start >= 0)
             report("enable lands within five samples after a record stamp", near_starts > 0,

@@ -83,7 +83,7 @@ unless another commit or run is named.
 | Netlist smoke test | Met | The netlist of 22cbafc runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed with the testbench of f266d8d (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 22cbafc packs (make bitstream, make flash) |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | Partly met | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it; the index record and SDRAM request in that cycle only at unit level (known issue 11) |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | Partly met | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset (known issue 11); the record after the proc reset disagrees with the model (known issue 17) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
@@ -177,10 +177,17 @@ check shows it.
     idx reset, a stopped idx_clk or a carrier enabled during the loss.
 11. The five reset cases of top-tb watch every port while its domain is in
     reset and make a host read, write and read-back in the first mem cycle
-    after each reset ends. An index-bus record and an SDRAM request are not
-    placed in the first cycle after a reset at the top level, and the transmit
-    side is not watched during its own reset, so those are tested at unit
-    level only (host, memory, I/O).
+    after each reset ends. With `+first_transfer` a record starts in the first
+    idx cycle after an idx reset (reset-idx-s14) and in the first idx cycle in
+    which the record FIFO flushed by a mem reset takes again (reset-mem-s12),
+    a record's stamp falls in the first cycle in which the stamp FIFO flushed
+    by a proc reset takes again (reset-proc-first-s13), and a prefetch request
+    reaches the mem side of its crossing in the first mem cycle after a mem
+    reset. The carriers send a request only while the controller serves, so
+    that request is driven by the testbench at the crossing, and no
+    delay-buffer write can reach the controller in that cycle, because the
+    mem reset flushes the record FIFO. The transmit side is not watched during
+    its own reset.
 12. The tracker's unit testbench holds the last pilot of each window back, so
     a pilot table whose count completes early or late fails it
     (unit-tb-tracker-pilots). A table that counts 70 pilots by the last one
@@ -204,6 +211,14 @@ check shows it.
     so top-full failed its "run log complete and understood" check on 12
     lines in the release run while its other 59 checks passed. It is a listed
     miss until the checker reads them.
+17. top-tb reset-proc-first-s13 fails the replica check of carrier 3. Its
+    first record after the proc reset is stamped before the mem domain has
+    resent the carrier's configuration. The RTL clears the carrier's enable in
+    the reset and starts the carrier when the resent set arrives, 19 samples
+    after the stamp, while the model keeps the registers through the reset and
+    starts it at the stamp, so theta starts 19 samples apart. The
+    specification does not say which is meant. reset-proc-s13, the same case
+    with its first record after the resend, passes. It is a listed miss.
 
 ## Layout
 
