@@ -1580,8 +1580,9 @@ mem     An SPI transfer in progress is abandoned and spi_miso released. Every
         register returns to its reset value and is resent to the processing
         and index domains, so the carriers end disabled. A configuration set
         already offered to the processing domain is taken there first. The
-        SDRAM power-up sequence is repeated, rows already written survive,
-        and records that arrive meanwhile are dropped. The processing domain
+        SDRAM controller ends a running burst, precharges every bank and
+        keeps refreshing through the reset (interface 4.2), so rows already
+        written survive, and records that arrive meanwhile are dropped. The processing domain
         sees the index bus as lost while the mem domain is in reset, so every
         carrier drops to pass-through at once (section 10.3).
 proc    Every carrier returns to pass-through with its state cleared. Transfers
