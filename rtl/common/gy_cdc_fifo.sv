@@ -44,7 +44,10 @@ module gy_cdc_fifo #(
     // reset clears its own pointer only after the other side acknowledges
     // that it is held with its pointer cleared, so neither side ever sees a
     // pointer jump that is not a single gray step.
-    flush_t wr_flush, rd_flush;
+    // Each request leaves its side from a register of its own, so the first
+    // flop of the other side's synchronizer never takes a decode of two
+    // state bits, which could pulse while the state moves.
+    flush_t wr_flush, rd_flush, wr_flush_next, rd_flush_next;
     logic   wr_request, rd_request;
     logic   wr_acknowledge, rd_acknowledge;
     logic   wr_hold, rd_hold;
@@ -53,33 +56,38 @@ module gy_cdc_fifo #(
     (* async_reg = "true" *) logic [1:0] wr_request_sync, rd_request_sync;
     (* async_reg = "true" *) logic [1:0] wr_acknowledge_sync, rd_acknowledge_sync;
 
-    assign wr_request = (wr_flush == ASK);
-    assign rd_request = (rd_flush == ASK);
+    always_comb begin
+        wr_flush_next = wr_flush;
+        case (wr_flush)
+            RUN:     if (wr_rst) wr_flush_next = DRAIN;
+            DRAIN:   if (!rd_acknowledge_sync[1]) wr_flush_next = ASK;
+            ASK:     if (rd_acknowledge_sync[1] && !wr_rst) wr_flush_next = RUN;
+            default: wr_flush_next = DRAIN;
+        endcase
+
+        rd_flush_next = rd_flush;
+        case (rd_flush)
+            RUN:     if (rd_rst) rd_flush_next = DRAIN;
+            DRAIN:   if (!wr_acknowledge_sync[1]) rd_flush_next = ASK;
+            ASK:     if (wr_acknowledge_sync[1] && !rd_rst) rd_flush_next = RUN;
+            default: rd_flush_next = DRAIN;
+        endcase
+    end
 
     always_ff @(posedge wr_clk) begin
         rd_request_sync     <= {rd_request_sync[0], rd_request};
         rd_acknowledge_sync <= {rd_acknowledge_sync[0], rd_acknowledge};
         wr_acknowledge      <= rd_request_sync[1];
-
-        case (wr_flush)
-            RUN:     if (wr_rst) wr_flush <= DRAIN;
-            DRAIN:   if (!rd_acknowledge_sync[1]) wr_flush <= ASK;
-            ASK:     if (rd_acknowledge_sync[1] && !wr_rst) wr_flush <= RUN;
-            default: wr_flush <= DRAIN;
-        endcase
+        wr_flush            <= wr_flush_next;
+        wr_request          <= (wr_flush_next == ASK);
     end
 
     always_ff @(posedge rd_clk) begin
         wr_request_sync     <= {wr_request_sync[0], wr_request};
         wr_acknowledge_sync <= {wr_acknowledge_sync[0], wr_acknowledge};
         rd_acknowledge      <= wr_request_sync[1];
-
-        case (rd_flush)
-            RUN:     if (rd_rst) rd_flush <= DRAIN;
-            DRAIN:   if (!wr_acknowledge_sync[1]) rd_flush <= ASK;
-            ASK:     if (wr_acknowledge_sync[1] && !rd_rst) rd_flush <= RUN;
-            default: rd_flush <= DRAIN;
-        endcase
+        rd_flush            <= rd_flush_next;
+        rd_request          <= (rd_flush_next == ASK);
     end
 
     assign wr_hold  = wr_rst || wr_flush != RUN || rd_request_sync[1];
@@ -172,6 +180,23 @@ module gy_cdc_fifo #(
 
     assign wr_step = wr_gray ^ wr_gray_before;
     assign rd_step = rd_gray ^ rd_gray_before;
+
+    // request registers track their state
+    bit wr_started, rd_started;
+
+    always @(posedge wr_clk) begin
+        if (wr_started)
+            assert (wr_request == (wr_flush == ASK))
+                else $fatal(1, "gy_cdc_fifo: write request register differs from its flush state");
+        wr_started <= 1'b1;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_started)
+            assert (rd_request == (rd_flush == ASK))
+                else $fatal(1, "gy_cdc_fifo: read request register differs from its flush state");
+        rd_started <= 1'b1;
+    end
 
     always @(posedge wr_clk) begin
         if (!wr_hold)
