@@ -738,3 +738,16 @@ failing case before its fix, and the same case passes after it.
        comes first (specification 10.4).
      - top-tb watchdog-stuck-s19, which fails 3 checks on the old RTL. Met,
        with the model compared only up to the force (README known issue 7).
+   * - IN-17
+     - Low
+     - The gray FIFO sent each flush request to the other side as a LUT
+       decode of its two-bit flush state, so 14 synchronizer first flops took
+       two registers of another clock. The one step that moves both bits
+       decodes to 0 on its way in the encoding that synthesis kept, but
+       nothing held synthesis to that encoding.
+     - Each request leaves its side from a register loaded with the next
+       flush state (specification 12.4).
+     - signoff-checks, whose crossing check fails the 8 rows of these
+       synchronizers on every seed of 22cbafc (`runs/sync-logic`), and an
+       assertion in gy_cdc_fifo that holds the request register to its
+       state (mem-test-cdc). Met in the run record of the release.
