@@ -1491,6 +1491,12 @@ clk_rx never changes by more than one bit. A sample dropped at a full FIFO
 flips a clk_rx toggle, which clk_proc turns into one rx_overflow pulse for the
 sample FIFO error.
 
+A reset on either side of a gray FIFO empties it on both sides through a flush
+handshake, and the side in reset clears its pointer only after the other side
+acknowledges. Each side's request and acknowledge leave from registers of
+their own, so every synchronizer of the handshake takes exactly one register
+of the other clock.
+
 12.4.1 Timed crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
