@@ -931,8 +931,9 @@ Front-end loss         First slot without a      Fault entry, output zero
                        receive sample
 Front-end relock       First slot with a         Restart (10.3)
                        receive sample
-Processing reset       First sample of reset     Processing state to reset,
-                                                 registers kept
+Processing reset       First sample of reset     Processing state and every
+                                                 register copy of the domain
+                                                 to reset (12.5)
 Watchdog restart       Boundary that takes the   Restart from the records
                        set carrying it, or the   (10.4)
                        sample 2,048 after the
@@ -943,6 +944,10 @@ During a front-end outage the sample slots continue on the holdover clock, four
 processing cycles each, so n keeps counting and P and theta keep advancing.
 Events with the same stamp are applied in the order listed, before the records
 of that sample.
+
+A processing reset returns every carrier's copy of its registers to the reset
+values, so every carrier is disabled. The host registers in the mem domain keep
+their values and are resent after the reset as stamped register writes (12.5).
 
 10.2 Records and the starting position
 --------------------------------------
@@ -960,8 +965,11 @@ gets a replica, but no carrier starts from it.
 
 An enabled carrier that is not running starts at the first sample n at which no
 fault is present and a record has been stamped, since the processing reset or
-since the last index-bus return. P is loaded from the last record stamped at or
-before n, record j, as
+since the last index-bus return. After a processing reset the carrier counts as
+enabled only from the stamp of its resent set (10.1), so a record stamped
+between the reset and that stamp does not start it, and the carrier starts at
+the stamp instead. P is loaded from the last record stamped at or before n,
+record j, as
 
   P(n) = (T_j + n - n_j - D) 2^40 + CAR_DELAY_FRAC 2^24
 
@@ -1584,16 +1592,18 @@ mem     An SPI transfer in progress is abandoned and spi_miso released. Every
         and records that arrive meanwhile are dropped. The processing domain
         sees the index bus as lost while the mem domain is in reset, so every
         carrier drops to pass-through at once (section 10.3).
-proc    Every carrier returns to pass-through with its state cleared. Transfers
-        in flight are dropped, and on release the mem domain resends every
-        carrier's configuration, stamped, with any register written during
-        the reset. The status words read the reset state. A prefetch stream
-        in flight is cut to its end, and a request dropped by the reset gets
-        no answer. The outputs of the last samples still in the carriers, at
-        most three, leave as zero. The sample count starts again from 0, the
-        delay buffer is kept, and a record stored during the reset has no
-        stamp (section 10.2), so the carriers start again from the first
-        record stamped after the reset.
+proc    Every carrier returns to pass-through with its state cleared and its
+        registers at their reset values, so it is disabled. Transfers in
+        flight are dropped, and on release the mem domain resends every
+        carrier's configuration and REACQ_RATE, stamped, with any register
+        written during the reset. A carrier is enabled again from the stamp
+        of its resent set (10.2). The status words read the reset state. A
+        prefetch stream in flight is cut to its end, and a request dropped
+        by the reset gets no answer. The outputs of the last samples still
+        in the carriers, at most three, leave as zero. The sample count
+        starts again from 0, the delay buffer is kept, and a record stored
+        during the reset has no stamp (section 10.2), so the carriers start
+        again from the first record stamped after the reset.
 idx     The capture loses lock and the record in progress, and relocks after
         eight records. IDX_LATE is reloaded from its register. The loss of
         lock is an index-bus loss for every carrier (section 10.3), and the
