@@ -70,18 +70,19 @@ uint32_t RecordCheck::flags() const {
 // ---- carrier state ----------------------------------------------------------------
 Carrier::Carrier(int index) : index_(index) { apply_registers(); }
 
-// A processing reset keeps the registers, which live in the mem domain, and
-// the delay buffer with the capture's sequence check, which live in the mem
-// and idx domains. The carrier forgets which record it saw last, so it starts
-// only from a record stamped after the reset.
+// A processing reset returns the carrier's copy of its registers to the
+// reset values, so the carrier stays disabled until the mem domain's resend
+// is applied at its own stamp. The delay buffer and the capture's sequence
+// check live in the mem and idx domains and are kept. The carrier forgets
+// which record it saw last, so it starts only from a record stamped after
+// the reset.
 void Carrier::reset() {
     Carrier fresh(index_);
-    fresh.regs_ = regs_;
-    fresh.shadow_ = regs_;
     fresh.records_ = std::move(records_);
     fresh.last_sequence_ = last_sequence_;
     fresh.trace_ = trace_;
     fresh.boundary_trace_ = boundary_trace_;
+    fresh.correlation_trace_ = correlation_trace_;
     fresh.impairment_ = impairment_;
     fresh.rebase_on_ = rebase_on_;
     fresh.restarts_ = restarts_;
@@ -724,6 +725,7 @@ void Canceller::apply_event(int carrier, const Event& ev) {
     case EventType::kProcReset:
         for (auto& c : carriers_)
             c->reset();
+        reacq_rate_ = kReacqRateReset;
         index_lost_ = false;
         frontend_lost_ = false;
         correlator_owner_ = -1;

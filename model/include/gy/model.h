@@ -198,6 +198,7 @@ enum CarrierRegister : uint32_t {
     kCarThresh = 0x08,
 };
 constexpr uint32_t kRegReacqRate = 0x000C;
+constexpr uint32_t kReacqRateReset = 0x00002AF3;
 
 struct CarrierRegisters {
     uint32_t control = 0x00004000;
@@ -422,7 +423,7 @@ private:
     int64_t index_return_ = -1;
     int64_t fault_start_ = -1;
     int64_t fault_end_ = -1;
-    uint32_t reacq_rate_ = 0x00002AF3;
+    uint32_t reacq_rate_ = kReacqRateReset;
 
     // acquisition
     bool acq_request_ = false;
@@ -492,7 +493,7 @@ private:
     void arbitrate();
 
     int64_t n_ = 0;
-    uint32_t reacq_rate_ = 0x00002AF3;
+    uint32_t reacq_rate_ = kReacqRateReset;
     bool index_lost_ = false;
     bool frontend_lost_ = false;
     int correlator_owner_ = -1;
