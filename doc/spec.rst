@@ -2012,9 +2012,11 @@ model-vectors              The short cases reach their expected modes
 model-tests                Units against double precision, tracker convergence,
                            DR-1, DR-2, DR-6, DR-9, the interpolator band edge,
                            the swinging-error estimate, the watchdog restart
-                           of section 10.4, and index-bus losses of 302 and
+                           of section 10.4, index-bus losses of 302 and
                            8,400 symbols whose records are numbered short
-                           (section 10.3)
+                           (section 10.3), and a carrier start after a
+                           processing reset whose first record comes before
+                           the resent set (section 10.2)
 unit-tb-fft                Both transforms against the model, every output, at
                            every input rate, with resets
 unit-tb-fft-spectrum       The replica IFFT as built against the model on
