@@ -83,7 +83,7 @@ unless another commit or run is named.
 | Netlist smoke test | Met | The netlist of 22cbafc runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed with the testbench of f266d8d (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 22cbafc packs (make bitstream, make flash) |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | Partly met | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset (known issue 11); the record after the proc reset disagrees with the model (known issue 18) |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | Partly met | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset (known issue 11); a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (reset-proc-first-s13, `runs/first-cycle` section 3) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
@@ -229,14 +229,6 @@ check shows it.
     That argument rests on the state encoding that synthesis kept and is not
     checked. A request register on each side of gy_cdc_fifo, loaded from the
     next flush state, would leave one register ahead of each synchronizer.
-18. top-tb reset-proc-first-s13 fails the replica check of carrier 3. Its
-    first record after the proc reset is stamped before the mem domain has
-    resent the carrier's configuration. The RTL clears the carrier's enable in
-    the reset and starts the carrier when the resent set arrives, 19 samples
-    after the stamp, while the model keeps the registers through the reset and
-    starts it at the stamp, so theta starts 19 samples apart. The
-    specification does not say which is meant. reset-proc-s13, the same case
-    with its first record after the resend, passes. It is a listed miss.
 
 ## Layout
 

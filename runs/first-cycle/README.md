@@ -40,7 +40,7 @@ The position of every transfer is measured, not assumed, and the table below giv
 | reset-idx-s14 | Record of carrier 3, symbol 325 | idx cycle 1 | Stamped, delivered and written once, stored invalid (flags 0x3A), first of the eight records of the relock |
 | reset-mem-s12 | Record of carrier 1, symbol 321 | idx cycle 1 of the record FIFO | Delivered once, the first row written after the reset, once and valid (flags 0x3F) |
 | reset-mem-s12 | Prefetch request of carrier 0, symbol 320 | mem cycle 1 | Pending in the controller from cycle 3, row activated and read once, 420 words equal to the part and a good end mark |
-| reset-proc-first-s13 | Stamp of carrier 3, symbol 325 | idx cycle 1 of the stamp FIFO | Delivered once, carrier 3's replica differs from the model (section 3) |
+| reset-proc-first-s13 | Stamp of carrier 3, symbol 325 | idx cycle 1 of the stamp FIFO | Delivered once, carrier 3 started at its resent set (section 3) |
 
 The resets were held 768 idx cycles, 1,097 mem cycles past the set length of 1 us and
 772 proc cycles. A first version released each request and found the proc reset ending
@@ -60,21 +60,39 @@ proc reset case. `make top-tb-first-break` requires exactly that.
 ## 3 Carrier start after a proc reset
 
 reset-proc-first-s13 is reset-proc-s13 with its first record after the reset stamped in
-the first cycle that the stamp FIFO takes. It fails one check.
+the first cycle that the stamp FIFO takes. On f7c97a5 it failed one check.
 
 ```
 FAIL  carrier 3 replica bit-exact with the model  153684 non-zero samples, 75457 differ, tap 1 strobes late, first at sample 88718: RTL (202, 65), model (204, 60), model mode converge
 ```
 
-The stamp (sample 87324) comes before the mem domain's resend of carrier 3's
-configuration (applied at 87347). The RTL clears the carrier's enable in the reset and
-started the carrier at sample 87343, from the record, when the resent set arrived. The
-model keeps the registers through the reset and starts the carrier at the stamp. Both
-load the same position, but theta starts 19 samples apart. In reset-proc-s13 the first
-record comes after the resend, and both agree. The specification says that a carrier
-starts from the first record stamped after the reset, and does not say whether a carrier
-counts as enabled before its set is resent. The case is a listed miss, and neither the
-RTL nor the model was changed.
+The record's stamp (sample 87324) comes before the mem domain's resend of carrier 3's
+configuration, which the carrier applies at 87347. The proc reset returns the processing
+domain's copy of the registers to the reset values, so the RTL keeps the carrier disabled
+until the resent set and starts it there, from the record. The model kept the registers
+through the reset and started the carrier at the record's stamp, 23 samples earlier, so
+theta started apart. The specification now states the RTL's rule in 10.1, 10.2 and 12.5.
+The model clears each carrier's registers and REACQ_RATE in the reset, and the RTL is
+unchanged. The model test proc_reset_start places a record 19 samples ahead of the
+resent set and fails all three of its checks with the old rule.
+
+The table below gives the runs before and after the change of the model (ef5470a).
+
+| Run | f7c97a5 | ef5470a |
+|---|---|---|
+| reset-proc-first-s13 | 40 passed, 1 failed | 41 passed, 0 failed |
+| Carrier 3 start in the model | 87324 | 87347 |
+| `make top-tb`, 19 cases | 727 passed, 0 failed, one known miss | 768 passed, 0 failed, no known miss |
+| `make model-tests` | 10 programs | 11 programs, 94 passed, 0 failed |
+| `make top-tb-frontend` | 125 passed, 0 failed | 125 passed, 0 failed |
+| `make top-tb-first-break` | 3 passed, 0 failed | 3 passed, 0 failed |
+| `make model-tests-break` | | 11 passed, 0 failed |
+| proc_reset_start with the model of f7c97a5 | | 0 passed, 3 failed |
+
+After the change `make top-golden` gave 198 passed, 0 failed, `make model-vectors` 189
+passed, 0 failed, and `make top-lint` and `make docs-check` 8 passed, 0 failed each. `make run-30db` was
+not run, because its case has no processing reset and the change of the model acts only
+on that event.
 
 ## 4 Not checked
 
