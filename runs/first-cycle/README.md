@@ -90,9 +90,9 @@ The table below gives the runs before and after the change of the model (ef5470a
 | proc_reset_start with the model of f7c97a5 | | 0 passed, 3 failed |
 
 After the change `make top-golden` gave 198 passed, 0 failed, `make model-vectors` 189
-passed, 0 failed, and `make top-lint` and `make docs-check` 8 passed, 0 failed each. `make run-30db` was
-not run, because its case has no processing reset and the change of the model acts only
-on that event.
+passed, 0 failed, and `make top-lint` and `make docs-check` 8 passed, 0 failed each.
+`make run-30db` was not run, because its case has no processing reset and the change of
+the model acts only on that event.
 
 ## 4 Not checked
 
