@@ -18,7 +18,7 @@ Three PLLs make the processing, transmit and memory clocks, and the receive
 clocks come from the front-end clock pair.
 
 The routed figures in this document are those of the release netlist of
-22cbafc on its committed seed 1 (runs/release-1.0), unless a section names
+9d8132e on its committed seed 1 (runs/release-1.0), unless a section names
 another seed or 66b90fb, the last netlist routed before the I/O registers
 (runs/pnr-main, section 3).
 
@@ -134,141 +134,140 @@ stop 8 cycles later and the transmit reset request 16 cycles after that.
 The flow places without region constraints, because no region set both
 legalised and routed better than the unconstrained static placer
 (runs/timing-closure, section 2). The placement picture of the release
-netlist (22cbafc) on the committed seed 1 is
-runs/release-1.0/placement-22cbafc-seed1.png, in which each tile takes the
+netlist (9d8132e) on the committed seed 1 is
+runs/release-1.0/placement-9d8132e-seed1.png, in which each tile takes the
 colour of the unit with most cells in it.
 
 The placed cells per unit and device quadrant are listed below. The
 quadrants split the logic tiles at their middle, between columns 62 and 63
 and between rows 47 and 48, and the capacity counts 8 logic cells for each
 logic tile. The table was made by make region-report
-(tools/region_util.py) from the routed design of 22cbafc, seed 1.
+(tools/region_util.py) from the routed design of 9d8132e, seed 1.
 
 ====================  ======  ======  ======  ======  ======
 Unit                  UL      UR      LL      LR      Device
 ====================  ======  ======  ======  ======  ======
-Carrier 0             3,801   3,436   540     5,067   12,844
-Carrier 1             807     2,635   5,594   3,783   12,819
-Carrier 2             662     2,068   4,118   6,071   12,919
-Carrier 3             4,714   3,726   2,359   2,074   12,873
-Replica IFFT, pair 0  2,471   0       1,847   2       4,320
-Replica IFFT, pair 1  1,692   36      2,520   77      4,325
-Correlator            1,320   982     0       0       2,302
-Memory                0       2,367   0       0       2,367
-Host                  47      1,168   0       589     1,804
-I/O and clocks        838     375     0       0       1,213
-Other                 140     290     96      46      572
-Logic cells           16,492  17,083  17,074  17,709  68,358
+Carrier 0             4,764   4,047   4,076   0       12,887
+Carrier 1             1,748   3,535   2,898   4,653   12,834
+Carrier 2             81      2,657   1,793   8,386   12,917
+Carrier 3             2,501   3,273   2,723   4,399   12,896
+Replica IFFT, pair 0  2,229   0       2,093   0       4,322
+Replica IFFT, pair 1  1,964   0       2,207   155     4,326
+Correlator            753     431     1,096   0       2,280
+Memory                379     1,955   0       0       2,334
+Host                  1,031   753     0       0       1,784
+I/O and clocks        1,057   149     0       0       1,206
+Other                 160     206     132     72      570
+Logic cells           16,667  17,006  17,018  17,665  68,356
 Capacity              20,496  20,832  20,984  21,328  83,640
-Use                   80.5%   82.0%   81.4%   83.0%   81.7%
-Block RAMs            54      29      44      22      149
-Multipliers           42      23      27      25      117
+Use                   81.3%   81.6%   81.1%   82.8%   81.7%
+Block RAMs            53      28      37      31      149
+Multipliers           49      16      27      25      117
 ====================  ======  ======  ======  ======  ======
 
-Every quadrant is filled to between 80.5% and 83.0%. No carrier keeps more
-than half of its cells in one quadrant, so the worst clk_proc paths of the
-release run are long hops inside one carrier rather than the nets between
-units of 66b90fb. On seeds 1 and 4 the worst runs from a register of carrier
-2's tracker to the multiplier that it feeds, placed 67 and 71 columns away,
-and back (11.72 ns on seed 1, 8.26 ns of it routing). On seed 3, which
-missed, it runs from the residual feed's write pointer of carrier 3 through a
-LUT placed 58 columns away and back (13.62 ns, 11.20 ns of it routing). The
-memory unit sits in the upper right, next to the SDRAM pins of the top
-banks.
+Every quadrant is filled to between 81.1% and 82.8%. Carrier 2 keeps 65% of
+its cells in the lower right, and the other carriers spread over three or
+four quadrants. The worst clk_proc paths of the release run are long hops
+inside one carrier rather than the nets between units of 66b90fb. On seed 1
+the worst runs from carrier 2's copy of the sample strobe, 34 columns from
+its loads, through its replica buffer (12.00 ns, 9.88 ns of it routing). On
+seed 2 it runs from carrier 1's tracker to the multiplier that it feeds, 88
+columns away, and back (11.84 ns). The memory unit sits in the upper right,
+next to the SDRAM pins of the top banks.
 
 5 Clock-domain crossings
 ========================
 
-Every path between two clocks of the release netlist (22cbafc) is listed
+Every path between two clocks of the release netlist (9d8132e) is listed
 below against its row of specification 12.4, with its routed figure in ns on
-each of the four seeds, as ``make signoff-checks`` printed it with the checks
-of 4e3c11b (tools/crossing_check.py). The routed figure is the longest path
+each of the four seeds, as ``make signoff-checks`` printed it in the release
+run (tools/crossing_check.py). The routed figure is the longest path
 delay plus the skew between the two clock nets where the clocks are related.
 Where they are unrelated the path delay stands alone. A bound of "standard"
 or "-" asks only that the path end on a synchronizer's first flop. nextpnr
-timed 528 register inputs from another clock on each seed, and the check saw
-558 with none missed. Every row met its bound on every seed. The clock cells
-CLKDIVF, ECLKBRIDGECS, ECLKSYNCB and TRELLIS_ECLKBUF carry no delay in the
-SDF, so the skews leave them out. Seed 3 missed clk_proc setup, and its
-crossings are given for completeness.
+timed 531 register inputs from another clock on each seed, and the check saw
+558 with none missed. Every row met its bound on every seed, and every
+synchronizer's first flop takes one register of the other clock. The clock
+cells CLKDIVF, ECLKBRIDGECS, ECLKSYNCB and TRELLIS_ECLKBUF carry no delay in
+the SDF, so the skews leave them out.
 
 ==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
 Clocks              Signal                                      Kind      Paths  Seed 1   Seed 2   Seed 3   Seed 4   Bound
 ==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
-rx -> tx            receive mark                                delay     1      1.082    1.503    1.109    1.144    4.17
-rx -> tx            mark index and shift                        delay     34     1.327    1.319    1.342    1.328    50.00
-rx -> proc          sample strobe alignment toggle              delay     1      1.321    1.709    1.321    1.483    4.17
-tx -> proc          transmit phase toggle                       delay     1      1.341    1.308    1.371    1.322    4.17
-rx -> proc          sample FIFO, 8 entries                      sync      4      1.483    1.503    1.487    1.520    standard
-proc -> rx          sample FIFO, 8 entries                      sync      4      0.694    0.702    0.693    0.505    standard
-rx -> proc          sample FIFO overflow                        sync      1      1.460    1.502    1.468    1.483    -
-proc -> rx          processing reset, receive side              sync      1      1.451    1.485    1.475    1.232    -
-proc -> tx          transmit enable                             sync      1      0.557    0.570    0.840    0.957    -
-tx -> proc          transmit reset, processing side             sync      1      1.175    1.313    1.367    1.540    -
-proc -> tx edge     edge-clock stop                             delay     1      7.190    5.970    4.233    6.894    12.50
-proc -> tx edge     divider reset, word alignment               delay     2      5.819    5.516    4.738    5.966    12.50
-hold -> proc        select handshake                            sync      1      1.015    0.941    1.142    0.974    -
-hold -> PLL_F       select copy for the release                 protocol  1      0.967    1.255    1.426    0.918    two more flops back to hold
-PLL_F -> hold       release copy, rising-edge toggle            sync      2      0.970    1.388    1.145    0.941    -
-hold -> proc clock  DCSC select                                 delay     2      3.622    3.931    3.147    4.148    12.50
-hold -> proc clock  DCSC MODESEL                                delay     1      2.257    1.963    1.954    2.823    4.00
-hold -> tx edge     bridge select, edge-clock stop, gear reset  delay     8      5.945    5.302    4.896    6.140    12.50
-hold -> rx edge     receive divider reset and stop              delay     3      5.095    3.524    5.217    4.732    12.50
-rx -> hold          beacon (clk_rx / 4)                         sync      1      0.957    0.771    1.136    0.775    -
-hold -> mem         holdover status                             sync      1      11.138   10.952   11.026   10.273   -
-mem -> hold         frequency confirmation, PLL_F lock          sync      1      -7.897   -4.516   -6.321   -5.946   -
-idx -> mem          records (1,024 x 16)                        sync      14     1.417    1.560    1.457    1.568    -
-mem -> idx          records (1,024 x 16)                        sync      14     1.639    1.550    1.358    1.641    -
-idx -> mem          record descriptors (4 x 49)                 sync      6      1.373    1.436    1.444    1.444    -
-mem -> idx          record descriptors (4 x 49)                 sync      6      1.532    1.914    1.372    1.408    -
-idx -> mem          record stored, record invalid               sync      2      1.110    0.970    1.111    1.161    -
-mem -> idx          record stored, record invalid               sync      2      1.054    1.352    1.109    1.111    -
-idx -> mem          reload after an idx reset                   sync      1      1.116    1.127    0.771    1.599    -
-mem -> idx          reload after an idx reset                   sync      1      0.939    1.142    0.915    1.364    -
-mem -> idx          invalid record count                        sync      1      0.918    1.165    1.225    1.158    -
-idx -> mem          invalid record count                        sync      1      0.913    0.915    1.223    0.913    -
-idx -> mem          clock monitor dividers                      sync      1      0.941    1.116    0.764    0.977    -
-rx -> mem           clock monitor dividers                      sync      1      1.104    0.764    0.911    0.937    -
-idx -> proc         record stamps (8 x 34)                      sync      7      1.242    1.446    1.364    1.426    -
-proc -> idx         record stamps (8 x 34)                      sync      7      1.377    1.646    1.231    1.428    -
-idx -> proc         bus up                                      sync      1      0.764    0.990    1.422    1.402    -
-idx -> mem          bus up                                      sync      1      0.963    0.914    0.994    1.377    -
-mem -> proc         index clock lost                            sync      1      0.973    1.427    1.167    1.112    16 mem cycles without an edge
-mem -> proc         configuration words per carrier             protocol  3      1.379    1.603    1.150    1.573    slot held until the acknowledge falls
-mem -> proc         configuration words per carrier             sync      1      0.908    0.998    0.941    0.927    slot held until the acknowledge falls
-proc -> mem         configuration words per carrier             sync      1      1.117    1.164    0.970    0.937    slot held until the acknowledge falls
-mem -> proc         REACQ_RATE and OUTAGE, 64 bits              protocol  32     1.388    1.220    1.325    1.177    -
-mem -> proc         REACQ_RATE and OUTAGE, 64 bits              sync      1      0.974    1.186    0.930    0.963    -
-proc -> mem         REACQ_RATE and OUTAGE, 64 bits              sync      1      1.160    1.211    0.936    0.939    -
-proc -> mem         status strobe per carrier                   sync      4      1.169    0.936    1.321    1.196    -
-mem -> proc         status strobe per carrier                   sync      4      1.108    1.178    1.018    1.584    -
-proc -> mem         status words per carrier                    delay     876    4.881    4.818    4.557    4.769    40.00
-proc -> mem         proc reset                                  sync      1      2.108    1.863    1.552    1.366    drops a status copy
-proc -> mem         reload after a proc reset                   sync      1      1.122    1.110    1.183    0.927    -
-mem -> proc         reload after a proc reset                   sync      1      0.956    0.939    0.908    0.913    -
-proc -> mem         sample FIFO error                           sync      1      1.116    1.176    1.718    0.967    -
-mem -> proc         sample FIFO error                           sync      1      1.121    1.109    0.915    1.147    -
-proc -> mem         carrier restart pulses                      sync      4      1.261    1.371    1.214    1.649    -
-mem -> proc         carrier restart pulses                      sync      4      1.359    1.194    1.241    1.432    -
-proc -> mem         correlator step result, 72 bits             protocol  72     1.631    1.420    1.750    1.606    -
-proc -> mem         correlator step result, 72 bits             sync      1      0.771    1.122    1.119    1.108    -
-mem -> proc         correlator step result, 72 bits             sync      1      0.939    0.941    0.920    1.331    -
-proc -> mem         correlator owner, 3 bits                    skew      3      0.300    0.377    0.464    0.571    10.00
-mem -> idx          IDX_LATE                                    protocol  16     1.214    1.322    1.196    1.647    -
-mem -> idx          IDX_LATE                                    sync      1      1.018    1.202    0.984    1.228    -
-idx -> mem          IDX_LATE                                    sync      1      0.915    1.164    0.853    1.235    -
-proc -> mem         prefetch requests                           sync      4      0.931    1.351    1.318    1.142    -
-proc -> mem         prefetch requests                           protocol  128    1.824    1.968    1.895    2.036    -
-mem -> proc         prefetch requests                           sync      4      1.001    1.523    1.130    1.547    -
-proc -> mem         prefetch flush after a proc reset           sync      1      1.299    2.002    1.765    1.828    -
-mem -> proc         prefetch flush after a proc reset           sync      1      1.494    1.494    1.191    1.641    -
-mem -> proc         prefetch data (512 x 18) per carrier        sync      52     1.555    1.895    1.482    2.055    -
-proc -> mem         prefetch data (512 x 18) per carrier        sync      52     1.702    2.241    1.828    2.098    -
-mem -> proc         controller serving                          sync      1      1.221    1.353    0.908    1.176    -
-mem -> proc         reset requests                              sync      1      1.057    1.434    1.366    1.635    -
-mem -> idx          reset requests                              sync      1      1.425    1.237    1.247    1.504    -
-hold -> rx          reset request, front end absent             sync      1      1.243    1.078    1.078    1.057    -
-proc -> tx          reset request, transmit held                sync      1      1.003    0.678    0.843    0.849    -
+rx -> tx            receive mark                                delay     1      0.921    1.144    1.176    1.089    4.17
+rx -> tx            mark index and shift                        delay     34     1.328    1.339    1.416    1.342    50.00
+rx -> proc          sample strobe alignment toggle              delay     1      1.657    1.454    1.489    1.460    4.17
+tx -> proc          transmit phase toggle                       delay     1      1.367    1.178    1.308    1.308    4.17
+rx -> proc          sample FIFO, 8 entries                      sync      4      1.483    1.487    1.487    1.516    standard
+proc -> rx          sample FIFO, 8 entries                      sync      4      0.690    0.679    0.582    0.935    standard
+rx -> proc          sample FIFO overflow                        sync      1      1.483    1.460    1.331    1.321    -
+proc -> rx          processing reset, receive side              sync      1      1.543    0.836    0.951    1.538    -
+proc -> tx          transmit enable                             sync      1      0.759    0.957    0.514    0.814    -
+tx -> proc          transmit reset, processing side             sync      1      1.354    1.311    1.557    1.403    -
+proc -> tx edge     edge-clock stop                             delay     1      7.650    6.409    5.839    7.646    12.50
+proc -> tx edge     divider reset, word alignment               delay     2      5.498    5.926    4.649    6.333    12.50
+hold -> proc        select handshake                            sync      1      0.937    0.971    0.941    0.943    -
+hold -> PLL_F       select copy for the release                 protocol  1      1.353    1.591    1.194    0.914    two more flops back to hold
+PLL_F -> hold       release copy, rising-edge toggle            sync      2      1.417    2.297    1.203    1.197    -
+hold -> proc clock  DCSC select                                 delay     2      3.117    3.322    3.414    4.022    12.50
+hold -> proc clock  DCSC MODESEL                                delay     1      3.420    2.699    1.438    1.636    4.00
+hold -> tx edge     bridge select, edge-clock stop, gear reset  delay     8      6.273    5.358    5.749    6.712    12.50
+hold -> rx edge     receive divider reset and stop              delay     3      3.791    3.910    5.442    3.653    12.50
+rx -> hold          beacon (clk_rx / 4)                         sync      1      0.922    0.941    0.917    0.922    -
+hold -> mem         holdover status                             sync      1      10.345   11.840   10.904   10.781   -
+mem -> hold         frequency confirmation, PLL_F lock          sync      1      -6.642   -6.932   -6.863   -5.570   -
+idx -> mem          records (1,024 x 16)                        sync      13     1.164    1.122    1.127    1.425    -
+mem -> idx          records (1,024 x 16)                        sync      13     1.358    1.211    1.178    1.431    -
+idx -> mem          record descriptors (4 x 49)                 sync      5      1.373    1.149    1.177    1.378    -
+mem -> idx          record descriptors (4 x 49)                 sync      5      1.125    1.177    1.436    1.400    -
+idx -> mem          record stored, record invalid               sync      2      0.974    1.138    0.922    1.283    -
+mem -> idx          record stored, record invalid               sync      2      0.941    1.257    1.372    1.115    -
+idx -> mem          reload after an idx reset                   sync      1      0.967    0.775    1.156    0.918    -
+mem -> idx          reload after an idx reset                   sync      1      1.115    0.970    1.382    0.913    -
+mem -> idx          invalid record count                        sync      1      0.775    0.908    1.079    0.913    -
+idx -> mem          invalid record count                        sync      1      0.943    0.956    0.775    0.914    -
+idx -> mem          clock monitor dividers                      sync      1      0.853    0.764    0.974    1.122    -
+rx -> mem           clock monitor dividers                      sync      1      0.914    0.775    0.918    1.866    -
+idx -> proc         record stamps (8 x 34)                      sync      6      1.018    0.973    1.578    1.105    -
+proc -> idx         record stamps (8 x 34)                      sync      6      0.957    1.123    0.943    1.935    -
+idx -> proc         bus up                                      sync      1      1.327    0.927    1.380    0.943    -
+idx -> mem          bus up                                      sync      1      1.196    0.974    1.008    1.008    -
+mem -> proc         index clock lost                            sync      1      1.156    1.116    1.395    1.216    16 mem cycles without an edge
+mem -> proc         configuration words per carrier             protocol  3      1.575    1.611    1.391    1.657    slot held until the acknowledge falls
+mem -> proc         configuration words per carrier             sync      1      1.336    1.164    1.035    1.115    slot held until the acknowledge falls
+proc -> mem         configuration words per carrier             sync      1      1.161    1.148    1.346    1.539    slot held until the acknowledge falls
+mem -> proc         REACQ_RATE and OUTAGE, 64 bits              protocol  32     1.469    1.427    1.622    1.313    -
+mem -> proc         REACQ_RATE and OUTAGE, 64 bits              sync      1      1.237    1.116    1.412    1.257    -
+proc -> mem         REACQ_RATE and OUTAGE, 64 bits              sync      1      1.107    1.158    1.831    0.967    -
+proc -> mem         status strobe per carrier                   sync      4      1.320    1.501    1.432    1.401    -
+mem -> proc         status strobe per carrier                   sync      4      1.325    1.424    1.320    1.152    -
+proc -> mem         status words per carrier                    delay     876    4.776    4.692    4.236    4.427    40.00
+proc -> mem         proc reset                                  sync      1      1.834    1.900    2.240    1.646    drops a status copy
+proc -> mem         reload after a proc reset                   sync      1      1.316    1.254    0.967    0.908    -
+mem -> proc         reload after a proc reset                   sync      1      1.056    0.922    1.214    0.970    -
+proc -> mem         sample FIFO error                           sync      1      1.230    1.182    1.631    1.388    -
+mem -> proc         sample FIFO error                           sync      1      1.214    1.168    1.181    1.117    -
+proc -> mem         carrier restart pulses                      sync      4      1.161    1.333    1.122    1.017    -
+mem -> proc         carrier restart pulses                      sync      4      1.222    1.245    1.656    1.122    -
+proc -> mem         correlator step result, 72 bits             protocol  72     1.963    1.423    1.406    1.853    -
+proc -> mem         correlator step result, 72 bits             sync      1      1.258    0.922    0.929    1.270    -
+mem -> proc         correlator step result, 72 bits             sync      1      1.012    0.785    1.127    0.967    -
+proc -> mem         correlator owner, 3 bits                    skew      3      0.623    0.218    0.343    0.388    10.00
+mem -> idx          IDX_LATE                                    protocol  16     1.235    1.206    1.318    1.187    -
+mem -> idx          IDX_LATE                                    sync      1      1.202    1.113    1.157    1.146    -
+idx -> mem          IDX_LATE                                    sync      1      1.122    0.937    1.247    0.958    -
+proc -> mem         prefetch requests                           sync      4      1.600    1.307    1.338    1.320    -
+proc -> mem         prefetch requests                           protocol  128    2.040    1.663    2.051    1.608    -
+mem -> proc         prefetch requests                           sync      4      1.626    1.165    1.351    1.101    -
+proc -> mem         prefetch flush after a proc reset           sync      1      1.830    1.666    2.145    1.150    -
+mem -> proc         prefetch flush after a proc reset           sync      1      1.555    1.654    1.210    1.127    -
+mem -> proc         prefetch data (512 x 18) per carrier        sync      48     2.149    1.682    1.581    1.426    -
+proc -> mem         prefetch data (512 x 18) per carrier        sync      48     2.578    1.847    1.967    1.616    -
+mem -> proc         controller serving                          sync      1      1.427    1.130    1.111    0.967    -
+mem -> proc         reset requests                              sync      1      1.766    1.356    1.225    1.237    -
+mem -> idx          reset requests                              sync      1      1.221    1.252    1.453    1.252    -
+hold -> rx          reset request, front end absent             sync      1      1.057    1.057    1.321    1.253    -
+proc -> tx          reset request, transmit held                sync      1      0.668    0.843    0.825    0.855    -
 ==================  ==========================================  ========  =====  =======  =======  =======  =======  =====================================
 
 6 Interface timing
@@ -335,10 +334,13 @@ before the budget above is redone.
 8 Not covered
 =============
 
-nextpnr gives no hold analysis for the device and reports neither the delay
-nor the skew of a global network, so no routed figure in this document is a
-hold bound. The SDRAM and index-bus budgets are written for I/O registers
-that the netlist of 66b90fb does not have, and their routed figures are
-confirmed in the final run. The clock primitive behaviour of specification
-section 12.2.4 and the assumed device figures of section 16 were not found in
-any Lattice document that was reached.
+nextpnr's own hold report relates no two clocks of this design, so hold is
+analysed from each seed's SDF (specification 17.2.1). nextpnr reports neither
+the delay nor the skew of a global network, so the skews of section 5 hold
+only the routes into the global buffers. It times an I/O register with fixed
+figures and never the path to its pad, so the SDRAM and index-bus budgets of
+section 6 rest on the database and on assumed figures, and the index bus
+fails hold on them. The transfer inside the LVDS gearing is not a routed path.
+The clock primitive behaviour of specification section 12.2.4 and the assumed
+device figures of section 16 were not found in any Lattice document that was
+reached.
