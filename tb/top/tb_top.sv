@@ -1315,7 +1315,7 @@ module tb_top #(
     // (interface 3.4), and it must count as the first of the eight records
     // of the relock.
     task automatic first_record(input longint end_edge);
-        int          position, row_writes, found;
+        int          position, writes_of_row, found;
         realtime     ended;
         logic [15:0] expected [ROW_WORDS];
         logic [15:0] parity;
@@ -1358,11 +1358,11 @@ module tb_top #(
         #(1000.0);
         record_watch = 1'b0;
 
-        row_writes = 0;
+        writes_of_row = 0;
         foreach (memory.trace[i])
             if (memory.trace[i].at > ended && memory.trace[i].command == "WRITE"
                     && memory.trace[i].bank == record_carrier && memory.trace[i].row == int'(record_symbol % 8192))
-                row_writes++;
+                writes_of_row++;
 
         found = -1;
         for (int i = asic.sent.size() - 1; i >= 0; i--)
@@ -1394,11 +1394,11 @@ module tb_top #(
             order = "first";
         detail = $sformatf("idx: carrier %0d symbol %0d stamped %0d times, delivered %0d times, row %0d written %0d times, %0d of %0d words differ from the record stored invalid (flags %h), relock at stamp %0d after the end, the first-cycle record %s",
                            record_carrier, record_symbol, record_stamps, record_deliveries, record_symbol % 8192,
-                           row_writes, found < 0 ? ROW_WORDS : differ, ROW_WORDS,
+                           writes_of_row, found < 0 ? ROW_WORDS : differ, ROW_WORDS,
                            memory.peek(record_carrier, int'(record_symbol % 8192), 422), stamps_to_lock,
                            order);
         access_log.push_back(detail);
-        if (record_stamps != 1 || record_deliveries != 1 || row_writes != 1 || found < 0 || differ != 0)
+        if (record_stamps != 1 || record_deliveries != 1 || writes_of_row != 1 || found < 0 || differ != 0)
             record_bad++;
         if (!record_first || stamps_to_lock != 8)
             relock_bad++;
@@ -1656,7 +1656,7 @@ module tb_top #(
     // kept, stamped once and be the first row written after the reset, once
     // and valid, because the capture stays locked.
     task automatic first_flush_record(input string domain);
-        int          position, row_writes, first_write, found, differ;
+        int          position, writes_of_row, first_write, found, differ;
         realtime     ended;
         stamp_t      taken;
         logic [15:0] expected [ROW_WORDS];
@@ -1707,12 +1707,12 @@ module tb_top #(
         #(30000.0);
         flush_watch = 1'b0;
 
-        row_writes = 0;
+        writes_of_row = 0;
         first_write = 0;
         foreach (memory.trace[i])
             if (memory.trace[i].at > ended && memory.trace[i].command == "WRITE") begin
                 if (memory.trace[i].bank == flush_carrier && memory.trace[i].row == int'(flush_symbol % 8192)) begin
-                    row_writes++;
+                    writes_of_row++;
                     if (first_write == 0)
                         first_write = 1;
                 end else if (first_write == 0)
@@ -1752,10 +1752,10 @@ module tb_top #(
             if (first_write == 1)
                 order = "as";
             detail = $sformatf("mem: carrier %0d symbol %0d delivered %0d times, row %0d written %0d times, %s the first write after the reset, %0d of %0d words differ from the record stored valid (flags %h)",
-                               flush_carrier, flush_symbol, flush_deliveries, flush_symbol % 8192, row_writes,
+                               flush_carrier, flush_symbol, flush_deliveries, flush_symbol % 8192, writes_of_row,
                                order,
                                differ, ROW_WORDS, memory.peek(flush_carrier, int'(flush_symbol % 8192), 422));
-            if (flush_deliveries != 1 || row_writes != 1 || first_write != 1 || differ != 0)
+            if (flush_deliveries != 1 || writes_of_row != 1 || first_write != 1 || differ != 0)
                 flush_bad++;
         end
         access_log.push_back(detail);
