@@ -66,9 +66,14 @@ target took 3 minutes 14 seconds for the four seeds.
 
 ## 3 Fix
 
-The RTL was not changed. A request register on each side of gy_cdc_fifo,
-loaded from the next flush state, would give each synchronizer one register
-of the other clock. The failure is a listed miss of signoff-checks until then.
+Each side of gy_cdc_fifo now sends its request from a register loaded with
+the next flush state (708a6df), and an assertion holds the register to its
+state in simulation. The release netlist of 9d8132e was placed and routed on
+the four seeds by `make release` (`runs/release-1.0`), and signoff-checks
+passed there on every seed: hold 74 passed, crossings 296 passed, 0 failed.
+The records, descriptor, record-stamp and prefetch rows now have no path
+through logic. The four reset-request rows keep one path each through a LUT
+with one source register, so the listed miss is removed.
 
 ## 4 Not checked
 
