@@ -10,10 +10,10 @@ Four-Carrier Echo Canceller: Release Notes
 =============
 
 Release 1.0 is the first field image of the canceller. Its RTL is that of
-commit 22cbafc, which was synthesized, placed and routed on four seeds by
+commit 9d8132e, which was synthesized, placed and routed on four seeds by
 ``make release`` from a clean checkout (run record ``runs/release-1.0``). The
-commits after it change testbenches, make files, documents and run records
-only, and none of them changes a netlist.
+commits after it change the model, testbenches, make files, documents and run
+records only, and none of them changes a netlist.
 
 The image cancels the terminal's own echo on four carriers, acquires each
 carrier through the shared correlator from the index records, keeps its
@@ -51,6 +51,13 @@ The receive overflow crosses into clk_proc  Specification 12.4
 through its own synchronizer, and the
 sample FIFO's read pointer steps one gray
 bit at a time from flops
+The gray FIFOs send their flush requests    Specification 12.4
+from registers, not from a decode of two
+state bits
+After a processing reset a carrier counts   Specification 10.1, 10.2, 12.5
+as enabled only from its resent set (the
+model, whose old rule differed from the
+RTL)
 ==========================================  ===================================
 
 3 Verification added
@@ -65,9 +72,11 @@ Target                      What it shows
 top-full                    The whole RTL for 0.9 s at the round trips of
                             long-30db, bit for bit with the model, with the
                             suppression, rates and buffer wrap of 17.2
-signoff-checks              Hold of every clock and timed crossing from the
-                            routed SDF, and every cross-clock path against its
-                            row of specification 12.4
+signoff-checks              Hold of every clock, I/O register path and timed
+                            crossing from the routed SDF, the loads of the edge
+                            clocks, every cross-clock path against its row of
+                            specification 12.4, and one register of the other
+                            clock ahead of every synchronizer
 clock-check                 The clock constraints against specification 12.1
 budget-check                The derived figures of every interface budget
 ioreg-check, copy-check     The I/O registers and the registered copies in the
@@ -75,6 +84,12 @@ ioreg-check, copy-check     The I/O registers and the registered copies in the
 top-gate                    The synthesized netlist into cancel mode on all four
                             carriers
 top-tb clock meters         Every testbench clock at its set offset over the run
+top-tb first-cycle checks   A record and a prefetch request in the first cycle
+                            after each reset that they cross
+top-replay-log-test         One parser of the top-level log for the replay and
+                            the full-length check, and bad lines failing it
+proc_reset_start            The carrier start after a processing reset, in the
+                            model tests
 ==========================  ====================================================
 
 4 Known issues
@@ -85,9 +100,9 @@ and the runs that show them. The most important are listed below.
 
 * The design takes about 68,400 logic cells against the requirements' estimate
   of 52,600 LUTs.
-* Every clock was met on the committed seed and on two of the other three,
-  with 5.3% to 9.3% margin on clk_proc, so the Doppler-rate release has little
-  timing room on this netlist (``runs/release-1.0``).
+* Every clock was met on all four seeds, with 4.2% to 12.1% margin on
+  clk_proc and 7.5% to 9.3% on clk_mem, so the Doppler-rate release has
+  little timing room on this netlist (``runs/release-1.0``).
 * The transfer inside the LVDS gearing between each edge clock and its
   divided clock is not a routed path and rests on assumed primitive behaviour
   (``runs/edge-hold``).
