@@ -751,3 +751,16 @@ failing case before its fix, and the same case passes after it.
        synchronizers on every seed of 22cbafc (`runs/sync-logic`), and an
        assertion in gy_cdc_fifo that holds the request register to its
        state (mem-test-cdc). Met in the run record of the release.
+   * - IN-18
+     - Low
+     - After a processing reset the model kept every carrier enabled and
+       started it from a record stamped before the mem domain had resent its
+       configuration, while the RTL waits for the resent set, so the two
+       started a carrier 23 samples apart.
+     - The specification states that the processing reset sets every
+       register copy of the processing domain to its reset value and that a
+       carrier counts as enabled only from its resent set (10.1, 10.2, 12.5),
+       and the model follows it.
+     - top-tb reset-proc-first-s13, which failed its replica check with the
+       old model, and the model test proc_reset_start, which fails all three
+       checks under the old rule. Met.
