@@ -232,6 +232,7 @@ top-lint:
 	check shell sh -n tb/top/run_case.sh; \
 	check shell-gate sh -n tb/top/run_gate.sh; \
 	check shell-log-test sh -n tb/top/replay_log_test.sh; \
+	check shell-verdict sh -n tb/top/test_verdict.sh; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---- netlist smoke test ------------------------------------------------------------

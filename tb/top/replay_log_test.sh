@@ -12,20 +12,7 @@ log=$1
 work=$TOP_BUILD/replay-log-test
 check="run log complete"
 mkdir -p "$work"
-passed=0; failed=0
-
-verdict() {
-    if [ "$1" = "$2" ]; then
-        passed=$((passed + 1)); echo "PASS  $3"
-    else
-        failed=$((failed + 1)); echo "FAIL  $3  (expected $2, got $1)"
-    fi
-}
-
-status() {
-    line=$(grep -F "  $check  " "$1" | head -1)
-    [ -n "$line" ] && echo "${line%% *}" || echo missing
-}
+. "$(dirname "$0")/test_verdict.sh"
 
 [ -x "$TOP_REPLAY" ] || { echo "FAIL  $TOP_REPLAY missing"; echo "0 passed, 1 failed"; exit 1; }
 [ -s "$log" ] || { echo "FAIL  no log $log"; echo "0 passed, 1 failed"; exit 1; }
@@ -49,10 +36,10 @@ plant acqread "sed -E '0,/^acqread /s/^(acqread [0-9]+) [0-9a-f]{8}/\\1 xxxxxxxx
 plant record "sed -E '0,/^rec /s/^(rec [0-9]+ [0-9]+ [0-9]+ [01] [0-9]+ )[0-9a-f]{2}/\\1zz/'"
 wait
 
-verdict "$(status "$work/clean.out")" PASS "unedited log passes: $check"
-verdict "$(status "$work/unknown.out")" FAIL "an unknown key fails the log check"
-verdict "$(status "$work/acqread.out")" FAIL "an acqread word of unknown bits fails the log check"
-verdict "$(status "$work/record.out")" FAIL "a record byte that is not hex fails the log check"
+verdict "$(status "$work/clean.out" "$check")" PASS "unedited log passes: $check"
+verdict "$(status "$work/unknown.out" "$check")" FAIL "an unknown key fails the log check"
+verdict "$(status "$work/acqread.out" "$check")" FAIL "an acqread word of unknown bits fails the log check"
+verdict "$(status "$work/record.out" "$check")" FAIL "a record byte that is not hex fails the log check"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
