@@ -58,37 +58,37 @@ from committed files.
 
 ## Status
 
-This is release 1.0. Its RTL is that of commit 22cbafc, which `make release`
+This is release 1.0. Its RTL is that of commit 9d8132e, which `make release`
 synthesized, placed, routed and simulated from a clean checkout
-(`runs/release-1.0`). The commits after it change testbenches, make files,
-documents and run records only. The figures below come from that release run
-unless another commit or run is named.
+(`runs/release-1.0`). The commits after it change the model, testbenches,
+make files, documents and run records only. The figures below come from that
+release run unless another commit or run is named.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | top-tb: 18 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result and register word, 720 passed, 0 failed on the RTL of 22cbafc; top-tb-long 295 passed; top-full every output of four carriers for 0.9 s |
-| Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 59 of 60 checks passed, the one failure being the checker's parse of the correlator-register lines (known issue 16) (top-full) |
+| RTL bit for bit against the model | Met on every case run | top-tb: 19 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result and register word, 768 passed, 0 failed (make ci at a9d6e32); top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
+| Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
 | Either loss flagged and reacquired without the host | Met in simulation | Front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`) |
-| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 22cbafc, seed 1, and the golden bitstream is checked by make flash (`runs/release-1.0`) |
+| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
-| About 52,600 LUTs | Not met | 68,386 logic cells (81.8%), 47,236 flip-flops, 149 EBR and 117 multipliers at 22cbafc, 30% above the estimate |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met | 22cbafc, static placer and router1: seed 1 (committed) clk_proc 85.30 MHz, clk_mem 120.92, idx_clk 112.74, clk_rx 127.10, clk_tx 125.30; seed 2 clk_proc 84.29, clk_mem 116.73; seed 4 clk_proc 87.48, clk_mem 113.97; seed 3 missed clk_proc at 73.41 MHz (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.309 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks with the checks of 4e3c11b, `runs/edge-hold`, known issues 2, 3 and 5) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Listed and bounded on the four seeds; 14 synchronizers take two registers through a LUT | Every one of 558 cross-clock register inputs on each of the four seeds maps to a row of specification 12.4 within its bound, none that nextpnr times missed (signoff-checks, `doc/handoff.rst` section 5). The flush requests of the gray FIFOs fail the check on the logic ahead of a first flop, 8 rows on every seed (known issue 17, `runs/sync-logic`) |
+| About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`) |
 | A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
-| Testbench line coverage of at least 90% | Met | 97.6% of 4,213 lines (top-coverage) |
-| Netlist smoke test | Met | The netlist of 22cbafc runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed with the testbench of f266d8d (top-gate) |
+| Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
+| Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
-| Bitstream packs | Met | The bitstream of the committed seed 1 of 22cbafc packs (make bitstream, make flash) |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | Partly met | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset (known issue 11); a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (reset-proc-first-s13, `runs/first-cycle` section 3) |
+| Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at c324427 (51 of 51 targets passed, top-tb 720 and top-tb-frontend 125 checks, 12 minutes with the synthesized netlist cached).
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records only.
 
 ## Known issues
 
@@ -102,19 +102,18 @@ check shows it.
    IFFTs are shared between carrier pairs (specification section 15). Stage 3
    of the replica IFFTs on multipliers would save 575 logic cells per engine
    for 8 more multipliers, but such a netlist has not been placed and routed.
-2. At the release netlist (22cbafc, 68,386 logic cells) every clock was met
-   on the committed seed 1 (clk_proc 85.30 MHz), on seed 2 (84.29 MHz) and on
-   seed 4 (87.48 MHz), so the bar of two further seeds is met, with 5.3% to
-   9.3% margin on clk_proc. Seed 3 missed clk_proc at 73.41 MHz on a path of
-   carrier 3's residual feed through a LUT placed 58 columns away. On seeds 1
-   and 4 the worst path runs from carrier 2's tracker to its multiplier, 67
-   and 71 columns away. The Doppler-rate release adds about 3,300 cells to
-   this netlist and has little room. Router1 took 44 to 154 minutes (seed 4
-   173 minutes in all), against 40 to 64 for the same design without the I/O
-   registers (`runs/timing-closure`), and router2 stalled at 11,000 to 15,000
-   overused arcs on every seed. No region constraint legalised and routed
-   better than the unconstrained static placer (`runs/timing-closure`,
-   `runs/release-1.0`).
+2. At the release netlist (9d8132e, 68,356 logic cells) every clock was met
+   on all four seeds, with 4.2% to 12.1% margin on clk_proc and 7.5% to 9.3%
+   on clk_mem. The worst clk_proc paths are long hops inside one carrier, such
+   as carrier 2's copy of the sample strobe placed 34 columns from its loads
+   (seed 1) and carrier 1's tracker multiplier 88 columns from its registers
+   (seed 2). The Doppler-rate release adds about 3,300 cells and has little
+   room. On 22cbafc, which differed by the gray FIFO request registers, seed 3
+   had missed clk_proc at 73.41 MHz and the seeds took 44 to 173 minutes,
+   against 50 to 66 on 9d8132e, with no cause of the difference shown.
+   Router2 stalled at 11,000 to 15,000 overused arcs on every seed of 22cbafc,
+   and no region constraint legalised and routed better than the
+   unconstrained static placer (`runs/timing-closure`, `runs/release-1.0`).
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their
@@ -208,27 +207,24 @@ check shows it.
     replica sample equalled the model. It has passed since c324427 (make ci),
     but neither the cause nor the change that cleared it was traced.
 15. The full-length run covers one clock seed and 0.9 s, with 0.15 s of
-    steady state, and no fault, reset or outage during it. The golden image
-    testbench's own oscillator still rounds each half period to 1 ps, and the
-    front-end offsets of the top-level clock seeds step by 2 ppm, so the 18
-    seeds cover -19 to +15 ppm.
-16. The full-length check does not parse the correlator-register lines that
-    the top testbench logs since those registers are compared with the model,
-    so top-full failed its "run log complete and understood" check on 12
-    lines in the release run while its other 59 checks passed. It is a listed
-    miss until the checker reads them.
-17. The gray FIFO sends its flush request to the other side as a decode of
-    its two-bit flush state (wr_request and rd_request in gy_cdc_fifo), so
-    the first flop of each request synchronizer takes both state registers of
-    the other clock through a LUT. This holds for 14 synchronizers, two in
-    each of the record, descriptor and record-stamp FIFOs and in the four
-    prefetch FIFOs, and signoff-checks fails their 8 rows on every seed (a
-    listed miss). In the release netlist each LUT gives flush[1] and not
-    flush[0] (INIT 0x00F0). The only step that changes both bits, DRAIN to
-    ASK, passes through codes that decode to 0, so the request rises once.
-    That argument rests on the state encoding that synthesis kept and is not
-    checked. A request register on each side of gy_cdc_fifo, loaded from the
-    next flush state, would leave one register ahead of each synchronizer.
+    steady state, and no fault, reset or outage during it. It reads the
+    correlator-register lines but holds CAR_ACQ to the model only in the
+    short runs' replay, and its planted-fault test (`make
+    top-full-check-test`) reads the log that top-full writes, so it is in
+    neither make ci nor the release. The golden image testbench's own
+    oscillator still rounds each half period to 1 ps, and the front-end
+    offsets of the top-level clock seeds step by 2 ppm, so the 18 seeds cover
+    -19 to +15 ppm.
+16. The crossing check fails a synchronizer whose first flop takes two
+    registers of another clock through logic, unless the row of specification
+    12.4 states that one bit changes at a time, which the check takes from the
+    text and does not prove. The rst_n pad meets one register of another
+    clock ahead of three reset-request synchronizers and is not counted.
+17. The replay tells the model that records arriving before the idx relock
+    are valid, while the design stores them invalid. No case takes such a
+    record, so nothing fails. No case takes a correlator result after a
+    processing reset, and no case shows the model's REACQ_RATE reset at a
+    processing reset to matter (`runs/first-cycle`).
 
 ## Layout
 
