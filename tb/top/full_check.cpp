@@ -380,48 +380,31 @@ void Checker::line(const std::string& text) {
 
     // register writes and restarts
     case LogKey::kApplied:
-        for (uint32_t o = 0; o < 9; ++o) {
-            Event e;
-            e.stamp = entry.stamp;
-            e.type = EventType::kRegWrite;
-            e.address = 0x100u * uint32_t(c + 1) + o;
-            e.value = entry.words[o];
-            add_event(c, e);
-        }
+        for (const LogEvent& e : log_events(entry))
+            add_event(e.carrier, e.event);
         ++applied_;
         break;
     case LogKey::kConfig:
         // the host port's copy of a bundle, stamped where "applied" is not
         break;
-    case LogKey::kGlobal: {
-        Event e;
-        e.stamp = entry.stamp;
-        e.type = EventType::kRegWrite;
-        e.address = kRegReacqRate;
-        e.value = entry.words[0];
-        add_event(-1, e);
+    case LogKey::kGlobal:
+        for (const LogEvent& e : log_events(entry))
+            add_event(e.carrier, e.event);
         break;
-    }
-    case LogKey::kEvent: {
-        Event e;
-        e.stamp = entry.stamp;
-        e.type = entry.event;
-        add_event(-1, e);
+    case LogKey::kEvent:
+        for (const LogEvent& e : log_events(entry))
+            add_event(e.carrier, e.event);
         ++events_;
         // the index bus comes up after the reset, before the stimulus
         if (stimulus_from_ >= 0 && unsupported_++ == 0)
             unsupported_what_ = "event " + entry.text;
         break;
-    }
-    case LogKey::kRestart: {
-        Event e;
-        e.stamp = entry.stamp;
-        e.type = EventType::kRestart;
-        add_event(c, e);
+    case LogKey::kRestart:
+        for (const LogEvent& e : log_events(entry))
+            add_event(e.carrier, e.event);
         if (unsupported_++ == 0)
             unsupported_what_ = "watchdog restart";
         break;
-    }
     case LogKey::kRegister:
         registers_[entry.words[0]] = entry.words[1];
         break;

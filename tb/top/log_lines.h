@@ -237,6 +237,48 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
 
 }  // namespace log_detail
 
+// ---- model events of one line ---------------------------------------------
+// The stamped register bundles, REACQ_RATE writes, fault events and watchdog
+// restarts of the design, as the model takes them: carrier -1 is global.
+struct LogEvent {
+    int carrier;
+    Event event;
+};
+
+inline std::vector<LogEvent> log_events(const LogLine& l) {
+    std::vector<LogEvent> out;
+    Event e;
+    e.stamp = l.stamp;
+    switch (l.key) {
+    case LogKey::kConfig:
+    case LogKey::kApplied:
+        e.type = EventType::kRegWrite;
+        for (uint32_t o = 0; o < 9; ++o) {
+            e.address = 0x100u * uint32_t(l.carrier + 1) + o;
+            e.value = l.words[o];
+            out.push_back({l.carrier, e});
+        }
+        break;
+    case LogKey::kGlobal:
+        e.type = EventType::kRegWrite;
+        e.address = kRegReacqRate;
+        e.value = l.words[0];
+        out.push_back({-1, e});
+        break;
+    case LogKey::kEvent:
+        e.type = l.event;
+        out.push_back({-1, e});
+        break;
+    case LogKey::kRestart:
+        e.type = EventType::kRestart;
+        out.push_back({l.carrier, e});
+        break;
+    default:
+        break;
+    }
+    return out;
+}
+
 // ---- one log line ------------------------------------------------------------
 // An unknown key gives kUnknown and a known key with missing or bad fields
 // kMalformed, and both tools count either as a line not understood.

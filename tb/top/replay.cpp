@@ -316,44 +316,27 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
         case LogKey::kApplied:
             if (entry.key == LogKey::kConfig && has_applied)
                 break;
-            for (uint32_t o = 0; o < 9; ++o) {
-                Event e;
-                e.stamp = entry.stamp;
-                e.type = EventType::kRegWrite;
-                e.address = 0x100u * uint32_t(c + 1) + o;
-                e.value = entry.words[o];
-                if (o == 0 && (e.value & 1))
-                    enabled[size_t(c)] = true;
-                add(c, e);
-            }
+            for (const LogEvent& e : log_events(entry))
+                add(e.carrier, e.event);
+            if (entry.words[0] & 1)
+                enabled[size_t(c)] = true;
             ++bundles;
             break;
-        case LogKey::kGlobal: {
-            Event e;
-            e.stamp = entry.stamp;
-            e.type = EventType::kRegWrite;
-            e.address = kRegReacqRate;
-            e.value = entry.words[0];
-            add(-1, e);
+        case LogKey::kGlobal:
+            for (const LogEvent& e : log_events(entry))
+                add(e.carrier, e.event);
             break;
-        }
-        case LogKey::kEvent: {
-            Event e;
-            e.stamp = entry.stamp;
-            e.type = entry.event;
-            add(-1, e);
-            fault_events.push_back({e.stamp, entry.text});
+        case LogKey::kEvent:
+            for (const LogEvent& e : log_events(entry))
+                add(e.carrier, e.event);
+            fault_events.push_back({entry.stamp, entry.text});
             ++events;
             break;
-        }
-        case LogKey::kRestart: {
-            Event e;
-            e.stamp = entry.stamp;
-            e.type = EventType::kRestart;
-            add(c, e);
+        case LogKey::kRestart:
+            for (const LogEvent& e : log_events(entry))
+                add(e.carrier, e.event);
             ++watchdog_restarts[size_t(c)];
             break;
-        }
         case LogKey::kRegister:
             registers[entry.words[0]] = entry.words[1];
             break;
