@@ -88,7 +88,7 @@ release run unless another commit or run is named.
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records only.
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
 ## Known issues
 
