@@ -7,6 +7,7 @@ FULL_CASE    ?= tests/cases/full-length.cfg
 FULL_SEED    ?= 21
 FULL_THREADS ?= 1
 FULL_CHECK   := $(FULL_BUILD)/full_check
+FULL_LOG      = $(FULL_BUILD)/run/$(basename $(notdir $(FULL_CASE)))-s$(FULL_SEED)/top.log.zst
 
 # The stores hold 1.67 s of samples and 1.88 s of records, four carriers.
 FULL_MAX_SAMPLES := 33554432
@@ -41,7 +42,7 @@ top-full: top-full-build $(FULL_CHECK) $(MODEL_BIN)
 # ---- the checker against broken logs ------------------------------------------
 # Planted faults in the compressed log of a run, by default the last full
 # run, each of which must fail the check it aims at
-FULL_TEST_LOG  ?= $(FULL_BUILD)/run/$(basename $(notdir $(FULL_CASE)))-s$(FULL_SEED)/top.log.zst
+FULL_TEST_LOG  ?= $(FULL_LOG)
 FULL_TEST_CHECKS ?= "carrier 0 output bit-exact with the model" "carrier 1 replica bit-exact with the model" \
     "every sample index output once" "run log complete and understood" \
     "carrier 0 index bytes captured at 14.58 MB/s" "SDRAM words read per second" "SDRAM refreshes per 64 ms" \

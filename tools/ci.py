@@ -51,20 +51,49 @@ def run_chain(chain, log_dir, timeout, keep_going=False):
     return results
 
 
+def print_order(args, chains):
+    print("first, alone and in order: " + " ".join(args.first))
+    for number, chain in enumerate(chains, 1):
+        print("chain {}, in order beside the rest: {}".format(number, " -> ".join(chain)))
+    print("beside the chains: " + " ".join(args.exit_only + args.targets))
+    print("last, alone and in order: " + " ".join(args.last))
+    print("at most {} of the chains and other targets at a time, {} s limit per step".format(args.jobs, args.timeout))
+    print("judged on their exit status alone: " + " ".join(args.build_steps + args.exit_only))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("targets", nargs="*")
     parser.add_argument("--first", nargs="*", default=[], help="run alone before the rest")
-    parser.add_argument("--chain", nargs="*", default=[], help="run in order, beside the rest")
+    parser.add_argument("--chain", nargs="*", action="append", default=[],
+                        help="run in order, beside the rest; may be given more than once")
+    parser.add_argument("--last", nargs="*", default=[], help="run alone, in order, after the rest")
     parser.add_argument("--keep-going", action="store_true",
-                        help="run every step of --chain even after one fails")
+                        help="run every step of each --chain even after one fails")
     parser.add_argument("--exit-only", nargs="*", default=[], help="judged on their exit code alone")
     parser.add_argument("--build-steps", nargs="*", default=[],
-                        help="steps of --first or --chain judged on their exit code alone")
+                        help="steps of --first, --chain or --last judged on their exit code alone")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--log-dir", default=os.path.join("build", "ci"))
+    parser.add_argument("--dry-run", action="store_true", help="print the order of the steps and run none")
     args = parser.parse_args()
+    chains = [chain for chain in args.chain if chain]
+    ordered = args.first + [target for chain in chains for target in chain] + args.last
+
+    # An option after "--" would be taken for a target, and a target named
+    # twice would run twice at once into one log.
+    listed = ordered + args.exit_only + args.targets
+    errors = ["not a make target: " + target for target in listed if target.startswith("-")]
+    errors += ["listed more than once: " + target for target in sorted(set(listed)) if listed.count(target) > 1]
+    if args.dry_run:
+        print_order(args, chains)
+    if errors:
+        print("\n".join("ci: " + error for error in errors))
+        print("0 passed, 1 failed")
+        return 1
+    if args.dry_run:
+        return 0
 
     known = load_known()
     log_dir = os.path.join(ROOT, args.log_dir)
@@ -72,18 +101,19 @@ def main():
     passed = failed = expected = 0
     rows = []
 
-    # prerequisites, then the chain and every other target side by side
+    # prerequisites, then the chains and every other target side by side, then the closing steps
     results = run_chain(args.first, log_dir, args.timeout)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = []
-        if args.chain:
-            futures.append(pool.submit(run_chain, args.chain, log_dir, args.timeout, args.keep_going))
+        for chain in chains:
+            futures.append(pool.submit(run_chain, chain, log_dir, args.timeout, args.keep_going))
         for target in args.exit_only + args.targets:
             futures.append(pool.submit(run_chain, [target], log_dir, args.timeout))
         for future in concurrent.futures.as_completed(futures):
             results.extend(future.result())
+    results.extend(run_chain(args.last, log_dir, args.timeout, keep_going=True))
     ran = {r[0] for r in results}
-    for target in args.first + args.chain:
+    for target in ordered:
         if target not in ran:
             results.append((target, 1, "[not run: an earlier step of its chain failed]\n", 0.0, ""))
 

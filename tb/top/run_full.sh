@@ -11,6 +11,9 @@ name=$(basename "$case_file" .cfg)-s$seed
 run=$FULL_BUILD/run/$name
 vectors=$FULL_BUILD/vectors/$(basename "$case_file" .cfg)
 
+# A run that stops early must leave no earlier log for a later check to read.
+rm -f "$run/top.log.zst"
+
 fail() {
     echo "FAIL  $name: $1"
     echo "0 passed, 1 failed"
