@@ -2,7 +2,7 @@
 
 ## 1 Set-up
 
-The run drives the bit-exact model from the channel generator with the case file `tests/cases/long-levels.cfg` at commit `3891dc9`. Each carrier runs in its own thread in a canceller of its own, so the correlator is never contended. The parameters per carrier are listed below.
+The run drives the bit-exact model from the channel generator with the case file `tests/cases/long-levels.cfg` at commit `1c4054a`. Each carrier runs in its own thread in a canceller of its own, so the correlator is never contended. The parameters per carrier are listed below.
 
 The levels change during the run as listed below, each reached linearly in dB over its ramp.
 
@@ -25,8 +25,8 @@ A carrier passes when it stays in cancel mode from its entry to the end of the r
 
 | Carrier | Suppression | Worst 50 ms block | Steady state | Cancel entered | Lag found | Position offset, jitter | Phase error | Estimate |
 |---|---|---|---|---|---|---|---|---|
-| 0 | 32.34 dB | 29.71 dB | 1.70 s | 0.648 s | 220 | -0.0542, 0.0058 samples | 0.0129 rad | 34.5 dB |
-| 1 | 32.13 dB | 29.22 dB | 1.65 s | 0.684 s | -185 | -0.0200, 0.0059 samples | 0.0128 rad | 31.6 dB |
+| 0 | 32.35 dB | 29.71 dB | 1.70 s | 0.648 s | 220 | -0.0542, 0.0058 samples | 0.0129 rad | 34.5 dB |
+| 1 | 32.13 dB | 29.23 dB | 1.65 s | 0.684 s | -185 | -0.0200, 0.0059 samples | 0.0128 rad | 31.6 dB |
 
 The output of the run is reproduced below.
 
@@ -34,12 +34,12 @@ The output of the run is reproduced below.
 carrier 0 sample 30000 pass -> acquire
 carrier 0 sample 5027021 acquire -> converge
 carrier 0 sample 12962769 converge -> cancel
-carrier 0: suppression 32.34 dB over 1.70 s (worst 50 ms block 29.71 dB), cancel at 0.648 s, lag 220, position error -0.0542 +- 0.0058 samples, phase error 0.0129 rad rms, rho 21985760 (true 21979237), freq 1072834 (true 1073742), estimate 34.5 dB : pass
+carrier 0: suppression 32.35 dB over 1.70 s (worst 50 ms block 29.71 dB), cancel at 0.648 s, lag 220, position error -0.0542 +- 0.0058 samples, phase error 0.0129 rad rms, rho 21985825 (true 21979237), freq 1072836 (true 1073742), estimate 34.5 dB : pass
 carrier 1 sample 30000 pass -> acquire
 carrier 1 sample 5448616 acquire -> converge
 carrier 1 sample 13682310 converge -> cancel
-carrier 1: suppression 32.13 dB over 1.65 s (worst 50 ms block 29.22 dB), cancel at 0.684 s, lag -185, position error -0.0200 +- 0.0059 samples, phase error 0.0128 rad rms, rho -22002503 (true -21979238), freq -1073067 (true -1073742), estimate 31.6 dB : pass
-run time 77 s with 2 threads
+carrier 1: suppression 32.13 dB over 1.65 s (worst 50 ms block 29.23 dB), cancel at 0.684 s, lag -185, position error -0.0200 +- 0.0059 samples, phase error 0.0128 rad rms, rho -22002225 (true -21979238), freq -1073066 (true -1073742), estimate 31.6 dB : pass
+run time 48 s with 2 threads
 2 passed, 0 failed
 ```
 
