@@ -2135,8 +2135,14 @@ region-util-test           The per-region cell count on made-up placements, with
                            unplaced and off-grid cells rejected
 unit-tb-tracker-pilots     Three pilot tables that complete the count early or
                            late, each failed by the tracker's unit testbench
+run-records-test           The comparison of run-records-check on copies of the
+                           committed records, passing them at another commit and
+                           failing a changed or missing figure
 run-30db                   (full) Suppression of four carriers over 2 s of steady
                            state
+run-records-check          (full) The records of run-30db, run-levels and
+                           run-window, written in the build folder, against the
+                           committed records, figure for figure
 model-tests-long           (full) Longer variants of the model tests
 pnr-seeds                  (full) Place and route on four seeds
 signoff-checks             (full) Hold of every clock and timed crossing, the
@@ -2179,7 +2185,11 @@ top-xcheck                 (full) Four-state run in Icarus, no unknown control
 top-coverage               (full) Line coverage of the RTL by the CI cases, at
                            least 90%
 release                    (full) Every full-size target from a clean checkout,
-                           place and route and its sign-off first in a chain
+                           with three chains: place and route and its
+                           sign-off, top-full and then top-full-check-test,
+                           the three model runs and then run-records-check
+release-tree-check         (full) No file of the checkout changed or added,
+                           last in the release
 =========================  =====================================================
 
 17.2.1 Routed hold and crossings

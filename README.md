@@ -30,7 +30,9 @@ The main targets are listed below.
 |---|---|
 | `make model` | Builds the bit-exact C++ model `build/model/gy_model` |
 | `make model-tests` | Model tests written from the specification |
-| `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
+| `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state, its record written to `build/model/runs/model-30db` (`run-levels` and `run-window` likewise) |
+| `make run-records-check` | The figures of the model runs' records in `build/model/runs` against those committed in `runs/`, each difference named |
+| `make run-records-update` | Copies the model runs' records from `build/model/runs` into `runs/`, only when a changed figure is to be committed |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
 | `make top-tb-long` | Longer top-level runs on more clock seeds, and an index-bus loss of 302.5 ms that simulates for about 40 minutes (in `make full`) |
@@ -51,7 +53,8 @@ The main targets are listed below.
 | `make clock-check`, `make budget-check` | The clock constraints against specification 12.1, and every derived figure of the interface budgets |
 | `make region-report ROUTED=<routed.json>` | Placed cells per unit and device quadrant |
 | `make full` | Every full-size run (place and route, long runs, coverage, gate-level smoke) |
-| `make release` | Every full-size target from a clean checkout and an empty build folder, with place and route and its sign-off in one chain |
+| `make release` | Every full-size target from a clean checkout and an empty build folder, with place and route and its sign-off in one chain, top-full-check-test after top-full, run-records-check after the model runs, and a check that the checkout is still clean at the end |
+| `make release-order` | The order in which `make release` runs its targets, without running them |
 
 `build/` may be a link to a folder outside the checkout. Every stage is rebuilt
 from committed files.
@@ -88,7 +91,7 @@ release run unless another commit or run is named.
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents, run records, the release's make files and the CI runner, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. run-records-test, which joined make ci later, was run alone (8 passed, under a second).
 
 ## Known issues
 
@@ -209,9 +212,10 @@ check shows it.
 15. The full-length run covers one clock seed and 0.9 s, with 0.15 s of
     steady state, and no fault, reset or outage during it. It reads the
     correlator-register lines but holds CAR_ACQ to the model only in the
-    short runs' replay, and its planted-fault test (`make
-    top-full-check-test`) reads the log that top-full writes, so it is in
-    neither make ci nor the release. The golden image testbench's own
+    short runs' replay. Its planted-fault test (`make top-full-check-test`)
+    reads the log that top-full writes, so it runs in the release after
+    top-full and not in make ci. The release of 9d8132e ran without it, and
+    it has not yet run inside a release. The golden image testbench's own
     oscillator still rounds each half period to 1 ps, and the front-end
     offsets of the top-level clock seeds step by 2 ppm, so the 18 seeds cover
     -19 to +15 ppm.
