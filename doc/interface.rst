@@ -494,7 +494,8 @@ holdover ends and the clock is confirmed, and saturates.
 
 Carrier c (0 to 3) has the block below at base 0x0100 (c + 1). A write to a
 control field sends the carrier's nine control words to the processing domain
-as one set. Once the sample slots run, the set arrives there within 25
+as one set of ten words, the tenth being CAR_DELAY_AGE as it stands when the
+set is copied for transfer. Once the sample slots run, the set arrives there within 25
 processing cycles of the write when no other set is owed, and within 300
 cycles in any case. The carrier applies it at its next symbol boundary (n_b of
 the specification), or at the set's stamp while it is not running. Before the
@@ -543,10 +544,21 @@ Offset  Name            Access  Reset        Content
                                              wrapping
 0x16    CAR_RESTARTS    RO      0            Watchdog and fault restarts,
                                              wrapping
+0x17    CAR_DELAY_AGE   RO      0            Time since the last write of
+                                             CAR_DELAY or the mem reset, in
+                                             units of 327,680 mem cycles,
+                                             saturating at 0xFFFFFFFF
 ======  ==============  ======  ===========  ====================================
 
 CAR_PIN and CAR_PRES hold bits 33:2 of the power averages of the
 specification (section 6.5).
+
+CAR_DELAY_AGE counts in units of 2^16 nominal sample periods (3.2768 ms) and
+restarts from 0 at every host write of CAR_DELAY, whatever the value, so a
+write of the same delay counts as ranging again. The mem reset clears it. The
+processing domain turns the age of each set into the origin of CAR_DELAY,
+from which a start from the records bounds its search (specification sections
+9.3 and 10.5).
 
 Every value of the CAR_LOOP and CAR_THRESH fields is allowed. The shifts that
 they set change the tracker's update time, and at their worst values the
@@ -627,6 +639,8 @@ in one cycle                                    value, and one transfer
                                                 which the carrier applies
                                                 first
 Restart of a carrier that is not running        No effect, not counted
+Host write of CAR_DELAY in the cycle in which   CAR_DELAY_AGE restarts from
+its CAR_DELAY_AGE counts up                     0
 Correlator result during a host read of the     Each word is from one step,
 same carrier's result words                     but the words may come from
                                                 two steps (section 6.6)

@@ -858,17 +858,34 @@ is discarded.
 
 The offsets O are 0, +1,024, -1,024, +2,048, -2,048 and so on while abs(O) -
 512 <= B and abs(O) <= 4,095 x 1,024, and the sequence then starts again from 0.
-The limit keeps O + l inside +-2^22 and P well inside the delay buffer. B is zero
-when the carrier started from the records or returned to acquire mode after a
-timeout, so the search stays on the nominal delay. After a fault
+The limit keeps O + l inside +-2^22 and P well inside the delay buffer. Every
+entry into acquire mode takes the bound
 
-  B = (outage x REACQ_RATE) >> 40 samples
+  B = 511 + ((span x REACQ_RATE) >> 40) samples, saturated at 2^23 - 1
 
-where the outage counts the samples from the fault's first stamp to the stamp of
-its end (section 10.3), modulo 2^48. At the reset value of REACQ_RATE (10 ns/s) a
-45-minute outage gives B = 539 and the offsets 0, +1,024 and -1,024, which cover
-+-1,535 samples around the extrapolated position. The value of REACQ_RATE is the
-one in force at the sample at which the carrier re-enters acquire mode.
+The 511 is the reach of the lag window itself, which covers the error that the
+position had before the span began (the ranging error at a start, the tracking
+error before a fault), so B = 511 searches O = 0 alone. The span counts samples
+modulo 2^48 and depends on the entry as listed below.
+
+===========================================  ===================================
+Entry into acquire mode                      Span
+===========================================  ===================================
+Re-entry after a fault (section 10.3)        From the fault's first stamp to the
+                                             stamp of its end
+Start from the records (section 10.2), at    From the origin of CAR_DELAY
+an enable, a processing reset, a watchdog    (section 10.5) to the start sample
+restart or an index-bus return               n
+Return after a timeout (section 8)           0
+===========================================  ===================================
+
+REACQ_RATE is the value in force at the sample of the entry. Up to B =
+4,193,791, where the cap on abs(O) takes over, the offsets and the lag window
+reach at least B on either side, because the last offset lies within 1,024 of
+B + 512 and the window adds 511 beyond it. At the reset
+value of REACQ_RATE (10 ns/s) a 45-minute outage gives B = 1,050 and the offsets
+0, +1,024 and -1,024, which cover +-1,535 samples around the starting position.
+Section 10.6 compares the bound with the error that it must cover.
 
 9.4 Implementation
 ------------------
@@ -924,12 +941,13 @@ Event                  Stamp                     Effect
 Record j of carrier c  n_j, taken by the         Stored with its checks (10.2)
                        carriers (11.1)
 Register write         Reached the processing    Applied at the next boundary
-                       domain                    (section 8)
+                       domain                    (section 8), the origin of
+                                                 CAR_DELAY at the stamp (10.5)
 Index-bus loss         Loss decided              Fault entry (10.3)
 Index-bus return       Capture locked again      Restart (10.3)
-Front-end loss         First slot without a      Fault entry, output zero
-                       receive sample
-Front-end relock       First slot with a         Restart (10.3)
+Front-end loss         First slot without a      Fault entry, output zero,
+                       receive sample            anchor pending (10.3)
+Front-end relock       First slot with a         Anchor, then restart (10.3)
                        receive sample
 Processing reset       First sample of reset     Processing state and every
                                                  register copy of the domain
@@ -941,7 +959,8 @@ Watchdog restart       Boundary that takes the   Restart from the records
 =====================  ========================  ==============================
 
 During a front-end outage the sample slots continue on the holdover clock, four
-processing cycles each, so n keeps counting and P and theta keep advancing.
+processing cycles each, so n keeps counting, P and theta keep advancing, and the
+records that arrive are stamped in these slots.
 Events with the same stamp are applied in the order listed, before the records
 of that sample.
 
@@ -975,6 +994,9 @@ record j, as
 
 with D = CAR_DELAY. theta = 0, rho = CAR_RHO_INIT and f = CAR_FREQ_INIT, and the
 carrier enters acquire mode, or converge mode with the skip-acquisition bit.
+The search bound of that entry counts from the origin of CAR_DELAY (section
+10.5) to n, so a start long after ranging still searches as far as the delay
+can have moved since (section 9.3).
 
 10.3 Faults
 -----------
@@ -987,14 +1009,62 @@ theta keep advancing. The output is rx after an index-bus loss and zero during a
 front-end loss.
 
 Once no fault remains, a carrier that was running enters acquire mode at a
-boundary. After a front-end relock this is its next boundary. After an index-bus
-return it is the first boundary n_b(j) at which record j was stamped after the
-return, so that the echo comes from symbols stored after the return. A record
-stamped at the sample of the return counts as after it (section 10.1). P is then
-the extrapolated position, rho and f keep their tracked values, and the search
-bound of section 9.3 counts from the first fault's stamp to the last return. A
-carrier that was not running starts from the first record stamped after the
-return (10.2).
+boundary. After a front-end relock this is its next boundary after the anchor
+below. After an index-bus return it is the first boundary n_b(j) at which
+record j was stamped after the return, so that the echo comes from symbols
+stored after the return. A record stamped at the sample of the return counts as
+after it (section 10.1). P is then the anchored position if the fault included a
+front-end loss and the extrapolated position otherwise. rho and f keep their
+tracked values, and the span of the search bound (section 9.3) runs from the
+first fault's stamp to the last return or relock. A carrier that was not running
+starts from the first record stamped after the return (10.2).
+
+During a front-end outage the slots run on the local oscillator, which may be 50
+ppm from the front end (section 16), so a position advanced by 1 + rho per slot
+is off by the oscillator's offset times the outage, 2.7 million samples after 45
+minutes. The records keep arriving and are stamped in the same slots, so the
+transmit side stays anchored. Every carrier therefore holds its delay against
+the records, in the form of CAR_DELAY, and after a front-end loss it starts again
+from that delay and its last record, as a start from the records does.
+
+The held delay has a whole part H_w, 0 to 9,437,183, and a fraction H_f of 16
+bits (2^-16 sample). At the end of every sample n at which all of the conditions
+below hold, with j the last record stamped at or before n and P(n) the position
+at the end of that sample (after its advance, loop step, correlator move, start
+or rebase), the carrier sets
+
+  H_w = (T_j + n - n_j - floor(P(n))) mod 9,437,184,   H_f = floor(frac(P(n)) 2^16)
+
+* The carrier is running.
+* No front-end loss is present, which excludes the sample of the loss stamp.
+* No anchor is pending.
+* The index bus is up.
+* No first record after an index-bus return is awaited and no rebase is
+  pending at the end of sample n.
+
+A start at n from the registers therefore gives H_w = CAR_DELAY mod 9,437,184
+and H_f = CAR_DELAY_FRAC at once. The processing reset clears both.
+
+Every carrier that is running at the stamp of a front-end loss has an anchor
+pending. The anchor pending is cleared by the anchor, by a start, by a stop of
+the carrier (a disable or a watchdog restart) and by the processing reset. The
+anchor is made at a boundary n of a running carrier that is in pass-through
+waiting to re-enter acquire mode after a fault, when an anchor is pending, no
+fault is present, no rebase is pending, and a record has been stamped since the
+last index-bus loss, as for a start. The carrier does not re-enter acquire mode
+at that boundary. It loads
+
+  P(n) = (T_j + n - n_j - H_w) 2^40 + H_f 2^24
+
+from its last record j, which is the start of section 10.2 with CAR_DELAY = H_w
+and CAR_DELAY_FRAC = H_f. theta = 0, and rho, f, the gains and the averages are
+kept. The replica stream restarts as at a start (section 6.2), the record lag is
+set as at a start, and the anchor pending is cleared. The boundary builds no
+replica and is not a re-entry, in the same way as the boundary of a correlator
+move. The carrier stays in pass-through, still waiting, and re-enters acquire
+mode at a later boundary by the rule above, and that re-entry counts the
+restart. A fault without a front-end loss sets no anchor, so after an index-bus
+loss alone the carrier keeps the extrapolated position and the rebase below.
 
 The extrapolated position is held in the record numbers from before the loss,
 while the records after a loss of 256 symbols or more are numbered short by a
@@ -1056,9 +1126,11 @@ gains, even when its first symbol built after the start follows the last one
 built before it. A fault present at that time holds the start until it ends. A carrier that is not
 running when the set arrives is left as it is, and no restart is counted.
 
-The restart starts from the records rather than from the extrapolated
-position of 10.3, because a carrier that stopped making progress may hold a
-wrong position, rate or gain, while its registers give a known start. Each
+The restart starts from the records rather than from the extrapolated or
+anchored position of 10.3, because a carrier that stopped making progress may
+hold a wrong position, rate or gain, while its registers give a known start.
+Its search bound counts from the origin of CAR_DELAY (section 10.5), so a
+restart long after ranging searches as far as the delay can have moved since. Each
 restart, and each entry into acquire mode after a fault (10.3), adds one to
 the carrier's restart count, which the host reads as CAR_RESTARTS.
 
@@ -1071,6 +1143,104 @@ at s + 2,048 only by a carrier whose boundaries have stopped altogether,
 for example through a corrupted position, and the model, whose boundaries
 never stop, always takes it at a boundary. The other carriers are not
 touched by the restart.
+
+10.5 Age and origin of CAR_DELAY
+--------------------------------
+
+The mem domain counts the age of each carrier's CAR_DELAY, the time since the
+last host write to CAR_DELAY (of any value) or since the mem reset, in units of
+2^16 nominal sample periods. One unit is 327,680 mem cycles (3.2768 ms), and
+the count saturates at 2^32 - 1. The host reads it as CAR_DELAY_AGE (interface
+specification, section 6.2). It travels as the tenth word of every
+configuration set and is taken when the set is copied for transfer. A set
+stamped s that carries the age A gives the carrier the origin
+
+  o = (s - 2^16 A) mod 2^48
+
+at the stamp itself, whether or not the carrier is running, and not at a
+boundary like the other words of the set. The processing reset clears the
+origin to 0 with the other register copies, and the resent set restores it.
+The origin therefore marks the sample at which CAR_DELAY was written, to within
+one unit, and a start at n counts its span from it (section 9.3).
+
+10.6 Recovery arithmetic
+------------------------
+
+The figures below take the worst offsets of section 16: the ASIC 20 ppm and the
+local oscillator 50 ppm from the front end (both assumed), a delay rate of 10
+ns/s, and REACQ_RATE at its reset value, which is 0.99999 of 10 ns/s.
+
+After a front-end outage of length T the anchored position differs from the
+echo by the terms below. The correlator then finds the echo if that error is
+within B, which the search reaches (section 9.3).
+
+* The delay's own change over the outage, 10 ns/s times T, which the held
+  delay does not follow (0.2 sample per second of outage).
+* The stamps of the two records used, one before the loss and one after the
+  relock. Each lies up to one slot after its record's arrival at a fixed
+  latency, with one slot more of crossing uncertainty, so the two add at most
+  2 samples.
+* The drift within a symbol. n - n_j counts slots while the transmit side
+  advances at its own rate, which moves T_j + n - n_j by at most 1,152 x 20
+  ppm = 0.023 sample before the loss and 1,152 x 70 ppm = 0.081 sample at the
+  anchor, whose record may have been stamped in holdover.
+* The tracking error of the position before the loss, which the 511 of the
+  bound covers as it does at a start.
+
+The span of the bound is the outage in slots, T x 20 MHz x (1 +- 50 ppm), so
+(span x REACQ_RATE) >> 40 follows the delay's change to about one sample. The
+table below gives the error without the tracking error, the bound at the
+oscillator's slow end and the reach of the offsets.
+
+=========  ============  ===========  =======  ========  ===========
+Outage     Delay change  Error bound  B        Offsets   Reach
+=========  ============  ===========  =======  ========  ===========
+1 s        0.2           2.3          511      1         +-511
+1 min      12.0          14.1         522      3         +-1,535
+10 min     120.0         122.1        630      3         +-1,535
+45 min     540.0         542.1        1,050    3         +-1,535
+=========  ============  ===========  =======  ========  ===========
+
+B exceeds the error bound by at least 507 samples at every length, which is
+left for the tracking error. Release 1.0 advanced P by 1 + rho per slot over
+the outage instead, which is off by the oscillator's offset times the outage
+against a bound without the 511. With the oscillator 50 ppm fast, its error,
+bound and reach are listed below, so it missed the echo after any outage
+longer than 0.51 s.
+
+=========  ============  =======  ===========
+Outage     Error         B        Reach
+=========  ============  =======  ===========
+1 s        1,000         0        +-511
+1 min      60,000        12       +-511
+10 min     600,000       120      +-511
+45 min     2,700,000     540      +-1,535
+=========  ============  =======  ===========
+
+A start from the records at an age a of CAR_DELAY meets the delay's change
+since ranging, 10 ns/s times a, beside the ranging error. Its span is a in
+slots less what the origin loses: up to one unit of the age (65,536 samples),
+the local oscillator's 50 ppm of a, on which the mem domain counts, and the
+latency of the set. The bound therefore falls short of the delay's change by
+at most the amounts below, which the 511 covers together with the ranging
+error.
+
+============  ============  ===========  ========  ============
+Age           Delay change  B            Offsets   Shortfall
+============  ============  ===========  ========  ============
+10 min        120           630          3         1
+1 hour        720           1,230        3         1
+1 day         17,280        17,789       35        2
+30 days       518,400       518,879      1,015     32
+162.9 days    2,814,912     2,815,252    5,499     171
+============  ============  ===========  ========  ============
+
+Release 1.0 searched O = 0 alone at every start, which missed the echo once
+the delay had moved about 500 samples, 43 minutes after ranging at 10 ns/s.
+The age saturates at 162.9 days (2^48 samples). A set taken after that gives
+an origin 2^16 samples after its own stamp, so the span no longer grows, and a
+start that late is not covered. The host must write CAR_DELAY again within
+that time, with the same value if it has not ranged again.
 
 11 Index capture and delay buffer
 =================================
@@ -1925,6 +2095,7 @@ or registers so that a better figure changes no structure.
 Figure                                      Assumed value
 ==========================================  ================================
 Local oscillator                            25 MHz, +-50 ppm
+Local oscillator against the front end      up to +-50 ppm
 Clock offset, ASIC transmit to front end    up to +-20 ppm
 Frequency offset of the echo                up to +-5 kHz
 Satellite delay rate                        up to 10 ns/s (station kept)
@@ -2254,8 +2425,8 @@ only up to the force and is then checked for the sample of its restart, its
 start at the next sample and its return to cancel mode. The correlator's unit testbench and its top-level cases cover
 acquisition from the records, after index-bus stalls and after front-end
 outages, with the outward search beyond one window. Outages of 45 minutes, which
-give B = 539, are not simulated, and the bound is shown for them by the model
-test dr6_reacquire and the correlator's unit testbench. At the top level a host
+give B = 1,050, are not simulated at the top level, and the bound is shown for
+them by the model test dr6_reacquire and the correlator's unit testbench. At the top level a host
 access is made in the first mem cycle after each reset ends, but no index-bus
 record or SDRAM request is placed in that cycle, and those are tested at unit
 level (host, memory, I/O). A correlator result that a carrier never takes is
