@@ -151,6 +151,8 @@ far, noise           0 removes the far carrier or the noise
 far_clock_ppm        Far carrier clock offset
 far_doppler          Far carrier frequency offset, Hz
 far_offset           Far carrier symbol timing, samples
+lo_ppm               Local oscillator against the front-end clock, which sets
+                     the length of the slots in an outage
 path                 Multipath tap: delay (samples) re im, repeated
 loop, sequence       CAR_LOOP and CAR_SEQUENCE values
 thresh, gain_init    CAR_THRESH and CAR_GAIN_INIT values
@@ -174,12 +176,20 @@ stall of length L from sample s loses every record stamped from s to s + L +
 2,304, gives index_loss at s + 20 (the late threshold and the crossing) and
 index_return at s + L + 2,304 (two schedule periods to relock).
 
+An outage counts slots. Its slots run on the local oscillator, so each covers
+1 / (1 + lo_ppm 1e-6) front-end sample periods, while the echo, the far
+carrier and the record arrivals keep front-end time and the records are
+stamped in the slots. With lo_ppm = 0 the slots of an outage are front-end
+sample periods, as in release 1.0's cases.
+
 7 Test hooks
 ============
 
-The model offers two hooks that the design does not have. A replica phase
+The model offers hooks that the design does not have. A replica phase
 impairment adds 0.2 sin(2 pi j / 43) rad to the rotator phase of section 6.5
 for every sample of symbol j, to show that the echo-suppression estimate of 7.6
-falls with the real suppression. A trace of every window (the content of
+falls with the real suppression. The front-end anchor of specification section
+10.3 can be turned off, which gives release 1.0's position after a front-end
+outage, and the record rebase of 10.3 likewise. A trace of every window (the content of
 windows.txt) and of every boundary is available through the Canceller class, and
 every unit of sections 5 to 9 is a separate function of the model's interface.

@@ -58,8 +58,18 @@ bool CarrierRegisters::write(uint32_t offset, uint32_t value) {
     case kCarLoop: loop = value; return true;
     case kCarSequence: sequence = value & 0x0FFF0FFF; return true;
     case kCarThresh: thresh = value & 0xFFFF3F3F; return true;
+    case kCarDelayAge: delay_age = value; return true;
     default: return false;
     }
+}
+
+uint32_t delay_age(int64_t samples) {
+    return uint32_t(std::min<int64_t>(std::max<int64_t>(samples, 0) >> kAgeShift, 0xFFFFFFFF));
+}
+
+int64_t delay_origin(int64_t stamp, uint32_t age) {
+    const uint64_t mask = (uint64_t(1) << kOutageBits) - 1;
+    return int64_t((uint64_t(stamp) - (uint64_t(age) << kAgeShift)) & mask);
 }
 
 uint32_t RecordCheck::flags() const {
@@ -85,6 +95,7 @@ void Carrier::reset() {
     fresh.correlation_trace_ = correlation_trace_;
     fresh.impairment_ = impairment_;
     fresh.rebase_on_ = rebase_on_;
+    fresh.anchor_on_ = anchor_on_;
     fresh.restarts_ = restarts_;
     fresh.watchdog_restarts_ = watchdog_restarts_;
     fresh.apply_registers();
@@ -93,7 +104,15 @@ void Carrier::reset() {
 
 uint32_t Carrier::status() const { return uint32_t(mode_) | uint32_t(last_record_invalid_) << 2; }
 
-void Carrier::register_write(uint32_t offset, uint32_t value) {
+double Carrier::position_samples() const { return double(position_.whole) + double(position_.frac) / double(kOne); }
+
+// The age word sets the origin at the set's stamp, running or not
+void Carrier::register_write(uint32_t offset, uint32_t value, int64_t stamp) {
+    if (offset == kCarDelayAge) {
+        regs_.delay_age = shadow_.delay_age = value;
+        origin_ = gy::delay_origin(stamp, value);
+        return;
+    }
     shadow_.write(offset, value);
     if (running_) {
         write_pending_ = true;
@@ -146,6 +165,7 @@ void Carrier::add_record(const Record& rec) {
     records_[rec.symbol] = s;
     if (rec.stamped) {
         last_stamped_ = rec.symbol;
+        last_stamp_ = rec.stamp;
         has_record_ = true;
 
         // The first record after an index-bus return moves a running
@@ -230,8 +250,7 @@ void Carrier::restart_stream() {
 
 // ---- mode entries --------------------------------------------------------------------
 void Carrier::start_from_records(int64_t n) {
-    const StoredRecord& rec = records_.at(last_stamped_);
-    position_.whole = last_stamped_ * kSymbol + (n - rec.stamp - int64_t(regs_.delay));
+    position_.whole = last_stamped_ * kSymbol + (n - last_stamp_ - int64_t(regs_.delay));
     position_.frac = uint64_t(regs_.delay_frac) << 24;
     theta_ = 0;
     rho_ = int32_t(regs_.rho_init);
@@ -239,18 +258,39 @@ void Carrier::start_from_records(int64_t n) {
     running_ = true;
     just_loaded_ = true;
     fault_start_ = -1;
+    anchor_pending_ = false;
     record_lag_ = uint16_t(last_stamped_ - floor_div(position_.whole, kSymbol));
     restart_stream();
     if (regs_.skip_acquisition()) {
         enter_converge();
     } else {
-        enter_acquire(0);
+        enter_acquire(uint64_t(n - origin_));
     }
 }
 
-void Carrier::enter_acquire(int64_t bound) {
+// A start from the held delay and the last record, in pass-through
+void Carrier::anchor(int64_t n) {
+    position_.whole = last_stamped_ * kSymbol + (n - last_stamp_ - held_whole_);
+    position_.frac = uint64_t(held_frac_) << 24;
+    theta_ = 0;
+    anchor_pending_ = false;
+    record_lag_ = uint16_t(last_stamped_ - floor_div(position_.whole, kSymbol));
+    restart_stream();
+}
+
+// The delay that CAR_DELAY would need for a start at n to give P(n)
+void Carrier::hold_delay(int64_t n) {
+    if (!running_ || frontend_lost_ || anchor_pending_ || index_lost_ || awaiting_return_record_ || rebase_pending_)
+        return;
+    const int64_t delay = last_stamped_ * kSymbol + (n - last_stamp_) - position_.whole;
+    held_whole_ = delay - floor_div(delay, kPositionModulus) * kPositionModulus;
+    held_frac_ = uint32_t(position_.frac >> 24);
+}
+
+void Carrier::enter_acquire(uint64_t span) {
     mode_ = Mode::kAcquire;
-    acq_offsets_ = search_offsets(bound);
+    bound_ = gy::search_bound(span, reacq_rate_);
+    acq_offsets_ = search_offsets(bound_);
     acq_step_ = 0;
     drop_correlator();
     acq_request_ = true;
@@ -307,6 +347,8 @@ void Carrier::index_return(int64_t n) {
 
 void Carrier::frontend_loss(int64_t n) {
     frontend_lost_ = true;
+    if (running_ && anchor_on_)
+        anchor_pending_ = true;
     enter_fault(n);
 }
 
@@ -363,6 +405,7 @@ void Carrier::boundary(int64_t n, int64_t symbol) {
         if (restart || !regs_.enable()) {
             mode_ = Mode::kPassThrough;
             running_ = false;
+            anchor_pending_ = false;
             drop_correlator();
             clear_stream();
             fault_start_ = -1;
@@ -379,14 +422,19 @@ void Carrier::boundary(int64_t n, int64_t symbol) {
     switch (mode_) {
     case Mode::kPassThrough:
         if (fault_start_ >= 0 && !index_lost_ && !frontend_lost_ && !rebase_pending_) {
+            // The anchor boundary builds nothing and is no re-entry
+            if (anchor_pending_) {
+                if (has_record_)
+                    anchor(n);
+                break;
+            }
             const StoredRecord* rec = record_for(symbol);
             if (!needs_new_records_ || (rec && rec->stamp >= index_return_)) {
                 needs_new_records_ = false;
-                const uint64_t outage = uint64_t(fault_end_ - fault_start_) & ((uint64_t(1) << kOutageBits) - 1);
-                const int64_t bound = int64_t((unsigned __int128)outage * reacq_rate_ >> kFracBits);
+                const uint64_t outage = uint64_t(fault_end_ - fault_start_);
                 fault_start_ = -1;
                 ++restarts_;
-                enter_acquire(bound);
+                enter_acquire(outage);
             }
         }
         break;
@@ -575,6 +623,7 @@ void Carrier::step(int64_t n, C32 rx, bool rx_present) {
         }
         mode_ = Mode::kPassThrough;
         running_ = false;
+        anchor_pending_ = false;
         drop_correlator();
         clear_stream();
         fault_start_ = -1;
@@ -596,6 +645,7 @@ void Carrier::step(int64_t n, C32 rx, bool rx_present) {
     }
     if (rebase_pending_ && !std::exchange(rebase_wait_, false))
         rebase();
+    hold_delay(n);
 
     // replica, residual and output
     replica_ = C32{};
@@ -636,16 +686,33 @@ void Carrier::step(int64_t n, C32 rx, bool rx_present) {
     meter(rx, residual_);
 }
 
-void Carrier::skip(int64_t samples) {
+void Carrier::skip(int64_t n, int64_t samples) {
     if (running_) {
-        position_.advance(samples * (kOne + rho_));
+        // 128 bits, because a long outage overflows 64
+        const unsigned __int128 total = (unsigned __int128)samples * uint64_t(kOne + rho_) + position_.frac;
+        position_.whole += int64_t(total >> kFracBits);
+        position_.frac = uint64_t(total) & uint64_t(kOne - 1);
         theta_ += uint32_t(uint64_t(samples) * uint32_t(freq_));
         next_symbol_ = floor_div(position_.whole, kSymbol) + 1;
         window_symbol_ = next_symbol_;
     }
     if (rebase_pending_ && !std::exchange(rebase_wait_, false))
         rebase();
-    for (int64_t i = 0; i < samples; ++i)
+    hold_delay(n + samples - 1);
+
+    // meters: whole blocks of zeros at once
+    int64_t left = samples;
+    while (left > 0 && meter_count_ != 0) {
+        meter(C32{}, C32{});
+        --left;
+    }
+    for (int64_t blocks = left / kSymbol; blocks > 0; --blocks) {
+        power_in_avg_ += rnd(-power_in_avg_, 6);
+        power_res_avg_ += rnd(-power_res_avg_, 6);
+        if (power_in_avg_ == 0 && power_res_avg_ == 0)
+            break;
+    }
+    for (left %= kSymbol; left > 0; --left)
         meter(C32{}, C32{});
 }
 
@@ -687,15 +754,20 @@ void Canceller::set_record_rebase(bool on) {
         c->rebase_on_ = on;
 }
 
+void Canceller::set_frontend_anchor(bool on) {
+    for (auto& c : carriers_)
+        c->anchor_on_ = on;
+}
+
 void Canceller::apply_event(int carrier, const Event& ev) {
     switch (ev.type) {
     case EventType::kRegWrite:
         if (ev.address == kRegReacqRate) {
             reacq_rate_ = ev.value;
         } else if (ev.address >= 0x0100 && ev.address < 0x0100 * (kCarriers + 1)) {
-            carriers_[(ev.address >> 8) - 1]->register_write(ev.address & 0xFF, ev.value);
+            carriers_[(ev.address >> 8) - 1]->register_write(ev.address & 0xFF, ev.value, ev.stamp);
         } else if (carrier >= 0 && carrier < kCarriers) {
-            carriers_[size_t(carrier)]->register_write(ev.address & 0xFF, ev.value);
+            carriers_[size_t(carrier)]->register_write(ev.address & 0xFF, ev.value, ev.stamp);
         }
         break;
     case EventType::kIndexLoss:
@@ -759,8 +831,8 @@ void Canceller::arbitrate() {
     }
 }
 
-void Canceller::step(const std::array<C32, kCarriers>& rx, SampleOut* out) {
-    // events and records that take effect at this sample
+// Events and records that take effect at this sample
+void Canceller::take_inputs() {
     while (!events_.empty() && events_.begin()->first <= n_) {
         const auto e = events_.begin()->second;
         events_.erase(events_.begin());
@@ -774,6 +846,10 @@ void Canceller::step(const std::array<C32, kCarriers>& rx, SampleOut* out) {
             c.add_record(rec);
         }
     }
+}
+
+void Canceller::step(const std::array<C32, kCarriers>& rx, SampleOut* out) {
+    take_inputs();
     arbitrate();
 
     for (int c = 0; c < kCarriers; ++c) {
@@ -790,10 +866,25 @@ void Canceller::step(const std::array<C32, kCarriers>& rx, SampleOut* out) {
     ++n_;
 }
 
+// The span is cut at every stamp inside it, and a pending rebase takes a
+// sample of its own, so that every input meets the state it would meet in
+// step().
 void Canceller::skip(int64_t samples, SampleOut* out) {
-    for (auto& c : carriers_)
-        c->skip(samples);
-    n_ += samples;
+    const int64_t end = n_ + samples;
+    while (n_ < end) {
+        take_inputs();
+        int64_t next = end;
+        if (!events_.empty())
+            next = std::min(next, std::max(n_ + 1, events_.begin()->first));
+        if (!records_.empty())
+            next = std::min(next, std::max(n_ + 1, records_.begin()->first));
+        for (auto& c : carriers_)
+            if (c->rebase_pending_)
+                next = n_ + 1;
+        for (auto& c : carriers_)
+            c->skip(n_, next - n_);
+        n_ = next;
+    }
     if (out)
         *out = SampleOut{};
 }

@@ -1,7 +1,10 @@
 // ============================================================================
 // channel.cpp : seeded echo, far carrier and noise generator
 // ============================================================================
+#include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
 #include <deque>
 #include <functional>
 #include <random>
@@ -76,16 +79,44 @@ void fft_double(std::vector<cd>& a, bool inverse) {
     }
 }
 
+// A symbol that was fast-forwarded or already dropped can never be drawn
+// again, so asking for one stops the model.
+[[noreturn]] void lost_symbol(int64_t j) {
+    std::fprintf(stderr, "channel: symbol %lld is no longer available (fast-forwarded or dropped)\n", (long long)j);
+    std::abort();
+}
+
 // CP-OFDM source: random indices, pilots on corner points with random signs
 class OfdmSource {
 public:
-    explicit OfdmSource(uint64_t seed) : rng_(seed) {}
+    explicit OfdmSource(uint64_t seed) : seed_(seed), rng_(seed) {}
 
     std::vector<uint8_t> indices(int64_t j) {
+        if (j < index_base_)
+            lost_symbol(j);
         while (int64_t(index_.size()) + index_base_ <= j)
             index_.push_back(draw());
         return index_[size_t(j - index_base_)];
     }
+
+    // Continue at symbol j without drawing the symbols before it. The
+    // generator is seeded again from j, so the result does not depend on
+    // how the span was skipped.
+    void jump(int64_t j) {
+        if (j <= index_base_ + int64_t(index_.size()))
+            return;
+        index_.clear();
+        samples_.clear();
+        index_base_ = j;
+        sample_base_ = j;
+        uint64_t z = seed_ + uint64_t(j) * 0x9E3779B97F4A7C15ull;
+        z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+        z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+        rng_.seed(z ^ (z >> 31));
+    }
+
+    // Next symbol that would be drawn
+    int64_t next() const { return index_base_ + int64_t(index_.size()); }
 
     // Transmit sample t, double precision, unit channel gain scale
     cd sample(int64_t t) {
@@ -122,6 +153,8 @@ private:
     const std::vector<cd>& symbol(int64_t j) {
         if (samples_.empty() && sample_base_ < j)
             sample_base_ = j;
+        if (j < sample_base_)
+            lost_symbol(j);
         while (int64_t(samples_.size()) + sample_base_ <= j) {
             const int64_t s = sample_base_ + int64_t(samples_.size());
             const std::vector<uint8_t> idx = indices(s);
@@ -139,6 +172,7 @@ private:
         return samples_[size_t(j - sample_base_)];
     }
 
+    uint64_t seed_;
     std::mt19937_64 rng_;
     std::deque<std::vector<uint8_t>> index_;
     int64_t index_base_ = 0;
@@ -202,7 +236,18 @@ double source_power() {
 
 }  // namespace
 
+// Front-end time is piecewise linear in the slot count, one piece per change
+// of the slot clock. Outside holdover a piece has rate 1 and, with lo_ppm of
+// zero, time equal to the slot exactly.
+struct TimePiece {
+    int64_t slot = 0;
+    double time = 0.0;
+    double rate = 1.0;  // front-end sample periods per slot
+};
+
 struct ChannelGenerator::Impl {
+    std::vector<TimePiece> pieces{TimePiece{}};
+    bool holdover = false;
     OfdmSource own;
     OfdmSource far;
     std::mt19937_64 noise_rng;
@@ -240,18 +285,52 @@ ChannelGenerator::ChannelGenerator(const ChannelConfig& cfg) : cfg_(cfg), impl_(
 
 ChannelGenerator::~ChannelGenerator() = default;
 
-double ChannelGenerator::echo_position(double n) const {
-    const double ratio = (1.0 + cfg_.clock_ppm * 1e-6) / (1.0 + cfg_.delay_rate);
-    return ratio * (n - cfg_.round_trip * cfg_.sample_rate - impl_->jump) - cfg_.tx_origin;
+double ChannelGenerator::frontend_time(double n) const {
+    const std::vector<TimePiece>& p = impl_->pieces;
+    auto it = std::upper_bound(p.begin(), p.end(), n, [](double v, const TimePiece& t) { return v < double(t.slot); });
+    const TimePiece& t = it == p.begin() ? p.front() : *(it - 1);
+    return t.time + (n - double(t.slot)) * t.rate;
 }
 
+double ChannelGenerator::slot_at(double time) const {
+    const std::vector<TimePiece>& p = impl_->pieces;
+    auto it = std::upper_bound(p.begin(), p.end(), time, [](double v, const TimePiece& t) { return v < t.time; });
+    const TimePiece& t = it == p.begin() ? p.front() : *(it - 1);
+    return double(t.slot) + (time - t.time) / t.rate;
+}
+
+void ChannelGenerator::set_holdover(bool on) {
+    Impl& s = *impl_;
+    if (on == s.holdover)
+        return;
+    s.holdover = on;
+    TimePiece t;
+    t.slot = s.n;
+    t.time = frontend_time(double(s.n));
+    t.rate = on ? 1.0 / (1.0 + cfg_.lo_ppm * 1e-6) : 1.0;
+    s.pieces.push_back(t);
+}
+
+bool ChannelGenerator::holdover() const { return impl_->holdover; }
+
+double ChannelGenerator::echo_position(double n) const {
+    const double ratio = (1.0 + cfg_.clock_ppm * 1e-6) / (1.0 + cfg_.delay_rate);
+    return ratio * (frontend_time(n) - cfg_.round_trip * cfg_.sample_rate - impl_->jump) - cfg_.tx_origin;
+}
+
+// The first byte arrives at a front-end time fixed by the ASIC's clock and is
+// stamped in the first slot at or after it, plus the capture latency.
 int64_t ChannelGenerator::record_stamp(int64_t symbol) const {
     const double s = double(symbol * kSymbol - cfg_.record_lead + 288 * cfg_.carrier) + cfg_.tx_origin;
-    return int64_t(std::ceil(s / (1.0 + cfg_.clock_ppm * 1e-6))) + cfg_.capture_latency;
+    return int64_t(std::ceil(slot_at(s / (1.0 + cfg_.clock_ppm * 1e-6)))) + cfg_.capture_latency;
 }
 
 void ChannelGenerator::nominal_delay(int64_t n, uint32_t* delay, uint32_t* frac) const {
-    int64_t j = 0;
+    const double arrival = frontend_time(double(n - cfg_.capture_latency)) * (1.0 + cfg_.clock_ppm * 1e-6);
+    const double first = (arrival - cfg_.tx_origin + double(cfg_.record_lead - 288 * cfg_.carrier)) / kSymbol;
+    int64_t j = std::max<int64_t>(0, int64_t(std::floor(first)) - 2);
+    while (j > 0 && record_stamp(j) > n)
+        --j;
     while (record_stamp(j + 1) <= n)
         ++j;
     const double exact = double(j * kSymbol) + double(n - record_stamp(j)) - echo_position(double(n));
@@ -281,42 +360,46 @@ void ChannelGenerator::set_level(bool far, double db) {
     (far ? impl_->far_level : impl_->echo_level) = g;
 }
 
+Record ChannelGenerator::make_record(int64_t symbol) const {
+    Record r;
+    r.carrier = cfg_.carrier;
+    r.symbol = symbol;
+    r.stamp = record_stamp(symbol);
+    const std::vector<uint8_t> idx = impl_->own.indices(symbol);
+    r.bytes.resize(kRecordBytes);
+    r.bytes[0] = uint8_t(symbol & 255);
+    uint8_t x = r.bytes[0];
+    for (int a = 0; a < kActive; ++a) {
+        r.bytes[size_t(1 + a)] = idx[size_t(a)];
+        x ^= idx[size_t(a)];
+    }
+    r.bytes[kRecordBytes - 1] = x;
+    return r;
+}
+
 ChannelSample ChannelGenerator::step(std::vector<Record>* records) {
     Impl& s = *impl_;
     const double n = double(s.n);
 
     // records due by this sample
     while (record_stamp(s.next_record) <= s.n) {
-        if (records) {
-            Record r;
-            r.carrier = cfg_.carrier;
-            r.symbol = s.next_record;
-            r.stamp = record_stamp(s.next_record);
-            const std::vector<uint8_t> idx = s.own.indices(s.next_record);
-            r.bytes.resize(kRecordBytes);
-            r.bytes[0] = uint8_t(s.next_record & 255);
-            uint8_t x = r.bytes[0];
-            for (int a = 0; a < kActive; ++a) {
-                r.bytes[size_t(1 + a)] = idx[size_t(a)];
-                x ^= idx[size_t(a)];
-            }
-            r.bytes[kRecordBytes - 1] = x;
-            records->push_back(std::move(r));
-        }
+        if (records)
+            records->push_back(make_record(s.next_record));
         ++s.next_record;
     }
 
     // echo through the multipath and the drifting delay
     const double pos = echo_position(n);
     ChannelSample out;
-    const double phase = 2 * M_PI * cfg_.doppler * n / cfg_.sample_rate + cfg_.phase;
+    const double time = frontend_time(n);
+    const double phase = 2 * M_PI * cfg_.doppler * time / cfg_.sample_rate + cfg_.phase;
     out.echo = resample(s.echo_source, pos) * s.echo_scale * s.echo_level * std::polar(1.0, phase);
     s.own.forget_before(int64_t(std::floor(pos / kSymbol)) - 1);
 
     // far carrier on its own timing, clock and frequency
     if (s.far_scale > 0) {
-        const double fpos = (1.0 + cfg_.far_clock_ppm * 1e-6) * n + cfg_.far_offset;
-        const double fph = 2 * M_PI * cfg_.far_doppler * n / cfg_.sample_rate;
+        const double fpos = (1.0 + cfg_.far_clock_ppm * 1e-6) * time + cfg_.far_offset;
+        const double fph = 2 * M_PI * cfg_.far_doppler * time / cfg_.sample_rate;
         out.far = resample(s.far_source, fpos) * s.far_scale * s.far_level * std::polar(1.0, fph);
         s.far.forget_before(int64_t(std::floor(fpos / kSymbol)) - 1);
     }
@@ -330,8 +413,30 @@ ChannelSample ChannelGenerator::step(std::vector<Record>* records) {
 }
 
 void ChannelGenerator::skip(int64_t samples, std::vector<Record>* records) {
-    for (int64_t i = 0; i < samples; ++i)
-        step(records);
+    Impl& s = *impl_;
+    if (samples <= 0)
+        return;
+    const int64_t last = s.n + samples - 1;
+    if (records) {
+        while (record_stamp(s.next_record) <= last)
+            records->push_back(make_record(s.next_record++));
+    } else {
+        int64_t j = s.next_record;
+        for (int64_t step = int64_t(1) << 40; step > 0; step >>= 1)
+            if (record_stamp(j + step - 1) <= last)
+                j += step;
+        s.next_record = j;
+        s.own.jump(j);
+    }
+    s.n = last + 1;
+
+    // The echo and the far carrier drop what they no longer need.
+    const double pos = echo_position(double(last));
+    const int64_t oldest = int64_t(std::floor(pos / kSymbol)) - 1;
+    if (s.own.next() > oldest)
+        s.own.forget_before(oldest);
+    const double fpos = (1.0 + cfg_.far_clock_ppm * 1e-6) * frontend_time(double(last)) + cfg_.far_offset;
+    s.far.jump(int64_t(std::floor(fpos / kSymbol)) - 1);
 }
 
 }  // namespace gy

@@ -158,6 +158,7 @@ void ScenarioRunner::run(const std::function<void(const RunSample&)>& each) {
             if (!gens_[size_t(c)])
                 continue;
             recs.clear();
+            gens_[size_t(c)]->set_holdover(outage);
             s.channel[size_t(c)] = gens_[size_t(c)]->step(&recs);
             if (!outage)
                 s.rx[size_t(c)] = s.channel[size_t(c)].rx;

@@ -152,6 +152,7 @@ bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
         ch.far_clock_ppm = cf.number(c, "far_clock_ppm", -7.0 + 3.0 * c);
         ch.far_doppler = cf.number(c, "far_doppler", -1500.0 + 800.0 * c);
         ch.far_offset = cf.number(c, "far_offset", 311.0 + 171.0 * c);
+        ch.lo_ppm = cf.number(c, "lo_ppm", 0.0);
         ch.noise_db = cf.number(c, "noise_db", -25.0);
         ch.far_enabled = cf.integer(c, "far", 1) != 0;
         ch.noise_enabled = cf.integer(c, "noise", 1) != 0;

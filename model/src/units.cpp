@@ -488,6 +488,12 @@ CorrelationResult correlate(const uint8_t* rx_sign, const uint8_t* ref_sign) {
     return res;
 }
 
+int64_t search_bound(uint64_t span, uint32_t reacq_rate) {
+    const uint64_t samples = span & ((uint64_t(1) << kOutageBits) - 1);
+    const int64_t reach = int64_t((unsigned __int128)samples * reacq_rate >> kFracBits);
+    return std::min(kSearchReach + reach, kBoundLimit);
+}
+
 std::vector<int64_t> search_offsets(int64_t bound) {
     std::vector<int64_t> off{0};
     for (int64_t k = 1;; ++k) {

@@ -45,7 +45,7 @@ void run_case(Tally& tally, Case c, int settle, int after) {
     link.present = true;
     const int64_t relock = link.sample();
     const double moved = link.generator().echo_position(double(relock)) - echo_before - double(relock - loss);
-    const int64_t bound = int64_t((unsigned __int128)(uint64_t(c.outage)) * c.reacq_rate >> kFracBits);
+    const int64_t bound = search_bound(uint64_t(c.outage), c.reacq_rate);
 
     // Reacquire without any host write
     const size_t first = link.transitions.size();
@@ -123,7 +123,7 @@ int main(int argc, char** argv) {
     Tally tally("dr6_reacquire");
     tally.note("nominal level, REACQ_RATE written once at start, no write after the outage");
 
-    // The extrapolated start finds a delay that drifted past one window
+    // The anchored start finds a delay that drifted past one window
     Case drift{"drift", 2e-4, 0.0, 6000000, 0x10000000};
     // A delay step that only the outward search can find
     Case step{"step", 0.0, 1300.0, 500000, 0xF0000000};

@@ -173,8 +173,10 @@ constexpr int kRefLength = kSegment * kSegments;     // 2,048
 constexpr int kRxLength = kRefLength + kLags;        // 3,072
 constexpr int64_t kCorrelatorLatency = 16384;        // samples, capture end to result
 constexpr int64_t kSearchSteps = 4095;               // largest abs(O) in windows of 1,024
-constexpr int kOutageBits = 48;                      // outage counted modulo 2^48 samples
+constexpr int kOutageBits = 48;                      // span counted modulo 2^48 samples
 constexpr int64_t kRestartWait = 2048;               // samples a watchdog restart waits for a boundary
+constexpr int64_t kSearchReach = 511;                // lag window's own reach, the least bound
+constexpr int64_t kBoundLimit = (int64_t(1) << 23) - 1;
 
 // Complex sign: bit 1 set when the real part is negative, bit 0 likewise for
 // the imaginary part
@@ -190,15 +192,27 @@ struct CorrelationResult {
 CorrelationResult correlate(const uint8_t* rx_sign, const uint8_t* ref_sign);
 // Window offsets of the outward search for bound B (samples), in order
 std::vector<int64_t> search_offsets(int64_t bound);
+// B of section 9.3 for a span of samples (taken modulo 2^48) and REACQ_RATE
+int64_t search_bound(uint64_t span, uint32_t reacq_rate);
 
 // ---- registers and events -----------------------------------------------------
 enum CarrierRegister : uint32_t {
     kCarControl = 0x00, kCarDelay = 0x01, kCarDelayFrac = 0x02, kCarRhoInit = 0x03,
     kCarFreqInit = 0x04, kCarGainInit = 0x05, kCarLoop = 0x06, kCarSequence = 0x07,
-    kCarThresh = 0x08,
+    kCarThresh = 0x08, kCarDelayAge = 0x17,
 };
 constexpr uint32_t kRegReacqRate = 0x000C;
 constexpr uint32_t kReacqRateReset = 0x00002AF3;
+
+// CAR_DELAY_AGE counts units of 2^16 nominal sample periods. delay_age gives
+// the word for a CAR_DELAY written `samples` ago, as the mem domain sends it
+// in every set (saturating), and delay_origin the origin that a set stamped
+// `stamp` with age word `age` gives the carrier. The word reaches a carrier as
+// a register write at offset kCarDelayAge with the set's stamp, and a
+// carrier that never gets one keeps the origin 0.
+constexpr int kAgeShift = 16;
+uint32_t delay_age(int64_t samples);
+int64_t delay_origin(int64_t stamp, uint32_t age);
 
 struct CarrierRegisters {
     uint32_t control = 0x00004000;
@@ -210,6 +224,7 @@ struct CarrierRegisters {
     uint32_t loop = 0xA942F873;
     uint32_t sequence = 0x02000040;
     uint32_t thresh = 0x2000080A;
+    uint32_t delay_age = 0;  // the last set's age word, taken at its stamp
     bool enable() const { return control & 1; }
     bool skip_acquisition() const { return (control >> 1) & 1; }
     int w() const;
@@ -300,6 +315,18 @@ public:
     int64_t watchdog_restarts() const { return watchdog_restarts_; }
     uint32_t status() const;
 
+    // Held delay of section 10.3 (H_w whole samples, H_f in 2^-16 sample),
+    // the anchor pending after a front-end loss, the origin of CAR_DELAY
+    // (section 10.5, modulo 2^48) and the bound B of the last entry into
+    // acquire mode
+    int64_t held_delay() const { return held_whole_; }
+    uint32_t held_delay_frac() const { return held_frac_; }
+    bool anchor_pending() const { return anchor_pending_; }
+    int64_t delay_origin() const { return origin_; }
+    int64_t search_bound() const { return bound_; }
+    // Position as a real number of transmit samples, integer part unbounded
+    double position_samples() const;
+
     // Results of the last sample
     C32 last_replica() const { return replica_; }
     C32 last_residual() const { return residual_; }
@@ -338,7 +365,7 @@ private:
     };
 
     void reset();
-    void register_write(uint32_t offset, uint32_t value);
+    void register_write(uint32_t offset, uint32_t value, int64_t stamp);
     void watchdog_restart(int64_t n);
     void apply_registers();
     void add_record(const Record& rec);
@@ -349,7 +376,9 @@ private:
     void clear_stream();
     void restart_stream();
     void start_from_records(int64_t n);
-    void enter_acquire(int64_t bound);
+    void anchor(int64_t n);
+    void hold_delay(int64_t n);
+    void enter_acquire(uint64_t span);
     void enter_converge();
     void drop_correlator();
     void enter_fault(int64_t n);
@@ -363,7 +392,7 @@ private:
     void finish_window();
     void meter(C32 rx, C32 res);
     void step(int64_t n, C32 rx, bool rx_present);
-    void skip(int64_t samples);
+    void skip(int64_t n, int64_t samples);
     int64_t boundary_target() const { return next_symbol_ * kSymbol; }
 
     int index_;
@@ -404,6 +433,7 @@ private:
     // records
     std::map<int64_t, StoredRecord> records_;
     int64_t last_stamped_ = 0;
+    int64_t last_stamp_ = 0;  // n_j of last_stamped_
     bool has_record_ = false;
     int last_sequence_ = -1;
 
@@ -424,6 +454,14 @@ private:
     int64_t fault_start_ = -1;
     int64_t fault_end_ = -1;
     uint32_t reacq_rate_ = kReacqRateReset;
+
+    // held delay, anchor and origin of CAR_DELAY
+    bool anchor_on_ = true;
+    bool anchor_pending_ = false;
+    int64_t held_whole_ = 0;
+    uint32_t held_frac_ = 0;
+    int64_t origin_ = 0;
+    int64_t bound_ = 0;
 
     // acquisition
     bool acq_request_ = false;
@@ -467,8 +505,13 @@ public:
     void add_record(const Record& rec);
     void add_event(int carrier, const Event& ev);  // carrier -1 for global events
     void step(const std::array<C32, kCarriers>& rx, SampleOut* out);
-    // Front-end outage without samples: every carrier runs on for `samples`
-    // slots with zero output
+    // Slots without receive samples (a front-end outage): every carrier runs
+    // on for `samples` slots with zero output and no boundary, and the events
+    // and records stamped inside the span are applied at their stamps, as in
+    // step(). A long outage can be skipped in one call. The last symbols
+    // before the relock, at least a round trip of them, must then be skipped
+    // or stepped with their records, so that the delay buffer holds what the
+    // carriers need after the relock. *out reads zero in every field.
     void skip(int64_t samples, SampleOut* out = nullptr);
 
     int64_t sample() const { return n_; }
@@ -487,9 +530,13 @@ public:
     // Test hook: without the rebase of section 11.1 the carriers keep the
     // numbers they had before an index-bus loss
     void set_record_rebase(bool on);
+    // Test hook, on by default: off gives release 1.0's rule after a
+    // front-end loss, no anchor and the position advanced over the outage
+    void set_frontend_anchor(bool on);
 
 private:
     void apply_event(int carrier, const Event& ev);
+    void take_inputs();
     void arbitrate();
 
     int64_t n_ = 0;
@@ -524,6 +571,10 @@ struct ChannelConfig {
     double far_clock_ppm = 0.0;
     double far_doppler = 0.0;
     double far_offset = 0.0;       // far symbol timing, samples
+    // Local oscillator against the front end. In holdover the slots run on
+    // it, (1 + lo_ppm 1e-6) slots to one front-end sample period, so n counts
+    // slots while the echo, the far carrier and the ASIC keep front-end time.
+    double lo_ppm = 0.0;
     double noise_db = -25.0;       // white noise against the echo
     bool far_enabled = true;
     bool noise_enabled = true;
@@ -551,18 +602,32 @@ public:
     // Receive sample n (called with n = 0, 1, 2, ...); records stamped at n
     // are appended to `records`
     ChannelSample step(std::vector<Record>* records);
-    // Advance the channel by `samples` without producing them (front-end outage)
+    // Slots from the next one on run on the local oscillator (true) or on
+    // the front-end clock again (false). The caller marks every front-end
+    // outage so, and the records keep arriving, stamped in slots.
+    void set_holdover(bool on);
+    bool holdover() const;
+    // Advance by `samples` slots without receive samples. With `records` the
+    // records stamped in them are appended. Without, the span is fast-forwarded
+    // and its symbols are never drawn, which stops the model with an error if
+    // the echo or a record needs one of them later, so a fast-forward must end
+    // at least a round trip before the next receive sample.
     void skip(int64_t samples, std::vector<Record>* records);
     // Add a delay jump, samples, from the next sample on (test scenarios)
     void jump_delay(double samples);
     // Change the echo or far carrier level, dB against the configured level
     void set_level(bool far, double db);
 
-    // Transmit position of the echo at receive sample n, in transmit samples
+    // Transmit position of the echo at slot n, in transmit samples, the true
+    // value against which a carrier's position_samples() is measured
     double echo_position(double n) const;
+    // Front-end time of slot n, in front-end sample periods, and back
+    double frontend_time(double n) const;
+    double slot_at(double time) const;
     int64_t record_stamp(int64_t symbol) const;
     // CAR_DELAY and CAR_DELAY_FRAC that make P(n) = T_j + n - n_j - D exact
-    // when acquisition starts at n from record j
+    // when acquisition starts at n from record j, the last stamped at or
+    // before n
     void nominal_delay(int64_t n, uint32_t* delay, uint32_t* frac) const;
     // CAR_RHO_INIT and CAR_FREQ_INIT of the true channel
     int32_t true_rho() const;
@@ -570,6 +635,8 @@ public:
     const ChannelConfig& config() const { return cfg_; }
 
 private:
+    Record make_record(int64_t symbol) const;
+
     struct Impl;
     ChannelConfig cfg_;
     std::unique_ptr<Impl> impl_;
