@@ -764,3 +764,55 @@ failing case before its fix, and the same case passes after it.
      - top-tb reset-proc-first-s13, which failed its replica check with the
        old model, and the model test proc_reset_start, which fails all three
        checks under the old rule. Met.
+
+6 Change review: Doppler-rate release
+=====================================
+
+The field image after release 1.0 lets the tracker and rotator follow Doppler
+rate for inclined-orbit satellites. The change was reviewed against the
+requirements, the plan and the released specification, with ordinary
+operation, limits and mode changes, and the budgets worked through small loop
+models. Its findings keep the numbers of that review with the prefix DRR,
+because DR-10 to DR-12 above are already taken. The findings on recovery after
+a front-end outage and on a start long after ranging are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 26 32
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, and status
+   * - DRR-11
+     - High
+     - During a 45-minute front-end outage the slots run on a local
+       oscillator 50 ppm from the front end, so release 1.0's P, advanced by
+       1 + rho per slot, is 2.7 million samples off at the relock (1,000 after
+       one second) against a search of +-1,535. The testbench's outages of
+       200,000 samples at its clock offsets leave a few samples of this.
+     - Each carrier holds its delay against the records, which keep arriving
+       in holdover, and after a front-end loss reloads P from that delay and
+       its last record before it re-enters acquire mode, whose bound is B =
+       511 plus the outage times REACQ_RATE (specification 9.3, 10.3, 10.6).
+     - Open. The model follows the rule, its channel runs the outage's slots
+       on the local oscillator (lo_ppm), and the anchor can be turned off to
+       give release 1.0's rule. Model test dr11_frontend_anchor and the
+       top-level front-end-anchor case are to be written. A probe of the model
+       at 50 ppm, not kept as a test, left the anchored P 0.19 sample off after
+       a 1 s outage against 999.75 without the anchor, and 540.01 off after 45
+       minutes, found at lag -540 with B = 1,051.
+   * - DRR-13
+     - High
+     - The host ranges once. A processing reset or a watchdog restart 10
+       minutes later starts from CAR_DELAY with B = 0, which at 270 ns/s is
+       3,240 samples stale against a search of +-512, so the carrier stays in
+       acquire mode. At 10 ns/s the same happens after 43 minutes.
+     - The mem domain counts the age of CAR_DELAY and sends it with every
+       configuration set (CAR_DELAY_AGE), and every start from the records
+       searches B = 511 plus the time since the write of CAR_DELAY times
+       REACQ_RATE (specification 9.3, 10.5, 10.6, interface specification
+       6.2).
+     - Open. The model takes the age word and its origin. Model test
+       dr13_stale_delay and the top-level stale-delay case are to be written.

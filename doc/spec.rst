@@ -2441,3 +2441,6 @@ window is then picked on the same cycle. The bound of four samples lost at a
 front-end loss is met with no sample to spare in every outage case. The fallback of a device to the golden image after
 a failed field load needs a board and is not shown, and the flash image with
 the routed field bitstream waits for that bitstream.
+The held delay, the anchor and the origin of CAR_DELAY (sections 10.3 and
+10.5) are in the model, whose channel runs the slots of an outage on the local
+oscillator, but no model test or top-level case checks them yet.
