@@ -2,7 +2,7 @@
 
 ## 1 Set-up
 
-The run drives the bit-exact model from the channel generator with the case file `tests/cases/long-30db.cfg` at commit `9645a8d`. Each carrier runs in its own thread in a canceller of its own, so the correlator is never contended. The parameters per carrier are listed below.
+The run drives the bit-exact model from the channel generator with the case file `tests/cases/long-30db.cfg` at commit `76e9b90`. Each carrier runs in its own thread in a canceller of its own, so the correlator is never contended. The parameters per carrier are listed below.
 
 | Carrier | Round trip | Clock offset | Delay rate | Doppler | Far carrier | Noise | w |
 |---|---|---|---|---|---|---|---|
@@ -43,7 +43,7 @@ carrier 3 sample 30000 pass -> acquire
 carrier 3 sample 5616439 acquire -> converge
 carrier 3 sample 13849158 converge -> cancel
 carrier 3: suppression 35.54 dB over 2.15 s (worst 50 ms block 34.60 dB), cancel at 0.692 s, lag -361, position error 0.0271 +- 0.0035 samples, phase error 0.0090 rad rms, rho -22019696 (true -22001227), freq 1073666 (true 1073742), estimate 50.7 dB : pass
-run time 119 s with 3 threads
+run time 122 s with 3 threads
 4 passed, 0 failed
 ```
 
@@ -89,6 +89,11 @@ Position jitter fell to 0.0035 samples.
 The final run above adds the power-meter guard of spec 7.6 to run E and gives
 the same figures to the last digit, because the meters settle long before the
 estimate passes.
+
+The run was repeated at 76e9b90, whose model adds the anchor after a front-end
+outage and the new search bound of spec 9.3 and 10.3 to 10.6. Every figure and
+mode change above is the same as at 9645a8d, because a start at sample 30,000
+searches O = 0 alone under both rules and no fault occurs.
 
 Run F repeats run E with the loop registers at the interface's old reset value.
 Every carrier fails (position jitter 0.020 to 0.023 samples), so the check of
