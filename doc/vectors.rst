@@ -190,6 +190,7 @@ impairment adds 0.2 sin(2 pi j / 43) rad to the rotator phase of section 6.5
 for every sample of symbol j, to show that the echo-suppression estimate of 7.6
 falls with the real suppression. The front-end anchor of specification section
 10.3 can be turned off, which gives release 1.0's position after a front-end
-outage, and the record rebase of 10.3 likewise. A trace of every window (the content of
-windows.txt) and of every boundary is available through the Canceller class, and
-every unit of sections 5 to 9 is a separate function of the model's interface.
+outage, and the record rebase of 10.3 likewise. A trace of every window (the
+content of windows.txt) and of every boundary is available through the
+Canceller class, and every unit of sections 5 to 9 is a separate function of
+the model's interface.
