@@ -35,6 +35,9 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # that the FIFO flushed by a mem or proc reset takes, and a prefetch request
 # reaches the mem side in the first mem cycle after a mem reset.
 # reset-proc-first-s13 is reset-proc-s13 with its first record so placed.
+# In stale-delay-s22 CAR_DELAY keeps its set-up value, 2,200 samples from the
+# channel, until the enable 17 ms later, and the age of CAR_DELAY must give
+# the start a search that reaches the echo.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -54,7 +57,8 @@ TOP_CASES := \
     "reset-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access +first_transfer" \
     "reset-rx-s15 tests/cases/short-reset-rx.cfg 15 1 +reset=rx +reset_line=80000 +first_access" \
     "reset-tx-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
-    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4"
+    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4" \
+    "stale-delay-s22 tests/cases/short-stale-delay.cfg 22 1 +keep_delay"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \
@@ -62,13 +66,18 @@ TOP_LONG_CASES := \
     "skip-s7 tests/cases/short-skip.cfg 7 1" \
     "acquire-s10 tests/cases/short-acquire.cfg 10 4" \
     "watchdog-s12 tests/cases/short-watchdog.cfg 12 1" \
-    "idxloss-long-s19 tests/cases/short-idxloss-long.cfg 19 4"
+    "idxloss-long-s19 tests/cases/short-idxloss-long.cfg 19 4" \
+    "frontend-anchor-low-s23 tests/cases/short-frontend-anchor.cfg 23 4 +lo_ppm=-300 +asic_ppm=20 +anchor=4"
 # Front-end outages through running carriers, which restart through the
-# correlator without a host write
+# correlator without a host write. In the anchor cases the oscillator runs
+# 200 or -300 ppm from the front end and the index bus exactly at the case's
+# 20 ppm, and the position at each re-entry must lie within 4 samples of the
+# channel's, where release 1.0's rule is 40 or 60 samples off.
 TOP_FRONTEND_CASES := \
     "outage-s9 tests/cases/short-outage.cfg 9 0" \
     "reacquire-s11 tests/cases/short-reacquire.cfg 11 1" \
-    "holdover-s11 tests/cases/short-holdover.cfg 11 0 +pll_f_loss=1 +pll_f_high"
+    "holdover-s11 tests/cases/short-holdover.cfg 11 0 +pll_f_loss=1 +pll_f_high" \
+    "frontend-anchor-s21 tests/cases/short-frontend-anchor.cfg 21 4 +lo_ppm=200 +asic_ppm=20 +anchor=4"
 
 .PHONY: top-tb top-tb-long top-tb-frontend top-tb-build
 

@@ -62,13 +62,28 @@ int prepare(const std::string& case_path, const std::string& vectors, const std:
     if (!load_case(case_path, &sc))
         return 1;
 
+    // The echo's transmit position is kept once a symbol, at the start and
+    // end of the run and on either side of every delay jump, so that the
+    // testbench can interpolate the channel's true position at any line.
     std::vector<std::vector<Record>> records(kCarriers);
+    std::vector<std::vector<std::pair<int64_t, double>>> echo(kCarriers);
     for (int c = 0; c < kCarriers; ++c) {
         if (!sc.enabled[size_t(c)])
             continue;
         ChannelGenerator gen(sc.channel[size_t(c)]);
         std::vector<Record> recs;
+        size_t jump = 0;
         for (int64_t n = 0; n < sc.samples; ++n) {
+            bool jumped = false;
+            while (jump < sc.jumps.size() && sc.jumps[jump].first == n) {
+                if (n > 0 && !jumped)
+                    echo[size_t(c)].push_back({n - 1, gen.echo_position(double(n - 1))});
+                gen.jump_delay(sc.jumps[jump].second);
+                jumped = true;
+                ++jump;
+            }
+            if (n % kSymbol == 0 || jumped || n == sc.samples - 1)
+                echo[size_t(c)].push_back({n, gen.echo_position(double(n))});
             recs.clear();
             gen.step(&recs);
             for (Record& r : recs)
@@ -159,6 +174,9 @@ int prepare(const std::string& case_path, const std::string& vectors, const std:
         if (!records[size_t(c)].empty())
             control << "first_record " << c << ' ' << records[size_t(c)][0].stamp - sc.channel[size_t(c)].capture_latency
                     << '\n';
+    for (int c = 0; c < kCarriers; ++c)
+        for (const auto& e : echo[size_t(c)])
+            control << "echo " << c << ' ' << e.first << ' ' << format("%.4f", e.second) << '\n';
 
     std::ifstream events(vectors + "/events.txt");
     if (!events) {

@@ -454,9 +454,25 @@ module tb_top #(
         if (trace_file != 0)
             $fdisplay(trace_file, "irq %0d %b", now_ps(), irq_n);
 
+    // CAR_DELAY and CAR_DELAY_FRAC as last written, and the CAR_DELAY writes
+    // made after the set-up
+    logic [31:0] delay_written [4] = '{0, 0, 0, 0};
+    logic [31:0] frac_written [4] = '{0, 0, 0, 0};
+    bit          setup_written = 1'b0;
+    int          delay_rewrites = 0;
+
     task automatic register_write(input logic [15:0] address, input logic [31:0] value);
+        int c;
         if (trace_file != 0)
             $fdisplay(trace_file, "write %h %h", address, value);
+        c = int'(address[15:8]) - 1;
+        if (c >= 0 && c < 4 && address[7:0] == 8'h01) begin
+            delay_written[c] = value;
+            if (setup_written)
+                delay_rewrites++;
+        end
+        if (c >= 0 && c < 4 && address[7:0] == 8'h02)
+            frac_written[c] = value;
         host.write(address, value);
     endtask
 
@@ -580,6 +596,9 @@ module tb_top #(
     // ------------------------------------------------------------------------
 
     int records_logged = 0, records_unmatched = 0;
+    // The last four records of each carrier, design symbol and stamp
+    longint recent_symbol [4][4];
+    longint recent_stamp [4][4] = '{default: '{default: -1}};
 
     task automatic log_record(input int carrier, input longint symbol, input longint stamp, input bit stamped = 1'b1);
         int found;
@@ -611,6 +630,12 @@ module tb_top #(
         records_logged++;
         last_stamp[carrier] = stamp;
         last_symbol[carrier] = int'(symbol) - SYMBOL_BASE;
+        for (int k = 3; k > 0; k--) begin
+            recent_symbol[carrier][k] = recent_symbol[carrier][k - 1];
+            recent_stamp[carrier][k]  = recent_stamp[carrier][k - 1];
+        end
+        recent_symbol[carrier][0] = symbol;
+        recent_stamp[carrier][0]  = stamp;
     endtask
 
     task automatic log_event(input string name, input longint stamp);
@@ -640,6 +665,9 @@ module tb_top #(
     longint  last_stamp [4] = '{-1, -1, -1, -1};
     int      last_symbol [4];
     longint  line0_sample = -1;
+    int      echo_carrier [$];
+    longint  echo_line [$];
+    real     echo_position [$];
 
     task automatic read_control();
         int    file, code;
@@ -695,6 +723,15 @@ module tb_top #(
                     int c, s;
                     code = $fscanf(file, "%d %d", c, s);
                     if (c >= 0 && c < 4) record_base[c] = s;
+                end
+                "echo": begin
+                    int     c;
+                    longint line;
+                    real    position;
+                    code = $fscanf(file, "%d %d %f", c, line, position);
+                    echo_carrier.push_back(c);
+                    echo_line.push_back(line);
+                    echo_position.push_back(position);
                 end
                 default: begin
                     $display("FAIL  control file: unknown key %s", key);
@@ -783,6 +820,9 @@ module tb_top #(
     // CAR_DELAY is written again just before each enable, less the error of
     // the last record stamp against the model's, as ranging would measure it.
     int delay_correction [4];
+    // +keep_delay leaves CAR_DELAY at its set-up value, so that a start
+    // long after the set-up finds it stale
+    bit keep_delay = 1'b0;
 
 `ifdef GATE_LEVEL
     // The netlist run repeats the register writes of the RTL run, which
@@ -871,7 +911,7 @@ module tb_top #(
                     delay_value[c] = writes[i].value;
                 if (!setup) begin
                     wait_line(writes[i].stamp);
-                    if (c >= 0 && c < 4 && writes[i].address[7:0] == 8'h00 && last_stamp[c] >= 0
+                    if (c >= 0 && c < 4 && writes[i].address[7:0] == 8'h00 && last_stamp[c] >= 0 && !keep_delay
                             && line0_sample >= 0 && last_symbol[c] >= 0 && last_symbol[c] < 1024) begin
                         delay_correction[c] = int'(last_stamp[c] - line0_sample) - model_stamp[c][last_symbol[c]];
                         $display("%0t: carrier %0d record %0d stamped %0d samples from the model, CAR_DELAY %0d",
@@ -1069,6 +1109,175 @@ module tb_top #(
             end
         end
 `endif
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Read position against the channel
+    // ------------------------------------------------------------------------
+
+    // Every start and every entry into acquire or converge mode is kept with
+    // its lead sample, P and the last record stamped at or before that
+    // sample. At the end of the run P is compared with the echo's transmit
+    // position at the same sample, interpolated from the case's points at
+    // the stimulus line that the sample carried. Design symbol j + 256
+    // holds model symbol j, so the design's P is the model's plus 256 x 1,152.
+    localparam int ENTRY_START    = 0;
+    localparam int ENTRY_ACQUIRE  = 1;
+    localparam int ENTRY_CONVERGE = 2;
+
+    real    anchor_tolerance = -1.0;
+    int     entry_carrier [$], entry_kind [$];
+    bit     entry_relock [$];
+    longint entry_sample [$], entry_symbol [$], entry_stamp [$];
+    real    entry_position [$], entry_written [$];
+    bit     relock_open [4] = '{0, 0, 0, 0};
+    bit     fe_lost_last = 1'b0;
+
+`ifndef GATE_LEVEL
+    always @(posedge `PROC_CLK)
+        if (`SAMPLE_STROBE && !dut.rst_proc) begin
+            if (fe_lost_last && !dut.fe_lost_proc)
+                relock_open = '{1, 1, 1, 1};
+            fe_lost_last = dut.fe_lost_proc;
+        end
+
+    task automatic add_entry(input int c, input int kind, input longint sample, input logic [31:0] symbol,
+                             input logic [10:0] offset, input logic [39:0] frac);
+        int k;
+        k = -1;
+        for (int i = 0; i < 4; i++)
+            if (k < 0 && recent_stamp[c][i] >= 0 && recent_stamp[c][i] <= sample)
+                k = i;
+        entry_carrier.push_back(c);
+        entry_kind.push_back(kind);
+        entry_relock.push_back(kind == ENTRY_ACQUIRE && relock_open[c]);
+        if (kind == ENTRY_ACQUIRE)
+            relock_open[c] = 1'b0;
+        entry_sample.push_back(sample);
+        entry_position.push_back(real'(symbol) * 1152.0 + real'(offset) + real'(frac) / 1099511627776.0);
+        entry_symbol.push_back(k >= 0 ? recent_symbol[c][k] : -1);
+        entry_stamp.push_back(k >= 0 ? recent_stamp[c][k] : -1);
+        entry_written.push_back(real'(delay_written[c]) - real'(frac_written[c]) / 65536.0);
+    endtask
+
+    for (genvar c = 0; c < 4; c++) begin : g_entries
+        logic [1:0] mode_last    = 2'd0;
+        logic       running_last = 1'b0;
+
+        always @(posedge `PROC_CLK) begin
+            logic [1:0] mode_now;
+            logic       running_now;
+            mode_now    = dut.g_carrier[c].u_carrier.replica.position.mode;
+            running_now = dut.g_carrier[c].u_carrier.replica.position.running;
+            if (!dut.rst_proc) begin
+                if (running_now && !running_last)
+                    add_entry(c, ENTRY_START, carrier_lead(c), dut.g_carrier[c].u_carrier.replica.position.symbol,
+                              dut.g_carrier[c].u_carrier.replica.position.offset,
+                              dut.g_carrier[c].u_carrier.replica.position.frac);
+                else if (running_now && mode_now != mode_last && (mode_now == 2'd1 || mode_now == 2'd2))
+                    add_entry(c, mode_now == 2'd1 ? ENTRY_ACQUIRE : ENTRY_CONVERGE, carrier_lead(c),
+                              dut.g_carrier[c].u_carrier.replica.position.symbol,
+                              dut.g_carrier[c].u_carrier.replica.position.offset,
+                              dut.g_carrier[c].u_carrier.replica.position.frac);
+            end
+            mode_last    = mode_now;
+            running_last = running_now;
+        end
+    end
+`endif
+
+    // Stimulus line carried by sample n, from the nearest sample after it
+    // that carried one, because a few samples after a relock never arrive
+    function automatic bit line_of(input longint n, output longint line);
+        for (longint d = 0; d < 64; d++)
+            if (n + d >= 0 && n + d < longint'(MAX_SAMPLES) && sent_of[int'(n + d)] >= 0
+                    && front_end.sent_line[sent_of[int'(n + d)]] >= 0) begin
+                line = longint'(front_end.sent_line[sent_of[int'(n + d)]]) - d;
+                return 1'b1;
+            end
+        return 1'b0;
+    endfunction
+
+    function automatic bit channel_position(input int c, input longint line, output real position);
+        int below, above;
+        below = -1;
+        above = -1;
+        foreach (echo_line[i])
+            if (echo_carrier[i] == c) begin
+                if (echo_line[i] <= line && (below < 0 || echo_line[i] >= echo_line[below]))
+                    below = i;
+                if (echo_line[i] >= line && (above < 0 || echo_line[i] <= echo_line[above]))
+                    above = i;
+            end
+        if (below < 0 || above < 0)
+            return 1'b0;
+        position = echo_position[below];
+        if (echo_line[above] != echo_line[below])
+            position += (echo_position[above] - echo_position[below]) * real'(line - echo_line[below])
+                        / real'(echo_line[above] - echo_line[below]);
+        position += real'(SYMBOL_BASE) * 1152.0;
+        return 1'b1;
+    endfunction
+
+    // The delay of each entry is T_j + n - n_j - P against its last record.
+    // At a start it must equal CAR_DELAY less CAR_DELAY_FRAC exactly, which
+    // confirms the sample and record taken for every entry.
+    task automatic report_positions();
+        int  reentries, reentries_within, starts, starts_exact, untold;
+        real worst, start_worst;
+        reentries = 0;
+        reentries_within = 0;
+        starts = 0;
+        starts_exact = 0;
+        untold = 0;
+        worst = 0.0;
+        start_worst = 0.0;
+        foreach (entry_sample[i]) begin
+            longint line;
+            real    channel, delay, channel_delay, error;
+            string  kind;
+            kind = entry_kind[i] == ENTRY_START ? "start" : entry_kind[i] == ENTRY_ACQUIRE
+                   ? (entry_relock[i] ? "re-entry into acquire after a front-end relock" : "acquire entry")
+                   : "converge entry";
+            delay = real'(entry_symbol[i] * 1152 + entry_sample[i] - entry_stamp[i]) - entry_position[i];
+            if (!line_of(entry_sample[i], line) || !channel_position(entry_carrier[i], line, channel)
+                    || entry_stamp[i] < 0) begin
+                if (entry_kind[i] == ENTRY_START || entry_relock[i])
+                    untold++;
+                $display("carrier %0d %s at sample %0d: P %0.3f, no stimulus line or record to compare with",
+                         entry_carrier[i], kind, entry_sample[i], entry_position[i]);
+                continue;
+            end
+            channel_delay = real'(entry_symbol[i] * 1152 + entry_sample[i] - entry_stamp[i]) - channel;
+            error = entry_position[i] - channel;
+            $display("carrier %0d %s at sample %0d (line %0d): P %0.3f, channel %0.3f, difference %0.3f samples; delay %0.3f, channel %0.3f, record %0d stamped %0d",
+                     entry_carrier[i], kind, entry_sample[i], line, entry_position[i], channel, error, delay,
+                     channel_delay, entry_symbol[i], entry_stamp[i]);
+            if (entry_kind[i] == ENTRY_START) begin
+                starts++;
+                if (delay - entry_written[i] < 1.0e-6 && entry_written[i] - delay < 1.0e-6)
+                    starts_exact++;
+                if (error > start_worst || -error > start_worst)
+                    start_worst = error < 0.0 ? -error : error;
+            end
+            if (entry_relock[i]) begin
+                reentries++;
+                if (error <= anchor_tolerance && -error <= anchor_tolerance)
+                    reentries_within++;
+                if (error > worst || -error > worst)
+                    worst = error < 0.0 ? -error : error;
+            end
+        end
+        report("delay at every start equals CAR_DELAY, from the probed P, lead sample and record",
+               starts > 0 && starts_exact == starts && untold == 0,
+               $sformatf("%0d of %0d starts, %0d entries without a line or record, P at most %0.3f samples from the channel at a start",
+                         starts_exact, starts, untold, start_worst));
+        if (anchor_tolerance >= 0.0)
+            report($sformatf("predicted position at every re-entry after a front-end relock within %0.1f samples of the channel",
+                             anchor_tolerance),
+                   reentries > 0 && reentries_within == reentries,
+                   $sformatf("%0d of %0d re-entries within, largest difference %0.3f samples", reentries_within,
+                             reentries, worst));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1896,6 +2105,8 @@ module tb_top #(
 
     int pll_f_loss = 0;
     int selects_forced = 0;
+    real lo_ppm = 0.0, asic_ppm = 0.0;
+    bit  outage_fe_time = 1'b0;
 
 `ifndef GATE_LEVEL
     always @(posedge dut.u_clocks.force_mux)
@@ -1929,6 +2140,10 @@ module tb_top #(
         memory.trace_on = first_transfer;
 `endif
         void'($value$plusargs("stuck_line=%d", stuck_line));
+        keep_delay = $test$plusargs("keep_delay");
+`ifndef GATE_LEVEL
+        void'($value$plusargs("anchor=%f", anchor_tolerance));
+`endif
         void'($value$plusargs("rx_loss_limit=%d", rx_loss_limit));
 `ifndef GATE_LEVEL
         map_fault = $test$plusargs("map_fault");
@@ -1981,6 +2196,17 @@ module tb_top #(
         asic.offset_ppm  = fe_ppm + 10.0 * uniform();
         asic.drift_ppm   = 5.0;
         asic.phase       = 3.14159 * (uniform() + 1.0);
+        // +lo_ppm and +asic_ppm set the mean rate of the oscillator and of
+        // the index bus against the front end, and keep the seed's wander.
+        // With +lo_ppm an outage lasts its lines in front-end periods, so
+        // that the stimulus resumes where the front end's own clock would be
+        // and the slots alone run at the oscillator's rate.
+        if ($value$plusargs("lo_ppm=%f", lo_ppm)) begin
+            osc_offset_ppm = (1.0 + lo_ppm * 1.0e-6) * (1.0 + fe_ppm * 1.0e-6) * 1.0e6 - 1.0e6;
+            outage_fe_time = 1'b1;
+        end
+        if ($value$plusargs("asic_ppm=%f", asic_ppm))
+            asic.offset_ppm = (1.0 + asic_ppm * 1.0e-6) * (1.0 + fe_ppm * 1.0e-6) * 1.0e6 - 1.0e6;
         meter_clocks();
         if ($value$plusargs("clock_fault=%f", clock_fault_ppm)) begin
             $display("clock fault: every clock %0.3f ppm off the value its meter is given", clock_fault_ppm);
@@ -2010,6 +2236,7 @@ module tb_top #(
         report("host port reads the design identifier", id == 32'h4759_4131, $sformatf("%h", id));
 
         host_writes(1'b1);
+        setup_written = 1'b1;
 `ifndef GATE_LEVEL
         // SCRATCH holds a value before any reset, so that the first read after
         // a mem reset must show its reset value and any other its value
@@ -2043,7 +2270,18 @@ module tb_top #(
                     front_end.running = 1'b0;
                     loss_sent.push_back(front_end.sent);
                     front_end.stimulus_next = outage_to[i];
-                    #(real'(outage_to[i] - outage_from[i]) * SAMPLE_NS);
+                    if (outage_fe_time) begin
+                        realtime resume_at;
+                        int      last_line;
+                        #(SAMPLE_NS);
+                        last_line = front_end.sent_line[front_end.sent - 1];
+                        resume_at = front_end.sent_at[front_end.sent - 1] + real'(outage_to[i] - last_line)
+                                    * SAMPLE_NS / (1.0 + front_end.offset_ppm * 1.0e-6);
+                        $display("%0t: front end stopped after line %0d, resumes at line %0d at %0.3f us",
+                                 $realtime, last_line, outage_to[i], resume_at / 1000.0);
+                        #(resume_at - $realtime);
+                    end else
+                        #(real'(outage_to[i] - outage_from[i]) * SAMPLE_NS);
                     front_end.running = 1'b1;
                 end
             end
@@ -2297,7 +2535,11 @@ module tb_top #(
         if (near_start >= 0)
             report("enable lands within five samples after a record stamp", near_starts > 0,
                    $sformatf("carrier %0d, %0d of %0d enables", near_start, near_starts, near_starts + near_misses));
+        if (anchor_tolerance >= 0.0 || keep_delay)
+            report_positions();
 `endif
+        if (keep_delay)
+            report("no CAR_DELAY write after the set-up", delay_rewrites == 0, $sformatf("%0d written", delay_rewrites));
         if (trace_file != 0)
             $fclose(trace_file);
         $fdisplay(log_file, "end %0d %0d", passed, failed);
