@@ -166,6 +166,23 @@ public:
             step();
     }
 
+    // Slots without receive samples, fast-forwarded. The generator draws no
+    // symbol of the span except its last round trip and a guard, whose
+    // records reach the canceller, because the echo of the next receive
+    // sample comes from them.
+    void skip(int64_t slots) {
+        const gy::ChannelConfig& ch = generator_->config();
+        const int64_t guard = std::min(slots, (int64_t(ch.round_trip * ch.sample_rate) / gy::kSymbol + 16) * gy::kSymbol);
+        canceller_.skip(slots - guard);
+        generator_->skip(slots - guard, nullptr);
+        records_.clear();
+        generator_->skip(guard, &records_);
+        for (auto& r : records_)
+            if (!on_record || on_record(r))
+                canceller_.add_record(r);
+        canceller_.skip(guard);
+    }
+
     // Runs until the carrier reaches `mode` or `limit` samples pass
     bool run_until(gy::Mode mode, int64_t limit) {
         for (int64_t i = 0; i < limit; ++i) {
