@@ -121,20 +121,23 @@ int main(int argc, char** argv) {
     Tally tally("dr11_frontend_anchor");
     tally.note("REACQ_RATE at its reset value (10 ns/s), no host write after the enable");
 
-    // Worst corners of the specification's assumed figures, the delay rate
-    // moving the echo away from P in both directions
+    // Corners of the specification's assumed figures, the delay rate moving
+    // the echo away from P in both directions. The long run adds the
+    // oscillator 70 ppm from the front end, beyond the assumed 50.
     std::vector<Case> cases = {
-        {"fast_1s", 1.0, 20.0, 70.0, 1e-8},
-        {"slow_1s", 1.0, -20.0, -70.0, -1e-8},
-        {"fast_60s", 60.0, 20.0, 70.0, -1e-8},
-        {"slow_45min", 2700.0, -20.0, -70.0, 1e-8},
-        {"fast_45min", 2700.0, 20.0, 70.0, -1e-8},
+        {"fast_1s", 1.0, 20.0, 50.0, 1e-8},
+        {"slow_1s", 1.0, -20.0, -50.0, -1e-8},
+        {"fast_60s", 60.0, 20.0, 50.0, -1e-8},
+        {"slow_45min", 2700.0, -20.0, -50.0, 1e-8},
+        {"fast_45min", 2700.0, 20.0, 50.0, -1e-8},
     };
     if (opt.long_run) {
-        cases.push_back({"slow_60s", 60.0, -20.0, -70.0, 1e-8});
-        cases.push_back({"fast_10min", 600.0, 20.0, 70.0, 1e-8});
-        cases.push_back({"slow_10min", 600.0, -20.0, -70.0, -1e-8});
-        cases.push_back({"mixed_45min", 2700.0, 20.0, -70.0, 1e-8});
+        cases.push_back({"slow_60s", 60.0, -20.0, -50.0, 1e-8});
+        cases.push_back({"fast_10min", 600.0, 20.0, 50.0, 1e-8});
+        cases.push_back({"slow_10min", 600.0, -20.0, -50.0, -1e-8});
+        cases.push_back({"mixed_45min", 2700.0, 20.0, -50.0, 1e-8});
+        cases.push_back({"beyond_1s", 1.0, 20.0, 70.0, -1e-8});
+        cases.push_back({"beyond_45min", 2700.0, -20.0, -70.0, -1e-8});
     }
 
     // --break swaps the rules, so the anchored runs take release 1.0's rule
