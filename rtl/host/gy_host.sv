@@ -87,6 +87,7 @@ module gy_host
     output logic [23:0]  cfg_t_enter,
     output logic [23:0]  cfg_t_exit,
     output logic [63:0]  cfg_n_timeout,
+    output logic [127:0] cfg_delay_age,
 
     output logic         global_update,
     output logic [31:0]  global_stamp,
@@ -307,8 +308,8 @@ module gy_host
     // ========================================================================
 
     // ---- configuration transfer --------------------------------------------
-    // An owed carrier's nine words are copied from the readback memory into
-    // its slot of a dual-clock block RAM. A request then crosses, with the
+    // An owed carrier's nine words and the age of its CAR_DELAY are copied
+    // from the register file into its slot of a dual-clock block RAM. A request then crosses, with the
     // carrier and restart flag held, and the proc side reads the slot, takes
     // the set at a sample tick and acknowledges. No slot is written until the
     // acknowledge has fallen, so the two sides never meet on one address. A
@@ -383,7 +384,7 @@ module gy_host
     assign stream_free = !transfer_request && !acknowledge_sync[1];
 
     // ---- set assembly in proc ------------------------------------------------
-    // The slot is read word by word, words 0 to 7 are staged, and word 8 is
+    // The slot is read word by word, words 0 to 8 are staged, and word 9 is
     // read again until a sample tick, where the whole set is taken at once.
     logic        set_taking, set_restart, set_apply;
     logic [1:0]  set_carrier;
@@ -480,6 +481,7 @@ module gy_host
         assign cfg_t_enter[c*6 +: 6]      = value[4'(CAR_THRESH)][5:0];
         assign cfg_t_exit[c*6 +: 6]       = value[4'(CAR_THRESH)][13:8];
         assign cfg_n_timeout[c*16 +: 16]  = value[4'(CAR_THRESH)][31:16];
+        assign cfg_delay_age[c*32 +: 32]  = value[CONFIG_AGE];
     end
 
     logic        global_arrive;

@@ -49,8 +49,11 @@ package gy_host_pkg;
     localparam logic [4:0] CAR_ACQ_OFFSET = 5'h14;
     localparam logic [4:0] CAR_ACQ_STEPS  = 5'h15;
     localparam logic [4:0] CAR_RESTARTS   = 5'h16;
+    localparam logic [4:0] CAR_DELAY_AGE  = 5'h17;
 
-    localparam int CONFIG_WORDS = 9;
+    // Nine control words and the age of CAR_DELAY
+    localparam int CONFIG_WORDS = 10;
+    localparam int CONFIG_AGE   = 9;
     localparam int STATUS_WORDS = 8;
 
     // ---- fault bits --------------------------------------------------------
@@ -68,6 +71,10 @@ package gy_host_pkg;
     localparam int COUNTERS        = 11;
     localparam int COUNTER_STEPS   = 3;
     localparam int COUNTER_RESTART = 7;
+
+    // ---- age of CAR_DELAY --------------------------------------------------
+    // One unit is 2^16 nominal sample periods, 5 x 2^16 mem cycles.
+    localparam int AGE_PRESCALE = 327680;
 
     /* verilator lint_on UNUSEDPARAM */
 

@@ -155,10 +155,12 @@ module gy_host_regs
 
     // The configuration stream reads the memory in every cycle that the host
     // neither reads it nor writes, so it never meets a write to its address.
-    logic [7:0] mirror_read_index;
-    logic       count_read;
-    logic [3:0] count_pick;
-    logic [7:0] count_address;
+    logic [7:0]  mirror_read_index;
+    logic        config_age_pick;
+    logic [31:0] config_age;
+    logic        count_read;
+    logic [3:0]  count_pick;
+    logic [7:0]  count_address;
 
     assign config_granted    = config_read && ready && !read_pending && !write_valid && !count_read;
     logic [2:0] host_region;
@@ -177,7 +179,7 @@ module gy_host_regs
                              : (host_status && status_upper[host_carrier])
                                               ? {STATUS_BANK, host_carrier, 3'(read_address[4:0] + 5'd6)}
                                               : {host_region, read_address[4:0]};
-    assign config_data       = mirror_read;
+    assign config_data       = config_age_pick ? config_age : mirror_read;
 
     always_ff @(posedge clk) begin
         if (mirror_write)
@@ -273,6 +275,39 @@ module gy_host_regs
     end
 
     assign carrier_enabled = enabled;
+
+    // ---- age of CAR_DELAY --------------------------------------------------
+    // Every carrier counts from its last CAR_DELAY write on one shared
+    // prescaler, so the first unit after a write is short by up to a unit.
+    // The set copied for transfer takes the age as its last word, in place
+    // of the word that the readback memory holds at that offset.
+    logic [18:0]      age_prescale;
+    logic             age_tick;
+    logic [3:0][31:0] age;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            age_prescale <= '0;
+            age_tick     <= 1'b0;
+        end else begin
+            age_tick     <= age_prescale == 19'(AGE_PRESCALE - 1);
+            age_prescale <= (age_prescale == 19'(AGE_PRESCALE - 1)) ? '0 : age_prescale + 19'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 4; c++) begin
+            if (rst || GOLDEN || (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c)))
+                age[c] <= '0;
+            else if (age_tick && !(&age[c]))
+                age[c] <= age[c] + 32'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        config_age_pick <= config_granted && config_offset == 4'(CONFIG_AGE);
+        config_age      <= age[config_carrier];
+    end
     assign cancelling      = status_arrived & {4{arrived_mode == 2'd3}};
 
     // ---- loss tracking -----------------------------------------------------
@@ -540,7 +575,7 @@ module gy_host_regs
                 default:           global_value <= '0;
             endcase
             if (read_region != 3'd0)
-                global_value <= '0;
+                global_value <= (read_carrier && read_offset == CAR_DELAY_AGE) ? age[read_region[1:0] - 2'd1] : '0;
         end
 
         if (select_pending)
