@@ -29,8 +29,10 @@ module carrier #(
   input  logic [31:0] cfg_loop,
   input  logic [31:0] cfg_sequence,
   input  logic [31:0] cfg_thresh,
+  input  logic [31:0] cfg_delay_age,
   output logic        cfg_applied,
   output logic [31:0] cfg_applied_sample,
+  output logic [31:0] cfg_applied_age,
   output logic        write_taken,
   output logic [31:0] write_sample,
   output logic        restarted,
@@ -59,6 +61,7 @@ module carrier #(
   output logic        converge_entry,
   output logic        acquire_entry,
   output logic        reacquire_entry,
+  output logic        start_entry,
   output logic [1:0]  tap_rx_sign,
 
   // index prefetch
@@ -107,9 +110,8 @@ module carrier #(
     logic [31:0] loop;
     logic [31:0] schedule;
     logic [31:0] thresh;
+    logic [31:0] delay_age;
   } registers_t;
-
-
 
   registers_t  shadow;
   // The delay of the applied set is read as its quotient and remainder.
@@ -144,7 +146,7 @@ module carrier #(
   assign host = {cfg_control & 32'h0000_FF03, cfg_delay & 32'h00FF_FFFF,
                  cfg_delay_frac & 32'h0000_FFFF, cfg_rho_init, cfg_freq_init,
                  cfg_gain_init, cfg_loop, cfg_sequence & 32'h0FFF_0FFF,
-                 cfg_thresh & 32'hFFFF_3F3F};
+                 cfg_thresh & 32'hFFFF_3F3F, cfg_delay_age};
 
   divmod1152 delay_divider (
     .clk       (clk_proc),
@@ -243,6 +245,8 @@ module carrier #(
       $error("carrier: reset of %0d cycles, five needed to load the registers", reset_cycles);
   end
 `endif
+
+  assign cfg_applied_age = applied.delay_age;
 
   // ---- replica path ---------------------------------------------------------------------
   logic        win_valid;
@@ -356,6 +360,7 @@ module carrier #(
     .converge_entry        (converge_entry),
     .acquire_entry         (acquire_entry),
     .reacquire_entry       (reacquire_entry),
+    .start_entry           (start_entry),
     .status_mode           (mode),
     .status_position       (position),
     .status_rho            (rho),

@@ -15,11 +15,15 @@ module gy_corr #(
   input  logic [3:0]      bnd_built,
   input  logic [3:0]      acquire_entry,
   input  logic [3:0]      reacquire_entry,
+  input  logic [3:0]      start_entry,
   input  logic [3:0][1:0] rx_sign,
   input  logic [3:0][1:0] ref_sign,
   input  logic            fault_index,
   input  logic            fault_frontend,
   input  logic [31:0]     reacq_rate,
+  input  logic [3:0]      set_applied,
+  input  logic [3:0][31:0] set_stamp,
+  input  logic [3:0][31:0] set_delay_age,
 
   output logic [3:0]      acq_result_valid,
   output logic            acq_detected,
@@ -55,6 +59,7 @@ module gy_corr #(
   logic [3:0]      step_built;
   logic [3:0]      step_entry;
   logic [3:0]      step_reentry;
+  logic [3:0]      step_start;
   logic [1:0]      step_rx;
   logic [1:0]      step_ref;
   logic [1:0]      owner_step;
@@ -69,6 +74,7 @@ module gy_corr #(
       step_bnd      <= '0;
       step_entry    <= '0;
       step_reentry  <= '0;
+      step_start    <= '0;
       step_mode     <= '0;
       step_rise     <= 1'b0;
       step_fall     <= 1'b0;
@@ -80,6 +86,7 @@ module gy_corr #(
         step_bnd      <= bnd_valid;
         step_entry    <= acquire_entry;
         step_reentry  <= acquire_entry & reacquire_entry;
+        step_start    <= acquire_entry & start_entry;
         step_mode     <= car_mode;
         step_rise     <= (fault_index && !index_prev) || (fault_frontend && !frontend_prev);
         step_fall     <= (!fault_index && index_prev) || (!fault_frontend && frontend_prev);
@@ -103,10 +110,15 @@ module gy_corr #(
   // A carrier's outage runs from the first loss while it was running to the
   // last return, counted in sample slots. The start is kept while the carrier
   // stays in pass-through, so a second loss before its restart extends it.
+  // A start from the records spans from the origin of its CAR_DELAY to the
+  // start sample instead, and a timeout spans nothing.
   logic [47:0]      slot_count;
   logic [47:0]      last_return;
   logic [3:0]       held;
   logic [3:0][47:0] fault_from;
+  logic [3:0][47:0] span_from;
+  logic [3:0][47:0] span_to;
+  logic [3:0][47:0] origin;
   logic [3:0]       bound_pending;
   logic [3:0][22:0] bound;
   logic             bound_active;
@@ -117,6 +129,7 @@ module gy_corr #(
   logic [1:0]       bound_next;
   logic [5:0]       bound_bit;
   logic [47:0]      bound_loss;
+  logic [47:0]      bound_end;
   logic             bound_return_bit;
   logic             bound_loss_bit;
 
@@ -125,6 +138,45 @@ module gy_corr #(
       slot_count <= '0;
     else if (sample_strobe)
       slot_count <= slot_count + 1'b1;
+  end
+
+  // ---- origin of CAR_DELAY -----------------------------------------------------
+  // The sample index of each strobe is extended to 48 bits. A set applied at
+  // sample s with age A gives its carrier the origin s - 2^16 A, where the
+  // stamp, a few samples from the strobe's index, takes its upper bits, one
+  // more or less where their bit 31 differ. A carrier holds the stamp and
+  // the age until its next set, so they are read a cycle after the pulse,
+  // still a cycle ahead of the step that may take a start of that sample.
+  logic [47:0] strobe_sample;
+  logic [3:0]  origin_take;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      strobe_sample <= '0;
+    else if (sample_strobe)
+      strobe_sample <= {strobe_sample[47:32] + 16'(sample_index < strobe_sample[31:0]), sample_index};
+  end
+
+  always_ff @(posedge clk)
+    origin_take <= rst ? '0 : set_applied;
+
+  for (genvar c = 0; c < 4; c++) begin : g_origin
+    logic [15:0] upper;
+
+    always_comb begin
+      if (set_stamp[c][31] && !strobe_sample[31])
+        upper = strobe_sample[47:32] - 16'd1;
+      else if (!set_stamp[c][31] && strobe_sample[31])
+        upper = strobe_sample[47:32] + 16'd1;
+      else
+        upper = strobe_sample[47:32];
+    end
+
+    always_ff @(posedge clk)
+      if (rst)
+        origin[c] <= '0;
+      else if (origin_take[c])
+        origin[c] <= {{upper, set_stamp[c][31:16]} - set_delay_age[c], set_stamp[c][15:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -153,10 +205,11 @@ module gy_corr #(
   end
 
   assign bound_start = !bound_active && bound_pending != 0;
-  assign bound_loss  = fault_from[bound_carrier];
+  assign bound_loss  = span_from[bound_carrier];
+  assign bound_end   = span_to[bound_carrier];
 
   always_ff @(posedge clk) begin
-    bound_return_bit <= last_return[bound_bit];
+    bound_return_bit <= bound_end[bound_bit];
     bound_loss_bit   <= bound_loss[bound_bit];
   end
 
@@ -191,12 +244,26 @@ module gy_corr #(
       if (step) begin
         for (int c = 0; c < 4; c++) begin
           if (step_entry[c])
-            bound[c] <= '0;
-          if (step_reentry[c])
+            bound[c] <= 23'd511;
+          if (step_reentry[c] || step_start[c])
             bound_pending[c] <= 1'b1;
         end
       end
     end
+  end
+
+  // The entry of a step belongs to lead sample m + 4, with m the index of
+  // the strobe before it.
+  always_ff @(posedge clk) begin
+    if (step)
+      for (int c = 0; c < 4; c++)
+        if (step_start[c]) begin
+          span_from[c] <= origin[c];
+          span_to[c]   <= strobe_sample + 48'd4;
+        end else if (step_reentry[c]) begin
+          span_from[c] <= fault_from[c];
+          span_to[c]   <= last_return;
+        end
   end
 
   // The rate is copied only while no bound is owed, so that every entry uses
@@ -210,7 +277,7 @@ module gy_corr #(
     end else begin
       rate_taken <= 1'b0;
       if (sample_strobe && reacq_rate != rate_value && bound_pending == 0
-          && !bound_active && (acquire_entry & reacquire_entry) == 0) begin
+          && !bound_active && (acquire_entry & (reacquire_entry | start_entry)) == 0) begin
         rate_value  <= reacq_rate;
         rate_taken  <= 1'b1;
         rate_sample <= sample_index + 32'd5;

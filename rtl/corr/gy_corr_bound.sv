@@ -1,5 +1,5 @@
 // ============================================================================
-// gy_corr_bound.sv : outward search bound from the outage, serial
+// gy_corr_bound.sv : outward search bound from a span, serial
 // ============================================================================
 module gy_corr_bound (
   input  logic        clk,
@@ -13,7 +13,7 @@ module gy_corr_bound (
   output logic [22:0] bound
 );
 
-  // The outage, return less loss modulo 2^48, is formed one bit a cycle from
+  // The span, return less loss modulo 2^48, is formed one bit a cycle from
   // the LSB and multiplies the rate as it comes, so only the upper 32 bits of
   // the product need an adder. Bits 47:40 of the product are the last eight
   // to leave that adder. The stamp bits arrive a cycle after their index,
@@ -64,7 +64,11 @@ module gy_corr_bound (
     end
   end
 
-  // B above 2^23 - 1 allows every offset up to the cap, so it saturates there.
-  assign bound = (upper[31:15] != 0) ? 23'h7FFFFF : {upper[14:0], lower};
+  // The lag window's own reach of 511 samples is added to every bound. B
+  // above 2^23 - 1 allows every offset up to the cap, so it saturates there.
+  logic [23:0] reach;
+
+  assign reach = {1'b0, upper[14:0], lower} + 24'd511;
+  assign bound = (upper[31:15] != 0 || reach[23]) ? 23'h7FFFFF : reach[22:0];
 
 endmodule

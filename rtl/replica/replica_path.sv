@@ -86,6 +86,7 @@ module replica_path #(
   output logic        converge_entry,
   output logic        acquire_entry,
   output logic        reacquire_entry,
+  output logic        start_entry,
 
   output logic [1:0]  status_mode,
   output logic [23:0] status_position,
@@ -289,6 +290,7 @@ module replica_path #(
     .converge_entry  (converge_entry),
     .acquire_entry   (acquire_entry),
     .reacquire_entry (reacquire_entry),
+    .start_entry     (start_entry),
     .upd_late        (upd_late),
     .upd_overrun     (upd_overrun),
     .stamp_range     (stamp_range)

@@ -67,6 +67,7 @@ module replica_position (
   output logic        converge_entry,
   output logic        acquire_entry,
   output logic        reacquire_entry,
+  output logic        start_entry,
 
   output logic        upd_late,
   output logic        upd_overrun,
@@ -158,6 +159,27 @@ module replica_position (
     end
   end
 
+  // ---- held delay and anchor ------------------------------------------------------
+  // The held delay is the start delay that would give the current position
+  // from the latest record, kept modulo 8,192 symbols like the delay buffer.
+  // A running carrier only ever starts through the anchor, so the start
+  // adder takes the held delay whenever it runs.
+  logic [13:0] held_quot;
+  logic [10:0] held_rem;
+  logic [15:0] held_frac;
+  logic        hold_take;
+  logic [11:0] hold_rem_diff;
+  logic [13:0] hold_quot_diff;
+  logic [15:0] hold_frac_next;
+  logic        anchor_pending;
+  logic        anchor_ready;
+  logic        anchor_arm;
+  logic [13:0] delay_quot;
+  logic [10:0] delay_rem;
+
+  assign delay_quot = running ? held_quot : cfg_delay_quot;
+  assign delay_rem  = running ? held_rem : cfg_delay_rem;
+
   // ---- d1: whole samples, start candidate ------------------------------------------
   logic [10:0] adv_offset;
   logic        adv_wrap;
@@ -180,12 +202,16 @@ module replica_position (
 
       // the quotient less one, which the carry of the remainder restores
       if (stamp_taken) begin
-        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, cfg_delay_rem};
-        start_quot_less <= ~{2'b00, cfg_delay_quot};
+        start_rem_raw   <= {1'b0, stamp_age[10:0]} - {1'b0, delay_rem};
+        start_quot_less <= ~{2'b00, delay_quot};
       end else begin
-        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, cfg_delay_rem};
-        start_quot_less <= elapsed_quot + ~{2'b00, cfg_delay_quot};
+        start_rem_raw   <= {1'b0, elapsed_rem} - {1'b0, delay_rem};
+        start_quot_less <= elapsed_quot + ~{2'b00, delay_quot};
       end
+
+      // every condition of the anchor that holds from d1 to d3
+      anchor_ready <= anchor_pending && mode == PASS && fault_active && !rebase_due
+                      && (has_record || stamp_taken) && !index_lost && !fe_lost;
 
       // The base is the symbol of the latest stamp, and a carrier starts
       // only after one has arrived, so the base simply holds it.
@@ -254,7 +280,7 @@ module replica_position (
         jump_addend = {{16{rebase_addend[15]}}, rebase_addend};
         jump_carry  = adv_wrap;
         jump_offset <= adv_offset;
-      end else if (running) begin
+      end else if (running && !anchor_ready) begin
         jump_base   = symbol;
         jump_addend = {{17{lag_addend[14]}}, lag_addend};
         jump_carry  = past_symbol(sum[11:7]);
@@ -281,11 +307,14 @@ module replica_position (
 
       miss          = record_gap[7:0] - record_lag[7:0];
       rebase_addend <= -(record_lag + {{8{miss[7]}}, miss});
-      lag_jump_base <= running ? (stamp_taken && !return_wait ? record_gap : record_lag) + symbol[15:0]
-                               : start_base[15:0];
+      lag_jump_base <= (running && !anchor_ready) ? (stamp_taken && !return_wait ? record_gap : record_lag)
+                                                    + symbol[15:0]
+                                                  : start_base[15:0];
 
       back         = next_symbol[15:0] - return_symbol;
-      records_back <= !rebase_due && (!needs_records || (return_symbol_known && $signed(back) >= 0));
+      records_back <= !rebase_due && !anchor_pending
+                      && (!needs_records || (return_symbol_known && $signed(back) >= 0));
+      anchor_arm   <= running && fe_lost && !fe_lost_prev;
       count_plus   <= converge_count + 1'b1;
       fault_edge   <= (index_lost && !index_lost_prev) || (fe_lost && !fe_lost_prev);
     end
@@ -306,6 +335,7 @@ module replica_position (
   logic       enabled;
   logic       reenter;
   logic       lag_move;
+  logic       anchor;
   logic       to_cancel;
   logic       count_on;
   logic       timeout;
@@ -328,6 +358,7 @@ module replica_position (
   assign reenter       = enabled && current == PASS && (fault_edge || fault_active)
                          && !index_lost && !fe_lost && records_back;
   assign lag_move      = enabled && current == ACQUIRE && acq_ready && acq_found;
+  assign anchor        = enabled && anchor_ready;
   assign to_cancel     = enabled && current == CONVERGE && apply && step_mode == CANCEL;
   assign count_on      = enabled && current == CONVERGE && !(apply && step_mode == CANCEL)
                          && cfg_n_timeout != 0;
@@ -335,8 +366,8 @@ module replica_position (
   assign to_converge   = enabled && current == CANCEL
                          && ((apply && step_mode == CONVERGE) || !next_built_ok);
 
-  assign jump          = start || lag_move;
-  assign trace         = enabled && !lag_move;
+  assign jump          = start || lag_move || anchor;
+  assign trace         = enabled && !lag_move && !anchor;
   assign clear_pending = fault_stop || disabled || jump;
 
   always_comb begin
@@ -460,6 +491,8 @@ module replica_position (
     end else if (slot[3]) begin
       if (start)
         frac <= {cfg_delay_frac, 24'd0};
+      else if (anchor)
+        frac <= {held_frac, 24'd0};
       else if (apply)
         frac <= step_frac;
       else if (running)
@@ -489,12 +522,14 @@ module replica_position (
       converge_entry  <= 1'b0;
       acquire_entry   <= 1'b0;
       reacquire_entry <= 1'b0;
+      start_entry     <= 1'b0;
     end else begin
       bnd_valid       <= slot[3] && trace;
       build_req       <= slot[3] && build;
       converge_entry  <= slot[3] && ((start && cfg_skip_acq) || lag_move);
       acquire_entry   <= slot[3] && ((start && !cfg_skip_acq) || reenter || timeout);
       reacquire_entry <= slot[3] && reenter;
+      start_entry     <= slot[3] && start && !cfg_skip_acq;
       if (slot[3] && bnd_hit)
         bnd_symbol <= next_symbol;
       if (slot[3] && build)
@@ -585,6 +620,45 @@ module replica_position (
       needs_records <= 1'b1;
     else if (slot[0] && (converge_entry || acquire_entry))
       needs_records <= 1'b0;
+  end
+
+  // ---- anchor pending and held delay ---------------------------------------------------
+  // A carrier running at a front-end loss is anchored again on the records
+  // before it re-enters acquire mode, because its position ran on the local
+  // clock through the outage.
+  always_ff @(posedge clk) begin
+    if (rst)
+      anchor_pending <= 1'b0;
+    else if (slot[3] && (start || disabled || anchor))
+      anchor_pending <= 1'b0;
+    else if (slot[3] && anchor_arm)
+      anchor_pending <= 1'b1;
+  end
+
+  // The held delay follows the position of the sample before, read at d0
+  // and d1 while the position, the elapsed count and the base still hold
+  // it. The levels of that sample are the copies taken at its d3. An anchor
+  // reads the held delay only after a sample that did not update it.
+  always_ff @(posedge clk) begin
+    if (slot[0]) begin
+      hold_take      <= running && !fe_lost_prev && !index_lost_prev && !anchor_pending && !rebase_due
+                        && !(return_seen && !return_symbol_known);
+      hold_rem_diff  <= {1'b0, elapsed_rem} - {1'b0, offset} - 12'd1;
+      hold_quot_diff <= start_base[13:0] + elapsed_quot[13:0] - symbol[13:0];
+      hold_frac_next <= frac[39:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_quot <= '0;
+      held_rem  <= '0;
+      held_frac <= '0;
+    end else if (slot[1] && hold_take) begin
+      held_quot <= {1'b0, 13'(hold_quot_diff - 14'(hold_rem_diff[11]))};
+      held_rem  <= hold_rem_diff[11] ? 11'(hold_rem_diff + 12'(SYMBOL)) : hold_rem_diff[10:0];
+      held_frac <= hold_frac_next;
+    end
   end
 
   // ---- correlator result and entries --------------------------------------------------

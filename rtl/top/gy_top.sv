@@ -290,7 +290,7 @@ module gy_top #(
     logic [127:0] status_b_avg, status_a_avg, status_freq, status_rho, status_pin, status_pres;
     logic [95:0]  status_position;
     logic [3:0]   cfg_update, cfg_restart, cfg_enable, cfg_skip_acquisition;
-    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop;
+    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop, cfg_delay_age;
     logic [31:0]  cfg_window;
     logic [95:0]  cfg_delay;
     logic [63:0]  cfg_delay_frac, cfg_n_timeout;
@@ -380,6 +380,7 @@ module gy_top #(
         .cfg_t_enter           (cfg_t_enter),
         .cfg_t_exit            (cfg_t_exit),
         .cfg_n_timeout         (cfg_n_timeout),
+        .cfg_delay_age         (cfg_delay_age),
         .global_update         (global_update),
         .global_stamp          (global_stamp),
         .reacq_rate            (reacq_rate),
@@ -410,7 +411,9 @@ module gy_top #(
 
     // Correlator links, status at the lead stage and signs at the subtractor
     logic [CARRIERS-1:0][1:0]  car_mode, rx_sign, ref_sign;
-    logic [CARRIERS-1:0]       bnd_valid, bnd_built, acquire_entry, reacquire_entry;
+    logic [CARRIERS-1:0]       bnd_valid, bnd_built, acquire_entry, reacquire_entry, start_entry;
+    logic [CARRIERS-1:0]       set_applied;
+    logic [CARRIERS-1:0][31:0] set_applied_sample, set_applied_age;
     logic [CARRIERS-1:0]       acq_result_valid;
     logic                      acq_detected;
     logic [22:0]               acq_lag;
@@ -485,8 +488,10 @@ module gy_top #(
             .cfg_loop           (cfg_loop[32*c +: 32]),
             .cfg_sequence       (seq_word),
             .cfg_thresh         (thresh),
-            .cfg_applied        (),
-            .cfg_applied_sample (),
+            .cfg_delay_age      (cfg_delay_age[32*c +: 32]),
+            .cfg_applied        (set_applied[c]),
+            .cfg_applied_sample (set_applied_sample[c]),
+            .cfg_applied_age    (set_applied_age[c]),
             .status_update      (status_update),
             .status_car_status  (status_car_status),
             .status_supp_b      (status_supp_b),
@@ -509,6 +514,7 @@ module gy_top #(
             .converge_entry     (),
             .acquire_entry      (acquire_entry[c]),
             .reacquire_entry    (reacquire_entry[c]),
+            .start_entry        (start_entry[c]),
             .tap_rx_sign        (rx_sign[c]),
             .pf_req             (pf_req[c]),
             .pf_symbol          (pf_symbol[32*c +: 32]),
@@ -594,11 +600,15 @@ module gy_top #(
             .bnd_built        (bnd_built),
             .acquire_entry    (acquire_entry),
             .reacquire_entry  (reacquire_entry),
+            .start_entry      (start_entry),
             .rx_sign          (rx_sign),
             .ref_sign         (ref_sign),
             .fault_index      (fault_pass),
             .fault_frontend   (fe_lost_proc),
             .reacq_rate       (reacq_rate),
+            .set_applied      (set_applied),
+            .set_stamp        (set_applied_sample),
+            .set_delay_age    (set_applied_age),
             .acq_result_valid (acq_result_valid),
             .acq_detected     (acq_detected),
             .acq_lag          (acq_lag),

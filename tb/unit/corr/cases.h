@@ -677,9 +677,9 @@ inline std::vector<Case> all_cases() {
     }
     for (int wider = 0; wider < 2; ++wider) {
         Case c;
-        c.name = wider ? "search with B = 512 from an outage of 131,073" : "search with B = 511 from an outage of 131,072";
+        c.name = wider ? "search with B = 512 from an outage of 257" : "search with B = 511 from an outage of 256";
         c.plans = {unrelated_plan(175, 0), unrelated_plan(176, 0), unrelated_plan(177, 0), echo_plan(178, 1024 + 20, 99)};
-        const int64_t outage = 131072 + wider;
+        const int64_t outage = 256 + wider;
         const int64_t restart = 100 + outage + 1000;
         c.actions = {{0, Act::kRate, 0, kFastRate}, {100, Act::kFault, 1, outage}, {restart, Act::kEnter, 3, 1}};
         c.samples = restart + 2 * kStep;

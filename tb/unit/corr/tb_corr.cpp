@@ -128,7 +128,7 @@ Timeline run_reference(const Case& c, Reference& ref) {
         for (const Action& a : now) {
             const int k = a.carrier;
             if (a.act == Act::kEnter && !lost) {
-                int64_t bound = 0;
+                int64_t bound = search_bound(0, 0);
                 if (a.value == 1 && fault_start[size_t(k)] >= 0)
                     bound = search_bound(fault_end[size_t(k)] - fault_start[size_t(k)], t.rate[size_t(n)]);
                 status[size_t(k)].entry = true;
@@ -221,6 +221,9 @@ Observed run_unit(const Case& c, const Timeline& t) {
     top->rst = 1;
     top->sample_strobe = 0;
     top->reacq_rate = kReacqRate;
+    // Starts are driven as timeouts, with no set and so no origin.
+    top->start_entry = 0;
+    top->set_applied = 0;
     top->eval();
     for (int k = 0; k < 8; ++k) {
         top->clk = 1;
