@@ -2192,9 +2192,13 @@ model-tests                Units against double precision, tracker convergence,
                            the swinging-error estimate, the watchdog restart
                            of section 10.4, index-bus losses of 302 and
                            8,400 symbols whose records are numbered short
-                           (section 10.3), and a carrier start after a
+                           (section 10.3), a carrier start after a
                            processing reset whose first record comes before
-                           the resent set (section 10.2)
+                           the resent set (section 10.2), front-end outages of
+                           1 s to 45 minutes at the corners of section 16
+                           with release 1.0's rule shown to miss, and starts
+                           10 and 43 minutes after ranging with and without
+                           the age of CAR_DELAY (sections 10.3 and 10.5)
 unit-tb-fft                Both transforms against the model, every output, at
                            every input rate, with resets
 unit-tb-fft-spectrum       The replica IFFT as built against the model on
@@ -2277,13 +2281,19 @@ top-tb                     Every output sample, replica tap and window of four
                            returns to cancel mode, carriers acquired through
                            the correlator from the records, every correlator
                            result that a carrier takes, and the CAR_ACQ words
-                           and CORR_OWNER against the model, on 18 clock seeds
+                           and CORR_OWNER against the model, a start 17 ms
+                           after a CAR_DELAY write 2,200 samples off that
+                           reacquires through the age of CAR_DELAY, on 16
+                           clock seeds
 top-replay-log-test        An unknown key, an unknown correlator word and a
                            non-hex record byte, each planted in a short run's
                            log and each failing the replay's log check
 top-tb-frontend            Front-end outages through running carriers, which
                            restart through the correlator, one with the outward
-                           search and one with PLL_F stopped
+                           search, one with PLL_F stopped, and one with the
+                           oscillator 200 ppm from the front end in which P at
+                           every re-entry lies within 4 samples of the
+                           channel's (17.2.2)
 top-golden                 Golden image at the pins through two outages on three
                            clock seeds, PLL_F stopped in the second: every
                            sample at the field latency, zero output in
@@ -2314,8 +2324,9 @@ signoff-checks             (full) Hold of every clock and timed crossing, the
                            loads of each edge clock and every cross-clock path
                            against its row of 12.4, in the routed delays of
                            each seed (17.2.1)
-top-tb-long                (full) Longer top-level runs and more seeds, and an
-                           index-bus loss of 302.5 ms (5,252 symbols)
+top-tb-long                (full) Longer top-level runs and more seeds, an
+                           index-bus loss of 302.5 ms (5,252 symbols), and the
+                           front-end anchor case at -300 ppm
 top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
                            is given, failed by each of the three meters
 top-tb-entry-break         (full) A tracker copy that misses the watchdog
@@ -2415,6 +2426,35 @@ nextpnr gives the global clock networks, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF no
 delay, so the skew between clock networks contains only the routes into the
 global buffers and PLLs.
 
+17.2.2 Position after a front-end relock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front-end anchor cases of the top-level testbench run the oscillator a
+fixed offset from the front end and the index bus exactly at the case's 20
+ppm, so that the records and the echo in the stimulus agree, and an outage
+lasts its lines in front-end periods. The testbench probes P at every entry
+and compares it with the channel's position at the stimulus line of the same
+sample. At a start, T_j + n - n_j - P must equal CAR_DELAY less CAR_DELAY_FRAC
+exactly, which confirms the sample and record of the probe. At the re-entry
+after the relock the difference may reach the sum of the terms below, for an
+outage of 200,000 samples with the oscillator 200 ppm from the front end.
+
+=============================================  ==========
+Term                                           Samples
+=============================================  ==========
+Stamps of the two records (section 10.6)       2.0
+Drift within a symbol, 1,152 x (20 + 200) ppm  0.25
+Tracking error of P before the loss            0.5
+Wander of the front end and the index bus      0.2
+Delay change, 10 ns/s over 10 ms               0.002
+Sum                                            2.95
+=============================================  ==========
+
+The tolerance is 4 samples. The wander term is the largest phase that a sine
+of the testbench's amplitude and period can add over any interval, 5 ppm over
+2.3 ms and 3.9 ms. Release 1.0's rule is off by the oscillator's offset times
+the outage, 40 samples at 200 ppm and 60 at -300 ppm.
+
 17.3 Not yet covered
 --------------------
 
@@ -2442,5 +2482,10 @@ front-end loss is met with no sample to spare in every outage case. The fallback
 a failed field load needs a board and is not shown, and the flash image with
 the routed field bitstream waits for that bitstream.
 The held delay, the anchor and the origin of CAR_DELAY (sections 10.3 and
-10.5) are in the model, whose channel runs the slots of an outage on the local
-oscillator, but no model test or top-level case checks them yet.
+10.5) are checked by the model tests dr11_frontend_anchor and dr13_stale_delay
+and by the top-level cases frontend-anchor and stale-delay. The model tests
+fast-forward all but the last round trip of an outage or a wait, and they use
+the short round trip of the error budget. The top level simulates outages of
+200,000 samples and a start 17 ms after the write of CAR_DELAY, with the bound
+raised by the largest REACQ_RATE, and no top-level case restarts a carrier
+from a stale CAR_DELAY through a processing reset or the watchdog.
