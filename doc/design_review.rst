@@ -796,13 +796,16 @@ a front-end outage and on a start long after ranging are listed below.
        in holdover, and after a front-end loss reloads P from that delay and
        its last record before it re-enters acquire mode, whose bound is B =
        511 plus the outage times REACQ_RATE (specification 9.3, 10.3, 10.6).
-     - Open. The model follows the rule, its channel runs the outage's slots
-       on the local oscillator (lo_ppm), and the anchor can be turned off to
-       give release 1.0's rule. Model test dr11_frontend_anchor and the
-       top-level front-end-anchor case are to be written. A probe of the model
-       at 50 ppm, not kept as a test, left the anchored P 0.19 sample off after
-       a 1 s outage against 999.75 without the anchor, and 540.01 off after 45
-       minutes, found at lag -540 with B = 1,051.
+     - Covered. Model test dr11_frontend_anchor runs outages of 1 s, 60 s and
+       45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the
+       front end: the echo lies 0.18 to 540.03 samples from the anchored P,
+       inside the search, and every carrier returns to cancel mode, while
+       release 1.0's rule, asserted to miss, leaves it 1,000 to 2.7 million
+       samples off. The top-level cases frontend-anchor-s21 (top-tb-frontend,
+       +200 ppm) and frontend-anchor-low-s23 (top-tb-long, -300 ppm) hold P
+       at every re-entry within 1.06 samples of the channel against 4
+       allowed (specification 17.2.2), where the release 1.0 RTL is 38.5 to
+       39.0 samples off.
    * - DRR-13
      - High
      - The host ranges once. A processing reset or a watchdog restart 10
@@ -814,5 +817,10 @@ a front-end outage and on a start long after ranging are listed below.
        searches B = 511 plus the time since the write of CAR_DELAY times
        REACQ_RATE (specification 9.3, 10.5, 10.6, interface specification
        6.2).
-     - Open. The model takes the age word and its origin. Model test
-       dr13_stale_delay and the top-level stale-delay case are to be written.
+     - Covered. Model test dr13_stale_delay enables a carrier 10 minutes
+       after ranging at 270 ns/s (B 3,750, found at lag -3,240) and 43
+       minutes after at -10 ns/s (B 1,026, lag 516), and with the age word 0
+       the first start keeps B = 511 and stays in acquire mode. The top-level
+       case stale-delay-s22 (top-tb) starts 17 ms after a CAR_DELAY write
+       2,200 samples off and reacquires at O = +2,048, where the release 1.0
+       RTL never leaves acquire mode.

@@ -86,7 +86,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Started: recovery in the specification and the model only | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model, which passes model-tests 94 of 94 and model-vectors 189 of 189 at 76e9b90. The RTL and the tests of these rules are not written (known issue 18) |
+| Doppler-rate release | Started: recovery in the specification, the model and the RTL | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model and the RTL. With their tests, model-tests passes 114 of 114, model-vectors 204 of 204, top-tb 808 of 808 and top-tb-frontend 171 of 171 (`runs/recovery-tests`, known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -153,8 +153,8 @@ check shows it.
    result handed over but never taken is compared with the design's own
    result only, and CORR_OWNER with the model's once, at the end of a run.
 8. Outages of 45 minutes (B = 1,050 at the reset REACQ_RATE) are not simulated
-   at the top level; the model test dr6_reacquire and the correlator's unit
-   testbench show the bound. Of twelve faults planted in copies of the
+   at the top level; the model tests dr6_reacquire and dr11_frontend_anchor
+   and the correlator's unit testbench show the bound. Of twelve faults planted in copies of the
    correlator at de2cb58, the three that its unit testbench did not catch are
    equivalent. Two are proved so by yosys. The third adds receive-RAM writes
    that are always overwritten before the engine reads them, which rests on
@@ -225,15 +225,19 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
-18. The model follows the recovery rules of specification 9.3 and 10.3 to
-    10.6, and the replay and the full-length check read ten words from every
-    register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
-    top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
-    were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DRR-11 and DRR-13 are not
-    written (design review, section 6). A start from the records
-    more than 162.9 days after the last write of CAR_DELAY is not covered,
-    because CAR_DELAY_AGE saturates there (specification 10.6).
+18. The model and the RTL (0c5570f) follow the recovery rules of
+    specification 9.3 and 10.3 to 10.6, and the replay and the full-length
+    check read ten words from every register set. The model tests
+    dr11_frontend_anchor and dr13_stale_delay and the top-level cases
+    frontend-anchor and stale-delay check the rules (design review, section
+    6, `runs/recovery-tests`), and top-tb passed 808 of 808 with them.
+    top-tb-long, top-full and top-replay-log-test were not run with these
+    rules. The model tests fast-forward all but the last round trip of an
+    outage or wait and use the short round trip of the error budget, and the
+    top level simulates outages of 200,000 samples and a start 17 ms after
+    ranging only. A start from the records more than 162.9 days after the
+    last write of CAR_DELAY is not covered, because CAR_DELAY_AGE saturates
+    there (specification 10.6).
 
 ## Layout
 
