@@ -77,7 +77,8 @@ The start check of the probe failed 0 of 4 in the first run, because its
 reference added CAR_DELAY_FRAC instead of subtracting it. A copy of
 stale-delay-s22 with a CAR_DELAY write planted at line 100,000 and stopped at
 line 120,000 failed the check that CAR_DELAY is not written after the set-up
-(1 written), as it must. The copy was not committed. The re-entries of
+(1 written), as it must, beside three checks that a run stopped before its
+carrier starts cannot pass. The copy was not committed. The re-entries of
 the merged RTL leave P about one sample behind the channel in every
 carrier and at both offsets, inside the tolerance, and the cause was not
 analysed. stale-delay-s22 was lengthened to 560,000 samples after its single
