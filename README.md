@@ -230,9 +230,9 @@ check shows it.
     check read ten words from every register set. The model tests
     dr11_frontend_anchor and dr13_stale_delay and the top-level cases
     frontend-anchor and stale-delay check the rules (design review, section
-    6, `runs/recovery-tests`), and top-tb passed 808 of 808 with them.
-    top-tb-long, top-full and top-replay-log-test were not run with these
-    rules. The model tests fast-forward all but the last round trip of an
+    6, `runs/recovery-tests`), and top-tb passed 808 of 808 and
+    top-replay-log-test 5 of 5 with them. top-tb-long and top-full were not
+    run with these rules. The model tests fast-forward all but the last round trip of an
     outage or wait and use the short round trip of the error budget, and the
     top level simulates outages of 200,000 samples and a start 17 ms after
     ranging only. A start from the records more than 162.9 days after the

@@ -41,6 +41,7 @@ model of main. The merged runs take recmodel at 83454c2 and recrtl at
 | stale-delay-s22, 520,000 samples | merged | 40 passed, 0 failed: found at O = +2,048 on the fourth step | 236 s |
 | `make top-tb TOP_JOBS=3`, 20 cases, stale-delay-s22 at 560,000 samples | merged | 808 passed, 0 failed, no known miss; stale-delay-s22 40 passed, 56,307 samples in cancel mode | 767 s |
 | `make top-tb-frontend TOP_JOBS=3`, 4 cases | merged | 171 passed, 0 failed, no known miss; frontend-anchor-s21 largest difference 1.059 samples | 337 s |
+| `make top-replay-log-test` | merged | 5 passed, 0 failed | 18 s |
 | `make model-tests` | merged model | 114 passed, 0 failed in 13 programs | 153 s |
 | `make -j2 model-vectors` | merged model | 204 passed, 0 failed | 35 s |
 | dr11_frontend_anchor | merged model | 15 passed, 0 failed | 37 s |
