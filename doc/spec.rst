@@ -917,10 +917,23 @@ registers to its boundary decision. The correlator checks in simulation that a
 detected result moves the carrier at its first boundary n_b >= D and not
 before, and the top-level testbench compares every result that a carrier takes
 (n_b, n_c, D, O, i*, M(i*), T and the detection) with the model's. The bound B is formed bit-serially in 49
-cycles by rtl/corr/gy_corr_bound.sv when a carrier re-enters acquire mode, long
-before its first step ends. The correlator takes its copy of REACQ_RATE only
-while no bound is being formed, and the testbench stamps a write of REACQ_RATE
-at the sample at which that copy changes.
+cycles by rtl/corr/gy_corr_bound.sv when a carrier re-enters acquire mode or
+starts from the records, long before its first step ends, and a timeout takes
+B = 511 at once. The correlator keeps each carrier's origin of CAR_DELAY on 48
+bits. It takes the origin from the stamp and age of every set that the carrier
+applies, and copies it with the start sample at the entry, so a set applied
+while the bound is formed does not change that bound. The correlator takes its
+copy of REACQ_RATE only while no bound is being formed and no start or re-entry
+is signalled, and the testbench stamps a write of REACQ_RATE at the sample at
+which that copy changes.
+
+Note that the design takes the origin where the carrier applies the set,
+which is the set's stamp while the carrier is not running and its next
+boundary while it runs, up to 1,155 samples later than section 10.5 states.
+The top-level replay gives the model the sets at the same samples, so the two
+agree bit for bit. The start that follows a watchdog restart, whose set is
+applied at a boundary, therefore spans up to 1,155 samples less,
+which lowers B by at most one sample up to a REACQ_RATE of 270 ns/s.
 
 10 Records, events and faults
 =============================

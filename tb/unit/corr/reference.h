@@ -48,11 +48,8 @@ struct Result {
     int64_t lag() const { return offset + peak - gy::kLags / 2; }  // O + l
 };
 
-// B of specification 9.3 for a span in samples, with the lag window's reach
-inline int64_t search_bound(int64_t span, uint32_t rate) {
-    const int64_t grown = int64_t((unsigned __int128)(uint64_t(span) & ((uint64_t(1) << 48) - 1)) * rate >> gy::kFracBits);
-    return std::min<int64_t>(511 + grown, (int64_t(1) << 23) - 1);
-}
+// B of specification 9.3 for a span in samples, as the model forms it
+inline int64_t search_bound(int64_t span, uint32_t rate) { return gy::search_bound(uint64_t(span), rate); }
 
 // ---- reference -------------------------------------------------------------------
 // The result is due 16,384 samples after the sample that follows the last
