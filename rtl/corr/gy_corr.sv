@@ -22,7 +22,6 @@ module gy_corr #(
   input  logic            fault_frontend,
   input  logic [31:0]     reacq_rate,
   input  logic [3:0]      set_applied,
-  input  logic [3:0][31:0] set_stamp,
   input  logic [3:0][31:0] set_delay_age,
 
   output logic [3:0]      acq_result_valid,
@@ -116,9 +115,11 @@ module gy_corr #(
   logic [47:0]      last_return;
   logic [3:0]       held;
   logic [3:0][47:0] fault_from;
-  logic [3:0][47:0] span_from;
-  logic [3:0][47:0] span_to;
-  logic [3:0][47:0] origin;
+  logic [3:0][47:0] set_slot;
+  logic [3:0][31:0] set_age;
+  logic [3:0][47:0] start_slot;
+  logic [3:0]       start_span;
+  logic [3:0]       set_take;
   logic [3:0]       bound_pending;
   logic [3:0][22:0] bound;
   logic             bound_active;
@@ -128,10 +129,12 @@ module gy_corr #(
   logic [22:0]      bound_result;
   logic [1:0]       bound_next;
   logic [5:0]       bound_bit;
-  logic [47:0]      bound_loss;
   logic [47:0]      bound_end;
-  logic             bound_return_bit;
-  logic             bound_loss_bit;
+  logic [47:0]      bound_begin;
+  logic [47:0]      bound_extra;
+  logic             bound_end_bit;
+  logic             bound_begin_bit;
+  logic             bound_extra_bit;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -141,42 +144,26 @@ module gy_corr #(
   end
 
   // ---- origin of CAR_DELAY -----------------------------------------------------
-  // The sample index of each strobe is extended to 48 bits. A set applied at
-  // sample s with age A gives its carrier the origin s - 2^16 A, where the
-  // stamp, a few samples from the strobe's index, takes its upper bits, one
-  // more or less where their bit 31 differ. A carrier holds the stamp and
-  // the age until its next set, so they are read a cycle after the pulse,
-  // still a cycle ahead of the step that may take a start of that sample.
-  logic [47:0] strobe_sample;
-  logic [3:0]  origin_take;
-
+  // A set applied at sample s with age A gives its carrier the origin
+  // s - 2^16 A. The slot count equals the sample index, and a set applied
+  // at s is taken here in the cycle after its pulse, where the count is
+  // s - 4. A start at n reaches the step where the count is n - 3, so its
+  // span n less the origin is the step's count + ~(set's count) + 2^16 A.
+  // Only the count and the age are kept, and the bound unit adds them. The
+  // reset values give the origin 0.
   always_ff @(posedge clk) begin
-    if (rst)
-      strobe_sample <= '0;
-    else if (sample_strobe)
-      strobe_sample <= {strobe_sample[47:32] + 16'(sample_index < strobe_sample[31:0]), sample_index};
-  end
-
-  always_ff @(posedge clk)
-    origin_take <= rst ? '0 : set_applied;
-
-  for (genvar c = 0; c < 4; c++) begin : g_origin
-    logic [15:0] upper;
-
-    always_comb begin
-      if (set_stamp[c][31] && !strobe_sample[31])
-        upper = strobe_sample[47:32] - 16'd1;
-      else if (!set_stamp[c][31] && strobe_sample[31])
-        upper = strobe_sample[47:32] + 16'd1;
-      else
-        upper = strobe_sample[47:32];
+    if (rst) begin
+      set_take <= '0;
+      set_slot <= {4{48'hFFFF_FFFF_FFFC}};
+      set_age  <= '0;
+    end else begin
+      set_take <= set_applied;
+      for (int c = 0; c < 4; c++)
+        if (set_take[c]) begin
+          set_slot[c] <= slot_count;
+          set_age[c]  <= set_delay_age[c];
+        end
     end
-
-    always_ff @(posedge clk)
-      if (rst)
-        origin[c] <= '0;
-      else if (origin_take[c])
-        origin[c] <= {{upper, set_stamp[c][31:16]} - set_delay_age[c], set_stamp[c][15:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -191,6 +178,8 @@ module gy_corr #(
         end else begin
           held[c] <= held[c] && step_mode[c] == PASS;
         end
+        if (step_start[c])
+          start_slot[c] <= slot_count;
       end
       if (step_fall)
         last_return <= slot_count;
@@ -205,32 +194,38 @@ module gy_corr #(
   end
 
   assign bound_start = !bound_active && bound_pending != 0;
-  assign bound_loss  = span_from[bound_carrier];
-  assign bound_end   = span_to[bound_carrier];
+  assign bound_end   = start_span[bound_carrier] ? start_slot[bound_carrier] : last_return;
+  assign bound_begin = start_span[bound_carrier] ? set_slot[bound_carrier] : fault_from[bound_carrier];
+  assign bound_extra = start_span[bound_carrier] ? {set_age[bound_carrier], 16'd0} : 48'd0;
 
   always_ff @(posedge clk) begin
-    bound_return_bit <= bound_end[bound_bit];
-    bound_loss_bit   <= bound_loss[bound_bit];
+    bound_end_bit   <= bound_end[bound_bit];
+    bound_begin_bit <= bound_begin[bound_bit];
+    bound_extra_bit <= bound_extra[bound_bit];
   end
 
   gy_corr_bound bound_unit (
     .clk        (clk),
     .rst        (rst),
     .start      (bound_start),
-    .return_bit (bound_return_bit),
-    .loss_bit   (bound_loss_bit),
+    .carry_in   (!start_span[bound_next]),
+    .end_bit    (bound_end_bit),
+    .begin_bit  (bound_begin_bit),
+    .extra_bit  (bound_extra_bit),
     .rate       (rate_value),
     .index      (bound_bit),
     .done       (bound_done),
     .bound      (bound_result)
   );
 
+  // B is kept without the lag window's reach of 511, which the search adds.
   always_ff @(posedge clk) begin
     if (rst) begin
       bound_pending <= '0;
       bound_active  <= 1'b0;
       bound_carrier <= '0;
       bound         <= '0;
+      start_span    <= '0;
     end else begin
       if (bound_start) begin
         bound_active  <= 1'b1;
@@ -244,26 +239,14 @@ module gy_corr #(
       if (step) begin
         for (int c = 0; c < 4; c++) begin
           if (step_entry[c])
-            bound[c] <= 23'd511;
-          if (step_reentry[c] || step_start[c])
+            bound[c] <= '0;
+          if (step_reentry[c] || step_start[c]) begin
             bound_pending[c] <= 1'b1;
+            start_span[c]    <= step_start[c];
+          end
         end
       end
     end
-  end
-
-  // The entry of a step belongs to lead sample m + 4, with m the index of
-  // the strobe before it.
-  always_ff @(posedge clk) begin
-    if (step)
-      for (int c = 0; c < 4; c++)
-        if (step_start[c]) begin
-          span_from[c] <= origin[c];
-          span_to[c]   <= strobe_sample + 48'd4;
-        end else if (step_reentry[c]) begin
-          span_from[c] <= fault_from[c];
-          span_to[c]   <= last_return;
-        end
   end
 
   // The rate is copied only while no bound is owed, so that every entry uses
@@ -363,6 +346,7 @@ module gy_corr #(
       owner_step <= grant;
 
   // Offsets 0, +1,024, -1,024, +2,048, ... kept as a step count and a sign.
+  // Step k is taken while 1,024 k - 512 <= 511 + bound.
   // The owner's next step is prepared between steps, because neither the
   // owner nor its step or bound changes outside a step cycle while it owns.
   logic [11:0] next_step;
@@ -373,7 +357,7 @@ module gy_corr #(
     further = {1'b0, search_step[owner_step]} + 1'b1;
     if (search_step[owner_step] == 0 || search_back[owner_step]) begin
       next_back <= 1'b0;
-      if (further <= 13'(LAST_STEP) && {1'b0, further, 10'd0} <= {1'b0, bound[owner_step]} + 24'd512)
+      if (further <= 13'(LAST_STEP) && {1'b0, further, 10'd0} <= {1'b0, bound[owner_step]} + 24'd1023)
         next_step <= further[11:0];
       else
         next_step <= '0;

@@ -607,7 +607,6 @@ module gy_top #(
             .fault_frontend   (fe_lost_proc),
             .reacq_rate       (reacq_rate),
             .set_applied      (set_applied),
-            .set_stamp        (set_applied_sample),
             .set_delay_age    (set_applied_age),
             .acq_result_valid (acq_result_valid),
             .acq_detected     (acq_detected),
@@ -624,6 +623,16 @@ module gy_top #(
             .rate_value       (),
             .late             ()
         );
+
+`ifndef SYNTHESIS
+        // The correlator takes the sample of an applied set from its own
+        // count in the cycle after the pulse, four samples behind the stamp.
+        always @(posedge clk_proc)
+            for (int c = 0; c < CARRIERS; c++)
+                if (!rst_corr && set_applied[c] && set_applied_sample[c] != sample_index + 32'd4)
+                    $error("gy_top: carrier %0d applied a set at %0d, the correlator counts %0d", c,
+                           set_applied_sample[c], sample_index + 32'd4);
+`endif
     end else begin : g_no_correlator
         assign acq_result_valid     = '0;
         assign acq_detected         = 1'b0;

@@ -21,7 +21,6 @@ module gy_corr #(
   input  logic            fault_frontend,
   input  logic [31:0]     reacq_rate,
   input  logic [3:0]      set_applied,
-  input  logic [3:0][31:0] set_stamp,
   input  logic [3:0][31:0] set_delay_age,
 
   output logic [3:0]      acq_result_valid,
@@ -76,7 +75,6 @@ module gy_corr #(
     .fault_frontend   (fault_frontend),
     .reacq_rate       (reacq_rate),
     .set_applied      (set_applied),
-    .set_stamp        (set_stamp),
     .set_delay_age    (set_delay_age),
     .acq_result_valid (planted_result_valid),
     .acq_detected     (planted_detected),
