@@ -129,9 +129,6 @@ module gy_corr #(
   logic [22:0]      bound_result;
   logic [1:0]       bound_next;
   logic [5:0]       bound_bit;
-  logic [47:0]      bound_end;
-  logic [47:0]      bound_begin;
-  logic [47:0]      bound_extra;
   logic             bound_end_bit;
   logic             bound_begin_bit;
   logic             bound_extra_bit;
@@ -194,14 +191,29 @@ module gy_corr #(
   end
 
   assign bound_start = !bound_active && bound_pending != 0;
-  assign bound_end   = start_span[bound_carrier] ? start_slot[bound_carrier] : last_return;
-  assign bound_begin = start_span[bound_carrier] ? set_slot[bound_carrier] : fault_from[bound_carrier];
-  assign bound_extra = start_span[bound_carrier] ? {set_age[bound_carrier], 16'd0} : 48'd0;
+
+  // Each operand's bit is selected per carrier before the carrier, so no
+  // whole word is multiplexed.
+  logic [3:0] start_bits, set_bits, fault_bits, age_bits;
+
+  for (genvar c = 0; c < 4; c++) begin : g_bound_bits
+    logic [47:0] start_word, set_word, fault_word;
+    logic [31:0] age_word;
+
+    assign start_word    = start_slot[c];
+    assign set_word      = set_slot[c];
+    assign fault_word    = fault_from[c];
+    assign age_word      = set_age[c];
+    assign start_bits[c] = start_word[bound_bit];
+    assign set_bits[c]   = set_word[bound_bit];
+    assign fault_bits[c] = fault_word[bound_bit];
+    assign age_bits[c]   = bound_bit >= 6'd16 && age_word[5'(bound_bit - 6'd16)];
+  end
 
   always_ff @(posedge clk) begin
-    bound_end_bit   <= bound_end[bound_bit];
-    bound_begin_bit <= bound_begin[bound_bit];
-    bound_extra_bit <= bound_extra[bound_bit];
+    bound_end_bit   <= start_span[bound_carrier] ? start_bits[bound_carrier] : last_return[bound_bit];
+    bound_begin_bit <= start_span[bound_carrier] ? set_bits[bound_carrier] : fault_bits[bound_carrier];
+    bound_extra_bit <= start_span[bound_carrier] && age_bits[bound_carrier];
   end
 
   gy_corr_bound bound_unit (

@@ -112,6 +112,7 @@ module gy_host_regs
     logic [31:0] mirror_write_data;
     logic [31:0] mirror_read;
     logic        read_pending, read_wait, select_pending;
+    logic [2:0]  read_region;
     logic        count_write, count_adding, count_writing;
     logic [3:0]  count_target;
     logic [31:0] count_base, count_sum;
@@ -279,11 +280,20 @@ module gy_host_regs
     // ---- age of CAR_DELAY --------------------------------------------------
     // Every carrier counts from its last CAR_DELAY write on one shared
     // prescaler, so the first unit after a write is short by up to a unit.
-    // The set copied for transfer takes the age as its last word, in place
-    // of the word that the readback memory holds at that offset.
+    // One incrementer serves the carriers in turn, a few cycles after each
+    // tick, and a write owes the carrier no count. The host read, the set
+    // copied for transfer and the incrementer share one selection, in that
+    // order, which the read port's arbitration already keeps apart for the
+    // first two. The set takes the age as its last word, in place of the
+    // word that the readback memory holds at that offset.
     logic [18:0]      age_prescale;
     logic             age_tick;
     logic [3:0][31:0] age;
+    logic [3:0]       age_owed;
+    logic [1:0]       age_turn;
+    logic [1:0]       age_index;
+    logic [31:0]      age_pick;
+    logic             age_serve;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -295,19 +305,41 @@ module gy_host_regs
         end
     end
 
+    assign age_index = read_pending ? read_region[1:0] - 2'd1 : config_granted ? config_carrier : age_turn;
+    assign age_pick  = age[age_index];
+    assign age_serve = !read_pending && !config_granted && age_owed[age_turn];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            age_owed <= '0;
+            age_turn <= '0;
+        end else begin
+            if (!read_pending && !config_granted)
+                age_turn <= age_turn + 2'd1;
+            for (int c = 0; c < 4; c++)
+                if (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c))
+                    age_owed[c] <= 1'b0;
+                else if (age_tick)
+                    age_owed[c] <= 1'b1;
+                else if (age_serve && age_turn == 2'(c))
+                    age_owed[c] <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int c = 0; c < 4; c++) begin
             if (rst || GOLDEN || (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c)))
                 age[c] <= '0;
-            else if (age_tick && !(&age[c]))
-                age[c] <= age[c] + 32'd1;
+            else if (age_serve && age_turn == 2'(c) && !(&age_pick))
+                age[c] <= age_pick + 32'd1;
         end
     end
 
     always_ff @(posedge clk) begin
         config_age_pick <= config_granted && config_offset == 4'(CONFIG_AGE);
-        config_age      <= age[config_carrier];
+        config_age      <= age_pick;
     end
+
     assign cancelling      = status_arrived & {4{arrived_mode == 2'd3}};
 
     // ---- loss tracking -----------------------------------------------------
@@ -526,7 +558,6 @@ module gy_host_regs
     end
 
     // ---- read pipeline -----------------------------------------------------
-    logic [2:0]  read_region;
     logic [4:0]  read_offset;
     logic        from_mirror;
     logic [31:0] global_value, live_bits;
@@ -575,7 +606,7 @@ module gy_host_regs
                 default:           global_value <= '0;
             endcase
             if (read_region != 3'd0)
-                global_value <= (read_carrier && read_offset == CAR_DELAY_AGE) ? age[read_region[1:0] - 2'd1] : '0;
+                global_value <= (read_carrier && read_offset == CAR_DELAY_AGE) ? age_pick : '0;
         end
 
         if (select_pending)
