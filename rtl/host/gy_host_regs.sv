@@ -280,20 +280,23 @@ module gy_host_regs
     // ---- age of CAR_DELAY --------------------------------------------------
     // Every carrier counts from its last CAR_DELAY write on one shared
     // prescaler, so the first unit after a write is short by up to a unit.
-    // One incrementer serves the carriers in turn, a few cycles after each
-    // tick, and a write owes the carrier no count. The host read, the set
-    // copied for transfer and the incrementer share one selection, in that
-    // order, which the read port's arbitration already keeps apart for the
-    // first two. The set takes the age as its last word, in place of the
-    // word that the readback memory holds at that offset.
+    // One incrementer serves the carriers in turn a few cycles after each
+    // tick, reading the count a cycle ahead, and a write in between owes the
+    // carrier no count. The write clears the count a cycle later, which
+    // keeps the host's write decode off the enables of the 128 count bits.
+    // The host read and the set copied for transfer share one selection,
+    // which the read port's arbitration keeps apart. The set takes the age
+    // as its last word, in place of the word that the readback memory holds
+    // at that offset.
     logic [18:0]      age_prescale;
     logic             age_tick;
     logic [3:0][31:0] age;
     logic [3:0]       age_owed;
+    logic [3:0]       age_clear;
+    logic [3:0]       age_due;
     logic [1:0]       age_turn;
-    logic [1:0]       age_index;
+    logic [31:0]      age_base;
     logic [31:0]      age_pick;
-    logic             age_serve;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -305,35 +308,38 @@ module gy_host_regs
         end
     end
 
-    assign age_index = read_pending ? read_region[1:0] - 2'd1 : config_granted ? config_carrier : age_turn;
-    assign age_pick  = age[age_index];
-    assign age_serve = !read_pending && !config_granted && age_owed[age_turn];
-
     always_ff @(posedge clk) begin
         if (rst) begin
-            age_owed <= '0;
-            age_turn <= '0;
+            age_clear <= '0;
+            age_owed  <= '0;
+            age_due   <= '0;
+            age_turn  <= '0;
         end else begin
-            if (!read_pending && !config_granted)
-                age_turn <= age_turn + 2'd1;
             for (int c = 0; c < 4; c++)
-                if (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c))
-                    age_owed[c] <= 1'b0;
+                age_clear[c] <= write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c);
+            age_turn <= age_turn + 2'd1;
+            age_base <= age[age_turn];
+            age_due  <= '0;
+            if (age_owed[age_turn] && !age_clear[age_turn] && !(&age[age_turn]))
+                age_due[age_turn] <= 1'b1;
+            for (int c = 0; c < 4; c++)
+                if (age_clear[c] || (age_turn == 2'(c)))
+                    age_owed[c] <= age_tick && !age_clear[c];
                 else if (age_tick)
                     age_owed[c] <= 1'b1;
-                else if (age_serve && age_turn == 2'(c))
-                    age_owed[c] <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < 4; c++) begin
-            if (rst || GOLDEN || (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c)))
+            if (rst || GOLDEN || age_clear[c])
                 age[c] <= '0;
-            else if (age_serve && age_turn == 2'(c) && !(&age_pick))
-                age[c] <= age_pick + 32'd1;
+            else if (age_due[c])
+                age[c] <= age_base + 32'd1;
         end
     end
+
+    assign age_pick = age[read_pending ? read_region[1:0] - 2'd1 : config_carrier];
 
     always_ff @(posedge clk) begin
         config_age_pick <= config_granted && config_offset == 4'(CONFIG_AGE);
