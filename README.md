@@ -84,9 +84,9 @@ release run unless another commit or run is named.
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
-| Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
+| Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Started: recovery in the specification and the model only | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model, which passes model-tests 94 of 94 and model-vectors 189 of 189 at 76e9b90. The RTL and the tests of these rules are not written (known issue 18) |
+| Doppler-rate release | Started: recovery in the specification, the model and the RTL | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model, which passes model-tests 94 of 94 and model-vectors 189 of 189 at 76e9b90, and in the RTL of 4c2e415, which passes top-tb 768 of 768 and top-tb-frontend 125 of 125 against that model, at 69,696 logic cells (68,356 at release 1.0). The top-level cases of these rules are not written (known issue 18, `runs/recovery-rtl`) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -225,15 +225,23 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
-18. The model follows the recovery rules of specification 9.3 and 10.3 to
-    10.6, and the replay and the full-length check read ten words from every
-    register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
-    top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
-    were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DRR-11 and DRR-13 are not
-    written (design review, section 6). A start from the records
-    more than 162.9 days after the last write of CAR_DELAY is not covered,
-    because CAR_DELAY_AGE saturates there (specification 10.6).
+18. The model and the RTL follow the recovery rules of specification 9.3
+    and 10.3 to 10.6, and the design logs ten words in every register set.
+    top-tb, top-tb-frontend and top-replay-log-test pass on 4c2e415, while
+    top-tb-long, top-full, top-gate and the whole-design place and route were
+    not run with these rules. No CI case starts from an origin older than its
+    own set, because every case writes CAR_DELAY with each set, and a probe
+    run outside the repository covered a span of 65,536 (`runs/recovery-rtl`).
+    The design takes the origin of CAR_DELAY where the carrier applies the
+    set, which for a running carrier is its next boundary, up to 1,155
+    samples after the stamp of specification 10.5, and the replay gives the
+    model the same samples (specification 9.4). The correlator takes 2,915
+    logic cells out of context against 2,500, a listed miss, because the
+    start's span selects three more words per carrier bit by bit. The model
+    tests of DRR-11 and DRR-13 are not written (design review, section 6). A
+    start from the records more than 162.9 days after the last write of
+    CAR_DELAY is not covered, because CAR_DELAY_AGE saturates there
+    (specification 10.6).
 
 ## Layout
 
