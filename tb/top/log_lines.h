@@ -279,6 +279,50 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
     return out;
 }
 
+// ---- records of a relock ----------------------------------------------------
+// Every record that opens before the capture locks again is stored invalid,
+// the record that completes the lock among them. Its stamp and the return
+// cross into the processing domain through separate synchronizers, so it can
+// be stamped at the return or just after it, where the model would take it
+// as valid. The next record opens 1,152 idx cycles (288 samples) later.
+constexpr int64_t kRelockSkew = 64;
+
+struct RelockRecord {
+    int carrier;
+    int64_t symbol, stamp, return_stamp;
+    bool intact;  // every check but the schedule passes
+};
+
+// Length, checksum and pilot corners of a record, the checks that the lock
+// leaves alone
+inline bool record_intact(const Record& rec) {
+    if (rec.bytes.size() != size_t(kRecordBytes))
+        return false;
+    uint8_t x = 0;
+    for (uint8_t b : rec.bytes)
+        x ^= b;
+    bool corners = true;
+    for (int p = 0; p < kPilots; ++p) {
+        const uint8_t v = rec.bytes[size_t(1 + active_index(pilot_bin(p)))];
+        corners = corners && (v == 0x00 || v == 0x0F || v == 0xF0 || v == 0xFF);
+    }
+    return x == 0 && corners;
+}
+
+// Clears the schedule check of every stamped record from a return to
+// kRelockSkew samples after it and lists them.
+inline std::vector<RelockRecord> mark_relock_records(const std::vector<int64_t>& returns,
+                                                     std::vector<Record>* records) {
+    std::vector<RelockRecord> marked;
+    for (int64_t r : returns)
+        for (Record& rec : *records)
+            if (rec.stamped && rec.stamp >= r && rec.stamp <= r + kRelockSkew) {
+                rec.schedule_ok = false;
+                marked.push_back({rec.carrier, rec.symbol, rec.stamp, r, record_intact(rec)});
+            }
+    return marked;
+}
+
 // ---- one log line ------------------------------------------------------------
 // An unknown key gives kUnknown and a known key with missing or bad fields
 // kMalformed, and both tools count either as a line not understood.

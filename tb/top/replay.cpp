@@ -211,7 +211,8 @@ std::string describe(const TakenResult& r) {
                   (long long)r.total, r.detected ? "detected" : "no peak");
 }
 
-int replay(const std::string& log_path, int64_t settle, const std::string& trace_path, int expect_cancel) {
+int replay(const std::string& log_path, int64_t settle, const std::string& trace_path, int expect_cancel,
+           bool expect_relock) {
     std::ifstream log(log_path);
     if (!log) {
         std::fprintf(stderr, "replay: cannot open %s\n", log_path.c_str());
@@ -226,6 +227,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     int64_t stimulus_from = -1;
     int tb_passed = -1, tb_failed = -1;
     int bad_lines = 0, records = 0, unstamped = 0, bundles = 0, events = 0;
+    std::vector<Record> logged_records;
     std::vector<std::pair<int64_t, std::string>> fault_events;
     std::array<int, kCarriers> watchdog_restarts{}, heartbeat_held{};
     // A carrier whose boundaries the testbench stopped is compared up to
@@ -302,7 +304,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
         // records
         case LogKey::kRecord:
         case LogKey::kRow:
-            model.add_record(entry.record);
+            logged_records.push_back(entry.record);
             if (entry.record.stamped) {
                 record_stamps.push_back({c, entry.record.stamp});
                 ++records;
@@ -418,6 +420,19 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     }
     for (const auto& p : pending)
         model.add_event(p.second.first, p.second.second);
+
+    // records of each relock, stored invalid by the design
+    std::vector<int64_t> index_returns;
+    for (const auto& f : fault_events)
+        if (f.second == "index_return")
+            index_returns.push_back(f.first);
+    const std::vector<RelockRecord> relocked = mark_relock_records(index_returns, &logged_records);
+    for (const Record& r : logged_records)
+        model.add_record(r);
+    for (const RelockRecord& r : relocked)
+        std::printf("relock: carrier %d symbol %lld stamped %lld, at or after the return of %lld, stored invalid%s\n",
+                    r.carrier, (long long)r.symbol, (long long)r.stamp, (long long)r.return_stamp,
+                    r.intact ? "" : ", failing another check as well");
 
     check("run log complete", tb_passed >= 0 && bad_lines == 0 && !rx.empty() && !outs.empty(),
           format("%zu samples, %zu outputs, %d records, %d stored unstamped, %d register bundles, %d events, "
@@ -910,6 +925,33 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
                  (long long)missing, (long long)entry_cut, (long long)entry_cut_limit, (long long)return_skipped,
                  (long long)skipped, (long long)repeated));
 
+    // A case written for it must have a carrier take the record that
+    // completes a relock, whose other checks pass, and ask for its replica.
+    // The first symbol built after a start follows two windows of the
+    // carrier, so the windows of the two symbols before it show that the
+    // build was asked for.
+    if (expect_relock) {
+        auto window_after = [&](int carrier, int64_t symbol, int64_t after) {
+            for (const WindowSeen& w : windows_seen)
+                if (w.carrier == carrier && w.symbol == symbol && w.sample > after)
+                    return &w;
+            return static_cast<const WindowSeen*>(nullptr);
+        };
+        std::string built;
+        for (const RelockRecord& r : relocked) {
+            const bool taken =
+                std::find(takes.begin(), takes.end(), std::make_pair(r.carrier, r.stamp)) != takes.end();
+            const WindowSeen* own = window_after(r.carrier, r.symbol, r.stamp);
+            if (r.intact && taken && own && window_after(r.carrier, r.symbol - 1, r.stamp) &&
+                window_after(r.carrier, r.symbol - 2, r.stamp))
+                built += format(" carrier %d symbol %lld stamped %lld (return %lld), window use %d;", r.carrier,
+                                (long long)r.symbol, (long long)r.stamp, (long long)r.return_stamp, own->usable);
+        }
+        check("record that completes a relock taken and its replica asked for", !built.empty(),
+              format("%zu records at or after %zu returns,", relocked.size(), index_returns.size()) +
+                  (built.empty() ? std::string(" none built") : built));
+    }
+
     if (expect_cancel > 0) {
         int cancel_carriers = 0;
         for (int c = 0; c < kCarriers; ++c) {
@@ -995,7 +1037,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
 int usage() {
     std::fprintf(stderr,
                  "usage: replay prepare --case FILE --vectors DIR --out DIR\n"
-                 "       replay check --log FILE [--settle N] [--trace FILE] [--expect-cancel N]\n");
+                 "       replay check --log FILE [--settle N] [--trace FILE] [--expect-cancel N] [--expect-relock 1]\n");
     return 2;
 }
 
@@ -1018,7 +1060,8 @@ int main(int argc, char** argv) {
             return usage();
         const int64_t settle = opt.count("--settle") ? std::atoll(opt["--settle"].c_str()) : -1;
         const int expect_cancel = opt.count("--expect-cancel") ? std::atoi(opt["--expect-cancel"].c_str()) : 0;
-        return replay(opt["--log"], settle, opt.count("--trace") ? opt["--trace"] : "", expect_cancel);
+        return replay(opt["--log"], settle, opt.count("--trace") ? opt["--trace"] : "", expect_cancel,
+                      opt.count("--expect-relock") && opt["--expect-relock"] == "1");
     }
     return usage();
 }

@@ -42,7 +42,12 @@ grep -q "^[0-9]* passed, 0 failed" "$run/sim.log" || status=1
 [ $status -eq 0 ] || { grep -E "Error|error" "$run/sim.log" | head -5 | sed "s/^/$name: /"; }
 
 # ---- replay -----------------------------------------------------------------
-"$TOP_REPLAY" check --log "$run/top.log" --expect-cancel "$expect" > "$run/replay.log" 2>&1
+# +expect_relock asks the replay for a record of a relock taken and built
+relock=0
+for arg in "$@"; do
+    [ "$arg" = "+expect_relock" ] && relock=1
+done
+"$TOP_REPLAY" check --log "$run/top.log" --expect-cancel "$expect" --expect-relock $relock > "$run/replay.log" 2>&1
 replay_status=$?
 grep -E "^(PASS|FAIL|index bus cut)" "$run/replay.log" | sed "s/^/$name: /"
 
