@@ -956,7 +956,10 @@ A record is valid when every check of the interface specification (index bus,
 checks) passes. The sequence check compares with the previous record of the
 same carrier, and the first record after a reset or an index-bus return passes
 it. No record is captured while the index bus is lost, and the records of the
-relock are stored invalid and never taken by a carrier. The delay buffer holds
+relock are stored invalid. They are stamped before the return, except the
+record that completes the lock, which opens in the cycle that sets it and can
+be stamped at the return or just after it. A carrier takes that record as one
+after the return, and its symbol gets no replica. The delay buffer holds
 the last 8,192 symbols of each carrier. An invalid record is stored, but its
 symbol never gets a replica. The delay buffer and the sequence check belong to
 the mem and idx domains and survive a processing reset. A record that arrives
@@ -1058,7 +1061,11 @@ running when the set arrives is left as it is, and no restart is counted.
 
 The restart starts from the records rather than from the extrapolated
 position of 10.3, because a carrier that stopped making progress may hold a
-wrong position, rate or gain, while its registers give a known start. Each
+wrong position, rate or gain, while its registers give a known start. The start is
+exact only while CAR_DELAY_FRAC matches the phase at which the record arrived
+within its stamped sample. That phase moves by a whole sample every 50,000
+samples at a clock offset of 20 ppm, so a restart may begin up to a sample from
+the echo and leave the position loop to pull it in. Each
 restart, and each entry into acquire mode after a fault (10.3), adds one to
 the carrier's restart count, which the host reads as CAR_RESTARTS.
 
@@ -2103,7 +2110,9 @@ top-tb                     Every output sample, replica tap and window of four
                            proc reset takes, a prefetch request in the first
                            mem cycle after a mem reset, served once, an index-
                            bus loss of 302 symbols after which every carrier
-                           returns to cancel mode, carriers acquired through
+                           returns to cancel mode, carriers enabled during an
+                           index-bus loss, one of them started from the record
+                           that completes the relock, carriers acquired through
                            the correlator from the records, every correlator
                            result that a carrier takes, and the CAR_ACQ words
                            and CORR_OWNER against the model, on 18 clock seeds
