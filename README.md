@@ -67,7 +67,7 @@ release run unless another commit or run is named.
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | top-tb: 19 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result and register word, 768 passed, 0 failed (make ci at a9d6e32); top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
+| RTL bit for bit against the model | Met on every case run | top-tb: 19 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result and register word, 768 passed, 0 failed (make ci at a9d6e32), and 20 cases with relock-s6, 805 passed, 0 failed, on bb01660; top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
 | Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
@@ -88,7 +88,7 @@ release run unless another commit or run is named.
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. 7068091 then gave the model the record that completes a relock as invalid and added relock-s6. On bb01660 make top-tb gave 20 cases, 805 passed, 0 failed (768 before, and 37 from relock-s6), top-tb-frontend 125 passed, 0 failed, top-replay-log-test 4, top-full-lint 5 and docs-check 8 passed. make ci did not run after 7068091.
 
 ## Known issues
 
@@ -147,11 +147,18 @@ check shows it.
    set, or 2,048 samples after the set when no boundary comes (specification
    10.4). The second rule is shown only by watchdog-stuck-s19, where the
    testbench stops a carrier's position by force, and that carrier is
-   compared with the model only up to the force (`runs/watchdog-stuck`). The
-   restarted carrier took 205,653 samples to re-enter cancel mode against
-   70,246 from its first start, and the cause was not analysed. A correlator
-   result handed over but never taken is compared with the design's own
-   result only, and CORR_OWNER with the model's once, at the end of a run.
+   compared with the model only up to the force (`runs/watchdog-stuck`). A
+   copy of the model that takes the restart at set + 2,048 followed the RTL's
+   carrier bit for bit from the restart to the end, but the committed model
+   cannot. A restart from the records starts up to a sample from the echo,
+   because CAR_DELAY_FRAC fits the stamp phase of the first start only. In
+   the model, restarts more than about 0.6 samples off mostly took 119,805 to
+   177,403 samples to re-enter cancel mode at the loop settings of the case,
+   against 24,191 to 55,294 for those within 0.55 (`runs/restart-return`),
+   and the release RTL's restart in watchdog-stuck-s19 (0.75 samples off)
+   took 137,684. A correlator result handed over but never taken is compared
+   with the design's own result only, and CORR_OWNER with the model's once,
+   at the end of a run.
 8. Outages of 45 minutes (B = 539 at the reset REACQ_RATE) are not simulated
    at the top level; the model test dr6_reacquire and the correlator's unit
    testbench show the bound. Of twelve faults planted in copies of the
@@ -178,7 +185,8 @@ check shows it.
     (specification 10.3). The move is exact while the round trip changes by
     less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
     run at the top level after losses with the records missing, not after an
-    idx reset, a stopped idx_clk or a carrier enabled during the loss.
+    idx reset or a stopped idx_clk. Carriers enabled during a loss are run by
+    relock-s6.
 11. The five reset cases of top-tb watch every port while its domain is in
     reset and make a host read, write and read-back in the first mem cycle
     after each reset ends. With `+first_transfer` a record starts in the first
@@ -201,11 +209,13 @@ check shows it.
     routing through the fabric was produced to fail it. The bound of four
     samples lost in the receive gearing at a front-end loss is met with no
     sample to spare in every outage case.
-14. top-tb-frontend holdover-s11 failed one of its checks at 8704887 with
-    the testbench clocks at their set offsets: one fetch, 332 ns before the
-    front-end loss, had no frame edge of its own, while every output and
-    replica sample equalled the model. It has passed since c324427 (make ci),
-    but neither the cause nor the change that cleared it was traced.
+14. top-tb-frontend holdover-s11 failed one of its checks at 8704887, with
+    one fetch 332 ns before the front-end loss without a frame edge of its
+    own. The frame was the one that the gear reset cuts at the holdover entry,
+    and the testbench's pipe check excused a cut fetch only at a realignment
+    until 1bbd355, which a bisection named as the commit that cleared it
+    (`runs/holdover-fetch`). No case puts a fetch in flight at the entry with
+    PLL_F running on.
 15. The full-length run covers one clock seed and 0.9 s, with 0.15 s of
     steady state, and no fault, reset or outage during it. It reads the
     correlator-register lines but holds CAR_ACQ to the model only in the
@@ -220,11 +230,13 @@ check shows it.
     12.4 states that one bit changes at a time, which the check takes from the
     text and does not prove. The rst_n pad meets one register of another
     clock ahead of three reset-request synchronizers and is not counted.
-17. The replay tells the model that records arriving before the idx relock
-    are valid, while the design stores them invalid. No case takes such a
-    record, so nothing fails. No case takes a correlator result after a
-    processing reset, and no case shows the model's REACQ_RATE reset at a
-    processing reset to matter (`runs/first-cycle`).
+17. The record that completes an index-bus relock is stored invalid and can
+    be stamped at the return or one sample after it, so a carrier may start
+    from it (specification 10.2). The replay now gives it to the model
+    invalid, and relock-s6 takes such a record (`runs/relock-record`). The
+    full-length check reads records unchanged. No case takes a correlator
+    result after a processing reset, and no case shows the model's
+    REACQ_RATE reset at a processing reset to matter (`runs/first-cycle`).
 
 ## Layout
 
