@@ -15,6 +15,9 @@ The runs below were made with Verilator 5.046 and g++ on the working tree that b
 | Replay of 1c4054a on the relock-s6 log | 17 passed, 3 failed |
 | relock-s6 with the replay of 7068091 (`make top-tb TOP_CASES=...`) | 37 passed, 0 failed |
 | Replay of 7068091 with `--expect-relock 1` on the watchdog-stuck-s19 log | 22 passed, 1 failed, the new check |
+| `make top-tb` on bb01660 | 20 cases, 805 passed, 0 failed, about 17 min with three jobs |
+| `make top-tb-frontend` on bb01660 | 125 passed, 0 failed |
+| `make top-replay-log-test`, `make top-full-lint` | 4 and 5 passed, 0 failed |
 
 ## 2 Cause
 
