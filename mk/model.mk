@@ -9,7 +9,7 @@ MODEL_HDR    := $(wildcard model/include/gy/*.h model/src/*.h)
 MODEL_CASES  := $(wildcard tests/cases/short-*.cfg)
 MODEL_VECTORS := $(patsubst tests/cases/%.cfg,$(MODEL_DIR)/vectors/%/case.txt,$(MODEL_CASES))
 
-.PHONY: model model-vectors run-30db run-levels run-window
+.PHONY: model model-vectors model-rate-off model-rate-off-break run-30db run-levels run-window
 
 model: $(MODEL_BIN)
 
@@ -29,6 +29,40 @@ model-vectors: $(MODEL_VECTORS)
 	    '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; logs++ } \
 	     END { if (logs != cases) failed++; print passed " passed, " failed " failed"; exit failed != 0 }'
 
+# ---- rate term off against the reference model -----------------------------
+# The reference is the model of release 1.0 with the recovery rules of
+# specification sections 9.3 and 10.3, taken from its commit. With CAR_RATE
+# bit 0 clear and REACQ_RATE at 0x00002AF3 every vector file of every short
+# case must equal the reference's.
+MODEL_REFERENCE     := abc9364
+MODEL_REFERENCE_DIR := $(BUILD)/model_reference
+MODEL_REFERENCE_BIN := $(MODEL_REFERENCE_DIR)/gy_model
+MODEL_RATE_OFF      := $(patsubst tests/cases/%.cfg,$(MODEL_REFERENCE_DIR)/%.result,$(MODEL_CASES))
+MODEL_BREAK_CASES   := short-nominal short-outage-long
+
+$(MODEL_REFERENCE_BIN):
+	rm -rf $(MODEL_REFERENCE_DIR)/src && mkdir -p $(MODEL_REFERENCE_DIR)/src
+	git archive $(MODEL_REFERENCE) model | tar -x -C $(MODEL_REFERENCE_DIR)/src
+	$(CXX) -O2 -std=c++17 -Wall -Wextra -I$(MODEL_REFERENCE_DIR)/src/model/include -pthread -o $@ \
+	    $(MODEL_REFERENCE_DIR)/src/model/src/*.cpp
+
+# A failed case keeps no result, so it runs again.
+$(MODEL_REFERENCE_DIR)/%.result: tests/cases/%.cfg $(MODEL_BIN) $(MODEL_REFERENCE_BIN) model/tests/rate_off.sh
+	model/tests/rate_off.sh $(MODEL_REFERENCE_BIN) $(MODEL_BIN) $< $(MODEL_REFERENCE_DIR)/$* > $@.new \
+	    && mv $@.new $@ || { cat $@.new; rm -f $@.new; exit 1; }
+
+model-rate-off: $(MODEL_RATE_OFF)
+	@cat $^; awk -v cases=$(words $(MODEL_RATE_OFF)) '/^ok / { ok++ } \
+	    END { failed = cases - ok; print ok " passed, " failed " failed"; exit failed != 0 }' $^
+
+# Every case must differ with the rate term and REACQ_RATE at their reset values.
+model-rate-off-break: $(MODEL_BIN) $(MODEL_REFERENCE_BIN)
+	@passed=0; failed=0; for name in $(MODEL_BREAK_CASES); do \
+	    if model/tests/rate_off.sh $(MODEL_REFERENCE_BIN) $(MODEL_BIN) tests/cases/$$name.cfg \
+	        $(MODEL_REFERENCE_DIR)/break-$$name --break; then failed=$$((failed + 1)); \
+	    else passed=$$((passed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 run-30db: $(MODEL_BIN)
 	$(MODEL_BIN) run --case tests/cases/long-30db.cfg --threads 3 \
 	    --commit $$(git rev-parse --short HEAD) --report runs/model-30db/README.md
@@ -41,5 +75,5 @@ run-window: $(MODEL_BIN)
 	$(MODEL_BIN) run --case tests/cases/long-window.cfg --threads 3 \
 	    --commit $$(git rev-parse --short HEAD) --report runs/model-window/README.md
 
-TEST_TARGETS += model-vectors
+TEST_TARGETS += model-vectors model-rate-off
 FULL_TARGETS += run-30db run-levels run-window

@@ -59,6 +59,7 @@ bool CarrierRegisters::write(uint32_t offset, uint32_t value) {
     case kCarSequence: sequence = value & 0x0FFF0FFF; return true;
     case kCarThresh: thresh = value & 0xFFFF3F3F; return true;
     case kCarDelayAge: delay_age = value; return true;
+    case kCarRate: rate = value & 0xFFFF00F3; return true;
     default: return false;
     }
 }
@@ -131,7 +132,7 @@ void Carrier::watchdog_restart(int64_t n) {
 }
 
 void Carrier::apply_registers() {
-    loop_ = LoopParams::from_registers(regs_.loop, regs_.sequence, regs_.thresh);
+    loop_ = LoopParams::from_registers(regs_.loop, regs_.sequence, regs_.thresh, regs_.rate);
     if (mode_ == Mode::kPassThrough && regs_.w() >= 16 && regs_.w() <= 128)
         w_ = regs_.w();
 }
@@ -254,7 +255,7 @@ void Carrier::start_from_records(int64_t n) {
     position_.frac = uint64_t(regs_.delay_frac) << 24;
     theta_ = 0;
     rho_ = int32_t(regs_.rho_init);
-    freq_ = int32_t(regs_.freq_init);
+    load_rate();
     running_ = true;
     just_loaded_ = true;
     fault_start_ = -1;
@@ -369,6 +370,23 @@ void Carrier::rebase() {
     window_symbol_ += rebase_step_;
 }
 
+// ---- Doppler rate ------------------------------------------------------------------------
+// The rate never moves f beyond the limit, and never pulls back a frequency
+// that the loop has placed beyond it.
+void Carrier::add_rate() {
+    const int64_t r = rnd(nu_, 8);
+    if (r >= 0)
+        freq_ = std::min(freq_ + r, std::max(freq_, kFreqLimit));
+    else
+        freq_ = std::max(freq_ + r, std::min(freq_, -kFreqLimit));
+}
+
+// Integer part from CAR_FREQ_INIT with a zero fraction, and rate_init
+void Carrier::load_rate() {
+    freq_ = int64_t(int32_t(regs_.freq_init)) * (int64_t(1) << kFreqFracBits);
+    nu_ = regs_.rate_init() * 256;
+}
+
 // ---- boundary ---------------------------------------------------------------------------
 void Carrier::boundary(int64_t n, int64_t symbol) {
     if (boundary_trace_)
@@ -383,11 +401,16 @@ void Carrier::boundary(int64_t n, int64_t symbol) {
         position_.advance(p.dP);
         theta_ += uint32_t(p.dtheta);
         rho_ = int32_t(sat(int64_t(rho_) + p.drho, 32));
-        freq_ = int32_t(sat(int64_t(freq_) + p.df, 32));
+        if (regs_.rate_on() && p.rate_step)
+            nu_ = int32_t(sat(int64_t(nu_) + p.dnu, 24));
+        const int64_t whole = sat((freq_ >> kFreqFracBits) + p.df, 32);
+        freq_ = whole * (int64_t(1) << kFreqFracBits) + (freq_ & ((int64_t(1) << kFreqFracBits) - 1));
         enter_cancel = p.enter_cancel;
         leave_cancel = p.leave_cancel;
         pending_.pop_front();
     }
+    if (regs_.rate_on())
+        add_rate();
 
     // watchdog restart, then the register writes that came with it
     const bool restart = restart_pending_;
@@ -463,7 +486,7 @@ void Carrier::boundary(int64_t n, int64_t symbol) {
             mode_ = Mode::kCancel;
         } else if (loop_.n_timeout != 0 && ++converge_symbols_ >= 4 * int64_t(loop_.n_timeout)) {
             rho_ = int32_t(regs_.rho_init);
-            freq_ = int32_t(regs_.freq_init);
+            load_rate();
             enter_acquire(0);
         }
         break;
@@ -566,6 +589,8 @@ void Carrier::finish_window() {
         p.df = out.df;
         p.dP = out.dP;
         p.drho = out.drho;
+        p.dnu = out.dnu;
+        p.rate_step = out.rate_step;
         // A diverged loop can still fit every pilot, so the residual meter must
         // also read less than half the input meter.
         const bool meters_ok = 2 * power_res_avg_ < power_in_avg_;
@@ -636,7 +661,7 @@ void Carrier::step(int64_t n, C32 rx, bool rx_present) {
             just_loaded_ = false;
         } else {
             position_.advance(kOne + rho_);
-            theta_ += uint32_t(freq_);
+            theta_ += uint32_t(freq_ >> kFreqFracBits);
             if (position_.whole >= boundary_target()) {
                 const int64_t symbol = next_symbol_++;
                 boundary(n, symbol);
@@ -687,12 +712,30 @@ void Carrier::step(int64_t n, C32 rx, bool rx_present) {
 }
 
 void Carrier::skip(int64_t n, int64_t samples) {
-    if (running_) {
-        // 128 bits, because a long outage overflows 64
-        const unsigned __int128 total = (unsigned __int128)samples * uint64_t(kOne + rho_) + position_.frac;
+    // The rate's step at every boundary of the span, the only work that a
+    // boundary of a carrier in a fault does, with the phase advanced at the
+    // frequency of each piece
+    int64_t rest = samples;
+    while (running_ && regs_.rate_on() && rest > 0) {
+        const __int128 need = (__int128(boundary_target()) - position_.whole) * kOne - __int128(position_.frac);
+        const int64_t step = kOne + rho_;
+        const __int128 count = need <= 0 ? 1 : (need + step - 1) / step;
+        if (count > rest)
+            break;
+        const unsigned __int128 total = (unsigned __int128)count * uint64_t(step) + position_.frac;
         position_.whole += int64_t(total >> kFracBits);
         position_.frac = uint64_t(total) & uint64_t(kOne - 1);
-        theta_ += uint32_t(uint64_t(samples) * uint32_t(freq_));
+        theta_ += uint32_t(uint64_t(count) * uint32_t(freq_ >> kFreqFracBits));
+        ++next_symbol_;
+        add_rate();
+        rest -= int64_t(count);
+    }
+    if (running_) {
+        // 128 bits, because a long outage overflows 64
+        const unsigned __int128 total = (unsigned __int128)rest * uint64_t(kOne + rho_) + position_.frac;
+        position_.whole += int64_t(total >> kFracBits);
+        position_.frac = uint64_t(total) & uint64_t(kOne - 1);
+        theta_ += uint32_t(uint64_t(rest) * uint32_t(freq_ >> kFreqFracBits));
         next_symbol_ = floor_div(position_.whole, kSymbol) + 1;
         window_symbol_ = next_symbol_;
     }

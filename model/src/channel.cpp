@@ -313,9 +313,61 @@ void ChannelGenerator::set_holdover(bool on) {
 
 bool ChannelGenerator::holdover() const { return impl_->holdover; }
 
+// ---- inclined orbit ----------------------------------------------------------
+namespace {
+constexpr double kLight = 299792458.0;
+}
+
+double ChannelGenerator::orbit_delay(double t) const {
+    if (cfg_.orbit_amplitude == 0.0)
+        return 0.0;
+    const double w = 2 * M_PI / cfg_.orbit_period;
+    return 2.0 * cfg_.orbit_amplitude * (std::sin(w * t + cfg_.orbit_phase) - std::sin(cfg_.orbit_phase)) / kLight;
+}
+
+// Echo phase of the orbit, turns, reduced before it is scaled to radians
+static double orbit_turns(const ChannelConfig& cfg, double t) {
+    if (cfg.orbit_amplitude == 0.0)
+        return 0.0;
+    const double w = 2 * M_PI / cfg.orbit_period;
+    const double turns = -cfg.orbit_carrier_sum * cfg.orbit_amplitude *
+                         (std::sin(w * t + cfg.orbit_phase) - std::sin(cfg.orbit_phase)) / kLight;
+    return turns - std::floor(turns);
+}
+
 double ChannelGenerator::echo_position(double n) const {
     const double ratio = (1.0 + cfg_.clock_ppm * 1e-6) / (1.0 + cfg_.delay_rate);
-    return ratio * (frontend_time(n) - cfg_.round_trip * cfg_.sample_rate - impl_->jump) - cfg_.tx_origin;
+    const double time = frontend_time(n);
+    double delay = cfg_.round_trip * cfg_.sample_rate + impl_->jump;
+    if (cfg_.orbit_amplitude != 0.0)
+        delay += orbit_delay(time / cfg_.sample_rate) * cfg_.sample_rate;
+    return ratio * (time - delay) - cfg_.tx_origin;
+}
+
+double ChannelGenerator::true_rho_at(double n) const {
+    const double ratio = (1.0 + cfg_.clock_ppm * 1e-6) / (1.0 + cfg_.delay_rate);
+    const double w = 2 * M_PI / cfg_.orbit_period;
+    const double t = frontend_time(n) / cfg_.sample_rate;
+    const double orbit_rate = 2.0 * cfg_.orbit_amplitude * w * std::cos(w * t + cfg_.orbit_phase) / kLight;
+    const double slope = (frontend_time(n + 1.0) - frontend_time(n));
+    return (ratio * slope * (1.0 - orbit_rate) - 1.0) * double(kOne);
+}
+
+double ChannelGenerator::true_frequency(double n) const {
+    const double w = 2 * M_PI / cfg_.orbit_period;
+    const double t = frontend_time(n) / cfg_.sample_rate;
+    return cfg_.doppler - cfg_.orbit_carrier_sum * cfg_.orbit_amplitude * w * std::cos(w * t + cfg_.orbit_phase) / kLight;
+}
+
+uint16_t ChannelGenerator::true_rate_init(double n) const {
+    const double units = true_doppler_rate(n) * kSymbol / (cfg_.sample_rate * cfg_.sample_rate) * std::ldexp(1.0, 48);
+    return uint16_t(int16_t(std::llround(units)));
+}
+
+double ChannelGenerator::true_doppler_rate(double n) const {
+    const double w = 2 * M_PI / cfg_.orbit_period;
+    const double t = frontend_time(n) / cfg_.sample_rate;
+    return cfg_.orbit_carrier_sum * cfg_.orbit_amplitude * w * w * std::sin(w * t + cfg_.orbit_phase) / kLight;
 }
 
 // The first byte arrives at a front-end time fixed by the ASIC's clock and is
@@ -345,12 +397,14 @@ void ChannelGenerator::nominal_delay(int64_t n, uint32_t* delay, uint32_t* frac)
 }
 
 int32_t ChannelGenerator::true_rho() const {
+    if (cfg_.orbit_amplitude != 0.0)
+        return int32_t(std::llround(true_rho_at(0.0)));
     const double ratio = (1.0 + cfg_.clock_ppm * 1e-6) / (1.0 + cfg_.delay_rate);
     return int32_t(std::llround((ratio - 1.0) * double(kOne)));
 }
 
 int32_t ChannelGenerator::true_freq() const {
-    return int32_t(std::llround(cfg_.doppler / cfg_.sample_rate * 4294967296.0));
+    return int32_t(std::llround(true_frequency(0.0) / cfg_.sample_rate * 4294967296.0));
 }
 
 void ChannelGenerator::jump_delay(double samples) { impl_->jump += samples; }
@@ -392,7 +446,9 @@ ChannelSample ChannelGenerator::step(std::vector<Record>* records) {
     const double pos = echo_position(n);
     ChannelSample out;
     const double time = frontend_time(n);
-    const double phase = 2 * M_PI * cfg_.doppler * time / cfg_.sample_rate + cfg_.phase;
+    double phase = 2 * M_PI * cfg_.doppler * time / cfg_.sample_rate + cfg_.phase;
+    if (cfg_.orbit_amplitude != 0.0)
+        phase += 2 * M_PI * orbit_turns(cfg_, time / cfg_.sample_rate);
     out.echo = resample(s.echo_source, pos) * s.echo_scale * s.echo_level * std::polar(1.0, phase);
     s.own.forget_before(int64_t(std::floor(pos / kSymbol)) - 1);
 

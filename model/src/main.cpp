@@ -21,15 +21,21 @@ namespace {
 
 int usage() {
     std::fprintf(stderr,
-                 "usage: gy_model vectors --case FILE --out DIR\n"
-                 "       gy_model run --case FILE [--report FILE] [--commit HASH] [--threads N]\n");
+                 "usage: gy_model vectors --case FILE --out DIR [--set KEY=VALUE]...\n"
+                 "       gy_model run --case FILE [--report FILE] [--commit HASH] [--threads N] [--set KEY=VALUE]...\n");
     return 2;
 }
+
+// Keys given with --set override those of the case file
+std::vector<std::string> g_overrides;
 
 bool load_case(const std::string& path, Scenario* sc) {
     CaseFile cf;
     std::string err;
-    if (!cf.load(path, &err) || !build_scenario(cf, sc, &err)) {
+    bool ok = cf.load(path, &err);
+    for (const std::string& o : g_overrides)
+        ok = ok && cf.add(o, "--set " + o, &err);
+    if (!ok || !build_scenario(cf, sc, &err)) {
         std::fprintf(stderr, "gy_model: %s\n", err.c_str());
         return false;
     }
@@ -179,6 +185,7 @@ int run_long(int argc, char** argv) {
         else if (k == "--threads") threads = std::max(1, std::atoi(v.c_str()));
         else if (k == "--settle") settle = std::atof(v.c_str());
         else if (k == "--trace") g_trace = std::atoi(v.c_str());
+        else if (k == "--set") g_overrides.push_back(v);
         else return usage();
     }
     if (case_path.empty()) return usage();
@@ -275,6 +282,7 @@ int main(int argc, char** argv) {
             const std::string k = argv[i];
             if (k == "--case") case_path = argv[i + 1];
             else if (k == "--out") out_dir = argv[i + 1];
+            else if (k == "--set") g_overrides.push_back(argv[i + 1]);
             else return usage();
         }
         if (case_path.empty() || out_dir.empty()) return usage();

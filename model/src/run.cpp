@@ -69,7 +69,7 @@ void ScenarioRunner::schedule() {
     };
 
     // set-up writes, then enable
-    if (sc_.reacq_rate != 0x2AF3)
+    if (sc_.reacq_rate != kReacqRateReset)
         write(0, kRegReacqRate, sc_.reacq_rate);
     for (int c = 0; c < kCarriers; ++c) {
         if (!gens_[size_t(c)])
@@ -85,6 +85,8 @@ void ScenarioRunner::schedule() {
             r.rho_init = uint32_t(g.true_rho());
         if (sc_.true_freq[size_t(c)])
             r.freq_init = uint32_t(g.true_freq());
+        if (sc_.true_rate[size_t(c)])
+            r.rate = (r.rate & 0xFFFF) | uint32_t(g.true_rate_init(double(start))) << 16;
         const uint32_t base = 0x100u * uint32_t(c + 1);
         const CarrierRegisters reset;
         if (r.delay != reset.delay) write(0, base + kCarDelay, r.delay);
@@ -95,6 +97,7 @@ void ScenarioRunner::schedule() {
         if (r.loop != reset.loop) write(0, base + kCarLoop, r.loop);
         if (r.sequence != reset.sequence) write(0, base + kCarSequence, r.sequence);
         if (r.thresh != reset.thresh) write(0, base + kCarThresh, r.thresh);
+        if (r.rate != reset.rate) write(0, base + kCarRate, r.rate);
         write(start, base + kCarControl, r.control);
     }
 

@@ -3,6 +3,7 @@
 // ============================================================================
 #include "scenario.h"
 
+#include <cmath>
 #include <fstream>
 #include <sstream>
 
@@ -40,26 +41,31 @@ bool CaseFile::load(const std::string& path, std::string* error) {
     }
     std::string line;
     int number = 0;
-    while (std::getline(in, line)) {
-        ++number;
-        const size_t hash = line.find('#');
-        if (hash != std::string::npos)
-            line = line.substr(0, hash);
-        line = trim(line);
-        if (line.empty())
-            continue;
-        const size_t eq = line.find('=');
-        if (eq == std::string::npos) {
-            *error = path + ":" + std::to_string(number) + ": expected key = value";
+    while (std::getline(in, line))
+        if (!add(line, path + ":" + std::to_string(++number), error))
             return false;
-        }
-        const std::string key = trim(line.substr(0, eq));
-        const std::string value = trim(line.substr(eq + 1));
-        if (repeated_key(key))
-            repeated_[key].push_back(value);
-        else
-            values_[key] = value;
+    return true;
+}
+
+bool CaseFile::add(const std::string& text, const std::string& where, std::string* error) {
+    std::string line = text;
+    const size_t hash = line.find('#');
+    if (hash != std::string::npos)
+        line = line.substr(0, hash);
+    line = trim(line);
+    if (line.empty())
+        return true;
+    const size_t eq = line.find('=');
+    if (eq == std::string::npos) {
+        *error = where + ": expected key = value";
+        return false;
     }
+    const std::string key = trim(line.substr(0, eq));
+    const std::string value = trim(line.substr(eq + 1));
+    if (repeated_key(key))
+        repeated_[key].push_back(value);
+    else
+        values_[key] = value;
     return true;
 }
 
@@ -121,7 +127,7 @@ std::vector<std::string> CaseFile::unused() const {
 bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
     sc->name = cf.text("name", "case");
     sc->samples = cf.integer("samples", 50000);
-    sc->reacq_rate = uint32_t(cf.integer("reacq_rate", 0x2AF3));
+    sc->reacq_rate = uint32_t(cf.integer("reacq_rate", kReacqRateReset));
     sc->impairment = cf.integer("phase_impairment", 0) != 0;
     const uint64_t seed = uint64_t(cf.integer("seed", 1));
     const double fs = 20e6;
@@ -155,6 +161,24 @@ bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
         ch.lo_ppm = cf.number(c, "lo_ppm", 0.0);
         ch.noise_db = cf.number(c, "noise_db", -25.0);
         ch.far_enabled = cf.integer(c, "far", 1) != 0;
+
+        // inclined orbit, by inclination or by its amplitude along the line of sight
+        const double radius = 42164e3;
+        const double share = cf.number(c, "los_fraction", 0.15);
+        ch.orbit_amplitude = share * radius * std::sin(cf.number(c, "inclination", 0.0) * M_PI / 180.0);
+        if (cf.has("orbit_amplitude_km") || cf.has("c" + std::to_string(c) + ".orbit_amplitude_km"))
+            ch.orbit_amplitude = cf.number(c, "orbit_amplitude_km", 0.0) * 1e3;
+        ch.orbit_phase = cf.number(c, "orbit_phase", 0.0) * M_PI / 180.0;
+        const std::string band = cf.text(c, "band", "ku");
+        if (band == "ku") {
+            ch.orbit_carrier_sum = 26e9;
+        } else if (band == "ka") {
+            ch.orbit_carrier_sum = 50e9;
+        } else {
+            *error = "band must be ku or ka";
+            return false;
+        }
+        ch.orbit_carrier_sum = cf.number(c, "carrier_sum_ghz", ch.orbit_carrier_sum * 1e-9) * 1e9;
         ch.noise_enabled = cf.integer(c, "noise", 1) != 0;
 
         // small fixed multipath: main path and two weak echoes
@@ -185,6 +209,10 @@ bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
         r.sequence = uint32_t(cf.integer(c, "sequence", r.sequence));
         r.thresh = uint32_t(cf.integer(c, "thresh", r.thresh));
         r.gain_init = uint32_t(cf.integer(c, "gain_init", r.gain_init));
+        r.rate = uint32_t(cf.integer(c, "car_rate", r.rate));
+        sc->true_rate[size_t(c)] = cf.text(c, "rate_init", "0") == "true";
+        if (!sc->true_rate[size_t(c)])
+            r.rate = (r.rate & 0xFFFF) | uint32_t(cf.integer(c, "rate_init", r.rate_init())) << 16;
         sc->true_rho[size_t(c)] = cf.text(c, "rho_init", "0") == "true";
         sc->true_freq[size_t(c)] = cf.text(c, "freq_init", "0") == "true";
         if (!sc->true_rho[size_t(c)])

@@ -15,6 +15,8 @@ namespace gy {
 class CaseFile {
 public:
     bool load(const std::string& path, std::string* error);
+    // One "key = value" line, as if it ended the file
+    bool add(const std::string& line, const std::string& where, std::string* error);
     bool has(const std::string& key) const { return values_.count(key) != 0; }
     std::string text(const std::string& key, const std::string& fallback) const;
     double number(const std::string& key, double fallback) const;
@@ -42,7 +44,8 @@ struct Scenario {
     std::array<int64_t, kCarriers> delay_error{};
     std::array<bool, kCarriers> true_rho{};
     std::array<bool, kCarriers> true_freq{};
-    uint32_t reacq_rate = 0x00002AF3;
+    std::array<bool, kCarriers> true_rate{};
+    uint32_t reacq_rate = kReacqRateReset;
     std::vector<std::pair<int, Event>> events;
     // index bus stalls: records due in [start, end) are lost
     std::vector<std::pair<int64_t, int64_t>> stalls;

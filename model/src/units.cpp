@@ -366,7 +366,7 @@ PilotError pilot_error(C32 R, int bin, int32_t A, uint32_t theta_c, uint8_t inde
 }
 
 // ---- 7.3 to 7.6 tracker update --------------------------------------------------
-LoopParams LoopParams::from_registers(uint32_t loop, uint32_t sequence, uint32_t thresh) {
+LoopParams LoopParams::from_registers(uint32_t loop, uint32_t sequence, uint32_t thresh, uint32_t rate) {
     LoopParams p;
     p.kp_phi = loop & 15;
     p.ki_phi = (loop >> 4) & 15;
@@ -381,6 +381,9 @@ LoopParams LoopParams::from_registers(uint32_t loop, uint32_t sequence, uint32_t
     p.t_enter = thresh & 63;
     p.t_exit = (thresh >> 8) & 63;
     p.n_timeout = (thresh >> 16) & 0xFFFF;
+    p.rate_on = rate & 1;
+    p.rate_hold = (rate >> 1) & 1;
+    p.k_rate = (rate >> 4) & 15;
     return p;
 }
 
@@ -434,6 +437,10 @@ TrackerOutput tracker_update(const TrackerState& state, const TrackerInput& in, 
     }
     out.dtheta = rnd(int64_t(out.eps_phi) * 256, loop.kp_phi);
     out.df = rnd(int64_t(out.eps_phi) * 14564, 16 + loop.ki_phi);
+    if (loop.rate_on && !loop.rate_hold) {
+        out.dnu = sat(rnd(int64_t(out.eps_phi) * 14564, loop.ki_phi + loop.k_rate), 24);
+        out.rate_step = true;
+    }
 
     // echo-suppression estimate
     for (int p = 1; p < kPilots; ++p) {

@@ -117,12 +117,18 @@ PilotError pilot_error(C32 R, int bin, int32_t A, uint32_t theta_c, uint8_t inde
 constexpr int kSlopeLag = 4;
 constexpr int kSlopeShift = 2;
 
+// CAR_RATE: bit 0 rate_on, bit 1 rate_hold, k_rate 7:4, rate_init 31:16
+constexpr uint32_t kCarRateReset = 0x000000B1;
+
 struct LoopParams {
     int kp_phi = 3, ki_phi = 7, kp_tau = 8, ki_tau = 15, k_fll = 2;
     int m_conv = 4, m_track = 9, k_est = 10;
     int n_fll = 64, n_gear = 512;
     int t_enter = 10, t_exit = 8, n_timeout = 0x2000;
-    static LoopParams from_registers(uint32_t loop, uint32_t sequence, uint32_t thresh);
+    bool rate_on = true, rate_hold = false;
+    int k_rate = 11;
+    static LoopParams from_registers(uint32_t loop, uint32_t sequence, uint32_t thresh,
+                                     uint32_t rate = kCarRateReset);
 };
 
 enum class TrackPhase { kFll, kConverge, kTrack };
@@ -155,6 +161,8 @@ struct TrackerOutput {
     int64_t df = 0;      // 2^-32 turn per sample
     int64_t dP = 0;      // 2^-40 sample
     int64_t drho = 0;    // 2^-40 sample per sample
+    int64_t dnu = 0;     // 2^-56 turn per sample per symbol
+    bool rate_step = false;
     int64_t a_m = 0, b_m = 0;
     TrackerState next;
 };
@@ -199,10 +207,16 @@ int64_t search_bound(uint64_t span, uint32_t reacq_rate);
 enum CarrierRegister : uint32_t {
     kCarControl = 0x00, kCarDelay = 0x01, kCarDelayFrac = 0x02, kCarRhoInit = 0x03,
     kCarFreqInit = 0x04, kCarGainInit = 0x05, kCarLoop = 0x06, kCarSequence = 0x07,
-    kCarThresh = 0x08, kCarDelayAge = 0x17,
+    kCarThresh = 0x08, kCarDelayAge = 0x17, kCarRate = 0x18, kCarRateEst = 0x19,
 };
 constexpr uint32_t kRegReacqRate = 0x000C;
-constexpr uint32_t kReacqRateReset = 0x00002AF3;
+constexpr uint32_t kReacqRateReset = 0x000487A4;   // 270 ns/s
+constexpr uint32_t kReacqRateRelease10 = 0x00002AF3;  // 10 ns/s
+
+// NCO frequency word: 32 integer and 16 fraction bits, 2^-48 turn per sample.
+// The Doppler rate moves it no further than +-kFreqLimit (5,000.0 Hz).
+constexpr int kFreqFracBits = 16;
+constexpr int64_t kFreqLimit = int64_t(1073742) << kFreqFracBits;
 
 // CAR_DELAY_AGE counts units of 2^16 nominal sample periods. delay_age gives
 // the word for a CAR_DELAY written `samples` ago, as the mem domain sends it
@@ -225,7 +239,10 @@ struct CarrierRegisters {
     uint32_t sequence = 0x02000040;
     uint32_t thresh = 0x2000080A;
     uint32_t delay_age = 0;  // the last set's age word, taken at its stamp
+    uint32_t rate = kCarRateReset;
     bool enable() const { return control & 1; }
+    bool rate_on() const { return rate & 1; }
+    int32_t rate_init() const { return int32_t(int16_t(rate >> 16)); }
     bool skip_acquisition() const { return (control >> 1) & 1; }
     int w() const;
     bool write(uint32_t offset, uint32_t value);
@@ -304,7 +321,9 @@ public:
     const Position& position() const { return position_; }
     uint32_t theta() const { return theta_; }
     int32_t rho() const { return rho_; }
-    int32_t freq() const { return freq_; }
+    int32_t freq() const { return int32_t(freq_ >> kFreqFracBits); }
+    int64_t freq_word() const { return freq_; }
+    int32_t rate() const { return nu_; }
     const TrackerState& tracker() const { return tracker_; }
     int64_t power_in() const { return power_in_avg_; }
     int64_t power_residual() const { return power_res_avg_; }
@@ -349,7 +368,8 @@ private:
     };
     struct Pending {
         int64_t symbol = 0;
-        int64_t dtheta = 0, df = 0, dP = 0, drho = 0;
+        int64_t dtheta = 0, df = 0, dP = 0, drho = 0, dnu = 0;
+        bool rate_step = false;
         bool enter_cancel = false, leave_cancel = false;
     };
     struct Window {
@@ -388,6 +408,8 @@ private:
     void frontend_relock(int64_t n);
     void rebase();
     void boundary(int64_t n, int64_t symbol);
+    void add_rate();
+    void load_rate();
     void window_sample(int64_t n, C32 res, bool clean);
     void finish_window();
     void meter(C32 rx, C32 res);
@@ -413,7 +435,8 @@ private:
     Position position_;
     uint32_t theta_ = 0;
     int32_t rho_ = 0;
-    int32_t freq_ = 0;
+    int64_t freq_ = 0;  // 48 bits, 2^-48 turn per sample
+    int32_t nu_ = 0;    // 24 bits, 2^-56 turn per sample per symbol
     int64_t next_symbol_ = 0;
     std::deque<Built> built_;
     bool deferred_build_ = false;
@@ -506,7 +529,8 @@ public:
     void add_event(int carrier, const Event& ev);  // carrier -1 for global events
     void step(const std::array<C32, kCarriers>& rx, SampleOut* out);
     // Slots without receive samples (a front-end outage): every carrier runs
-    // on for `samples` slots with zero output and no boundary, and the events
+    // on for `samples` slots with zero output and no boundary other than the
+    // Doppler rate's step of section 7.9, and the events
     // and records stamped inside the span are applied at their stamps, as in
     // step(). A long outage can be skipped in one call. The last symbols
     // before the relock, at least a round trip of them, must then be skipped
@@ -576,6 +600,14 @@ struct ChannelConfig {
     // slots while the echo, the far carrier and the ASIC keep front-end time.
     double lo_ppm = 0.0;
     double noise_db = -25.0;       // white noise against the echo
+    // Inclined orbit: the one-way range along the line of sight swings by
+    // orbit_amplitude sin(2 pi t / orbit_period + orbit_phase) about its value
+    // at t = 0, which moves the round trip by twice that over c and the echo's
+    // frequency by -orbit_carrier_sum times the range rate over c.
+    double orbit_amplitude = 0.0;   // m
+    double orbit_phase = 0.0;       // rad at front-end time zero
+    double orbit_period = 86164.0;  // s, one sidereal day
+    double orbit_carrier_sum = 26e9;  // Hz, uplink plus downlink
     bool far_enabled = true;
     bool noise_enabled = true;
     int64_t record_lead = kSymbol;  // record ahead of its symbol, samples
@@ -629,9 +661,19 @@ public:
     // when acquisition starts at n from record j, the last stamped at or
     // before n
     void nominal_delay(int64_t n, uint32_t* delay, uint32_t* frac) const;
-    // CAR_RHO_INIT and CAR_FREQ_INIT of the true channel
+    // CAR_RHO_INIT and CAR_FREQ_INIT of the true channel at the start
     int32_t true_rho() const;
     int32_t true_freq() const;
+    // The true channel at slot n: position rate (2^-40 sample per sample),
+    // frequency (Hz) and Doppler rate (Hz/s), from the orbit's motion, the
+    // fixed delay rate and the fixed offset
+    double true_rho_at(double n) const;
+    double true_frequency(double n) const;
+    double true_doppler_rate(double n) const;
+    // rate_init of CAR_RATE for the Doppler rate at slot n, 16 bits
+    uint16_t true_rate_init(double n) const;
+    // Round-trip change of the orbit since t = 0, seconds, at front-end time t
+    double orbit_delay(double t) const;
     const ChannelConfig& config() const { return cfg_; }
 
 private:
