@@ -62,8 +62,18 @@ struct CarrierResult {
     double pos_rms = 0, pos_mean = 0, phase_rms = 0;
     int64_t estimate_b = 0, estimate_a = 0;
     int32_t rho = 0, rho_true = 0, freq = 0, freq_true = 0;
+    Mode final_mode = Mode::kPassThrough;
+    // Doppler rate and frequency against the channel, once per symbol over
+    // the steady state: mean and standard deviation of the error
+    double rate_mean = 0, rate_rms = 0, freq_mean = 0, freq_rms = 0;
+    double rate_end = 0, rate_true_end = 0;
     std::string lines;
 };
+
+constexpr double kSampleRate = 20e6;
+
+double rate_hz_per_s(int32_t nu) { return double(nu) * kSampleRate * kSampleRate / (kSymbol * std::ldexp(1.0, 56)); }
+double freq_hz(int64_t word) { return double(word) * kSampleRate / std::ldexp(1.0, 48); }
 
 constexpr int64_t kBlock = 1000000;  // 50 ms
 
@@ -81,6 +91,9 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
     double rep_pow = 0;
     double sym_echo = 0, sym_err = 0;
     std::complex<double> sym_corr(0);
+    double rate_sum = 0, rate_sq = 0, freq_sum = 0, freq_sq = 0;
+    int64_t rate_count = 0;
+    int64_t reentry = -1;
     runner.run([&](const RunSample& s) {
         const Carrier& car = runner.canceller().carrier(c);
         const Mode m = s.out.mode[size_t(c)];
@@ -92,10 +105,33 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
             }
             if (m == Mode::kCancel && res.cancel_at < 0) res.cancel_at = s.n;
             if (last == Mode::kCancel) ++res.leave_cancel;
-            char buf[128];
+            char buf[256];
             std::snprintf(buf, sizeof buf, "carrier %d sample %lld %s -> %s\n", c, (long long)s.n,
                           mode_name(last), mode_name(m));
             res.lines += buf;
+
+            // the prediction that a re-entry after a fault starts from
+            if (m == Mode::kAcquire && last == Mode::kPassThrough && res.converge_at >= 0) {
+                reentry = s.n;
+                std::snprintf(buf, sizeof buf,
+                              "carrier %d re-entry at %.3f s: position error %+.1f samples, frequency error "
+                              "%+.1f Hz, rate %+.4f Hz/s (true %+.4f), bound %lld\n",
+                              c, double(s.n) / kSampleRate, car.position_samples() - gen.echo_position(double(s.n)),
+                              freq_hz(car.freq_word()) - gen.true_frequency(double(s.n)), rate_hz_per_s(car.rate()),
+                              gen.true_doppler_rate(double(s.n)), (long long)car.search_bound());
+                res.lines += buf;
+            }
+            if (reentry >= 0 && m == Mode::kConverge) {
+                std::snprintf(buf, sizeof buf, "carrier %d converge %.1f ms after re-entry, lag %lld\n", c,
+                              double(s.n - reentry) / kSampleRate * 1e3, (long long)car.acquired_lag());
+                res.lines += buf;
+            }
+            if (reentry >= 0 && m == Mode::kCancel) {
+                std::snprintf(buf, sizeof buf, "carrier %d cancel %.1f ms after re-entry\n", c,
+                              double(s.n - reentry) / kSampleRate * 1e3);
+                res.lines += buf;
+                reentry = -1;
+            }
             last = m;
         }
         const size_t b = size_t(s.n / kBlock);
@@ -114,10 +150,13 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
             if ((s.n + 1) % (kSymbol * g_trace) == 0) {
                 const Position& p = car.position();
                 const double pos = double(p.whole) + double(p.frac) / double(kOne);
-                std::printf("trace %d %lld %s supp %.2f dB pos_err %.4f phase %.4f mag %.4f rho %d freq %d\n", c,
+                std::printf("trace %d %lld %s supp %.2f dB pos_err %.4f phase %.4f mag %.4f rho %d freq %d "
+                            "freq_err %.2f Hz rate %.4f Hz/s true %.4f\n", c,
                             (long long)(s.n / kSymbol), mode_name(m), 10 * std::log10(sym_echo / std::max(sym_err, 1e-9)),
                             pos - gen.echo_position(double(s.n)), std::arg(sym_corr),
-                            std::abs(sym_corr) / std::max(sym_echo, 1e-9), car.rho(), car.freq());
+                            std::abs(sym_corr) / std::max(sym_echo, 1e-9), car.rho(), car.freq(),
+                            freq_hz(car.freq_word()) - gen.true_frequency(double(s.n)), rate_hz_per_s(car.rate()),
+                            gen.true_doppler_rate(double(s.n)));
                 sym_echo = sym_err = 0;
                 sym_corr = 0;
             }
@@ -136,6 +175,15 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
                 const double ph = std::arg(corr);
                 ph_sq += ph * ph;
                 ++pos_count;
+                if (s.n > res.cancel_at + int64_t(sc.rate_settle_s * kSampleRate)) {
+                    const double rate_err = rate_hz_per_s(car.rate()) - gen.true_doppler_rate(double(s.n));
+                    const double freq_err = freq_hz(car.freq_word()) - gen.true_frequency(double(s.n));
+                    rate_sum += rate_err;
+                    rate_sq += rate_err * rate_err;
+                    freq_sum += freq_err;
+                    freq_sq += freq_err * freq_err;
+                    ++rate_count;
+                }
                 corr = 0;
                 rep_pow = 0;
             }
@@ -153,6 +201,15 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
         res.pos_rms = std::sqrt(pos_sq / double(pos_count) - res.pos_mean * res.pos_mean);
         res.phase_rms = std::sqrt(ph_sq / double(pos_count));
     }
+    if (rate_count) {
+        res.rate_mean = rate_sum / double(rate_count);
+        res.rate_rms = std::sqrt(std::max(0.0, rate_sq / double(rate_count) - res.rate_mean * res.rate_mean));
+        res.freq_mean = freq_sum / double(rate_count);
+        res.freq_rms = std::sqrt(std::max(0.0, freq_sq / double(rate_count) - res.freq_mean * res.freq_mean));
+    }
+    res.final_mode = car.mode();
+    res.rate_end = rate_hz_per_s(car.rate());
+    res.rate_true_end = gen.true_doppler_rate(double(sc.samples - 1));
 
     // steady state: whole blocks in cancel mode after the settling time
     double e = 0, err = 0;
@@ -173,52 +230,9 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
     return res;
 }
 
-int run_long(int argc, char** argv) {
-    std::string case_path, report, commit = "unknown";
-    int threads = 3;
-    double settle = 0.25;
-    for (int i = 2; i + 1 < argc; i += 2) {
-        const std::string k = argv[i], v = argv[i + 1];
-        if (k == "--case") case_path = v;
-        else if (k == "--report") report = v;
-        else if (k == "--commit") commit = v;
-        else if (k == "--threads") threads = std::max(1, std::atoi(v.c_str()));
-        else if (k == "--settle") settle = std::atof(v.c_str());
-        else if (k == "--trace") g_trace = std::atoi(v.c_str());
-        else if (k == "--set") g_overrides.push_back(v);
-        else return usage();
-    }
-    if (case_path.empty()) return usage();
-    Scenario sc;
-    if (!load_case(case_path, &sc)) return 1;
-
-    const auto started = std::chrono::steady_clock::now();
-
-    // one thread per carrier, at most `threads` at once
-    std::vector<CarrierResult> results(kCarriers);
-    std::mutex mu;
-    std::condition_variable cv;
-    int running = 0;
-    std::vector<std::thread> pool;
-    for (int c = 0; c < kCarriers; ++c) {
-        if (!sc.enabled[size_t(c)]) continue;
-        pool.emplace_back([&, c] {
-            {
-                std::unique_lock<std::mutex> lock(mu);
-                cv.wait(lock, [&] { return running < threads; });
-                ++running;
-            }
-            results[size_t(c)] = run_carrier(sc, c, settle);
-            {
-                std::lock_guard<std::mutex> lock(mu);
-                --running;
-            }
-            cv.notify_all();
-        });
-    }
-    for (auto& t : pool) t.join();
-
-    // summary
+// Summary lines and run record of one case
+bool summarize(const Scenario& sc, const std::string& case_path, const std::string& report, const std::string& commit,
+               const std::vector<CarrierResult>& results, double elapsed, int threads) {
     std::ostringstream out;
     int failed = 0, passed = 0;
     char buf[512];
@@ -228,7 +242,13 @@ int run_long(int argc, char** argv) {
         out << r.lines;
         const double span = double(r.steady_end - r.steady_start) / 20e6;
         const bool ok = r.cancel_at >= 0 && span >= sc.steady_s && r.steady_db >= sc.required_db &&
-                        r.leave_cancel == 0;
+                        r.leave_cancel == sc.cancel_exits && r.final_mode == Mode::kCancel;
+        std::snprintf(buf, sizeof buf,
+                      "carrier %d: Doppler rate %+.4f Hz/s at the end (true %+.4f), error %+.4f +- %.4f Hz/s, "
+                      "frequency error %+.2f +- %.2f Hz, %lld exits from cancel (%d expected), final mode %s\n",
+                      c, r.rate_end, r.rate_true_end, r.rate_mean, r.rate_rms, r.freq_mean, r.freq_rms,
+                      (long long)r.leave_cancel, sc.cancel_exits, mode_name(r.final_mode));
+        out << buf;
         std::snprintf(buf, sizeof buf,
                       "carrier %d: suppression %.2f dB over %.2f s (worst 50 ms block %.2f dB), cancel at %.3f s, "
                       "lag %lld, position error %.4f +- %.4f samples, phase error %.4f rad rms, "
@@ -240,8 +260,6 @@ int run_long(int argc, char** argv) {
         out << buf;
         ok ? ++passed : ++failed;
     }
-    const double elapsed =
-        std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
     std::snprintf(buf, sizeof buf, "run time %.0f s with %d threads\n%d passed, %d failed\n", elapsed, threads,
                   passed, failed);
     out << buf;
@@ -261,6 +279,20 @@ int run_long(int argc, char** argv) {
                       r.estimate_a > 0 ? 10 * std::log10(double(r.estimate_b) / double(r.estimate_a)) : 99.0);
         table << buf;
     }
+    if (!sc.skips.empty() || sc.channel[0].orbit_amplitude != 0.0) {
+        table << "\nThe Doppler rate and the frequency of each carrier against the channel are listed below, "
+                 "as the error's mean and standard deviation once per symbol.\n\n"
+                 "| Carrier | Rate at the end | True rate | Rate error | Frequency error | Exits from cancel |\n"
+                 "|---|---|---|---|---|---|\n";
+        for (int c = 0; c < kCarriers; ++c) {
+            if (!sc.enabled[size_t(c)]) continue;
+            const CarrierResult& r = results[size_t(c)];
+            std::snprintf(buf, sizeof buf, "| %d | %+.4f Hz/s | %+.4f Hz/s | %+.4f, %.4f Hz/s | %+.2f, %.2f Hz | %lld |\n",
+                          c, r.rate_end, r.rate_true_end, r.rate_mean, r.rate_rms, r.freq_mean, r.freq_rms,
+                          (long long)r.leave_cancel);
+            table << buf;
+        }
+    }
 
     if (!report.empty()) {
         std::ofstream rep(report + ".new");
@@ -268,7 +300,69 @@ int run_long(int argc, char** argv) {
         rep.close();
         std::rename((report + ".new").c_str(), report.c_str());
     }
-    return failed == 0 && passed > 0 ? 0 : 1;
+    return failed == 0 && passed > 0;
+}
+
+// Every --case takes the --report that follows it. The carriers of all the
+// cases share one pool of threads.
+int run_long(int argc, char** argv) {
+    std::vector<std::string> cases, reports;
+    std::string commit = "unknown";
+    int threads = 3;
+    double settle = -1;
+    for (int i = 2; i + 1 < argc; i += 2) {
+        const std::string k = argv[i], v = argv[i + 1];
+        if (k == "--case") {
+            cases.push_back(v);
+            reports.push_back("");
+        } else if (k == "--report" && !cases.empty()) reports.back() = v;
+        else if (k == "--commit") commit = v;
+        else if (k == "--threads") threads = std::max(1, std::atoi(v.c_str()));
+        else if (k == "--settle") settle = std::atof(v.c_str());
+        else if (k == "--trace") g_trace = std::atoi(v.c_str());
+        else if (k == "--set") g_overrides.push_back(v);
+        else return usage();
+    }
+    if (cases.empty()) return usage();
+    std::vector<Scenario> scenarios(cases.size());
+    std::vector<double> settles(cases.size());
+    for (size_t k = 0; k < cases.size(); ++k) {
+        if (!load_case(cases[k], &scenarios[k])) return 1;
+        settles[k] = settle < 0 ? scenarios[k].settle_s : settle;
+    }
+
+    const auto started = std::chrono::steady_clock::now();
+
+    // one thread per carrier, at most `threads` at once
+    std::vector<std::vector<CarrierResult>> results(cases.size(), std::vector<CarrierResult>(kCarriers));
+    std::mutex mu;
+    std::condition_variable cv;
+    int running = 0;
+    std::vector<std::thread> pool;
+    for (size_t k = 0; k < cases.size(); ++k)
+        for (int c = 0; c < kCarriers; ++c) {
+            if (!scenarios[k].enabled[size_t(c)]) continue;
+            pool.emplace_back([&, k, c] {
+                {
+                    std::unique_lock<std::mutex> lock(mu);
+                    cv.wait(lock, [&] { return running < threads; });
+                    ++running;
+                }
+                results[k][size_t(c)] = run_carrier(scenarios[k], c, settles[k]);
+                {
+                    std::lock_guard<std::mutex> lock(mu);
+                    --running;
+                }
+                cv.notify_all();
+            });
+        }
+    for (auto& t : pool) t.join();
+    const double elapsed = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+
+    bool ok = true;
+    for (size_t k = 0; k < cases.size(); ++k)
+        ok = summarize(scenarios[k], cases[k], reports[k], commit, results[k], elapsed, threads) && ok;
+    return ok ? 0 : 1;
 }
 
 }  // namespace

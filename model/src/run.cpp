@@ -124,6 +124,44 @@ void ScenarioRunner::schedule() {
     }
 }
 
+void ScenarioRunner::deliver(int c, std::vector<Record>& recs) {
+    for (Record& r : recs) {
+        if (stalled(r.stamp))
+            continue;
+        for (const auto& k : sc_.corrupt)
+            if (k.first == c && k.second == r.symbol)
+                r.bytes[kRecordBytes - 1] ^= 0x5A;
+        Record numbered = r;
+        numbered.symbol = number(c, r);
+        canceller_.add_record(numbered);
+        if (keep_log_)
+            log_.records.push_back(r);
+    }
+}
+
+// The records of a fast-forwarded span are drawn only for its last
+// kBufferSymbols symbols, which cover the round trip and the delay buffer.
+// In a front-end outage the records before them arrive too, so numbering
+// restarts from the generator's own numbers, as it would have run on, and
+// the first record after the gap fails only its sequence check, on a row
+// that is overwritten before it is read.
+void ScenarioRunner::fast_forward(int64_t start, int64_t end, bool outage) {
+    const int64_t tail = std::min<int64_t>(end - start, int64_t(kBufferSymbols) * kSymbol);
+    std::vector<Record> recs;
+    for (int c = 0; c < kCarriers; ++c) {
+        if (!gens_[size_t(c)])
+            continue;
+        gens_[size_t(c)]->set_holdover(outage);
+        gens_[size_t(c)]->skip(end - start - tail, nullptr);
+        if (outage && end - start > tail)
+            numbered_[size_t(c)] = false;
+        recs.clear();
+        gens_[size_t(c)]->skip(tail, &recs);
+        deliver(c, recs);
+    }
+    canceller_.skip(end - start);
+}
+
 void ScenarioRunner::run(const std::function<void(const RunSample&)>& each) {
     schedule();
     RunSample s;
@@ -131,6 +169,16 @@ void ScenarioRunner::run(const std::function<void(const RunSample&)>& each) {
     size_t jump = 0;
     double level[2] = {0.0, 0.0}, start[2] = {0.0, 0.0};
     for (int64_t n = 0; n < sc_.samples; ++n) {
+        for (const auto& k : sc_.skips)
+            if (k.first == n) {
+                bool outage = false;
+                for (const auto& o : sc_.outages)
+                    outage = outage || (n >= o.first && n < o.second);
+                fast_forward(k.first, k.second, outage);
+                n = k.second;
+            }
+        if (n >= sc_.samples)
+            break;
         s.n = n;
         for (const auto& l : sc_.levels) {
             if (n < l.sample || n > l.sample + l.ramp)
@@ -165,18 +213,7 @@ void ScenarioRunner::run(const std::function<void(const RunSample&)>& each) {
             s.channel[size_t(c)] = gens_[size_t(c)]->step(&recs);
             if (!outage)
                 s.rx[size_t(c)] = s.channel[size_t(c)].rx;
-            for (Record& r : recs) {
-                if (stalled(r.stamp))
-                    continue;
-                for (const auto& k : sc_.corrupt)
-                    if (k.first == c && k.second == r.symbol)
-                        r.bytes[kRecordBytes - 1] ^= 0x5A;
-                Record numbered = r;
-                numbered.symbol = number(c, r);
-                canceller_.add_record(numbered);
-                if (keep_log_)
-                    log_.records.push_back(r);
-            }
+            deliver(c, recs);
         }
         canceller_.step(s.rx, &s.out);
         if (each)

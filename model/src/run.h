@@ -37,6 +37,8 @@ public:
 private:
     void schedule();
     bool stalled(int64_t stamp) const;
+    void deliver(int carrier, std::vector<Record>& recs);
+    void fast_forward(int64_t start, int64_t end, bool outage);
     int64_t number(int carrier, const Record& rec);
 
     const Scenario& sc_;

@@ -20,7 +20,7 @@ std::string trim(const std::string& s) {
 }
 
 const char* kRepeated[] = {"event", "stall", "corrupt", "outage", "jump", "path", "expect", "level",
-                           "heartbeat_hold"};
+                           "heartbeat_hold", "skip"};
 
 bool repeated_key(const std::string& key) {
     const size_t dot = key.find('.');
@@ -268,8 +268,19 @@ bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
         }
         return true;
     };
-    if (!spans("stall", &sc->stalls) || !spans("outage", &sc->outages))
+    if (!spans("stall", &sc->stalls) || !spans("outage", &sc->outages) || !spans("skip", &sc->skips))
         return false;
+    for (const auto& k : sc->skips) {
+        bool inside = false;
+        for (const auto& o : sc->outages)
+            inside = inside || (k.first >= o.first && k.second <= o.second);
+        for (const auto& s : sc->stalls)
+            inside = inside || (k.first >= s.first + 64 && k.second <= s.second);
+        if (!inside || k.second <= k.first) {
+            *error = "skip must lie inside an outage or a stall";
+            return false;
+        }
+    }
     for (const std::string& s : cf.lines("heartbeat_hold")) {
         std::istringstream ss(s);
         Scenario::Hold h;
@@ -317,6 +328,9 @@ bool build_scenario(const CaseFile& cf, Scenario* sc, std::string* error) {
     }
     sc->required_db = cf.number("required_db", 30.0);
     sc->steady_s = cf.number("steady_s", 2.0);
+    sc->settle_s = cf.number("settle_s", 0.25);
+    sc->rate_settle_s = cf.number("rate_settle_s", sc->settle_s);
+    sc->cancel_exits = int(cf.integer("cancel_exits", 0));
     for (const std::string& s : cf.lines("expect")) {
         std::istringstream ss(s);
         Scenario::Expect e;

@@ -68,6 +68,11 @@ struct Scenario {
     std::vector<Level> levels;
     double required_db = 30.0;  // long runs: suppression over the steady state
     double steady_s = 2.0;      // long runs: least steady state
+    double settle_s = 0.25;     // long runs: cancel mode before the steady state
+    double rate_settle_s = 0.25;  // long runs: cancel mode before the rate and frequency figures
+    int cancel_exits = 0;       // long runs: exits from cancel mode that the faults cause
+    // Spans [start, end) that are fast-forwarded, each inside an outage or a stall
+    std::vector<std::pair<int64_t, int64_t>> skips;
     bool impairment = false;
     // carrier is in `mode` at `sample`
     struct Expect {

@@ -6,6 +6,7 @@
 #include <sys/stat.h>
 
 #include <cerrno>
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <random>
@@ -217,18 +218,43 @@ std::string write_run_record(const Scenario& sc, const std::string& case_path, c
     }
     r << "| Carrier | Round trip | Clock offset | Delay rate | Doppler | Far carrier | Noise | w |\n";
     r << "|---|---|---|---|---|---|---|---|\n";
+    bool orbit = false;
     for (int c = 0; c < kCarriers; ++c) {
         if (!sc.enabled[size_t(c)]) continue;
         const ChannelConfig& ch = sc.channel[size_t(c)];
+        orbit = orbit || ch.orbit_amplitude != 0.0;
         std::snprintf(buf, sizeof buf, "| %d | %.3f ms | %+.1f ppm | %+.1f ns/s | %+.0f Hz | %+.0f dB | %+.0f dB | %d |\n",
                       c, ch.round_trip * 1e3, ch.clock_ppm, ch.delay_rate * 1e9, ch.doppler, ch.far_db,
                       ch.noise_db, sc.regs[size_t(c)].w());
         r << buf;
     }
+    if (orbit) {
+        r << "\nThe orbit's motion is added to the delay and the Doppler above. Its figures at the start of the "
+          << "run are listed below, with CAR_RATE and REACQ_RATE.\n\n"
+          << "| Carrier | Range amplitude | Up plus down | Orbit phase | Orbit Doppler | Doppler rate | "
+             "Orbit delay rate | CAR_RATE |\n|---|---|---|---|---|---|---|---|\n";
+        for (int c = 0; c < kCarriers; ++c) {
+            if (!sc.enabled[size_t(c)]) continue;
+            const ChannelConfig& ch = sc.channel[size_t(c)];
+            const double w = 2 * M_PI / ch.orbit_period;
+            std::snprintf(buf, sizeof buf,
+                          "| %d | %.1f km | %.0f GHz | %.0f deg | %+.0f Hz | %+.4f Hz/s | %+.1f ns/s | 0x%08X |\n", c,
+                          ch.orbit_amplitude * 1e-3, ch.orbit_carrier_sum * 1e-9, ch.orbit_phase * 180 / M_PI,
+                          -ch.orbit_carrier_sum * ch.orbit_amplitude * w * std::cos(ch.orbit_phase) / 299792458.0,
+                          ch.orbit_carrier_sum * ch.orbit_amplitude * w * w * std::sin(ch.orbit_phase) / 299792458.0,
+                          2 * ch.orbit_amplitude * w * std::cos(ch.orbit_phase) / 299792458.0 * 1e9,
+                          sc.regs[size_t(c)].rate);
+            r << buf;
+        }
+        std::snprintf(buf, sizeof buf, "\nREACQ_RATE is 0x%08X.\n", sc.reacq_rate);
+        r << buf;
+    }
     r << "\nThe run takes " << double(sc.samples) / 20e6 << " s of receive samples per carrier, and the registers keep "
-      << "their reset values except CAR_CONTROL and the delay registers. Suppression is the "
+      << "their reset values except CAR_CONTROL, the delay registers and those listed. Suppression is the "
       << "echo power divided by the power of the echo less the replica, over whole 50 ms blocks in cancel mode "
-      << "that start at least 0.25 s after cancel mode was entered.\n\n";
+      << "that start at least " << sc.settle_s << " s after cancel mode was first entered. The Doppler rate and "
+      << "frequency errors are taken once per symbol from " << sc.rate_settle_s << " s after that entry, "
+      << "against the channel's true values.\n\n";
     char crit[160];
     std::snprintf(crit, sizeof crit, "at least %.1f dB over at least %.1f s of steady state", sc.required_db,
                   sc.steady_s);
