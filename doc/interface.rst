@@ -473,9 +473,9 @@ Address  Name            Access  Reset        Content
 0x0009   IDX_RECORDS     RO      0            Records captured, wrapping
 0x000A   IDX_ERRORS      RO      0            Records stored invalid, wrapping
 0x000B   PREFETCH_MISS   RO      0            Rows unusable when fetched
-0x000C   REACQ_RATE      RW      0x00002AF3   Largest position rate for the
+0x000C   REACQ_RATE      RW      0x000487A4   Largest position rate for the
                                               outward search, 2^-40 sample
-                                              per sample (10 ns/s)
+                                              per sample (270 ns/s)
 0x000D   OUTAGE          RO      0            Last front-end outage, in
                                               units of 2^10 mem cycles
 0x000E   CORR_OWNER      RO      0            bits 1:0 carrier that holds
@@ -513,7 +513,8 @@ Offset  Name            Access  Reset        Content
 0x02    CAR_DELAY_FRAC  RW      0x00000000   Fraction of the starting position,
                                              bits 15:0, 2^-16 sample
 0x03    CAR_RHO_INIT    RW      0x00000000   Initial position rate, signed
-0x04    CAR_FREQ_INIT   RW      0x00000000   Initial NCO frequency, signed
+0x04    CAR_FREQ_INIT   RW      0x00000000   Initial NCO frequency, integer
+                                             part, signed
 0x05    CAR_GAIN_INIT   RW      0x00002000   Initial gain, bits 15:0 real and
                                              31:16 imaginary, 1.0 = 2^14
 0x06    CAR_LOOP        RW      0xA942F873   kp_phi 3:0, ki_phi 7:4, kp_tau
@@ -530,7 +531,7 @@ Offset  Name            Access  Reset        Content
 0x0A    CAR_SUPP_B      RO      0            b_avg bits 47:16
 0x0B    CAR_SUPP_A      RO      0            a_avg bits 47:16, signed
 0x0C    CAR_POSITION    RO      0            Integer part of P
-0x0D    CAR_FREQ        RO      0            NCO frequency
+0x0D    CAR_FREQ        RO      0            NCO frequency, integer part
 0x0E    CAR_RHO         RO      0            Position rate
 0x0F    CAR_PIN         RO      0            Input power average
 0x10    CAR_PRES        RO      0            Residual power average
@@ -543,14 +544,36 @@ Offset  Name            Access  Reset        Content
                                              wrapping
 0x16    CAR_RESTARTS    RO      0            Watchdog and fault restarts,
                                              wrapping
+0x18    CAR_RATE        RW      0x000000B1   bit 0 rate_on, bit 1 rate_hold,
+                                             k_rate 7:4, rate_init 31:16
+                                             (signed, 2^-48 turn per sample
+                                             per symbol)
+0x19    CAR_RATE_EST    RO      0            Doppler rate nu, bits 23:0,
+                                             signed, 2^-56 turn per sample
+                                             per symbol
 ======  ==============  ======  ===========  ====================================
 
 CAR_PIN and CAR_PRES hold bits 33:2 of the power averages of the
 specification (section 6.5).
 
-Every value of the CAR_LOOP and CAR_THRESH fields is allowed. The shifts that
-they set change the tracker's update time, and at their worst values the
-update stays within the bound of specification section 7.8.
+Every value of the CAR_LOOP, CAR_THRESH and CAR_RATE fields is allowed. The
+shifts that they set change the tracker's update time, and at their worst
+values the update stays within the bound of specification section 7.8. The
+loops converge only inside the supported region of specification section
+18.4, which the reset values are in, and settings outside it are unsupported.
+
+CAR_RATE controls the Doppler rate of specification section 7.9. It is a
+control word, so a write to it sends the carrier's set, which carries it
+after the other control words and CAR_DELAY_AGE. rate_init is loaded at a
+start and at a timeout back to acquire mode (1 Hz/s is 810.6 units), and
+rate_on, rate_hold and k_rate take effect at the next boundary like the other
+fields. CAR_RATE_EST is a status word of section 6.4 (1 Hz/s is 207,513
+units). A host of release 1.0, which neither writes CAR_RATE nor reads the
+new words, works unchanged. The reset value of CAR_RATE turns the rate on
+with a time constant of 30.2 s, and that of REACQ_RATE gives the search
+bound of the largest delay rate. A host that writes REACQ_RATE keeps its own
+value. Release 1.0's arithmetic is obtained with CAR_RATE bit 0 clear from the
+carrier's start and REACQ_RATE at 0x00002AF3 (specification section 7.9).
 
 6.3 Monitors and watchdog
 -------------------------
@@ -581,9 +604,10 @@ no restart is counted.
 6.4 Status copies
 -----------------
 
-Each carrier's eight status words are copied into the mem domain together,
-within 2 us of the carrier's symbol, and a copy is shown only when all eight
-words are in, so no read ever mixes two copies. A read of CAR_STATUS returns
+Each carrier's nine status words, CAR_STATUS to CAR_PRES and CAR_RATE_EST,
+are copied into the mem domain together, within 2 us of the carrier's symbol,
+and a copy is shown only when all nine words are in, so no read ever mixes two
+copies. A read of CAR_STATUS returns
 the latest complete copy and opens a block read of that carrier. Until CAR_PRES
 of the same carrier is read, every status word of the carrier reads from the
 copy that CAR_STATUS returned, and a new read of CAR_STATUS opens a new block.

@@ -108,7 +108,9 @@ Normalized error S             20      exact, see 7.2
 Read position P                64      transmit samples, 24 integer, 40 fraction
 Position rate rho              32      2^-40 sample per sample, signed
 NCO phase theta                32      2^-32 turn
-NCO frequency f                32      2^-32 turn per sample, signed
+NCO frequency f                48      2^-48 turn per sample, signed, 32
+                                       integer bits (section 7.9)
+Doppler rate nu                24      2^-56 turn per sample per symbol
 Window offset A                24      2^-16 sample, signed
 Index byte                     8       bits 7:4 I level n, bits 3:0 Q level n
 =============================  ======  =========================================
@@ -389,12 +391,13 @@ Each carrier keeps a read position P (transmit samples, 24.40 unsigned) and an
 NCO phase theta for every receive sample n. Between steps
 
 * P(n+1) = P(n) + 2^40 + rho
-* theta(n+1) = theta(n) + f (mod 2^32)
+* theta(n+1) = theta(n) + (f >> 16) (mod 2^32)
 
 The updates computed from window m (section 7) take effect at the boundary
 sample n_b(m+2), the first n at which floor(P(n)) >= T_(m+2), computed without
 the step. At that sample P and theta take their steps before the replica is
 computed, and rho and f take their new values for the increment that follows.
+At every boundary f also takes the Doppler rate of section 7.9.
 A position step is saturated to +-2^39 (half a sample), so the integer part of
 P advances by 0, 1 or 2 from one sample to the next. The correlator's result of
 section 9 is the only step that is not saturated.
@@ -543,15 +546,16 @@ Shifts k are register fields (interface specification).
 * Frequency: df = rnd(eps_phi 14564, 16 + ki_phi). In the frequency-locked part
   of converge mode, df = rnd(eps_f 14564, 16 + k_fll) with eps_f =
   signed((angle(Q_phi) - previous angle(Q_phi)) mod 2^24), and dtheta, the
-  gains and the estimate are held. eps_f is zero when the previous window was
-  not valid.
+  gains, the estimate and the Doppler rate are held. eps_f is zero when the
+  previous window was not valid.
+* Doppler rate: dnu of section 7.9, when CAR_RATE enables it.
 * Position step: dP = sat(rnd(eps_tau 5592405, kp_tau + 2), +-2^39).
 * Position rate: drho = sat(rnd(eps_tau 4855, ki_tau + 2), +-2^31).
 
 The position loop also runs in the frequency-locked part. Its discriminator does
 not depend on the common phase, and at 20 ppm a position held for 64 symbols
 drifts by 1.5 samples, which is enough to cancel the coherent pilot sum that the
-frequency loop needs. rho and f saturate to 32 bits.
+frequency loop needs. rho and the integer part of f saturate to 32 bits.
 
 The rate step is saturated to 32 bits before it is added to rho, so the
 largest positive step is 2^31 - 1. It can leave 32 bits only for ki_tau of 2 or
@@ -621,7 +625,7 @@ The budget below counts processing cycles from the first sample of symbol m's
 prefix, as built. Every pilot bin leaves the residual FFT at an output position
 between 258 and 509, so the tracker starts its pass about 570 cycles after the
 window's last sample, before the flush is complete. The update time is the
-bound of 755 cycles derived below, and the tracker writes the first Z of m+2
+bound of 790 cycles derived below, and the tracker writes the first Z of m+2
 into the frame store 17 cycles after it. The frame is ready a cycle
 later. It then waits at most 1,026 cycles for the shared engine, which is the
 other carrier's frame (1,024) when both became ready together, after the two
@@ -637,16 +641,16 @@ Step                                        w = 16      w = 64      w = 128
 ==========================================  ==========  ==========  ==========
 Last residual sample of window m            4,160       4,352       4,608
 Last pilot out of the FFT                   4,730       4,922       5,178
-Updates of 7.5 complete                     5,485       5,677       5,933
-First Z of m+2 in the frame store           5,502       5,694       5,950
-Replica IFFT start after the longest wait   6,530       6,722       6,978
+Updates of 7.5 and 7.9 complete             5,520       5,712       5,968
+First Z of m+2 in the frame store           5,537       5,729       5,985
+Replica IFFT start after the longest wait   6,565       6,757       7,013
 Replica IFFT of m+2, latest start           7,074       7,074       7,074
 Replica IFFT of m+2 complete in buffer      9,180       9,180       9,180
-Spare after the longest wait                544         352         96
+Spare after the longest wait                509         317         61
 ==========================================  ==========  ==========  ==========
 
-The spare is 608 - 4w cycles, so the loop closes two symbols ahead for every w
-from 16 to 128 with at least 96 cycles to spare. The update must therefore
+The spare is 573 - 4w cycles, so the loop closes two symbols ahead for every w
+from 16 to 128 with at least 61 cycles to spare. The update must therefore
 stay within 851 cycles of the last pilot.
 
 The update time depends on the loop registers and the pilot sums, and it is
@@ -674,16 +678,22 @@ Rate step, 25 + f(ki_tau + 2)               ki_tau = 14         32
 Angle of Q_phi, 56 + s                      s = 6               62
 Phase step, 25 + f(kp_phi)                  kp_phi = 12 or 15   31
 Frequency step, 25 + f(16 + k)              k = 12 or 15        35
+Rate step, 25 + f(ki_phi + k_rate)          ki_phi + k_rate     35
+                                            = 28
 Averages, 2 (5 + f(k_est))                  k_est = 12 or 15    22
 Threshold, 4 + f(t)                         t = 60 or 63        22
 Done and update                                                 2
-Total                                                           755
+Total                                                           790
 ==========================================  ==================  ======
 
 The frequency step takes k = ki_phi, or k_fll in the frequency-locked part.
-That part leaves out the phase step, the averages and the threshold, and is
-bounded at 681 cycles. At the reset values of CAR_LOOP and CAR_THRESH the bound
-is 728 cycles, and the tracker unit testbench measures at most 709.
+That part leaves out the phase step, the rate step, the averages and the
+threshold, and is bounded at 681 cycles. The rate step forms the product of the
+frequency step again and is left out when the rate term is off or held
+(section 7.9), which gives the bound of 755 cycles of release 1.0. At the reset
+values of CAR_LOOP, CAR_THRESH and CAR_RATE the bound is 759 cycles, or 728
+without the rate step, where the tracker unit testbench of release 1.0
+measures at most 709.
 
 From its first Z a build needs at most 3,134 cycles to be complete in the
 buffer (1 + 1,026 + 1 + 2,103 + 3), which the pair testbench measures. The
@@ -692,9 +702,9 @@ fetch, which leaves 136 against the completion 8 cycles before the
 fetch.
 
 The wait is bounded by one frame because a frame can only queue behind the
-other carrier. A carrier's next frame is ready no sooner than 3,266 cycles
-after its last one (a symbol less the 1,342 cycles by which its start after the
-boundary can move, from 18 cycles at unit gain to 1,360 after an update). Its
+other carrier. A carrier's next frame is ready no sooner than 3,231 cycles
+after its last one (a symbol less the 1,377 cycles by which its start after the
+boundary can move, from 18 cycles at unit gain to 1,395 after an update). Its
 last frame and the zero steps behind it ended at most 1,026 + 2,104 = 3,130
 cycles after that frame was ready, so the two frames of one carrier never meet
 in the engine. With the update at its limit of 851 cycles the spacing is still
@@ -733,6 +743,94 @@ least 1,128 cycles of margin. The top-level testbench reports at least 1,133.
 The drop check compares the frame with the fetch, because the samples of j-2
 that the interpolator uses after the request are already in its taps.
 Only a restart moves the fetch back, and a restart cancels the frame.
+
+7.9 Doppler rate
+----------------
+
+Each carrier keeps a Doppler-rate state nu that the frequency takes at every
+symbol boundary, so that f follows the echo's Doppler rate when no window is
+valid, for example through an outage. nu is updated from the same phase error
+as the frequency loop, with a time constant of tens of seconds, which keeps
+its noise low enough to predict the frequency across a 45-minute outage
+(section 18.3). The fields rate_on, rate_hold, k_rate and rate_init of
+CAR_RATE (interface specification, section 6.2) control it.
+
+The formats are listed below. f keeps its 32 bits of section 4 as the integer
+part of a 48-bit word. The NCO advances theta by the integer part only, so
+theta(n+1) = theta(n) + (f >> 16) (mod 2^32), and CAR_FREQ_INIT and CAR_FREQ
+are the integer part.
+
+==============================  ======  ======================================
+Value                           Bits    Scale and range
+==============================  ======  ======================================
+Doppler rate nu                 24      2^-56 turn per sample per symbol,
+                                        signed, 4.82e-6 Hz/s, +-40.4 Hz/s
+NCO frequency f                 48      2^-48 turn per sample, signed, 32
+                                        integer bits and 16 fraction bits
+Added rate r                    17      2^-48 turn per sample, within +-2^15
+Frequency limit F_MAX           48      1,073,742 x 2^16 (5,000.0 Hz)
+==============================  ======  ======================================
+
+Per valid window outside the frequency-locked part, with rate_on set and
+rate_hold clear, the tracker computes a rate step with the other steps of
+section 7.5:
+
+* dnu = sat24(rnd(eps_phi 14564, ki_phi + k_rate))
+
+The step is scheduled with the window's other steps for n_b(m+2) and
+discarded with them. It uses the product of the frequency step, so the loop
+gain of nu is that of the frequency loop divided by 2^(k_rate + 8), and the
+time constant of nu is close to 2^(k_rate + 8) symbols.
+
+At every boundary of a running carrier with rate_on set, the steps below
+follow the loop steps of section 7.5 in this order, in every mode and
+whether or not a step was scheduled. A running carrier in pass-through with a
+fault pending therefore keeps adding the rate through the whole fault.
+
+1. nu = sat24(nu + dnu), if a rate step is scheduled.
+2. f = sat32((f >> 16) + df) 2^16 + (f mod 2^16), if a frequency step is
+   scheduled. This is the step of section 7.5 on the integer part.
+3. r = rnd(nu, 8), then f = min(f + r, max(f, F_MAX)) for r >= 0 and
+   f = max(f + r, min(f, -F_MAX)) for r < 0.
+
+The rate therefore never moves f beyond +-5 kHz and never pulls back a
+frequency that the loop has placed beyond it. With rate_on clear, neither step
+1 nor step 3 is taken. With rate_hold set, nu is added but never updated, which
+lets the host program a rate from the orbit's prediction.
+
+The state at every mode change is listed below. A register write of CAR_RATE
+takes effect at the next boundary like every other write (section 8), and
+rate_init acts only at the events of the table that load it.
+
+===========================  ========================  ======================
+Event                        nu                        Fraction of f
+===========================  ========================  ======================
+Processing reset             0                         0
+Start from the records       rate_init 2^8             0
+Timeout to acquire mode      rate_init 2^8             0
+Frequency-locked part        Kept, not updated         Kept
+Converge and cancel mode     Updated per valid window  Kept
+Return from cancel           Kept                      Kept
+Fault and re-entry           Kept                      Kept
+Anchor, rebase, move         Kept                      Kept
+Disable                      Kept to the next start    Kept to the next start
+===========================  ========================  ======================
+
+The start from the records includes the start after a watchdog restart
+(section 10.4). The fault row covers the whole fault of section 10.3 and the
+re-entry into acquire mode that ends it, and the anchor is that of a
+front-end outage. A mem reset returns CAR_RATE to its reset value and
+disables every carrier, which then starts as in the table. An idx reset and a
+receive or transmit reset are faults of section 10.3 for the carriers.
+
+The rate term is off when rate_on is clear from the carrier's start. The
+fraction of f then stays zero, f >> 16 follows the 32-bit arithmetic of
+release 1.0 exactly, and the tracker takes no rate step, so its update time
+is that of release 1.0. Apart from the recovery rules of sections 9.3 and
+10.3, the canceller then matches release 1.0 bit for bit when the host also
+writes REACQ_RATE to 0x00002AF3, its release 1.0 reset value. Clearing
+rate_on while a carrier runs keeps nu and the fraction of f, which the NCO does
+not use.
 
 8 Carrier modes
 ===============
@@ -777,10 +875,11 @@ Any                 Pass-through       Disabled, index-bus loss, front-end loss,
 
 On entry to converge from pass-through or acquire the gain states take
 CAR_GAIN_INIT (each component shifted left by 6 into the 2^20 scale), theta = 0,
-and the averages of 7.6 and the window count are cleared. rho and f keep their
-values. These are the initial registers when the carrier started from the
-records and the tracked values after a fault restart. A timeout back to acquire
-reloads rho and f from their registers. A return from cancel to converge keeps
+and the averages of 7.6 and the window count are cleared. rho, f and the
+Doppler rate nu keep their values. These are the initial registers when the
+carrier started from the records and the tracked values after a fault restart.
+A timeout back to acquire reloads rho, f and nu from their registers (section
+7.9). A return from cancel to converge keeps
 every state. The window parameter w is taken only in pass-through.
 
 A register write takes effect at the carrier's next boundary, or at its stamp
@@ -865,9 +964,10 @@ timeout, so the search stays on the nominal delay. After a fault
   B = (outage x REACQ_RATE) >> 40 samples
 
 where the outage counts the samples from the fault's first stamp to the stamp of
-its end (section 10.3), modulo 2^48. At the reset value of REACQ_RATE (10 ns/s) a
-45-minute outage gives B = 539 and the offsets 0, +1,024 and -1,024, which cover
-+-1,535 samples around the extrapolated position. The value of REACQ_RATE is the
+its end (section 10.3), modulo 2^48. The reset value of REACQ_RATE is the
+largest delay rate of section 16 (270 ns/s). The search after a 45-minute
+outage and after a start long after the last CAR_DELAY write is derived in
+section 18.5. The value of REACQ_RATE is the
 one in force at the sample at which the carrier re-enters acquire mode.
 
 9.4 Implementation
@@ -973,8 +1073,10 @@ record j, as
 
   P(n) = (T_j + n - n_j - D) 2^40 + CAR_DELAY_FRAC 2^24
 
-with D = CAR_DELAY. theta = 0, rho = CAR_RHO_INIT and f = CAR_FREQ_INIT, and the
-carrier enters acquire mode, or converge mode with the skip-acquisition bit.
+with D = CAR_DELAY. theta = 0, rho = CAR_RHO_INIT, the integer part of f =
+CAR_FREQ_INIT with a zero fraction, and the Doppler rate takes rate_init 2^8
+(section 7.9). The carrier enters acquire mode, or converge mode with the
+skip-acquisition bit.
 
 10.3 Faults
 -----------
@@ -982,8 +1084,9 @@ carrier enters acquire mode, or converge mode with the skip-acquisition bit.
 Both faults put every carrier into pass-through at their stamp. The replica
 stream, the scheduled loop steps, the window in progress and any correlator step
 are discarded. The steps of windows that ended before the stamp are discarded
-too, although the tracker may deliver them after it. P, theta, rho, f, the gains and the averages are kept, and P and
-theta keep advancing. The output is rx after an index-bus loss and zero during a
+too, although the tracker may deliver them after it. P, theta, rho, f, the
+Doppler rate, the gains and the averages are kept. P and theta keep advancing,
+and f keeps taking the Doppler rate at every boundary (section 7.9). The output is rx after an index-bus loss and zero during a
 front-end loss.
 
 Once no fault remains, a carrier that was running enters acquire mode at a
@@ -1019,15 +1122,17 @@ it. No carrier re-enters
 acquire mode in the sample of record r or the next. After a loss shorter than
 256 symbols C is zero.
 
-The lag follows the round trip, which at the 10 ns/s of section 16 changes by
-one symbol in 96 minutes, while the record numbers and P both follow the
-transmit clock. C is therefore exact while the round trip changes by less than
-126 symbols (7.26 ms) over the loss, one symbol being taken by the stamping,
-which at that rate is 8.4 days. The length of the loss does not enter, so a
-loss longer than the 8,192 symbols of the delay buffer and an idx reset of
-any length are handled alike. A larger change of the round trip leaves the
-carrier a multiple of 256 symbols from the echo, where it is found only if the
-outward search of section 9.3 reaches that far.
+The record numbers and P both follow the transmit clock, and the
+extrapolated P also follows the round trip along the straight line of the
+tracked rate rho. The lag therefore moves only by the round trip's departure
+from that line, and C is exact while the departure stays below 126 symbols
+(7.26 ms) over the loss, one symbol being taken by the stamping. The length
+of the loss does not enter otherwise, so a loss longer than the 8,192 symbols
+of the delay buffer and an idx reset of any length are handled alike. A
+larger departure gives C a wrong multiple of 256 symbols, which leaves the
+carrier at most 129 symbols (148,608 samples) from the echo, where it is found
+only if the outward search of section 9.3 reaches that far. Section 18.6
+gives both limits for the daily swing of an inclined orbit.
 
 A count of the samples that elapse over the loss, divided by the symbol
 period, would instead drift with the clock offset between the ASIC and the
@@ -1878,7 +1983,7 @@ multipliers, against 44,916, 40,676, 52 and 66 for two carriers with their own
 engines, before the later passes on the engines. The frame stores take 8 of the
 12 EBR that the engines free. A frame waits at most 1,026 cycles from ready to
 its grant, which sets the update limit at 851 cycles after the last pilot and
-leaves 96 cycles at w = 128 with the tracker's update at its bound of 755
+leaves 61 cycles at w = 128 with the tracker's update at its bound of 790
 (section 7.8). Sharing the residual FFT as well, or a tracker between two
 carriers, does not fit the budget of section 7.8.
 
@@ -1926,8 +2031,16 @@ Figure                                      Assumed value
 ==========================================  ================================
 Local oscillator                            25 MHz, +-50 ppm
 Clock offset, ASIC transmit to front end    up to +-20 ppm
-Frequency offset of the echo                up to +-5 kHz
-Satellite delay rate                        up to 10 ns/s (station kept)
+Frequency offset of the echo                up to +-5 kHz, Doppler and
+                                            oscillators together
+Satellite delay rate                        up to 270 ns/s (section 18.1)
+Orbit inclination                           up to 5 degrees, within the
+                                            limits of section 18.2
+Up plus down carrier frequency              26 GHz (Ku), 50 GHz (Ka)
+Line-of-sight share of north-south motion   at most 0.15
+Delay rate of the rest of the orbit         up to 1.9 ns/s (eccentricity,
+                                            east-west drift)
+Clock offset over an index-bus loss         constant
 Round trip                                  250 to 280 ms
 Echo level at the input                     512 LSB complex RMS
 Far carrier and noise                       10 dB and 25 dB below the echo
@@ -2253,9 +2366,11 @@ The model cannot follow the second carrier, so it is compared with the model
 only up to the force and is then checked for the sample of its restart, its
 start at the next sample and its return to cancel mode. The correlator's unit testbench and its top-level cases cover
 acquisition from the records, after index-bus stalls and after front-end
-outages, with the outward search beyond one window. Outages of 45 minutes, which
-give B = 539, are not simulated, and the bound is shown for them by the model
-test dr6_reacquire and the correlator's unit testbench. At the top level a host
+outages, with the outward search beyond one window. Outages of 45 minutes are
+not simulated. Their bound was shown at the release 1.0 value of REACQ_RATE
+(B = 539) by the model test dr6_reacquire and the correlator's unit
+testbench, and no test yet shows the bound at the reset value of section
+18.5. At the top level a host
 access is made in the first mem cycle after each reset ends, but no index-bus
 record or SDRAM request is placed in that cycle, and those are tested at unit
 level (host, memory, I/O). A correlator result that a carrier never takes is
@@ -2270,3 +2385,323 @@ window is then picked on the same cycle. The bound of four samples lost at a
 front-end loss is met with no sample to spare in every outage case. The fallback of a device to the golden image after
 a failed field load needs a board and is not shown, and the flash image with
 the routed field bitstream waits for that bitstream.
+
+18 Inclined orbits
+==================
+
+18.1 Channel
+------------
+
+An inclined geosynchronous satellite moves north and south once per sidereal
+day (omega = 7.2921e-5 rad/s) with an amplitude of r sin i, where r =
+42,164 km is the orbit's radius and i its inclination. A terminal sees at most
+R_E/r = 0.151 of that motion along its line of sight, at the edge of coverage,
+and the specification assumes 0.15. The one-way range therefore swings as
+d(t) = 0.15 r sin i sin(omega t), which at 5 degrees is +-551 km at up to
+40.2 m/s and 2.93 mm/s^2. The echo travels the path twice, so the round trip
+swings by 2d/c, and the uplink and downlink each add their Doppler, which gives
+an offset of -f_s (dd/dt)/c with f_s the sum of the uplink and downlink
+carrier frequencies (26 GHz at Ku and 50 GHz at Ka, assumed figures). The
+east-west libration and the eccentricity are left out and assumed to add no
+more than 1.9 ns/s of delay rate (section 16).
+
+The figures below follow from these equations at each inclination. They are
+generated by model/analysis/orbit_channel.py.
+
+==================================  ======  ======  ======  ======  ======
+Inclination                         1 deg   2 deg   3 deg   4 deg   5 deg
+==================================  ======  ======  ======  ======  ======
+Speed along the line of sight, m/s  8.0     16.1    24.1    32.2    40.2
+Delay rate, ns/s                    53.7    107.4   161.0   214.6   268.2
+Delay acceleration, ns/s^2          0.0039  0.0078  0.0117  0.0157  0.0196
+Round trip, peak to peak, symbols   25.6    51.1    76.7    102.2   127.7
+Ku Doppler, Hz                      698     1,396   2,093   2,790   3,486
+Ku Doppler rate, Hz/s               0.051   0.102   0.153   0.203   0.254
+Ka Doppler, Hz                      1,342   2,684   4,026   5,366   6,704
+Ka Doppler rate, Hz/s               0.098   0.196   0.294   0.391   0.489
+==================================  ======  ======  ======  ======  ======
+
+Over a 45-minute outage at 5 degrees and the worst phase of the orbit, the
+round trip changes by up to 14,457 samples and departs from the straight line
+of its rate at the outage's start by up to 1,424 samples. The echo's frequency
+changes by up to 1,318 Hz at Ka (685 Hz at Ku) and departs from the straight
+line of its rate by up to 130 Hz (68 Hz). The Doppler rate itself changes by at
+most f_s 0.15 r sin i omega^3 / c, 3.6e-5 Hz/s^2 at Ka. The 8,192 symbols
+(471.9 ms) of the delay buffer hold the swing of +-3.68 ms around every round
+trip of section 16.
+
+18.2 Limits
+-----------
+
+The echo's offset, Doppler and oscillators together, must stay within +-5 kHz,
+because the correlator's segments (section 9.2) and the frequency-locked part
+(section 7.5) are sized for it, and the alias limit of the frequency-locked
+part is 8.68 kHz. The inclination is also limited to 5 degrees, where the
+delay rate reaches 268.2 ns/s and, with the 1.9 ns/s of the rest of the
+orbit, the specification's 270 ns/s. The largest inclination for each offset
+of the oscillators (the terminal's and the satellite's, as seen on the echo)
+is listed below, generated by model/analysis/orbit_channel.py. Ku at 5 degrees
+leaves +-1,514 Hz for the oscillators, while Ka fits only below 3.73 degrees,
+even with no oscillator offset.
+
+=================  ===========  ===========
+Oscillator offset  Ku, largest  Ka, largest
+                   inclination  inclination
+=================  ===========  ===========
++-0 Hz             5.00 deg     3.73 deg
++-500 Hz           5.00 deg     3.35 deg
++-1,000 Hz         5.00 deg     2.98 deg
++-1,500 Hz         5.00 deg     2.61 deg
++-2,000 Hz         4.30 deg     2.24 deg
++-3,000 Hz         2.87 deg     1.49 deg
+=================  ===========  ===========
+
+18.3 Rate estimate
+------------------
+
+Per window, the common phase of the echo against the replica follows the
+linear model below, with phases in turns, the frequency F = 1,152 f in turns
+per symbol and nu scaled likewise. theta_k is the NCO phase at the centre of
+window k, gamma_k the common phase of the gains that built symbol k, and
+phi_k the echo's phase.
+
+* nu_k = nu_(k-1) + Kr e_(k-2)
+* F_k = F_(k-1) + Ki e_(k-2) + nu_k
+* theta_k = theta_(k-1) + (1 - a) F_(k-1) + a F_k + Kp e_(k-2)
+* gamma_k = gamma_(k-1) + mu e_(k-2)
+* e_k = phi_k - theta_k - gamma_k + n_k
+
+Here Kp = 2^-kp_phi, Ki = 2^-ki_phi, Kr = Ki 2^-(k_rate + 8), mu = 2^-m_g,
+a = (w + 512)/1,152 is the place of the window centre in its symbol, and n is
+the noise of the discriminator. The steps of window k act at the boundary of
+symbol k + 2 (section 6.3), which gives the delay of two windows.
+
+The phase error of 0.009 rad that the long model run measured at the reset
+values (section 7.7) sets the discriminator noise at 0.0261 rad per window
+through this model. The pilots' signal-to-noise ratio alone would give 0.0167
+rad. The rounding of dnu is added as white noise of a twelfth of its LSB
+squared. The steady noise of nu and the error of the frequency that f and nu
+predict over a 45-minute outage are listed below against k_rate, at the reset
+values of the other fields, in cancel mode and at w = 64. The table is
+generated by model/analysis/rate_loop.py.
+
+======  ==========  ==========  ===========  ===============  ============
+k_rate  2^(k+8)     Time        Rate noise   Frequency after  Phase error
+        symbols     constant    rms          45 min, rms      rms
+======  ==========  ==========  ===========  ===============  ============
+6       16,384      0.9 s       1.370 Hz/s   3,699 Hz         0.0090 rad
+7       32,768      1.9 s       0.685 Hz/s   1,850 Hz         0.0090 rad
+8       65,536      3.8 s       0.342 Hz/s   926 Hz           0.0090 rad
+9       131,072     7.5 s       0.171 Hz/s   463 Hz           0.0090 rad
+10      262,144     15.1 s      0.086 Hz/s   232 Hz           0.0090 rad
+11      524,288     30.2 s      0.043 Hz/s   117 Hz           0.0090 rad
+12      1,048,576   60.4 s      0.021 Hz/s   59 Hz            0.0090 rad
+13      2,097,152   120.8 s     0.011 Hz/s   30 Hz            0.0090 rad
+14      4,194,304   241.6 s     0.006 Hz/s   17 Hz            0.0090 rad
+15      8,388,608   483.2 s     0.004 Hz/s   11 Hz            0.0090 rad
+======  ==========  ==========  ===========  ===============  ============
+
+The reset value k_rate = 11 gives a time constant of 30.2 s and 0.043 Hz/s
+rms. Over a 45-minute outage the predicted frequency then errs by 117 Hz rms
+through noise. The departure of the Doppler from its straight line adds up to
+130 Hz at Ka and 5 degrees (97 Hz at Ka's limit of 3.73 degrees, 68 Hz at Ku),
+and the lag of nu behind a changing rate, 3.6e-5 Hz/s^2 over 30.2 s, adds
+3 Hz. Release 1.0's held frequency errs by up to 1,318 Hz. After a start with
+rate_init at zero, nu comes within a tenth of a steady rate after about 70 s.
+The rate term leaves the phase error at 0.009 rad.
+
+nu is rounded 8 bits below the bits that f takes, because a state rounded at
+the added LSB (1.23e-3 Hz/s) would wander by 0.18 Hz/s rms through its own
+rounding over one time constant. At 2^-56 turn per sample per symbol the
+rounding adds 7e-4 Hz/s.
+
+18.4 Stable region of the loop gains
+------------------------------------
+
+The model of section 18.3 has the characteristic polynomial
+
+  p(z) = z (z - 1)^3 + (a z + 1 - a)(Ki (z - 1) + Kr z) + (Kp + mu)(z - 1)^2
+
+Kp and mu enter only as their sum, because the gain LMS moves the common
+phase like a second proportional path with the same delay. Without the rate
+term a root at z = 1 cancels and z (z - 1)^2 + (a z + 1 - a) Ki + (Kp + mu)(z
+- 1) remains. The position loop has this form with Kp = 2^-kp_tau, Ki =
+2^-ki_tau and no gain path, because Q_tau is formed from the observed gains
+(section 7.3). The frequency-locked part gives z^3 - z^2 + Kf (a z + 1 - a)
+with Kf = 2^-k_fll, because nu, theta and the gains are held there.
+
+model/analysis/rate_loop.py decides every setting by an exact Schur-Cohn test
+in rational arithmetic. A larger w places the window centre later and makes
+the loops more stable, so the region is set at w = 16, and the program
+confirms that every setting stable at w = 16 and 128 is stable at every w
+between. The smallest stable ki_phi for each kp_phi and m_g is listed below,
+and a dash marks a pair with no stable ki_phi. The table is symmetric,
+because only the sum of the two gains enters.
+
+======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+kp_phi  0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+0       -   -   -   -   -   -   -   -   -   -   -   -   -   -   -   -
+1       -   -   3   3   3   3   3   3   3   3   3   3   3   3   3   3
+2       -   3   3   3   3   3   3   3   3   3   3   3   3   3   3   3
+3       -   3   3   3   4   4   4   4   4   4   4   4   4   4   4   4
+4       -   3   3   4   4   5   5   5   5   5   5   5   5   5   5   5
+5       -   3   3   4   5   5   6   6   6   6   6   6   6   6   6   6
+6       -   3   3   4   5   6   6   7   7   7   7   7   7   7   7   7
+7       -   3   3   4   5   6   7   7   8   8   8   8   8   8   8   8
+8       -   3   3   4   5   6   7   8   8   9   9   9   9   9   9   9
+9       -   3   3   4   5   6   7   8   9   9   10  10  10  10  10  10
+10      -   3   3   4   5   6   7   8   9   10  10  11  11  11  11  11
+11      -   3   3   4   5   6   7   8   9   10  11  11  12  12  12  12
+12      -   3   3   4   5   6   7   8   9   10  11  12  12  13  13  13
+13      -   3   3   4   5   6   7   8   9   10  11  12  13  13  14  14
+14      -   3   3   4   5   6   7   8   9   10  11  12  13  14  14  15
+15      -   3   3   4   5   6   7   8   9   10  11  12  13  14  15  15
+======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The rate term keeps every setting of the table stable for k_rate of 9 or
+more. Below 9 some slow settings become unstable, and kp_phi = m_g = 15 needs
+exactly 9. Among the settings that the table excludes are those of release
+1.0 whose loops diverge: kp_phi = 0 (pole radius 1.003 at the other reset
+values), kp_phi 3 with ki_phi 3 or less (1.038 at ki_phi 3) and m_g = 0
+(1.063). The reset values give a pole radius of 0.932 in cancel mode and
+0.944 in converge mode at m_conv.
+
+The position loop and the frequency-locked part give the table below, which
+lists the smallest stable ki_tau for each kp_tau and the stable values of
+k_fll. It is generated by model/analysis/rate_loop.py.
+
+=============  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+kp_tau, k_fll  0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+=============  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+ki_tau, least  -   3   3   4   5   6   7   8   9   10  11  12  13  14  15  -
+k_fll stable   no  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+=============  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+A setting is supported when ki_phi is at least the first table's entry for
+kp_phi with m_conv and with m_track, ki_tau at least the entry of the second
+table for kp_tau, k_fll at least 1 and k_rate at least 9. Every other setting
+is unsupported. It is accepted and keeps the update within the budget of
+section 7.8, but its loops are not claimed to converge. The tables are from a
+linear model, so they leave out saturation, rounding and the wrap of the
+angle, and hold for small errors.
+
+18.5 Reacquisition after long outages
+-------------------------------------
+
+REACQ_RATE resets to the largest delay rate of the specification, rnd(2^40 x
+270e-9) = 296,868 = 0x000487A4. Under the recovery rules of sections 9.3 and
+10.3 the search after a fault takes B = 511 + ((span x REACQ_RATE) >> 40). A
+front-end outage restarts from the delay held at the loss, so the search must
+cover the whole change of the round trip. An index-bus loss restarts from the
+extrapolated position, so the search must cover the departure from the
+straight line and the noise of rho, 13.7 ns/s rms at the reset kp_tau and
+ki_tau, which the position jitter of 0.0035 samples (section 7.7) gives
+through the same model.
+
+The search for each outage is listed below at 5 degrees and the worst phase
+of the orbit. The reach is the largest offset plus the 512 samples of the lag
+window, the index-bus error includes three times the rho noise, and the two
+search times run the whole sequence once, for one carrier alone and for one
+of four carriers whose steps each wait for a step of each other carrier. The
+table is generated by model/analysis/reacq_search.py.
+
+=======  ======  =======  ========  =========  =========  =======  =======
+Outage   B       Offsets  Reach     Front-end  Index-bus  Search,  Search,
+                                    change     error      alone    shared
+=======  ======  =======  ========  =========  =========  =======  =======
+1 min    834     3        +-1,536   322        50         3 ms     13 ms
+10 min   3,750   9        +-4,608   3,218      565        11 ms    45 ms
+45 min   15,090  31       +-15,872  14,457     3,648      45 ms    215 ms
+120 min  39,390  77       +-39,424  38,173     15,991     158 ms   853 ms
+=======  ======  =======  ========  =========  =========  =======  =======
+
+A 45-minute outage is a span of 5.4e10 samples, (5.4e10 x 296,868) >> 40 =
+14,579, B = 15,090 and 31 offsets (0, +-1,024 to +-15,360), which reach
++-15,872 samples against the largest change of 14,457. The bound covers any
+motion whose delay rate stays within REACQ_RATE, and the 511 samples of the
+lag window add 9.5 ns/s over 45 minutes, so a total delay rate of up to
+279 ns/s is still found.
+
+A start from the records takes the age of CAR_DELAY as its span. Ten minutes
+after the last write B is 3,750 (9 offsets) against a change of up to 3,240
+samples at 270 ns/s. From about 7.6 hours of age the bound exceeds the whole
+swing of the round trip at 5 degrees (147,095 samples peak to peak). The
+search steps outward, so the time to find the echo depends on its offset and
+not on B.
+
+18.6 Record renumbering over the daily swing
+--------------------------------------------
+
+After an index-bus loss of 256 symbols or more, the renumbering C of section
+10.3 is exact while the round trip departs from the straight line of rho by
+less than 126 symbols over the loss. At the worst phase of the orbit that
+departure is 2 x 0.15 r sin i / c x sqrt((1 - cos x)^2 + (x - sin x)^2) for a
+loss of x/omega, to which the noise of rho adds. The table below lists it at 5
+degrees with three times the rho noise, whether the renumbering is then
+always exact, the largest offset left to the search in symbols and the
+search's reach. It is generated by model/analysis/reacq_search.py.
+
+=====  ==========  ===========  ============  ===========  ======  ======
+Loss   Curvature,  Rate noise,  Renumbering   Largest      Search  Always
+       symbols     3 sigma      always exact  offset left  reach   found
+=====  ==========  ===========  ============  ===========  ======  ======
+1 h    2.2         2.6          yes           4.8          17.3    yes
+2 h    8.7         5.1          yes           13.9         34.2    yes
+4 h    34.1        10.3         yes           44.4         68.0    yes
+6 h    73.9        15.4         yes           89.3         101.8   yes
+7 h    98.1        18.0         yes           116.1        118.7   yes
+7.5 h  111.0       19.3         no            129.0        127.6   no
+8 h    124.4       20.6         no            129.0        135.6   yes
+10 h   181.0       25.7         no            129.0        169.3   yes
+12 h   238.7       30.9         no            129.0        203.1   yes
+24 h   401.1       61.8         no            129.0        405.8   yes
+=====  ==========  ===========  ============  ===========  ======  ======
+
+Up to about 7 hours the numbers are exact and the search covers the
+departure. From about 8 hours the numbers can be a multiple of 256 symbols
+off, which leaves the carrier within 129 symbols of the echo, and the bound has
+grown past 148,608 samples, so the search finds it. Losses from 7.25 to 7.58
+hours that end at the worst phase of the orbit, with the rho noise beyond two
+standard deviations, can give wrong numbers while the reach is still below
+129 symbols. The carrier then stays in acquire mode until the host writes
+CAR_DELAY or restarts it. This is a limit of the specification. The clock
+offset between the ASIC and the front end is assumed constant over the loss.
+A change of 0.1 ppm in its mean over the loss adds 6.25 symbols per hour to
+the departure.
+
+18.7 Resources and verification
+-------------------------------
+
+Each carrier gains the state below, with the 24 bits of a scheduled dnu
+kept beside each of its scheduled loop steps. The product of dnu is formed by
+the tracker's serial unit from the constant 14564, as that of df is, so no
+multiplier and no block RAM is added.
+
+====================================  ====
+State                                 Bits
+====================================  ====
+Doppler rate nu                       24
+Fraction of f                         16
+CAR_RATE copy in the carrier          22
+Status copy of nu                     24
+====================================  ====
+
+The cap is a tenth of release 1.0's figures from the same out-of-context flow,
+about 461 logic cells for the tracker and 369 for the replica path at the
+group sizes of section 15. No figure of this release has been measured.
+
+The checks below must cover the release. None of them has run.
+
+* Model: the noise of nu in steady state and the frequency error at the end
+  of a 45-minute outage at the largest Doppler rate, against release 1.0's.
+* Model: 30 dB at the points of the largest Doppler rate and of the largest
+  delay rate, at the largest offset (Ku, 5 degrees, 1.5 kHz of oscillators).
+* Model: runs at the edges of the supported region in converge and cancel
+  mode.
+* Model: with the rate term off and REACQ_RATE at 0x00002AF3, the output of
+  release 1.0's model bit for bit, apart from the recovery rules.
+* Model and top level: reacquisition after 45-minute outages of both kinds at
+  the point of largest curvature, without a host write.
+* Tracker unit testbench: the update within 790 cycles at w = 128 with the
+  rate step at its worst field values.
