@@ -782,21 +782,22 @@ discarded with them. It uses the product of the frequency step, so the loop
 gain of nu is that of the frequency loop divided by 2^(k_rate + 8), and the
 time constant of nu is close to 2^(k_rate + 8) symbols.
 
-At every boundary of a running carrier with rate_on set, the steps below
-follow the loop steps of section 7.5 in this order, in every mode and
-whether or not a step was scheduled. A running carrier in pass-through with a
-fault pending therefore keeps adding the rate through the whole fault.
+At every boundary of a running carrier, nu and f change in the order below,
+within step 1 of section 6.3. Steps 1 and 2 are taken only when the window's
+steps are scheduled for that boundary. Step 3 is taken in every mode, whether
+or not a step was scheduled, so a running carrier in pass-through with a
+fault pending keeps adding the rate through the whole fault.
 
-1. nu = sat24(nu + dnu), if a rate step is scheduled.
-2. f = sat32((f >> 16) + df) 2^16 + (f mod 2^16), if a frequency step is
-   scheduled. This is the step of section 7.5 on the integer part.
+1. nu = sat24(nu + dnu).
+2. f = sat32((f >> 16) + df) 2^16 + (f mod 2^16), the frequency step of
+   section 7.5 on the integer part.
 3. r = rnd(nu, 8), then f = min(f + r, max(f, F_MAX)) for r >= 0 and
-   f = max(f + r, min(f, -F_MAX)) for r < 0.
+   f = max(f + r, min(f, -F_MAX)) for r < 0, formed at full precision.
 
 The rate therefore never moves f beyond +-5 kHz and never pulls back a
-frequency that the loop has placed beyond it. With rate_on clear, neither step
-1 nor step 3 is taken. With rate_hold set, nu is added but never updated, which
-lets the host program a rate from the orbit's prediction.
+frequency that the loop has placed beyond it. With rate_on clear, steps 1 and
+3 are not taken. With rate_hold set, step 3 is taken and no rate step is
+computed, which lets the host program a rate from the orbit's prediction.
 
 The state at every mode change is listed below. A register write of CAR_RATE
 takes effect at the next boundary like every other write (section 8), and

@@ -100,6 +100,10 @@ def limit_table():
     return simple_table(headers, rows)
 
 
+def tables():
+    return [channel_table(), limit_table()]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", help="document that must hold every table verbatim")
@@ -126,13 +130,13 @@ def main():
     print("  delay over 45 minutes: held off by {:.0f} samples, straight line by {:.0f} samples".format(
         f["delay_swing"] * hold * SAMPLE_RATE, f["delay_swing"] * line * SAMPLE_RATE))
     print()
-    tables = [channel_table(), limit_table()]
-    for t in tables:
+    generated = tables()
+    for t in generated:
         print(t)
         print()
 
     if args.check:
-        return check_tables(args.check, tables)
+        return 1 if check_tables(args.check, generated) else 0
     return 0
 
 

@@ -3,6 +3,7 @@
 # rate_loop.py : phase, rate and position loop poles and noise
 # ----------------------------------------------------------------------------
 import argparse
+import functools
 import math
 import sys
 from fractions import Fraction
@@ -246,6 +247,7 @@ def interior_check(smallest):
     return bad
 
 
+@functools.lru_cache(maxsize=None)
 def phase_region():
     # smallest stable ki_phi per (kp_phi, m_g) without the rate term, and the
     # smallest k_rate that keeps every such ki_phi stable with it
@@ -338,6 +340,13 @@ def strip(table):
     return "\n".join(line.rstrip() for line in table.split("\n"))
 
 
+def tables():
+    _, _, rows = noise_table()
+    smallest, _ = phase_region()
+    other, _ = position_and_fll()
+    return [strip(format_noise(rows)), strip(format_region(smallest)), strip(other)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", help="document that must hold every table verbatim")
@@ -381,7 +390,7 @@ def main():
         print("  k_fll {:>2}: radius {:.4f}".format(k_fll, r))
 
     if args.check:
-        return check_tables(args.check, tables)
+        return 1 if check_tables(args.check, tables) else 0
     return 0
 
 

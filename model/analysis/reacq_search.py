@@ -116,6 +116,11 @@ def renumber_rows(rate):
     return simple_table(headers, rows)
 
 
+def tables():
+    rate = reacq_rate()
+    return [outage_rows(rate), renumber_rows(rate)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", help="document that must hold every table verbatim")
@@ -136,12 +141,12 @@ def main():
         print("index-bus losses the search may miss, rate noise at {} sigma: {}".format(
             sigmas, "none" if window is None else "{:.2f} to {:.2f} h".format(*window)))
     print()
-    tables = [outage_rows(rate), renumber_rows(rate)]
-    for t in tables:
+    generated = tables()
+    for t in generated:
         print(t)
         print()
     if args.check:
-        return check_tables(args.check, tables)
+        return 1 if check_tables(args.check, generated) else 0
     return 0
 
 

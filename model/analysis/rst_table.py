@@ -19,11 +19,13 @@ def simple_table(headers, rows):
     return "\n".join(out)
 
 
-def check_tables(path, tables):
+def check_tables(path, tables, closing=True):
     # every table must appear verbatim in the document
     text = open(path).read()
     missing = [t for t in tables if t not in text]
     for t in missing:
         print("not in {}:\n{}\n".format(path, t))
-    print("{} passed, {} failed".format(len(tables) - len(missing), len(missing)))
-    return 1 if missing else 0
+    print("tables: {} of {} found in {}".format(len(tables) - len(missing), len(tables), path))
+    if closing:
+        print("{} passed, {} failed".format(len(tables) - len(missing), len(missing)))
+    return len(missing)

@@ -30,6 +30,7 @@ The main targets are listed below.
 |---|---|
 | `make model` | Builds the bit-exact C++ model `build/model/gy_model` |
 | `make model-tests` | Model tests written from the specification |
+| `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
