@@ -764,3 +764,110 @@ failing case before its fix, and the same case passes after it.
      - top-tb reset-proc-first-s13, which failed its replica check with the
        old model, and the model test proc_reset_start, which fails all three
        checks under the old rule. Met.
+
+6 Change review: Doppler-rate release
+=====================================
+
+The change that lets the tracker and rotator follow the Doppler rate of an
+inclined orbit was reviewed against the requirements, the plan of the change
+and the specification of release 1.0, with small loop models. The review
+confirmed the channel figures, the delay buffer against the daily swing, the
+position loop's lag, the word widths of rho and the correlator's offsets at
+270 ns/s, and that the cap of a tenth leaves no room for a multiplier or block
+RAM. Its findings are listed below with the specification text that answers
+each one. No model or RTL of the release exists yet, so every test is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 30 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, and status
+   * - DP-1
+     - High
+     - A rate integrator at a shift of 12, 14 or 16 on the reset loop gains
+       carries 810, 180 or 45 Hz/s rms, so a frequency extrapolated with it
+       over a 45-minute outage errs by 2.2 MHz, 490 kHz or 120 kHz rms,
+       against 1.35 kHz for release 1.0's held frequency.
+     - A slow rate state nu with a time constant of 2^(k_rate + 8) symbols,
+       30.2 s and 0.043 Hz/s rms at the reset value, added to f at every
+       boundary within +-5 kHz (specification 7.9 and 18.3).
+     - Open. Model: the noise of nu in steady state and the frequency error
+       after a 45-minute outage at the largest Doppler rate.
+   * - DP-2
+     - High
+     - During a 45-minute front-end outage the slots run on a local
+       oscillator 50 ppm from the front end, so P advanced by 1 + rho per
+       slot is 2.7 million samples off at relock.
+     - The restart after a relock takes the delay held at the loss,
+       anchored on the latest record (the recovery rules of specification
+       9.3 and 10.3).
+     - Open. Model and top level with the local oscillator offset in
+       holdover.
+   * - DP-3
+     - High
+     - rho carries about 14 ns/s rms at the reset kp_tau and ki_tau, more
+       than the REACQ_RATE of 10 ns/s, and with 1,421 samples of curvature
+       about 44% of 45-minute index-bus losses are missed at B = 539.
+     - REACQ_RATE resets to 0x000487A4 (270 ns/s), which gives B = 15,090
+       and 31 offsets after 45 minutes against a largest change of 14,457
+       samples (specification 18.5, rho noise 13.7 ns/s by the loop model).
+     - Open. Model: reacquisition over many 45-minute losses at the point of
+       largest curvature.
+   * - DP-4
+     - High
+     - A processing reset or watchdog restart 10 minutes after ranging
+       starts from CAR_DELAY with B = 0, 3,240 samples stale at 270 ns/s.
+     - A start from the records takes the age of CAR_DELAY as its span
+       (recovery rules, specification 9.3), B = 3,750 after 10 minutes.
+     - Open. Model and top level: a restart long after the last CAR_DELAY
+       write.
+   * - DP-5
+     - Medium
+     - Ka at 5 degrees gives 6.7 kHz of Doppler, and with 2 kHz of
+       oscillator offset 8.7 kHz passes the alias limit of 8.68 kHz.
+     - The offset stays within +-5 kHz, with the inclination limits of
+       specification 18.2 (Ku at 5 degrees leaves +-1,514 Hz, Ka only below
+       3.73 degrees).
+     - The table is checked by make analysis-tables. A model run at the
+       largest offset with the largest rate is open.
+   * - DP-6
+     - Medium
+     - The plan cited an update budget of 280 cycles, while the released
+       bound is 755 of 851 cycles, 96 spare at w = 128.
+     - The rate step takes at most 35 cycles, and the bound becomes 790 with
+       61 to spare (specification 7.8).
+     - Open. unit-tb-tracker-budget at w = 128 with the rate step.
+   * - DP-7
+     - Medium
+     - Release 1.0's register range holds unstable loops (kp_phi = 0,
+       kp_phi 3 with ki_phi 3 or less, m_g = 0), and a rate gain stable in
+       converge mode can be unstable in cancel mode through the gain LMS.
+     - The supported region of specification 18.4, decided exactly on the
+       characteristic polynomial with the gain LMS and the delay of two
+       windows, which gives the three settings pole radii of 1.003, 1.038
+       and 1.063. k_rate must be at least 9.
+     - make analysis-tables recomputes the region. Model runs at its edges
+       are open.
+   * - DP-8
+     - Low
+     - The renumbering after a loss of 256 symbols or more is exact only
+       while the round trip changes by under 126 symbols, and the daily
+       swing is 127.7 symbols peak to peak.
+     - The renumbering follows the departure from the straight line of rho
+       (specification 10.3). It is exact up to about 7 hours and the search
+       finds a wrong multiple beyond about 8 hours. Losses of 7.25 to 7.58
+       hours with rho noise beyond two standard deviations are a stated
+       limit (18.6).
+     - Specification arithmetic, checked by make analysis-tables. The limit
+       is a known issue.
+   * - DP-9
+     - Low
+     - A per-sample rate accumulator in the NCO needs 24 more fraction bits
+       and a 56-bit add per sample for a change of 0.006 LSB per symbol.
+     - The rate is added once per boundary to 16 fraction bits of f
+       (specification 7.9).
+     - Open. Rotator area against its cap.

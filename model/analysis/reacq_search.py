@@ -111,7 +111,7 @@ def renumber_rows(rate):
         rows.append(["{:g} h".format(hours), "{:.1f}".format(curve), "{:.1f}".format(noise),
                      "yes" if exact else "no", "{:.1f}".format(left), "{:.1f}".format(reach),
                      "yes" if ok else "no"])
-    headers = [["Loss"], ["Curvature,", "symbols"], ["Rate noise,", "3 sigma"], ["Renumbering", "always exact"],
+    headers = [["Loss"], ["Curvature"], ["Rho noise,", "3 sigma"], ["Renumbering", "always exact"],
                ["Largest", "offset left"], ["Search", "reach"], ["Always", "found"]]
     return simple_table(headers, rows)
 

@@ -87,7 +87,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Not started | |
+| Doppler-rate release | Specified, not built | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). No model, RTL or testbench of the release exists yet, and the recovery rules it builds on are specified separately |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -226,6 +226,13 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
+18. After an index-bus loss of 7.25 to 7.58 hours that ends at the worst
+    phase of a 5-degree orbit, with the position-rate noise beyond two
+    standard deviations, the record renumbering can be a multiple of 256
+    symbols off while the outward search still reaches less than 129
+    symbols, so the carrier stays in acquire mode until the host acts
+    (specification 18.6). The figures come from the linear loop model of
+    `model/analysis`, not from a run of the model.
 
 ## Layout
 
