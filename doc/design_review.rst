@@ -263,8 +263,9 @@ replica-share-tb.
        built).
      - Met. With the wait of 1,026 cycles and the 3 cycles of the last
        write and buffer status, the limit is 851 cycles, corrected by
-       SI-13. The update is bounded at 755 cycles as built (specification
-       7.8), 96 to spare at w = 128.
+       SI-13. The update is bounded at 755 cycles as built, 96 to spare at
+       w = 128, and at 790 with the rate step of the Doppler-rate release,
+       61 to spare (specification 7.8).
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame

@@ -548,9 +548,9 @@ Offset  Name            Access  Reset        Content
                                              k_rate 7:4, rate_init 31:16
                                              (signed, 2^-48 turn per sample
                                              per symbol)
-0x19    CAR_RATE_EST    RO      0            Doppler rate nu, bits 23:0,
-                                             signed, 2^-56 turn per sample
-                                             per symbol
+0x19    CAR_RATE_EST    RO      0            Doppler rate nu, signed 24
+                                             bits extended to 32, 2^-56 turn
+                                             per sample per symbol
 ======  ==============  ======  ===========  ====================================
 
 CAR_PIN and CAR_PRES hold bits 33:2 of the power averages of the

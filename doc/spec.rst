@@ -773,7 +773,7 @@ Frequency limit F_MAX           48      1,073,742 x 2^16 (5,000.0 Hz)
 
 Per valid window outside the frequency-locked part, with rate_on set and
 rate_hold clear, the tracker computes a rate step with the other steps of
-section 7.5:
+section 7.5 and with the register fields that they use:
 
 * dnu = sat24(rnd(eps_phi 14564, ki_phi + k_rate))
 
@@ -796,7 +796,8 @@ fault pending keeps adding the rate through the whole fault.
 
 The rate therefore never moves f beyond +-5 kHz and never pulls back a
 frequency that the loop has placed beyond it. With rate_on clear, steps 1 and
-3 are not taken. With rate_hold set, step 3 is taken and no rate step is
+3 are not taken. Step 3 follows rate_on as it stood before the register
+writes of the same boundary, which come after the loop steps (section 6.3). With rate_hold set, step 3 is taken and no rate step is
 computed, which lets the host program a rate from the orbit's prediction.
 
 The state at every mode change is listed below. A register write of CAR_RATE
@@ -2502,6 +2503,9 @@ k_rate  2^(k+8)     Time        Rate noise   Frequency after  Phase error
 15      8,388,608   483.2 s     0.004 Hz/s   11 Hz            0.0090 rad
 ======  ==========  ==========  ===========  ===============  ============
 
+Without nu, a Doppler rate R leaves the loop a steady phase lag of R T^2/Ki,
+with T the symbol period, which is 2.1e-7 turn at 0.5 Hz/s and the reset
+ki_phi. Tracking therefore needs no rate term, and nu serves the prediction.
 The reset value k_rate = 11 gives a time constant of 30.2 s and 0.043 Hz/s
 rms. Over a 45-minute outage the predicted frequency then errs by 117 Hz rms
 through noise. The departure of the Doppler from its straight line adds up to
@@ -2593,8 +2597,10 @@ angle, and hold for small errors.
 18.5 Reacquisition after long outages
 -------------------------------------
 
-REACQ_RATE resets to the largest delay rate of the specification, rnd(2^40 x
-270e-9) = 296,868 = 0x000487A4. Under the recovery rules of sections 9.3 and
+The position loop follows the delay acceleration of 0.0196 ns/s^2 with a
+steady lag of 4e-8 sample at the reset ki_tau, so it needs no rate term of its
+own, and only its reacquisition changes. REACQ_RATE resets to the largest
+delay rate of the specification, rnd(2^40 x 270e-9) = 296,868 = 0x000487A4. Under the recovery rules of sections 9.3 and
 10.3 the search after a fault takes B = 511 + ((span x REACQ_RATE) >> 40). A
 front-end outage restarts from the delay held at the loss, so the search must
 cover the whole change of the round trip. An index-bus loss restarts from the

@@ -153,7 +153,8 @@ check shows it.
    70,246 from its first start, and the cause was not analysed. A correlator
    result handed over but never taken is compared with the design's own
    result only, and CORR_OWNER with the model's once, at the end of a run.
-8. Outages of 45 minutes (B = 539 at the reset REACQ_RATE) are not simulated
+8. Outages of 45 minutes (B = 539 at release 1.0's reset REACQ_RATE, 15,090
+   at the reset value of specification 18.5) are not simulated
    at the top level; the model test dr6_reacquire and the correlator's unit
    testbench show the bound. Of twelve faults planted in copies of the
    correlator at de2cb58, the three that its unit testbench did not catch are
@@ -176,8 +177,10 @@ check shows it.
 10. After an index-bus loss or an idx reset of 256 symbols or more the records
     are numbered short by a multiple of 256, and every running carrier moves
     its symbol number onto them at the first record after the return
-    (specification 10.3). The move is exact while the round trip changes by
-    less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
+    (specification 10.3). The move is exact while the round trip departs from
+    the straight line of the tracked rate by less than 126 symbols (7.26 ms)
+    over the loss, about 7 hours at the worst phase of a 5-degree orbit
+    (specification 18.6, and item 18 below). It is
     run at the top level after losses with the records missing, not after an
     idx reset, a stopped idx_clk or a carrier enabled during the loss.
 11. The five reset cases of top-tb watch every port while its domain is in
