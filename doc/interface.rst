@@ -559,15 +559,16 @@ specification (section 6.5).
 Every value of the CAR_LOOP, CAR_THRESH and CAR_RATE fields is allowed. The
 shifts that they set change the tracker's update time, and at their worst
 values the update stays within the bound of specification section 7.8. The
-loops converge only inside the supported region of specification section
-18.4, which the reset values are in, and settings outside it are unsupported.
+loops are specified to converge only inside the supported region of
+specification section 18.4, which holds the reset values, and settings outside
+it are unsupported.
 
 CAR_RATE controls the Doppler rate of specification section 7.9. It is a
 control word, so a write to it sends the carrier's set, which carries it
 after the other control words and CAR_DELAY_AGE. rate_init is loaded at a
 start and at a timeout back to acquire mode (1 Hz/s is 810.6 units), and
 rate_on, rate_hold and k_rate take effect at the next boundary like the other
-fields. CAR_RATE_EST is a status word of section 6.4 (1 Hz/s is 207,513
+fields. CAR_RATE_EST is a status word of section 6.4 (1 Hz/s is 207,526
 units). A host of release 1.0, which neither writes CAR_RATE nor reads the
 new words, works unchanged. The reset value of CAR_RATE turns the rate on
 with a time constant of 30.2 s, and that of REACQ_RATE gives the search

@@ -796,9 +796,11 @@ fault pending keeps adding the rate through the whole fault.
 
 The rate therefore never moves f beyond +-5 kHz and never pulls back a
 frequency that the loop has placed beyond it. With rate_on clear, steps 1 and
-3 are not taken. Step 3 follows rate_on as it stood before the register
-writes of the same boundary, which come after the loop steps (section 6.3). With rate_hold set, step 3 is taken and no rate step is
-computed, which lets the host program a rate from the orbit's prediction.
+3 are not taken, and a rate step already scheduled is dropped. Steps 1 and 3
+follow rate_on as it stood before the register writes of the same boundary,
+which come after the loop steps (section 6.3). With rate_hold set, step 3 is
+taken and no rate step is computed, which lets the host program a rate from
+the orbit's prediction.
 
 The state at every mode change is listed below. A register write of CAR_RATE
 takes effect at the next boundary like every other write (section 8), and
@@ -2536,7 +2538,7 @@ loop is decided by
 
 The position loop has the form of q with Kp = 2^-kp_tau, Ki = 2^-ki_tau and
 no gain path, because Q_tau is formed from the observed gains (section 7.3). The frequency-locked part gives z^3 - z^2 + Kf (a z + 1 - a)
-with Kf = 2^-k_fll, because nu, theta and the gains are held there.
+with Kf = 2^-k_fll, because nu, the gains and the phase steps are held there.
 
 model/analysis/rate_loop.py decides every setting by an exact Schur-Cohn test
 in rational arithmetic. A larger w places the window centre later and makes
@@ -2701,7 +2703,10 @@ Status copy of nu                     24
 The cap is a tenth of release 1.0's figures from the same flow, about 465
 logic cells for the tracker (4,647 out of context) and 369 for the replica
 path (its group of 3,694 cells in section 15). No figure of this release has
-been measured.
+been measured. The configuration set gains CAR_RATE and the status copy gains
+nu, one word each, so the transfer times of the configuration set (interface
+specification, section 6.2) and the copy timing of section 12.4 must be
+confirmed again for the longer sets.
 
 The checks below must cover the release. None of them has run.
 

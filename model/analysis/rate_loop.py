@@ -336,6 +336,52 @@ def named_points():
     return out
 
 
+# ---- fixed-point cross-check ------------------------------------------------------
+def rnd_array(x, shift):
+    return x if shift == 0 else (x + (1 << (shift - 1))) >> shift
+
+
+def simulate(k_rate, windows, realizations=256, seed=1):
+    # The window arithmetic of sections 7.5 and 7.9 on integers, with the
+    # gains' common phase as a float and the discriminator noise drawn per
+    # window. Every window is valid, w = 64, and the echo's phase is fixed.
+    rng = np.random.default_rng(seed)
+    kp_phi, ki_phi, m_g = RESET["kp_phi"], RESET["ki_phi"], RESET["m_track"]
+    sigma_n = noise_table()[0]
+    centre = 64 + 512
+    theta = np.zeros(realizations, np.int64)
+    freq = np.zeros(realizations, np.int64)
+    nu = np.zeros(realizations, np.int64)
+    gamma = np.zeros(realizations)
+    pending = []
+    tail = []
+    for k in range(windows):
+        # boundary of window k: the steps of window k - 2, then the rate
+        old_int = freq >> 16
+        if len(pending) == 2:
+            dtheta, df, dnu, dgamma = pending.pop(0)
+            nu = np.clip(nu + dnu, -2 ** 23, 2 ** 23 - 1)
+            freq = (np.clip(old_int + df, -2 ** 31, 2 ** 31 - 1) << 16) + (freq & 0xFFFF)
+            theta = theta + dtheta
+            gamma = gamma + dgamma
+        freq = freq + rnd_array(nu, 8)
+        theta = (theta + (SYMBOL - centre) * old_int + centre * (freq >> 16)) & 0xFFFFFFFF
+
+        # window k
+        phase = theta.astype(np.float64) / 2.0 ** 32 + gamma
+        error = -phase + rng.normal(0.0, sigma_n, realizations)
+        eps = np.rint(error * 2 ** 24).astype(np.int64)
+        eps = ((eps + 2 ** 23) & 0xFFFFFF) - 2 ** 23
+        product = eps * 14564
+        pending.append((rnd_array(eps << 8, kp_phi), rnd_array(product, 16 + ki_phi),
+                        np.clip(rnd_array(product, ki_phi + k_rate), -2 ** 23, 2 ** 23 - 1),
+                        eps / 2.0 ** 24 * 2.0 ** -m_g))
+        if k >= windows // 2 and k % 64 == 0:
+            tail.append(nu.astype(np.float64))
+    values = np.concatenate(tail) * SAMPLE_RATE / 2.0 ** 56 / PERIOD
+    return float(np.sqrt(np.mean(values ** 2)))
+
+
 def strip(table):
     return "\n".join(line.rstrip() for line in table.split("\n"))
 
@@ -350,7 +396,17 @@ def tables():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", help="document that must hold every table verbatim")
+    parser.add_argument("--simulate", type=int, metavar="K_RATE",
+                        help="run the fixed-point loop at this k_rate for 16 time constants")
     args = parser.parse_args()
+
+    if args.simulate is not None:
+        k = args.simulate
+        windows = 16 * 2 ** (k + 8)
+        model = dict((row[0], row[3]) for row in noise_table()[2])
+        print("k_rate {}: {} windows, nu {:.4f} Hz/s rms in the second half, model {:.4f} Hz/s".format(
+            k, windows, simulate(k, windows), model.get(k, float("nan"))))
+        return 0
 
     sigma_n, lines, rows = noise_table()
     tables = []
