@@ -263,8 +263,9 @@ replica-share-tb.
        built).
      - Met. With the wait of 1,026 cycles and the 3 cycles of the last
        write and buffer status, the limit is 851 cycles, corrected by
-       SI-13. The update is bounded at 755 cycles as built (specification
-       7.8), 96 to spare at w = 128.
+       SI-13. The update is bounded at 755 cycles as built, 96 to spare at
+       w = 128, and at 790 with the rate step of the Doppler-rate release,
+       61 to spare (specification 7.8).
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame
@@ -768,34 +769,43 @@ failing case before its fix, and the same case passes after it.
 6 Change review: Doppler-rate release
 =====================================
 
-The field image after release 1.0 lets the tracker and rotator follow Doppler
-rate for inclined-orbit satellites. The change was reviewed against the
-requirements, the plan and the released specification, with ordinary
-operation, limits and mode changes, and the budgets worked through small loop
-models. Its findings keep the numbers of that review with the prefix DRR,
-because DR-10 to DR-12 above are already taken. The findings on recovery after
-a front-end outage and on a start long after ranging are listed below.
+The change that lets the tracker and rotator follow the Doppler rate of an
+inclined orbit was reviewed against the requirements, the plan of the change
+and the specification of release 1.0, with small loop models. The review
+confirmed the channel figures, the delay buffer against the daily swing, the
+position loop's lag, the word widths of rho and the correlator's offsets at
+270 ns/s, and that the cap of a tenth leaves no room for a multiplier or block
+RAM. Its findings are listed below with the specification text that answers
+each one. No model or RTL of the release exists yet, so every test is open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 28 26 32
+   :widths: 6 8 28 30 28
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Test or run, and status
-   * - DRR-11
+   * - DP-1
+     - High
+     - A rate integrator at a shift of 12, 14 or 16 on the reset loop gains
+       carries 810, 180 or 45 Hz/s rms, so a frequency extrapolated with it
+       over a 45-minute outage errs by 2.2 MHz, 490 kHz or 120 kHz rms,
+       against 1.35 kHz for release 1.0's held frequency.
+     - A slow rate state nu with a time constant of 2^(k_rate + 8) symbols,
+       30.2 s and 0.043 Hz/s rms at the reset value, added to f at every
+       boundary within +-5 kHz (specification 7.9 and 18.3).
+     - Open. Model: the noise of nu in steady state and the frequency error
+       after a 45-minute outage at the largest Doppler rate.
+   * - DP-2
      - High
      - During a 45-minute front-end outage the slots run on a local
-       oscillator 50 ppm from the front end, so release 1.0's P, advanced by
-       1 + rho per slot, is 2.7 million samples off at the relock (1,000 after
-       one second) against a search of +-1,535. The testbench's outages of
-       200,000 samples at its clock offsets leave a few samples of this.
-     - Each carrier holds its delay against the records, which keep arriving
-       in holdover, and after a front-end loss reloads P from that delay and
-       its last record before it re-enters acquire mode, whose bound is B =
-       511 plus the outage times REACQ_RATE (specification 9.3, 10.3, 10.6).
+       oscillator 50 ppm from the front end, so P advanced by 1 + rho per
+       slot is 2.7 million samples off at relock.
+     - The restart after a relock takes the delay held at the loss,
+       anchored on the latest record (the recovery rules of specification
+       9.3 and 10.3).
      - Open. The model follows the rule, its channel runs the outage's slots
        on the local oscillator (lo_ppm), and the anchor can be turned off to
        give release 1.0's rule. Model test dr11_frontend_anchor and the
@@ -803,16 +813,67 @@ a front-end outage and on a start long after ranging are listed below.
        at 50 ppm, not kept as a test, left the anchored P 0.19 sample off after
        a 1 s outage against 999.75 without the anchor, and 540.01 off after 45
        minutes, found at lag -540 with B = 1,051.
-   * - DRR-13
+   * - DP-3
      - High
-     - The host ranges once. A processing reset or a watchdog restart 10
-       minutes later starts from CAR_DELAY with B = 0, which at 270 ns/s is
-       3,240 samples stale against a search of +-512, so the carrier stays in
-       acquire mode. At 10 ns/s the same happens after 43 minutes.
-     - The mem domain counts the age of CAR_DELAY and sends it with every
-       configuration set (CAR_DELAY_AGE), and every start from the records
-       searches B = 511 plus the time since the write of CAR_DELAY times
-       REACQ_RATE (specification 9.3, 10.5, 10.6, interface specification
-       6.2).
+     - rho carries about 14 ns/s rms at the reset kp_tau and ki_tau, more
+       than the REACQ_RATE of 10 ns/s, and with 1,421 samples of curvature
+       about 44% of 45-minute index-bus losses are missed at B = 539.
+     - REACQ_RATE resets to 0x000487A4 (270 ns/s), which gives B = 15,090
+       and 31 offsets after 45 minutes against a largest change of 14,457
+       samples (specification 18.5, rho noise 13.7 ns/s by the loop model).
+     - Open. Model: reacquisition over many 45-minute losses at the point of
+       largest curvature.
+   * - DP-4
+     - High
+     - A processing reset or watchdog restart 10 minutes after ranging
+       starts from CAR_DELAY with B = 0, 3,240 samples stale at 270 ns/s.
+     - A start from the records takes the age of CAR_DELAY as its span
+       (recovery rules, specification 9.3), B = 3,750 after 10 minutes.
      - Open. The model takes the age word and its origin. Model test
        dr13_stale_delay and the top-level stale-delay case are to be written.
+   * - DP-5
+     - Medium
+     - Ka at 5 degrees gives 6.7 kHz of Doppler, and with 2 kHz of
+       oscillator offset 8.7 kHz passes the alias limit of 8.68 kHz.
+     - The offset stays within +-5 kHz, with the inclination limits of
+       specification 18.2 (Ku at 5 degrees leaves +-1,514 Hz, Ka only below
+       3.73 degrees).
+     - The table is checked by make analysis-tables. A model run at the
+       largest offset with the largest rate is open.
+   * - DP-6
+     - Medium
+     - The plan cited an update budget of 280 cycles, while the released
+       bound is 755 of 851 cycles, 96 spare at w = 128.
+     - The rate step takes at most 35 cycles, and the bound becomes 790 with
+       61 to spare (specification 7.8).
+     - Open. unit-tb-tracker-budget at w = 128 with the rate step.
+   * - DP-7
+     - Medium
+     - Release 1.0's register range holds unstable loops (kp_phi = 0,
+       kp_phi 3 with ki_phi 3 or less, m_g = 0), and a rate gain stable in
+       converge mode can be unstable in cancel mode through the gain LMS.
+     - The supported region of specification 18.4, decided exactly on the
+       characteristic polynomial with the gain LMS and the delay of two
+       windows, which gives the three settings pole radii of 1.003, 1.038
+       and 1.063. k_rate must be at least 9.
+     - make analysis-tables recomputes the region. Model runs at its edges
+       are open.
+   * - DP-8
+     - Low
+     - The renumbering after a loss of 256 symbols or more is exact only
+       while the round trip changes by under 126 symbols, and the daily
+       swing is 127.7 symbols peak to peak.
+     - The renumbering follows the departure from the straight line of rho
+       (specification 10.3). It is exact up to about 7 hours and the search
+       finds a wrong multiple beyond about 8 hours. Losses of 7.25 to 7.58
+       hours with rho noise beyond two standard deviations are a stated
+       limit (18.6).
+     - Specification arithmetic, checked by make analysis-tables. The limit
+       is a known issue.
+   * - DP-9
+     - Low
+     - A per-sample rate accumulator in the NCO needs 24 more fraction bits
+       and a 56-bit add per sample for a change of 0.006 LSB per symbol.
+     - The rate is added once per boundary to 16 fraction bits of f
+       (specification 7.9).
+     - Open. Rotator area against its cap.
