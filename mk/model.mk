@@ -9,7 +9,7 @@ MODEL_HDR    := $(wildcard model/include/gy/*.h model/src/*.h)
 MODEL_CASES  := $(wildcard tests/cases/short-*.cfg)
 MODEL_VECTORS := $(patsubst tests/cases/%.cfg,$(MODEL_DIR)/vectors/%/case.txt,$(MODEL_CASES))
 
-.PHONY: model model-vectors model-rate-off model-rate-off-break run-30db run-levels run-window
+.PHONY: model model-vectors model-rate-off model-rate-off-break run-30db run-levels run-window run-rate-30db
 
 model: $(MODEL_BIN)
 
@@ -71,9 +71,17 @@ run-levels: $(MODEL_BIN)
 	$(MODEL_BIN) run --case tests/cases/long-levels.cfg --threads 2 \
 	    --commit $$(git rev-parse --short HEAD) --report runs/model-levels/README.md
 
+# ---- Doppler-rate release -----------------------------------------------------
+# The carriers of both cases share one pool of three threads.
+run-rate-30db: $(MODEL_BIN)
+	@mkdir -p runs/model-rate-doppler runs/model-rate-delay
+	$(MODEL_BIN) run --threads 3 --commit $$(git rev-parse --short HEAD) \
+	    --case tests/cases/long-rate-doppler.cfg --report runs/model-rate-doppler/README.md \
+	    --case tests/cases/long-rate-delay.cfg --report runs/model-rate-delay/README.md
+
 run-window: $(MODEL_BIN)
 	$(MODEL_BIN) run --case tests/cases/long-window.cfg --threads 3 \
 	    --commit $$(git rev-parse --short HEAD) --report runs/model-window/README.md
 
 TEST_TARGETS += model-vectors model-rate-off
-FULL_TARGETS += run-30db run-levels run-window
+FULL_TARGETS += run-30db run-levels run-window run-rate-30db
