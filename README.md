@@ -30,6 +30,7 @@ The main targets are listed below.
 |---|---|
 | `make model` | Builds the bit-exact C++ model `build/model/gy_model` |
 | `make model-tests` | Model tests written from the specification |
+| `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
@@ -86,7 +87,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Started: recovery in the specification and the model only | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model, which passes model-tests 94 of 94 and model-vectors 189 of 189 at 76e9b90. The RTL and the tests of these rules are not written (known issue 18) |
+| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -152,7 +153,9 @@ check shows it.
    70,246 from its first start, and the cause was not analysed. A correlator
    result handed over but never taken is compared with the design's own
    result only, and CORR_OWNER with the model's once, at the end of a run.
-8. Outages of 45 minutes (B = 1,050 at the reset REACQ_RATE) are not simulated
+8. Outages of 45 minutes (B = 1,050 at release 1.0's REACQ_RATE under the
+   recovery rules, 15,090 at the reset value of specification 18.5) are not
+   simulated at the top level
    at the top level; the model test dr6_reacquire and the correlator's unit
    testbench show the bound. Of twelve faults planted in copies of the
    correlator at de2cb58, the three that its unit testbench did not catch are
@@ -175,8 +178,10 @@ check shows it.
 10. After an index-bus loss or an idx reset of 256 symbols or more the records
     are numbered short by a multiple of 256, and every running carrier moves
     its symbol number onto them at the first record after the return
-    (specification 10.3). The move is exact while the round trip changes by
-    less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
+    (specification 10.3). The move is exact while the round trip departs from
+    the straight line of the tracked rate by less than 126 symbols (7.26 ms)
+    over the loss, about 7 hours at the worst phase of a 5-degree orbit
+    (specification 18.6, and item 18 below). It is
     run at the top level after losses with the records missing, not after an
     idx reset, a stopped idx_clk or a carrier enabled during the loss.
 11. The five reset cases of top-tb watch every port while its domain is in
@@ -230,10 +235,17 @@ check shows it.
     register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
     top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
     were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DRR-11 and DRR-13 are not
+    RTL follows the rules. The model tests of DP-2 and DP-4 are not
     written (design review, section 6). A start from the records
     more than 162.9 days after the last write of CAR_DELAY is not covered,
     because CAR_DELAY_AGE saturates there (specification 10.6).
+19. After an index-bus loss of 7.25 to 7.58 hours that ends at the worst
+    phase of a 5-degree orbit, with the position-rate noise beyond two
+    standard deviations, the record renumbering can be a multiple of 256
+    symbols off while the outward search still reaches less than 129
+    symbols, so the carrier stays in acquire mode until the host acts
+    (specification 18.6). The figures come from the linear loop model of
+    `model/analysis`, not from a run of the model.
 
 ## Layout
 
