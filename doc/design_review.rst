@@ -794,7 +794,7 @@ each one. No model or RTL of the release exists yet, so every test is open.
        over a 45-minute outage errs by 2.2 MHz, 490 kHz or 120 kHz rms,
        against 1.35 kHz for release 1.0's held frequency.
      - A slow rate state nu with a time constant of 2^(k_rate + 8) symbols,
-       30.2 s and 0.043 Hz/s rms at the reset value, added to f at every
+       60.4 s and 0.027 Hz/s rms at the reset value, added to f at every
        boundary within +-5 kHz (specification 7.9 and 18.3).
      - Open. Model: the noise of nu in steady state and the frequency error
        after a 45-minute outage at the largest Doppler rate.

@@ -544,7 +544,7 @@ Offset  Name            Access  Reset        Content
                                              wrapping
 0x16    CAR_RESTARTS    RO      0            Watchdog and fault restarts,
                                              wrapping
-0x18    CAR_RATE        RW      0x000000B1   bit 0 rate_on, bit 1 rate_hold,
+0x18    CAR_RATE        RW      0x000000C1   bit 0 rate_on, bit 1 rate_hold,
                                              k_rate 7:4, rate_init 31:16
                                              (signed, 2^-48 turn per sample
                                              per symbol)
@@ -571,7 +571,7 @@ rate_on, rate_hold and k_rate take effect at the next boundary like the other
 fields. CAR_RATE_EST is a status word of section 6.4 (1 Hz/s is 207,526
 units). A host of release 1.0, which neither writes CAR_RATE nor reads the
 new words, works unchanged. The reset value of CAR_RATE turns the rate on
-with a time constant of 30.2 s, and that of REACQ_RATE gives the search
+with a time constant of 60.4 s, and that of REACQ_RATE gives the search
 bound of the largest delay rate. A host that writes REACQ_RATE keeps its own
 value. Release 1.0's arithmetic is obtained with CAR_RATE bit 0 clear from the
 carrier's start and REACQ_RATE at 0x00002AF3 (specification section 7.9).

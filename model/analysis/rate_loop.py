@@ -19,7 +19,7 @@ OUTAGE_S = 2700.0
 
 # reset loop fields and the phase error measured by the long model run
 RESET = {"kp_phi": 3, "ki_phi": 7, "kp_tau": 8, "ki_tau": 15, "k_fll": 2,
-         "m_conv": 4, "m_track": 9, "k_rate": 11}
+         "m_conv": 4, "m_track": 9, "k_rate": 12}
 MEASURED_PHASE_RAD = 0.009
 MEASURED_POSITION = 0.0035
 
@@ -90,34 +90,29 @@ def radius(poly):
 
 
 # ---- state model for the noise ------------------------------------------------
-# x = [theta, F, nu, e1, e2], phases in turns, per symbol. The gains' common
-# phase gamma integrates the same errors as nu (or as F without the rate
-# term), so gamma - (mu / Kr) nu stays constant and is taken as zero. This
-# leaves out a mode that no input reaches and that no output sees.
+# x = [psi, F, nu, e1, e2] with psi = theta + gamma, the replica's common phase,
+# in turns and per symbol. The split of psi between the NCO and the gains is
+# seen by no output and is left out.
 def state_model(kp, mu, ki, kr, a):
     a = float(a)
     A = np.zeros((5, 5))
-    B = np.zeros((5, 2))
+    B = np.zeros((5, 3))
     A[2, 2], A[2, 4] = 1.0, kr
     A[1, 1], A[1, 2], A[1, 4] = 1.0, 1.0, ki + kr
-    A[0, 0], A[0, 1], A[0, 2], A[0, 4] = 1.0, 1.0, a, kp + a * (ki + kr)
-    # inputs: discriminator noise n, rounding of the rate step q
-    B[2, 1] = 1.0
-    B[1, 1] = 1.0
-    B[0, 1] = a
+    A[0, 0], A[0, 1], A[0, 2], A[0, 4] = 1.0, 1.0, a, kp + mu + a * (ki + kr)
 
-    # gamma through nu or F, then the new error and its delay
-    if kr > 0:
-        gamma_of = mu / kr * A[2]
-        gamma_in = mu / kr * B[2]
-    else:
-        gamma_of = mu / ki * A[1]
-        gamma_in = mu / ki * B[1]
-    A[3] = -(A[0] + gamma_of)
-    B[3] = -(B[0] + gamma_in)
+    # inputs: discriminator noise, rounding of the rate step, rounding of
+    # the frequency step
+    B[2, 1] = 1.0
+    B[1, 1] = B[1, 2] = 1.0
+    B[0, 1] = B[0, 2] = a
+
+    # the new error and its delay
+    A[3] = -A[0]
+    B[3] = -B[0]
     B[3, 0] = 1.0
     A[4, 3] = 1.0
-    return A, B, (mu / kr if kr > 0 else 0.0), (mu / ki if kr == 0 else 0.0)
+    return A, B
 
 
 def covariance(A, B, input_var):
@@ -134,21 +129,9 @@ def covariance(A, B, input_var):
     return out
 
 
-def replica_phase(model):
-    # theta + gamma as a row over the states
-    _, _, per_d, per_f = model
-    row = np.zeros(5)
-    row[0] = 1.0
-    row[2] += per_d
-    row[1] += per_f
-    return row
-
-
 def phase_noise_per_unit(kp, mu, ki, kr, a):
-    model = state_model(kp, mu, ki, kr, a)
-    P = covariance(model[0], model[1], [1.0, 0.0])
-    phase = replica_phase(model)
-    return float(phase @ P @ phase)
+    A, B = state_model(kp, mu, ki, kr, a)
+    return float(covariance(A, B, [1.0, 0.0, 0.0])[0, 0])
 
 
 def gains(fields, m_g):
@@ -180,18 +163,19 @@ def noise_table():
         roots = np.roots([float(c) for c in poly])
         slow = max(abs(r) for r in roots)
         tau_symbols = -1.0 / math.log(slow)
-        model = state_model(kp, mu, ki, kr, a)
-        A, B = model[0], model[1]
-        q_var = (1.0 / 12) * (2.0 ** -56 * SYMBOL) ** 2
-        P = covariance(A, B, [sigma_n ** 2, q_var])
+        A, B = state_model(kp, mu, ki, kr, a)
+        # both steps are rounded to their LSB, 2^-56 and 2^-32 turn per
+        # sample, which is white noise of a twelfth of the LSB squared
+        rate_rounding = (2.0 ** -56 * SYMBOL) ** 2 / 12
+        frequency_rounding = (2.0 ** -32 * SYMBOL) ** 2 / 12
+        P = covariance(A, B, [sigma_n ** 2, rate_rounding, frequency_rounding])
         to_hz = 1.0 / PERIOD
         to_hz_s = 1.0 / PERIOD ** 2
         sd = math.sqrt(P[2, 2]) * to_hz_s
         sf = math.sqrt(P[1, 1]) * to_hz
         cov = P[1, 2] * to_hz * to_hz_s
         predicted = math.sqrt(sf ** 2 + (sd * OUTAGE_S) ** 2 + 2 * OUTAGE_S * cov)
-        phase = replica_phase(model)
-        jitter = math.sqrt(phase @ P @ phase) * 2 * math.pi
+        jitter = math.sqrt(P[0, 0]) * 2 * math.pi
         rows.append((k_rate, 2 ** (k_rate + 8), tau_symbols * PERIOD, sd, predicted, jitter))
     return sigma_n, lines, rows
 
@@ -214,8 +198,8 @@ def rho_noise_ns_s(kp_tau=RESET["kp_tau"], ki_tau=RESET["ki_tau"]):
     # the position loop is the phase loop without the gain path or the rate
     # term, in samples; rho is F per sample
     a = centre_fraction(64)
-    model = state_model(2.0 ** -kp_tau, 0.0, 2.0 ** -ki_tau, 0.0, a)
-    P = covariance(model[0], model[1], [1.0, 0.0])
+    A, B = state_model(2.0 ** -kp_tau, 0.0, 2.0 ** -ki_tau, 0.0, a)
+    P = covariance(A, B, [1.0, 0.0, 0.0])
     sigma_n = MEASURED_POSITION / math.sqrt(P[0, 0])
     return math.sqrt(P[1, 1]) * sigma_n / SYMBOL * 1e9
 
