@@ -131,7 +131,10 @@ def main():
         f["delay_swing"] * hold * SAMPLE_RATE, f["delay_swing"] * line * SAMPLE_RATE))
     print()
     generated = tables()
-    for t in generated:
+    titles = ["Specification 18.1, channel against inclination",
+              "Specification 18.2, largest inclination against oscillator offset"]
+    for title, t in zip(titles, generated):
+        print(title)
         print(t)
         print()
 

@@ -396,7 +396,7 @@ def main():
     tables = []
     print("\n".join(lines))
     print()
-    print("Rate estimate against k_rate, reset loop fields, cancel mode, w = 64")
+    print("Specification 18.3, rate estimate against k_rate, reset loop fields, cancel mode, w = 64")
     noise = strip(format_noise(rows))
     tables.append(noise)
     print(noise)
@@ -404,7 +404,7 @@ def main():
 
     print("position rate noise at the reset kp_tau, ki_tau: {:.1f} ns/s rms".format(rho_noise_ns_s()))
     print()
-    print("Phase loop: smallest stable ki_phi per kp_phi (rows) and m_g (columns), w = 16 and 128")
+    print("Specification 18.4, smallest stable ki_phi per kp_phi (rows) and m_g (columns)")
     smallest, rate_need = phase_region()
     print("stable settings unstable at a w from 17 to 127: {}".format(interior_check(smallest)))
     region = strip(format_region(smallest))
@@ -420,7 +420,7 @@ def main():
             name, kp_phi, ki_phi, m_g, r2, "stable" if stable else "unstable"))
     print()
 
-    print("Position loop and frequency-locked part, every w from 16 to 128")
+    print("Specification 18.4, position loop and frequency-locked part, every w from 16 to 128")
     other, fll = position_and_fll()
     other = strip(other)
     tables.append(other)

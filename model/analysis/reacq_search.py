@@ -142,7 +142,9 @@ def main():
             sigmas, "none" if window is None else "{:.2f} to {:.2f} h".format(*window)))
     print()
     generated = tables()
-    for t in generated:
+    titles = ["Specification 18.5, search after an outage", "Specification 18.6, renumbering after a loss"]
+    for title, t in zip(titles, generated):
+        print(title)
         print(t)
         print()
     if args.check:
