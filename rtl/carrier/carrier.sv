@@ -30,6 +30,7 @@ module carrier #(
   input  logic [31:0] cfg_sequence,
   input  logic [31:0] cfg_thresh,
   input  logic [31:0] cfg_delay_age,
+  input  logic [31:0] cfg_rate,
   output logic        cfg_applied,
   output logic [31:0] cfg_applied_sample,
   output logic [31:0] cfg_applied_age,
@@ -46,6 +47,7 @@ module carrier #(
   output logic [31:0] status_rho,
   output logic [31:0] status_pin,
   output logic [31:0] status_pres,
+  output logic [31:0] status_rate,
 
   // faults, records and correlator
   input  logic        fault_pass,
@@ -111,6 +113,7 @@ module carrier #(
     logic [31:0] schedule;
     logic [31:0] thresh;
     logic [31:0] delay_age;
+    logic [31:0] rate;
   } registers_t;
 
   registers_t  shadow;
@@ -146,7 +149,7 @@ module carrier #(
   assign host = {cfg_control & 32'h0000_FF03, cfg_delay & 32'h00FF_FFFF,
                  cfg_delay_frac & 32'h0000_FFFF, cfg_rho_init, cfg_freq_init,
                  cfg_gain_init, cfg_loop, cfg_sequence & 32'h0FFF_0FFF,
-                 cfg_thresh & 32'hFFFF_3F3F, cfg_delay_age};
+                 cfg_thresh & 32'hFFFF_3F3F, cfg_delay_age, cfg_rate & 32'hFFFF_00F3};
 
   divmod1152 delay_divider (
     .clk       (clk_proc),
@@ -273,10 +276,12 @@ module carrier #(
   logic [31:0] upd_df;
   logic [40:0] upd_dpos;
   logic [31:0] upd_drho;
+  logic [23:0] upd_dnu;
   logic [1:0]  upd_mode;
   logic [23:0] position;
   logic [31:0] rho;
   logic [31:0] freq;
+  logic [23:0] rate;
   // The 32-bit status words drop the two LSBs of the 34-bit averages.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] power_in;
@@ -304,6 +309,8 @@ module carrier #(
     .cfg_delay_rem         ((write_pending && !running) ? shadow_rem : applied_rem),
     .cfg_rho_init          (applied.rho_init),
     .cfg_freq_init         (applied.freq_init),
+    .cfg_rate_on           (applied.rate[0]),
+    .cfg_rate_init         (applied.rate[31:16]),
     .cfg_n_timeout         (applied.thresh[31:16]),
     .latch_slot            (latch_slot),
     .bnd_hit               (bnd_hit),
@@ -349,6 +356,7 @@ module carrier #(
     .upd_df                (upd_df),
     .upd_dpos              (upd_dpos),
     .upd_drho              (upd_drho),
+    .upd_dnu               (upd_dnu),
     .upd_mode              (upd_mode),
     .bnd_valid             (bnd_valid),
     .bnd_symbol            (bnd_symbol),
@@ -365,6 +373,7 @@ module carrier #(
     .status_position       (position),
     .status_rho            (rho),
     .status_freq           (freq),
+    .status_rate           (rate),
     .status_power_in       (power_in),
     .status_power_residual (power_residual),
     .tap_replica_re        (tap_replica_re),
@@ -422,6 +431,7 @@ module carrier #(
     .upd_df              (upd_df),
     .upd_dpos            (upd_dpos),
     .upd_drho            (upd_drho),
+    .upd_dnu             (upd_dnu),
     .upd_mode            (upd_mode),
     .bnd_valid           (bnd_valid),
     .bnd_symbol          (bnd_symbol),
@@ -447,6 +457,9 @@ module carrier #(
     .cfg_t_enter         (applied.thresh[5:0]),
     .cfg_t_exit          (applied.thresh[13:8]),
     .cfg_n_timeout       (applied.thresh[31:16]),
+    .cfg_rate_on         (applied.rate[0]),
+    .cfg_rate_hold       (applied.rate[1]),
+    .cfg_k_rate          (applied.rate[7:4]),
     .stat_mode           (track_mode),
     .stat_record_invalid (record_invalid),
     .stat_supp_b         (supp_b),
@@ -458,8 +471,13 @@ module carrier #(
   );
 
   // ---- status, copied once per symbol ----------------------------------------------------
+  // The copy is taken at d2 of the sample after the boundary, once the
+  // Doppler rate has reached f at d1.
+  logic [1:0] status_late;
+
   always @(posedge clk_proc) begin
     if (rst) begin
+      status_late       <= '0;
       status_update     <= 1'b0;
       status_car_status <= '0;
       status_supp_b     <= '0;
@@ -469,9 +487,11 @@ module carrier #(
       status_rho        <= '0;
       status_pin        <= '0;
       status_pres       <= '0;
+      status_rate       <= '0;
     end else begin
-      status_update <= bnd_valid;
-      if (bnd_valid) begin
+      status_late   <= {status_late[0], bnd_valid};
+      status_update <= status_late[1];
+      if (status_late[1]) begin
         status_car_status <= {29'd0, record_invalid, mode};
         status_supp_b     <= supp_b;
         status_supp_a     <= supp_a;
@@ -480,6 +500,7 @@ module carrier #(
         status_rho        <= rho;
         status_pin        <= power_in[33:2];
         status_pres       <= power_residual[33:2];
+        status_rate       <= 32'($signed(rate));
       end
     end
   end

@@ -44,7 +44,7 @@ module gy_corr #(
 
   localparam logic [1:0]  PASS       = 2'd0;
   localparam logic [1:0]  ACQUIRE    = 2'd1;
-  localparam logic [31:0] RATE_RESET = 32'h0000_2AF3;
+  localparam logic [31:0] RATE_RESET = 32'h0004_87A4;
   localparam logic [11:0] LAST_STEP  = 12'd4095;
 
   // ============================================================================

@@ -58,6 +58,7 @@ module gy_host
     input  logic [127:0] status_rho,
     input  logic [127:0] status_pin,
     input  logic [127:0] status_pres,
+    input  logic [95:0]  status_rate,
     input  logic [3:0]   carrier_restart,
 
     input  logic         corr_result_valid,
@@ -88,6 +89,7 @@ module gy_host
     output logic [23:0]  cfg_t_exit,
     output logic [63:0]  cfg_n_timeout,
     output logic [127:0] cfg_delay_age,
+    output logic [127:0] cfg_rate,
 
     output logic         global_update,
     output logic [31:0]  global_stamp,
@@ -187,7 +189,7 @@ module gy_host
     logic [2:0]                          owner_mem;
     logic                                status_mem_valid, status_mem_ready;
     logic                                status_begin, status_commit;
-    logic [36:0]                         status_mem_word;
+    logic [37:0]                         status_mem_word;
     logic [3:0]                          status_arrived;
     logic [3:0]                          watchdog_expired;
     logic [1:0]                          control;
@@ -212,8 +214,8 @@ module gy_host
         .read_data         (read_data),
         .status_valid      (status_mem_valid),
         .status_ready      (status_mem_ready),
-        .status_carrier    (status_mem_word[36:35]),
-        .status_index      (status_mem_word[34:32]),
+        .status_carrier    (status_mem_word[37:36]),
+        .status_index      (status_mem_word[35:32]),
         .status_data       (status_mem_word[31:0]),
         .status_begin      (status_begin),
         .status_commit     (status_commit),
@@ -308,8 +310,8 @@ module gy_host
     // ========================================================================
 
     // ---- configuration transfer --------------------------------------------
-    // An owed carrier's nine words and the age of its CAR_DELAY are copied
-    // from the register file into its slot of a dual-clock block RAM. A request then crosses, with the
+    // An owed carrier's nine words, the age of its CAR_DELAY and CAR_RATE are
+    // copied from the register file into its slot of a dual-clock block RAM. A request then crosses, with the
     // carrier and restart flag held, and the proc side reads the slot, takes
     // the set at a sample tick and acknowledges. No slot is written until the
     // acknowledge has fallen, so the two sides never meet on one address. A
@@ -384,7 +386,7 @@ module gy_host
     assign stream_free = !transfer_request && !acknowledge_sync[1];
 
     // ---- set assembly in proc ------------------------------------------------
-    // The slot is read word by word, words 0 to 8 are staged, and word 9 is
+    // The slot is read word by word, words 0 to 9 are staged, and word 10 is
     // read again until a sample tick, where the whole set is taken at once.
     logic        set_taking, set_restart, set_apply;
     logic [1:0]  set_carrier;
@@ -427,7 +429,7 @@ module gy_host
     always_ff @(posedge clk_proc)
         for (int o = 0; o < CONFIG_WORDS - 1; o++)
             if (set_taking && word_offset == 4'(o))
-                staged[o] <= word_data & config_mask(5'(o));
+                staged[o] <= word_data & config_mask(config_offset_of(o));
 
 `ifndef SYNTHESIS
     always @(posedge clk_mem)
@@ -455,12 +457,12 @@ module gy_host
             cfg_update[c] <= 1'b0;
             if (rst_proc) begin
                 for (int o = 0; o < CONFIG_WORDS; o++)
-                    value[o] <= config_reset(5'(o));
+                    value[o] <= config_reset(config_offset_of(o));
                 restart <= 1'b0;
             end else if (set_apply && set_carrier == 2'(c)) begin
                 for (int o = 0; o < CONFIG_WORDS - 1; o++)
                     value[o] <= staged[o];
-                value[CONFIG_WORDS-1] <= word_data & config_mask(5'(CONFIG_WORDS - 1));
+                value[CONFIG_WORDS-1] <= word_data & config_mask(config_offset_of(CONFIG_WORDS - 1));
                 restart               <= set_restart;
                 cfg_update[c]         <= 1'b1;
             end
@@ -482,6 +484,7 @@ module gy_host
         assign cfg_t_exit[c*6 +: 6]       = value[4'(CAR_THRESH)][13:8];
         assign cfg_n_timeout[c*16 +: 16]  = value[4'(CAR_THRESH)][31:16];
         assign cfg_delay_age[c*32 +: 32]  = value[CONFIG_AGE];
+        assign cfg_rate[c*32 +: 32]       = value[CONFIG_RATE];
     end
 
     logic        global_arrive;
@@ -574,7 +577,7 @@ module gy_host
 
     // ---- status copies -----------------------------------------------------
     // The word select is one-hot and the multiplexer an AND-OR tree, about a
-    // fifth smaller than a binary tree over the 27 words. The chosen word is
+    // fifth smaller than a binary tree over the words. The chosen word is
     // registered, so each word takes two cycles.
     //
     // A copy goes into the hidden bank of the readback memory and is shown
@@ -590,9 +593,10 @@ module gy_host
     logic        status_cut;
     logic [2:0]  status_settle;
     logic [1:0]  status_carrier, status_first;
-    logic [2:0]  status_index;
-    logic [31:0] status_select, status_chosen, status_data;
-    logic [31:0] status_word [32];
+    logic [3:0]  status_index;
+    logic [35:0] status_select;
+    logic [31:0] status_chosen, status_data;
+    logic [31:0] status_word [36];
     logic        proc_reset_mem, proc_reset_last, proc_reset_rise;
 
     gy_cdc_level #(.WIDTH(1)) proc_reset_sync (
@@ -637,7 +641,7 @@ module gy_host
                 status_loaded             <= 1'b0;
                 status_carrier            <= status_first;
                 status_index              <= '0;
-                status_select             <= 32'(1) << {status_first, 3'd0};
+                status_select             <= 36'(1) << (9 * 32'(status_first));
                 status_owed[status_first] <= status_strobe[status_first] || proc_reset_rise;
             end else if (status_settling) begin
                 status_settle <= status_settle - 3'd1;
@@ -648,9 +652,9 @@ module gy_host
                 end
             end else if (status_mem_valid && status_mem_ready) begin
                 status_loaded <= 1'b0;
-                status_index  <= status_index + 3'd1;
+                status_index  <= status_index + 4'd1;
                 status_select <= status_select << 1;
-                if (status_index == 3'd7) begin
+                if (status_index == 4'(STATUS_WORDS - 1)) begin
                     status_settling <= 1'b1;
                     status_settle   <= 3'(STATUS_SETTLE - 1);
                 end
@@ -665,19 +669,20 @@ module gy_host
 
     always_comb
         for (int c = 0; c < 4; c++) begin
-            status_word[c*8]     = status_b_avg[c*32 +: 32];
-            status_word[c*8 + 1] = status_a_avg[c*32 +: 32];
-            status_word[c*8 + 2] = {8'h00, status_position[c*24 +: 24]};
-            status_word[c*8 + 3] = status_freq[c*32 +: 32];
-            status_word[c*8 + 4] = status_rho[c*32 +: 32];
-            status_word[c*8 + 5] = status_pin[c*32 +: 32];
-            status_word[c*8 + 6] = status_pres[c*32 +: 32];
-            status_word[c*8 + 7] = {29'h0, status_record_invalid[c], status_mode[c*2 +: 2]};
+            status_word[c*9]     = status_b_avg[c*32 +: 32];
+            status_word[c*9 + 1] = status_a_avg[c*32 +: 32];
+            status_word[c*9 + 2] = {8'h00, status_position[c*24 +: 24]};
+            status_word[c*9 + 3] = status_freq[c*32 +: 32];
+            status_word[c*9 + 4] = status_rho[c*32 +: 32];
+            status_word[c*9 + 5] = status_pin[c*32 +: 32];
+            status_word[c*9 + 6] = status_pres[c*32 +: 32];
+            status_word[c*9 + 7] = {29'h0, status_record_invalid[c], status_mode[c*2 +: 2]};
+            status_word[c*9 + 8] = 32'($signed(status_rate[c*24 +: 24]));
         end
 
     always_comb begin
         status_chosen = '0;
-        for (int k = 0; k < 32; k++)
+        for (int k = 0; k < 36; k++)
             status_chosen |= status_word[k] & {32{status_select[k]}};
     end
 

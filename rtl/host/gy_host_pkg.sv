@@ -50,11 +50,14 @@ package gy_host_pkg;
     localparam logic [4:0] CAR_ACQ_STEPS  = 5'h15;
     localparam logic [4:0] CAR_RESTARTS   = 5'h16;
     localparam logic [4:0] CAR_DELAY_AGE  = 5'h17;
+    localparam logic [4:0] CAR_RATE       = 5'h18;
+    localparam logic [4:0] CAR_RATE_EST   = 5'h19;
 
-    // Nine control words and the age of CAR_DELAY
-    localparam int CONFIG_WORDS = 10;
+    // Nine control words, the age of CAR_DELAY, then CAR_RATE
+    localparam int CONFIG_WORDS = 11;
     localparam int CONFIG_AGE   = 9;
-    localparam int STATUS_WORDS = 8;
+    localparam int CONFIG_RATE  = 10;
+    localparam int STATUS_WORDS = 9;
 
     // ---- fault bits --------------------------------------------------------
     localparam int FAULT_IDX_LOSS    = 0;
@@ -86,6 +89,7 @@ package gy_host_pkg;
             CAR_DELAY_FRAC: return 32'h0000_FFFF;
             CAR_SEQUENCE:   return 32'h0FFF_0FFF;
             CAR_THRESH:     return 32'hFFFF_3F3F;
+            CAR_RATE:       return 32'hFFFF_00F3;
             default:        return 32'hFFFF_FFFF;
         endcase
     endfunction
@@ -97,6 +101,7 @@ package gy_host_pkg;
             CAR_LOOP:      return 32'hA942_F873;
             CAR_SEQUENCE:  return 32'h0200_0040;
             CAR_THRESH:    return 32'h2000_080A;
+            CAR_RATE:      return 32'h0000_00C1;
             default:       return 32'h0000_0000;
         endcase
     endfunction
@@ -120,7 +125,7 @@ package gy_host_pkg;
     function automatic logic [31:0] global_reset(input logic [4:0] offset);
         case (offset)
             REG_IDX_LATE:   return 32'h0000_0040;
-            REG_REACQ_RATE: return 32'h0000_2AF3;
+            REG_REACQ_RATE: return 32'h0004_87A4;
             default:        return 32'h0000_0000;
         endcase
     endfunction
@@ -129,7 +134,16 @@ package gy_host_pkg;
     function automatic logic mirrored(input logic [2:0] region, input logic [4:0] offset);
         if (region == 3'd0)
             return global_writable(offset);
-        return region <= 3'd4 && offset <= CAR_THRESH;
+        return region <= 3'd4 && (offset <= CAR_THRESH || offset == CAR_RATE);
+    endfunction
+
+    // Register offset of each word of a configuration set
+    function automatic logic [4:0] config_offset_of(input int word);
+        if (word == CONFIG_AGE)
+            return CAR_DELAY_AGE;
+        if (word == CONFIG_RATE)
+            return CAR_RATE;
+        return 5'(word);
     endfunction
 
     // Acquisition results and the two carrier counters live in the readback

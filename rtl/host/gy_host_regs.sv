@@ -21,7 +21,7 @@ module gy_host_regs
     input  logic                          status_valid,
     output logic                          status_ready,
     input  logic [1:0]                    status_carrier,
-    input  logic [2:0]                    status_index,
+    input  logic [3:0]                    status_index,
     input  logic [31:0]                   status_data,
     input  logic                          status_begin,
     input  logic                          status_commit,
@@ -88,19 +88,25 @@ module gy_host_regs
     assign write_carrier_index = write_region[1:0] - 2'd1;
     assign write_global  = write_valid && write_region == 3'd0 && built(write_region, write_offset);
     assign write_carrier = write_valid && write_region != 3'd0 && write_region != 3'd7
-                           && write_offset <= CAR_THRESH && !GOLDEN;
+                           && (write_offset <= CAR_THRESH || write_offset == CAR_RATE) && !GOLDEN;
 
     // ---- readback memory ---------------------------------------------------
     // Writable registers, the carrier status copies, the acquisition results
     // and the event counters are read back from one block RAM. It is refilled
     // with reset values for 160 cycles after reset, well before a read
     // address can complete, so a carrier's status reads zero until its first
-    // copy after a mem reset. Each carrier's status has a second bank at
-    // STATUS_BANK, shown while its status_upper bit is set, and copies go
-    // into whichever bank is not shown.
+    // copy after a mem reset. Each carrier's status has a second bank,
+    // shown while its status_upper bit is set, and copies go into whichever
+    // bank is not shown. The second bank holds CAR_SUPP_B to CAR_STATUS at
+    // STATUS_BANK and CAR_RATE_EST at RATE_BANK.
     (* ram_style = "block" *) logic [31:0] mirror [256];
 
     localparam logic [2:0] STATUS_BANK = 3'd5;
+    localparam logic [2:0] RATE_BANK   = 3'd6;
+
+    function automatic logic [7:0] second_bank(input logic [1:0] carrier, input logic [3:0] index);
+        return index[3] ? {RATE_BANK, carrier, 3'd0} : {STATUS_BANK, carrier, index[2:0]};
+    endfunction
 
     logic [3:0] status_upper;
 
@@ -136,7 +142,7 @@ module gy_host_regs
                 mirror_write_data  = result_words[result_word];
             end else if (!write_valid) begin
                 mirror_write_index = status_upper[status_carrier] ? {3'(status_carrier) + 3'd1, status_offset}
-                                                                  : {STATUS_BANK, status_carrier, status_index};
+                                                                  : second_bank(status_carrier, status_index);
                 mirror_write_data  = status_data;
             end
         end
@@ -170,14 +176,17 @@ module gy_host_regs
     assign host_region  = region_of(read_address[15:5]);
     assign host_carrier = host_region[1:0] - 2'd1;
     assign host_status  = host_region != 3'd0 && host_region <= 3'd4
-                          && read_address[4:0] >= CAR_STATUS && read_address[4:0] <= CAR_PRES;
+                          && ((read_address[4:0] >= CAR_STATUS && read_address[4:0] <= CAR_PRES)
+                              || read_address[4:0] == CAR_RATE_EST);
 
     // CAR_STATUS is word 7 of the second bank and CAR_SUPP_B to CAR_PRES are
-    // words 0 to 6, which is the offset plus 6 in three bits.
+    // words 0 to 6, which is the offset plus 6 in three bits. CAR_RATE_EST
+    // is word 8.
     assign mirror_read_index = count_read     ? count_address
-                             : config_granted ? {3'(config_carrier) + 3'd1, 1'b0, config_offset}
+                             : config_granted ? {3'(config_carrier) + 3'd1, config_offset_of(int'(config_offset))}
                              : (host_status && status_upper[host_carrier])
-                                              ? {STATUS_BANK, host_carrier, 3'(read_address[4:0] + 5'd6)}
+                                              ? second_bank(host_carrier, read_address[4:0] == CAR_RATE_EST
+                                                                          ? 4'd8 : {1'b0, 3'(read_address[4:0] + 5'd6)})
                                               : {host_region, read_address[4:0]};
     assign config_data       = config_age_pick ? config_age : mirror_read;
 
@@ -188,11 +197,13 @@ module gy_host_regs
     end
 
     // ---- status copies -----------------------------------------------------
-    // A copy arrives as words 0 to 7 of one carrier, CAR_STATUS last, and a
-    // word waits while the host reads or writes the memory.
+    // A copy arrives as words 0 to 8 of one carrier, CAR_STATUS and then
+    // CAR_RATE_EST last, and a word waits while the host reads or writes the
+    // memory.
     logic [1:0] arrived_mode;
 
-    assign status_offset = (status_index == 3'd7) ? CAR_STATUS : CAR_SUPP_B + 5'(status_index);
+    assign status_offset = (status_index == 4'd8) ? CAR_RATE_EST
+                         : (status_index == 4'd7) ? CAR_STATUS : CAR_SUPP_B + 5'(status_index);
     assign status_ready  = ready && !write_valid && !read_pending && !count_writing && !result_write;
     assign status_write  = status_valid && status_ready;
 
@@ -200,7 +211,7 @@ module gy_host_regs
         status_arrived <= '0;
         if (!rst && status_commit)
             status_arrived[status_carrier] <= 1'b1;
-        if (status_write && status_index == 3'd7)
+        if (status_write && status_index == 4'd7)
             arrived_mode <= status_data[1:0];
     end
 
@@ -561,6 +572,7 @@ module gy_host_regs
         if (read_pending) begin
             from_mirror <= mirrored(read_region, read_offset) || read_counter
                            || (read_carrier && read_offset >= CAR_STATUS && read_offset <= CAR_PRES)
+                           || (read_carrier && read_offset == CAR_RATE_EST)
                            || (read_carrier && acquisition_word(read_offset));
             live_bits   <= (read_carrier && read_offset == CAR_STATUS)
                            ? {28'h0, recovering[read_region[1:0] - 2'd1], 3'h0} : 32'h0;

@@ -15,6 +15,8 @@ module replica_position (
   input  logic [10:0] cfg_delay_rem,
   input  logic [31:0] cfg_rho_init,
   input  logic [31:0] cfg_freq_init,
+  input  logic        cfg_rate_on,
+  input  logic [15:0] cfg_rate_init,
   input  logic [15:0] cfg_n_timeout,
   output logic        bnd_hit,
 
@@ -43,6 +45,7 @@ module replica_position (
   input  logic [31:0] upd_df,
   input  logic [40:0] upd_dpos,
   input  logic [31:0] upd_drho,
+  input  logic [23:0] upd_dnu,
   input  logic [1:0]  upd_mode,
 
   input  logic        next_built_ok,
@@ -56,6 +59,7 @@ module replica_position (
   output logic [31:0] theta,
   output logic [31:0] rho,
   output logic [31:0] freq,
+  output logic [23:0] rate,
   output logic        restart,
   output logic        flush,
 
@@ -89,6 +93,7 @@ module replica_position (
     logic [31:0] df;
     logic [40:0] dpos;
     logic [31:0] drho;
+    logic [23:0] dnu;
   } update_t;
 
   logic        pend_valid;
@@ -153,10 +158,15 @@ module replica_position (
   assign increment = {1'b0, ~rho[31], {8{rho[31]}}, rho};
 
   always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      frac_sum  <= {2'b00, frac} + increment;
+    if (slot[0])
+      frac_sum <= {2'b00, frac} + increment;
+  end
+
+  // The phase advance waits for d2, because the Doppler rate of a boundary
+  // reaches f only at d1 of the sample after it.
+  always_ff @(posedge clk) begin
+    if (slot[2])
       theta_sum <= theta + freq;
-    end
   end
 
   // ---- held delay and anchor ------------------------------------------------------
@@ -401,6 +411,14 @@ module replica_position (
     return total[31:0];
   endfunction
 
+  function automatic logic [23:0] add_sat24(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] total;
+    total = {a[23], a} + {b[23], b};
+    if (total[24] != total[23])
+      return {total[24], {23{~total[24]}}};
+    return total[23:0];
+  endfunction
+
   // ---- state registers ---------------------------------------------------------------
   // The count is cleared at d0 of the sample after an entry into converge
   // mode, before d2 forms count_plus again, so the delay is never seen. This
@@ -487,7 +505,6 @@ module replica_position (
     if (rst) begin
       frac <= '0;
       rho  <= '0;
-      freq <= '0;
     end else if (slot[3]) begin
       if (start)
         frac <= {cfg_delay_frac, 24'd0};
@@ -498,13 +515,74 @@ module replica_position (
       else if (running)
         frac <= frac_sum[39:0];
 
+      if (start || timeout)
+        rho <= cfg_rho_init;
+      else if (apply)
+        rho <= add_sat32(rho, pend.drho);
+    end
+  end
+
+  // ---- frequency and Doppler rate -----------------------------------------------------
+  // f is freq and its 16 fraction bits, and the NCO takes freq alone. At a
+  // boundary d3 takes the rate step and the frequency step, and the rate nu
+  // is added to f at d1 of the next sample. rate_on counts as it stood
+  // before the writes of the boundary, which the carrier latches at d2, so
+  // its copy from the sample before is used.
+  localparam logic [31:0] F_LIMIT = 32'd1073742;
+
+  logic [15:0] freq_frac;
+  logic        rate_on_before;
+  logic        rate_due;
+  logic [16:0] rate_add;
+  logic        freq_high, freq_below_high, freq_low, freq_above_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freq           <= '0;
+      freq_frac      <= '0;
+      rate           <= '0;
+      rate_on_before <= 1'b0;
+      rate_due       <= 1'b0;
+    end else if (slot[3]) begin
+      rate_on_before <= cfg_rate_on;
+      rate_due       <= bnd_hit && rate_on_before && !timeout;
       if (start || timeout) begin
-        rho  <= cfg_rho_init;
-        freq <= cfg_freq_init;
+        freq      <= cfg_freq_init;
+        freq_frac <= '0;
+        rate      <= {cfg_rate_init, 8'd0};
       end else if (apply) begin
-        rho  <= add_sat32(rho, pend.drho);
         freq <= add_sat32(freq, pend.df);
+        if (rate_on_before)
+          rate <= add_sat24(rate, pend.dnu);
       end
+    end else if (slot[1] && rate_due) begin
+      logic [16:0] low;
+      logic [31:0] whole;
+      low   = {1'b0, freq_frac} + {1'b0, rate_add[15:0]};
+      whole = freq + {32{rate_add[16]}} + 32'(low[16]);
+      // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
+      // frequency that the loop has placed beyond it.
+      if (rate_add[16] ? freq_low : freq_high) begin
+        freq      <= freq;
+        freq_frac <= freq_frac;
+      end else if (rate_add[16] ? (freq_above_low && !low[16]) : (freq_below_high && low[16] && low[15:0] != 0)) begin
+        freq      <= rate_add[16] ? -F_LIMIT : F_LIMIT;
+        freq_frac <= '0;
+      end else begin
+        freq      <= whole;
+        freq_frac <= low[15:0];
+      end
+    end
+  end
+
+  // rnd(nu, 8) and the limit tests of f, from d3's values
+  always_ff @(posedge clk) begin
+    if (slot[0]) begin
+      rate_add        <= 17'($signed(rate[23:8])) + 17'(rate[7]);
+      freq_high       <= $signed(freq) >= $signed(F_LIMIT);
+      freq_below_high <= freq == F_LIMIT - 32'd1;
+      freq_low        <= $signed(freq) < $signed(-F_LIMIT) || (freq == -F_LIMIT && freq_frac == 0);
+      freq_above_low  <= freq == -F_LIMIT;
     end
   end
 
@@ -766,7 +844,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho};
+      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho, upd_dnu};
       hold_symbol              <= upd_symbol[15:0];
     end
     if (cand_load)

@@ -288,9 +288,9 @@ module gy_top #(
     logic [3:0]   status_valid, status_record_invalid;
     logic [7:0]   status_mode;
     logic [127:0] status_b_avg, status_a_avg, status_freq, status_rho, status_pin, status_pres;
-    logic [95:0]  status_position;
+    logic [95:0]  status_position, status_rate;
     logic [3:0]   cfg_update, cfg_restart, cfg_enable, cfg_skip_acquisition;
-    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop, cfg_delay_age;
+    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop, cfg_delay_age, cfg_rate;
     logic [31:0]  cfg_window;
     logic [95:0]  cfg_delay;
     logic [63:0]  cfg_delay_frac, cfg_n_timeout;
@@ -353,6 +353,7 @@ module gy_top #(
         .status_rho            (status_rho),
         .status_pin            (status_pin),
         .status_pres           (status_pres),
+        .status_rate           (status_rate),
         .carrier_restart       (carrier_restart),
         .corr_result_valid     (corr_result_valid),
         .corr_result_carrier   (corr_result_carrier),
@@ -381,6 +382,7 @@ module gy_top #(
         .cfg_t_exit            (cfg_t_exit),
         .cfg_n_timeout         (cfg_n_timeout),
         .cfg_delay_age         (cfg_delay_age),
+        .cfg_rate              (cfg_rate),
         .global_update         (global_update),
         .global_stamp          (global_stamp),
         .reacq_rate            (reacq_rate),
@@ -445,7 +447,7 @@ module gy_top #(
         logic [11:0] out_re, out_im;
         logic        status_update;
         logic [31:0] status_car_status, status_supp_b, status_supp_a, status_car_position;
-        logic [31:0] status_car_freq, status_car_rho, status_car_pin, status_car_pres;
+        logic [31:0] status_car_freq, status_car_rho, status_car_pin, status_car_pres, status_car_rate;
         logic [31:0] control, seq_word, thresh;
         logic [13:0] tap_replica_re, tap_replica_im;
 
@@ -489,6 +491,7 @@ module gy_top #(
             .cfg_sequence       (seq_word),
             .cfg_thresh         (thresh),
             .cfg_delay_age      (cfg_delay_age[32*c +: 32]),
+            .cfg_rate           (cfg_rate[32*c +: 32]),
             .cfg_applied        (set_applied[c]),
             .cfg_applied_sample (set_applied_sample[c]),
             .cfg_applied_age    (set_applied_age[c]),
@@ -501,6 +504,7 @@ module gy_top #(
             .status_rho         (status_car_rho),
             .status_pin         (status_car_pin),
             .status_pres        (status_car_pres),
+            .status_rate        (status_car_rate),
             .fault_pass         (fault_carrier),
             .fe_lost            (fe_lost_proc),
             .rec_stamp_valid    (rec_proc_valid && rec_proc_data[33:32] == 2'(c)),
@@ -558,6 +562,7 @@ module gy_top #(
         assign status_rho[32*c +: 32]        = status_car_rho;
         assign status_pin[32*c +: 32]        = status_car_pin;
         assign status_pres[32*c +: 32]       = status_car_pres;
+        assign status_rate[24*c +: 24]       = status_car_rate[23:0];
     end
 
     // ------------------------------------------------------------------------
@@ -690,6 +695,7 @@ module gy_top #(
         assign status_rho            = '0;
         assign status_pin            = '0;
         assign status_pres           = '0;
+        assign status_rate           = '0;
         assign carrier_restart       = '0;
     end
 

@@ -41,6 +41,7 @@ module gy_track #(
     output logic [31:0] upd_df,
     output logic [40:0] upd_dpos,
     output logic [31:0] upd_drho,
+    output logic [23:0] upd_dnu,
     output logic [1:0]  upd_mode,
 
     // symbol boundary
@@ -79,6 +80,9 @@ module gy_track #(
     input  logic [5:0]  cfg_t_exit,
     input  logic [15:0] cfg_n_timeout,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        cfg_rate_on,
+    input  logic        cfg_rate_hold,
+    input  logic [3:0]  cfg_k_rate,
 
     // status
     output logic [1:0]  stat_mode,
@@ -542,7 +546,7 @@ module gy_track #(
     logic [2:0]         sum_addr, sum_addr_next, sum_raddr_next;
     logic signed [47:0] sum_word;
     logic signed [51:0] alu_result;
-    logic               wr_dtheta, wr_df, wr_dpos, wr_drho;
+    logic               wr_dtheta, wr_df, wr_dpos, wr_drho, wr_dnu;
     logic               thr_pass;
 
     gy_track_alu #(.TABLE_DIR(TABLE_DIR)) alu (
@@ -563,6 +567,8 @@ module gy_track #(
         .ki_tau     (cfg_ki_tau),
         .k_fll      (cfg_k_fll),
         .k_est      (cfg_k_est),
+        .k_rate     (cfg_k_rate),
+        .rate_step  (cfg_rate_on && !cfg_rate_hold),
         .t_enter    (cfg_t_enter),
         .t_exit     (cfg_t_exit),
         .done       (alu_done),
@@ -571,6 +577,7 @@ module gy_track #(
         .wr_df      (wr_df),
         .wr_dpos    (wr_dpos),
         .wr_drho    (wr_drho),
+        .wr_dnu     (wr_dnu),
         .thr_pass   (thr_pass),
         .a_avg      (a_avg),
         .b_avg      (b_avg)
@@ -1202,14 +1209,16 @@ module gy_track #(
     end
 
     // ---- step saturation ----
-    // The position step and the rate step share one saturator, at 41 bits
-    // for the position step and at 32 for the rate step that follows it.
+    // The position step, the position rate step and the Doppler rate step
+    // share one saturator, at 41, 32 and 24 bits.
     logic        step_over;
     logic [40:0] step_limited;
     assign step_over    = wr_drho ? alu_result[51:31] != {21{alu_result[51]}}
+                        : wr_dnu  ? alu_result[51:23] != {29{alu_result[51]}}
                                   : alu_result[51:39] != {13{alu_result[51]}};
     assign step_limited = !step_over ? alu_result[40:0]
-                        : {{2{alu_result[51]}}, {7{!alu_result[51]}}, alu_result[51] ~^ wr_drho, {31{!alu_result[51]}}};
+                        : {{2{alu_result[51]}}, {7{!alu_result[51]}}, alu_result[51] ~^ wr_drho,
+                           {7{!alu_result[51]}}, alu_result[51] ~^ wr_dnu, {23{!alu_result[51]}}};
 
     always_ff @(posedge clk_proc) begin
         upd_valid    <= 1'b0;
@@ -1242,6 +1251,7 @@ module gy_track #(
             upd_df              <= '0;
             upd_dpos            <= '0;
             upd_drho            <= '0;
+            upd_dnu             <= '0;
             upd_mode            <= MODE_PASS;
         end else begin
             if (build_req) begin
@@ -1358,6 +1368,7 @@ module gy_track #(
                         upd_df     <= '0;
                         upd_dpos   <= '0;
                         upd_drho   <= '0;
+                        upd_dnu    <= '0;
                     end
                 end
 
@@ -1366,6 +1377,7 @@ module gy_track #(
                     if (wr_df)     upd_df     <= alu_result[31:0];
                     if (wr_dpos)   upd_dpos   <= step_limited;
                     if (wr_drho)   upd_drho   <= step_limited[31:0];
+                    if (wr_dnu)    upd_dnu    <= step_limited[23:0];
                     if (alu_done) seq <= SQ_UPDATE;
                 end
 

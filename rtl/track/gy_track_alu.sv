@@ -25,6 +25,8 @@ module gy_track_alu #(
     input  logic [3:0]         ki_tau,
     input  logic [3:0]         k_fll,
     input  logic [3:0]         k_est,
+    input  logic [3:0]         k_rate,
+    input  logic               rate_step,
     input  logic [5:0]         t_enter,
     input  logic [5:0]         t_exit,
 
@@ -34,6 +36,7 @@ module gy_track_alu #(
     output logic               wr_df,
     output logic               wr_dpos,
     output logic               wr_drho,
+    output logic               wr_dnu,
     output logic               thr_pass,
     output logic signed [47:0] a_avg,
     output logic signed [47:0] b_avg
@@ -52,10 +55,11 @@ module gy_track_alu #(
     localparam logic [3:0] JOB_DTHETA = 4'd4;
     localparam logic [3:0] JOB_EPS_F  = 4'd5;
     localparam logic [3:0] JOB_DF     = 4'd6;
-    localparam logic [3:0] JOB_EST_A  = 4'd7;
-    localparam logic [3:0] JOB_EST_B  = 4'd8;
-    localparam logic [3:0] JOB_THR    = 4'd9;
-    localparam logic [3:0] JOB_END    = 4'd10;
+    localparam logic [3:0] JOB_DNU    = 4'd7;
+    localparam logic [3:0] JOB_EST_A  = 4'd8;
+    localparam logic [3:0] JOB_EST_B  = 4'd9;
+    localparam logic [3:0] JOB_THR    = 4'd10;
+    localparam logic [3:0] JOB_END    = 4'd11;
 
     typedef enum logic [4:0] {
         ST_IDLE, ST_NEXT,
@@ -172,6 +176,7 @@ module gy_track_alu #(
             JOB_DRHO:   shift_amount <= {2'b0, ki_tau} + 6'd2;
             JOB_DTHETA: shift_amount <= {2'b0, kp_phi};
             JOB_DF:     shift_amount <= 6'd16 + {2'b0, fll ? k_fll : ki_phi};
+            JOB_DNU:    shift_amount <= {2'b0, ki_phi} + {2'b0, k_rate};
             JOB_THR:    shift_amount <= cancel ? t_exit : t_enter;
             default:    shift_amount <= {2'b0, k_est};
         endcase
@@ -252,7 +257,10 @@ module gy_track_alu #(
                     JOB_PHI:    state_next = ST_A_CLEAR;
                     // dtheta is held in the frequency-locked part
                     JOB_DTHETA: if (!fll) state_next = ST_M_CLEAR;
-                    JOB_EST_A, JOB_EST_B: state_next = state_t'(fll ? ST_IDLE : ST_E_CLEAR);
+                    // The rate step forms the product of df again, and is
+                    // skipped when no rate step is taken.
+                    JOB_DNU:    state_next = state_t'(fll ? ST_IDLE : rate_step ? ST_M_CLEAR : ST_E_CLEAR);
+                    JOB_EST_A, JOB_EST_B: state_next = ST_E_CLEAR;
                     JOB_THR:    state_next = ST_E_CLEAR;
                     JOB_END:    state_next = ST_IDLE;
                     default:    state_next = ST_M_CLEAR;
@@ -299,6 +307,7 @@ module gy_track_alu #(
         wr_df     <= 1'b0;
         wr_dpos   <= 1'b0;
         wr_drho   <= 1'b0;
+        wr_dnu    <= 1'b0;
         if (rst) begin
             state      <= ST_IDLE;
             job        <= '0;
@@ -319,6 +328,7 @@ module gy_track_alu #(
                     wr_drho   <= job == JOB_DRHO;
                     wr_dtheta <= job == JOB_DTHETA && !fll;
                     wr_df     <= job == JOB_DF;
+                    wr_dnu    <= job == JOB_DNU;
                     job       <= job + 4'd1;
                     job_phi   <= job + 4'd1 == JOB_PHI;
                     job_est_b <= job + 4'd1 == JOB_EST_B;
@@ -326,7 +336,8 @@ module gy_track_alu #(
                         last_angle <= z;
                         job        <= JOB_DF;
                     end
-                    if (job + 4'd1 == JOB_END || (job + 4'd1 == JOB_EST_A && fll)) done <= 1'b1;
+                    if (job + 4'd1 == JOB_DNU && !rate_step) job <= JOB_EST_A;
+                    if (job + 4'd1 == JOB_END || (job + 4'd1 == JOB_DNU && fll)) done <= 1'b1;
                 end
 
                 // ---- angle of (acc, ys) into z ----

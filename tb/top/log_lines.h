@@ -175,7 +175,7 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     // register writes and restarts
     case LogKey::kConfig:
     case LogKey::kApplied:
-        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 10, &l->words);
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 11, &l->words);
     case LogKey::kGlobal:
         return (in >> l->stamp) && hex_words(in, 1, &l->words);
     case LogKey::kEvent:
@@ -252,10 +252,10 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
     switch (l.key) {
     case LogKey::kConfig:
     case LogKey::kApplied:
-        // nine control words, then the age of CAR_DELAY
+        // nine control words, the age of CAR_DELAY, then CAR_RATE
         e.type = EventType::kRegWrite;
-        for (uint32_t o = 0; o < 10; ++o) {
-            e.address = 0x100u * uint32_t(l.carrier + 1) + (o < 9 ? o : uint32_t(kCarDelayAge));
+        for (uint32_t o = 0; o < 11; ++o) {
+            e.address = 0x100u * uint32_t(l.carrier + 1) + (o < 9 ? o : o == 9 ? uint32_t(kCarDelayAge) : uint32_t(kCarRate));
             e.value = l.words[o];
             out.push_back({l.carrier, e});
         }

@@ -22,7 +22,7 @@
             if (`HOST.cfg_update[c]) begin
                 string words;
                 words = "";
-                for (int o = 0; o < 10; o++)
+                for (int o = 0; o < 11; o++)
                     words = {words, $sformatf(" %08h", `HOST.g_config[c].value[o])};
                 $fdisplay(log_file, "cfg %0d %0d%s", c, epoch + longint'(`HOST.cfg_stamp[c * 32 +: 32]), words);
             end
@@ -60,9 +60,9 @@
                 longint at;
                 bit     enable;
                 at = epoch + longint'(dut.g_carrier[c].u_carrier.cfg_applied_sample);
-                enable = dut.g_carrier[c].u_carrier.applied[9 * 32];
+                enable = dut.g_carrier[c].u_carrier.applied[10 * 32];
                 if (c == near_start && near_issue >= 0
-                        && dut.g_carrier[c].u_carrier.applied[8 * 32 +: 32] == near_value) begin
+                        && dut.g_carrier[c].u_carrier.applied[9 * 32 +: 32] == near_value) begin
                     near_latency = at - near_issue;
                     near_issue = -1;
                 end
@@ -96,8 +96,8 @@
             if (dut.g_carrier[c].u_carrier.cfg_applied) begin
                 string words;
                 words = "";
-                for (int o = 0; o < 10; o++)
-                    words = {words, $sformatf(" %08h", dut.g_carrier[c].u_carrier.applied[(9 - o) * 32 +: 32])};
+                for (int o = 0; o < 11; o++)
+                    words = {words, $sformatf(" %08h", dut.g_carrier[c].u_carrier.applied[(10 - o) * 32 +: 32])};
                 $fdisplay(log_file, "applied %0d %0d%s", c, epoch + longint'(dut.g_carrier[c].u_carrier.cfg_applied_sample),
                            words);
                 if (dut.g_carrier[c].u_carrier.watchdog_restart)

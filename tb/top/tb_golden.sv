@@ -329,7 +329,7 @@ module tb_golden #(
         check_read("CAR_DELAY of carrier 0", 16'h0101, GOLDEN ? 32'h0 : 32'h0000_1234);
         check_read("CAR_LOOP of carrier 3", 16'h0406, GOLDEN ? 32'hA942_F873 : 32'h1111_1111);
         check_read("IDX_LATE", 16'h0008, GOLDEN ? 32'h0000_0040 : 32'h0000_0080);
-        check_read("REACQ_RATE", 16'h000C, GOLDEN ? 32'h0000_2AF3 : 32'h0000_0001);
+        check_read("REACQ_RATE", 16'h000C, GOLDEN ? 32'h0004_87A4 : 32'h0000_0001);
         for (int c = 0; c < 4; c++)
             check_read($sformatf("CAR_STATUS of carrier %0d", c), 16'(16'h0100 * (c + 1) + 16'h0009), 32'h0);
         // Both images make the same transfers, so that their outputs can be

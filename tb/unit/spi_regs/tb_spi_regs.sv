@@ -50,12 +50,12 @@ module tb_spi_regs;
     logic [22:0] corr_result_total = '0, corr_result_offset = '0;
     logic [9:0]  corr_result_lag = '0;
     logic [3:0]  carrier_restart = '0;
-    logic [31:0] status_word [4][8];
+    logic [31:0] status_word [4][9];
 
     logic [7:0]   status_mode;
     logic [3:0]   status_record_invalid;
     logic [127:0] status_b_avg, status_a_avg, status_freq, status_rho, status_pin, status_pres;
-    logic [95:0]  status_position;
+    logic [95:0]  status_position, status_rate;
 
     for (genvar c = 0; c < 4; c++) begin : g_status
         assign status_mode[c*2 +: 2]       = status_word[c][0][1:0];
@@ -67,6 +67,7 @@ module tb_spi_regs;
         assign status_rho[c*32 +: 32]      = status_word[c][5];
         assign status_pin[c*32 +: 32]      = status_word[c][6];
         assign status_pres[c*32 +: 32]     = status_word[c][7];
+        assign status_rate[c*24 +: 24]     = status_word[c][8][23:0];
     end
 
     // ---- design ------------------------------------------------------------
@@ -74,7 +75,7 @@ module tb_spi_regs;
     logic [15:0]  idx_late;
     logic         idx_late_update;
     logic [3:0]   cfg_update, cfg_restart, cfg_enable, cfg_skip_acquisition;
-    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop;
+    logic [127:0] cfg_stamp, cfg_rho_init, cfg_freq_init, cfg_gain_init, cfg_loop, cfg_rate;
     logic [31:0]  cfg_window;
     logic [95:0]  cfg_delay;
     logic [63:0]  cfg_delay_frac, cfg_n_timeout;
@@ -106,6 +107,7 @@ module tb_spi_regs;
         .status_b_avg (status_b_avg), .status_a_avg (status_a_avg),
         .status_position (status_position), .status_freq (status_freq),
         .status_rho (status_rho), .status_pin (status_pin), .status_pres (status_pres),
+        .status_rate (status_rate),
         .carrier_restart (carrier_restart),
         .corr_result_valid (corr_result_valid), .corr_result_carrier (corr_result_carrier),
         .corr_result_detected (corr_result_detected), .corr_result_peak (corr_result_peak),
@@ -118,6 +120,7 @@ module tb_spi_regs;
         .cfg_gain_init (cfg_gain_init), .cfg_loop (cfg_loop),
         .cfg_n_fll (cfg_n_fll), .cfg_n_gear (cfg_n_gear),
         .cfg_t_enter (cfg_t_enter), .cfg_t_exit (cfg_t_exit), .cfg_n_timeout (cfg_n_timeout),
+        .cfg_rate (cfg_rate),
         .global_update (global_update), .global_stamp (global_stamp),
         .reacq_rate (reacq_rate), .outage (outage),
         .idx_clock_lost (idx_clock_lost), .idx_clock_update (idx_clock_update),
@@ -160,6 +163,7 @@ module tb_spi_regs;
                 8'h03, 8'h04, 8'h05, 8'h06: return 32'hFFFF_FFFF;
                 8'h07:   return 32'h0FFF_0FFF;
                 8'h08:   return 32'hFFFF_3F3F;
+                8'h18:   return 32'hFFFF_00F3;
                 default: return 32'h0;
             endcase
         return 32'h0;
@@ -167,7 +171,7 @@ module tb_spi_regs;
 
     function automatic logic [31:0] rw_reset(input logic [15:0] address);
         if (address == 16'h0008) return 32'h0000_0040;
-        if (address == 16'h000C) return 32'h0000_2AF3;
+        if (address == 16'h000C) return 32'h0004_87A4;
         if (address[15:8] >= 8'h01 && address[15:8] <= 8'h04)
             case (address[7:0])
                 8'h00:   return 32'h0000_4000;
@@ -175,6 +179,7 @@ module tb_spi_regs;
                 8'h06:   return 32'hA942_F873;
                 8'h07:   return 32'h0200_0040;
                 8'h08:   return 32'h2000_080A;
+                8'h18:   return 32'h0000_00C1;
                 default: return 32'h0;
             endcase
         return 32'h0;
@@ -189,7 +194,9 @@ module tb_spi_regs;
             for (int o = 0; o <= 8; o++)
                 writable.push_back(car_address(c, o));
         for (int c = 0; c < 4; c++)
-            for (int w = 0; w < 8; w++)
+            writable.push_back(car_address(c, 8'h18));
+        for (int c = 0; c < 4; c++)
+            for (int w = 0; w < 9; w++)
                 status_word[c][w] = '0;
     end
 
@@ -227,6 +234,7 @@ module tb_spi_regs;
         case (w)
             0:       return {29'h0, status_word[c][0][2:0]};
             3:       return {8'h0, status_word[c][3][23:0]};
+            8:       return 32'($signed(status_word[c][8][23:0]));
             default: return status_word[c][w];
         endcase
     endfunction
@@ -238,8 +246,8 @@ module tb_spi_regs;
         foreach (writable[i])
             read_check(writable[i], model[writable[i]], what);
         for (int c = 0; c < 4; c++)
-            for (int w = 0; w < 8; w++)
-                read_check(car_address(c, 9 + w), status_expected(c, w), {what, " status"});
+            for (int w = 0; w < 9; w++)
+                read_check(car_address(c, w == 8 ? 8'h19 : 9 + w), status_expected(c, w), {what, " status"});
         check_acquisition(what);
         if (gaps) begin
             read_check(16'h0007, 32'h0, {what, " gap"});
@@ -286,7 +294,7 @@ module tb_spi_regs;
         for (int o = 0; o <= 8; o++)
             if (proc_word(c, o) !== model[car_address(c, o)])
                 return 1'b0;
-        return 1'b1;
+        return cfg_rate[c*32 +: 32] === model[car_address(c, 8'h18)];
     endfunction
 
     task automatic wait_proc(input string what);
@@ -384,7 +392,7 @@ module tb_spi_regs;
     always @(posedge clk_proc)
         if (rst_proc && bus_resets)
             for (int c = 0; c < 4; c++)
-                for (int w = 0; w < 8; w++)
+                for (int w = 0; w < 9; w++)
                     status_word[c][w] <= '0;
 
     // New words and their strobe in one proc cycle, as a carrier sends them
@@ -392,7 +400,7 @@ module tb_spi_regs;
         @(posedge clk_proc);
         for (int c = 0; c < 4; c++)
             if (carriers[c]) begin
-                for (int w = 0; w < 8; w++) status_word[c][w] <= $urandom;
+                for (int w = 0; w < 9; w++) status_word[c][w] <= $urandom;
                 manual_valid[c] <= 1'b1;
             end
         @(posedge clk_proc);
@@ -709,14 +717,14 @@ module tb_spi_regs;
 
         // ---- status crossing ---------------------------------------------------
         for (int c = 0; c < 4; c++) begin
-            for (int w = 0; w < 8; w++) status_word[c][w] = $urandom;
+            for (int w = 0; w < 9; w++) status_word[c][w] = $urandom;
             status_word[c][0][1:0] = 2'd1;
             send_status(c);
         end
         #1us;
         for (int c = 0; c < 4; c++)
-            for (int w = 0; w < 8; w++)
-                read_check(car_address(c, 9 + w), status_expected(c, w), "status crossing");
+            for (int w = 0; w < 9; w++)
+                read_check(car_address(c, w == 8 ? 8'h19 : 9 + w), status_expected(c, w), "status crossing");
         heartbeat_on = 4'hF;
 
         // ---- malformed transfers -----------------------------------------------

@@ -64,6 +64,7 @@ struct Setup {
     uint32_t sequence = kSequence;
     uint32_t thresh = kThresh;
     uint32_t gain_init = kGainInit;
+    uint32_t rate = gy::kCarRateReset;
 };
 
 uint32_t loop_with_steps(int m_conv, int m_track) {
@@ -103,6 +104,9 @@ public:
         top_->cfg_t_enter = setup.thresh & 63;
         top_->cfg_t_exit = (setup.thresh >> 8) & 63;
         top_->cfg_n_timeout = setup.thresh >> 16;
+        top_->cfg_rate_on = setup.rate & 1;
+        top_->cfg_rate_hold = (setup.rate >> 1) & 1;
+        top_->cfg_k_rate = (setup.rate >> 4) & 15;
         top_->eval();
         for (int k = 0; k < 4; ++k)
             tick();
@@ -158,6 +162,7 @@ public:
             upd_df = signed_bits(top_->upd_df, 32);
             upd_dpos = signed_bits(top_->upd_dpos, 41);
             upd_drho = signed_bits(top_->upd_drho, 32);
+            upd_dnu = signed_bits(top_->upd_dnu, 24);
             upd_mode = top_->upd_mode;
         }
         top_->clk_proc = 0;
@@ -173,7 +178,7 @@ public:
     bool update = false;
     int64_t update_cycle = 0;
     uint32_t upd_symbol = 0;
-    int64_t upd_dtheta = 0, upd_df = 0, upd_dpos = 0, upd_drho = 0;
+    int64_t upd_dtheta = 0, upd_df = 0, upd_dpos = 0, upd_drho = 0, upd_dnu = 0;
     int upd_mode = 0;
 
 private:
@@ -314,7 +319,7 @@ int windows_to_saturate(int m_g) {
 
 // ---- expected state ---------------------------------------------------------------
 struct Expect {
-    explicit Expect(const Setup& setup) : loop(gy::LoopParams::from_registers(setup.loop, setup.sequence, setup.thresh)) {
+    explicit Expect(const Setup& setup) : loop(gy::LoopParams::from_registers(setup.loop, setup.sequence, setup.thresh, setup.rate)) {
         const int32_t re = int16_t(setup.gain_init & 0xFFFF), im = int16_t(setup.gain_init >> 16);
         for (int p = 0; p < gy::kPilots; ++p)
             state.gain_state[p] = C32{re * 64, im * 64};
@@ -506,26 +511,27 @@ public:
         for (int k = 0; k < 20000 && !bench.update; ++k)
             bench.tick();
 
-        const int64_t want[4] = {valid ? gy::wrap_signed(out.dtheta, 32) : 0, valid ? gy::wrap_signed(out.df, 32) : 0,
-                                 valid ? out.dP : 0, valid ? out.drho : 0};
-        const int64_t got[4] = {bench.upd_dtheta, bench.upd_df, bench.upd_dpos, bench.upd_drho};
+        const int64_t want[5] = {valid ? gy::wrap_signed(out.dtheta, 32) : 0, valid ? gy::wrap_signed(out.df, 32) : 0,
+                                 valid ? out.dP : 0, valid ? out.drho : 0, valid ? out.dnu : 0};
+        const int64_t got[5] = {bench.upd_dtheta, bench.upd_df, bench.upd_dpos, bench.upd_drho, bench.upd_dnu};
         bool exact = bench.update && bench.upd_symbol == uint32_t(j + 2);
-        for (int f = 0; f < 4; ++f)
+        for (int f = 0; f < 5; ++f)
             if (got[f] != want[f] + (broken && f == 2 ? 1 : 0)) {
                 exact = false;
                 ++tally.fields_wrong[f];
             }
         if (!bench.update || bench.upd_symbol != uint32_t(j + 2))
-            ++tally.fields_wrong[4];
+            ++tally.fields_wrong[5];
         ++tally.updates;
         tally.updates_exact += exact;
         if (!exact && tally.first_update.empty()) {
             char text[300];
             std::snprintf(text, sizeof text,
-                          "window %lld: symbol %u, dtheta %lld/%lld df %lld/%lld dP %lld/%lld drho %lld/%lld (got/want)",
+                          "window %lld: symbol %u, dtheta %lld/%lld df %lld/%lld dP %lld/%lld drho %lld/%lld "
+                          "dnu %lld/%lld (got/want)",
                           (long long)j, bench.upd_symbol, (long long)got[0], (long long)want[0], (long long)got[1],
                           (long long)want[1], (long long)got[2], (long long)want[2], (long long)got[3],
-                          (long long)want[3]);
+                          (long long)want[3], (long long)got[4], (long long)want[4]);
             tally.first_update = context_ + text;
         }
         if (bench.upd_mode != (broken ? (decided ^ 1) : decided)) {
@@ -630,9 +636,9 @@ void report(const char* name, const Tally& t, bool timed = true) {
         std::snprintf(time, sizeof time, ", worst %d cycles from the last pilot against %d", t.worst_cycles,
                       kUpdateLimit);
     check(t.updates > 0 && t.updates_exact == t.updates && (!timed || t.worst_cycles <= (broken ? 10 : kUpdateLimit)),
-          "%s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, symbol %d)%s%s%s", name,
+          "%s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, dnu %d, symbol %d)%s%s%s", name,
           t.updates_exact, t.updates, t.fields_wrong[0], t.fields_wrong[1], t.fields_wrong[2], t.fields_wrong[3],
-          t.fields_wrong[4], time, t.first_update.empty() ? "" : ", first ", t.first_update.c_str());
+          t.fields_wrong[4], t.fields_wrong[5], time, t.first_update.empty() ? "" : ", first ", t.first_update.c_str());
     check(t.updates > 0 && t.estimate_wrong == (broken ? -1 : 0) && t.mode_wrong == 0,
           "%s estimate and mode: %d estimate copies wrong, %d mode fields wrong%s%s", name, t.estimate_wrong,
           t.mode_wrong, t.first_mode.empty() ? "" : ", first ", t.first_mode.c_str());
@@ -675,9 +681,9 @@ void nominal() {
               "%-17s builds: %d of %d exact, %d of %d Z values wrong%s%s", names[g], t.builds_exact, t.builds,
               t.z_wrong, t.z_values, t.first_build.empty() ? "" : ", first ", t.first_build.c_str());
         check(t.updates > 0 && t.updates_exact == t.updates,
-              "%-17s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, symbol %d)%s%s", names[g],
+              "%-17s updates: %d of %d exact (wrong: dtheta %d, df %d, dP %d, drho %d, dnu %d, symbol %d)%s%s", names[g],
               t.updates_exact, t.updates, t.fields_wrong[0], t.fields_wrong[1], t.fields_wrong[2], t.fields_wrong[3],
-              t.fields_wrong[4], t.first_update.empty() ? "" : ", first ", t.first_update.c_str());
+              t.fields_wrong[4], t.fields_wrong[5], t.first_update.empty() ? "" : ", first ", t.first_update.c_str());
         check(t.updates > 0 && t.estimate_wrong == (broken ? -1 : 0) && t.mode_wrong == 0,
               "%-17s estimate and mode: %d estimate copies wrong, %d mode fields wrong%s%s", names[g],
               t.estimate_wrong, t.mode_wrong, t.first_mode.empty() ? "" : ", first ", t.first_mode.c_str());
