@@ -35,6 +35,8 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # that the FIFO flushed by a mem or proc reset takes, and a prefetch request
 # reaches the mem side in the first mem cycle after a mem reset.
 # reset-proc-first-s13 is reset-proc-s13 with its first record so placed.
+# In rate-s6 the Doppler rate reaches both ends of nu and drives f into its
+# limit, and CAR_RATE writes turn it off and on in a running carrier.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -54,7 +56,8 @@ TOP_CASES := \
     "reset-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access +first_transfer" \
     "reset-rx-s15 tests/cases/short-reset-rx.cfg 15 1 +reset=rx +reset_line=80000 +first_access" \
     "reset-tx-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
-    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4"
+    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4" \
+    "rate-s6 tests/cases/short-rate.cfg 6 4"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \
