@@ -251,6 +251,24 @@ module carrier #(
 
   assign cfg_applied_age = applied.delay_age;
 
+  // ---- fields of the tracker's windows ----------------------------------------------------
+  // The tracker computes the steps of window m after the boundary n_b(m + 1)
+  // and must use the fields in force when the window ended, so it reads a
+  // copy taken at each boundary before that boundary's writes.
+  logic [31:0] window_loop;
+  logic [23:0] window_schedule;
+  logic [11:0] window_thresh;
+  logic [5:0]  window_rate;
+
+  always_ff @(posedge clk_proc) begin
+    if (rst || (latch_slot && bnd_hit)) begin
+      window_loop     <= applied.loop;
+      window_schedule <= {applied.schedule[27:16], applied.schedule[11:0]};
+      window_thresh   <= {applied.thresh[13:8], applied.thresh[5:0]};
+      window_rate     <= {applied.rate[7:4], applied.rate[1:0]};
+    end
+  end
+
   // ---- replica path ---------------------------------------------------------------------
   logic        win_valid;
   logic [31:0] win_symbol;
@@ -444,22 +462,22 @@ module carrier #(
     .cfg_enable          (applied.control[0] && !restart_hold),
     .cfg_skip_acq        (applied.control[1]),
     .cfg_gain_init       (applied.gain_init),
-    .cfg_kp_phi          (applied.loop[3:0]),
-    .cfg_ki_phi          (applied.loop[7:4]),
-    .cfg_kp_tau          (applied.loop[11:8]),
-    .cfg_ki_tau          (applied.loop[15:12]),
-    .cfg_k_fll           (applied.loop[19:16]),
-    .cfg_m_conv          (applied.loop[23:20]),
-    .cfg_m_track         (applied.loop[27:24]),
-    .cfg_k_est           (applied.loop[31:28]),
-    .cfg_n_fll           (applied.schedule[11:0]),
-    .cfg_n_gear          (applied.schedule[27:16]),
-    .cfg_t_enter         (applied.thresh[5:0]),
-    .cfg_t_exit          (applied.thresh[13:8]),
+    .cfg_kp_phi          (window_loop[3:0]),
+    .cfg_ki_phi          (window_loop[7:4]),
+    .cfg_kp_tau          (window_loop[11:8]),
+    .cfg_ki_tau          (window_loop[15:12]),
+    .cfg_k_fll           (window_loop[19:16]),
+    .cfg_m_conv          (window_loop[23:20]),
+    .cfg_m_track         (window_loop[27:24]),
+    .cfg_k_est           (window_loop[31:28]),
+    .cfg_n_fll           (window_schedule[11:0]),
+    .cfg_n_gear          (window_schedule[23:12]),
+    .cfg_t_enter         (window_thresh[5:0]),
+    .cfg_t_exit          (window_thresh[11:6]),
     .cfg_n_timeout       (applied.thresh[31:16]),
-    .cfg_rate_on         (applied.rate[0]),
-    .cfg_rate_hold       (applied.rate[1]),
-    .cfg_k_rate          (applied.rate[7:4]),
+    .cfg_rate_on         (window_rate[0]),
+    .cfg_rate_hold       (window_rate[1]),
+    .cfg_k_rate          (window_rate[5:2]),
     .stat_mode           (track_mode),
     .stat_record_invalid (record_invalid),
     .stat_supp_b         (supp_b),

@@ -446,6 +446,7 @@ void Checker::line(const std::string& text) {
     case LogKey::kSeed:
     case LogKey::kStimulus:
     case LogKey::kPllFrequencyLoss:
+    case LogKey::kNco:
         break;
 
     // testbench actions the streamed model does not follow

@@ -51,6 +51,7 @@ enum class LogKey {
     kAcqRegister,
     kAcqRead,
     kStat,
+    kNco,
 };
 
 struct WindowSeen {
@@ -83,6 +84,8 @@ struct LogLine {
     WindowSeen window;
     TakenResult result;
     std::map<std::string, double> stat;
+    int64_t freq = 0;  // f, 48 bits, 2^-48 turn per sample
+    int32_t rate = 0;  // nu, 24 bits
 };
 
 inline int32_t sign_extend(uint32_t v, int bits) {
@@ -212,6 +215,16 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     case LogKey::kAcqStart:
     case LogKey::kAcqDue:
         return (in >> l->carrier >> l->sample) && carrier_ok(l->carrier);
+    case LogKey::kNco: {
+        std::string f, nu;
+        if (!(in >> l->carrier >> l->sample >> f >> nu) || !carrier_ok(l->carrier) || f.size() != 12 ||
+            nu.size() != 6 || !is_hex(f) || !is_hex(nu))
+            return false;
+        const uint64_t word = std::stoull(f, nullptr, 16);
+        l->freq = int64_t(word << 16) >> 16;
+        l->rate = sign_extend(uint32_t(std::stoul(nu, nullptr, 16)), 24);
+        return true;
+    }
     case LogKey::kAcq:
     case LogKey::kAcqDeliver: {
         TakenResult& r = l->result;
@@ -301,6 +314,7 @@ inline LogLine parse_log_line(const std::string& text) {
         {"acqdue", LogKey::kAcqDue},     {"acq", LogKey::kAcq},
         {"acqdeliver", LogKey::kAcqDeliver}, {"acqreg", LogKey::kAcqRegister},
         {"acqread", LogKey::kAcqRead},   {"stat", LogKey::kStat},
+        {"nco", LogKey::kNco},
     };
 
     LogLine l;

@@ -157,6 +157,24 @@
         end
     end
 
+    // ---- frequency word and Doppler rate after each traced boundary ----------
+    // The rate reaches f at d1 of the sample after the boundary, where the
+    // status copy takes both, so the line waits for that copy.
+    for (genvar c = 0; c < 4; c++) begin : g_nco_log
+        longint boundary_at = -1;
+
+        always @(posedge `PROC_CLK) begin
+            if (dut.g_carrier[c].u_carrier.bnd_valid)
+                boundary_at = epoch + longint'(dut.g_carrier[c].u_carrier.bnd_sample);
+            if (dut.g_carrier[c].u_carrier.status_late[1] && boundary_at >= 0)
+                $fdisplay(log_file, "nco %0d %0d %04h%04h%04h %06h", c, boundary_at,
+                          dut.g_carrier[c].u_carrier.replica.position.freq[31:16],
+                          dut.g_carrier[c].u_carrier.replica.position.freq[15:0],
+                          dut.g_carrier[c].u_carrier.replica.position.freq_frac,
+                          dut.g_carrier[c].u_carrier.replica.position.rate);
+        end
+    end
+
     // ---- transmit side: holdover and realignment, in time ---------------------
     always @(dut.holdover)
         if (!$isunknown(dut.holdover))

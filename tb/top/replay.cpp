@@ -235,6 +235,8 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     std::map<uint32_t, uint32_t> registers;
     std::vector<WindowSeen> windows_seen;
     std::vector<std::pair<int, int64_t>> takes, record_stamps;
+    // f and nu after each traced boundary, by boundary sample
+    std::array<std::map<int64_t, std::pair<int64_t, int32_t>>, kCarriers> nco_seen;
     std::vector<std::pair<int64_t, int64_t>> holdover, forced_resets;
     std::vector<int64_t> realigns;
     std::array<bool, kCarriers> enabled{};
@@ -382,6 +384,9 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
         case LogKey::kTake:
             takes.push_back({c, entry.sample});
             break;
+        case LogKey::kNco:
+            nco_seen[size_t(c)][entry.sample] = {entry.freq, entry.rate};
+            break;
         case LogKey::kAcqStart:
             capture_at[size_t(c)] = entry.sample;
             break;
@@ -449,6 +454,8 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
         r.detected = t.result.detected;
         model_taken[size_t(t.carrier)].push_back(r);
     });
+    std::array<int64_t, kCarriers> nco_compared{}, nco_differ{};
+    std::array<std::string, kCarriers> nco_first{};
     for (int64_t n = 0; n <= last; ++n) {
         auto it = rx.find(n);
         SampleOut& o = expected[size_t(n)];
@@ -457,6 +464,18 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
             present[size_t(n)] = true;
         } else {
             model.skip(1, &o);
+        }
+        for (int c = 0; c < kCarriers; ++c) {
+            const auto seen = nco_seen[size_t(c)].find(n);
+            if (seen == nco_seen[size_t(c)].end() || n >= stuck_at[size_t(c)])
+                continue;
+            const Carrier& m = model.carrier(c);
+            ++nco_compared[size_t(c)];
+            if (seen->second.first != m.freq_word() || seen->second.second != m.rate())
+                if (nco_differ[size_t(c)]++ == 0)
+                    nco_first[size_t(c)] = format(", first at sample %lld: f %lld nu %d, model f %lld nu %d", (long long)n,
+                                                  (long long)seen->second.first, seen->second.second,
+                                                  (long long)m.freq_word(), m.rate());
         }
         for (int c = 0; c < kCarriers; ++c)
             if (o.mode[size_t(c)] != mode[size_t(c)] || n == 0) {
@@ -667,6 +686,14 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
                              (long long)bad, best, at.c_str()));
         }
     }
+
+    // ---- frequency word and Doppler rate after every traced boundary -------
+    for (int c = 0; c < kCarriers; ++c)
+        if (enabled[size_t(c)])
+            check(format("carrier %d f and nu equal the model's after every boundary", c),
+                  nco_compared[size_t(c)] > 0 && nco_differ[size_t(c)] == 0,
+                  format("%lld boundaries, %lld differ%s", (long long)nco_compared[size_t(c)],
+                         (long long)nco_differ[size_t(c)], nco_first[size_t(c)].c_str()));
 
     // ---- window sequence: symbol, use and last sample of every window ------
     // The descriptor leaves the design a fixed number of strobes after the
