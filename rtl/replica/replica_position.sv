@@ -42,7 +42,9 @@ module replica_position (
   input  logic [31:0] upd_symbol,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_df,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [40:0] upd_dpos,
   input  logic [31:0] upd_drho,
   input  logic [23:0] upd_dnu,
@@ -87,10 +89,12 @@ module replica_position (
   // ---- pending loop update ---------------------------------------------------
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
+  // df is kept on 22 bits, since rnd(eps_phi 14564, 16 + k) stays within
+  // +-2^21 for every 24-bit eps_phi and shift.
   typedef struct packed {
     logic [1:0]  mode;
     logic [31:0] dtheta;
-    logic [31:0] df;
+    logic [21:0] df;
     logic [40:0] dpos;
     logic [31:0] drho;
     logic [23:0] dnu;
@@ -524,17 +528,17 @@ module replica_position (
 
   // ---- frequency and Doppler rate -----------------------------------------------------
   // f is freq and its 16 fraction bits, and the NCO takes freq alone. At a
-  // boundary d3 takes the rate step and the frequency step, and the rate nu
+  // boundary d3 takes the rate step and the frequency step, and rnd(nu, 8)
   // is added to f at d1 of the next sample. rate_on counts as it stood
   // before the writes of the boundary, which the carrier latches at d2, so
   // its copy from the sample before is used.
-  localparam logic [31:0] F_LIMIT = 32'd1073742;
+  localparam logic [32:0] F_LIMIT = 33'd1073742;
 
   logic [15:0] freq_frac;
   logic        rate_on_before;
   logic        rate_due;
-  logic [16:0] rate_add;
-  logic        freq_high, freq_below_high, freq_low, freq_above_low;
+  logic        limit_beyond;
+  logic        limit_edge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -551,38 +555,40 @@ module replica_position (
         freq_frac <= '0;
         rate      <= {cfg_rate_init, 8'd0};
       end else if (apply) begin
-        freq <= add_sat32(freq, pend.df);
+        freq <= add_sat32(freq, 32'($signed(pend.df)));
         if (rate_on_before)
           rate <= add_sat24(rate, pend.dnu);
       end
-    end else if (slot[1] && rate_due) begin
-      logic [16:0] low;
-      logic [31:0] whole;
-      low   = {1'b0, freq_frac} + {1'b0, rate_add[15:0]};
-      whole = freq + {32{rate_add[16]}} + 32'(low[16]);
+    end else if (slot[1] && rate_due && !limit_beyond) begin
+      // rnd(nu, 8) enters as nu >> 8 with bit 7 as the carry, and the sign
+      // of nu stands for that of the rounded rate. A negative nu that
+      // rounds to zero gives a carry that leaves f as it was.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] low;     // bit 0 is the guard
+      logic [32:0] whole;   // bit 0 is the guard
+      /* verilator lint_on UNUSEDSIGNAL */
+      low   = {1'b0, freq_frac, rate[7]} + {1'b0, rate[23:8], rate[7]};
+      whole = {freq, low[17]} + {{32{rate[23]}}, low[17]};
       // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
-      // frequency that the loop has placed beyond it.
-      if (rate_add[16] ? freq_low : freq_high) begin
-        freq      <= freq;
-        freq_frac <= freq_frac;
-      end else if (rate_add[16] ? (freq_above_low && !low[16]) : (freq_below_high && low[16] && low[15:0] != 0)) begin
-        freq      <= rate_add[16] ? -F_LIMIT : F_LIMIT;
-        freq_frac <= '0;
-      end else begin
-        freq      <= whole;
-        freq_frac <= low[15:0];
-      end
+      // frequency that the loop has placed beyond it. From the edge below
+      // +F_LIMIT the integer part reaches the limit and the fraction is
+      // cleared. From the edge above -F_LIMIT a step without a carry would
+      // leave the limit, so only the fraction is cleared.
+      if (!(limit_edge && rate[23] && !low[17]))
+        freq <= whole[32:1];
+      freq_frac <= (limit_edge && (rate[23] ? !low[17] : low[17] && low[16:1] != 0)) ? 16'd0 : low[16:1];
     end
   end
 
-  // rnd(nu, 8) and the limit tests of f, from d3's values
+  // The integer part of f against the limit on the side of nu's sign, from
+  // d3's values. The edge is one step below +F_LIMIT, or the step above
+  // -F_LIMIT, and beyond it f is not moved.
   always_ff @(posedge clk) begin
     if (slot[0]) begin
-      rate_add        <= 17'($signed(rate[23:8])) + 17'(rate[7]);
-      freq_high       <= $signed(freq) >= $signed(F_LIMIT);
-      freq_below_high <= freq == F_LIMIT - 32'd1;
-      freq_low        <= $signed(freq) < $signed(-F_LIMIT) || (freq == -F_LIMIT && freq_frac == 0);
-      freq_above_low  <= freq == -F_LIMIT;
+      logic [32:0] distance;
+      distance     = {freq[31], freq} + (rate[23] ? F_LIMIT : 33'd1 - F_LIMIT);
+      limit_edge   <= distance == '0;
+      limit_beyond <= rate[23] ? distance[32] || (distance == '0 && freq_frac == '0) : !distance[32] && distance != '0;
     end
   end
 
@@ -844,7 +850,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho, upd_dnu};
+      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df[21:0], upd_dpos, upd_drho, upd_dnu};
       hold_symbol              <= upd_symbol[15:0];
     end
     if (cand_load)
