@@ -42,10 +42,11 @@ module replica_position (
   input  logic [31:0] upd_symbol,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
+  // The store keeps only the bits that df and the position step can use.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_df,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [40:0] upd_dpos,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_drho,
   input  logic [23:0] upd_dnu,
   input  logic [1:0]  upd_mode,
@@ -90,12 +91,13 @@ module replica_position (
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
   // df is kept on 22 bits, since rnd(eps_phi 14564, 16 + k) stays within
-  // +-2^21 for every 24-bit eps_phi and shift.
+  // +-2^21 for every 24-bit eps_phi and shift, and the position step,
+  // saturated to +-2^39, on 40.
   typedef struct packed {
     logic [1:0]  mode;
     logic [31:0] dtheta;
     logic [21:0] df;
-    logic [40:0] dpos;
+    logic [39:0] dpos;
     logic [31:0] drho;
     logic [23:0] dnu;
   } update_t;
@@ -308,7 +310,7 @@ module replica_position (
       jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
       // pending loop step, whose whole-sample move is applied in d3
-      stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
+      stepped = {2'b00, frac_sum[39:0]} + {{2{pend.dpos[39]}}, pend.dpos};
       step_frac      <= stepped[39:0];
       step_back      <= stepped[41];
       step_forward   <= !stepped[41] && stepped[40];
@@ -413,6 +415,16 @@ module replica_position (
     if (total[32] != total[31])
       return {total[32], {31{~total[32]}}};
     return total[31:0];
+  endfunction
+
+  function automatic logic [31:0] add_sat32c(input logic [31:0] a, input logic [31:0] b, input logic carry);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] total;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {a[31], a, 1'b1} + {b[31], b, carry};
+    if (total[33] != total[32])
+      return {total[33], {31{~total[33]}}};
+    return total[32:1];
   endfunction
 
   function automatic logic [23:0] add_sat24(input logic [23:0] a, input logic [23:0] b);
@@ -540,6 +552,25 @@ module replica_position (
   logic        limit_beyond;
   logic        limit_edge;
 
+  // rnd(nu, 8) enters the fraction as nu >> 8 with bit 7 as the carry, and
+  // the sign of nu stands for that of the rounded rate. A negative nu that
+  // rounds to zero gives a carry that leaves f as it was.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] rate_low;   // bit 0 is the guard
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rate_carry;
+  logic        rate_clamp;
+
+  assign rate_low   = {1'b0, freq_frac, rate[7]} + {1'b0, rate[23:8], rate[7]};
+  assign rate_carry = rate_low[17];
+  assign rate_clamp = limit_edge && (rate[23] ^ rate_carry);
+
+  // One saturating adder takes the frequency step at d3 and the carry of the
+  // rate into the integer part at d1, where it never overflows.
+  logic [31:0] freq_sum;
+
+  assign freq_sum = add_sat32c(freq, slot[3] ? 32'($signed(pend.df)) : {32{rate[23]}}, !slot[3] && rate_carry);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       freq           <= '0;
@@ -555,40 +586,32 @@ module replica_position (
         freq_frac <= '0;
         rate      <= {cfg_rate_init, 8'd0};
       end else if (apply) begin
-        freq <= add_sat32(freq, 32'($signed(pend.df)));
+        freq <= freq_sum;
         if (rate_on_before)
           rate <= add_sat24(rate, pend.dnu);
       end
     end else if (slot[1] && rate_due && !limit_beyond) begin
-      // rnd(nu, 8) enters as nu >> 8 with bit 7 as the carry, and the sign
-      // of nu stands for that of the rounded rate. A negative nu that
-      // rounds to zero gives a carry that leaves f as it was.
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] low;     // bit 0 is the guard
-      logic [32:0] whole;   // bit 0 is the guard
-      /* verilator lint_on UNUSEDSIGNAL */
-      low   = {1'b0, freq_frac, rate[7]} + {1'b0, rate[23:8], rate[7]};
-      whole = {freq, low[17]} + {{32{rate[23]}}, low[17]};
       // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
       // frequency that the loop has placed beyond it. From the edge below
-      // +F_LIMIT the integer part reaches the limit and the fraction is
-      // cleared. From the edge above -F_LIMIT a step without a carry would
-      // leave the limit, so only the fraction is cleared.
-      if (!(limit_edge && rate[23] && !low[17]))
-        freq <= whole[32:1];
-      freq_frac <= (limit_edge && (rate[23] ? !low[17] : low[17] && low[16:1] != 0)) ? 16'd0 : low[16:1];
+      // +F_LIMIT a carry takes the integer part to the limit and the
+      // fraction is cleared. From the edge above -F_LIMIT a step without a
+      // carry would leave the limit, so only the fraction is cleared.
+      if (!(rate_clamp && rate[23]))
+        freq <= freq_sum;
+      freq_frac <= rate_clamp ? 16'd0 : rate_low[16:1];
     end
   end
 
   // The integer part of f against the limit on the side of nu's sign, from
   // d3's values. The edge is one step below +F_LIMIT, or the step above
-  // -F_LIMIT, and beyond it f is not moved.
+  // -F_LIMIT, and beyond it f is not moved. f at exactly -F_LIMIT counts as
+  // on the edge, where the clamp gives the same f.
   always_ff @(posedge clk) begin
     if (slot[0]) begin
       logic [32:0] distance;
       distance     = {freq[31], freq} + (rate[23] ? F_LIMIT : 33'd1 - F_LIMIT);
       limit_edge   <= distance == '0;
-      limit_beyond <= rate[23] ? distance[32] || (distance == '0 && freq_frac == '0) : !distance[32] && distance != '0;
+      limit_beyond <= rate[23] ? distance[32] : !distance[32] && distance != '0;
     end
   end
 
@@ -850,7 +873,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df[21:0], upd_dpos, upd_drho, upd_dnu};
+      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df[21:0], upd_dpos[39:0], upd_drho, upd_dnu};
       hold_symbol              <= upd_symbol[15:0];
     end
     if (cand_load)
