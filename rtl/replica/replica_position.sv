@@ -549,6 +549,7 @@ module replica_position (
   logic [15:0] freq_frac;
   logic        rate_on_before;
   logic        rate_due;
+  logic        rate_load;
   logic        limit_beyond;
   logic        limit_edge;
 
@@ -571,6 +572,9 @@ module replica_position (
 
   assign freq_sum = add_sat32c(freq, slot[3] ? 32'($signed(pend.df)) : {32{rate[23]}}, !slot[3] && rate_carry);
 
+  // A start or a timeout loads the integer part of f at d3, and nu and the
+  // fraction at d0 of the next sample, where they also replace the rate's
+  // step of that boundary. This keeps the timeout test off their enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       freq           <= '0;
@@ -578,19 +582,21 @@ module replica_position (
       rate           <= '0;
       rate_on_before <= 1'b0;
       rate_due       <= 1'b0;
+      rate_load      <= 1'b0;
     end else if (slot[3]) begin
       rate_on_before <= cfg_rate_on;
-      rate_due       <= bnd_hit && rate_on_before && !timeout;
-      if (start || timeout) begin
-        freq      <= cfg_freq_init;
-        freq_frac <= '0;
-        rate      <= {cfg_rate_init, 8'd0};
-      end else if (apply) begin
+      rate_due       <= bnd_hit && rate_on_before;
+      rate_load      <= start || timeout;
+      if (start || timeout)
+        freq <= cfg_freq_init;
+      else if (apply)
         freq <= freq_sum;
-        if (rate_on_before)
-          rate <= add_sat24(rate, pend.dnu);
-      end
-    end else if (slot[1] && rate_due && !limit_beyond) begin
+      if (apply && rate_on_before)
+        rate <= add_sat24(rate, pend.dnu);
+    end else if (slot[0] && rate_load) begin
+      freq_frac <= '0;
+      rate      <= {cfg_rate_init, 8'd0};
+    end else if (slot[1] && rate_due && !rate_load && !limit_beyond) begin
       // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
       // frequency that the loop has placed beyond it. From the edge below
       // +F_LIMIT a carry takes the integer part to the limit and the
