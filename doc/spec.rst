@@ -2522,8 +2522,8 @@ aim of 0.05 Hz/s. The rate term leaves the phase error at 0.009 rad.
 
 The integer window arithmetic of sections 7.5 and 7.9, run on 256 noise
 realizations for 16 time constants (model/analysis/rate_loop.py --simulate),
-gives 1.375, 0.348 and 0.049 Hz/s rms at k_rate 6, 8 and 11, against 1.376,
-0.348 and 0.048 Hz/s from the model.
+gives 1.375, 0.348, 0.049 and 0.027 Hz/s rms at k_rate 6, 8, 11 and 12,
+against 1.376, 0.348, 0.048 and 0.027 Hz/s from the model.
 
 nu is rounded 8 bits below the bits that f takes, because a state rounded at
 the added LSB (1.23e-3 Hz/s) would wander by 0.26 Hz/s rms through its own
