@@ -2129,6 +2129,10 @@ Target                     What it shows
 =========================  =====================================================
 tables-check               The committed tables equal the generator's output
 docs-check                 Every document parses without a warning
+analysis-tables            The tables of section 18 equal their programs' output,
+                           and the programs confirm the k_rate bound of 18.4, the
+                           region between w = 16 and 128 and the reset value of
+                           REACQ_RATE
 pins-check, pins-faults    The pin table against the package database, and eight
                            bad tables rejected
 Lint targets               Verilator -Wall, Icarus and yosys accept every unit
