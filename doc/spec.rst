@@ -2521,8 +2521,9 @@ adds up to 130 Hz at Ka and 5 degrees (97 Hz at Ka's limit of 3.73 degrees,
 68 Hz at Ku), and the lag of nu behind a changing rate, 3.6e-5 Hz/s^2 over
 60.4 s, adds 6 Hz. Release 1.0's held frequency errs by up to 1,318 Hz. After
 a start with rate_init at zero, nu comes within a tenth of a steady rate after
-about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to the
-aim of 0.05 Hz/s. The rate term leaves the phase error at 0.009 rad.
+about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to
+the 0.05 Hz/s (135 Hz over 45 minutes) that the estimate is sized for. The
+rate term leaves the phase error at 0.009 rad.
 
 The integer window arithmetic of sections 7.5 and 7.9, run on 256 noise
 realizations for 16 time constants (model/analysis/rate_loop.py --simulate),
