@@ -573,7 +573,8 @@ units). A host of release 1.0, which neither writes CAR_RATE nor reads the
 new words, works unchanged. The reset value of CAR_RATE turns the rate on
 with a time constant of 60.4 s, and that of REACQ_RATE gives the search
 bound of the largest delay rate. A host that writes REACQ_RATE keeps its own
-value. Release 1.0's arithmetic is obtained with CAR_RATE bit 0 clear from the
+value, so one that writes 0x00002AF3 keeps the search of release 1.0, which is
+too short for an inclined orbit (specification section 18.5). Release 1.0's arithmetic is obtained with CAR_RATE bit 0 clear from the
 carrier's start and REACQ_RATE at 0x00002AF3 (specification section 7.9).
 
 6.3 Monitors and watchdog
