@@ -242,7 +242,7 @@ check shows it.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the design, one folder per unit |
-| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests |
+| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests, and in `model/analysis` the programs behind the tables of specification section 18 |
 | `tb/` | Testbenches and the behavioural models of the ECP5 primitives, the SDRAM, the ASIC index bus, the SPI host and the LVDS ends |
 | `tests/cases/` | Scenario files written by the project |
 | `flow/` | Pin table, constraints and flow scripts |
