@@ -2315,6 +2315,10 @@ Target                     What it shows
 =========================  =====================================================
 tables-check               The committed tables equal the generator's output
 docs-check                 Every document parses without a warning
+analysis-tables            The tables of section 18 equal their programs' output,
+                           and the programs confirm the k_rate bound of 18.4, the
+                           region between w = 16 and 128 and the reset value of
+                           REACQ_RATE
 pins-check, pins-faults    The pin table against the package database, and eight
                            bad tables rejected
 Lint targets               Verilator -Wall, Icarus and yosys accept every unit
@@ -2706,13 +2710,14 @@ adds up to 130 Hz at Ka and 5 degrees (97 Hz at Ka's limit of 3.73 degrees,
 68 Hz at Ku), and the lag of nu behind a changing rate, 3.6e-5 Hz/s^2 over
 60.4 s, adds 6 Hz. Release 1.0's held frequency errs by up to 1,318 Hz. After
 a start with rate_init at zero, nu comes within a tenth of a steady rate after
-about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to the
-aim of 0.05 Hz/s. The rate term leaves the phase error at 0.009 rad.
+about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to
+the 0.05 Hz/s (135 Hz over 45 minutes) that the estimate is sized for. The
+rate term leaves the phase error at 0.009 rad.
 
 The integer window arithmetic of sections 7.5 and 7.9, run on 256 noise
 realizations for 16 time constants (model/analysis/rate_loop.py --simulate),
-gives 1.375, 0.348 and 0.049 Hz/s rms at k_rate 6, 8 and 11, against 1.376,
-0.348 and 0.048 Hz/s from the model.
+gives 1.375, 0.348, 0.049 and 0.027 Hz/s rms at k_rate 6, 8, 11 and 12,
+against 1.376, 0.348, 0.048 and 0.027 Hz/s from the model.
 
 nu is rounded 8 bits below the bits that f takes, because a state rounded at
 the added LSB (1.23e-3 Hz/s) would wander by 0.26 Hz/s rms through its own
