@@ -87,7 +87,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
+| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -230,12 +230,16 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
-18. The model follows the recovery rules of specification 9.3 and 10.3 to
-    10.6, and the replay and the full-length check read ten words from every
-    register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
-    top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
-    were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DP-2 and DP-4 are not
+18. The RTL follows the recovery rules of specification 9.3 and 10.3 to
+    10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
+    top-tb-frontend (134) and top-replay-log-test (5) pass against the
+    model (`runs/doppler-rate-rtl`). top-tb-long, top-full,
+    top-gate, top-xcheck, the whole-design place and route and the release
+    run were not run on it. The tracker unit testbench's budget sweep keeps
+    k_rate at the model's reset value, so the update bound of 790 cycles
+    with the rate step at its worst fields is not measured (worst seen 778).
+    No unit testbench checks the rotator's rate arithmetic, which only the
+    top level holds to the model. The model tests of DP-2 and DP-4 are not
     written (design review, section 6). A start from the records
     more than 162.9 days after the last write of CAR_DELAY is not covered,
     because CAR_DELAY_AGE saturates there (specification 10.6).
@@ -246,6 +250,20 @@ check shows it.
     symbols, so the carrier stays in acquire mode until the host acts
     (specification 18.6). The figures come from the linear loop model of
     `model/analysis`, not from a run of the model.
+
+20. The configuration set of eleven words reaches cfg_update 28 proc
+    cycles after its write in host-test, against the 25 of interface
+    specification 6.2 (24 at release 1.0 with nine words and at recrtl with
+    ten). Specification 18.7 leaves the transfer times of the longer sets to
+    be confirmed, and the interface figure has not been restated. The carrier
+    alone misses 107 MHz on two of four seeds, on paths of release 1.0 (the
+    residual feed's FIFO read), and its worst seed is 8 MHz below release
+    1.0's, which misses one seed too (`runs/doppler-rate-rtl` section 3).
+    A CAR_LOOP, CAR_SEQUENCE or CAR_THRESH write in a running carrier took
+    effect in the tracker one window earlier than in the model in release
+    1.0. The carrier now gives the tracker the fields in force at each
+    window's end, and only rate-s6, through CAR_RATE, writes a tracker field
+    in a running carrier.
 
 ## Layout
 
