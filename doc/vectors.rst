@@ -106,6 +106,9 @@ S.re S.im G.re G.im V.re V.im U.re U.im    (7.2 and 7.3), G the gain that
 q Qphi.re Qphi.im Qtau.re Qtau.im          Sums of 7.3
 eps eps_phi eps_tau eps_f                  Angles, 2^-24 turn
 update dtheta df dP drho j                 Steps of 7.5, applied at n_b(j)
+rate dnu                                   Rate step of 7.9, 2^-56 turn per
+                                           sample per symbol, only when one is
+                                           computed
 estimate a_m b_m a_avg b_avg               Estimate of 7.6 after the update
 gain p state.re state.im                   Gain states after the update, 70
                                            lines

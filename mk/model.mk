@@ -9,7 +9,7 @@ MODEL_HDR    := $(wildcard model/include/gy/*.h model/src/*.h)
 MODEL_CASES  := $(wildcard tests/cases/short-*.cfg)
 MODEL_VECTORS := $(patsubst tests/cases/%.cfg,$(MODEL_DIR)/vectors/%/case.txt,$(MODEL_CASES))
 
-.PHONY: model model-vectors model-rate-off model-rate-off-break run-30db run-levels run-window run-rate-30db
+.PHONY: model model-vectors model-rate-off model-rate-off-break run-30db run-levels run-window run-rate-30db run-rate-noise run-rate-outage run-rate-edges
 
 model: $(MODEL_BIN)
 
@@ -79,9 +79,34 @@ run-rate-30db: $(MODEL_BIN)
 	    --case tests/cases/long-rate-doppler.cfg --report runs/model-rate-doppler/README.md \
 	    --case tests/cases/long-rate-delay.cfg --report runs/model-rate-delay/README.md
 
+# Release 1.0's loop and search on the same channels, as comparisons
+RATE_RELEASE10 := --set car_rate=0x000000B0 --set reacq_rate=0x00002AF3 --compare yes
+
+run-rate-noise: $(MODEL_BIN)
+	@mkdir -p runs/model-rate-noise runs/model-rate-noise-r10
+	$(MODEL_BIN) run --threads 3 --commit $$(git rev-parse --short HEAD) \
+	    --case tests/cases/long-rate-noise.cfg --report runs/model-rate-noise/README.md \
+	    --case tests/cases/long-rate-noise.cfg --report runs/model-rate-noise-r10/README.md $(RATE_RELEASE10)
+
+run-rate-outage: $(MODEL_BIN)
+	@mkdir -p runs/model-rate-outage-frontend runs/model-rate-outage-frontend-r10 \
+	    runs/model-rate-outage-index runs/model-rate-outage-index-r10
+	$(MODEL_BIN) run --threads 3 --commit $$(git rev-parse --short HEAD) \
+	    --case tests/cases/long-rate-outage-frontend.cfg --report runs/model-rate-outage-frontend/README.md \
+	    --case tests/cases/long-rate-outage-index.cfg --report runs/model-rate-outage-index/README.md \
+	    --case tests/cases/long-rate-outage-frontend.cfg --report runs/model-rate-outage-frontend-r10/README.md \
+	    $(RATE_RELEASE10) \
+	    --case tests/cases/long-rate-outage-index.cfg --report runs/model-rate-outage-index-r10/README.md \
+	    $(RATE_RELEASE10)
+
+run-rate-edges: $(MODEL_BIN)
+	@mkdir -p runs/model-rate-edges
+	$(MODEL_BIN) run --threads 3 --commit $$(git rev-parse --short HEAD) \
+	    --case tests/cases/long-rate-edges.cfg --report runs/model-rate-edges/README.md
+
 run-window: $(MODEL_BIN)
 	$(MODEL_BIN) run --case tests/cases/long-window.cfg --threads 3 \
 	    --commit $$(git rev-parse --short HEAD) --report runs/model-window/README.md
 
 TEST_TARGETS += model-vectors model-rate-off
-FULL_TARGETS += run-30db run-levels run-window run-rate-30db
+FULL_TARGETS += run-30db run-levels run-window run-rate-30db run-rate-noise run-rate-outage run-rate-edges

@@ -22,18 +22,21 @@ namespace {
 int usage() {
     std::fprintf(stderr,
                  "usage: gy_model vectors --case FILE --out DIR [--set KEY=VALUE]...\n"
-                 "       gy_model run --case FILE [--report FILE] [--commit HASH] [--threads N] [--set KEY=VALUE]...\n");
+                 "       gy_model run [--commit HASH] [--threads N] [--set KEY=VALUE]...\n"
+                 "                    {--case FILE [--report FILE] [--set KEY=VALUE]... [--compare yes]}...\n");
     return 2;
 }
 
 // Keys given with --set override those of the case file
 std::vector<std::string> g_overrides;
 
-bool load_case(const std::string& path, Scenario* sc) {
+bool load_case(const std::string& path, Scenario* sc, const std::vector<std::string>& own = {}) {
     CaseFile cf;
     std::string err;
     bool ok = cf.load(path, &err);
     for (const std::string& o : g_overrides)
+        ok = ok && cf.add(o, "--set " + o, &err);
+    for (const std::string& o : own)
         ok = ok && cf.add(o, "--set " + o, &err);
     if (!ok || !build_scenario(cf, sc, &err)) {
         std::fprintf(stderr, "gy_model: %s\n", err.c_str());
@@ -303,10 +306,15 @@ bool summarize(const Scenario& sc, const std::string& case_path, const std::stri
     return failed == 0 && passed > 0;
 }
 
-// Every --case takes the --report that follows it. The carriers of all the
-// cases share one pool of threads.
+// Every --case takes the --report and the --set that follow it, and a --set
+// before the first --case applies to all. A case followed by --compare is a
+// comparison: its record is written and its verdict printed, but only the
+// other cases set the exit status. The carriers of all the cases share one
+// pool of threads.
 int run_long(int argc, char** argv) {
     std::vector<std::string> cases, reports;
+    std::vector<std::vector<std::string>> own;
+    std::vector<bool> compare;
     std::string commit = "unknown";
     int threads = 3;
     double settle = -1;
@@ -315,7 +323,11 @@ int run_long(int argc, char** argv) {
         if (k == "--case") {
             cases.push_back(v);
             reports.push_back("");
-        } else if (k == "--report" && !cases.empty()) reports.back() = v;
+            own.emplace_back();
+            compare.push_back(false);
+        } else if (k == "--compare" && !cases.empty() && v == "yes") compare.back() = true;
+        else if (k == "--report" && !cases.empty()) reports.back() = v;
+        else if (k == "--set" && !cases.empty()) own.back().push_back(v);
         else if (k == "--commit") commit = v;
         else if (k == "--threads") threads = std::max(1, std::atoi(v.c_str()));
         else if (k == "--settle") settle = std::atof(v.c_str());
@@ -327,7 +339,7 @@ int run_long(int argc, char** argv) {
     std::vector<Scenario> scenarios(cases.size());
     std::vector<double> settles(cases.size());
     for (size_t k = 0; k < cases.size(); ++k) {
-        if (!load_case(cases[k], &scenarios[k])) return 1;
+        if (!load_case(cases[k], &scenarios[k], own[k])) return 1;
         settles[k] = settle < 0 ? scenarios[k].settle_s : settle;
     }
 
@@ -360,8 +372,12 @@ int run_long(int argc, char** argv) {
     const double elapsed = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
 
     bool ok = true;
-    for (size_t k = 0; k < cases.size(); ++k)
-        ok = summarize(scenarios[k], cases[k], reports[k], commit, results[k], elapsed, threads) && ok;
+    for (size_t k = 0; k < cases.size(); ++k) {
+        if (compare[k])
+            std::printf("comparison run, its verdict does not count:\n");
+        const bool passed = summarize(scenarios[k], cases[k], reports[k], commit, results[k], elapsed, threads);
+        ok = ok && (passed || compare[k]);
+    }
     return ok ? 0 : 1;
 }
 

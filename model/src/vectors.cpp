@@ -115,6 +115,8 @@ bool write_vectors(const Scenario& sc, const std::string& dir) {
         windows << "eps " << o.eps_phi << ' ' << o.eps_tau << ' ' << o.eps_f << '\n';
         windows << "update " << o.dtheta << ' ' << o.df << ' ' << o.dP << ' ' << o.drho << ' ' << t.apply_symbol
                 << '\n';
+        if (o.rate_step)
+            windows << "rate " << o.dnu << '\n';
         windows << "estimate " << o.a_m << ' ' << o.b_m << ' ' << o.next.a_avg << ' ' << o.next.b_avg << '\n';
         for (int p = 0; p < kPilots; ++p)
             windows << "gain " << p << ' ' << o.next.gain_state[size_t(p)].re << ' '

@@ -85,6 +85,13 @@ struct LogLine {
     std::map<std::string, double> stat;
 };
 
+// Word order of a carrier's configuration set: the nine control words, the
+// age of CAR_DELAY, then CAR_RATE
+constexpr uint32_t kSetOffsets[] = {kCarControl, kCarDelay,    kCarDelayFrac, kCarRhoInit,
+                                    kCarFreqInit, kCarGainInit, kCarLoop,      kCarSequence,
+                                    kCarThresh,  kCarDelayAge, kCarRate};
+constexpr size_t kSetWords = sizeof kSetOffsets / sizeof kSetOffsets[0];
+
 inline int32_t sign_extend(uint32_t v, int bits) {
     const uint32_t m = 1u << (bits - 1);
     v &= (1u << bits) - 1;
@@ -175,7 +182,8 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     // register writes and restarts
     case LogKey::kConfig:
     case LogKey::kApplied:
-        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 10, &l->words);
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) &&
+               hex_words(in, kSetWords, &l->words);
     case LogKey::kGlobal:
         return (in >> l->stamp) && hex_words(in, 1, &l->words);
     case LogKey::kEvent:
@@ -252,10 +260,9 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
     switch (l.key) {
     case LogKey::kConfig:
     case LogKey::kApplied:
-        // nine control words, then the age of CAR_DELAY
         e.type = EventType::kRegWrite;
-        for (uint32_t o = 0; o < 10; ++o) {
-            e.address = 0x100u * uint32_t(l.carrier + 1) + (o < 9 ? o : uint32_t(kCarDelayAge));
+        for (size_t o = 0; o < kSetWords; ++o) {
+            e.address = 0x100u * uint32_t(l.carrier + 1) + kSetOffsets[o];
             e.value = l.words[o];
             out.push_back({l.carrier, e});
         }

@@ -34,7 +34,7 @@ bogus 1 2 3'"
 plant acqread "sed -E '0,/^acqread /s/^(acqread [0-9]+) [0-9a-f]{8}/\\1 xxxxxxxx/'"
 # a record byte that is not hex
 plant record "sed -E '0,/^rec /s/^(rec [0-9]+ [0-9]+ [0-9]+ [01] [0-9]+ )[0-9a-f]{2}/\\1zz/'"
-# a register set without its tenth word, the age of CAR_DELAY
+# a register set without its last word, CAR_RATE
 plant nine "sed -E '0,/^(cfg|applied) /s/^((cfg|applied) .*) [0-9a-f]+$/\\1/'"
 wait
 
@@ -42,7 +42,7 @@ verdict "$(status "$work/clean.out" "$check")" PASS "unedited log passes: $check
 verdict "$(status "$work/unknown.out" "$check")" FAIL "an unknown key fails the log check"
 verdict "$(status "$work/acqread.out" "$check")" FAIL "an acqread word of unknown bits fails the log check"
 verdict "$(status "$work/record.out" "$check")" FAIL "a record byte that is not hex fails the log check"
-verdict "$(status "$work/nine.out" "$check")" FAIL "a register set of nine words fails the log check"
+verdict "$(status "$work/nine.out" "$check")" FAIL "a register set of ten words fails the log check"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

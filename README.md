@@ -32,6 +32,11 @@ The main targets are listed below.
 | `make model-tests` | Model tests written from the specification |
 | `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
+| `make model-rate-off` | Every short case with the Doppler rate off and REACQ_RATE at 0x00002AF3, each vector file against the model of release 1.0 with the recovery rules (commit abc9364, in `make ci`); `model-rate-off-break` shows it fail with the rate on |
+| `make run-rate-30db` | 100 s on four carriers at the point of largest Doppler rate and on four at the point of largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees (about 100 minutes on three threads) |
+| `make run-rate-noise` | The Doppler-rate estimate's noise and lag against the channel's rate over 250 s at Ka, and release 1.0's loop on the same channel |
+| `make run-rate-outage` | 45-minute and 1-minute front-end outages and index-bus losses at the worst points of the orbit, fast-forwarded, against release 1.0's loop and search |
+| `make run-rate-edges` | The loop gains at the edges of the supported region of specification 18.4, 10 s |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
 | `make top-tb-long` | Longer top-level runs on more clock seeds, and an index-bus loss of 302.5 ms that simulates for about 40 minutes (in `make full`) |
@@ -231,11 +236,12 @@ check shows it.
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
 18. The model follows the recovery rules of specification 9.3 and 10.3 to
-    10.6, and the replay and the full-length check read ten words from every
-    register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
-    top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
-    were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DP-2 and DP-4 are not
+    10.6 and the Doppler rate of 7.9, and the replay and the full-length
+    check read eleven words from every register set, while the RTL of
+    9d8132e follows release 1.0 and logs nine. top-tb, top-tb-frontend,
+    top-tb-long, top-full and top-replay-log-test were therefore not run with
+    this model, and they cannot pass until the RTL follows the rules and the
+    rate. The model tests of DP-2 and DP-4 are not
     written (design review, section 6). A start from the records
     more than 162.9 days after the last write of CAR_DELAY is not covered,
     because CAR_DELAY_AGE saturates there (specification 10.6).
