@@ -92,7 +92,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
+| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77 and again at 82d01d8, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 

@@ -145,7 +145,12 @@ known misses run and still failing: 0
 At 9264318, before the nco lines and rate-s6, it gave 768 passed, 0 failed.
 top-tb-frontend at 3949b77 gave 134 passed, 0 failed, and
 top-replay-log-test 5 passed, its cut register set now being one of ten
-words.
+words. After the merges of recrtl 4c2e415 (host age counters) and dopmodel
+527f7ff, at 82d01d8, top-tb gave 884 passed and top-tb-frontend 134, both
+with 0 failed, top-replay-log-test 5 passed and host-test 673 passed. The
+area and timing runs above were not repeated after those merges, which
+change the host and the correlator but not the tracker or the replica
+path.
 
 ## 6 Not run
 
