@@ -90,7 +90,7 @@ release run unless another commit or run is named.
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
-| Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
+| Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77 and again at 82d01d8, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
 
@@ -235,19 +235,28 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
-18. The RTL follows the recovery rules of specification 9.3 and 10.3 to
-    10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
+18. The model and the RTL follow the recovery rules of specification 9.3
+    and 10.3 to 10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
     top-tb-frontend (134) and top-replay-log-test (5) pass against the
-    model (`runs/doppler-rate-rtl`). top-tb-long, top-full,
-    top-gate, top-xcheck, the whole-design place and route and the release
-    run were not run on it. The tracker unit testbench's budget sweep keeps
+    model (`runs/doppler-rate-rtl`, `runs/recovery-rtl`). top-tb-long,
+    top-full, top-gate, top-xcheck, the whole-design place and route and the
+    release run were not run on the RTL with the rate. No CI case starts from
+    an origin older than its own set, because every case writes CAR_DELAY
+    with each set, and a probe run outside the repository covered a span of
+    65,536 (`runs/recovery-rtl`). The design takes the origin of CAR_DELAY
+    where the carrier applies the set, which for a running carrier is its
+    next boundary, up to 1,155 samples after the stamp of specification
+    10.5, and the replay gives the model the same samples (specification
+    9.4). The correlator takes 2,915 logic cells out of context against
+    2,500, a listed miss, because the start's span selects three more words
+    per carrier bit by bit. The tracker unit testbench's budget sweep keeps
     k_rate at the model's reset value, so the update bound of 790 cycles
     with the rate step at its worst fields is not measured (worst seen 778).
     No unit testbench checks the rotator's rate arithmetic, which only the
-    top level holds to the model. The model tests of DP-2 and DP-4 are not
-    written (design review, section 6). A start from the records
-    more than 162.9 days after the last write of CAR_DELAY is not covered,
-    because CAR_DELAY_AGE saturates there (specification 10.6).
+    top level holds to the model. The model tests of DRR-11, DRR-13, DP-2
+    and DP-4 are not written (design review, section 6). A start from the
+    records more than 162.9 days after the last write of CAR_DELAY is not
+    covered, because CAR_DELAY_AGE saturates there (specification 10.6).
 19. After an index-bus loss of 7.25 to 7.58 hours that ends at the worst
     phase of a 5-degree orbit, with the position-rate noise beyond two
     standard deviations, the record renumbering can be a multiple of 256
