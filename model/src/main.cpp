@@ -97,6 +97,10 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
     double rate_sum = 0, rate_sq = 0, freq_sum = 0, freq_sq = 0;
     int64_t rate_count = 0;
     int64_t reentry = -1;
+    // the echo's position in the carrier's own record numbers
+    auto true_position = [&](int64_t n) {
+        return gen.echo_position(double(n)) - double(runner.numbering_shortfall(c) * kSymbol);
+    };
     runner.run([&](const RunSample& s) {
         const Carrier& car = runner.canceller().carrier(c);
         const Mode m = s.out.mode[size_t(c)];
@@ -119,7 +123,7 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
                 std::snprintf(buf, sizeof buf,
                               "carrier %d re-entry at %.3f s: position error %+.1f samples, frequency error "
                               "%+.1f Hz, rate %+.4f Hz/s (true %+.4f), bound %lld\n",
-                              c, double(s.n) / kSampleRate, car.position_samples() - gen.echo_position(double(s.n)),
+                              c, double(s.n) / kSampleRate, car.position_samples() - true_position(s.n),
                               freq_hz(car.freq_word()) - gen.true_frequency(double(s.n)), rate_hz_per_s(car.rate()),
                               gen.true_doppler_rate(double(s.n)), (long long)car.search_bound());
                 res.lines += buf;
@@ -156,7 +160,7 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
                 std::printf("trace %d %lld %s supp %.2f dB pos_err %.4f phase %.4f mag %.4f rho %d freq %d "
                             "freq_err %.2f Hz rate %.4f Hz/s true %.4f\n", c,
                             (long long)(s.n / kSymbol), mode_name(m), 10 * std::log10(sym_echo / std::max(sym_err, 1e-9)),
-                            pos - gen.echo_position(double(s.n)), std::arg(sym_corr),
+                            pos - true_position(s.n), std::arg(sym_corr),
                             std::abs(sym_corr) / std::max(sym_echo, 1e-9), car.rho(), car.freq(),
                             freq_hz(car.freq_word()) - gen.true_frequency(double(s.n)), rate_hz_per_s(car.rate()),
                             gen.true_doppler_rate(double(s.n)));
@@ -166,13 +170,13 @@ CarrierResult run_carrier(const Scenario& sc, int c, double settle_s) {
         }
 
         // position and phase error, once per symbol, after settling
-        if (res.cancel_at >= 0 && s.n > res.cancel_at + int64_t(settle_s * 20e6)) {
+        if (res.cancel_at >= 0 && s.n > res.cancel_at + int64_t(settle_s * 20e6) && m == Mode::kCancel) {
             corr += echo * std::conj(rep);
             rep_pow += std::norm(rep);
             if (s.n % kSymbol == 0) {
                 const Position& p = car.position();
                 const double pos = double(p.whole) + double(p.frac) / double(kOne);
-                const double err = pos - gen.echo_position(double(s.n));
+                const double err = pos - true_position(s.n);
                 pos_sum += err;
                 pos_sq += err * err;
                 const double ph = std::arg(corr);

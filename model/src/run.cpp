@@ -133,6 +133,7 @@ void ScenarioRunner::deliver(int c, std::vector<Record>& recs) {
                 r.bytes[kRecordBytes - 1] ^= 0x5A;
         Record numbered = r;
         numbered.symbol = number(c, r);
+        shortfall_[size_t(c)] = r.symbol - numbered.symbol;
         canceller_.add_record(numbered);
         if (keep_log_)
             log_.records.push_back(r);

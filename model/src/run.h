@@ -31,6 +31,9 @@ public:
     const ChannelGenerator& generator(int c) const { return *gens_[size_t(c)]; }
     const RunLog& log() const { return log_; }
     void keep_log(bool keep) { keep_log_ = keep; }
+    // Symbols by which the capture's numbers of a carrier's records fall
+    // short of the generator's after index-bus losses (a multiple of 256)
+    int64_t numbering_shortfall(int c) const { return shortfall_[size_t(c)]; }
     // Runs to the end of the scenario, calling `each` after every sample
     void run(const std::function<void(const RunSample&)>& each);
 
@@ -49,6 +52,7 @@ private:
     bool keep_log_ = false;
     std::array<int64_t, kCarriers> next_number_{};
     std::array<bool, kCarriers> numbered_{};
+    std::array<int64_t, kCarriers> shortfall_{};
 };
 
 }  // namespace gy
