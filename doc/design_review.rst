@@ -776,7 +776,8 @@ confirmed the channel figures, the delay buffer against the daily swing, the
 position loop's lag, the word widths of rho and the correlator's offsets at
 270 ns/s, and that the cap of a tenth leaves no room for a multiplier or block
 RAM. Its findings are listed below with the specification text that answers
-each one. No model or RTL of the release exists yet, so every test is open.
+each one. The model of the release exists, with the runs named below, and
+no RTL of the release exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -796,8 +797,10 @@ each one. No model or RTL of the release exists yet, so every test is open.
      - A slow rate state nu with a time constant of 2^(k_rate + 8) symbols,
        30.2 s and 0.043 Hz/s rms at the reset value, added to f at every
        boundary within +-5 kHz (specification 7.9 and 18.3).
-     - Open. Model: the noise of nu in steady state and the frequency error
-       after a 45-minute outage at the largest Doppler rate.
+     - Open. run-rate-noise and run-rate-outage (model) are written and have
+       not run. In run-rate-30db nu had not settled after 100 s (mean error
+       up to 2.58 Hz/s), because every converge entry kicks it (README known
+       issue 20).
    * - DP-2
      - High
      - During a 45-minute front-end outage the slots run on a local
@@ -838,8 +841,11 @@ each one. No model or RTL of the release exists yet, so every test is open.
      - The offset stays within +-5 kHz, with the inclination limits of
        specification 18.2 (Ku at 5 degrees leaves +-1,514 Hz, Ka only below
        3.73 degrees).
-     - The table is checked by make analysis-tables. A model run at the
-       largest offset with the largest rate is open.
+     - The table is checked by make analysis-tables. run-rate-30db (model)
+       held 35.50 to 36.54 dB on all eight carriers at the largest Doppler
+       rate and at the largest delay rate, Ku at 5 degrees with 1.5 kHz of
+       oscillators and Ka at 3.72 degrees, the echo within 15 Hz of 5 kHz.
+       Met.
    * - DP-6
      - Medium
      - The plan cited an update budget of 280 cycles, while the released

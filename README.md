@@ -92,7 +92,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
+| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 (release 1.0's arithmetic with the rate off) at 527f7ff. run-rate-30db passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), but the rate estimate had not settled after 100 s (known issue 20). run-rate-noise and run-rate-outage have not run. The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -160,9 +160,9 @@ check shows it.
    result only, and CORR_OWNER with the model's once, at the end of a run.
 8. Outages of 45 minutes (B = 1,050 at release 1.0's REACQ_RATE under the
    recovery rules, 15,090 at the reset value of specification 18.5) are not
-   simulated at the top level
-   at the top level; the model test dr6_reacquire and the correlator's unit
-   testbench show the bound. Of twelve faults planted in copies of the
+   simulated at the top level; the model test dr6_reacquire and the
+   correlator's unit testbench show the bound at release 1.0's value, and
+   the model's 45-minute cases (`make run-rate-outage`) have not run. Of twelve faults planted in copies of the
    correlator at de2cb58, the three that its unit testbench did not catch are
    equivalent. Two are proved so by yosys. The third adds receive-RAM writes
    that are always overwritten before the engine reads them, which rests on
@@ -252,6 +252,28 @@ check shows it.
     symbols, so the carrier stays in acquire mode until the host acts
     (specification 18.6). The figures come from the linear loop model of
     `model/analysis`, not from a run of the model.
+
+20. The Doppler-rate estimate nu is updated from the first window after the
+    frequency-locked part, while the phase and the gains are still pulled
+    in, so every entry into converge mode (the start, each re-entry after a
+    fault, each timeout) kicks nu by several to tens of Hz/s, which decays
+    with about the 30 s time constant of nu. In run-rate-30db the mean rate
+    error over the last 30 s of 100 s was up to 2.58 Hz/s, against the
+    0.043 Hz/s rms and the 70 s of specification 18.3, which leaves the kick
+    out (`runs/model-rate-doppler` section 3). A fault within a few minutes
+    of an entry therefore extrapolates the frequency with that error, up to
+    the 5 kHz limit. A scaled 45-minute index-bus loss 2 s after the start
+    (Ka, one carrier, not kept) went into the loss with nu at -32 Hz/s; it
+    reacquired only because the frequency was already near the limit.
+21. The frequency-locked part of release 1.0 can run the frequency to the
+    alias at half the symbol rate when the echo starts near the 5 kHz limit.
+    Carrier 3 of run-rate-30db (Ka, +4,991 Hz) did so, and reached cancel
+    mode only after the converge timeout, at 2.58 s against 0.64 to 0.69 s
+    for the others (`runs/model-rate-delay` section 3).
+22. Specification 18.2 gives 3.73 degrees as the largest Ka inclination with
+    no oscillator offset, where the orbit's Doppler is 5,004 Hz by the
+    channel of 18.1. The exact limit is 3.727 degrees, and the model's cases
+    use 3.72 degrees (4,991 Hz).
 
 ## Layout
 

@@ -72,3 +72,11 @@ carrier 3: suppression 35.54 dB over 97.15 s (worst 50 ms block 33.08 dB), cance
 run time 6212 s with 3 threads
 4 passed, 0 failed
 ```
+
+## 3 Notes
+
+Every carrier holds more than 30 dB for at least 97 s at the largest delay rate, with the echo within 15 Hz of the 5 kHz limit, and the worst 50 ms block at 32.44 dB.
+
+Carrier 3 (Ka, +4,991 Hz) did not reach cancel mode from its first converge entry. Its frequency-locked part ran the frequency to the alias at half the symbol rate (about 8.69 kHz of residual), where the gains cannot converge, and the converge timeout returned it to acquire mode at 2.17 s. The second attempt entered cancel mode at 2.577 s. The same carrier with CAR_RATE bit 0 clear (rate off, release 1.0's arithmetic) ran the same way in a 1.5 s run, and the channel with the orbit replaced by a fixed 4,991 Hz and -200 ns/s did not, so this is a weakness of release 1.0's frequency-locked part near the 5 kHz limit and not of the rate term. It is listed as a known issue.
+
+The Doppler-rate estimate had not settled at the end of the run. Its mean error over the last 30 s was -0.449, +0.380, +0.064 and -2.584 Hz/s on carriers 0 to 3, against true rates within 0.003 Hz/s of zero, because of the kick that every converge entry gives nu (run record model-rate-doppler, section 3). Carrier 3 had its kick latest.

@@ -70,3 +70,18 @@ carrier 3: suppression 35.91 dB over 99.05 s (worst 50 ms block 33.71 dB), cance
 run time 6212 s with 3 threads
 4 passed, 0 failed
 ```
+
+## 3 Notes
+
+Every carrier holds more than 30 dB for 99 s at the largest Doppler rate of both bands, with the worst 50 ms block at 33.46 dB. The phase error of 0.0082 to 0.0085 rad matches the 0.009 rad of the long run of release 1.0, so the rate term adds no visible phase noise.
+
+The Doppler-rate estimate had not settled at the end of the run, against the 70 s in which the specification (section 18.3) has it come within a tenth of a steady rate. Its error over the last 30 s is listed below.
+
+| Carrier | Band | True rate | Rate error, mean | Rate error, standard deviation |
+|---|---|---|---|---|
+| 0 | Ku | +0.254 Hz/s | -0.557 Hz/s | 0.153 Hz/s |
+| 1 | Ku | -0.254 Hz/s | +2.373 Hz/s | 0.686 Hz/s |
+| 2 | Ka | +0.364 Hz/s | -0.135 Hz/s | 0.058 Hz/s |
+| 3 | Ka | -0.364 Hz/s | +0.100 Hz/s | 0.053 Hz/s |
+
+The cause is the phase pull-in at the start of converge mode. nu is updated from the first window after the frequency-locked part, while the phase and the gains are still being pulled in, and the integral of that phase error gives nu a kick of several to tens of Hz/s, which then decays with about the time constant of nu. A trace of the same channel as carrier 1 (gy_model run with --trace, not kept) read nu at +40.3 Hz/s at symbol 4,999, just after converge entry, and +36.6 Hz/s 45,000 symbols later, a decay time of about 27 s. The standard deviations above are mostly that decay, not the steady noise of 0.043 Hz/s of the specification, which this run does not reach. The kick follows every entry into converge mode, so it also follows each re-entry after a fault.
