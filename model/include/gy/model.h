@@ -118,7 +118,7 @@ constexpr int kSlopeLag = 4;
 constexpr int kSlopeShift = 2;
 
 // CAR_RATE: bit 0 rate_on, bit 1 rate_hold, k_rate 7:4, rate_init 31:16
-constexpr uint32_t kCarRateReset = 0x000000B1;
+constexpr uint32_t kCarRateReset = 0x000000C1;
 
 struct LoopParams {
     int kp_phi = 3, ki_phi = 7, kp_tau = 8, ki_tau = 15, k_fll = 2;
@@ -126,7 +126,7 @@ struct LoopParams {
     int n_fll = 64, n_gear = 512;
     int t_enter = 10, t_exit = 8, n_timeout = 0x2000;
     bool rate_on = true, rate_hold = false;
-    int k_rate = 11;
+    int k_rate = 12;
     static LoopParams from_registers(uint32_t loop, uint32_t sequence, uint32_t thresh,
                                      uint32_t rate = kCarRateReset);
 };

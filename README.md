@@ -33,7 +33,7 @@ The main targets are listed below.
 | `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
 | `make model-rate-off` | Every short case with the Doppler rate off and REACQ_RATE at 0x00002AF3, each vector file against the model of release 1.0 with the recovery rules (commit abc9364, in `make ci`); `model-rate-off-break` shows it fail with the rate on |
-| `make run-rate-30db` | 100 s on four carriers at the point of largest Doppler rate and on four at the point of largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees (about 100 minutes on three threads) |
+| `make run-rate-30db` | 200 s on four carriers at the point of largest Doppler rate and on four at the point of largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees (about three and a half hours on three threads) |
 | `make run-rate-noise` | The Doppler-rate estimate's noise and lag against the channel's rate over 250 s at Ka, and release 1.0's loop on the same channel |
 | `make run-rate-outage` | 45-minute and 1-minute front-end outages and index-bus losses at the worst points of the orbit, fast-forwarded, against release 1.0's loop and search |
 | `make run-rate-edges` | The loop gains at the edges of the supported region of specification 18.4, 10 s |
@@ -92,7 +92,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 (release 1.0's arithmetic with the rate off) at 527f7ff. run-rate-30db passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), but the rate estimate had not settled after 100 s (known issue 20). run-rate-noise and run-rate-outage have not run. The RTL and the top-level tests of the release are not written (known issue 18) |
+| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 (release 1.0's arithmetic with the rate off) at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, CAR_RATE 0x000000B1, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), but the rate estimate had not settled (known issue 20), and the run has not been repeated at the reset k_rate of 12 and 200 s. run-rate-noise and run-rate-outage have not run. The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -257,10 +257,11 @@ check shows it.
     frequency-locked part, while the phase and the gains are still pulled
     in, so every entry into converge mode (the start, each re-entry after a
     fault, each timeout) kicks nu by several to tens of Hz/s, which decays
-    with about the 30 s time constant of nu. In run-rate-30db the mean rate
-    error over the last 30 s of 100 s was up to 2.58 Hz/s, against the
-    0.043 Hz/s rms and the 70 s of specification 18.3, which leaves the kick
-    out (`runs/model-rate-doppler` section 3). A fault within a few minutes
+    with about the time constant of nu. In run-rate-30db at k_rate 11 the
+    mean rate error over the last 30 s of 100 s was up to 2.58 Hz/s, against
+    0.048 Hz/s rms by specification 18.3, which leaves the kick out
+    (`runs/model-rate-doppler` section 3). The reset k_rate of 12 halves the
+    kick and doubles its decay time, and has not been run. A fault within a few minutes
     of an entry therefore extrapolates the frequency with that error, up to
     the 5 kHz limit. A scaled 45-minute index-bus loss 2 s after the start
     (Ka, one carrier, not kept) went into the loss with nu at -32 Hz/s; it
@@ -280,7 +281,7 @@ check shows it.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the design, one folder per unit |
-| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests |
+| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests, and in `model/analysis` the programs behind the tables of specification section 18 |
 | `tb/` | Testbenches and the behavioural models of the ECP5 primitives, the SDRAM, the ASIC index bus, the SPI host and the LVDS ends |
 | `tests/cases/` | Scenario files written by the project |
 | `flow/` | Pin table, constraints and flow scripts |

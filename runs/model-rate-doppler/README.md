@@ -85,3 +85,5 @@ The Doppler-rate estimate had not settled at the end of the run, against the 70 
 | 3 | Ka | -0.364 Hz/s | +0.100 Hz/s | 0.053 Hz/s |
 
 The cause is the phase pull-in at the start of converge mode. nu is updated from the first window after the frequency-locked part, while the phase and the gains are still being pulled in, and the integral of that phase error gives nu a kick of several to tens of Hz/s, which then decays with about the time constant of nu. A trace of the same channel as carrier 1 (gy_model run with --trace, not kept) read nu at +40.3 Hz/s at symbol 4,999, just after converge entry, and +36.6 Hz/s 45,000 symbols later, a decay time of about 27 s. The standard deviations above are mostly that decay, not the steady noise of 0.043 Hz/s of the specification, which this run does not reach. The kick follows every entry into converge mode, so it also follows each re-entry after a fault.
+
+This run used the case at 100 s and CAR_RATE 0x000000B1 (k_rate 11), the reset value of the specification at commit 7dfbe75. The specification then moved the reset value to 0x000000C1 (k_rate 12, 60.4 s), and the case to 200 s, which has not been run.
