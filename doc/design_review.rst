@@ -14,7 +14,9 @@ Each finding below has a failing case, a fix in the design, and the test or run
 that shows the fix. A check marked open does not exist yet or has not passed.
 
 The findings and their status are listed below. Severity follows the effect
-on the 30 dB target or on the fault requirements.
+on the 30 dB target or on the fault requirements. PL-1 to PL-3 were found in
+the same review and carry their own prefix, because DR-10 to DR-18 are the
+numbers of the review of the Doppler-rate release (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +126,7 @@ on the 30 dB target or on the fault requirements.
        carriers 0 and 2 with the overflow assertion on, bit for bit with the
        model, and the RTL flush FIFO peaks at 129 of 256 entries, as at a
        fixed w of 16 or 128.
-   * - DR-10
+   * - PL-1
      - High
      - A cubic interpolator at half a sample has a gain of 0.41 at the outer
        subcarriers, and the gains cannot follow a delay that sweeps a sample
@@ -133,7 +135,7 @@ on the 30 dB target or on the fault requirements.
      - Met. Model test interp_band_edge: cubic -4.9 dB at 0.41 of the sample
        rate, 12-tap table -40.7 dB over the active subcarriers. run-30db:
        35.4 to 36.3 dB on all four carriers.
-   * - DR-11
+   * - PL-2
      - High
      - A replica phase error swinging by 0.2 rad over 43 symbols gives about
        16 dB of suppression, yet the coherent pilot average reads 47 dB and
@@ -142,7 +144,7 @@ on the 30 dB target or on the fault requirements.
      - Met. Model test estimate_swinging_error: estimate 16.1 dB against a
        true 15.9 dB, cancel never entered. The tracker RTL computes the same
        estimate bit for bit (unit-tb-tracker).
-   * - DR-12
+   * - PL-3
      - High
      - With a wrong sign in the window correction, each pilot gain fits its
        own pilot while the bins between are wrong, the estimate passes and
@@ -263,8 +265,9 @@ replica-share-tb.
        built).
      - Met. With the wait of 1,026 cycles and the 3 cycles of the last
        write and buffer status, the limit is 851 cycles, corrected by
-       SI-13. The update is bounded at 755 cycles as built (specification
-       7.8), 96 to spare at w = 128.
+       SI-13. The update is bounded at 755 cycles as built, 96 to spare at
+       w = 128, and at 790 with the rate step of the Doppler-rate release,
+       61 to spare (specification 7.8).
    * - SI-6
      - Medium
      - A restarted carrier's first rebuild can wait for its own stale frame
@@ -768,24 +771,39 @@ failing case before its fix, and the same case passes after it.
 6 Change review: Doppler-rate release
 =====================================
 
-The field image after release 1.0 lets the tracker and rotator follow Doppler
-rate for inclined-orbit satellites. The change was reviewed against the
-requirements, the plan and the released specification, with ordinary
-operation, limits and mode changes, and the budgets worked through small loop
-models. Its findings keep the numbers of that review with the prefix DRR,
-because DR-10 to DR-12 above are already taken. The findings on recovery after
-a front-end outage and on a start long after ranging are listed below.
+The change that lets the tracker and rotator follow the Doppler rate of an
+inclined orbit was reviewed against the requirements, the plan of the change
+and the specification of release 1.0, with small loop models. The review
+confirmed the channel figures, the delay buffer against the daily swing, the
+position loop's lag, the word widths of rho and the correlator's offsets at
+270 ns/s, and that the cap of a tenth leaves no room for a multiplier or block
+RAM. Its findings are listed below with the specification text that answers
+each one. The model of the release exists, with the runs named below, and
+no RTL of the release exists yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 28 26 32
+   :widths: 6 8 28 30 28
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Test or run, and status
-   * - DRR-11
+   * - DR-10
+     - High
+     - A rate integrator at a shift of 12, 14 or 16 on the reset loop gains
+       carries 810, 180 or 45 Hz/s rms, so a frequency extrapolated with it
+       over a 45-minute outage errs by 2.2 MHz, 490 kHz or 120 kHz rms,
+       against 1.35 kHz for release 1.0's held frequency.
+     - A slow rate state nu with a time constant of 2^(k_rate + 8) symbols,
+       60.4 s and 0.027 Hz/s rms at the reset value, added to f at every
+       boundary within +-5 kHz (specification 7.9 and 18.3).
+     - Open. run-rate-noise and run-rate-outage (model) are written and have
+       not run. In run-rate-30db nu had not settled after 100 s (mean error
+       up to 2.58 Hz/s), because every converge entry kicks it (README known
+       issue 20).
+   * - DR-11
      - High
      - During a 45-minute front-end outage the slots run on a local
        oscillator 50 ppm from the front end, so release 1.0's P, advanced by
@@ -806,7 +824,17 @@ a front-end outage and on a start long after ranging are listed below.
        at every re-entry within 1.06 samples of the channel against 4
        allowed (specification 17.2.2), where the release 1.0 RTL is 38.5 to
        39.0 samples off.
-   * - DRR-13
+   * - DR-12
+     - High
+     - rho carries about 14 ns/s rms at the reset kp_tau and ki_tau, more
+       than the REACQ_RATE of 10 ns/s, and with 1,421 samples of curvature
+       about 44% of 45-minute index-bus losses are missed at B = 539.
+     - REACQ_RATE resets to 0x000487A4 (270 ns/s), which gives B = 15,090
+       and 31 offsets after 45 minutes against a largest change of 14,457
+       samples (specification 18.5, rho noise 13.7 ns/s by the loop model).
+     - Open. Model: reacquisition over many 45-minute losses at the point of
+       largest curvature.
+   * - DR-13
      - High
      - The host ranges once. A processing reset or a watchdog restart 10
        minutes later starts from CAR_DELAY with B = 0, which at 270 ns/s is
@@ -824,3 +852,52 @@ a front-end outage and on a start long after ranging are listed below.
        case stale-delay-s22 (top-tb) starts 17 ms after a CAR_DELAY write
        2,200 samples off and reacquires at O = +2,048, where the release 1.0
        RTL never leaves acquire mode.
+   * - DR-14
+     - Medium
+     - Ka at 5 degrees gives 6.7 kHz of Doppler, and with 2 kHz of
+       oscillator offset 8.7 kHz passes the alias limit of 8.68 kHz.
+     - The offset stays within +-5 kHz, with the inclination limits of
+       specification 18.2 (Ku at 5 degrees leaves +-1,514 Hz, Ka only below
+       3.73 degrees).
+     - The table is checked by make analysis-tables. run-rate-30db (model)
+       held 35.50 to 36.54 dB on all eight carriers at the largest Doppler
+       rate and at the largest delay rate, Ku at 5 degrees with 1.5 kHz of
+       oscillators and Ka at 3.72 degrees, the echo within 15 Hz of 5 kHz.
+       Met.
+   * - DR-15
+     - Medium
+     - The plan cited an update budget of 280 cycles, while the released
+       bound is 755 of 851 cycles, 96 spare at w = 128.
+     - The rate step takes at most 35 cycles, and the bound becomes 790 with
+       61 to spare (specification 7.8).
+     - Open. unit-tb-tracker-budget at w = 128 with the rate step.
+   * - DR-16
+     - Medium
+     - Release 1.0's register range holds unstable loops (kp_phi = 0,
+       kp_phi 3 with ki_phi 3 or less, m_g = 0), and a rate gain stable in
+       converge mode can be unstable in cancel mode through the gain LMS.
+     - The supported region of specification 18.4, decided exactly on the
+       characteristic polynomial with the gain LMS and the delay of two
+       windows, which gives the three settings pole radii of 1.003, 1.038
+       and 1.063. k_rate must be at least 9.
+     - make analysis-tables recomputes the region. Model runs at its edges
+       are open.
+   * - DR-17
+     - Low
+     - The renumbering after a loss of 256 symbols or more is exact only
+       while the round trip changes by under 126 symbols, and the daily
+       swing is 127.7 symbols peak to peak.
+     - The renumbering follows the departure from the straight line of rho
+       (specification 10.3). It is exact up to about 7 hours and the search
+       finds a wrong multiple beyond about 8 hours. Losses of 7.25 to 7.58
+       hours with rho noise beyond two standard deviations are a stated
+       limit (18.6).
+     - Specification arithmetic, checked by make analysis-tables. The limit
+       is a known issue.
+   * - DR-18
+     - Low
+     - A per-sample rate accumulator in the NCO needs 24 more fraction bits
+       and a 56-bit add per sample for a change of 0.006 LSB per symbol.
+     - The rate is added once per boundary to 16 fraction bits of f
+       (specification 7.9).
+     - Open. Rotator area against its cap.

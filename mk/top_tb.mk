@@ -43,6 +43,8 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # stamped one sample after the return and stored invalid. With
 # +expect_relock the replay needs such a record taken and its replica asked
 # for.
+# In rate-s6 the Doppler rate reaches both ends of nu and drives f into its
+# limit, and CAR_RATE writes turn it off and on in a running carrier.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -64,7 +66,8 @@ TOP_CASES := \
     "reset-tx-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
     "idxloss-s17 tests/cases/short-idxloss.cfg 17 4" \
     "stale-delay-s22 tests/cases/short-stale-delay.cfg 22 1 +keep_delay" \
-    "relock-s6 tests/cases/short-relock.cfg 6 4 +expect_relock"
+    "relock-s6 tests/cases/short-relock.cfg 6 4 +expect_relock" \
+    "rate-s6 tests/cases/short-rate.cfg 6 4"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \

@@ -31,12 +31,17 @@ public:
     const ChannelGenerator& generator(int c) const { return *gens_[size_t(c)]; }
     const RunLog& log() const { return log_; }
     void keep_log(bool keep) { keep_log_ = keep; }
+    // Symbols by which the capture's numbers of a carrier's records fall
+    // short of the generator's after index-bus losses (a multiple of 256)
+    int64_t numbering_shortfall(int c) const { return shortfall_[size_t(c)]; }
     // Runs to the end of the scenario, calling `each` after every sample
     void run(const std::function<void(const RunSample&)>& each);
 
 private:
     void schedule();
     bool stalled(int64_t stamp) const;
+    void deliver(int carrier, std::vector<Record>& recs);
+    void fast_forward(int64_t start, int64_t end, bool outage);
     int64_t number(int carrier, const Record& rec);
 
     const Scenario& sc_;
@@ -47,6 +52,7 @@ private:
     bool keep_log_ = false;
     std::array<int64_t, kCarriers> next_number_{};
     std::array<bool, kCarriers> numbered_{};
+    std::array<int64_t, kCarriers> shortfall_{};
 };
 
 }  // namespace gy

@@ -15,6 +15,8 @@ namespace gy {
 class CaseFile {
 public:
     bool load(const std::string& path, std::string* error);
+    // One "key = value" line, as if it ended the file
+    bool add(const std::string& line, const std::string& where, std::string* error);
     bool has(const std::string& key) const { return values_.count(key) != 0; }
     std::string text(const std::string& key, const std::string& fallback) const;
     double number(const std::string& key, double fallback) const;
@@ -42,7 +44,8 @@ struct Scenario {
     std::array<int64_t, kCarriers> delay_error{};
     std::array<bool, kCarriers> true_rho{};
     std::array<bool, kCarriers> true_freq{};
-    uint32_t reacq_rate = 0x00002AF3;
+    std::array<bool, kCarriers> true_rate{};
+    uint32_t reacq_rate = kReacqRateReset;
     std::vector<std::pair<int, Event>> events;
     // index bus stalls: records due in [start, end) are lost
     std::vector<std::pair<int64_t, int64_t>> stalls;
@@ -65,6 +68,11 @@ struct Scenario {
     std::vector<Level> levels;
     double required_db = 30.0;  // long runs: suppression over the steady state
     double steady_s = 2.0;      // long runs: least steady state
+    double settle_s = 0.25;     // long runs: cancel mode before the steady state
+    double rate_settle_s = 0.25;  // long runs: cancel mode before the rate and frequency figures
+    int cancel_exits = 0;       // long runs: exits from cancel mode that the faults cause
+    // Spans [start, end) that are fast-forwarded, each inside an outage or a stall
+    std::vector<std::pair<int64_t, int64_t>> skips;
     bool impairment = false;
     // carrier is in `mode` at `sample`
     struct Expect {

@@ -15,6 +15,8 @@ module replica_position (
   input  logic [10:0] cfg_delay_rem,
   input  logic [31:0] cfg_rho_init,
   input  logic [31:0] cfg_freq_init,
+  input  logic        cfg_rate_on,
+  input  logic [15:0] cfg_rate_init,
   input  logic [15:0] cfg_n_timeout,
   output logic        bnd_hit,
 
@@ -40,9 +42,13 @@ module replica_position (
   input  logic [31:0] upd_symbol,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
+  // The store keeps only the bits that df and the position step can use.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_df,
   input  logic [40:0] upd_dpos,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_drho,
+  input  logic [23:0] upd_dnu,
   input  logic [1:0]  upd_mode,
 
   input  logic        next_built_ok,
@@ -56,6 +62,7 @@ module replica_position (
   output logic [31:0] theta,
   output logic [31:0] rho,
   output logic [31:0] freq,
+  output logic [23:0] rate,
   output logic        restart,
   output logic        flush,
 
@@ -83,12 +90,16 @@ module replica_position (
   // ---- pending loop update ---------------------------------------------------
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
+  // df is kept on 22 bits, since rnd(eps_phi 14564, 16 + k) stays within
+  // +-2^21 for every 24-bit eps_phi and shift, and the position step,
+  // saturated to +-2^39, on 40.
   typedef struct packed {
     logic [1:0]  mode;
     logic [31:0] dtheta;
-    logic [31:0] df;
-    logic [40:0] dpos;
+    logic [21:0] df;
+    logic [39:0] dpos;
     logic [31:0] drho;
+    logic [23:0] dnu;
   } update_t;
 
   logic        pend_valid;
@@ -153,10 +164,15 @@ module replica_position (
   assign increment = {1'b0, ~rho[31], {8{rho[31]}}, rho};
 
   always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      frac_sum  <= {2'b00, frac} + increment;
+    if (slot[0])
+      frac_sum <= {2'b00, frac} + increment;
+  end
+
+  // The phase advance waits for d2, because the Doppler rate of a boundary
+  // reaches f only at d1 of the sample after it.
+  always_ff @(posedge clk) begin
+    if (slot[2])
       theta_sum <= theta + freq;
-    end
   end
 
   // ---- held delay and anchor ------------------------------------------------------
@@ -294,7 +310,7 @@ module replica_position (
       jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
       // pending loop step, whose whole-sample move is applied in d3
-      stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
+      stepped = {2'b00, frac_sum[39:0]} + {{2{pend.dpos[39]}}, pend.dpos};
       step_frac      <= stepped[39:0];
       step_back      <= stepped[41];
       step_forward   <= !stepped[41] && stepped[40];
@@ -401,6 +417,24 @@ module replica_position (
     return total[31:0];
   endfunction
 
+  function automatic logic [31:0] add_sat32c(input logic [31:0] a, input logic [31:0] b, input logic carry);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] total;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {a[31], a, 1'b1} + {b[31], b, carry};
+    if (total[33] != total[32])
+      return {total[33], {31{~total[33]}}};
+    return total[32:1];
+  endfunction
+
+  function automatic logic [23:0] add_sat24(input logic [23:0] a, input logic [23:0] b);
+    logic [24:0] total;
+    total = {a[23], a} + {b[23], b};
+    if (total[24] != total[23])
+      return {total[24], {23{~total[24]}}};
+    return total[23:0];
+  endfunction
+
   // ---- state registers ---------------------------------------------------------------
   // The count is cleared at d0 of the sample after an entry into converge
   // mode, before d2 forms count_plus again, so the delay is never seen. This
@@ -487,7 +521,6 @@ module replica_position (
     if (rst) begin
       frac <= '0;
       rho  <= '0;
-      freq <= '0;
     end else if (slot[3]) begin
       if (start)
         frac <= {cfg_delay_frac, 24'd0};
@@ -498,13 +531,93 @@ module replica_position (
       else if (running)
         frac <= frac_sum[39:0];
 
-      if (start || timeout) begin
-        rho  <= cfg_rho_init;
+      if (start || timeout)
+        rho <= cfg_rho_init;
+      else if (apply)
+        rho <= add_sat32(rho, pend.drho);
+    end
+  end
+
+  // ---- frequency and Doppler rate -----------------------------------------------------
+  // f is freq and its 16 fraction bits, and the NCO takes freq alone. At a
+  // boundary d3 takes the rate step and the frequency step, and rnd(nu, 8)
+  // is added to f at d1 of the next sample. rate_on counts as it stood
+  // before the writes of the boundary, which the carrier latches at d2, so
+  // its copy from the sample before is used.
+  localparam logic [32:0] F_LIMIT = 33'd1073742;
+
+  logic [15:0] freq_frac;
+  logic        rate_on_before;
+  logic        rate_due;
+  logic        rate_load;
+  logic        limit_beyond;
+  logic        limit_edge;
+
+  // rnd(nu, 8) enters the fraction as nu >> 8 with bit 7 as the carry, and
+  // the sign of nu stands for that of the rounded rate. A negative nu that
+  // rounds to zero gives a carry that leaves f as it was.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] rate_low;   // bit 0 is the guard
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rate_carry;
+  logic        rate_clamp;
+
+  assign rate_low   = {1'b0, freq_frac, rate[7]} + {1'b0, rate[23:8], rate[7]};
+  assign rate_carry = rate_low[17];
+  assign rate_clamp = limit_edge && (rate[23] ^ rate_carry);
+
+  // One saturating adder takes the frequency step at d3 and the carry of the
+  // rate into the integer part at d1, where it never overflows.
+  logic [31:0] freq_sum;
+
+  assign freq_sum = add_sat32c(freq, slot[3] ? 32'($signed(pend.df)) : {32{rate[23]}}, !slot[3] && rate_carry);
+
+  // A start or a timeout loads the integer part of f at d3, and nu and the
+  // fraction at d0 of the next sample, where they also replace the rate's
+  // step of that boundary. This keeps the timeout test off their enables.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freq           <= '0;
+      freq_frac      <= '0;
+      rate           <= '0;
+      rate_on_before <= 1'b0;
+      rate_due       <= 1'b0;
+      rate_load      <= 1'b0;
+    end else if (slot[3]) begin
+      rate_on_before <= cfg_rate_on;
+      rate_due       <= bnd_hit && rate_on_before;
+      rate_load      <= start || timeout;
+      if (start || timeout)
         freq <= cfg_freq_init;
-      end else if (apply) begin
-        rho  <= add_sat32(rho, pend.drho);
-        freq <= add_sat32(freq, pend.df);
-      end
+      else if (apply)
+        freq <= freq_sum;
+      if (apply && rate_on_before)
+        rate <= add_sat24(rate, pend.dnu);
+    end else if (slot[0] && rate_load) begin
+      freq_frac <= '0;
+      rate      <= {cfg_rate_init, 8'd0};
+    end else if (slot[1] && rate_due && !rate_load && !limit_beyond) begin
+      // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
+      // frequency that the loop has placed beyond it. From the edge below
+      // +F_LIMIT a carry takes the integer part to the limit and the
+      // fraction is cleared. From the edge above -F_LIMIT a step without a
+      // carry would leave the limit, so only the fraction is cleared.
+      if (!(rate_clamp && rate[23]))
+        freq <= freq_sum;
+      freq_frac <= rate_clamp ? 16'd0 : rate_low[16:1];
+    end
+  end
+
+  // The integer part of f against the limit on the side of nu's sign, from
+  // d3's values. The edge is one step below +F_LIMIT, or the step above
+  // -F_LIMIT, and beyond it f is not moved. f at exactly -F_LIMIT counts as
+  // on the edge, where the clamp gives the same f.
+  always_ff @(posedge clk) begin
+    if (slot[0]) begin
+      logic [32:0] distance;
+      distance     = {freq[31], freq} + (rate[23] ? F_LIMIT : 33'd1 - F_LIMIT);
+      limit_edge   <= distance == '0;
+      limit_beyond <= rate[23] ? distance[32] : !distance[32] && distance != '0;
     end
   end
 
@@ -766,7 +879,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho};
+      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df[21:0], upd_dpos[39:0], upd_drho, upd_dnu};
       hold_symbol              <= upd_symbol[15:0];
     end
     if (cand_load)

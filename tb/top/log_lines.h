@@ -51,6 +51,7 @@ enum class LogKey {
     kAcqRegister,
     kAcqRead,
     kStat,
+    kNco,
 };
 
 struct WindowSeen {
@@ -83,7 +84,16 @@ struct LogLine {
     WindowSeen window;
     TakenResult result;
     std::map<std::string, double> stat;
+    int64_t freq = 0;  // f, 48 bits, 2^-48 turn per sample
+    int32_t rate = 0;  // nu, 24 bits
 };
+
+// Word order of a carrier's configuration set: the nine control words, the
+// age of CAR_DELAY, then CAR_RATE
+constexpr uint32_t kSetOffsets[] = {kCarControl, kCarDelay,    kCarDelayFrac, kCarRhoInit,
+                                    kCarFreqInit, kCarGainInit, kCarLoop,      kCarSequence,
+                                    kCarThresh,  kCarDelayAge, kCarRate};
+constexpr size_t kSetWords = sizeof kSetOffsets / sizeof kSetOffsets[0];
 
 inline int32_t sign_extend(uint32_t v, int bits) {
     const uint32_t m = 1u << (bits - 1);
@@ -175,7 +185,8 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     // register writes and restarts
     case LogKey::kConfig:
     case LogKey::kApplied:
-        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 10, &l->words);
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) &&
+               hex_words(in, kSetWords, &l->words);
     case LogKey::kGlobal:
         return (in >> l->stamp) && hex_words(in, 1, &l->words);
     case LogKey::kEvent:
@@ -212,6 +223,16 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     case LogKey::kAcqStart:
     case LogKey::kAcqDue:
         return (in >> l->carrier >> l->sample) && carrier_ok(l->carrier);
+    case LogKey::kNco: {
+        std::string f, nu;
+        if (!(in >> l->carrier >> l->sample >> f >> nu) || !carrier_ok(l->carrier) || f.size() != 12 ||
+            nu.size() != 6 || !is_hex(f) || !is_hex(nu))
+            return false;
+        const uint64_t word = std::stoull(f, nullptr, 16);
+        l->freq = int64_t(word << 16) >> 16;
+        l->rate = sign_extend(uint32_t(std::stoul(nu, nullptr, 16)), 24);
+        return true;
+    }
     case LogKey::kAcq:
     case LogKey::kAcqDeliver: {
         TakenResult& r = l->result;
@@ -252,10 +273,9 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
     switch (l.key) {
     case LogKey::kConfig:
     case LogKey::kApplied:
-        // nine control words, then the age of CAR_DELAY
         e.type = EventType::kRegWrite;
-        for (uint32_t o = 0; o < 10; ++o) {
-            e.address = 0x100u * uint32_t(l.carrier + 1) + (o < 9 ? o : uint32_t(kCarDelayAge));
+        for (size_t o = 0; o < kSetWords; ++o) {
+            e.address = 0x100u * uint32_t(l.carrier + 1) + kSetOffsets[o];
             e.value = l.words[o];
             out.push_back({l.carrier, e});
         }
@@ -345,6 +365,7 @@ inline LogLine parse_log_line(const std::string& text) {
         {"acqdue", LogKey::kAcqDue},     {"acq", LogKey::kAcq},
         {"acqdeliver", LogKey::kAcqDeliver}, {"acqreg", LogKey::kAcqRegister},
         {"acqread", LogKey::kAcqRead},   {"stat", LogKey::kStat},
+        {"nco", LogKey::kNco},
     };
 
     LogLine l;

@@ -30,9 +30,15 @@ The main targets are listed below.
 |---|---|
 | `make model` | Builds the bit-exact C++ model `build/model/gy_model` |
 | `make model-tests` | Model tests written from the specification |
+| `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state, its record written to `build/model/runs/model-30db` (`run-levels` and `run-window` likewise) |
 | `make run-records-check` | The figures of the model runs' records in `build/model/runs` against those committed in `runs/`, each difference named |
 | `make run-records-update` | Copies the model runs' records from `build/model/runs` into `runs/`, only when a changed figure is to be committed |
+| `make model-rate-off` | Every short case with the Doppler rate off and REACQ_RATE at 0x00002AF3, each vector file against the model of release 1.0 with the recovery rules (commit abc9364, in `make ci`); `model-rate-off-break` shows it fail with the rate on |
+| `make run-rate-30db` | 200 s on four carriers at the point of largest Doppler rate and on four at the point of largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees (about three and a half hours on three threads) |
+| `make run-rate-noise` | The Doppler-rate estimate's noise and lag against the channel's rate over 250 s at Ka, and release 1.0's loop on the same channel |
+| `make run-rate-outage` | 45-minute and 1-minute front-end outages and index-bus losses at the worst points of the orbit, fast-forwarded, against release 1.0's loop and search |
+| `make run-rate-edges` | The loop gains at the edges of the supported region of specification 18.4, 10 s |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
 | `make top-tb-long` | Longer top-level runs on more clock seeds, and an index-bus loss of 302.5 ms that simulates for about 40 minutes (in `make full`) |
@@ -89,7 +95,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Started: recovery in the specification, the model and the RTL | The anchor after a front-end outage, B = 511 plus the span at every entry into acquire mode and the origin of CAR_DELAY from CAR_DELAY_AGE (specification 9.3 and 10.3 to 10.6) are in the model and the RTL. With their tests, model-tests passes 114 of 114, model-vectors 204 of 204, top-tb 808 of 808 and top-tb-frontend 171 of 171 (`runs/recovery-tests`, known issue 18) |
+| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), with the rate estimate not settled (known issue 20), and it has not been repeated at k_rate 12 and 200 s. run-rate-noise and run-rate-outage have not run. The RTL follows the recovery rules and the rate: top-tb passed 884 checks, 0 failed, bit for bit with the model, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 23) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents, run records, the release's make files and the CI runner, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. run-records-test, which joined make ci later, was run alone (8 passed, under a second).
 
@@ -162,9 +168,11 @@ check shows it.
    took 137,684. A correlator result handed over but never taken is compared
    with the design's own result only, and CORR_OWNER with the model's once,
    at the end of a run.
-8. Outages of 45 minutes (B = 1,050 at the reset REACQ_RATE) are not simulated
-   at the top level; the model tests dr6_reacquire and dr11_frontend_anchor
-   and the correlator's unit testbench show the bound. Of twelve faults planted in copies of the
+8. Outages of 45 minutes (B = 1,050 at release 1.0's REACQ_RATE under the
+   recovery rules, 15,090 at the reset value of specification 18.5) are not
+   simulated at the top level; the model tests dr6_reacquire and dr11_frontend_anchor and the
+   correlator's unit testbench show the bound at release 1.0's value, and
+   the model's 45-minute cases (`make run-rate-outage`) have not run. Of twelve faults planted in copies of the
    correlator at de2cb58, the three that its unit testbench did not catch are
    equivalent. Two are proved so by yosys. The third adds receive-RAM writes
    that are always overwritten before the engine reads them, which rests on
@@ -185,8 +193,10 @@ check shows it.
 10. After an index-bus loss or an idx reset of 256 symbols or more the records
     are numbered short by a multiple of 256, and every running carrier moves
     its symbol number onto them at the first record after the return
-    (specification 10.3). The move is exact while the round trip changes by
-    less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
+    (specification 10.3). The move is exact while the round trip departs from
+    the straight line of the tracked rate by less than 126 symbols (7.26 ms)
+    over the loss, about 7 hours at the worst phase of a 5-degree orbit
+    (specification 18.6, and item 18 below). It is
     run at the top level after losses with the records missing, not after an
     idx reset or a stopped idx_clk. Carriers enabled during a loss are run by
     relock-s6.
@@ -241,26 +251,77 @@ check shows it.
     full-length check reads records unchanged. No case takes a correlator
     result after a processing reset, and no case shows the model's
     REACQ_RATE reset at a processing reset to matter (`runs/first-cycle`).
-18. The model and the RTL (0c5570f) follow the recovery rules of
-    specification 9.3 and 10.3 to 10.6, and the replay and the full-length
-    check read ten words from every register set. The model tests
-    dr11_frontend_anchor and dr13_stale_delay and the top-level cases
-    frontend-anchor and stale-delay check the rules (design review, section
-    6, `runs/recovery-tests`), and top-tb passed 808 of 808 and
-    top-replay-log-test 5 of 5 with them. top-tb-long and top-full were not
-    run with these rules. The model tests fast-forward all but the last round trip of an
-    outage or wait and use the short round trip of the error budget, and the
-    top level simulates outages of 200,000 samples and a start 17 ms after
-    ranging only. A start from the records more than 162.9 days after the
-    last write of CAR_DELAY is not covered, because CAR_DELAY_AGE saturates
-    there (specification 10.6).
+18. The model and the RTL follow the recovery rules of specification 9.3
+    and 10.3 to 10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
+    top-tb-frontend (134) and top-replay-log-test (5) pass against the
+    model (`runs/doppler-rate-rtl`, `runs/recovery-rtl`). top-tb-long,
+    top-full, top-gate, top-xcheck, the whole-design place and route and the
+    release run were not run on the RTL with the rate. No CI case starts from
+    an origin older than its own set, because every case writes CAR_DELAY
+    with each set, and a probe run outside the repository covered a span of
+    65,536 (`runs/recovery-rtl`). The design takes the origin of CAR_DELAY
+    where the carrier applies the set, which for a running carrier is its
+    next boundary, up to 1,155 samples after the stamp of specification
+    10.5, and the replay gives the model the same samples (specification
+    9.4). The correlator takes 2,915 logic cells out of context against
+    2,500, a listed miss, because the start's span selects three more words
+    per carrier bit by bit. The tracker unit testbench's budget sweep keeps
+    k_rate at the model's reset value, so the update bound of 790 cycles
+    with the rate step at its worst fields is not measured (worst seen 778).
+    No unit testbench checks the rotator's rate arithmetic, which only the
+    top level holds to the model. The model tests of DRR-11, DRR-13, DP-2
+    and DP-4 are not written (design review, section 6). A start from the
+    records more than 162.9 days after the last write of CAR_DELAY is not
+    covered, because CAR_DELAY_AGE saturates there (specification 10.6).
+19. After an index-bus loss of 7.25 to 7.58 hours that ends at the worst
+    phase of a 5-degree orbit, with the position-rate noise beyond two
+    standard deviations, the record renumbering can be a multiple of 256
+    symbols off while the outward search still reaches less than 129
+    symbols, so the carrier stays in acquire mode until the host acts
+    (specification 18.6). The figures come from the linear loop model of
+    `model/analysis`, not from a run of the model.
+20. The Doppler-rate estimate nu is updated from the first window after the
+    frequency-locked part, while the phase and the gains are still pulled
+    in, so every entry into converge mode (the start, each re-entry after a
+    fault, each timeout) kicks nu by several to tens of Hz/s, which decays
+    with about the time constant of nu. In run-rate-30db at k_rate 11 the
+    mean rate error over the last 30 s of 100 s was up to 2.58 Hz/s, against
+    0.048 Hz/s rms by specification 18.3, which leaves the kick out
+    (`runs/model-rate-doppler` section 3). The reset k_rate of 12 halves the
+    kick and doubles its decay time, and has not been run. A fault within a few minutes
+    of an entry therefore extrapolates the frequency with that error, up to
+    the 5 kHz limit. A scaled 45-minute index-bus loss 2 s after the start
+    (Ka, one carrier, not kept) went into the loss with nu at -32 Hz/s; it
+    reacquired only because the frequency was already near the limit.
+21. The frequency-locked part of release 1.0 can run the frequency to the
+    alias at half the symbol rate when the echo starts near the 5 kHz limit.
+    Carrier 3 of run-rate-30db (Ka, +4,991 Hz) did so, and reached cancel
+    mode only after the converge timeout, at 2.58 s against 0.64 to 0.69 s
+    for the others (`runs/model-rate-delay` section 3).
+22. Specification 18.2 gives 3.73 degrees as the largest Ka inclination with
+    no oscillator offset, where the orbit's Doppler is 5,004 Hz by the
+    channel of 18.1. The exact limit is 3.727 degrees, and the model's cases
+    use 3.72 degrees (4,991 Hz).
+23. The configuration set of eleven words reaches cfg_update 28 proc
+    cycles after its write in host-test, against the 25 of interface
+    specification 6.2 (24 at release 1.0 with nine words and at recrtl with
+    ten). Specification 18.7 leaves the transfer times of the longer sets to
+    be confirmed, and the interface figure has not been restated. The carrier
+    alone misses 107 MHz on two of four seeds, on paths of release 1.0 (the
+    residual feed's FIFO read), and its worst seed is 8 MHz below release
+    1.0's, which misses one seed too (`runs/doppler-rate-rtl` section 3).
+    A CAR_LOOP, CAR_SEQUENCE or CAR_THRESH write in a running carrier took
+    effect in the tracker one window earlier than in the model in release
+    1.0. The carrier now gives the tracker the fields in force at each
+    window's end, and only rate-s6, through CAR_RATE, writes a tracker field
+    in a running carrier.
 
 ## Layout
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the design, one folder per unit |
-| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests |
+| `model/` | Bit-exact C++17 model, channel generator, vector writer and model tests, and in `model/analysis` the programs behind the tables of specification section 18 |
 | `tb/` | Testbenches and the behavioural models of the ECP5 primitives, the SDRAM, the ASIC index bus, the SPI host and the LVDS ends |
 | `tests/cases/` | Scenario files written by the project |
 | `flow/` | Pin table, constraints and flow scripts |
