@@ -11,12 +11,14 @@ UNIT_TB_MODEL_HDR := $(wildcard model/include/gy/*.h)
 
 .PHONY: unit-tb unit-tb-long unit-tb-break unit-tb-fft unit-tb-fft-long unit-tb-fft-break \
         unit-tb-sdram unit-tb-sdram-break unit-tb-sdram-window unit-tb-tracker unit-tb-tracker-corner unit-tb-tracker-budget \
-        unit-tb-tracker-break
+        unit-tb-tracker-rate unit-tb-tracker-break
 
-TEST_TARGETS += unit-tb-fft unit-tb-sdram unit-tb-tracker unit-tb-tracker-corner unit-tb-tracker-budget
+TEST_TARGETS += unit-tb-fft unit-tb-sdram unit-tb-tracker unit-tb-tracker-corner unit-tb-tracker-budget \
+                unit-tb-tracker-rate
 FULL_TARGETS += unit-tb-long unit-tb-break unit-tb-sdram-window
 
-unit-tb: unit-tb-fft unit-tb-sdram unit-tb-tracker unit-tb-tracker-corner unit-tb-tracker-budget
+unit-tb: unit-tb-fft unit-tb-sdram unit-tb-tracker unit-tb-tracker-corner unit-tb-tracker-budget \
+         unit-tb-tracker-rate
 unit-tb-long: unit-tb-fft-long
 unit-tb-break: unit-tb-fft-break unit-tb-sdram-break unit-tb-tracker-break
 
@@ -90,8 +92,9 @@ UNIT_TB_TRACK_RTL        := $(sort $(wildcard rtl/track/*.sv))
 UNIT_TB_TRACK_BIN        := $(UNIT_TB_BUILD)/tracker/Vgy_track
 UNIT_TB_TRACK_CORNER_BIN := $(UNIT_TB_BUILD)/tracker_corner/Vgy_track
 UNIT_TB_TRACK_BUDGET_BIN := $(UNIT_TB_BUILD)/tracker_budget/Vgy_track
+UNIT_TB_TRACK_RATE_BIN   := $(UNIT_TB_BUILD)/tracker_rate/Vgy_track
 
-$(UNIT_TB_TRACK_BIN) $(UNIT_TB_TRACK_CORNER_BIN) $(UNIT_TB_TRACK_BUDGET_BIN): $(UNIT_TB_TRACK_RTL) \
+$(UNIT_TB_TRACK_BIN) $(UNIT_TB_TRACK_CORNER_BIN) $(UNIT_TB_TRACK_BUDGET_BIN) $(UNIT_TB_TRACK_RATE_BIN): $(UNIT_TB_TRACK_RTL) \
         tb/unit/tracker/tb_tracker.cpp model/src/units.cpp $(UNIT_TB_MODEL_HDR)
 	@mkdir -p $(@D)
 	$(UNIT_TB_VERILATOR) --Mdir $(@D) --top-module gy_track -CFLAGS "$(UNIT_TB_CFLAGS)" $(UNIT_TB_TRACK_RTL) \
@@ -107,10 +110,14 @@ unit-tb-tracker-corner: $(UNIT_TB_TRACK_CORNER_BIN)
 unit-tb-tracker-budget: $(UNIT_TB_TRACK_BUDGET_BIN)
 	timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BUDGET_BIN) --budget +verilator+rand+reset+2 +verilator+seed+9
 
+unit-tb-tracker-rate: $(UNIT_TB_TRACK_RATE_BIN)
+	timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_RATE_BIN) --rate +verilator+rand+reset+2 +verilator+seed+9
+
 unit-tb-tracker-break: $(UNIT_TB_TRACK_BIN)
 	@{ timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BIN) --break; \
 	   timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BIN) --break --corner; \
-	   timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BIN) --break --budget; } > $(UNIT_TB_BUILD)/tracker/break.log 2>&1; \
+	   timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BIN) --break --budget; \
+	   timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_TRACK_BIN) --break --rate; } > $(UNIT_TB_BUILD)/tracker/break.log 2>&1; \
 	ok=$$(grep -c '^ok ' $(UNIT_TB_BUILD)/tracker/break.log); bad=$$(grep -c '^FAIL ' $(UNIT_TB_BUILD)/tracker/break.log); \
 	if [ $$ok -eq 0 ] && [ $$bad -gt 0 ]; then echo "ok    tracker --break: $$bad of $$bad checks fail"; echo "1 passed, 0 failed"; \
 	else echo "FAIL  tracker --break: $$ok checks still pass"; grep '^ok ' $(UNIT_TB_BUILD)/tracker/break.log; echo "0 passed, 1 failed"; exit 1; fi

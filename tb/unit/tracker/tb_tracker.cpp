@@ -30,6 +30,8 @@ constexpr double kPi = 3.14159265358979323846;
 constexpr int kBudget = 1000;  // cycles from the last pilot to the update
 constexpr int kUpdateLimit = 851;  // the loop still closes two symbols ahead at w = 128
 constexpr int kPilotPause = 900;   // cycles before and after the last pilot of a window
+constexpr int kRateBound = 790;    // the specification's bound with the rate step
+constexpr int kSteadyBound = 755;  // and without it, release 1.0's
 
 bool broken = false;
 int passed = 0;
@@ -53,6 +55,7 @@ std::mt19937_64 rng(4242);
 constexpr uint32_t kLoop = 0xA942F873;
 constexpr uint32_t kSequence = (8u << 16) | 4u;  // n_gear 8, n_fll 4
 constexpr uint32_t kThresh = 0x2000080A;
+constexpr uint32_t kRate = 0x000000C1;  // rate_on, k_rate 12
 // The initial gain is the channel itself, so that the estimate can pass its
 // entry threshold within a short run.
 constexpr int32_t kChannelRe = 6518, kChannelIm = 8214;  // 0.64 at 0.9 rad, 1.0 = 2^14
@@ -64,7 +67,7 @@ struct Setup {
     uint32_t sequence = kSequence;
     uint32_t thresh = kThresh;
     uint32_t gain_init = kGainInit;
-    uint32_t rate = gy::kCarRateReset;
+    uint32_t rate = kRate;
 };
 
 uint32_t loop_with_steps(int m_conv, int m_track) {
@@ -372,11 +375,14 @@ public:
 
     // last window, for callers that look at each update
     std::function<void(int64_t)> observer;
+    std::function<void(int64_t)> before_window;
     int last_cycles = 0;
     bool last_valid = false;
     gy::TrackPhase last_phase = gy::TrackPhase::kFll;
     int last_mode = 0;
     gy::C64 last_q_phi, last_q_tau;
+    int32_t last_eps_phi = 0;
+    int64_t last_model_dnu = 0;
 
     // Build j, then check its spectrum
     void build(int64_t j, Tally& tally) {
@@ -424,6 +430,8 @@ public:
 
     // Window j, then check its update
     int window(int64_t j, const Stimulus& stimulus, Tally& fll, Tally& conv, Tally& track) {
+        if (before_window)
+            before_window(j);
         const bool valid = bench.records[j].ok;
         const Window stimulus_window = stimulus(j, bench.records[j], expect.built_z[j]);
         const int32_t A = stimulus_window.A;
@@ -555,6 +563,8 @@ public:
         last_mode = mode_now;
         last_q_phi = valid ? out.Q_phi : gy::C64{};
         last_q_tau = valid ? out.Q_tau : gy::C64{};
+        last_eps_phi = valid ? out.eps_phi : 0;
+        last_model_dnu = valid ? out.dnu : 0;
 
         expect.state = out.next;
         if (valid)
@@ -940,6 +950,7 @@ int sum_bits(const gy::C64& q) {
 struct Shifts {
     std::string name;
     uint32_t loop, thresh;
+    uint32_t rate = kRate;
 };
 
 uint32_t with_field(uint32_t word, int lsb, int width, uint32_t value) {
@@ -974,6 +985,15 @@ std::vector<Shifts> shift_settings() {
     list.push_back({"all widest, m_track 0", 0xF0FFFFFF, 0x20003F3F});
     list.push_back({"all 0", 0x00000000, 0x20000000});
 
+    // The rate step's shift ki_phi + k_rate is slowest at 28 (f(28) = 10),
+    // and the step is left out with the rate off or held.
+    list.push_back({"all widest, k_rate 13", 0xFFFFFFFF, 0x20003F3F, 0x000000D1});
+    list.push_back({"all widest, k_rate 15", 0xFFFFFFFF, 0x20003F3F, 0x000000F1});
+    list.push_back({"ki_phi 15, k_rate 13", with_field(kLoop, 4, 4, 15), kThresh, 0x000000D1});
+    list.push_back({"all widest, rate off", 0xFFFFFFFF, 0x20003F3F, 0x000000D0});
+    list.push_back({"all widest, rate held", 0xFFFFFFFF, 0x20003F3F, 0x000000D3});
+    list.push_back({"reset, rate off", kLoop, kThresh, 0x000000C0});
+
     // mixed
     list.push_back({"mixed 1", 0x0F0F0F0F, 0x20003F00});
     list.push_back({"mixed 2", 0xF0F0F0F0, 0x2000003F});
@@ -985,6 +1005,253 @@ std::vector<Shifts> shift_settings() {
         list.push_back({"random " + std::to_string(k), loop, thresh});
     }
     return list;
+}
+
+// ---- Doppler-rate step --------------------------------------------------------------------
+// dnu = sat24(rnd(eps_phi 14564, ki_phi + k_rate)), written out here from
+// the specification rather than taken from the model
+int64_t rate_step(int32_t eps_phi, int ki_phi, int k_rate) {
+    const int64_t product = int64_t(eps_phi) * 14564;
+    const int s = ki_phi + k_rate;
+    const int64_t rounded = s == 0 ? product : (product + (int64_t(1) << (s - 1))) >> s;
+    return std::clamp<int64_t>(rounded, -(int64_t(1) << 23), (int64_t(1) << 23) - 1);
+}
+
+int32_t phase_distance(int32_t a, int32_t b) { return int32_t(std::llabs(gy::wrap_signed(int64_t(a) - b, 24))); }
+
+constexpr int32_t kHalfTurn = 1 << 23;
+constexpr int32_t kAimRadius = 110000;  // |V|, so that Q_phi stays within 20 bits
+constexpr int32_t kAimGain = 2048;      // one count of S moves Q_phi by about one
+
+// Pilot bins whose eps_phi, from the model's discriminators, lands on the
+// target. Each walk starts from V near the target angle to each gain and
+// moves one pilot's E by one count at a time, keeping every move that does
+// not take eps_phi further away. The CORDIC's steps leave local minima, so
+// the walk starts again from a nearby angle until it lands.
+std::array<C32, gy::kPilots> aim_phase(const std::array<C32, gy::kPilots>& gains, const gy::TrackerState& state,
+                                       const gy::LoopParams& loop, int32_t target, std::mt19937_64& draw) {
+    gy::TrackerInput in;
+    in.G = gains;
+    in.index.fill(0xF0);
+    in.phase = gy::TrackPhase::kTrack;
+    const auto miss = [&] { return phase_distance(gy::tracker_update(state, in, loop).eps_phi, target); };
+    std::uniform_int_distribution<int> pilot(0, gy::kPilots - 1), step(-1, 1), jitter(-400, 400);
+    std::array<C32, gy::kPilots> best_bins{};
+    int32_t best = kHalfTurn;
+    for (int attempt = 0; attempt < 150 && best != 0; ++attempt) {
+        const double angle = 2.0 * kPi * (target + (attempt ? jitter(draw) : 0)) / 16777216.0;
+        for (int p = 0; p < gy::kPilots; ++p) {
+            const std::complex<double> g(gains[p].re, gains[p].im);
+            const std::complex<double> v = std::polar(double(kAimRadius), std::arg(g) + angle);
+            const std::complex<double> s = (v - g) / 8.0;
+            int64_t s_re = std::lround(s.real()), s_im = std::lround(s.imag());
+            s_im += (s_re + s_im) & 1;
+            in.R[p] = C32{int32_t((s_re + s_im) / 2), int32_t((s_im - s_re) / 2)};
+        }
+        int32_t here = miss();
+        for (int k = 0; k < 1500 && here != 0; ++k) {
+            const int p = pilot(draw);
+            const C32 before = in.R[p];
+            in.R[p].re += step(draw);
+            in.R[p].im += step(draw);
+            const int32_t now = miss();
+            if (now <= here)
+                here = now;
+            else
+                in.R[p] = before;
+        }
+        if (here < best) {
+            best = here;
+            best_bins = in.R;
+        }
+    }
+    return best_bins;
+}
+
+// eps_phi takes only the values that the CORDIC's 16 fixed steps give. The
+// values seen over 2^20 angles on the radius of the aimed Q_phi are the
+// targets.
+const std::vector<int32_t>& phase_values() {
+    static const std::vector<int32_t> values = [] {
+        std::vector<int32_t> seen;
+        const double radius = double(kAimRadius) * kAimGain / 16384.0 * gy::kPilots;
+        for (int k = 0; k < (1 << 20); ++k) {
+            const double angle = 2.0 * kPi * (k + 0.5) / double(1 << 20);
+            seen.push_back(gy::cordic_angle(std::llround(radius * std::cos(angle)), std::llround(radius * std::sin(angle))));
+        }
+        std::sort(seen.begin(), seen.end());
+        seen.erase(std::unique(seen.begin(), seen.end()), seen.end());
+        return seen;
+    }();
+    return values;
+}
+
+int trailing_zeros(int32_t x) {
+    int n = 0;
+    while (x != 0 && !(x & 1))
+        x >>= 1, ++n;
+    return n;
+}
+
+// A value of eps_phi with eps_phi 14564 exactly half way at shift s (the
+// product has two trailing zeros, so eps_phi has s - 3), on one side, or
+// any value where the CORDIC gives none
+int32_t half_value(int s, bool positive, std::mt19937_64& draw) {
+    std::vector<int32_t> found;
+    if (s >= 3)
+        for (int32_t v : phase_values())
+            if ((v > 0) == positive && v != 0 && trailing_zeros(v) == s - 3)
+                found.push_back(v);
+    return found.empty() ? phase_values()[draw() % phase_values().size()] : found[draw() % found.size()];
+}
+
+// Each run holds one ki_phi. After two frequency-locked windows k_rate
+// steps from 0 to 15, with eps_phi at both ends of the values the CORDIC
+// gives, at the two values nearest zero, at an exact half of the rounding
+// on either side and at random. The run ends with rate_on clear, then
+// rate_hold set, then the rate on again.
+void rate_sweep() {
+    constexpr int kTargets = 9;
+    constexpr int kOffWindows = 3;
+    Tally tally;
+    std::mt19937_64 draw(7919);
+    int steps = 0, steps_exact = 0, model_exact = 0, absent = 0, absent_zero = 0;
+    int saturated_high[31] = {}, saturated_low[31] = {}, half_up[31] = {}, half_down[31] = {};
+    int lowest[16][16], highest[16][16], windows[16][16] = {};
+    std::string first_wrong, first_absent;
+
+    for (int ki = 0; ki < 16; ++ki) {
+        for (int k = 0; k < 16; ++k)
+            lowest[ki][k] = kHalfTurn, highest[ki][k] = -kHalfTurn;
+        const int swept = 16 * kTargets;
+        const int symbols = 2 + swept + 3 * kOffWindows;
+        std::vector<PilotPlan> plans(symbols + 2, every_pilot(kQuiet));
+        Setup setup;
+        setup.gain_init = gain_word(kAimGain, 0);
+        setup.loop = with_field(loop_with_steps(15, 15), 4, 4, uint32_t(ki));
+        setup.sequence = sequence_of(2, 4);
+        setup.rate = kRate & ~0xF0u;
+        Run run(setup, planned_records(plans), "ki_phi " + std::to_string(ki) + ", ");
+
+        // k_rate, rate_on and rate_hold change between windows, as a register
+        // write does at a boundary
+        std::vector<int32_t> targets(symbols, 0);
+        run.before_window = [&](int64_t j) {
+            const int n = int(j) - 2;
+            int k_rate = 0;
+            bool on = true, hold = false;
+            const std::vector<int32_t>& values = phase_values();
+            const auto zero = std::lower_bound(values.begin(), values.end(), 0);
+            int32_t target = values[draw() % values.size()];
+            if (n >= 0 && n < swept) {
+                k_rate = n / kTargets;
+                switch (n % kTargets) {
+                case 0: target = values.front(); break;
+                case 1: target = values.back(); break;
+                case 2: target = *(zero - 1); break;
+                case 3: target = *zero == 0 ? *(zero + 1) : *zero; break;
+                case 4: target = *zero == 0 ? 0 : target; break;
+                case 5: target = half_value(ki + k_rate, true, draw); break;
+                case 6: target = half_value(ki + k_rate, false, draw); break;
+                default: break;
+                }
+            } else if (n >= swept) {
+                k_rate = 15 - ki;
+                on = n - swept >= kOffWindows;
+                hold = n - swept >= kOffWindows && n - swept < 2 * kOffWindows;
+            }
+            run.bench.top()->cfg_k_rate = k_rate;
+            run.bench.top()->cfg_rate_on = on;
+            run.bench.top()->cfg_rate_hold = hold;
+            run.expect.loop.k_rate = k_rate;
+            run.expect.loop.rate_on = on;
+            run.expect.loop.rate_hold = hold;
+            targets[size_t(j)] = target;
+        };
+        const Stimulus stimulus = [&](int64_t j, const Record&, const gy::Spectrum&) {
+            Window w;
+            const auto bins = aim_phase(run.expect.built_gains[j], run.expect.state, run.expect.loop,
+                                        targets[size_t(j)], draw);
+            for (int p = 0; p < gy::kPilots; ++p)
+                w.bins[gy::bin_slot(gy::pilot_bin(p))] = bins[p];
+            return w;
+        };
+        run.observer = [&](int64_t j) {
+            const gy::LoopParams& loop = run.expect.loop;
+            const int64_t got = run.bench.upd_dnu;
+            if (run.last_phase == gy::TrackPhase::kFll || !loop.rate_on || loop.rate_hold) {
+                ++absent;
+                absent_zero += got == (broken ? 1 : 0);
+                if (got != 0 && first_absent.empty())
+                    first_absent = "ki_phi " + std::to_string(ki) + " window " + std::to_string(j) + ": dnu " +
+                                   std::to_string(got);
+                return;
+            }
+            const int32_t eps = run.last_eps_phi;
+            const int s = ki + loop.k_rate;
+            const int64_t want = rate_step(eps, ki, loop.k_rate) + (broken ? 1 : 0);
+            ++steps;
+            steps_exact += got == want;
+            model_exact += run.last_model_dnu == rate_step(eps, ki, loop.k_rate);
+            if (got != want && first_wrong.empty()) {
+                char text[160];
+                std::snprintf(text, sizeof text, "ki_phi %d k_rate %d window %lld: eps_phi %d, dnu %lld against %lld",
+                              ki, loop.k_rate, (long long)j, eps, (long long)got, (long long)want);
+                first_wrong = text;
+            }
+            const int64_t product = int64_t(eps) * 14564;
+            saturated_high[s] += product >= ((int64_t(1) << 23) << s);
+            saturated_low[s] += product < -((int64_t(1) << 23) << s);
+            if (s >= 1 && (product & ((int64_t(1) << s) - 1)) == (int64_t(1) << (s - 1))) {
+                half_up[s] += eps > 0;
+                half_down[s] += eps < 0;
+            }
+            lowest[ki][loop.k_rate] = std::min(lowest[ki][loop.k_rate], eps);
+            highest[ki][loop.k_rate] = std::max(highest[ki][loop.k_rate], eps);
+            ++windows[ki][loop.k_rate];
+        };
+        run.play(symbols, stimulus, tally);
+        simulated += run.bench.cycle();
+    }
+
+    report("rate sweep", tally);
+    check(steps > 0 && steps_exact == steps && model_exact == steps,
+          "rate sweep dnu: %d of %d rate steps equal to sat24(rnd(eps_phi 14564, ki_phi + k_rate)), model %d of %d%s%s",
+          steps_exact, steps, model_exact, steps, first_wrong.empty() ? "" : ", first ", first_wrong.c_str());
+    check(absent > 0 && absent_zero == absent,
+          "rate sweep absent step: dnu zero in %d of %d frequency-locked, rate_on clear and rate_hold windows%s%s",
+          absent_zero, absent, first_absent.empty() ? "" : ", first ", first_absent.c_str());
+
+    // reach: both ends of eps_phi for every field pair, saturation where the
+    // sum of the shifts allows it, and an exact half on both sides
+    const std::vector<int32_t>& values = phase_values();
+    int32_t worst_low = values.front(), worst_high = values.back();
+    int pairs = 0;
+    for (int ki = 0; ki < 16; ++ki)
+        for (int k = 0; k < 16; ++k) {
+            pairs += windows[ki][k] >= kTargets;
+            worst_low = std::max(worst_low, lowest[ki][k]);
+            worst_high = std::min(worst_high, highest[ki][k]);
+        }
+    std::string missing;
+    int halves = 0;
+    for (int s = 0; s <= 30; ++s) {
+        const bool can_saturate = (int64_t(kHalfTurn) * 14564 >> s) >= kHalfTurn;
+        if (can_saturate && (!saturated_high[s] || !saturated_low[s]))
+            missing += " saturation at " + std::to_string(s);
+        const int32_t up = half_value(s, true, draw), down = half_value(s, false, draw);
+        if (s >= 3 && up > 0 && trailing_zeros(up) == s - 3 && !half_up[s])
+            missing += " half above zero at " + std::to_string(s);
+        if (s >= 3 && down < 0 && trailing_zeros(down) == s - 3 && !half_down[s])
+            missing += " half below zero at " + std::to_string(s);
+        if (half_up[s] && half_down[s])
+            halves = s;
+    }
+    check(pairs == 256 && worst_low == values.front() && worst_high == values.back() && missing.empty() && !broken,
+          "rate sweep reach: %d of 256 (ki_phi, k_rate) pairs, each with eps_phi at %d and %d (%zu values of the "
+          "CORDIC), saturation on both sides at every ki_phi + k_rate up to 13, exact halves on both sides at every "
+          "sum with such a value (3 to %d)%s%s",
+          pairs, worst_low, worst_high, values.size(), halves, missing.empty() ? "" : ", missing", missing.c_str());
 }
 
 struct BudgetCase {
@@ -1080,11 +1347,12 @@ void budget() {
             Setup setup;
             setup.loop = shifts.loop;
             setup.thresh = shifts.thresh;
+            setup.rate = shifts.rate;
             setup.sequence = c.sequence;
             setup.gain_init = gain_word(c.gain_re, c.gain_im);
             char text[160];
-            std::snprintf(text, sizeof text, "CAR_LOOP 0x%08X CAR_THRESH 0x%08X (%s), %s", shifts.loop, shifts.thresh,
-                          shifts.name.c_str(), c.name);
+            std::snprintf(text, sizeof text, "CAR_LOOP 0x%08X CAR_THRESH 0x%08X CAR_RATE 0x%08X (%s), %s", shifts.loop,
+                          shifts.thresh, shifts.rate, shifts.name.c_str(), c.name);
             const std::string context = text;
             Run run(setup, std::move(records), context + ", ");
 
@@ -1133,6 +1401,21 @@ void budget() {
           "budget update time: %d of %d updates within %d cycles of the last pilot, worst %d cycles at %s", measured - over,
           measured, kUpdateLimit, worst, worst_context.c_str());
 
+    // The bounds of specification 7.8, with the rate step and without it
+    int worst_on = 0, worst_off = 0;
+    std::string name_on, name_off;
+    for (size_t k = 0; k < settings.size(); ++k) {
+        const bool step = (settings[k].rate & 1) && !(settings[k].rate & 2);
+        int& bound_worst = step ? worst_on : worst_off;
+        if (times[k].worst_all > bound_worst) {
+            bound_worst = times[k].worst_all;
+            (step ? name_on : name_off) = settings[k].name;
+        }
+    }
+    check(worst_on > 0 && worst_off > 0 && worst_on <= (broken ? 10 : kRateBound) && worst_off <= kSteadyBound,
+          "budget bound: worst %d cycles with the rate step (%s) against %d, %d without it (%s) against %d", worst_on,
+          name_on.c_str(), kRateBound, worst_off, name_off.c_str(), kSteadyBound);
+
     std::string missing;
     for (size_t k = 0; k < settings.size(); ++k) {
         const SettingTime& time = times[k];
@@ -1155,13 +1438,13 @@ void budget() {
           "and at most %d-bit pilot sums, and the gear change; %d entries to cancel%s%s",
           settings.size(), kWidestSum, kNarrowSum, entries, missing.empty() ? "" : ", missing", missing.c_str());
 
-    std::printf("     %-22s %-10s  %-10s  %6s %8s %6s %6s %6s %6s\n", "setting", "CAR_LOOP", "CAR_THRESH", "locked",
-                "converge", "track", "cancel", "worst", "added");
+    std::printf("     %-22s %-10s  %-10s  %-10s  %6s %8s %6s %6s %6s %6s\n", "setting", "CAR_LOOP", "CAR_THRESH",
+                "CAR_RATE", "locked", "converge", "track", "cancel", "worst", "added");
     for (size_t k = 0; k < settings.size(); ++k) {
         const SettingTime& time = times[k];
-        std::printf("     %-22s 0x%08X  0x%08X  %6d %8d %6d %6d %6d %+6d\n", settings[k].name.c_str(), settings[k].loop,
-                    settings[k].thresh, time.worst[0], time.worst[1], time.worst[2], time.worst[3], time.worst_all,
-                    time.worst_all - times[0].worst_all);
+        std::printf("     %-22s 0x%08X  0x%08X  0x%08X  %6d %8d %6d %6d %6d %+6d\n", settings[k].name.c_str(),
+                    settings[k].loop, settings[k].thresh, settings[k].rate, time.worst[0], time.worst[1], time.worst[2],
+                    time.worst[3], time.worst_all, time.worst_all - times[0].worst_all);
     }
 
     size_t widest = 0;
@@ -1181,7 +1464,7 @@ void budget() {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    bool corner = false, budget_sweep = false;
+    bool corner = false, budget_sweep = false, rate = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--break"))
             broken = true;
@@ -1189,12 +1472,16 @@ int main(int argc, char** argv) {
             corner = true;
         if (!std::strcmp(argv[i], "--budget"))
             budget_sweep = true;
+        if (!std::strcmp(argv[i], "--rate"))
+            rate = true;
     }
 
     if (corner) {
         overflow_corner();
     } else if (budget_sweep) {
         budget();
+    } else if (rate) {
+        rate_sweep();
     } else {
         nominal();
         negative_gains();
