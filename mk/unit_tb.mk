@@ -121,3 +121,59 @@ unit-tb-tracker-break: $(UNIT_TB_TRACK_BIN)
 	ok=$$(grep -c '^ok ' $(UNIT_TB_BUILD)/tracker/break.log); bad=$$(grep -c '^FAIL ' $(UNIT_TB_BUILD)/tracker/break.log); \
 	if [ $$ok -eq 0 ] && [ $$bad -gt 0 ]; then echo "ok    tracker --break: $$bad of $$bad checks fail"; echo "1 passed, 0 failed"; \
 	else echo "FAIL  tracker --break: $$ok checks still pass"; grep '^ok ' $(UNIT_TB_BUILD)/tracker/break.log; echo "0 passed, 1 failed"; exit 1; fi
+
+# ---- rotator frequency and Doppler rate ----------------------------------------------
+UNIT_TB_POS_RTL := rtl/replica/replica_position.sv
+UNIT_TB_POS_BIN := $(UNIT_TB_BUILD)/position/Vreplica_position
+
+.PHONY: unit-tb-position unit-tb-position-break
+TEST_TARGETS += unit-tb-position
+unit-tb: unit-tb-position
+unit-tb-break: unit-tb-position-break
+
+$(UNIT_TB_POS_BIN): $(UNIT_TB_POS_RTL) tb/unit/position/tb_position.cpp
+	@mkdir -p $(@D)
+	$(UNIT_TB_VERILATOR) --Mdir $(@D) --top-module replica_position -CFLAGS "$(UNIT_TB_CFLAGS)" $(UNIT_TB_POS_RTL) \
+	    $(CURDIR)/tb/unit/position/tb_position.cpp > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; echo "0 passed, 1 failed"; exit 1; }
+
+unit-tb-position: $(UNIT_TB_POS_BIN)
+	timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_POS_BIN) +verilator+rand+reset+2 +verilator+seed+11
+
+# The reference is run with one wrong rule of specification 7.9 at a time,
+# and the bench must fail each against the RTL.
+UNIT_TB_POS_BREAKS := clamp-sign step-order rate-first rate-on-after fraction-at-fault whole-nco rate-init-write
+
+unit-tb-position-break: $(UNIT_TB_POS_BIN)
+	@passed=0; failed=0; for name in $(UNIT_TB_POS_BREAKS); do \
+	    log=$(UNIT_TB_BUILD)/position/break-$$name.log; \
+	    timeout $(UNIT_TB_TIMEOUT) $(UNIT_TB_POS_BIN) --break=$$name > $$log 2>&1; \
+	    bad=$$(grep -c '^FAIL' $$log); closing=$$(grep -cE '^[0-9]+ passed, [0-9]+ failed$$' $$log); \
+	    if [ $$closing -eq 1 ] && [ $$bad -gt 0 ]; then passed=$$((passed + 1)); \
+	        echo "PASS  $$name: $$bad checks fail, first: $$(grep -m1 '^FAIL' $$log | cut -c6-140)"; \
+	    else failed=$$((failed + 1)); echo "FAIL  $$name: $$bad checks fail, $$closing closing lines"; fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Copies of the rotator with one wrong rule each, listed with their sed
+# edits in tb/unit/position/faults.txt. The bench must fail every copy.
+.PHONY: unit-tb-position-faults
+FULL_TARGETS += unit-tb-position-faults
+
+unit-tb-position-faults: $(UNIT_TB_POS_RTL) tb/unit/position/tb_position.cpp tb/unit/position/faults.txt
+	@passed=0; failed=0; \
+	while IFS='	' read -r name edit; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    dir=$(UNIT_TB_BUILD)/position_faults/$$name; mkdir -p $$dir; \
+	    sed -e "$$edit" $(UNIT_TB_POS_RTL) > $$dir/replica_position.sv; \
+	    if cmp -s $(UNIT_TB_POS_RTL) $$dir/replica_position.sv; then \
+	        failed=$$((failed + 1)); echo "FAIL  $$name: the copy is unchanged"; continue; fi; \
+	    $(UNIT_TB_VERILATOR) --Mdir $$dir/obj --top-module replica_position -CFLAGS "$(UNIT_TB_CFLAGS)" \
+	        $$dir/replica_position.sv $(CURDIR)/tb/unit/position/tb_position.cpp > $$dir/build.log 2>&1 \
+	        || { failed=$$((failed + 1)); echo "FAIL  $$name: the copy does not build"; continue; }; \
+	    timeout $(UNIT_TB_TIMEOUT) $$dir/obj/Vreplica_position > $$dir/run.log 2>&1; \
+	    bad=$$(grep -c '^FAIL' $$dir/run.log); closing=$$(grep -cE '^[0-9]+ passed, [0-9]+ failed$$' $$dir/run.log); \
+	    if [ $$closing -eq 1 ] && [ $$bad -gt 0 ]; then passed=$$((passed + 1)); \
+	        echo "PASS  $$name: $$bad checks fail, first: $$(grep -m1 '^FAIL' $$dir/run.log | cut -c6-140)"; \
+	    else failed=$$((failed + 1)); echo "FAIL  $$name: $$bad checks fail, $$closing closing lines"; fi; \
+	done < tb/unit/position/faults.txt; \
+	echo "$$passed passed, $$failed failed"; [ $$passed -gt 0 ] && [ $$failed -eq 0 ]
