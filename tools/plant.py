@@ -15,15 +15,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
 COPIES = os.path.join(ROOT, "build", "planted")
 
-# Files a fault may be drawn in, with the check that must catch it. A name
-# with #PREFIX draws only among the lines of the file that begin with PREFIX.
+# Files a fault may be drawn in, with the checks that must catch it (make
+# targets, the fault caught when any of them fails). A name with #PREFIX
+# draws only among the lines of the file that begin with PREFIX.
 TARGETS = {
     "flow/constraints/gy_top.lpf": "pins-check",
     "flow/constraints/gy_top.lpf#FREQUENCY": "clock-check",
     "rtl/fft/fft_butterfly.sv": "unit-tb-fft",
     "rtl/host/gy_host_regs.sv": "host-test",
     "rtl/mem/gy_idx_capture.sv": "mem-test",
-    "rtl/track/gy_track.sv": "unit-tb-tracker",
+    "rtl/replica/replica_position.sv": "unit-tb-position",
+    "rtl/track/gy_track.sv": "unit-tb-tracker unit-tb-tracker-rate",
+    "rtl/track/gy_track_alu.sv": "unit-tb-tracker unit-tb-tracker-rate",
 }
 
 # ---- fault operators ---------------------------------------------------------
@@ -126,6 +129,21 @@ def candidates(path):
     return found
 
 
+# Line indices of the file that changed since a commit, for a draw among
+# the lines of one change
+def changed_lines(path, since):
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", file_of(path)], cwd=ROOT, stdout=subprocess.PIPE,
+                          check=True).stdout.decode()
+    numbers = set()
+    for line in diff.split("\n"):
+        match = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+        if match:
+            start = int(match.group(1))
+            count = 1 if match.group(2) is None else int(match.group(2))
+            numbers.update(range(start - 1, start - 1 + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     taken = {(file_of(row["file"]), row["anchor"]) for row in rows}
@@ -137,7 +155,15 @@ def draw(args):
         for _ in range(args.count):
             path = rng.choice(sorted(TARGETS)) if not args.file else args.file
             lines = open(os.path.join(ROOT, file_of(path))).read().split("\n")
-            choices = [c for c in candidates(path) if (file_of(path), lines[c[0]].strip()) not in taken]
+            # A run finds the line by its text, so a line whose text repeats
+            # in the file is never drawn.
+            stripped = [line.strip() for line in lines]
+            changed = changed_lines(path, args.since) if args.since else None
+            choices = [c for c in candidates(path) if (file_of(path), stripped[c[0]]) not in taken
+                       and stripped.count(stripped[c[0]]) == 1 and (changed is None or c[0] in changed)]
+            if not choices:
+                print("plant: no line left to draw in {}".format(path))
+                return 1
             number, name = rng.choice(choices)
             anchor = lines[number].strip()
             taken.add((file_of(path), anchor))
@@ -198,7 +224,7 @@ def run(args):
         lines[number] = faulty
         open(path, "w").write("\n".join(lines))
         check = TARGETS[row["file"]]
-        result = subprocess.run(["make", "--no-print-directory", check, "BUILD=" + os.path.join(dest, "build")],
+        result = subprocess.run(["make", "--no-print-directory"] + check.split() + ["BUILD=" + os.path.join(dest, "build")],
                                 cwd=dest, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 timeout=args.timeout)
         log = os.path.join(dest, "check.log")
@@ -219,6 +245,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--file", choices=sorted(TARGETS))
+    drawing.add_argument("--since", help="draw only among the lines changed since this commit")
     running = sub.add_parser("run")
     running.add_argument("--only", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
