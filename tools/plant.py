@@ -196,6 +196,22 @@ def copy_tree(dest):
             shutil.copy2(source, target)
 
 
+# The fault of one row in a fresh copy of the tree. Returns the line index,
+# or None when the line or the operator no longer applies.
+def plant(row, dest):
+    copy_tree(dest)
+    path = os.path.join(dest, file_of(row["file"]))
+    lines = open(path).read().split("\n")
+    number = locate(lines, row["anchor"])
+    faulty = OPERATORS[row["operator"]](lines[number]) if number is not None else None
+    if faulty is None or faulty == lines[number]:
+        print("{} FAIL: line no longer found or operator no longer applies: {}".format(row["id"], row["anchor"]))
+        return None
+    lines[number] = faulty
+    open(path, "w").write("\n".join(lines))
+    return number
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] == "live"]
     if len(rows) < 3:
@@ -211,18 +227,10 @@ def run(args):
         if args.only and row["id"] not in args.only:
             continue
         dest = os.path.join(COPIES, row["id"])
-        copy_tree(dest)
-        path = os.path.join(dest, file_of(row["file"]))
-        lines = open(path).read().split("\n")
-        number = locate(lines, row["anchor"])
-        faulty = OPERATORS[row["operator"]](lines[number]) if number is not None else None
-        if faulty is None or faulty == lines[number]:
-            print("{} FAIL: line no longer found or operator no longer applies: {}".format(
-                row["id"], row["anchor"]))
+        number = plant(row, dest)
+        if number is None:
             failed += 1
             continue
-        lines[number] = faulty
-        open(path, "w").write("\n".join(lines))
         check = TARGETS[row["file"]]
         result = subprocess.run(["make", "--no-print-directory"] + check.split() + ["BUILD=" + os.path.join(dest, "build")],
                                 cwd=dest, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -238,6 +246,60 @@ def run(args):
     return 1 if failed else 0
 
 
+# ---- equivalence -------------------------------------------------------------
+# The unit around each RTL target, for a proof that a fault leaves it
+# unchanged at its ports
+UNITS = {
+    "rtl/replica/replica_position.sv": ("replica_position", ["rtl/replica/replica_position.sv"]),
+    "rtl/track/gy_track.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
+                                           "rtl/track/gy_track_nco.sv"]),
+    "rtl/track/gy_track_alu.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
+                                               "rtl/track/gy_track_nco.sv"]),
+}
+
+
+def equiv(args):
+    rows = {row["id"]: row for row in read_table()}
+    proven = unproven = 0
+    for name in args.ids:
+        row = rows.get(name)
+        if row is None or row["file"] not in UNITS:
+            print("{} FAIL: no such row, or no unit to prove it in".format(name))
+            unproven += 1
+            continue
+        dest = os.path.join(COPIES, name)
+        if plant(row, dest) is None:
+            unproven += 1
+            continue
+        top, files = UNITS[row["file"]]
+        status = os.path.join(dest, "equiv_status.txt")
+        script = "\n".join([
+            "read_slang -DSYNTHESIS {} --top {}".format(" ".join(os.path.join(ROOT, f) for f in files), top),
+            "rename {} gold".format(top), "design -stash gold",
+            "read_slang -DSYNTHESIS {} --top {}".format(" ".join(os.path.join(dest, f) for f in files), top),
+            "rename {} gate".format(top), "design -stash gate",
+            "design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+            "proc", "memory -nomap", "memory_map", "opt_clean", "async2sync",
+            "equiv_make gold gate equiv", "hierarchy -top equiv",
+            "equiv_simple -seq 2", "equiv_induct -seq 2",
+            "tee -o {} equiv_status".format(status), "equiv_status -assert", ""])
+        open(os.path.join(dest, "equiv.ys"), "w").write(script)
+        # The tables are read by relative paths, which the copy shares.
+        result = subprocess.run(["yosys", "-q", os.path.join(dest, "equiv.ys")], cwd=ROOT, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, timeout=args.timeout)
+        open(os.path.join(dest, "equiv.log"), "wb").write(result.stdout)
+        summary = ""
+        if os.path.exists(status):
+            summary = " ".join(line.strip() for line in open(status) if "cells" in line)
+        ok = result.returncode == 0 and "are proven and 0 are unproven" in summary
+        print("{} {} {}: {} ({})".format(name, row["file"], row["operator"],
+                                         "proven equivalent" if ok else "NOT PROVEN", summary or "no status"))
+        proven += ok
+        unproven += not ok
+    print("{} passed, {} failed".format(proven, unproven))
+    return 1 if unproven else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -249,8 +311,11 @@ def main():
     running = sub.add_parser("run")
     running.add_argument("--only", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
+    proving = sub.add_parser("equiv")
+    proving.add_argument("ids", nargs="+")
+    proving.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    return draw(args) if args.command == "draw" else run(args)
+    return {"draw": draw, "run": run, "equiv": equiv}[args.command](args)
 
 
 if __name__ == "__main__":
