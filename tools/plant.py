@@ -280,7 +280,9 @@ def equiv(args):
             "rename {} gate".format(top), "design -stash gate",
             "design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
             "proc", "memory -nomap", "memory_map", "opt_clean", "async2sync",
-            "equiv_make gold gate equiv", "hierarchy -top equiv",
+            "equiv_make gold gate equiv", "hierarchy -top equiv", "cd equiv"]
+            + ["equiv_add -try {}_gold {}".format(*pair.split("=", 1)) for pair in args.pair]
+            + ["cd ..",
             "equiv_simple -seq 2", "equiv_induct -seq 2",
             "tee -o {} equiv_status".format(status), "equiv_status -assert", ""])
         open(os.path.join(dest, "equiv.ys"), "w").write(script)
@@ -313,6 +315,10 @@ def main():
     running.add_argument("--timeout", type=int, default=900)
     proving = sub.add_parser("equiv")
     proving.add_argument("ids", nargs="+")
+    # A widened register keeps its name in both copies but not its width, so
+    # the proof cannot pair it by itself (NAME=GATE_BITS, for example
+    # rate_add=rate_add_gate[16:0]).
+    proving.add_argument("--pair", action="append", default=[])
     proving.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     return {"draw": draw, "run": run, "equiv": equiv}[args.command](args)
