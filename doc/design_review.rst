@@ -776,7 +776,7 @@ confirmed the channel figures, the delay buffer against the daily swing, the
 position loop's lag, the word widths of rho and the correlator's offsets at
 270 ns/s, and that the cap of a tenth leaves no room for a multiplier or block
 RAM. Its findings are listed below with the specification text that answers
-each one. No model or RTL of the release exists yet, so every test is open.
+each one. A test is open unless its status says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +846,10 @@ each one. No model or RTL of the release exists yet, so every test is open.
        bound is 755 of 851 cycles, 96 spare at w = 128.
      - The rate step takes at most 35 cycles, and the bound becomes 790 with
        61 to spare (specification 7.8).
-     - Open. unit-tb-tracker-budget at w = 128 with the rate step.
+     - unit-tb-tracker-budget at w = 128 with the rate step: at most 780
+       cycles from the last pilot with ki_phi + k_rate at 28 and every other
+       field at its widest, against 790, and 745 with the rate off or held,
+       against 755. Met in the tracker's unit testbench.
    * - DP-7
      - Medium
      - Release 1.0's register range holds unstable loops (kp_phi = 0,

@@ -2332,10 +2332,28 @@ unit-tb-tracker-pilots     (full) Three copies with a wrong pilot table, whose
 unit-tb-tracker-corner     The gain step at S = +2^18, the one value of S
                            that needs its 20th bit
 unit-tb-tracker-budget     The update time against 851 cycles from the last
-                           pilot at 36 settings of CAR_LOOP and CAR_THRESH, every
-                           shift at 0 and at its widest among them, with the
-                           widest, narrow and zero pilot sums in every mode,
-                           bit for bit against the model
+                           pilot at 42 settings of CAR_LOOP, CAR_THRESH and
+                           CAR_RATE, every shift at 0 and at its widest among
+                           them and ki_phi + k_rate at 28, with the widest,
+                           narrow and zero pilot sums in every mode, bit for
+                           bit against the model, and against the bounds of
+                           7.8 with the rate step (790) and without it (755)
+unit-tb-tracker-rate       The rate step dnu of 7.9 against its formula for
+                           every pair of ki_phi and k_rate, at both ends of
+                           the CORDIC's values of eps_phi, next to zero, at an
+                           exact half of the rounding and at random, and no
+                           step in the frequency-locked part or with the rate
+                           off or held
+unit-tb-position           The rotator's nu, f and NCO phase at every sample
+                           against the boundary steps of 7.9: the order of
+                           the steps, the clamp to F_MAX on both signs and
+                           beyond it, the integer part at 32 bits, CAR_RATE
+                           written at a boundary, and the state at a start,
+                           timeout, move, fault, anchor, disable and
+                           processing reset
+unit-tb-position-break     (full) Seven wrong rules of 7.9 in the bench's
+                           reference, and unit-tb-position-faults five RTL
+                           copies with one wrong rule, each failed
 unit-tb-corr               Every result pulse, engine result and grant of the
                            correlator against the model's correlation and the
                            rules of section 9: both ends of the lag range, ties,

@@ -36,6 +36,8 @@ The main targets are listed below.
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
 | `make top-tb-long` | Longer top-level runs on more clock seeds, and an index-bus loss of 302.5 ms that simulates for about 40 minutes (in `make full`) |
 | `make unit-tb-corr` | Correlator unit testbench against the model's correlation and the rules of specification section 9 |
+| `make unit-tb-tracker-rate` | The tracker's Doppler-rate step against its formula for every pair of ki_phi and k_rate (specification 7.9) |
+| `make unit-tb-position` | The rotator's Doppler rate, frequency and NCO phase at every sample against the boundary steps and mode changes of specification 7.9; `unit-tb-position-break` and `unit-tb-position-faults` show it failing on wrong rules |
 | `make corr-ooc` | The correlator placed and routed alone on seeds 1 and 2 |
 | `make synth pack` | Whole-design synthesis and packing for the device |
 | `make ioreg-check` | Every SDRAM and index-bus register in the IOLOGIC of its pad, in the packed netlist |
@@ -86,7 +88,7 @@ release run unless another commit or run is named.
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
-| Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
+| Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 14 of 14 at 30e7288, 98 s), and P4, P8, P9, P13, P17 and P19 equivalent |
 | Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
@@ -246,6 +248,13 @@ check shows it.
     symbols, so the carrier stays in acquire mode until the host acts
     (specification 18.6). The figures come from the linear loop model of
     `model/analysis`, not from a run of the model.
+20. The model's reset value of CAR_RATE is 0x000000B1 (k_rate 11), while
+    interface specification 6.2 and the host RTL reset it to 0x000000C1
+    (k_rate 12). A model run whose case does not write CAR_RATE therefore
+    runs the rate estimate with a time constant of 30.2 s instead of 60.4 s.
+    The top-level replay takes the register words that the design applied,
+    so its comparison is not affected. This was found by reading, and no
+    check fails on it. The unit testbenches set CAR_RATE explicitly.
 
 ## Layout
 
