@@ -2349,8 +2349,8 @@ unit-tb-position           The rotator's nu, f and NCO phase at every sample
                            the steps, the clamp to F_MAX on both signs and
                            beyond it, the integer part at 32 bits, CAR_RATE
                            written at a boundary, and the state at a start,
-                           timeout, move, fault, anchor, disable and
-                           processing reset
+                           watchdog restart, timeout, move, fault, anchor,
+                           disable and processing reset
 unit-tb-position-break     (full) Seven wrong rules of 7.9 in the bench's
                            reference, and unit-tb-position-faults five RTL
                            copies with one wrong rule, each failed

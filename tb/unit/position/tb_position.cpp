@@ -151,6 +151,7 @@ public:
     Config applied, shadow;
     bool write_pending = false;
     bool write_taken = false;  // at the last sample's d2
+    bool restart_pending = false;
 
     // events of the current sample
     bool index_lost = false, fe_lost = false;
@@ -214,21 +215,35 @@ public:
                 top_->desc_valid = 0;
                 top_->upd_valid = 0;
             }
-            bool latch = false;
+            bool latch = false, restart = false, release = false;
             if (slot == 2) {
                 top_->eval();
                 latch = write_pending && (top_->bnd_hit || !top_->running);
+                restart = restart_pending && top_->bnd_hit && top_->running;
+                release = restart_hold_;
             }
             if (slot == 3) {
                 top_->eval();
                 out.boundary = top_->bnd_hit;
             }
             clock(slot);
+            if (release) {
+                restart_hold_ = false;
+                apply_config();
+            }
             if (latch) {
                 applied = shadow;
                 write_pending = false;
                 write_taken = true;
                 apply_config();
+            }
+            // A watchdog restart holds the carrier disabled and stopped for
+            // the sample that takes it, from d3 to the next d2.
+            if (restart) {
+                restart_pending = false;
+                restart_hold_ = true;
+                top_->cfg_enable = 0;
+                top_->cfg_stop = 1;
             }
         }
         out.running = top_->running;
@@ -268,6 +283,7 @@ private:
 
     std::unique_ptr<Vreplica_position> top_;
     Sample previous_;
+    bool restart_hold_ = false;
 };
 
 // ---- tallies per part of the run ------------------------------------------------------
@@ -717,6 +733,33 @@ int main(int argc, char** argv) {
     run.updates = true;
     run.boundaries(4);
 
+    // ---- watchdog restart: dropped at a boundary, started again from the records ----
+    run.begin("watchdog restart");
+    run.plan = steer(0x3A3A00);
+    run.boundaries(3);
+    c = bench.applied;
+    c.rate_init = 0x1111;
+    c.freq_init = 777;
+    bench.write(c);
+    run.boundaries(1);
+    const int starts_watchdog = run.starts;
+    bench.restart_pending = true;
+    run.updates = false;
+    run.boundaries(1);
+    run.forget_updates();
+    run.run(2);
+    const bool watchdog_start = run.starts == starts_watchdog + 1 && run.last().running;
+    run.boundaries(1);
+    for (int k = 0; k < 4 && run.last().mode != kConverge; ++k)
+        run.boundaries(1);
+    run.updates = true;
+    run.plan = [&](uint32_t, Update& u) {
+        u.df = small(run.draw);
+        u.dnu = wide(run.draw);
+        return true;
+    };
+    run.boundaries(4);
+
     // ---- disable, then a start with new initial values ----
     run.begin("disable and start");
     c = bench.applied;
@@ -771,15 +814,16 @@ int main(int argc, char** argv) {
               p.first.c_str());
 
     check(started && cancel_seen > 0 && returned > 0 && timeouts_seen == 1 && acquire_kept && moved && fault_pass &&
-              reentered && fe_pass && fe_reentered && run.anchors > 0 && disabled_held && restarted && reset_zero &&
-              reset_start,
+              reentered && fe_pass && fe_reentered && run.anchors > 0 && watchdog_start && disabled_held && restarted &&
+              reset_zero && reset_start,
           "mode changes: start in converge %s, cancel and return %d/%d, timeout %d, acquire held %s, move %d, "
           "index-bus fault in pass-through %s and re-entry %s, front-end fault %s, anchor %d and re-entry %s, "
-          "disabled state held %s, start after enable %s, zero after the processing reset %s and start %s",
+          "start after a watchdog restart %s, disabled state held %s, start after enable %s, zero after the "
+          "processing reset %s and start %s",
           started ? "yes" : "no", cancel_seen, returned, timeouts_seen, acquire_kept ? "yes" : "no", run.moves,
           fault_pass ? "yes" : "no", reentered ? "yes" : "no", fe_pass ? "yes" : "no", run.anchors,
-          fe_reentered ? "yes" : "no", disabled_held ? "yes" : "no", restarted ? "yes" : "no",
-          reset_zero ? "yes" : "no", reset_start ? "yes" : "no");
+          fe_reentered ? "yes" : "no", watchdog_start ? "yes" : "no", disabled_held ? "yes" : "no",
+          restarted ? "yes" : "no", reset_zero ? "yes" : "no", reset_start ? "yes" : "no");
     check(run.clamp_high > 0 && run.clamp_low > 0 && run.beyond_high > 0 && run.beyond_low > 0 && run.order_high > 0 &&
               run.order_low > 0 && run.whole_saturated > 0 && run.rate_saturated_high > 0 && run.rate_saturated_low > 0,
           "reach: clamped to +F_MAX %d and -F_MAX %d times, held beyond + %d and - %d, boundaries at the limit where "
