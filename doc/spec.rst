@@ -2346,13 +2346,13 @@ unit-tb-tracker-rate       The rate step dnu of 7.9 against its formula for
                            off or held
 unit-tb-position           The rotator's nu, f and NCO phase at every sample
                            against the boundary steps of 7.9: the order of
-                           the steps, the clamp to F_MAX on both signs and
-                           beyond it, the integer part at 32 bits, CAR_RATE
-                           written at a boundary, and the state at a start,
-                           watchdog restart, timeout, move, fault, anchor,
-                           disable and processing reset
-unit-tb-position-break     (full) Seven wrong rules of 7.9 in the bench's
-                           reference, and unit-tb-position-faults five RTL
+                           the steps, rnd(nu, 8) at its halves, the clamp to
+                           F_MAX on both signs and beyond it, the integer part
+                           at 32 bits, CAR_RATE written at a boundary, and the
+                           state at a start, watchdog restart, timeout, move,
+                           fault, anchor, disable and processing reset
+unit-tb-position-break     (full) Eight wrong rules of 7.9 in the bench's
+                           reference, and unit-tb-position-faults six RTL
                            copies with one wrong rule, each failed
 unit-tb-corr               Every result pulse, engine result and grant of the
                            correlator against the model's correlation and the

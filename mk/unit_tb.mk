@@ -142,7 +142,8 @@ unit-tb-position: $(UNIT_TB_POS_BIN)
 
 # The reference is run with one wrong rule of specification 7.9 at a time,
 # and the bench must fail each against the RTL.
-UNIT_TB_POS_BREAKS := clamp-sign step-order rate-first rate-on-after fraction-at-fault whole-nco rate-init-write
+UNIT_TB_POS_BREAKS := clamp-sign step-order rate-first rate-on-after fraction-at-fault whole-nco rate-init-write \
+                      rate-floor
 
 unit-tb-position-break: $(UNIT_TB_POS_BIN)
 	@passed=0; failed=0; for name in $(UNIT_TB_POS_BREAKS); do \

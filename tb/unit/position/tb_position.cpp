@@ -25,7 +25,9 @@ constexpr int64_t kFracOne = 1 << 16;
 constexpr int kPass = 0, kAcquire = 1, kConverge = 2, kCancel = 3;
 
 // Wrong behaviours for the reference, each of which the bench must catch
-enum class Break { kNone, kClampSign, kStepOrder, kRateFirst, kRateOnAfter, kFracAtFault, kWholeNco, kRateInitWrite };
+enum class Break {
+    kNone, kClampSign, kStepOrder, kRateFirst, kRateOnAfter, kFracAtFault, kWholeNco, kRateInitWrite, kRateFloor
+};
 Break broken = Break::kNone;
 
 int passed = 0;
@@ -93,7 +95,7 @@ struct Rate {
     }
 
     void add_rate() {
-        const int64_t r = rnd(nu, 8);
+        const int64_t r = broken == Break::kRateFloor ? nu >> 8 : rnd(nu, 8);
         const int64_t limit = kFreqLimit * kFracOne;
         const bool positive = broken == Break::kClampSign ? r < 0 : r >= 0;
         if (positive)
@@ -311,6 +313,7 @@ public:
     int starts = 0, timeouts = 0, moves = 0, anchors = 0;
     int clamp_high = 0, clamp_low = 0, beyond_high = 0, beyond_low = 0, order_high = 0, order_low = 0;
     int whole_saturated = 0, rate_saturated_high = 0, rate_saturated_low = 0;
+    int half_up = 0, half_down = 0;  // nu at an exact half of rnd(nu, 8)
 
     int64_t boundary_count = 0;
 
@@ -362,6 +365,10 @@ public:
             if (u && std::llabs(u->df) > 0 && (ref.whole() == INT32_MAX || ref.whole() == INT32_MIN))
                 ++whole_saturated;
             track_limits(before, u, rate_on);
+            if (rate_on && (ref.nu & 0xFF) == 0x80) {
+                half_up += ref.nu > 0;
+                half_down += ref.nu < 0;
+            }
             if (broken == Break::kRateInitWrite && bench.write_taken)
                 ref.nu = int64_t(bench.applied.rate_init) * 256;
 
@@ -503,7 +510,7 @@ int main(int argc, char** argv) {
         {"clamp-sign", Break::kClampSign},         {"step-order", Break::kStepOrder},
         {"rate-first", Break::kRateFirst},         {"rate-on-after", Break::kRateOnAfter},
         {"fraction-at-fault", Break::kFracAtFault}, {"whole-nco", Break::kWholeNco},
-        {"rate-init-write", Break::kRateInitWrite}};
+        {"rate-init-write", Break::kRateInitWrite}, {"rate-floor", Break::kRateFloor}};
     for (int i = 1; i < argc; ++i)
         if (!std::strncmp(argv[i], "--break=", 8)) {
             const auto it = breaks.find(argv[i] + 8);
@@ -589,6 +596,27 @@ int main(int argc, char** argv) {
     c.rate_on = true;
     bench.write(c);
     run.boundaries(3);
+
+    // ---- rounding of the rate ----
+    // r = rnd(nu, 8) rounds half up. The fraction is set next to a carry or
+    // a borrow, so that r of 1, 0 or -1 shows in the integer part.
+    run.begin("rounding of the rate");
+    script = 0;
+    run.plan = [&](uint32_t, Update& u) {
+        const auto exactly = [&](int64_t nu) { return nu - run.ref.nu; };
+        switch (script++) {
+        case 0: case 6: u.dnu = rate_of(fraction_to(0xFFFF)); break;
+        case 1: u.dnu = exactly(0x80); break;     // r = 1, carries
+        case 2: case 4: u.dnu = rate_of(fraction_to(0)); break;
+        case 3: u.dnu = exactly(-0x80); break;    // r = 0, no borrow
+        case 5: u.dnu = exactly(-0x81); break;    // r = -1, borrows
+        case 7: u.dnu = exactly(0x7F); break;     // r = 0, no carry
+        case 8: u.dnu = exactly(-0x180); break;   // r = -1 from -1.5
+        default: u.dnu = wide(run.draw); break;
+        }
+        return true;
+    };
+    run.boundaries(11);
 
     // ---- clamp at +F_MAX ----
     run.begin("clamp at +F_MAX");
@@ -825,11 +853,13 @@ int main(int argc, char** argv) {
           fe_reentered ? "yes" : "no", watchdog_start ? "yes" : "no", disabled_held ? "yes" : "no",
           restarted ? "yes" : "no", reset_zero ? "yes" : "no", reset_start ? "yes" : "no");
     check(run.clamp_high > 0 && run.clamp_low > 0 && run.beyond_high > 0 && run.beyond_low > 0 && run.order_high > 0 &&
-              run.order_low > 0 && run.whole_saturated > 0 && run.rate_saturated_high > 0 && run.rate_saturated_low > 0,
+              run.order_low > 0 && run.whole_saturated > 0 && run.rate_saturated_high > 0 && run.rate_saturated_low > 0 &&
+              run.half_up > 0 && run.half_down > 0,
           "reach: clamped to +F_MAX %d and -F_MAX %d times, held beyond + %d and - %d, boundaries at the limit where "
-          "steps 2 and 3 swapped give another f + %d and - %d, integer part saturated %d, nu saturated + %d and - %d",
+          "steps 2 and 3 swapped give another f + %d and - %d, integer part saturated %d, nu saturated + %d and - %d, "
+          "nu at an exact half of its rounding + %d and - %d",
           run.clamp_high, run.clamp_low, run.beyond_high, run.beyond_low, run.order_high, run.order_low,
-          run.whole_saturated, run.rate_saturated_high, run.rate_saturated_low);
+          run.whole_saturated, run.rate_saturated_high, run.rate_saturated_low, run.half_up, run.half_down);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
