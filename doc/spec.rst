@@ -1023,10 +1023,23 @@ registers to its boundary decision. The correlator checks in simulation that a
 detected result moves the carrier at its first boundary n_b >= D and not
 before, and the top-level testbench compares every result that a carrier takes
 (n_b, n_c, D, O, i*, M(i*), T and the detection) with the model's. The bound B is formed bit-serially in 49
-cycles by rtl/corr/gy_corr_bound.sv when a carrier re-enters acquire mode, long
-before its first step ends. The correlator takes its copy of REACQ_RATE only
-while no bound is being formed, and the testbench stamps a write of REACQ_RATE
-at the sample at which that copy changes.
+cycles by rtl/corr/gy_corr_bound.sv when a carrier re-enters acquire mode or
+starts from the records, long before its first step ends, and a timeout takes
+B = 511 at once. The correlator keeps each carrier's origin of CAR_DELAY on 48
+bits. It takes the origin from the stamp and age of every set that the carrier
+applies, and copies it with the start sample at the entry, so a set applied
+while the bound is formed does not change that bound. The correlator takes its
+copy of REACQ_RATE only while no bound is being formed and no start or re-entry
+is signalled, and the testbench stamps a write of REACQ_RATE at the sample at
+which that copy changes.
+
+Note that the design takes the origin where the carrier applies the set,
+which is the set's stamp while the carrier is not running and its next
+boundary while it runs, up to 1,155 samples later than section 10.5 states.
+The top-level replay gives the model the sets at the same samples, so the two
+agree bit for bit. The start that follows a watchdog restart, whose set is
+applied at a boundary, therefore spans up to 1,155 samples less,
+which lowers B by at most one sample up to a REACQ_RATE of 270 ns/s.
 
 10 Records, events and faults
 =============================
@@ -2302,6 +2315,10 @@ Target                     What it shows
 =========================  =====================================================
 tables-check               The committed tables equal the generator's output
 docs-check                 Every document parses without a warning
+analysis-tables            The tables of section 18 equal their programs' output,
+                           and the programs confirm the k_rate bound of 18.4, the
+                           region between w = 16 and 128 and the reset value of
+                           REACQ_RATE
 pins-check, pins-faults    The pin table against the package database, and eight
                            bad tables rejected
 Lint targets               Verilator -Wall, Icarus and yosys accept every unit
@@ -2711,13 +2728,14 @@ adds up to 130 Hz at Ka and 5 degrees (97 Hz at Ka's limit of 3.73 degrees,
 68 Hz at Ku), and the lag of nu behind a changing rate, 3.6e-5 Hz/s^2 over
 60.4 s, adds 6 Hz. Release 1.0's held frequency errs by up to 1,318 Hz. After
 a start with rate_init at zero, nu comes within a tenth of a steady rate after
-about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to the
-aim of 0.05 Hz/s. The rate term leaves the phase error at 0.009 rad.
+about 140 s. k_rate = 11 would halve that time at 0.048 Hz/s, too close to
+the 0.05 Hz/s (135 Hz over 45 minutes) that the estimate is sized for. The
+rate term leaves the phase error at 0.009 rad.
 
 The integer window arithmetic of sections 7.5 and 7.9, run on 256 noise
 realizations for 16 time constants (model/analysis/rate_loop.py --simulate),
-gives 1.375, 0.348 and 0.049 Hz/s rms at k_rate 6, 8 and 11, against 1.376,
-0.348 and 0.048 Hz/s from the model.
+gives 1.375, 0.348, 0.049 and 0.027 Hz/s rms at k_rate 6, 8, 11 and 12,
+against 1.376, 0.348, 0.048 and 0.027 Hz/s from the model.
 
 nu is rounded 8 bits below the bits that f takes, because a state rounded at
 the added LSB (1.23e-3 Hz/s) would wander by 0.26 Hz/s rms through its own

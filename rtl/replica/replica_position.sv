@@ -42,8 +42,11 @@ module replica_position (
   input  logic [31:0] upd_symbol,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_dtheta,
+  // The store keeps only the bits that df and the position step can use.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] upd_df,
   input  logic [40:0] upd_dpos,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] upd_drho,
   input  logic [23:0] upd_dnu,
   input  logic [1:0]  upd_mode,
@@ -87,11 +90,14 @@ module replica_position (
   // ---- pending loop update ---------------------------------------------------
   // One entry is enough: the update of window m + 1 leaves the tracker about
   // 450 samples after n_b(m + 2), once the flush and the loops are done.
+  // df is kept on 22 bits, since rnd(eps_phi 14564, 16 + k) stays within
+  // +-2^21 for every 24-bit eps_phi and shift, and the position step,
+  // saturated to +-2^39, on 40.
   typedef struct packed {
     logic [1:0]  mode;
     logic [31:0] dtheta;
-    logic [31:0] df;
-    logic [40:0] dpos;
+    logic [21:0] df;
+    logic [39:0] dpos;
     logic [31:0] drho;
     logic [23:0] dnu;
   } update_t;
@@ -304,7 +310,7 @@ module replica_position (
       jump_symbol <= jump_base + jump_addend + 32'(jump_carry);
 
       // pending loop step, whose whole-sample move is applied in d3
-      stepped = {2'b00, frac_sum[39:0]} + {pend.dpos[40], pend.dpos};
+      stepped = {2'b00, frac_sum[39:0]} + {{2{pend.dpos[39]}}, pend.dpos};
       step_frac      <= stepped[39:0];
       step_back      <= stepped[41];
       step_forward   <= !stepped[41] && stepped[40];
@@ -409,6 +415,16 @@ module replica_position (
     if (total[32] != total[31])
       return {total[32], {31{~total[32]}}};
     return total[31:0];
+  endfunction
+
+  function automatic logic [31:0] add_sat32c(input logic [31:0] a, input logic [31:0] b, input logic carry);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] total;   // bit 0 is the guard
+    /* verilator lint_on UNUSEDSIGNAL */
+    total = {a[31], a, 1'b1} + {b[31], b, carry};
+    if (total[33] != total[32])
+      return {total[33], {31{~total[33]}}};
+    return total[32:1];
   endfunction
 
   function automatic logic [23:0] add_sat24(input logic [23:0] a, input logic [23:0] b);
@@ -524,18 +540,41 @@ module replica_position (
 
   // ---- frequency and Doppler rate -----------------------------------------------------
   // f is freq and its 16 fraction bits, and the NCO takes freq alone. At a
-  // boundary d3 takes the rate step and the frequency step, and the rate nu
+  // boundary d3 takes the rate step and the frequency step, and rnd(nu, 8)
   // is added to f at d1 of the next sample. rate_on counts as it stood
   // before the writes of the boundary, which the carrier latches at d2, so
   // its copy from the sample before is used.
-  localparam logic [31:0] F_LIMIT = 32'd1073742;
+  localparam logic [32:0] F_LIMIT = 33'd1073742;
 
   logic [15:0] freq_frac;
   logic        rate_on_before;
   logic        rate_due;
-  logic [16:0] rate_add;
-  logic        freq_high, freq_below_high, freq_low, freq_above_low;
+  logic        rate_load;
+  logic        limit_beyond;
+  logic        limit_edge;
 
+  // rnd(nu, 8) enters the fraction as nu >> 8 with bit 7 as the carry, and
+  // the sign of nu stands for that of the rounded rate. A negative nu that
+  // rounds to zero gives a carry that leaves f as it was.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] rate_low;   // bit 0 is the guard
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rate_carry;
+  logic        rate_clamp;
+
+  assign rate_low   = {1'b0, freq_frac, rate[7]} + {1'b0, rate[23:8], rate[7]};
+  assign rate_carry = rate_low[17];
+  assign rate_clamp = limit_edge && (rate[23] ^ rate_carry);
+
+  // One saturating adder takes the frequency step at d3 and the carry of the
+  // rate into the integer part at d1, where it never overflows.
+  logic [31:0] freq_sum;
+
+  assign freq_sum = add_sat32c(freq, slot[3] ? 32'($signed(pend.df)) : {32{rate[23]}}, !slot[3] && rate_carry);
+
+  // A start or a timeout loads the integer part of f at d3, and nu and the
+  // fraction at d0 of the next sample, where they also replace the rate's
+  // step of that boundary. This keeps the timeout test off their enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       freq           <= '0;
@@ -543,46 +582,42 @@ module replica_position (
       rate           <= '0;
       rate_on_before <= 1'b0;
       rate_due       <= 1'b0;
+      rate_load      <= 1'b0;
     end else if (slot[3]) begin
       rate_on_before <= cfg_rate_on;
-      rate_due       <= bnd_hit && rate_on_before && !timeout;
-      if (start || timeout) begin
-        freq      <= cfg_freq_init;
-        freq_frac <= '0;
-        rate      <= {cfg_rate_init, 8'd0};
-      end else if (apply) begin
-        freq <= add_sat32(freq, pend.df);
-        if (rate_on_before)
-          rate <= add_sat24(rate, pend.dnu);
-      end
-    end else if (slot[1] && rate_due) begin
-      logic [16:0] low;
-      logic [31:0] whole;
-      low   = {1'b0, freq_frac} + {1'b0, rate_add[15:0]};
-      whole = freq + {32{rate_add[16]}} + 32'(low[16]);
+      rate_due       <= bnd_hit && rate_on_before;
+      rate_load      <= start || timeout;
+      if (start || timeout)
+        freq <= cfg_freq_init;
+      else if (apply)
+        freq <= freq_sum;
+      if (apply && rate_on_before)
+        rate <= add_sat24(rate, pend.dnu);
+    end else if (slot[0] && rate_load) begin
+      freq_frac <= '0;
+      rate      <= {cfg_rate_init, 8'd0};
+    end else if (slot[1] && rate_due && !rate_load && !limit_beyond) begin
       // The rate never takes f past +-F_LIMIT 2^16 and never pulls back a
-      // frequency that the loop has placed beyond it.
-      if (rate_add[16] ? freq_low : freq_high) begin
-        freq      <= freq;
-        freq_frac <= freq_frac;
-      end else if (rate_add[16] ? (freq_above_low && !low[16]) : (freq_below_high && low[16] && low[15:0] != 0)) begin
-        freq      <= rate_add[16] ? -F_LIMIT : F_LIMIT;
-        freq_frac <= '0;
-      end else begin
-        freq      <= whole;
-        freq_frac <= low[15:0];
-      end
+      // frequency that the loop has placed beyond it. From the edge below
+      // +F_LIMIT a carry takes the integer part to the limit and the
+      // fraction is cleared. From the edge above -F_LIMIT a step without a
+      // carry would leave the limit, so only the fraction is cleared.
+      if (!(rate_clamp && rate[23]))
+        freq <= freq_sum;
+      freq_frac <= rate_clamp ? 16'd0 : rate_low[16:1];
     end
   end
 
-  // rnd(nu, 8) and the limit tests of f, from d3's values
+  // The integer part of f against the limit on the side of nu's sign, from
+  // d3's values. The edge is one step below +F_LIMIT, or the step above
+  // -F_LIMIT, and beyond it f is not moved. f at exactly -F_LIMIT counts as
+  // on the edge, where the clamp gives the same f.
   always_ff @(posedge clk) begin
     if (slot[0]) begin
-      rate_add        <= 17'($signed(rate[23:8])) + 17'(rate[7]);
-      freq_high       <= $signed(freq) >= $signed(F_LIMIT);
-      freq_below_high <= freq == F_LIMIT - 32'd1;
-      freq_low        <= $signed(freq) < $signed(-F_LIMIT) || (freq == -F_LIMIT && freq_frac == 0);
-      freq_above_low  <= freq == -F_LIMIT;
+      logic [32:0] distance;
+      distance     = {freq[31], freq} + (rate[23] ? F_LIMIT : 33'd1 - F_LIMIT);
+      limit_edge   <= distance == '0;
+      limit_beyond <= rate[23] ? distance[32] : !distance[32] && distance != '0;
     end
   end
 
@@ -844,7 +879,7 @@ module replica_position (
 
   always_ff @(posedge clk) begin
     if (upd_valid) begin
-      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df, upd_dpos, upd_drho, upd_dnu};
+      update_store[store_slot] <= {upd_mode, upd_dtheta, upd_df[21:0], upd_dpos[39:0], upd_drho, upd_dnu};
       hold_symbol              <= upd_symbol[15:0];
     end
     if (cand_load)
