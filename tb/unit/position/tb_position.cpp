@@ -22,6 +22,7 @@ namespace {
 constexpr int kSymbol = 1152;
 constexpr int64_t kFreqLimit = 1073742;  // 5,000.0 Hz, integer part of F_MAX
 constexpr int64_t kFracOne = 1 << 16;
+constexpr int64_t kDfLimit = 1864192;    // rnd(2^23 14564, 16), the widest frequency step
 constexpr int kPass = 0, kAcquire = 1, kConverge = 2, kCancel = 3;
 
 // Wrong behaviours for the reference, each of which the bench must catch
@@ -312,7 +313,7 @@ public:
     // what the run saw
     int starts = 0, timeouts = 0, moves = 0, anchors = 0;
     int clamp_high = 0, clamp_low = 0, beyond_high = 0, beyond_low = 0, order_high = 0, order_low = 0;
-    int whole_saturated = 0, rate_saturated_high = 0, rate_saturated_low = 0;
+    int whole_high = 0, whole_low = 0, rate_saturated_high = 0, rate_saturated_low = 0;
     int half_up = 0, half_down = 0;  // nu at an exact half of rnd(nu, 8)
 
     int64_t boundary_count = 0;
@@ -362,8 +363,10 @@ public:
                 rate_saturated_high += ref.nu == (1 << 23) - 1;
                 rate_saturated_low += ref.nu == -(1 << 23);
             }
-            if (u && std::llabs(u->df) > 0 && (ref.whole() == INT32_MAX || ref.whole() == INT32_MIN))
-                ++whole_saturated;
+            if (u) {
+                whole_high += (before >> 16) + u->df > INT32_MAX;
+                whole_low += (before >> 16) + u->df < INT32_MIN;
+            }
             track_limits(before, u, rate_on);
             if (rate_on && (ref.nu & 0xFF) == 0x80) {
                 half_up += ref.nu > 0;
@@ -383,6 +386,7 @@ public:
             if (updates && (s.mode == kConverge || s.mode == kCancel)) {
                 Update next;
                 if (plan && plan(symbol + 1, next)) {
+                    next.df = std::clamp(next.df, -kDfLimit, kDfLimit);
                     pending_[symbol + 1] = next;
                     to_send_ = next;
                     desc_at_ = bench.lead + 20;
@@ -402,18 +406,18 @@ public:
             bench.update_fields = to_send_;
         }
 
-        // state: nu after every sample, f except at a boundary, whose rate
-        // reaches f in the next sample
-        if (s.running) {
+        // state: nu and f after every sample but that of a boundary or a
+        // start, whose values may reach the outputs only in the next sample
+        const bool settling = s.boundary || (s.running && !was_.running);
+        if (s.running && !settling) {
             ++p.samples;
-            const bool f_ok = s.boundary || s.freq == ref.whole();
-            const bool ok = s.rate == ref.nu && f_ok;
+            const bool ok = s.rate == ref.nu && s.freq == ref.whole();
             p.state_exact += ok;
             if (!ok && p.first.empty()) {
                 char text[240];
-                std::snprintf(text, sizeof text, "lead sample %u%s: nu %lld against %lld, f %lld against %lld",
-                              bench.lead - 1, s.boundary ? " (boundary)" : "", (long long)s.rate, (long long)ref.nu,
-                              (long long)s.freq, (long long)ref.whole());
+                std::snprintf(text, sizeof text, "lead sample %u: nu %lld against %lld, f %lld against %lld",
+                              bench.lead - 1, (long long)s.rate, (long long)ref.nu, (long long)s.freq,
+                              (long long)ref.whole());
                 p.first = text;
             }
         }
@@ -643,34 +647,56 @@ int main(int argc, char** argv) {
     run.plan = [&](uint32_t, Update& u) {
         const int64_t whole = run.ref.whole();
         switch (script++) {
-        case 0: u.df = -kFreqLimit + 2 - whole; u.dnu = -(1 << 23); break;
-        case 8: u.df = -10; break;
-        case 10: u.df = -kFreqLimit + 1 - whole; break;
-        case 11: u.df = -5; break;
-        case 12: u.dnu = (1 << 23) - 1; break;
+        case 0: u.df = -kDfLimit; u.dnu = -(1 << 23); break;
+        case 1: u.df = -kFreqLimit + 2 - whole; break;
+        case 9: u.df = -10; break;
+        case 11: u.df = -kFreqLimit + 1 - whole; break;
+        case 12: u.df = -5; break;
         case 13: u.dnu = (1 << 23) - 1; break;
+        case 14: u.dnu = (1 << 23) - 1; break;
         default: break;
         }
         return true;
     };
-    run.boundaries(17);
+    run.boundaries(18);
 
     // ---- integer part saturated to 32 bits ----
+    // The widest frequency steps reach the ends of 32 bits only from an
+    // initial frequency near them, which a watchdog restart loads.
     run.begin("integer part at 32 bits");
-    script = 0;
-    run.plan = [&](uint32_t, Update& u) {
-        switch (script++) {
-        case 0: case 1: u.df = INT32_MAX; break;
-        case 3: case 4: case 5: u.df = INT32_MIN; break;
-        case 7: u.df = INT32_MAX; break;
-        case 8: u.df = 1000 - run.ref.whole() - INT32_MAX; break;
-        default: break;
-        }
-        if (script == 9)
-            u.df = 1000 - run.ref.whole();
-        return true;
+    const auto restart_with = [&](int32_t freq_init) {
+        Config fresh = bench.applied;
+        fresh.freq_init = freq_init;
+        bench.write(fresh);
+        run.boundaries(1);
+        bench.restart_pending = true;
+        run.updates = false;
+        run.boundaries(1);
+        run.forget_updates();
+        run.run(2);
+        run.updates = true;
+        run.boundaries(1);
     };
-    run.boundaries(12);
+    const auto push = [&](int64_t df, int64_t r) {
+        run.plan = [&run, &rate_of, df, r](uint32_t, Update& u) {
+            u.df = df;
+            u.dnu = rate_of(r);
+            return true;
+        };
+    };
+    push(kDfLimit, 0x4000);
+    restart_with(INT32_MAX - 1000000);
+    run.boundaries(3);
+    push(-kDfLimit, -0x4000);
+    run.boundaries(2);
+    push(-kDfLimit, -0x2000);
+    restart_with(INT32_MIN + 1000000);
+    run.boundaries(3);
+    push(kDfLimit, 0x2000);
+    run.boundaries(2);
+    push(0, 0x1000);
+    restart_with(1000);
+    run.boundaries(2);
 
     // ---- timeout to acquire, then the correlator's move ----
     run.begin("timeout and move");
@@ -853,13 +879,14 @@ int main(int argc, char** argv) {
           fe_reentered ? "yes" : "no", watchdog_start ? "yes" : "no", disabled_held ? "yes" : "no",
           restarted ? "yes" : "no", reset_zero ? "yes" : "no", reset_start ? "yes" : "no");
     check(run.clamp_high > 0 && run.clamp_low > 0 && run.beyond_high > 0 && run.beyond_low > 0 && run.order_high > 0 &&
-              run.order_low > 0 && run.whole_saturated > 0 && run.rate_saturated_high > 0 && run.rate_saturated_low > 0 &&
+              run.order_low > 0 && run.whole_high > 0 && run.whole_low > 0 && run.rate_saturated_high > 0 && run.rate_saturated_low > 0 &&
               run.half_up > 0 && run.half_down > 0,
           "reach: clamped to +F_MAX %d and -F_MAX %d times, held beyond + %d and - %d, boundaries at the limit where "
-          "steps 2 and 3 swapped give another f + %d and - %d, integer part saturated %d, nu saturated + %d and - %d, "
+          "steps 2 and 3 swapped give another f + %d and - %d, integer part saturated + %d and - %d, nu saturated + %d "
+          "and - %d, "
           "nu at an exact half of its rounding + %d and - %d",
           run.clamp_high, run.clamp_low, run.beyond_high, run.beyond_low, run.order_high, run.order_low,
-          run.whole_saturated, run.rate_saturated_high, run.rate_saturated_low, run.half_up, run.half_down);
+          run.whole_high, run.whole_low, run.rate_saturated_high, run.rate_saturated_low, run.half_up, run.half_down);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
