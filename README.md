@@ -88,7 +88,7 @@ release run unless another commit or run is named.
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
-| Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 14 of 14 at 30e7288, 98 s), and P4, P8, P9, P13, P17 and P19 equivalent |
+| Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
 | Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
