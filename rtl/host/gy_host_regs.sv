@@ -118,6 +118,7 @@ module gy_host_regs
     logic [31:0] mirror_write_data;
     logic [31:0] mirror_read;
     logic        read_pending, read_wait, select_pending;
+    logic [2:0]  read_region;
     logic        count_write, count_adding, count_writing;
     logic [3:0]  count_target;
     logic [31:0] count_base, count_sum;
@@ -290,11 +291,23 @@ module gy_host_regs
     // ---- age of CAR_DELAY --------------------------------------------------
     // Every carrier counts from its last CAR_DELAY write on one shared
     // prescaler, so the first unit after a write is short by up to a unit.
-    // The set copied for transfer takes the age as its last word, in place
-    // of the word that the readback memory holds at that offset.
+    // One incrementer serves the carriers in turn a few cycles after each
+    // tick, reading the count a cycle ahead, and a write in between owes the
+    // carrier no count. The write clears the count a cycle later, which
+    // keeps the host's write decode off the enables of the 128 count bits.
+    // The host read and the set copied for transfer share one selection,
+    // which the read port's arbitration keeps apart. The set takes the age
+    // as its last word, in place of the word that the readback memory holds
+    // at that offset.
     logic [18:0]      age_prescale;
     logic             age_tick;
     logic [3:0][31:0] age;
+    logic [3:0]       age_owed;
+    logic [3:0]       age_clear;
+    logic [3:0]       age_due;
+    logic [1:0]       age_turn;
+    logic [31:0]      age_base;
+    logic [31:0]      age_pick;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -307,18 +320,43 @@ module gy_host_regs
     end
 
     always_ff @(posedge clk) begin
-        for (int c = 0; c < 4; c++) begin
-            if (rst || GOLDEN || (write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c)))
-                age[c] <= '0;
-            else if (age_tick && !(&age[c]))
-                age[c] <= age[c] + 32'd1;
+        if (rst) begin
+            age_clear <= '0;
+            age_owed  <= '0;
+            age_due   <= '0;
+            age_turn  <= '0;
+        end else begin
+            for (int c = 0; c < 4; c++)
+                age_clear[c] <= write_carrier && write_offset == CAR_DELAY && write_carrier_index == 2'(c);
+            age_turn <= age_turn + 2'd1;
+            age_base <= age[age_turn];
+            age_due  <= '0;
+            if (age_owed[age_turn] && !age_clear[age_turn] && !(&age[age_turn]))
+                age_due[age_turn] <= 1'b1;
+            for (int c = 0; c < 4; c++)
+                if (age_clear[c] || (age_turn == 2'(c)))
+                    age_owed[c] <= age_tick && !age_clear[c];
+                else if (age_tick)
+                    age_owed[c] <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        config_age_pick <= config_granted && config_offset == 4'(CONFIG_AGE);
-        config_age      <= age[config_carrier];
+        for (int c = 0; c < 4; c++) begin
+            if (rst || GOLDEN || age_clear[c])
+                age[c] <= '0;
+            else if (age_due[c])
+                age[c] <= age_base + 32'd1;
+        end
     end
+
+    assign age_pick = age[read_pending ? read_region[1:0] - 2'd1 : config_carrier];
+
+    always_ff @(posedge clk) begin
+        config_age_pick <= config_granted && config_offset == 4'(CONFIG_AGE);
+        config_age      <= age_pick;
+    end
+
     assign cancelling      = status_arrived & {4{arrived_mode == 2'd3}};
 
     // ---- loss tracking -----------------------------------------------------
@@ -537,7 +575,6 @@ module gy_host_regs
     end
 
     // ---- read pipeline -----------------------------------------------------
-    logic [2:0]  read_region;
     logic [4:0]  read_offset;
     logic        from_mirror;
     logic [31:0] global_value, live_bits;
@@ -587,7 +624,7 @@ module gy_host_regs
                 default:           global_value <= '0;
             endcase
             if (read_region != 3'd0)
-                global_value <= (read_carrier && read_offset == CAR_DELAY_AGE) ? age[read_region[1:0] - 2'd1] : '0;
+                global_value <= (read_carrier && read_offset == CAR_DELAY_AGE) ? age_pick : '0;
         end
 
         if (select_pending)

@@ -88,6 +88,13 @@ struct LogLine {
     int32_t rate = 0;  // nu, 24 bits
 };
 
+// Word order of a carrier's configuration set: the nine control words, the
+// age of CAR_DELAY, then CAR_RATE
+constexpr uint32_t kSetOffsets[] = {kCarControl, kCarDelay,    kCarDelayFrac, kCarRhoInit,
+                                    kCarFreqInit, kCarGainInit, kCarLoop,      kCarSequence,
+                                    kCarThresh,  kCarDelayAge, kCarRate};
+constexpr size_t kSetWords = sizeof kSetOffsets / sizeof kSetOffsets[0];
+
 inline int32_t sign_extend(uint32_t v, int bits) {
     const uint32_t m = 1u << (bits - 1);
     v &= (1u << bits) - 1;
@@ -178,7 +185,8 @@ inline bool fields(std::istringstream& in, LogKey key, LogLine* l) {
     // register writes and restarts
     case LogKey::kConfig:
     case LogKey::kApplied:
-        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) && hex_words(in, 11, &l->words);
+        return (in >> l->carrier >> l->stamp) && carrier_ok(l->carrier) &&
+               hex_words(in, kSetWords, &l->words);
     case LogKey::kGlobal:
         return (in >> l->stamp) && hex_words(in, 1, &l->words);
     case LogKey::kEvent:
@@ -265,10 +273,9 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
     switch (l.key) {
     case LogKey::kConfig:
     case LogKey::kApplied:
-        // nine control words, the age of CAR_DELAY, then CAR_RATE
         e.type = EventType::kRegWrite;
-        for (uint32_t o = 0; o < 11; ++o) {
-            e.address = 0x100u * uint32_t(l.carrier + 1) + (o < 9 ? o : o == 9 ? uint32_t(kCarDelayAge) : uint32_t(kCarRate));
+        for (size_t o = 0; o < kSetWords; ++o) {
+            e.address = 0x100u * uint32_t(l.carrier + 1) + kSetOffsets[o];
             e.value = l.words[o];
             out.push_back({l.carrier, e});
         }

@@ -32,6 +32,11 @@ The main targets are listed below.
 | `make model-tests` | Model tests written from the specification |
 | `make analysis-tables` | The inclined-orbit tables of specification section 18 against the analysis programs in `model/analysis` that generate them, and the figures those programs decide (in `make ci`, about 40 s) |
 | `make run-30db` | The 30 dB run: four carriers, 250 to 280 ms round trips, 2 s of steady state |
+| `make model-rate-off` | Every short case with the Doppler rate off and REACQ_RATE at 0x00002AF3, each vector file against the model of release 1.0 with the recovery rules (commit abc9364, in `make ci`); `model-rate-off-break` shows it fail with the rate on |
+| `make run-rate-30db` | 100 s on four carriers at the point of largest Doppler rate and on four at the point of largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees (about 100 minutes on three threads) |
+| `make run-rate-noise` | The Doppler-rate estimate's noise and lag against the channel's rate over 250 s at Ka, and release 1.0's loop on the same channel |
+| `make run-rate-outage` | 45-minute and 1-minute front-end outages and index-bus losses at the worst points of the orbit, fast-forwarded, against release 1.0's loop and search |
+| `make run-rate-edges` | The loop gains at the edges of the supported region of specification 18.4, 10 s |
 | `make top-tb` | Top-level testbench, bit for bit against the model on short frames |
 | `make top-tb-frontend` | Front-end outages through running carriers, restarted through the correlator |
 | `make top-tb-long` | Longer top-level runs on more clock seeds, and an index-bus loss of 302.5 ms that simulates for about 40 minutes (in `make full`) |
@@ -89,7 +94,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
-| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model (section "Doppler-rate model" below). The RTL and the top-level tests of the release are not written (known issue 18) |
+| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -232,12 +237,16 @@ check shows it.
     record, so nothing fails. No case takes a correlator result after a
     processing reset, and no case shows the model's REACQ_RATE reset at a
     processing reset to matter (`runs/first-cycle`).
-18. The model follows the recovery rules of specification 9.3 and 10.3 to
-    10.6, and the replay and the full-length check read ten words from every
-    register set, while the RTL of 9d8132e follows release 1.0 and logs nine.
-    top-tb, top-tb-frontend, top-tb-long, top-full and top-replay-log-test
-    were therefore not run with this model, and they cannot pass until the
-    RTL follows the rules. The model tests of DP-2 and DP-4 are not
+18. The RTL follows the recovery rules of specification 9.3 and 10.3 to
+    10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
+    top-tb-frontend (134) and top-replay-log-test (5) pass against the
+    model (`runs/doppler-rate-rtl`). top-tb-long, top-full,
+    top-gate, top-xcheck, the whole-design place and route and the release
+    run were not run on it. The tracker unit testbench's budget sweep keeps
+    k_rate at the model's reset value, so the update bound of 790 cycles
+    with the rate step at its worst fields is not measured (worst seen 778).
+    No unit testbench checks the rotator's rate arithmetic, which only the
+    top level holds to the model. The model tests of DP-2 and DP-4 are not
     written (design review, section 6). A start from the records
     more than 162.9 days after the last write of CAR_DELAY is not covered,
     because CAR_DELAY_AGE saturates there (specification 10.6).
@@ -248,7 +257,20 @@ check shows it.
     symbols, so the carrier stays in acquire mode until the host acts
     (specification 18.6). The figures come from the linear loop model of
     `model/analysis`, not from a run of the model.
-20. The model's reset value of CAR_RATE is 0x000000B1 (k_rate 11), while
+20. The configuration set of eleven words reaches cfg_update 28 proc
+    cycles after its write in host-test, against the 25 of interface
+    specification 6.2 (24 at release 1.0 with nine words and at recrtl with
+    ten). Specification 18.7 leaves the transfer times of the longer sets to
+    be confirmed, and the interface figure has not been restated. The carrier
+    alone misses 107 MHz on two of four seeds, on paths of release 1.0 (the
+    residual feed's FIFO read), and its worst seed is 8 MHz below release
+    1.0's, which misses one seed too (`runs/doppler-rate-rtl` section 3).
+    A CAR_LOOP, CAR_SEQUENCE or CAR_THRESH write in a running carrier took
+    effect in the tracker one window earlier than in the model in release
+    1.0. The carrier now gives the tracker the fields in force at each
+    window's end, and only rate-s6, through CAR_RATE, writes a tracker field
+    in a running carrier.
+21. The model's reset value of CAR_RATE is 0x000000B1 (k_rate 11), while
     interface specification 6.2 and the host RTL reset it to 0x000000C1
     (k_rate 12). A model run whose case does not write CAR_RATE therefore
     runs the rate estimate with a time constant of 30.2 s instead of 60.4 s.
