@@ -15,15 +15,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted_faults.tsv")
 COPIES = os.path.join(ROOT, "build", "planted")
 
-# Files a fault may be drawn in, with the check that must catch it. A name
-# with #PREFIX draws only among the lines of the file that begin with PREFIX.
+# Files a fault may be drawn in, with the checks that must catch it (make
+# targets, the fault caught when any of them fails). A name with #PREFIX
+# draws only among the lines of the file that begin with PREFIX.
 TARGETS = {
     "flow/constraints/gy_top.lpf": "pins-check",
     "flow/constraints/gy_top.lpf#FREQUENCY": "clock-check",
     "rtl/fft/fft_butterfly.sv": "unit-tb-fft",
     "rtl/host/gy_host_regs.sv": "host-test",
     "rtl/mem/gy_idx_capture.sv": "mem-test",
-    "rtl/track/gy_track.sv": "unit-tb-tracker",
+    "rtl/replica/replica_position.sv": "unit-tb-position",
+    "rtl/track/gy_track.sv": "unit-tb-tracker unit-tb-tracker-rate",
+    "rtl/track/gy_track_alu.sv": "unit-tb-tracker unit-tb-tracker-rate",
 }
 
 # ---- fault operators ---------------------------------------------------------
@@ -126,6 +129,21 @@ def candidates(path):
     return found
 
 
+# Line indices of the file that changed since a commit, for a draw among
+# the lines of one change
+def changed_lines(path, since):
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", file_of(path)], cwd=ROOT, stdout=subprocess.PIPE,
+                          check=True).stdout.decode()
+    numbers = set()
+    for line in diff.split("\n"):
+        match = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+        if match:
+            start = int(match.group(1))
+            count = 1 if match.group(2) is None else int(match.group(2))
+            numbers.update(range(start - 1, start - 1 + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     taken = {(file_of(row["file"]), row["anchor"]) for row in rows}
@@ -137,7 +155,15 @@ def draw(args):
         for _ in range(args.count):
             path = rng.choice(sorted(TARGETS)) if not args.file else args.file
             lines = open(os.path.join(ROOT, file_of(path))).read().split("\n")
-            choices = [c for c in candidates(path) if (file_of(path), lines[c[0]].strip()) not in taken]
+            # A run finds the line by its text, so a line whose text repeats
+            # in the file is never drawn.
+            stripped = [line.strip() for line in lines]
+            changed = changed_lines(path, args.since) if args.since else None
+            choices = [c for c in candidates(path) if (file_of(path), stripped[c[0]]) not in taken
+                       and stripped.count(stripped[c[0]]) == 1 and (changed is None or c[0] in changed)]
+            if not choices:
+                print("plant: no line left to draw in {}".format(path))
+                return 1
             number, name = rng.choice(choices)
             anchor = lines[number].strip()
             taken.add((file_of(path), anchor))
@@ -170,6 +196,22 @@ def copy_tree(dest):
             shutil.copy2(source, target)
 
 
+# The fault of one row in a fresh copy of the tree. Returns the line index,
+# or None when the line or the operator no longer applies.
+def plant(row, dest):
+    copy_tree(dest)
+    path = os.path.join(dest, file_of(row["file"]))
+    lines = open(path).read().split("\n")
+    number = locate(lines, row["anchor"])
+    faulty = OPERATORS[row["operator"]](lines[number]) if number is not None else None
+    if faulty is None or faulty == lines[number]:
+        print("{} FAIL: line no longer found or operator no longer applies: {}".format(row["id"], row["anchor"]))
+        return None
+    lines[number] = faulty
+    open(path, "w").write("\n".join(lines))
+    return number
+
+
 def run(args):
     rows = [row for row in read_table() if row["status"] == "live"]
     if len(rows) < 3:
@@ -185,20 +227,12 @@ def run(args):
         if args.only and row["id"] not in args.only:
             continue
         dest = os.path.join(COPIES, row["id"])
-        copy_tree(dest)
-        path = os.path.join(dest, file_of(row["file"]))
-        lines = open(path).read().split("\n")
-        number = locate(lines, row["anchor"])
-        faulty = OPERATORS[row["operator"]](lines[number]) if number is not None else None
-        if faulty is None or faulty == lines[number]:
-            print("{} FAIL: line no longer found or operator no longer applies: {}".format(
-                row["id"], row["anchor"]))
+        number = plant(row, dest)
+        if number is None:
             failed += 1
             continue
-        lines[number] = faulty
-        open(path, "w").write("\n".join(lines))
         check = TARGETS[row["file"]]
-        result = subprocess.run(["make", "--no-print-directory", check, "BUILD=" + os.path.join(dest, "build")],
+        result = subprocess.run(["make", "--no-print-directory"] + check.split() + ["BUILD=" + os.path.join(dest, "build")],
                                 cwd=dest, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 timeout=args.timeout)
         log = os.path.join(dest, "check.log")
@@ -212,6 +246,62 @@ def run(args):
     return 1 if failed else 0
 
 
+# ---- equivalence -------------------------------------------------------------
+# The unit around each RTL target, for a proof that a fault leaves it
+# unchanged at its ports
+UNITS = {
+    "rtl/replica/replica_position.sv": ("replica_position", ["rtl/replica/replica_position.sv"]),
+    "rtl/track/gy_track.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
+                                           "rtl/track/gy_track_nco.sv"]),
+    "rtl/track/gy_track_alu.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
+                                               "rtl/track/gy_track_nco.sv"]),
+}
+
+
+def equiv(args):
+    rows = {row["id"]: row for row in read_table()}
+    proven = unproven = 0
+    for name in args.ids:
+        row = rows.get(name)
+        if row is None or row["file"] not in UNITS:
+            print("{} FAIL: no such row, or no unit to prove it in".format(name))
+            unproven += 1
+            continue
+        dest = os.path.join(COPIES, name)
+        if plant(row, dest) is None:
+            unproven += 1
+            continue
+        top, files = UNITS[row["file"]]
+        status = os.path.join(dest, "equiv_status.txt")
+        script = "\n".join([
+            "read_slang -DSYNTHESIS {} --top {}".format(" ".join(os.path.join(ROOT, f) for f in files), top),
+            "rename {} gold".format(top), "design -stash gold",
+            "read_slang -DSYNTHESIS {} --top {}".format(" ".join(os.path.join(dest, f) for f in files), top),
+            "rename {} gate".format(top), "design -stash gate",
+            "design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+            "proc", "memory -nomap", "memory_map", "opt_clean", "async2sync",
+            "equiv_make gold gate equiv", "hierarchy -top equiv", "cd equiv"]
+            + ["equiv_add -try {}_gold {}".format(*pair.split("=", 1)) for pair in args.pair]
+            + ["cd ..",
+            "equiv_simple -seq 2", "equiv_induct -seq 2",
+            "tee -o {} equiv_status".format(status), "equiv_status -assert", ""])
+        open(os.path.join(dest, "equiv.ys"), "w").write(script)
+        # The tables are read by relative paths, which the copy shares.
+        result = subprocess.run(["yosys", "-q", os.path.join(dest, "equiv.ys")], cwd=ROOT, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, timeout=args.timeout)
+        open(os.path.join(dest, "equiv.log"), "wb").write(result.stdout)
+        summary = ""
+        if os.path.exists(status):
+            summary = " ".join(line.strip() for line in open(status) if "cells" in line)
+        ok = result.returncode == 0 and "are proven and 0 are unproven" in summary
+        print("{} {} {}: {} ({})".format(name, row["file"], row["operator"],
+                                         "proven equivalent" if ok else "NOT PROVEN", summary or "no status"))
+        proven += ok
+        unproven += not ok
+    print("{} passed, {} failed".format(proven, unproven))
+    return 1 if unproven else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -219,11 +309,19 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--file", choices=sorted(TARGETS))
+    drawing.add_argument("--since", help="draw only among the lines changed since this commit")
     running = sub.add_parser("run")
     running.add_argument("--only", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
+    proving = sub.add_parser("equiv")
+    proving.add_argument("ids", nargs="+")
+    # A widened register keeps its name in both copies but not its width, so
+    # the proof cannot pair it by itself (NAME=GATE_BITS, for example
+    # rate_add=rate_add_gate[16:0]).
+    proving.add_argument("--pair", action="append", default=[])
+    proving.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    return draw(args) if args.command == "draw" else run(args)
+    return {"draw": draw, "run": run, "equiv": equiv}[args.command](args)
 
 
 if __name__ == "__main__":
