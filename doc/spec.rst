@@ -1471,6 +1471,10 @@ mem, proc           controller serving               2-flop level
 mem, each domain    reset requests                   2-flop, reset generator
 hold, rx            reset request, front end absent  2-flop, reset generator
 proc, tx            reset request, transmit held     2-flop, reset generator
+pad, each domain    rst_n into the reset requests    asynchronous level that
+                                                     asserts a request alone, a
+                                                     glitch only shortens an
+                                                     asserted request
 ==================  ===============================  ============================  ====================
 
 The status words are copied from the carriers' held outputs without a
@@ -1484,6 +1488,16 @@ reset. Either one means the bus may have changed under the copy, which is
 then made again. The index bus is judged lost in the mem domain when its clock
 stops, because the bus-up level in the processing domain holds its last value
 without a clock.
+
+The rst_n pad meets one register of another clock in a LUT ahead of the
+first flop of the idx, rx and tx reset generators (the host's hold, the
+front-end presence and the start-up hold). The request is the OR of the two,
+and neither input pulses, so the LUT output can glitch only low, for a moment
+between two high levels, when one input rises as the other falls. The
+generator releases its domain only after 16 cycles of a low request, so such
+a glitch neither ends a reset nor starts one. The crossing check counts a pad
+ahead of a first flop as a source of its own and accepts this pair only
+through the pad row above.
 
 A configuration set is copied into the carrier's slot only while no request
 is open, and its request stays up until the acknowledge comes back, across a

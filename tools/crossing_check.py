@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sdf_timing  # noqa: E402
 import spec_tables  # noqa: E402
 
-KINDS = ("delay", "skew", "sync", "protocol")
+KINDS = ("delay", "skew", "sync", "protocol", "pad")
 
 
 def read_tsv(path, width):
@@ -71,9 +71,11 @@ def match_table(table_path, spec_rows, problems):
             problems.append("row '{}' has no routed bound for its {} line".format(signal, kind))
         if kind == "skew" and not row["skew"]:
             problems.append("row '{}' bounds a delay, not a skew".format(signal))
+        if (kind == "pad") != (launch == "pad"):
+            problems.append("table line '{}' launches from {} with kind '{}'".format(signal, launch, kind))
         entries.append({"row": row, "direction": direction, "launch": launch, "capture": capture,
                         "kind": kind, "launch_cell": re.compile(launch_cell),
-                        "capture_cell": re.compile(capture_cell), "paths": []})
+                        "capture_cell": re.compile(capture_cell), "paths": [], "pads": []})
     return entries
 
 
@@ -96,6 +98,12 @@ def first_flop(design, clocks, cell, label):
 # cannot glitch, as for a gray code.
 SAFE_LOGIC = re.compile(r"one bit changes at a time")
 
+# A pad ahead of a first flop counts as a source of its own, like a register
+# of another clock, and must be named by a pad line. Its row may state that
+# the pad only asserts a request that the capture side holds for many cycles,
+# where a glitch can only cut an asserted request short.
+SAFE_REQUEST = re.compile(r"a glitch only shortens an asserted request")
+
 
 def direct(design, path):
     """True when the path runs from its launch output to its capture pin without a cell between."""
@@ -110,32 +118,58 @@ def sync_cone(design, clocks, inputs, cell, label):
     return foreign, cells, pads
 
 
-def logic_note(design, clocks, inputs, entry, found):
+def pad_lines(entry, pad_entries, pad, flop):
+    """Pad lines that name pad ahead of first flop flop of a sync line."""
+    return [line for line in pad_entries
+            if line["capture"] == entry["capture"] and line["launch_cell"].search(pad)
+            and line["capture_cell"].search(flop)]
+
+
+def logic_note(design, clocks, inputs, entry, found, pad_entries):
     """(ok, note, summary) of the first flops of a sync line and the logic ahead of them.
 
-    Every first flop's inputs are traced back to registers, so a flop that
-    takes registers of another clock on two pins without a cell between counts
-    as well, since its own enable or reset then acts as the logic.
+    Every first flop's inputs are traced back to registers and pads, so a flop
+    that takes registers of another clock on two pins without a cell between
+    counts as well, since its own enable or reset then acts as the logic. A
+    pad counts as a source, and each pad met is recorded on its pad line.
     """
     through = [path for path in found if not direct(design, path)]
     cones = {flop: sync_cone(design, clocks, inputs, flop, entry["capture"])
              for flop in sorted({path["capture"] for path in found})}
-    most = max(len(cone[0]) for cone in cones.values())
+    sources = {flop: len(cone[0]) + len(cone[2]) for flop, cone in cones.items()}
+    most = max(sources.values())
+    unlisted, unsafe = [], []
+    for flop, cone in cones.items():
+        for pad in cone[2]:
+            lines = pad_lines(entry, pad_entries, pad, flop)
+            for line in lines:
+                line["pads"].append((pad, flop))
+            if not lines:
+                unlisted.append((pad, flop))
+            elif not any(SAFE_REQUEST.search(line["row"]["type"]) for line in lines):
+                unsafe.append((pad, flop))
     if not through and most < 2:
         return True, "", None
-    flops = sorted({path["capture"] for path in through} | {flop for flop, cone in cones.items() if len(cone[0]) > 1})
-    summary = {"paths": len(through), "count": len(found), "flops": len(flops), "registers": most,
+    flops = sorted({path["capture"] for path in through} | {flop for flop in cones if sources[flop] > 1})
+    summary = {"paths": len(through), "count": len(found), "flops": len(flops), "sources": most,
                "cells": sorted({cell for flop in flops for cell in cones[flop][1]}),
                "pads": sorted({pad for flop in flops for pad in cones[flop][2]})}
     text = "{} of {} paths pass through logic".format(len(through), len(found))
+    if unlisted:
+        return False, "{}, pad {} ahead of first flop {} is named by no pad line".format(
+            text, unlisted[0][0], unlisted[0][1]), summary
     if most < 2:
         return True, "{}, one source register".format(text), summary
     if SAFE_LOGIC.search(entry["row"]["type"]):
-        return True, "{}, {} source registers, one bit changes at a time".format(text, most), summary
-    many = [flop for flop in flops if len(cones[flop][0]) > 1]
-    return False, "{}, {} registers of another clock meet ahead of {} first flop{}, {} from {}".format(
+        return True, "{}, {} sources, one bit changes at a time".format(text, most), summary
+    registers = max(len(cone[0]) for cone in cones.values())
+    if registers < 2 and not unsafe:
+        return True, "{}, one source register and {} listed, a glitch only shortens an asserted request".format(
+            text, " and ".join("pad " + pad for pad in summary["pads"])), summary
+    many = [flop for flop in flops if sources[flop] > 1]
+    return False, "{}, {} sources meet ahead of {} first flop{}, {} from {}".format(
         text, most, len(many), "" if len(many) == 1 else "s", many[0],
-        " and ".join(cell for cell, _ in cones[many[0]][0])), summary
+        " and ".join([cell for cell, _ in cones[many[0]][0]] + ["pad " + pad for pad in sorted(cones[many[0]][2])])), summary
 
 
 def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
@@ -158,7 +192,7 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
         path["early"] = path["min"] + early
         path["skew"] = late
         hits = [entry for entry in entries
-                if entry["launch"] == path["launch_clock"] and entry["capture"] == path["capture_clock"]
+                if entry["kind"] != "pad" and entry["launch"] == path["launch_clock"] and entry["capture"] == path["capture_clock"]
                 and entry["launch_cell"].search(path["launch"]) and entry["capture_cell"].search(path["capture"])]
         if len(hits) != 1:
             key = (path["launch_clock"], path["capture_clock"], stem(path["launch"]),
@@ -167,9 +201,12 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
             continue
         hits[0]["paths"].append(path)
     results = []
+    pad_entries = [entry for entry in entries if entry["kind"] == "pad"]
     for entry in entries:
         found = entry["paths"]
         row = entry["row"]
+        if entry["kind"] == "pad":
+            continue
         result = {"seed": seed, "entry": entry, "count": len(found), "figure": None, "ok": True, "note": ""}
         if found:
             if entry["kind"] == "skew":
@@ -192,9 +229,18 @@ def analyse(seed, sdf_path, report_path, networks, controls, entries, problems):
                 result["ok"] = False
                 result["note"] = "ends on {} flops that are not a synchronizer's first flop ({})".format(
                     len(bad), bad[0])
-            ok, note, result["logic"] = logic_note(design, clocks, inputs, entry, found)
+            ok, note, result["logic"] = logic_note(design, clocks, inputs, entry, found, pad_entries)
             if result["ok"]:
                 result["ok"], result["note"] = ok, note
+        results.append(result)
+
+    # pad lines, after every sync line has recorded the pads it met
+    for entry in pad_entries:
+        met = sorted(set(entry["pads"]))
+        result = {"seed": seed, "entry": entry, "count": len(met), "figure": None, "ok": bool(met),
+                  "note": "" if met else "no pad found ahead of a first flop"}
+        if met:
+            result["note"] = "{} ahead of {}".format(met[0][0], ", ".join(flop for _, flop in met))
         results.append(result)
     coverage = check_coverage(seed, report_path, paths, problems)
     io_paths = sum(1 for path in paths if design.cell_type.get(path["launch"]) in sdf_timing.IO_CELLS)
@@ -280,7 +326,7 @@ def main():
         try:
             results, unmatched, coverage, unmodelled, io_paths = analyse(
                 seed, os.path.join(folder, args.sdf_name), os.path.join(folder, "report.json"),
-                networks, controls, [dict(entry, paths=[]) for entry in entries], problems)
+                networks, controls, [dict(entry, paths=[], pads=[]) for entry in entries], problems)
         except sdf_timing.TimingError as error:
             problems.append("seed {}: {}".format(seed, error))
             continue
@@ -314,7 +360,7 @@ def main():
     print()
     logic = [result for result in all_results if result.get("logic")]
     if logic:
-        print("| Seed | Clocks | Signal | Paths through logic | First flops | Registers per cone | Cells | Result |")
+        print("| Seed | Clocks | Signal | Paths through logic | First flops | Sources per cone | Cells | Result |")
         print("|---|---|---|---:|---:|---:|---|---|")
     for result in logic:
         entry, summary = result["entry"], result["logic"]
@@ -322,7 +368,7 @@ def main():
         cells += ["pad {}".format(pad) for pad in summary["pads"]]
         print("| {} | {} -> {} | {} | {} of {} | {} | {} | {} | {} |".format(
             result["seed"], entry["launch"], entry["capture"], entry["row"]["signal"], summary["paths"],
-            summary["count"], summary["flops"], summary["registers"], ", ".join(cells) or "-",
+            summary["count"], summary["flops"], summary["sources"], ", ".join(cells) or "-",
             "ok" if result["ok"] else "FAIL"))
     if logic:
         print()

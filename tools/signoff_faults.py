@@ -95,14 +95,14 @@ def main():
 
     # ---- crossing check ----------------------------------------------------
     options = ["--spec", spec, "--table", table, "--clocks", clocks]
-    expect("crossing case passes", crossing + options + [seed], 0, r"^6 passed, 0 failed")
+    expect("crossing case passes", crossing + options + [seed], 0, r"^8 passed, 0 failed")
     expect("crossing case: every endpoint nextpnr times is seen", crossing + options + [seed], 0,
            r"from another clock, (\d+) seen here, 0 missed")
     bad = edited(spec, os.path.join(work, "row_removed.rst"),
                  "a, b                word                             quasi-static                  stable 50 ns\n", "")
     expect("row removed from the crossing table", crossing + ["--spec", bad, "--table", table, "--clocks", clocks, seed],
            1, r"names no row")
-    bad = edited(spec, os.path.join(work, "bound_tightened.rst"), "6.0 ns", "0.2 ns")
+    bad = edited(spec, os.path.join(work, "bound_tightened.rst"), "8.0 ns", "0.2 ns")
     expect("timed bound tightened", crossing + ["--spec", bad, "--table", table, "--clocks", clocks, seed],
            1, r"\| mark \| delay .*FAIL \(beyond the bound\)")
     bad = edited(spec, os.path.join(work, "skew_tightened.rst"), "samples agree      10 ns", "samples agree      0.01 ns")
@@ -120,14 +120,28 @@ def main():
     expect("one register of another clock through a LUT", crossing + options + [seed], 0,
            r"\| gated toggle \| sync \|.*\| ok \(1 of 1 paths pass through logic, one source register\) \|$")
     expect("two registers through a LUT, one bit changing at a time", crossing + options + [seed], 0,
-           r"\| gray parity \| sync \|.*\| ok \(2 of 2 paths pass through logic, 2 source registers, "
+           r"\| gray parity \| sync \|.*\| ok \(2 of 2 paths pass through logic, 2 sources, "
            r"one bit changes at a time\) \|$")
     bad = edited(spec, os.path.join(work, "gray_unstated.rst"),
                  "                                                     one bit changes at a time\n", "")
     expect("two registers through a LUT without a stated reason",
            crossing + ["--spec", bad, "--table", table, "--clocks", clocks, seed], 1,
-           r"\| gray parity \| sync \|.*FAIL \(2 of 2 paths pass through logic, 2 registers of another clock "
+           r"\| gray parity \| sync \|.*FAIL \(2 of 2 paths pass through logic, 2 sources "
            r"meet ahead of 1 first flop, parity_meta_TRELLIS_FF_Q from gray_TRELLIS_FF_Q(_1)? and gray_")
+    expect("pad and one register through a LUT, the pad named by its line", crossing + options + [seed], 0,
+           r"\| hold request \| sync \|.*\| ok \(1 of 1 paths pass through logic, one source register and pad "
+           r"rst_n\S* listed, a glitch only shortens an asserted request\) \|$")
+    expect("pad line finds its pad", crossing + options + [seed], 0,
+           r"\| pad -> b \| reset pad \| pad \| 1 \|.*\| ok \(rst_n\S* ahead of request_meta")
+    bad = edited(table, os.path.join(work, "pad_line_removed.tsv"), "reset pad\tforward\tpad\tb\tpad\t^rst_n(\\$tr_io)?$\t^request_meta_\n", "")
+    expect("pad ahead of a first flop without its line", crossing + ["--spec", spec, "--table", bad, "--clocks", clocks, seed],
+           1, r"\| hold request \| sync \|.*FAIL \(1 of 1 paths pass through logic, pad rst_n\S* ahead of first flop "
+              r"request_meta\S* is named by no pad line\)")
+    bad = edited(spec, os.path.join(work, "pad_unstated.rst"), "shortens an asserted request", "changes")
+    expect("pad and a register without a stated reason",
+           crossing + ["--spec", bad, "--table", table, "--clocks", clocks, seed], 1,
+           r"\| hold request \| sync \|.*FAIL \(1 of 1 paths pass through logic, 2 sources meet ahead of 1 first "
+           r"flop, request_meta\S* from hold_a\S* and pad rst_n\S*\)")
     expect("crossing check without a seed", crossing + options, 1, r"no seed given")
     expect("design table against the specification", crossing + ["--table-only"], 0, r"^1 passed, 0 failed")
 

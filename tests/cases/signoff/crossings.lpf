@@ -18,6 +18,8 @@ LOCATE COMP "owner[2]" SITE "E10";
 LOCATE COMP "mark" SITE "B9";
 LOCATE COMP "parity" SITE "A9";
 LOCATE COMP "gated" SITE "B10";
+LOCATE COMP "rst_n" SITE "C10";
+LOCATE COMP "request" SITE "A10";
 IOBUF PORT "clk_a" IO_TYPE=LVCMOS33;
 IOBUF PORT "clk_b" IO_TYPE=LVCMOS33;
 IOBUF PORT "d[0]" IO_TYPE=LVCMOS33;
@@ -34,5 +36,7 @@ IOBUF PORT "owner[2]" IO_TYPE=LVCMOS33;
 IOBUF PORT "mark" IO_TYPE=LVCMOS33;
 IOBUF PORT "parity" IO_TYPE=LVCMOS33;
 IOBUF PORT "gated" IO_TYPE=LVCMOS33;
+IOBUF PORT "rst_n" IO_TYPE=LVCMOS33;
+IOBUF PORT "request" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "clk_a" 100 MHZ;
 FREQUENCY PORT "clk_b" 75 MHZ;

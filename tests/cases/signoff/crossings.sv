@@ -1,16 +1,18 @@
 // ============================================================================
-// crossings.sv : two clocks and a delayed copy with six crossings
+// crossings.sv : two clocks and a delayed copy with eight crossings
 // ============================================================================
 
 module crossings (
     input  logic       clk_a,
     input  logic       clk_b,
     input  logic [3:0] d,
+    input  logic       rst_n,
     output logic [3:0] q,
     output logic [2:0] owner,
     output logic       mark,
     output logic       parity,
-    output logic       gated
+    output logic       gated,
+    output logic       request
 );
     // ---- launch side -------------------------------------------------------
     logic       toggle = 1'b0;
@@ -70,6 +72,19 @@ module crossings (
 
     assign parity = parity_sync;
     assign gated  = gated_sync;
+
+    // ---- pad and one register into a reset request ---------------------------
+    logic hold_a = 1'b0, request_meta = 1'b1, request_sync = 1'b1;
+
+    always_ff @(posedge clk_a)
+        hold_a <= d[1] & toggle;
+
+    always_ff @(posedge clk_b) begin
+        request_meta <= !rst_n || hold_a;
+        request_sync <= request_meta;
+    end
+
+    assign request = request_sync;
 
     // ---- timed flop into a delayed copy of clk_a -----------------------------
     // The data runs through twelve LUT buffers, longer than the clock's own delay,
