@@ -13,7 +13,7 @@ module dm_sink (
     localparam real BIT_NS = 1000.0 / 480.0;
 
     // ---- decoded samples ---------------------------------------------------
-    event        done;
+    event        done, started;
     logic [95:0] word;
     realtime     frame_at;
     int          count = 0;
@@ -61,6 +61,7 @@ module dm_sink (
             spacing = 0;
             bit_count = 0;
             edge_at = now;
+            -> started;
         end
         frame_last = frame_now;
         if (bit_count < 24) begin

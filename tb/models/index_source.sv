@@ -73,6 +73,11 @@ module index_source
     longint edge_ps       = 0;
     real    edge_frac     = 0.0;
 
+    // The schedule runs on tick, which never stops. With clock_on clear the
+    // pin holds its level, and the records due meanwhile are lost unless the
+    // testbench starts the clock again before they begin.
+    logic tick = 1'b0;
+
     // The time is copied to a variable before any product, because a
     // product with $realtime itself takes whole time units in Verilator 5.046.
     initial begin
@@ -88,7 +93,8 @@ module index_source
             edge_ps += whole;
             edge_frac -= real'(whole);
             #((real'(edge_ps) - now * 1000.0 + edge_frac) / 1000.0);
-            if (clock_on) idx_clk = ~idx_clk;
+            tick = ~tick;
+            if (clock_on) idx_clk = tick;
         end
     end
 
@@ -167,7 +173,7 @@ module index_source
         idx_carrier = '0;
     end
 
-    always @(posedge idx_clk) begin
+    always @(posedge tick) begin
         cycle <= cycle + 1;
 
         // Starts

@@ -40,3 +40,6 @@ lint_off -rule SYNCASYNCNET -file "*tb/top/tb_xcheck.sv"
 
 // Both block RAM ports write the one array, each on its own clock
 lint_off -rule MULTIDRIVEN -file "*tb/top/gate_cells.sv" -match "*words*"
+
+// The golden image testbench reads no frame start of the sink
+lint_off -rule UNUSEDSIGNAL -file "*tb/models/dm_sink.sv" -match "*started*"

@@ -211,7 +211,8 @@ std::string describe(const TakenResult& r) {
                   (long long)r.total, r.detected ? "detected" : "no peak");
 }
 
-int replay(const std::string& log_path, int64_t settle, const std::string& trace_path, int expect_cancel) {
+int replay(const std::string& log_path, int64_t settle, const std::string& trace_path, int expect_cancel,
+           int64_t cancel_from) {
     std::ifstream log(log_path);
     if (!log) {
         std::fprintf(stderr, "replay: cannot open %s\n", log_path.c_str());
@@ -223,7 +224,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     std::map<int64_t, std::array<C32, kCarriers>> rx, taps;
     std::vector<OutSample> outs;
     int64_t cut_ps = -1;
-    int64_t stimulus_from = -1;
+    int64_t stimulus_from = -1, cancel_from_n = -1;
     int tb_passed = -1, tb_failed = -1;
     int bad_lines = 0, records = 0, unstamped = 0, bundles = 0, events = 0;
     std::vector<std::pair<int64_t, std::string>> fault_events;
@@ -284,6 +285,8 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
             rx[n] = entry.value;
             if (entry.source >= 0 && stimulus_from < 0)
                 stimulus_from = n;
+            if (cancel_from > 0 && cancel_from_n < 0 && entry.source >= cancel_from)
+                cancel_from_n = n;
             bool zero = entry.source < 0;
             for (const C32& x : entry.value)
                 zero = zero && x.re == 0 && x.im == 0;
@@ -910,26 +913,35 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
                  (long long)missing, (long long)entry_cut, (long long)entry_cut_limit, (long long)return_skipped,
                  (long long)skipped, (long long)repeated));
 
+    // With a stimulus line given, cancel mode counts only from its sample, so
+    // a carrier must be back in cancel mode after a loss or reset before it.
     if (expect_cancel > 0) {
+        const int64_t from = cancel_from > 0 ? (cancel_from_n < 0 ? INT64_MAX : cancel_from_n) : 0;
         int cancel_carriers = 0;
         for (int c = 0; c < kCarriers; ++c) {
             bool reached = false;
             for (const OutSample& o : outs)
-                if (o.n <= last && expected[size_t(o.n)].mode[size_t(c)] == Mode::kCancel)
+                if (o.n <= last && o.n >= from && expected[size_t(o.n)].mode[size_t(c)] == Mode::kCancel)
                     reached = true;
             cancel_carriers += reached;
         }
-        check("carriers reach cancel mode and are compared there", cancel_carriers >= expect_cancel,
+        check(cancel_from > 0 ? format("carriers in cancel mode from stimulus line %lld (sample %lld) and compared there",
+                                       (long long)cancel_from, (long long)from)
+                              : std::string("carriers reach cancel mode and are compared there"),
+              cancel_carriers >= expect_cancel,
               format("%d of %d, %lld carrier-samples in cancel", cancel_carriers, expect_cancel,
                      (long long)in_cancel));
     }
 
     // ---- index-bus cut: time to pass-through at the pins -------------------
     // A carrier counts as switched at the first output after the cut from
-    // which the design's replica tap stays zero for 64 samples.
+    // which the design's replica tap stays zero for 64 samples. A carrier
+    // that is not in converge or cancel mode at the cut is left out, and at
+    // least one must be.
     if (cut_ps >= 0) {
         double worst = 0;
         bool all = true;
+        int running = 0;
         for (int c = 0; c < kCarriers; ++c) {
             int64_t at = -1;
             bool was_running = false;
@@ -948,13 +960,19 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
                 if (quiet && m == Mode::kPassThrough)
                     at = o.time_ps;
             }
+            if (at >= 0 && !was_running) {
+                std::printf("index bus cut: carrier %d not running at the cut\n", c);
+                continue;
+            }
             const double us = at < 0 ? 1e9 : double(at - cut_ps) * 1e-6;
             std::printf("index bus cut: carrier %d in pass-through at the pins %.2f us after the cut\n", c, us);
             worst = std::max(worst, us);
-            all = all && at >= 0 && was_running;
+            all = all && at >= 0;
+            ++running;
         }
-        check("index-bus cut to pass-through within one symbol on every carrier", all && worst < 57.6,
-              format("worst %.2f us against 57.6 us", worst));
+        check("index-bus cut to pass-through within one symbol on every running carrier",
+              all && running > 0 && worst < 57.6,
+              format("worst %.2f us against 57.6 us, %d carriers running", worst, running));
     }
     // ---- watchdog restarts and the restart counters ------------------------
     // A carrier whose heartbeat was held must have been restarted by the
@@ -995,7 +1013,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
 int usage() {
     std::fprintf(stderr,
                  "usage: replay prepare --case FILE --vectors DIR --out DIR\n"
-                 "       replay check --log FILE [--settle N] [--trace FILE] [--expect-cancel N]\n");
+                 "       replay check --log FILE [--settle N] [--trace FILE] [--expect-cancel N] [--cancel-from LINE]\n");
     return 2;
 }
 
@@ -1018,7 +1036,8 @@ int main(int argc, char** argv) {
             return usage();
         const int64_t settle = opt.count("--settle") ? std::atoll(opt["--settle"].c_str()) : -1;
         const int expect_cancel = opt.count("--expect-cancel") ? std::atoi(opt["--expect-cancel"].c_str()) : 0;
-        return replay(opt["--log"], settle, opt.count("--trace") ? opt["--trace"] : "", expect_cancel);
+        const int64_t cancel_from = opt.count("--cancel-from") ? std::atoll(opt["--cancel-from"].c_str()) : 0;
+        return replay(opt["--log"], settle, opt.count("--trace") ? opt["--trace"] : "", expect_cancel, cancel_from);
     }
     return usage();
 }

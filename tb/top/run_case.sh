@@ -2,10 +2,13 @@
 # ============================================================================
 # run_case.sh : one top-level run, its replay and its closing line
 # ============================================================================
-# usage: run_case.sh NAME CASE SEED EXPECT_CANCEL [PLUSARGS...]
+# usage: run_case.sh NAME CASE SEED EXPECT_CANCEL[@FROM_LINE] [PLUSARGS...]
 # Environment: TOP_BUILD, TOP_SIM, TOP_REPLAY, MODEL_BIN, TOP_TIMEOUT
 
-name=$1; case_file=$2; seed=$3; expect=$4; shift 4
+name=$1; case_file=$2; seed=$3; expect=${4%@*}
+cancel_from=0
+case "$4" in *@*) cancel_from=${4#*@} ;; esac
+shift 4
 run=$TOP_BUILD/run/$name
 vectors=$TOP_BUILD/vectors/$(basename "$case_file" .cfg)
 mkdir -p "$run"
@@ -42,7 +45,7 @@ grep -q "^[0-9]* passed, 0 failed" "$run/sim.log" || status=1
 [ $status -eq 0 ] || { grep -E "Error|error" "$run/sim.log" | head -5 | sed "s/^/$name: /"; }
 
 # ---- replay -----------------------------------------------------------------
-"$TOP_REPLAY" check --log "$run/top.log" --expect-cancel "$expect" > "$run/replay.log" 2>&1
+"$TOP_REPLAY" check --log "$run/top.log" --expect-cancel "$expect" --cancel-from "$cancel_from" > "$run/replay.log" 2>&1
 replay_status=$?
 grep -E "^(PASS|FAIL|index bus cut)" "$run/replay.log" | sed "s/^/$name: /"
 

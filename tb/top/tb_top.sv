@@ -580,6 +580,79 @@ module tb_top #(
     // ------------------------------------------------------------------------
 
     int records_logged = 0, records_unmatched = 0;
+    // Every record logged is looked up in the SDRAM model at the end. A row
+    // stored valid must hold its record's indices and number, which a shift
+    // of the words in the mem side would break on every row after it. Rows
+    // stored invalid, never written or written again for a later symbol are
+    // left out.
+    int     row_carrier [$], row_sent [$];
+    longint row_symbol [$];
+    int     rows_checked = 0, rows_bad = 0;
+
+    task automatic check_rows();
+        bit seen [int];
+        for (int i = row_carrier.size() - 1; i >= 0; i--) begin
+            int          c, row, differ, first;
+            logic [15:0] flags;
+            c = row_carrier[i];
+            row = int'(row_symbol[i] % 8192);
+            if (seen.exists(c * 8192 + row))
+                continue;
+            seen[c * 8192 + row] = 1'b1;
+            flags = memory.peek(c, row, 422);
+            if (flags !== 16'h003F)
+                continue;
+            differ = 0;
+            first = -1;
+            for (int w = 0; w < 420; w++)
+                if (memory.peek(c, row, w) !== {asic.sent[row_sent[i]].bytes[2 * w + 2],
+                                                asic.sent[row_sent[i]].bytes[2 * w + 1]}) begin
+                    differ++;
+                    if (first < 0) first = w;
+                end
+            if ({memory.peek(c, row, 421), memory.peek(c, row, 420)} !== 32'(row_symbol[i]))
+                differ++;
+            rows_checked++;
+            if (differ > 0) begin
+                if (rows_bad < 4)
+                    $display("row of carrier %0d symbol %0d: %0d of 421 words differ from its record, first word %0d holds %h, record %h",
+                             c, row_symbol[i], differ, first, memory.peek(c, row, first < 0 ? 420 : first),
+                             first < 0 ? 16'(row_symbol[i])
+                                       : {asic.sent[row_sent[i]].bytes[2 * first + 2], asic.sent[row_sent[i]].bytes[2 * first + 1]});
+                rows_bad++;
+            end
+        end
+    endtask
+
+    // The capture fails the carrier check of every record that opens before
+    // its schedule has locked (interface specification, section 3.4), so the
+    // records of a relock are stored invalid. That check is taken from the
+    // capture as each record is stamped, and the replay hands it to the
+    // model with the record.
+    bit opened_locked [longint];
+
+`ifndef GATE_LEVEL
+    always @(posedge idx_clk)
+        if (dut.rec_stamp)
+            opened_locked[longint'(dut.rec_symbol) * 4 + longint'(dut.rec_carrier)]
+                = dut.g_memory.u_mem.capture.carrier_ok;
+`endif
+
+    function automatic bit locked_at_open(input int carrier, input longint symbol);
+        longint key;
+        key = symbol * 4 + longint'(carrier);
+`ifdef GATE_LEVEL
+        return 1'b1;
+`else
+        if (!opened_locked.exists(key)) begin
+            records_unmatched++;
+            $display("%0t: record of carrier %0d symbol %0d was never seen at the capture", $realtime, carrier, symbol);
+            return 1'b0;
+        end
+`endif
+        locked_at_open = opened_locked[key];
+        opened_locked.delete(key);
+    endfunction
 
     task automatic log_record(input int carrier, input longint symbol, input longint stamp, input bit stamped = 1'b1);
         int found;
@@ -604,11 +677,17 @@ module tb_top #(
             for (int b = 0; b < length; b++)
                 bytes = {bytes, $sformatf("%02x", asic.sent[found].bytes[b])};
             $fdisplay(log_file, "%s %0d %0d %0d %0d %0d %s", stamped ? "rec" : "row", carrier, symbol, stamp,
-                      asic.sent[found].carrier_field == carrier, length, bytes);
+                      asic.sent[found].carrier_field == carrier && locked_at_open(carrier, symbol), length, bytes);
         end
+        row_carrier.push_back(carrier);
+        row_symbol.push_back(symbol);
+        row_sent.push_back(found);
         if (!stamped)
             return;
         records_logged++;
+        recent_stamps[carrier].push_back(stamp);
+        if (recent_stamps[carrier].size() > 16)
+            void'(recent_stamps[carrier].pop_front());
         last_stamp[carrier] = stamp;
         last_symbol[carrier] = int'(symbol) - SYMBOL_BASE;
     endtask
@@ -638,6 +717,7 @@ module tb_top #(
     int      model_stamp [4][1024];
     logic [31:0] delay_value [4];
     longint  last_stamp [4] = '{-1, -1, -1, -1};
+    longint  recent_stamps [4][$];
     int      last_symbol [4];
     longint  line0_sample = -1;
 
@@ -729,7 +809,9 @@ module tb_top #(
     int      jitter_count = 0;
 
 
-    always @(negedge idx_clk) begin
+    // The faults follow the ASIC's own schedule, which runs on while the
+    // testbench holds idx_clk stopped.
+    always @(negedge asic.tick) begin
         for (int c = 0; c < 4; c++) begin
             int serial, j;
             serial = asic.serial[c];
@@ -750,7 +832,7 @@ module tb_top #(
 
     // Stalls within the late threshold move single records later, once the
     // capture has locked
-    always @(negedge idx_clk)
+    always @(negedge asic.tick)
         if (jitter > 0 && asic.position < 0)
             for (int c = 0; c < 4; c++)
                 if (asic.stall[c] == 0 && asic.cycle == asic.due[c] - 200 && asic.serial[c] > SYMBOL_BASE + 2
@@ -767,6 +849,56 @@ module tb_top #(
             $fdisplay(log_file, "cut %0d", longint'(cut_time * 1000.0));
             $display("%0t: index bus cut after the first byte of carrier 0 symbol %0d",
                      $realtime, cut_symbol);
+        end
+
+    // ---- idx_clk stopped through a stall ----
+    // With +clock_stop the clock itself stops once the next record of every
+    // carrier falls in a stall, between records, and runs again
+    // +clock_start_lead idx cycles (half a record spacing unless given) before
+    // the first record after the stall is due. The stop is logged as a cut,
+    // so the replay times the move to pass-through from it. +clock_plant holds
+    // the mem side's index-clock monitor at good, so the stop goes unseen and
+    // the pass-through check must fail.
+    int      clock_start_lead = 576;
+    bit      clock_stop = 1'b0, clock_plant = 1'b0;
+    int      clock_stops = 0, clock_starts = 0;
+    realtime clock_stopped_at = -1.0;
+
+    always @(posedge asic.tick)
+        if (clock_stop && front_end.stimulus_start >= 0) begin
+            bit all_lost;
+            int next_due;
+            all_lost = 1'b1;
+            next_due = -1;
+            for (int c = 0; c < 4; c++) begin
+                int due;
+                due = asic.due[c] + asic.stall[c];
+                if (!is_lost(c, asic.serial[c] - SYMBOL_BASE)) begin
+                    all_lost = 1'b0;
+                    if (next_due < 0 || due < next_due)
+                        next_due = due;
+                end
+            end
+            if (asic.clock_on && all_lost && asic.position < 0 && lost_from.size() > 0) begin
+                asic.clock_on = 1'b0;
+                clock_stops++;
+                clock_stopped_at = $realtime;
+                $fdisplay(log_file, "cut %0d", now_ps());
+                $display("%0t: idx_clk stopped at ASIC cycle %0d", $realtime, asic.cycle);
+`ifndef GATE_LEVEL
+                if (clock_plant)
+                    force dut.u_host.monitor.idx_clock_good = 1'b1;
+`endif
+            end else if (!asic.clock_on && next_due >= 0 && asic.cycle >= next_due - clock_start_lead) begin
+                asic.clock_on = 1'b1;
+                clock_starts++;
+                $display("%0t: idx_clk started at ASIC cycle %0d, %0.1f us after its stop, next record due at %0d",
+                         $realtime, asic.cycle, ($realtime - clock_stopped_at) / 1000.0, next_due);
+`ifndef GATE_LEVEL
+                if (clock_plant)
+                    release dut.u_host.monitor.idx_clock_good;
+`endif
+            end
         end
 
     // ------------------------------------------------------------------------
@@ -1006,6 +1138,72 @@ module tb_top #(
     end
 `endif
 
+    // ---- carriers enabled during an index-bus loss ----
+    // Such a carrier must start at the first record stamped at or after the
+    // return, and load P from it (specification 10.2 and 10.3). The recent
+    // stamps of every carrier are kept, because a record can reach the log a
+    // few cycles before the return that it follows. +enable_plant=C holds
+    // carrier C's own copy of the fault level low through every loss, so it
+    // starts from a record of before the loss and the check must fail.
+    int     enable_plant = -1;
+    longint return_stamp = -1;
+    bit     enabled_in_loss [4] = '{0, 0, 0, 0};
+    bit     running_last [4] = '{0, 0, 0, 0};
+    int     loss_starts = 0, loss_starts_bad = 0;
+    string  loss_start_log [$];
+
+`ifndef GATE_LEVEL
+    bit fault_level_last = 1'b0;
+
+    always @(posedge `PROC_CLK)
+        if (`SAMPLE_STROBE && !dut.rst_proc) begin
+            if (!dut.fault_pass && fault_level_last)
+                return_stamp = epoch + longint'(`SAMPLE_INDEX) + longint'(LEAD);
+            fault_level_last = dut.fault_pass;
+        end
+
+    for (genvar c = 0; c < 4; c++) begin : g_loss_start
+        always @(posedge `PROC_CLK) begin
+            if (dut.g_carrier[c].u_carrier.cfg_applied && dut.g_carrier[c].u_carrier.applied[8 * 32]
+                    && !carrier_running(c) && dut.fault_pass)
+                enabled_in_loss[c] = 1'b1;
+            if (carrier_running(c) && !running_last[c] && enabled_in_loss[c]) begin
+                longint start, first;
+                enabled_in_loss[c] = 1'b0;
+                start = carrier_lead(c);
+                first = -1;
+                foreach (recent_stamps[c][i])
+                    if (first < 0 && return_stamp >= 0 && recent_stamps[c][i] >= return_stamp)
+                        first = recent_stamps[c][i];
+                loss_starts++;
+                if (first < 0 || start != first)
+                    loss_starts_bad++;
+                loss_start_log.push_back($sformatf("carrier %0d enabled during an index-bus loss started at sample %0d, return stamped at %0d, first record after it stamped at %0d",
+                                                   c, start, return_stamp, first));
+            end
+            running_last[c] = carrier_running(c);
+        end
+    end
+
+    always @(posedge `PROC_CLK)
+        if (enable_plant >= 0 && enable_plant < 4) begin
+            if (dut.fault_pass)
+                case (enable_plant)
+                    0: force dut.g_carrier[0].fault_carrier = 1'b0;
+                    1: force dut.g_carrier[1].fault_carrier = 1'b0;
+                    2: force dut.g_carrier[2].fault_carrier = 1'b0;
+                    default: force dut.g_carrier[3].fault_carrier = 1'b0;
+                endcase
+            else
+                case (enable_plant)
+                    0: release dut.g_carrier[0].fault_carrier;
+                    1: release dut.g_carrier[1].fault_carrier;
+                    2: release dut.g_carrier[2].fault_carrier;
+                    default: release dut.g_carrier[3].fault_carrier;
+                endcase
+        end
+`endif
+
     task automatic stick_boundaries();
         if (stuck_carrier < 0 || stuck_line < 0)
             return;
@@ -1115,16 +1313,58 @@ module tb_top #(
             count_reset(|dut.g_memory.u_mem.prefetch_push, "prefetch word");
         end
 
-    always @(posedge idx_clk)
+    // A word or stamp that the capture registered in the cycle before the
+    // reset meets the FIFO already in reset, so only those registered in
+    // reset count.
+    bit idx_reset_last = 1'b0;
+
+    always @(posedge idx_clk) begin
         if (first_access && dut.rst_idx) begin
             reset_cycles["idx"] = reset_cycles.exists("idx") ? reset_cycles["idx"] + 1 : 1;
-            count_reset(dut.g_memory.u_mem.word_valid || dut.g_memory.u_mem.rec_stamp, "index-bus record");
+            count_reset(idx_reset_last && (dut.g_memory.u_mem.word_valid || dut.g_memory.u_mem.rec_stamp),
+                        "index-bus record");
         end
+        idx_reset_last = dut.rst_idx;
+    end
 
     always @(posedge dut.clk_rx)
         if (first_access && dut.rst_rx) begin
             reset_cycles["rx"] = reset_cycles.exists("rx") ? reset_cycles["rx"] + 1 : 1;
             count_reset(dut.u_io.rx.emit, "LVDS sample");
+        end
+
+    // A transfer at the LVDS output is a rising edge of the frame pair, which
+    // starts a sample (interface specification, section 2). The framer decides
+    // each frame at a word clock edge, and its edge leaves pipe_ns later, plus
+    // the receive shift. An edge later than every frame decided before the
+    // reset and earlier than the first decided after it was started in reset.
+    localparam real TX_WORD_NS = 1000.0 / 120.0;
+
+    realtime tx_reset_at = -1.0, tx_end_at = -1.0;
+    real     tx_drain_ns = 0.0;
+    bit      tx_reset_last = 1'b0;
+
+    always @(posedge dut.clk_tx) begin
+        if (first_access && dut.rst_tx) begin
+            reset_cycles["tx"] = reset_cycles.exists("tx") ? reset_cycles["tx"] + 1 : 1;
+            if (!tx_reset_last) begin
+                tx_reset_at = $realtime;
+                tx_end_at = -1.0;
+                tx_drain_ns = real'(dut.u_io.tx.shift) * BIT_NS;
+            end
+        end
+        if (tx_reset_last && !dut.rst_tx)
+            tx_end_at = $realtime;
+        tx_reset_last = dut.rst_tx;
+    end
+
+    always @(demodulator.started)
+        if (first_access && tx_reset_at >= 0.0 && pipe_ns >= 0.0) begin
+            realtime at;
+            at = demodulator.edge_at;
+            if (at > tx_reset_at - TX_WORD_NS + pipe_ns + tx_drain_ns + 2.0
+                    && (tx_end_at < 0.0 || at < tx_end_at + pipe_ns - 2.0))
+                count_reset(1'b1, "LVDS frame");
         end
 
     always @(posedge dut.clk_proc)
@@ -1838,6 +2078,7 @@ module tb_top #(
         if (first_access && tx_was && !dut.rst_tx && front_end.stimulus_start >= 0) begin
             fork reset_end_access("tx"); join_none
             fork first_sample("tx"); join_none
+            fork first_frame(); join_none
         end
         tx_was = dut.rst_tx;
     end
@@ -1857,6 +2098,50 @@ module tb_top #(
         if (domain != "rx" && cycles > 6)
             sample_late++;
         access_log.push_back($sformatf("%s: first LVDS sample after %0d word clocks", domain, cycles));
+    endtask
+
+    // The framer restarts at phase 0, so the first frame after a transmit
+    // reset is decided in the first word clock after the end and must leave
+    // pipe_ns later, with zero data, because no sample is fetched before the
+    // realignment. Its length is only logged. Phase 0 lies one word into a
+    // frame, and the realignment that follows moves the phase again.
+    int frame_ends = 0, frame_bad = 0;
+
+    task automatic first_frame();
+        realtime ended, at, next_at, bit_at;
+        int      ones, bits;
+        logic    frame_level, frame_before;
+        ended = $realtime;
+        frame_ends++;
+        at = -1.0;
+        next_at = -1.0;
+        ones = 0;
+        bits = 0;
+        frame_before = 1'b1;
+
+        // bits sampled where the sink takes them, from the first frame edge
+        // after the end to the next one
+        while (next_at < 0.0 && $realtime < ended + 2000.0) begin
+            @(dm_clk_p);
+            bit_at = $realtime;
+            #(0.35 * BIT_NS);
+            frame_level = dm_frame_p;
+            if (frame_level && !frame_before && bit_at >= ended + pipe_ns - 2.0) begin
+                if (at < 0.0)
+                    at = bit_at;
+                else
+                    next_at = bit_at;
+            end
+            frame_before = frame_level;
+            if (at >= 0.0 && next_at < 0.0) begin
+                ones += $countones(dm_data_p);
+                bits++;
+            end
+        end
+        if (at < 0.0 || pipe_ns < 0.0 || at - ended > pipe_ns + 2.0 || at - ended < pipe_ns - 2.0 || ones != 0)
+            frame_bad++;
+        access_log.push_back($sformatf("tx: first frame edge %0.2f ns after the end, the framer's first cycle plus %0.2f ns of pipeline expected, %0d bits to the next edge, %0d data bits set",
+                                       at >= 0.0 ? at - ended : -1.0, pipe_ns, next_at > 0.0 ? bits : -1, ones));
     endtask
 
     // The select falls at once if the port is free. When a transfer of the
@@ -1896,6 +2181,15 @@ module tb_top #(
 
     int pll_f_loss = 0;
     int selects_forced = 0;
+    int acq_plant_from = -1;
+
+`ifndef GATE_LEVEL
+    initial
+        if ($value$plusargs("acq_plant_from=%d", acq_plant_from)) begin
+            wait (front_end.stimulus_next >= acq_plant_from);
+            force dut.corr_result_peak = 13'd1;
+        end
+`endif
 
 `ifndef GATE_LEVEL
     always @(posedge dut.u_clocks.force_mux)
@@ -1922,6 +2216,10 @@ module tb_top #(
         void'($value$plusargs("reset_ns=%f", reset_ns));
         void'($value$plusargs("stuck=%d", stuck_carrier));
         first_access = $test$plusargs("first_access");
+        clock_stop   = $test$plusargs("clock_stop");
+        clock_plant  = $test$plusargs("clock_plant");
+        void'($value$plusargs("clock_start_lead=%d", clock_start_lead));
+        void'($value$plusargs("enable_plant=%d", enable_plant));
         reset_plant  = $test$plusargs("reset_plant");
 `ifndef GATE_LEVEL
         first_plant  = $test$plusargs("first_plant");
@@ -1954,7 +2252,8 @@ module tb_top #(
         if ($test$plusargs("pll_f_high"))
             dut.u_clocks.pll_f.loss_level = 1'b1;
         // A wrong M(i*) for every correlator result and a wrong CORR_OWNER,
-        // which the replay must catch
+        // which the replay must catch. +acq_plant_from=<line> forces M(i*)
+        // only from that stimulus line on.
         if ($test$plusargs("acq_plant")) begin
             force dut.corr_result_peak = 13'd1;
             force dut.u_host.owner_mem = 3'd6;
@@ -2219,6 +2518,9 @@ module tb_top #(
         report("every record stamp matches a sent record", records_unmatched == 0 && records_logged > 0,
                $sformatf("%0d logged, %0d unmatched", records_logged, records_unmatched));
         report("SDRAM model saw no protocol error", memory.errors == 0, $sformatf("%0d", memory.errors));
+        check_rows();
+        report("every row stored valid holds its record", rows_bad == 0 && rows_checked > 0,
+               $sformatf("%0d rows, %0d differ", rows_checked, rows_bad));
         report("first build after every converge entry loads the initial gains", entry_misses == 0 && entry_builds > 0,
                $sformatf("%0d entries with the initial gains, %0d without", entry_builds, entry_misses));
         $display("flush FIFO peak fill %0d %0d %0d %0d of 256 entries", dut.g_carrier[0].u_carrier.fifo_peak,
@@ -2266,6 +2568,10 @@ module tb_top #(
             report("first LVDS sample within one slot after each reset of another domain",
                    sample_late == 0 && sample_ends > 0,
                    $sformatf("%0d reset ends timed, %0d late", sample_ends, sample_late));
+            if (frame_ends > 0)
+                report("first LVDS frame in the first word clock after each transmit reset, without data",
+                       frame_bad == 0,
+                       $sformatf("%0d reset ends, %0d wrong or late", frame_ends, frame_bad));
             if (record_ends > 0) begin
                 report("index record start on the pins in the first idx cycle after each idx reset",
                        record_early == 0 && record_done == record_ends,
@@ -2294,6 +2600,15 @@ module tb_top #(
                        $sformatf("%0d reset ends, %0d checked, %0d wrong", request_ends, request_done, request_bad));
             end
         end
+        if (clock_stop)
+            report("idx_clk stopped through the stall and started again", clock_stops > 0 && clock_starts == clock_stops,
+                   $sformatf("%0d stops, %0d starts", clock_stops, clock_starts));
+        foreach (loss_start_log[i])
+            $display("%s", loss_start_log[i]);
+        if (loss_starts > 0 || enable_plant >= 0)
+            report("carrier enabled during an index-bus loss starts at the first record stamped after the return",
+                   loss_starts > 0 && loss_starts_bad == 0,
+                   $sformatf("%0d starts, %0d elsewhere", loss_starts, loss_starts_bad));
         if (near_start >= 0)
             report("enable lands within five samples after a record stamp", near_starts > 0,
                    $sformatf("carrier %0d, %0d of %0d enables", near_start, near_starts, near_starts + near_misses));
