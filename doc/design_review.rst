@@ -601,7 +601,9 @@ failing case before its fix, and the same case passes after it.
        tag check stopped the run.
      - The capture keeps its numbers through an idx reset, and a mid-burst
        flush stores its row invalid (specification 11.1).
-     - top-tb reset-idx-s14. Met.
+     - top-tb reset-idx-s14 and reset-idx-mid-s23, and top-tb-long
+       reset-idx-long-s21, whose records after the reset are numbered 256
+       short. Met.
    * - IN-3
      - High
      - After a front-end loss too short to pass a boundary the tracker waited
@@ -679,7 +681,11 @@ failing case before its fix, and the same case passes after it.
        record after the return (specification 10.3).
      - model-tests index_loss_rebase, losses of 302 and 8,400 symbols (6 of
        6, and 0 of 6 with the move switched off), top-tb idxloss-s17 and
-       top-tb-long idxloss-long-s19 (302.5 ms), 34 of 34 each. Met.
+       top-tb-long idxloss-long-s19 (302.5 ms), 34 of 34 each, and
+       top-tb-long reset-idx-long-s21, an idx reset of 290 symbols. A carrier
+       enabled during a loss starts at the first record after the return in
+       top-tb idxclock-s20 (idx_clk stopped) and reset-idx-mid-s23, which
+       fail with the carrier's fault level held low (top-tb-case-break). Met.
    * - IN-12
      - Medium
      - After a watchdog restart in converge mode the tracker built the first
@@ -763,4 +769,21 @@ failing case before its fix, and the same case passes after it.
        and the model follows it.
      - top-tb reset-proc-first-s13, which failed its replica check with the
        old model, and the model test proc_reset_start, which fails all three
-       checks under the old rule. Met.
+       checks under the old rule. top-tb reset-proc-acquire-s22 takes
+       correlator results after the reset. Met.
+   * - IN-19
+     - High
+     - An idx reset that cut a record left its first two words in the mem
+       domain's skid buffer, because the flush of the record FIFO cleared
+       only the FIFO. Every row written after the reset was shifted by two
+       words, with its header right and all 420 index words wrong (402 of
+       639 rows of short-reset-idx-mid on seed 21, the first being carrier 0
+       symbol 330, which held words 0 and 1 of carrier 3 symbol 309). Every carrier
+       built wrong replicas after the reset, and the replay failed 19 checks
+       of reset-idx-long-s21.
+     - A flush of the record FIFO empties the skid buffer as well
+       (specification 12.5).
+     - top-tb reset-idx-mid-s23 and top-tb-long reset-idx-long-s21, with the
+       testbench's check that every row stored valid holds its record, and
+       top-tb-case-break, where a copy without the emptying fails that check.
+       Met in simulation. The changed RTL was not placed and routed.

@@ -1629,7 +1629,9 @@ idx     The capture loses lock and the record in progress, and relocks after
         eight records. IDX_LATE is reloaded from its register. The loss of
         lock is an index-bus loss for every carrier (section 10.3), and the
         symbol numbers run on through the reset (section 11.1). A row whose
-        write burst meets the flush of the record FIFO is stored invalid.
+        write burst meets the flush of the record FIFO is stored invalid,
+        and the flush also drops the words of the cut record already in the
+        mem domain, so every later row starts on its own first word.
 rx, tx  The receive side realigns on the frame lane and the transmit side
         restarts from the timed handoff, with the same latency as before.
         The slots without a receive sample during a receive reset are a

@@ -18,7 +18,8 @@ module gy_cdc_fifo #(
     output logic                   rd_valid,
     input  logic                   rd_ready,
     output logic [WIDTH-1:0]       rd_data,
-    output logic [$clog2(DEPTH):0] rd_level
+    output logic [$clog2(DEPTH):0] rd_level,
+    output logic                   rd_flushing
 );
 
     localparam int AW = $clog2(DEPTH);
@@ -92,6 +93,7 @@ module gy_cdc_fifo #(
 
     assign wr_hold  = wr_rst || wr_flush != RUN || rd_request_sync[1];
     assign rd_hold  = rd_rst || rd_flush != RUN || wr_request_sync[1];
+    assign rd_flushing = rd_hold;
     assign wr_clear = (wr_request && rd_acknowledge_sync[1]) || rd_request_sync[1];
     assign rd_clear = (rd_request && wr_acknowledge_sync[1]) || wr_request_sync[1];
 

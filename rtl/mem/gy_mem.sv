@@ -61,6 +61,7 @@ module gy_mem #(
     logic [2:0]  descriptor_wr_level;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [2:0]  descriptor_rd_level;
+    logic        descriptor_flushing;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        record_wr_ready, descriptor_wr_ready;
 
@@ -99,17 +100,19 @@ module gy_mem #(
     logic [15:0] fifo_word;
     logic [48:0] descriptor_out;
 
+    logic        record_flushing;
+
     gy_cdc_fifo #(.WIDTH(16), .DEPTH(RECORD_DEPTH)) record_fifo (
         .wr_clk(clk_idx), .wr_rst(rst_idx), .wr_valid(word_valid_kept), .wr_ready(record_wr_ready),
         .wr_data(word), .wr_level(record_wr_level),
         .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_valid(fifo_word_valid), .rd_ready(fifo_word_ready),
-        .rd_data(fifo_word), .rd_level(record_rd_level));
+        .rd_data(fifo_word), .rd_level(record_rd_level), .rd_flushing(record_flushing));
 
     gy_cdc_fifo #(.WIDTH(49), .DEPTH(4)) descriptor_fifo (
         .wr_clk(clk_idx), .wr_rst(rst_idx), .wr_valid(descriptor_valid_kept), .wr_ready(descriptor_wr_ready),
         .wr_data(descriptor), .wr_level(descriptor_wr_level),
         .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_valid(descriptor_out_valid), .rd_ready(descriptor_pop),
-        .rd_data(descriptor_out), .rd_level(descriptor_rd_level));
+        .rd_data(descriptor_out), .rd_level(descriptor_rd_level), .rd_flushing(descriptor_flushing));
 
     // ---- record skid buffer ------------------------------------------------------
     // Two registered words between the FIFO and the write burst keep the
@@ -132,7 +135,10 @@ module gy_mem #(
     // The words sit in a ring of two, so the pop, which comes late from the
     // burst start, moves only the head and the count and never reaches the
     // enables of the word registers beside the data pins. A word loaded where
-    // the count says no word is kept is ignored.
+    // the count says no word is kept is ignored. A flush of the record FIFO by
+    // an idx reset empties the ring too, because its words belong to the
+    // record that the reset cut or to one whose descriptor the flush dropped,
+    // and kept words would shift every later row.
     always_ff @(posedge clk_mem) begin
         if (skid_count != 2'd2)
             skid_word[skid_tail] <= fifo_word;
@@ -140,7 +146,7 @@ module gy_mem #(
             skid_head <= !skid_head;
         skid_count   <= skid_count + 2'(skid_push) - 2'(skid_pop);
         record_level <= record_rd_level + 11'(skid_count);
-        if (rst_mem) begin
+        if (rst_mem || record_flushing) begin
             skid_count   <= '0;
             skid_head    <= 1'b0;
             record_level <= '0;
@@ -224,6 +230,7 @@ module gy_mem #(
         logic [9:0]  wr_level;
         /* verilator lint_off UNUSEDSIGNAL */
         logic [9:0]  rd_level;
+        logic        rows_flushing;
         /* verilator lint_on UNUSEDSIGNAL */
         logic        wr_ready, rd_valid;
         logic [17:0] rd_data;
@@ -300,7 +307,7 @@ module gy_mem #(
             .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_valid(prefetch_push[c]), .wr_ready(wr_ready),
             .wr_data(prefetch_word), .wr_level(wr_level),
             .rd_clk(clk_proc), .rd_rst(rst_proc), .rd_valid(rd_valid), .rd_ready(1'b1),
-            .rd_data(rd_data), .rd_level(rd_level));
+            .rd_data(rd_data), .rd_level(rd_level), .rd_flushing(rows_flushing));
 
         // Room and hold are registered to keep the level arithmetic out of
         // the job choice. Room is one word stricter to cover the stale cycle.

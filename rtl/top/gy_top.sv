@@ -234,7 +234,8 @@ module gy_top #(
         .rd_valid (rec_proc_valid),
         .rd_ready (1'b1),
         .rd_data  (rec_proc_data),
-        .rd_level ()
+        .rd_level (),
+        .rd_flushing ()
     );
 
     // A stamp is the lead sample at which the carriers take the record: the

@@ -58,7 +58,7 @@ module tb_cdc;
             .wr_clk(f_wr_clk[n]), .wr_rst(f_wr_rst[n]), .wr_valid(f_wr_valid[n]),
             .wr_ready(f_wr_ready[n]), .wr_data(f_wr_data[n]), .wr_level(wr_level),
             .rd_clk(f_rd_clk[n]), .rd_rst(f_rd_rst[n]), .rd_valid(f_rd_valid[n]),
-            .rd_ready(f_rd_ready[n]), .rd_data(f_rd_data[n]), .rd_level(rd_level));
+            .rd_ready(f_rd_ready[n]), .rd_data(f_rd_data[n]), .rd_level(rd_level), .rd_flushing());
 
         int      sent = 0, received = 0;
         int      last = -1;
