@@ -26,7 +26,14 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # short-stall every carrier restarts through the correlator after each
 # index-bus stall, and the second stall abandons a step in progress. In
 # idxloss-s17 the bus is lost for 302 symbols, so the records after it are
-# numbered 256 short, and every carrier must still end in cancel mode. In
+# numbered 256 short, and every carrier must still end in cancel mode. An
+# expectation N@LINE counts only carriers in cancel mode from that stimulus
+# line, after the loss or reset of the case. In idxclock-s20 idx_clk itself
+# stops for 20 symbols, and carrier 3 is enabled during the loss. In
+# reset-proc-acquire-s22 the proc reset falls while the correlator holds a
+# step, and every carrier acquires through it again. In reset-idx-mid-s23 the
+# idx domain is held in reset for 20 symbols while the bus runs on, so the
+# reset cuts a record, and carrier 3 is enabled during the reset. In
 # watchdog-stuck the boundaries of carrier 0 stop in cancel mode, and the
 # watchdog restart must reach it without a boundary. With +first_access the
 # reset cases also watch every port while its domain is in reset and make a
@@ -54,7 +61,10 @@ TOP_CASES := \
     "reset-idx-s14 tests/cases/short-reset-idx.cfg 14 1 +first_access +first_transfer" \
     "reset-rx-s15 tests/cases/short-reset-rx.cfg 15 1 +reset=rx +reset_line=80000 +first_access" \
     "reset-tx-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
-    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4"
+    "idxloss-s17 tests/cases/short-idxloss.cfg 17 4" \
+    "idxclock-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop" \
+    "reset-proc-acquire-s22 tests/cases/short-reset-proc-acquire.cfg 22 3@60000 +first_access" \
+    "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \
@@ -62,7 +72,9 @@ TOP_LONG_CASES := \
     "skip-s7 tests/cases/short-skip.cfg 7 1" \
     "acquire-s10 tests/cases/short-acquire.cfg 10 4" \
     "watchdog-s12 tests/cases/short-watchdog.cfg 12 1" \
-    "idxloss-long-s19 tests/cases/short-idxloss-long.cfg 19 4"
+    "idxloss-long-s19 tests/cases/short-idxloss-long.cfg 19 4" \
+    "reset-idx-long-s21 tests/cases/short-reset-idx-long.cfg 21 3@420000 +first_access" \
+    "idxclock-near-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop +clock_start_lead=16"
 # Front-end outages through running carriers, which restart through the
 # correlator without a host write
 TOP_FRONTEND_CASES := \
@@ -127,7 +139,12 @@ endef
 top-tb: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_CASES),top-tb)
 
-# idxloss-long-s19 simulates 318 ms, about an hour
+# idxloss-long-s19 simulates 318 ms, about an hour. reset-idx-long-s21 holds
+# the idx domain in reset for 290 symbols while the bus runs on, and carrier 3
+# is enabled during the reset. Carrier 3 stays in converge mode to the end of
+# the run in the design and the model alike, so only the three carriers that
+# ran through the reset must return to cancel.
+# idxclock-near-s20 starts idx_clk again 16 cycles before the next record.
 top-tb-long: export TOP_TIMEOUT ?= 7200
 top-tb-long: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_LONG_CASES),top-tb-long)
@@ -352,4 +369,59 @@ top-tb-first-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	    "record after each flush delivered once"; \
 	check first-break-proc-s13 2 "record in the first idx cycle that the FIFO flushed" \
 	    "record after each flush delivered once"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---- plants in the loss, reset and transmit cases ------------------------------
+# Each run plants one wrong behaviour, and every check named with it must fail:
+# the transmit framer of an RTL copy runs on through its own reset, the mem
+# side of another copy keeps its two skid words through a flush of the record
+# FIFO, the mem side's index-clock monitor misses the stop of idx_clk, carrier
+# 3 keeps its own fault level low through the loss, and M(i*) is forced wrong
+# from just after the proc reset of reset-proc-acquire-s22.
+TOP_CASE_BREAK := $(TOP_BUILD)/case-break
+TOP_CASE_PLANTS := \
+    "tx-break-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
+    "skid-break-s23 tests/cases/short-reset-idx-mid.cfg 23 0 +first_access" \
+    "clock-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +clock_plant" \
+    "enable-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +enable_plant=3" \
+    "acquire-break-s22 tests/cases/short-reset-proc-acquire.cfg 22 0 +first_access +acq_plant_from=46000"
+
+.PHONY: top-tb-case-break
+FULL_TARGETS += top-tb-case-break
+
+# An RTL copy with one edit, its simulator built in $(TOP_CASE_BREAK)/$(1)
+define case_break_copy
+	@rm -rf $(TOP_CASE_BREAK)/$(1)/rtl; mkdir -p $(TOP_CASE_BREAK)/$(1); cp -r rtl $(TOP_CASE_BREAK)/$(1)/rtl
+	@sed -i $(3) $(TOP_CASE_BREAK)/$(1)/rtl/$(2)
+	@if [ $$(diff rtl/$(2) $(TOP_CASE_BREAK)/$(1)/rtl/$(2) | grep -c '^>') -ne $(4) ]; then \
+	    echo "FAIL  top-tb-case-break: the $(1) copy of $(2) does not carry its $(4) edits"; echo "0 passed, 1 failed"; exit 1; fi
+	@$(MAKE) --no-print-directory top-tb-build TOP_BUILD=$(TOP_CASE_BREAK)/$(1) \
+	    TOP_RTL="$(patsubst rtl/%,$(TOP_CASE_BREAK)/$(1)/rtl/%,$(TOP_RTL))"
+endef
+
+COMMA := ,
+
+top-tb-case-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
+	@mkdir -p $(TOP_CASE_BREAK)/run
+	$(call case_break_copy,tx,io/gy_io_tx.sv,-e "s/frame_high <= !rst_tx \&\& /frame_high <= /" -e "0$(COMMA)/if (rst_tx) begin/s//if (1'b0) begin/",2)
+	$(call case_break_copy,skid,mem/gy_mem.sv,-e "s/if (rst_mem || record_flushing) begin/if (rst_mem) begin/",1)
+	@printf '%s\n' $(TOP_CASE_PLANTS) | TOP_BUILD=$(TOP_CASE_BREAK) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
+	    MODEL_BIN=$(abspath $(MODEL_BIN)) xargs -P $(TOP_JOBS) -I{} sh -c 'case "{}" in \
+	    tx-*) sim=$(abspath $(TOP_CASE_BREAK)/tx/sim/Vtb_top) ;; skid-*) sim=$(abspath $(TOP_CASE_BREAK)/skid/sim/Vtb_top) ;; \
+	    *) sim=$(abspath $(TOP_SIM)) ;; esac; TOP_SIM=$$sim sh tb/top/run_case.sh {} > $(TOP_CASE_BREAK)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
+	passed=0; failed=0; \
+	check() { case_name=$$1; shift; out=$(TOP_CASE_BREAK)/run/$$case_name.out; missed=""; \
+	    for name in "$$@"; do grep -q "FAIL  $$name" $$out || missed="$$missed; $$name"; done; \
+	    others=$$(grep -c "FAIL" $$out); \
+	    if [ -z "$$missed" ]; then passed=$$((passed + 1)); \
+	        echo "PASS  top-tb-case-break: $$case_name fails the $$# checks of its plant ($$others failing lines)"; \
+	    else failed=$$((failed + 1)); echo "FAIL  top-tb-case-break: $$case_name passes$$missed"; fi; }; \
+	check tx-break-s16 "no port takes a transfer while its domain is in reset" \
+	    "first LVDS frame in the first word clock after each transmit reset"; \
+	check skid-break-s23 "every row stored valid holds its record" "carrier 3 replica bit-exact with the model"; \
+	check clock-break-s20 "index-bus cut to pass-through within one symbol on every running carrier"; \
+	check enable-break-s20 "carrier enabled during an index-bus loss starts at the first record stamped after the return" \
+	    "carrier 3 output bit-exact with the model"; \
+	check acquire-break-s22 "carrier 1 correlator results equal the model's" "carrier 2 correlator results equal the model's" \
+	    "carrier 3 correlator results equal the model's"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
