@@ -384,7 +384,7 @@ TOP_CASE_PLANTS := \
     "skid-break-s23 tests/cases/short-reset-idx-mid.cfg 23 0 +first_access" \
     "clock-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +clock_plant" \
     "enable-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +enable_plant=3" \
-    "acquire-break-s22 tests/cases/short-reset-proc-acquire.cfg 22 0 +first_access +acq_plant_from=46000"
+    "acquire-break-s22 tests/cases/short-reset-proc-acquire.cfg 22 0 +first_access +late_acq_plant=46000"
 
 .PHONY: top-tb-case-break
 FULL_TARGETS += top-tb-case-break
@@ -422,6 +422,7 @@ top-tb-case-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	check clock-break-s20 "index-bus cut to pass-through within one symbol on every running carrier"; \
 	check enable-break-s20 "carrier enabled during an index-bus loss starts at the first record stamped after the return" \
 	    "carrier 3 output bit-exact with the model"; \
-	check acquire-break-s22 "carrier 1 correlator results equal the model's" "carrier 2 correlator results equal the model's" \
+	check acquire-break-s22 "carrier 0 correlator results equal the model's  1 of 2 steps equal" \
+	    "carrier 1 correlator results equal the model's" "carrier 2 correlator results equal the model's" \
 	    "carrier 3 correlator results equal the model's"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -2185,7 +2185,7 @@ module tb_top #(
 
 `ifndef GATE_LEVEL
     initial
-        if ($value$plusargs("acq_plant_from=%d", acq_plant_from)) begin
+        if ($value$plusargs("late_acq_plant=%d", acq_plant_from)) begin
             wait (front_end.stimulus_next >= acq_plant_from);
             force dut.corr_result_peak = 13'd1;
         end
@@ -2252,7 +2252,7 @@ module tb_top #(
         if ($test$plusargs("pll_f_high"))
             dut.u_clocks.pll_f.loss_level = 1'b1;
         // A wrong M(i*) for every correlator result and a wrong CORR_OWNER,
-        // which the replay must catch. +acq_plant_from=<line> forces M(i*)
+        // which the replay must catch. +late_acq_plant=<line> forces M(i*)
         // only from that stimulus line on.
         if ($test$plusargs("acq_plant")) begin
             force dut.corr_result_peak = 13'd1;
