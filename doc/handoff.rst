@@ -187,7 +187,11 @@ Where they are unrelated the path delay stands alone. A bound of "standard"
 or "-" asks only that the path end on a synchronizer's first flop. nextpnr
 timed 531 register inputs from another clock on each seed, and the check saw
 558 with none missed. Every row met its bound on every seed, and every
-synchronizer's first flop takes one register of the other clock. The clock
+synchronizer's first flop takes one register of the other clock. The idx, rx
+and tx reset requests also take the rst_n pad through the same LUT. The check
+counts that pad since the release, against the rst_n row of 12.4, and passed
+it on seed 1 of the same netlist (77 lines), while seeds 2 to 4 were not
+checked again. The clock
 cells CLKDIVF, ECLKBRIDGECS, ECLKSYNCB and TRELLIS_ECLKBUF carry no delay in
 the SDF, so the skews leave them out.
 

@@ -2112,17 +2112,26 @@ top-tb                     Every output sample, replica tap and window of four
                            within five samples of a record stamp, a
                            60,000-sample front-end outage, each domain reset
                            alone in mid-traffic with every port watched during
-                           the reset and a host access in the first mem cycle
-                           after it, a record in the first idx cycle after an
+                           the reset, the LVDS output by its frame edges during
+                           a transmit reset, and a host access in the first mem
+                           cycle after it, the first LVDS frame in the first
+                           word clock after a transmit reset, a record in the
+                           first idx cycle after an
                            idx reset, stored once and invalid, a record in the
                            first idx cycle that the FIFO flushed by a mem or
                            proc reset takes, a prefetch request in the first
                            mem cycle after a mem reset, served once, an index-
                            bus loss of 302 symbols after which every carrier
-                           returns to cancel mode, carriers acquired through
-                           the correlator from the records, every correlator
-                           result that a carrier takes, and the CAR_ACQ words
-                           and CORR_OWNER against the model, on 18 clock seeds
+                           returns to cancel mode, idx_clk stopped for 20
+                           symbols, an idx reset of 20 symbols that cuts a
+                           record, a carrier enabled during each of these
+                           losses and started at the first record after the
+                           return, every row stored valid against its record,
+                           carriers acquired through the correlator from the
+                           records and again after a proc reset, every
+                           correlator result that a carrier takes, and the
+                           CAR_ACQ words and CORR_OWNER against the model, on
+                           18 clock seeds
 top-replay-log-test        An unknown key, an unknown correlator word and a
                            non-hex record byte, each planted in a short run's
                            log and each failing the replay's log check
@@ -2159,8 +2168,10 @@ signoff-checks             (full) Hold of every clock and timed crossing, the
                            loads of each edge clock and every cross-clock path
                            against its row of 12.4, in the routed delays of
                            each seed (17.2.1)
-top-tb-long                (full) Longer top-level runs and more seeds, and an
-                           index-bus loss of 302.5 ms (5,252 symbols)
+top-tb-long                (full) Longer top-level runs and more seeds, an
+                           index-bus loss of 302.5 ms (5,252 symbols), an idx
+                           reset of 290 symbols, and idx_clk started 16 cycles
+                           before a record
 top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
                            is given, failed by each of the three meters
 top-tb-entry-break         (full) A tracker copy that misses the watchdog
@@ -2169,6 +2180,11 @@ top-tb-first-break         (full) The records and the request of the first
                            cycle after a reset moved one cycle early, failed
                            by the nine first-cycle checks of reset-idx-s14,
                            reset-mem-s12 and reset-proc-first-s13
+top-tb-case-break          (full) A framer copy that runs through its reset, a
+                           mem copy that keeps its skid words through a flush,
+                           a missed idx_clk stop, a carrier blind to a loss and
+                           wrong correlator results after a proc reset, each
+                           failed by the checks of its case
 corr-ooc                   (full) The correlator placed and routed alone at
                            107 MHz on two seeds, within its resource estimate
 mem-ooc                    (full) The memory unit placed and routed alone, its
@@ -2277,10 +2293,13 @@ record or SDRAM request is placed in that cycle, and those are tested at unit
 level (host, memory, I/O). A correlator result that a carrier never takes is
 compared with the design's own result in the CAR_ACQ words, not with the model.
 The move of the symbol numbers after an index-bus return (section 10.3) is run
-at the top level after losses with the idx clock running and the records
-missing, not after an idx reset of 256 symbols or more, a stopped idx_clk or a
-return that follows a correlator move by less than one symbol, and a carrier
-that is enabled during a loss is not run at the top level. A pilot table of the tracker that counts 70 pilots by the last one
+at the top level after losses with the records missing and after an idx reset
+of 290 symbols, not after an idx_clk stopped for 256 symbols or more or a
+return that follows a correlator move by less than one symbol. After a stopped
+idx_clk the capture keeps its lock and its sequence references, so a record
+that arrives before a late counter expires is taken without a relock and fails
+its sequence check, against section 10.2, and this case fails at the top
+level. A pilot table of the tracker that counts 70 pilots by the last one
 through a wrong set of bins is not seen by the unit testbench, because the
 window is then picked on the same cycle. The bound of four samples lost at a
 front-end loss is met with no sample to spare in every outage case. The fallback of a device to the golden image after

@@ -61,34 +61,37 @@ from committed files.
 This is release 1.0. Its RTL is that of commit 9d8132e, which `make release`
 synthesized, placed, routed and simulated from a clean checkout
 (`runs/release-1.0`). The commits after it change the model, testbenches,
-make files, documents and run records only. The figures below come from that
-release run unless another commit or run is named.
+make files, documents and run records, and one RTL fix: faaba4e empties the
+mem domain's skid buffer when an idx reset flushes the record FIFO, which
+kept every row after such a reset two words out of place (design review
+IN-19, `runs/idx-reset`). The figures below come from the release run unless
+another commit or run is named.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | top-tb: 19 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result and register word, 768 passed, 0 failed (make ci at a9d6e32); top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
+| RTL bit for bit against the model | Met on every case run | top-tb: 22 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result, register word and SDRAM row stored valid, 929 passed, 0 failed on the RTL of faaba4e (`runs/idx-reset`), 768 passed at a9d6e32 before the new cases (make ci); top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
 | Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
-| Either loss flagged and reacquired without the host | Met in simulation | Front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`) |
+| Either loss flagged and reacquired without the host | Met in simulation | Front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short; idx resets of 20 and 290 symbols with the bus running on, the second numbered 256 short, and idx_clk stopped for 20 symbols (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`, `runs/idx-reset`). A record arriving just after a stopped idx_clk starts again is stored invalid (known issue 10) |
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
 | A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
-| Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
+| Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. On the RTL of faaba4e, top-tb gave 929 passed, 0 failed in 22 cases, top-tb-frontend 128, top-tb-case-break 5, signoff-faults 43, model-vectors 211, mem-test and unit-tb-sdram all passed, and lint passed but for golden-lint, which passed once the sink's new frame event was waived. top-tb-long ran its two new cases only, and make ci as a whole, top-xcheck, top-gate and top-coverage did not run on faaba4e (`runs/idx-reset`).
 
 ## Known issues
 
@@ -177,11 +180,32 @@ check shows it.
     its symbol number onto them at the first record after the return
     (specification 10.3). The move is exact while the round trip changes by
     less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
-    run at the top level after losses with the records missing, not after an
-    idx reset, a stopped idx_clk or a carrier enabled during the loss.
-11. The five reset cases of top-tb watch every port while its domain is in
-    reset and make a host read, write and read-back in the first mem cycle
-    after each reset ends. With `+first_transfer` a record starts in the first
+    run at the top level after losses with the records missing (idxloss-s17,
+    idxloss-long-s19) and after an idx reset of 290 symbols with the bus
+    running on (reset-idx-long-s21). A stopped idx_clk (idxclock-s20) and a
+    carrier enabled during the loss (idxclock-s20, reset-idx-mid-s23,
+    reset-idx-long-s21) are run as well, and the carrier starts at the first
+    record stamped after the return. Carrier 3 of reset-idx-long-s21 stays in
+    converge mode after that start, in the design and the model alike, and the
+    cause was not analysed. When idx_clk stops, the capture keeps its lock, its
+    late counters and the sequence reference of every carrier, because none of
+    them moves without the clock. The bus therefore counts as up again as soon
+    as the clock monitor sees the clock. In idxclock-s20 it was up for 92
+    samples before the first late counter expired, and the capture then
+    relocked. In idxclock-near-s20 the clock starts 16 cycles before a record,
+    which the capture takes without a relock and whose sequence check fails,
+    while specification 10.2 passes the first record after a return. The
+    design stores it invalid and the model valid, and three checks of carrier
+    3 fail (a listed miss). A fix would take the mem domain's clock-loss level
+    into the idx domain to drop the lock, and it was not made. An idx_clk
+    stopped for 256 symbols or more was not run.
+11. The reset cases of top-tb (one per domain, and the idx and proc resets
+    of reset-idx-mid-s23 and reset-proc-acquire-s22) watch every port while
+    its domain is in reset and make a host read, write and read-back in the
+    first mem cycle after each reset ends. A record word or stamp counts as
+    taken in an idx reset only when the capture registered it in reset,
+    because one registered in the cycle before meets the FIFO already in
+    reset (reset-idx-mid-s23 cuts a record there). With `+first_transfer` a record starts in the first
     idx cycle after an idx reset (reset-idx-s14) and in the first idx cycle in
     which the record FIFO flushed by a mem reset takes again (reset-mem-s12),
     a record's stamp falls in the first cycle in which the stamp FIFO flushed
@@ -190,8 +214,17 @@ check shows it.
     reset. The carriers send a request only while the controller serves, so
     that request is driven by the testbench at the crossing, and no
     delay-buffer write can reach the controller in that cycle, because the
-    mem reset flushes the record FIFO. The transmit side is not watched during
-    its own reset.
+    mem reset flushes the record FIFO. In reset-tx-s16 the transmit side is
+    watched in its own reset too. A transfer at the LVDS output is a rising
+    edge of the frame pair (interface specification, section 2), and an edge
+    that the framer decided in reset counts as one taken. The first frame
+    after the reset must leave its pipeline delay (10.42 ns) after the
+    framer's first cycle, with zero data. It is 22 bits long to the next edge,
+    because the framer restarts at phase 0, one word into a frame, and the
+    realignment then moves the phase. Specification 12.5 leaves the output
+    undefined until that realignment, so the length is logged and not
+    checked. A framer copy that runs on through its reset fails both checks
+    (top-tb-case-break).
 12. The tracker's unit testbench holds the last pilot of each window back, so
     a pilot table whose count completes early or late fails it
     (unit-tb-tracker-pilots). A table that counts 70 pilots by the last one
@@ -218,13 +251,25 @@ check shows it.
 16. The crossing check fails a synchronizer whose first flop takes two
     registers of another clock through logic, unless the row of specification
     12.4 states that one bit changes at a time, which the check takes from the
-    text and does not prove. The rst_n pad meets one register of another
-    clock ahead of three reset-request synchronizers and is not counted.
-17. The replay tells the model that records arriving before the idx relock
-    are valid, while the design stores them invalid. No case takes such a
-    record, so nothing fails. No case takes a correlator result after a
-    processing reset, and no case shows the model's REACQ_RATE reset at a
-    processing reset to matter (`runs/first-cycle`).
+    text and does not prove. A pad ahead of a first flop counts as a source
+    of its own and must be named by a pad line. The rst_n pad meets one
+    register of another clock ahead of the idx, rx and tx reset-request
+    synchronizers, and its row of specification 12.4 states why a glitch
+    there can only shorten an asserted request, which the check again takes
+    from the text. On seed 1 of 9d8132e, placed and routed here, the check
+    passed 77 of 77 with the row and failed those three synchronizers without
+    it (71 passed, 3 failed), and the routed crossing case of signoff-faults
+    fails without the pad line and without the stated reason. Seeds 2 to 4
+    were not checked again.
+17. Each record is logged with the capture's carrier check, which fails
+    before the lock, so the model stores the records of a relock invalid as
+    the design does. idxclock-s20, whose carrier 3 starts just after a return,
+    failed three checks without it. reset-proc-acquire-s22 takes correlator
+    results after a processing reset, and they equal the model's. The model's
+    reset of REACQ_RATE at a processing reset cannot change a result while the
+    mem domain resends REACQ_RATE with the carriers' sets, because a re-entry
+    needs a carrier started after the reset and a fault after that start, and
+    by then both hold the resent value. No case shows the reset to matter.
 
 ## Layout
 
