@@ -1772,6 +1772,10 @@ mem, proc           controller serving               2-flop level
 mem, each domain    reset requests                   2-flop, reset generator
 hold, rx            reset request, front end absent  2-flop, reset generator
 proc, tx            reset request, transmit held     2-flop, reset generator
+pad, each domain    rst_n into the reset requests    asynchronous level that
+                                                     asserts a request alone, a
+                                                     glitch only shortens an
+                                                     asserted request
 ==================  ===============================  ============================  ====================
 
 The status words are copied from the carriers' held outputs without a
@@ -1785,6 +1789,16 @@ reset. Either one means the bus may have changed under the copy, which is
 then made again. The index bus is judged lost in the mem domain when its clock
 stops, because the bus-up level in the processing domain holds its last value
 without a clock.
+
+The rst_n pad meets one register of another clock in a LUT ahead of the
+first flop of the idx, rx and tx reset generators (the host's hold, the
+front-end presence and the start-up hold). The request is the OR of the two,
+and neither input pulses, so the LUT output can glitch only low, for a moment
+between two high levels, when one input rises as the other falls. The
+generator releases its domain only after 16 cycles of a low request, so such
+a glitch neither ends a reset nor starts one. The crossing check counts a pad
+ahead of a first flop as a source of its own and accepts this pair only
+through the pad row above.
 
 A configuration set is copied into the carrier's slot only while no request
 is open, and its request stays up until the acknowledge comes back, across a
@@ -1916,7 +1930,9 @@ idx     The capture loses lock and the record in progress, and relocks after
         eight records. IDX_LATE is reloaded from its register. The loss of
         lock is an index-bus loss for every carrier (section 10.3), and the
         symbol numbers run on through the reset (section 11.1). A row whose
-        write burst meets the flush of the record FIFO is stored invalid.
+        write burst meets the flush of the record FIFO is stored invalid,
+        and the flush also drops the words of the cut record already in the
+        mem domain, so every later row starts on its own first word.
 rx, tx  The receive side realigns on the frame lane and the transmit side
         restarts from the timed handoff, with the same latency as before.
         The slots without a receive sample during a receive reset are a
@@ -2432,22 +2448,31 @@ top-tb                     Every output sample, replica tap and window of four
                            within five samples of a record stamp, a
                            60,000-sample front-end outage, each domain reset
                            alone in mid-traffic with every port watched during
-                           the reset and a host access in the first mem cycle
-                           after it, a record in the first idx cycle after an
+                           the reset, the LVDS output by its frame edges during
+                           a transmit reset, and a host access in the first mem
+                           cycle after it, the first LVDS frame in the first
+                           word clock after a transmit reset, a record in the
+                           first idx cycle after an
                            idx reset, stored once and invalid, a record in the
                            first idx cycle that the FIFO flushed by a mem or
                            proc reset takes, a prefetch request in the first
                            mem cycle after a mem reset, served once, an index-
                            bus loss of 302 symbols after which every carrier
-                           returns to cancel mode, carriers enabled during an
-                           index-bus loss, one of them started from the record
-                           that completes the relock, carriers acquired through
-                           the correlator from the records, every correlator
-                           result that a carrier takes, and the CAR_ACQ words
-                           and CORR_OWNER against the model, a start 17 ms
-                           after a CAR_DELAY write 2,200 samples off that
-                           reacquires through the age of CAR_DELAY, on 16
-                           clock seeds
+                           returns to cancel mode, idx_clk stopped for 20
+                           symbols, an idx reset of 20 symbols that cuts a
+                           record, a carrier enabled during each of these
+                           losses and started at the first record after the
+                           return, carriers enabled during an index-bus loss,
+                           one of them started from the record that completes
+                           the relock, every row stored valid against its
+                           record, carriers acquired through the correlator
+                           from the records and again after a proc reset,
+                           every correlator result that a carrier takes, the
+                           CAR_ACQ words and CORR_OWNER against the model, a
+                           start 17 ms after a CAR_DELAY write 2,200 samples
+                           off that reacquires through the age of CAR_DELAY,
+                           and the Doppler rate at both ends of nu and at the
+                           frequency limit, on 18 clock seeds
 top-replay-log-test        An unknown key, an unknown correlator word and a
                            non-hex record byte, each planted in a short run's
                            log and each failing the replay's log check
@@ -2494,8 +2519,10 @@ signoff-checks             (full) Hold of every clock and timed crossing, the
                            against its row of 12.4, in the routed delays of
                            each seed (17.2.1)
 top-tb-long                (full) Longer top-level runs and more seeds, an
-                           index-bus loss of 302.5 ms (5,252 symbols), and the
-                           front-end anchor case at -300 ppm
+                           index-bus loss of 302.5 ms (5,252 symbols), an idx
+                           reset of 290 symbols, idx_clk started 16 cycles
+                           before a record, and the front-end anchor case at
+                           -300 ppm
 top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
                            is given, failed by each of the three meters
 top-tb-entry-break         (full) A tracker copy that misses the watchdog
@@ -2504,6 +2531,11 @@ top-tb-first-break         (full) The records and the request of the first
                            cycle after a reset moved one cycle early, failed
                            by the nine first-cycle checks of reset-idx-s14,
                            reset-mem-s12 and reset-proc-first-s13
+top-tb-case-break          (full) A framer copy that runs through its reset, a
+                           mem copy that keeps its skid words through a flush,
+                           a missed idx_clk stop, a carrier blind to a loss and
+                           wrong correlator results after a proc reset, each
+                           failed by the checks of its case
 corr-ooc                   (full) The correlator placed and routed alone at
                            107 MHz on two seeds, within its resource estimate
 mem-ooc                    (full) The memory unit placed and routed alone, its
@@ -2647,10 +2679,13 @@ record or SDRAM request is placed in that cycle, and those are tested at unit
 level (host, memory, I/O). A correlator result that a carrier never takes is
 compared with the design's own result in the CAR_ACQ words, not with the model.
 The move of the symbol numbers after an index-bus return (section 10.3) is run
-at the top level after losses with the idx clock running and the records
-missing, not after an idx reset of 256 symbols or more, a stopped idx_clk or a
-return that follows a correlator move by less than one symbol, and a carrier
-that is enabled during a loss is not run at the top level. A pilot table of the tracker that counts 70 pilots by the last one
+at the top level after losses with the records missing and after an idx reset
+of 290 symbols, not after an idx_clk stopped for 256 symbols or more or a
+return that follows a correlator move by less than one symbol. After a stopped
+idx_clk the capture keeps its lock and its sequence references, so a record
+that arrives before a late counter expires is taken without a relock and fails
+its sequence check, against section 10.2, and this case fails at the top
+level. A pilot table of the tracker that counts 70 pilots by the last one
 through a wrong set of bins is not seen by the unit testbench, because the
 window is then picked on the same cycle. The bound of four samples lost at a
 front-end loss is met with no sample to spare in every outage case. The fallback of a device to the golden image after

@@ -304,8 +304,9 @@ inline std::vector<LogEvent> log_events(const LogLine& l) {
 // Every record that opens before the capture locks again is stored invalid,
 // the record that completes the lock among them. Its stamp and the return
 // cross into the processing domain through separate synchronizers, so it can
-// be stamped at the return or just after it, where the model would take it
-// as valid. The next record opens 1,152 idx cycles (288 samples) later.
+// be stamped at the return or just after it. The testbench logs the
+// capture's own carrier check with each record, so the model takes such a
+// record invalid. The next record opens 1,152 idx cycles (288 samples) later.
 constexpr int64_t kRelockSkew = 64;
 
 struct RelockRecord {
@@ -330,15 +331,14 @@ inline bool record_intact(const Record& rec) {
     return x == 0 && corners;
 }
 
-// Clears the schedule check of every stamped record from a return to
-// kRelockSkew samples after it and lists them.
+// Lists every stamped record from a return to kRelockSkew samples after it
+// that the capture's check failed.
 inline std::vector<RelockRecord> mark_relock_records(const std::vector<int64_t>& returns,
                                                      std::vector<Record>* records) {
     std::vector<RelockRecord> marked;
     for (int64_t r : returns)
         for (Record& rec : *records)
-            if (rec.stamped && rec.stamp >= r && rec.stamp <= r + kRelockSkew) {
-                rec.schedule_ok = false;
+            if (rec.stamped && !rec.schedule_ok && rec.stamp >= r && rec.stamp <= r + kRelockSkew) {
                 marked.push_back({rec.carrier, rec.symbol, rec.stamp, r, record_intact(rec)});
             }
     return marked;
