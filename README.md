@@ -251,7 +251,7 @@ check shows it.
     2,500, a listed miss, because the start's span selects three more words
     per carrier bit by bit. The tracker unit testbench's budget sweep keeps
     k_rate at the model's reset value, so the update bound of 790 cycles
-    with the rate step at its worst fields is not measured (worst seen 778).
+    with the rate step at its worst fields is not measured (worst seen 779).
     No unit testbench checks the rotator's rate arithmetic, which only the
     top level holds to the model. The model tests of DRR-11, DRR-13, DP-2
     and DP-4 are not written (design review, section 6). A start from the

@@ -150,7 +150,10 @@ words. After the merges of recrtl 4c2e415 (host age counters) and dopmodel
 with 0 failed, top-replay-log-test 5 passed and host-test 673 passed. The
 area and timing runs above were not repeated after those merges, which
 change the host and the correlator but not the tracker or the replica
-path.
+path. At bc7c956, after the model took CAR_RATE's reset value of
+0x000000C1, top-tb gave 884 passed, 0 failed again, and the tracker unit
+testbench's budget sweep gave a worst update of 779 cycles at k_rate 12 (30,
+4 and 5 checks passed in the three tracker runs).
 
 ## 6 Not run
 
