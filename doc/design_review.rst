@@ -862,8 +862,9 @@ no RTL of the release exists yet.
        characteristic polynomial with the gain LMS and the delay of two
        windows, which gives the three settings pole radii of 1.003, 1.038
        and 1.063. k_rate must be at least 9.
-     - make analysis-tables recomputes the region. Model runs at its edges
-       are open.
+     - make analysis-tables recomputes the region. run-rate-edges (model,
+       10 s) reached cancel mode on one of four edge settings, at 29.51 dB,
+       and none diverged. Listed as a miss (README known issue 23).
    * - DP-8
      - Low
      - The renumbering after a loss of 256 symbols or more is exact only

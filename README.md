@@ -92,7 +92,7 @@ release run unless another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level, except the transmit side in its own reset | Every domain reset at the top level with its ports watched and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike (top-tb, `runs/first-cycle`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
-| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 (release 1.0's arithmetic with the rate off) at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, CAR_RATE 0x000000B1, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), but the rate estimate had not settled (known issue 20), and the run has not been repeated at the reset k_rate of 12 and 200 s. run-rate-noise and run-rate-outage have not run. The RTL and the top-level tests of the release are not written (known issue 18) |
+| Doppler-rate release | Specified; in the model, not in the RTL | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 (release 1.0's arithmetic with the rate off) at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, CAR_RATE 0x000000B1, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), but the rate estimate had not settled (known issue 20), and the run has not been repeated at the reset k_rate of 12 and 200 s. run-rate-edges reached cancel mode on one of four carriers (known issue 23). run-rate-noise and run-rate-outage have not run. The RTL and the top-level tests of the release are not written (known issue 18) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed.
 
@@ -275,6 +275,11 @@ check shows it.
     no oscillator offset, where the orbit's Doppler is 5,004 Hz by the
     channel of 18.1. The exact limit is 3.727 degrees, and the model's cases
     use 3.72 degrees (4,991 Hz).
+23. Settings at the edges of the supported loop region of specification
+    18.4 need not reach cancel mode. In run-rate-edges (10 s, k_rate 9) the
+    fast corner, the slow corner and the fast gain LMS stayed in converge
+    mode with estimates of 19.9, 13.8 and 23.2 dB, and the reset gains with
+    ki_phi 4 held 29.51 dB (`runs/model-rate-edges`, a listed miss).
 
 ## Layout
 
