@@ -100,7 +100,7 @@ another commit or run is named.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
-| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6) and the rate state of 7.9 are in the model and the RTL. top-tb passed 884 checks, 0 failed, bit for bit with that model at 3949b77, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 20) |
+| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), with the rate estimate not settled (known issue 20), and it has not been repeated at k_rate 12 and 200 s. run-rate-edges reached cancel mode on one of four carriers (known issue 23). run-rate-noise and run-rate-outage have not run. The RTL follows the recovery rules and the rate: top-tb passed 884 checks, 0 failed, bit for bit with the model, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 24) |
 
 The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents, run records, the release's make files and the CI runner, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. run-records-test, which joined make ci later, was run alone (8 passed, under a second).
 
@@ -311,7 +311,7 @@ check shows it.
     2,500, a listed miss, because the start's span selects three more words
     per carrier bit by bit. The tracker unit testbench's budget sweep keeps
     k_rate at the model's reset value, so the update bound of 790 cycles
-    with the rate step at its worst fields is not measured (worst seen 778).
+    with the rate step at its worst fields is not measured (worst seen 779).
     No unit testbench checks the rotator's rate arithmetic, which only the
     top level holds to the model. The model tests of DRR-11, DRR-13, DP-2
     and DP-4 are not written (design review, section 6). A start from the
@@ -346,7 +346,12 @@ check shows it.
     no oscillator offset, where the orbit's Doppler is 5,004 Hz by the
     channel of 18.1. The exact limit is 3.727 degrees, and the model's cases
     use 3.72 degrees (4,991 Hz).
-23. The configuration set of eleven words reaches cfg_update 28 proc
+23. Settings at the edges of the supported loop region of specification
+    18.4 need not reach cancel mode. In run-rate-edges (10 s, k_rate 9) the
+    fast corner, the slow corner and the fast gain LMS stayed in converge
+    mode with estimates of 19.9, 13.8 and 23.2 dB, and the reset gains with
+    ki_phi 4 held 29.51 dB (`runs/model-rate-edges`, a listed miss).
+24. The configuration set of eleven words reaches cfg_update 28 proc
     cycles after its write in host-test, against the 25 of interface
     specification 6.2 (24 at release 1.0 with nine words and at recrtl with
     ten). Specification 18.7 leaves the transfer times of the longer sets to
