@@ -1189,7 +1189,7 @@ module tb_top #(
     int     enable_plant = -1;
     longint return_stamp = -1;
     bit     enabled_in_loss [4] = '{0, 0, 0, 0};
-    bit     running_last [4] = '{0, 0, 0, 0};
+    bit     running_in_loss [4] = '{0, 0, 0, 0};
     int     loss_starts = 0, loss_starts_bad = 0;
     string  loss_start_log [$];
 
@@ -1208,7 +1208,7 @@ module tb_top #(
             if (dut.g_carrier[c].u_carrier.cfg_applied && dut.g_carrier[c].u_carrier.applied[8 * 32]
                     && !carrier_running(c) && dut.fault_pass)
                 enabled_in_loss[c] = 1'b1;
-            if (carrier_running(c) && !running_last[c] && enabled_in_loss[c]) begin
+            if (carrier_running(c) && !running_in_loss[c] && enabled_in_loss[c]) begin
                 longint start, first;
                 enabled_in_loss[c] = 1'b0;
                 start = carrier_lead(c);
@@ -1222,7 +1222,7 @@ module tb_top #(
                 loss_start_log.push_back($sformatf("carrier %0d enabled during an index-bus loss started at sample %0d, return stamped at %0d, first record after it stamped at %0d",
                                                    c, start, return_stamp, first));
             end
-            running_last[c] = carrier_running(c);
+            running_in_loss[c] = carrier_running(c);
         end
     end
 
