@@ -285,7 +285,7 @@ Interface                   Section                           Setup, ns     Hold
 ==========================  ================================  ============  ============
 Front-end LVDS input        interface 2.1                     0.472         0.472
 Demodulator LVDS output     interface 2.2                     0.582         0.582
-Index bus                   interface 3.5                     7.959         -1.032
+Index bus                   interface 3.5                     2.559         3.118
 SDRAM, inputs of the part   interface 4.3                     1.747         3.001
 SDRAM, read data            interface 4.3                     2.877         1.121
 SPI, spi_miso at the host   interface 5.1                     34.661        18.135
@@ -293,14 +293,16 @@ Configuration flash         section 7                         193.333       see 
 ==========================  ================================  ============  ============
 
 The SDRAM and index-bus budgets are written for the pins as the RTL builds
-them, each in its own IOLOGIC register. The index bus is taken on the rising
-edge of idx_clk behind 59 taps of input delay, and the SDRAM read data on the
-fourth clk_mem edge after its READ. The index bus fails hold at the slow end
-of the assumed global clock delay, which is a known issue of the release.
-make budget-check reads the tap count from the RTL and tAC and tOH from the
-SDRAM model of the testbenches, so a change to either fails the check until
-the budget follows it. It also runs the check on copies with one figure
-changed, each of which must fail.
+them, each in its own IOLOGIC register. The index bus is taken on the falling
+edge of idx_clk with no input delay and handed to a fabric register on the
+next rising edge, and the SDRAM read data on the fourth clk_mem edge after its
+READ. nextpnr times the index bus's half-cycle transfer against a full
+period, so the half-cycle check of make signoff-checks bounds it on each
+routed seed (interface 3.5). make budget-check reads the pin register edge
+and the absence of an input delay from the index capture's RTL, and tAC and
+tOH from the SDRAM model of the testbenches, so a change to either fails the
+check until the budget follows it. It also runs the check on copies with one
+figure changed, each of which must fail.
 
 7 Configuration flash
 =====================
@@ -339,8 +341,11 @@ analysed from each seed's SDF (specification 17.2.1). nextpnr reports neither
 the delay nor the skew of a global network, so the skews of section 5 hold
 only the routes into the global buffers. It times an I/O register with fixed
 figures and never the path to its pad, so the SDRAM and index-bus budgets of
-section 6 rest on the database and on assumed figures, and the index bus
-fails hold on them. The transfer inside the LVDS gearing is not a routed path.
+section 6 rest on the database and on assumed figures. It takes every IOLOGIC
+register as clocked on the rising edge, so the index bus's transfer from its
+falling-edge registers to the fabric is bounded by the half-cycle check
+instead of nextpnr's report. The transfer inside the LVDS gearing is not a
+routed path.
 The clock primitive behaviour of specification section 12.2.4 and the assumed
 device figures of section 16 were not found in any Lattice document that was
 reached.

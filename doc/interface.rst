@@ -99,8 +99,9 @@ data, which is well inside the data sheet's 0.160 ns.
 -----------
 
 The index bus is source synchronous from the ASIC, 3.3 V LVCMOS, with data
-launched on the rising edge of idx_clk. The canceller takes it on the next
-rising edge of idx_clk (section 3.5).
+launched on the rising edge of idx_clk. The canceller takes each word on the
+falling edge that follows and hands it to its logic on the next rising edge
+(section 3.5).
 
 =============  =====  =====================================================
 Signal         Width  Meaning
@@ -162,23 +163,26 @@ against one symbol (57.6 us).
 3.5 Timing
 ----------
 
-Every index-bus pin passes a fixed input delay (DELAYG) of 59 taps and is
-captured by the input register (IFS1P3DX, an IREG) of its own IOLOGIC cell on
-the rising edge of idx_clk. idx_clk enters on PCLKT0_0 and is promoted to a
-global network. The count of 59 is the one nextpnr writes for Lattice's
-SCLK_ZEROHOLD mode, which is meant to offset the insertion delay of a pin
-clock on the global network. No ECP5 figure for the tap was found in a Lattice
-document that was reached. A tap is assumed to be 25 ps, the step that
-Lattice's simulation model of DELAYG uses for its CrossLink family and that
-the testbench model of DELAYG also uses, so the delay is 1.475 ns. nextpnr
-times an IOLOGIC register with fixed figures and reports neither the global
-clock delay nor the path from the pad, so both rest on assumed figures. The
-ASIC's and the board's figures are assumed as well.
+Every index-bus pin is captured by the input register (an IREG) of its own
+IOLOGIC cell on the falling edge of idx_clk, through the cell's clock inversion
+(CLKIMUX INV) and with no input delay. The ASIC changes the bus 1 to 4 ns
+after idx_clk rises, so the falling edge lies near the middle of the eye. A
+fabric register takes the word from the IREG on the next rising edge, so the
+capture logic sees each word one cycle after the ASIC launched it. idx_clk
+enters on PCLKT0_0 and is promoted to a global network. nextpnr times an
+IOLOGIC register with fixed figures and reports neither the global clock
+delay nor the path from the pad, so the budget rests on the timing database
+and on assumed figures. The ASIC's figures, its clock's duty cycle among them,
+and the board's figures are assumed as well.
 
-The data change at the I/O register, seen from the clock edge at the same
-register, lies between 1.000 - 0.200 + 0.921 + 1.475 - (0.970 + 3.000) =
--0.774 ns and 4.000 + 0.200 + 0.970 + 1.475 - (0.921 + 1.500) = 4.224 ns
-after each rising edge of idx_clk at the ball. The budget is given below.
+Both edges of idx_clk travel the same clock path, so the falling edge reaches
+the register 5.625 to 6.875 ns after the rising edge at the assumed duty
+cycle. The data change at the I/O register, seen from the rising edge at the
+same register, lies between 1.000 - 0.200 + 0.921 - (0.970 + 3.000) =
+-2.249 ns and 4.000 + 0.200 + 0.970 - (0.921 + 1.500) = 2.749 ns. The word
+launched by one rising edge is therefore taken by the falling edge after it,
+and the next word arrives no earlier than 12.500 - 2.249 = 10.251 ns after
+that rising edge. The budget is given below.
 
 ========================================  ===================  ============
 Item                                      Source               ns
@@ -186,27 +190,52 @@ Item                                      Source               ns
 idx_clk period                            80 MHz               12.500
 Data change after idx_clk rises at the    ASIC, assumed        1.000 to
 ASIC's balls                                                   4.000
+idx_clk falling edge after the rising     ASIC, assumed        5.625 to
+edge, duty cycle 45 to 55% with jitter                         6.875
 Clock-to-data skew on the board           board, assumed       0.200
 LVCMOS33 input buffer                     Trellis, speed 8     0.921 to
                                                                0.970
-Input delay, 59 taps of 0.025 ns          assumed              1.475
 Global clock delay, input buffer of       assumed              1.500 to
 idx_clk to the I/O register                                    3.000
 IREG setup, hold                          Trellis, speed 8     0.317, 0.258
-Setup margin, 12.500 - 4.224 - 0.317      derived              7.959
-Hold margin, -0.774 - 0.258               derived              -1.032
+Setup margin, 5.625 - 2.749 - 0.317       derived              2.559
+Hold margin, 10.251 - 6.875 - 0.258       derived              3.118
 ========================================  ===================  ============
 
-Hold fails by 1.032 ns on these figures. The 59 taps offset 1.475 ns of a
-global clock delay that may reach 3.000 ns, so at the slow end of the assumed
-range the word launched by an idx_clk edge can reach the register before that
-edge does, and the register takes it in place of the word before. Hold is
-met while the global clock delay stays at or below 1.968 ns, and setup leaves
-7.959 ns, so the margin rests on the two assumed figures of the clock path.
-SCLK_ZEROHOLD is named for zero hold at the ball. If the mode gives that for
-this pin and clock, the hold margin is the ASIC's least change less the board
-skew, 0.800 ns, but no Lattice figure that confirms it was read. The
-shortfall is listed as a known issue of the release.
+Neither margin depends on an input delay. The global clock delay moves the
+data window against the clock, and setup is met at any global clock delay,
+with 1.059 ns left at none, while hold is met up to 6.118 ns, twice the slow
+end of the assumed range.
+
+The transfer from the IREG to the fabric register is a half-cycle path inside
+idx_clk. nextpnr takes every IOLOGIC register as clocked on the rising edge,
+so its report times this path against a full period. The path is bounded
+instead by the half-cycle check of ``make signoff-checks``: on each routed
+seed, the clock-to-output of the IREG taken from the SDF, the route to the
+fabric register, that register's setup and the routed skew between the two
+clock pins must together fit in the time given below. ``make ioreg-check``
+confirms in the packed netlist that each IREG drives exactly one fabric
+register of idx_clk on its rising edge with no logic between, so the path is
+a route alone. The time is derived below.
+
+========================================  ===================  ============
+Item                                      Source               ns
+========================================  ===================  ============
+Latest falling edge after the rising      ASIC, assumed        6.875
+edge
+Skew between registers on one global      assumed              0.300
+network
+Time for clock-to-output, route and       derived              5.325
+setup, 12.500 - 6.875 - 0.300
+========================================  ===================  ============
+
+The SDF gives the IREG's clock-to-output as nextpnr's fixed 0.500 ns, against
+0.364 ns in the Trellis database, and the fabric register's setup as zero.
+The next word leaves the IREG at the following falling edge, at least
+5.625 ns after the rising edge that takes the word, so the transfer's hold
+is not at risk. The hold check of the sign-off times it as if it were
+launched on the rising edge, which understates its hold slack by that half
+period.
 
 4 SDRAM
 =======

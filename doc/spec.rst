@@ -1156,13 +1156,13 @@ clk_mem cycle (87.23 MHz on seed 4). sdram_clk leaves an ODDRX1F inverted, so
 the part samples each command in the middle of its cycle. The read data of a
 READ launched by the I/O register on edge k is captured on edge k + 4, which
 the controller counts as five cycles from its own command (READ_LATENCY 5). The index-bus pins
-pass a fixed input delay of 59 taps before their input registers, which take
-them on the rising edge of idx_clk. The registers are placed by nextpnr's
-packer, which accepts a register only when it connects to nothing but its
-pad, and ``make ioreg-check`` confirms every one of them in the packed
-netlist. The budgets are given in sections 3.5 and 4.3 of the interface
-specification. The index-bus budget fails hold at the slow end of the assumed
-global clock delay.
+reach their input registers with no input delay and are taken on the falling
+edge of idx_clk, through the IOLOGIC's clock inversion, and a fabric register
+takes each word on the next rising edge. The registers are placed by
+nextpnr's packer, which accepts a register only when it connects to nothing
+but its pad, and ``make ioreg-check`` confirms every one of them in the
+packed netlist, with its clock edge. The budgets are given in sections 3.5
+and 4.3 of the interface specification.
 
 12 Clocks, crossings and resets
 ===============================
@@ -1953,9 +1953,8 @@ PLL input, feedback and output dividers     1 to 128 (section 12.1)
 Clock primitive behaviour                   section 12.2.4
 Global clock delay, idx_clk input buffer    1.5 to 3.0 ns
 to an I/O register
-Step of one DELAYG tap                      25 ps
-Skew between I/O registers on one global    0.3 ns
-network
+Skew between registers on one global        0.3 ns
+network, I/O registers included
 Clock-to-output of an I/O register, least   0 ns (section 17.2.1)
 PLL_L output duty cycle, jitter at each     45 to 55%, 0.2 ns
 edge
@@ -1976,6 +1975,7 @@ centring error
 LVDS pair-to-pair skew on the board         0.05 ns
 ASIC index bus, data change after idx_clk   1.0 to 4.0 ns
 rises
+ASIC idx_clk duty cycle, jitter included    45 to 55%
 Index bus clock-to-data skew on the board   0.2 ns
 SDRAM part at CL 3: tAC, tOH, tIS, tIH,     5.4, 3.0, 1.5, 0.8, 5.4 ns
 tHZ
@@ -2076,9 +2076,9 @@ planted-faults             Faults drawn into a committed table, one in the
 clock-check                The clock constraints against 12.1, the device and
                            options of the place-and-route command, and the
                            crossing table's lines against the rows of 12.4
-signoff-faults             The hold and crossing checks of 17.2.1 on three small
-                           routed cases, a gearing case written as an SDF and
-                           bad inputs, 35 cases
+signoff-faults             The hold, crossing and half-cycle checks of 17.2.1 on
+                           three small routed cases, a gearing case written as
+                           an SDF and bad inputs, 41 cases
 top-tb                     Every output sample, replica tap and window of four
                            carriers against the model replayed with the
                            design's stamps, every record taken at its stamp,
@@ -2129,7 +2129,7 @@ copy-check                 Every registered copy of the sample strobe, the fault
                            level and the correlator owner keeps a flip-flop of
                            its own in the netlist, and an aliased copy fails
 budget-check               Every derived figure of the interface budgets
-                           recomputed from its inputs, and seven changed copies
+                           recomputed from its inputs, and eight changed copies
                            rejected
 region-util-test           The per-region cell count on made-up placements, with
                            unplaced and off-grid cells rejected
@@ -2140,9 +2140,10 @@ run-30db                   (full) Suppression of four carriers over 2 s of stead
 model-tests-long           (full) Longer variants of the model tests
 pnr-seeds                  (full) Place and route on four seeds
 signoff-checks             (full) Hold of every clock and timed crossing, the
-                           loads of each edge clock and every cross-clock path
-                           against its row of 12.4, in the routed delays of
-                           each seed (17.2.1)
+                           loads of each edge clock, every cross-clock path
+                           against its row of 12.4 and the index bus's
+                           half-cycle transfer against its time, in the routed
+                           delays of each seed (17.2.1)
 top-tb-long                (full) Longer top-level runs and more seeds, and an
                            index-bus loss of 302.5 ms (5,252 symbols)
 top-tb-clock-fault         (full) Every clock 0.01 ppm off the value its meter
@@ -2214,6 +2215,20 @@ which is its own figure and not the device's, so the hold check takes 0 ns
 (section 16). The slack from an I/O register is therefore a lower bound, and
 the longest path keeps nextpnr's figure. INDD carries the pad's data past the
 register, so it launches no path, and the interface budgets time it.
+
+The index-bus input registers take their pins on the falling edge of idx_clk,
+through the IOLOGIC's clock inversion, but nextpnr times every IOLOGIC register
+on the rising edge, so its report times their transfer to the fabric against
+a full period. Each such transfer is listed in the half-cycle table of the
+design (flow/signoff) with its clock, its launch cells and their count, and the
+row of the interface budget that gives its time. The check follows every path
+from each launch cell's register output to a register input of its clock and
+takes the latest, with the clock-to-output and setup of the SDF and the routed
+skew between the two clock pins, which must fit in that time. A launch cell
+that reaches no register of its clock, a count that differs, and a budget row
+that is missing or leaves no time fail the check. The hold check times these
+paths as if launched on the rising edge, which understates their slack by half
+a period.
 
 The edge clocks clock no fabric register, and the SDF has no timing check on
 the ECLK pins of the gearing. Each edge clock is instead traced from its

@@ -8,7 +8,7 @@ MEM_RTL    := $(sort $(wildcard rtl/mem/*.sv))
 IVERILOG   ?= iverilog -g2012
 VVP        ?= vvp -n
 VERILATOR  ?= verilator
-MEM_CELLS  := $(addprefix tb/models/ecp5/,DELAYG.sv ODDRX1F.sv IFS1P3DX.sv OFS1P3DX.sv OFS1P3BX.sv TRELLIS_IO.sv)
+MEM_CELLS  := $(addprefix tb/models/ecp5/,ODDRX1F.sv IFS1P3DX.sv OFS1P3DX.sv OFS1P3BX.sv TRELLIS_IO.sv)
 
 .PHONY: mem-lint mem-test mem-test-cdc mem-test-idx mem-test-sdram-model mem-ooc
 
@@ -37,7 +37,7 @@ mem-test-cdc: $(CDC_RTL) tb/unit/cdc/tb_cdc.sv
 
 # The random initial state makes a register missing from the reset show as
 # a wrong symbol number or sequence flag.
-mem-test-idx: rtl/mem/gy_idx_capture.sv tb/models/ecp5/DELAYG.sv tb/models/ecp5/IFS1P3DX.sv tb/models/index_source.sv \
+mem-test-idx: rtl/mem/gy_idx_capture.sv tb/models/index_source.sv \
         tb/unit/idx_capture/tb_idx_capture.sv
 	@mkdir -p $(MEM_BUILD)
 	$(VERILATOR) --binary --timing -Wno-fatal -j 3 --x-assign unique --x-initial unique \
@@ -51,18 +51,19 @@ mem-test-sdram-model: tb/models/sdram_model.sv tb/unit/sdram_model/tb_sdram_mode
 	timeout 300 $(MEM_BUILD)/sdram_model/tb_sdram_model
 
 # ---- out-of-context timing -------------------------------------------------
-# The clock forward, the data pads and the input delays need pins, so they are
-# removed or bypassed before an out-of-context place and route, and the I/O
-# registers are placed as fabric flip-flops. The figure therefore leaves out
-# the routes to the pads.
+# The clock forward and the data pads need pins, so they are removed before an
+# out-of-context place and route, and the I/O registers are placed as fabric
+# flip-flops. The figure therefore leaves out the routes to the pads, and the
+# falling-edge index-bus registers are timed as fabric registers, on their
+# half cycle.
 ECP5_CELLS   ?= /usr/local/share/yosys/ecp5/cells_bb.v
 MEM_OOC_SEED ?= 1
 MEM_OOC_DIR   = $(MEM_BUILD)/ooc/seed$(MEM_OOC_SEED)
 
-mem-ooc: $(MEM_RTL) $(CDC_RTL) rtl/mem/ooc_clocks.py rtl/mem/ooc_bypass.v
+mem-ooc: $(MEM_RTL) $(CDC_RTL) rtl/mem/ooc_clocks.py
 	@mkdir -p $(MEM_OOC_DIR)
 	yosys -q -l $(MEM_OOC_DIR)/synth.log -p "read_slang -DSYNTHESIS -v $(ECP5_CELLS) $(CDC_RTL) $(MEM_RTL) --top gy_mem; \
-	    synth_ecp5 -nowidelut -top gy_mem; delete t:ODDRX1F t:TRELLIS_IO; techmap -map rtl/mem/ooc_bypass.v t:DELAYG; \
+	    synth_ecp5 -nowidelut -top gy_mem; delete t:ODDRX1F t:TRELLIS_IO; \
 	    setattr -unset syn_useioff t:TRELLIS_FF; \
 	    write_json $(MEM_OOC_DIR)/gy_mem.json; tee -o $(MEM_OOC_DIR)/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 3 \

@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk : hold, crossing and clock constraint checks
+# signoff.mk : hold, crossing, half-cycle and clock checks
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
@@ -48,4 +48,6 @@ signoff-checks:
 	tail -1 $(SIGNOFF_DIR)/hold.md; \
 	$(PYTHON) tools/crossing_check.py $$(cat $(SIGNOFF_DIR)/seeds) > $(SIGNOFF_DIR)/crossings.md || status=1; \
 	tail -1 $(SIGNOFF_DIR)/crossings.md; \
-	echo "tables in $(SIGNOFF_DIR)/clocks.md, hold.md and crossings.md"; exit $$status
+	$(PYTHON) tools/half_cycle_check.py $$(cat $(SIGNOFF_DIR)/seeds) > $(SIGNOFF_DIR)/half_cycle.md || status=1; \
+	tail -1 $(SIGNOFF_DIR)/half_cycle.md; \
+	echo "tables in $(SIGNOFF_DIR)/clocks.md, hold.md, crossings.md and half_cycle.md"; exit $$status

@@ -27,9 +27,9 @@ FRONT_END_SKEW = 0.200
 DEMODULATOR_WINDOW = 0.250
 LVDS_BOARD_SKEW = 0.050
 ASIC_CHANGE = (1.000, 4.000)
+INDEX_DUTY = (0.45, 0.55)
 INDEX_BOARD_SKEW = 0.200
 GLOBAL_DELAY = (1.500, 3.000)
-TAP_DELAY = 0.025
 REGISTER_SKEW = 0.300
 DUTY_ERROR, JITTER = 0.500, 0.200
 FLIGHT, FLIGHT_MISMATCH = 0.600, 0.100
@@ -55,13 +55,18 @@ def lvds():
     }
 
 
-# Figures taken from the sources themselves, so that a changed tap count or
-# model figure fails the check until the budget follows it
+# Figures taken from the sources themselves, so that a changed model figure
+# fails the check until the budget follows it
 SOURCES = {
-    "taps": ("rtl/mem/gy_idx_capture.sv", r'DELAYG #\(\.DEL_MODE\("USER_DEFINED"\), \.DEL_VALUE\((\d+)\)\)'),
     "model tAC": ("tb/models/sdram_model.sv", r"parameter real T_AC_NS\s*=\s*([\d.]+)"),
     "model tOH": ("tb/models/sdram_model.sv", r"parameter real T_OH_NS\s*=\s*([\d.]+)"),
 }
+
+# The index-bus budget holds for pins taken on the falling edge with no input
+# delay, so the capture must show exactly one such register and no delay cell
+CAPTURE = "rtl/mem/gy_idx_capture.sv"
+CAPTURE_EDGE = re.compile(r"always_ff @\((\w+) clk\)\s+pins_falling <= pins;")
+CAPTURE_DELAY = re.compile(r"\bDELAY[FG]\b")
 
 
 def read_sources(root):
@@ -73,19 +78,33 @@ def read_sources(root):
             print(f"FAIL  {name}: {len(values)} distinct values in {path}")
             return None
         found[name] = float(values.pop())
+
+    full = os.path.join(root, CAPTURE)
+    text = open(full).read() if os.path.exists(full) else ""
+    edges = CAPTURE_EDGE.findall(text)
+    if edges != ["negedge"]:
+        print(f"FAIL  index capture: pin register edges {edges or 'not found'} in {CAPTURE}, one negedge expected")
+        return None
+    if CAPTURE_DELAY.search(text):
+        print(f"FAIL  index capture: input delay cell in {CAPTURE}")
+        return None
     return found
 
 
-def index_bus(source):
+def index_bus():
     period = 12.5
-    delay = source["taps"] * TAP_DELAY
-    early = ASIC_CHANGE[0] - INDEX_BOARD_SKEW + LVCMOS33_IN[0] + delay - (LVCMOS33_IN[1] + GLOBAL_DELAY[1])
-    late = ASIC_CHANGE[1] + INDEX_BOARD_SKEW + LVCMOS33_IN[1] + delay - (LVCMOS33_IN[0] + GLOBAL_DELAY[0])
+    early = ASIC_CHANGE[0] - INDEX_BOARD_SKEW + LVCMOS33_IN[0] - (LVCMOS33_IN[1] + GLOBAL_DELAY[1])
+    late = ASIC_CHANGE[1] + INDEX_BOARD_SKEW + LVCMOS33_IN[1] - (LVCMOS33_IN[0] + GLOBAL_DELAY[0])
+    falling = (period * INDEX_DUTY[0], period * INDEX_DUTY[1])
+    setup = falling[0] - late - IREG_SETUP
+    hold = period + early - falling[1] - IREG_HOLD
     return {"interface 3.5": [
-        ("input delay", delay), ("earliest change", early), ("latest change", late),
-        ("rising setup", period - late - IREG_SETUP), ("rising hold", early - IREG_HOLD),
-        ("global delay for hold", GLOBAL_DELAY[1] + early - IREG_HOLD),
-        ("zero-hold margin", ASIC_CHANGE[0] - INDEX_BOARD_SKEW)]}
+        ("earliest change", early), ("latest change", late),
+        ("falling edge earliest", falling[0]), ("falling edge latest", falling[1]),
+        ("falling setup", setup), ("falling hold", hold),
+        ("setup at no global delay", setup - GLOBAL_DELAY[0]),
+        ("global delay for hold", GLOBAL_DELAY[1] + hold),
+        ("transfer time", period - falling[1] - REGISTER_SKEW)]}
 
 
 def sdram(source):
@@ -157,8 +176,8 @@ SECTIONS = {
 SUMMARY = [
     ("interface 2.1", "input margin", "Front-end LVDS input", 2),
     ("interface 2.2", "output margin", "Demodulator LVDS output", 2),
-    ("interface 3.5", "rising setup", "Index bus", 2),
-    ("interface 3.5", "rising hold", "Index bus", 3),
+    ("interface 3.5", "falling setup", "Index bus", 2),
+    ("interface 3.5", "falling hold", "Index bus", 3),
     ("interface 4.3", "part setup", "SDRAM, inputs of the part", 2),
     ("interface 4.3", "part hold", "SDRAM, inputs of the part", 3),
     ("interface 4.3", "read setup", "SDRAM, read data", 2),
@@ -170,9 +189,9 @@ SUMMARY = [
 
 # Figures that must stand in the value column of a table row with this label
 ROWS = {
-    ("interface 3.5", "input delay"): "Input delay",
-    ("interface 3.5", "rising setup"): "Setup margin",
-    ("interface 3.5", "rising hold"): "Hold margin",
+    ("interface 3.5", "falling setup"): "Setup margin",
+    ("interface 3.5", "falling hold"): "Hold margin",
+    ("interface 3.5", "transfer time"): "Time for clock-to-output",
     ("interface 4.3", "part setup"): "Setup margin",
     ("interface 4.3", "part hold"): "Hold margin",
     ("interface 4.3", "read setup"): "Setup margin",
@@ -225,7 +244,7 @@ def main():
         return 1
 
     results = {}
-    for group in (lvds(), index_bus(source), sdram(source), spi(), flash()):
+    for group in (lvds(), index_bus(), sdram(source), spi(), flash()):
         results.update(group)
     rows = {key: (label, -1) for key, label in ROWS.items()}
     results["hand-off 6"] = []

@@ -211,6 +211,28 @@ def main():
     expect("I/O register on a clock outside the table", hold + gearing[:4] + ["--clocks", bad, good], 1,
            r"1 I/O registers have a CLK on no clock of the table, first idx_data\$tr_io\$IOL")
 
+    # ---- half-cycle transfers ----------------------------------------------
+    half = [python, "tools/half_cycle_check.py", "--clocks", os.path.join(CASES, "gearing_clocks.tsv")]
+    half_table = os.path.join(CASES, "half_cycle.tsv")
+    expect("half-cycle transfer within its time", half + ["--table", half_table, good], 0,
+           r"^\| 1 \| index bus \| 1 \| 1 \| 1\.040 \| 0\.000 \| -0\.050 \| 5\.325 \| 4\.335 \| "
+           r"idx_data\$tr_io\$IOL -> idx_word_TRELLIS_FF_Q\.DI \| ok \|$")
+    bad = gearing_case("half_cycle_long", "INFF idx_word_TRELLIS_FF_Q/DI (500:520:540) (500:520:540)",
+                       "INFF idx_word_TRELLIS_FF_Q/DI (4800:4850:4900) (4800:4850:4900)")
+    expect("half-cycle route beyond its time", half + ["--table", half_table, bad], 1,
+           r"idx_data\$tr_io\$IOL to idx_word_TRELLIS_FF_Q\.DI misses its time by 0\.025 ns")
+    bad = gearing_case("half_cycle_open", "        (INTERCONNECT idx_data\\$tr_io\\$IOL/INFF idx_word_TRELLIS_FF_Q/DI "
+                       "(500:520:540) (500:520:540))\n", "")
+    expect("falling-edge register read by no register", half + ["--table", half_table, bad], 1,
+           r"idx_data\$tr_io\$IOL reaches no register input of idx")
+    bad = edited(half_table, os.path.join(work, "half_cycle_count.tsv"), "$\t1\t", "$\t2\t")
+    expect("falling-edge register missing", half + ["--table", bad, good], 1, r"1 launch cells, 2 expected")
+    missing = edited(budget, os.path.join(work, "budget_no_transfer.txt"), "PASS  interface 3.5, transfer time:",
+                     "PASS  interface 3.5, transfer slack:")
+    expect("half-cycle budget row missing", half + ["--table", half_table, "--budget-log", missing, good], 1,
+           r"budget row 'interface 3\.5, transfer time' not found")
+    expect("design half-cycle table read", half + [good], 1, r"1 launch cells, 12 expected")
+
     # ---- clock constraints and flow settings -------------------------------
     lpf = os.path.join(ROOT, "flow", "constraints", "gy_top.lpf")
     flow = os.path.join(ROOT, "mk", "flow.mk")

@@ -32,12 +32,20 @@ module gy_idx_capture #(
 );
 
     // ---- pin registers -----------------------------------------------------
-    // The pins are captured in I/O registers, which have no synchronous
-    // clear, so valid and start are masked for the cycle after a reset cycle
-    // instead. Each pin first passes 59 taps of input delay, the count that
-    // nextpnr writes for Lattice's SCLK_ZEROHOLD mode, to offset the insertion
-    // delay of idx_clk into the global network. The count is given as a
-    // number, because nextpnr lets a numeric DEL_VALUE override the mode.
+    // Every pin is taken on the falling edge of idx_clk, in the middle of the
+    // eye, by a register in the IOLOGIC of its pad with no input delay. It is
+    // written as a falling-edge register marked syn_useioff, which nextpnr
+    // packs into the IOLOGIC with CLKIMUX INV. An IFS1P3DX on an inverted
+    // SCLK would leave the inverter in a LUT on the clock.
+    //
+    // The next rising edge takes the word into the fabric with no logic
+    // between. nextpnr times this half cycle as a full one, because it takes
+    // every IOLOGIC register as rising-edge, so the routed path is bounded by
+    // the half-cycle check of the sign-off instead.
+    //
+    // Valid and start are masked for the cycle after a reset cycle, so that
+    // no reset term enters the half-cycle path.
+    (* syn_useioff *) logic [11:0] pins_falling;
     logic [11:0] pins, pins_q;
     logic [7:0]  data_q;
     logic        valid_q, sor_q;
@@ -46,15 +54,13 @@ module gy_idx_capture #(
 
     assign pins = {idx_carrier, idx_sor, idx_valid, idx_data};
 
-    for (genvar i = 0; i < 12; i++) begin : pin
-        logic delayed;
+    always_ff @(negedge clk)
+        pins_falling <= pins;
 
-        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(59)) delay (.A(pins[i]), .Z(delayed));
-        IFS1P3DX register (.D(delayed), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pins_q[i]));
+    always_ff @(posedge clk) begin
+        pins_q <= pins_falling;
+        rst_q  <= rst;
     end
-
-    always_ff @(posedge clk)
-        rst_q <= rst;
 
     assign data_q    = pins_q[7:0];
     assign valid_q   = pins_q[8] && !rst_q;
