@@ -2123,8 +2123,10 @@ flash-test                 The flash check passes a golden and stand-in field
                            image and rejects nine broken copies
 synth, pack                The whole design synthesizes, packs and fits
 ioreg-check                Every SDRAM and index-bus register in the IOLOGIC of
-                           its pad in the packed netlist, with its clock and the
-                           index-bus input delay, and five planted faults caught
+                           its pad in the packed netlist, with its clock and
+                           clock edge, each index-bus pin with no input delay
+                           and one rising-edge fabric register behind it, and
+                           seven planted faults caught
 copy-check                 Every registered copy of the sample strobe, the fault
                            level and the correlator owner keeps a flip-flop of
                            its own in the netlist, and an aliased copy fails

@@ -10,18 +10,22 @@ import sys
 
 # ---- expected cells -----------------------------------------------------------
 # Each port class lists the IOLOGIC mode, the IOLOGIC settings and the pad
-# settings that nextpnr writes when the register sits in the I/O cell.
+# settings that nextpnr writes when the register sits in the I/O cell. The
+# SDRAM read data is taken on the rising edge and the index bus on the falling
+# edge, through the cell's clock inversion.
 CLASSES = {
     "output": ("IREG_OREG", {"OUTREG.OUTREGMODE": "FF"}, {"DATAMUX_OREG": "IOLDO"}),
-    "data":   ("IREG_OREG", {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF"},
+    "data":   ("IREG_OREG", {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF",
+                             "CLKIMUX": "CLK"},
                {"DATAMUX_OREG": "IOLDO", "TRIMUX_TSREG": "IOLTO"}),
     "clock":  ("IDDRX1_ODDRX1", {}, {"DATAMUX_ODDR": "IOLDO"}),
-    "input":  ("IREG_OREG", {"FF.INREGMODE": "FF"}, {}),
+    "input":  ("IREG_OREG", {"FF.INREGMODE": "FF", "CLKIMUX": "INV"}, {}),
 }
 
 
-# The index-bus pins pass the taps of nextpnr's SCLK_ZEROHOLD mode
-INPUT_DELAY_TAPS = 59
+# The index-bus pins pass no input delay, so no delay line sits between the
+# pad and the register and the delay value is left at zero
+DELAY_PORTS = ("INDD", "DI")
 
 
 def delay_taps(value):
@@ -71,6 +75,12 @@ def check(module, ports):
                 bit_net[bit] = name
 
     cells = module["cells"]
+    users = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, int):
+                    users.setdefault(bit, []).append((name, port))
     pads = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_IO":
@@ -98,14 +108,42 @@ def check(module, ports):
             for key, value in pad_params.items():
                 if cells[pad].get("parameters", {}).get(key) != value:
                     faults.append(f"pad {key} {cells[pad].get('parameters', {}).get(key)}")
-            if kind == "input" and delay_taps(parameters.get("DELAY.DEL_VALUE")) != INPUT_DELAY_TAPS:
-                faults.append(f"input delay {parameters.get('DELAY.DEL_VALUE')}, {INPUT_DELAY_TAPS} taps expected")
             clock_bits = logic["connections"].get("CLK", [])
             clock_net = bit_net.get(clock_bits[0], "") if clock_bits else ""
             if not re.search(rf"(^|[.$]){clock}($|\$)", clock_net):
                 faults.append(f"clocked by '{clock_net}', {clock} expected")
+            if kind == "input":
+                taps = delay_taps(parameters.get("DELAY.DEL_VALUE", "0"))
+                if taps != 0:
+                    faults.append(f"input delay of {taps} taps, none expected")
+                for name in DELAY_PORTS:
+                    if logic["connections"].get(name):
+                        faults.append(f"{name} connected, so the pad passes the delay line")
+                faults += transfer_faults(cells, users, logic, clock_bits)
         results.append((port, kind, faults))
     return results
+
+
+# The falling-edge register must drive exactly one fabric flip-flop of its own
+# clock on the rising edge, so that the half cycle between them is a route
+# alone, which the sign-off bounds.
+def transfer_faults(cells, users, logic, clock_bits):
+    output = logic["connections"].get("INFF", [])
+    if len(output) != 1:
+        return ["no register output (INFF)"]
+    loads = [(name, port) for name, port in users.get(output[0], ()) if cells[name] is not logic]
+    if len(loads) != 1:
+        return [f"INFF drives {len(loads)} cell inputs, one fabric flip-flop expected"]
+    name, port = loads[0]
+    cell = cells[name]
+    faults = []
+    if cell["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+        faults.append(f"INFF drives {cell['type']} {name}.{port}, not a flip-flop's data input")
+    elif cell.get("parameters", {}).get("CLKMUX", "CLK").strip() != "CLK":
+        faults.append(f"INFF drives {name}, which is clocked on the falling edge")
+    elif cell["connections"].get("CLK", [])[:1] != clock_bits[:1]:
+        faults.append(f"INFF drives {name}, which is on another clock")
+    return faults
 
 
 # ---- planted faults -----------------------------------------------------------
@@ -126,15 +164,21 @@ def plant(module, fault):
         cells[find(".dq[7].")]["parameters"].pop("TSREG.OUTREGMODE", None)
     elif fault == "input":
         cells[find("idx_sor")]["parameters"].pop("FF.INREGMODE", None)
+    elif fault == "rising":
+        cells[find("idx_valid")]["parameters"]["CLKIMUX"] = "CLK"
     elif fault == "delay":
-        cells[find("idx_data[2]")]["parameters"]["DELAY.DEL_VALUE"] = "0" * 32
+        cells[find("idx_data[2]")]["parameters"]["DELAY.DEL_VALUE"] = format(59, "07b")
+    elif fault == "fanout":
+        output = cells[find("idx_carrier[1]")]["connections"]["INFF"]
+        lut = next(name for name, cell in cells.items() if cell["type"] == "TRELLIS_COMB")
+        cells[lut]["connections"]["A"] = list(output)
     elif fault == "clock":
         other = next(name for name in module["netnames"] if "clk_proc" in name)
         cells[find("sdram_we_n")]["connections"]["CLK"] = module["netnames"][other]["bits"][:1]
     return module
 
 
-FAULTS = ["missing", "tristate", "input", "delay", "clock"]
+FAULTS = ["missing", "tristate", "input", "rising", "delay", "fanout", "clock"]
 
 
 def main():
