@@ -107,8 +107,13 @@ release run), gave the results below.
 
 ## 5 Not run
 
-The changed RTL of faaba4e was synthesized, placed and routed on seed 1 only,
-and top-gate, top-xcheck, top-coverage and the other seeds were not run on it.
+The changed RTL of faaba4e was synthesized (36,349 LUT4, 12 fewer than
+9d8132e, and 47,250 flip-flops as before). Its place and route on seed 1 was
+stopped after its router had run for almost two hours beside other work, at
+iteration 749,000 with 22,355 arcs still overused, because it would not have
+ended within the session, so its timing is not known. The router of the same
+seed on 9d8132e had finished in 46 minutes. top-gate, top-xcheck,
+top-coverage and the other seeds were not run on it.
 top-tb-long ran only its two new cases. An idx_clk stopped for 256 symbols or
 more and a REACQ_RATE change across a processing reset that alters a result
 were not run.
