@@ -91,7 +91,7 @@ another commit or run is named.
 | Three planted faults caught, one in the flow settings | Met | P1 to P7 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints (planted-faults 6 of 6) |
 | Doppler-rate release | Not started | |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. On the RTL of faaba4e, top-tb gave 929 passed, 0 failed in 22 cases, top-tb-frontend 128, top-tb-case-break 5, signoff-faults 43, model-vectors 211, mem-test and unit-tb-sdram all passed, and lint passed but for golden-lint, which passed once the sink's new frame event was waived. top-tb-long ran its two new cases only, and make ci as a whole, top-xcheck, top-gate and top-coverage did not run on faaba4e (`runs/idx-reset`).
+The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents and run records, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. On the RTL of faaba4e, top-tb gave 929 passed, 0 failed in 22 cases, top-tb-frontend 128, top-tb-case-break 5, signoff-faults 43, model-vectors 211, mem-test and unit-tb-sdram all passed, and lint passed but for golden-lint, which passed once the sink's new frame event was waived. top-tb-long ran its two new cases only, and make ci as a whole, top-xcheck, top-gate and top-coverage did not run on faaba4e. Its netlist was synthesized, but its place and route on seed 1 was stopped unfinished, so its timing is not known (`runs/idx-reset`).
 
 ## Known issues
 
