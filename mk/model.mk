@@ -51,7 +51,9 @@ endef
 MODEL_REFERENCE     := abc9364
 MODEL_REFERENCE_DIR := $(BUILD)/model_reference
 MODEL_REFERENCE_BIN := $(MODEL_REFERENCE_DIR)/gy_model
-MODEL_RATE_OFF      := $(patsubst tests/cases/%.cfg,$(MODEL_REFERENCE_DIR)/%.result,$(MODEL_CASES))
+# short-rate sets the rate fields, which the reference model does not know.
+MODEL_RATE_OFF_CASES := $(filter-out tests/cases/short-rate.cfg,$(MODEL_CASES))
+MODEL_RATE_OFF      := $(patsubst tests/cases/%.cfg,$(MODEL_REFERENCE_DIR)/%.result,$(MODEL_RATE_OFF_CASES))
 MODEL_BREAK_CASES   := short-nominal short-outage-long
 
 $(MODEL_REFERENCE_BIN):
