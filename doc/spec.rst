@@ -1298,8 +1298,10 @@ one unit, and a start at n counts its span from it (section 9.3).
 ------------------------
 
 The figures below take the worst offsets of section 16: the ASIC 20 ppm and the
-local oscillator 50 ppm from the front end (both assumed), a delay rate of 10
-ns/s, and REACQ_RATE at its reset value, which is 0.99999 of 10 ns/s.
+local oscillator 50 ppm from the front end (both assumed), the delay rate of 10
+ns/s of a station-kept satellite, and REACQ_RATE at 0x00002AF3, release 1.0's
+reset value, which is 0.99999 of 10 ns/s. Section 18.5 gives the figures of an
+inclined orbit at the present reset value.
 
 After a front-end outage of length T the anchored position differs from the
 echo by the terms below. The correlator then finds the echo if that error is

@@ -50,6 +50,7 @@ Outcome outage(Tally* tally, const Case& c, bool anchor, bool finish) {
     lc.channel.clock_ppm = c.clock_ppm;
     lc.channel.lo_ppm = c.lo_ppm;
     lc.channel.delay_rate = c.delay_rate;
+    lc.reacq_rate = 0x00002AF3;
     Link link(lc);
     link.canceller().set_frontend_anchor(anchor);
 
@@ -119,7 +120,7 @@ Outcome outage(Tally* tally, const Case& c, bool anchor, bool finish) {
 int main(int argc, char** argv) {
     opt = parse_options(argc, argv);
     Tally tally("dr11_frontend_anchor");
-    tally.note("REACQ_RATE at its reset value (10 ns/s), no host write after the enable");
+    tally.note("REACQ_RATE written to 0x00002AF3 (10 ns/s, the delay rate of a station-kept satellite) at the enable, no host write after it");
 
     // Corners of the specification's assumed figures, the delay rate moving
     // the echo away from P in both directions. The long run adds the

@@ -1205,7 +1205,7 @@ module tb_top #(
 
     for (genvar c = 0; c < 4; c++) begin : g_loss_start
         always @(posedge `PROC_CLK) begin
-            if (dut.g_carrier[c].u_carrier.cfg_applied && dut.g_carrier[c].u_carrier.applied[8 * 32]
+            if (dut.g_carrier[c].u_carrier.cfg_applied && dut.g_carrier[c].u_carrier.applied.control[0]
                     && !carrier_running(c) && dut.fault_pass)
                 enabled_in_loss[c] = 1'b1;
             if (carrier_running(c) && !running_in_loss[c] && enabled_in_loss[c]) begin
