@@ -524,8 +524,8 @@ holdover ends and the clock is confirmed, and saturates.
 Carrier c (0 to 3) has the block below at base 0x0100 (c + 1). A write to a
 control field sends the carrier's control words to the processing domain as
 one set of eleven words: the nine at offsets 0x00 to 0x08, CAR_DELAY_AGE as it
-stands when the set is copied for transfer, and CAR_RATE. Once the sample slots run, the set arrives there
-within 25 processing cycles of the write when no other set is owed, and within
+stands when the set is copied for transfer, and CAR_RATE. Once the sample
+slots run, the set arrives there within 28 processing cycles of the write when no other set is owed, and within
 300 cycles in any case. The carrier applies it at its next symbol boundary (n_b
 of the specification), or at the set's stamp while it is not running. Before
 the first sample after a processing reset the set waits in the processing

@@ -1033,13 +1033,9 @@ copy of REACQ_RATE only while no bound is being formed and no start or re-entry
 is signalled, and the testbench stamps a write of REACQ_RATE at the sample at
 which that copy changes.
 
-Note that the design takes the origin where the carrier applies the set,
-which is the set's stamp while the carrier is not running and its next
-boundary while it runs, up to 1,155 samples later than section 10.5 states.
-The top-level replay gives the model the sets at the same samples, so the two
-agree bit for bit. The start that follows a watchdog restart, whose set is
-applied at a boundary, therefore spans up to 1,155 samples less,
-which lowers B by at most one sample up to a REACQ_RATE of 270 ns/s.
+The design takes the origin where the carrier applies the set (section
+10.5), and the top-level replay gives the model the applied sets at the same
+samples, so the two agree bit for bit.
 
 10 Records, events and faults
 =============================
@@ -1284,12 +1280,16 @@ last host write to CAR_DELAY (of any value) or since the mem reset, in units of
 the count saturates at 2^32 - 1. The host reads it as CAR_DELAY_AGE (interface
 specification, section 6.2). It travels as the tenth word of every
 configuration set and is taken when the set is copied for transfer. A set
-stamped s that carries the age A gives the carrier the origin
+that carries the age A and is applied at sample s (its stamp while the carrier
+is not running, and its next boundary while it runs, as every word of the set)
+gives the carrier the origin
 
   o = (s - 2^16 A) mod 2^48
 
-at the stamp itself, whether or not the carrier is running, and not at a
-boundary like the other words of the set. The processing reset clears the
+The start that follows a watchdog restart, whose set is applied at a boundary
+up to 1,155 samples after its stamp, therefore spans up to 1,155 samples less
+than the time since the write, which lowers B by at most one sample up to a
+REACQ_RATE of 270 ns/s. The processing reset clears the
 origin to 0 with the other register copies, and the resent set restores it.
 The origin therefore marks the sample at which CAR_DELAY was written, to within
 one unit, and a start at n counts its span from it (section 9.3).
@@ -1806,8 +1806,9 @@ A configuration set is copied into the carrier's slot only while no request
 is open, and its request stays up until the acknowledge comes back, across a
 reset of either side. The processing domain takes the set at a sample slot,
 so the handshake does not wait for a symbol boundary. Once the slots run, a
-set is taken within 25 processing cycles of its write when no other set is
-owed, and within 300 cycles in any case.
+set of eleven words is taken within 28 processing cycles of its write when no
+other set is owed (25 at release 1.0 with nine words), and within 300 cycles in
+any case.
 
 The sample FIFO's read pointer is stepped and gray-coded on clk_proc flops. In
 reset, and while clk_proc is off PLL_F, the read side drops what is held by

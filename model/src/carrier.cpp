@@ -107,7 +107,9 @@ uint32_t Carrier::status() const { return uint32_t(mode_) | uint32_t(last_record
 
 double Carrier::position_samples() const { return double(position_.whole) + double(position_.frac) / double(kOne); }
 
-// The age word sets the origin at the set's stamp, running or not
+// The age word sets the origin at the sample it is given, running or not.
+// The replay gives it where the design applied the set (specification 10.5),
+// while a scenario gives it at the write's stamp.
 void Carrier::register_write(uint32_t offset, uint32_t value, int64_t stamp) {
     if (offset == kCarDelayAge) {
         regs_.delay_age = shadow_.delay_age = value;

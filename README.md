@@ -69,14 +69,22 @@ from committed files.
 
 ## Status
 
-This is release 1.0. Its RTL is that of commit 9d8132e, which `make release`
-synthesized, placed, routed and simulated from a clean checkout
-(`runs/release-1.0`). The commits after it change the model, testbenches,
-make files, documents and run records, and one RTL fix: faaba4e empties the
-mem domain's skid buffer when an idx reset flushes the record FIFO, which
-kept every row after such a reset two words out of place (design review
-IN-19, `runs/idx-reset`). The figures below come from the release run unless
-another commit or run is named.
+Release 1.0 is the RTL of commit 9d8132e, which `make release` synthesized,
+placed, routed and simulated from a clean checkout (`runs/release-1.0`). Its
+figures below come from that run unless another commit or run is named.
+
+Main has since taken the RTL fixes of release 1.0's defects, which must be in
+the field image of the Doppler-rate release, and that release's
+specification, model and RTL. The fixes are the held delay and the anchor
+after a front-end outage, the search bound counted from the age of CAR_DELAY
+at every start (specification 9.3 and 10.3 to 10.6, design review DR-11 and
+DR-13), the index bus taken on the falling edge of idx_clk with both budget
+margins positive (interface specification 3.5), and the skid buffer emptied
+by a record-FIFO flush (design review IN-19). The Doppler-rate release
+(specification 7.9 and 18, version 1.1) is not closed: its whole design was
+placed and routed only as a trial, and its full-length runs and release run
+have not been made. The figures of main below name the commit of the run that
+made them.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -86,13 +94,13 @@ another commit or run is named.
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
-| Either loss flagged and reacquired without the host | Met in simulation | Front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short; idx resets of 20 and 290 symbols with the bus running on, the second numbered 256 short, and idx_clk stopped for 20 symbols (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`, `runs/idx-reset`). A record arriving just after a stopped idx_clk starts again is stored invalid (known issue 10) |
+| Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A record arriving just after a stopped idx_clk starts again is stored invalid (known issue 10) |
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
-| A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
+| A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric checked in the routed delays (budget-check, ioreg-check, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
@@ -183,23 +191,26 @@ check shows it.
    that are always overwritten before the engine reads them, which rests on
    an argument from the code and a lockstep run, not on a proof
    (`make unit-tb-corr-planted`, `runs/corr-tb` section 4).
-9. The SDRAM and index-bus pins are registered in their IOLOGIC cells, 51 of
-   51 (ioreg-check), but nextpnr times an IOLOGIC register with fixed figures
+9. The SDRAM and index-bus pins are registered in their IOLOGIC cells
+   (ioreg-check), but nextpnr times an IOLOGIC register with fixed figures
    and never the path to its pad, so their timing rests on the budgets of
    interface specification 3.5 and 4.3 and their assumed figures. The SDRAM
    keeps 1.747 ns of setup and 3.001 ns of hold at the part and 2.877 ns and
-   1.121 ns on the read data. The index bus fails hold by 1.032 ns: each pin
-   passes 59 taps of input delay, 1.475 ns at an assumed 25 ps a tap, and is
-   taken on the rising edge of idx_clk, while the global clock delay to the
-   I/O registers is assumed to be 1.5 to 3.0 ns, so hold is met only while
-   that delay is at most 1.968 ns. Neither figure was found in a Lattice
-   document. spi_miso changes 23 to 54 ns after spi_sck rises, not within
-   40 ns, and still leaves 34.7 ns of setup at a 10 MHz host (interface 5.1).
+   1.121 ns on the read data. Release 1.0 takes the index bus on the rising
+   edge through 59 taps of input delay and fails hold by 1.032 ns on an
+   assumed 25 ps a tap. Main takes it on the falling edge with no delay, with
+   2.559 ns of setup and 3.118 ns of hold, which rest on the ASIC's assumed
+   duty cycle of 45 to 55% and the assumed global clock delay of 1.5 to 3.0
+   ns. Its netlist has not been placed and routed to the release bar (item
+   2). spi_miso changes 23 to 54 ns after spi_sck rises, not within 40 ns,
+   and still leaves 34.7 ns of setup at a 10 MHz host (interface 5.1).
 10. After an index-bus loss or an idx reset of 256 symbols or more the records
     are numbered short by a multiple of 256, and every running carrier moves
     its symbol number onto them at the first record after the return
-    (specification 10.3). The move is exact while the round trip changes by
-    less than 126 symbols (7.26 ms) over the loss, 8.4 days at 10 ns/s. It is
+    (specification 10.3). The move is exact while the round trip departs
+    from the straight line of the tracked rate by less than 126 symbols
+    (7.26 ms) over the loss, about 7 hours at the worst phase of a 5-degree
+    orbit (specification 18.6, item 19). It is
     run at the top level after losses with the records missing (idxloss-s17,
     idxloss-long-s19) and after an idx reset of 290 symbols with the bus
     running on (reset-idx-long-s21). A stopped idx_clk (idxclock-s20) and a
@@ -295,28 +306,23 @@ check shows it.
     mem domain resends REACQ_RATE with the carriers' sets, because a re-entry
     needs a carrier started after the reset and a fault after that start, and
     by then both hold the resent value. No case shows the reset to matter.
-18. The model and the RTL follow the recovery rules of specification 9.3
-    and 10.3 to 10.6 and the Doppler rate of 7.9, and top-tb (884 passed),
-    top-tb-frontend (134) and top-replay-log-test (5) pass against the
-    model (`runs/doppler-rate-rtl`, `runs/recovery-rtl`). top-tb-long,
-    top-full, top-gate, top-xcheck, the whole-design place and route and the
-    release run were not run on the RTL with the rate. No CI case starts from
-    an origin older than its own set, because every case writes CAR_DELAY
-    with each set, and a probe run outside the repository covered a span of
-    65,536 (`runs/recovery-rtl`). The design takes the origin of CAR_DELAY
-    where the carrier applies the set, which for a running carrier is its
-    next boundary, up to 1,155 samples after the stamp of specification
-    10.5, and the replay gives the model the same samples (specification
-    9.4). The correlator takes 2,915 logic cells out of context against
-    2,500, a listed miss, because the start's span selects three more words
-    per carrier bit by bit. The tracker unit testbench's budget sweep keeps
-    k_rate at the model's reset value, so the update bound of 790 cycles
-    with the rate step at its worst fields is not measured (worst seen 779).
-    No unit testbench checks the rotator's rate arithmetic, which only the
-    top level holds to the model. The model tests of DRR-11, DRR-13, DP-2
-    and DP-4 are not written (design review, section 6). A start from the
-    records more than 162.9 days after the last write of CAR_DELAY is not
-    covered, because CAR_DELAY_AGE saturates there (specification 10.6).
+18. The recovery rules of specification 9.3 and 10.3 to 10.6 are in the
+    model and the RTL, with the tests named in design review DR-11 and
+    DR-13. The model tests fast-forward all but the last round trip of an
+    outage or a wait, and the top level simulates outages of 200,000 samples
+    and a start 17 ms after the CAR_DELAY write, with REACQ_RATE raised so
+    that the span covers one window. No top-level case restarts a carrier
+    from a stale CAR_DELAY through a processing reset or the watchdog. A
+    carrier takes the origin of CAR_DELAY where it applies the set
+    (specification 10.5), but a scenario of the model alone gives the model
+    the age word at the write's stamp, which differs for a running carrier;
+    the replay gives it at the applied sample. The correlator takes 2,915
+    logic cells out of context against 2,500 (a listed miss), because the
+    start's span reads three more words per carrier bit by bit. A start more
+    than 162.9 days after the last CAR_DELAY write is not covered, because
+    CAR_DELAY_AGE saturates there. A front-end outage that overlaps an
+    index-bus loss of 256 symbols or more is re-anchored on the records
+    after it, so its renumbering is not needed, but no case runs it.
 19. After an index-bus loss of 7.25 to 7.58 hours that ends at the worst
     phase of a 5-degree orbit, with the position-rate noise beyond two
     standard deviations, the record renumbering can be a multiple of 256
@@ -352,10 +358,9 @@ check shows it.
     mode with estimates of 19.9, 13.8 and 23.2 dB, and the reset gains with
     ki_phi 4 held 29.51 dB (`runs/model-rate-edges`, a listed miss).
 24. The configuration set of eleven words reaches cfg_update 28 proc
-    cycles after its write in host-test, against the 25 of interface
-    specification 6.2 (24 at release 1.0 with nine words and at recrtl with
-    ten). Specification 18.7 leaves the transfer times of the longer sets to
-    be confirmed, and the interface figure has not been restated. The carrier
+    cycles after its write in host-test (25 at release 1.0 with nine words),
+    which interface specification 6.2 now states. The bound of 300 cycles
+    when other sets are owed was not measured again. The carrier
     alone misses 107 MHz on two of four seeds, on paths of release 1.0 (the
     residual feed's FIFO read), and its worst seed is 8 MHz below release
     1.0's, which misses one seed too (`runs/doppler-rate-rtl` section 3).
@@ -364,6 +369,11 @@ check shows it.
     1.0. The carrier now gives the tracker the fields in force at each
     window's end, and only rate-s6, through CAR_RATE, writes a tracker field
     in a running carrier.
+25. The golden image is built from the same sources, so its netlist on main
+    differs from release 1.0's: it reads REACQ_RATE's new reset value and
+    carries the host's new registers. It has been neither shown unchanged
+    nor rebuilt, placed, routed and closed again on main, and the flash image
+    of release 1.0 keeps release 1.0's golden bitstream.
 
 ## Layout
 
