@@ -111,3 +111,57 @@ and the runs that show them. The most important are listed below.
 * The primitive behaviour of specification 12.2.4 and several PLL limits are
   not confirmed against Lattice's documents, and the fallback to the golden
   image is not shown on a device.
+* A front-end outage longer than about half a second leaves the position
+  outside the search, because the sample slots of the outage run on the
+  local oscillator, and a start from the records more than about 43 minutes
+  after the last CAR_DELAY write searches around a stale delay (design review
+  DR-11 and DR-13). Either carrier stays in acquire mode until the host
+  writes CAR_DELAY again. Both are fixed on main for release 1.1.
+
+5 Release 1.1, not yet closed
+=============================
+
+Release 1.1 is the field image that follows the Doppler rate of inclined
+orbits. Its specification, model and RTL are on main, and the whole design has
+not yet been closed on four seeds or run at full length, so the release is not
+made. The changes from release 1.0 are listed below.
+
+==========================================  ===================================
+Change                                      Specification
+==========================================  ===================================
+Held delay, and the anchor on the latest    10.3, 10.6
+record after a front-end outage
+Search bound B = 511 plus the span at       9.3, 10.5
+every entry, the span of a start counted
+from the origin of CAR_DELAY
+Index bus taken on the falling edge of      Interface 3.5
+idx_clk with no input delay
+Skid buffer emptied by a record-FIFO        12.5
+flush after an idx reset
+Tracker fields taken at each window's end   7.5
+Doppler-rate state nu, 48-bit NCO           7.9, 18
+frequency, rate added at every boundary
+and clamped to +-5 kHz
+==========================================  ===================================
+
+The register changes are listed below. A host of release 1.0 works unchanged
+on the reset values, and with CAR_RATE bit 0 clear and REACQ_RATE written to
+0x00002AF3 the processing is release 1.0's bit for bit apart from the
+recovery rules (``make model-rate-off``).
+
+==============  =======  ===========  ==========================================
+Register        Address  Reset        Change
+==============  =======  ===========  ==========================================
+REACQ_RATE      0x000C   0x000487A4   Reset at 270 ns/s, was 0x00002AF3
+CAR_DELAY_AGE   +0x17    0            New, read-only, age of CAR_DELAY in units
+                                      of 2^16 sample periods
+CAR_RATE        +0x18    0x000000C1   New, rate_on, rate_hold, k_rate and
+                                      rate_init
+CAR_RATE_EST    +0x19    0            New, read-only, the rate state nu
+==============  =======  ===========  ==========================================
+
+The carrier registers are offsets in the block at base 0x0100 (c + 1) of carrier
+c, and the configuration set now
+carries eleven words. The known issues of release 1.1 are those of the README
+(items 18 to 25 among them), and its closure, full-length runs and release run
+are open.
