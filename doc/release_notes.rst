@@ -161,6 +161,6 @@ CAR_RATE_EST    +0x19    0            New, read-only, the rate state nu
 ==============  =======  ===========  ==========================================
 
 The carrier registers are offsets in the block at base 0x0100 (c + 1) of
-carrier c, and the configuration set now carries eleven words. The known issues of release 1.1 are those of the README
-(items 18 to 25 among them), and its closure, full-length runs and release run
-are open.
+carrier c, and the configuration set now carries eleven words. The known
+issues of release 1.1 are those of the README (items 18 to 25 among them), and
+its closure, full-length runs and release run are open.
