@@ -8,9 +8,9 @@
 
 Release 1.0 advanced P by 1 + rho per slot through a front-end outage, while
 the slots ran on the local oscillator, so P left the echo by the oscillator's
-offset times the outage (design review DRR-11). A start from the records
+offset times the outage (design review DR-11). A start from the records
 searched around CAR_DELAY alone, so a start long after ranging missed an echo
-that had moved by more than the lag window (DRR-13). The specification now
+that had moved by more than the lag window (DR-13). The specification now
 anchors P on the held delay after a front-end loss (section 10.3) and gives a
 start the age of CAR_DELAY times REACQ_RATE as its span (sections 9.3 and
 10.5).
