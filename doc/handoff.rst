@@ -298,7 +298,9 @@ edge of idx_clk with no input delay and handed to a fabric register on the
 next rising edge, and the SDRAM read data on the fourth clk_mem edge after its
 READ. nextpnr times the index bus's half-cycle transfer against a full
 period, so the half-cycle check of make signoff-checks bounds it on each
-routed seed (interface 3.5). make budget-check reads the pin register edge
+routed seed (interface 3.5). On seed 1 of b8637e8, the only seed of that RTL
+routed, the longest transfer, from idx_sor, took 3.761 ns of its 5.325 ns
+(runs/idx-falling-edge). make budget-check reads the pin register edge
 and the absence of an input delay from the index capture's RTL, and tAC and
 tOH from the SDRAM model of the testbenches, so a change to either fails the
 check until the budget follows it. It also runs the check on copies with one

@@ -2078,7 +2078,7 @@ clock-check                The clock constraints against 12.1, the device and
                            crossing table's lines against the rows of 12.4
 signoff-faults             The hold, crossing and half-cycle checks of 17.2.1 on
                            three small routed cases, a gearing case written as
-                           an SDF and bad inputs, 41 cases
+                           an SDF and bad inputs, 45 cases
 top-tb                     Every output sample, replica tap and window of four
                            carriers against the model replayed with the
                            design's stamps, every record taken at its stamp,

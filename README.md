@@ -37,7 +37,7 @@ The main targets are listed below.
 | `make unit-tb-corr` | Correlator unit testbench against the model's correlation and the rules of specification section 9 |
 | `make corr-ooc` | The correlator placed and routed alone on seeds 1 and 2 |
 | `make synth pack` | Whole-design synthesis and packing for the device |
-| `make ioreg-check` | Every SDRAM and index-bus register in the IOLOGIC of its pad, in the packed netlist |
+| `make ioreg-check` | Every SDRAM and index-bus register in the IOLOGIC of its pad, in the packed netlist, with its clock edge, and each index-bus register with no input delay and one fabric register behind it |
 | `make area-report` | Resources and packed logic cells per unit of the whole-design netlist |
 | `make pnr`, `make pnr-seeds` | Place and route on the committed seed, or on four seeds side by side; `PNR_FLAGS=--timing-allow-fail` keeps the result of a missed clock for reading |
 | `make bitstream`, `make placement` | The bitstream and the placement picture of the committed seed |
@@ -47,7 +47,7 @@ The main targets are listed below.
 | `make flash-test` | The flash check against an image that passes and nine broken copies |
 | `make top-full` | The whole RTL for 0.9 s at the round trips of long-30db, from power-up to cancel mode and past the delay buffer's wrap, bit for bit with the model, with suppression, rates and buffer figures (about two hours on one core) |
 | `make top-gate` | The synthesized netlist of short-nominal until every carrier is in cancel mode, against the RTL run |
-| `make signoff-checks` | Hold from each seed's SDF and every routed cross-clock path against specification 12.4 |
+| `make signoff-checks` | Hold from each seed's SDF, every routed cross-clock path against specification 12.4, and the index bus's half-cycle transfer against interface 3.5 |
 | `make clock-check`, `make budget-check` | The clock constraints against specification 12.1, and every derived figure of the interface budgets |
 | `make region-report ROUTED=<routed.json>` | Placed cells per unit and device quadrant |
 | `make full` | Every full-size run (place and route, long runs, coverage, gate-level smoke) |
@@ -61,8 +61,9 @@ from committed files.
 This is release 1.0. Its RTL is that of commit 9d8132e, which `make release`
 synthesized, placed, routed and simulated from a clean checkout
 (`runs/release-1.0`). The commits after it change the model, testbenches,
-make files, documents and run records only. The figures below come from that
-release run unless another commit or run is named.
+make files, documents and run records, and b8637e8 takes the index bus on the
+falling edge of idx_clk with no input delay (known issue 9). The figures below
+come from that release run unless another commit or run is named.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -78,7 +79,7 @@ release run unless another commit or run is named.
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`) |
-| A timing budget for each external interface, assumed figures marked | Met, with one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off; the index bus fails hold by 1.032 ns on its assumed figures (known issue 9) |
+| A timing budget for each external interface, assumed figures marked | Met | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. The index bus, taken on the falling edge since b8637e8, keeps 2.559 ns of setup and 3.118 ns of hold on its assumed figures, where the release's rising-edge capture behind 59 taps failed hold by 1.032 ns (known issue 9, `runs/idx-falling-edge`) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
@@ -114,6 +115,10 @@ check shows it.
    Router2 stalled at 11,000 to 15,000 overused arcs on every seed of 22cbafc,
    and no region constraint legalised and routed better than the
    unconstrained static placer (`runs/timing-closure`, `runs/release-1.0`).
+   b8637e8, whose RTL differs from 9d8132e in the index-bus capture alone,
+   missed clk_proc at 70.95 MHz on seed 1, on a path from carrier 1's tracker
+   registers to a multiplier 89 columns away, and met every other clock. Its
+   seeds 2 to 4 were not routed (`runs/idx-falling-edge`).
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their
@@ -165,13 +170,22 @@ check shows it.
    and never the path to its pad, so their timing rests on the budgets of
    interface specification 3.5 and 4.3 and their assumed figures. The SDRAM
    keeps 1.747 ns of setup and 3.001 ns of hold at the part and 2.877 ns and
-   1.121 ns on the read data. The index bus fails hold by 1.032 ns: each pin
-   passes 59 taps of input delay, 1.475 ns at an assumed 25 ps a tap, and is
-   taken on the rising edge of idx_clk, while the global clock delay to the
-   I/O registers is assumed to be 1.5 to 3.0 ns, so hold is met only while
-   that delay is at most 1.968 ns. Neither figure was found in a Lattice
-   document. spi_miso changes 23 to 54 ns after spi_sck rises, not within
-   40 ns, and still leaves 34.7 ns of setup at a 10 MHz host (interface 5.1).
+   1.121 ns on the read data. The index bus is taken on the falling edge of
+   idx_clk with no input delay and keeps 2.559 ns of setup and 3.118 ns of
+   hold, at an assumed duty cycle of 45 to 55% for the ASIC's clock and an
+   assumed global clock delay of 1.5 to 3.0 ns, neither of which was found in
+   a document. nextpnr takes every IOLOGIC register as rising-edge, so it
+   times the transfer to the fabric register against a full period and may
+   place that register far from its pad. The half-cycle check of
+   signoff-checks bounds the transfer against 5.325 ns in the SDF, and on seed
+   1 of b8637e8, the only seed routed, the fabric registers of idx_valid and
+   idx_sor were placed 3.2 ns of route away, leaving 1.564 ns. Simulation
+   cannot show the capture edge, because the testbench's ASIC model changes
+   the bus at the rising edge, where either edge takes the same word, so the
+   edge is held by ioreg-check and budget-check alone
+   (`runs/idx-falling-edge`). spi_miso changes 23 to 54 ns after spi_sck
+   rises, not within 40 ns, and still leaves 34.7 ns of setup at a 10 MHz host
+   (interface 5.1).
 10. After an index-bus loss or an idx reset of 256 symbols or more the records
     are numbered short by a multiple of 256, and every running carrier moves
     its symbol number onto them at the first record after the return
