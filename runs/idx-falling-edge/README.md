@@ -27,10 +27,11 @@ idx_clk on B11 (build folder only, not committed).
 
 nextpnr's ECP5 packer copies CLKMUX INV of a syn_useioff flip-flop into
 CLKIMUX, but its ECP5 timing model gives every IOLOGIC register the rising
-edge, 0.5 ns of clock-to-output and 0.1 ns of setup, as its source reads. Routed,
-the one-pin design reported the path from the INFF to the fabric register as
-"posedge -> posedge", 1.23 ns against a full 12.5 ns period. The transfer is
-therefore bounded from the SDF by the half-cycle check of signoff-checks.
+edge, 0.5 ns of clock-to-output and 0.1 ns of setup, as its source reads.
+Routed, the one-pin design reported the path from the INFF to the fabric
+register as "posedge -> posedge", 1.23 ns against a full 12.5 ns period. The
+transfer is therefore bounded from the SDF by the half-cycle check of
+signoff-checks.
 
 ## 2 Budget, before and after
 
@@ -89,11 +90,47 @@ The old check passed 51 of 51 on the same copy. Synthesis of this RTL gave
 
 ## 5 Half-cycle transfer
 
-The whole design of b8637e8 was placed and routed on seed 1 for the half-cycle
-check of signoff-checks. After 3 h 20 min, shared with other runs on the
-machine, the router had not finished, so the check has not run on a routed
-whole design. signoff-faults holds the check to its planted cases (49 passed
-with the other sign-off cases on main).
+`make pnr` placed and routed the whole design of b8637e8 on the committed
+seed 1 in 11,848 s, and `make signoff-checks` read that seed alone. The
+half-cycle check passed with 1.564 ns to spare. Its routes, from the SDF, are
+listed below, each after nextpnr's 0.5 ns clock-to-output, with no setup at
+the fabric register's M input and no routed skew between the two clock pins.
+
+| Pin | Route to the fabric register, ns (most) |
+|---|---:|
+| idx_sor | 3.261 |
+| idx_valid | 3.150 |
+| idx_data[2] | 1.422 |
+| idx_data[6] | 1.291 |
+| idx_data[4] | 1.150 |
+| idx_data[5] | 1.090 |
+| idx_data[7] | 1.062 |
+| idx_data[0] | 0.921 |
+| idx_carrier[0] | 0.883 |
+| idx_data[1] | 0.785 |
+| idx_carrier[1] | 0.782 |
+| idx_data[3] | 0.763 |
+
+```
+| 1 | index bus | 12 | 12 | 3.761 | 0.000 | 0.000 | 5.325 | 1.564 | idx_sor$tr_io$IOL ->
+    g_memory.u_mem.capture.pins_q_TRELLIS_FF_Q_3.M | ok |
+clocks 15 passed, 0 failed; hold 20 passed, 0 failed; crossings 74 passed, 0 failed;
+half-cycle 1 passed, 0 failed
+```
+
+The fabric registers of idx_valid and idx_sor, which feed the start of a
+record and most of the capture's logic, were placed about 3 ns of route from
+their pads, because the placer sees a full period on that path. Hold from the
+I/O registers of idx was 0.410 ns at idx_data[3], now reaching 12 register
+inputs instead of the 402 that the IREGs of 22cbafc reached (run record
+edge-hold).
+
+The same seed missed clk_proc at 70.95 MHz against 80 MHz. Its critical path
+runs from carrier 1's tracker registers at (98,62) to a multiplier at (9,34)
+and back, the long hop of README known issue 2, and no part of it lies in the
+index capture. clk_mem met at 111.1 MHz, idx_clk at 107.4, clk_rx at 133.0
+and clk_tx at 141.7. The release's seed 1 of 9d8132e had met clk_proc at
+83.34 MHz, and the RTL of the two differs in the index capture alone.
 
 The memory unit alone (mem-ooc, seed 1) met clk_idx at 134.75 MHz, clk_proc
 at 136.71 MHz and clk_mem at 136.86 MHz against 107, 107 and 133 MHz. There
@@ -104,7 +141,8 @@ starts at the fabric register, not at the transfer.
 
 ## 6 Not checked
 
-The half-cycle check has not run on a routed whole design, because no seed
-of the whole design with this capture finished routing. The duty cycle of idx_clk and the
+The half-cycle check has run on seed 1 of b8637e8 only, and seeds 2 to 4 were
+not routed, so the release bar of every clock met on the committed seed and
+two others was not tried on this RTL, and seed 1 misses clk_proc. The duty cycle of idx_clk and the
 global clock delay are assumed, and nextpnr's placer sees the transfer as a
 full cycle, so it is free to place the fabric register far from its pad.
