@@ -89,7 +89,7 @@ made them.
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | top-tb: 22 cases on 18 clock seeds, every output, replica tap, window, record take, correlator result, register word and SDRAM row stored valid, 929 passed, 0 failed on the RTL of faaba4e (`runs/idx-reset`), 768 passed at a9d6e32 before the new cases (make ci); top-tb-long 295 passed on 9d8132e and 295 passed on main with the model of 90a649b (idxloss-long-s19 rerun alone, because an earlier run left running had written into its folder); top-full every output of four carriers for 0.9 s |
+| RTL bit for bit against the model | Met on every case run | Release 1.0: top-tb 768 passed at a9d6e32, top-tb-long 295 passed on 9d8132e, top-full every output of four carriers for 0.9 s. Main at 780cc16 (make ci): top-tb 25 cases on 19 clock seeds, every output, replica tap, window, record take, correlator result, register word, SDRAM row stored valid and f and nu after every boundary, 1,143 passed, 0 failed; top-tb-frontend 188 passed, 0 failed; top-tb-long at 539cb98, whose RTL is that of 780cc16, 432 passed, 0 failed, with idxclock-near-s20 failing as its listed miss (known issue 10) |
 | Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
@@ -100,7 +100,7 @@ made them.
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
-| A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric checked in the routed delays (budget-check, ioreg-check, `runs/idx-falling-edge`, known issue 9) |
+| A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric 1.564 ns inside its time on the routed seed 1 of b8637e8 (budget-check, ioreg-check, signoff-checks, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
@@ -108,9 +108,9 @@ made them.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
-| Doppler-rate release | In the model and in the RTL; the whole design not placed and routed | Specification 7.9 and 18, interface 6.2: rate state, its register fields, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, with their tables checked by `make analysis-tables` (10 passed). The recovery rules (specification 9.3 and 10.3 to 10.6), the rate state of 7.9 and the inclined-orbit channel are in the model, which passes model-tests 104 of 104, model-vectors 189 of 189 and model-rate-off 21 of 21 at the merge of the reset k_rate 12. An earlier version of run-rate-30db (100 s, k_rate 11) passed 8 of 8 carriers (35.50 to 36.54 dB, `runs/model-rate-doppler`, `runs/model-rate-delay`), with the rate estimate not settled (known issue 20), and it has not been repeated at k_rate 12 and 200 s. run-rate-edges reached cancel mode on one of four carriers (known issue 23). run-rate-noise and run-rate-outage have not run. The RTL follows the recovery rules and the rate: top-tb passed 884 checks, 0 failed, bit for bit with the model, with f and nu equal to the model's after every boundary and the case rate-s6 at the rate's limits. The tracker grows by 15 logic cells and the replica path by 334 (8.5%) over release 1.0, with no block RAM or multiplier. The tracker alone meets 107 MHz (113.33 and 115.35), and the carrier alone misses it on seeds 1 and 2 (104.91 and 97.78) and meets it on seeds 3 and 4, where release 1.0 misses seed 3 (`runs/doppler-rate-rtl`, known issues 18 and 24) |
+| Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design is not closed (known issue 2), the golden image not shown unchanged (known issue 25), top-full and the release run not made |
 
-The CI targets were run on main by `make ci` at a9d6e32 (52 of 52 targets passed, top-tb 768 and top-tb-frontend 125 checks, 20 minutes with the synthesized netlist cached). The commits after it change documents, run records, the release's make files and the CI runner, and 435cf48 makes the replay and the full-length check take their model events from one helper. make ci did not run after it. Its replay gave byte-identical output on the 29 logs of the last top-level runs, and its full-length check on the release log, and top-lint, top-full-lint and top-replay-log-test passed. run-records-test, which joined make ci later, was run alone (8 passed, under a second).
+`make ci` ran on main at 780cc16: 57 of 57 targets passed in 17 minutes with the synthesized netlist cached, with top-tb at 1,143 checks and top-tb-frontend at 188. The commits after it change the README, the specification's count of signoff-faults cases, a model comment and run records. top-full, top-gate, top-coverage, top-xcheck, the golden image's place and route and the release run were not made on main, and the four seeds of its place and route had not finished (`runs/pnr-main-trial`).
 
 ## Known issues
 
@@ -136,6 +136,15 @@ check shows it.
    Router2 stalled at 11,000 to 15,000 overused arcs on every seed of 22cbafc,
    and no region constraint legalised and routed better than the
    unconstrained static placer (`runs/timing-closure`, `runs/release-1.0`).
+   The netlists after the release do not close yet. b8637e8, which differs
+   from 9d8132e in the index capture alone, missed clk_proc at 70.95 MHz on
+   seed 1 after 197 minutes, on carrier 1's tracker registers and a
+   multiplier 89 columns away (`runs/idx-falling-edge`). The skid-buffer fix
+   of faaba4e was stopped unrouted after two hours (`runs/idx-reset`). Main
+   with the Doppler rate (38,032 LUT4 and 49,712 flip-flops in synthesis)
+   was placed and routed on four seeds as a trial, which had not finished
+   routing when this was written (`runs/pnr-main-trial`). Closing the field
+   image of release 1.1 on four seeds is open.
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their
