@@ -140,22 +140,27 @@ void Carrier::apply_registers() {
 }
 
 // ---- records ----------------------------------------------------------------------
-void Carrier::add_record(const Record& rec) {
+RecordCheck check_record_bytes(const std::vector<uint8_t>& bytes) {
     RecordCheck chk;
-    chk.length = rec.bytes.size() == size_t(kRecordBytes);
-    chk.carrier = rec.schedule_ok && rec.carrier == index_;
+    chk.length = bytes.size() == size_t(kRecordBytes);
     if (chk.length) {
         uint8_t x = 0;
         for (int i = 0; i < kRecordBytes - 1; ++i)
-            x ^= rec.bytes[i];
-        chk.checksum = x == rec.bytes[kRecordBytes - 1];
+            x ^= bytes[i];
+        chk.checksum = x == bytes[kRecordBytes - 1];
         chk.pilots = true;
         for (int p = 0; p < kPilots; ++p) {
-            const uint8_t v = rec.bytes[1 + active_index(pilot_bin(p))];
+            const uint8_t v = bytes[1 + active_index(pilot_bin(p))];
             if (v != 0x00 && v != 0x0F && v != 0xF0 && v != 0xFF)
                 chk.pilots = false;
         }
     }
+    return chk;
+}
+
+void Carrier::add_record(const Record& rec) {
+    RecordCheck chk = check_record_bytes(rec.bytes);
+    chk.carrier = rec.schedule_ok && rec.carrier == index_;
     const int seq = rec.bytes.empty() ? -1 : rec.bytes[0];
     chk.sequence = last_sequence_ < 0 || seq == ((last_sequence_ + 1) & 255);
     last_sequence_ = seq;

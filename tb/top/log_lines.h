@@ -318,30 +318,20 @@ struct RelockRecord {
 // Length, checksum and pilot corners of a record, the checks that the lock
 // leaves alone
 inline bool record_intact(const Record& rec) {
-    if (rec.bytes.size() != size_t(kRecordBytes))
-        return false;
-    uint8_t x = 0;
-    for (uint8_t b : rec.bytes)
-        x ^= b;
-    bool corners = true;
-    for (int p = 0; p < kPilots; ++p) {
-        const uint8_t v = rec.bytes[size_t(1 + active_index(pilot_bin(p)))];
-        corners = corners && (v == 0x00 || v == 0x0F || v == 0xF0 || v == 0xFF);
-    }
-    return x == 0 && corners;
+    const RecordCheck c = check_record_bytes(rec.bytes);
+    return c.length && c.checksum && c.pilots;
 }
 
 // Lists every stamped record from a return to kRelockSkew samples after it
 // that the capture's check failed.
-inline std::vector<RelockRecord> mark_relock_records(const std::vector<int64_t>& returns,
-                                                     std::vector<Record>* records) {
-    std::vector<RelockRecord> marked;
+inline std::vector<RelockRecord> relock_records(const std::vector<int64_t>& returns,
+                                                const std::vector<Record>& records) {
+    std::vector<RelockRecord> found;
     for (int64_t r : returns)
-        for (Record& rec : *records)
-            if (rec.stamped && !rec.schedule_ok && rec.stamp >= r && rec.stamp <= r + kRelockSkew) {
-                marked.push_back({rec.carrier, rec.symbol, rec.stamp, r, record_intact(rec)});
-            }
-    return marked;
+        for (const Record& rec : records)
+            if (rec.stamped && !rec.schedule_ok && rec.stamp >= r && rec.stamp <= r + kRelockSkew)
+                found.push_back({rec.carrier, rec.symbol, rec.stamp, r, record_intact(rec)});
+    return found;
 }
 
 // ---- one log line ------------------------------------------------------------

@@ -451,7 +451,7 @@ int replay(const std::string& log_path, int64_t settle, const std::string& trace
     for (const auto& f : fault_events)
         if (f.second == "index_return")
             index_returns.push_back(f.first);
-    const std::vector<RelockRecord> relocked = mark_relock_records(index_returns, &logged_records);
+    const std::vector<RelockRecord> relocked = relock_records(index_returns, logged_records);
     for (const Record& r : logged_records)
         model.add_record(r);
     for (const RelockRecord& r : relocked)

@@ -274,6 +274,8 @@ struct RecordCheck {
     bool valid() const { return length && carrier && sequence && checksum && pilots; }
     uint32_t flags() const;
 };
+// The length, checksum and pilot checks, which need the bytes alone
+RecordCheck check_record_bytes(const std::vector<uint8_t>& bytes);
 
 // ---- carrier ------------------------------------------------------------------
 enum class Mode : int { kPassThrough = 0, kAcquire = 1, kConverge = 2, kCancel = 3 };
