@@ -41,8 +41,11 @@ the constraint file are both generated from the one pin table, and make
 pins-check holds the table against the package database of Project Trellis.
 Each LVDS output sits on the A/B pair of its bank, because the ECP5 and
 ECP5-5G sysIO Usage Guide (sysIO Buffer Overview) states that the true LVDS
-driver is connected only to the A/B pair. The LVCMOS33 outputs are set to
-8 mA with a fast slew rate.
+driver is connected only to the A/B pair. The six front-end receive pairs
+are terminated on die by the 100 ohm differential resistor of their bank 7
+input buffers (DIFFRESISTOR=100 in the constraints, carried into the
+bitstream), so the board places no resistor at these receivers. The
+LVCMOS33 outputs are set to 8 mA with a fast slew rate.
 
 .. include:: pins_table.rst
 

@@ -45,7 +45,8 @@ IDDRX2F and ODDRX2F to pin paths, so no routed figure enters either budget.
 ----------------
 
 The input is sampled by IDDRX2F on clk_rx_edge, with the clock centred in
-the eye. One bit lasts 2.083 ns, so an ideal edge lies 1.042 ns from each
+the eye. Each of the six pairs is terminated on die by 100 ohm across its
+input buffer (DIFFRESISTOR=100), which the budget assumes. One bit lasts 2.083 ns, so an ideal edge lies 1.042 ns from each
 transition. The budget is given below.
 
 ========================================  ===================  ==========

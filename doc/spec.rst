@@ -2345,7 +2345,8 @@ analysis-tables            The tables of section 18 equal their programs' output
                            and the programs confirm the k_rate bound of 18.4, the
                            region between w = 16 and 128 and the reset value of
                            REACQ_RATE
-pins-check, pins-faults    The pin table against the package database, and eight
+pins-check, pins-faults    The pin table against the package database and the
+                           on-die termination of every LVDS input, and twelve
                            bad tables rejected
 Lint targets               Verilator -Wall, Icarus and yosys accept every unit
 model-vectors              The short cases reach their expected modes
@@ -2431,9 +2432,9 @@ planted-faults             Faults drawn into a committed table, one in the
 clock-check                The clock constraints against 12.1, the device and
                            options of the place-and-route command, and the
                            crossing table's lines against the rows of 12.4
-signoff-faults             The hold, crossing and half-cycle checks of 17.2.1 on
-                           three small routed cases, a gearing case written as
-                           an SDF and bad inputs, 49 cases
+signoff-faults             The hold, crossing, half-cycle and termination checks
+                           of 17.2.1 on five small routed cases, a gearing case
+                           written as an SDF and bad inputs, 54 cases
 top-tb                     Every output sample, replica tap and window of four
                            carriers against the model replayed with the
                            design's stamps, every record taken at its stamp,
@@ -2523,7 +2524,8 @@ signoff-checks             (full) Hold of every clock and timed crossing, the
                            loads of each edge clock, every cross-clock path
                            against its row of 12.4 and the index bus's
                            half-cycle transfer against its time, in the routed
-                           delays of each seed (17.2.1)
+                           delays of each seed, and the front-end termination
+                           in each seed's configuration (17.2.1)
 top-tb-long                (full) Longer top-level runs and more seeds, an
                            index-bus loss of 302.5 ms (5,252 symbols), an idx
                            reset of 290 symbols, idx_clk started 16 cycles
@@ -2650,6 +2652,11 @@ times from another clock must be among the paths found.
 nextpnr gives the global clock networks, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF no
 delay, so the skew between clock networks contains only the routes into the
 global buffers and PLLs.
+
+The routed configuration of each seed must set the 100 ohm differential
+resistor (DIFFRESISTOR) on every LVDS input that the pin table terminates and
+on no other pair. The resistor of the pair at PIC row r sits in the PIC tile
+of row r + 1 for both its legs.
 
 17.2.2 Position after a front-end relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

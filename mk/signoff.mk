@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk : hold, crossing, half-cycle and clock checks
+# signoff.mk : hold, crossing, half-cycle, clock and termination checks
 # ============================================================================
 
 SIGNOFF_DIR   := $(BUILD)/signoff
@@ -50,4 +50,6 @@ signoff-checks:
 	tail -1 $(SIGNOFF_DIR)/crossings.md; \
 	$(PYTHON) tools/half_cycle_check.py $$(cat $(SIGNOFF_DIR)/seeds) > $(SIGNOFF_DIR)/half_cycle.md || status=1; \
 	tail -1 $(SIGNOFF_DIR)/half_cycle.md; \
-	echo "tables in $(SIGNOFF_DIR)/clocks.md, hold.md, crossings.md and half_cycle.md"; exit $$status
+	$(PYTHON) tools/termination_check.py flow/pins/pins.tsv $$(sed 's|$$|/gy_top.config|' $(SIGNOFF_DIR)/seeds) \
+	    > $(SIGNOFF_DIR)/termination.md || status=1; tail -1 $(SIGNOFF_DIR)/termination.md; \
+	echo "tables in $(SIGNOFF_DIR)/clocks.md, hold.md, crossings.md, half_cycle.md and termination.md"; exit $$status

@@ -22,7 +22,7 @@ def run(command, log=None):
     return result.returncode, text
 
 
-def build(case, lpf, folder):
+def build(case, lpf, folder, extra=()):
     """Synthesize and place and route one case; nextpnr may exit 1 on its own hold check."""
     os.makedirs(folder, exist_ok=True)
     netlist = os.path.join(folder, case + ".json")
@@ -37,7 +37,7 @@ def build(case, lpf, folder):
     run(["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--lpf", os.path.join(CASES, lpf),
                                      "--detailed-timing-report", "--sdf", os.path.join(folder, "gy_top.sdf"),
                                      "--report", os.path.join(folder, "report.json"),
-                                     "--log", os.path.join(folder, "pnr.log")])
+                                     "--log", os.path.join(folder, "pnr.log")] + list(extra))
     log = open(os.path.join(folder, "pnr.log")).read() if os.path.exists(os.path.join(folder, "pnr.log")) else ""
     if "Program finished normally" not in log:
         return "nextpnr did not finish"
@@ -246,6 +246,34 @@ def main():
     expect("half-cycle budget row missing", half + ["--table", half_table, "--budget-log", missing, good], 1,
            r"budget row 'interface 3\.5, transfer time' not found")
     expect("design half-cycle table read", half + [good], 1, r"1 launch cells, 12 expected")
+
+    # ---- on-die termination of the front-end pairs --------------------------
+    # The case takes the front-end lines of the design's own constraints, so
+    # the routed configuration shows what the design's bitstream carries.
+    pins = os.path.join(ROOT, "flow", "pins", "pins.tsv")
+    front = [l for l in open(os.path.join(ROOT, "flow", "constraints", "gy_top.lpf")).read().splitlines()
+             if '"fe_' in l]
+    terminated = os.path.join(work, "lvds_inputs.lpf")
+    open(terminated, "w").write("\n".join(front) + "\n")
+    open_pair = edited(terminated, os.path.join(work, "lvds_open.lpf"),
+                       'IOBUF PORT "fe_data_p[1]" IO_TYPE=LVDS DIFFRESISTOR=100;',
+                       'IOBUF PORT "fe_data_p[1]" IO_TYPE=LVDS;')
+    for case, lpf in (("lvds_terminated", terminated), ("lvds_open", open_pair)):
+        folder = os.path.join(work, case)
+        problem = build("lvds_inputs", lpf, folder, ["--lpf-allow-unconstrained",
+                                                   "--textcfg", os.path.join(folder, "gy_top.config")])
+        results.append(problem is None)
+        print("{}  {} placed and routed{}".format("PASS" if problem is None else "FAIL", case,
+                                                 "" if problem is None else ": " + problem))
+    term = [python, "tools/termination_check.py", pins]
+    expect("every front-end pair terminated in the configuration",
+           term + ["1=" + os.path.join(work, "lvds_terminated", "gy_top.config")], 0,
+           r"^\| 1 \| 6 \| 6 of 6 \| 0 \| PASS \|$")
+    expect("one front-end pair left open",
+           term + ["1=" + os.path.join(work, "lvds_open", "gy_top.config")], 1,
+           r"^\| 1 \| 6 \| 5 of 6 \| 0 \| FAIL fe_data_p\[1\] \|$")
+    expect("configuration missing", term + ["1=" + os.path.join(work, "none", "gy_top.config")], 1,
+           r"FAIL .*No such file")
 
     # ---- clock constraints and flow settings -------------------------------
     lpf = os.path.join(ROOT, "flow", "constraints", "gy_top.lpf")

@@ -112,6 +112,13 @@ def main():
                and (package.leg(r["ball"]) != "A" or package.bank(r["ball"]) not in (2, 3, 6, 7))]
     check("LVDS outputs on A/B pairs of a side bank", not drivers, "; ".join(drivers))
 
+    open_inputs = [r["port"] for r in rows if r["standard"] == "LVDS" and r["dir"] == "in"
+                   and r["termination"] != "100"]
+    check("LVDS inputs terminated by 100 ohm on die", not open_inputs, f"{open_inputs}")
+    stray = [r["port"] for r in rows if r["termination"] != "-"
+             and not (r["standard"] == "LVDS" and r["dir"] == "in")]
+    check("termination on LVDS inputs only", not stray, f"{stray}")
+
     by_port = {r["port"]: r for r in rows}
 
     def function(port):

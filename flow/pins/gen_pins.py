@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from pinlib import VCCIO, Package, TableError, read_table
+from pinlib import DIFFERENTIAL, VCCIO, Package, TableError, read_table
 
 CLOCKS = [("fe_clk_p", 240.0), ("osc_25m", 25.0), ("idx_clk", 80.0)]
 
@@ -58,6 +58,10 @@ def lpf_lines(rows, package):
             extra = ""
             if r["standard"] == "LVCMOS33" and r["dir"] != "in":
                 extra = " DRIVE=8 SLEWRATE=FAST"
+            if r["termination"] != "-":
+                if r["standard"] not in DIFFERENTIAL or r["dir"] != "in":
+                    raise TableError(f'{r["port"]}: termination on a port that is not a differential input')
+                extra = f' DIFFRESISTOR={r["termination"]}'
             out.append(f'IOBUF PORT {name:<{width}} IO_TYPE={r["standard"]}{extra};')
             placed.add(r["port"])
         out.append("")
@@ -71,7 +75,7 @@ def lpf_lines(rows, package):
 
 
 def rst_lines(rows, package):
-    header = ("Port", "Direction", "I/O standard", "VCCIO", "Bank", "Ball", "Pair leg")
+    header = ("Port", "Direction", "I/O standard", "VCCIO", "Bank", "Ball", "Pair leg", "Termination")
     table = []
     for r in rows:
         if r["standard"] not in VCCIO:
@@ -80,8 +84,9 @@ def rst_lines(rows, package):
             leg = f'true, complement {package.complement(r["ball"])}'
         else:
             leg = "single-ended"
+        term = f'{r["termination"]} ohm on die' if r["termination"] != "-" else "none"
         table.append((r["port"], r["dir"], r["standard"], volts(VCCIO[r["standard"]]),
-                      str(r["bank"]), r["ball"], leg))
+                      str(r["bank"]), r["ball"], leg, term))
     out = [".. " + "=" * 74,
            ".. pins_table.rst : balls and I/O standards of the canceller",
            ".. " + "=" * 74,

@@ -13,6 +13,9 @@ PACKAGE = "CABGA381"
 DIFFERENTIAL = {"LVDS"}
 VCCIO = {"LVDS": 2.5, "LVCMOS33": 3.3}
 
+# On-die differential termination, the LPF's DIFFRESISTOR, in ohms
+TERMINATION = {"-": None, "100": 100}
+
 
 class TableError(Exception):
     pass
@@ -26,17 +29,20 @@ def read_table(path):
             if not text.strip() or text.lstrip().startswith("#"):
                 continue
             fields = text.split("\t")
-            if len(fields) != 5:
-                raise TableError(f"{path}:{number}: expected 5 tab-separated fields, got {len(fields)}")
-            port, direction, standard, bank, ball = (f.strip() for f in fields)
+            if len(fields) != 6:
+                raise TableError(f"{path}:{number}: expected 6 tab-separated fields, got {len(fields)}")
+            port, direction, standard, bank, ball, termination = (f.strip() for f in fields)
             if direction not in ("in", "out", "inout"):
                 raise TableError(f"{path}:{number}: bad direction '{direction}'")
             if not re.fullmatch(r"[a-z][a-z0-9_]*(\[\d+\])?", port):
                 raise TableError(f"{path}:{number}: bad port name '{port}'")
             if not bank.isdigit():
                 raise TableError(f"{path}:{number}: bad bank '{bank}'")
+            if termination not in TERMINATION:
+                raise TableError(f"{path}:{number}: bad termination '{termination}'")
             rows.append({"port": port, "dir": direction, "standard": standard,
-                         "bank": int(bank), "ball": ball, "line": number})
+                         "bank": int(bank), "ball": ball, "termination": termination,
+                         "line": number})
     if not rows:
         raise TableError(f"{path}: no pins")
     return rows

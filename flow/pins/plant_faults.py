@@ -18,6 +18,13 @@ FAULTS = [
     ("idx_clk off a PCLK pin", "idx_clk", "B11", "C11"),
 ]
 
+# Faults in the termination column
+TERMINATION_FAULTS = [
+    ("front-end data pair unterminated", "fe_data_p[2]", "100", "-"),
+    ("front-end clock pair unterminated", "fe_clk_p", "100", "-"),
+    ("output pair terminated", "dm_clk_p", "-", "100"),
+]
+
 # Faults in the I/O standard column, which the generator must refuse as well
 STANDARD_FAULTS = [
     ("2.5 V port in a 3.3 V bank", "sdram_a[0]", "LVCMOS33", "LVDS"),
@@ -30,13 +37,14 @@ def main():
     lines = open(table).read().splitlines()
     os.makedirs(workdir, exist_ok=True)
     passed = failed = 0
-    faults = [(f, 4) for f in FAULTS] + [(f, 2) for f in STANDARD_FAULTS]
+    faults = ([(f, 4) for f in FAULTS] + [(f, 2) for f in STANDARD_FAULTS]
+              + [(f, 5) for f in TERMINATION_FAULTS])
     for number, ((name, port, old, new), column) in enumerate(faults):
         changed = []
         hits = 0
         for line in lines:
             fields = line.split("\t")
-            if len(fields) == 5 and fields[0] == port and fields[column] == old:
+            if len(fields) == 6 and fields[0] == port and fields[column] == old:
                 fields[column] = new
                 hits += 1
             changed.append("\t".join(fields))

@@ -57,7 +57,7 @@ The main targets are listed below.
 | `make flash-test` | The flash check against an image that passes and nine broken copies |
 | `make top-full` | The whole RTL for 0.9 s at the round trips of long-30db, from power-up to cancel mode and past the delay buffer's wrap, bit for bit with the model, with suppression, rates and buffer figures (about two hours on one core) |
 | `make top-gate` | The synthesized netlist of short-nominal until every carrier is in cancel mode, against the RTL run |
-| `make signoff-checks` | Hold from each seed's SDF and every routed cross-clock path against specification 12.4 |
+| `make signoff-checks` | Hold from each seed's SDF, every routed cross-clock path against specification 12.4, and the front-end pairs' on-die termination in each seed's configuration |
 | `make clock-check`, `make budget-check` | The clock constraints against specification 12.1, and every derived figure of the interface budgets |
 | `make region-report ROUTED=<routed.json>` | Placed cells per unit and device quadrant |
 | `make full` | Every full-size run (place and route, long runs, coverage, gate-level smoke) |
