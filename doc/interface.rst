@@ -283,6 +283,9 @@ its valid flag is set and its column 423 matches.
 4.2 Arbitration and resets
 --------------------------
 
+Records that find the record FIFO full, as before STATUS bit 5 is set, are
+dropped without a row. IDX_RECORDS counts them, and IDX_ERRORS does not.
+
 A captured row goes ahead of every prefetch read, and the reads take turns in
 carrier order from the carrier after the one served last. A bank that is
 bursting is passed over, so a write and a read of one bank never overlap. A
@@ -515,7 +518,13 @@ Address  Name            Access  Reset        Content
 
 FAULT bits 0 and 1 are set when the loss is seen and stay set, whatever is
 written, until the loss has ended and every enabled carrier has reported cancel
-mode in a later status copy. STATUS bit 0 is the front-end clock as confirmed by
+mode in a later status copy. They are set only by the loss of a bus or clock
+that was up, so before the first lock of the index bus and the first
+confirmation of the front-end clock they stay clear, and STATUS bits 4 and 0
+show the state. Bit 1 is set at the first of the holdover entry
+(specification section 12.2) and the monitor's front-end loss (section 6.3).
+Bit 4 is set by a receive overflow of the sample FIFO or by the processing
+side finding it empty, as at every front-end loss. STATUS bit 0 is the front-end clock as confirmed by
 the frequency monitor (section 6.3). OUTAGE counts from the loss until the
 holdover ends and the clock is confirmed, and saturates.
 
@@ -557,7 +566,10 @@ Offset  Name            Access  Reset        Content
                                              n_timeout 31:16 (in 4 symbols)
 0x09    CAR_STATUS      RO      0            mode 1:0 (0 pass-through, 1
                                              acquire, 2 converge, 3 cancel),
-                                             bit 2 last record invalid,
+                                             bit 2 row of the symbol last
+                                             built invalid or failing its
+                                             header check (specification
+                                             11.3),
                                              bit 3 recovering (section 6.6)
 0x0A    CAR_SUPP_B      RO      0            b_avg bits 47:16
 0x0B    CAR_SUPP_A      RO      0            a_avg bits 47:16, signed
@@ -635,6 +647,10 @@ idx_clk loss                16 mem cycles without an edge
 Watchdog limit              2^15 mem cycles (5.7 symbols) without a symbol
                             of a carrier
 ==========================  ===============================================
+
+A front-end clock that keeps toggling outside the monitor's band clears
+STATUS bit 0 and sets FAULT bit 1 but does not enter holdover, and the output
+is then not specified until the clock is confirmed again.
 
 The watchdog is active while the front-end clock is confirmed, no holdover is
 in force and CONTROL bit 0 is clear. On expiry it sets FAULT bit 5 and sends
@@ -790,7 +806,7 @@ Register                        In the golden image
 ==============================  ================================================
 VERSION                         Bit 31 set
 Carrier blocks 0x0100 to        Every register at its reset value, writes
-0x0416                          ignored, no status copy
+0x0419                          ignored, no status copy
 IDX_LATE, REACQ_RATE            Reset value, writes ignored
 IDX_RECORDS, IDX_ERRORS,        Zero
 PREFETCH_MISS, CORR_OWNER

@@ -864,7 +864,10 @@ From                To                 Condition
 Pass-through        Acquire            Enabled, a record stamped and no fault
                                        (section 10.2), or restart after a
                                        fault (section 10.3)
-Pass-through        Converge           As above with the skip-acquisition bit
+Pass-through        Converge           A start from the records (sections
+                                       10.2 and 10.4) with the
+                                       skip-acquisition bit. A restart after
+                                       a fault always enters acquire mode
 Acquire             Converge           Correlator peak detected (section 9.3)
 Converge            Cancel             Estimate passes t_enter in a valid
                                        window after the frequency-locked part
@@ -883,7 +886,8 @@ and the averages of 7.6 and the window count are cleared. rho, f and the
 Doppler rate nu keep their values. These are the initial registers when the
 carrier started from the records and the tracked values after a fault restart.
 A timeout back to acquire reloads rho, f and nu from their registers (section
-7.9). A return from cancel to converge keeps
+7.9). The loop steps already scheduled are kept and taken at their boundaries
+after the reload. A return from cancel to converge keeps
 every state. The window parameter w is taken only in pass-through.
 
 A register write takes effect at the carrier's next boundary, or at its stamp
@@ -1925,13 +1929,16 @@ proc    Every carrier returns to pass-through with its state cleared and its
         of its resent set (10.2). The status words read the reset state. A
         prefetch stream in flight is cut to its end, and a request dropped
         by the reset gets no answer. The outputs of the last samples still
-        in the carriers, at most three, leave as zero. The sample count
+        in the carriers, at most three, leave as zero, and while the
+        domain is in reset the output carries zero samples, until the
+        samples received after the release leave at the unchanged latency. The sample count
         starts again from 0, the delay buffer is kept, and a record stored
         during the reset has no stamp (section 10.2), so the carriers start
         again from the first record stamped after the reset.
 idx     The capture loses lock and the record in progress, and relocks after
         eight records. IDX_LATE is reloaded from its register. The loss of
-        lock is an index-bus loss for every carrier (section 10.3), and the
+        lock is an index-bus loss for every carrier (section 10.3), but an
+        idx reset held through CONTROL bit 1 does not set FAULT bit 0. The
         symbol numbers run on through the reset (section 11.1). A row whose
         write burst meets the flush of the record FIFO is stored invalid,
         and the flush also drops the words of the cut record already in the
