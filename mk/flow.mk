@@ -19,7 +19,7 @@ PACK_FLAGS ?=
 
 SYNTH_PARAMS ?=
 CARRY_MAP  := tools/ecp5_alu_map.v
-SYNTH_CMD   = read_slang -DSYNTHESIS -v $(ECP5_CELLS) $(RTL_FILES) --top $(TOP) $(SYNTH_PARAMS); \
+SYNTH_CMD   = read_slang -DSYNTHESIS -DGY_ECP5_DSP -v $(ECP5_CELLS) $(RTL_FILES) --top $(TOP) $(SYNTH_PARAMS); \
               synth_ecp5 -nowidelut -top $(TOP) -run begin:map_gates; techmap -map $(CARRY_MAP); \
               synth_ecp5 -nowidelut -top $(TOP) -run map_gates: -json $$dir/$(TOP).json; tee -q -o $$dir/synth_stat.txt stat
 # PNR_PREPLACE=tools/floorplan.py holds the transforms of each carrier pair in

@@ -31,7 +31,7 @@ golden-lint:
 	check gy_golden_path verilator --lint-only -Wall rtl/top/gy_golden_path.sv; \
 	check tb_golden $(GOLDEN_LINT) --top-module tb_golden -GGOLDEN=1 $(GOLDEN_TB_SRC); \
 	check tb_golden_field $(GOLDEN_LINT) --top-module tb_golden -GGOLDEN=0 $(GOLDEN_TB_SRC); \
-	check yosys yosys -q -p "read_slang -DSYNTHESIS -v $(ECP5_CELLS) $(RTL_FILES) --top gy_top -G GOLDEN=1; hierarchy -check -top gy_top"; \
+	check yosys yosys -q -p "read_slang -DSYNTHESIS -DGY_ECP5_DSP -v $(ECP5_CELLS) $(RTL_FILES) --top gy_top -G GOLDEN=1; hierarchy -check -top gy_top"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---- testbench -----------------------------------------------------------------

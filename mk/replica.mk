@@ -41,7 +41,7 @@ carrier-lint:
 # ---- out-of-context timing of one carrier ------------------------------------
 $(OOC_DIR)/carrier.json: $(CARRIER_RTL) $(wildcard rtl/tables/*.mem rtl/replica/*.mem)
 	mkdir -p $(OOC_DIR)
-	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang -DSYNTHESIS $(CARRIER_RTL) --top carrier; \
+	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang -DSYNTHESIS -DGY_ECP5_DSP -v $(ECP5_CELLS) $(CARRIER_RTL) --top carrier; \
 	    synth_ecp5 -nowidelut -top carrier -json $@; tee -o $(OOC_DIR)/synth_stat.txt stat"
 
 $(OOC_DIR)/seed%/report.json: $(OOC_DIR)/carrier.json

@@ -3,7 +3,7 @@
 # ============================================================================
 
 TRACK_BUILD := $(BUILD)/track
-TRACK_RTL   := rtl/track/gy_track_nco.sv rtl/track/gy_track_alu.sv rtl/track/gy_track.sv
+TRACK_RTL   := rtl/track/gy_track_nco.sv rtl/track/gy_track_alu.sv rtl/track/gy_track_mult.sv rtl/track/gy_track.sv
 TRACK_OOC   := $(TRACK_BUILD)/ooc
 TRACK_SEEDS ?= 1 2
 TRACK_MHZ   ?= 107
@@ -38,7 +38,7 @@ $(TRACK_OOC)/gy_track.json: $(TRACK_RTL) rtl/tables/sincos4096.mem rtl/tables/co
 	@mkdir -p $(TRACK_OOC)
 	rm -f $@
 	yosys -q -l $(TRACK_OOC)/synth.log \
-	    -p "read_slang -DSYNTHESIS -v $(ECP5_CELLS) $(TRACK_RTL) --top gy_track; \
+	    -p "read_slang -DSYNTHESIS -DGY_ECP5_DSP -v $(ECP5_CELLS) $(TRACK_RTL) --top gy_track; \
 	        synth_ecp5 -nowidelut -top gy_track -run begin:map_gates; techmap -map $(CARRY_MAP); \
 	        synth_ecp5 -nowidelut -top gy_track -run map_gates: -json $@.part; tee -q -o $(TRACK_OOC)/synth_stat.txt stat"
 	$(PYTHON) tools/carry_trim.py $@.part --top gy_track
@@ -88,3 +88,30 @@ unit-tb-tracker-pilots: $(TRACK_RTL) tb/unit/tracker/tb_tracker.cpp model/src/un
 	    else failed=$$((failed + 1)); echo "FAIL  pilot table $$name ($$low and $$high swapped): $$bad checks fail, $$closing closing lines"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---- multiplier with the DSP's own registers --------------------------------
+# The MULT18X18D branch runs on the testbench's own model of the primitive,
+# and a copy with the product enable on the wrong CE must fail.
+TRACK_MULT_DIR := $(TRACK_BUILD)/mult
+
+TEST_TARGETS += track-mult-test
+
+.PHONY: track-mult-test
+
+track-mult-test:
+	@mkdir -p $(TRACK_MULT_DIR); status=0; \
+	run() { name=$$1; shift; \
+	    if ! iverilog -g2012 -s tb_track_mult -o $(TRACK_MULT_DIR)/$$name.vvp "$$@" tb/unit/track_mult/tb_track_mult.sv \
+	        > $(TRACK_MULT_DIR)/$$name.build.log 2>&1; then cat $(TRACK_MULT_DIR)/$$name.build.log; echo "FAIL"; return; fi; \
+	    timeout 120 vvp -n $(TRACK_MULT_DIR)/$$name.vvp > $(TRACK_MULT_DIR)/$$name.log 2>&1; \
+	    grep -E "^(PASS|FAIL)" $(TRACK_MULT_DIR)/$$name.log || echo "FAIL  $$name: no verdict"; }; \
+	for branch in rtl dsp; do \
+	    if [ $$branch = dsp ]; then def=-DGY_ECP5_DSP; else def=; fi; \
+	    line=$$(run $$branch $$def tb/top/gate_cells.sv rtl/track/gy_track_mult.sv | tail -1); echo "$$branch: $$line"; \
+	    case "$$line" in PASS*) ;; *) status=1;; esac; \
+	done; \
+	sed 's/\.REG_OUTPUT_CE   ("CE1")/.REG_OUTPUT_CE   ("CE0")/' rtl/track/gy_track_mult.sv > $(TRACK_MULT_DIR)/broken_mult.sv; \
+	if cmp -s rtl/track/gy_track_mult.sv $(TRACK_MULT_DIR)/broken_mult.sv; then echo "FAIL  broken copy not made"; status=1; \
+	else line=$$(run broken -DGY_ECP5_DSP tb/top/gate_cells.sv $(TRACK_MULT_DIR)/broken_mult.sv | tail -1); \
+	    echo "product enable on CE0: $$line"; case "$$line" in FAIL*) ;; *) status=1;; esac; fi; \
+	if [ $$status = 0 ]; then echo "3 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; exit $$status

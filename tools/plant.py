@@ -252,9 +252,9 @@ def run(args):
 UNITS = {
     "rtl/replica/replica_position.sv": ("replica_position", ["rtl/replica/replica_position.sv"]),
     "rtl/track/gy_track.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
-                                           "rtl/track/gy_track_nco.sv"]),
+                                           "rtl/track/gy_track_nco.sv", "rtl/track/gy_track_mult.sv"]),
     "rtl/track/gy_track_alu.sv": ("gy_track", ["rtl/track/gy_track.sv", "rtl/track/gy_track_alu.sv",
-                                               "rtl/track/gy_track_nco.sv"]),
+                                               "rtl/track/gy_track_nco.sv", "rtl/track/gy_track_mult.sv"]),
 }
 
 

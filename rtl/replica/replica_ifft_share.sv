@@ -117,13 +117,12 @@ module replica_ifft_share (
   logic [17:0] out_im;
   logic [9:0]  out_index;
 
-  // Only the stage-7 rotation goes on multipliers, which keeps the design
-  // within the device's 156. It is the one that saturates, so it costs the
-  // most in carry chains.
+  // Both W16 rotations go on multipliers, which saves carry chains for
+  // eight of the device's free multipliers per engine pair.
   fft1024 #(
     .INVERSE      (1'b1),
     .SPECTRUM     (1'b1),
-    .CONSTANT_DSP (10'h080)
+    .CONSTANT_DSP (10'h088)
   ) ifft (
     .clk       (clk),
     .rst       (rst || engine_reset),

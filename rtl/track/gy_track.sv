@@ -397,19 +397,20 @@ module gy_track #(
     // ------------------------------------------------------------------------
     // Shared multipliers
     // ------------------------------------------------------------------------
-    // The four products of x u, with x and u complex.
-    logic signed [17:0] mul_x_re, mul_x_im, mul_u_re, mul_u_im;
+    // The four products of x u, with x and u complex. Each operand is taken
+    // a cycle after its select and each product a cycle after that, in the
+    // multiplier's own registers. Products 2 and 3 hold through phase 5 of
+    // the pass.
     logic signed [17:0] mul_x_re_d, mul_x_im_d, mul_u_re_d, mul_u_im_d;
     logic signed [35:0] mul_p0, mul_p1, mul_p2, mul_p3;
+    logic               mul_cross_load;
 
-    always_ff @(posedge clk_proc) begin
-        mul_x_re <= mul_x_re_d;
-        mul_x_im <= mul_x_im_d;
-        mul_u_re <= mul_u_re_d;
-        mul_u_im <= mul_u_im_d;
-        mul_p0   <= mul_x_re * mul_u_re;
-        mul_p1   <= mul_x_im * mul_u_im;
-    end
+    gy_track_mult mul_0 (.clk(clk_proc), .load(1'b1), .a_next(mul_x_re_d), .b_next(mul_u_re_d), .product(mul_p0));
+    gy_track_mult mul_1 (.clk(clk_proc), .load(1'b1), .a_next(mul_x_im_d), .b_next(mul_u_im_d), .product(mul_p1));
+    gy_track_mult mul_2 (.clk(clk_proc), .load(mul_cross_load), .a_next(mul_x_im_d), .b_next(mul_u_re_d),
+                         .product(mul_p2));
+    gy_track_mult mul_3 (.clk(clk_proc), .load(mul_cross_load), .a_next(mul_x_re_d), .b_next(mul_u_im_d),
+                         .product(mul_p3));
 
     // One adder per component forms x u or x conj(u), as the registered
     // selects say. Only E in phase 0 of the pass and Z in the build take
@@ -1007,12 +1008,7 @@ module gy_track #(
         if (sum_enable) sum_mem[sum_waddr] <= sum_next[48:1];
     end
 
-    always_ff @(posedge clk_proc) begin
-        if (!(seq == SQ_PASS && pass_phase == 3'd5)) begin
-            mul_p2 <= mul_x_im * mul_u_re;
-            mul_p3 <= mul_x_re * mul_u_im;
-        end
-    end
+    assign mul_cross_load = !(seq == SQ_PASS && pass_phase == 3'd5);
 
     // ---- V four pilots back ----
     // V_p is kept in an eight-word LUT memory and read as V_(p-4) in phase 0.

@@ -152,15 +152,21 @@ module TRELLIS_DPR16X4 #(
 endmodule
 
 // ----------------------------------------------------------------------------
-// MULT18X18D, combinational use only
+// MULT18X18D, combinational or with input and output registers on CLK0
 // ----------------------------------------------------------------------------
 
 module MULT18X18D #(
     parameter string REG_INPUTA_CLK   = "NONE",
+    parameter string REG_INPUTA_CE    = "CE0",
+    parameter string REG_INPUTA_RST   = "RST0",
     parameter string REG_INPUTB_CLK   = "NONE",
+    parameter string REG_INPUTB_CE    = "CE0",
+    parameter string REG_INPUTB_RST   = "RST0",
     parameter string REG_INPUTC_CLK   = "NONE",
     parameter string REG_PIPELINE_CLK = "NONE",
     parameter string REG_OUTPUT_CLK   = "NONE",
+    parameter string REG_OUTPUT_CE    = "CE0",
+    parameter string REG_OUTPUT_RST   = "RST0",
     parameter string SOURCEB_MODE     = "B_SHIFT",
     parameter string GSR              = "ENABLED",
     parameter string RESETMODE        = "SYNC"
@@ -178,21 +184,41 @@ module MULT18X18D #(
     output logic P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0
 );
 
-    initial
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE"
-                || REG_OUTPUT_CLK != "NONE")
-            $fatal(1, "%m: registered multiplier modes are not modelled");
+    // Only the modes that the design uses are modelled: every register on
+    // CLK0, no pipeline register, no reset and no GSR.
+    initial begin
+        if (REG_PIPELINE_CLK != "NONE" || REG_INPUTC_CLK != "NONE")
+            $fatal(1, "%m: pipeline and C registers are not modelled");
+        if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") || (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0")
+                || (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0"))
+            $fatal(1, "%m: registers on a clock other than CLK0 are not modelled");
+        if ((REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_OUTPUT_CLK != "NONE") && GSR != "DISABLED")
+            $fatal(1, "%m: registers under GSR are not modelled");
+    end
 
-    logic [17:0] a, b;
-    logic [35:0] product;
+    function automatic logic enable(input string name, input logic ce0, ce1, ce2, ce3);
+        return name == "CE0" ? ce0 : name == "CE1" ? ce1 : name == "CE2" ? ce2 : ce3;
+    endfunction
+
+    logic [17:0] a, b, a_reg, b_reg, a_used, b_used;
+    logic [35:0] product, product_reg;
 
     assign a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     assign b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
 
-    assign product = 36'($signed({SIGNEDA & a[17], a}) * $signed({SIGNEDB & b[17], b}));
+    always @(posedge CLK0) begin
+        if (enable(REG_INPUTA_CE, CE0, CE1, CE2, CE3)) a_reg <= a;
+        if (enable(REG_INPUTB_CE, CE0, CE1, CE2, CE3)) b_reg <= b;
+        if (enable(REG_OUTPUT_CE, CE0, CE1, CE2, CE3)) product_reg <= product;
+    end
+
+    assign a_used  = (REG_INPUTA_CLK == "NONE") ? a : a_reg;
+    assign b_used  = (REG_INPUTB_CLK == "NONE") ? b : b_reg;
+    assign product = 36'($signed({SIGNEDA & a_used[17], a_used}) * $signed({SIGNEDB & b_used[17], b_used}));
 
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
+            P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0}
+        = (REG_OUTPUT_CLK == "NONE") ? product : product_reg;
 
 endmodule
 
