@@ -20,6 +20,13 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
+# ---- known-miss judge ---------------------------------------------------------
+.PHONY: known-misses-test
+TEST_TARGETS += known-misses-test
+
+known-misses-test:
+	$(PYTHON) tools/known_misses_test.py
+
 lint: $(LINT_TARGETS)
 test: $(TEST_TARGETS)
 ci: ci-all

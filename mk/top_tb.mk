@@ -133,7 +133,8 @@ top-tb-build:
 
 # ---- runs ----------------------------------------------------------------------
 # A case listed in tests/known_misses.txt as <target>/<case> counts as a
-# known miss while it fails and as a failure once it passes.
+# known miss while the checks its line waives fail and no other, and as a
+# failure otherwise.
 define top_run
 	@mkdir -p $(TOP_BUILD)/run
 	@printf '%s\n' $(1) | TOP_BUILD=$(TOP_BUILD) TOP_SIM=$(abspath $(TOP_SIM)) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
@@ -146,8 +147,8 @@ define top_run
 	    f=$$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\2/p' $$out | tail -1); \
 	    [ -n "$$p" ] || { p=0; f=1; echo "FAIL  $$name: no closing line"; }; \
 	    if grep -q "^$(2)/$$name " tests/known_misses.txt; then \
-	        if [ $$f -gt 0 ]; then known=$$((known + 1)); echo "known miss  $$name: $$f checks fail"; \
-	        else failed=$$((failed + 1)); echo "FAIL  $$name: passes, remove it from tests/known_misses.txt"; fi; \
+	        if $(PYTHON) tools/known_misses.py $(2)/$$name $$out; then known=$$((known + 1)); \
+	        else failed=$$((failed + 1)); fi; \
 	    else passed=$$((passed + p)); failed=$$((failed + f)); fi; \
 	done; \
 	echo "known misses run and still failing: $$known"; \

@@ -5,25 +5,14 @@
 import argparse
 import concurrent.futures
 import os
-import re
 import subprocess
 import sys
 import time
 
+import known_misses
+from known_misses import CLOSING
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KNOWN = os.path.join(ROOT, "tests", "known_misses.txt")
-CLOSING = re.compile(r"^(?:[\w-]+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
-
-
-def load_known():
-    known = {}
-    if os.path.exists(KNOWN):
-        for line in open(KNOWN):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                target, _, reason = line.partition(" ")
-                known[target] = reason.strip()
-    return known
 
 
 def run_target(target, log_dir, timeout):
@@ -95,7 +84,13 @@ def main():
     if args.dry_run:
         return 0
 
-    known = load_known()
+    # A list that does not parse fails the run before any target starts.
+    try:
+        known = known_misses.load()
+    except (OSError, ValueError) as error:
+        print("ci: known-miss list: {}".format(error))
+        print("0 passed, 1 failed")
+        return 1
     log_dir = os.path.join(ROOT, args.log_dir)
     os.makedirs(log_dir, exist_ok=True)
     passed = failed = expected = 0
@@ -125,11 +120,14 @@ def main():
         ok = code == 0 and inner_failed == 0 and (bool(counts) or target in args.first or target in args.exit_only
                                                        or target in args.build_steps)
         if target in known:
-            if ok:
-                status = "UNEXPECTED PASS (remove from tests/known_misses.txt)"
+            problems = known_misses.judge(known[target], output, code)
+            if problems:
+                status = "FAIL ({}, see {})".format("; ".join(problems),
+                                                    os.path.relpath(log_path, ROOT) if log_path else "-")
                 failed += 1
+                sys.stdout.write(output[-3000:])
             else:
-                status = "known miss: " + known[target]
+                status = "known miss: " + "; ".join(known[target].waived)
                 expected += 1
         elif ok:
             status = "pass"

@@ -16,29 +16,29 @@ def main():
     args = parser.parse_args()
 
     limits = [(cell, int(count)) for cell, _, count in (item.partition("=") for item in args.limit)]
-    width = max(len(path) for path in args.reports) + 1
     passed = failed = 0
+
+    # Each check is named by its limit, without the seed or the figure, so
+    # the known-miss list can waive one limit on every seed and no other.
+    def report(ok, name, detail):
+        nonlocal passed, failed
+        print("%s  %s  %s" % ("PASS" if ok else "FAIL", name, detail))
+        passed, failed = passed + ok, failed + (not ok)
+
     for index, path in enumerate(args.reports):
         try:
             with open(path) as handle:
-                report = json.load(handle)
-            achieved = report["fmax"][args.clock]["achieved"]
-            usage = report["utilization"]
+                data = json.load(handle)
+            achieved = data["fmax"][args.clock]["achieved"]
+            usage = data["utilization"]
         except (OSError, ValueError, KeyError) as error:
-            print("%s: unreadable (%s)" % (path, error))
-            failed += 1
+            report(False, "report readable", "%s (%s)" % (path, error))
             continue
-        met = achieved >= args.mhz
-        print("%-*s %s %6.1f MHz against %g MHz  %s" % (width, path, args.clock, achieved, args.mhz,
-                                                       "met" if met else "MISSED"))
-        passed, failed = passed + met, failed + (not met)
+        report(achieved >= args.mhz, "%s at %g MHz" % (args.clock, args.mhz), "%.1f MHz, %s" % (achieved, path))
         if index == 0:
             for cell, limit in limits:
                 used = usage.get(cell, {}).get("used", 0)
-                fits = used <= limit
-                print("%-*s %-12s %6d against %5d  %s" % (width, path, cell, used, limit,
-                                                          "fits" if fits else "OVER"))
-                passed, failed = passed + fits, failed + (not fits)
+                report(used <= limit, "%s at most %d" % (cell, limit), "%d used, %s" % (used, path))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

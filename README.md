@@ -21,8 +21,17 @@ which `.ci/run` calls after installing what it needs. It lints, checks the
 generated tables and the documents, runs the model tests, the unit testbenches
 and the self-checking top-level testbench, and synthesizes and packs the whole
 design, in about twenty minutes. Checks that are known to fail are listed in
-`tests/known_misses.txt` with their reason. They still run in CI, and CI fails
-if one of them starts to pass or if any other check fails.
+`tests/known_misses.txt`, each line with the target or top-level case, what it
+waives and the reason. They still run. A listed target or case counts as a
+known miss only while exactly its waived checks fail, so `make ci` and
+`make release` fail if any other of its checks fails, if a waived check passes
+or is not reported, or if its tally does not match its failed checks. The list
+waives the logic-cell limits of fft-ooc, track-ooc and corr-ooc and the EBR
+limit of fft-ooc, while their clock and multiplier limits still count. It also
+waives four checks of carrier 3 in the top-level case idxclock-near-s20, and in
+run-rate-edges three settings that stay in converge mode and a fourth that
+holds at least 29.51 dB, short of 30 dB. `make known-misses-test` shows the
+judge failing planted outputs of every listed miss.
 
 The main targets are listed below.
 
@@ -119,7 +128,8 @@ check shows it.
 
 1. The design is 30% above the estimate of 52,600 LUTs, and the transform and
    the tracker are each above their unit estimates (fft-ooc 5,698 logic cells
-   against 3,200, track-ooc 4,647 against 2,400, both listed misses). Every
+   and 10 EBR against 3,200 and 6, track-ooc 4,645 against 2,400 at 0e492a6,
+   each a listed miss). Every
    unit had an area pass that kept the arithmetic bit-exact, and two replica
    IFFTs are shared between carrier pairs (specification section 15). Stage 3
    of the replica IFFTs on multipliers would save 575 logic cells per engine
@@ -235,8 +245,8 @@ check shows it.
     relocked. In idxclock-near-s20 the clock starts 16 cycles before a record,
     which the capture takes without a relock and whose sequence check fails,
     while specification 10.2 passes the first record after a return. The
-    design stores it invalid and the model valid, and three checks of carrier
-    3 fail (a listed miss). A fix would take the mem domain's clock-loss level
+    design stores it invalid and the model valid, and four checks of carrier
+    3 fail, on its windows, f and nu, replica and output (a listed miss). A fix would take the mem domain's clock-loss level
     into the idx domain to drop the lock, and it was not made. An idx_clk
     stopped for 256 symbols or more was not run.
 11. The reset cases of top-tb (one per domain, and the idx and proc resets
