@@ -129,11 +129,11 @@ check shows it.
 1. The design is 30% above the estimate of 52,600 LUTs, and the transform and
    the tracker are each above their unit estimates (fft-ooc 5,698 logic cells
    and 10 EBR against 3,200 and 6, track-ooc 4,645 against 2,400 at 0e492a6,
-   each a listed miss). Every
-   unit had an area pass that kept the arithmetic bit-exact, and two replica
-   IFFTs are shared between carrier pairs (specification section 15). Stage 3
-   of the replica IFFTs on multipliers would save 575 logic cells per engine
-   for 8 more multipliers, but such a netlist has not been placed and routed.
+   each a listed miss). Every unit had an area pass that kept the arithmetic
+   bit-exact, and two replica IFFTs are shared between carrier pairs
+   (specification section 15). Stage 3 of the replica IFFTs on multipliers
+   would save 575 logic cells per engine for 8 more multipliers, but such a
+   netlist has not been placed and routed.
 2. At the release netlist (9d8132e, 68,356 logic cells) every clock was met
    on all four seeds, with 4.2% to 12.1% margin on clk_proc and 7.5% to 9.3%
    on clk_mem. The worst clk_proc paths are long hops inside one carrier, such
@@ -246,9 +246,10 @@ check shows it.
     which the capture takes without a relock and whose sequence check fails,
     while specification 10.2 passes the first record after a return. The
     design stores it invalid and the model valid, and four checks of carrier
-    3 fail, on its windows, f and nu, replica and output (a listed miss). A fix would take the mem domain's clock-loss level
-    into the idx domain to drop the lock, and it was not made. An idx_clk
-    stopped for 256 symbols or more was not run.
+    3 fail, on its windows, f and nu, replica and output (a listed miss). A
+    fix would take the mem domain's clock-loss level into the idx domain to
+    drop the lock, and it was not made. An idx_clk stopped for 256 symbols or
+    more was not run.
 11. The reset cases of top-tb (one per domain, and the idx and proc resets
     of reset-idx-mid-s23 and reset-proc-acquire-s22) watch every port while
     its domain is in reset and make a host read, write and read-back in the
