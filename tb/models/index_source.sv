@@ -15,6 +15,7 @@ typedef struct {
     int     carrier;
     int     carrier_field;
     int     serial;
+    int     number;
     int     length;
     bit     gap;
     bit     pilots_good;
@@ -50,6 +51,7 @@ module index_source
     int     stall [4]  = '{0, 0, 0, 0};
     fault_t fault [4]  = '{CLEAN, CLEAN, CLEAN, CLEAN};
     int     short_length = 400;
+    int     sequence_byte [4] = '{-1, -1, -1, -1};
     real    offset_ppm = 0.0;
     real    drift_ppm  = DRIFT_PPM;
 
@@ -125,7 +127,8 @@ module index_source
         byte     parity;
         r.carrier       = carrier;
         r.carrier_field = carrier;
-        r.serial      = serial & 8'hFF;
+        r.serial        = serial & 8'hFF;
+        r.number        = serial;
         r.length        = 842;
         r.gap           = 0;
         r.pilots_good   = 1;
@@ -137,7 +140,10 @@ module index_source
                                                 : next_index(a);
         if (INDEX_FILE != "") file_record++;
         case (r.fault)
-            BAD_SEQUENCE: begin r.bytes[0] = byte'(serial + 5); r.serial = (serial + 5) & 8'hFF; end
+            BAD_SEQUENCE: begin
+                r.serial   = (sequence_byte[carrier] >= 0 ? sequence_byte[carrier] : serial + 5) & 8'hFF;
+                r.bytes[0] = byte'(r.serial);
+            end
             BAD_CARRIER:  r.carrier_field = (carrier + 2) % 4;
             BAD_PILOT:    begin r.bytes[1 + 18] = 8'h12; r.pilots_good = 0; end
             SHORT:        r.length = short_length;
