@@ -52,6 +52,18 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # for.
 # In rate-s6 the Doppler rate reaches both ends of nu and drives f into its
 # limit, and CAR_RATE writes turn it off and on in a running carrier.
+# In idxhold-s24 idx_clk is held low for 2,304 cycles in the gap after a
+# record of carrier 1, while the ASIC's schedule runs on, so the records of
+# carriers 2 and 3 due meanwhile are never sent and the next record comes
+# two slots early on the capture's count. The capture must relock on the
+# records after the hold, every record from the relock on must be stored
+# valid in its own carrier's row, and carrier 3 must return to cancel mode.
+# In idxseq-s25 three cancelling carriers get one record each whose
+# sequence byte is wrong and whose checksum agrees with it: 5 less than its
+# own on carrier 1, bit 7 flipped on carrier 2 and 3 more on carrier 3,
+# where the next record is cut by a one-cycle gap in idx_valid. The planted
+# records are stored invalid, every later record valid under its own number,
+# and the carriers keep cancelling.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -77,7 +89,9 @@ TOP_CASES := \
     "rate-s6 tests/cases/short-rate.cfg 6 4" \
     "idxclock-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop" \
     "reset-proc-acquire-s22 tests/cases/short-reset-proc-acquire.cfg 22 3@60000 +first_access" \
-    "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access"
+    "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access" \
+    "idxhold-s24 tests/cases/short-idxhold.cfg 24 1@61000 +clock_hold=1:58000:2304" \
+    "idxseq-s25 tests/cases/short-idxseq.cfg 25 4 +sequence_byte=1:82:77,2:83:211,3:84:87 +valid_gap=3:85"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \
@@ -88,7 +102,8 @@ TOP_LONG_CASES := \
     "idxloss-long-s19 tests/cases/short-idxloss-long.cfg 19 4" \
     "frontend-anchor-low-s23 tests/cases/short-frontend-anchor.cfg 23 4 +lo_ppm=-300 +asic_ppm=20 +anchor=4" \
     "reset-idx-long-s21 tests/cases/short-reset-idx-long.cfg 21 3@420000 +first_access" \
-    "idxclock-near-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop +clock_start_lead=16"
+    "idxclock-near-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop +clock_start_lead=16" \
+    "idxhold-slot-s24 tests/cases/short-idxhold.cfg 24 1@61000 +clock_hold=1:58000:1152"
 # Front-end outages through running carriers, which restart through the
 # correlator without a host write. In the anchor cases the oscillator runs
 # 200 or -300 ppm from the front end and the index bus exactly at the case's
@@ -163,6 +178,7 @@ top-tb: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 # the run in the design and the model alike, so only the three carriers that
 # ran through the reset must return to cancel.
 # idxclock-near-s20 starts idx_clk again 16 cycles before the next record.
+# idxhold-slot-s24 is idxhold-s24 with a hold of 1,152 cycles, one slot.
 top-tb-long: export TOP_TIMEOUT ?= 7200
 top-tb-long: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	$(call top_run,$(TOP_LONG_CASES),top-tb-long)

@@ -677,8 +677,11 @@ module tb_top #(
     task automatic log_record(input int carrier, input longint symbol, input longint stamp, input bit stamped = 1'b1);
         int found;
         found = -1;
+        // A record sent with a wrong sequence byte is found by that byte or
+        // by the number it should carry.
         for (int i = asic.sent.size() - 1; i >= 0 && i >= asic.sent.size() - 16; i--)
-            if (asic.sent[i].carrier == carrier && longint'(asic.sent[i].serial) == (symbol & 255)) begin
+            if (asic.sent[i].carrier == carrier && (longint'(asic.sent[i].serial) == (symbol & 255)
+                                                    || (longint'(asic.sent[i].number) & 255) == (symbol & 255))) begin
                 found = i;
                 break;
             end
@@ -692,7 +695,8 @@ module tb_top #(
         begin
             string bytes;
             int    length;
-            length = asic.sent[found].length > 842 ? 842 : asic.sent[found].length;
+            // The capture closes a record at a gap in idx_valid
+            length = asic.sent[found].gap ? 300 : asic.sent[found].length > 842 ? 842 : asic.sent[found].length;
             bytes = "";
             for (int b = 0; b < length; b++)
                 bytes = {bytes, $sformatf("%02x", asic.sent[found].bytes[b])};
@@ -838,6 +842,106 @@ module tb_top #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // Planted records and idx_clk holds
+    // ------------------------------------------------------------------------
+
+    // +sequence_byte=C:J:V sends the record of carrier C for model symbol J
+    // with sequence byte V and a checksum that matches it. +valid_gap=C:J
+    // drops idx_valid for one cycle at byte 300 of such a record.
+    // +clock_hold=C:LINE:CYCLES holds idx_clk low for CYCLES cycles, from 40
+    // cycles after the end of carrier C's first record that starts after
+    // stimulus line LINE. Each plusarg takes a list separated by commas.
+    localparam int MAX_HOLDS  = 4;
+    localparam int HOLD_START = 842 + 40;
+
+    typedef struct {
+        int carrier;
+        int symbol;
+        int value;
+    } plant_t;
+
+    plant_t  sequence_plants [$], gap_plants [$];
+    int      hold_count = 0;
+    int      hold_record_carrier [MAX_HOLDS], hold_line [MAX_HOLDS], hold_cycles [MAX_HOLDS];
+
+    // Hold being armed or run, and its first missing rising edge in ASIC cycles
+    int      hold_next = 0, hold_phase = 0;
+    int      hold_edge = -1, hold_length = 0;
+
+    task automatic read_list(input string name, input string text, input int fields, ref int values [$]);
+        int from;
+        from = 0;
+        for (int i = 0; i <= text.len(); i++)
+            if (i == text.len() || text.getc(i) == ",") begin
+                int a, b, v, got;
+                v = 0;
+                if (fields == 3)
+                    got = $sscanf(text.substr(from, i - 1), "%d:%d:%d", a, b, v);
+                else
+                    got = $sscanf(text.substr(from, i - 1), "%d:%d", a, b);
+                if (got != fields || a < 0 || a > 3) begin
+                    $display("FAIL  +%s=%s: item %0d needs %0d fields separated by colons, carrier first",
+                             name, text, values.size() / fields, fields);
+                    $display("0 passed, 1 failed");
+                    $fatal(1, "bad plusarg");
+                end
+                values.push_back(a);
+                values.push_back(b);
+                if (fields == 3)
+                    values.push_back(v);
+                from = i + 1;
+            end
+    endtask
+
+    task automatic read_plants();
+        string text;
+        int    values [$];
+        if ($value$plusargs("sequence_byte=%s", text)) begin
+            read_list("sequence_byte", text, 3, values);
+            for (int i = 0; i < values.size(); i += 3)
+                sequence_plants.push_back(plant_t'{values[i], values[i + 1], values[i + 2] & 255});
+        end
+        values.delete();
+        if ($value$plusargs("valid_gap=%s", text)) begin
+            read_list("valid_gap", text, 2, values);
+            for (int i = 0; i < values.size(); i += 2)
+                gap_plants.push_back(plant_t'{values[i], values[i + 1], 0});
+        end
+        values.delete();
+        if ($value$plusargs("clock_hold=%s", text)) begin
+            read_list("clock_hold", text, 3, values);
+            for (int i = 0; i < values.size() && hold_count < MAX_HOLDS; i += 3) begin
+                hold_record_carrier[hold_count] = values[i];
+                hold_line[hold_count]    = values[i + 1];
+                hold_cycles[hold_count]  = values[i + 2];
+                hold_count++;
+            end
+        end
+    endtask
+
+    function automatic int sequence_planted(input int carrier, input int symbol);
+        foreach (sequence_plants[i])
+            if (sequence_plants[i].carrier == carrier && sequence_plants[i].symbol == symbol)
+                return sequence_plants[i].value;
+        return -1;
+    endfunction
+
+    function automatic bit gap_planted(input int carrier, input int symbol);
+        foreach (gap_plants[i])
+            if (gap_plants[i].carrier == carrier && gap_plants[i].symbol == symbol)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // The ASIC's schedule runs on in time while idx_clk is held, so a
+    // record due in the hold is not sent.
+    function automatic bit held_out(input logic [1:0] carrier);
+        int due;
+        due = asic.due[carrier] + asic.stall[carrier];
+        return hold_edge >= 0 && due >= hold_edge && due < hold_edge + hold_length;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Index bus faults, set before each record is built
     // ------------------------------------------------------------------------
 
@@ -865,6 +969,13 @@ module tb_top #(
                 asic.fault[c] = LOST;
             else if (is_corrupt(c, j))
                 asic.fault[c] = BAD_CHECKSUM;
+            else if (held_out(2'(c)))
+                asic.fault[c] = LOST;
+            else if (sequence_planted(c, j) >= 0) begin
+                asic.fault[c] = BAD_SEQUENCE;
+                asic.sequence_byte[c] = sequence_planted(c, j);
+            end else if (gap_planted(c, j))
+                asic.fault[c] = GAP;
         end
     end
 
@@ -938,6 +1049,127 @@ module tb_top #(
 `endif
             end
         end
+
+    // ---- idx_clk held low between records ----
+    // The clock stops after a falling edge and starts again after a falling
+    // edge, so exactly hold_cycles rising edges are missing. The stop is
+    // logged as a cut, so the replay times the move to pass-through from it.
+    realtime hold_stopped_at [MAX_HOLDS], hold_started_at [MAX_HOLDS];
+    realtime hold_lost_at [MAX_HOLDS] = '{default: -1.0};
+    realtime hold_returned_at [MAX_HOLDS] = '{default: -1.0};
+    int      hold_first_record [MAX_HOLDS], hold_last_record [MAX_HOLDS];
+    int      hold_stopped = 0;
+    bit      hold_running [MAX_HOLDS][4], hold_left [MAX_HOLDS][4];
+    longint  hold_cancel [MAX_HOLDS][4] = '{default: '{default: -1}};
+    longint  hold_return_sample [MAX_HOLDS] = '{default: -1};
+
+    always @(negedge asic.tick)
+        if (hold_next < hold_count)
+            case (hold_phase)
+                0: if (front_end.stimulus_start >= 0 && front_end.stimulus_next >= hold_line[hold_next]
+                           && asic.position == 1 && asic.current.carrier == hold_record_carrier[hold_next]) begin
+                       hold_edge   = asic.cycle - 1 + HOLD_START;
+                       hold_length = hold_cycles[hold_next];
+                       hold_phase  = 1;
+                   end
+                1: if (asic.cycle >= hold_edge) begin
+                       asic.clock_on = 1'b0;
+                       hold_stopped_at[hold_next] = $realtime;
+                       if (hold_next > 0)
+                           hold_last_record[hold_next - 1] = asic.sent.size();
+`ifndef GATE_LEVEL
+                       for (int c = 0; c < 4; c++)
+                           hold_running[hold_next][c] = carrier_running(c);
+`endif
+                       hold_stopped = hold_next + 1;
+                       hold_phase = 2;
+                       $fdisplay(log_file, "cut %0d", now_ps());
+                       $display("%0t: idx_clk held low at ASIC cycle %0d, %0d cycles after carrier %0d's record began",
+                                $realtime, asic.cycle, HOLD_START, hold_record_carrier[hold_next]);
+                   end
+                default: if (asic.cycle >= hold_edge + hold_length) begin
+                       asic.clock_on = 1'b1;
+                       hold_started_at[hold_next]   = $realtime;
+                       hold_first_record[hold_next] = asic.sent.size();
+                       hold_last_record[hold_next]  = -1;
+                       $display("%0t: idx_clk started again at ASIC cycle %0d after %0d cycles", $realtime, asic.cycle,
+                                hold_length);
+                       hold_next++;
+                       hold_phase = 0;
+                   end
+            endcase
+
+`ifndef GATE_LEVEL
+    // Index-bus loss and return after each hold, and each carrier that ran
+    // at the hold in cancel mode again after the return
+    always @(dut.fault_pass)
+        if (hold_stopped > 0) begin
+            logic [1:0] h;
+            h = 2'(hold_stopped - 1);
+            if (dut.fault_pass && hold_lost_at[h] < 0.0)
+                hold_lost_at[h] = $realtime;
+            else if (!dut.fault_pass && hold_lost_at[h] >= 0.0 && hold_returned_at[h] < 0.0) begin
+                hold_returned_at[h]   = $realtime;
+                hold_return_sample[h] = epoch + longint'(`SAMPLE_INDEX);
+            end
+        end
+
+    always @(posedge `PROC_CLK)
+        if (hold_stopped > 0 && `SAMPLE_STROBE && !dut.rst_proc) begin
+            logic [1:0] h;
+            h = 2'(hold_stopped - 1);
+            for (int c = 0; c < 4; c++)
+                if (hold_running[h][c]) begin
+                    if (carrier_mode(c) != 2'd3)
+                        hold_left[h][c] = 1'b1;
+                    else if (hold_left[h][c] && hold_returned_at[h] >= 0.0 && hold_cancel[h][c] < 0)
+                        hold_cancel[h][c] = epoch + longint'(`SAMPLE_INDEX);
+                end
+        end
+`endif
+
+    // ---- carriers and PREFETCH_MISS around the planted records ----
+    // A symbol without a replica takes a cancelling carrier back to converge
+    // mode (specification 8), so each exit from cancel mode is timed. The
+    // watch ends with the stimulus, after which the receive samples are zero.
+    realtime plant_first_at = -1.0;
+    bit      plant_cancel [4] = '{0, 0, 0, 0};
+    longint  plant_left [4] = '{-1, -1, -1, -1};
+    longint  plant_out_most [4] = '{0, 0, 0, 0};
+    int      plant_exits [4] = '{0, 0, 0, 0};
+    logic [31:0] miss_before = '0, miss_after = '0;
+    bit      miss_before_read = 1'b0;
+
+`ifndef GATE_LEVEL
+    always @(asic.sent_count)
+        if (plant_first_at < 0.0 && asic.sent.size() > 0
+                && asic.sent[asic.sent.size() - 1].fault inside {BAD_SEQUENCE, GAP}) begin
+            plant_first_at = $realtime;
+            for (int c = 0; c < 4; c++)
+                plant_cancel[c] = carrier_running(c) && carrier_mode(c) == 2'd3;
+            fork
+                begin
+                    host.read(16'h000B, miss_before);
+                    miss_before_read = 1'b1;
+                end
+            join_none
+        end
+
+    always @(posedge `PROC_CLK)
+        if (plant_first_at >= 0.0 && `SAMPLE_STROBE && !dut.rst_proc && front_end.stimulus_next < samples - 1)
+            for (int c = 0; c < 4; c++)
+                if (plant_cancel[c]) begin
+                    longint n;
+                    n = epoch + longint'(`SAMPLE_INDEX);
+                    if (plant_left[c] < 0 && carrier_mode(c) != 2'd3) begin
+                        plant_left[c] = n;
+                        plant_exits[c]++;
+                    end else if (plant_left[c] >= 0 && carrier_mode(c) == 2'd3)
+                        plant_left[c] = -1;
+                    if (plant_left[c] >= 0 && n - plant_left[c] > plant_out_most[c])
+                        plant_out_most[c] = n - plant_left[c];
+                end
+`endif
 
     // ------------------------------------------------------------------------
     // Host writes at their model stamps
@@ -2440,6 +2672,7 @@ module tb_top #(
         memory.trace_on = first_transfer;
 `endif
         void'($value$plusargs("stuck_line=%d", stuck_line));
+        read_plants();
         keep_delay = $test$plusargs("keep_delay");
 `ifndef GATE_LEVEL
         void'($value$plusargs("anchor=%f", anchor_tolerance));
@@ -2674,6 +2907,319 @@ module tb_top #(
     end
 `endif
 
+`ifndef GATE_LEVEL
+    // ---- rows of sent records at the end of the run ----
+    // Row of a sent record in its own carrier's bank: 2 when it holds the
+    // record's number, indices and every flag set, 1 when it holds the
+    // number with the valid flag clear, 0 otherwise
+    function automatic int row_state(input int index);
+        int          c, row;
+        logic [15:0] flags;
+        logic [31:0] number;
+        c = asic.sent[index].carrier;
+        row = asic.sent[index].number % 8192;
+        flags = memory.peek(c, row, 422);
+        number = {memory.peek(c, row, 421), memory.peek(c, row, 420)};
+        if (number != 32'(asic.sent[index].number))
+            return 0;
+        if (!flags[0])
+            return 1;
+        if (flags != 16'h003F)
+            return 0;
+        for (int w = 0; w < 420; w++)
+            if (memory.peek(c, row, w) !== {asic.sent[index].bytes[2 * w + 2], asic.sent[index].bytes[2 * w + 1]})
+                return 0;
+        return 2;
+    endfunction
+
+    // Any row of the record's carrier that holds its indices with the valid
+    // flag set, or -1
+    function automatic int valid_copy(input int index);
+        int c;
+        c = asic.sent[index].carrier;
+        for (int row = 0; row < 8192; row++)
+            if (memory.peek(c, row, 422) == 16'h003F) begin
+                bit same;
+                same = 1'b1;
+                for (int w = 0; w < 420 && same; w++)
+                    same = memory.peek(c, row, w) === {asic.sent[index].bytes[2 * w + 2], asic.sent[index].bytes[2 * w + 1]};
+                if (same)
+                    return row;
+            end
+        return -1;
+    endfunction
+
+    function automatic int sent_index(input int carrier, input int number);
+        for (int i = asic.sent.size() - 1; i >= 0; i--)
+            if (asic.sent[i].carrier == carrier && asic.sent[i].number == number)
+                return i;
+        return -1;
+    endfunction
+
+    // A record sent this close to the end may not have reached the SDRAM
+    localparam real ROW_SETTLE_NS = 60000.0;
+
+    // Sent record whose indices a row holds, -1 for none and -2 for more
+    // than one, as the records of a carrier without a channel are all zero
+    function automatic int row_owner(input int carrier, input int row);
+        int owner;
+        owner = -1;
+        for (int i = asic.sent.size() - 1; i >= 0; i--) begin
+            bit same;
+            same = 1'b1;
+            for (int w = 0; w < 420 && same; w++)
+                same = memory.peek(carrier, row, w) === {asic.sent[i].bytes[2 * w + 2], asic.sent[i].bytes[2 * w + 1]};
+            if (same && owner >= 0)
+                return -2;
+            if (same)
+                owner = i;
+        end
+        return owner;
+    endfunction
+
+    // Bank and row that hold a sent record's indices, or -1. A row numbered
+    // with the record's sequence byte is preferred, because the records of a
+    // carrier without a channel all hold zero.
+    function automatic int find_row(input int index, output int bank);
+        int found;
+        found = -1;
+        bank = -1;
+        for (int b = 0; b < 4; b++)
+            for (int row = 0; row < 8192; row++) begin
+                bit          same;
+                logic [15:0] low;
+                same = 1'b1;
+                for (int w = 0; w < 420 && same; w++)
+                    same = memory.peek(b, row, w) === {asic.sent[index].bytes[2 * w + 2], asic.sent[index].bytes[2 * w + 1]};
+                low = memory.peek(b, row, 420);
+                if (same && (low & 16'h00FF) == 16'(asic.sent[index].serial & 255)) begin
+                    bank = b;
+                    return row;
+                end
+                if (same && found < 0) begin
+                    found = row;
+                    bank = b;
+                end
+            end
+        return found;
+    endfunction
+
+    function automatic string row_text(input int index);
+        logic [15:0] flags;
+        logic [31:0] number;
+        int          owner, bank, row;
+        string       text;
+        flags = memory.peek(asic.sent[index].carrier, asic.sent[index].number % 8192, 422);
+        number = {memory.peek(asic.sent[index].carrier, asic.sent[index].number % 8192, 421),
+                  memory.peek(asic.sent[index].carrier, asic.sent[index].number % 8192, 420)};
+        owner = row_owner(asic.sent[index].carrier, asic.sent[index].number % 8192);
+        text = $sformatf("carrier %0d symbol %0d: its row holds number %0d, flags 0x%02h and %s",
+                         asic.sent[index].carrier, asic.sent[index].number, number, flags,
+                         owner == index ? "its indices"
+                         : owner == -1 ? "no sent record's indices"
+                         : owner == -2 ? "indices that several sent records carry"
+                         : $sformatf("the indices of carrier %0d symbol %0d", asic.sent[owner].carrier,
+                                     asic.sent[owner].number));
+        if (owner == index)
+            return text;
+        row = find_row(index, bank);
+        if (row < 0)
+            return {text, ", and no row holds its indices"};
+        return {text, $sformatf(", and bank %0d row %0d holds them as number %0d, flags 0x%02h", bank, row,
+                                {memory.peek(bank, row, 421), memory.peek(bank, row, 420)},
+                                memory.peek(bank, row, 422))};
+    endfunction
+
+    // ---- checks of the idx_clk holds ----
+    // The capture relocks on the records after each hold, which are stored
+    // invalid up to the lock, at most ten records or two and a half periods
+    // on. Every later record is stored valid in its own carrier's row, and
+    // every carrier that ran at the hold is back in cancel mode.
+    localparam int  RELOCK_RECORDS = 10;
+    localparam real RELOCK_NS      = 2.5 * 4608.0 * 12.5;
+
+    task automatic report_holds();
+        string  timing, rows, wrong, cancel;
+        bit     timing_ok, rows_ok, cancel_ok;
+        int     running;
+        timing = "";
+        rows = "";
+        wrong = "";
+        cancel = "";
+        timing_ok = hold_next == hold_count;
+        rows_ok = hold_next == hold_count;
+        cancel_ok = hold_next == hold_count;
+        running = 0;
+        for (int h = 0; h < hold_next; h++) begin
+            int     first, last, relock, valid, bad;
+            realtime first_at;
+            first = hold_first_record[h];
+            last = hold_last_record[h] >= 0 ? hold_last_record[h] : asic.sent.size();
+            first_at = first < asic.sent.size() ? asic.sent[first].start : -1.0;
+            if (hold_lost_at[h] < 0.0 || hold_returned_at[h] < 0.0 || first_at < 0.0 || hold_returned_at[h] <= first_at
+                    || hold_returned_at[h] - hold_started_at[h] > RELOCK_NS)
+                timing_ok = 1'b0;
+            timing = {timing, $sformatf("; hold %0d of %0d cycles: lost %0.2f us after the stop, ", h, hold_cycles[h],
+                                        hold_lost_at[h] < 0.0 ? -1.0 : (hold_lost_at[h] - hold_stopped_at[h]) / 1000.0),
+                      hold_returned_at[h] < 0.0 ? "never up again"
+                          : $sformatf("up again %0.2f us after the clock start, first record %0.2f us after it",
+                                      (hold_returned_at[h] - hold_started_at[h]) / 1000.0,
+                                      (first_at - hold_started_at[h]) / 1000.0)};
+
+            // Rows
+            relock = -1;
+            valid = 0;
+            bad = 0;
+            for (int i = first; i < last; i++)
+                if (asic.sent[i].start <= $realtime - ROW_SETTLE_NS) begin
+                    if (row_state(i) == 2) begin
+                        if (relock < 0)
+                            relock = i - first;
+                        valid++;
+                    end else if (relock >= 0) begin
+                        bad++;
+                        if (wrong == "")
+                            wrong = {", first wrong ", row_text(i)};
+                    end
+                end
+            if (relock < 0 || relock > RELOCK_RECORDS || bad > 0 || valid < 8)
+                rows_ok = 1'b0;
+            // A carrier without a channel sends zero indices, so the example
+            // is taken from a running carrier where there is one
+            if (relock < 0 && wrong == "" && first < last) begin
+                int example;
+                example = -1;
+                for (int i = last - 1; i >= first; i--)
+                    if (hold_running[h][asic.sent[i].carrier])
+                        example = i;
+                wrong = example < 0 ? {", first ", row_text(first)} : {", first of a running carrier ", row_text(example)};
+            end
+            rows = {rows, $sformatf("; hold %0d: %0d records before the first stored valid in its own row (at most %0d), %0d valid after it, %0d not",
+                                    h, relock < 0 ? last - first : relock, RELOCK_RECORDS, valid, bad)};
+
+            // Cancel mode again
+            for (int c = 0; c < 4; c++)
+                if (hold_running[h][c]) begin
+                    running++;
+                    if (hold_cancel[h][c] < 0)
+                        cancel_ok = 1'b0;
+                    cancel = {cancel, hold_cancel[h][c] < 0
+                                  ? $sformatf("; hold %0d carrier %0d never", h, c)
+                                  : $sformatf("; hold %0d carrier %0d %0d samples after the return", h, c,
+                                              hold_cancel[h][c] - hold_return_sample[h])};
+                end
+        end
+        report("idx_clk held low and started again at every hold", hold_next == hold_count && hold_count > 0,
+               $sformatf("%0d of %0d holds", hold_next, hold_count));
+        report("index bus lost at each idx_clk hold and up again at a relock on the records after it, within 2.5 periods of the clock start",
+               timing_ok && hold_next > 0, timing.substr(2, timing.len() - 1));
+        report("every record from the relock after each idx_clk hold stored valid in its own carrier's row with its own number",
+               rows_ok && hold_next > 0, {rows.substr(2, rows.len() - 1), wrong});
+        report("every carrier running at each idx_clk hold back in cancel mode without the host",
+               cancel_ok && running > 0,
+               running == 0 ? "no carrier running at a hold" : cancel.substr(2, cancel.len() - 1));
+    endtask
+
+    // ---- checks of the planted records ----
+    // A record with a wrong sequence byte and a consistent checksum is
+    // stored invalid, and every later record of its carrier valid under its
+    // own number. The record after one cut by an idx_valid gap passes its
+    // sequence check. Each planted record costs its carrier at most one
+    // prefetch miss, and a cancelling carrier leaves cancel mode only for
+    // the few symbols around a symbol without a replica.
+    localparam longint PLANT_OUT_MOST = 6 * 1152;
+
+    task automatic report_plants();
+        string  stored, after_gap, cancel, wrong;
+        int     stored_bad, later_good, later_bad, gap_good, plants, in_cancel, left;
+        bit     counted [int];
+        stored = "";
+        after_gap = "";
+        cancel = "";
+        wrong = "";
+        stored_bad = 0;
+        later_good = 0;
+        later_bad = 0;
+        gap_good = 0;
+        plants = sequence_plants.size() + gap_plants.size();
+        for (int p = 0; p < plants; p++) begin
+            plant_t plant;
+            int     index, copy;
+            plant = p < sequence_plants.size() ? sequence_plants[p] : gap_plants[p - sequence_plants.size()];
+            index = sent_index(plant.carrier, plant.symbol + SYMBOL_BASE);
+            if (index < 0 || asic.sent[index].fault == CLEAN) begin
+                stored_bad++;
+                stored = {stored, $sformatf("; carrier %0d symbol %0d never sent as planted", plant.carrier,
+                                            plant.symbol + SYMBOL_BASE)};
+                continue;
+            end
+            copy = valid_copy(index);
+            if (copy >= 0)
+                stored_bad++;
+            stored = {stored, $sformatf("; carrier %0d symbol %0d sent with sequence byte %0d, %s", plant.carrier,
+                                        plant.symbol + SYMBOL_BASE, asic.sent[index].serial,
+                                        copy < 0 ? "in no valid row" : $sformatf("valid in row %0d", copy))};
+
+            // Later records of the carrier that are not planted
+            for (int i = index + 1; i < asic.sent.size(); i++)
+                if (asic.sent[i].carrier == plant.carrier && asic.sent[i].fault == CLEAN && !counted.exists(i)
+                        && asic.sent[i].start <= $realtime - ROW_SETTLE_NS) begin
+                    counted[i] = 1'b1;
+                    if (row_state(i) == 2)
+                        later_good++;
+                    else begin
+                        later_bad++;
+                        if (wrong == "")
+                            wrong = {", first wrong ", row_text(i)};
+                    end
+                end
+
+            // The record after a gap
+            if (p >= sequence_plants.size()) begin
+                int          next;
+                logic [15:0] flags;
+                next = sent_index(plant.carrier, plant.symbol + SYMBOL_BASE + 1);
+                flags = next < 0 ? '0 : memory.peek(plant.carrier, asic.sent[next].number % 8192, 422);
+                if (next >= 0 && row_state(next) != 0 && (flags & 16'h0008) != 0)
+                    gap_good++;
+                after_gap = {after_gap, next < 0 ? $sformatf("; carrier %0d symbol %0d never sent", plant.carrier,
+                                                             plant.symbol + SYMBOL_BASE + 1)
+                                                 : {"; ", row_text(next)}};
+            end
+        end
+        in_cancel = 0;
+        left = 0;
+        for (int c = 0; c < 4; c++)
+            if (plant_cancel[c]) begin
+                in_cancel++;
+                if (plant_left[c] >= 0 || plant_out_most[c] > PLANT_OUT_MOST)
+                    left++;
+                cancel = {cancel, $sformatf("; carrier %0d %0d exits, longest %0d samples, %s", c, plant_exits[c],
+                                            plant_out_most[c],
+                                            plant_left[c] < 0 ? "in cancel mode at the end"
+                                                              : $sformatf("out from sample %0d to the end", plant_left[c]))};
+            end
+        host.read(16'h000B, miss_after);
+
+        report("every planted record stored invalid, in no row of its carrier with the valid flag set",
+               stored_bad == 0 && plants > 0, stored.substr(2, stored.len() - 1));
+        report("every later record of a carrier with a planted record stored valid under its own number",
+               later_bad == 0 && later_good > 0,
+               $sformatf("%0d valid, %0d not%s", later_good, later_bad, wrong));
+        if (gap_plants.size() > 0)
+            report("record after a record cut by an idx_valid gap passes its sequence check",
+                   gap_good == gap_plants.size(), after_gap.substr(2, after_gap.len() - 1));
+        report("every carrier in cancel mode at the first planted record back in cancel mode within six symbols of each exit and at the end",
+               plant_first_at >= 0.0 && in_cancel > 0 && left == 0,
+               in_cancel == 0 ? "no carrier in cancel mode at the first planted record" : cancel.substr(2, cancel.len() - 1));
+        report("PREFETCH_MISS rises by at most one for each planted record",
+               miss_before_read && miss_after - miss_before <= 32'(plants),
+               $sformatf("%0d before the first planted record, %0d at the end, %0d records planted", miss_before,
+                         miss_after, plants));
+    endtask
+
+`endif
+
     // Restart counts and the fault register at the end of the run, which
     // the replay holds against the model's counts
     task automatic log_restarts();
@@ -2854,6 +3400,10 @@ module tb_top #(
                    $sformatf("carrier %0d, %0d of %0d enables", near_start, near_starts, near_starts + near_misses));
         if (anchor_tolerance >= 0.0 || keep_delay)
             report_positions();
+        if (hold_count > 0)
+            report_holds();
+        if (sequence_plants.size() + gap_plants.size() > 0)
+            report_plants();
 `endif
         if (keep_delay)
             report("no CAR_DELAY write after the set-up", delay_rewrites == 0, $sformatf("%0d written", delay_rewrites));
