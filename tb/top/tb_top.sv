@@ -3092,7 +3092,7 @@ module tb_top #(
                 for (int i = last - 1; i >= first; i--)
                     if (hold_running[h][asic.sent[i].carrier])
                         example = i;
-                wrong = example < 0 ? {", first ", row_text(first)} : {", first of a running carrier ", row_text(example)};
+                wrong = {", first wrong ", row_text(example < 0 ? first : example)};
             end
             rows = {rows, $sformatf("; hold %0d: %0d records before the first stored valid in its own row (at most %0d), %0d valid after it, %0d not",
                                     h, relock < 0 ? last - first : relock, RELOCK_RECORDS, valid, bad)};
