@@ -29,7 +29,7 @@ $(FULL_CHECK): tb/top/full_check.cpp tb/top/log_lines.h $(MODEL_SRC) $(MODEL_HDR
 
 top-full-build:
 	@$(MAKE) --no-print-directory top-tb-build TOP_BUILD=$(FULL_BUILD) TOP_VERILATOR="$(FULL_VERILATOR)" \
-	    TOP_TB="tb/top/tb_top.sv tb/top/probes.svh tb/top/full_stats.svh"
+	    TOP_TB="tb/top/tb_top.sv tb/top/probes.svh tb/top/status_reads.svh tb/top/full_stats.svh"
 
 # ---- run --------------------------------------------------------------------
 top-full: top-full-build $(FULL_CHECK) $(MODEL_BIN)

@@ -8,7 +8,7 @@ TOP_MODELS   := $(sort $(wildcard tb/models/ecp5/*.sv)) tb/models/index_source.s
                 tb/models/dm_sink.sv tb/models/clock_meter.sv
 TOP_PKGS     := rtl/fft/fft_pkg.sv rtl/host/gy_host_pkg.sv
 TOP_RTL      = $(TOP_PKGS) $(filter-out $(TOP_PKGS) rtl/io/gy_io_bench_top.sv,$(sort $(shell find rtl -name '*.sv')))
-TOP_TB       := tb/top/tb_top.sv tb/top/probes.svh
+TOP_TB       := tb/top/tb_top.sv tb/top/probes.svh tb/top/status_reads.svh
 TOP_WINDOW_BITS ?= 10
 TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint \
                  -Wno-style -Itb/top --top-module tb_top -GWINDOW_BITS=$(TOP_WINDOW_BITS)
@@ -52,6 +52,12 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # for.
 # In rate-s6 the Doppler rate reaches both ends of nu and drives f into its
 # limit, and CAR_RATE writes turn it off and on in a running carrier.
+# In status-reread-s24 the host holds a block read of carrier 0 open for
+# 587 us while it reads the other carriers' status words, then reads
+# CAR_STATUS of carrier 0 again, each time 20 ns later against the begin of
+# a status copy of carrier 0, from 20 ns before it to 320 ns after, past its
+# commit. Every status word read must come from the latest complete copy, or
+# from its block's copy.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -77,7 +83,8 @@ TOP_CASES := \
     "rate-s6 tests/cases/short-rate.cfg 6 4" \
     "idxclock-s20 tests/cases/short-idxclock.cfg 20 4@100000 +clock_stop" \
     "reset-proc-acquire-s22 tests/cases/short-reset-proc-acquire.cfg 22 3@60000 +first_access" \
-    "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access"
+    "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access" \
+    "status-reread-s24 tests/cases/short-status.cfg 24 4 +status_reread"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \

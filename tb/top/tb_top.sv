@@ -2383,6 +2383,14 @@ module tb_top #(
     endtask
 `endif
 
+`ifndef GATE_LEVEL
+    // ------------------------------------------------------------------------
+    // Status reads against the status copies
+    // ------------------------------------------------------------------------
+
+`include "status_reads.svh"
+`endif
+
     // ------------------------------------------------------------------------
     // Scenario
     // ------------------------------------------------------------------------
@@ -2854,6 +2862,8 @@ module tb_top #(
                    $sformatf("carrier %0d, %0d of %0d enables", near_start, near_starts, near_starts + near_misses));
         if (anchor_tolerance >= 0.0 || keep_delay)
             report_positions();
+        if (status_reread)
+            report_status_reads();
 `endif
         if (keep_delay)
             report("no CAR_DELAY write after the set-up", delay_rewrites == 0, $sformatf("%0d written", delay_rewrites));
