@@ -383,6 +383,13 @@ check shows it.
     carries the host's new registers. It has been neither shown unchanged
     nor rebuilt, placed, routed and closed again on main, and the flash image
     of release 1.0 keeps release 1.0's golden bitstream.
+26. Each carrier's status has two banks, the one shown and one that takes
+    the copies. While a block read holds a carrier, a complete copy waits in
+    the hidden bank, and the next copy of that carrier is written over it.
+    A re-read of CAR_STATUS inside the block that falls within the 260 to
+    280 ns of that copy therefore returns the block's old copy, not the
+    latest complete one of interface 6.4 and 6.5. top-tb status-reread-s24
+    fails every such re-read (`runs/status-reread`).
 
 ## Layout
 
