@@ -8,7 +8,7 @@ TOP_MODELS   := $(sort $(wildcard tb/models/ecp5/*.sv)) tb/models/index_source.s
                 tb/models/dm_sink.sv tb/models/clock_meter.sv
 TOP_PKGS     := rtl/fft/fft_pkg.sv rtl/host/gy_host_pkg.sv
 TOP_RTL      = $(TOP_PKGS) $(filter-out $(TOP_PKGS) rtl/io/gy_io_bench_top.sv,$(sort $(shell find rtl -name '*.sv')))
-TOP_TB       := tb/top/tb_top.sv tb/top/probes.svh
+TOP_TB       := tb/top/tb_top.sv tb/top/probes.svh tb/top/status_reads.svh
 TOP_WINDOW_BITS ?= 10
 TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O2 -j 3 -Wno-fatal -Wno-lint \
                  -Wno-style -Itb/top --top-module tb_top -GWINDOW_BITS=$(TOP_WINDOW_BITS)
@@ -64,6 +64,12 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # where the next record is cut by a one-cycle gap in idx_valid. The planted
 # records are stored invalid, every later record valid under its own number,
 # and the carriers keep cancelling.
+# In status-reread-s24 the host holds a block read of carrier 0 open for
+# 587 us while it reads the other carriers' status words, then reads
+# CAR_STATUS of carrier 0 again, each time 20 ns later against the begin of
+# a status copy of carrier 0, from 20 ns before it to 320 ns after, past its
+# commit. Every status word read must come from the latest complete copy, or
+# from its block's copy.
 TOP_CASES := \
     "nominal-s1 tests/cases/short-nominal.cfg 1 4 +jitter=40" \
     "skip-cut-s2 tests/cases/short-skip.cfg 2 1 +cut=90000" \
@@ -91,7 +97,8 @@ TOP_CASES := \
     "reset-proc-acquire-s22 tests/cases/short-reset-proc-acquire.cfg 22 3@60000 +first_access" \
     "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access" \
     "idxhold-s24 tests/cases/short-idxhold.cfg 24 1@61000 +clock_hold=1:58000:2304" \
-    "idxseq-s25 tests/cases/short-idxseq.cfg 25 4 +sequence_byte=1:82:77,2:83:211,3:84:87 +valid_gap=3:85"
+    "idxseq-s25 tests/cases/short-idxseq.cfg 25 4 +sequence_byte=1:82:77,2:83:211,3:84:87 +valid_gap=3:85" \
+    "status-reread-s24 tests/cases/short-status.cfg 24 4 +status_reread"
 TOP_LONG_CASES := \
     "w128-s4 tests/cases/short-w128.cfg 4 4" \
     "nominal-s6 tests/cases/short-nominal.cfg 6 4 +jitter=60" \

@@ -2615,6 +2615,14 @@ module tb_top #(
     endtask
 `endif
 
+`ifndef GATE_LEVEL
+    // ------------------------------------------------------------------------
+    // Status reads against the status copies
+    // ------------------------------------------------------------------------
+
+`include "status_reads.svh"
+`endif
+
     // ------------------------------------------------------------------------
     // Scenario
     // ------------------------------------------------------------------------
@@ -3404,6 +3412,8 @@ module tb_top #(
             report_holds();
         if (sequence_plants.size() + gap_plants.size() > 0)
             report_plants();
+        if (status_reread)
+            report_status_reads();
 `endif
         if (keep_delay)
             report("no CAR_DELAY write after the set-up", delay_rewrites == 0, $sformatf("%0d written", delay_rewrites));

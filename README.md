@@ -415,6 +415,13 @@ check shows it.
     a gap in idx_valid, the third record fails its sequence check as well.
     idxseq-s25 plants both and fails four checks (a listed miss,
     `runs/idx-cases`).
+28. Each carrier's status has two banks, the one shown and one that takes
+    the copies. While a block read holds a carrier, a complete copy waits in
+    the hidden bank, and the next copy of that carrier is written over it.
+    A re-read of CAR_STATUS inside the block that falls within the 260 to
+    280 ns of that copy therefore returns the block's old copy, not the
+    latest complete one of interface 6.4 and 6.5. top-tb status-reread-s24
+    fails every such re-read (`runs/status-reread`).
 
 ## Layout
 
