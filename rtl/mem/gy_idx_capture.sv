@@ -68,32 +68,54 @@ module gy_idx_capture #(
     assign carrier_q = pins_q[11:10];
 
     // ---- schedule ----------------------------------------------------------
+    // While locked, each start is matched to the slot that the schedule
+    // expects next. A record fits when it carries the slot's carrier and
+    // opens in the slot's window, PERIOD to PERIOD + late_threshold cycles
+    // after the slot's last record. A misfit in the window still takes the
+    // slot, an early one leaves the schedule alone, and a second misfit in
+    // a row drops the lock and opens a new run.
     logic [16:0] since [4];
+    logic [3:0]  open;
     logic [1:0]  last_carrier;
     logic [3:0]  streak;
-    logic [1:0]  expected;
+    logic        misfit_last;
+    logic [1:0]  slot;
     logic [1:0]  carrier_now;
-    logic        start;
+    logic        start, fits, use_slot, restart;
+    logic        run_sequence;
     logic [16:0] due_limit;
-    logic        in_window;
 
     assign start       = valid_q && sor_q;
-    assign expected    = last_carrier + 2'd1;
-    assign carrier_now = locked ? expected : carrier_q;
+    assign slot        = last_carrier + 2'd1;
     assign due_limit   = 17'(PERIOD) + 17'(late_threshold);
-    assign in_window   = since[carrier_q] >= 17'(PERIOD) && since[carrier_q] <= due_limit;
+    assign fits        = carrier_q == slot && open[slot];
+    assign use_slot    = locked && (fits || !misfit_last);
+    assign restart     = !use_slot || open[slot];
+    assign carrier_now = use_slot ? slot : carrier_q;
 
+    // The window flags are registered a cycle ahead of the counts they
+    // describe, to keep the compares out of the carrier choice.
     always_ff @(posedge clk) begin
         late <= 1'b0;
-        for (int c = 0; c < 4; c++)
+        for (int c = 0; c < 4; c++) begin
             if (since[c] != '1)
                 since[c] <= since[c] + 1'b1;
+            open[c] <= since[c] >= 17'(PERIOD - 1) && since[c] < due_limit;
+        end
 
         if (start) begin
-            since[carrier_now] <= 17'd1;
-            last_carrier       <= carrier_now;
-            if (!locked) begin
-                if (carrier_q == expected && (streak < 4 || in_window)) begin
+            if (restart) begin
+                since[carrier_now] <= 17'd1;
+                open[carrier_now]  <= 1'b0;
+                last_carrier       <= carrier_now;
+            end
+            misfit_last <= use_slot && !fits;
+            if (locked && !use_slot) begin
+                locked <= 1'b0;
+                late   <= 1'b1;
+                streak <= 4'd1;
+            end else if (!locked) begin
+                if (carrier_q == slot && (streak < 4 || (open[slot] && run_sequence))) begin
                     streak <= streak + 1'b1;
                     if (streak + 1'b1 == 4'(LOCK_RECORDS))
                         locked <= 1'b1;
@@ -104,17 +126,20 @@ module gy_idx_capture #(
 
         if (locked)
             for (int c = 0; c < 4; c++)
-                if (since[c] == due_limit && !(start && carrier_now == 2'(c))) begin
-                    locked <= 1'b0;
-                    late   <= 1'b1;
-                    streak <= '0;
+                if (since[c] == due_limit && !(start && restart && carrier_now == 2'(c))) begin
+                    locked      <= 1'b0;
+                    late        <= 1'b1;
+                    streak      <= '0;
+                    misfit_last <= 1'b0;
                 end
 
         if (rst) begin
             for (int c = 0; c < 4; c++)
                 since[c] <= '1;
+            open         <= '0;
             last_carrier <= 2'd3;
             streak       <= '0;
+            misfit_last  <= 1'b0;
             locked       <= 1'b0;
             late         <= 1'b0;
         end
@@ -129,34 +154,45 @@ module gy_idx_capture #(
     logic [1:0]  carrier;
     logic [31:0] symbol;
     logic        carrier_ok, sequence_ok, pilots_ok;
+    logic        in_slot, early;
     logic        close, length_ok, checksum_ok;
     logic        is_pilot, corner;
 
     // ---- symbol number -----------------------------------------------------
-    // The symbol number follows the sequence byte forward from the last
-    // record with a good checksum, so one damaged sequence byte moves no
-    // later record. The first record after power-up sets the reference
-    // whatever its checksum, because there is no earlier number to keep. A
-    // record that opens in the cycle in which a record of the same carrier
-    // closes sees the number from before that close.
+    // A record that takes its slot while locked is numbered one more than
+    // the last record of its carrier, whatever either record's checks, so a
+    // damaged sequence byte costs that record alone. An early misfit is
+    // numbered as its slot's record will be, without moving the number, so
+    // the record that takes the slot writes over its row.
     //
-    // The numbers are kept through a reset of the domain, because carriers
-    // that run on through it hold positions in those numbers. The first
-    // record of each carrier after a reset passes the sequence check and
-    // sets the reference whatever its checksum, as after power-up, but its
-    // number follows on from the last one.
-    logic [31:0] expected_symbol [4];
+    // Before the lock the number follows the sequence byte forward from the
+    // reference, the last record of the carrier with a good checksum, and
+    // steps by one over a record whose checksum failed. The first record of
+    // a carrier after power-up or a reset of the domain passes the sequence
+    // check and sets the reference whatever its checksum. Its number follows
+    // on from the last one, because carriers that run on through the reset
+    // hold positions in those numbers. A record that opens in the cycle in
+    // which a record of the same carrier closes sees the number from before
+    // that close.
+    //
+    // The numbers are kept as a packed array, so that synthesis builds
+    // registers and two plain multiplexers rather than one shared memory
+    // read port, which would put the misfit decision ahead of its address.
+    logic [3:0][31:0] expected_symbol;
     /* verilator lint_off PROCASSINIT */
     logic [3:0]  have_last = '0;
     /* verilator lint_on PROCASSINIT */
     logic [3:0]  checked;
-    logic [31:0] symbol_now;
-    logic [7:0]  skip;
+    logic [31:0] symbol_now, run_symbol;
+    logic [7:0]  slot_skip, run_skip;
     logic        sequence_now;
 
-    assign skip         = data_q - expected_symbol[carrier_now][7:0];
-    assign symbol_now   = have_last[carrier_now] ? expected_symbol[carrier_now] + 32'(skip) : {24'd0, data_q};
-    assign sequence_now = !checked[carrier_now] || skip == 8'd0;
+    assign slot_skip    = data_q - expected_symbol[slot][7:0];
+    assign run_skip     = data_q - expected_symbol[carrier_q][7:0];
+    assign run_symbol   = have_last[carrier_q] ? expected_symbol[carrier_q] + 32'(run_skip) : {24'd0, data_q};
+    assign run_sequence = !checked[carrier_q] || run_skip == 8'd0;
+    assign symbol_now   = use_slot ? expected_symbol[slot] : run_symbol;
+    assign sequence_now = use_slot ? slot_skip == 8'd0 : run_sequence;
 
     // ---- record ------------------------------------------------------------
 
@@ -213,16 +249,18 @@ module gy_idx_capture #(
                                  length_ok && carrier_ok && sequence_ok && checksum_ok && pilots_ok && complete,
                                  words + 9'((keep && count[0] == 1'b0 && !complete) ? 1 : 0)};
             if (!rst) begin
-                have_last[carrier]       <= 1'b1;
-                checked[carrier]         <= 1'b1;
-                expected_symbol[carrier] <= (checksum_ok || !checked[carrier] ? symbol : expected_symbol[carrier]) + 1'b1;
+                have_last[carrier] <= 1'b1;
+                checked[carrier]   <= 1'b1;
+                if (!early)
+                    expected_symbol[carrier] <= (in_slot || checksum_ok || !checked[carrier] ? symbol
+                                                                                          : expected_symbol[carrier]) + 1'b1;
             end
         end else
             descriptor_valid <= 1'b0;
 
         // Open. A record that opens before the schedule has locked fails the
         // carrier check and is stored invalid, because the bus counts as lost
-        // until the lock.
+        // until the lock. So does a misfit, under the carrier of its slot.
         if (start) begin
             active        <= 1'b1;
             keep          <= space_ok;
@@ -233,7 +271,9 @@ module gy_idx_capture #(
             words         <= '0;
             carrier       <= carrier_now;
             symbol        <= symbol_now;
-            carrier_ok    <= locked && carrier_q == expected;
+            carrier_ok    <= locked && fits;
+            in_slot       <= use_slot && open[slot];
+            early         <= use_slot && !open[slot];
             sequence_ok   <= sequence_now;
             pilots_ok     <= 1'b1;
             stamp         <= 1'b1;

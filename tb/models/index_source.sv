@@ -8,7 +8,7 @@ package index_source_pkg;
 
 typedef enum int {
     CLEAN, BAD_CHECKSUM, SHORT, LONG, GAP, BAD_SEQUENCE, LOST, BAD_CARRIER, BAD_PILOT,
-    DAMAGED_SEQUENCE
+    DAMAGED_SEQUENCE, STRAY_START
 } fault_t;
 
 typedef struct {
@@ -50,6 +50,9 @@ module index_source
     int     stall [4]  = '{0, 0, 0, 0};
     fault_t fault [4]  = '{CLEAN, CLEAN, CLEAN, CLEAN};
     int     short_length = 400;
+
+    // A stray start splits its record in two, each logged as sent
+    localparam int STRAY_AT = 300;
     real    offset_ppm = 0.0;
     real    drift_ppm  = DRIFT_PPM;
 
@@ -186,7 +189,26 @@ module index_source
                         current = build(c, serial[c]);
                         fault[c] = CLEAN;
                         serial[c] = serial[c] + 1;
-                        if (current.fault != LOST) begin
+                        if (current.fault == STRAY_START) begin
+                            record_t head, tail;
+                            head = current;
+                            tail = current;
+                            head.length = STRAY_AT;
+                            head.checksum_good = 0;
+                            head.pilots_good = 0;
+                            for (int b = 0; b < 842 - STRAY_AT; b++)
+                                tail.bytes[b] = current.bytes[STRAY_AT + b];
+                            tail.serial = int'(current.bytes[STRAY_AT]) & 8'hFF;
+                            tail.length = 842 - STRAY_AT;
+                            tail.checksum_good = 0;
+                            tail.pilots_good = 0;
+                            head.start = $realtime;
+                            tail.start = $realtime;
+                            sent.push_back(head);
+                            sent.push_back(tail);
+                            sent_count += 2;
+                            position = 0;
+                        end else if (current.fault != LOST) begin
                             current.start = $realtime;
                             sent.push_back(current);
                             sent_count++;
@@ -198,7 +220,7 @@ module index_source
         // Bytes
         if (position >= 0 && position < current.length) begin
             idx_valid   <= !(current.gap && position == 300);
-            idx_sor     <= (position == 0);
+            idx_sor     <= (position == 0) || (current.fault == STRAY_START && position == STRAY_AT);
             idx_carrier <= 2'(current.carrier_field);
             idx_data    <= (position < 842) ? current.bytes[position] : 8'h5A;
             position    = position + 1;

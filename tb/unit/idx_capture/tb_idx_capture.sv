@@ -57,7 +57,7 @@ module tb_idx_capture;
         int          after_reset;
     } expect_t;
 
-    longint     last_symbol [4];
+    longint     next_symbol [4];
     bit         have_last [4];
     bit         checked [4];
     int         consumed = 0;
@@ -65,7 +65,7 @@ module tb_idx_capture;
     logic [15:0] words_seen [$];
     int         records = 0, stamps = 0, lates = 0, dropped = 0;
     int         since_reset = 0;
-    int         fault_seen [10];
+    int         fault_seen [11];
 
     // Lead-in of bad checksums after a reset, and records opened before lock
     bit         lead_in = 0;
@@ -82,13 +82,30 @@ module tb_idx_capture;
         for (int c = 0; c < 4; c++) source.inject(c, index_source_pkg::CLEAN);
     endtask
 
+    // ---- schedule reference ---------------------------------------------------
+    // The slot that the lock expects and each carrier's due count are kept
+    // here in idx_clk cycles, apart from the capture's own. The lock itself
+    // is read from the capture and checked at the points where it must change.
+    localparam int PERIOD = 4608;
+
+    longint     cycle = 0;
+    longint     slot_start [4] = '{default: -1};
+    int         last_slot = 3;
+    bit         misfit_last = 0;
+
     // Every record start seen by the capture is matched to the next record
     // that the model put on the bus.
     always @(posedge idx_clk) begin
+        cycle++;
         // The numbers run on through a reset, and the first record of each
         // carrier after it passes the sequence check.
         if (rst) begin
-            for (int c = 0; c < 4; c++) checked[c] = 0;
+            for (int c = 0; c < 4; c++) begin
+                checked[c]    = 0;
+                slot_start[c] = -1;
+            end
+            last_slot   = 3;
+            misfit_last = 0;
             pending.delete();
             words_seen.delete();
             since_reset = 0;
@@ -96,41 +113,60 @@ module tb_idx_capture;
         end else if (dut.start) begin
             index_source_pkg::record_t r;
             expect_t e;
-            longint next;
-            int     skip, effective;
+            int     skip, effective, slot, field;
+            longint since;
             bit     complete, length_ok, carrier_ok, sequence_ok, checksum_ok, pilots_ok;
+            bit     open, fits, use_slot;
 
             r = source.sent[consumed];
             consumed++;
             since_reset++;
-            e.carrier   = dut.locked ? r.carrier : r.carrier_field;
+            field       = r.carrier_field;
+            slot        = (last_slot + 1) % 4;
+            since       = slot_start[slot] < 0 ? longint'(1) << 20 : cycle - slot_start[slot];
+            open        = since >= PERIOD && since <= PERIOD + int'(late_threshold);
+            fits        = field == slot && open;
+            use_slot    = dut.locked && (fits || !misfit_last);
+            misfit_last = use_slot && !fits;
+
+            e.carrier   = use_slot ? slot : field;
             e.kept      = space_ok;
             e.index     = consumed - 1;
             e.unlocked  = !dut.locked;
             e.clean     = r.fault == index_source_pkg::CLEAN;
             e.after_reset = since_reset;
-            if (have_last[e.carrier]) begin
-                next        = last_symbol[e.carrier] + 1;
-                skip        = (r.serial - int'(next & 255)) & 255;
-                e.symbol    = next + skip;
+            if (use_slot) begin
+                e.symbol    = next_symbol[e.carrier];
+                sequence_ok = r.serial == int'(next_symbol[e.carrier] & 255);
+            end else if (have_last[e.carrier]) begin
+                skip        = (r.serial - int'(next_symbol[e.carrier] & 255)) & 255;
+                e.symbol    = next_symbol[e.carrier] + skip;
                 sequence_ok = (skip == 0) || !checked[e.carrier];
             end else begin
                 e.symbol    = r.serial;
                 sequence_ok = 1;
             end
+            if (!use_slot || open) begin
+                slot_start[e.carrier] = cycle;
+                last_slot             = e.carrier;
+            end
+
             effective   = r.gap ? 300 : (r.length > 842 ? 842 : r.length);
             complete    = (effective == 842);
             length_ok   = (r.length == 842) && !r.gap;
-            carrier_ok  = dut.locked && r.carrier_field == r.carrier;
+            carrier_ok  = dut.locked && fits;
             checksum_ok = complete && r.checksum_good;
             pilots_ok   = complete && r.pilots_good;
             e.flags     = {pilots_ok, checksum_ok, sequence_ok, carrier_ok, length_ok,
                            length_ok && carrier_ok && sequence_ok && checksum_ok && pilots_ok};
             e.words     = (effective / 2 > 420) ? 420 : effective / 2;
-            last_symbol[e.carrier] = (checksum_ok || !have_last[e.carrier] || !checked[e.carrier]) ? e.symbol
-                                                                                                  : last_symbol[e.carrier] + 1;
-            have_last[e.carrier]   = 1;
-            checked[e.carrier]     = 1;
+
+            // An early misfit leaves the number for the record of its slot
+            if (!use_slot || open)
+                next_symbol[e.carrier] = ((use_slot || checksum_ok || !have_last[e.carrier] || !checked[e.carrier])
+                                          ? e.symbol : next_symbol[e.carrier]) + 1;
+            have_last[e.carrier] = 1;
+            checked[e.carrier]   = 1;
             fault_seen[r.fault]++;
             pending.push_back(e);
             if (!e.kept) dropped++;
@@ -157,6 +193,7 @@ module tb_idx_capture;
             e = pending.pop_front();
             r = source.sent[e.index];
             records++;
+            stored[e.index] = descriptor;
             check(descriptor[48:47] == 2'(e.carrier), $sformatf("record %0d carrier %0d", records, descriptor[48:47]));
             check(descriptor[46:15] == 32'(e.symbol), $sformatf("record %0d symbol %0h expected %0h", records, descriptor[46:15], e.symbol));
             check(descriptor[14:9] == e.flags, $sformatf("record %0d fault %s flags %b expected %b", records, r.fault.name(), descriptor[14:9], e.flags));
@@ -193,7 +230,50 @@ module tb_idx_capture;
         repeat (n) @(posedge idx_clk iff dut.start);
     endtask
 
+    task automatic wait_carrier(input int carrier);
+        @(posedge idx_clk iff dut.start && dut.carrier_q == 2'(carrier));
+    endtask
+
+    // Descriptors by their index in the list of records sent
+    logic [48:0] stored [int];
+
+    function automatic int sent_of(input int carrier, input int from, input int nth);
+        int seen;
+        seen = 0;
+        for (int i = from; i < source.sent.size(); i++)
+            if (source.sent[i].carrier == carrier) begin
+                if (seen == nth) return i;
+                seen++;
+            end
+        return -1;
+    endfunction
+
+    function automatic int last_of(input int carrier, input int limit);
+        for (int i = limit - 1; i >= 0; i--)
+            if (source.sent[i].carrier == carrier) return i;
+        return -1;
+    endfunction
+
+    function automatic bit stored_valid(input int index);
+        return index >= 0 && stored.exists(index) && stored[index][9];
+    endfunction
+
+    function automatic longint stored_symbol(input int index);
+        return (index >= 0 && stored.exists(index)) ? longint'(stored[index][46:15]) : -1;
+    endfunction
+
+    // Every record from the list index on, up to the last one closed, stored
+    // valid in the bank of its own carrier
+    function automatic bit all_valid_from(input int from, input int count);
+        for (int i = from; i < from + count; i++)
+            if (!stored_valid(i) || stored[i][48:47] != 2'(source.sent[i].carrier)) return 0;
+        return 1;
+    endfunction
+
     int lates_before;
+    int mark, first, second, third, index;
+    bit ok;
+    longint stop_cycle;
 
     initial begin
         // Sequence numbers start just short of the wrap, and the first two
@@ -256,6 +336,161 @@ module tb_idx_capture;
         source.bus_on = 1;
         wait_records(9);
         check(locked, "relocked after bus loss");
+
+        // Numbering while locked: a wrong sequence byte with a consistent
+        // checksum costs its own record, and the next three of the carrier
+        // are stored valid under their own numbers.
+        mark = source.sent.size();
+        source.inject(1, index_source_pkg::BAD_SEQUENCE);
+        wait_records(18);
+        first = sent_of(1, mark, 0);
+        ok = first >= 0 && stored.exists(first) && !stored[first][12] && !stored[first][9]
+             && stored_symbol(first) == stored_symbol(last_of(1, first)) + 1;
+        for (int k = 1; k <= 3; k++)
+            ok &= stored_valid(sent_of(1, mark, k)) && stored_symbol(sent_of(1, mark, k)) == stored_symbol(first) + k;
+        check(ok, "wrong sequence byte with a good checksum costs that record alone");
+
+        // Wrong sequence byte, then a gap in idx_valid, then a clean record
+        mark = source.sent.size();
+        source.inject(1, index_source_pkg::BAD_SEQUENCE);
+        wait (source.fault[1] == index_source_pkg::CLEAN);
+        source.inject(1, index_source_pkg::GAP);
+        wait_records(14);
+        first  = sent_of(1, mark, 0);
+        second = sent_of(1, mark, 1);
+        third  = sent_of(1, mark, 2);
+        check(second >= 0 && stored.exists(second) && stored[second][12] && !stored[second][10]
+              && stored_valid(third) && stored_symbol(third) == stored_symbol(first) + 2,
+              "record after a wrong sequence byte and a gap stored valid under its own number");
+
+        // A stray start inside a record of carrier 1: the cut record fails its
+        // length, the stray one is stored invalid under the number of the next
+        // record of carrier 2, which is stored valid over it, and the lock holds.
+        lates_before = lates;
+        mark = source.sent.size();
+        source.inject(1, index_source_pkg::STRAY_START);
+        wait_records(14);
+        first  = sent_of(1, mark, 0);
+        second = first + 1;
+        third  = sent_of(2, second + 1, 0);
+        check(first >= 0 && stored.exists(first) && stored.exists(second)
+              && !stored[first][10] && stored[first][48:47] == 2'd1
+              && stored[second][48:47] == 2'd2 && !stored[second][11] && !stored[second][9]
+              && stored_valid(third) && stored_symbol(third) == stored_symbol(second),
+              "stray start stored invalid under the number of the slot's record");
+        check(locked && lates == lates_before && all_valid_from(third, 8), "lock kept through a stray start");
+
+        // One wrong idx_carrier alone is tolerated, two in a row drop the
+        // lock, and the second opens a new run: carrier 2's record, read as
+        // carrier 0, then carrier 3 breaks that run and opens the one that locks.
+        lates_before = lates;
+        wait_carrier(0);
+        source.inject(1, index_source_pkg::BAD_CARRIER);
+        source.inject(2, index_source_pkg::BAD_CARRIER);
+        wait_records(1);
+        #1 check(locked && lates == lates_before, "one wrong idx_carrier keeps the lock");
+        wait_records(1);
+        @(posedge idx_clk);
+        #1 check(!locked && lates == lates_before + 1,
+                 $sformatf("two misfits in a row drop the lock, locked %b, lates %0d", locked, lates - lates_before));
+        wait_records(7);
+        #1 check(!locked, "not locked before the eighth record of the new run");
+        wait_records(1);
+        #1 check(locked, "locked at the eighth record of the new run");
+
+        // A record that opens early is stored invalid and leaves its slot
+        // open, so the next record misfits too and the lock drops.
+        lates_before = lates;
+        wait_carrier(0);
+        mark = source.sent.size();
+        source.delay_next(2, -100);
+        wait_records(2);
+        #1 check(locked && lates == lates_before, "early record alone keeps the lock");
+        wait_records(1);
+        @(posedge idx_clk);
+        #1 check(!locked && lates == lates_before + 1,
+                 $sformatf("early record and the next one drop the lock, locked %b, lates %0d", locked, lates - lates_before));
+        wait_records(6);
+        #1 check(!locked, "not locked before the eighth record after an early one");
+        wait_records(1);
+        #1 check(locked, "locked at the eighth record after an early one");
+        first = sent_of(2, mark, 0);
+        check(stored.exists(first) && stored[first][48:47] == 2'd2 && !stored[first][11]
+              && stored_symbol(first) == stored_symbol(last_of(2, first)) + 1,
+              "early record stored invalid under its slot's number");
+
+        // Lock rule: after a lost record the relock run starts at carrier 2,
+        // and a wrong sequence byte with a consistent checksum on its sixth
+        // record breaks it. That record sets the reference, so the fifth of
+        // the next run fails too, and the lock comes with the 17th record.
+        lates_before = lates;
+        wait_carrier(0);
+        source.inject(1, index_source_pkg::LOST);
+        wait_carrier(3);
+        #1 check(!locked && lates == lates_before + 1, "lost record drops the lock");
+        source.inject(3, index_source_pkg::BAD_SEQUENCE);
+        wait_records(14);
+        #1 check(!locked, "no lock on a run with a wrong sequence byte");
+        wait_records(1);
+        #1 check(locked, "locked at the 17th record after a wrong sequence byte in the run");
+
+        // idx_clk stops after a record of carrier 1 for two slots while the
+        // schedule runs on. Without a reset, the record of carrier 0 lands in
+        // the slot of carrier 2 and that of carrier 1 in the slot of carrier 3,
+        // which drops the lock, and the capture relocks on the records after.
+        wait_records(8);
+        lates_before = lates;
+        wait_carrier(1);
+        stop_cycle = source.cycle;
+        source.inject(2, index_source_pkg::LOST);
+        source.inject(3, index_source_pkg::LOST);
+        wait (source.cycle >= stop_cycle + 880);
+        source.clock_on = 0;
+        wait (source.cycle >= stop_cycle + 880 + 2304);
+        source.clock_on = 1;
+        mark = source.sent.size();
+        wait_records(2);
+        @(posedge idx_clk);
+        #1 check(!locked && lates == lates_before + 1,
+                 $sformatf("schedule shifted by two slots drops the lock, locked %b, lates %0d", locked, lates - lates_before));
+        wait_records(6);
+        #1 check(!locked, "not locked before the eighth record of the run after the stop");
+        wait_records(1);
+        #1 check(locked, "relocked at the ninth record after the stop");
+        wait_records(13);
+        check(all_valid_from(mark + 9, 12), "records after the relock stored valid in their own banks");
+
+        // The same stop with the idx reset that the loss of idx_clk raises:
+        // the capture relocks from scratch on the eight records after the
+        // return, and the first record of each carrier passes the sequence
+        // check, carriers 2 and 3 numbered on over their lost records.
+        early_window = 0;
+        wait_carrier(1);
+        stop_cycle = source.cycle;
+        index = source.sent.size() - 1;
+        source.inject(2, index_source_pkg::LOST);
+        source.inject(3, index_source_pkg::LOST);
+        wait (source.cycle >= stop_cycle + 880);
+        source.clock_on = 0;
+        wait (source.cycle >= stop_cycle + 880 + 2304);
+        source.clock_on = 1;
+        repeat (3) @(posedge idx_clk);
+        rst <= 1;
+        repeat (20) @(posedge idx_clk);
+        rst <= 0;
+        mark = source.sent.size();
+        wait_records(7);
+        #1 check(!locked, "not locked before the eighth record after the reset");
+        wait_records(1);
+        #1 check(locked, "relocked at the eighth record after the reset");
+        wait_records(9);
+        ok = 1;
+        for (int k = 0; k < 8; k++)
+            ok &= stored.exists(mark + k) && stored[mark + k][12];
+        for (int c = 0; c < 4; c++)
+            ok &= stored_symbol(sent_of(c, mark, 0))
+                  == stored_symbol(last_of(c, index + 1)) + ((c == 0 || c == 1) ? 1 : 2);
+        check(ok && all_valid_from(mark + 8, 8), "records after the reset numbered on and stored valid after the lock");
 
         // No room in the record FIFO
         @(posedge idx_clk iff dut.start) space_ok <= 0;
