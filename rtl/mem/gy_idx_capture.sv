@@ -70,10 +70,14 @@ module gy_idx_capture #(
     // ---- schedule ----------------------------------------------------------
     // While locked, each start is matched to the slot that the schedule
     // expects next. A record fits when it carries the slot's carrier and
-    // opens in the slot's window, PERIOD to PERIOD + late_threshold cycles
+    // opens in the slot's window, within late_threshold cycles of one PERIOD
     // after the slot's last record. A misfit in the window still takes the
     // slot, an early one leaves the schedule alone, and a second misfit in
     // a row drops the lock and opens a new run.
+    //
+    // The window opens late_threshold cycles early as well, because the ASIC
+    // keeps its own grid: a record that comes late is followed by one on
+    // time, which is early by as much against the late one.
     logic [16:0] since [4];
     logic [3:0]  open;
     logic [1:0]  last_carrier;
@@ -83,24 +87,26 @@ module gy_idx_capture #(
     logic [1:0]  carrier_now;
     logic        start, fits, use_slot, restart;
     logic        run_sequence;
-    logic [16:0] due_limit;
+    logic [16:0] due_limit, window_first;
 
     assign start       = valid_q && sor_q;
     assign slot        = last_carrier + 2'd1;
-    assign due_limit   = 17'(PERIOD) + 17'(late_threshold);
     assign fits        = carrier_q == slot && open[slot];
     assign use_slot    = locked && (fits || !misfit_last);
     assign restart     = !use_slot || open[slot];
     assign carrier_now = use_slot ? slot : carrier_q;
 
     // The window flags are registered a cycle ahead of the counts they
-    // describe, to keep the compares out of the carrier choice.
+    // describe, to keep the compares out of the carrier choice. The limits
+    // follow late_threshold a cycle later.
     always_ff @(posedge clk) begin
-        late <= 1'b0;
+        due_limit    <= 17'(PERIOD) + 17'(late_threshold);
+        window_first <= (late_threshold >= 16'(PERIOD - 1)) ? '0 : 17'(PERIOD - 1) - 17'(late_threshold);
+        late         <= 1'b0;
         for (int c = 0; c < 4; c++) begin
             if (since[c] != '1)
                 since[c] <= since[c] + 1'b1;
-            open[c] <= since[c] >= 17'(PERIOD - 1) && since[c] < due_limit;
+            open[c] <= since[c] >= window_first && since[c] < due_limit;
         end
 
         if (start) begin

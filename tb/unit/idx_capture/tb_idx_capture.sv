@@ -124,7 +124,7 @@ module tb_idx_capture;
             field       = r.carrier_field;
             slot        = (last_slot + 1) % 4;
             since       = slot_start[slot] < 0 ? longint'(1) << 20 : cycle - slot_start[slot];
-            open        = since >= PERIOD && since <= PERIOD + int'(late_threshold);
+            open        = since >= PERIOD - int'(late_threshold) && since <= PERIOD + int'(late_threshold);
             fits        = field == slot && open;
             use_slot    = dut.locked && (fits || !misfit_last);
             misfit_last = use_slot && !fits;
@@ -317,11 +317,15 @@ module tb_idx_capture;
 
         // Lateness inside and beyond the threshold
         lates_before = lates;
+        mark = source.sent.size();
         source.delay_next(2, 60);
-        wait_records(8);
+        wait_records(13);
         check(lates == lates_before && locked, "record 60 cycles late kept the lock");
+        check(stored_valid(sent_of(2, mark, 0)) && stored_valid(sent_of(2, mark, 1)),
+              "record 60 cycles late and the one on time after it stored valid");
+        wait_carrier(0);
         source.delay_next(3, 70);
-        wait_records(2);
+        wait_records(3);
         check(lates == lates_before + 1 && !locked, "record 70 cycles late declared");
 
         // The late record breaks the first streak, so the lock takes three periods
