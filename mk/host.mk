@@ -8,7 +8,7 @@ HOST_RTL   := rtl/common/gy_cdc_level.sv rtl/common/gy_cdc_pulse.sv \
               rtl/host/gy_host_pkg.sv rtl/host/gy_spi_slave.sv rtl/host/gy_host_regs.sv \
               rtl/host/gy_clock_monitor.sv rtl/host/gy_host_watchdog.sv \
               rtl/host/gy_host_apply.sv rtl/host/gy_host.sv
-HOST_TB    := tb/models/spi_host.sv tb/unit/spi_regs/tb_spi_regs.sv
+HOST_TB    := tb/models/spi_host.sv rtl/clocks/gy_reset_sync.sv tb/unit/spi_regs/tb_spi_regs.sv
 HOST_MHZ   ?= 133
 HOST_CLOCKS = clk_mem=133,clk_proc=107,clk_idx=107,clk_rx=160
 

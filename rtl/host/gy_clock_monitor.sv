@@ -12,6 +12,7 @@ module gy_clock_monitor #(
     input  logic                   clk_idx,
     input  logic                   clk_rx,
     output logic                   idx_clock_good,
+    output logic                   idx_clock_lost,
     output logic                   fe_clock_good,
     output logic [WINDOW_BITS-1:0] window
 );
@@ -49,21 +50,30 @@ module gy_clock_monitor #(
     );
 
     // ---- index clock -------------------------------------------------------
+    // The silence count starts from zero at reset, so that a mem reset alone
+    // never reports a loss, while a clock that stays stopped through it is
+    // reported 16 cycles later. The clock counts as good only once an edge
+    // has been seen since the reset.
     logic [$clog2(IDX_SILENT):0] idx_silent;
+    logic                        idx_seen;
 
     always_ff @(posedge clk) begin
         idx_last <= idx_toggle;
         if (rst) begin
-            idx_silent     <= ($clog2(IDX_SILENT)+1)'(IDX_SILENT);
+            idx_silent     <= '0;
+            idx_seen       <= 1'b0;
             idx_clock_good <= 1'b0;
         end else begin
-            if (idx_toggle != idx_last)
+            if (idx_toggle != idx_last) begin
                 idx_silent <= '0;
-            else if (idx_silent != ($clog2(IDX_SILENT)+1)'(IDX_SILENT))
+                idx_seen   <= 1'b1;
+            end else if (idx_silent != ($clog2(IDX_SILENT)+1)'(IDX_SILENT))
                 idx_silent <= idx_silent + 1'b1;
-            idx_clock_good <= idx_silent < ($clog2(IDX_SILENT)+1)'(IDX_SILENT - 1);
+            idx_clock_good <= idx_seen && idx_silent < ($clog2(IDX_SILENT)+1)'(IDX_SILENT - 1);
         end
     end
+
+    assign idx_clock_lost = idx_silent == ($clog2(IDX_SILENT)+1)'(IDX_SILENT);
 
     // ---- front-end clock ---------------------------------------------------
     // The count only ever steps by one from zero or one, and both bounds are

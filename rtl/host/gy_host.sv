@@ -171,12 +171,15 @@ module gy_host
     logic [WINDOW_BITS-1:0] monitor_window;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    logic idx_clock_stopped;
+
     gy_clock_monitor #(.WINDOW_BITS(WINDOW_BITS)) monitor (
         .clk            (clk_mem),
         .rst            (rst_mem),
         .clk_idx        (clk_idx),
         .clk_rx         (clk_rx),
         .idx_clock_good (idx_clock_good),
+        .idx_clock_lost (idx_clock_stopped),
         .fe_clock_good  (fe_clock_good),
         .window         (monitor_window)
     );
@@ -253,7 +256,19 @@ module gy_host
     );
 
     assign hold_proc_reset = control[0];
-    assign hold_idx_reset  = control[1];
+
+    // A stopped index clock holds the idx domain in reset as CONTROL bit 1
+    // does, so the capture relocks from scratch on the records after the
+    // return. The monitor's dividers are never reset, so the loss clears
+    // once the clock runs whatever the reset does.
+    /* verilator lint_off PROCASSINIT */
+    logic hold_idx = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_mem)
+        hold_idx <= control[1] || idx_clock_stopped;
+
+    assign hold_idx_reset = hold_idx;
 
     // ---- watchdog ----------------------------------------------------------
     // The watchdog takes its time from the free-running monitor window when

@@ -23,7 +23,6 @@ module gy_mem #(
     input  logic         clk_mem,
     input  logic         rst_mem,
     output logic         sdram_ready,
-    output logic         idx_clock_lost,
     output logic         stat_record,
     output logic         stat_invalid,
     output logic         stat_miss,
@@ -152,27 +151,6 @@ module gy_mem #(
             record_level <= '0;
         end
     end
-
-    // ---- index clock monitor ---------------------------------------------------
-    logic       idx_toggle;
-    logic       idx_toggle_seen, idx_toggle_last;
-    logic [4:0] idx_quiet;
-
-    always_ff @(posedge clk_idx)
-        idx_toggle <= rst_idx ? 1'b0 : ~idx_toggle;
-
-    gy_cdc_level toggle_sync (.clk(clk_mem), .rst(rst_mem), .level_in(idx_toggle), .level_out(idx_toggle_seen));
-
-    always_ff @(posedge clk_mem) begin
-        idx_toggle_last <= idx_toggle_seen;
-        if (idx_toggle_seen != idx_toggle_last)
-            idx_quiet <= '0;
-        else if (idx_quiet != 5'd16)
-            idx_quiet <= idx_quiet + 1'b1;
-        if (rst_mem) idx_quiet <= '0;
-    end
-
-    assign idx_clock_lost = (idx_quiet == 5'd16);
 
     // ---- prefetch reset handshakes ---------------------------------------------
     // A processing reset is held towards the mem side until the controller

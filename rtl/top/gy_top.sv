@@ -152,7 +152,7 @@ module gy_top #(
     logic         idx_locked, idx_late_event, rec_stamp;
     logic [1:0]   rec_carrier;
     logic [31:0]  rec_symbol;
-    logic         sdram_ready, mem_idx_clock_lost, stat_record, stat_invalid, stat_miss, sdram_busy;
+    logic         sdram_ready, stat_record, stat_invalid, stat_miss, sdram_busy;
     logic [15:0]  idx_late;
     logic         idx_late_update;
     logic [3:0]   pf_req, pf_word_valid, pf_done, pf_ok;
@@ -178,7 +178,6 @@ module gy_top #(
             .clk_mem        (clk_mem),
             .rst_mem        (rst_mem),
             .sdram_ready    (sdram_ready),
-            .idx_clock_lost (mem_idx_clock_lost),
             .stat_record    (stat_record),
             .stat_invalid   (stat_invalid),
             .stat_miss      (stat_miss),
@@ -684,7 +683,6 @@ module gy_top #(
         assign rec_carrier        = '0;
         assign rec_symbol         = '0;
         assign sdram_ready        = 1'b0;
-        assign mem_idx_clock_lost = 1'b0;
         assign stat_record        = 1'b0;
         assign stat_invalid       = 1'b0;
         assign stat_miss          = 1'b0;

@@ -895,8 +895,8 @@ module tb_top #(
     // +clock_start_lead idx cycles (half a record spacing unless given) before
     // the first record after the stall is due. The stop is logged as a cut,
     // so the replay times the move to pass-through from it. +clock_plant holds
-    // the mem side's index-clock monitor at good, so the stop goes unseen and
-    // the pass-through check must fail.
+    // the mem side's index-clock monitor at good and its loss low, so the stop
+    // goes unseen and the pass-through check must fail.
     int      clock_start_lead = 576;
     bit      clock_stop = 1'b0, clock_plant = 1'b0;
     int      clock_stops = 0, clock_starts = 0;
@@ -924,8 +924,10 @@ module tb_top #(
                 $fdisplay(log_file, "cut %0d", now_ps());
                 $display("%0t: idx_clk stopped at ASIC cycle %0d", $realtime, asic.cycle);
 `ifndef GATE_LEVEL
-                if (clock_plant)
+                if (clock_plant) begin
                     force dut.u_host.monitor.idx_clock_good = 1'b1;
+                    force dut.u_host.monitor.idx_clock_lost = 1'b0;
+                end
 `endif
             end else if (!asic.clock_on && next_due >= 0 && asic.cycle >= next_due - clock_start_lead) begin
                 asic.clock_on = 1'b1;
@@ -933,8 +935,10 @@ module tb_top #(
                 $display("%0t: idx_clk started at ASIC cycle %0d, %0.1f us after its stop, next record due at %0d",
                          $realtime, asic.cycle, ($realtime - clock_stopped_at) / 1000.0, next_due);
 `ifndef GATE_LEVEL
-                if (clock_plant)
+                if (clock_plant) begin
                     release dut.u_host.monitor.idx_clock_good;
+                    release dut.u_host.monitor.idx_clock_lost;
+                end
 `endif
             end
         end

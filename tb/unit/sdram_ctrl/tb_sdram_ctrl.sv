@@ -61,7 +61,7 @@ module tb_sdram_ctrl;
     logic         idx_locked, idx_late_event, rec_stamp;
     logic [1:0]   rec_carrier;
     logic [31:0]  rec_symbol;
-    logic         sdram_ready, idx_clock_lost, stat_record, stat_invalid, stat_miss, sdram_busy;
+    logic         sdram_ready, stat_record, stat_invalid, stat_miss, sdram_busy;
     logic [3:0]   pf_req = '0;
     logic [127:0] pf_symbol = '0;
     logic [3:0]   pf_word_valid, pf_done, pf_ok;
@@ -73,7 +73,7 @@ module tb_sdram_ctrl;
         .idx_late(idx_late), .idx_locked(idx_locked), .idx_late_event(idx_late_event),
         .rec_stamp(rec_stamp), .rec_carrier(rec_carrier), .rec_symbol(rec_symbol),
         .clk_mem(clk_mem), .rst_mem(rst_mem), .sdram_ready(sdram_ready),
-        .idx_clock_lost(idx_clock_lost), .stat_record(stat_record), .stat_invalid(stat_invalid),
+        .stat_record(stat_record), .stat_invalid(stat_invalid),
         .stat_miss(stat_miss), .sdram_busy(sdram_busy),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
         .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),

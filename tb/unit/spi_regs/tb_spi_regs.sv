@@ -129,6 +129,42 @@ module tb_spi_regs;
 
     spi_host host (.spi_sck (spi_sck), .spi_cs_n (spi_cs_n), .spi_mosi (spi_mosi), .spi_miso (spi_miso));
 
+    // ---- idx reset as the clock unit makes it from the hold --------------------
+    logic idx_reset_made;
+    logic idx_reset_last = 1'b1, hold_last = 1'b0;
+    int   idx_resets = 0, hold_rises = 0;
+
+    gy_reset_sync #(.HOLD_CYCLES(16)) idx_reset_model (
+        .clk (clk_idx), .request (hold_idx_reset), .rst (idx_reset_made));
+
+    always @(posedge clk_idx) begin
+        if (idx_reset_made === 1'b1 && idx_reset_last !== 1'b1) idx_resets++;
+        idx_reset_last <= idx_reset_made;
+    end
+
+    always @(posedge clk_mem) begin
+        if (hold_idx_reset === 1'b1 && hold_last !== 1'b1) hold_rises++;
+        hold_last <= hold_idx_reset;
+    end
+
+    // Stops idx_clk for the given time and checks that the idx reset then
+    // comes exactly once and ends, with the hold released.
+    int      resets_before, rises_before;
+    realtime stopped_for;
+
+    task automatic idx_stop(input realtime length, input string what);
+        resets_before = idx_resets;
+        rises_before  = hold_rises;
+        idx_running = 1'b0;
+        #(length);
+        idx_running = 1'b1;
+        #1us;
+        check(hold_rises == rises_before + 1 && idx_resets == resets_before + 1
+              && hold_idx_reset === 1'b0 && idx_reset_made === 1'b0,
+              $sformatf("%s: %0d holds, %0d idx resets, hold %b, reset %b", what, hold_rises - rises_before,
+                        idx_resets - resets_before, hold_idx_reset, idx_reset_made));
+    endtask
+
     // ---- results -----------------------------------------------------------
     int passed = 0, failed = 0;
 
@@ -807,9 +843,11 @@ module tb_spi_regs;
             reg_write(car_address(c, 0), c == 0 ? 32'h0000_4001 : 32'h0000_4000);
             status_word[c][0][1:0] = 2'd0;
         end
+        resets_before = idx_resets;
         idx_running = 1'b0;
         #400ns;
         check(idx_clock_good === 1'b0, "idx clock loss seen within 400 ns");
+        check(hold_idx_reset === 1'b1, "stopped idx clock holds the idx domain in reset");
         #200ns;
         check(idx_clock_lost === 1'b1, "idx clock loss reaches proc");
         read_check(16'h0003, 32'h0000_0027, "STATUS index bus down");
@@ -818,12 +856,61 @@ module tb_spi_regs;
         idx_running = 1'b1;
         #1us;
         check(idx_clock_good === 1'b1 && idx_clock_lost === 1'b0, "idx clock return");
+        check(hold_idx_reset === 1'b0 && idx_reset_made === 1'b0 && idx_resets == resets_before + 1,
+              "idx reset made at the return and ended");
         reg_write(16'h0004, fault_bit(0));
         read_check(16'h0004, fault_bit(0), "index-bus fault held until carrier 0 cancels");
         status_word[0][0][1:0] = 2'd3;
         #10us;
         reg_write(16'h0004, fault_bit(0));
         read_check(16'h0004, 32'h0, "index-bus fault clears after reacquisition");
+
+        // ---- idx clock stops and the idx reset ---------------------------------
+        // The shortest stop that the monitor sees, shorter than the 16 idx
+        // cycles for which the reset is held after its request falls
+        resets_before = idx_resets;
+        rises_before  = hold_rises;
+        stopped_for   = $realtime;
+        idx_running   = 1'b0;
+        for (int t = 0; t < 400 && hold_idx_reset !== 1'b1; t++) @(posedge clk_mem);
+        idx_running   = 1'b1;
+        stopped_for   = $realtime - stopped_for;
+        $display("idx_clk stop of %0.1f ns seen as a loss", stopped_for);
+        #1us;
+        check(stopped_for < 200.0 && idx_resets == resets_before + 1 && hold_rises == rises_before + 1
+              && hold_idx_reset === 1'b0 && idx_reset_made === 1'b0,
+              $sformatf("stop of %0.1f ns: %0d idx resets, hold %b, reset %b", stopped_for,
+                        idx_resets - resets_before, hold_idx_reset, idx_reset_made));
+
+        // A stop too short for the monitor makes no reset
+        idx_stop(400ns, "stop of 400 ns");
+        resets_before = idx_resets;
+        idx_running = 1'b0;
+        #100ns;
+        idx_running = 1'b1;
+        #1us;
+        check(idx_resets == resets_before && hold_idx_reset === 1'b0, "stop of 100 ns unseen");
+
+        // A second stop while the reset of the first is still held, and a
+        // third once it has ended
+        resets_before = idx_resets;
+        idx_running = 1'b0;
+        #400ns;
+        idx_running = 1'b1;
+        for (int t = 0; t < 400 && idx_reset_made !== 1'b1; t++) @(posedge clk_mem);
+        #50ns;
+        idx_running = 1'b0;
+        #400ns;
+        idx_running = 1'b1;
+        #1us;
+        check(idx_resets == resets_before + 1 && hold_idx_reset === 1'b0 && idx_reset_made === 1'b0,
+              $sformatf("second stop inside the reset: %0d idx resets, hold %b, reset %b",
+                        idx_resets - resets_before, hold_idx_reset, idx_reset_made));
+        idx_stop(2us, "third stop after the reset ended");
+
+        #10us;
+        reg_write(16'h0004, fault_bit(0));
+        read_check(16'h0004, 32'h0, "index-bus fault clears after the stops");
 
         // ---- front-end clock loss and outage -----------------------------------
         rx_running = 1'b0;
@@ -975,6 +1062,7 @@ module tb_spi_regs;
 
         // ---- mem reset in mid-transfer -----------------------------------------
         for (int c = 0; c < 4; c++) earlier[c] = updates[c];
+        rises_before = hold_rises;
         fork
             host.write(16'h0006, 32'hCAFE_0001);
             begin
@@ -989,6 +1077,20 @@ module tb_spi_regs;
         check(updates[0] > earlier[0] && updates[1] > earlier[1] && updates[2] > earlier[2]
               && updates[3] > earlier[3], "mem reset resends every carrier");
         check(idx_late === 16'h40, "mem reset resends IDX_LATE");
+        check(hold_rises == rises_before && idx_clock_good === 1'b1, "mem reset alone holds no idx reset");
+
+        // idx_clk stopped through a mem reset is seen once the reset ends
+        resets_before = idx_resets;
+        idx_running = 1'b0;
+        #100ns;
+        reset_mem(4);
+        #400ns;
+        check(hold_idx_reset === 1'b1 && idx_clock_good === 1'b0, "idx clock stopped through a mem reset seen after it");
+        idx_running = 1'b1;
+        #1us;
+        check(idx_resets == resets_before + 1 && hold_idx_reset === 1'b0 && idx_reset_made === 1'b0,
+              "idx reset after a stop through a mem reset ended");
+        wait_proc("after a mem reset with idx_clk stopped");
 
         // access in the first cycle after a mem reset
         @(posedge clk_mem) rst_mem <= 1'b1;
