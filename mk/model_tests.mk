@@ -10,7 +10,8 @@ MODEL_TESTS_HEADERS := $(wildcard model/include/gy/*.h model/src/*.h model/tests
 
 MODEL_TESTS_NAMES := units_vs_double interp_band_edge tracker_convergence dr1_window_offset \
                      dr2_gating dr6_reacquire dr9_w_steps estimate_swinging_error watchdog_restart \
-                     index_loss_rebase proc_reset_start dr11_frontend_anchor dr13_stale_delay doppler_rate
+                     index_loss_rebase proc_reset_start dr11_frontend_anchor dr13_stale_delay doppler_rate \
+                     record_sequence
 MODEL_TESTS_TIMEOUT ?= 900
 
 .PHONY: model-tests model-tests-long model-tests-break

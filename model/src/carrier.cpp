@@ -90,7 +90,7 @@ Carrier::Carrier(int index) : index_(index) { apply_registers(); }
 void Carrier::reset() {
     Carrier fresh(index_);
     fresh.records_ = std::move(records_);
-    fresh.last_sequence_ = last_sequence_;
+    fresh.expected_symbol_ = expected_symbol_;
     fresh.trace_ = trace_;
     fresh.boundary_trace_ = boundary_trace_;
     fresh.correlation_trace_ = correlation_trace_;
@@ -161,9 +161,19 @@ RecordCheck check_record_bytes(const std::vector<uint8_t>& bytes) {
 void Carrier::add_record(const Record& rec) {
     RecordCheck chk = check_record_bytes(rec.bytes);
     chk.carrier = rec.schedule_ok && rec.carrier == index_;
+
+    // A record that the locked capture takes into its slot is numbered one
+    // more than the last of its carrier, so its sequence byte must match
+    // that number. Before the lock the number follows the byte forward from
+    // the reference and the check passes only on the reference itself, which
+    // moves with a good checksum and by one otherwise. The first record
+    // after a reset or a return passes.
     const int seq = rec.bytes.empty() ? -1 : rec.bytes[0];
-    chk.sequence = last_sequence_ < 0 || seq == ((last_sequence_ + 1) & 255);
-    last_sequence_ = seq;
+    const bool first = expected_symbol_ < 0;
+    chk.sequence = first || (seq == int(rec.symbol & 255) && (rec.schedule_ok || rec.symbol == expected_symbol_));
+    expected_symbol_ = (first || rec.schedule_ok || chk.checksum ? rec.symbol : expected_symbol_) + 1;
+
+    last_check_ = chk;
 
     StoredRecord s;
     s.stamp = rec.stamp;
@@ -349,7 +359,7 @@ void Carrier::index_return(int64_t n) {
     index_lost_ = false;
     index_return_ = n;
     awaiting_return_record_ = true;
-    last_sequence_ = -1;
+    expected_symbol_ = -1;
     fault_end_ = std::max(fault_end_, n);
 }
 

@@ -38,15 +38,18 @@ bool ScenarioRunner::stalled(int64_t stamp) const {
     return false;
 }
 
-// The index capture follows the sequence byte forward from the last record
-// of the carrier, so a loss of 256 symbols or more numbers the records after
-// it short by a multiple of 256 (specification section 11.1).
+// The locked capture numbers a record one more than the last of its
+// carrier. The first record after a stall follows the sequence byte forward
+// from the last number instead, as the records of the relock do, so a stall
+// of 256 symbols or more numbers the records after it short by a multiple
+// of 256 (specification section 11.1).
 int64_t ScenarioRunner::number(int carrier, const Record& rec) {
     int64_t& next = next_number_[size_t(carrier)];
     int64_t j = rec.symbol;
     if (numbered_[size_t(carrier)])
-        j = next + uint8_t(rec.bytes[0] - uint8_t(next));
+        j = locked_[size_t(carrier)] ? next : next + uint8_t(rec.bytes[0] - uint8_t(next));
     numbered_[size_t(carrier)] = true;
+    locked_[size_t(carrier)] = true;
     next = j + 1;
     return j;
 }
@@ -126,8 +129,10 @@ void ScenarioRunner::schedule() {
 
 void ScenarioRunner::deliver(int c, std::vector<Record>& recs) {
     for (Record& r : recs) {
-        if (stalled(r.stamp))
+        if (stalled(r.stamp)) {
+            locked_[size_t(c)] = false;
             continue;
+        }
         for (const auto& k : sc_.corrupt)
             if (k.first == c && k.second == r.symbol)
                 r.bytes[kRecordBytes - 1] ^= 0x5A;

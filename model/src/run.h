@@ -52,6 +52,7 @@ private:
     bool keep_log_ = false;
     std::array<int64_t, kCarriers> next_number_{};
     std::array<bool, kCarriers> numbered_{};
+    std::array<bool, kCarriers> locked_{};
     std::array<int64_t, kCarriers> shortfall_{};
 };
 

@@ -330,6 +330,8 @@ public:
     int64_t power_in() const { return power_in_avg_; }
     int64_t power_residual() const { return power_res_avg_; }
     bool last_record_invalid() const { return last_record_invalid_; }
+    // Checks of the last record stored, as the capture flags them
+    const RecordCheck& last_check() const { return last_check_; }
     int64_t acquired_lag() const { return acquired_lag_; }
     // Watchdog and fault restarts, counted in the mem domain
     int64_t restarts() const { return restarts_; }
@@ -460,7 +462,8 @@ private:
     int64_t last_stamped_ = 0;
     int64_t last_stamp_ = 0;  // n_j of last_stamped_
     bool has_record_ = false;
-    int last_sequence_ = -1;
+    int64_t expected_symbol_ = -1;  // number the capture expects next, -1 none
+    RecordCheck last_check_;
 
     // record numbers against the playing symbol, section 11.1
     bool rebase_on_ = true;
