@@ -464,6 +464,20 @@ module tb_idx_capture;
         wait_records(13);
         check(all_valid_from(mark + 9, 12), "records after the relock stored valid in their own banks");
 
+        // A stop too short for the clock monitor makes no reset, and the
+        // records after it open early by its length, inside their window.
+        lates_before = lates;
+        wait_carrier(1);
+        stop_cycle = source.cycle;
+        wait (source.cycle >= stop_cycle + 880);
+        source.clock_on = 0;
+        wait (source.cycle >= stop_cycle + 880 + 13);
+        source.clock_on = 1;
+        mark = source.sent.size();
+        wait_records(12);
+        check(locked && lates == lates_before && all_valid_from(mark, 11),
+              "stop of 13 cycles between records keeps the lock");
+
         // The same stop with the idx reset that the loss of idx_clk raises:
         // the capture relocks from scratch on the eight records after the
         // return, and the first record of each carrier passes the sequence
