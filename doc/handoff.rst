@@ -119,7 +119,7 @@ rst_proc    clk_proc    rst_n low or PLL_H unlocked (through a          18 clk_p
                                                                         carrier, shared IFFT and the rest
 rst_tx      clk_tx      rst_n low, transmit start not yet released by   18 clk_tx cycles after both end
                         the clk_proc sequence
-rst_idx     idx_clk     rst_n low, CONTROL bit 1                        18 idx_clk cycles after both end
+rst_idx     idx_clk     rst_n low, CONTROL bit 1, idx_clk loss          18 idx_clk cycles after all end
 ==========  ==========  ==============================================  ==========================================
 
 The edge-clock dividers are started with their edge clocks stopped. On the

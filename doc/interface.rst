@@ -135,10 +135,41 @@ A pilot's index must be one of 0x00, 0x0F, 0xF0 and 0xFF.
 
 Every transmit symbol period of 4,608 idx_clk cycles carries one record of each
 carrier, in carrier order. The record of carrier c starts 1,152 c cycles after
-the record of carrier 0. The capture locks to the schedule after two complete
-periods, and from then on the first byte of each record is due exactly 4,608
-cycles after the previous record of the same carrier. A record is late when
-idx_sor has not arrived IDX_LATE cycles after it was due.
+the record of carrier 0.
+
+A record's window is the span from IDX_LATE cycles before to IDX_LATE cycles
+after the time it is due. It is due 4,608 cycles after the record that last
+restarted the count of its carrier, and every record restarts that count except
+one that opens before its window while the capture is locked. The window opens
+early as well as late because the ASIC keeps its own grid, so a record sent up
+to IDX_LATE cycles late is followed by one on time, early by as much against
+the late one.
+
+The capture locks at the start of the eighth record of a run. A run is a
+sequence of records in carrier order, beginning with any carrier, in which
+each of the last four opens in its window and passes its sequence check
+(section 3.4). A record that breaks a run opens a new run as its first record.
+Every record that opens before the lock is stored invalid, and so is the one
+that completes it.
+
+While locked, each record start is matched to the next slot of the schedule.
+A record fits when idx_carrier is the slot's carrier and it opens within the
+window of the slot's carrier. The outcome of each start is given below.
+
+=================================  =============================================
+Record start while locked          Outcome
+=================================  =============================================
+Fits its slot                      Takes the slot, stored under the slot's carrier
+Misfit within the slot's window    Takes the slot, stored invalid under the
+                                   slot's carrier
+Misfit before the slot's window    Stored invalid under the slot's carrier, the
+                                   schedule and the numbering unchanged
+Misfit after another misfit        Lock lost, the record opens a new run
+=================================  =============================================
+
+A single misfit, such as a bit error on idx_carrier or a stray idx_sor, costs
+that record alone. A record is late when no record has taken its slot
+IDX_LATE cycles after it was due, and the lock is then lost.
 
 3.4 Checks
 ----------
@@ -147,18 +178,23 @@ A record is stored with its valid mark clear when any check below fails. It is
 still stored, so the row of its sequence number never holds an older symbol.
 
 * Length is 842 bytes, with idx_valid high on every cycle between.
-* idx_carrier matches the schedule, which fails while the capture is not
-  locked, so every record opened before lock is stored invalid.
-* Sequence number is one more than the previous record of that carrier.
+* The record fits the schedule (section 3.3), which fails while the capture
+  is not locked, so every record opened before lock is stored invalid.
+* Sequence number equals the low byte of the symbol number that the capture
+  expects for the carrier (specification section 11.1). While locked, that is
+  one more than the number of the last record of the carrier, whatever its
+  checks. The first record of each carrier after an idx reset passes.
 * Checksum matches.
 * Every pilot index is a corner point.
 
-The index bus is declared lost when a record is late, or when the idx_clk
-monitor in the mem domain sees no edge for 16 mem cycles. All four carriers
-then switch to pass-through. The longest gap between due times is 1,152 cycles
-(14.4 us), and with IDX_LATE at its reset value of 64 cycles and the crossing
-into the processing domain the switch follows the missing byte within 16 us,
-against one symbol (57.6 us).
+The index bus is declared lost when a record is late, when two records in a
+row do not fit the schedule, or when the idx_clk monitor in the mem domain sees
+no edge for 16 mem cycles. All four carriers then switch to pass-through. The
+monitor's loss also holds the idx domain in reset until idx_clk runs again, so
+the capture relocks from scratch on the records after the return. The longest
+gap between due times is 1,152 cycles (14.4 us), and with IDX_LATE at its reset
+value of 64 cycles and the crossing into the processing domain the switch
+follows the missing byte within 16 us, against one symbol (57.6 us).
 
 3.5 Timing
 ----------

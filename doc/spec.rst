@@ -1087,10 +1087,11 @@ their values and are resent after the reset as stamped register writes (12.5).
 --------------------------------------
 
 A record is valid when every check of the interface specification (index bus,
-checks) passes. The sequence check compares with the previous record of the
-same carrier, and the first record after a reset or an index-bus return passes
-it. No record is captured while the index bus is lost, and the records of the
-relock are stored invalid. They are stamped before the return, except the
+checks) passes. The sequence check is made against the number that the capture
+expects (section 11.1). The first record of each carrier after an idx reset
+passes it, and so does the record that completes a relock, because the lock
+requires it. No record is captured while the index bus is lost, and the records
+of the relock are stored invalid. They are stamped before the return, except the
 record that completes the lock, which opens in the cycle that sets it and can
 be stamped at the return or just after it. A carrier takes that record as one
 after the return, and its symbol gets no replica. The delay buffer holds
@@ -1399,12 +1400,30 @@ slot in which the pulse arrived would leave the record unknown to the carriers
 for five or six samples after its stamp, and a carrier starting then would load
 P from the previous record.
 
-The symbol number follows the sequence number forward from the last record of
-the same carrier, so a gap of up to 255 symbols is numbered correctly. The
-numbers are kept through a reset of the idx domain, so that a loss shorter
+While the capture is locked (interface specification, section 3.3), a record
+that takes its slot is numbered one more than the last record of its carrier,
+and its sequence check passes only when its sequence byte equals the low byte
+of that number. The next number is one more whatever the record's checks, so a
+damaged sequence byte, which the XOR checksum misses when two bits of one lane
+flip, costs only its own record. A record that opens before its slot's window
+is stored under the number that the slot's record will take, and the number
+does not move, so the record that takes the slot writes over its row.
+
+Before the lock the symbol number follows the sequence byte forward from the
+number expected next, so a gap of up to 255 symbols is numbered correctly. That
+number is one above the last record of the carrier with a good checksum, moved
+on by one for each record with a failed checksum since, and the sequence check
+passes only when the record's number is the one expected. The lock needs the
+last four records of its run to pass, so a damaged byte in the run cannot leave
+a number that the locked numbering would then keep. At most it breaks the run,
+and a damaged byte with a good checksum can leave its carrier's numbers off by
+a multiple of 256, which the carriers take up at the return as after a long
+loss.
+
+The numbers are kept through a reset of the idx domain, so that a loss shorter
 than 256 symbols leaves them exact. The first record of each carrier after
-that reset passes the sequence check and sets the reference, as the first
-record after power-up does. An index-bus loss or an idx reset of 256 symbols
+that reset passes the sequence check and sets the number expected next, as
+the first record after power-up does. An index-bus loss or an idx reset of 256 symbols
 (14.7 ms) or more leaves the numbers after it short by a multiple of 256. The
 rows, their headers and the stamps all carry these numbers, so the records
 after the return are consistent among themselves, and every running carrier
@@ -1885,9 +1904,16 @@ of the front-end clock. One clk_hold period keeps the two releases in order.
 
 Each clock domain has its own synchronous reset, held until its clock is
 stable and released by its own reset generator. rst_n resets every domain. The
-host can hold the processing and index domains in reset through CONTROL. A
-reset of one domain alone has the effects below, and no port accepts a
-transfer while the logic behind it is in reset.
+host can hold the processing and index domains in reset through CONTROL. The
+mem domain also holds the index domain in reset while its idx_clk monitor
+reports a loss (interface specification, section 6.3), through the same
+registered request as CONTROL bit 1. The idx reset generator runs on idx_clk,
+so that reset begins when the clock returns. The request falls two mem cycles
+after the monitor sees an edge, and the reset ends 18 idx_clk cycles later
+(hand-off, section 3.3). The monitor's dividers are never reset, so the loss
+always clears once the clock runs. A reset of one domain alone has
+the effects below, and no port accepts a transfer while the logic behind it is
+in reset.
 
 The processing reset reaches each carrier, each shared replica IFFT and the
 rest of the domain through a registered copy of its own, so that no reset net
@@ -1930,7 +1956,8 @@ proc    Every carrier returns to pass-through with its state cleared and its
         during the reset has no stamp (section 10.2), so the carriers start
         again from the first record stamped after the reset.
 idx     The capture loses lock and the record in progress, and relocks after
-        eight records. IDX_LATE is reloaded from its register. The loss of
+        eight records, after an idx_clk stop as after a CONTROL hold.
+        IDX_LATE is reloaded from its register. The loss of
         lock is an index-bus loss for every carrier (section 10.3), and the
         symbol numbers run on through the reset (section 11.1). A row whose
         write burst meets the flush of the record FIFO is stored invalid,
@@ -2360,7 +2387,9 @@ model-tests                Units against double precision, tracker convergence,
                            1 s to 45 minutes at the corners of section 16
                            with release 1.0's rule shown to miss, and starts
                            10 and 43 minutes after ranging with and without
-                           the age of CAR_DELAY (sections 10.3 and 10.5)
+                           the age of CAR_DELAY (sections 10.3 and 10.5), and
+                           the sequence check of section 11.1 on the records
+                           of the capture's own test
 unit-tb-fft                Both transforms against the model, every output, at
                            every input rate, with resets
 unit-tb-fft-spectrum       The replica IFFT as built against the model on
@@ -2412,11 +2441,23 @@ unit-tb-corr-abandon       An owner that leaves while the engine works on its
                            capture, and the next owner's result
 unit-tb-sdram              Rows, prefetch checks, refresh, bandwidth, collisions
                            and single-domain resets against the SDRAM model
-mem-test                   Crossing library, index capture, SDRAM model checks
+mem-test                   Crossing library, index capture, SDRAM model checks.
+                           The capture keeps its lock through one misfit (a
+                           wrong idx_carrier, a stray idx_sor), a record 60
+                           cycles late and a 13-cycle stop of idx_clk, loses
+                           it on two misfits in a row, on a record 100 cycles
+                           early and on a schedule shifted by two slots,
+                           relocks by the lock rule of the interface
+                           specification (section 3.3), and numbers a wrong
+                           sequence byte with a good checksum as its slot's
+                           record
 host-test                  SPI protocol, every register, crossings, monitors,
                            watchdog, each reset alone in mid-traffic, the
-                           correlator results, owner and recovering flag, and
-                           every counter read in the cycle of its increment
+                           correlator results, owner and recovering flag,
+                           every counter read in the cycle of its increment,
+                           and the idx reset that an idx_clk stop holds, ended
+                           after the return for stops of 0.2 to 2 us, a second
+                           stop inside the reset and a stop through a mem reset
 io-test, io-faults         Pin-to-pin latency through relocks and resets, a
                            continuous output clock, the holdover switch with
                            PLL_F stopped high and low, cut short and retuned,
@@ -2701,11 +2742,10 @@ compared with the design's own result in the CAR_ACQ words, not with the model.
 The move of the symbol numbers after an index-bus return (section 10.3) is run
 at the top level after losses with the records missing and after an idx reset
 of 290 symbols, not after an idx_clk stopped for 256 symbols or more or a
-return that follows a correlator move by less than one symbol. After a stopped
-idx_clk the capture keeps its lock and its sequence references, so a record
-that arrives before a late counter expires is taken without a relock and fails
-its sequence check, against section 10.2, and this case fails at the top
-level. A pilot table of the tracker that counts 70 pilots by the last one
+return that follows a correlator move by less than one symbol. A stop of
+idx_clk too short for the monitor, which makes no idx reset, and a stray
+idx_sor or a misfit on the bus are tested in the capture's unit testbench
+only. A pilot table of the tracker that counts 70 pilots by the last one
 through a wrong set of bins is not seen by the unit testbench, because the
 window is then picked on the same cycle. The bound of four samples lost at a
 front-end loss is met with no sample to spare in every outage case. The fallback of a device to the golden image after

@@ -94,7 +94,7 @@ made them.
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
-| Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A record arriving just after a stopped idx_clk starts again is stored invalid (known issue 10) |
+| Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A stopped idx_clk holds the idx domain in reset, and the capture relocks on the records after the return, also when the clock starts 16 cycles before a record (idxclock-near-s20, `runs/idx-relock`) |
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
@@ -227,18 +227,17 @@ check shows it.
     reset-idx-long-s21) are run as well, and the carrier starts at the first
     record stamped after the return. Carrier 3 of reset-idx-long-s21 stays in
     converge mode after that start, in the design and the model alike, and the
-    cause was not analysed. When idx_clk stops, the capture keeps its lock, its
-    late counters and the sequence reference of every carrier, because none of
-    them moves without the clock. The bus therefore counts as up again as soon
-    as the clock monitor sees the clock. In idxclock-s20 it was up for 92
-    samples before the first late counter expired, and the capture then
-    relocked. In idxclock-near-s20 the clock starts 16 cycles before a record,
-    which the capture takes without a relock and whose sequence check fails,
-    while specification 10.2 passes the first record after a return. The
-    design stores it invalid and the model valid, and three checks of carrier
-    3 fail (a listed miss). A fix would take the mem domain's clock-loss level
-    into the idx domain to drop the lock, and it was not made. An idx_clk
-    stopped for 256 symbols or more was not run.
+    cause was not analysed. When idx_clk stops, the host's clock monitor holds
+    the idx domain in reset until the clock runs again, so the capture relocks
+    from scratch on the eight records after the return, and the first record
+    of each carrier passes its sequence check. In idxclock-s20 the bus stays
+    down until that relock, and in idxclock-near-s20, where the clock starts 16
+    cycles before a record, the reset cuts that record and the capture relocks
+    on the eight after it (`runs/idx-relock`). A stop too short for the monitor
+    (under about 160 ns, 13 idx_clk cycles) makes no reset, costs the record
+    that it cuts and moves the later ones by less than IDX_LATE, inside the
+    capture's window. It was not run at the top level, and neither was an
+    idx_clk stopped for 256 symbols or more.
 11. The reset cases of top-tb (one per domain, and the idx and proc resets
     of reset-idx-mid-s23 and reset-proc-acquire-s22) watch every port while
     its domain is in reset and make a host read, write and read-back in the
