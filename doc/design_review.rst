@@ -483,11 +483,14 @@ the design with the fault put back, and failed there.
      - High
      - C2: a host read of one carrier's status words over several transfers
        straddles a copy and mixes two symbols.
-     - Fault, fixed. A copy goes into a second bank and is shown when
-       complete. A read of CAR_STATUS holds the shown copy until CAR_PRES of
-       the carrier is read (interface specification 6.4).
-     - host-test, block read across a copy. Fails on the previous RTL and
-       passes. Met.
+     - Fault, fixed. Each carrier has three status banks, and a copy goes
+       into the one that is neither shown nor holds the latest complete
+       copy, and is shown when complete. A read of CAR_STATUS holds the
+       shown copy until CAR_PRES of the carrier is read (interface
+       specification 6.4).
+     - host-test, block read across a copy, and CAR_STATUS read again
+       while a copy is in progress. Each fails on the RTL before its fix
+       and passes. Met.
    * - HC-8
      - High
      - C2: a proc reset during a copy gives a torn record, and the last

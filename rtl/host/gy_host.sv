@@ -580,11 +580,11 @@ module gy_host
     // fifth smaller than a binary tree over the words. The chosen word is
     // registered, so each word takes two cycles.
     //
-    // A copy goes into the hidden bank of the readback memory and is shown
-    // only once it is complete and has settled for STATUS_SETTLE cycles. A
-    // strobe of the same carrier or the start of a proc reset within that
-    // time means the bus may have changed under the copy, so it is dropped
-    // and made again. The start of a proc reset owes a copy of every carrier,
+    // A copy goes into a free bank of the readback memory and is shown only
+    // once it is complete and has settled for STATUS_SETTLE cycles. A strobe
+    // of the same carrier or the start of a proc reset within that time
+    // means the bus may have changed under the copy, so it is dropped and
+    // made again. The start of a proc reset owes a copy of every carrier,
     // taken from the bus while it holds its reset values.
     localparam int STATUS_SETTLE = 8;
 

@@ -95,20 +95,22 @@ module gy_host_regs
     // and the event counters are read back from one block RAM. It is refilled
     // with reset values for 160 cycles after reset, well before a read
     // address can complete, so a carrier's status reads zero until its first
-    // copy after a mem reset. Each carrier's status has a second bank,
-    // shown while its status_upper bit is set, and copies go into whichever
-    // bank is not shown. The second bank holds CAR_SUPP_B to CAR_STATUS at
-    // STATUS_BANK and CAR_RATE_EST at RATE_BANK.
+    // copy after a mem reset.
+    //
+    // Each carrier's status has three banks: the one shown, the latest
+    // complete copy and the one being written. Bank 0 is the carrier's own
+    // block. Banks 1 and 2 hold CAR_SUPP_B to CAR_STATUS in regions 5 and 7
+    // and CAR_RATE_EST in region 6. Unmapped host addresses decode to region
+    // 7, but their reads return zero and their writes are dropped.
     (* ram_style = "block" *) logic [31:0] mirror [256];
 
-    localparam logic [2:0] STATUS_BANK = 3'd5;
-    localparam logic [2:0] RATE_BANK   = 3'd6;
-
-    function automatic logic [7:0] second_bank(input logic [1:0] carrier, input logic [3:0] index);
-        return index[3] ? {RATE_BANK, carrier, 3'd0} : {STATUS_BANK, carrier, index[2:0]};
+    function automatic logic [7:0] bank_address(input logic bank_two, input logic [1:0] carrier,
+                                                input logic [3:0] index);
+        return index[3] ? {3'd6, carrier, 2'd0, bank_two} : {1'b1, bank_two, 1'b1, carrier, index[2:0]};
     endfunction
 
-    logic [3:0] status_upper;
+    logic [3:0][1:0] shown_bank, latest_bank, filling_bank;
+    logic [1:0]      read_bank, status_bank;
 
     logic        ready;
     logic [7:0]  fill_index;
@@ -119,13 +121,16 @@ module gy_host_regs
     logic [31:0] mirror_read;
     logic        read_pending, read_wait, select_pending;
     logic [2:0]  read_region;
+    logic [4:0]  read_offset;
+    logic        read_first;
     logic        count_write, count_adding, count_writing;
     logic [3:0]  count_target;
     logic [31:0] count_base, count_sum;
     logic        result_write;
     logic [1:0]  result_word;
 
-    assign host_write = write_valid && mirrored(write_region, write_offset) && built(write_region, write_offset);
+    assign status_bank = filling_bank[status_carrier];
+    assign host_write  = write_valid && mirrored(write_region, write_offset) && built(write_region, write_offset);
 
     always_comb begin
         mirror_write       = 1'b1;
@@ -142,8 +147,8 @@ module gy_host_regs
                 mirror_write_index = {3'(result_carrier) + 3'd1, CAR_ACQ_PEAK + 5'(result_word)};
                 mirror_write_data  = result_words[result_word];
             end else if (!write_valid) begin
-                mirror_write_index = status_upper[status_carrier] ? {3'(status_carrier) + 3'd1, status_offset}
-                                                                  : second_bank(status_carrier, status_index);
+                mirror_write_index = status_bank == 2'd0 ? {3'(status_carrier) + 3'd1, status_offset}
+                                                         : bank_address(status_bank[1], status_carrier, status_index);
                 mirror_write_data  = status_data;
             end
         end
@@ -180,15 +185,27 @@ module gy_host_regs
                           && ((read_address[4:0] >= CAR_STATUS && read_address[4:0] <= CAR_PRES)
                               || read_address[4:0] == CAR_RATE_EST);
 
-    // CAR_STATUS is word 7 of the second bank and CAR_SUPP_B to CAR_PRES are
-    // words 0 to 6, which is the offset plus 6 in three bits. CAR_RATE_EST
-    // is word 8.
+    // The memory takes a host address only from the second pending cycle
+    // on, so the address is decoded from its registered copy. CAR_STATUS is
+    // word 7 of a bank and CAR_SUPP_B to CAR_PRES are words 0 to 6, which is
+    // the offset plus 6 in three bits. CAR_RATE_EST is word 8.
+    logic       read_status;
+    logic [1:0] read_carrier_index;
+    logic [3:0] read_word;
+
+    always_ff @(posedge clk)
+        if (read_valid) begin
+            read_status        <= host_status;
+            read_carrier_index <= host_carrier;
+            read_word          <= read_address[4:0] == CAR_RATE_EST ? 4'd8 : {1'b0, 3'(read_address[4:0] + 5'd6)};
+        end
+
+    assign read_bank         = shown_bank[read_carrier_index];
     assign mirror_read_index = count_read     ? count_address
                              : config_granted ? {3'(config_carrier) + 3'd1, config_offset_of(int'(config_offset))}
-                             : (host_status && status_upper[host_carrier])
-                                              ? second_bank(host_carrier, read_address[4:0] == CAR_RATE_EST
-                                                                          ? 4'd8 : {1'b0, 3'(read_address[4:0] + 5'd6)})
-                                              : {host_region, read_address[4:0]};
+                             : (read_status && read_bank != 2'd0)
+                                              ? bank_address(read_bank[1], read_carrier_index, read_word)
+                                              : {read_region, read_offset};
     assign config_data       = config_age_pick ? config_age : mirror_read;
 
     always_ff @(posedge clk) begin
@@ -217,36 +234,52 @@ module gy_host_regs
     end
 
     // ---- status banks ------------------------------------------------------
-    // A complete copy waits as fresh in the hidden bank and is shown as soon
-    // as no block read holds the carrier. A read of CAR_STATUS shows the
-    // latest complete copy and holds it until CAR_PRES of the same carrier
-    // is read, so the words of one block read come from one copy. The bank
-    // never changes under a read in progress.
-    logic [3:0] status_fresh, status_hold;
-    logic       block_open, block_close;
+    // A copy is written into the bank that neither is shown nor holds the
+    // latest complete copy, picked as the copy begins. Once complete it is
+    // fresh, and it is shown as soon as no block read holds the carrier. A
+    // read of CAR_STATUS shows the latest complete copy and holds it until
+    // CAR_PRES of the same carrier is read, so the words of one block read
+    // come from one copy.
+    //
+    // A block read opens and closes in the first pending cycle of its read,
+    // from the registered address, which keeps the address decode off the
+    // bank enables. A CAR_STATUS read therefore changes its bank a cycle
+    // before the memory takes its address, and no other read ever sees its
+    // bank change.
+    logic [3:0] status_fresh, status_hold, block_open, block_close;
 
-    assign block_open  = read_valid && host_status && read_address[4:0] == CAR_STATUS;
-    assign block_close = read_valid && host_status && read_address[4:0] == CAR_PRES;
+    always_comb
+        for (int c = 0; c < 4; c++) begin
+            block_open[c]  = read_first && read_status && read_carrier_index == 2'(c) && read_offset == CAR_STATUS;
+            block_close[c] = read_first && read_status && read_carrier_index == 2'(c) && read_offset == CAR_PRES;
+        end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            status_upper <= '0;
+            shown_bank   <= '0;
+            latest_bank  <= '0;
+            filling_bank <= '0;
             status_fresh <= '0;
             status_hold  <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
-                if (status_fresh[c] && !read_pending
-                    && (!status_hold[c] || (block_open && host_carrier == 2'(c)))) begin
-                    status_upper[c] <= !status_upper[c];
+                if (status_fresh[c] && (block_open[c] || (!status_hold[c] && !read_pending))) begin
+                    shown_bank[c]   <= latest_bank[c];
                     status_fresh[c] <= 1'b0;
                 end
+
+                // Banks are 0 to 2, so the one left over is 3 ^ shown ^ latest.
                 if (status_begin && status_carrier == 2'(c))
-                    status_fresh[c] <= 1'b0;
-                if (status_commit && status_carrier == 2'(c))
+                    filling_bank[c] <= status_fresh[c] ? ~(shown_bank[c] ^ latest_bank[c])
+                                                       : {1'b0, shown_bank[c] == 2'd0};
+                if (status_commit && status_carrier == 2'(c)) begin
+                    latest_bank[c]  <= filling_bank[c];
                     status_fresh[c] <= 1'b1;
-                if (block_open && host_carrier == 2'(c))
+                end
+
+                if (block_open[c])
                     status_hold[c] <= 1'b1;
-                if (block_close && host_carrier == 2'(c))
+                if (block_close[c])
                     status_hold[c] <= 1'b0;
             end
         end
@@ -575,7 +608,6 @@ module gy_host_regs
     end
 
     // ---- read pipeline -----------------------------------------------------
-    logic [4:0]  read_offset;
     logic        from_mirror;
     logic [31:0] global_value, live_bits;
     logic [5:0]  status_bits;
@@ -586,7 +618,7 @@ module gy_host_regs
     // as its counter was owed an event in the cycle before. Both are
     // registers, which keeps the owed counts out of the port arbitration,
     // and the first cycle already holds every event up to the address.
-    logic read_counter, read_carrier, read_first, counter_owed;
+    logic read_counter, read_carrier, counter_owed;
 
     assign read_carrier = read_region != 3'd0 && read_region <= 3'd4;
     assign read_counter = |read_select;

@@ -230,13 +230,17 @@ module tb_spi_regs;
                                             what, address, value, expected));
     endtask
 
-    function automatic logic [31:0] status_expected(input int c, input int w);
+    function automatic logic [31:0] status_value(input logic [31:0] word, input int w);
         case (w)
-            0:       return {29'h0, status_word[c][0][2:0]};
-            3:       return {8'h0, status_word[c][3][23:0]};
-            8:       return 32'($signed(status_word[c][8][23:0]));
-            default: return status_word[c][w];
+            0:       return {29'h0, word[2:0]};
+            3:       return {8'h0, word[23:0]};
+            8:       return 32'($signed(word[23:0]));
+            default: return word;
         endcase
+    endfunction
+
+    function automatic logic [31:0] status_expected(input int c, input int w);
+        return status_value(status_word[c][w], w);
     endfunction
 
     // Writable registers, carrier status and the read-zero gaps of every block
@@ -575,6 +579,7 @@ module tb_spi_regs;
     // event, sampled alike, so their order is the design's own.
     longint mem_cycle = 0, read_cycle = -1, select_cycle = -1;
     longint event_cycle [11];
+    longint begin_cycle [4], commit_cycle [4];
 
     always @(posedge clk_mem) begin
         mem_cycle++;
@@ -583,6 +588,10 @@ module tb_spi_regs;
         for (int k = 0; k < 11; k++)
             if (dut.regs.events[k] === 1'b1)
                 event_cycle[k] = mem_cycle;
+        if (dut.status_begin === 1'b1)
+            begin_cycle[dut.status_carrier] = mem_cycle;
+        if (dut.status_commit === 1'b1)
+            commit_cycle[dut.status_carrier] = mem_cycle;
     end
 
     always @(negedge spi_cs_n)
@@ -641,6 +650,98 @@ module tb_spi_regs;
         end
         check(wrong == 0 && hits > 0, $sformatf("%s: read in the cycle of an increment, %0d of 60 reads wrong, %0d in that cycle (lead %0d)",
                                                 what, wrong, hits, spread));
+    endtask
+
+    // ---- CAR_STATUS read again across a copy -------------------------------
+    // Carrier c's block stays open from the first read of its CAR_STATUS,
+    // and only the other carriers' status words are read besides, while
+    // their heartbeat runs. Each step commits one copy under the open block
+    // and then reads CAR_STATUS again, its address completing at a point
+    // swept one cycle per step across the carrier's next copy. The read
+    // must return the latest copy committed up to the cycle in which its
+    // address completed. Word 0 of each copy carries its number in bits 2:0,
+    // and the words of every copy are kept to check the last block.
+    logic [31:0] copy_words [8][9];
+
+    task automatic publish_copy(input int c, input logic [2:0] number);
+        for (int w = 0; w < 9; w++)
+            copy_words[number][w] = (w == 0) ? 32'(number) : $urandom;
+        @(posedge clk_proc);
+        for (int w = 0; w < 9; w++)
+            status_word[c][w] <= copy_words[number][w];
+        manual_valid[c] <= 1'b1;
+        @(posedge clk_proc);
+        manual_valid[c] <= 1'b0;
+    endtask
+
+    task automatic reread_sweep(input int c);
+        logic [31:0] value;
+        logic [2:0]  returned, complete, next, expected;
+        logic [3:0]  beats;
+        longint      started, sent;
+        int          lead, hits, wrong;
+        beats        = heartbeat_on;
+        heartbeat_on = 4'hF & ~(4'b0001 << c);
+        hits         = 0;
+        wrong        = 0;
+        lead         = 0;
+        publish_copy(c, 3'd7);
+        #2us;
+        host.read(car_address(c, 9), value);
+        returned = value[2:0];
+
+        for (int d = -1; d < 48; d++) begin
+            complete = 3'(2 * d + 2);
+            next     = complete + 3'd1;
+            publish_copy(c, complete);
+            #2us;
+            host.read(car_address((c + 1) % 4, 9 + (d + 8) % 8), value);
+            #(real'($urandom_range(0, 99)) * 0.1);
+            fork
+                host.read(car_address(c, 9), value);
+                begin
+                    wait (spi_cs_n === 1'b0);
+                    #0.01;
+                    started = select_cycle;
+                    if (d >= 0)
+                        repeat (lead + d) @(posedge clk_mem);
+                    sent = mem_cycle;
+                    publish_copy(c, next);
+                end
+            join
+            #2us;
+
+            // first pass measures the delays, so the sweep starts 40 cycles
+            // ahead of the copy and ends 7 cycles after its start
+            if (d < 0)
+                lead = int'(read_cycle - started) - int'(begin_cycle[c] - sent) - 40;
+            expected = (commit_cycle[c] >= sent && commit_cycle[c] <= read_cycle) ? next : complete;
+            if (begin_cycle[c] >= sent && begin_cycle[c] < read_cycle && commit_cycle[c] > read_cycle)
+                hits++;
+            if (value[2:0] !== expected || value[31:4] !== 28'h0) begin
+                wrong++;
+                $display("CAR_STATUS read again: address %0d cycles after the copy began, copy %0d read, %0d expected (block held %0d)",
+                         read_cycle - begin_cycle[c], value[2:0], expected, returned);
+            end
+            returned = value[2:0];
+        end
+        $display("CAR_STATUS read again: %0d of 49 reads while a copy was in progress", hits);
+        check(wrong == 0 && hits >= 10,
+              $sformatf("CAR_STATUS read again: %0d of 49 reads wrong, %0d during a copy", wrong, hits));
+
+        // the rest of the block comes from the copy the last read returned,
+        // CAR_RATE_EST first because CAR_PRES ends the block
+        publish_copy(c, returned + 3'd1);
+        #2us;
+        for (int w = 8; w >= 1; w = (w == 8) ? 1 : (w == 7 ? 0 : w + 1)) begin
+            host.read(car_address(c, w == 8 ? 8'h19 : 9 + w), value);
+            check(value === status_value(copy_words[returned][w], w),
+                  $sformatf("CAR_STATUS read again: block word %0d from the copy returned, 0x%08h against 0x%08h", w, value, status_value(copy_words[returned][w], w)));
+        end
+        read_check(car_address(c, 10), status_value(copy_words[returned + 3'd1][1], 1),
+                   "CAR_STATUS read again: latest copy once CAR_PRES is read");
+        heartbeat_on = beats;
+        #2us;
     endtask
 
     // ---- test sequence -----------------------------------------------------
@@ -1186,6 +1287,9 @@ module tb_spi_regs;
         #2us;
         read_block(1);
         check(block_current(1), "block reopened by CAR_STATUS: latest copy");
+
+        // ---- CAR_STATUS read again while a copy is in progress ----------------
+        reread_sweep(0);
 
         // ---- proc reset in the middle of a status copy -------------------------
         bus_resets = 1'b1;
