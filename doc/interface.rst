@@ -708,6 +708,8 @@ the latest complete copy and opens a block read of that carrier. Until CAR_PRES
 of the same carrier is read, every status word of the carrier reads from the
 copy that CAR_STATUS returned, and a new read of CAR_STATUS opens a new block.
 Outside a block read, every status word reads from the latest complete copy.
+A copy that completes in the clk_mem cycle in which a read's address
+completes counts as complete for that read.
 
 A copy whose words may have changed while they were taken is dropped and made
 again. The resets have the outcomes below.

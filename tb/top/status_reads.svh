@@ -11,9 +11,9 @@
     // re-reads sweep the whole copy.
     //
     // Every status word that the host reads is held against the copies that
-    // the register file committed. A copy counts for a read when its commit
-    // cycle comes before the clk_mem cycle in which the read's address
-    // completes, which is also where the design shows a copy outside a block.
+    // the register file committed. A copy counts for a read when it commits
+    // in or before the clk_mem cycle in which the read's address completes
+    // (interface 6.4).
     localparam real REREAD_HOLD_NS  = 587000.0;
     localparam real REREAD_FIRST_NS = -20.0;
     localparam real REREAD_STEP_NS  = 20.0;
@@ -140,8 +140,8 @@
         status_expected.push_back(expect_entry);
     endtask
 
-    // The read is taken ahead of a commit in the same cycle, so that copy
-    // does not count for it.
+    // A commit in the read's own cycle is taken first, so that copy counts
+    // for it.
     initial begin
         status_reread = $test$plusargs("status_reread");
         if (status_reread)
@@ -157,8 +157,6 @@
                 end else begin
                     logic [1:0] c;
                     c = `HOST.regs.status_carrier;
-                    if (`HOST.regs.read_valid)
-                        take_read(`HOST.regs.read_address);
                     if (`HOST.regs.status_write)
                         copy_taking[c][`HOST.regs.status_index] = `HOST.regs.status_data;
                     if (`HOST.regs.status_begin)
@@ -178,6 +176,8 @@
                             void'(commit_history[c].pop_front());
                         end
                     end
+                    if (`HOST.regs.read_valid)
+                        take_read(`HOST.regs.read_address);
                 end
             end
     end

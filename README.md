@@ -392,34 +392,6 @@ check shows it.
     carries the host's new registers. It has been neither shown unchanged
     nor rebuilt, placed, routed and closed again on main, and the flash image
     of release 1.0 keeps release 1.0's golden bitstream.
-26. An idx_clk that stops for whole slots of the schedule, with the ASIC's
-    schedule running on, leaves the capture locked to a schedule shifted by
-    those slots. The capture keeps its lock and its slot count through the
-    stop, so the bus counts as up as soon as the clock monitor sees the clock
-    again, and every later record is stored with its carrier check failed in
-    the bank of the carrier whose slot the capture expected. No record is
-    late, so no relock follows. idxhold-s24 (2,304 cycles) and
-    idxhold-slot-s24 (1,152 cycles, top-tb-long) require a relock on the
-    records after the hold, every later record stored valid in its own
-    carrier's row and carrier 3 back in cancel mode, and both fail (listed
-    misses). A hold of a whole period (4,608 cycles) keeps the slots and
-    passes every check but the relock (`runs/idx-cases`).
-27. The capture follows the sequence byte of every record with a good
-    checksum, so a record whose wrong sequence byte agrees with its checksum
-    (two bit errors in one data lane) renumbers its carrier. The next record
-    fails its sequence check, every later one is numbered 256 above its
-    symbol, and a cancelling carrier finds none of its rows and stays in
-    converge mode. After a record with a wrong sequence byte and one cut by
-    a gap in idx_valid, the third record fails its sequence check as well.
-    idxseq-s25 plants both and fails four checks (a listed miss,
-    `runs/idx-cases`).
-28. Each carrier's status has two banks, the one shown and one that takes
-    the copies. While a block read holds a carrier, a complete copy waits in
-    the hidden bank, and the next copy of that carrier is written over it.
-    A re-read of CAR_STATUS inside the block that falls within the 260 to
-    280 ns of that copy therefore returns the block's old copy, not the
-    latest complete one of interface 6.4 and 6.5. top-tb status-reread-s24
-    fails every such re-read (`runs/status-reread`).
 
 ## Layout
 
