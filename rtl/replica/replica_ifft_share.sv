@@ -117,12 +117,13 @@ module replica_ifft_share (
   logic [17:0] out_im;
   logic [9:0]  out_index;
 
-  // Both W16 rotations go on multipliers, which saves carry chains for
-  // eight of the device's free multipliers per engine pair.
+  // Only the stage-7 rotation goes on multipliers. It is the one that
+  // saturates, so it costs the most in carry chains, and every further
+  // multiplier adds to the routing along the multiplier rows.
   fft1024 #(
     .INVERSE      (1'b1),
     .SPECTRUM     (1'b1),
-    .CONSTANT_DSP (10'h088)
+    .CONSTANT_DSP (10'h080)
   ) ifft (
     .clk       (clk),
     .rst       (rst || engine_reset),
