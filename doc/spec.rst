@@ -1928,6 +1928,11 @@ so the processing reset must be held for at least five cycles. The reset
 generator holds it for 16, and an assertion of the carrier reports a shorter
 reset in simulation.
 
+The write side of each carrier's prefetch row FIFO takes the mem reset from a
+copy of the reset generator's last register. The copy has the same next state,
+so it switches in the same cycle as the mem reset itself, and it is placed near
+the FIFO's block RAM, which lies with its carrier.
+
 The sample strobe and the index-bus fault level reach every carrier and the
 correlator through registered copies in the same way. The I/O unit forms the
 strobe one cycle early, and each copy registers it with its own reset copy,
@@ -2549,8 +2554,9 @@ ioreg-check                Every SDRAM and index-bus register in the IOLOGIC of
                            and one rising-edge fabric register behind it, and
                            seven planted faults caught
 copy-check                 Every registered copy of the sample strobe, the fault
-                           level and the correlator owner keeps a flip-flop of
-                           its own in the netlist, and an aliased copy fails
+                           level, the correlator owner and the mem reset keeps
+                           a flip-flop of its own in the netlist, and an
+                           aliased copy fails
 budget-check               Every derived figure of the interface budgets
                            recomputed from its inputs, and eight changed copies
                            rejected

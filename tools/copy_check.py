@@ -14,6 +14,8 @@ GROUPS = {
     "fault level":   ["fault_pass"]
                      + ["g_carrier[{}].fault_carrier".format(c) for c in range(4)],
     "corr owner":    ["g_correlator.u_corr.owner", "g_correlator.u_corr.owner_step"],
+    "mem reset":     ["u_clocks.reset_mem.held"]
+                     + ["u_clocks.reset_mem.copies.copy[{}].held_copy".format(k) for k in range(4)],
 }
 
 

@@ -28,6 +28,7 @@ module gy_clocks (
     output logic rst_proc,
     output logic rst_tx,
     output logic rst_mem,
+    output logic [3:0] rst_mem_rows,
     output logic rst_idx,
 
     output logic tx_on_f,
@@ -154,8 +155,10 @@ module gy_clocks (
 
     assign clk_hold = pll_h_proc;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_hold (
-        .clk(clk_hold), .request(!rst_n || !pll_h_lock_raw), .rst(rst_hold));
+        .clk(clk_hold), .request(!rst_n || !pll_h_lock_raw), .rst(rst_hold), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     gy_edge_monitor edge_monitor (
         .clk_rx(clk_rx), .clk_hold(clk_hold), .rst_hold(rst_hold),
@@ -396,8 +399,10 @@ module gy_clocks (
     logic tx_hold_q = 1'b1, on_f_q = 1'b0;
     logic [4:0] wait_count = '0;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_sequence (
-        .clk(clk_proc), .request(!rst_n || !pll_h_lock_raw), .rst(rst_sequence));
+        .clk(clk_proc), .request(!rst_n || !pll_h_lock_raw), .rst(rst_sequence), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     gy_io_sync sync_sequence (.clk(clk_proc), .level_in(switched), .level_out(switched_proc));
 
@@ -478,20 +483,28 @@ module gy_clocks (
     // Domain resets
     // ------------------------------------------------------------------------
 
-    gy_reset_sync #(.HOLD_CYCLES(16)) reset_mem (
-        .clk(clk_mem), .request(!rst_n || !pll_l_lock_raw), .rst(rst_mem));
+    gy_reset_sync #(.HOLD_CYCLES(16), .COPIES(4)) reset_mem (
+        .clk(clk_mem), .request(!rst_n || !pll_l_lock_raw), .rst(rst_mem), .rst_copy(rst_mem_rows));
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_rx (
-        .clk(clk_rx), .request(!rst_n || !fe_present || hold_rx), .rst(rst_rx));
+        .clk(clk_rx), .request(!rst_n || !fe_present || hold_rx), .rst(rst_rx), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_proc (
-        .clk(clk_proc), .request(rst_sequence || hold_proc), .rst(rst_proc));
+        .clk(clk_proc), .request(rst_sequence || hold_proc), .rst(rst_proc), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_tx (
-        .clk(clk_tx), .request(!rst_n || tx_hold_q || hold_tx), .rst(rst_tx));
+        .clk(clk_tx), .request(!rst_n || tx_hold_q || hold_tx), .rst(rst_tx), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     gy_reset_sync #(.HOLD_CYCLES(16)) reset_idx (
-        .clk(clk_idx), .request(!rst_n || hold_idx), .rst(rst_idx));
+        .clk(clk_idx), .request(!rst_n || hold_idx), .rst(rst_idx), .rst_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign pll_f_lock = pll_f_lock_raw;
     assign pll_h_lock = pll_h_lock_raw;

@@ -18,6 +18,7 @@ module gy_io_bench_top (
 
     logic clk_rx_edge, clk_rx, clk_proc, clk_tx_edge, clk_tx, clk_mem;
     logic rst_rx, rst_proc, rst_tx, rst_mem, rst_idx;
+    logic [3:0] rst_mem_rows;
     logic tx_on_f, tx_gear_reset, pll_f_lock, pll_h_lock, pll_l_lock, fe_present, holdover;
 
     // The host's frequency monitor is replaced by PLL_F lock here
@@ -25,7 +26,7 @@ module gy_io_bench_top (
         .fe_clk(fe_clk_p), .osc_25m, .clk_idx(idx_clk), .rst_n, .fe_clock_good(pll_f_lock),
         .hold_rx(1'b0), .hold_proc(1'b0), .hold_tx(1'b0), .hold_idx(1'b0),
         .clk_rx_edge, .clk_rx, .clk_proc, .clk_tx_edge, .clk_tx, .clk_mem,
-        .rst_rx, .rst_proc, .rst_tx, .rst_mem, .rst_idx,
+        .rst_rx, .rst_proc, .rst_tx, .rst_mem, .rst_mem_rows, .rst_idx,
         .tx_on_f, .tx_gear_reset, .pll_f_lock, .pll_h_lock, .pll_l_lock, .fe_present, .holdover);
 
     logic        sample_strobe, strobe_ahead, sample_absent;

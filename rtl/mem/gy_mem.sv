@@ -22,6 +22,7 @@ module gy_mem #(
     // Memory
     input  logic         clk_mem,
     input  logic         rst_mem,
+    input  logic [3:0]   rst_rows,
     output logic         sdram_ready,
     output logic         stat_record,
     output logic         stat_invalid,
@@ -281,8 +282,10 @@ module gy_mem #(
 
         assign request_symbol[32*c +: 32] = held_symbol;
 
+        // The row FIFO's block RAM lies with its carrier, so its write side
+        // takes a reset copy of its own from the generator.
         gy_cdc_fifo #(.WIDTH(18), .DEPTH(PREFETCH_DEPTH)) rows (
-            .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_valid(prefetch_push[c]), .wr_ready(wr_ready),
+            .wr_clk(clk_mem), .wr_rst(rst_rows[c]), .wr_valid(prefetch_push[c]), .wr_ready(wr_ready),
             .wr_data(prefetch_word), .wr_level(wr_level),
             .rd_clk(clk_proc), .rd_rst(rst_proc), .rd_valid(rd_valid), .rd_ready(1'b1),
             .rd_data(rd_data), .rd_level(rd_level), .rd_flushing(rows_flushing));

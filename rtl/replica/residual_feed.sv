@@ -36,15 +36,14 @@ module residual_feed (
   assign fill = write_pointer - read_pointer;
   assign full = fill[8];
 
-  // Without a read the output is cleared by the block RAM's output reset,
-  // which gives the zeros of the feed.
+  // The block RAM is read in every cycle and its word is taken only after a
+  // read, so the read decision reaches no port of the block RAM. The address
+  // of a cycle without a read may be the one being written, whose word is
+  // never taken.
   always_ff @(posedge clk) begin
     if (sample_valid && !full)
       fifo[write_pointer[7:0]] <= {sample_re, sample_im};
-    if (rst || !read)
-      read_data <= '0;
-    else
-      read_data <= fifo[read_pointer[7:0]];
+    read_data <= fifo[read_pointer[7:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -110,8 +109,11 @@ module residual_feed (
   assign read  = (state == WINDOW) && fill != 0 && issued < limit;
 
   assign push    = read_pending || state == PAD || state == ZERO;
-  assign push_re = {{6{read_data[23]}}, read_data[23:12]};
-  assign push_im = {{6{read_data[11]}}, read_data[11:0]};
+  logic [23:0] push_word;
+
+  assign push_word = read_pending ? read_data : '0;
+  assign push_re   = {{6{push_word[23]}}, push_word[23:12]};
+  assign push_im   = {{6{push_word[11]}}, push_word[11:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -50,6 +50,7 @@ module gy_top #(
     // ------------------------------------------------------------------------
     logic clk_rx_edge, clk_rx, clk_proc, clk_tx_edge, clk_tx, clk_mem;
     logic rst_rx, rst_proc_source, rst_tx, rst_mem, rst_idx;
+    logic [3:0] rst_mem_rows;
     logic tx_on_f, tx_gear_reset, pll_f_lock, pll_h_lock, pll_l_lock, fe_present, holdover;
     logic fe_clock_good, hold_proc_reset, hold_idx_reset;
 
@@ -73,6 +74,7 @@ module gy_top #(
         .rst_proc      (rst_proc_source),
         .rst_tx        (rst_tx),
         .rst_mem       (rst_mem),
+        .rst_mem_rows  (rst_mem_rows),
         .rst_idx       (rst_idx),
         .tx_on_f       (tx_on_f),
         .tx_gear_reset (tx_gear_reset),
@@ -177,6 +179,7 @@ module gy_top #(
             .rec_symbol     (rec_symbol),
             .clk_mem        (clk_mem),
             .rst_mem        (rst_mem),
+            .rst_rows       (rst_mem_rows),
             .sdram_ready    (sdram_ready),
             .stat_record    (stat_record),
             .stat_invalid   (stat_invalid),

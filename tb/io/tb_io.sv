@@ -116,13 +116,14 @@ module tb_io;
 
     logic clk_rx_edge, clk_rx, clk_proc, clk_tx_edge, clk_tx, clk_mem;
     logic rst_rx, rst_proc, rst_tx, rst_mem, rst_idx;
+    logic [3:0] rst_mem_rows;
     logic tx_on_f, tx_gear_reset, pll_f_lock, pll_h_lock, pll_l_lock, fe_present, holdover;
 
     gy_clocks clocks (
         .fe_clk, .osc_25m, .clk_idx(idx_clk), .rst_n, .fe_clock_good,
         .hold_rx, .hold_proc, .hold_tx, .hold_idx,
         .clk_rx_edge, .clk_rx, .clk_proc, .clk_tx_edge, .clk_tx, .clk_mem,
-        .rst_rx, .rst_proc, .rst_tx, .rst_mem, .rst_idx,
+        .rst_rx, .rst_proc, .rst_tx, .rst_mem, .rst_mem_rows, .rst_idx,
         .tx_on_f, .tx_gear_reset, .pll_f_lock, .pll_h_lock, .pll_l_lock, .fe_present, .holdover);
 
     logic        dm_clk, dm_frame;

@@ -72,7 +72,7 @@ module tb_sdram_ctrl;
         .idx_data(idx_data), .idx_valid(idx_valid), .idx_sor(idx_sor), .idx_carrier(idx_carrier),
         .idx_late(idx_late), .idx_locked(idx_locked), .idx_late_event(idx_late_event),
         .rec_stamp(rec_stamp), .rec_carrier(rec_carrier), .rec_symbol(rec_symbol),
-        .clk_mem(clk_mem), .rst_mem(rst_mem), .sdram_ready(sdram_ready),
+        .clk_mem(clk_mem), .rst_mem(rst_mem), .rst_rows({4{rst_mem}}), .sdram_ready(sdram_ready),
         .stat_record(stat_record), .stat_invalid(stat_invalid),
         .stat_miss(stat_miss), .sdram_busy(sdram_busy),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
