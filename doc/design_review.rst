@@ -489,7 +489,8 @@ the design with the fault put back, and failed there.
        shown copy until CAR_PRES of the carrier is read (interface
        specification 6.4).
      - host-test, block read across a copy, and CAR_STATUS read again
-       while a copy is in progress. Each fails on the RTL before its fix
+       while a copy is in progress, and top-tb status-reread-s24, which
+       failed 100 of 117 words before the third bank. Each fails on the RTL before its fix
        and passes. Met.
    * - HC-8
      - High
@@ -793,6 +794,41 @@ failing case before its fix, and the same case passes after it.
        testbench's check that every row stored valid holds its record, and
        top-tb-case-break, where a copy without the emptying fails that check.
        Met in simulation. The changed RTL was not placed and routed.
+   * - IN-20
+     - High
+     - idx_clk stopped for whole slots of the schedule while the ASIC's
+       schedule ran on left the capture locked to a schedule shifted by those
+       slots, because its lock and due counts froze with the clock and a
+       failed carrier check left the lock alone. Every later record was
+       stored invalid in another carrier's bank and no relock followed.
+     - An idx_clk loss seen by the host's monitor holds the idx domain in
+       reset until the clock runs, and two records in a row that do not fit
+       the locked schedule drop the lock (interface specification 3.3).
+     - top-tb idxhold-s24 and top-tb-long idxhold-slot-s24, which failed 10
+       checks each before the repair, mem-test-idx and host-test. Met in
+       simulation.
+   * - IN-21
+     - High
+     - One record with a wrong sequence byte and a consistent checksum
+       became its carrier's sequence reference, so every later record was
+       numbered 256 above its symbol and a cancelling carrier found none of
+       its rows.
+     - While locked, each record that takes its slot is numbered one more
+       than the previous record of its carrier, and the forward count from
+       the sequence byte applies only before the lock (interface
+       specification 3.4, specification 11.1).
+     - top-tb idxseq-s25, which failed 4 checks before the repair, the model
+       test record_sequence and mem-test-idx. Met in simulation.
+   * - IN-22
+     - High
+     - The six front-end LVDS pairs carried no termination, neither on die
+       nor asked of the board.
+     - DIFFRESISTOR=100 on every front-end pair from the pin table, and the
+       hand-off tells the board to place no resistor at these receivers.
+     - pins-check and pins-faults (an unterminated pair and a terminated
+       output fail), and the termination check of signoff-checks on each
+       routed configuration, which signoff-faults fails with one pair left
+       open. Met.
 
 6 Change review: Doppler-rate release
 =====================================

@@ -2241,12 +2241,18 @@ leaves 61 cycles at w = 128 with the tracker's update at its bound of 790
 (section 7.8). Sharing the residual FFT as well, or a tracker between two
 carriers, does not fit the budget of section 7.8.
 
-40 multipliers remain free. Stage 7 of the replica IFFTs takes its W16
+39 multipliers remain free. Stage 7 of the replica IFFTs takes its W16
 rotation on multipliers, because its words are 18 bits and saturate, while
 those of stage 3 are 17 bits without saturation. Putting stage 3 on
-multipliers as well would save 575 logic cells per replica IFFT for four
-multipliers each (runs/ifft-saturation), but a design with 128 multipliers has
-not been placed and routed.
+multipliers as well saves 575 logic cells per replica IFFT for four
+multipliers each (runs/ifft-saturation), but with 125 multipliers the
+committed seed of the whole design did not finish routing, where the same
+design with 117 did (runs/repairs-closure).
+
+The tracker's four multipliers hold its operands and products in their own
+input and output registers (MULT18X18D), which the synthesis selects with the
+GY_ECP5_DSP define. Simulation takes the equivalent RTL branch, and
+track-mult-test runs both branches against one reference.
 
 The correlator of section 9 was measured alone at commit 93371c3 and in the
 whole design at 4a0ec50, which has the same RTL, as listed below
@@ -2557,6 +2563,12 @@ copy-check                 Every registered copy of the sample strobe, the fault
                            level, the correlator owner and the mem reset keeps
                            a flip-flop of its own in the netlist, and an
                            aliased copy fails
+track-mult-test            The tracker multiplier in both branches, the
+                           MULT18X18D one on the netlist model of the
+                           primitive, against a two-stage reference, and a
+                           copy with the product enable on the wrong CE fails
+known-misses-test          Each listed miss waives only the checks its line
+                           names, on correct and planted outputs
 budget-check               Every derived figure of the interface budgets
                            recomputed from its inputs, and eight changed copies
                            rejected
