@@ -98,14 +98,14 @@ made them.
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | Release 1.0: top-tb 768 passed at a9d6e32, top-tb-long 295 passed on 9d8132e, top-full every output of four carriers for 0.9 s. Main at 780cc16 (make ci): top-tb 25 cases on 19 clock seeds, every output, replica tap, window, record take, correlator result, register word, SDRAM row stored valid and f and nu after every boundary, 1,143 passed, 0 failed; top-tb-frontend 188 passed, 0 failed; top-tb-long at 539cb98, whose RTL is that of 780cc16, 432 passed, 0 failed, with idxclock-near-s20 failing as its listed miss (known issue 10) |
+| RTL bit for bit against the model | Met on every case run | Release 1.0: top-tb 768 passed at a9d6e32, top-tb-long 295 passed on 9d8132e, top-full every output of four carriers for 0.9 s. Main at 59809c1 (make ci): top-tb 28 cases on 21 clock seeds, every output, replica tap, window, record take, correlator result, register word, SDRAM row stored valid and f and nu after every boundary, 1,277 passed, 0 failed; top-tb-frontend 188 passed, 0 failed. top-tb-long at 59809c1 ran reset-idx-long-s21, idxclock-near-s20 and idxhold-slot-s24 only, 146 passed, 0 failed; its other cases last ran at 539cb98 (432 passed) |
 | Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
-| Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A stopped idx_clk holds the idx domain in reset, and the capture relocks on the records after the return, also when the clock starts 16 cycles before a record (idxclock-near-s20, `runs/idx-relock`) |
+| Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A stopped idx_clk holds the idx domain in reset, and the capture relocks on the records after the return, also when the clock starts 16 cycles before a record (idxclock-near-s20, `runs/idx-relock`). idx_clk stopped for two slots and for one slot while the ASIC's schedule runs on: relock on the records after the return, every later record valid in its own row and the carriers back in cancel mode (idxhold-s24, idxhold-slot-s24). One record per carrier with a wrong sequence byte and a consistent checksum, and one cut by a gap in idx_valid: only that record invalid, every later one under its own number, the carriers cancelling on (idxseq-s25, `runs/idx-cases`) |
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
-| Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank (pins-check, `doc/handoff.rst`) |
+| Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank, and the six front-end receive pairs terminated on die by 100 ohm (DIFFRESISTOR), which pins-check requires of the pin table and signoff-checks of each routed configuration (pins-check, pins-faults 12 of 12, signoff-faults 54 of 54, `doc/handoff.rst` section 2.2) |
 | About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
 | Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
