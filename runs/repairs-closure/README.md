@@ -1,0 +1,139 @@
+<!-- ======================================================================
+     README.md : run record of place and route with the four repairs
+     ====================================================================== -->
+
+# Place and Route with the Four Repairs: Run Record
+
+The repairs of the index capture after a stopped idx_clk, the symbol
+numbering while locked, the third status bank and the on-die termination of
+the front-end pairs change the RTL or the constraints, so the whole design
+was placed and routed again with all four in. Main at 0e492a6 had not
+finished routing on any seed (`runs/pnr-main-trial`), so the netlist was
+also changed for timing, and each change below was made from a routed path
+or a placement figure. Every run used the release flow (nextpnr 0.11.1,
+static placer, router1, `make pnr-seeds`) with `--timing-allow-fail`, which
+changes only the exit status. The machine ran up to twelve place-and-route
+processes beside simulations, so the times are longer than on a quiet
+machine.
+
+## 1 Netlists
+
+| Commit | Change against the one above | LUT4 | CCU2C | FF | DP16KD | MULT18X18D |
+|---|---|---:|---:|---:|---:|---:|
+| 0e492a6 | | 38,032 | 14,682 | 49,712 | 149 | 117 |
+| e874b47 | Tracker multipliers on the MULT18X18D's own operand and product registers; replica IFFT stage 3 on multipliers (CONSTANT_DSP 088) | 37,492 | 14,293 | 48,300 | 149 | 125 |
+| 2219fe6 | The capture, numbering and status-bank repairs | 37,730 | 14,366 | 48,496 | 149 | 125 |
+| ec037c0 | Replica IFFT stage 3 back in carry chains (CONSTANT_DSP 080) | 38,321 | 14,728 | 49,044 | 149 | 117 |
+| 59809c1 | Mem reset copies for the prefetch row FIFOs; residual feed read taken off the block RAM ports | 38,363 | 14,744 | 49,048 | 149 | 117 |
+
+nextpnr packs 0e492a6 to 70,701 TRELLIS_COMB of 83,640 (84.5%). The static
+placer then reports a pre-spacer utilisation of 84.53% against its target of
+70%, ends its global placement with 10% of the logic cells still
+overlapping, and strict legalisation adds 273,000 to 371,000 to the
+half-perimeter wirelength on every seed of every netlist below.
+
+## 2 Seeds
+
+| Commit | Seed | Result | Minutes | clk_proc MHz | clk_mem MHz |
+|---|---:|---|---:|---:|---:|
+| e874b47 | 1 | Stopped, 34,779 arcs overused | | | |
+| e874b47 | 2 | Stopped, 21,056 arcs overused | | | |
+| e874b47 | 3 | Routed | 98 | 67.52 | 118.37 |
+| e874b47 | 4 | Stopped, 48,604 arcs overused | | | |
+| 2219fe6 | 1 | Stopped, 146,904 arcs overused after 55 minutes of routing | | | |
+| 2219fe6 | 2 | Stopped, 28,246 arcs overused | | | |
+| 2219fe6 | 3 | Stopped, 59,711 arcs overused | | | |
+| 2219fe6 | 4 | Stopped, 15,130 arcs overused | | | |
+| ec037c0 | 1 | Routed | 67 | 88.88 | 92.1 |
+| ec037c0 | 2 | Stopped, 83,413 arcs overused | | | |
+| ec037c0 | 3 | Stopped, 41,217 arcs overused | | | |
+| ec037c0 | 4 | Stopped, 23,466 arcs overused | | | |
+| 59809c1 | 1 | Routing, 66,045 arcs overused at 08:55 UTC after 70 minutes | | | |
+| 59809c1 | 2 | Routed, every clock met | 50 | 86.54 | 112.40 |
+| 59809c1 | 3 | Routing, 39,421 arcs overused at 08:55 UTC | | | |
+| 59809c1 | 4 | Routing, 87,004 arcs overused at 08:55 UTC | | | |
+
+The HeAP placer was tried on 2219fe6 for all four seeds. Its wirelength after
+refinement was 871,000 to 985,000 against 617,000 to 671,000 for the static
+placer, and its router still had 246,185 to 263,957 arcs overused when it was
+stopped, so the flow keeps the static placer.
+
+Seeds marked stopped were ended when the next netlist was ready, and their
+last router line is given. Runs of one netlist were not repeated on another
+placer or router.
+
+## 3 Paths behind each change
+
+Before e874b47 the worst clk_proc paths of two routed netlists ran from a
+tracker's registers to a multiplier 88 or 89 columns away and back in one
+cycle (`runs/release-1.0`, `runs/idx-falling-edge`). The tracker's operands
+and products now sit in the multiplier's own registers, so each cycle holds
+at most one route between the tracker and its multipliers. One carrier alone
+then met 107.46 and 106.44 MHz on seeds 1 and 2, against 104.91 and 97.78
+before (`make carrier-ooc`).
+
+On seed 3 of e874b47, 24 of 115,802 clk_proc register inputs arrived later
+than the period less 0.45 ns (`tools/endpoint_report.py`). Eleven of them were
+carrier 1's residual feed, where the read decision passed through a LUT placed
+at column 27 on its way from and back to the feed at column 114, into the
+block RAM's output reset and the read pointer's enables.
+
+```
+Info:    routing  5.10  8.93 Net g_carrier[1].u_carrier.replica.feed.read
+Info:    routing  4.68  13.79 Net g_carrier[1].u_carrier.replica.feed.read (27,47) -> (114,23)
+Info:      setup  0.45  14.81 Source g_carrier[1].u_carrier.replica.feed.fifo.0.0.RSTB
+```
+
+The feed now reads its block RAM in every cycle and zeroes the word after
+it unless a read was made, which gives the same words to the transform.
+
+The two routed seeds differ in their multiplier count, and 2219fe6 with 125
+multipliers left its committed seed with 146,904 arcs overused after 55
+minutes, where ec037c0 with 117 routed in 67 minutes in all. The run record
+of the first place and route found the overuse highest along the three rows
+of multipliers (`runs/pnr-first`), so the replica IFFTs keep stage 3 in
+carry chains.
+
+Seed 1 of ec037c0 met clk_proc at 88.88 MHz, with no register input late,
+but missed clk_mem at 92.1 MHz on four inputs. The path ran from the mem reset
+generator over the reset net to the write side of carrier 0's prefetch row
+FIFO, and from there to the FIFO's block RAM, which lies with the carrier.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_clocks.reset_mem.held
+Info:    routing  4.47  4.87 Net hold_proc_reset
+Info:    routing  3.64  10.66 Net g_memory.u_mem.carrier[0].rows.wr_take (109,14) -> (37,22)
+```
+
+Each row FIFO's write side now takes a copy of the generator's last register
+with the same next state, so the reset arrives in the same cycle from a
+register that can lie near the FIFO.
+
+## 4 Seed 2 of 59809c1
+
+Seed 2 of the final netlist met every clock: clk_proc 86.54 MHz, clk_mem
+112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 and clk_hold 180.77
+(`make pnr-seeds`, `tools/pnr_report.py`). No clk_proc register input arrives
+later than the period less 0.45 ns. signoff-checks passed on it, with the
+crossing table's idx reset row moved to the host's registered hold:
+
+```
+clocks 15 passed, 0 failed; hold 20 passed, 0 failed; crossings 77 passed, 0 failed;
+half-cycle 1 passed, 0 failed; termination 1 passed, 0 failed
+```
+
+Its configuration packs to a bitstream of 1,771,406 bytes, and `make flash
+FIELD_BIT=<seed 2 bitstream>` with the golden bitstream of the same commit
+(every clock met, clk_proc 190.8 MHz, clk_mem 160.3) passed 22 of 22. The
+placement picture is `placement-59809c1-seed2.png`.
+
+## 5 Not met
+
+The release bar needs every clock met on the committed seed 1 and on two of
+seeds 2 to 4. Seeds 1, 3 and 4 of 59809c1 had not finished routing when this
+record was written, and seed 1 lost only about 350 overused arcs a minute, so
+the bar is not met and no bitstream of the committed seed exists. The seed-2
+bitstream and flash image above show that the netlist packs and that its
+flash layout checks, not a release image. Nothing was tried that would
+change the router's convergence itself, and the whole design stays at 84.5% of
+the device's logic cells.
