@@ -89,11 +89,19 @@ after a front-end outage, the search bound counted from the age of CAR_DELAY
 at every start (specification 9.3 and 10.3 to 10.6, design review DR-11 and
 DR-13), the index bus taken on the falling edge of idx_clk with both budget
 margins positive (interface specification 3.5), and the skid buffer emptied
-by a record-FIFO flush (design review IN-19). The Doppler-rate release
-(specification 7.9 and 18, version 1.1) is not closed: its whole design was
-placed and routed only as a trial, and its full-length runs and release run
-have not been made. The figures of main below name the commit of the run that
-made them.
+by a record-FIFO flush (design review IN-19). It also takes four later
+repairs: the capture relocks after a stopped idx_clk and numbers each record
+one on while locked (IN-20, IN-21), a re-read of CAR_STATUS returns the latest
+complete copy (HC-7), and the front-end pairs are terminated on die (IN-22).
+For timing, the tracker's multipliers hold its operands and products in their
+own registers, each prefetch row FIFO takes a copy of the mem reset, and the
+residual feed's read decision reaches no block RAM port. The RTL of main is
+that of 59809c1, whose place and route met every clock on seed 2 but had not
+finished on the committed seed 1 or on seeds 3 and 4 (`runs/repairs-closure`),
+so no field image of main is closed. The Doppler-rate release (specification
+7.9 and 18, version 1.1) is therefore not closed either, and its full-length
+runs and release run have not been made. The figures of main below name the
+commit of the run that made them.
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -104,57 +112,59 @@ made them.
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
 | Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A stopped idx_clk holds the idx domain in reset, and the capture relocks on the records after the return, also when the clock starts 16 cycles before a record (idxclock-near-s20, `runs/idx-relock`). idx_clk stopped for two slots and for one slot while the ASIC's schedule runs on: relock on the records after the return, every later record valid in its own row and the carriers back in cancel mode (idxhold-s24, idxhold-slot-s24). One record per carrier with a wrong sequence byte and a consistent checksum, and one cut by a gap in idx_valid: only that record invalid, every later one under its own number, the carriers cancelling on (idxseq-s25, `runs/idx-cases`) |
-| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`) |
+| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`). The golden image of 59809c1 was synthesized, placed and routed again, every clock met (clk_proc 190.8 MHz, clk_mem 160.3), and its flash image with the seed-2 field bitstream passes 22 of 22 (`runs/repairs-closure`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank, and the six front-end receive pairs terminated on die by 100 ohm (DIFFRESISTOR), which pins-check requires of the pin table and signoff-checks of each routed configuration (pins-check, pins-faults 12 of 12, signoff-faults 54 of 54, `doc/handoff.rst` section 2.2) |
-| About 52,600 LUTs | Not met | 68,356 logic cells (81.7%), 47,168 flip-flops, 149 EBR and 117 multipliers at 9d8132e, 30% above the estimate |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met on all four seeds | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15, 107.50, 108.74 and 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82 (pnr-seeds, `runs/release-1.0`). Hold met on every fabric clock, I/O register path and timed crossing of the four seeds (worst 0.250 ns, from the receive gearing with its clock-to-output taken as 0 ns); the edge clocks load only the gearing and the dividers, whose inner transfer rests on assumed primitive behaviour (signoff-checks, `runs/edge-hold`, known issues 2, 3 and 5) |
+| About 52,600 LUTs | Not met | 71,072 logic cells (85.0%), 49,048 flip-flops, 149 EBR and 117 multipliers at 59809c1 (make area-report), 35% above the estimate; release 1.0 was 68,356 at 9d8132e |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0; not met at 59809c1 | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seeds 1 (committed), 3 and 4 had not finished routing when this was written (`runs/repairs-closure`, known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
 | A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric 1.564 ns inside its time on the routed seed 1 of b8637e8 (budget-check, ioreg-check, signoff-checks, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
-| Bitstream packs | Met | The bitstream of the committed seed 1 of 9d8132e packs, 1,727,782 bytes (make bitstream, make flash) |
+| Bitstream packs | Met for 9d8132e; only a non-committed seed at 59809c1 | The bitstream of the committed seed 1 of 9d8132e, 1,727,782 bytes (make bitstream, make flash). At 59809c1 only seed 2 is routed: its bitstream packs, 1,771,406 bytes, and its flash image with the golden bitstream of the same commit passes make flash, 22 of 22, but it is not the committed seed (`runs/repairs-closure`) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
-| Unit timing out of context, a third above the clock | Met | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`) |
+| Unit timing out of context, a third above the clock | Met, but for one carrier seed 0.5% short at e874b47 | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`). Tracker with its multipliers on the DSP registers at e874b47: 109.3 and 113.0 MHz, and one carrier 107.46 and 106.44 MHz (seed 2 below its 107 by 0.5%), not rerun at 59809c1; memory unit with the capture repairs 136.76, 136.78 and 126.29 MHz on clk_idx; host with three status banks 141.70 MHz on clk_mem (`runs/repairs-closure`, `runs/idx-relock`, `runs/status-banks`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
-| Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design is not closed (known issue 2), the golden image not shown unchanged (known issue 25), top-full and the release run not made |
+| Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design is not closed (known issue 2), the golden image rebuilt at 59809c1 (known issue 25), top-full and the release run not made |
 
-`make ci` ran on main at 780cc16: 57 of 57 targets passed in 17 minutes with the synthesized netlist cached, with top-tb at 1,143 checks and top-tb-frontend at 188. The commits after it change the README, the specification's count of signoff-faults cases, a model comment and run records. top-full, top-gate, top-coverage, top-xcheck, the golden image's place and route and the release run were not made on main, and the four seeds of its place and route had not finished (`runs/pnr-main-trial`).
+`make ci` ran on main at 59809c1: 59 of 59 targets passed in 23 minutes beside place and route, with top-tb at 1,277 checks on 28 cases and top-tb-frontend at 188. The commits after it change documents, the crossing table and run records. top-full, top-gate, top-coverage, top-xcheck and the release run were not made on main, and top-tb-long ran three of its cases (`runs/repairs-closure`).
 
 ## Known issues
 
 Each item below is also a listed miss in `tests/known_misses.txt` where a
 check shows it.
 
-1. The design is 30% above the estimate of 52,600 LUTs, and the transform and
-   the tracker are each above their unit estimates (fft-ooc 5,698 logic cells
-   and 10 EBR against 3,200 and 6, track-ooc 4,645 against 2,400 at 0e492a6,
-   each a listed miss). Every unit had an area pass that kept the arithmetic
+1. The design is 35% above the estimate of 52,600 LUTs (71,072 logic cells at
+   59809c1, 85.0% of the device), and the transform and the tracker are each
+   above their unit estimates (fft-ooc 5,698 logic cells and 10 EBR against
+   3,200 and 6 at 0e492a6, track-ooc 4,670 against 2,400 at e874b47, each a
+   listed miss). Every unit had an area pass that kept the arithmetic
    bit-exact, and two replica IFFTs are shared between carrier pairs
    (specification section 15). Stage 3 of the replica IFFTs on multipliers
-   would save 575 logic cells per engine for 8 more multipliers, but such a
-   netlist has not been placed and routed.
+   saves 575 logic cells per engine for 8 more multipliers, but with it the
+   committed seed did not finish routing, so it is not used
+   (`runs/repairs-closure`).
 2. At the release netlist (9d8132e, 68,356 logic cells) every clock was met
    on all four seeds, with 4.2% to 12.1% margin on clk_proc and 7.5% to 9.3%
-   on clk_mem. The worst clk_proc paths are long hops inside one carrier, such
-   as carrier 2's copy of the sample strobe placed 34 columns from its loads
-   (seed 1) and carrier 1's tracker multiplier 88 columns from its registers
-   (seed 2). The Doppler-rate release adds about 3,300 cells and has little
-   room. On 22cbafc, which differed by the gray FIFO request registers, seed 3
-   had missed clk_proc at 73.41 MHz and the seeds took 44 to 173 minutes,
-   against 50 to 66 on 9d8132e, with no cause of the difference shown.
-   Router2 stalled at 11,000 to 15,000 overused arcs on every seed of 22cbafc,
-   and no region constraint legalised and routed better than the
-   unconstrained static placer (`runs/timing-closure`, `runs/release-1.0`).
-   The netlists after the release do not close yet. b8637e8, which differs
-   from 9d8132e in the index capture alone, missed clk_proc at 70.95 MHz on
-   seed 1 after 197 minutes, on carrier 1's tracker registers and a
-   multiplier 89 columns away (`runs/idx-falling-edge`). The skid-buffer fix
-   of faaba4e was stopped unrouted after two hours (`runs/idx-reset`). Main
-   with the Doppler rate (38,032 LUT4 and 49,712 flip-flops in synthesis)
-   was placed and routed on four seeds as a trial, which had not finished
-   routing when this was written (`runs/pnr-main-trial`). Closing the field
-   image of release 1.1 on four seeds is open.
+   on clk_mem (`runs/release-1.0`). No netlist after it has met the release
+   bar. At 85% of the device's logic cells the static placer ends its global
+   placement with 10% of the cells overlapping, strict legalisation adds a
+   third to the wirelength, and router1 converges on some seeds in about an
+   hour and on others not within two. The worst paths found are long hops
+   that legalisation leaves in one cycle: a tracker's registers to a
+   multiplier 88 or 89 columns away and back (9d8132e seed 2, b8637e8 seed
+   1), a LUT of carrier 1's residual feed 87 columns from the feed (e874b47
+   seed 3, 67.52 MHz) and the mem reset net with a prefetch row FIFO's block
+   RAM 72 columns from its write side (ec037c0 seed 1, clk_mem 92.1 MHz).
+   Each of these three now has an RTL change that takes the hop out of one
+   cycle. At 59809c1 seed 2 met every clock and signoff-checks, and seeds 1
+   (committed), 3 and 4 had not finished routing when this was written
+   (`runs/repairs-closure`). Router2 stalled on 22cbafc, the HeAP placer
+   left 246,000 to 264,000 arcs overused on 2219fe6, and no region
+   constraint legalised and routed better than the unconstrained static
+   placer (`runs/timing-closure`). tools/floorplan.py, the region constraint
+   of that record, is kept outside the flow and last ran at 8154890.
+   Closing the field image of main on four seeds is open.
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their
@@ -388,10 +398,10 @@ check shows it.
     window's end, and only rate-s6, through CAR_RATE, writes a tracker field
     in a running carrier.
 25. The golden image is built from the same sources, so its netlist on main
-    differs from release 1.0's: it reads REACQ_RATE's new reset value and
-    carries the host's new registers. It has been neither shown unchanged
-    nor rebuilt, placed, routed and closed again on main, and the flash image
-    of release 1.0 keeps release 1.0's golden bitstream.
+    differs from release 1.0's. It was synthesized, placed and routed again
+    at 59809c1 with every clock met, on seed 1 only, which is its flow, and
+    its flash image was checked with a field bitstream of seed 2, not of the
+    committed seed (`runs/repairs-closure`).
 
 ## Layout
 
