@@ -48,10 +48,10 @@ half-perimeter wirelength on every seed of every netlist below.
 | ec037c0 | 2 | Stopped, 83,413 arcs overused | | | |
 | ec037c0 | 3 | Stopped, 41,217 arcs overused | | | |
 | ec037c0 | 4 | Stopped, 23,466 arcs overused | | | |
-| 59809c1 | 1 | Routing, 66,045 arcs overused at 08:55 UTC after 70 minutes | | | |
+| 59809c1 | 1 | Routing, 37,146 arcs overused at 09:40 UTC after 115 minutes | | | |
 | 59809c1 | 2 | Routed, every clock met | 50 | 86.54 | 112.40 |
-| 59809c1 | 3 | Routing, 39,421 arcs overused at 08:55 UTC | | | |
-| 59809c1 | 4 | Routing, 87,004 arcs overused at 08:55 UTC | | | |
+| 59809c1 | 3 | Routing, 29,767 arcs overused at 09:40 UTC | | | |
+| 59809c1 | 4 | Routing, 66,928 arcs overused at 09:40 UTC | | | |
 
 The HeAP placer was tried on 2219fe6 for all four seeds. Its wirelength after
 refinement was 871,000 to 985,000 against 617,000 to 671,000 for the static
@@ -131,8 +131,8 @@ placement picture is `placement-59809c1-seed2.png`.
 
 The release bar needs every clock met on the committed seed 1 and on two of
 seeds 2 to 4. Seeds 1, 3 and 4 of 59809c1 had not finished routing when this
-record was written, and seed 1 lost only about 350 overused arcs a minute, so
-the bar is not met and no bitstream of the committed seed exists. The seed-2
+record was written at 09:40 UTC, and seed 1 lost only about 650 overused arcs
+a minute over the last 45 minutes, so the bar is not met and no bitstream of the committed seed exists. The seed-2
 bitstream and flash image above show that the netlist packs and that its
 flash layout checks, not a release image. Nothing was tried that would
 change the router's convergence itself, and the whole design stays at 84.5% of
