@@ -48,10 +48,10 @@ half-perimeter wirelength on every seed of every netlist below.
 | ec037c0 | 2 | Stopped, 83,413 arcs overused | | | |
 | ec037c0 | 3 | Stopped, 41,217 arcs overused | | | |
 | ec037c0 | 4 | Stopped, 23,466 arcs overused | | | |
-| 59809c1 | 1 | Routing, 37,146 arcs overused at 09:40 UTC after 115 minutes | | | |
+| 59809c1 | 1 | Routed on the second run (section 6), clk_proc missed | 196 | 74.11 | 113.28 |
 | 59809c1 | 2 | Routed, every clock met | 50 | 86.54 | 112.40 |
-| 59809c1 | 3 | Routing, 29,767 arcs overused at 09:40 UTC | | | |
-| 59809c1 | 4 | Routing, 66,928 arcs overused at 09:40 UTC | | | |
+| 59809c1 | 3 | Not finished, 14,950 arcs overused at 15:08 UTC on the second run (section 6) | | | |
+| 59809c1 | 4 | Not finished, 37,449 arcs overused at 15:08 UTC on the second run (section 6) | | | |
 
 The HeAP placer was tried on 2219fe6 for all four seeds. Its wirelength after
 refinement was 871,000 to 985,000 against 617,000 to 671,000 for the static
@@ -130,10 +130,76 @@ placement picture is `placement-59809c1-seed2.png`.
 ## 5 Not met
 
 The release bar needs every clock met on the committed seed 1 and on two of
-seeds 2 to 4. Seeds 1, 3 and 4 of 59809c1 had not finished routing when this
-record was written at 09:40 UTC, and seed 1 lost only about 650 overused arcs
-a minute over the last 45 minutes, so the bar is not met and no bitstream of the committed seed exists. The seed-2
-bitstream and flash image above show that the netlist packs and that its
-flash layout checks, not a release image. Nothing was tried that would
-change the router's convergence itself, and the whole design stays at 84.5% of
-the device's logic cells.
+seeds 2 to 4 (the requirements ask for at least one of the three). Seed 1 of
+59809c1 routed on its second run (section 6) and misses clk_proc at 74.11
+MHz against 80.01, so the bar is not met and no bitstream of the committed
+seed is a release image. The seed-2 bitstream and flash image above show
+that the netlist packs and that its flash layout checks. Nothing was tried
+that would change the router's convergence itself, and the whole design stays
+at 85.0% of the device's logic cells.
+
+## 6 Seeds 1, 3 and 4 of 59809c1 run again
+
+The runs of section 2 ended with the session that started them, so seeds 1,
+3 and 4 were started again at 11:45 UTC the next day with the same netlist,
+command and constraints (`make pnr-seed-1`, `pnr-seed-3`, `pnr-seed-4`,
+three processes on a machine otherwise nearly idle). nextpnr is
+deterministic for a given seed: the router's lines at iterations 523,000,
+619,000 and 624,000 equal those of the first runs.
+
+Seed 1 held between 22,800 and 23,000 overused arcs from iteration 1,040,000
+to 1,052,000, then fell to none at iteration 1,173,562, after 185 minutes of
+routing and 196 in all. Every clock but clk_proc met: clk_mem 113.28 MHz,
+idx_clk 84.39, clk_rx 131.56, clk_tx 134.54, clk_hold 190.84. clk_proc
+reached 74.11 MHz against 80.01; 134 of 117,266 clk_proc register inputs
+arrive later than the period less 0.45 ns (`tools/endpoint_report.py`), all
+but one in the trackers of carriers 1 and 2:
+
+| Unit | Late inputs |
+|---|---:|
+| g_carrier[1].u_carrier.tracker.sum_mem | 29 |
+| g_carrier[2].u_carrier.tracker.sum_mem | 25 |
+| g_carrier[2].u_carrier.tracker.pa_u_im | 17 |
+| g_carrier[2].u_carrier.tracker.z_im | 17 |
+| g_carrier[2].u_carrier.tracker.pa_e_im | 17 |
+| g_carrier[1].u_carrier.tracker.z_im | 16 |
+| g_carrier[1].u_carrier.tracker.pa_e_im | 11 |
+| g_carrier[1].u_carrier.tracker.pa_u_im | 1 |
+| g_pair[1].u_share.tag_stale[0] | 1 |
+
+The worst path, 13.49 ns, starts at the output register of carrier 2's
+tracker multiplier mul_3 at (36,58), takes 4.20 ns of routing to a carry
+chain at (87,59), 51 columns away, and ends on a write-data input of sum_mem.
+The multipliers' own registers took the operand and product hops of section
+3 out of one cycle, but the adder after the product register still sits on
+the far side of the device from its multiplier. The placement picture is
+`placement-59809c1-seed1.png`.
+
+Carrier alone at 59809c1 (`make carrier-ooc`, 107 MHz): 100.00 MHz on seed
+1 and 106.80 on seed 2, both short of the unit's third above the clock. The
+worst path of seed 1 is the same kind: tracker mul_3's product register at
+(36,58) to the product_re_guard carry chain at (56,59), 1.67 ns of routing,
+ending on sum_mem.
+
+signoff-checks on seeds 1 and 2 together (`SIGNOFF_SEEDS` naming the two
+routed folders, since seeds 3 and 4 had not finished):
+
+```
+clocks 22 passed, 0 failed; hold 38 passed, 0 failed; crossings 153 passed, 1 failed;
+half-cycle 2 passed, 0 failed; termination 2 passed, 0 failed
+```
+
+Hold is met on every clock of seed 1 (worst 0.359 ns). The failed row is
+seed 1's DCSC MODESEL path from the clk_hold falling-edge register to the
+clock selector, 4.193 ns against its bound of 4.0 ns (specification 12.2.3, row of 12.4);
+seed 2 meets it. Seed 1 is therefore short of sign-off on two counts, clk_proc
+and the MODESEL bound.
+
+Seed 1's configuration packs to a bitstream of 1,778,980 bytes
+(`ecppack --compress`); with clk_proc missed it is no release image, and no
+flash image was made of it.
+
+Seeds 3 and 4 had 14,950 and 37,449 arcs overused at 15:08 UTC, after 190
+minutes of routing (iterations 980,000 and 943,000), fewer than at the last
+lines of their first runs (29,909 and 54,938). Their runs were left going,
+and they end with the session if they have not finished.
