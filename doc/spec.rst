@@ -2249,10 +2249,12 @@ multipliers each (runs/ifft-saturation), but with 125 multipliers the
 committed seed of the whole design did not finish routing, where the same
 design with 117 did (runs/repairs-closure).
 
-The tracker's four multipliers hold its operands and products in their own
-input and output registers (MULT18X18D), which the synthesis selects with the
-GY_ECP5_DSP define. Simulation takes the equivalent RTL branch, and
-track-mult-test runs both branches against one reference.
+The tracker's four multipliers hold its operands in their own input
+registers (MULT18X18D) and each product in a register of the fabric, which
+the synthesis selects with the GY_ECP5_DSP define. Each cycle then carries one
+route between a multiplier and the tracker's logic, and the product register
+can lie beside the adder that reads it. Simulation takes the equivalent RTL
+branch, and track-mult-test runs both branches against one reference.
 
 The correlator of section 9 was measured alone at commit 93371c3 and in the
 whole design at 4a0ec50, which has the same RTL, as listed below
@@ -2566,7 +2568,8 @@ copy-check                 Every registered copy of the sample strobe, the fault
 track-mult-test            The tracker multiplier in both branches, the
                            MULT18X18D one on the netlist model of the
                            primitive, against a two-stage reference, and a
-                           copy with the product enable on the wrong CE fails
+                           copy whose product register ignores its load
+                           enable fails
 known-misses-test          Each listed miss waives only the checks its line
                            names, on correct and planted outputs
 budget-check               Every derived figure of the interface budgets

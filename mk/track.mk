@@ -110,8 +110,8 @@ track-mult-test:
 	    line=$$(run $$branch $$def tb/top/gate_cells.sv rtl/track/gy_track_mult.sv | tail -1); echo "$$branch: $$line"; \
 	    case "$$line" in PASS*) ;; *) status=1;; esac; \
 	done; \
-	sed 's/\.REG_OUTPUT_CE   ("CE1")/.REG_OUTPUT_CE   ("CE0")/' rtl/track/gy_track_mult.sv > $(TRACK_MULT_DIR)/broken_mult.sv; \
+	sed 's/^        if (load)$$/        if (1)/' rtl/track/gy_track_mult.sv > $(TRACK_MULT_DIR)/broken_mult.sv; \
 	if cmp -s rtl/track/gy_track_mult.sv $(TRACK_MULT_DIR)/broken_mult.sv; then echo "FAIL  broken copy not made"; status=1; \
 	else line=$$(run broken -DGY_ECP5_DSP tb/top/gate_cells.sv $(TRACK_MULT_DIR)/broken_mult.sv | tail -1); \
-	    echo "product enable on CE0: $$line"; case "$$line" in FAIL*) ;; *) status=1;; esac; fi; \
+	    echo "product register without its load: $$line"; case "$$line" in FAIL*) ;; *) status=1;; esac; fi; \
 	if [ $$status = 0 ]; then echo "3 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; exit $$status

@@ -11,10 +11,14 @@ module gy_track_mult (
 );
 
 `ifdef GY_ECP5_DSP
-    // The operand and product registers are those of the MULT18X18D itself,
-    // so the multiplier's own delay stays inside the slice and each cycle
-    // carries at most one route between the slice and the tracker's logic.
+    // The operand registers are those of the MULT18X18D itself and the
+    // product register is in the fabric, so each cycle carries one route
+    // between the slice and the tracker's logic: the operands' into the
+    // slice, or the unregistered product's out to a register that the placer
+    // can put beside the adder that reads it.
     // The cascade inputs have no fabric route and stay open.
+    logic signed [35:0] p_comb;
+
     MULT18X18D #(
         .REG_INPUTA_CLK  ("CLK0"),
         .REG_INPUTA_CE   ("CE0"),
@@ -22,9 +26,7 @@ module gy_track_mult (
         .REG_INPUTB_CLK  ("CLK0"),
         .REG_INPUTB_CE   ("CE0"),
         .REG_INPUTB_RST  ("RST0"),
-        .REG_OUTPUT_CLK  ("CLK0"),
-        .REG_OUTPUT_CE   ("CE1"),
-        .REG_OUTPUT_RST  ("RST0"),
+        .REG_OUTPUT_CLK  ("NONE"),
         .GSR             ("DISABLED"),
         .RESETMODE       ("SYNC")
     ) dsp (
@@ -40,16 +42,20 @@ module gy_track_mult (
         .C9(1'b0),  .C8(1'b0),  .C7(1'b0),  .C6(1'b0),  .C5(1'b0),  .C4(1'b0),  .C3(1'b0),  .C2(1'b0),
         .C1(1'b0),  .C0(1'b0),
         .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-        .CLK0(clk), .CE0(1'b1), .CE1(load), .RST0(1'b0),
-        .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]), .P31(product[31]),
-        .P30(product[30]), .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]),
-        .P25(product[25]), .P24(product[24]), .P23(product[23]), .P22(product[22]), .P21(product[21]),
-        .P20(product[20]), .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]),
-        .P15(product[15]), .P14(product[14]), .P13(product[13]), .P12(product[12]), .P11(product[11]),
-        .P10(product[10]), .P9(product[9]),   .P8(product[8]),   .P7(product[7]),   .P6(product[6]),
-        .P5(product[5]),   .P4(product[4]),   .P3(product[3]),   .P2(product[2]),   .P1(product[1]),
-        .P0(product[0])
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .P35(p_comb[35]), .P34(p_comb[34]), .P33(p_comb[33]), .P32(p_comb[32]), .P31(p_comb[31]),
+        .P30(p_comb[30]), .P29(p_comb[29]), .P28(p_comb[28]), .P27(p_comb[27]), .P26(p_comb[26]),
+        .P25(p_comb[25]), .P24(p_comb[24]), .P23(p_comb[23]), .P22(p_comb[22]), .P21(p_comb[21]),
+        .P20(p_comb[20]), .P19(p_comb[19]), .P18(p_comb[18]), .P17(p_comb[17]), .P16(p_comb[16]),
+        .P15(p_comb[15]), .P14(p_comb[14]), .P13(p_comb[13]), .P12(p_comb[12]), .P11(p_comb[11]),
+        .P10(p_comb[10]), .P9(p_comb[9]),   .P8(p_comb[8]),   .P7(p_comb[7]),   .P6(p_comb[6]),
+        .P5(p_comb[5]),   .P4(p_comb[4]),   .P3(p_comb[3]),   .P2(p_comb[2]),   .P1(p_comb[1]),
+        .P0(p_comb[0])
     );
+
+    always_ff @(posedge clk)
+        if (load)
+            product <= p_comb;
 `else
     logic signed [17:0] a, b;
 

@@ -203,3 +203,30 @@ Seeds 3 and 4 had 14,950 and 37,449 arcs overused at 15:08 UTC, after 190
 minutes of routing (iterations 980,000 and 943,000), fewer than at the last
 lines of their first runs (29,909 and 54,938). Their runs were left going,
 and they end with the session if they have not finished.
+
+## 7 Tracker product register in the fabric
+
+From the paths of section 6, the product register of each tracker
+multiplier was taken out of the MULT18X18D into the fabric at the same
+latency (`rtl/track/gy_track_mult.sv`, GY_ECP5_DSP branch). The operands stay
+in the slice's input registers, so each cycle carries one route between the
+multiplier and the tracker: the operands into the slice, or the unregistered
+product out to a register that the placer can put beside its adder.
+track-mult-test passes on both branches, and a copy whose product register
+ignores its load enable fails (4,976 of 20,000 products differ).
+
+Carrier alone (`make carrier-ooc`, 107 MHz, static placer):
+
+| RTL | Seed 1 MHz | Seed 2 MHz | Worst path |
+|---|---:|---:|---|
+| 59809c1 | 100.00 | 106.80 | Seed 1: tracker mul_3's product register to the adder after it, ending on sum_mem |
+| Product register in the fabric | 108.77 | 100.07 | Both seeds: the replica buffer's fetch_symbol to fetch_symbol_ok and the store's write enable |
+
+The tracker's product hop is no longer the worst path of either seed; seed 2
+is worse on a path of the replica buffer that the change does not touch.
+
+The whole design synthesizes to 38,377 LUT4, 14,762 CCU2C, 49,624 flip-flops
+(576 more, the 16 products of 36 bits), 149 DP16KD and 117 MULT18X18D, and
+packs to 71,126 logic cells (85.0%). `make ci` passed 59 of 59 targets on it,
+top-tb 1,277 checks and top-tb-frontend 188. The whole design with this change
+has not been placed and routed.
