@@ -99,8 +99,9 @@ a copy of the mem reset, and the residual feed's read decision reaches no
 block RAM port. The RTL of main is that of 291bbed. It differs from 59809c1
 only in the tracker's product register, moved out of the multiplier after
 59809c1's committed seed 1 missed clk_proc on the adders behind it. 59809c1
-met every clock on seed 2, while its committed seed 1 routed with clk_proc at
-74.11 MHz against 80 and seeds 3 and 4 had not finished routing; 291bbed has
+met every clock and sign-off on seeds 2 and 3, while its committed seed 1
+routed with clk_proc at 74.11 MHz against 80 and seed 4 had not finished
+routing; 291bbed has
 not been placed and routed as a whole (`runs/repairs-closure` sections 6 and
 7). No field image of main is closed. The Doppler-rate release (specification
 7.9 and 18, version 1.1) is therefore not closed either, and its full-length
@@ -119,13 +120,13 @@ commit of the run that made them.
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`). The golden image of 59809c1 was synthesized, placed and routed again, every clock met (clk_proc 190.8 MHz, clk_mem 160.3), and its flash image with the seed-2 field bitstream passes 22 of 22 (`runs/repairs-closure`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank, and the six front-end receive pairs terminated on die by 100 ohm (DIFFRESISTOR), which pins-check requires of the pin table and signoff-checks of each routed configuration (pins-check, pins-faults 12 of 12, signoff-faults 54 of 54, `doc/handoff.rst` section 2.2) |
 | About 52,600 LUTs | Not met | 71,072 logic cells (85.0%), 49,048 flip-flops, 149 EBR and 117 multipliers at 59809c1 (make area-report), and 71,126 logic cells with 49,624 flip-flops at 291bbed (make ci), 35% above the estimate; release 1.0 was 68,356 at 9d8132e |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0; not met at 59809c1 | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met on every clock but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1 and 2: crossings 153 passed, 1 failed); seeds 3 and 4 had not finished routing, with 14,950 and 37,449 arcs overused at 15:08 UTC after 190 minutes (`runs/repairs-closure` section 6, known issue 2) |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0; not met at 59809c1 | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seed 3 met every clock (clk_proc 83.25, clk_mem 117.86, idx_clk 101.80, clk_rx 159.52, clk_tx 125.85 MHz, 272 minutes); the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1, 2 and 3: hold 56, half-cycle 3 and termination 3 passed, crossings 230 passed and 1 failed, seed 1's); seed 4 had not finished routing, 28,079 arcs overused at 16:22 UTC. So two of the three others meet the bar and the committed seed does not. 291bbed, the RTL of main, has no routed seed (`runs/repairs-closure` sections 6 and 7, known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
 | A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric 1.564 ns inside its time on the routed seed 1 of b8637e8 (budget-check, ioreg-check, signoff-checks, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
 | Netlist smoke test | Met | The netlist of 9d8132e runs short-nominal until all four carriers are in cancel mode, every output word (268,739), SDRAM pin hash, register access and irq edge equal to the RTL run, which itself equals the model, 57 passed, 0 failed (top-gate) |
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
-| Bitstream packs | Met for 9d8132e; only a non-committed seed at 59809c1 | The bitstream of the committed seed 1 of 9d8132e, 1,727,782 bytes (make bitstream, make flash). At 59809c1 seed 2 meets every clock: its bitstream packs, 1,771,406 bytes, and its flash image with the golden bitstream of the same commit passes make flash, 22 of 22, but it is not the committed seed. The committed seed 1 misses clk_proc, and its configuration packs to 1,778,980 bytes, which is no release image (`runs/repairs-closure`) |
+| Bitstream packs | Met for 9d8132e; only non-committed seeds at 59809c1 | The bitstream of the committed seed 1 of 9d8132e, 1,727,782 bytes (make bitstream, make flash). At 59809c1 seed 2 meets every clock: its bitstream packs, 1,771,406 bytes, and its flash image with the golden bitstream of the same commit passes make flash, 22 of 22, but it is not the committed seed. Seed 3, which also meets every clock, packs to 1,774,091 bytes. The committed seed 1 misses clk_proc, and its configuration packs to 1,778,980 bytes, which is no release image (`runs/repairs-closure`) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met, but for the carrier alone at 59809c1 and 291bbed | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`). Tracker with its multipliers on the DSP registers at e874b47: 109.3 and 113.0 MHz, and one carrier 107.46 and 106.44 MHz; one carrier at 59809c1 100.00 and 106.80 MHz against 107 on seeds 1 and 2, its worst path a tracker multiplier's product register to the adder after it, and at 291bbed 108.77 and 100.07 MHz, its worst path in the replica buffer (carrier-ooc, `runs/repairs-closure` sections 6 and 7); memory unit with the capture repairs 136.76, 136.78 and 126.29 MHz on clk_idx; host with three status banks 141.70 MHz on clk_mem (`runs/repairs-closure`, `runs/idx-relock`, `runs/status-banks`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
@@ -166,7 +167,8 @@ check shows it.
    missed clk_proc at 74.11 MHz: 133 of its 134 late register inputs are in
    the trackers of carriers 1 and 2, where the adder after a multiplier's
    product register was placed up to 51 columns from the multiplier, and its
-   DCSC MODESEL path is 4.193 ns against 4.0. Seeds 3 and 4 had not finished
+   DCSC MODESEL path is 4.193 ns against 4.0. Seed 3 met every clock and
+   sign-off after 272 minutes, and seed 4 had not finished
    (`runs/repairs-closure` section 6). 291bbed moves the product register
    into the fabric; the carrier alone then no longer has the tracker's hop as
    its worst path, and the whole design with it has not been placed and

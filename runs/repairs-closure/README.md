@@ -50,8 +50,8 @@ half-perimeter wirelength on every seed of every netlist below.
 | ec037c0 | 4 | Stopped, 23,466 arcs overused | | | |
 | 59809c1 | 1 | Routed on the second run (section 6), clk_proc missed | 196 | 74.11 | 113.28 |
 | 59809c1 | 2 | Routed, every clock met | 50 | 86.54 | 112.40 |
-| 59809c1 | 3 | Not finished, 14,950 arcs overused at 15:08 UTC on the second run (section 6) | | | |
-| 59809c1 | 4 | Not finished, 37,449 arcs overused at 15:08 UTC on the second run (section 6) | | | |
+| 59809c1 | 3 | Routed on the second run (section 6), every clock met | 272 | 83.25 | 117.86 |
+| 59809c1 | 4 | Not finished, 28,079 arcs overused at 16:22 UTC on the second run (section 6) | | | |
 
 The HeAP placer was tried on 2219fe6 for all four seeds. Its wirelength after
 refinement was 871,000 to 985,000 against 617,000 to 671,000 for the static
@@ -199,10 +199,24 @@ Seed 1's configuration packs to a bitstream of 1,778,980 bytes
 (`ecppack --compress`); with clk_proc missed it is no release image, and no
 flash image was made of it.
 
-Seeds 3 and 4 had 14,950 and 37,449 arcs overused at 15:08 UTC, after 190
-minutes of routing (iterations 980,000 and 943,000), fewer than at the last
-lines of their first runs (29,909 and 54,938). Their runs were left going,
-and they end with the session if they have not finished.
+Seed 3 routed at iteration 1,127,128, after 272 minutes in all, and met
+every clock: clk_proc 83.25 MHz, clk_mem 117.86, idx_clk 101.80, clk_rx
+159.52, clk_tx 125.85, clk_hold 189.68. signoff-checks on seeds 1, 2 and 3
+together:
+
+```
+clocks 29 passed, 0 failed; hold 56 passed, 0 failed; crossings 230 passed, 1 failed;
+half-cycle 3 passed, 0 failed; termination 3 passed, 0 failed
+```
+
+The one failed row is seed 1's MODESEL path above; seed 3's is 2.554 ns, and
+its worst hold slack 0.300 ns (clk_rx). Its configuration packs to a
+bitstream of 1,774,091 bytes; no flash image was made of it.
+Seed 4 had 28,079 arcs overused at 16:22 UTC, at iteration 1,050,000 after
+264 minutes of routing; its run ends with the session.
+
+So at 59809c1 two of seeds 2 to 4 meet every clock and sign-off, and the
+committed seed 1 misses clk_proc and the MODESEL bound.
 
 ## 7 Tracker product register in the fabric
 
@@ -228,5 +242,9 @@ is worse on a path of the replica buffer that the change does not touch.
 The whole design synthesizes to 38,377 LUT4, 14,762 CCU2C, 49,624 flip-flops
 (576 more, the 16 products of 36 bits), 149 DP16KD and 117 MULT18X18D, and
 packs to 71,126 logic cells (85.0%). `make ci` passed 59 of 59 targets on it,
-top-tb 1,277 checks and top-tb-frontend 188. The whole design with this change
-has not been placed and routed.
+top-tb 1,277 checks and top-tb-frontend 188. Its four seeds were started at 15:59 UTC
+and were still routing when this record was written, so the whole design with
+this change has no routed result. After placement nextpnr's estimates of
+clk_proc were 50.53, 58.66, 57.25 and 56.62 MHz on seeds 1 to 4, against
+56.03, 60.44, 59.50 and 52.22 for 59809c1, whose routed seeds reached 74.11,
+86.54 and 83.25 MHz; the estimate before routing does not rank the seeds.
