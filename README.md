@@ -101,9 +101,8 @@ only in the tracker's product register, moved out of the multiplier after
 59809c1's committed seed 1 missed clk_proc on the adders behind it. 59809c1
 met every clock and sign-off on seeds 2 and 3, while its committed seed 1
 routed with clk_proc at 74.11 MHz against 80 and seed 4 had not finished
-routing; 291bbed has
-not been placed and routed as a whole (`runs/repairs-closure` sections 6 and
-7). No field image of main is closed. The Doppler-rate release (specification
+routing; 291bbed has not been placed and routed as a whole
+(`runs/repairs-closure` sections 6 and 7). No field image of main is closed. The Doppler-rate release (specification
 7.9 and 18, version 1.1) is therefore not closed either, and its full-length
 runs and release run have not been made. The figures of main below name the
 commit of the run that made them.
