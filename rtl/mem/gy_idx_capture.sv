@@ -80,7 +80,9 @@ module gy_idx_capture #(
     // time, which is early by as much against the late one.
     logic [16:0] since [4];
     logic [3:0]  open;
+    logic [3:0]  at_due;
     logic [1:0]  last_carrier;
+    logic        open_slot;
     logic [3:0]  streak;
     logic        misfit_last;
     logic [1:0]  slot;
@@ -90,30 +92,46 @@ module gy_idx_capture #(
     logic [16:0] due_limit, window_first;
 
     assign start       = valid_q && sor_q;
-    assign slot        = last_carrier + 2'd1;
-    assign fits        = carrier_q == slot && open[slot];
+    assign fits        = carrier_q == slot && open_slot;
     assign use_slot    = locked && (fits || !misfit_last);
-    assign restart     = !use_slot || open[slot];
+    assign restart     = !use_slot || open_slot;
     assign carrier_now = use_slot ? slot : carrier_q;
 
     // The window flags are registered a cycle ahead of the counts they
     // describe, to keep the compares out of the carrier choice. The limits
-    // follow late_threshold a cycle later.
+    // follow late_threshold a cycle later. So that the carrier choice and
+    // the lock start from registers alone, the slot (last_carrier + 1), its
+    // window flag (open[slot]) and each count's due flag (since[c] ==
+    // due_limit) are registers too, each set from the values that its
+    // sources take at the same edge; the assertions below hold them equal.
+    logic [16:0] due_before;
+    logic [3:0]  open_next;
+
+    assign due_before = 17'(PERIOD - 1) + 17'(late_threshold);
+
+    always_comb
+        for (int c = 0; c < 4; c++)
+            open_next[c] = since[c] >= window_first && since[c] < due_limit
+                           && !(start && restart && carrier_now == 2'(c));
+
     always_ff @(posedge clk) begin
         due_limit    <= 17'(PERIOD) + 17'(late_threshold);
         window_first <= (late_threshold >= 16'(PERIOD - 1)) ? '0 : 17'(PERIOD - 1) - 17'(late_threshold);
         late         <= 1'b0;
+        open         <= open_next;
+        open_slot    <= (start && restart) ? open_next[carrier_now + 2'd1] : open_next[slot];
         for (int c = 0; c < 4; c++) begin
             if (since[c] != '1)
                 since[c] <= since[c] + 1'b1;
-            open[c] <= since[c] >= window_first && since[c] < due_limit;
+            // A restart sets the count to 1, which is below every due_limit.
+            at_due[c] <= since[c] == due_before && !(start && restart && carrier_now == 2'(c));
         end
 
         if (start) begin
             if (restart) begin
                 since[carrier_now] <= 17'd1;
-                open[carrier_now]  <= 1'b0;
                 last_carrier       <= carrier_now;
+                slot               <= carrier_now + 2'd1;
             end
             misfit_last <= use_slot && !fits;
             if (locked && !use_slot) begin
@@ -121,7 +139,7 @@ module gy_idx_capture #(
                 late   <= 1'b1;
                 streak <= 4'd1;
             end else if (!locked) begin
-                if (carrier_q == slot && (streak < 4 || (open[slot] && run_sequence))) begin
+                if (carrier_q == slot && (streak < 4 || (open_slot && run_sequence))) begin
                     streak <= streak + 1'b1;
                     if (streak + 1'b1 == 4'(LOCK_RECORDS))
                         locked <= 1'b1;
@@ -132,7 +150,7 @@ module gy_idx_capture #(
 
         if (locked)
             for (int c = 0; c < 4; c++)
-                if (since[c] == due_limit && !(start && restart && carrier_now == 2'(c))) begin
+                if (at_due[c] && !(start && restart && carrier_now == 2'(c))) begin
                     locked      <= 1'b0;
                     late        <= 1'b1;
                     streak      <= '0;
@@ -143,13 +161,41 @@ module gy_idx_capture #(
             for (int c = 0; c < 4; c++)
                 since[c] <= '1;
             open         <= '0;
+            open_slot    <= 1'b0;
+            at_due       <= '0;
             last_carrier <= 2'd3;
+            slot         <= 2'd0;
             streak       <= '0;
             misfit_last  <= 1'b0;
             locked       <= 1'b0;
             late         <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // The registered copies equal what they stand for, on every cycle from
+    // the first reset on. open and last_carrier are kept for these checks
+    // alone; synthesis drops them.
+    /* verilator lint_off PROCASSINIT */
+    logic seen_reset = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            seen_reset <= 1'b1;
+        if (seen_reset) begin
+            if (slot != last_carrier + 2'd1)
+                $error("gy_idx_capture: slot %0d, last carrier %0d", slot, last_carrier);
+            if (open_slot != open[last_carrier + 2'd1])
+                $error("gy_idx_capture: open_slot %0b, open[%0d] %0b", open_slot, last_carrier + 2'd1,
+                       open[last_carrier + 2'd1]);
+            for (int c = 0; c < 4; c++)
+                if (at_due[c] != (since[c] == due_limit))
+                    $error("gy_idx_capture: at_due[%0d] %0b, count %0d, due_limit %0d", c, at_due[c], since[c],
+                           due_limit);
+        end
+    end
+`endif
 
     // ---- record state ------------------------------------------------------
     logic        active, keep, complete;
@@ -190,15 +236,22 @@ module gy_idx_capture #(
     /* verilator lint_on PROCASSINIT */
     logic [3:0]  checked;
     logic [31:0] symbol_now, run_symbol;
-    logic [7:0]  slot_skip, run_skip;
+    logic [7:0]  run_skip;
     logic        sequence_now;
 
-    assign slot_skip    = data_q - expected_symbol[slot][7:0];
+    // The sequence checks compare each carrier's expected byte with data_q
+    // directly, so that the lock does not wait on a subtraction.
+    logic [3:0]  byte_due;
+
+    always_comb
+        for (int c = 0; c < 4; c++)
+            byte_due[c] = data_q == expected_symbol[c][7:0];
+
     assign run_skip     = data_q - expected_symbol[carrier_q][7:0];
     assign run_symbol   = have_last[carrier_q] ? expected_symbol[carrier_q] + 32'(run_skip) : {24'd0, data_q};
-    assign run_sequence = !checked[carrier_q] || run_skip == 8'd0;
+    assign run_sequence = !checked[carrier_q] || byte_due[carrier_q];
     assign symbol_now   = use_slot ? expected_symbol[slot] : run_symbol;
-    assign sequence_now = use_slot ? slot_skip == 8'd0 : run_sequence;
+    assign sequence_now = use_slot ? byte_due[slot] : run_sequence;
 
     // ---- record ------------------------------------------------------------
 
@@ -278,8 +331,8 @@ module gy_idx_capture #(
             carrier       <= carrier_now;
             symbol        <= symbol_now;
             carrier_ok    <= locked && fits;
-            in_slot       <= use_slot && open[slot];
-            early         <= use_slot && !open[slot];
+            in_slot       <= use_slot && open_slot;
+            early         <= use_slot && !open_slot;
             sequence_ok   <= sequence_now;
             pilots_ok     <= 1'b1;
             stamp         <= 1'b1;

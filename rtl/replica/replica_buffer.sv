@@ -236,11 +236,28 @@ module replica_buffer (
   logic [25:0] read_data;
   logic        fetch_ok;
 
+  // The write is taken a cycle after the engine's output, so that the
+  // drop decision ends on a register and not on the block RAMs' write
+  // enables. The half's flag is set from outputs_done a cycle after the last
+  // output at the earliest and is seen by the fetch a cycle later, by which
+  // time the last write has landed; a first write clears the flag a cycle
+  // before the sample lands. The assertion below checks that no fetch reads
+  // a sample while its write is pending.
+  logic        store_write;
+  logic [10:0] store_address;
+  logic [25:0] store_data;
+
   assign write_address = {active_symbol[0], bit_reverse(ifft_index)};
 
   always_ff @(posedge clk) begin
-    if (out_write)
-      store[write_address] <= ifft_data;
+    store_write   <= out_write && !rst;
+    store_address <= write_address;
+    store_data    <= ifft_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write)
+      store[store_address] <= store_data;
   end
 
   // A sample not fetched reads as zero through the block RAM's output reset.
@@ -399,6 +416,8 @@ module replica_buffer (
   always @(posedge clk) begin
     if (!rst && out_write && fetch_ok && write_address == read_address)
       $error("replica_buffer: buffer sample %0d fetched while it is written", read_address);
+    if (!rst && store_write && fetch_ok && store_address == read_address)
+      $error("replica_buffer: buffer sample %0d fetched while its write is pending", read_address);
     if (!rst && z_valid && state == BUILD && !z_count[10] && !active_stale
         && (frame_grant || granted) && frame_address == z_count[9:0])
       $error("replica_buffer: frame store entry %0d read while it is written", frame_address);

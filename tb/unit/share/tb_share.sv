@@ -262,8 +262,16 @@ module tb_share;
       end
     end
 
-    // completed builds, copied from the buffer half as they are marked
+    // completed builds, copied from the buffer half at the first edge at
+    // which the fetch can read it: the edge after the one that marks it
+    int copy_key  = -1;
+    int copy_half = 0;
+
     always @(posedge clk) begin
+      if (copy_key >= 0)
+        for (int a = 0; a < 1024; a++)
+          observed[copy_key * 1024 + a] = g_carrier[c].buffer.store[{copy_half[0], 10'(a)}];
+      copy_key = -1;
       if (!rst && g_carrier[c].buffer.final_pending
           && !g_carrier[c].buffer.half_ok[g_carrier[c].buffer.active_symbol[0]]) begin
         int key;
@@ -279,9 +287,8 @@ module tb_share;
         end
         if (int'(g_carrier[c].buffer.active_symbol) == restart_symbol[c])
           restart_build_took[c] = cycle - requested_at[c][restart_symbol[c]];
-        for (int a = 0; a < 1024; a++)
-          observed[key * 1024 + a] =
-              g_carrier[c].buffer.store[{g_carrier[c].buffer.active_symbol[0], 10'(a)}];
+        copy_key  = key;
+        copy_half = int'(g_carrier[c].buffer.active_symbol[0]);
       end
     end
   end
