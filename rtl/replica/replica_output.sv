@@ -84,22 +84,53 @@ module replica_output (
   // part at d23, so one adder serves each meter. A block's sum starts from
   // 63 times the average plus 32, so that the next average
   // a + rnd(sum - a, 6) is the sum shifted down by six bits.
+  //
+  // Each multiplier squares a register with no logic before it: the operand
+  // takes the real part at the edge that loads the holds (phase 0) and the
+  // imaginary part from the hold at the next edge. The square's enables are
+  // copies of phase[1] and phase[2] made here from phase[0] and phase[1],
+  // because the phase ring's own registers sit elsewhere in the path.
   logic signed [23:0] square_in;
   logic signed [23:0] square_residual;
+  logic signed [11:0] operand_in;
+  logic signed [11:0] operand_residual;
+  logic               square_re_step;
+  logic               square_im_step;
   logic [39:0]        sum_in;
   logic [39:0]        sum_residual;
   logic [10:0]        meter_count;
   logic               block_end;
 
   always_ff @(posedge clk) begin
-    if (phase[1]) begin
-      square_in       <= rx_hold_re * rx_hold_re;
-      square_residual <= $signed(residual_re) * $signed(residual_re);
-    end else if (phase[2]) begin
-      square_in       <= rx_hold_im * rx_hold_im;
-      square_residual <= $signed(residual_im) * $signed(residual_im);
+    if (rst) begin
+      square_re_step <= 1'b0;
+      square_im_step <= 1'b0;
+    end else begin
+      square_re_step <= phase[0];
+      square_im_step <= phase[1];
+    end
+    operand_in       <= phase[0] ? rx_eff_re : rx_hold_im;
+    operand_residual <= phase[0] ? residual_next_re : $signed(residual_im);
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_re_step || square_im_step) begin
+      square_in       <= operand_in * operand_in;
+      square_residual <= operand_residual * operand_residual;
     end
   end
+
+`ifndef SYNTHESIS
+  // The copies and operands equal the phases and holds that they stand for.
+  always_ff @(posedge clk) begin
+    if (!rst && (square_re_step != phase[1] || square_im_step != phase[2]))
+      $error("replica_output: square steps %0b%0b, phase %b", square_re_step, square_im_step, phase);
+    if (!rst && phase[1] && (operand_in != rx_hold_re || operand_residual != $signed(residual_re)))
+      $error("replica_output: real operands differ from the holds");
+    if (!rst && phase[2] && (operand_in != rx_hold_im || operand_residual != $signed(residual_im)))
+      $error("replica_output: imaginary operands differ from the holds");
+  end
+`endif
 
   // The start of a block and the squares share each meter's adder, since
   // the start only replaces the low six bits of the first operand.
