@@ -248,3 +248,102 @@ this change has no routed result. After placement nextpnr's estimates of
 clk_proc were 50.53, 58.66, 57.25 and 56.62 MHz on seeds 1 to 4, against
 56.03, 60.44, 59.50 and 52.22 for 59809c1, whose routed seeds reached 74.11,
 86.54 and 83.25 MHz; the estimate before routing does not rank the seeds.
+
+## 8 The four seeds of 291bbed, and three changes from their paths
+
+The four seeds of 291bbed were started together at 18:40 UTC the next day
+(`make pnr-seeds`, same flow, without `--timing-allow-fail`), beside the
+runs below.
+
+| Seed | Result | Minutes | clk_proc | idx_clk | clk_mem | clk_rx | clk_tx | clk_hold |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| 1 (committed) | routed, **clk_proc missed** | 258 | 70.50 | 83.21 | 112.37 | 165.29 | 136.56 | 209.47 |
+| 2 | routed, **clk_proc and idx_clk missed** | 116 | 76.58 | 74.44 | 121.11 | 141.70 | 123.70 | 190.48 |
+| 3 | routed, **clk_proc and idx_clk missed** | 183 | 76.45 | 76.70 | 124.58 | 142.47 | 138.87 | 136.84 |
+| 4 | routed, every clock met | 232 | 82.97 | 83.22 | 121.15 | 128.40 | 157.06 | 227.63 |
+
+Late clk_proc register inputs (`tools/endpoint_report.py`, period less
+0.45 ns) and the worst idx_clk path of each routed seed:
+
+| Seed | clk_proc inputs later than the period less 0.45 ns | Worst clk_proc path | Worst idx_clk path |
+|---|---:|---|---|
+| 1 | 56: carrier 1's position unit 26, carrier 1's replica buffer 16, carrier 3's position unit 7, others 7 | 14.19 ns, pair 0's shared IFFT output index to carrier 1's replica buffer half flag half_ok[0] (CE and LSR), through the drop decision, with 3.98 and 3.62 ns hops | 12.02 ns, capture last_carrier to streak |
+| 2 | 1: carrier 0's replica buffer store write enable | 13.06 ns, see below | 13.43 ns, capture last_carrier to streak |
+| 3 | 13: carrier 1's output_stage 12, rotator 1 | 13.08 ns, see below | 13.04 ns, capture last_carrier to streak |
+| 4 | 1: carrier 1's position unit, within the period | 12.05 ns, carrier 1's applied fields through next_built_ok, count_clear, limit_edge and rate_due to the frequency register's enable, eleven LUTs | 12.02 ns, capture last_carrier to streak |
+
+- Seed 2: the one clk_proc input is carrier 0's replica buffer store write
+  enable (13.06 ns): active_symbol to the 32-bit hold_distance subtraction
+  and compare, the drop decision, out_write, then 3.47 ns of routing to the
+  block RAM. Carrier alone at 291bbed had the same path as its worst on
+  seed 2 (section 7). idx_clk: 13.43 ns from the capture's last_carrier
+  through nine LUTs and the due-count compare to streak.
+- Seed 3: 12 of the 13 clk_proc inputs are carrier 1's
+  output_stage.square_in (13.08 ns): the phase ring's strobe_delay register,
+  5.32 ns of routing to the operand multiplexer of the power meter's square,
+  the MULT18X18D unregistered and 2.76 ns to square_in. idx_clk: the same
+  capture path as seed 2, 13.04 ns.
+
+The tracker's product hop of 59809c1's seed 1 is not among the late inputs
+of any seed. The index capture's lock decision is the worst idx_clk path on
+every seed. With the committed seed and two others short, 291bbed cannot
+meet the bar, and signoff-checks, the flash image and the placement of the
+committed seed were not run on it. Seed 4's configuration packs to a
+bitstream of 1,772,057 bytes. The placement picture
+`placement-291bbed-seed3.png` is of seed 3.
+
+Seed 1 finished after the changes below had been made and their runs
+started. Its worst path, pair 0's shared IFFT output index through
+carrier 1's drop decision to the half flags, and seed 4's position-unit
+path are not changed by them. Three changes followed, each from a path of
+seeds 2 and 3:
+
+| Commit | Change | Check |
+|---|---|---|
+| 03050c0 | gy_idx_capture: the slot, its window flag and each carrier's due flag (since[c] == due_limit) are registers set from the values their sources take at the same edge; the sequence checks compare data_q with each expected byte instead of testing a difference for zero. replica_buffer: the store write (enable, address, data) is registered | Simulation assertions hold each new register equal to what it stands for on every cycle; planted copies (due flag a count late, slot off for carrier 2's records, window flag of the slot after) each stop mem-test-idx on them. A new assertion stops a fetch of a buffer sample whose write is pending; a planted copy writing at the read address stops nominal-s1 on it. mem-ooc seed 1 clk_idx 141.58 MHz (139.35 before); carrier-ooc 109.46 and 101.79 MHz |
+| 6ae7fcb | replica_output: each power-meter square multiplies a registered operand, and its enables are local copies of phase[1] and phase[2] | Simulation assertions hold the copies equal to the phases and the operands equal to the holds; a planted copy whose real operand takes the imaginary input stops nominal-s1 on it. carrier-ooc 110.98 and 108.30 MHz, both a third above 80 MHz, the worst path of each seed now in the tracker |
+
+replica-share-tb copied a finished half of the buffer at the edge that marks
+it. With the write registered, the last sample lands on that edge, so the
+copy is now taken one edge later, the first at which the fetch can read the
+half; 96 of 177,152 samples differed before that change of the testbench.
+
+`make ci` at 03050c0 and at 6ae7fcb: 59 of 59 in 27 minutes each, top-tb
+1,277 and top-tb-frontend 188. top-tb-long at 6ae7fcb ran the three cases
+that it ran at 59809c1 (reset-idx-long-s21, idxclock-near-s20 and
+idxhold-slot-s24): 146 passed, 0 failed, with the capture's assertions in. 6ae7fcb synthesizes to 38,479 LUT4, 14,748
+CCU2C, 49,757 flip-flops, 149 DP16KD and 117 MULT18X18D, and packs to
+71,196 logic cells (85.1%).
+
+The golden image built by make ci at 6ae7fcb meets every clock on seed 1
+(clk_proc 190.84 MHz, clk_mem 160.31), and its bitstream is byte for byte
+that of 291bbed, since GOLDEN leaves out the units that changed.
+
+### Runs of 03050c0 and 6ae7fcb
+
+The four seeds of 03050c0 were started at 21:43 UTC and those of 6ae7fcb at
+22:17, beside the runs above (up to ten place-and-route processes). At 23:59
+UTC:
+
+| Commit | Seed | Result | Minutes | clk_proc | idx_clk | clk_mem | clk_rx | clk_tx | clk_hold |
+|---|---:|---|---:|---:|---:|---:|---:|---:|---:|
+| 03050c0 | 1 (committed) | routing, 31,366 arcs overused | | | | | | | |
+| 03050c0 | 2 | routed, every clock met | 125 | 83.24 | 80.10 | 106.89 | 151.98 | 156.81 | 156.49 |
+| 03050c0 | 3 | routed, **clk_proc and idx_clk missed** | 132 | 79.09 | 75.84 | 117.98 | 139.39 | 153.00 | 135.35 |
+| 03050c0 | 4 | routed, **idx_clk missed** | 129 | 83.19 | 79.23 | 119.15 | 152.09 | 125.58 | 136.72 |
+| 6ae7fcb | 1 to 4 | routing, 16,415, 8,558, 87,619 and 6,360 arcs overused | | | | | | | |
+
+On the three routed seeds of 03050c0 clk_proc is 2.6 to 6.7 MHz above the
+same seeds of 291bbed, and no replica buffer write enable is among its worst
+paths. Seed 3's worst clk_proc path (12.64 ns) runs from carrier 3's replica
+buffer (z_count, granted) to pair 1's shared IFFT (restart, tag_stale); seed
+2 and 4's, within the period, from carrier 3's strobe_carrier through the
+position unit's flush to tag_stale.
+
+The index capture is still the worst idx_clk path on every seed: from the
+new slot register through open_slot, the due flags and the lock, 12.48,
+13.19 and 12.62 ns, of which three or four hops of 2.3 to 2.9 ns are
+routing. The change shortened the logic (mem-ooc 141.58 MHz alone) but not
+the distances between the capture's cells in the full device, so the lock
+decision needs to leave one cycle, or the capture to be held together, in
+the next change. None of these seeds went through signoff-checks.
