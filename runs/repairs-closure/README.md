@@ -303,6 +303,13 @@ seeds 2 and 3:
 | 03050c0 | gy_idx_capture: the slot, its window flag and each carrier's due flag (since[c] == due_limit) are registers set from the values their sources take at the same edge; the sequence checks compare data_q with each expected byte instead of testing a difference for zero. replica_buffer: the store write (enable, address, data) is registered | Simulation assertions hold each new register equal to what it stands for on every cycle; planted copies (due flag a count late, slot off for carrier 2's records, window flag of the slot after) each stop mem-test-idx on them. A new assertion stops a fetch of a buffer sample whose write is pending; a planted copy writing at the read address stops nominal-s1 on it. mem-ooc seed 1 clk_idx 141.58 MHz (139.35 before); carrier-ooc 109.46 and 101.79 MHz |
 | 6ae7fcb | replica_output: each power-meter square multiplies a registered operand, and its enables are local copies of phase[1] and phase[2] | Simulation assertions hold the copies equal to the phases and the operands equal to the holds; a planted copy whose real operand takes the imaginary input stops nominal-s1 on it. carrier-ooc 110.98 and 108.30 MHz, both a third above 80 MHz, the worst path of each seed now in the tracker |
 
+The planted copies were built and run by hand (sed on a copy of the tree);
+none is in planted-faults or another make target. A first plant of the
+window flag, wrong only in the cycle after a record restarts a slot, ran
+through mem-test-idx without a stop: a slot's window never opens one cycle
+after a record starts, so that case is not exercised and the plant had no
+effect to catch.
+
 replica-share-tb copied a finished half of the buffer at the edge that marks
 it. With the write registered, the last sample lands on that edge, so the
 copy is now taken one edge later, the first at which the fetch can read the
