@@ -90,20 +90,33 @@ module gy_idx_capture #(
     logic        start, fits, use_slot, restart;
     logic        run_sequence;
     logic [16:0] due_limit, window_first;
+    logic [3:0]  slot_open, restarted;
 
     assign start       = valid_q && sor_q;
-    assign fits        = carrier_q == slot && open_slot;
+    assign fits        = slot_open[carrier_q];
     assign use_slot    = locked && (fits || !misfit_last);
     assign restart     = !use_slot || open_slot;
     assign carrier_now = use_slot ? slot : carrier_q;
+
+    // restarted[c] is start && restart && carrier_now == c, written so that
+    // it waits on no other decision. Unlocked, or after a misfit, a start
+    // restarts the carrier on its pins: after a misfit, a record that fits
+    // carries the slot's carrier anyway. Locked after a fit, it restarts the
+    // slot's carrier when the slot's window is open.
+    always_comb
+        for (int c = 0; c < 4; c++)
+            restarted[c] = start && ((!locked || misfit_last) ? carrier_q == 2'(c) : slot_open[c]);
 
     // The window flags are registered a cycle ahead of the counts they
     // describe, to keep the compares out of the carrier choice. The limits
     // follow late_threshold a cycle later. So that the carrier choice and
     // the lock start from registers alone, the slot (last_carrier + 1), its
-    // window flag (open[slot]) and each count's due flag (since[c] ==
-    // due_limit) are registers too, each set from the values that its
-    // sources take at the same edge; the assertions below hold them equal.
+    // window flag (open[slot]), that flag on the slot's carrier's bit alone
+    // (slot_open[c] = open_slot && slot == c, so that fits is one selection
+    // by the pins) and each count's due flag (since[c] == due_limit) are
+    // registers too, each set from the values that its sources take at the
+    // same edge; the assertions below hold them equal, and restarted equal
+    // to what it stands for.
     logic [16:0] due_before;
     logic [3:0]  open_next;
 
@@ -111,8 +124,7 @@ module gy_idx_capture #(
 
     always_comb
         for (int c = 0; c < 4; c++)
-            open_next[c] = since[c] >= window_first && since[c] < due_limit
-                           && !(start && restart && carrier_now == 2'(c));
+            open_next[c] = since[c] >= window_first && since[c] < due_limit && !restarted[c];
 
     always_ff @(posedge clk) begin
         due_limit    <= 17'(PERIOD) + 17'(late_threshold);
@@ -121,15 +133,17 @@ module gy_idx_capture #(
         open         <= open_next;
         open_slot    <= (start && restart) ? open_next[carrier_now + 2'd1] : open_next[slot];
         for (int c = 0; c < 4; c++) begin
-            if (since[c] != '1)
-                since[c] <= since[c] + 1'b1;
+            slot_open[c] <= open_next[c] && ((start && restart) ? carrier_now + 2'd1 == 2'(c) : slot == 2'(c));
             // A restart sets the count to 1, which is below every due_limit.
-            at_due[c] <= since[c] == due_before && !(start && restart && carrier_now == 2'(c));
+            if (restarted[c])
+                since[c] <= 17'd1;
+            else if (since[c] != '1)
+                since[c] <= since[c] + 1'b1;
+            at_due[c] <= since[c] == due_before && !restarted[c];
         end
 
         if (start) begin
             if (restart) begin
-                since[carrier_now] <= 17'd1;
                 last_carrier       <= carrier_now;
                 slot               <= carrier_now + 2'd1;
             end
@@ -150,7 +164,7 @@ module gy_idx_capture #(
 
         if (locked)
             for (int c = 0; c < 4; c++)
-                if (at_due[c] && !(start && restart && carrier_now == 2'(c))) begin
+                if (at_due[c] && !restarted[c]) begin
                     locked      <= 1'b0;
                     late        <= 1'b1;
                     streak      <= '0;
@@ -162,6 +176,7 @@ module gy_idx_capture #(
                 since[c] <= '1;
             open         <= '0;
             open_slot    <= 1'b0;
+            slot_open    <= '0;
             at_due       <= '0;
             last_carrier <= 2'd3;
             slot         <= 2'd0;
@@ -189,6 +204,12 @@ module gy_idx_capture #(
             if (open_slot != open[last_carrier + 2'd1])
                 $error("gy_idx_capture: open_slot %0b, open[%0d] %0b", open_slot, last_carrier + 2'd1,
                        open[last_carrier + 2'd1]);
+            for (int c = 0; c < 4; c++)
+                if (slot_open[c] != (open_slot && slot == 2'(c)))
+                    $error("gy_idx_capture: slot_open %4b, open_slot %0b, slot %0d", slot_open, open_slot, slot);
+            if (restarted != (start && restart ? 4'b0001 << carrier_now : 4'b0000))
+                $error("gy_idx_capture: restarted %4b, start %0b, restart %0b, carrier %0d", restarted, start,
+                       restart, carrier_now);
             for (int c = 0; c < 4; c++)
                 if (at_due[c] != (since[c] == due_limit))
                     $error("gy_idx_capture: at_due[%0d] %0b, count %0d, due_limit %0d", c, at_due[c], since[c],

@@ -68,6 +68,7 @@ module replica_buffer (
   logic         active_unit;
   logic         active_stale;
   logic [10:0]  z_count;
+  logic         z_any;
   logic         done_seen;
   logic         ok_seen;
   logic         granted;
@@ -92,7 +93,9 @@ module replica_buffer (
 
   assign frame_re     = frame_q[35:18];
   assign frame_im     = frame_q[17:0];
-  assign frame_ready  = state == BUILD && !granted && !active_stale && z_count != '0;
+  // z_any is z_count != 0, a register of its own so that the ready flag,
+  // which the shared engine's grant and restart wait on, is one LUT.
+  assign frame_ready  = state == BUILD && !granted && !active_stale && z_any;
   assign frame_cancel = flush;
 
   // ---- engine outputs ----------------------------------------------------------------------
@@ -112,7 +115,7 @@ module replica_buffer (
   logic build_end;
 
   assign build_end = (done_seen || build_done)
-                     && (active_stale || flush || outputs_done || (z_count == '0 && !granted));
+                     && (active_stale || flush || outputs_done || (!z_any && !granted));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,6 +127,7 @@ module replica_buffer (
       active_unit     <= 1'b0;
       active_stale    <= 1'b0;
       z_count         <= '0;
+      z_any           <= 1'b0;
       done_seen       <= 1'b0;
       ok_seen         <= 1'b0;
       granted         <= 1'b0;
@@ -169,6 +173,7 @@ module replica_buffer (
             active_unit     <= held_unit;
             active_stale    <= 1'b0;
             z_count         <= '0;
+            z_any           <= 1'b0;
             done_seen       <= 1'b0;
             ok_seen         <= 1'b0;
             granted         <= 1'b0;
@@ -178,8 +183,10 @@ module replica_buffer (
           end
         end
         BUILD: begin
-          if (z_valid && z_count != 11'd1024)
+          if (z_valid && z_count != 11'd1024) begin
             z_count <= z_count + 1'b1;
+            z_any   <= 1'b1;
+          end
           if (build_done) begin
             done_seen <= 1'b1;
             ok_seen   <= build_ok && (z_count + 11'(z_valid) == 11'd1024);
@@ -399,6 +406,8 @@ module replica_buffer (
              stat_builds, stat_wait_max, stat_margin_min, stat_budget_min, stat_hold_min);
 
   always @(posedge clk) begin
+    if (!rst && z_any != (z_count != '0))
+      $error("replica_buffer: z_any %0b, z_count %0d", z_any, z_count);
     if (!rst && build_lost)
       $error("replica_buffer: build request dropped while another waited");
     if (!rst && hold_needed)

@@ -33,7 +33,7 @@ module replica_ifft_share (
   logic        engine_reset;
 
   logic [1:0]  candidates;
-  logic        boundary;
+  logic        boundary;   // position == 0
   logic        in_live;
   logic        outputs_inside;
   logic        pick;
@@ -44,7 +44,8 @@ module replica_ifft_share (
   logic        issue_data;
   logic        issue_stale;
 
-  assign boundary   = position == '0;
+  // boundary is position == 0, a register of its own so that the grant and
+  // the restart start from registers and the owners' ready flags alone.
   assign in_live    = !boundary && slot_data && !slot_stale && !frame_cancel[slot_owner];
   assign candidates = frame_ready & ~frame_cancel;
   assign pick       = (candidates == 2'b11) ? !last_granted : candidates[1];
@@ -63,6 +64,7 @@ module replica_ifft_share (
   always_ff @(posedge clk) begin
     if (rst) begin
       position     <= '0;
+      boundary     <= 1'b1;
       slot_owner   <= 1'b0;
       slot_data    <= 1'b0;
       slot_stale   <= 1'b0;
@@ -71,10 +73,13 @@ module replica_ifft_share (
     end else begin
       engine_reset <= restart;
 
-      if (restart)
+      if (restart) begin
         position <= '0;
-      else if (issue)
+        boundary <= 1'b1;
+      end else if (issue) begin
         position <= position + 1'b1;
+        boundary <= position == 10'd1023;
+      end
 
       if (boundary && issue) begin
         slot_owner <= pick;
@@ -213,6 +218,10 @@ module replica_ifft_share (
   logic [9:0] check_data_left;
   logic       check_live;
   logic       check_owner;
+
+  always @(posedge clk)
+    if (!rst && boundary != (position == '0))
+      $error("replica_ifft_share: boundary %0b at position %0d", boundary, position);
 
   always @(posedge clk) begin
     if (rst) begin
