@@ -27,11 +27,14 @@ SYNTH_CMD   = read_slang -DSYNTHESIS -DGY_ECP5_DSP -v $(ECP5_CELLS) $(RTL_FILES)
 # worse than the static placer without it, so the release flow uses neither
 # (runs/timing-closure section 2).
 PNR_PREPLACE ?=
+# flow/constraints/place.py holds the DCSC's MODESEL register in the logic
+# tile below the DCSC, for its 4.0 ns bound (specification 12.2.3).
+PNR_PINS     := flow/constraints/place.py
 # The SDF and the per-endpoint timing of the report are read by the hold and
 # crossing checks of mk/signoff.mk.
 PNR_PLACER   ?= static
 PNR_CMD     = nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --placer $(PNR_PLACER) $(PNR_FLAGS) \
-              $(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
+              --pre-place $(PNR_PINS) $(if $(PNR_PREPLACE),--pre-place $(PNR_PREPLACE)) \
               --detailed-timing-report --sdf $$dir/$(TOP).sdf
 # The allow-fail option changes only the exit status, so it is left out of the
 # key and a diagnostic result is read by the same targets.
@@ -130,7 +133,7 @@ carry-map-check:
 # are kept even when a clock misses, so that the miss can be read. A run that
 # was stopped or crashed is not marked done and runs again.
 define pnr_seed
-	@key=$$( (nextpnr-ecp5 --version 2>&1; echo "$(PNR_KEY_CMD)"; cat $(LPF) $(PNR_PREPLACE)) | sha1sum | cut -c1-12); \
+	@key=$$( (nextpnr-ecp5 --version 2>&1; echo "$(PNR_KEY_CMD)"; cat $(LPF) $(PNR_PINS) $(PNR_PREPLACE)) | sha1sum | cut -c1-12); \
 	dir=$$(readlink -f $(FLOW_DIR)/synth)/pnr-$$key-seed$(1); \
 	if [ -s $$dir/report.json ] && [ -f $$dir/done ]; then \
 	    echo "pnr: seed $(1) already in $$dir"; \
