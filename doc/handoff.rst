@@ -136,7 +136,11 @@ stop 8 cycles later and the transmit reset request 16 cycles after that.
 
 The flow places without region constraints, because no region set both
 legalised and routed better than the unconstrained static placer
-(runs/timing-closure, section 2). The placement picture of the release
+(runs/timing-closure, section 2). One cell is placed by the flow itself:
+flow/constraints/place.py, a pre-place script of every place and route of
+gy_top, holds the DCSC's MODESEL register (modesel_q) in the first flip-flop
+of the logic tile one row below the DCSC, for its 4.0 ns bound
+(specification 12.2.3), and stops nextpnr if either cell is missing. The placement picture of the release
 netlist (9d8132e) on the committed seed 1 is
 runs/release-1.0/placement-9d8132e-seed1.png, in which each tile takes the
 colour of the unit with most cells in it.
