@@ -354,3 +354,82 @@ routing. The change shortened the logic (mem-ooc 141.58 MHz alone) but not
 the distances between the capture's cells in the full device, so the lock
 decision needs to leave one cycle, or the capture to be held together, in
 the next change. None of these seeds went through signoff-checks.
+
+## 9 The seeds of 6ae7fcb, the changes of 3c6816f and d430070, and their seeds
+
+The four seeds of 6ae7fcb were started at 00:54 UTC the next day (`make
+pnr-seeds`, same flow, without `--timing-allow-fail`), those of 3c6816f at
+01:12 and those of 3c6816f under the flow of d430070 at 01:39, up to twelve
+place-and-route processes beside make ci and top-level runs. Two changes
+were made from the paths of section 8 before these runs ended:
+
+| Commit | Change | Check |
+|---|---|---|
+| 3c6816f | gy_idx_capture: restarted[c], the restart of carrier c's count, replaces the three copies of `start && restart && carrier_now == c`. It is formed from the pins, the lock, the last misfit and a new register slot_open[c] (open_slot && slot == c), so that fits is one selection by the carrier pins, and the lock's timeout, the due and window flags and the counts no longer wait on the carrier choice. replica_buffer: z_any, a register equal to z_count != 0, makes the ready flag one LUT. replica_ifft_share: the frame boundary (position == 0) is a register | Simulation assertions hold slot_open, restarted, z_any and boundary equal to what they stand for on every cycle. Copies planted by hand each stop their testbench on its assertion: restarted without its misfit term and slot_open without its restart term (mem-test-idx), z_any set from the old count and the boundary a step early (replica-share-tb). make ci 59 of 59 in 28 minutes (top-tb 1,277, top-tb-frontend 188); top-tb-long's three index cases 146 passed, 0 failed; top-tb-long, all eleven cases (the index-bus loss of 302.5 ms in idxloss-long-s19 among them), 527 passed, 0 failed. 38,395 LUT4 and 49,767 flip-flops, 71,114 logic cells (85.0%). mem-ooc seed 1 clk_idx 139.26 MHz (141.58 at 03050c0) |
+| d430070 | Flow: flow/constraints/place.py, a second pre-place script of every place and route of gy_top and part of its key, holds modesel_q in the first flip-flop of the logic tile below the DCSC | The script stops nextpnr (exit 125) on a golden netlist whose register was renamed. The golden image with it meets every clock on seed 1 (clk_proc 186.60 MHz, clk_mem 155.67), with the register at X66/Y21/SLICEA.FF0 under the DCSC at X66/Y22/DCS0, and flash-test passes 10 of 10. The RTL and the netlist are those of 3c6816f |
+
+At 05:27 UTC (minutes from the start of each run; clocks in MHz):
+
+| RTL | Flow | Seed | Result | Minutes | clk_proc | idx_clk | clk_mem | clk_rx | clk_tx | clk_hold |
+|---|---|---:|---|---:|---:|---:|---:|---:|---:|---:|
+| 6ae7fcb | 6ae7fcb | 1 (committed) | routed, every clock met | 137 | 86.36 | 82.13 | 119.67 | 141.12 | 134.75 | 163.83 |
+| 6ae7fcb | 6ae7fcb | 2 | routed, **clk_proc and idx_clk missed** | 113 | 79.47 | 67.20 | 116.54 | 160.15 | 150.35 | 180.51 |
+| 6ae7fcb | 6ae7fcb | 3 | routing, 84,207 arcs overused, about 86,000 since 02:06 | | | | | | | |
+| 6ae7fcb | 6ae7fcb | 4 | routed, every clock met | 116 | 86.75 | 80.89 | 114.76 | 143.82 | 140.06 | 136.39 |
+| 3c6816f | 3c6816f | 1 (committed) | routing, 50,297 arcs overused | | | | | | | |
+| 3c6816f | 3c6816f | 2 | routed, every clock met | 139 | 84.00 | 90.08 | 120.12 | 139.45 | 137.72 | 186.08 |
+| 3c6816f | 3c6816f | 3 | routed, every clock met | 63 | 87.60 | 96.79 | 112.28 | 125.39 | 146.48 | 135.17 |
+| 3c6816f | 3c6816f | 4 | routing, 16,093 arcs overused | | | | | | | |
+| 3c6816f | d430070 | 1 (committed) | routing, 66,752 arcs overused | | | | | | | |
+| 3c6816f | d430070 | 2 | routed, every clock met | 204 | 83.05 | 87.19 | 117.97 | 148.52 | 141.74 | 183.82 |
+| 3c6816f | d430070 | 3 | routed, every clock met | 124 | 90.95 | 94.09 | 113.06 | 129.37 | 138.85 | 191.72 |
+| 3c6816f | d430070 | 4 | routed, every clock met | 106 | 84.68 | 91.90 | 113.86 | 152.25 | 123.33 | 192.53 |
+
+The committed seed's overuse fell slowly in its last hour: 3c6816f from
+64,295 at 04:20 to 50,297 at 05:27 UTC, and under d430070 from 85,745 to
+66,752, by about 1,000 in the last 25 minutes of each. Where seed 1 finished
+on the netlists since 59809c1 it took 137 to 258 minutes, and the other seeds
+50 to 272.
+
+Worst paths (report.json; `tools/endpoint_report.py`, period less 0.45 ns):
+
+- 6ae7fcb seed 2: idx_clk 14.88 ns from the capture's slot register to
+  locked through ten LUTs, with hops of 2.20, 3.03 and 2.92 ns, and streak,
+  late and misfit_last behind it (7 late inputs); clk_proc one late input,
+  carrier 2's tracker multiplier input mul_1 A13 (12.54 ns).
+- 3c6816f seeds 2 and 3, and seeds 2, 3 and 4 under d430070: no clk_proc
+  or idx_clk input later than the period less 0.45 ns. The worst idx_clk
+  paths are 10.33 to 11.47 ns, four of the five from the pin registers
+  through the sequence check to streak or open_slot (nine LUTs) and one
+  from slot_open to open_slot. The worst clk_proc paths are 11.00 to 12.04
+  ns: carrier 2's or 3's strobe_carrier to pair 1's tag_stale (seed 3 under
+  either flow), a power-meter step register to the rotator (seed 2), a
+  stage-8 factor of a transform (seed 4 under d430070) and carrier 0's
+  applied fields to its position unit's frequency register (seed 2 under
+  d430070, eight LUTs).
+- signoff-checks passed on every routed seed that met every clock, 0
+  failed: 6ae7fcb seeds 1 and 4, and 3c6816f seeds 2 and 3, clocks 22, hold
+  38, crossings 154, half-cycle 2 and termination 2 for each pair; seeds 2,
+  3 and 4 under d430070, clocks 29, hold 56, crossings 231, half-cycle 3 and
+  termination 3. MODESEL to the DCSC: 2.465 and 2.594 ns (6ae7fcb), 2.336
+  and 2.533 ns (3c6816f), 2.032, 2.206 and 2.175 ns with the register placed
+  (d430070), against 4.0.
+- Seeds 2, 3 and 4 under d430070 pack to bitstreams of 1,780,020, 1,768,058
+  and 1,764,351 bytes (ecppack --compress, as make bitstream). `placement-d430070-seed3.png` is the
+  placement of seed 3 under d430070. `make flash FIELD_BIT=` that seed's
+  bitstream, with the golden bitstream of d430070, passes 22 of 22.
+
+So no netlist has met the bar of `make pnr-seeds`, the committed seed and
+two of the other three. 6ae7fcb met every clock and signoff-checks on the
+committed seed and on seed 4, which is the committed seed and one other, but
+missed on seed 2 and did not finish seed 3. Main moves to 3c6816f with the
+flow of d430070, on which all three other seeds meet every clock and
+signoff-checks and the committed seed had not finished routing when these
+runs ended with the session. No bitstream or flash image of a committed
+seed after release 1.0 exists.
+
+The worst paths left on the routed seeds are inside the period: the
+capture's sequence check from the pin registers (10.33 to 11.47 ns), pair
+1's tag_stale from a carrier's strobe copy, and the position unit's
+frequency enable (12.04 ns on seed 2 under d430070). The last two are the
+paths of seed 1 of 291bbed that section 8 left alone.
