@@ -112,8 +112,8 @@ seed 2 (67.20 MHz, the same lock decision), and seed 3 had not finished
 routing, about 86,000 arcs overused from 02:06 to 05:27 UTC. 3c6816f forms
 each count's restart from registers and the pins alone, and the lock
 decision is no longer the worst idx_clk path on any of its routed seeds:
-seeds 2 and 3 met every clock with idx_clk at 90.08 and 96.79 MHz, and seeds
-1 and 4 were still routing at 05:27 UTC. With main's flow, seeds 2, 3 and 4
+seeds 2, 3 and 4 met every clock with idx_clk at 90.08, 96.79 and 91.06
+MHz, and seed 1 was still routing at 06:05 UTC. With main's flow, seeds 2, 3 and 4
 of 3c6816f met every clock (clk_proc 83.05, 90.95 and 84.68 MHz, idx_clk
 87.19, 94.09 and 91.90) and signoff-checks, and the committed seed 1 was
 still routing at 05:27 UTC, 66,752 arcs overused and falling by about 1,000
@@ -135,7 +135,7 @@ made. The figures of main below name the commit of the run that made them.
 | Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`). The golden image of 59809c1 was synthesized, placed and routed again, every clock met (clk_proc 190.8 MHz, clk_mem 160.3), and its flash image with the seed-2 field bitstream passes 22 of 22 (`runs/repairs-closure`). At 6ae7fcb the golden image meets every clock on seed 1 (clk_proc 190.84 MHz, clk_mem 160.31) and its bitstream is byte for byte that of 291bbed; no flash image has been made with a field bitstream of 6ae7fcb (`runs/repairs-closure` section 8). At 3c6816f the golden bitstream is again that of 291bbed. With main's flow (d430070), which places MODESEL's register below the DCSC in the golden image too, it meets every clock (clk_proc 186.60 MHz, clk_mem 155.67) and flash-test passes 10 of 10; the flash image of it with the field bitstream of seed 3 of main, which meets every clock, passes make flash, 22 of 22, but seed 3 is not the committed seed (`runs/repairs-closure` section 9) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank, and the six front-end receive pairs terminated on die by 100 ohm (DIFFRESISTOR), which pins-check requires of the pin table and signoff-checks of each routed configuration (pins-check, pins-faults 12 of 12, signoff-faults 54 of 54, `doc/handoff.rst` section 2.2) |
 | About 52,600 LUTs | Not met | 71,072 logic cells (85.0%), 49,048 flip-flops, 149 EBR and 117 multipliers at 59809c1 (make area-report), 71,126 logic cells with 49,624 flip-flops at 291bbed, 71,196 logic cells with 49,757 flip-flops at 6ae7fcb and 71,114 logic cells with 49,767 flip-flops at 3c6816f (make ci), 35% above the estimate; release 1.0 was 68,356 at 9d8132e |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0; not met since. Main (3c6816f with the flow of d430070) meets it on the three other seeds; its committed seed 1 had not finished routing | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seed 3 met every clock (clk_proc 83.25, clk_mem 117.86, idx_clk 101.80, clk_rx 159.52, clk_tx 125.85 MHz, 272 minutes); the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1, 2 and 3: hold 56, half-cycle 3 and termination 3 passed, crossings 230 passed and 1 failed, seed 1's); seed 4 had not finished routing, 28,079 arcs overused at 16:22 UTC. So two of the three others meet the bar and the committed seed does not. 291bbed: seed 4 met every clock (clk_proc 82.97, idx_clk 83.22, clk_mem 121.15, clk_rx 128.40, clk_tx 157.06 MHz, 232 minutes); seeds 2 and 3 missed clk_proc (76.58 and 76.45 MHz) and idx_clk (74.44 and 76.70 MHz), on the replica buffer's write enable, a power meter's square and the index capture's lock decision; the committed seed 1 routed in 258 minutes and missed clk_proc at 70.50 MHz (idx_clk 83.21, clk_mem 112.37, clk_rx 165.29, clk_tx 136.56 MHz met) on carrier 1's replica buffer half flags and the position units' frequency enables. Sign-off was not run on 291bbed, which cannot meet the bar with two seeds short. 03050c0: seed 2 met every clock (clk_proc 83.24, idx_clk 80.10 MHz), seed 3 missed clk_proc (79.09) and idx_clk (75.84), seed 4 missed idx_clk (79.23), seed 1 was still routing at 23:59 UTC; 6ae7fcb: the committed seed 1 met every clock (clk_proc 86.36, idx_clk 82.13, clk_mem 119.67, clk_rx 141.12, clk_tx 134.75 MHz, 137 minutes) and seed 4 (clk_proc 86.75, idx_clk 80.89 MHz), both passing signoff-checks (hold 38, crossings 154, half-cycle 2, termination 2); seed 2 missed idx_clk at 67.20 MHz on the capture's lock decision and clk_proc at 79.47 MHz on a tracker multiplier's input, and seed 3 did not finish routing (about 86,000 arcs overused from 02:06 to 05:27 UTC), so 6ae7fcb met the committed seed and one other, short of the bar's two. 3c6816f: seeds 2 and 3 met every clock (clk_proc 84.00 and 87.60, idx_clk 90.08 and 96.79, clk_mem 120.12 and 112.28 MHz) and signoff-checks; seeds 1 and 4 were still routing at 05:27 UTC (50,297 and 16,093 arcs overused). Main's flow d430070 on 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 83.05, 90.95 and 84.68, idx_clk 87.19, 94.09 and 91.90, clk_mem 117.97, 113.06 and 113.86, clk_rx 148.52, 129.37 and 152.25, clk_tx 141.74, 138.85 and 123.33 MHz, 204, 124 and 106 minutes) and signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3 passed), MODESEL 2.032 to 2.206 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC, 66,752 arcs overused (`runs/repairs-closure` sections 6 to 9, known issue 2) |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0; not met since. Main (3c6816f with the flow of d430070) meets it on the three other seeds; its committed seed 1 had not finished routing | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seed 3 met every clock (clk_proc 83.25, clk_mem 117.86, idx_clk 101.80, clk_rx 159.52, clk_tx 125.85 MHz, 272 minutes); the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1, 2 and 3: hold 56, half-cycle 3 and termination 3 passed, crossings 230 passed and 1 failed, seed 1's); seed 4 had not finished routing, 28,079 arcs overused at 16:22 UTC. So two of the three others meet the bar and the committed seed does not. 291bbed: seed 4 met every clock (clk_proc 82.97, idx_clk 83.22, clk_mem 121.15, clk_rx 128.40, clk_tx 157.06 MHz, 232 minutes); seeds 2 and 3 missed clk_proc (76.58 and 76.45 MHz) and idx_clk (74.44 and 76.70 MHz), on the replica buffer's write enable, a power meter's square and the index capture's lock decision; the committed seed 1 routed in 258 minutes and missed clk_proc at 70.50 MHz (idx_clk 83.21, clk_mem 112.37, clk_rx 165.29, clk_tx 136.56 MHz met) on carrier 1's replica buffer half flags and the position units' frequency enables. Sign-off was not run on 291bbed, which cannot meet the bar with two seeds short. 03050c0: seed 2 met every clock (clk_proc 83.24, idx_clk 80.10 MHz), seed 3 missed clk_proc (79.09) and idx_clk (75.84), seed 4 missed idx_clk (79.23), seed 1 was still routing at 23:59 UTC; 6ae7fcb: the committed seed 1 met every clock (clk_proc 86.36, idx_clk 82.13, clk_mem 119.67, clk_rx 141.12, clk_tx 134.75 MHz, 137 minutes) and seed 4 (clk_proc 86.75, idx_clk 80.89 MHz), both passing signoff-checks (hold 38, crossings 154, half-cycle 2, termination 2); seed 2 missed idx_clk at 67.20 MHz on the capture's lock decision and clk_proc at 79.47 MHz on a tracker multiplier's input, and seed 3 did not finish routing (about 86,000 arcs overused from 02:06 to 05:27 UTC), so 6ae7fcb met the committed seed and one other, short of the bar's two. 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 84.00, 87.60 and 87.97, idx_clk 90.08, 96.79 and 91.06, clk_mem 120.12, 112.28 and 122.52 MHz) and signoff-checks, seed 4's MODESEL path 3.134 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC (50,297 arcs overused). Main's flow d430070 on 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 83.05, 90.95 and 84.68, idx_clk 87.19, 94.09 and 91.90, clk_mem 117.97, 113.06 and 113.86, clk_rx 148.52, 129.37 and 152.25, clk_tx 141.74, 138.85 and 123.33 MHz, 204, 124 and 106 minutes) and signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3 passed), MODESEL 2.032 to 2.206 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC, 66,752 arcs overused (`runs/repairs-closure` sections 6 to 9, known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
 | A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric 1.564 ns inside its time on the routed seed 1 of b8637e8 (budget-check, ioreg-check, signoff-checks, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
@@ -198,11 +198,10 @@ check shows it.
    86,000 arcs overused from 02:06 to 05:27 UTC). 3c6816f forms each count's
    restart from registers and the pins, with a register for the slot's
    window on the slot's carrier, and registers the buffer's ready count and
-   the shared IFFT's boundary; on its five routed seeds under either flow
-   (seeds 2 and 3 without the MODESEL placement, seeds 2, 3 and 4 with it)
-   every clock is met, idx_clk at 87.19 to 96.79 MHz, and the worst idx_clk
-   paths are 10.33 to 11.47 ns, four of five from the pin registers through
-   the sequence check. Where the committed seed 1 finished since 59809c1 it
+   the shared IFFT's boundary; on its six routed seeds, seeds 2, 3 and 4
+   under either flow, every clock is met, idx_clk at 87.19 to 96.79 MHz, and
+   the worst idx_clk paths are 10.33 to 11.47 ns, five of six from the pin
+   registers through the sequence check. Where the committed seed 1 finished since 59809c1 it
    took 137 to 258 minutes; on 3c6816f it was still routing after four hours
    under either flow, its overuse falling slowly (50,297 arcs without the
    MODESEL placement and 66,752 with it at 05:27 UTC), so the bar is met on
