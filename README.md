@@ -112,9 +112,9 @@ seed 2 (67.20 MHz, the same lock decision), and seed 3 had not finished
 routing, about 86,000 arcs overused from 02:06 to 05:27 UTC. 3c6816f forms
 each count's restart from registers and the pins alone, and the lock
 decision is no longer the worst idx_clk path on any of its routed seeds:
-seeds 2, 3 and 4 met every clock with idx_clk at 90.08, 96.79 and 91.06
-MHz, and seed 1 was still routing at 06:05 UTC. With main's flow, seeds 2, 3 and 4
-of 3c6816f met every clock (clk_proc 83.05, 90.95 and 84.68 MHz, idx_clk
+seeds 2, 3 and 4 met every clock with idx_clk at 90.08, 96.79 and 91.06 MHz,
+and seed 1 was still routing at 06:05 UTC. With main's flow, seeds 2, 3 and
+4 of 3c6816f met every clock (clk_proc 83.05, 90.95 and 84.68 MHz, idx_clk
 87.19, 94.09 and 91.90) and signoff-checks, and the committed seed 1 was
 still routing at 05:27 UTC, 66,752 arcs overused and falling by about 1,000
 in 25 minutes. So main meets the bar on the three other seeds and not, as
@@ -201,19 +201,19 @@ check shows it.
    the shared IFFT's boundary; on its six routed seeds, seeds 2, 3 and 4
    under either flow, every clock is met, idx_clk at 87.19 to 96.79 MHz, and
    the worst idx_clk paths are 10.33 to 11.47 ns, five of six from the pin
-   registers through the sequence check. Where the committed seed 1 finished since 59809c1 it
-   took 137 to 258 minutes; on 3c6816f it was still routing after four hours
-   under either flow, its overuse falling slowly (50,297 arcs without the
-   MODESEL placement and 66,752 with it at 05:27 UTC), so the bar is met on
-   the three other seeds of main and not on the committed one (section 9).
-   Seed 1's paths of 291bbed through the shared IFFT's output index to the
-   half flags and the position unit's frequency enables are not changed.
-   Router2 stalled on 22cbafc, the HeAP placer left 246,000 to 264,000 arcs
-   overused on 2219fe6, and no region constraint legalised and routed better
-   than the unconstrained static placer (`runs/timing-closure`).
-   tools/floorplan.py, the region constraint of that record, is kept outside
-   the flow and last ran at 8154890. Closing the field image of main on four
-   seeds is open.
+   registers through the sequence check. Where the committed seed 1 finished
+   since 59809c1 it took 137 to 258 minutes; on 3c6816f it was still routing
+   after four hours under either flow, its overuse falling slowly (50,297
+   arcs without the MODESEL placement and 66,752 with it at 05:27 UTC), so
+   the bar is met on the three other seeds of main and not on the committed
+   one (section 9). Seed 1's paths of 291bbed through the shared IFFT's
+   output index to the half flags and the position unit's frequency enables
+   are not changed. Router2 stalled on 22cbafc, the HeAP placer left 246,000
+   to 264,000 arcs overused on 2219fe6, and no region constraint legalised
+   and routed better than the unconstrained static placer
+   (`runs/timing-closure`). tools/floorplan.py, the region constraint of
+   that record, is kept outside the flow and last ran at 8154890. Closing
+   the field image of main on four seeds is open.
 3. Hold is analysed from each seed's SDF for every fabric clock, I/O
    register path and timed crossing (signoff-checks). The I/O registers'
    clock-to-output is taken as 0 ns, which nextpnr gives as 0.5 ns, so their

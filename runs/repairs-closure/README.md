@@ -379,7 +379,7 @@ At 05:27 UTC (minutes from the start of each run; clocks in MHz):
 | 3c6816f | 3c6816f | 1 (committed) | routing, 50,297 arcs overused | | | | | | | |
 | 3c6816f | 3c6816f | 2 | routed, every clock met | 139 | 84.00 | 90.08 | 120.12 | 139.45 | 137.72 | 186.08 |
 | 3c6816f | 3c6816f | 3 | routed, every clock met | 63 | 87.60 | 96.79 | 112.28 | 125.39 | 146.48 | 135.17 |
-| 3c6816f | 3c6816f | 4 | routed, every clock met (at 05:50) | 285 | 87.97 | 91.06 | 122.52 | 143.88 | 137.23 | 154.99 |
+| 3c6816f | 3c6816f | 4 | routed, every clock met (at 05:48) | 285 | 87.97 | 91.06 | 122.52 | 143.88 | 137.23 | 154.99 |
 | 3c6816f | d430070 | 1 (committed) | routing, 66,752 arcs overused | | | | | | | |
 | 3c6816f | d430070 | 2 | routed, every clock met | 204 | 83.05 | 87.19 | 117.97 | 148.52 | 141.74 | 183.82 |
 | 3c6816f | d430070 | 3 | routed, every clock met | 124 | 90.95 | 94.09 | 113.06 | 129.37 | 138.85 | 191.72 |
@@ -407,25 +407,26 @@ Worst paths (report.json; `tools/endpoint_report.py`, period less 0.45 ns):
   stage-8 factor of a transform (seed 4 under d430070) and carrier 0's
   applied fields to its position unit's frequency register (seed 2 under
   d430070, eight LUTs).
-- signoff-checks passed on every routed seed that met every clock, 0
-  failed: 6ae7fcb seeds 1 and 4, and 3c6816f seeds 2 and 3, clocks 22, hold
-  38, crossings 154, half-cycle 2 and termination 2 for each pair; 3c6816f
-  seed 4, clocks 15, hold 20, crossings 77, half-cycle 1, termination 1; seeds 2,
+- signoff-checks passed on every routed seed that met every clock, 0 failed:
+  6ae7fcb seeds 1 and 4, and 3c6816f seeds 2 and 3, clocks 22, hold 38,
+  crossings 154, half-cycle 2 and termination 2 for each pair; 3c6816f seed
+  4, clocks 15, hold 20, crossings 77, half-cycle 1, termination 1; seeds 2,
   3 and 4 under d430070, clocks 29, hold 56, crossings 231, half-cycle 3 and
   termination 3. MODESEL to the DCSC: 2.465 and 2.594 ns (6ae7fcb), 2.336,
   2.533 and 3.134 ns (3c6816f seeds 2, 3 and 4), 2.032, 2.206 and 2.175 ns
   with the register placed (d430070), against 4.0.
 - Seeds 2, 3 and 4 under d430070 pack to bitstreams of 1,780,020, 1,768,058
-  and 1,764,351 bytes (ecppack --compress, as make bitstream). `placement-d430070-seed3.png` is the
-  placement of seed 3 under d430070. `make flash FIELD_BIT=` that seed's
-  bitstream, with the golden bitstream of d430070, passes 22 of 22.
+  and 1,764,351 bytes (ecppack --compress, as make bitstream).
+  `placement-d430070-seed3.png` is the placement of seed 3 under d430070.
+  `make flash FIELD_BIT=` that seed's bitstream, with the golden bitstream
+  of d430070, passes 22 of 22.
 
 So no netlist has met the bar of `make pnr-seeds`, the committed seed and
 two of the other three. Seed 4 of 3c6816f, routed after 285 minutes, packs
 to 1,771,766 bytes; with it all three other seeds of 3c6816f meet every
 clock under either flow. 6ae7fcb met every clock and signoff-checks on the
-committed seed and on seed 4, which is the committed seed and one other, but
-missed on seed 2 and did not finish seed 3. Main moves to 3c6816f with the
+committed seed and on one other, seed 4, but missed on seed 2 and did not
+finish seed 3. Main moves to 3c6816f with the
 flow of d430070, on which all three other seeds meet every clock and
 signoff-checks and the committed seed had not finished routing when these
 runs ended with the session. No bitstream or flash image of a committed
