@@ -334,7 +334,7 @@ module gy_mem #(
         .clk(clk_mem), .rst(rst_mem), .ready(sdram_ready),
         .descriptor_valid(descriptor_out_valid), .descriptor(descriptor_out), .descriptor_pop(descriptor_pop),
         .record_valid(record_valid), .record_word(record_word), .record_level(record_level),
-        .record_pop(record_pop),
+        .record_pop(record_pop), .record_flush(record_flushing),
         .request_valid(request_valid), .request_symbol(request_symbol),
         .prefetch_room(prefetch_room), .prefetch_hold(prefetch_hold),
         .proc_flush(flush_seen), .reads_idle(reads_idle),
@@ -404,24 +404,20 @@ module gy_mem #(
 
 `ifndef SYNTHESIS
     // Eligibility is judged on a level a few cycles old, so a write burst
-    // must never find its record short of words. The exception is a flush
-    // of the record FIFO by an index reset, after which the burst in hand
-    // and a job already picked end short and store their rows invalid. The
-    // exemption lasts until no write job is left and 15 quiet cycles passed.
-    logic       flush_recent;
-    logic [3:0] flush_quiet;
+    // must never find its record short of words. The one exception is the
+    // cycle after a flush of the record FIFO is seen, before the controller
+    // cuts the burst in hand (gy_sdram_ctrl). A cut burst takes no word, so
+    // a burst that takes words while the skid buffer is empty at any other
+    // time, or a word in the flush or in the cut that follows it, is an
+    // error.
+    logic flush_seen_q;
 
     always @(posedge clk_mem) begin
-        if (rst_mem || record_fifo.rd_hold) begin
-            flush_recent <= 1'b1;
-            flush_quiet  <= '0;
-        end else if (flush_quiet != 4'd15) begin
-            flush_quiet <= flush_quiet + 1'b1;
-        end else if (!(control.burst_on && control.burst_write) && !(control.next_valid && control.next_write)) begin
-            flush_recent <= 1'b0;
-        end
-        if (!rst_mem && control.take_record && !record_valid && !flush_recent)
+        flush_seen_q <= record_flushing;
+        if (!rst_mem && control.take_record && !record_valid && !flush_seen_q)
             $fatal(1, "gy_mem: record words ran out inside a write burst of bank %0d", control.burst_bank);
+        if (!rst_mem && skid_pop && (flush_seen_q || control.cut))
+            $fatal(1, "gy_mem: a record word was taken in or just after a flush of the record FIFO");
     end
 `endif
 

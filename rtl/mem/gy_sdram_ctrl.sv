@@ -29,6 +29,7 @@ module gy_sdram_ctrl #(
     input  logic [15:0]  record_word,
     input  logic [10:0]  record_level,
     output logic         record_pop,
+    input  logic         record_flush,
 
     // Prefetch
     input  logic [3:0]   request_valid,
@@ -214,12 +215,39 @@ module gy_sdram_ctrl #(
     logic [15:0] write_word, first_word;
     logic        take_record;
 
+    // ---- record FIFO flush -------------------------------------------------
+    // A flush of the record FIFO by an idx reset drops the words of every
+    // write job taken before it: the burst in hand, the next job, and a job
+    // that the choice pipeline takes in the flush from an eligibility a few
+    // cycles old. Each is cut for as long as the flush lasts and for
+    // CUT_TAIL cycles after it, which covers the three registers of the
+    // choice. A cut burst takes no further word and a cut job none at all,
+    // so the words that arrive after the flush are left to their own row,
+    // and both rows are stored invalid. The cut acts a cycle after the
+    // flush is seen. Until then the skid buffer, emptied by the flush, and
+    // the FIFO, held by it, have no word to give.
+    localparam int CUT_TAIL = 4;
+
+    logic       cut;
+    logic [2:0] cut_count;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            cut_count <= '0;
+        else if (record_flush)
+            cut_count <= 3'(CUT_TAIL + 1);
+        else if (cut_count != 0)
+            cut_count <= cut_count - 1'b1;
+    end
+
+    assign cut = cut_count != 0;
+
     assign first_word = (next_words != 0 && record_valid) ? record_word : 16'd0;
 
     always_comb begin
         write_word = 16'd0;
         if (word_index < burst_words)
-            write_word = record_valid ? record_word : 16'd0;
+            write_word = (record_valid && !burst_short) ? record_word : 16'd0;
         else if (word_index == 9'd420)
             write_word = burst_symbol[15:0];
         else if (word_index == 9'd421)
@@ -230,7 +258,7 @@ module gy_sdram_ctrl #(
             write_word = burst_parity;
     end
 
-    assign take_record = burst_on && burst_write && !at_last && word_index < burst_words;
+    assign take_record = burst_on && burst_write && !burst_short && !at_last && word_index < burst_words;
     assign record_pop  = (start_burst && next_write && next_words != 0) || take_record;
 
     // ---- pin values --------------------------------------------------------------
@@ -408,6 +436,17 @@ module gy_sdram_ctrl #(
                 track_valid[0]   <= 1'b1;
                 track_index[0]   <= '0;
                 track_carrier[0] <= next_bank;
+            end
+        end
+
+        // Cut jobs: the running write burst stops taking words and stores
+        // its row invalid, and the next write job takes none.
+        if (cut) begin
+            if (burst_on && burst_write && !at_last && word_index < burst_words)
+                burst_short <= 1'b1;
+            if (next_valid && next_write && !start_burst) begin
+                next_words    <= '0;
+                next_flags[0] <= 1'b0;
             end
         end
 
