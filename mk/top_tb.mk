@@ -58,6 +58,10 @@ TOP_MODEL_OBJ := $(patsubst model/src/%.cpp,$(TOP_BUILD)/model/%.o,$(TOP_MODEL_S
 # two slots early on the capture's count. The capture must relock on the
 # records after the hold, every record from the relock on must be stored
 # valid in its own carrier's row, and carrier 3 must return to cancel mode.
+# In idxstop-s26 idx_clk stops for 103 cycles in the gap after a record of
+# carrier 1, while that record's row is still being written, so the flush of
+# the record FIFO cuts the burst. With +hold_rows every row written after the
+# stop is compared with its record as its burst ends.
 # In idxseq-s25 three cancelling carriers get one record each whose
 # sequence byte is wrong and whose checksum agrees with it: 5 less than its
 # own on carrier 1, bit 7 flipped on carrier 2 and 3 more on carrier 3,
@@ -97,6 +101,7 @@ TOP_CASES := \
     "reset-proc-acquire-s22 tests/cases/short-reset-proc-acquire.cfg 22 3@60000 +first_access" \
     "reset-idx-mid-s23 tests/cases/short-reset-idx-mid.cfg 23 4@100000 +first_access" \
     "idxhold-s24 tests/cases/short-idxhold.cfg 24 1@61000 +clock_hold=1:58000:2304" \
+    "idxstop-s26 tests/cases/short-idxstop.cfg 26 1@85000 +clock_hold=1:84000:103 +hold_rows" \
     "idxseq-s25 tests/cases/short-idxseq.cfg 25 4 +sequence_byte=1:82:77,2:83:211,3:84:87 +valid_gap=3:85" \
     "status-reread-s24 tests/cases/short-status.cfg 24 4 +status_reread"
 TOP_LONG_CASES := \
@@ -417,13 +422,18 @@ top-tb-first-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 # Each run plants one wrong behaviour, and every check named with it must fail:
 # the transmit framer of an RTL copy runs on through its own reset, the mem
 # side of another copy keeps its two skid words through a flush of the record
-# FIFO, the mem side's index-clock monitor misses the stop of idx_clk, carrier
-# 3 keeps its own fault level low through the loss, and M(i*) is forced wrong
-# from just after the proc reset of reset-proc-acquire-s22.
+# FIFO, the SDRAM controller of a third copy lets the write burst cut by such a
+# flush take the next record's words, the mem side's index-clock monitor misses
+# the stop of idx_clk, carrier 3 keeps its own fault level low through the loss,
+# and M(i*) is forced wrong from just after the proc reset of
+# reset-proc-acquire-s22. The third copy's burst still waits for a word in the
+# skid buffer, because gy_mem's simulation check would otherwise stop the run
+# before the row checks.
 TOP_CASE_BREAK := $(TOP_BUILD)/case-break
 TOP_CASE_PLANTS := \
     "tx-break-s16 tests/cases/short-nominal.cfg 16 1 +reset=tx +reset_line=75000 +first_access" \
     "skid-break-s23 tests/cases/short-reset-idx-mid.cfg 23 0 +first_access" \
+    "rows-break-s26 tests/cases/short-idxstop.cfg 26 0 +clock_hold=1:84000:103 +hold_rows" \
     "clock-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +clock_plant" \
     "enable-break-s20 tests/cases/short-idxclock.cfg 20 0 +clock_stop +enable_plant=3" \
     "acquire-break-s22 tests/cases/short-reset-proc-acquire.cfg 22 0 +first_access +late_acq_plant=46000"
@@ -447,9 +457,12 @@ top-tb-case-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	@mkdir -p $(TOP_CASE_BREAK)/run
 	$(call case_break_copy,tx,io/gy_io_tx.sv,-e "s/frame_high <= !rst_tx \&\& /frame_high <= /" -e "0$(COMMA)/if (rst_tx) begin/s//if (1'b0) begin/",2)
 	$(call case_break_copy,skid,mem/gy_mem.sv,-e "s/if (rst_mem || record_flushing) begin/if (rst_mem) begin/",1)
+	$(call case_break_copy,rows,mem/gy_sdram_ctrl.sv,-e "s/ \&\& !burst_short \&\& !at_last/ \&\& (record_valid || !burst_short) \&\& !at_last/" \
+	    -e "s/(record_valid \&\& !burst_short) ? record_word/record_valid ? record_word/" -e "s/if (cut) begin/if (1'b0) begin/",3)
 	@printf '%s\n' $(TOP_CASE_PLANTS) | TOP_BUILD=$(TOP_CASE_BREAK) TOP_REPLAY=$(abspath $(TOP_REPLAY)) \
 	    MODEL_BIN=$(abspath $(MODEL_BIN)) xargs -P $(TOP_JOBS) -I{} sh -c 'case "{}" in \
 	    tx-*) sim=$(abspath $(TOP_CASE_BREAK)/tx/sim/Vtb_top) ;; skid-*) sim=$(abspath $(TOP_CASE_BREAK)/skid/sim/Vtb_top) ;; \
+	    rows-*) sim=$(abspath $(TOP_CASE_BREAK)/rows/sim/Vtb_top) ;; \
 	    *) sim=$(abspath $(TOP_SIM)) ;; esac; TOP_SIM=$$sim sh tb/top/run_case.sh {} > $(TOP_CASE_BREAK)/run/$$(echo {} | cut -d" " -f1).out 2>&1'; \
 	passed=0; failed=0; \
 	check() { case_name=$$1; shift; out=$(TOP_CASE_BREAK)/run/$$case_name.out; missed=""; \
@@ -461,6 +474,8 @@ top-tb-case-break: top-tb-build $(TOP_REPLAY) $(MODEL_BIN)
 	check tx-break-s16 "no port takes a transfer while its domain is in reset" \
 	    "first LVDS frame in the first word clock after each transmit reset"; \
 	check skid-break-s23 "every row stored valid holds its record" "carrier 3 replica bit-exact with the model"; \
+	check rows-break-s26 "row whose write burst met the record FIFO flush after each idx_clk hold stored invalid" \
+	    "every other row written after each idx_clk hold holds exactly its own record's indices and number"; \
 	check clock-break-s20 "index-bus cut to pass-through within one symbol on every running carrier"; \
 	check enable-break-s20 "carrier enabled during an index-bus loss starts at the first record stamped after the return" \
 	    "carrier 3 output bit-exact with the model"; \

@@ -848,11 +848,12 @@ module tb_top #(
     // +sequence_byte=C:J:V sends the record of carrier C for model symbol J
     // with sequence byte V and a checksum that matches it. +valid_gap=C:J
     // drops idx_valid for one cycle at byte 300 of such a record.
-    // +clock_hold=C:LINE:CYCLES holds idx_clk low for CYCLES cycles, from 40
-    // cycles after the end of carrier C's first record that starts after
-    // stimulus line LINE. Each plusarg takes a list separated by commas.
+    // +clock_hold=C:LINE:CYCLES holds idx_clk low for CYCLES cycles, from
+    // +hold_after cycles (40 unless given) after the end of carrier C's first
+    // record that starts after stimulus line LINE. Each plusarg takes a list
+    // separated by commas.
     localparam int MAX_HOLDS  = 4;
-    localparam int HOLD_START = 842 + 40;
+    int hold_after = 40;
 
     typedef struct {
         int carrier;
@@ -1072,7 +1073,7 @@ module tb_top #(
             case (hold_phase)
                 0: if (front_end.stimulus_start >= 0 && front_end.stimulus_next >= hold_line[hold_next]
                            && asic.position == 1 && asic.current.carrier == hold_record_carrier[hold_next]) begin
-                       hold_edge   = asic.cycle - 1 + HOLD_START;
+                       hold_edge   = asic.cycle - 1 + 842 + hold_after;
                        hold_length = hold_cycles[hold_next];
                        hold_phase  = 1;
                    end
@@ -1089,7 +1090,7 @@ module tb_top #(
                        hold_phase = 2;
                        $fdisplay(log_file, "cut %0d", now_ps());
                        $display("%0t: idx_clk held low at ASIC cycle %0d, %0d cycles after carrier %0d's record began",
-                                $realtime, asic.cycle, HOLD_START, hold_record_carrier[hold_next]);
+                                $realtime, asic.cycle, 842 + hold_after, hold_record_carrier[hold_next]);
                    end
                 default: if (asic.cycle >= hold_edge + hold_length) begin
                        asic.clock_on = 1'b1;
@@ -1129,6 +1130,70 @@ module tb_top #(
                     else if (hold_left[h][c] && hold_returned_at[h] >= 0.0 && hold_cancel[h][c] < 0)
                         hold_cancel[h][c] = epoch + longint'(`SAMPLE_INDEX);
                 end
+        end
+`endif
+
+    // ---- rows as written after the holds ----
+    // With +hold_rows each row is copied from the SDRAM model as its write
+    // burst ends, because the row of a symbol 8,192 later overwrites it.
+    // A write burst or write job in hand while the record FIFO flushes, or
+    // up to 8 mem cycles after, has lost its record's words to the flush.
+    // The margin covers a job taken from a level judged before the flush.
+    typedef struct {
+        int          bank;
+        int          row;
+        logic [15:0] words [424];
+    } written_row_t;
+
+    localparam int FLUSH_MARGIN = 8;
+
+    bit           hold_rows = 1'b0;
+    written_row_t written_rows [$];
+    bit           flush_met [int];
+    int           flushes_seen = 0, flush_tail = 0;
+    bit           write_open = 1'b0;
+    int           write_bank, write_row, write_column;
+
+`ifndef GATE_LEVEL
+    always @(negedge memory.clk_d)
+        if (hold_rows) begin
+            if (write_open && (!memory.writing || memory.burst_bank != write_bank
+                               || memory.open_row[write_bank] != write_row
+                               || memory.burst_column != (write_column + 1) % 512)) begin
+                if (hold_stopped > 0) begin
+                    written_row_t entry;
+                    entry.bank  = write_bank;
+                    entry.row   = write_row;
+                    for (int w = 0; w < 424; w++)
+                        entry.words[w] = memory.peek(write_bank, write_row, w);
+                    written_rows.push_back(entry);
+                end
+                write_open = 1'b0;
+            end
+            if (memory.writing && !write_open) begin
+                write_open = 1'b1;
+                write_bank = memory.burst_bank;
+                write_row  = memory.open_row[memory.burst_bank];
+            end
+            write_column = memory.burst_column;
+        end
+
+    always @(posedge dut.clk_mem)
+        if (hold_rows && hold_stopped > 0) begin
+            if (dut.g_memory.u_mem.record_flushing) begin
+                if (flush_tail == 0)
+                    flushes_seen++;
+                flush_tail = FLUSH_MARGIN + 1;
+            end
+            if (flush_tail > 0) begin
+                flush_tail--;
+                if (dut.g_memory.u_mem.control.burst_on && dut.g_memory.u_mem.control.burst_write)
+                    flush_met[int'(dut.g_memory.u_mem.control.burst_bank) * 8192
+                              + int'(dut.g_memory.u_mem.control.burst_symbol[12:0])] = 1'b1;
+                if (dut.g_memory.u_mem.control.next_valid && dut.g_memory.u_mem.control.next_write)
+                    flush_met[int'(dut.g_memory.u_mem.control.next_bank) * 8192
+                              + int'(dut.g_memory.u_mem.control.next_row)] = 1'b1;
+            end
         end
 `endif
 
@@ -2676,6 +2741,8 @@ module tb_top #(
         clock_stop   = $test$plusargs("clock_stop");
         clock_plant  = $test$plusargs("clock_plant");
         void'($value$plusargs("clock_start_lead=%d", clock_start_lead));
+        void'($value$plusargs("hold_after=%d", hold_after));
+        hold_rows    = $test$plusargs("hold_rows");
         void'($value$plusargs("enable_plant=%d", enable_plant));
         reset_plant  = $test$plusargs("reset_plant");
 `ifndef GATE_LEVEL
@@ -3132,6 +3199,173 @@ module tb_top #(
                running == 0 ? "no carrier running at a hold" : cancel.substr(2, cancel.len() - 1));
     endtask
 
+    // ---- checks of the rows written after the holds ----
+    // The row whose write burst meets the flush of the record FIFO is stored
+    // invalid, with the words it took before the flush and zeros after them,
+    // which is how the controller fills a burst whose record ran out. Every
+    // other row written after the hold holds exactly its own record's words
+    // and number. The records after the return are stored invalid up to the
+    // eighth, which completes the relock, and valid from the ninth.
+    function automatic logic [15:0] record_word(input int index, input int w);
+        return {asic.sent[index].bytes[2 * w + 2], asic.sent[index].bytes[2 * w + 1]};
+    endfunction
+
+    function automatic int row_record(input int entry);
+        longint number;
+        number = longint'({written_rows[entry].words[421], written_rows[entry].words[420]});
+        if (number % 8192 != longint'(written_rows[entry].row))
+            return -1;
+        for (int i = asic.sent.size() - 1; i >= 0; i--)
+            if (asic.sent[i].carrier == written_rows[entry].bank && longint'(asic.sent[i].number) == number)
+                return i;
+        return -1;
+    endfunction
+
+    // Where a row's words come from when they are not its record's own
+    function automatic string row_words_text(input int entry, input int index);
+        int first, differ;
+        string text;
+        first = -1;
+        differ = 0;
+        for (int w = 0; w < 420; w++)
+            if (written_rows[entry].words[w] !== record_word(index, w)) begin
+                differ++;
+                if (first < 0) first = w;
+            end
+        text = $sformatf("carrier %0d symbol %0d, flags 0x%02h: %0d of 420 index words differ, the first in column %0d",
+                         written_rows[entry].bank, asic.sent[index].number, written_rows[entry].words[422], differ,
+                         first);
+        for (int shift = 1; shift < 420; shift++) begin
+            bit same;
+            same = 1'b1;
+            for (int w = 0; w + shift < 420 && same; w++)
+                same = written_rows[entry].words[w] === record_word(index, w + shift);
+            if (same) begin
+                text = {text, $sformatf(", columns 0 to %0d hold its words %0d to 419", 419 - shift, shift)};
+                for (int next = index + 1; next < asic.sent.size(); next++) begin
+                    same = 1'b1;
+                    for (int w = 0; w < shift && same; w++)
+                        same = written_rows[entry].words[420 - shift + w] === record_word(next, w);
+                    if (same) begin
+                        text = {text, $sformatf(" and columns %0d to 419 the first %0d of carrier %0d symbol %0d",
+                                                420 - shift, shift, asic.sent[next].carrier,
+                                                asic.sent[next].number)};
+                        break;
+                    end
+                end
+                break;
+            end
+        end
+        return text;
+    endfunction
+
+    task automatic report_hold_rows();
+        string cut_text, row_wrong, records_wrong;
+        int    cut_rows, cut_bad, rows, row_errors, records, records_bad;
+        cut_text = "";
+        row_wrong = "";
+        records_wrong = "";
+        cut_rows = 0;
+        cut_bad = 0;
+        rows = 0;
+        row_errors = 0;
+        records = 0;
+        records_bad = 0;
+
+        // Rows as written
+        foreach (written_rows[entry]) begin
+            int index, own;
+            index = row_record(entry);
+            if (flush_met.exists(written_rows[entry].bank * 8192 + written_rows[entry].row)) begin
+                cut_rows++;
+                own = 0;
+                if (index >= 0)
+                    while (own < 420 && written_rows[entry].words[own] === record_word(index, own))
+                        own++;
+                if (index < 0) begin
+                    cut_bad++;
+                    cut_text = {cut_text, $sformatf("; bank %0d row %0d holds number %0d of no record sent",
+                                                    written_rows[entry].bank, written_rows[entry].row,
+                                                    {written_rows[entry].words[421], written_rows[entry].words[420]})};
+                end else begin
+                    int nonzero;
+                    nonzero = 0;
+                    for (int w = own; w < 420; w++)
+                        if (written_rows[entry].words[w] !== 16'h0000)
+                            nonzero++;
+                    if (nonzero > 0 || written_rows[entry].words[422][0] !== 1'b0)
+                        cut_bad++;
+                    cut_text = {cut_text, $sformatf("; carrier %0d symbol %0d, flags 0x%02h: its first %0d words, then %0d of %0d columns not zero",
+                                                    written_rows[entry].bank, asic.sent[index].number,
+                                                    written_rows[entry].words[422], own, nonzero, 420 - own)};
+                end
+                continue;
+            end
+            rows++;
+            if (index < 0) begin
+                row_errors++;
+                if (row_wrong == "")
+                    row_wrong = $sformatf(", first wrong bank %0d row %0d, which holds number %0d of no record sent",
+                                           written_rows[entry].bank, written_rows[entry].row,
+                                           {written_rows[entry].words[421], written_rows[entry].words[420]});
+            end else begin
+                bit same;
+                same = 1'b1;
+                for (int w = 0; w < 420 && same; w++)
+                    same = written_rows[entry].words[w] === record_word(index, w);
+                if (!same) begin
+                    row_errors++;
+                    if (row_wrong == "")
+                        row_wrong = {", first wrong ", row_words_text(entry, index)};
+                end
+            end
+        end
+
+        // Records after each return
+        for (int h = 0; h < hold_next; h++) begin
+            int first, last;
+            first = hold_first_record[h];
+            last = hold_last_record[h] >= 0 ? hold_last_record[h] : asic.sent.size();
+            for (int i = first; i < last; i++)
+                if (asic.sent[i].start <= $realtime - ROW_SETTLE_NS) begin
+                    int          copies, entry;
+                    logic [15:0] flags;
+                    bit          valid_due;
+                    records++;
+                    copies = 0;
+                    entry = -1;
+                    foreach (written_rows[e])
+                        if (written_rows[e].bank == asic.sent[i].carrier
+                                && longint'({written_rows[e].words[421], written_rows[e].words[420]})
+                                   == longint'(asic.sent[i].number)) begin
+                            copies++;
+                            entry = e;
+                        end
+                    valid_due = i - first >= 8;
+                    flags = entry >= 0 ? written_rows[entry].words[422] : 16'hFFFF;
+                    if (copies != 1 || (valid_due ? flags !== 16'h003F : flags[0] !== 1'b0)) begin
+                        records_bad++;
+                        if (records_wrong == "")
+                            records_wrong = $sformatf(", first wrong record %0d after the return, carrier %0d symbol %0d, written %0d times, flags 0x%02h",
+                                                      i - first + 1, asic.sent[i].carrier, asic.sent[i].number,
+                                                      copies, flags);
+                    end
+                end
+        end
+
+        report("row whose write burst met the record FIFO flush after each idx_clk hold stored invalid, its record's first words then zeros",
+               hold_next == hold_count && flushes_seen > 0 && cut_rows > 0 && cut_bad == 0,
+               cut_rows == 0 ? $sformatf("%0d holds, record FIFO flushed %0d times, no write in hand", hold_next,
+                                         flushes_seen)
+                             : $sformatf("record FIFO flushed %0d times%s", flushes_seen, cut_text));
+        report("every other row written after each idx_clk hold holds exactly its own record's indices and number",
+               hold_next == hold_count && rows > 0 && row_errors == 0,
+               $sformatf("%0d rows written after the stop, %0d wrong%s", rows, row_errors, row_wrong));
+        report("every record after each idx_clk hold written once, invalid up to the eighth, which completes the relock, and valid from the ninth",
+               hold_next == hold_count && records >= 9 * hold_next && hold_next > 0 && records_bad == 0,
+               $sformatf("%0d records, %0d wrong%s", records, records_bad, records_wrong));
+    endtask
+
     // ---- checks of the planted records ----
     // A record with a wrong sequence byte and a consistent checksum is
     // stored invalid, and every later record of its carrier valid under its
@@ -3414,6 +3648,8 @@ module tb_top #(
             report_positions();
         if (hold_count > 0)
             report_holds();
+        if (hold_rows)
+            report_hold_rows();
         if (sequence_plants.size() + gap_plants.size() > 0)
             report_plants();
         if (status_reread)
