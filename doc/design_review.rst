@@ -829,6 +829,26 @@ failing case before its fix, and the same case passes after it.
        output fail), and the termination check of signoff-checks on each
        routed configuration, which signoff-faults fails with one pair left
        open. Met.
+   * - IN-23
+     - High
+     - An idx_clk stop of 20 to 200 cycles in the gap after a record, while
+       that record's row was being written, flushed the record FIFO under
+       the running write burst. The burst went short but went on taking
+       words up to its count, so it took the first 14 words of the next
+       record, and every later row of every carrier was shifted by 14
+       words, stored valid from the relock on. A write job taken before
+       the flush but not yet begun could take the next record's words as
+       its own in the same way.
+     - A flush of the record FIFO cuts every write job taken before it: the
+       running burst takes no further word and writes zeros, a job not yet
+       begun takes none, and both rows are stored invalid (specification
+       12.5).
+     - top-tb idxstop-s26, which compares every row written after the stop
+       with its record as its burst ends and failed 24 checks before the
+       repair, gy_mem's simulation check that no word is taken in or just
+       after a flush, and top-tb-case-break, where a copy whose short burst
+       takes the next record's words fails both row checks. Met in
+       simulation.
 
 6 Change review: Doppler-rate release
 =====================================

@@ -1972,9 +1972,12 @@ idx     The capture loses lock and the record in progress, and relocks after
         lock is an index-bus loss for every carrier (section 10.3), but an
         idx reset held through CONTROL bit 1 does not set FAULT bit 0. The
         symbol numbers run on through the reset (section 11.1). A row whose
-        write burst meets the flush of the record FIFO is stored invalid,
-        and the flush also drops the words of the cut record already in the
-        mem domain, so every later row starts on its own first word.
+        write burst is still taking words when the record FIFO is flushed
+        is stored invalid, with zeros after the words it took, and so is a
+        row whose write was taken but not begun, with no words. Neither
+        takes a word that arrives after the flush, which drops the words of
+        the cut record already in the mem domain, so every later row starts
+        on its own first word.
 rx, tx  The receive side realigns on the frame lane and the transmit side
         restarts from the timed handoff, with the same latency as before.
         The slots without a receive sample during a receive reset are a
