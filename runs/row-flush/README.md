@@ -1,0 +1,66 @@
+<!-- ======================================================================
+     README.md : run record of the record FIFO flush under a row write
+     ====================================================================== -->
+
+# Record FIFO Flush Under a Row Write: Run Record
+
+## 1 Cause and fix
+
+Since the host's idx_clk monitor holds the idx domain in reset (IN-20), a
+stop of idx_clk of a few hundred cycles is a short idx reset, and the first
+one that can meet a running row write while new record words arrive. A stop
+in the gap after a record flushes the record FIFO and the skid buffer while
+that record's row is being written. The write burst then went short, filled
+its columns with zeros and set burst_short, but `take_record` and
+`record_pop` stayed high up to `burst_words`. Once the capture wrote the
+words of the next record, the same burst took them into its last columns.
+The descriptors stayed in step, so every later row of every carrier began
+14 words late, and from the relock on those rows were stored valid with
+correct headers. gy_mem's simulation check that a write burst never runs out
+of words exempted every burst after a flush, so nothing reported it.
+
+The record FIFO has two consumers that can hold words of a flushed record:
+the running write burst and a write job already taken from the descriptor
+FIFO but not begun, which includes a job that the three-register choice
+takes in the flush from an eligibility a few cycles old. In ee78be8
+gy_sdram_ctrl takes the FIFO's flush and cuts both, for the flush and four
+cycles after it. A cut burst sets burst_short, takes no further word and
+writes zeros, and a cut job has its word count and valid flag cleared, so
+its row is written invalid with no words. `take_record` is gated with
+burst_short. gy_mem's check now allows an empty skid buffer under a taking
+burst only in the cycle after the flush is seen, and stops the run on any
+word taken in the flush or in the cut after it. The prefetch row FIFOs were
+read for the same hazard: a read stream that meets their flush is already
+dropped to its end (`drop` and `broken` in gy_sdram_ctrl), so they are not
+changed.
+
+## 2 Simulation
+
+idxstop-s26 (top-tb) stops idx_clk for 103 cycles from 40 cycles after the
+end of a record of carrier 1 while carrier 1 is cancelling, and copies every
+row from the SDRAM model as its write burst ends. Runs of the one case, on
+the simulator of each commit:
+
+| RTL | Passed | Failed | Cut row | Rows written after the stop that differ from their record |
+|---|---:|---:|---|---:|
+| b62c731 | 27 | 24 | carrier 1 symbol 329: 174 words, then 14 non-zero | 383 of 394 |
+| ee78be8 | 51 | 0 | its first words, then zeros, stored invalid | 0 |
+| ee78be8 with the plant of top-tb-case-break | 26 | 24 | both row checks fail | |
+
+On b62c731 the first wrong row was carrier 2 symbol 329, whose columns 0 to
+405 held its words 14 to 419 and columns 406 to 419 the first 14 words of
+carrier 3's record, and carrier 1 did not return to cancel mode. Stops of
+20, 50, 150 and 200 cycles (the last 4 cycles after the record's end) failed
+the same 24 checks on b62c731 and passed on ee78be8. The shift was 14 words
+at every stop length, set by when the next record arrives, while the words
+kept in the cut row grew with the stop (70 to 250). Fully ungating
+`take_record` in a copy stops the run at gy_mem's check before any row check
+prints, so the plant of top-tb-case-break lets the short burst take a word
+only once one is in the skid buffer, which is the behaviour of b62c731.
+
+`make ci` at 5c03429, whose RTL is that of ee78be8, passed 59 of 59
+targets in 26.5 minutes beside four place-and-route runs: top-tb 1,328
+passed, 0 failed, on 29 cases (idxstop-s26 51 of them), and
+top-tb-frontend 188 passed, 0 failed. The packed netlist is 71,134 logic
+cells (85.0%), with 38,437 LUT4 and 49,770 flip-flops, against 71,114 and
+49,767 at 3c6816f.
