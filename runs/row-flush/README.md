@@ -64,3 +64,10 @@ passed, 0 failed, on 29 cases (idxstop-s26 51 of them), and
 top-tb-frontend 188 passed, 0 failed. The packed netlist is 71,134 logic
 cells (85.0%), with 38,437 LUT4 and 49,770 flip-flops, against 71,114 and
 49,767 at 3c6816f.
+
+`make top-tb-case-break` passed 6 of 6 at 64aa577, its new copy
+rows-break-s26 failing both row checks (24 failing lines). The second of
+gy_mem's checks, that no word is taken in the flush or in the cut after it,
+was run once by hand on the top-tb-case-break copy that keeps its skid words
+through the flush, with idxstop-s26: the run stopped at that check
+(gy_mem.sv line 420 of the copy) with 17 checks passed and 5 failed.
