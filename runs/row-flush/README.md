@@ -71,3 +71,33 @@ gy_mem's checks, that no word is taken in the flush or in the cut after it,
 was run once by hand on the top-tb-case-break copy that keeps its skid words
 through the flush, with idxstop-s26: the run stopped at that check
 (gy_mem.sv line 420 of the copy) with 17 checks passed and 5 failed.
+
+## 3 Place and route
+
+The netlist of ee78be8 (synth-6102c9106842fe5f) was placed and routed with
+main's flow (static placer, router1, MODESEL's register pinned below the
+DCSC, no allow-fail, key pnr-ca98629edb3e) by `make pnr-seeds`, from an empty
+build folder, all four seeds started at 00:20 UTC side by side with make ci
+and the simulations above.
+
+| Seed | Result | Minutes | clk_proc | idx_clk | clk_mem | clk_rx | clk_tx |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 (committed) | met | 95 | 91.19 | 84.29 | 105.06 | 136.6 | 124.8 |
+| 2 | met | 126 | 88.7 | 108.1 | 123.5 | 168.5 | 127.9 |
+| 3 | routing at 02:29 UTC, 221,671 arcs overused since 01:00 | | | | | | |
+| 4 | routing at 02:29 UTC, 64,771 arcs overused | | | | | | |
+
+Clocks in MHz, from `tools/pnr_report.py` on each seed's report. The worst
+paths of seed 1 lie inside their periods: idx_clk from the capture's pin
+registers to open_slot (11.86 ns, the sequence check noted in
+`runs/repairs-closure` section 9), clk_proc from pair 0's IFFT index to
+carrier 0's replica buffer half flag (10.97 ns) and clk_mem from the host's
+status carrier to a status index enable (9.52 ns).
+
+`make signoff-checks` on seeds 1 and 2 passed every check: clocks 22, hold
+38, crossings 154, half-cycle 2 and termination 2, 0 failed. The DCSC
+MODESEL path is 2.010 and 2.259 ns against its 4.0 ns bound. `make
+bitstream` packs seed 1 to 1,771,675 bytes, `make flash` with it and the
+golden bitstream (321,804 bytes, clk_proc 186.6 MHz and clk_mem 155.7 on
+seed 1 of the golden image) passes 22 of 22, and `make placement` draws
+`placement-ee78be8-seed1.png`.
