@@ -121,7 +121,7 @@ figures of main below name the commit of the run that made them.
 | Requirement | Status | Figure and run |
 |---|---|---|
 | At least 30 dB of echo suppression on every carrier | Met in the model and in the RTL | Model: 36.25, 35.52, 35.41 and 35.54 dB over 2.15 s of steady state, 250 to 280 ms round trips, 20 ppm, 10 ns/s and 5 kHz (run-30db). RTL: 36.53, 35.61, 35.67 and 36.00 dB measured from the design's own output over 0.15 s of steady state (top-full) |
-| RTL bit for bit against the model | Met on every case run | Release 1.0: top-tb 768 passed at a9d6e32, top-tb-long 295 passed on 9d8132e, top-full every output of four carriers for 0.9 s. Main at 59809c1 (make ci): top-tb 28 cases on 21 clock seeds, every output, replica tap, window, record take, correlator result, register word, SDRAM row stored valid and f and nu after every boundary, 1,277 passed, 0 failed; top-tb-frontend 188 passed, 0 failed. top-tb-long at 59809c1 ran reset-idx-long-s21, idxclock-near-s20 and idxhold-slot-s24 only, 146 passed, 0 failed; its other cases last ran at 539cb98 (432 passed). At 6ae7fcb (make ci): top-tb 1,277 passed and top-tb-frontend 188 passed, 0 failed; top-tb-long ran the same three cases, 146 passed, 0 failed. At 3c6816f (make ci): top-tb 1,277 passed and top-tb-frontend 188 passed, 0 failed; top-tb-long, all eleven cases, 527 passed, 0 failed. At 5c03429, the RTL of ee78be8 (make ci): top-tb 29 cases, 1,328 passed, and top-tb-frontend 188 passed, 0 failed |
+| RTL bit for bit against the model | Met on every case run | Release 1.0: top-tb 768 passed at a9d6e32, top-tb-long 295 passed on 9d8132e, top-full every output of four carriers for 0.9 s. Main at 59809c1 (make ci): top-tb 28 cases on 21 clock seeds, every output, replica tap, window, record take, correlator result, register word, SDRAM row stored valid and f and nu after every boundary, 1,277 passed, 0 failed; top-tb-frontend 188 passed, 0 failed. top-tb-long at 59809c1 ran reset-idx-long-s21, idxclock-near-s20 and idxhold-slot-s24 only, 146 passed, 0 failed; its other cases last ran at 539cb98 (432 passed). At 6ae7fcb (make ci): top-tb 1,277 passed and top-tb-frontend 188 passed, 0 failed; top-tb-long ran the same three cases, 146 passed, 0 failed. At 3c6816f (make ci): top-tb 1,277 passed and top-tb-frontend 188 passed, 0 failed; top-tb-long, all eleven cases, 527 passed, 0 failed. At 5c03429, the RTL of ee78be8 (make ci): top-tb 29 cases, 1,328 passed, and top-tb-frontend 188 passed, 0 failed; top-tb-long, all eleven cases, 527 passed, 0 failed (087ba60) |
 | Stated rates at full length | Met in simulation | 0.9 s of the whole RTL at the round trips of long-30db on one clock seed: samples in and out at 20.000420 MS/s per carrier (+21 ppm, the seed's offset), index bytes 14.581 to 14.585 MB/s, SDRAM 29.445 M words/s written and 29.446 M read, 8,205.5 refreshes per 64 ms, every carrier reading wrapped rows from 723 to 752 ms, smallest prefetch lead 22.62 us, FIFO peaks 88 of 512 and 129 of 256, latency 13.978 samples; 60 of 60 checks passed, 8,400 s on one thread (top-full) |
 | Constant latency, equal on all carriers, at most 64 samples | Met in simulation | 13.979 samples on every carrier with the testbench clocks at their set offsets, unchanged through relocks, outages, single-domain resets and every top-level run (top-tb, top-full) |
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
@@ -138,11 +138,11 @@ figures of main below name the commit of the run that made them.
 | No unknown control output after reset (four-state run) | Met | top-xcheck 37 passed, 0 failed |
 | Bitstream packs | Met for 9d8132e and for the committed seed of ee78be8 (main) | The bitstream of the committed seed 1 of 9d8132e, 1,727,782 bytes (make bitstream, make flash). At 59809c1 seed 2 meets every clock: its bitstream packs, 1,771,406 bytes, and its flash image with the golden bitstream of the same commit passes make flash, 22 of 22, but it is not the committed seed. Seed 3, which also meets every clock, packs to 1,774,091 bytes. The committed seed 1 misses clk_proc, and its configuration packs to 1,778,980 bytes, which is no release image (`runs/repairs-closure`). Seed 4 of 291bbed, which meets every clock, packs to 1,772,057 bytes. Seeds 2, 3 and 4 of 3c6816f with the flow of d430070, which meet every clock, pack to 1,780,020, 1,768,058 and 1,764,351 bytes; seed 1 of ee78be8 (main), the committed seed, which meets every clock, packs to 1,771,675 bytes, and its flash image with the golden bitstream passes make flash, 22 of 22 (`runs/row-flush`) |
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
-| Unit timing out of context, a third above the clock | Met at 6ae7fcb; the carrier alone missed it at 59809c1 and 291bbed | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`). Tracker with its multipliers on the DSP registers at e874b47: 109.3 and 113.0 MHz, and one carrier 107.46 and 106.44 MHz; one carrier at 59809c1 100.00 and 106.80 MHz against 107 on seeds 1 and 2, its worst path a tracker multiplier's product register to the adder after it, at 291bbed 108.77 and 100.07 MHz, its worst path in the replica buffer, and at 6ae7fcb 110.98 and 108.30 MHz, its worst paths in the tracker (carrier-ooc, `runs/repairs-closure` sections 6 to 8); memory unit at 03050c0, whose memory RTL is that of 6ae7fcb, 141.58 MHz on clk_idx on seed 1, and at 3c6816f 139.26 MHz (mem-ooc); memory unit with the capture repairs 136.76, 136.78 and 126.29 MHz on clk_idx; host with three status banks 141.70 MHz on clk_mem (`runs/repairs-closure`, `runs/idx-relock`, `runs/status-banks`) |
+| Unit timing out of context, a third above the clock | Met at 6ae7fcb; the carrier alone missed it at 59809c1 and 291bbed | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`). Tracker with its multipliers on the DSP registers at e874b47: 109.3 and 113.0 MHz, and one carrier 107.46 and 106.44 MHz; one carrier at 59809c1 100.00 and 106.80 MHz against 107 on seeds 1 and 2, its worst path a tracker multiplier's product register to the adder after it, at 291bbed 108.77 and 100.07 MHz, its worst path in the replica buffer, and at 6ae7fcb 110.98 and 108.30 MHz, its worst paths in the tracker (carrier-ooc, `runs/repairs-closure` sections 6 to 8); memory unit at 03050c0, whose memory RTL is that of 6ae7fcb, 141.58 MHz on clk_idx on seed 1, at 3c6816f 139.26 MHz, and at ee78be8 142.80 MHz on clk_idx and 138.26 on clk_mem (mem-ooc); memory unit with the capture repairs 136.76, 136.78 and 126.29 MHz on clk_idx; host with three status banks 141.70 MHz on clk_mem (`runs/repairs-closure`, `runs/idx-relock`, `runs/status-banks`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
 | Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design is not closed (known issue 2), the golden image rebuilt at 6ae7fcb (known issue 25), top-full and the release run not made |
 
-`make ci` ran on main at 59809c1: 59 of 59 targets passed in 23 minutes beside place and route, with top-tb at 1,277 checks on 28 cases and top-tb-frontend at 188; and at 291bbed, the tracker's product register in the fabric, 59 of 59 in 27 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 03050c0 and 6ae7fcb, the changes of the index capture, the replica buffer write and the power meters, 59 of 59 in 27 minutes each beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 3c6816f, the capture's restart flags, the buffer's ready count and the shared IFFT's boundary, 59 of 59 in 28 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 5c03429, the record FIFO flush's cut (RTL of ee78be8) and idxstop-s26, 59 of 59 in 26.5 minutes beside place and route, top-tb 1,328 on 29 cases and top-tb-frontend 188. Between 3c6816f and ee78be8 the commits change the flow's placement of one register, documents and run records, and docs-check and flash-test passed on them; the commits after 5c03429 change documents and run records. top-tb-case-break passed 6 of 6 at 64aa577. The other commits after 59809c1 change documents, the crossing table and run records. top-full, top-gate, top-coverage, top-xcheck and the release run were not made on main; top-tb-long ran three of its cases at 59809c1 and at 6ae7fcb, and all eleven at 3c6816f (`runs/repairs-closure`), and not at ee78be8.
+`make ci` ran on main at 59809c1: 59 of 59 targets passed in 23 minutes beside place and route, with top-tb at 1,277 checks on 28 cases and top-tb-frontend at 188; and at 291bbed, the tracker's product register in the fabric, 59 of 59 in 27 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 03050c0 and 6ae7fcb, the changes of the index capture, the replica buffer write and the power meters, 59 of 59 in 27 minutes each beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 3c6816f, the capture's restart flags, the buffer's ready count and the shared IFFT's boundary, 59 of 59 in 28 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 5c03429, the record FIFO flush's cut (RTL of ee78be8) and idxstop-s26, 59 of 59 in 26.5 minutes beside place and route, top-tb 1,328 on 29 cases and top-tb-frontend 188. Between 3c6816f and ee78be8 the commits change the flow's placement of one register, documents and run records, and docs-check and flash-test passed on them; the commits after 5c03429 change documents and run records. top-tb-case-break passed 6 of 6 at 64aa577. The other commits after 59809c1 change documents, the crossing table and run records. top-full, top-gate, top-coverage, top-xcheck and the release run were not made on main; top-tb-long ran three of its cases at 59809c1 and at 6ae7fcb, and all eleven at 3c6816f (`runs/repairs-closure`) and at 087ba60, whose RTL is that of ee78be8 (527 passed, `runs/row-flush`).
 
 ## Known issues
 

@@ -63,7 +63,10 @@ targets in 26.5 minutes beside four place-and-route runs: top-tb 1,328
 passed, 0 failed, on 29 cases (idxstop-s26 51 of them), and
 top-tb-frontend 188 passed, 0 failed. The packed netlist is 71,134 logic
 cells (85.0%), with 38,437 LUT4 and 49,770 flip-flops, against 71,114 and
-49,767 at 3c6816f.
+49,767 at 3c6816f. `make top-tb-long` at 087ba60, all eleven cases, passed
+527, 0 failed, in 69 minutes beside place and route. mem-ooc at ee78be8
+gives clk_idx 142.80 MHz, clk_proc 138.66 and clk_mem 138.26 against 107.01,
+107.01 and 133.01 (seed 1).
 
 `make top-tb-case-break` passed 6 of 6 at 64aa577, its new copy
 rows-break-s26 failing both row checks (24 failing lines). The second of
