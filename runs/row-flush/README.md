@@ -87,8 +87,8 @@ and the simulations above.
 |---|---|---:|---:|---:|---:|---:|---:|
 | 1 (committed) | met | 95 | 91.19 | 84.29 | 105.06 | 136.6 | 124.8 |
 | 2 | met | 126 | 88.7 | 108.1 | 123.5 | 168.5 | 127.9 |
-| 3 | routing at 02:29 UTC, 221,671 arcs overused since 01:00 | | | | | | |
-| 4 | routing at 02:29 UTC, 64,771 arcs overused | | | | | | |
+| 3 | not finished, about 222,000 arcs overused from 01:00 to 04:47 UTC | | | | | | |
+| 4 | met | 263 | 86.09 | 100.97 | 116.09 | 141.02 | 129.90 |
 
 Clocks in MHz, from `tools/pnr_report.py` on each seed's report. The worst
 paths of seed 1 lie inside their periods: idx_clk from the capture's pin
@@ -97,9 +97,19 @@ registers to open_slot (11.86 ns, the sequence check noted in
 carrier 0's replica buffer half flag (10.97 ns) and clk_mem from the host's
 status carrier to a status index enable (9.52 ns).
 
-`make signoff-checks` on seeds 1 and 2 passed every check: clocks 22, hold
-38, crossings 154, half-cycle 2 and termination 2, 0 failed. The DCSC
-MODESEL path is 2.010 and 2.259 ns against its 4.0 ns bound. `make
+Seed 4's router stayed between 16,000 and 18,000 arcs overused from 03:56
+to 04:27 UTC before it converged. Its worst clk_proc path runs from carrier
+3's output-stage square step to the replica rotator's carry chain (3.20 ns
+logic, 8.42 ns routing).
+
+The release bar is met: `make pnr-seeds SEEDS="1 2 4"`, which reuses the
+three routed seeds, reports every clock met on the committed seed 1 and on
+two other seeds. Seed 3 was left out because it had not finished, and the
+four-seed `make pnr-seeds` was still waiting for it when the results were
+committed. `make signoff-checks` on seeds 1, 2 and 4 passed every check:
+clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3, 0
+failed. The DCSC MODESEL path is 2.010, 2.259 and 2.066 ns against its
+4.0 ns bound. `make
 bitstream` packs seed 1 to 1,771,675 bytes, `make flash` with it and the
 golden bitstream (321,804 bytes, clk_proc 186.6 MHz and clk_mem 155.7 on
 seed 1 of the golden image) passes 22 of 22, and `make placement` draws
