@@ -126,10 +126,10 @@ figures of main below name the commit of the run that made them.
 | Index-bus loss to pass-through within one symbol | Met in simulation | 15.92 us after a cut at the worst point of the schedule, against 57.6 us (top-tb) |
 | Front-end clock loss: quiet output clocked from the local source | Met in simulation | Holdover within 16 word clocks, the output clock held at most 80 ns at each select move, whether PLL_F's output runs on, stops or ends in a runt (`runs/io-clocks`, `runs/holdover`); outages at the pins with running carriers, zero in holdover (top-tb, top-tb-frontend) |
 | Either loss flagged and reacquired without the host | Met in simulation on main; not met by release 1.0 for front-end outages over about 0.5 s or starts long after ranging | Release 1.0: front-end outages of 3,000 and 200,000 samples, the second with a 1,300-sample delay step; two index-bus stalls; index-bus losses of 302 symbols and 302.5 ms whose records were numbered 256 and 5,120 short (top-tb, top-tb-frontend, top-tb-long, `runs/idxloss`). Its position after a front-end outage is off by the local oscillator's offset times the outage, past the search after 0.51 s at 50 ppm, and a start 43 minutes or more after the last CAR_DELAY write at 10 ns/s is outside its search (specification 10.6, design review DR-11 and DR-13). Main: model test dr11_frontend_anchor reacquires every outage of 1 s, 60 s and 45 minutes at the ASIC +-20 ppm and the oscillator +-50 ppm from the front end, the echo 0.18 to 540.03 samples from the anchored P and inside the search, where release 1.0's rule, asserted to miss, is 1,000 to 2.7 million samples off; dr13_stale_delay reacquires starts 10 minutes after ranging at 270 ns/s and 43 minutes after at 10 ns/s; the top-level cases frontend-anchor-s21 (+200 ppm) and frontend-anchor-low-s23 (-300 ppm) hold P at every re-entry within 1.06 samples of the channel against 4 allowed, where the release 1.0 RTL is 38.5 to 39.0 samples off, and stale-delay-s22 starts 17 ms after a CAR_DELAY write 2,200 samples off and reacquires at O = +2,048 (`runs/recovery-tests`); idx resets of 20 and 290 symbols with the bus running on and idx_clk stopped for 20 symbols (`runs/idx-reset`). A stopped idx_clk holds the idx domain in reset, and the capture relocks on the records after the return, also when the clock starts 16 cycles before a record (idxclock-near-s20, `runs/idx-relock`). idx_clk stopped for two slots and for one slot while the ASIC's schedule runs on: relock on the records after the return, every later record valid in its own row and the carriers back in cancel mode (idxhold-s24, idxhold-slot-s24). One record per carrier with a wrong sequence byte and a consistent checksum, and one cut by a gap in idx_valid: only that record invalid, every later one under its own number, the carriers cancelling on (idxseq-s25, `runs/idx-cases`). idx_clk stopped for 103 cycles in the gap after a record while its row is written: that row stored invalid with its first words and zeros, every row written after the stop equal to its record, valid from the ninth record, and the carrier back in cancel mode (idxstop-s26, `runs/row-flush`) |
-| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`). The golden image of 59809c1 was synthesized, placed and routed again, every clock met (clk_proc 190.8 MHz, clk_mem 160.3), and its flash image with the seed-2 field bitstream passes 22 of 22 (`runs/repairs-closure`). At 6ae7fcb the golden image meets every clock on seed 1 (clk_proc 190.84 MHz, clk_mem 160.31) and its bitstream is byte for byte that of 291bbed; no flash image has been made with a field bitstream of 6ae7fcb (`runs/repairs-closure` section 8). At 3c6816f the golden bitstream is again that of 291bbed. With main's flow (d430070), which places MODESEL's register below the DCSC in the golden image too, it meets every clock (clk_proc 186.60 MHz, clk_mem 155.67) and flash-test passes 10 of 10; the flash image of it with the field bitstream of seed 3 of main, which meets every clock, passes make flash, 22 of 22, but seed 3 is not the committed seed (`runs/repairs-closure` section 9). At ee78be8 the golden image meets every clock again (clk_proc 186.6 MHz, clk_mem 155.7), and the flash image of it with the field bitstream of the committed seed 1 passes make flash, 22 of 22 (`runs/row-flush`) |
+| Golden image that boots when a field image fails to load | Met in simulation; fallback not shown on a device | Output equal to the field image's through two outages (`runs/golden`); the flash image of the field bitstream of 9d8132e, seed 1, and the golden bitstream is checked by make flash, 22 passed (`runs/release-1.0`). The golden image of 59809c1 was synthesized, placed and routed again, every clock met (clk_proc 190.8 MHz, clk_mem 160.3), and its flash image with the seed-2 field bitstream passes 22 of 22 (`runs/repairs-closure`). At 6ae7fcb the golden image meets every clock on seed 1 (clk_proc 190.84 MHz, clk_mem 160.31) and its bitstream is byte for byte that of 291bbed; no flash image has been made with a field bitstream of 6ae7fcb (`runs/repairs-closure` section 8). At 3c6816f the golden bitstream is again that of 291bbed. With main's flow (d430070), which places MODESEL's register below the DCSC in the golden image too, it meets every clock (clk_proc 186.60 MHz, clk_mem 155.67) and flash-test passes 10 of 10; the flash image of it with the field bitstream of seed 3 of 3c6816f, which meets every clock, passes make flash, 22 of 22, but seed 3 is not the committed seed (`runs/repairs-closure` section 9). At ee78be8 the golden image meets every clock again (clk_proc 186.6 MHz, clk_mem 155.7), and the flash image of it with the field bitstream of the committed seed 1 passes make flash, 22 of 22 (`runs/row-flush`) |
 | Every port with its pin and I/O standard, LVDS left and right at 2.5 V | Met | 83 balls against the package database, one supply per bank, and the six front-end receive pairs terminated on die by 100 ohm (DIFFRESISTOR), which pins-check requires of the pin table and signoff-checks of each routed configuration (pins-check, pins-faults 12 of 12, signoff-faults 54 of 54, `doc/handoff.rst` section 2.2) |
 | About 52,600 LUTs | Not met | 71,072 logic cells (85.0%), 49,048 flip-flops, 149 EBR and 117 multipliers at 59809c1 (make area-report), 71,126 logic cells with 49,624 flip-flops at 291bbed, 71,196 logic cells with 49,757 flip-flops at 6ae7fcb, 71,114 logic cells with 49,767 flip-flops at 3c6816f and 71,134 logic cells with 49,770 flip-flops at ee78be8 (make ci), 35% above the estimate; release 1.0 was 68,356 at 9d8132e |
-| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0, and by main (ee78be8 with the flow of d430070) on the committed seed 1 and on seeds 2 and 4; none of the commits between them met it | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seed 3 met every clock (clk_proc 83.25, clk_mem 117.86, idx_clk 101.80, clk_rx 159.52, clk_tx 125.85 MHz, 272 minutes); the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1, 2 and 3: hold 56, half-cycle 3 and termination 3 passed, crossings 230 passed and 1 failed, seed 1's); seed 4 had not finished routing, 28,079 arcs overused at 16:22 UTC. So two of the three others meet the bar and the committed seed does not. 291bbed: seed 4 met every clock (clk_proc 82.97, idx_clk 83.22, clk_mem 121.15, clk_rx 128.40, clk_tx 157.06 MHz, 232 minutes); seeds 2 and 3 missed clk_proc (76.58 and 76.45 MHz) and idx_clk (74.44 and 76.70 MHz), on the replica buffer's write enable, a power meter's square and the index capture's lock decision; the committed seed 1 routed in 258 minutes and missed clk_proc at 70.50 MHz (idx_clk 83.21, clk_mem 112.37, clk_rx 165.29, clk_tx 136.56 MHz met) on carrier 1's replica buffer half flags and the position units' frequency enables. Sign-off was not run on 291bbed, which cannot meet the bar with two seeds short. 03050c0: seed 2 met every clock (clk_proc 83.24, idx_clk 80.10 MHz), seed 3 missed clk_proc (79.09) and idx_clk (75.84), seed 4 missed idx_clk (79.23), seed 1 was still routing at 23:59 UTC; 6ae7fcb: the committed seed 1 met every clock (clk_proc 86.36, idx_clk 82.13, clk_mem 119.67, clk_rx 141.12, clk_tx 134.75 MHz, 137 minutes) and seed 4 (clk_proc 86.75, idx_clk 80.89 MHz), both passing signoff-checks (hold 38, crossings 154, half-cycle 2, termination 2); seed 2 missed idx_clk at 67.20 MHz on the capture's lock decision and clk_proc at 79.47 MHz on a tracker multiplier's input, and seed 3 did not finish routing (about 86,000 arcs overused from 02:06 to 05:27 UTC), so 6ae7fcb met the committed seed and one other, short of the bar's two. 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 84.00, 87.60 and 87.97, idx_clk 90.08, 96.79 and 91.06, clk_mem 120.12, 112.28 and 122.52 MHz) and signoff-checks, seed 4's MODESEL path 3.134 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC (50,297 arcs overused). Main's flow d430070 on 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 83.05, 90.95 and 84.68, idx_clk 87.19, 94.09 and 91.90, clk_mem 117.97, 113.06 and 113.86, clk_rx 148.52, 129.37 and 152.25, clk_tx 141.74, 138.85 and 123.33 MHz, 204, 124 and 106 minutes) and signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3 passed), MODESEL 2.032 to 2.206 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC, 66,752 arcs overused (`runs/repairs-closure` sections 6 to 9). ee78be8 (main) with the same flow: the committed seed 1 met every clock (clk_proc 91.19, idx_clk 84.29, clk_mem 105.06, clk_rx 136.6, clk_tx 124.8 MHz, 95 minutes) and so did seed 2 (clk_proc 88.7, idx_clk 108.1, clk_mem 123.5, clk_rx 168.5, clk_tx 127.9 MHz, 126 minutes), and so did seed 4 (clk_proc 86.09, idx_clk 100.97, clk_mem 116.09, clk_rx 141.02, clk_tx 129.90 MHz, 263 minutes), all three passing signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3), MODESEL 2.010 to 2.259 ns against 4.0; seed 3 had not finished routing, about 222,000 arcs overused from 01:00 to 04:47 UTC (`runs/row-flush` section 3, known issue 2) |
+| Every clock met, hold included, on the committed seed and on two of the three others | Met by release 1.0, and by main (ee78be8 with the flow of d430070) on the committed seed 1 and on seeds 2 and 4; none of the commits between them met it | 9d8132e, static placer and router1: clk_proc 83.34, 84.45, 89.70 and 85.75 MHz on seeds 1 (committed) to 4, clk_mem 108.15 to 109.28, idx_clk 99.07 to 105.34, clk_rx 148.39 to 169.15, clk_tx 133.14 to 146.82, hold met on every fabric clock, I/O register path and timed crossing (pnr-seeds, signoff-checks, `runs/release-1.0`, `runs/edge-hold`). 59809c1: seed 2 met every clock (clk_proc 86.54, clk_mem 112.40, idx_clk 96.73, clk_rx 152.42, clk_tx 138.77 MHz) and passed signoff-checks, hold 20 and crossings 77; seed 3 met every clock (clk_proc 83.25, clk_mem 117.86, idx_clk 101.80, clk_rx 159.52, clk_tx 125.85 MHz, 272 minutes); the committed seed 1 routed in 196 minutes and missed clk_proc at 74.11 MHz (clk_mem 113.28, idx_clk 84.39, clk_rx 131.56, clk_tx 134.54 MHz met), with hold met but the DCSC MODESEL path 4.193 ns against its 4.0 ns bound (signoff-checks on seeds 1, 2 and 3: hold 56, half-cycle 3 and termination 3 passed, crossings 230 passed and 1 failed, seed 1's); seed 4 had not finished routing, 28,079 arcs overused at 16:22 UTC. So two of the three others meet the bar and the committed seed does not. 291bbed: seed 4 met every clock (clk_proc 82.97, idx_clk 83.22, clk_mem 121.15, clk_rx 128.40, clk_tx 157.06 MHz, 232 minutes); seeds 2 and 3 missed clk_proc (76.58 and 76.45 MHz) and idx_clk (74.44 and 76.70 MHz), on the replica buffer's write enable, a power meter's square and the index capture's lock decision; the committed seed 1 routed in 258 minutes and missed clk_proc at 70.50 MHz (idx_clk 83.21, clk_mem 112.37, clk_rx 165.29, clk_tx 136.56 MHz met) on carrier 1's replica buffer half flags and the position units' frequency enables. Sign-off was not run on 291bbed, which cannot meet the bar with two seeds short. 03050c0: seed 2 met every clock (clk_proc 83.24, idx_clk 80.10 MHz), seed 3 missed clk_proc (79.09) and idx_clk (75.84), seed 4 missed idx_clk (79.23), seed 1 was still routing at 23:59 UTC; 6ae7fcb: the committed seed 1 met every clock (clk_proc 86.36, idx_clk 82.13, clk_mem 119.67, clk_rx 141.12, clk_tx 134.75 MHz, 137 minutes) and seed 4 (clk_proc 86.75, idx_clk 80.89 MHz), both passing signoff-checks (hold 38, crossings 154, half-cycle 2, termination 2); seed 2 missed idx_clk at 67.20 MHz on the capture's lock decision and clk_proc at 79.47 MHz on a tracker multiplier's input, and seed 3 did not finish routing (about 86,000 arcs overused from 02:06 to 05:27 UTC), so 6ae7fcb met the committed seed and one other, short of the bar's two. 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 84.00, 87.60 and 87.97, idx_clk 90.08, 96.79 and 91.06, clk_mem 120.12, 112.28 and 122.52 MHz) and signoff-checks, seed 4's MODESEL path 3.134 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC (50,297 arcs overused). Main's flow d430070 on 3c6816f: seeds 2, 3 and 4 met every clock (clk_proc 83.05, 90.95 and 84.68, idx_clk 87.19, 94.09 and 91.90, clk_mem 117.97, 113.06 and 113.86, clk_rx 148.52, 129.37 and 152.25, clk_tx 141.74, 138.85 and 123.33 MHz, 204, 124 and 106 minutes) and signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3 passed), MODESEL 2.032 to 2.206 ns against 4.0; the committed seed 1 was still routing at 05:27 UTC, 66,752 arcs overused (`runs/repairs-closure` sections 6 to 9). ee78be8 (main) with the same flow: the committed seed 1 met every clock (clk_proc 91.19, idx_clk 84.29, clk_mem 105.06, clk_rx 136.6, clk_tx 124.8 MHz, 95 minutes), and so did seed 2 (clk_proc 88.7, idx_clk 108.1, clk_mem 123.5, clk_rx 168.5, clk_tx 127.9 MHz, 126 minutes) and seed 4 (clk_proc 86.09, idx_clk 100.97, clk_mem 116.09, clk_rx 141.02, clk_tx 129.90 MHz, 263 minutes), all three passing signoff-checks (clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3), MODESEL 2.010 to 2.259 ns against 4.0; seed 3 had not finished routing, about 222,000 arcs overused from 01:00 to 04:47 UTC (`runs/row-flush` section 3, known issue 2) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met on the four seeds | Every one of 558 cross-clock register inputs on each of the four seeds of 9d8132e maps to a row of specification 12.4 within its bound, none of the 531 that nextpnr times missed, and every synchronizer's first flop takes one register of the other clock (signoff-checks, `doc/handoff.rst` section 5, `runs/sync-logic`). The rst_n pad ahead of three reset-request synchronizers is counted since, against its row, on seed 1 only (known issue 16) |
 | A timing budget for each external interface, assumed figures marked | Met on main; release 1.0 has one negative margin | Interface specification 2.1, 2.2, 3.5, 4.3 and 5.1 and the hand-off. Release 1.0 fails index-bus hold by 1.032 ns on its assumed figures. Main takes the index bus on the falling edge of idx_clk in the IOLOGIC with no input delay: 2.559 ns of setup and 3.118 ns of hold at an assumed duty cycle of 45 to 55%, neither depending on a tap size, and the half-cycle transfer to the fabric 1.564 ns inside its time on the routed seed 1 of b8637e8 (budget-check, ioreg-check, signoff-checks, `runs/idx-falling-edge`, known issue 9) |
 | Testbench line coverage of at least 90% | Met | 97.6% of 4,226 lines (top-coverage) |
@@ -139,7 +139,7 @@ figures of main below name the commit of the run that made them.
 | Each reset alone in mid-traffic, and an access in the first cycle after it | Met at the top level | Every domain reset at the top level with its ports watched, the LVDS output by its frame edges in a transmit reset, and a host access in the first mem cycle after it, a record in the first idx cycle after an idx reset and after the FIFO flushes of a mem and a proc reset, and a prefetch request in the first mem cycle after a mem reset; a record stamped after a proc reset but before the resent configuration starts no carrier (specification 10.2), in the RTL and the model alike; the first LVDS frame after a transmit reset leaves the pipeline delay after the framer's first cycle, with zero data (top-tb, `runs/first-cycle`, `runs/idx-reset`, known issue 11) |
 | Unit timing out of context, a third above the clock | Met at 6ae7fcb; the carrier alone missed it at 59809c1 and 291bbed | Residual transform 144.7 and 145.2 MHz, tracker 111.2 and 111.6, carrier, correlator, host and memory met (fft-ooc, track-ooc, carrier-ooc, corr-ooc, host-pnr, mem-ooc). With the recovery rules at 4c2e415: carrier 112.9 and 112.5 MHz, correlator 123.7 and 121.9 MHz, host clk_mem 139.2 MHz (`runs/recovery-rtl`). Tracker with its multipliers on the DSP registers at e874b47: 109.3 and 113.0 MHz, and one carrier 107.46 and 106.44 MHz; one carrier at 59809c1 100.00 and 106.80 MHz against 107 on seeds 1 and 2, its worst path a tracker multiplier's product register to the adder after it, at 291bbed 108.77 and 100.07 MHz, its worst path in the replica buffer, and at 6ae7fcb 110.98 and 108.30 MHz, its worst paths in the tracker (carrier-ooc, `runs/repairs-closure` sections 6 to 8); memory unit at 03050c0, whose memory RTL is that of 6ae7fcb, 141.58 MHz on clk_idx on seed 1, at 3c6816f 139.26 MHz, and at ee78be8 142.80 MHz on clk_idx and 138.26 on clk_mem (mem-ooc); memory unit with the capture repairs 136.76, 136.78 and 126.29 MHz on clk_idx; host with three status banks 141.70 MHz on clk_mem (`runs/repairs-closure`, `runs/idx-relock`, `runs/status-banks`) |
 | Three planted faults caught, one in the flow settings | Met | P1 to P20 of `tests/planted_faults.tsv`, P1, P6 and P7 in the constraints and P8 to P20 on the Doppler-rate lines of the tracker and rotator: every live fault caught (planted-faults 15 of 15 at f77ee72, 104 s), and P4, P8, P13, P17 and P19 equivalent |
-| Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design meets the release bar at ee78be8 on seeds 1, 2 and 4 (known issue 2), the golden image was rebuilt at ee78be8 (known issue 25), and top-full and the release run were not made |
+| Doppler-rate release (1.1) | Specified, in the model and in the RTL, bit for bit; not closed on the device and not run at full length | Specification 7.9 and 18, interface 6.2: the rate state nu, CAR_RATE and CAR_RATE_EST, the cycle budget (790 cycles, 61 to spare at w = 128), the supported loop region and the reacquisition and renumbering arithmetic, their tables checked by `make analysis-tables`. Model: model-rate-off gives every vector file of 28 short cases (32 in make ci at 5c03429) equal to the model of release 1.0 with the recovery rules, with CAR_RATE bit 0 clear and REACQ_RATE at 0x00002AF3; run-rate-30db passed 8 of 8 carriers at the largest Doppler rate and the largest delay rate, Ku at 5 degrees and Ka at 3.72 degrees, 35.50 to 36.54 dB, in an earlier 100 s version at k_rate 11 (`runs/model-rate-doppler`, `runs/model-rate-delay`), not repeated at the reset k_rate 12 and 200 s; run-rate-edges reached cancel mode on one of four edge settings (known issue 23); run-rate-noise and run-rate-outage have not run. RTL (make ci at 780cc16): top-tb with f and nu compared with the model after every boundary and rate-s6 at the rate's limits, unit-tb-tracker-rate and unit-tb-position written from the specification, the worst update 780 cycles against 790, planted faults P8 to P20 caught or proven equivalent. Tracker alone 4,645 logic cells against 4,647 at 9d8132e, largest replica path 4,258 against 3,924 (+8.5%) in the whole design, no block RAM or multiplier added; tracker alone 113.33 and 115.35 MHz, carrier alone 104.91, 97.78, 114.12 and 108.24 MHz against 107 (`runs/doppler-rate-rtl`). Pins, clock constraints and flow/signoff/clocks.tsv unchanged against 9d8132e. The whole design meets the release bar at ee78be8 on seeds 1, 2 and 4 (known issue 2), the golden image was rebuilt at ee78be8 (known issue 25), and top-full and the release run were not made |
 
 `make ci` ran on main at 59809c1: 59 of 59 targets passed in 23 minutes beside place and route, with top-tb at 1,277 checks on 28 cases and top-tb-frontend at 188; and at 291bbed, the tracker's product register in the fabric, 59 of 59 in 27 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 03050c0 and 6ae7fcb, the changes of the index capture, the replica buffer write and the power meters, 59 of 59 in 27 minutes each beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 3c6816f, the capture's restart flags, the buffer's ready count and the shared IFFT's boundary, 59 of 59 in 28 minutes beside place and route, top-tb 1,277 and top-tb-frontend 188; and at 5c03429, the record FIFO flush's cut (RTL of ee78be8) and idxstop-s26, 59 of 59 in 26.5 minutes beside place and route, top-tb 1,328 on 29 cases and top-tb-frontend 188. Between 3c6816f and ee78be8 the commits change the flow's placement of one register, documents and run records, and docs-check and flash-test passed on them; the commits after 5c03429 change documents and run records. top-tb-case-break passed 6 of 6 at 64aa577. The other commits after 59809c1 change documents, the crossing table and run records. top-full, top-gate, top-coverage, top-xcheck and the release run were not made on main; top-tb-long ran three of its cases at 59809c1 and at 6ae7fcb, and all eleven at 3c6816f (`runs/repairs-closure`) and at 087ba60, whose RTL is that of ee78be8 (527 passed, `runs/row-flush`).
 
@@ -160,8 +160,8 @@ check shows it.
    (`runs/repairs-closure`).
 2. At the release netlist (9d8132e, 68,356 logic cells) every clock was met
    on all four seeds, with 4.2% to 12.1% margin on clk_proc and 7.5% to 9.3%
-   on clk_mem (`runs/release-1.0`). No netlist after it has met the release
-   bar until ee78be8. At 85% of the device's logic cells the static placer ends its global
+   on clk_mem (`runs/release-1.0`). No netlist after it met the release bar
+   before ee78be8. At 85% of the device's logic cells the static placer ends its global
    placement with 10% of the cells overlapping, strict legalisation adds a
    third to the wirelength, and router1 converges on some seeds in about an
    hour and on others not within two. The worst paths found are long hops

@@ -80,7 +80,7 @@ through the flush, with idxstop-s26: the run stopped at that check
 The netlist of ee78be8 (synth-6102c9106842fe5f) was placed and routed with
 main's flow (static placer, router1, MODESEL's register pinned below the
 DCSC, no allow-fail, key pnr-ca98629edb3e) by `make pnr-seeds`, from an empty
-build folder, all four seeds started at 00:20 UTC side by side with make ci
+build folder, all four seeds started at about 00:20 UTC side by side with make ci
 and the simulations above.
 
 | Seed | Result | Minutes | clk_proc | idx_clk | clk_mem | clk_rx | clk_tx |
@@ -109,8 +109,7 @@ four-seed `make pnr-seeds` was still waiting for it when the results were
 committed. `make signoff-checks` on seeds 1, 2 and 4 passed every check:
 clocks 29, hold 56, crossings 231, half-cycle 3 and termination 3, 0
 failed. The DCSC MODESEL path is 2.010, 2.259 and 2.066 ns against its
-4.0 ns bound. `make
-bitstream` packs seed 1 to 1,771,675 bytes, `make flash` with it and the
-golden bitstream (321,804 bytes, clk_proc 186.6 MHz and clk_mem 155.7 on
-seed 1 of the golden image) passes 22 of 22, and `make placement` draws
-`placement-ee78be8-seed1.png`.
+4.0 ns bound. `make bitstream` packs seed 1 to 1,771,675 bytes, `make
+flash` with it and the golden bitstream (321,804 bytes, clk_proc 186.6 MHz
+and clk_mem 155.7 on seed 1 of the golden image) passes 22 of 22, and `make
+placement` draws `placement-ee78be8-seed1.png`.
